@@ -1,0 +1,74 @@
+// Single-port 64 x 64 memory with registered pins and byte-enabled writes.
+module tps_sram_1p64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        en,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [7:0]  wbyte,
+  output logic [63:0] rdata  // three cycles after a read
+);
+
+  // PIN REGISTERS
+  logic        enable_pin;
+  logic        write_pin;
+  logic        read_pin;
+  logic [5:0]  addr_pin;
+  logic [63:0] data_pin;
+  logic [7:0]  byte_pin;
+  logic [63:0] mask_pin;
+  logic [63:0] dout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_pin <= 1'b0;
+      write_pin  <= 1'b0;
+      read_pin   <= 1'b0;
+    end else begin
+      enable_pin <= en;
+      write_pin  <= en & we;
+      read_pin   <= en & ~we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_pin <= addr;
+    data_pin <= wdata;
+    byte_pin <= wbyte;
+  end
+
+  // Each byte enable fans out to its eight mask pins with no gate in between
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      mask_pin[8*lane +: 8] = {8{byte_pin[lane]}};
+    end
+  end
+
+  // Read data goes straight into a register because the macro's clock-to-output takes most of the period
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+  // MACRO
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_pin),
+    .A_WEN       (write_pin),
+    .A_REN       (read_pin),
+    .A_ADDR      (addr_pin),
+    .A_DIN       (data_pin),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (mask_pin),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

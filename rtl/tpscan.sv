@@ -1,0 +1,338 @@
+// Installer transponder scanner and MER meter of the LNB channel-stacking switch.
+module tpscan (
+  // CLOCKS, RESETS AND TEST
+  input  logic        clk_core,
+  input  logic        clk_fab,
+  input  logic        rst_core_n,
+  input  logic        rst_fab_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+
+  // AHB-LITE SLAVE
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic        irq,
+
+  // CHANNELIZER
+  input  logic        smp_valid,
+  input  logic [11:0] smp_i,
+  input  logic [11:0] smp_q,
+  output logic        tune_strobe,
+  output logic [23:0] tune_word
+);
+
+  import tps_pkg::*;
+
+  // Chains are stitched in the layout, so the outputs stay low here
+  assign scan_out = 8'd0;
+
+  // RESETS
+  logic rst_core_sync_n;
+  logic rst_fab_sync_n;
+
+  tps_reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_core_sync_n)
+  );
+
+  tps_reset_sync u_fab_reset (
+    .clk       (clk_fab),
+    .rst_n_in  (rst_fab_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_fab_sync_n)
+  );
+
+  // CLOCK GATES
+  logic fft_clk_en;
+  logic capture_clk_en;
+  logic demod_clk_en;
+  logic clk_fft;
+  logic clk_capture;
+  logic clk_demod;
+
+  tps_clock_gate u_fft_gate (
+    .clk         (clk_core),
+    .enable      (fft_clk_en),
+    .test_enable (scan_en),
+    .gclk        (clk_fft)
+  );
+
+  tps_clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (capture_clk_en),
+    .test_enable (scan_en),
+    .gclk        (clk_capture)
+  );
+
+  tps_clock_gate u_demod_gate (
+    .clk         (clk_core),
+    .enable      (demod_clk_en),
+    .test_enable (scan_en),
+    .gclk        (clk_demod)
+  );
+
+  // HOST AND SEQUENCER
+  tps_cfg_t    cfg;
+  logic        cmd_valid;
+  logic        cmd_kind;
+  logic        seq_idle;
+  logic        evt_valid;
+  logic        evt_kind;
+  logic [6:0]  stat_entry_count;
+  logic [15:0] stat_frame_max;
+  logic [15:0] stat_demod_max;
+  logic        fab_in_reset;
+
+  // BAND MEMORY CLIENTS
+  logic        band_st_req;
+  logic [9:0]  band_st_addr;
+  logic [63:0] band_st_wdata;
+  logic        band_st_gnt;
+  logic        band_fd_req;
+  logic [9:0]  band_fd_addr;
+  logic        band_fd_gnt;
+  logic        band_fd_rvalid;
+  logic        band_hs_req;
+  logic [9:0]  band_hs_addr;
+  logic        band_hs_gnt;
+  logic        band_hs_rvalid;
+  logic [63:0] band_rdata;
+
+  // TABLE MEMORY CLIENTS
+  logic         table_sq_req;
+  logic         table_sq_we;
+  logic [5:0]   table_sq_addr;
+  logic [127:0] table_sq_wdata;
+  logic [15:0]  table_sq_wbyte;
+  logic         table_sq_gnt;
+  logic         table_sq_rvalid;
+  logic         table_hs_req;
+  logic         table_hs_we;
+  logic [5:0]   table_hs_addr;
+  logic [127:0] table_hs_wdata;
+  logic [15:0]  table_hs_wbyte;
+  logic         table_hs_gnt;
+  logic         table_hs_rvalid;
+  logic [127:0] table_rdata;
+
+  // SAMPLE STREAM AND SPECTRUM CONTROL
+  logic        in_valid;
+  logic [11:0] in_i;
+  logic [11:0] in_q;
+  logic        settled;
+  logic        ref_valid;
+  logic [15:0] ref_i;
+  logic [15:0] ref_q;
+  logic        spec_start;
+  logic [1:0]  spec_mode;
+  logic [3:0]  spec_span;
+  logic [2:0]  spec_avg_log2;
+  logic        spec_frame_tick;
+  logic        spec_done;
+  logic [9:0]  spec_peak_bin;
+
+  // CAPTURE BUFFER AND DEMODULATOR
+  logic        cap_wr_en;
+  logic        cap_wr_half;
+  logic [9:0]  cap_wr_addr;
+  logic [63:0] cap_wr_data;
+  logic        dem_start;
+  logic        dem_half;
+  logic        dem_mod8;
+  logic        dem_rd_en;
+  logic [9:0]  dem_rd_addr;
+  logic [63:0] dem_rd_data;
+  logic        dem_done;
+  logic [31:0] dem_err_sum;
+  logic [31:0] dem_sig_sum;
+  logic        dem_locked;
+
+  // UNITS
+
+  // BAND SPECTRUM MEMORY
+  logic [1:0]  band_ram_en;
+  logic        band_ram_we;
+  logic [8:0]  band_ram_addr;
+  logic [63:0] band_ram_wdata;
+  logic [63:0] band_ram0_rdata;
+  logic [63:0] band_ram1_rdata;
+
+  tps_band_arbiter u_band_arbiter (
+    .clk        (clk_core),
+    .rst_n      (rst_core_sync_n),
+    .st_req     (band_st_req),
+    .st_addr    (band_st_addr),
+    .st_wdata   (band_st_wdata),
+    .st_gnt     (band_st_gnt),
+    .fd_req     (band_fd_req),
+    .fd_addr    (band_fd_addr),
+    .fd_gnt     (band_fd_gnt),
+    .fd_rvalid  (band_fd_rvalid),
+    .hs_req     (band_hs_req),
+    .hs_addr    (band_hs_addr),
+    .hs_gnt     (band_hs_gnt),
+    .hs_rvalid  (band_hs_rvalid),
+    .rdata      (band_rdata),
+    .ram_en     (band_ram_en),
+    .ram_we     (band_ram_we),
+    .ram_addr   (band_ram_addr),
+    .ram_wdata  (band_ram_wdata),
+    .ram0_rdata (band_ram0_rdata),
+    .ram1_rdata (band_ram1_rdata)
+  );
+
+  tps_sram_1p512x64 u_band_ram0 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (band_ram_en[0]),
+    .we    (band_ram_we),
+    .addr  (band_ram_addr),
+    .wdata (band_ram_wdata),
+    .rdata (band_ram0_rdata)
+  );
+
+  tps_sram_1p512x64 u_band_ram1 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (band_ram_en[1]),
+    .we    (band_ram_we),
+    .addr  (band_ram_addr),
+    .wdata (band_ram_wdata),
+    .rdata (band_ram1_rdata)
+  );
+
+  // TRANSPONDER TABLE MEMORY
+  logic         table_ram_en;
+  logic         table_ram_we;
+  logic [5:0]   table_ram_addr;
+  logic [127:0] table_ram_wdata;
+  logic [15:0]  table_ram_wbyte;
+  logic [63:0]  table_ram0_rdata;
+  logic [63:0]  table_ram1_rdata;
+
+  tps_table_arbiter u_table_arbiter (
+    .clk        (clk_core),
+    .rst_n      (rst_core_sync_n),
+    .sq_req     (table_sq_req),
+    .sq_we      (table_sq_we),
+    .sq_addr    (table_sq_addr),
+    .sq_wdata   (table_sq_wdata),
+    .sq_wbyte   (table_sq_wbyte),
+    .sq_gnt     (table_sq_gnt),
+    .sq_rvalid  (table_sq_rvalid),
+    .hs_req     (table_hs_req),
+    .hs_we      (table_hs_we),
+    .hs_addr    (table_hs_addr),
+    .hs_wdata   (table_hs_wdata),
+    .hs_wbyte   (table_hs_wbyte),
+    .hs_gnt     (table_hs_gnt),
+    .hs_rvalid  (table_hs_rvalid),
+    .rdata      (table_rdata),
+    .ram_en     (table_ram_en),
+    .ram_we     (table_ram_we),
+    .ram_addr   (table_ram_addr),
+    .ram_wdata  (table_ram_wdata),
+    .ram_wbyte  (table_ram_wbyte),
+    .ram0_rdata (table_ram0_rdata),
+    .ram1_rdata (table_ram1_rdata)
+  );
+
+  tps_sram_1p64x64 u_table_ram0 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (table_ram_en),
+    .we    (table_ram_we),
+    .addr  (table_ram_addr),
+    .wdata (table_ram_wdata[63:0]),
+    .wbyte (table_ram_wbyte[7:0]),
+    .rdata (table_ram0_rdata)
+  );
+
+  tps_sram_1p64x64 u_table_ram1 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (table_ram_en),
+    .we    (table_ram_we),
+    .addr  (table_ram_addr),
+    .wdata (table_ram_wdata[127:64]),
+    .wbyte (table_ram_wbyte[15:8]),
+    .rdata (table_ram1_rdata)
+  );
+
+  // CAPTURE BUFFER, HALF 0 IN RAM0 AND RAM1, HALF 1 IN RAM2 AND RAM3
+  logic [3:0]       capture_ram_en;
+  logic [3:0]       capture_ram_we;
+  logic [3:0][8:0]  capture_ram_addr;
+  logic [63:0]      capture_ram_wdata;
+  logic [3:0][63:0] capture_ram_rdata;
+
+  tps_capture_switch u_capture_switch (
+    .clk         (clk_core),
+    .cap_wr_en   (cap_wr_en),
+    .cap_wr_half (cap_wr_half),
+    .cap_wr_addr (cap_wr_addr),
+    .cap_wr_data (cap_wr_data),
+    .dem_rd_en   (dem_rd_en),
+    .dem_half    (dem_half),
+    .dem_rd_addr (dem_rd_addr),
+    .dem_rd_data (dem_rd_data),
+    .ram_en      (capture_ram_en),
+    .ram_we      (capture_ram_we),
+    .ram_addr    (capture_ram_addr),
+    .ram_wdata   (capture_ram_wdata),
+    .ram_rdata   (capture_ram_rdata)
+  );
+
+  tps_sram_1p512x64 u_capture_ram0 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (capture_ram_en[0]),
+    .we    (capture_ram_we[0]),
+    .addr  (capture_ram_addr[0]),
+    .wdata (capture_ram_wdata),
+    .rdata (capture_ram_rdata[0])
+  );
+
+  tps_sram_1p512x64 u_capture_ram1 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (capture_ram_en[1]),
+    .we    (capture_ram_we[1]),
+    .addr  (capture_ram_addr[1]),
+    .wdata (capture_ram_wdata),
+    .rdata (capture_ram_rdata[1])
+  );
+
+  tps_sram_1p512x64 u_capture_ram2 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (capture_ram_en[2]),
+    .we    (capture_ram_we[2]),
+    .addr  (capture_ram_addr[2]),
+    .wdata (capture_ram_wdata),
+    .rdata (capture_ram_rdata[2])
+  );
+
+  tps_sram_1p512x64 u_capture_ram3 (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .en    (capture_ram_en[3]),
+    .we    (capture_ram_we[3]),
+    .addr  (capture_ram_addr[3]),
+    .wdata (capture_ram_wdata),
+    .rdata (capture_ram_rdata[3])
+  );
+
+endmodule
