@@ -161,6 +161,110 @@ module tpscan (
 
   // UNITS
 
+  // SPECTRUM ENGINE
+  logic        win_take;
+  logic        win_valid;
+  logic [9:0]  win_index;
+  logic [15:0] win_i;
+  logic [15:0] win_q;
+  logic        fft_valid;
+  logic [8:0]  fft_bin;
+  logic [15:0] fft_re0;
+  logic [15:0] fft_im0;
+  logic [15:0] fft_re1;
+  logic [15:0] fft_im1;
+  logic        fft_first;
+  logic        fft_final;
+  logic        fft_last;
+  logic        avg_rd_en;
+  logic [9:0]  avg_rd_bin;
+  logic [31:0] avg_rd_data;
+  logic        avg_ready;
+  logic        stitch_done;
+
+  tps_window u_window (
+    .clk        (clk_fft),
+    .rst_n      (rst_core_sync_n),
+    .spec_start (spec_start),
+    .spec_mode  (spec_mode),
+    .in_valid   (in_valid),
+    .in_i       (in_i),
+    .in_q       (in_q),
+    .settled    (settled),
+    .ref_valid  (ref_valid),
+    .ref_i      (ref_i),
+    .ref_q      (ref_q),
+    .win_take   (win_take),
+    .win_valid  (win_valid),
+    .win_index  (win_index),
+    .win_i      (win_i),
+    .win_q      (win_q)
+  );
+
+  tps_fft u_fft (
+    .clk           (clk_fft),
+    .rst_n         (rst_core_sync_n),
+    .spec_start    (spec_start),
+    .spec_mode     (spec_mode),
+    .spec_avg_log2 (spec_avg_log2),
+    .win_take      (win_take),
+    .win_valid     (win_valid),
+    .win_index     (win_index),
+    .win_i         (win_i),
+    .win_q         (win_q),
+    .fft_valid     (fft_valid),
+    .fft_bin       (fft_bin),
+    .fft_re0       (fft_re0),
+    .fft_im0       (fft_im0),
+    .fft_re1       (fft_re1),
+    .fft_im1       (fft_im1),
+    .fft_first     (fft_first),
+    .fft_final     (fft_final),
+    .fft_last      (fft_last)
+  );
+
+  tps_power u_power (
+    .clk             (clk_fft),
+    .rst_n           (rst_core_sync_n),
+    .spec_start      (spec_start),
+    .spec_mode       (spec_mode),
+    .fft_valid       (fft_valid),
+    .fft_bin         (fft_bin),
+    .fft_re0         (fft_re0),
+    .fft_im0         (fft_im0),
+    .fft_re1         (fft_re1),
+    .fft_im1         (fft_im1),
+    .fft_first       (fft_first),
+    .fft_final       (fft_final),
+    .fft_last        (fft_last),
+    .avg_rd_en       (avg_rd_en),
+    .avg_rd_bin      (avg_rd_bin),
+    .avg_rd_data     (avg_rd_data),
+    .avg_ready       (avg_ready),
+    .stitch_done     (stitch_done),
+    .spec_frame_tick (spec_frame_tick),
+    .spec_done       (spec_done),
+    .spec_peak_bin   (spec_peak_bin)
+  );
+
+  tps_stitch u_stitch (
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .spec_start    (spec_start),
+    .spec_span     (spec_span),
+    .spec_avg_log2 (spec_avg_log2),
+    .avg_ready     (avg_ready),
+    .avg_rd_en     (avg_rd_en),
+    .avg_rd_bin    (avg_rd_bin),
+    .avg_rd_data   (avg_rd_data),
+    .band_st_req   (band_st_req),
+    .band_st_addr  (band_st_addr),
+    .band_st_wdata (band_st_wdata),
+    .band_st_gnt   (band_st_gnt),
+    .stitch_done   (stitch_done)
+  );
+
+
   // BAND SPECTRUM MEMORY
   logic [1:0]  band_ram_en;
   logic        band_ram_we;

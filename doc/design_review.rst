@@ -1,0 +1,193 @@
+tpscan design review
+====================
+
+The plan was checked against the requirements by working concrete cases through it: budgets recomputed, sizes
+compared with the floorplan, and the hazards of resets and crossings followed cycle by cycle. Each row below is a
+fault that a failing case showed, with its fix, or the reason why there is none, and the test or run that covers it.
+DR1 to DR16 come from the first review of the plan and R2-1 to R2-6 from a second one.
+
+In the status column, "written" means that the test or script exists in the repository and has not yet passed on the
+complete RTL, and "planned" means that it does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - DR1
+     - A half of 2,048 samples at 2 samples per symbol gives at most 1,021 equalized symbols, fewer when the true
+       rate is below the estimate. At 3% above the estimate a pass needs 2,109 interpolated samples, past its budget.
+     - serious
+     - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
+       1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
+     - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test
+     - written
+   * - DR2
+     - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
+       outside the pull-in of both loops.
+     - serious
+     - Finder edges interpolated to 1/16 bin. Below REFINE_CFG a refinement block goes through the idle FFT, as
+       ``|x|^2`` for the rate and as x^M for the carrier. The specification states the accuracies and pull-in ranges.
+     - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test. A case at the threshold with the
+       worst stated errors is planned.
+     - written, threshold case planned
+   * - DR3
+     - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
+       20 kHz residual, half a symbol at 0.05% rate error), so the re-lock transient lands in the MER sums.
+     - serious
+     - 64 symbols of lead-in, not summed, at the start of the measure pass.
+     - bench offset
+     - written
+   * - DR4
+     - With span tuning only, a 45 MBd carrier (plus or minus 30.4 MHz) centred 30 MHz from a span centre reaches
+       10 MHz past the sub-band.
+     - serious
+     - MEASURE tunes the channelizer to the entry's centre and waits the settling time. The NCO removes only the
+       residual.
+     - bench edge45
+     - written
+   * - DR5
+     - The frame arithmetic left out the 512 read cycles of stage 10 (11 x 512 = 5,632).
+     - minor
+     - The next frame's first half is written behind stage 10's in-order reads, 5,120 cycles plus turnaround.
+       Frames start at multiples of 1,024 samples, which gives 6,144 cycles at full rate.
+     - bench workload frame_cycles at most 6,300; spectrum unit test
+     - written
+   * - DR6
+     - Toggle crossings make false events after a reset of one domain. A core reset returns the toggle to 0 and the
+       fabric sees an edge, and a fabric reset clears the edge reference while the core's toggle stays at 1.
+     - serious
+     - Four-phase handshakes for command, events and reads. Each side returns to idle on its own reset, and a receiver
+       ignores requests while the sender is in reset and for the synchroniser depth after either reset.
+     - bench reset_core, reset_fab and reset_both; host unit test
+     - written
+   * - DR7
+     - A configuration write right after START changes bits while the core samples them (a 20 to 28.7 ns window
+       against sampling at 17.4 to 26.1 ns), and a second START resamples in mid-run.
+     - serious
+     - Busy bit in the fabric domain, set by the command and cleared by its completion. COMMAND, configuration and
+       TABLE writes get ERROR while it is set.
+     - bench busy
+     - written
+   * - DR8
+     - Scan stitched per placement gives revision B other scan connections than revision A, which the logic
+       comparison between them forbids.
+     - serious
+     - Chains stitched once, in revision A. The stitched netlist is frozen and revision B keeps the chain order.
+     - revision B sign-off with a frozen table and equivalence to revision A; scan shift simulation on both
+     - planned
+   * - DR9
+     - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
+       on the held data register the data is zero or metastable.
+     - serious
+     - The held data register has no reset and is still scanned. A read whose acknowledge crossed before the core
+       reset was seen ends OKAY with the data from before the reset, and later reads get ERROR.
+     - bench reset_core (core reset in every cycle of a TABLE read and a SPECTRUM read); host unit test
+     - written
+   * - DR10
+     - The host reads an entry as four words while MEASURE writes it, so the two sums can come from two
+       measurements.
+     - minor
+     - A read of word 0 takes a 128-bit snapshot of both table memories at one address, and MEASURE writes all
+       results of an entry in one write.
+     - bench busy
+     - written
+   * - DR11
+     - The SRAM inputs need 1.0 ns of hold on data and mask and 0.85 ns on address at the slow corner (0.4 and
+       0.34 ns fast). Registers on the macro's own leaf miss by about 0.76 ns on about 780 pins, some 1,500 delay
+       cells in the channels.
+     - serious
+     - SRAM clock pins taken from higher in the tree, about 0.7 ns before their registers at the slow corner. Hold
+       buffers cover only the remaining 0.1 ns on data and mask.
+     - flow runs after clock tree synthesis: hold at both corners, hold buffers in the channels, read margin at the
+       slow corner
+     - planned
+   * - DR12
+     - Each equalizer tap needs four real multipliers at one sample a cycle (about 8,600 cells at 4 taps) and the
+       power unit four squarers, so the planned 34,000 cells are about 40,000.
+     - serious
+     - Estimates corrected. EQ_TAPS is set from the first synthesis, and if the count stays off 34,000 the planned
+       size is corrected, never padded or cut. The outlines follow the frozen netlist.
+     - cell count per unit from the first synthesis, recorded in the run table
+     - planned
+   * - DR13
+     - Sign-off's utilisation figure counts tree and repair buffers, so an outline sized on the netlist reads 51 to
+       52% in revision A and 57 to 58% in revision B.
+     - minor
+     - None. The requirements define revision B by the frozen netlist, so both revisions are sized on the netlist's
+       utilization, and the final layout's figure is reported beside it.
+     - project utilization script on both revisions
+     - written for the outline, revision check planned
+   * - DR14
+     - The cell ceiling of 68,000 in the sign-off limits is not the planned size.
+     - minor
+     - None. The ceiling is twice the estimate, because synthesis settings alone move the count by half. The planned
+       size is kept in the specification.
+     - sign-off size check
+     - runs with the first netlist
+   * - DR15
+     - Columns were drawn 784 um wide for macros of 784.48 um, and column E is 1,005.4 um high.
+     - minor
+     - Columns 785 um wide and heights corrected.
+     - floorplan script; CI floorplan check
+     - script written, CI check planned
+   * - DR16
+     - Sixteen sums of ``|X|^2`` from 16-bit I and Q reach 2^35 and overflow 32-bit words.
+     - minor
+     - Four LSBs of each power dropped before summing.
+     - bench scan run with the full-scale case; model self-test
+     - written
+   * - R2-1
+     - The capture has no channel filter. A 30 MBd carrier (roll-off 0.2) with equal neighbours 36 MHz away keeps a
+       fifth of each neighbour's power in band, so interference is up to 4 dB below the carrier and the MER reports
+       the neighbours while single-carrier tests pass.
+     - serious
+     - Still open. There is no channel filter, and the MER with equal neighbours at 1.2 times the symbol rate is
+       neither specified nor tested. Listed as an open item in the specification.
+     - bench case with equal neighbours at 1.2 times the symbol rate
+     - planned
+   * - R2-2
+     - A core reset during a run leaves busy set, because no completion ever returns. Every later COMMAND and
+       configuration write gets ERROR until a fabric reset.
+     - serious
+     - Fixed. On seeing the core reset, the host clears busy and any command not yet started, and sets
+       IRQ_STATUS.aborted.
+     - bench reset_core
+     - written
+   * - R2-3
+     - A fabric reset alone leaves the old run active under configuration that has just changed. Its completion
+       later clears a new run's busy bit, and its table is read as the new result.
+     - serious
+     - Fixed. The core aborts on ``fab_in_reset`` without a completion, clears every entry's valid bit, and takes a
+       command only when idle.
+     - bench reset_fab
+     - written
+   * - R2-4
+     - Software has no time to set each entry's modulation order between the search and the capture, and a new weak
+       carrier shifts every later entry, so an 8PSK carrier is measured as QPSK.
+     - serious
+     - Fixed. SCAN and MEASURE are separate commands, each with its own completion, and software writes the orders
+       between them.
+     - bench workload (SCAN, order writes, MEASURE)
+     - written
+   * - R2-5
+     - Refinement at 1.8 samples per symbol cannot tell a 1.0 MBd carrier estimated at 1.25 MBd from a true
+       1.25 MBd carrier, the x^8 line of a 146 kHz offset at 1 MBd falls beyond its range, and the in-place
+       transform overwrites the samples that the second transform needs.
+     - serious
+     - Fixed. The refinement block is taken at 4 samples per estimated symbol and refilled before the x^M transform.
+     - bench low_rate
+     - written
+   * - R2-6
+     - An AHB access in the cycles in which the fabric reset synchroniser still holds the slave in reset is lost and
+       answered OKAY, and so is one in mid-traffic during a fabric reset.
+     - serious
+     - Fixed. An address-phase register outside the slave's reset keeps the transfer, ``ahb_hreadyout`` stays low
+       until the reset ends, and the transfer then ends with ERROR.
+     - bench reset_fab (transfer during the reset and in the first cycle after it)
+     - written

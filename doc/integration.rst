@@ -1,0 +1,127 @@
+tpscan integration notes
+========================
+
+tpscan is delivered as a hardened block in two revisions with the same netlist. Revision A uses the full outline
+and goes into the A0 stepping. Revision B is the same block with its east edge moved west, for the B0 stepping, in
+which the user-band stacking upconverter east of it has grown. Both share the west, north and south pin coordinates,
+so the channelizer, the fabric and the clock and reset routing of the top see no difference between them.
+
+Placement in the top
+--------------------
+
+* The south edge abuts the channelizer. Its pins follow the channelizer's port order from west to east, given in the
+  tpscan specification, section "Pins", and that order is frozen at RTL freeze. The samples and tune word connect by
+  abutment or a short straight channel, with no buffering in the top.
+* The AHB-Lite pins sit at the west end of the south edge, where the fabric arrives. The interconnect decodes
+  ``ahb_hsel`` for a 64 KB window, and HBURST, HPROT and HMASTLOCK are not ports. ``ahb_hready`` is the bus HREADY.
+* ``irq`` is on the west edge near the south-west corner. It is a level, active high, from a ``clk_fab`` register.
+* Clocks, resets, scan and test pins are on the north edge, in the two corridors between the macro columns.
+* The east edge has no pins, and no north or south pin lies in the east tenth of either revision.
+* The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply stripes. The top may route over the block
+  only on TopMetal2.
+
+Port timing
+-----------
+
+The port budgets are those of the tpscan interface description, section "Ports". They count from the mean clock
+arrival at the block's port registers, which the Liberty model gives as the clock latency of each arc. The block was
+closed with these drivers and loads at its pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - driver
+     - load
+   * - ``smp_*``, ``tune_*``
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``ahb_*``, ``irq``
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - clocks, resets, scan and test
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+The channelizer's output delay on the samples and its input delay on the tune word must fit the block's budgets with
+the uncertainty of ``clk_core``. At the AHB pins the top must cover the route across the die within the 10 ns on each
+side. A core-backed AHB access waits with ``ahb_hreadyout`` low while the core answers, and a SPECTRUM read during a
+SCAN can wait for as long as the finder holds the band memory. Software that must not stall the fabric reads TABLE
+and SPECTRUM while STATUS.busy is 0.
+
+Clocks and resets
+-----------------
+
+* ``clk_core`` (115 MHz) and ``clk_fab`` (50 MHz) are asynchronous. Every path between them inside the block is
+  bounded by one core period, and the top relates the two clocks in no other way.
+* In scan shift both clocks run at 25 MHz, and ``scan_en`` opens the block's clock gates.
+* ``rst_core_n`` and ``rst_fab_n`` are raw asynchronous resets, active low. The block synchronises each on its own
+  clock, so the top needs no reset synchroniser for it. The minimum lengths are given in the specification, section
+  "Resets". With ``test_mode`` high the synchronisers pass the reset pins straight through.
+* Each domain can be reset alone. The behaviour at the ports is given in the tpscan interface description, section
+  "Resets".
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the ``clk_fab`` flops and chains 1 to 7 the
+``clk_core`` flops. ``scan_en`` is the shift enable and ``test_mode`` is held high for the whole test. The chain order
+and lengths are part of the pin list of each revision. Revision B keeps revision A's order.
+
+Power
+-----
+
+The block's VDD and VSS pins are its TopMetal1 vertical stripes, which run over the whole block, SRAMs included. The
+top feeds them from TopMetal2 straps that cross the stripes, with vias at each crossing and no other connection. The
+strap pitch that the top must provide is to be fixed with the power grid.
+
+The block holds its static IR drop within 3% of the supply on each rail, measured from its TopMetal1 pins. The top's
+own drop from the bumps to those pins adds to it, so the chip's budget must leave the block its 3%.
+
+Hand-off views
+--------------
+
+Each revision is delivered with the views below, built from a clean checkout by the repository's Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout with fill
+   * - abstract LEF
+     - outline, pins with their layers and coordinates, obstructions up to TopMetal1
+   * - Liberty timing model
+     - one file per corner (slow and fast), each written in a session with only that corner loaded, from a
+       constraint set without driving cells, so that the clock-to-output figures belong to their own corner
+   * - pin list
+     - every pin with edge, layer and coordinates, and the scan chain order
+   * - netlist
+     - the final Verilog netlist
+   * - SPEF
+     - parasitics at the slow and fast corners
+   * - SDC
+     - the functional and shift constraints as signed off
+
+The north, south and west pin coordinates of the two revisions compare identical, and revision B's netlist is
+proved equivalent to revision A's.
+
+Revision B
+----------
+
+* The east edge moves west until the frozen netlist sits at 55% utilization. The height is unchanged.
+* The west, north and south pins keep their coordinates, and every macro keeps its place.
+* RTL and logic are unchanged. Placement and routing are redone in the narrower east strip.
+* Every other target is the same as for revision A.
+
+Caveats
+-------
+
+* Until the first synthesis the outline and the cell count are planned values, given in the specification, section
+  "Floorplan".
+* The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
+  -55 C instead of -40 C.
+* The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.

@@ -1,0 +1,674 @@
+tpscan specification
+====================
+
+tpscan is the installer transponder scanner and MER meter of an LNB digital channel-stacking switch. It sits beside
+the channelizer, which hands it one complex sub-band of 100 Msps and takes a tune word back. With it, an installer
+scans the IF band from 950 to 2150 MHz, sees the band spectrum and the table of carriers found, and reads the MER of
+each carrier while pointing the dish. The block is one flat design in IHP SG13G2 with twelve SRAMs, clocked at
+115 MHz, and it is built twice: revision A on the full outline and revision B on an outline narrowed from the east.
+
+What software and the channelizer see at the ports and registers is specified in the tpscan interface description.
+This document gives the arithmetic, the internal budgets, the clocks and resets, and the floorplan.
+
+Design
+------
+
+Data flow
+~~~~~~~~~
+
+Samples enter through the intake, which registers the pins, makes the tune strobes and counts the settling time
+after each one. A SCAN steps the channelizer across up to 16 spans of 75 MHz. For each span the window and FFT
+transform frames of 1,024 samples, the power unit averages 2^n frames, and the stitch turns the central 768 FFT bins
+into 256 log-power band bins in the band memory. The finder then smooths the band spectrum, finds the carriers
+against the noise floor and writes the transponder table.
+
+A MEASURE visits the valid entries in turn. The sequencer tunes the channelizer to the entry's centre, the capture
+mixes away any residual offset, decimates and resamples the carrier to 1.8 samples per estimated symbol and writes
+2,048 samples into one half of a ping-pong buffer. The demodulator reads that half twice, once to acquire and once
+to measure, while the other half fills for the next entry. Entries below the refinement threshold first pass a
+refinement block through the idle FFT, which corrects their symbol rate and centre before the half is filled.
+
+The sequencer owns the phases, the clock-gate enables and the table writes of the results. The host holds the
+registers in the fabric domain and reaches the memories through handshakes.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 18 16
+
+   * - unit
+     - modules
+     - clock
+     - planned cells
+   * - intake
+     - ``tps_intake``
+     - ``clk_core``
+     - 600
+   * - window
+     - ``tps_window``
+     - ``clk_fft``
+     - 1,500
+   * - FFT
+     - ``tps_fft``
+     - ``clk_fft``
+     - 7,000
+   * - power
+     - ``tps_power``
+     - ``clk_fft``
+     - 2,200
+   * - stitch
+     - ``tps_stitch``
+     - ``clk_core``
+     - 1,200
+   * - finder
+     - ``tps_finder``
+     - ``clk_core``
+     - 2,500
+   * - capture
+     - ``tps_capture``
+     - ``clk_capture``
+     - 6,500
+   * - demodulator
+     - ``tps_demod``, ``tps_gardner``, ``tps_equalizer``, ``tps_cordic``, ``tps_carrier``, ``tps_mer``
+     - ``clk_demod``
+     - 15,000
+   * - sequencer
+     - ``tps_sequencer``
+     - ``clk_core``
+     - 800
+   * - host
+     - ``tps_host``, ``tps_ahb_slave``, ``tps_registers``
+     - ``clk_fab``, ``clk_core``
+     - 2,200
+   * - memory access
+     - ``tps_band_arbiter``, ``tps_table_arbiter``, ``tps_capture_switch`` (top level)
+     - ``clk_core``, ``clk_capture``
+     - included in the units
+
+The estimates add up to about 40,000 cells with four equalizer taps, because each tap needs four real multipliers at
+one sample a cycle (the equalizer alone is about 8,600). The tap count ``EQ_TAPS`` in ``tps_pkg`` is the sizing
+parameter. It is 4 in the plan, may be set from 3 to 6 after the first synthesis to bring the count nearest 34,000,
+and does not change the throughput. If the count stays off 34,000 at the best setting, the planned size is corrected
+to the measured one, and the design is neither padded nor cut.
+
+Frequency plan
+--------------
+
+The sub-band is complex at 100 Msps nominal. The tune word is unsigned 24 bits with an LSB of 1/4096 MHz
+(244.140625 Hz).
+
+* Span k (0 to 15) is centred at 987.5 + 75 k MHz, tune word 4,044,800 + 307,200 k. The spans cover 950 to
+  2150 MHz without a gap.
+* An FFT bin is 100/1024 MHz (97.656 kHz, 400 tune LSBs). A band bin groups three FFT bins, 292.97 kHz or 1,200
+  tune LSBs, and a span gives 256 band bins (75 MHz) from the central 768 FFT bins.
+* Band bin b (0 to 4,095) is centred at tune word 3,891,600 + 1,200 b, so the band runs from 949.95 to 2149.95 MHz.
+* The used 75 MHz lie within plus or minus 37.5 MHz of the tune frequency, inside the passband that the channelizer
+  keeps flat (plus or minus 40 MHz in the reference model).
+* After each strobe the block waits SETTLE ``clk_core`` cycles (reset value 1,024, or 8.9 us) before it uses
+  samples. Software sets it to the channelizer's settling time.
+
+Number formats
+--------------
+
+The arithmetic below is exact. The reference model and the RTL agree on it bit for bit, and the testbench compares
+band bins and finder results exactly. Rounding is half away from zero, ``>>>`` is an arithmetic shift, and sat16
+saturates to a signed 16-bit value.
+
+Window
+~~~~~~
+
+The window is a Hann window from a quarter-wave table ``T[k] = round(32768 cos(2 pi k / 1024))``, k = 0 to 256.
+With ``s(n) = T[n]`` for n up to 256, ``-T[512 - n]`` for 256 < n <= 512, ``-T[n - 512]`` for 512 < n <= 768 and
+``T[1024 - n]`` above 768, the coefficient is ``c[n] = min(65535, 32768 - s(n))``. A 12-bit sample x at index n of
+its frame becomes ``w = (x c[n] + 2048) >>> 12``, a signed 16-bit value.
+
+FFT
+~~~
+
+The transform is a 1,024-point radix-2 decimation in frequency on 16-bit complex values, scaled by 1/2 in every
+stage. In stage s (1 to 10), h = 512 >> (s - 1). For every p with ``(p & h) == 0``, with ``a = x[p]``,
+``b = x[p + h]``, ``j = p mod h`` and ``t = j (512 / h)``:
+
+* ``Wc = round(32767 cos(2 pi t / 1024))`` and ``Ws = round(32767 sin(2 pi t / 1024))``
+* ``x[p] = (a + b + 1) >>> 1`` on each real component
+* ``d = a - b`` (17 bits), ``re = d.re Wc + d.im Ws``, ``im = d.im Wc - d.re Ws``
+* ``x[p + h] = sat16((re + 32768) >>> 16) + j sat16((im + 32768) >>> 16)``
+
+After stage 10, bin k is at index bitrev10(k).
+
+Power and averaging
+~~~~~~~~~~~~~~~~~~~
+
+``P[k] = (X.re^2 + X.im^2) >> 4`` is 28 bits. Over F = 2^n frames (n = avg_log2, 0 to 4) the averaging memory holds
+``A[k]``, the 32-bit sum of P. The four dropped bits keep 16 full-scale frames inside 32 bits (16 x 2^28 = 2^32).
+
+Stitch
+~~~~~~
+
+Band bin j (0 to 255) of span k takes the shifted bins m = 128 + 3j, 129 + 3j and 130 + 3j, which are FFT bins
+``(m + 512) mod 1024``. With ``S = (A + A + A) >> n`` over those three bins, the band bin is ``L = 0`` for S = 0,
+else ``L = 256 e + f``, where e = floor(log2 S) and f is the 8 bits below the leading one (zero-filled when e < 8).
+L is log2 power in Q8.8, so 256 is 3.01 dB.
+
+Global band bin b = 256 k + j is stored in band memory word ``b >> 2``, bits [16 lane + 15 : 16 lane] with
+lane = b & 3. Word address bit 9 selects ``u_band_ram1``, so bins 0 to 2,047 lie in ``u_band_ram0``.
+
+Finder
+~~~~~~
+
+The finder works over the scanned range b0 = 256 first to b1 = 256 last + 255. Outside the range a value replicates
+the edge bin, for p and for s alike.
+
+1. Smoothing: ``s[b] = (p[b - 1] + 2 p[b] + p[b + 1] + 2) >> 2``.
+2. Floor: the minimum over blocks of 16 bins, aligned to b0, of (sum of s in the block) >> 4.
+3. Runs: maximal runs of consecutive bins with ``s[b] > floor + threshold``. Runs shorter than min_width bins are
+   dropped.
+4. Edges of each run: peak is the largest s in the run and ``half = peak - 256`` (3 dB). bl is the first bin of the
+   run with ``s >= half`` and br the last.
+
+   * Left: ``num = half - s[bl - 1]`` (0 when negative), ``den = s[bl] - s[bl - 1]``. edge_l is ``16 bl`` when
+     den <= 0, else ``16 (bl - 1) + clamp(floor(16 num / den), 0, 16)``.
+   * Right: ``num = s[br] - half``, ``den = s[br] - s[br + 1]``. edge_r is ``16 br`` when den <= 0, else
+     ``16 br + clamp(floor(16 num / den), 0, 16)``.
+
+5. Results: ``centre16 = (edge_l + edge_r) >> 1``, ``bw16 = edge_r - edge_l`` and
+   ``rate_kbd = (bw16 x 18750) >> 10``. An entry is written only for 1,000 <= rate_kbd <= 45,000, with centre tune
+   word 3,891,600 + 75 centre16, in order of rising frequency, and at most 64 entries.
+
+One unit of bw16 or centre16 is 1/16 band bin, 18.31 kHz. The entry layout is given in the tpscan interface
+description, section "Table entries".
+
+Commands and phases
+-------------------
+
+The sequencer runs one command at a time and keeps the clock gates closed outside the phases that need them.
+
+* SCAN: for each span, strobe, settle, 2^n frames on ``clk_fft``, stitch. Then the carrier search rewrites the table.
+* MEASURE: for each selected entry, strobe to its centre, settle, refinement if its rate is below REFINE_CFG (capture
+  and FFT), fill a buffer half (capture), demodulate (demodulator), and one write of the results. The next entry's
+  retune and fill overlap the current demodulation, and the demodulator never reads the half being written.
+
+The two commands are separate so that software can write each entry's modulation order between them. A SCAN of 16
+spans at 16 frames takes about 16 x (1,024 + 16 x 5,888 + 5,000) cycles, or 14 ms, at the nominal sample rate.
+
+Spectrum frame budget
+~~~~~~~~~~~~~~~~~~~~~
+
+One frame must complete every 6,300 cycles at most. The FFT does one butterfly a cycle, so a stage takes 512 cycles.
+
+* Stage 1 reads x[n] from memory while x[n + 512] arrives from the window, so it overlaps the arrival of the frame's
+  second half.
+* Stages 2 to 9 take 8 x 512 = 4,096 cycles.
+* Stage 10 reads in address order and feeds the power unit directly. The next frame's first half is written on port B
+  behind its reads, never at the address being read.
+
+That is 10 x 512 = 5,120 cycles plus at most 20 cycles of turnaround per stage, 5,320 in all at one sample a cycle.
+At 100 Msps, stages 1 and 10 wait for the input (589 cycles each), which gives about 5,480.
+
+Frames start only at multiples of 512 samples counted from the span's first sample (the tpscan interface
+description, section "Frames of a span"), so that a periodic test stream gives exact band bins. Stage 10 begins about
+4,700 cycles after a frame's first sample, so with a sample every cycle the next frame starts at sample 5,632 and the
+interval is about 5,632 cycles. At 100 Msps the next multiple of 512 lies at most 512 samples (589 cycles) after the
+engine is ready, which keeps the interval under 6,300. The bench reports the longest interval of its full-rate
+workload as ``FIGURE frame_cycles``, from STAT_FRAME.
+
+Capture
+-------
+
+In a MEASURE the channelizer is tuned to the entry's centre, so the capture NCO removes only the residual offset
+found by refinement, and a wide carrier near a span edge is not cut off. The capture chain is an NCO mixer, a CIC
+decimator by 2^n, a fractional resampler to 1.8 samples per estimated symbol and a power-of-two gain that puts the
+carrier's RMS between 4,096 and 8,192. Two samples of 16-bit I and Q make one 64-bit word (bits [15:0] I0, [31:16]
+Q0, [47:32] I1, [63:48] Q1). A half holds 2,048 samples in two macros, the second selected by word address bit 9.
+The bit-accurate capture model in the repository gives the chain's exact arithmetic.
+
+A half spans 2,048 / 1.8 = 1,138 estimated symbols. Filling it takes 2,048 / (1.8 R) us, or 130,844 / R cycles at a
+symbol rate of R MBd, so the fill sets the pace below about 31 MBd and the demodulator's 4,200 cycles above it.
+
+The capture has no channel filter. The part of a neighbouring carrier that lies inside the stored band, or folds
+into it at decimation, stays in the samples and lowers the measured MER. The MER with equal neighbours spaced at 1.2
+times the symbol rate is not specified yet, and this stays an open item.
+
+Refinement
+~~~~~~~~~~
+
+Entries whose rate is below REFINE_CFG (8,000 kBd by default) are refined before their half is filled.
+
+1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est) and sends ``|x|^2`` to the idle
+   FFT (``ref_i`` = ``|x|^2``, ``ref_q`` = 0, no window). The FFT searches natural bins 160 to 352 for the largest
+   power. The symbol-rate line at bin k gives ``R = R_est k / 256``.
+2. The capture then fills a second block of 1,024 samples of x^M (M = 4 for QPSK, 8 for 8PSK). It cannot reuse the
+   first block, because the in-place transform has overwritten it. The largest bin over all bins, taken as signed
+   k (k - 1024 above 511), gives the offset ``k x 4 R_est / (1024 M)``.
+3. The sequencer corrects the resampler and the NCO and keeps the corrected centre and rate for the entry's result
+   write.
+
+Four samples per symbol keep the ``|x|^2`` line below the Nyquist frequency for any rate up to twice the
+estimate, so a high and a low estimate never alias onto one bin. Because 4 R_est must not exceed the 100 Msps
+input, REFINE_CFG above 25,000 kBd gives undefined results.
+
+Demodulator
+-----------
+
+The demodulator is shared by all entries. Gardner timing recovery with a cubic Farrow interpolator produces two
+interpolated samples per symbol, one a cycle. A T/2 complex equalizer of ``EQ_TAPS`` taps adapts by CMA toward
+CMA_RADIUS and then by decision-directed LMS. A pipelined CORDIC outside the carrier loop turns each equalizer output
+into magnitude and a 16-bit angle. The error energy and signal energy are summed with the same scaling for MER.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The carrier loop's recurrence is two cycles, one symbol at two samples per symbol, and it works in the phase
+domain. In cycle 1 the derotator forms psi = phi - theta, the top bits of psi are the decision (4 or 8 sectors)
+and the remaining low bits are the phase error. In cycle 2 the loop filter (power-of-two proportional and integral
+gains from LOOP_CFG) updates the phase accumulator theta. Each cycle holds about two 16-bit adders, so the loop meets
+8.695 ns at the slow corner with about 4 ns of logic. The Cartesian error ``e = x - A exp(j (theta + decision
+angle))`` comes from a small sine table outside the recurrence and drives both the delayed LMS update and the MER
+sums, because ``|e|`` equals the error in the derotated frame.
+
+Passes and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass ends after a fixed count of interpolated samples, never at the end of the buffer.
+
+* Acquire: 1,856 interpolated samples (928 symbols), CMA first and then decision-directed LMS.
+* Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
+  (64 symbols) that are not summed while both loops settle, then sums over exactly 2,048 interpolated samples
+  (1,024 symbols).
+
+That is 1,856 + 128 + 2,048 = 4,032 cycles, and 4,032 + 168 <= 4,200 leaves 84 cycles per pass for pipeline fill,
+drain and hand-over. The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the
+half) out of the sums.
+
+Each summed symbol adds ``(re^2 + im^2) >> 4`` of its error e to the error sum, and the same of its reference
+point ``A exp(j (theta + decision angle))`` to the signal sum. Both sums saturate at 2^32 - 1.
+
+The pass lengths also fix how much symbol-rate error the half absorbs. At a true rate R and an estimate R_est the
+half holds 2,048 R / (1.8 R_est) true symbols. The measure pass needs 2,176 interpolated samples, or 1,088 symbols,
+plus about 2 symbols for the interpolator's support. That holds for R / R_est >= 0.958, so a rate 4% below the
+estimate still fits, and a high rate only leaves the end of the half unused.
+
+The bench reports the longest acquire-plus-measure time as ``FIGURE demod_cycles``, from STAT_DEMOD.
+
+Estimate accuracy and pull-in
+-----------------------------
+
+The finder's edges are interpolated to 1/16 band bin, so centre and symbol rate are quantised to 18.31 kHz (0.23% of
+8 MBd). Its real error comes from the shape of the carrier's edge against the three-bin grouping and the smoothing.
+At 1 MBd a carrier is 3.4 band bins wide, and bin-level errors reach about 30% in rate and 146 kHz in centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - requirement
+     - shown by
+   * - timing loop pull-in
+     - rate error of plus or minus 4% within the acquire pass
+     - bench run rate_err, demodulator unit test
+   * - carrier loop pull-in
+     - residual offset of plus or minus 1% of the symbol rate within the acquire pass
+     - bench run offset, demodulator unit test
+   * - finder, rates at and above REFINE_CFG
+     - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
+       at least 10 dB above the floor
+     - model finder test, bench runs scan and edge45
+   * - refinement, rate
+     - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
+     - bench run low_rate
+   * - refinement, centre
+     - offset within plus or minus 2 R_est / M. Resolution 4 R_est / (1024 M), 977 Hz for QPSK at 1 MBd
+     - bench run low_rate
+
+Both loops must meet their pull-in at MER down to 10 dB. The locked bit is the carrier loop's lock indication as
+defined by the demodulator model.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_fft_ram0``, ``u_fft_ram1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1,024 complex words. The bank is the parity of the address bits, so the two operands of a butterfly are in
+       different banks in every stage. Read on port A, write on port B.
+   * - ``u_avg_ram0``, ``u_avg_ram1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1,024 sums of 32 bits, banked like the FFT output, read-modify-write
+   * - ``u_band_ram0``, ``u_band_ram1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4,096 band bins, four a word
+   * - ``u_table_ram0``, ``u_table_ram1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 entries, word0 in ram0 and word1 in ram1 at the same address, byte enables
+   * - ``u_capture_ram0`` to ``u_capture_ram3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - half 0 in ram0 and ram1, half 1 in ram2 and ram3
+
+Every macro sits behind a wrapper that registers enables, address and data at the macro pins and takes the read data
+straight into a register. A client drives a request in cycle n, the macro acts at the end of cycle n + 1, and the
+read data is valid in cycle n + 3 and holds until the next read on that port. A two-port macro is never read and
+written at one address in the same cycle. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied
+inactive.
+
+The FFT and averaging macros are instantiated inside ``tps_fft`` and ``tps_power``. The band, table and capture
+macros are at the top level. The band and table memories are shared by fixed-priority arbiters, whose grant
+follows the request in the same cycle. The band memory serves the stitch first, then the finder, then the host, and
+the table serves the sequencer and finder before the host. A read returns exactly three cycles after its
+grant.
+
+SRAM timing
+~~~~~~~~~~~
+
+The Liberty views give these figures at a clock slew of 0.11 ns, a data slew of 0.06 ns and 10 fF on each output
+(ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - macro, corner
+     - clock to output
+     - setup ADDR
+     - setup MEN, WEN
+     - hold ADDR
+     - hold DIN, BM
+     - hold MEN, WEN, REN
+   * - 2P 512x32, slow
+     - 6.62
+     - -0.64
+     - 0.41
+     - 0.89
+     - 1.02
+     - 0.45
+   * - 1P 512x64, slow
+     - 6.48
+     - -0.64
+     - 0.41
+     - 0.89
+     - 1.03
+     - 0.45
+   * - 1P 64x64, slow
+     - 5.22
+     - -0.64
+     - 0.41
+     - 0.89
+     - 1.03
+     - 0.45
+   * - 2P 512x32, fast
+     - 2.41
+     - -0.21
+     - 0.18
+     - 0.36
+     - 0.38
+     - 0.21
+   * - 1P 512x64, fast
+     - 2.37
+     - -0.21
+     - 0.18
+     - 0.36
+     - 0.40
+     - 0.21
+   * - 1P 64x64, fast
+     - 1.91
+     - -0.21
+     - 0.18
+     - 0.36
+     - 0.40
+     - 0.21
+
+The read path binds. From the macro's clock pin to its read register, at the slow corner with 5% late derate on the
+clock to output, 0.26 ns uncertainty and a setup of 0.32 ns for ``sg13g2_sdfrbp_1``, the margin in the 8.695 ns
+period is:
+
+* 2P 512x32: 8.695 - 0.26 - 1.05 x 6.62 - 0.32 = 1.16 ns
+* 1P 512x64: 8.695 - 0.26 - 1.05 x 6.48 - 0.32 = 1.31 ns
+* 1P 64x64: 8.695 - 0.26 - 1.05 x 5.22 - 0.32 = 2.63 ns
+
+This leaves no room for logic or a long wire, so every read register is placed at the macro's pin edge.
+
+The inputs need up to 1.03 ns of hold at the slow corner. A pin register clocked from the same leaf as the macro
+gives about 0.95 x 0.34 ns of clock to output, which misses the data and mask hold by 0.76 ns, on about 780 pins. The
+macro clock pins are therefore taken from higher in the tree, about 0.7 ns before their registers' leaves at the slow
+corner and about 0.35 ns at the fast corner. With early derate that recovers about 0.66 ns, so the data and mask pins
+still need about 0.1 ns of hold buffering at the slow corner, the address and control pins need none, and the fast
+corner passes with a few tens of picoseconds. The same offset adds about 0.66 ns to every read margin above and
+costs the write side only 0.7 ns of its more than 7 ns of slack.
+
+The kit has no SRAM view at the standard cells' fast corner (1.32 V, -40 C). The fast-corner analysis uses the SRAM
+views at 1.32 V and -55 C, which are slightly faster and so conservative for hold into the macro but not for hold out
+of it. The read-data register has more than 1 ns of hold margin at that corner.
+
+Clocks and clock gates
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - clock
+     - period
+     - serves
+   * - ``clk_core``
+     - 8.695 ns
+     - intake, stitch, finder, sequencer, host core side, arbiters, band and table memories
+   * - ``clk_fft``
+     - gated ``clk_core``
+     - window, FFT, power and their memories
+   * - ``clk_capture``
+     - gated ``clk_core``
+     - capture and the capture memories
+   * - ``clk_demod``
+     - gated ``clk_core``
+     - demodulator
+   * - ``clk_fab``
+     - 20 ns
+     - AHB slave, registers, interrupt, host fabric side
+
+Each gate is a ``tps_clock_gate`` on ``sg13g2_slgcp_1``, enabled by a sequencer register (``fft_clk_en``,
+``capture_clk_en``, ``demod_clk_en``) and opened by ``scan_en`` in test. The gated clocks are ``clk_core``, so
+signals between them need no synchroniser.
+
+``clk_core`` enters in the corridor between columns M and E and runs as a buffered trunk to a tap in each macro
+channel, each south band and the east strip. Each clock gate sits at its unit's tap, and the tree builder makes the
+leaf trees below the taps. SRAM clock pins hang on the channel tap, above their registers' leaves (section "SRAM
+timing"). ``clk_fab`` enters in the corridor between columns W and M and serves the host only.
+
+Timing targets
+~~~~~~~~~~~~~~
+
+* Corners: slow (1.08 V, 125 C) with 5% OCV for setup and hold, and fast for hold.
+* Functional mode (``scan_en`` and ``test_mode`` low): ``clk_core`` 8.695 ns with 0.26 ns setup uncertainty,
+  ``clk_fab`` 20 ns with 0.5 ns, both with 50 ps for hold.
+* Shift mode (``scan_en`` and ``test_mode`` high): both clocks at 40 ns.
+* The port budgets are given in the tpscan interface description, section "Ports".
+
+Crossings
+~~~~~~~~~
+
+The command (with the configuration, which the core holds in its own registers), the completion event (with
+entry_count and the statistics), and the TABLE and SPECTRUM accesses cross by four-phase request and acknowledge
+handshakes, never by toggles. Their data is held stable from before the request until the acknowledge, so only the
+request and acknowledge pass through ``tps_sync`` (two stages). Each side returns to idle on its own reset. A receiver
+ignores a request while the sender's in-reset flag is set and for the synchroniser depth after either reset ends, so
+a reset of one domain makes no false event and no false start. The host's read data register has no reset, but is
+still scanned, so a read answered just before a core reset returns the data read before it.
+
+Every path between the clocks is bounded by ``set_max_delay`` of one core period (8.695 ns, ignoring clock
+latency) with no hold check.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are asserted asynchronously and released through ``tps_reset_sync`` (two stages) in
+their own domain. In test mode the synchronisers pass the pins straight through. Control state is reset
+asynchronously, so units on gated clocks need no clock edge to reset. Datapath registers may have no reset, because
+the control that qualifies them is reset.
+
+What a reset of one domain alone does at the ports is given in the tpscan interface description, section "Resets".
+In short, a core reset aborts the command, and the fabric side clears busy and any command not yet started and sets
+aborted. A fabric reset returns the registers to their reset values, and the core, which sees it as
+``fab_in_reset``, aborts the command without a completion, clears the valid bit of every entry and only then takes a
+new command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - reset
+     - minimum
+     - reason
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles (34.8 ns)
+     - The fabric must see every core reset to clear busy. The core's in-reset flag lasts from the fall of the pin
+       until the core's synchroniser releases, at least 5 ``clk_core`` cycles or 43.5 ns. At least two ``clk_fab``
+       edges (20 ns apart) fall inside that, so one samples it clear of the synchroniser's setup and hold window.
+       With three cycles the flag could hold a single ``clk_fab`` edge.
+   * - ``rst_fab_n``
+     - 4 ``clk_fab`` cycles (80 ns)
+     - The core must see every fabric reset to abort the run. The fabric's in-reset flag lasts at least 5
+       ``clk_fab`` cycles (100 ns), about 11 ``clk_core`` cycles, far more than the core's synchroniser needs. The
+       length is kept at four cycles, as for the core.
+   * - table clear
+     - 64 ``clk_core`` cycles
+     - Not a reset length but the time after the core sees a fabric reset in which it clears the valid bits, one
+       entry a cycle. Meanwhile a new command and host table accesses wait. The clear prevents an old run's entries,
+       measured under configuration that the reset has changed, from being read as new results.
+
+A reset shorter than these is outside the specification. Both resets together at their minimum lengths release the
+core first, so the table clear runs.
+
+Test
+----
+
+The design is full scan with ``sg13g2_sdfrbp_1`` and eight chains, shifted at 25 MHz on both clocks. Chain 0 holds
+all ``clk_fab`` flops and chains 1 to 7 the ``clk_core`` flops (gated clocks included), balanced, so no chain crosses
+a clock domain and no lockup latch is needed. No chain ends on the first stage of a synchroniser, and every chain
+ends on a flop with a reset, so ``scan_out`` is defined after reset in functional mode. ``scan_in[i]`` feeds
+chain i, which ends at ``scan_out[i]``, and ``scan_en`` is the shift enable. The scan ports are declared in the RTL,
+with the outputs tied low until stitching.
+
+The chains are stitched once, by location after revision A's global placement. The stitched netlist is the frozen
+netlist. Revision B re-places it with the chain order fixed and repairs only the longer shift links, so its logic
+stays equal to revision A's.
+
+Pins
+----
+
+All wide interfaces are on the south edge, in the channelizer's port order from west to east, with bit 0 westmost
+within each bus:
+
+1. AHB-Lite: ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``,
+   ``ahb_haddr[15:0]``, ``ahb_hwdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]`` (90 pins,
+   below column W, where the fabric arrives)
+2. Channelizer: ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``, ``tune_strobe``, ``tune_word[23:0]`` (50 pins,
+   below column M)
+
+This order is frozen at RTL freeze.
+
+* North: ``clk_fab``, ``rst_fab_n`` and chain 0's scan pins in the corridor between columns W and M, and
+  ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode`` and chains 1 to 7 in the corridor between columns M and E
+  (22 pins).
+* West: ``irq``, near the south-west corner beside the host.
+* East: no pins. No north or south pin lies east of 75% of revision A's width.
+* Signals use Metal1 to Metal5 only.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the frozen netlist's cell area (scan stitched, no fill) plus the macro area, over the core area.
+Revision A is sized to 49% at about 2.5:1, and revision B keeps the height and the west, north and south edges and
+moves the east edge west until the same netlist sits at 55%. The final layout's own figure, with tree and repair
+buffers, is reported beside it.
+
+The values below are planned, not measured. The integrator replaces them with the first synthesis and the frozen
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - planned
+     - measured
+   * - standard cells
+     - 34,000
+     - first synthesis
+   * - cell area
+     - 0.700 mm2
+     - first synthesis
+   * - macro area, twelve macros at their LEF sizes
+     - 1.604 mm2
+     - fixed by the LEF
+   * - revision A core at 49%, height 1,370 um
+     - 4.702 mm2, 3,432 um wide
+     - frozen netlist
+   * - revision B core at 55%, height 1,370 um
+     - 4.189 mm2, 3,058 um wide
+     - frozen netlist
+
+The macro area is 4 x 150,650 um2 (2P 512x32) + 6 x 150,102 um2 (1P 512x64) + 2 x 50,489 um2 (1P 64x64). Every
+0.1 mm2 of cell area above the plan widens revision A by 149 um and revision B by 133 um. Because both use the same
+height, the ratio of the widths is 49 / 55 = 0.89, and 75% of A's width always lies west of B's east tenth (from 90%
+of B's width, or 80% of A's), so revision A already obeys revision B's pin rule. Revision B holds every macro only if
+its core stays wider than about 2,660 um, which needs a cell area above about 0.40 mm2.
+
+Columns
+~~~~~~~
+
+Every SRAM has its pins on one long edge, and only Metal5 crosses a macro, so the macros stand in face-to-face pairs.
+Each pair shares a channel of standard-cell rows that holds its pin registers and is open at both ends. The columns
+run from the north edge with 120 um corridors between them for the north pins, the clock trunk and vertical routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 28 26
+
+   * - column (x from west, um)
+     - north pair, channel
+     - south pair, channel
+     - below the column
+   * - W (20 to 805)
+     - avg0 R0 at the north edge, avg1 MX, 160 um
+     - band0 R0 back to back with avg1, band1 MX, 120 um
+     - host and finder, over the AHB pins
+   * - M (925 to 1,710)
+     - fft0 R0 at the north edge, fft1 MX, 200 um (butterfly)
+     - table0 R0, table1 MX, 80 um
+     - intake and window, over the channelizer pins
+   * - E (1,830 to 2,615)
+     - capture0 R0, capture1 MX, 120 um
+     - capture2 R0, capture3 MX, 120 um
+     - capture front end
+   * - east strip (2,700 to the east edge)
+     - demodulator
+     -
+     -
+
+The columns are 785 um wide for macros of 784.48 um, and 1,102, 848 and 1,006 um high, which leaves 268 to 522 um of
+logic above the south edge. No macro faces the south edge, so the south band and its pins stay clear. All macros lie
+inside revision B's outline, so revision B keeps macro and pin placement and narrows only the east strip, from 730 um
+to about 360 um at the planned size.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails along the rows.
+* TopMetal1 vertical stripes over the whole core, which are the block's VDD and VSS pins.
+* Metal5 straps over each SRAM that join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. They are
+  kept few, because Metal5 is the only layer that crosses the macros.
+* TopMetal2 belongs to the top level, whose straps feed the block where they cross the TopMetal1 stripes.
+
+Static IR drop must stay within 3% of the supply on each rail, measured from the TopMetal1 pins. The stripe pitch and
+width, and the TopMetal2 strap pitch that the top provides, are fixed with the power grid.

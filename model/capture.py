@@ -1,0 +1,179 @@
+"""Bit-accurate model of the capture chain: NCO mixer, CIC decimator, resampler, gain and refinement block.
+
+Input is the list of channelizer samples (12-bit I and Q at 100 Msps) that arrive with in_valid after the
+cap_start cycle, in order. Output is the stored half (2,048 samples) or the 1,024 refinement samples.
+"""
+
+import math
+
+import numpy as np
+
+PHASE_BITS = 24
+CIC_WIDTH = 29
+LEVEL_FIRST = 8        # resampler outputs 8..263 set the gain
+LEVEL_LAST = 263
+BLOCK_FIRST = 280      # first stored or refinement sample
+HALF_SAMPLES = 2048
+REFINE_SAMPLES = 1024
+GAIN_MAX = 12
+
+JOB_FILL = 0
+JOB_POWER = 1
+JOB_POWER_M = 2
+
+# Quarter-wave table, sampled half a step off zero
+SINE_QUARTER = [int(math.floor(16383 * math.sin(math.pi / 2 * (k + 0.5) / 256) + 0.5)) for k in range(256)]
+
+
+def wrap(values, bits):
+    values = np.asarray(values, dtype=np.int64) & ((1 << bits) - 1)
+    return np.where(values >= 1 << (bits - 1), values - (1 << bits), values)
+
+
+def sine(phase10):
+    phase10 = np.asarray(phase10, dtype=np.int64) & 1023
+    index = np.where(phase10 & 256, 255 - (phase10 & 255), phase10 & 255)
+    magnitude = np.asarray(SINE_QUARTER, dtype=np.int64)[index]
+    return np.where(phase10 & 512, -magnitude, magnitude)
+
+
+def mix(i, q, nco_step):
+    """Turn sample j by -phase(j), phase(j) = j * nco_step on 24 bits, using the top 10 bits."""
+    count = len(i)
+    phase = (np.arange(count, dtype=np.int64) * (nco_step & 0xFFFFFF)) & 0xFFFFFF
+    top = phase >> 14
+    cosine = sine(top + 256)
+    sine_value = sine(top)
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    mixed_i = (i * cosine + q * sine_value + 8192) >> 14
+    mixed_q = (q * cosine - i * sine_value + 8192) >> 14
+    return mixed_i, mixed_q
+
+
+def cic(x, decim):
+    """Third-order CIC by 2^decim; returns the output scaled to three guard bits above the input."""
+    modulus = 1 << CIC_WIDTH
+    integ1 = np.cumsum(x) % modulus
+    # Each later integrator adds the previous stage's value from before the current sample
+    integ2 = np.concatenate(([0], np.cumsum(integ1)[:-1])) % modulus
+    integ3 = np.concatenate(([0], np.cumsum(integ2)[:-1])) % modulus
+    factor = 1 << decim
+    taken = integ3[factor - 1::factor]
+    diff1 = np.diff(taken, prepend=0) % modulus
+    diff2 = np.diff(diff1, prepend=0) % modulus
+    diff3 = wrap(np.diff(diff2, prepend=0), CIC_WIDTH)
+    if decim == 0:
+        scaled = diff3 << 3
+    elif decim == 1:
+        scaled = diff3
+    else:
+        shift = 3 * decim - 3
+        scaled = (diff3 + (1 << (shift - 1))) >> shift
+    return wrap(scaled, 16)
+
+
+def saturate16(value):
+    return max(-32768, min(32767, value))
+
+
+def catmull_rom(a, b, c, d, mu):
+    """Twice the Catmull-Rom polynomial, Horner steps with an 8-bit mu and floor shifts."""
+    c0 = 2 * b
+    c1 = c - a
+    c2 = 2 * a - 5 * b + 4 * c - d
+    c3 = -a + 3 * b - 3 * c + d
+    t2 = c2 + ((c3 * mu) >> 8)
+    t1 = c1 + ((t2 * mu) >> 8)
+    t0 = c0 + ((t1 * mu) >> 8)
+    return saturate16((t0 + 1) >> 1)
+
+
+def resample(u_i, u_q, step, limit):
+    """Output k sits at input position 1 + k * step / 2^22; returns at most limit outputs."""
+    one = 1 << 22
+    remainder = 4 * one
+    window_i = [0, 0, 0, 0]
+    window_q = [0, 0, 0, 0]
+    out_i = []
+    out_q = []
+    for x_i, x_q in zip(u_i.tolist(), u_q.tolist()):
+        window_i = window_i[1:] + [x_i]
+        window_q = window_q[1:] + [x_q]
+        remainder -= one
+        if remainder < one:
+            mu = (remainder >> 14) & 0xFF
+            out_i.append(catmull_rom(*window_i, mu))
+            out_q.append(catmull_rom(*window_q, mu))
+            remainder += step
+            if len(out_i) == limit:
+                break
+    return out_i, out_q
+
+
+def level_gain(y_i, y_q):
+    """Power-of-two gain that puts the mean power of outputs 8..263 in [2^24, 2^26)."""
+    total = sum(a * a + b * b for a, b in zip(y_i[LEVEL_FIRST:LEVEL_LAST + 1], y_q[LEVEL_FIRST:LEVEL_LAST + 1]))
+    if total == 0:
+        return GAIN_MAX
+    twice = 33 - (total.bit_length() - 1)
+    if twice >= 24:
+        return GAIN_MAX
+    return twice >> 1
+
+
+def apply_gain(value, gain):
+    shift = 12 - gain
+    scaled = value << 12
+    if shift > 0:
+        scaled += 1 << (shift - 1)
+    return saturate16(scaled >> shift)
+
+
+def normalize(re, im):
+    """Shift both parts right until they fit 15 bits."""
+    bits = (re if re >= 0 else ~re) | (im if im >= 0 else ~im)
+    shift = max(0, bits.bit_length() - 14)
+    return re >> shift, im >> shift
+
+
+def power_m(w_i, w_q, squarings):
+    re, im = w_i, w_q
+    for _ in range(squarings):
+        re, im = normalize(re * re - im * im, 2 * re * im)
+    return re, im
+
+
+def capture(samples_i, samples_q, job, decim, step, nco_step, mod8=False):
+    """Returns a dict with the gain, the block (I and Q lists) and, for a fill, the 1,024 memory words."""
+    length = HALF_SAMPLES if job == JOB_FILL else REFINE_SAMPLES
+    mixed_i, mixed_q = mix(samples_i, samples_q, nco_step)
+    u_i = cic(mixed_i, decim)
+    u_q = cic(mixed_q, decim)
+    y_i, y_q = resample(u_i, u_q, step, BLOCK_FIRST + length)
+    if len(y_i) < BLOCK_FIRST + length:
+        raise ValueError(f"input too short: {len(y_i)} resampler outputs")
+    gain = level_gain(y_i, y_q)
+    w_i = [apply_gain(v, gain) for v in y_i[BLOCK_FIRST:BLOCK_FIRST + length]]
+    w_q = [apply_gain(v, gain) for v in y_q[BLOCK_FIRST:BLOCK_FIRST + length]]
+    result = {"gain": gain, "block_i": w_i, "block_q": w_q}
+    if job == JOB_FILL:
+        words = []
+        for k in range(0, length, 2):
+            word = (w_i[k] & 0xFFFF) | (w_q[k] & 0xFFFF) << 16 | (w_i[k + 1] & 0xFFFF) << 32 | (w_q[k + 1] & 0xFFFF) << 48
+            words.append(word)
+        result["words"] = words
+    elif job == JOB_POWER:
+        result["ref_i"] = [min((a * a + b * b) >> 13, 32767) for a, b in zip(w_i, w_q)]
+        result["ref_q"] = [0] * length
+    else:
+        pairs = [power_m(a, b, 3 if mod8 else 2) for a, b in zip(w_i, w_q)]
+        result["ref_i"] = [p[0] for p in pairs]
+        result["ref_q"] = [p[1] for p in pairs]
+    return result
+
+
+def inputs_needed(decim, step, length):
+    """Input samples that certainly cover BLOCK_FIRST + length resampler outputs."""
+    outputs = BLOCK_FIRST + length + 4
+    return int((outputs * step / (1 << 22) + 8) * (1 << decim)) + 64

@@ -1,0 +1,329 @@
+"""Bit-accurate model of the tpscan demodulator (tps_demod and its submodules)."""
+
+import math
+from dataclasses import dataclass, field
+
+# PASS LENGTHS
+ACQUIRE_SAMPLES = 1856          # interpolated samples, CMA then DD-LMS
+CMA_SYMBOLS = 464               # acquire symbols adapted by CMA
+MEASURE_SAMPLES = 2176          # 128 lead-in plus 2,048 summed
+MEASURE_FIRST_SYMBOL = 64
+MEASURE_SYMBOLS = 1024
+
+# TIMING LOOP
+FRAC_BITS = 20
+MU_BITS = 12
+STEP_NOMINAL = 943718           # 0.9 input samples per interpolated sample
+STEP_MIN = 1 << 19
+STEP_MAX = (1 << FRAC_BITS) - 1
+TIMING_LATENCY = 9              # position cycles from a strobe to the first use of its step
+PHASE_SEARCH_CYCLES = 24        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
+
+# EQUALIZER
+TAP_BITS = 24
+TAP_FRACTION = 22
+LMS_SHIFT_BASE = 8
+LMS_DELAY = 10                  # symbols between an error and the filter that first sees its update
+
+# CARRIER LOOP AND ERROR
+THETA_BITS = 24
+CORDIC_ITERATIONS = 12
+CORDIC_ATAN = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(CORDIC_ITERATIONS)]
+LOCK_LIMIT = 3 << 20            # sum of |phase error| in sector units, 1,024 symbols
+
+
+def round_half_away(value):
+    return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
+
+
+SINE_TABLE = [round_half_away(16384 * math.sin(2 * math.pi * i / 512)) for i in range(129)]
+
+# CYCLE SCHEDULE
+START_CYCLES = 1                # dem_start to the acquire pass start
+PASS_PRELOAD = 10               # pass start and read-ahead before the first interpolated sample
+PASS_DRAIN = 25                 # last sample to the cycle after the last tap update
+HANDOVER_CYCLES = 3             # rate, extrapolation and launch, besides the phase search
+
+
+def demod_cycles():
+    """Cycles from dem_start to dem_done; the same for every half."""
+    acquire = PASS_PRELOAD + ACQUIRE_SAMPLES + PASS_DRAIN
+    handover = HANDOVER_CYCLES + PHASE_SEARCH_CYCLES
+    measure = PASS_PRELOAD + MEASURE_SAMPLES + PASS_DRAIN
+    return START_CYCLES + acquire + handover + measure
+
+
+# ARITHMETIC HELPERS
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def unsigned_field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+@dataclass
+class LoopConfig:
+    carrier_kp: int = 2
+    carrier_ki: int = 7
+    timing_kp: int = 3
+    timing_ki: int = 9
+    cma_step: int = 7
+    lms_step: int = 7
+    cma_radius: int = 4096
+
+    @classmethod
+    def from_registers(cls, loop_cfg, cma_radius):
+        return cls(carrier_kp=unsigned_field(loop_cfg, 0, 4),
+                   carrier_ki=unsigned_field(loop_cfg, 4, 4),
+                   timing_kp=unsigned_field(loop_cfg, 8, 4),
+                   timing_ki=unsigned_field(loop_cfg, 12, 4),
+                   cma_step=unsigned_field(loop_cfg, 16, 4),
+                   lms_step=unsigned_field(loop_cfg, 20, 4),
+                   cma_radius=cma_radius & 0xFFFF)
+
+    def loop_cfg(self):
+        return (self.carrier_kp | self.carrier_ki << 4 | self.timing_kp << 8 | self.timing_ki << 12
+                | self.cma_step << 16 | self.lms_step << 20)
+
+
+@dataclass
+class LoopState:
+    taps_re: list = field(default_factory=list)
+    taps_im: list = field(default_factory=list)
+    timing_integral: int = 0
+    theta: int = 0
+    nu: int = 0
+
+
+# INTERPOLATOR
+def farrow(window, mu):
+    """Catmull-Rom cubic between window[1] and window[2] at fraction mu / 2^12."""
+    xm1, x0, x1, x2 = window
+    c3 = -xm1 + 3 * x0 - 3 * x1 + x2
+    c2 = 2 * xm1 - 5 * x0 + 4 * x1 - x2
+    c1 = x1 - xm1
+    t2 = c2 + ((c3 * mu) >> MU_BITS)
+    t1 = c1 + ((t2 * mu) >> MU_BITS)
+    return saturate(x0 + ((t1 * mu + (1 << MU_BITS)) >> (MU_BITS + 1)), 16)
+
+
+# CORDIC
+def cordic_angle(re, im):
+    x = re << 2
+    y = im << 2
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 0x8000
+    for i in range(CORDIC_ITERATIONS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ATAN[i]
+    return z & 0xFFFF
+
+
+# REFERENCE POINT
+def sine_lookup(angle9):
+    quadrant = angle9 >> 7
+    index = angle9 & 127
+    if quadrant == 0:
+        return SINE_TABLE[index]
+    if quadrant == 1:
+        return SINE_TABLE[128 - index]
+    if quadrant == 2:
+        return -SINE_TABLE[index]
+    return -SINE_TABLE[128 - index]
+
+
+def reference_point(angle16, radius):
+    angle9 = ((angle16 + 64) >> 7) & 511
+    cosine = sine_lookup((angle9 + 128) & 511)
+    sine = sine_lookup(angle9)
+    d_re = saturate((radius * cosine + (1 << 13)) >> 14, 16)
+    d_im = saturate((radius * sine + (1 << 13)) >> 14, 16)
+    return d_re, d_im
+
+
+# ONE PASS
+def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
+    """Run one pass over the half and return the per-pass results.
+
+    samples: list of (I, Q), 2,048 entries. state is updated in place.
+    start_delta: initial position minus one, Q1.20, in [0, 2).
+    """
+    taps = len(state.taps_re)
+    centre = 1 + 2 * ((taps - 1) // 4)
+    sector_bits = 3 if mod8 else 2
+    error_bits = 16 - sector_bits
+
+    # position and window
+    window_base = start_delta >> FRAC_BITS
+    frac = start_delta & ((1 << FRAC_BITS) - 1)
+    start_step = min(STEP_MAX, max(STEP_MIN, STEP_NOMINAL - state.timing_integral))
+    symbol_steps = []
+
+    # interpolated stream
+    z_re = []
+    z_im = []
+
+    def z_at(n):
+        return (z_re[n], z_im[n]) if n >= 0 else (0, 0)
+
+    # loop states
+    timing_integral = state.timing_integral
+    theta = state.theta
+    nu = state.nu
+    taps_re = list(state.taps_re)
+    taps_im = list(state.taps_im)
+    errors = []
+    regressors = []
+    lms_shifts = []
+
+    err_sum = 0
+    sig_sum = 0
+    abs_sum = 0
+
+    def apply_update(j):
+        e_re, e_im = errors[j]
+        shift = LMS_SHIFT_BASE + lms_shifts[j]
+        for i, (r_re, r_im) in enumerate(regressors[j]):
+            g_re = e_re * r_re + e_im * r_im
+            g_im = e_im * r_re - e_re * r_im
+            taps_re[i] = saturate(taps_re[i] - (g_re >> shift), TAP_BITS)
+            taps_im[i] = saturate(taps_im[i] - (g_im >> shift), TAP_BITS)
+
+    for n in range(n_out):
+        # interpolate
+        sample_index = n - TIMING_LATENCY
+        step = symbol_steps[sample_index // 2] if sample_index >= 0 else start_step
+        window = [samples[(window_base + i) % 2048] for i in range(4)]
+        mu = frac >> (FRAC_BITS - MU_BITS)
+        z_re.append(farrow([s[0] for s in window], mu))
+        z_im.append(farrow([s[1] for s in window], mu))
+        frac += step
+        window_base += frac >> FRAC_BITS
+        frac &= (1 << FRAC_BITS) - 1
+
+        # timing error detector, loop filter and step
+        if n % 2 == 0:
+            late_re, late_im = z_at(n)
+            mid_re, mid_im = z_at(n - 1)
+            early_re, early_im = z_at(n - 2)
+            product = (late_re - early_re) * mid_re + (late_im - early_im) * mid_im
+            ted = saturate(product >> 14, 16)
+            proportional = (ted << 8) >> cfg.timing_kp
+            timing_integral = saturate(timing_integral + ((ted << 8) >> cfg.timing_ki), 19)
+            step_value = STEP_NOMINAL - timing_integral - proportional
+            symbol_steps.append(min(STEP_MAX, max(STEP_MIN, step_value)))
+            continue
+
+        # equalizer output of symbol k, taps updated through symbol k - 1 - LMS_DELAY
+        k = n // 2
+        if k - 1 - LMS_DELAY >= 0:
+            apply_update(k - 1 - LMS_DELAY)
+        regressor = [z_at(n - i) for i in range(taps)]
+        acc_re = 0
+        acc_im = 0
+        for i, (r_re, r_im) in enumerate(regressor):
+            w_re = taps_re[i] >> (TAP_BITS - 16)
+            w_im = taps_im[i] >> (TAP_BITS - 16)
+            acc_re += w_re * r_re - w_im * r_im
+            acc_im += w_re * r_im + w_im * r_re
+        y_re = saturate((acc_re + (1 << 13)) >> 14, 16)
+        y_im = saturate((acc_im + (1 << 13)) >> 14, 16)
+
+        # carrier loop
+        phi = cordic_angle(y_re, y_im)
+        psi = (phi - (theta >> (THETA_BITS - 16))) & 0xFFFF
+        phase_error = (psi & ((1 << error_bits) - 1)) - (1 << (error_bits - 1))
+        proportional = (phase_error << 8) >> cfg.carrier_kp
+        integral = (phase_error << 8) >> cfg.carrier_ki
+        theta = (theta + nu + proportional) & ((1 << THETA_BITS) - 1)
+        nu = wrap(nu + integral, THETA_BITS)
+
+        # error against the reference point
+        cma = not measure and k < CMA_SYMBOLS
+        angle = phi if cma else (phi - phase_error) & 0xFFFF
+        d_re, d_im = reference_point(angle, cfg.cma_radius)
+        e_re = saturate(y_re - d_re, 16)
+        e_im = saturate(y_im - d_im, 16)
+        errors.append((e_re, e_im))
+        regressors.append(regressor)
+        lms_shifts.append(cfg.cma_step if cma else cfg.lms_step)
+
+        # energy sums and lock
+        if measure and MEASURE_FIRST_SYMBOL <= k < MEASURE_FIRST_SYMBOL + MEASURE_SYMBOLS:
+            err_sum = min(0xFFFFFFFF, err_sum + ((e_re * e_re + e_im * e_im) >> 4))
+            sig_sum = min(0xFFFFFFFF, sig_sum + ((d_re * d_re + d_im * d_im) >> 4))
+            abs_sum += abs(phase_error) << (sector_bits - 2)
+
+    # drain: remaining tap updates
+    for j in range(max(0, n_out // 2 - 1 - LMS_DELAY), n_out // 2):
+        apply_update(j)
+
+    state.taps_re = taps_re
+    state.taps_im = taps_im
+    state.timing_integral = timing_integral
+    state.theta = theta
+    state.nu = nu
+    end_position = ((window_base + 1) << FRAC_BITS) + frac
+    return end_position, err_sum, sig_sum, abs_sum
+
+
+def restart_position(end_position, state):
+    """Position and carrier phase at which the measure pass starts.
+
+    The end of the acquire pass is extrapolated back by 1,856 samples at the acquired rate, then moved by whole
+    symbols into [1, 1 + 2 step).
+    """
+    rate = min(STEP_MAX, max(STEP_MIN, STEP_NOMINAL - state.timing_integral))
+    symbol = 2 * rate
+    position = end_position - ((rate << 11) - (rate << 7) - (rate << 6))
+    theta = (state.theta - ((state.nu << 10) - (state.nu << 6) - (state.nu << 5))) & ((1 << THETA_BITS) - 1)
+    low = 1 << FRAC_BITS
+    for _ in range(PHASE_SEARCH_CYCLES):
+        if position < low:
+            position += symbol
+            theta = (theta + state.nu) & ((1 << THETA_BITS) - 1)
+        elif position >= low + symbol:
+            position -= symbol
+            theta = (theta - state.nu) & ((1 << THETA_BITS) - 1)
+    if position < low or position >= low + symbol:
+        position = low
+    return position - low, theta
+
+
+def initial_taps(taps, radius):
+    centre = 1 + 2 * ((taps - 1) // 4)
+    taps_re = [0] * taps
+    taps_re[centre] = saturate((radius << 9) + (radius << 8), TAP_BITS)
+    return taps_re, [0] * taps
+
+
+def demodulate(samples, mod8, cfg, taps=4):
+    """Demodulate one buffer half.
+
+    samples: 2,048 (I, Q) pairs of 16-bit signed integers. mod8: True for 8PSK.
+    Returns a dict with err_sum, sig_sum, locked and cycles.
+    """
+    state = LoopState()
+    state.taps_re, state.taps_im = initial_taps(taps, cfg.cma_radius)
+    end_position, _, _, _ = run_pass(samples, state, cfg, mod8, ACQUIRE_SAMPLES, 0, measure=False)
+    delta, state.theta = restart_position(end_position, state)
+    _, err_sum, sig_sum, abs_sum = run_pass(samples, state, cfg, mod8, MEASURE_SAMPLES, delta, measure=True)
+    return {"err_sum": err_sum, "sig_sum": sig_sum, "locked": int(abs_sum < LOCK_LIMIT),
+            "cycles": demod_cycles(), "abs_sum": abs_sum}
+
+
+def mer_db(result):
+    if result["err_sum"] == 0:
+        return float("inf")
+    return 10 * math.log10(result["sig_sum"] / result["err_sum"])

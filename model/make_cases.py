@@ -1,0 +1,271 @@
+import math
+import os
+import shutil
+import sys
+
+import numpy as np
+
+from . import finder, signal, tpscan
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+FORMAT = 1
+SETTLE = 256
+
+# REGISTER OFFSETS
+COMMAND = 0x0004
+SPAN_CFG = 0x0020
+SETTLE_REG = 0x0024
+FINDER_CFG = 0x0028
+REFINE_CFG = 0x002C
+MEASURE_CFG = 0x0034
+TABLE = 0x1000
+
+SCAN = 1
+MEASURE = 2
+
+
+# BAND HELPERS
+
+def span_offset_hz(span, offset_mhz):
+    return signal.tune_hz(tpscan.span_tune(span)) + offset_mhz * 1e6
+
+
+def carrier(centre_hz, rate_mbd, period, **fields):
+    """Carrier on the centre grid with a symbol rate of whole symbols per period."""
+    spacing = signal.SAMPLE_RATE / period
+    return signal.Carrier(centre_hz=signal.snap_carrier(centre_hz),
+                          rate_baud=round(rate_mbd * 1e6 / spacing) * spacing, **fields)
+
+
+def tune_word(frequency_hz):
+    word = frequency_hz / signal.TUNE_LSB_HZ
+    assert abs(word - round(word)) < 1e-6
+    return int(round(word))
+
+
+def software_entry(centre_tune, rate_kbd, modulation=0):
+    bw16 = int(round(rate_kbd * 1024 / 18750))
+    word = centre_tune | (bw16 << 24) | (rate_kbd << 40) | (modulation << 56) | (1 << 58)
+    return word
+
+
+def table_writes(entry, word):
+    base = TABLE + 16 * entry
+    return [(base, word & 0xFFFFFFFF), (base + 4, word >> 32)]
+
+
+def config_writes(settings):
+    span_cfg = settings.span_first | (settings.span_last << 4) | (settings.avg_log2 << 8)
+    measure_cfg = settings.entry_first | ((settings.entry_count & 0x7F) << 8)
+    return [(SPAN_CFG, span_cfg),
+            (SETTLE_REG, settings.settle),
+            (FINDER_CFG, settings.threshold | (settings.min_width << 16)),
+            (REFINE_CFG, settings.refine_kbd),
+            (MEASURE_CFG, measure_cfg)]
+
+
+# CASES
+
+def case_scan1():
+    settings = tpscan.Settings(span_first=7, span_last=7, avg_log2=1, settle=SETTLE)
+    band = signal.Band([
+        carrier(span_offset_hz(7, -19.0), 30, 16384, level_db=-15, seed=11),
+        carrier(span_offset_hz(7, 14.0), 20, 16384, level_db=-15, seed=12),
+        carrier(span_offset_hz(7, 31.5), 5, 16384, level_db=-15, seed=13),
+    ], noise_db=-32, seed=1)
+    result = tpscan.run(band, settings, ["scan"])
+    writes = config_writes(settings) + [(COMMAND, SCAN)]
+    return band, settings, result, writes
+
+
+def case_workload():
+    settings = tpscan.Settings(span_first=3, span_last=3, avg_log2=2, settle=SETTLE, entry_first=0, entry_count=2,
+                               valid_ratio=(1, 1))
+    band = signal.Band([
+        carrier(span_offset_hz(3, -25.5), 20, 16384, modulation="qpsk", level_db=-13, mer_db=18, seed=21),
+        carrier(span_offset_hz(3, 30.5), 10, 16384, modulation="8psk", level_db=-13, mer_db=22, seed=22),
+    ], noise_db=-38, seed=2)
+    result = tpscan.run(band, settings, ["scan"])
+    assert result.entry_count == 2, result.entry_count
+    word = result.table[1] | (1 << 56)
+    result.table[1] = word
+    tpscan.measure(band, settings, result)
+    writes = config_writes(settings) + [(COMMAND, SCAN), (TABLE + 16 + 4, word >> 32), (COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
+def case_rate_err():
+    period = 16384
+    settings = tpscan.Settings(settle=SETTLE, entry_first=0, entry_count=3, measure_period=period)
+    wanted = carrier(1_200e6, 20, period, modulation="qpsk", level_db=-13, mer_db=18, seed=31)
+    band = signal.Band([wanted], noise_db=-38, seed=3)
+    true_kbd = wanted.rate_baud / 1e3
+    centre = tune_word(wanted.centre_hz)
+    entries = [software_entry(centre, int(round(true_kbd * factor))) for factor in (0.96, 1.0, 1.04)]
+    commands = list(enumerate(entries)) + ["measure"]
+    result = tpscan.run(band, settings, commands)
+    writes = config_writes(settings)
+    for entry, word in enumerate(entries):
+        writes += table_writes(entry, word)
+    writes.append((COMMAND, MEASURE))
+    return band, settings, result, writes
+
+
+def case_offset():
+    period = 65536
+    settings = tpscan.Settings(settle=SETTLE, entry_first=5, entry_count=1, measure_period=period)
+    centre_hz = signal.snap_carrier(1_650e6)
+    wanted = carrier(centre_hz, 10 * 1.0005, period, modulation="8psk", level_db=-13, mer_db=20, seed=41,
+                     offset_hz=round(20e3 / (signal.SAMPLE_RATE / period)) * signal.SAMPLE_RATE / period)
+    band = signal.Band([wanted], noise_db=-38, seed=4)
+    entry = software_entry(tune_word(centre_hz), 10000, modulation=1)
+    result = tpscan.run(band, settings, [(5, entry), "measure"])
+    writes = config_writes(settings) + table_writes(5, entry) + [(COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
+def case_edge45():
+    settings = tpscan.Settings(span_first=5, span_last=6, avg_log2=0, settle=SETTLE, entry_first=0, entry_count=1)
+    band = signal.Band([
+        carrier(span_offset_hz(5, 30.0), 45, 16384, modulation="qpsk", level_db=-13, mer_db=18, seed=51),
+    ], noise_db=-38, seed=5)
+    result = tpscan.run(band, settings, ["scan", "measure"])
+    assert result.entry_count == 1, result.entry_count
+    writes = config_writes(settings) + [(COMMAND, SCAN), (COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
+def case_low_rate():
+    period = 65536
+    settings = tpscan.Settings(settle=SETTLE, entry_first=0, entry_count=1, measure_period=period)
+    wanted = carrier(1_000e6, 1, period, modulation="qpsk", level_db=-13, mer_db=18, seed=61)
+    band = signal.Band([wanted], noise_db=-38, seed=6)
+    centre_error = int(round(146e3 / signal.TUNE_LSB_HZ / 25)) * 25
+    entry = software_entry(tune_word(wanted.centre_hz) + centre_error, int(round(1.32 * wanted.rate_baud / 1e3)))
+    result = tpscan.run(band, settings, [(0, entry), "measure"])
+    writes = config_writes(settings) + table_writes(0, entry) + [(COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
+def case_threshold():
+    period = 16384
+    settings = tpscan.Settings(settle=SETTLE, entry_first=0, entry_count=1, measure_period=period)
+    wanted = carrier(1_800e6, 8, period, modulation="qpsk", level_db=-13, mer_db=18, seed=71)
+    band = signal.Band([wanted], noise_db=-38, seed=7)
+    entry = software_entry(tune_word(wanted.centre_hz) + 150, int(round(1.04 * wanted.rate_baud / 1e3)))
+    result = tpscan.run(band, settings, [(0, entry), "measure"])
+    writes = config_writes(settings) + table_writes(0, entry) + [(COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
+def case_full_scale():
+    settings = tpscan.Settings(span_first=0, span_last=0, avg_log2=4, settle=SETTLE)
+    band_bin = 101
+    offset_lines = 3 * band_bin - 383
+    tone_hz = signal.tune_hz(tpscan.span_tune(0)) + offset_lines * signal.CARRIER_GRID_HZ
+    tone = signal.Carrier(centre_hz=tone_hz, rate_baud=0.0, modulation="tone", level_db=0.0)
+    band = signal.Band([tone], noise_db=None)
+    result = tpscan.run(band, settings, ["scan"])
+    writes = config_writes(settings) + [(COMMAND, SCAN)]
+    return band, settings, result, writes
+
+
+CASES = {
+    "scan1": case_scan1,
+    "workload": case_workload,
+    "rate_err": case_rate_err,
+    "offset": case_offset,
+    "edge45": case_edge45,
+    "low_rate": case_low_rate,
+    "threshold": case_threshold,
+    "full_scale": case_full_scale,
+}
+
+
+# FILE WRITING
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{int(value):0{digits}x}\n")
+
+
+def sample_lines(band, tune, period):
+    if period == tpscan.SCAN_PERIOD:
+        sample_i, sample_q = signal.scan_stream(band, tune, period)
+    else:
+        sample_i, sample_q = signal.stream(band, tune, period)
+    return signal.packed(sample_i, sample_q), signal.rail_fraction(sample_i, sample_q)
+
+
+def write_case(name, band, settings, result, writes):
+    folder = os.path.join(CASES_DIR, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+
+    at_rails = 0.0
+    for index, (tune, period) in enumerate(zip(result.tune_words, result.periods)):
+        lines, fraction = sample_lines(band, tune, period)
+        at_rails = max(at_rails, fraction)
+        write_hex(os.path.join(folder, f"samples_{index}.hex"), lines, 6)
+    write_hex(os.path.join(folder, "tune.hex"), result.tune_words, 6)
+    write_hex(os.path.join(folder, "period.hex"), result.periods, 8)
+
+    band_count = 0 if result.band is None else len(result.band)
+    if band_count:
+        write_hex(os.path.join(folder, "band.hex"), result.band, 4)
+    if band_count and result.entry_count:
+        scanned = [result.table[entry] for entry in range(result.entry_count)]
+        write_hex(os.path.join(folder, "table.hex"), scanned, 16)
+
+    if result.measurements:
+        records = []
+        for item in result.measurements:
+            records += [item.entry, item.mer_cdb, item.tolerance[0], item.tolerance[1], item.flags,
+                        item.centre_tune, item.centre_tolerance, item.rate_kbd, item.rate_tolerance,
+                        item.theory_cdb, item.source]
+        write_hex(os.path.join(folder, "measure.hex"), records, 8)
+
+    with open(os.path.join(folder, "writes.hex"), "w") as handle:
+        for offset, data in writes:
+            handle.write(f"{offset:04x}\n{data:08x}\n")
+
+    numerator, denominator = settings.valid_ratio
+    header = [FORMAT, len(result.tune_words), result.band_first if band_count else 0, band_count,
+              result.entry_count if band_count else 0, len(result.measurements), len(writes),
+              numerator, denominator, settings.holdoff(), 2 * result.cycles + 20000]
+    write_hex(os.path.join(folder, "case.hex"), header, 8)
+    return folder, at_rails
+
+
+def folder_size(folder):
+    return sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
+
+
+def describe(name, folder, result, at_rails):
+    print(f"{name:11s} tunes {len(result.tune_words):2d}  entries {result.entry_count:2d}  "
+          f"cycles ~{result.cycles:7d}  at rails {100 * at_rails:.3f}%  size {folder_size(folder) // 1024} KB")
+    for word in (result.table[entry] for entry in range(result.entry_count)):
+        print(f"    entry centre {signal.tune_hz(finder.centre_tune(word)) / 1e6:9.3f} MHz  "
+              f"rate {finder.rate_kbd(word):5d} kBd  bw16 {finder.bandwidth16(word)}")
+    for item in result.measurements:
+        print(f"    measure entry {item.entry}: MER {item.mer_cdb / 100:6.2f} dB (matched filter "
+              f"{item.matched_cdb / 100:6.2f}, theory {item.theory_cdb / 100:6.2f}), "
+              f"flags {item.flags:04b}, true centre {item.centre_tune}, rate {item.rate_kbd} kBd")
+
+
+def main(names):
+    model_dir = os.path.dirname(os.path.abspath(__file__))
+    present = [name for name in ("capture.py", "demod.py") if os.path.exists(os.path.join(model_dir, name))]
+    print(f"expected MER: float reference with EQ_TAPS = {tpscan.equalizer_taps()} "
+          f"(bit-accurate models present: {', '.join(present) or 'none'}; not used, because the capture's start "
+          f"sample is not fixed at the ports)")
+    for name in names or CASES:
+        band, settings, result, writes = CASES[name]()
+        folder, at_rails = write_case(name, band, settings, result, writes)
+        describe(name, folder, result, at_rails)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

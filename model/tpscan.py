@@ -1,0 +1,199 @@
+import math
+import os
+import re
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import finder, mer, signal, spectrum
+
+SPAN_CENTRE0_TUNE = 4_044_800
+SPAN_STEP_TUNE = 307_200
+SCAN_PERIOD = 512
+MEASURE_PERIOD = 16384
+CAPTURE_SAMPLES_PER_SYMBOL = 1.8
+REFINE_SAMPLES_PER_SYMBOL = 4
+HALF_SAMPLES = 2048
+REFINE_BLOCK = 1024
+DEMOD_CYCLES = 4200
+FRAME_SAMPLE_STRIDE = 6144
+
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "tps_pkg.sv")
+
+MER_TOLERANCE = (150, 50)     # centi-dB below and above the float reference
+
+
+def equalizer_taps():
+    """EQ_TAPS of the RTL package, since the expected MER depends on the equalizer length."""
+    with open(PACKAGE) as handle:
+        match = re.search(r"localparam\s+int\s+EQ_TAPS\s*=\s*(\d+)", handle.read())
+    if match is None:
+        raise RuntimeError(f"EQ_TAPS not found in {PACKAGE}")
+    return int(match.group(1))
+
+
+@dataclass
+class Settings:
+    span_first: int = 0
+    span_last: int = 15
+    avg_log2: int = 4
+    settle: int = 1024
+    threshold: int = 0x200
+    min_width: int = 3
+    refine_kbd: int = 8000
+    entry_first: int = 0
+    entry_count: int = 0        # 0 means 64
+    measure_period: int = MEASURE_PERIOD
+    valid_ratio: tuple = (100, 115)
+    equalizer_taps: int = field(default_factory=equalizer_taps)
+
+    def spans(self):
+        if self.span_last < self.span_first:
+            return [self.span_first]
+        return list(range(self.span_first, self.span_last + 1))
+
+    def frames(self):
+        return 1 << spectrum.effective_avg_log2(self.avg_log2)
+
+    def measured_entries(self):
+        count = self.entry_count if self.entry_count else 64
+        return [self.entry_first + offset for offset in range(count) if self.entry_first + offset < 64]
+
+    def holdoff(self):
+        return self.settle + 64
+
+
+@dataclass
+class Measurement:
+    entry: int
+    tune_word: int
+    carrier: signal.Carrier
+    mer_cdb: int
+    matched_cdb: int
+    theory_cdb: int
+    flags: int
+    centre_tune: int
+    centre_tolerance: int
+    rate_kbd: int
+    rate_tolerance: int
+    tolerance: tuple
+    source: int
+
+
+@dataclass
+class Result:
+    tune_words: list = field(default_factory=list)
+    periods: list = field(default_factory=list)
+    band_first: int = 0
+    band: np.ndarray = None
+    table: dict = field(default_factory=dict)
+    entry_count: int = 0
+    measurements: list = field(default_factory=list)
+    cycles: int = 0
+
+
+def span_tune(span):
+    return SPAN_CENTRE0_TUNE + SPAN_STEP_TUNE * span
+
+
+def input_cycles(samples, settings):
+    numerator, denominator = settings.valid_ratio
+    return int(math.ceil(samples * denominator / numerator))
+
+
+# SCAN
+
+def scan(band, settings, result):
+    """Spectrum of every span, stitch, then the finder; rewrites the table's valid entries."""
+    spans = settings.spans()
+    pieces = []
+    for span in spans:
+        tune_word = span_tune(span)
+        sample_i, sample_q = signal.scan_stream(band, tune_word, SCAN_PERIOD)
+        frames = settings.frames()
+        frame_i = [np.tile(sample_i, 2)] * frames
+        frame_q = [np.tile(sample_q, 2)] * frames
+        pieces.append(spectrum.span_band(frame_i, frame_q, settings.avg_log2))
+        result.tune_words.append(tune_word)
+        result.periods.append(SCAN_PERIOD)
+        result.cycles += settings.holdoff() + input_cycles(frames * FRAME_SAMPLE_STRIDE, settings) + 2000
+
+    result.band_first = spectrum.BINS_PER_SPAN * spans[0]
+    result.band = np.concatenate(pieces)
+    words = finder.find_carriers(result.band, result.band_first, settings.threshold, settings.min_width)
+    result.cycles += 8 * len(result.band) + 200 * len(words)
+
+    for entry in list(result.table):
+        result.table[entry] &= ~(1 << 58)
+    for entry, word in enumerate(words):
+        result.table[entry] = word
+    result.entry_count = len(words)
+
+
+# MEASURE
+
+def nearest_carrier(band, tune_word):
+    carriers = [carrier for carrier in band.carriers if carrier.modulation != "tone"]
+    return min(carriers, key=lambda carrier: abs(carrier.centre_hz + carrier.offset_hz - signal.tune_hz(tune_word)))
+
+
+def measure(band, settings, result):
+    """Expected outcome of MEASURE for every valid, non-skip entry of the range."""
+    for entry in settings.measured_entries():
+        word = result.table.get(entry)
+        if word is None or not (word >> 58) & 1 or finder.modulation(word) >= 2:
+            continue
+
+        tune_word = finder.centre_tune(word)
+        period = settings.measure_period
+        carrier = nearest_carrier(band, tune_word)
+        sample_i, sample_q = signal.stream(band, tune_word, period)
+        result.tune_words.append(tune_word)
+        result.periods.append(period)
+
+        measured_db = mer.equalized_mer(sample_i, sample_q, carrier, tune_word, settings.equalizer_taps)
+        matched_db = mer.reference_mer(sample_i, sample_q, carrier, tune_word)
+        theory_db = mer.theoretical_mer(carrier, band, tune_word)
+        estimate_baud = finder.rate_kbd(word) * 1e3
+        refined = finder.rate_kbd(word) < settings.refine_kbd
+        order = 8 if finder.modulation(word) == 1 else 4
+
+        locked, refined_bit, measured_bit, valid = 1, int(refined), 1, 1
+        flags = (locked << 3) | (refined_bit << 2) | (measured_bit << 1) | valid
+        true_centre_hz = signal.tune_hz(tune_word) + signal.line_shift(carrier, tune_word, period) * signal.SAMPLE_RATE / period
+        rate_resolution = estimate_baud / 256
+        centre_resolution = REFINE_SAMPLES_PER_SYMBOL * estimate_baud / (REFINE_BLOCK * order)
+
+        result.measurements.append(Measurement(
+            entry=entry,
+            tune_word=tune_word,
+            carrier=carrier,
+            mer_cdb=int(round(100 * measured_db)),
+            matched_cdb=int(round(100 * matched_db)),
+            theory_cdb=int(round(100 * theory_db)),
+            flags=flags,
+            centre_tune=int(round(true_centre_hz / signal.TUNE_LSB_HZ)),
+            centre_tolerance=int(math.ceil(2 * centre_resolution / signal.TUNE_LSB_HZ)),
+            rate_kbd=int(round(signal.true_rate(carrier, period) / 1e3)),
+            rate_tolerance=int(math.ceil(2 * rate_resolution / 1e3)),
+            tolerance=MER_TOLERANCE,
+            source=0))
+
+        fill = HALF_SAMPLES / (CAPTURE_SAMPLES_PER_SYMBOL * estimate_baud) * signal.SAMPLE_RATE
+        if refined:
+            fill += 2 * REFINE_BLOCK / (REFINE_SAMPLES_PER_SYMBOL * estimate_baud) * signal.SAMPLE_RATE + 2 * 6000
+        result.cycles += settings.holdoff() + input_cycles(int(fill), settings) + DEMOD_CYCLES
+
+
+def run(band, settings, commands):
+    """The block from its ports. Commands are "scan", "measure" or a software table write (entry, word0)."""
+    result = Result()
+    for command in commands:
+        if command == "scan":
+            scan(band, settings, result)
+        elif command == "measure":
+            measure(band, settings, result)
+        else:
+            entry, word = command
+            result.table[entry] = word
+    return result
