@@ -161,6 +161,49 @@ module tpscan (
 
   // UNITS
 
+  // HOST
+  tps_host u_host (
+    .clk_fab          (clk_fab),
+    .rst_fab_n        (rst_fab_sync_n),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_sync_n),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata),
+    .rst_fab_pin_n    (rst_fab_n),
+    .irq              (irq),
+    .cfg              (cfg),
+    .cmd_valid        (cmd_valid),
+    .cmd_kind         (cmd_kind),
+    .seq_idle         (seq_idle),
+    .evt_valid        (evt_valid),
+    .evt_kind         (evt_kind),
+    .stat_entry_count (stat_entry_count),
+    .stat_frame_max   (stat_frame_max),
+    .stat_demod_max   (stat_demod_max),
+    .fab_in_reset     (fab_in_reset),
+    .band_hs_req      (band_hs_req),
+    .band_hs_addr     (band_hs_addr),
+    .band_hs_gnt      (band_hs_gnt),
+    .band_hs_rvalid   (band_hs_rvalid),
+    .band_rdata       (band_rdata),
+    .table_hs_req     (table_hs_req),
+    .table_hs_we      (table_hs_we),
+    .table_hs_addr    (table_hs_addr),
+    .table_hs_wdata   (table_hs_wdata),
+    .table_hs_wbyte   (table_hs_wbyte),
+    .table_hs_gnt     (table_hs_gnt),
+    .table_hs_rvalid  (table_hs_rvalid),
+    .table_rdata      (table_rdata)
+  );
+
   // SPECTRUM ENGINE
   logic        win_take;
   logic        win_valid;

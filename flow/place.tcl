@@ -1,0 +1,48 @@
+set block_name $::env(BLOCK)
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+source flow/$block_name/setup.tcl
+set_thread_count 4
+
+load_stage floorplan
+read_kit_liberty
+read_mode func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# GLOBAL PLACEMENT
+# Not timing driven: the scan connections do not exist yet, and the chains are stitched on this placement.
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+stitch_scan_chains $build/chains.txt
+check_mode func
+
+# The stitched netlist's cell area is kept in the database, because utilization is judged on it, not on the
+# layout with its repair buffers.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set netlist_cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set netlist_cell_area [expr {$netlist_cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+odb::dbDoubleProperty_create [ord::get_db_block] netlist_cell_area $netlist_cell_area
+
+# ELECTRICAL REPAIR
+# The scan enable and the tie nets reach thousands of pins; the kit's fanout limit of 8 binds them.
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+save_stage place

@@ -1,0 +1,62 @@
+yosys -import
+
+set build $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# CELLS AND MACROS
+read_liberty -lib $liberty
+foreach macro $macros {
+  read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# RTL
+read_slang --top tpscan --keep-hierarchy --ignore-assertions {*}$::env(DESIGN_FILES)
+hierarchy -check -top tpscan
+
+# Macros and clock gates stay as instantiated, even while a unit that reads them is missing.
+setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_slgcp_1
+
+# GENERIC SYNTHESIS PER UNIT
+synth -top tpscan
+splitnets
+yosys rename -wire t:*DFF*
+
+# MAPPING PER UNIT
+# Flops map to sg13g2_dfrbp_1 only, so that the scan replacement is one master for one. Clock gates and latches
+# come from the RTL wrappers and are never inferred.
+set dont_use {}
+foreach cell {sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+              sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1
+              sg13g2_dlhrq_1 sg13g2_dllq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold} {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $liberty {*}$dont_use
+opt
+
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 0.010"
+close $constraints
+
+# The area script gives faster logic on this kit than the delay script.
+setundef -zero
+abc -liberty $liberty {*}$dont_use -constr $build/abc.constr -D 8695 \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+opt_clean -purge
+
+# CELL COUNT PER UNIT
+tee -o $build/synth_units.txt stat -liberty $liberty -top tpscan
+
+# FLAT NETLIST
+flatten
+opt_clean -purge
+splitnets
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+tee -o $build/synth_check.txt check -assert -mapped
+tee -o $build/synth_stat.txt stat -liberty $liberty
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,136 @@
+# OUTLINE AND ROWS
+set core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site CoreSite
+
+# The stock tracks miss the cell grid; these pitches match it on every signal layer.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# MACRO COLUMNS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set row_height 3.78
+set site_width 0.48
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# Each entry is an instance pattern, its orientation and the space above it, from the north edge down. R0 puts
+# the pins on the south face and MX on the north face. Positions snap down to the row and site grid.
+proc stack_column {column stack} {
+  global column_west_x column_width core_x0 core_y0 core_top row_height site_width dbu
+  set top $core_top
+  foreach {pattern orient space} $stack {
+    set inst [find_macro $pattern]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set x [expr {[dict get $column_west_x $column] + ($column_width - $width) / 2.0}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set y [expr {$top - $space - $height}]
+    set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set top $y
+  }
+}
+
+# Averaging pair, then the band pair back to back with it
+stack_column W {
+  *u_avg_ram0*  R0 0.0
+  *u_avg_ram1*  MX 160.0
+  *u_band_ram0* R0 0.0
+  *u_band_ram1* MX 120.0
+}
+
+# FFT pair around the butterfly channel, then the table pair
+stack_column M {
+  *u_fft_ram0*   R0 0.0
+  *u_fft_ram1*   MX 200.0
+  *u_table_ram0* R0 0.0
+  *u_table_ram1* MX 80.0
+}
+
+# Capture buffer, half 0 above half 1
+stack_column E {
+  *u_capture_ram0* R0 0.0
+  *u_capture_ram1* MX 120.0
+  *u_capture_ram2* R0 0.0
+  *u_capture_ram3* MX 120.0
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# CORRIDORS
+# The corridors carry the north pins, the clock trunks and the vertical routes between the columns, so their
+# cell density is capped.
+set column_bottom $core_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+foreach corridor [list $fabric_corridor $core_corridor] {
+  lassign $corridor west east
+  set blockage [odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($column_bottom * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($core_top * $dbu)}]]
+  $blockage setMaxDensity $corridor_density
+}
+
+# PINS
+proc bus_bits {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Pins are spread evenly over the span, west to east, on the vertical pin layer.
+proc place_edge_pins {names span edge} {
+  global pin_layer_vertical die_height site_width
+  lassign $span west east
+  set pitch [expr {($east - $west) / [llength $names]}]
+  set x [expr {$west + $pitch / 2.0}]
+  set y [expr {$edge eq "south" ? 0.0 : $die_height}]
+  foreach name $names {
+    set snapped [expr {round($x / $site_width) * $site_width}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $snapped $y] -pin_size {0.3 1.0} \
+      -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+# South edge in the channelizer's port order, AHB-Lite at the west end where the fabric arrives
+set ahb_pins [concat ahb_hsel [bus_bits ahb_htrans 2] ahb_hwrite [bus_bits ahb_hsize 3] ahb_hready \
+  [bus_bits ahb_haddr 16] [bus_bits ahb_hwdata 32] ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata 32]]
+set channelizer_pins [concat smp_valid [bus_bits smp_i 12] [bus_bits smp_q 12] tune_strobe [bus_bits tune_word 24]]
+place_edge_pins $ahb_pins $ahb_pin_span south
+place_edge_pins $channelizer_pins $channelizer_pin_span south
+
+# North edge, in the corridors: the fabric clock, reset and chain 0 west, the core clock, reset and chains 1 to 7 east
+place_edge_pins {scan_en test_mode rst_fab_n clk_fab scan_in[0] scan_out[0]} $fabric_corridor north
+set core_north_pins {rst_core_n clk_core}
+for {set chain 1} {$chain < 8} {incr chain} {
+  lappend core_north_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins $core_north_pins $core_corridor north
+
+# West edge: the interrupt, level with the host
+place_pin -pin_name irq -layer $pin_layer_horizontal -location {0.0 150.0} -pin_size {1.0 0.3} -force_to_die_boundary

@@ -1,0 +1,38 @@
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/tpscan_a"}]
+set func_sdc constraints/tpscan_func.sdc
+set shift_sdc constraints/tpscan_shift.sdc
+
+# OUTLINE
+# Revision A starts on the architecture's outline. scripts/outline.tcl prints the width that the frozen netlist
+# needs at 49% utilization; the height stays, so that revision B moves only the east edge.
+set die_width 3430.0
+set die_height 1370.0
+set core_margin 16.0                    ;# with the halo, column W meets the core edge and leaves no row beside it
+set target_utilization 49.0
+set revision_b_utilization 55.0
+set revision_b_die_width 3050.0       ;# planned; macros and pins must lie inside it
+
+# FLOORPLAN
+set macro_halo 4.0                   ;# rows cut around every SRAM
+set corridor_density 40.0            ;# placement ceiling in the north corridors, percent
+set column_west_x {W 20.0 M 925.0 E 1830.0}
+set column_width 785.0
+
+# PINS
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set ahb_pin_span {20.0 805.0}
+set channelizer_pin_span {925.0 1710.0}
+set fabric_corridor {805.0 925.0}
+set core_corridor {1710.0 1830.0}
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# SCAN
+set scan_chain_count 8
+set scan_first_stage_pattern {*.stage1*}
+
+# PLACEMENT
+set place_density 0.60
