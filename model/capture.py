@@ -1,4 +1,4 @@
-"""Bit-accurate model of the capture chain: NCO mixer, CIC decimator, resampler, gain and refinement block.
+"""Bit-accurate model of the capture chain: CIC decimator, NCO mixer, resampler, gain and refinement block.
 
 Input is the list of channelizer samples (12-bit I and Q at 100 Msps) that arrive with in_valid after the
 cap_start cycle, in order. Output is the stored half (2,048 samples) or the 1,024 refinement samples.
@@ -9,7 +9,7 @@ import math
 import numpy as np
 
 PHASE_BITS = 24
-CIC_WIDTH = 29
+CIC_WIDTH = 27
 LEVEL_FIRST = 8        # resampler outputs 8..263 set the gain
 LEVEL_LAST = 263
 BLOCK_FIRST = 280      # first stored or refinement sample
@@ -22,7 +22,7 @@ JOB_POWER = 1
 JOB_POWER_M = 2
 
 # Quarter-wave table, sampled half a step off zero
-SINE_QUARTER = [int(math.floor(16383 * math.sin(math.pi / 2 * (k + 0.5) / 256) + 0.5)) for k in range(256)]
+SINE_QUARTER = [int(math.floor(1023 * math.sin(math.pi / 2 * (k + 0.5) / 256) + 0.5)) for k in range(256)]
 
 
 def wrap(values, bits):
@@ -37,22 +37,25 @@ def sine(phase10):
     return np.where(phase10 & 512, -magnitude, magnitude)
 
 
-def mix(i, q, nco_step):
-    """Turn sample j by -phase(j), phase(j) = j * nco_step on 24 bits, using the top 10 bits."""
-    count = len(i)
-    phase = (np.arange(count, dtype=np.int64) * (nco_step & 0xFFFFFF)) & 0xFFFFFF
+def mix(i, q, nco_step, decim):
+    """Turn decimated sample k by -phase(k), phase(k) = k * nco_step * 2^n on 24 bits, using the top 10 bits.
+
+    The NCO step is given per channelizer sample. The mixer is bypassed at n = 0 and for a zero step.
+    """
+    if decim == 0 or nco_step & 0xFFFFFF == 0:
+        return i, q
+    step = (nco_step << decim) & 0xFFFFFF
+    phase = (np.arange(len(i), dtype=np.int64) * step) & 0xFFFFFF
     top = phase >> 14
     cosine = sine(top + 256)
     sine_value = sine(top)
-    i = np.asarray(i, dtype=np.int64)
-    q = np.asarray(q, dtype=np.int64)
-    mixed_i = (i * cosine + q * sine_value + 8192) >> 14
-    mixed_q = (q * cosine - i * sine_value + 8192) >> 14
-    return mixed_i, mixed_q
+    mixed_i = (i * cosine + q * sine_value + 512) >> 10
+    mixed_q = (q * cosine - i * sine_value + 512) >> 10
+    return wrap(mixed_i, 14), wrap(mixed_q, 14)
 
 
 def cic(x, decim):
-    """Third-order CIC by 2^decim; returns the output scaled to three guard bits above the input."""
+    """Third-order CIC by 2^decim; returns the output scaled to one guard bit above the input."""
     modulus = 1 << CIC_WIDTH
     integ1 = np.cumsum(x) % modulus
     # Each later integrator adds the previous stage's value from before the current sample
@@ -64,29 +67,31 @@ def cic(x, decim):
     diff2 = np.diff(diff1, prepend=0) % modulus
     diff3 = wrap(np.diff(diff2, prepend=0), CIC_WIDTH)
     if decim == 0:
-        scaled = diff3 << 3
-    elif decim == 1:
-        scaled = diff3
+        scaled = diff3 << 1
     else:
-        shift = 3 * decim - 3
+        shift = 3 * decim - 1
         scaled = (diff3 + (1 << (shift - 1))) >> shift
-    return wrap(scaled, 16)
+    return wrap(scaled, 14)
 
 
 def saturate16(value):
     return max(-32768, min(32767, value))
 
 
+def saturate14(value):
+    return max(-8192, min(8191, value))
+
+
 def catmull_rom(a, b, c, d, mu):
-    """Twice the Catmull-Rom polynomial, Horner steps with an 8-bit mu and floor shifts."""
+    """Twice the Catmull-Rom polynomial, Horner steps with a 7-bit mu and floor shifts."""
     c0 = 2 * b
     c1 = c - a
     c2 = 2 * a - 5 * b + 4 * c - d
     c3 = -a + 3 * b - 3 * c + d
-    t2 = c2 + ((c3 * mu) >> 8)
-    t1 = c1 + ((t2 * mu) >> 8)
-    t0 = c0 + ((t1 * mu) >> 8)
-    return saturate16((t0 + 1) >> 1)
+    t2 = c2 + ((c3 * mu) >> 7)
+    t1 = c1 + ((t2 * mu) >> 7)
+    t0 = c0 + ((t1 * mu) >> 7)
+    return saturate14((t0 + 1) >> 1)
 
 
 def resample(u_i, u_q, step, limit):
@@ -102,7 +107,7 @@ def resample(u_i, u_q, step, limit):
         window_q = window_q[1:] + [x_q]
         remainder -= one
         if remainder < one:
-            mu = (remainder >> 14) & 0xFF
+            mu = (remainder >> 15) & 0x7F
             out_i.append(catmull_rom(*window_i, mu))
             out_q.append(catmull_rom(*window_q, mu))
             remainder += step
@@ -112,11 +117,15 @@ def resample(u_i, u_q, step, limit):
 
 
 def level_gain(y_i, y_q):
-    """Power-of-two gain that puts the mean power of outputs 8..263 in [2^24, 2^26)."""
-    total = sum(a * a + b * b for a, b in zip(y_i[LEVEL_FIRST:LEVEL_LAST + 1], y_q[LEVEL_FIRST:LEVEL_LAST + 1]))
+    """Power-of-two gain that puts the mean power of outputs 8..263 in [2^24, 2^26).
+
+    The powers are taken of y / 4 (floor), so their sum over 256 outputs is about 16 times the mean power of y.
+    """
+    total = sum((a >> 2) ** 2 + (b >> 2) ** 2
+                for a, b in zip(y_i[LEVEL_FIRST:LEVEL_LAST + 1], y_q[LEVEL_FIRST:LEVEL_LAST + 1]))
     if total == 0:
         return GAIN_MAX
-    twice = 33 - (total.bit_length() - 1)
+    twice = 29 - (total.bit_length() - 1)
     if twice >= 24:
         return GAIN_MAX
     return twice >> 1
@@ -131,26 +140,27 @@ def apply_gain(value, gain):
 
 
 def normalize(re, im):
-    """Shift both parts right until they fit 15 bits."""
+    """Shift both parts right until they fit 11 bits."""
     bits = (re if re >= 0 else ~re) | (im if im >= 0 else ~im)
-    shift = max(0, bits.bit_length() - 14)
+    shift = max(0, bits.bit_length() - 10)
     return re >> shift, im >> shift
 
 
 def power_m(w_i, w_q, squarings):
-    re, im = w_i, w_q
+    """x^4 or x^8 of the sample's top 12 bits, normalized after every squaring, scaled by 16 for the FFT."""
+    re, im = w_i >> 4, w_q >> 4
     for _ in range(squarings):
         re, im = normalize(re * re - im * im, 2 * re * im)
-    return re, im
+    return re << 4, im << 4
 
 
 def capture(samples_i, samples_q, job, decim, step, nco_step, mod8=False):
     """Returns a dict with the gain, the block (I and Q lists) and, for a fill, the 1,024 memory words."""
     length = HALF_SAMPLES if job == JOB_FILL else REFINE_SAMPLES
-    mixed_i, mixed_q = mix(samples_i, samples_q, nco_step)
-    u_i = cic(mixed_i, decim)
-    u_q = cic(mixed_q, decim)
-    y_i, y_q = resample(u_i, u_q, step, BLOCK_FIRST + length)
+    u_i = cic(np.asarray(samples_i, dtype=np.int64), decim)
+    u_q = cic(np.asarray(samples_q, dtype=np.int64), decim)
+    mixed_i, mixed_q = mix(u_i, u_q, nco_step, decim)
+    y_i, y_q = resample(mixed_i, mixed_q, step, BLOCK_FIRST + length)
     if len(y_i) < BLOCK_FIRST + length:
         raise ValueError(f"input too short: {len(y_i)} resampler outputs")
     gain = level_gain(y_i, y_q)
@@ -164,7 +174,7 @@ def capture(samples_i, samples_q, job, decim, step, nco_step, mod8=False):
             words.append(word)
         result["words"] = words
     elif job == JOB_POWER:
-        result["ref_i"] = [min((a * a + b * b) >> 13, 32767) for a, b in zip(w_i, w_q)]
+        result["ref_i"] = [min(((a >> 4) ** 2 + (b >> 4) ** 2) >> 5, 32767) for a, b in zip(w_i, w_q)]
         result["ref_q"] = [0] * length
     else:
         pairs = [power_m(a, b, 3 if mod8 else 2) for a, b in zip(w_i, w_q)]

@@ -1,0 +1,182 @@
+// Complex squarer for the level measurement and the refinement block, |x|^2 or x^M by repeated squaring.
+module tps_squarer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+  input  logic               in_valid,
+  input  logic signed [11:0] in_re,
+  input  logic signed [11:0] in_im,
+  input  logic [1:0]         in_passes,  // 0 gives |x|^2, 2 or 3 give x^4 or x^8
+  input  logic               in_tag,
+  output logic               out_valid,
+  output logic               out_tag,
+  output logic [23:0]        out_power,
+  output logic signed [11:0] out_re,
+  output logic signed [11:0] out_im,
+  output logic               overflow
+);
+
+  // INPUT QUEUE
+  // Repeated squaring takes one pipeline slot per pass, so a short queue absorbs
+  // the uneven output spacing of the resampler
+  localparam int DEPTH = 4;
+
+  logic [26:0] queue [DEPTH];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_count <= 3'd0;
+      overflow    <= 1'b0;
+    end else if (clear) begin
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_count <= 3'd0;
+      overflow    <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(in_valid) - 3'(queue_pop);
+      if (in_valid && !queue_pop && queue_count == 3'(DEPTH)) begin
+        overflow <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      queue[queue_tail] <= {in_tag, in_passes, in_re, in_im};
+    end
+  end
+
+  // PIPELINE
+  logic               valid0;
+  logic               valid1;
+  logic               valid2;
+  logic               valid3;
+  logic [1:0]         passes0;
+  logic [1:0]         passes1;
+  logic [1:0]         passes2;
+  logic [1:0]         passes3;
+  logic               tag0;
+  logic               tag1;
+  logic               tag2;
+  logic               tag3;
+  logic signed [11:0] b0;
+  logic signed [12:0] left0;
+  logic signed [12:0] right0;
+  logic signed [11:0] other0;
+  logic signed [25:0] first1;
+  logic signed [23:0] second1;
+  logic [23:0]        power2;
+  logic signed [24:0] re2;
+  logic signed [24:0] im2;
+  logic [23:0]        power3;
+  logic signed [11:0] re3;
+  logic signed [11:0] im3;
+  logic               again;
+  logic [24:0]        magnitude_bits;
+  logic [4:0]         shift;
+  logic signed [11:0] re2_norm;
+  logic signed [11:0] im2_norm;
+
+  // Two products serve both modes: a^2 and b^2 for the power, (a + b)(a - b) and ab for the square
+  logic signed [11:0] source_a;
+  logic signed [11:0] source_b;
+  logic [1:0]         source_passes;
+  logic               source_tag;
+
+  always_comb begin
+    if (again) begin
+      source_a      = re3;
+      source_b      = im3;
+      source_passes = passes3 - 2'd1;
+      source_tag    = tag3;
+    end else begin
+      {source_tag, source_passes, source_a, source_b} = queue[queue_head];
+    end
+  end
+
+  // A sample that needs another squaring goes round before a queued one
+  assign again     = valid3 && passes3 > 2'd1;
+  assign queue_pop = !again && queue_count != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid0 <= 1'b0;
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else if (clear) begin
+      valid0 <= 1'b0;
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      valid0 <= again | queue_pop;
+      valid1 <= valid0;
+      valid2 <= valid1;
+      valid3 <= valid2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left0   <= (source_passes == 2'd0) ? 13'(source_a) : 13'(source_a) + 13'(source_b);
+    right0  <= (source_passes == 2'd0) ? 13'(source_a) : 13'(source_a) - 13'(source_b);
+    other0  <= (source_passes == 2'd0) ? source_b : source_a;
+    b0      <= source_b;
+    passes0 <= source_passes;
+    tag0    <= source_tag;
+
+    first1  <= left0 * right0;
+    second1 <= other0 * b0;
+    passes1 <= passes0;
+    tag1    <= tag0;
+
+    power2  <= 24'(first1) + 24'(second1);
+    re2     <= 25'(first1);
+    im2     <= 25'(second1) <<< 1;
+    passes2 <= passes1;
+    tag2    <= tag1;
+
+    power3  <= power2;
+    re3     <= re2_norm;
+    im3     <= im2_norm;
+    passes3 <= passes2;
+    tag3    <= tag2;
+  end
+
+  // NORMALIZATION
+  // Both parts shift right together until they fit 11 bits, which keeps the
+  // phase and stops x^8 from overflowing or fading
+  assign magnitude_bits = (re2 ^ {25{re2[24]}}) | (im2 ^ {25{im2[24]}});
+
+  always_comb begin
+    shift = 5'd0;
+    for (int bit_index = 10; bit_index < 25; bit_index++) begin
+      if (magnitude_bits[bit_index]) begin
+        shift = 5'(bit_index - 9);
+      end
+    end
+  end
+
+  assign re2_norm = 12'(re2 >>> shift);
+  assign im2_norm = 12'(im2 >>> shift);
+
+  // OUTPUT
+  assign out_valid = valid3 && passes3 <= 2'd1;
+  assign out_tag   = tag3;
+  assign out_power = power3;
+  assign out_re    = re3;
+  assign out_im    = im3;
+
+endmodule

@@ -1,0 +1,124 @@
+"""Capture unit test: tps_capture against model/capture.py bit for bit, several rates and all three jobs."""
+
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", ".."))
+sys.path.insert(0, HERE)
+
+from model import capture, control  # noqa: E402
+import signals  # noqa: E402
+
+BUILD = os.environ.get("CONTROL_BUILD", os.path.join(HERE, "..", "..", "build", "control"))
+BINARY = os.path.join(BUILD, "capture", "Vtb_capture")
+
+# name, job, true rate, estimated rate, carrier offset, modulation order, valid probability
+CASES = [
+    ("fill_1mbd", capture.JOB_FILL, 1.0e6, 1000, 20e3, 4, 0.87),
+    ("fill_8mbd_weak", capture.JOB_FILL, 8.0e6, 8000, -150e3, 8, 0.87),
+    ("fill_20mbd_strong", capture.JOB_FILL, 20.0e6, 20000, 400e3, 4, 0.87),
+    ("fill_45mbd", capture.JOB_FILL, 45.0e6, 45000, -1.0e6, 8, 0.87),
+    ("probe_rate_4mbd", capture.JOB_POWER, 4.0e6, 4200, 30e3, 4, 0.87),
+    ("probe_x4_4mbd", capture.JOB_POWER_M, 4.0e6, 4200, 30e3, 4, 0.87),
+    ("probe_x8_1mbd", capture.JOB_POWER_M, 1.0e6, 1000, -60e3, 8, 0.87),
+    ("probe_x8_8990kbd", capture.JOB_POWER_M, 8.99e6, 8990, 100e3, 8, 0.87),
+    ("fill_nco_2mbd", capture.JOB_FILL, 2.0e6, 2000, 90e3, 4, 0.87),
+]
+
+
+def run_case(name, job, rate_hz, estimate_kbd, offset_hz, order, probability, rng):
+    refinement = job != capture.JOB_FILL
+    decim, step = control.capture_settings(estimate_kbd, refinement)
+    nco_step = 0
+    if name.startswith("fill_nco"):
+        # Remove the offset with the NCO, as after a refinement
+        nco_step = int(round(offset_hz / 100e6 * (1 << 24))) & 0xFFFFFF
+    length = capture.HALF_SAMPLES if job == capture.JOB_FILL else capture.REFINE_SAMPLES
+    count = capture.inputs_needed(decim, step, length)
+    level = 25.0 if name.endswith("weak") else 1300.0 if name.endswith("strong") else 400.0
+    signal = signals.psk_carrier(count, rate_hz, offset_hz, order, rng, rms=level)
+    if job == capture.JOB_FILL:
+        # A neighbour 1.6 symbol rates away, outside the refinement block's view of the carrier
+        signal += signals.psk_carrier(count, rate_hz, offset_hz + 1.6 * rate_hz, 4, rng, rms=0.6 * level)
+    samples_i, samples_q = signals.quantize(signal, level / 12, rng)
+    gaps = signals.valid_gaps(count, probability, rng)
+
+    stim = os.path.join(BUILD, f"{name}.stim")
+    log = os.path.join(BUILD, f"{name}.log")
+    with open(stim, "w") as handle:
+        handle.write(f"{job} 1 {int(order == 8)} {decim} {step} {nco_step} {count}\n")
+        for gap, i, q in zip(gaps, samples_i, samples_q):
+            handle.write(f"{gap} {i} {q}\n")
+    subprocess.run([BINARY, f"+stim={stim}", f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
+
+    expected = capture.capture(samples_i, samples_q, job, decim, step, nco_step, mod8=order == 8)
+    words = []
+    refs = []
+    done = False
+    overflow = False
+    with open(log) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "W":
+                words.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
+            elif fields[0] == "R":
+                refs.append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "D":
+                done = True
+            elif fields[0] == "O":
+                overflow = True
+
+    errors = []
+    if not done:
+        errors.append("no cap_done")
+    if overflow:
+        errors.append("squarer queue overflow")
+    if job == capture.JOB_FILL:
+        want = [(1, address, word) for address, word in enumerate(expected["words"])]
+        if words != want:
+            mismatch = next((k for k, (a, b) in enumerate(zip(words, want)) if a != b), min(len(words), len(want)))
+            errors.append(f"memory words differ from word {mismatch} ({len(words)} written, {len(want)} expected)")
+        if refs:
+            errors.append("refinement samples during a fill")
+    else:
+        want = list(zip(expected["ref_i"], expected["ref_q"]))
+        if refs != want:
+            mismatch = next((k for k, (a, b) in enumerate(zip(refs, want)) if a != b), min(len(refs), len(want)))
+            errors.append(f"refinement samples differ from sample {mismatch} ({len(refs)} seen, {len(want)} expected)")
+        if words:
+            errors.append("memory writes during a refinement block")
+
+    block = np.array(expected["block_i"]) + 1j * np.array(expected["block_q"])
+    rms = float(np.sqrt(np.mean(np.abs(block) ** 2)))
+    note = f"n={decim} step={step / (1 << 22):.4f} gain={expected['gain']} block_rms={rms:.0f}"
+    if job == capture.JOB_POWER:
+        spectrum = np.abs(np.fft.fft(np.array(expected["ref_i"], dtype=float)))
+        peak = 160 + int(np.argmax(spectrum[160:353]))
+        note += f" rate_bin={peak} (ideal {256 * rate_hz / 1e3 / estimate_kbd:.1f})"
+    if job == capture.JOB_POWER_M:
+        spectrum = np.abs(np.fft.fft(np.array(expected["ref_i"]) + 1j * np.array(expected["ref_q"])))
+        peak = int(np.argmax(spectrum))
+        signed_peak = peak - 1024 if peak >= 512 else peak
+        sample_rate = 100e6 / (1 << decim) / (step / (1 << 22))
+        note += f" carrier_bin={signed_peak} (ideal {order * offset_hz / sample_rate * 1024:.1f})"
+    return errors, note
+
+
+def main():
+    rng = np.random.default_rng(7)
+    failures = 0
+    for case in CASES:
+        errors, note = run_case(*case, rng)
+        status = "PASS" if not errors else "FAIL"
+        failures += bool(errors)
+        print(f"{status} capture {case[0]}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
+    print(f"capture: {len(CASES) - failures} of {len(CASES)} cases pass")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

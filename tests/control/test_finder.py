@@ -1,0 +1,109 @@
+"""Finder unit test: tps_finder against finder_reference.py on synthetic band spectra."""
+
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import finder_reference  # noqa: E402
+
+BUILD = os.environ.get("CONTROL_BUILD", os.path.join(HERE, "..", "..", "build", "control"))
+BINARY = os.path.join(BUILD, "finder", "Vtb_finder")
+BIN_MHZ = 1200 / 4096
+BAND_LOW_MHZ = 3_891_600 / 4096
+
+
+def band_spectrum(carriers, rng, noise_q88=2560, jitter=40):
+    """Log2 power in Q8.8 of a noise floor plus flat-topped carriers (centre MHz, rate MBd, dB above floor)."""
+    frequency = BAND_LOW_MHZ + BIN_MHZ * np.arange(4096)
+    power = np.ones(4096)
+    for centre, rate, level_db in carriers:
+        distance = np.abs(frequency - centre) / rate
+        shape = np.clip((0.6 - distance) / 0.2, 0.0, 1.0)
+        power += 10 ** (level_db / 10) * np.sin(np.pi / 2 * shape) ** 2
+    values = noise_q88 + np.round(256 * np.log2(power)).astype(int) + rng.integers(-jitter, jitter + 1, 4096)
+    return np.clip(values, 0, 65535)
+
+
+def write_band(path, values):
+    with open(path, "w") as handle:
+        for word in range(1024):
+            lanes = values[4 * word:4 * word + 4]
+            handle.write(f"{int(lanes[0]) | int(lanes[1]) << 16 | int(lanes[2]) << 32 | int(lanes[3]) << 48:016x}\n")
+
+
+def run_case(name, values, first, last, threshold, width, abort_at=0):
+    band_file = os.path.join(BUILD, f"{name}.band")
+    log = os.path.join(BUILD, f"{name}.log")
+    write_band(band_file, values)
+    arguments = [BINARY, f"+band={band_file}", f"+log={log}", f"+first={first}", f"+last={last}",
+                 f"+threshold={threshold}", f"+width={width}", f"+abort={abort_at}"]
+    subprocess.run(arguments, check=True, stdout=subprocess.DEVNULL)
+
+    entries = []
+    count = None
+    cycles = None
+    errors = []
+    with open(log) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "E":
+                entries.append((int(fields[1]), int(fields[2], 16)))
+            elif fields[0] == "A":
+                entries = []
+                if fields[1] != "0":
+                    errors.append("still busy after abort")
+            elif fields[0] == "D":
+                count, cycles = int(fields[1]), int(fields[2])
+            elif fields[0] == "T":
+                errors.append("finder never finished")
+
+    expected = finder_reference.find(values, first, last, threshold, width)
+    if [word for _, word in entries] != expected:
+        errors.append(f"entries differ: {len(entries)} written, {len(expected)} expected")
+        for (address, word), want in zip(entries, expected):
+            if word != want:
+                errors.append(f"first difference at entry {address}: {word:016x} against {want:016x}")
+                break
+    if [address for address, _ in entries] != list(range(len(entries))):
+        errors.append("entry addresses out of order")
+    if count is not None and count != len(expected):
+        errors.append(f"fd_count {count}, expected {len(expected)}")
+    return errors, f"{len(expected)} entries, {cycles} cycles"
+
+
+def main():
+    rng = np.random.default_rng(11)
+    low = BAND_LOW_MHZ
+    mixed = [(low + 40, 27.5, 12), (low + 90, 1.0, 10), (low + 150, 45.0, 15), (low + 230, 8.0, 6),
+             (low + 300, 2.0, 20), (low + 420, 30.0, 9), (low + 520, 3.3, 14), (low + 640, 20.0, 11),
+             (low + 760, 12.0, 8), (low + 900, 5.0, 18), (low + 1050, 36.0, 13), (low + 1150, 1.5, 9),
+             (low + 1190, 0.4, 20)]
+    edges = [(low + 3 * 75 + 1.0, 10.0, 12), (low + 4 * 75 + 37.5, 6.0, 10), (low + 6 * 75 - 2.0, 15.0, 12)]
+    crowd = [(low + 5 + 17 * k, 2.0, 10 + (k % 5)) for k in range(70)]
+    cases = [
+        ("finder_full", band_spectrum(mixed, rng), 0, 15, 0x200, 3, 0),
+        ("finder_partial", band_spectrum(mixed + edges, rng), 3, 5, 0x200, 3, 0),
+        ("finder_one_span", band_spectrum(mixed, rng), 2, 2, 0x180, 2, 0),
+        ("finder_span_8", band_spectrum(mixed, rng), 8, 8, 0x200, 3, 0),
+        ("finder_crowded", band_spectrum(crowd, rng), 0, 15, 0x200, 3, 0),
+        ("finder_wide_only", band_spectrum(mixed, rng), 0, 15, 0x300, 40, 0),
+        ("finder_abort", band_spectrum(mixed, rng), 0, 15, 0x200, 3, 5000),
+        ("finder_noise", band_spectrum([], rng), 0, 15, 0x80, 1, 0),
+    ]
+    failures = 0
+    for name, values, first, last, threshold, width, abort_at in cases:
+        errors, note = run_case(name, values, first, last, threshold, width, abort_at)
+        failures += bool(errors)
+        status = "PASS" if not errors else "FAIL"
+        print(f"{status} {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
+    print(f"finder: {len(cases) - failures} of {len(cases)} cases pass")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,199 @@
+"""Sequencer unit test: commands, refinement arithmetic, ping-pong order, statistics and fabric-reset aborts."""
+
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", ".."))
+sys.path.insert(0, HERE)
+
+from model import control  # noqa: E402
+import finder_reference  # noqa: E402
+from test_finder import BAND_LOW_MHZ, band_spectrum, write_band  # noqa: E402
+
+BUILD = os.environ.get("CONTROL_BUILD", os.path.join(HERE, "..", "..", "build", "control"))
+BINARY = os.path.join(BUILD, "sequencer", "Vtb_sequencer")
+RATE_PEAKS = (250, 262)
+CARRIER_PEAKS = (1020, 37)
+MODULATIONS = {0: 1, 1: 0, 2: 0, 3: 2}
+
+
+def parse(log):
+    steps = {}
+    current = None
+    for line in open(log):
+        fields = line.split()
+        if fields[0] == "STEP":
+            current = fields[1]
+            steps[current] = []
+        elif current is not None:
+            steps[current].append(fields)
+    return steps
+
+
+def dumps(records, label):
+    table = {}
+    for fields in records:
+        if fields[0] == "DUMP" and fields[1] == label:
+            table[int(fields[2])] = int(fields[3], 16)
+    return table
+
+
+def check_scan(records, label, entries, spans, errors):
+    tunes = [int(f[2]) for f in records if f[0] == "TUNE"]
+    want = [4_044_800 + 307_200 * span for span in spans]
+    if tunes != want:
+        errors.append(f"{label}: tune words {tunes} against {want}")
+    events = [f for f in records if f[0] == "EVT"]
+    if len(events) != 1 or events[0][2] != "0" or int(events[0][3]) != len(entries):
+        errors.append(f"{label}: events {events}, expected one scan event with {len(entries)} entries")
+    table = dumps(records, label)
+    for index in range(64):
+        word0 = table[index] & (1 << 64) - 1
+        word1 = table[index] >> 64
+        if index < len(entries):
+            if word0 != entries[index] or word1 != 0:
+                errors.append(f"{label}: entry {index} is {table[index]:032x}")
+        elif word0 >> 58 & 1:
+            errors.append(f"{label}: entry {index} left valid")
+
+
+def check_measure(records, scanned, errors):
+    table = dumps(records, "measure")
+    before = {index: word | MODULATIONS.get(index, 0) << 56 for index, word in enumerate(scanned)}
+    run = 0
+    probes = 0
+    tunes = []
+    captures = []
+    halves = []
+    for index in range(64):
+        if index >= len(scanned):
+            continue
+        word0 = before[index]
+        settings = control.entry_settings(word0, 8000)
+        got = table[index]
+        if settings is None:
+            if got & (1 << 64) - 1 != word0:
+                errors.append(f"measure: skipped entry {index} changed to {got:032x}")
+            continue
+        tunes.append(settings["centre"])
+        expected0 = word0
+        refined = settings["refine"]
+        if refined:
+            captures.append((1, settings["probe"], 0))
+            captures.append((2, settings["probe"], 0))
+            result = control.refine_entry(settings, RATE_PEAKS[probes % 2], CARRIER_PEAKS[probes % 2])
+            probes += 1
+            expected0 = (expected0 & ~0xFFFFFF) | result["centre"]
+            expected0 = (expected0 & ~(0xFFFF << 40)) | result["rate"] << 40
+            captures.append((0, result["fill"], result["nco_step"]))
+        else:
+            captures.append((0, settings["fill"], 0))
+        locked = run & 1
+        flags = (locked << 5) | (int(refined) << 4) | (1 << 3) | (1 << 2) | MODULATIONS.get(index, 0)
+        expected0 = (expected0 & ~(0xFF << 56)) | flags << 56
+        expected1 = (0x20000 + run) << 32 | (0x1000 + run)
+        if got != expected1 << 64 | expected0:
+            errors.append(f"measure: entry {index} is {got:032x}, expected {expected1 << 64 | expected0:032x}")
+        halves.append(run % 2)
+        run += 1
+    seen_tunes = [int(f[2]) for f in records if f[0] == "TUNE"]
+    if seen_tunes != tunes:
+        errors.append(f"measure: tune words {seen_tunes} against {tunes}")
+    seen_captures = [(int(f[2]), (int(f[5]), int(f[6])), int(f[7])) for f in records if f[0] == "CAP"]
+    if seen_captures != captures:
+        errors.append(f"measure: capture settings {seen_captures} against {captures}")
+    seen_halves = [int(f[2]) for f in records if f[0] == "DSTART"]
+    if seen_halves != halves:
+        errors.append(f"measure: demodulated halves {seen_halves} against {halves}")
+    events = [f for f in records if f[0] == "EVT"]
+    if len(events) != 1 or events[0][2] != "1":
+        errors.append(f"measure: events {events}")
+    return run
+
+
+def check_abort(records, label, errors):
+    if any(f[0] == "EVT" for f in records):
+        errors.append(f"{label}: completion event after a fabric reset")
+    table = dumps(records, "abort")
+    if len(table) != 64 or any(word >> 58 & 1 for word in table.values()):
+        errors.append(f"{label}: valid bits not cleared 80 cycles after the fabric reset")
+    fabric = [int(f[1]) for f in records if f[0] == "FAB"][0]
+    late = [f for f in records if f[0] == "TW" and int(f[1]) > fabric + 1 and f[3] != "0080"]
+    if late:
+        errors.append(f"{label}: table written after the abort: {late[0]}")
+    if not any(f[0] == "IDLE" for f in records):
+        errors.append(f"{label}: never idle again")
+
+
+def statistics(steps, errors):
+    ticks = []
+    interval_max = 0
+    for fields in steps["scan"]:
+        if fields[0] == "SPEC":
+            ticks = []
+        if fields[0] == "TICK":
+            ticks.append(int(fields[1]))
+            if len(ticks) > 1:
+                interval_max = max(interval_max, ticks[-1] - ticks[-2])
+    starts = [int(f[1]) for f in steps["measure"] if f[0] == "DSTART"]
+    ends = [int(f[1]) for f in steps["measure"] if f[0] == "DDONE"]
+    demod_max = max(end - start for start, end in zip(starts, ends))
+    stats = [f for f in steps["measure"] if f[0] == "STATS"][0]
+    if int(stats[1]) != interval_max or int(stats[2]) != demod_max:
+        errors.append(f"statistics {stats[1:]} against frame {interval_max}, demodulator {demod_max}")
+    return interval_max, demod_max
+
+
+def main():
+    rng = np.random.default_rng(5)
+    low = BAND_LOW_MHZ
+    carriers = [(low + 100, 2.0, 14), (low + 300, 20.0, 12), (low + 500, 5.0, 15), (low + 700, 30.0, 10),
+                (low + 900, 1.2, 16)]
+    values = band_spectrum(carriers, rng)
+    band_file = os.path.join(BUILD, "sequencer.band")
+    log = os.path.join(BUILD, "sequencer.log")
+    write_band(band_file, values)
+    subprocess.run([BINARY, f"+log={log}", f"+band={band_file}"], check=True, stdout=subprocess.DEVNULL)
+
+    steps = parse(log)
+    errors = []
+    for step, records in steps.items():
+        errors += [f"{step}: {' '.join(f)}" for f in records if f[0] == "ERR"]
+    if "reversed" not in steps or not any(f[0] == "END" for f in steps["reversed"]):
+        errors.append("sequence did not finish")
+        print("FAIL sequencer | " + "; ".join(errors))
+        return 1
+
+    entries = finder_reference.find(values, 0, 15, 0x200, 3)
+    check_scan(steps["scan"], "scan", entries, range(16), errors)
+    measured = check_measure(steps["measure"], entries, errors)
+    frame_max, demod_max = statistics(steps, errors)
+    check_abort(steps["abort_scan"], "abort during scan", errors)
+    check_scan(steps["rescan"], "rescan", entries, range(16), errors)
+    check_abort(steps["abort_measure"], "abort during measure", errors)
+    check_abort(steps["abort_idle"], "fabric reset while idle", errors)
+    if any(f[0] in ("TUNE", "SPEC", "CAP", "EVT") for f in steps["start_in_reset"]):
+        errors.append("a command was taken while the fabric was in reset")
+    check_scan(steps["reversed"], "reversed", finder_reference.find(values, 5, 2, 0x200, 3), [5], errors)
+
+    # After the core reset the scan command of the first cycle must run exactly like the first scan
+    after = [f for f in steps["core_reset"] if f[0] in ("RELEASE", "TUNE", "EVT", "DUMP")]
+    release = next(k for k, f in enumerate(after) if f[0] == "RELEASE")
+    check_scan(after[release:], "core_reset", entries, range(16), errors)
+
+    refined = sum(1 for f in steps["measure"] if f[0] == "CAP" and f[2] == "1")
+    note = (f"{len(entries)} entries, {measured} measured, {refined} refined, "
+            f"frame max {frame_max}, demodulator max {demod_max}")
+    if errors:
+        print(f"FAIL sequencer: {note} | " + "; ".join(errors[:8]))
+        return 1
+    print(f"PASS sequencer: {note}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
