@@ -268,7 +268,7 @@ Registers
    * - 0x0030
      - LOOP_CFG
      - RW
-     - 0x0077_8372
+     - 0x0022_9393
      - [3:0] carrier kp shift, [7:4] carrier ki shift, [11:8] timing kp shift, [15:12] timing ki shift,
        [19:16] CMA step shift, [23:20] DD-LMS step shift
    * - 0x0034
@@ -279,7 +279,7 @@ Registers
    * - 0x0038
      - CMA_RADIUS
      - RW
-     - 0x0000_1000
+     - 0x0000_0180
      - [15:0] reference amplitude of the equalizer output
    * - 0x0040
      - STAT_FRAME
@@ -304,8 +304,8 @@ Registers
 
 Every register is reset by ``rst_fab_n`` alone, so a core reset leaves the configuration as it was. STATUS.core_ready
 follows the core, as described under "Resets". The reset values of LOOP_CFG and CMA_RADIUS are the demodulator's
-working defaults. Each LOOP_CFG field is a right shift, so the gain or step is 2^-field. A CMA_RADIUS of 8,192 or more
-can saturate the energy sums.
+working defaults. Each LOOP_CFG field is a right shift, so the gain or step is 2^-field. The demodulator works on the top 12 bits of
+each stored sample, so a CMA_RADIUS above 2,047 acts as 2,047.
 
 Notes on single registers:
 

@@ -19,7 +19,8 @@ hierarchy -check -top tpscan
 setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_slgcp_1
 
 # GENERIC SYNTHESIS PER UNIT
-synth -top tpscan
+# Booth encoding takes about a tenth of the cells out of the multiplier-heavy units.
+synth -top tpscan -booth
 splitnets
 yosys rename -wire t:*DFF*
 

@@ -1,5 +1,3 @@
-"""Bit-accurate model of the tpscan demodulator (tps_demod and its submodules)."""
-
 import math
 from dataclasses import dataclass, field
 
@@ -10,33 +8,41 @@ MEASURE_SAMPLES = 2176          # 128 lead-in plus 2,048 summed
 MEASURE_FIRST_SYMBOL = 64
 MEASURE_SYMBOLS = 1024
 
+# SAMPLES
+SAMPLE_SHIFT = 4                # buffer samples are 16 bits, the demodulator keeps the top 12
+
 # TIMING LOOP
 FRAC_BITS = 20
-MU_BITS = 12
+MU_BITS = 6
 STEP_NOMINAL = 943718           # 0.9 input samples per interpolated sample
 STEP_MIN = 1 << 19
 STEP_MAX = (1 << FRAC_BITS) - 1
 TIMING_LATENCY = 9              # position cycles from a strobe to the first use of its step
+AGC_SAMPLES = 64                # acquire samples whose |I| + |Q| set the detector gain
+AGC_THRESHOLD = 28160           # that sum for a carrier RMS of 5,793 at 16 bits
+AGC_START = 72                  # first acquire strobe whose detector output is scaled
 PHASE_SEARCH_CYCLES = 24        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
 
 # EQUALIZER
-TAP_BITS = 24
-TAP_FRACTION = 22
-LMS_SHIFT_BASE = 8
+TAP_BITS = 20                   # Q2.18
+WEIGHT_BITS = 10                # multiplier operand, Q2.8
+OPERAND_SHIFT = 2               # samples enter the filter multipliers as 10 bits
+UPDATE_SHIFT = 4                # errors and samples enter the update multipliers as 8 bits
+UPDATE_GAIN = 2                 # tap step is (gradient << 2) >> step shift
 LMS_DELAY = 10                  # symbols between an error and the filter that first sees its update
 
 # CARRIER LOOP AND ERROR
 THETA_BITS = 24
-CORDIC_ITERATIONS = 12
+CORDIC_ITERATIONS = 10
 CORDIC_ATAN = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(CORDIC_ITERATIONS)]
-LOCK_LIMIT = 3 << 20            # sum of |phase error| in sector units, 1,024 symbols
+LOCK_LIMIT = 7 << 19            # mean |phase error| below 7/32 of a sector over 1,024 symbols
 
 
 def round_half_away(value):
     return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
 
 
-SINE_TABLE = [round_half_away(16384 * math.sin(2 * math.pi * i / 512)) for i in range(129)]
+SINE_TABLE = [round_half_away(1024 * math.sin(2 * math.pi * i / 512)) for i in range(129)]
 
 # CYCLE SCHEDULE
 START_CYCLES = 1                # dem_start to the acquire pass start
@@ -71,13 +77,13 @@ def unsigned_field(word, low, width):
 
 @dataclass
 class LoopConfig:
-    carrier_kp: int = 2
-    carrier_ki: int = 7
+    carrier_kp: int = 3
+    carrier_ki: int = 9
     timing_kp: int = 3
     timing_ki: int = 9
-    cma_step: int = 7
-    lms_step: int = 7
-    cma_radius: int = 4096
+    cma_step: int = 2
+    lms_step: int = 2
+    cma_radius: int = 384
 
     @classmethod
     def from_registers(cls, loop_cfg, cma_radius):
@@ -99,20 +105,21 @@ class LoopState:
     taps_re: list = field(default_factory=list)
     taps_im: list = field(default_factory=list)
     timing_integral: int = 0
+    ted_shift: int = 0
     theta: int = 0
     nu: int = 0
 
 
 # INTERPOLATOR
 def farrow(window, mu):
-    """Catmull-Rom cubic between window[1] and window[2] at fraction mu / 2^12."""
+    """Catmull-Rom cubic between window[1] and window[2] at fraction mu / 2^6."""
     xm1, x0, x1, x2 = window
     c3 = -xm1 + 3 * x0 - 3 * x1 + x2
     c2 = 2 * xm1 - 5 * x0 + 4 * x1 - x2
     c1 = x1 - xm1
     t2 = c2 + ((c3 * mu) >> MU_BITS)
     t1 = c1 + ((t2 * mu) >> MU_BITS)
-    return saturate(x0 + ((t1 * mu + (1 << MU_BITS)) >> (MU_BITS + 1)), 16)
+    return saturate(x0 + ((t1 * mu + (1 << MU_BITS)) >> (MU_BITS + 1)), 12)
 
 
 # CORDIC
@@ -144,23 +151,23 @@ def sine_lookup(angle9):
 
 
 def reference_point(angle16, radius):
+    radius = min(radius, 2047)
     angle9 = ((angle16 + 64) >> 7) & 511
     cosine = sine_lookup((angle9 + 128) & 511)
     sine = sine_lookup(angle9)
-    d_re = saturate((radius * cosine + (1 << 13)) >> 14, 16)
-    d_im = saturate((radius * sine + (1 << 13)) >> 14, 16)
+    d_re = saturate((radius * cosine + (1 << 9)) >> 10, 12)
+    d_im = saturate((radius * sine + (1 << 9)) >> 10, 12)
     return d_re, d_im
 
 
 # ONE PASS
 def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
-    """Run one pass over the half and return the per-pass results.
+    """Run one pass over the half and update state in place.
 
-    samples: list of (I, Q), 2,048 entries. state is updated in place.
-    start_delta: initial position minus one, Q1.20, in [0, 2).
+    start_delta is the first position minus one, Q1.20, in [0, 2). Returns the position after the last sample
+    (Q12.20) and the error, signal and lock sums of the measured symbols.
     """
     taps = len(state.taps_re)
-    centre = 1 + 2 * ((taps - 1) // 4)
     sector_bits = 3 if mod8 else 2
     error_bits = 16 - sector_bits
 
@@ -189,25 +196,33 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
 
     err_sum = 0
     sig_sum = 0
-    abs_sum = 0
+    lock_sum = 0
+    agc_sum = 0
 
     def apply_update(j):
-        e_re, e_im = errors[j]
-        shift = LMS_SHIFT_BASE + lms_shifts[j]
+        e_re, e_im = (v >> UPDATE_SHIFT for v in errors[j])
+        shift = lms_shifts[j]
         for i, (r_re, r_im) in enumerate(regressors[j]):
+            r_re >>= UPDATE_SHIFT
+            r_im >>= UPDATE_SHIFT
             g_re = e_re * r_re + e_im * r_im
             g_im = e_im * r_re - e_re * r_im
-            taps_re[i] = saturate(taps_re[i] - (g_re >> shift), TAP_BITS)
-            taps_im[i] = saturate(taps_im[i] - (g_im >> shift), TAP_BITS)
+            taps_re[i] = saturate(taps_re[i] - ((g_re << UPDATE_GAIN) >> shift), TAP_BITS)
+            taps_im[i] = saturate(taps_im[i] - ((g_im << UPDATE_GAIN) >> shift), TAP_BITS)
 
     for n in range(n_out):
         # interpolate
         sample_index = n - TIMING_LATENCY
         step = symbol_steps[sample_index // 2] if sample_index >= 0 else start_step
         window = [samples[(window_base + i) % 2048] for i in range(4)]
+        window = [(i_part >> SAMPLE_SHIFT, q_part >> SAMPLE_SHIFT) for i_part, q_part in window]
         mu = frac >> (FRAC_BITS - MU_BITS)
         z_re.append(farrow([s[0] for s in window], mu))
         z_im.append(farrow([s[1] for s in window], mu))
+        if not measure and n < AGC_SAMPLES:
+            agc_sum += abs(z_re[n]) + abs(z_im[n])
+            if n == AGC_SAMPLES - 1:
+                state.ted_shift = int(agc_sum > AGC_THRESHOLD)
         frac += step
         window_base += frac >> FRAC_BITS
         frac &= (1 << FRAC_BITS) - 1
@@ -217,8 +232,11 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
             late_re, late_im = z_at(n)
             mid_re, mid_im = z_at(n - 1)
             early_re, early_im = z_at(n - 2)
-            product = (late_re - early_re) * mid_re + (late_im - early_im) * mid_im
-            ted = saturate(product >> 14, 16)
+            product = (((late_re - early_re) >> 4) * (mid_re >> 2)
+                       + ((late_im - early_im) >> 4) * (mid_im >> 2))
+            ted = saturate(product, 16)
+            if measure or n >= AGC_START:
+                ted >>= state.ted_shift
             proportional = (ted << 8) >> cfg.timing_kp
             timing_integral = saturate(timing_integral + ((ted << 8) >> cfg.timing_ki), 19)
             step_value = STEP_NOMINAL - timing_integral - proportional
@@ -233,12 +251,14 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         acc_re = 0
         acc_im = 0
         for i, (r_re, r_im) in enumerate(regressor):
-            w_re = taps_re[i] >> (TAP_BITS - 16)
-            w_im = taps_im[i] >> (TAP_BITS - 16)
+            w_re = taps_re[i] >> (TAP_BITS - WEIGHT_BITS)
+            w_im = taps_im[i] >> (TAP_BITS - WEIGHT_BITS)
+            r_re >>= OPERAND_SHIFT
+            r_im >>= OPERAND_SHIFT
             acc_re += w_re * r_re - w_im * r_im
             acc_im += w_re * r_im + w_im * r_re
-        y_re = saturate((acc_re + (1 << 13)) >> 14, 16)
-        y_im = saturate((acc_im + (1 << 13)) >> 14, 16)
+        y_re = saturate((acc_re + (1 << 5)) >> 6, 12)
+        y_im = saturate((acc_im + (1 << 5)) >> 6, 12)
 
         # carrier loop
         phi = cordic_angle(y_re, y_im)
@@ -253,17 +273,17 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         cma = not measure and k < CMA_SYMBOLS
         angle = phi if cma else (phi - phase_error) & 0xFFFF
         d_re, d_im = reference_point(angle, cfg.cma_radius)
-        e_re = saturate(y_re - d_re, 16)
-        e_im = saturate(y_im - d_im, 16)
+        e_re = saturate(y_re - d_re, 12)
+        e_im = saturate(y_im - d_im, 12)
         errors.append((e_re, e_im))
         regressors.append(regressor)
         lms_shifts.append(cfg.cma_step if cma else cfg.lms_step)
 
         # energy sums and lock
         if measure and MEASURE_FIRST_SYMBOL <= k < MEASURE_FIRST_SYMBOL + MEASURE_SYMBOLS:
-            err_sum = min(0xFFFFFFFF, err_sum + ((e_re * e_re + e_im * e_im) >> 4))
-            sig_sum = min(0xFFFFFFFF, sig_sum + ((d_re * d_re + d_im * d_im) >> 4))
-            abs_sum += abs(phase_error) << (sector_bits - 2)
+            err_sum = min(0xFFFFFFFF, err_sum + e_re * e_re + e_im * e_im)
+            sig_sum = min(0xFFFFFFFF, sig_sum + d_re * d_re + d_im * d_im)
+            lock_sum += abs(phase_error) << (sector_bits - 2)
 
     # drain: remaining tap updates
     for j in range(max(0, n_out // 2 - 1 - LMS_DELAY), n_out // 2):
@@ -275,7 +295,7 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
     state.theta = theta
     state.nu = nu
     end_position = ((window_base + 1) << FRAC_BITS) + frac
-    return end_position, err_sum, sig_sum, abs_sum
+    return end_position, err_sum, sig_sum, lock_sum
 
 
 def restart_position(end_position, state):
@@ -318,9 +338,9 @@ def demodulate(samples, mod8, cfg, taps=4):
     state.taps_re, state.taps_im = initial_taps(taps, cfg.cma_radius)
     end_position, _, _, _ = run_pass(samples, state, cfg, mod8, ACQUIRE_SAMPLES, 0, measure=False)
     delta, state.theta = restart_position(end_position, state)
-    _, err_sum, sig_sum, abs_sum = run_pass(samples, state, cfg, mod8, MEASURE_SAMPLES, delta, measure=True)
-    return {"err_sum": err_sum, "sig_sum": sig_sum, "locked": int(abs_sum < LOCK_LIMIT),
-            "cycles": demod_cycles(), "abs_sum": abs_sum}
+    _, err_sum, sig_sum, lock_sum = run_pass(samples, state, cfg, mod8, MEASURE_SAMPLES, delta, measure=True)
+    return {"err_sum": err_sum, "sig_sum": sig_sum, "locked": int(lock_sum < LOCK_LIMIT),
+            "cycles": demod_cycles(), "lock_sum": lock_sum}
 
 
 def mer_db(result):

@@ -1,7 +1,7 @@
 // Shared parameters and the run configuration of the transponder scanner.
 package tps_pkg;
 
-  localparam int EQ_TAPS = 4;  // equalizer taps, 3 to 6
+  localparam int EQ_TAPS = 3;  // equalizer taps, 3 to 6
 
   typedef struct packed {
     logic [3:0]  span_first;

@@ -185,10 +185,10 @@ module tps_registers (
       threshold   <= 16'h0200;
       min_width   <= 8'd3;
       refine_kbd  <= 16'd8000;
-      loop_cfg    <= 24'h77_8372;
+      loop_cfg    <= 24'h22_9393;
       entry_first <= 6'd0;
       entry_count <= 7'd0;
-      cma_radius  <= 16'h1000;
+      cma_radius  <= 16'h0180;
     end else if (reg_write) begin
       case (reg_index)
         6'd8: begin

@@ -161,6 +161,177 @@ module tpscan (
 
   // UNITS
 
+  // DEMODULATOR
+  tps_demod u_demod (
+    .clk         (clk_demod),
+    .rst_n       (rst_core_sync_n),
+    .cfg         (cfg),
+    .dem_start   (dem_start),
+    .dem_half    (dem_half),
+    .dem_mod8    (dem_mod8),
+    .dem_rd_en   (dem_rd_en),
+    .dem_rd_addr (dem_rd_addr),
+    .dem_rd_data (dem_rd_data),
+    .dem_done    (dem_done),
+    .dem_err_sum (dem_err_sum),
+    .dem_sig_sum (dem_sig_sum),
+    .dem_locked  (dem_locked)
+  );
+
+  // CONTROL GROUP
+  logic        tune_req;
+  logic        tune_by_span;
+  logic [3:0]  tune_span;
+  logic [23:0] tune_freq;
+  logic        cap_start;
+  logic [1:0]  cap_job;
+  logic        cap_half;
+  logic        cap_mod8;
+  logic [2:0]  cap_decim;
+  logic [23:0] cap_step;
+  logic [23:0] cap_nco_step;
+  logic        cap_done;
+  logic        fd_start;
+  logic        fd_abort;
+  logic [3:0]  fd_span_first;
+  logic [3:0]  fd_span_last;
+  logic        fd_wr_req;
+  logic [5:0]  fd_wr_addr;
+  logic [63:0] fd_wr_data;
+  logic        fd_wr_gnt;
+  logic        fd_done;
+  logic [6:0]  fd_count;
+  logic        fd_busy;
+
+  tps_intake u_intake (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .smp_valid    (smp_valid),
+    .smp_i        (smp_i),
+    .smp_q        (smp_q),
+    .tune_strobe  (tune_strobe),
+    .tune_word    (tune_word),
+    .tune_req     (tune_req),
+    .tune_by_span (tune_by_span),
+    .tune_span    (tune_span),
+    .tune_freq    (tune_freq),
+    .settle       (cfg.settle),
+    .settled      (settled),
+    .in_valid     (in_valid),
+    .in_i         (in_i),
+    .in_q         (in_q)
+  );
+
+  tps_capture u_capture (
+    .clk          (clk_capture),
+    .rst_n        (rst_core_sync_n),
+    .in_valid     (in_valid),
+    .in_i         (in_i),
+    .in_q         (in_q),
+    .cap_start    (cap_start),
+    .cap_job      (cap_job),
+    .cap_half     (cap_half),
+    .cap_mod8     (cap_mod8),
+    .cap_decim    (cap_decim),
+    .cap_step     (cap_step),
+    .cap_nco_step (cap_nco_step),
+    .cap_done     (cap_done),
+    .ref_valid    (ref_valid),
+    .ref_i        (ref_i),
+    .ref_q        (ref_q),
+    .cap_wr_en    (cap_wr_en),
+    .cap_wr_half  (cap_wr_half),
+    .cap_wr_addr  (cap_wr_addr),
+    .cap_wr_data  (cap_wr_data)
+  );
+
+  tps_finder u_finder (
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .fd_start       (fd_start),
+    .fd_abort       (fd_abort),
+    .fd_span_first  (fd_span_first),
+    .fd_span_last   (fd_span_last),
+    .fd_threshold   (cfg.threshold),
+    .fd_min_width   (cfg.min_width),
+    .band_fd_req    (band_fd_req),
+    .band_fd_addr   (band_fd_addr),
+    .band_fd_gnt    (band_fd_gnt),
+    .band_fd_rvalid (band_fd_rvalid),
+    .band_rdata     (band_rdata),
+    .fd_wr_req      (fd_wr_req),
+    .fd_wr_addr     (fd_wr_addr),
+    .fd_wr_data     (fd_wr_data),
+    .fd_wr_gnt      (fd_wr_gnt),
+    .fd_done        (fd_done),
+    .fd_count       (fd_count),
+    .fd_busy        (fd_busy)
+  );
+
+  tps_sequencer u_sequencer (
+    .clk              (clk_core),
+    .rst_n            (rst_core_sync_n),
+    .cfg              (cfg),
+    .cmd_valid        (cmd_valid),
+    .cmd_kind         (cmd_kind),
+    .seq_idle         (seq_idle),
+    .evt_valid        (evt_valid),
+    .evt_kind         (evt_kind),
+    .stat_entry_count (stat_entry_count),
+    .stat_frame_max   (stat_frame_max),
+    .stat_demod_max   (stat_demod_max),
+    .fab_in_reset     (fab_in_reset),
+    .fft_clk_en       (fft_clk_en),
+    .capture_clk_en   (capture_clk_en),
+    .demod_clk_en     (demod_clk_en),
+    .tune_req         (tune_req),
+    .tune_by_span     (tune_by_span),
+    .tune_span        (tune_span),
+    .tune_freq        (tune_freq),
+    .settled          (settled),
+    .spec_start       (spec_start),
+    .spec_mode        (spec_mode),
+    .spec_span        (spec_span),
+    .spec_avg_log2    (spec_avg_log2),
+    .spec_frame_tick  (spec_frame_tick),
+    .spec_done        (spec_done),
+    .spec_peak_bin    (spec_peak_bin),
+    .cap_start        (cap_start),
+    .cap_job          (cap_job),
+    .cap_half         (cap_half),
+    .cap_mod8         (cap_mod8),
+    .cap_decim        (cap_decim),
+    .cap_step         (cap_step),
+    .cap_nco_step     (cap_nco_step),
+    .cap_done         (cap_done),
+    .dem_start        (dem_start),
+    .dem_half         (dem_half),
+    .dem_mod8         (dem_mod8),
+    .dem_done         (dem_done),
+    .dem_err_sum      (dem_err_sum),
+    .dem_sig_sum      (dem_sig_sum),
+    .dem_locked       (dem_locked),
+    .fd_start         (fd_start),
+    .fd_abort         (fd_abort),
+    .fd_span_first    (fd_span_first),
+    .fd_span_last     (fd_span_last),
+    .fd_wr_req        (fd_wr_req),
+    .fd_wr_addr       (fd_wr_addr),
+    .fd_wr_data       (fd_wr_data),
+    .fd_wr_gnt        (fd_wr_gnt),
+    .fd_done          (fd_done),
+    .fd_count         (fd_count),
+    .fd_busy          (fd_busy),
+    .table_sq_req     (table_sq_req),
+    .table_sq_we      (table_sq_we),
+    .table_sq_addr    (table_sq_addr),
+    .table_sq_wdata   (table_sq_wdata),
+    .table_sq_wbyte   (table_sq_wbyte),
+    .table_sq_gnt     (table_sq_gnt),
+    .table_sq_rvalid  (table_sq_rvalid),
+    .table_rdata      (table_rdata)
+  );
+
   // HOST
   tps_host u_host (
     .clk_fab          (clk_fab),

@@ -1,0 +1,91 @@
+// Decision-directed carrier loop in the phase domain with a two-cycle recurrence.
+module tps_carrier #(
+  parameter int TAG_BITS = 2
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                clear,
+  input  logic                theta_load,       // measure pass: restart phase
+  input  logic [23:0]         theta_start,
+  input  logic                mod8,
+  input  logic [3:0]          carrier_kp,
+  input  logic [3:0]          carrier_ki,
+  input  logic                phi_valid,
+  input  logic [TAG_BITS-1:0] phi_tag,          // [0] CMA symbol
+  input  logic [15:0]         phi,
+  output logic                angle_valid,
+  output logic [TAG_BITS-1:0] angle_tag,
+  output logic [15:0]         angle,            // reference point angle for the error
+  output logic [13:0]         error_magnitude,  // |phase error| in sector units, with angle_valid
+  output logic [23:0]         theta,
+  output logic signed [23:0]  nu
+);
+
+  // DEROTATOR, SLICER AND PHASE DETECTOR
+  logic [15:0]        psi;
+  logic signed [13:0] phase_error;
+  logic signed [21:0] error_scaled;
+  logic               detect_valid;
+  logic [TAG_BITS-1:0] detect_tag;
+  logic [15:0]        detect_phi;
+  logic signed [13:0] detect_error;
+  logic signed [23:0] proportional;
+  logic signed [23:0] integral;
+
+  // The slicer keeps the sector bits of psi, so the error is the low bits re-centred on the sector middle.
+  assign psi = phi - theta[23:8];
+  assign phase_error = mod8 ? {{2{~psi[12]}}, psi[11:0]} : {~psi[13], psi[12:0]};
+  assign error_scaled = {phase_error, 8'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_valid <= 1'b0;
+    end else begin
+      detect_valid <= phi_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    detect_tag <= phi_tag;
+    detect_phi <= phi;
+    detect_error <= phase_error;
+    proportional <= 24'(error_scaled >>> carrier_kp);
+    integral <= 24'(error_scaled >>> carrier_ki);
+  end
+
+  // LOOP FILTER AND NCO
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta <= '0;
+      nu <= '0;
+    end else if (clear) begin
+      theta <= '0;
+      nu <= '0;
+    end else if (theta_load) begin
+      theta <= theta_start;
+    end else if (detect_valid) begin
+      theta <= theta + nu + proportional;
+      nu <= nu + integral;
+    end
+  end
+
+  // REFERENCE ANGLE
+  logic [14:0] error_absolute;
+
+  assign error_absolute = detect_error < 0 ? 15'(-15'(detect_error)) : 15'(detect_error);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_valid <= 1'b0;
+    end else begin
+      angle_valid <= detect_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_tag <= detect_tag;
+    angle <= detect_tag[0] ? detect_phi : detect_phi - 16'(detect_error);
+    error_magnitude <= mod8 ? 14'(error_absolute << 1) : 14'(error_absolute);
+  end
+
+endmodule

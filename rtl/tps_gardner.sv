@@ -1,0 +1,438 @@
+// Sample read-ahead, cubic Farrow interpolator and Gardner symbol timing loop.
+module tps_gardner (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                clear,           // new half: timing integral to zero
+  input  logic                pass_start,      // pulse: preload, then pass_samples interpolated samples
+  input  logic                measure,
+  input  logic [11:0]         pass_samples,
+  input  logic [20:0]         start_delta,     // first position minus one, Q1.20
+  input  logic [3:0]          timing_kp,
+  input  logic [3:0]          timing_ki,
+  output logic                rd_en,
+  output logic [9:0]          rd_addr,
+  input  logic [63:0]         rd_data,
+  output logic                z_valid,
+  output logic                z_odd,           // z holds the midpoint-phase sample 2k+1
+  output logic signed [11:0]  z_re,
+  output logic signed [11:0]  z_im,
+  output logic signed [18:0]  integral,
+  output logic [31:0]         end_position     // Q12.20, position after the last sample
+);
+
+  localparam logic [19:0] STEP_NOMINAL = 20'd943718;
+  localparam logic [19:0] STEP_MIN = 20'h80000;
+  localparam logic [19:0] STEP_MAX = 20'hFFFFF;
+  localparam int PRELOAD = 9;
+  localparam logic [18:0] AGC_THRESHOLD = 19'd28160;
+
+  // PASS CONTROL
+  logic [3:0]  preload_count;
+  logic        preloading;
+  logic        streaming;
+  logic [11:0] sample_count;
+  logic        sample_odd;
+  logic        extra_shift;
+
+  // POSITION
+  logic [19:0] frac;
+  logic [11:0] window_base;
+  logic [19:0] step;
+  logic [20:0] frac_sum;
+  logic        window_shift;
+
+  // SAMPLE BUFFER
+  logic [47:0] buffer [4];
+  logic [1:0]  buffer_write;
+  logic [1:0]  buffer_read;
+  logic [2:0]  buffer_count;
+  logic [1:0]  in_flight;
+  logic        buffer_half;
+  logic [2:0]  read_pipe;
+  logic [23:0] head_sample;
+  logic        buffer_pop;
+  logic [23:0] window [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_count <= '0;
+      preloading <= 1'b0;
+      streaming <= 1'b0;
+      sample_count <= '0;
+      sample_odd <= 1'b0;
+      extra_shift <= 1'b0;
+    end else if (pass_start) begin
+      preload_count <= '0;
+      preloading <= 1'b1;
+      streaming <= 1'b0;
+      sample_count <= '0;
+      sample_odd <= 1'b0;
+      extra_shift <= start_delta[20];
+    end else if (preloading) begin
+      preload_count <= preload_count + 4'd1;
+      if (preload_count == 4'(PRELOAD - 1)) begin
+        preloading <= 1'b0;
+        streaming <= 1'b1;
+      end
+    end else if (streaming) begin
+      sample_count <= sample_count + 12'd1;
+      sample_odd <= ~sample_odd;
+      if (sample_count == pass_samples - 12'd1) begin
+        streaming <= 1'b0;
+      end
+    end
+  end
+
+  // READ AHEAD
+  // Reads keep at most four words buffered or in flight, which covers the three-cycle read latency at the
+  // highest consumption of one sample a cycle.
+  assign rd_en = (preloading || streaming) && (buffer_count + 3'(in_flight) < 3'd4);
+  assign head_sample = buffer_half ? buffer[buffer_read][47:24] : buffer[buffer_read][23:0];
+  assign buffer_pop = window_shift && buffer_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr <= '0;
+      read_pipe <= '0;
+      in_flight <= '0;
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+      buffer_half <= 1'b0;
+    end else if (pass_start) begin
+      rd_addr <= '0;
+      read_pipe <= '0;
+      in_flight <= '0;
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+      buffer_half <= 1'b0;
+    end else begin
+      read_pipe <= {read_pipe[1:0], rd_en};
+      in_flight <= in_flight + 2'(rd_en) - 2'(read_pipe[2]);
+      buffer_count <= buffer_count + 3'(read_pipe[2]) - 3'(buffer_pop);
+      if (rd_en) begin
+        rd_addr <= rd_addr + 10'd1;
+      end
+      if (read_pipe[2]) begin
+        buffer_write <= buffer_write + 2'd1;
+      end
+      if (window_shift) begin
+        buffer_half <= ~buffer_half;
+      end
+      if (buffer_pop) begin
+        buffer_read <= buffer_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[2]) begin
+      buffer[buffer_write] <= {rd_data[63:52], rd_data[47:36], rd_data[31:20], rd_data[15:4]};
+    end
+  end
+
+  // WINDOW AND POSITION
+  assign frac_sum = {1'b0, frac} + {1'b0, step};
+  always_comb begin
+    window_shift = 1'b0;
+    if (preloading) begin
+      window_shift = (preload_count >= 4'd4 && preload_count <= 4'd7) || (preload_count == 4'd8 && extra_shift);
+    end else if (streaming) begin
+      window_shift = frac_sum[20];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frac <= '0;
+      window_base <= '0;
+    end else if (pass_start) begin
+      frac <= start_delta[19:0];
+      window_base <= 12'hFFC;
+    end else begin
+      if (streaming) begin
+        frac <= frac_sum[19:0];
+      end
+      if (window_shift) begin
+        window_base <= window_base + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_shift) begin
+      window[0] <= window[1];
+      window[1] <= window[2];
+      window[2] <= window[3];
+      window[3] <= head_sample;
+    end
+  end
+
+  assign end_position = {window_base + 12'd1, frac};
+
+  // FARROW COEFFICIENTS
+  logic               f1_valid;
+  logic               f1_odd;
+  logic [5:0]         f1_mu;
+  logic signed [15:0] f1_c3 [2];
+  logic signed [15:0] f1_c2 [2];
+  logic signed [13:0] f1_c1 [2];
+  logic signed [11:0] f1_x0 [2];
+
+  always_ff @(posedge clk) begin
+    f1_mu <= frac[19:14];
+    for (int part = 0; part < 2; part++) begin
+      logic signed [15:0] xm1;
+      logic signed [15:0] x0;
+      logic signed [15:0] x1;
+      logic signed [15:0] x2;
+      xm1 = 16'(signed'(window[0][12*part +: 12]));
+      x0 = 16'(signed'(window[1][12*part +: 12]));
+      x1 = 16'(signed'(window[2][12*part +: 12]));
+      x2 = 16'(signed'(window[3][12*part +: 12]));
+      f1_c3[part] <= x2 - xm1 + 16'sd3 * (x0 - x1);
+      f1_c2[part] <= 16'sd2 * xm1 - 16'sd5 * x0 + 16'sd4 * x1 - x2;
+      f1_c1[part] <= 14'(x1 - xm1);
+      f1_x0[part] <= x0[11:0];
+    end
+  end
+
+  // HORNER STAGES
+  logic               f2_valid;
+  logic               f2_odd;
+  logic [5:0]         f2_mu;
+  logic signed [16:0] f2_t2 [2];
+  logic signed [13:0] f2_c1 [2];
+  logic signed [11:0] f2_x0 [2];
+  logic               f3_valid;
+  logic               f3_odd;
+  logic [5:0]         f3_mu;
+  logic signed [16:0] f3_t1 [2];
+  logic signed [11:0] f3_x0 [2];
+  logic signed [11:0] z_next [2];
+
+  always_ff @(posedge clk) begin
+    f2_mu <= f1_mu;
+    f3_mu <= f2_mu;
+    for (int part = 0; part < 2; part++) begin
+      logic signed [22:0] product3;
+      logic signed [23:0] product2;
+      product3 = f1_c3[part] * $signed({1'b0, f1_mu});
+      f2_t2[part] <= 17'(f1_c2[part] + (product3 >>> 6));
+      f2_c1[part] <= f1_c1[part];
+      f2_x0[part] <= f1_x0[part];
+      product2 = f2_t2[part] * $signed({1'b0, f2_mu});
+      f3_t1[part] <= 17'(f2_c1[part] + (product2 >>> 6));
+      f3_x0[part] <= f2_x0[part];
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      logic signed [23:0] product1;
+      logic signed [17:0] sum;
+      product1 = f3_t1[part] * $signed({1'b0, f3_mu}) + 24'sd64;
+      sum = 18'(f3_x0[part]) + 18'(product1 >>> 7);
+      if (sum > 18'sd2047) begin
+        z_next[part] = 12'sh7FF;
+      end else if (sum < -18'sd2048) begin
+        z_next[part] = -12'sh800;
+      end else begin
+        z_next[part] = sum[11:0];
+      end
+    end
+  end
+
+  // Invalid slots carry zero, so the detector and the equalizer see zero history before sample 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
+      f3_valid <= 1'b0;
+      f1_odd <= 1'b0;
+      f2_odd <= 1'b0;
+      f3_odd <= 1'b0;
+      z_valid <= 1'b0;
+      z_odd <= 1'b0;
+      z_re <= '0;
+      z_im <= '0;
+    end else begin
+      f1_valid <= streaming && !pass_start;
+      f2_valid <= f1_valid && !pass_start;
+      f3_valid <= f2_valid && !pass_start;
+      f1_odd <= sample_odd;
+      f2_odd <= f1_odd;
+      f3_odd <= f2_odd;
+      z_valid <= f3_valid && !pass_start;
+      z_odd <= f3_odd;
+      z_re <= (f3_valid && !pass_start) ? z_next[0] : '0;
+      z_im <= (f3_valid && !pass_start) ? z_next[1] : '0;
+    end
+  end
+
+  // DETECTOR GAIN
+  // The detector gain goes with the square of the carrier amplitude. The first 64 acquire samples decide whether it
+  // is halved, which keeps the loop bandwidth within a factor of two over the capture's amplitude range.
+  logic [11:0] z_index;
+  logic [18:0] agc_sum;
+  logic        ted_shift;
+  logic [11:0] z_magnitude_re;
+  logic [11:0] z_magnitude_im;
+
+  assign z_magnitude_re = z_re < 0 ? 12'(-13'(z_re)) : 12'(z_re);
+  assign z_magnitude_im = z_im < 0 ? 12'(-13'(z_im)) : 12'(z_im);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_index <= '0;
+      agc_sum <= '0;
+      ted_shift <= 1'b0;
+    end else if (clear) begin
+      z_index <= '0;
+      agc_sum <= '0;
+      ted_shift <= 1'b0;
+    end else if (pass_start) begin
+      z_index <= '0;
+      agc_sum <= '0;
+    end else if (z_valid) begin
+      z_index <= z_index + 12'd1;
+      if (!measure && z_index < 12'd64) begin
+        agc_sum <= agc_sum + 19'(z_magnitude_re) + 19'(z_magnitude_im);
+      end
+      if (!measure && z_index == 12'd64) begin
+        ted_shift <= agc_sum > AGC_THRESHOLD;
+      end
+    end
+  end
+
+  // TIMING ERROR DETECTOR
+  logic signed [11:0] mid_re;
+  logic signed [11:0] mid_im;
+  logic signed [11:0] early_re;
+  logic signed [11:0] early_im;
+  logic               ted1_valid;
+  logic signed [8:0]  ted1_diff_re;
+  logic signed [8:0]  ted1_diff_im;
+  logic signed [9:0]  ted1_mid_re;
+  logic signed [9:0]  ted1_mid_im;
+  logic               ted2_valid;
+  logic signed [18:0] ted2_product_re;
+  logic signed [18:0] ted2_product_im;
+  logic               ted3_valid;
+  logic signed [15:0] ted3;
+  logic               filter_valid;
+  logic signed [23:0] proportional;
+  logic signed [19:0] ted_sum;
+  logic signed [12:0] diff_re;
+  logic signed [12:0] diff_im;
+  logic signed [15:0] ted_saturated;
+  logic               ted1_shift;
+  logic               ted2_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_re <= '0;
+      mid_im <= '0;
+      early_re <= '0;
+      early_im <= '0;
+    end else if (pass_start) begin
+      mid_re <= '0;
+      mid_im <= '0;
+      early_re <= '0;
+      early_im <= '0;
+    end else begin
+      mid_re <= z_re;
+      mid_im <= z_im;
+      early_re <= mid_re;
+      early_im <= mid_im;
+    end
+  end
+
+  assign diff_re = 13'(z_re) - 13'(early_re);
+  assign diff_im = 13'(z_im) - 13'(early_im);
+  assign ted_sum = 20'(ted2_product_re) + 20'(ted2_product_im);
+
+  always_ff @(posedge clk) begin
+    ted1_diff_re <= 9'(diff_re >>> 4);
+    ted1_diff_im <= 9'(diff_im >>> 4);
+    ted1_mid_re <= 10'(mid_re >>> 2);
+    ted1_mid_im <= 10'(mid_im >>> 2);
+    ted1_shift <= ted_shift && (measure || z_index >= 12'd72);
+    ted2_product_re <= ted1_diff_re * ted1_mid_re;
+    ted2_product_im <= ted1_diff_im * ted1_mid_im;
+    ted2_shift <= ted1_shift;
+    ted3 <= ted2_shift ? ted_saturated >>> 1 : ted_saturated;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ted1_valid <= 1'b0;
+      ted2_valid <= 1'b0;
+      ted3_valid <= 1'b0;
+      filter_valid <= 1'b0;
+    end else begin
+      ted1_valid <= z_valid && !z_odd && !pass_start;
+      ted2_valid <= ted1_valid && !pass_start;
+      ted3_valid <= ted2_valid && !pass_start;
+      filter_valid <= ted3_valid && !pass_start;
+    end
+  end
+
+  always_comb begin
+    if (ted_sum > 20'sd32767) begin
+      ted_saturated = 16'sh7FFF;
+    end else if (ted_sum < -20'sd32768) begin
+      ted_saturated = -16'sh8000;
+    end else begin
+      ted_saturated = ted_sum[15:0];
+    end
+  end
+
+  // LOOP FILTER
+  logic signed [23:0] ted_scaled;
+  logic signed [24:0] integral_sum;
+  logic signed [25:0] step_sum;
+
+  assign ted_scaled = {ted3, 8'd0};
+  assign integral_sum = 25'(integral) + 25'(ted_scaled >>> timing_ki);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+      proportional <= '0;
+    end else if (clear) begin
+      integral <= '0;
+      proportional <= '0;
+    end else if (ted3_valid) begin
+      proportional <= ted_scaled >>> timing_kp;
+      if (integral_sum > 25'sd262143) begin
+        integral <= 19'sd262143;
+      end else if (integral_sum < -25'sd262144) begin
+        integral <= -19'sd262144;
+      end else begin
+        integral <= integral_sum[18:0];
+      end
+    end
+  end
+
+  // STEP
+  // A pass starts from the acquired rate with no proportional term.
+  assign step_sum = 26'($signed({1'b0, STEP_NOMINAL})) - 26'(integral) - ((pass_start || !filter_valid) ? 26'sd0
+                    : 26'(proportional));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_NOMINAL;
+    end else if (pass_start || filter_valid) begin
+      if (step_sum < 26'($signed({1'b0, STEP_MIN}))) begin
+        step <= STEP_MIN;
+      end else if (step_sum > 26'($signed({1'b0, STEP_MAX}))) begin
+        step <= STEP_MAX;
+      end else begin
+        step <= step_sum[19:0];
+      end
+    end
+  end
+
+endmodule

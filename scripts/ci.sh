@@ -1,0 +1,26 @@
+#!/bin/bash
+# Checks of every landing, in the order of the README.
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAILED: $name"
+  fi
+}
+
+step "model self-test" python3 tests/model/run.py
+step "sign-off lock, design, bench and mutants" make function
+step "flow through global placement" make place
+step "early sign-off on the placed database" make early
+step "floorplan and scan targets" make check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,95 @@
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import demod  # noqa: E402
+
+HALF_SAMPLES = 2048
+PULSE_SPAN = 8                  # raised-cosine pulse truncated to +-8 symbols
+
+# name, 8PSK, symbol-rate error, carrier offset (cycles a symbol), SNR dB, RMS, roll-off, seed
+CASES = [
+    ("qpsk_nominal", False, 0.00, 0.002, 20.0, 5800, 0.35, 1),
+    ("qpsk_fast", False, 0.04, -0.003, 16.0, 4300, 0.35, 2),
+    ("qpsk_slow", False, -0.04, 0.004, 12.0, 7900, 0.35, 3),
+    ("qpsk_low_mer", False, 0.01, 0.001, 10.0, 6000, 0.25, 4),
+    ("qpsk_high_mer", False, -0.01, -0.004, 24.0, 4500, 0.35, 9),
+    ("psk8_nominal", True, 0.00, -0.002, 25.0, 6500, 0.35, 5),
+    ("psk8_fast", True, 0.04, 0.002, 22.0, 4500, 0.35, 6),
+    ("psk8_slow", True, -0.04, -0.001, 18.0, 7500, 0.25, 7),
+    ("psk8_mid", True, -0.01, 0.003, 20.0, 5200, 0.35, 8),
+    ("psk8_low_mer", True, 0.01, -0.003, 15.0, 8000, 0.35, 10),
+]
+
+
+def raised_cosine(t, rolloff):
+    t = np.asarray(t, dtype=float)
+    out = np.sinc(t)
+    denominator = 1.0 - (2.0 * rolloff * t) ** 2
+    singular = np.abs(denominator) < 1e-9
+    safe = np.where(singular, 1.0, denominator)
+    out = out * np.where(singular, math.pi / 4, np.cos(math.pi * rolloff * t) / safe)
+    return np.where(singular, math.pi / 4 * np.sinc(1.0 / (2.0 * rolloff)), out)
+
+
+def make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed):
+    rng = np.random.default_rng(seed)
+    order = 8 if mod8 else 4
+    samples_per_symbol = 1.8 / (1.0 + rate_error)
+    symbols_needed = int(HALF_SAMPLES / samples_per_symbol) + 2 * PULSE_SPAN + 4
+    data = rng.integers(0, order, symbols_needed)
+    points = np.exp(1j * 2 * math.pi * (data + 0.5) / order)
+    start = rng.uniform(0.0, 1.0)
+    times = start + np.arange(HALF_SAMPLES) / samples_per_symbol + PULSE_SPAN
+    signal = np.zeros(HALF_SAMPLES, dtype=complex)
+    for m in range(symbols_needed):
+        near = np.abs(times - m) <= PULSE_SPAN
+        signal[near] += points[m] * raised_cosine(times[near] - m, rolloff)
+    phase = rng.uniform(0, 2 * math.pi)
+    signal *= np.exp(1j * (phase + 2 * math.pi * offset * times))
+    signal *= rms / np.sqrt(np.mean(np.abs(signal) ** 2))
+    noise_rms = rms / 10 ** (snr_db / 20)
+    noise = (rng.normal(size=HALF_SAMPLES) + 1j * rng.normal(size=HALF_SAMPLES)) * noise_rms / math.sqrt(2)
+    signal += noise
+    i_part = np.clip(np.round(signal.real), -32768, 32767).astype(int)
+    q_part = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
+    return list(zip(i_part.tolist(), q_part.tolist()))
+
+
+def write_case(directory, name, samples, mod8, cfg, result):
+    with open(os.path.join(directory, name + ".mem"), "w") as handle:
+        for w in range(HALF_SAMPLES // 2):
+            i0, q0 = samples[2 * w]
+            i1, q1 = samples[2 * w + 1]
+            word = (i0 & 0xFFFF) | (q0 & 0xFFFF) << 16 | (i1 & 0xFFFF) << 32 | (q1 & 0xFFFF) << 48
+            handle.write(f"{word:016x}\n")
+    with open(os.path.join(directory, name + ".exp"), "w") as handle:
+        handle.write(f"{int(mod8)} {cfg.loop_cfg():06x} {cfg.cma_radius:04x} "
+                     f"{result['err_sum']:08x} {result['sig_sum']:08x} {result['locked']} {result['cycles']}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--taps", type=int, default=4)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    cfg = demod.LoopConfig()
+    names = []
+    for name, mod8, rate_error, offset, snr_db, rms, rolloff, seed in CASES:
+        samples = make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed)
+        result = demod.demodulate(samples, mod8, cfg, taps=args.taps)
+        write_case(args.out, name, samples, mod8, cfg, result)
+        names.append(name)
+        print(f"{name:14s} mer {demod.mer_db(result):6.2f} dB (set {snr_db:4.1f}) locked {result['locked']} "
+              f"err {result['err_sum']} sig {result['sig_sum']} cycles {result['cycles']}")
+    with open(os.path.join(args.out, "cases.txt"), "w") as handle:
+        handle.write("\n".join(names) + "\n")
+
+
+if __name__ == "__main__":
+    main()
