@@ -78,17 +78,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=scan",
+      "+test=workload +case=workload",
+      "+test=scan +case=scan1,full_scale",
       "+test=regs",
       "+test=busy",
-      "+test=reset_core +seed=1",
-      "+test=reset_fab +seed=2",
-      "+test=reset_both +seed=3",
-      "+test=rate_err",
-      "+test=offset",
-      "+test=edge45",
-      "+test=low_rate"
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both +seed=7",
+      "+test=rate_err +case=rate_err",
+      "+test=offset +case=offset",
+      "+test=edge45 +case=edge45",
+      "+test=low_rate +case=low_rate"
     ]
   },
   "spec": "doc/spec.rst",

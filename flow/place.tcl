@@ -11,8 +11,9 @@ read_mode func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # GLOBAL PLACEMENT
-# Not timing driven: the scan connections do not exist yet, and the chains are stitched on this placement.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing driven on the functional constraints; the scan inputs are still open, so shift paths play no part, and
+# the chains are stitched on this placement.
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 stitch_scan_chains $build/chains.txt
@@ -36,6 +37,10 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# TIMING REPAIR
+# Setup only: hold waits for the clock tree, which moves the SRAM clock pins ahead of their registers.
+repair_timing -setup -setup_margin 0.0
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -26,11 +26,12 @@ yosys rename -wire t:*DFF*
 
 # MAPPING PER UNIT
 # Flops map to sg13g2_dfrbp_1 only, so that the scan replacement is one master for one. Clock gates and latches
-# come from the RTL wrappers and are never inferred.
+# come from the RTL wrappers and are never inferred. Delay cells are left to hold repair.
 set dont_use {}
 foreach cell {sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
               sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1
-              sg13g2_dlhrq_1 sg13g2_dllq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold} {
+              sg13g2_dlhrq_1 sg13g2_dllq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+              sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
   lappend dont_use -dont_use $cell
 }
 dfflibmap -liberty $liberty {*}$dont_use

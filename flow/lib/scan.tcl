@@ -11,7 +11,7 @@ proc replace_scan_flops {} {
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {$master_name eq $scan_flop_master} continue
-    if {[regexp {^sg13g2_(s?df|dl)} $master_name] && $master_name ne "sg13g2_dfrbp_1"} {
+    if {[regexp {^sg13g2_(s?df|dl[hl])} $master_name] && $master_name ne "sg13g2_dfrbp_1"} {
       error "scan: [$inst getName] is a $master_name, which has no one-for-one scan flop"
     }
     if {$master_name ne "sg13g2_dfrbp_1"} continue
@@ -115,7 +115,8 @@ proc stitch_scan_chains {chain_file} {
   set domain {}
   set first_stages {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_flop_master} continue
+    # Timing repair may have sized a scan flop up, so every drive strength counts
+    if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
     dict set domain $inst [clock_port_of [$inst findITerm CLK]]
     if {[string match $scan_first_stage_pattern [$inst getName]]} {
       lappend first_stages $inst
