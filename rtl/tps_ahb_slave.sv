@@ -47,7 +47,6 @@ module tps_ahb_slave (
     ST_COMMAND,
     ST_WAIT_ACK,
     ST_FINISH,
-    ST_ERROR1,
     ST_ERROR2
   } state_t;
 
@@ -185,13 +184,16 @@ module tps_ahb_slave (
     reg_write  = 1'b0;
     cmd_start  = 1'b0;
     case (state)
+      // A kept transfer holds the bus through the reset and takes its first
+      // ERROR cycle in the first cycle after it.
       ST_RESET: begin
-        if (reset_pending) begin
-          state_next = ST_ERROR1;
-        end else if (address_phase) begin
-          state_next = ST_ACCESS;
+        if (reset_pending || (!rst_n && data_phase_ours)) begin
+          if (rst_n) begin
+            hresp      = 1'b1;
+            state_next = ST_ERROR2;
+          end
         end else begin
-          state_next = ST_IDLE;
+          hreadyout = 1'b1;
         end
       end
       ST_IDLE, ST_FINISH: begin
@@ -226,10 +228,6 @@ module tps_ahb_slave (
         end else if (ack_sync) begin
           state_next = ST_FINISH;
         end
-      end
-      ST_ERROR1: begin
-        hresp      = 1'b1;
-        state_next = ST_ERROR2;
       end
       ST_ERROR2: begin
         hreadyout = 1'b1;

@@ -136,10 +136,10 @@ module tps_registers (
     end else if (core_down) begin
       busy <= 1'b0;
     end else if (cmd_start) begin
-      busy <= 1'b1;
+      busy         <= 1'b1;
+      last_measure <= cmd_start_kind;
     end else if (evt_take && busy) begin
-      busy         <= 1'b0;
-      last_measure <= evt_kind;
+      busy <= 1'b0;
       if (evt_kind) begin
         demod_max <= stat_demod_max;
       end else begin

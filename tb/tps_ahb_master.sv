@@ -31,6 +31,7 @@ module tps_ahb_master (
   } transfer_t;
 
   int  timeout_cycles = 4000;
+  real output_delay = 1.0;
   int  protocol_errors = 0;
   int  hangs = 0;
 
@@ -44,18 +45,22 @@ module tps_ahb_master (
   end
 
   // ADDRESS PHASE DRIVE
+  // Outputs change one clock-to-output delay after the edge. A nonblocking
+  // drive at the edge itself is not enough, because Verilator runs a
+  // nonblocking assignment after a timing control in a task as a blocking one,
+  // so the slave would sample the next transfer's signals at this edge.
   task automatic drive_address(input transfer_t t);
-    hsel <= t.select;
-    haddr <= t.addr;
-    htrans <= t.trans;
-    hwrite <= t.write;
-    hsize <= t.size;
+    hsel = t.select;
+    haddr = t.addr;
+    htrans = t.trans;
+    hwrite = t.write;
+    hsize = t.size;
   endtask
 
   task automatic drive_idle();
-    hsel <= 1'b0;
-    htrans <= IDLE;
-    hwrite <= 1'b0;
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
   endtask
 
   // PIPELINED SEQUENCE
@@ -78,6 +83,7 @@ module tps_ahb_master (
     if (list.size() == 0) return;
 
     @(posedge hclk);
+    #(output_delay);
     drive_address(list[0]);
     address_index = 0;
 
@@ -127,7 +133,8 @@ module tps_ahb_master (
       // address phase taken at this edge
       data_index = address_index;
       if (data_index < 0) break;
-      hwdata <= list[data_index].wdata;
+      #(output_delay);
+      hwdata = list[data_index].wdata;
       if (address_index + 1 < list.size()) begin
         address_index++;
         drive_address(list[address_index]);
@@ -137,7 +144,10 @@ module tps_ahb_master (
       end
     end
 
-    if (aborted) drive_idle();
+    if (aborted) begin
+      #(output_delay);
+      drive_idle();
+    end
   endtask
 
   // QUEUED TRANSFERS

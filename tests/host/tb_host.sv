@@ -475,9 +475,9 @@ module tb_host;
     reg_value[9]  = 32'h0000_0400;
     reg_value[10] = 32'h0003_0200;
     reg_value[11] = 32'h0000_1F40;
-    reg_value[12] = 32'h0077_8372;
+    reg_value[12] = 32'h0022_9393;
     reg_value[13] = 32'h0000_0000;
-    reg_value[14] = 32'h0000_1000;
+    reg_value[14] = 32'h0000_0180;
     expected_cfg  = cfg_from_registers();
   endtask
 
@@ -766,7 +766,10 @@ module tb_host;
     read_expect(IRQ_STATUS, 32'h0, 1'b0);
     wait_fab(2);
     expect_equal("irq after clear", {31'd0, irq}, 0);
+    hold_run = 1'b1;
     write_expect(COMMAND, 32'h2, 1'b0);
+    read_expect(STATUS, {17'd0, u_dut.u_registers.scan_entries, 8'h07}, 1'b0);
+    hold_run = 1'b0;
     wait_not_busy();
     expect_equal("measure kind", {31'd0, run_kind}, 1);
     read_expect(IRQ_STATUS, 32'h2, 1'b0);

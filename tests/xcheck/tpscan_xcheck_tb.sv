@@ -16,6 +16,7 @@ module tpscan_xcheck_tb;
   reg  [11:0] smp_i = 12'h0;
   reg  [11:0] smp_q = 12'h0;
   wire        ahb_hreadyout;
+  wire        ahb_hready;
   wire        ahb_hresp;
   wire [31:0] ahb_hrdata;
   wire        irq;
@@ -29,6 +30,21 @@ module tpscan_xcheck_tb;
   reg     checking = 1'b0;
 
   always #4.3475 clk_core = ~clk_core;
+
+  // INTERCONNECT
+  // HREADY comes from the interconnect's multiplexor, whose data-phase select
+  // resets to a default slave with HREADYOUT high. The block's own HREADYOUT is
+  // routed back only during one of its data phases.
+  reg data_phase_sel;
+
+  assign ahb_hready = data_phase_sel ? ahb_hreadyout : 1'b1;
+
+  always @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n)
+      data_phase_sel <= 1'b0;
+    else if (ahb_hready)
+      data_phase_sel <= ahb_hsel & ahb_htrans[1];
+  end
 
   initial begin
     #3.1;
@@ -50,7 +66,7 @@ module tpscan_xcheck_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
@@ -88,14 +104,14 @@ module tpscan_xcheck_tb;
       ahb_haddr <= 16'h0008;
       ahb_htrans <= 2'b10;
       @(posedge clk_fab);
-      while (ahb_hreadyout !== 1'b1 && waits < 1000) begin
+      while (ahb_hready !== 1'b1 && waits < 1000) begin
         waits = waits + 1;
         @(posedge clk_fab);
       end
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'b00;
       @(posedge clk_fab);
-      while (ahb_hreadyout !== 1'b1 && waits < 1000) begin
+      while (ahb_hready !== 1'b1 && waits < 1000) begin
         waits = waits + 1;
         @(posedge clk_fab);
       end
