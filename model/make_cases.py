@@ -216,8 +216,7 @@ def write_case(name, band, settings, result, writes):
     if band_count:
         write_hex(os.path.join(folder, "band.hex"), result.band, 4)
     if band_count and result.entry_count:
-        scanned = [result.table[entry] for entry in range(result.entry_count)]
-        write_hex(os.path.join(folder, "table.hex"), scanned, 16)
+        write_hex(os.path.join(folder, "table.hex"), result.scanned, 16)
 
     if result.measurements:
         records = []
@@ -246,7 +245,7 @@ def folder_size(folder):
 def describe(name, folder, result, at_rails):
     print(f"{name:11s} tunes {len(result.tune_words):2d}  entries {result.entry_count:2d}  "
           f"cycles ~{result.cycles:7d}  at rails {100 * at_rails:.3f}%  size {folder_size(folder) // 1024} KB")
-    for word in (result.table[entry] for entry in range(result.entry_count)):
+    for word in result.scanned:
         print(f"    entry centre {signal.tune_hz(finder.centre_tune(word)) / 1e6:9.3f} MHz  "
               f"rate {finder.rate_kbd(word):5d} kBd  bw16 {finder.bandwidth16(word)}")
     for item in result.measurements:

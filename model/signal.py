@@ -109,7 +109,12 @@ def line_shift(carrier, tune_word, period):
 
 
 def shifted(lines, shift):
-    return np.roll(lines, shift)
+    """Lines moved up by shift. Lines pushed past the sub-band edge are dropped rather than wrapped, since the
+    channelizer filters them out before it decimates."""
+    period = len(lines)
+    target = np.fft.fftfreq(period, 1.0 / period).astype(np.int64) + shift
+    kept = np.where((target >= -(period // 2)) & (target < period // 2), lines, 0)
+    return np.roll(kept, shift)
 
 
 # STREAM

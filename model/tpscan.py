@@ -87,6 +87,7 @@ class Result:
     band_first: int = 0
     band: np.ndarray = None
     table: dict = field(default_factory=dict)
+    scanned: list = field(default_factory=list)     # word0 of each entry as the SCAN wrote it
     entry_count: int = 0
     measurements: list = field(default_factory=list)
     cycles: int = 0
@@ -127,6 +128,7 @@ def scan(band, settings, result):
         result.table[entry] &= ~(1 << 58)
     for entry, word in enumerate(words):
         result.table[entry] = word
+    result.scanned = list(words)
     result.entry_count = len(words)
 
 

@@ -45,7 +45,7 @@ module tpscan_tb;
   localparam logic [31:0] CONFIG_MASK [CONFIG_COUNT] = '{32'h0000_07FF, 32'h0000_FFFF, 32'h00FF_FFFF,
     32'h0000_FFFF, 32'h00FF_FFFF, 32'h0000_7F3F, 32'h0000_FFFF};
   localparam logic [31:0] CONFIG_RESET [CONFIG_COUNT] = '{32'h0000_04F0, 32'h0000_0400, 32'h0003_0200,
-    32'h0000_1F40, 32'h0043_5432, 32'h0000_0000, 32'h0000_2000};
+    32'h0000_1F40, 32'h0022_9393, 32'h0000_0000, 32'h0000_0180};
 
   // CLOCKS AND RESETS
   real core_period = 8.695;
@@ -752,26 +752,81 @@ module tpscan_tb;
 
   // BUSY TEST
   // Every write that busy must refuse, then a check that nothing moved.
-  task automatic busy_attempts(input int round, input string name);
+  // A refused write between two IRQ_STATUS reads, pipelined. The event bit is
+  // set in the cycle in which busy clears, so a clear bit in the second read
+  // proves that busy held through the write's data phase. When the bit rises
+  // in between, the outcome is free and an accepted write is undone.
+  int commands_refused = 0;
+
+  task automatic bracketed_write(input int event_bit, input logic [15:0] addr, input logic [31:0] data,
+                                 input logic [31:0] prior, input string name, output bit ended);
+    logic [31:0] irq_before;
+    logic [31:0] irq_after;
+    ahb.clear();
+    ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, REG_IRQ_STATUS, 32'h0);
+    ahb.push(1'b1, HTRANS_NONSEQ, 1'b1, 3'd2, addr, data);
+    ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, REG_IRQ_STATUS, 32'h0);
+    ahb.execute();
+    irq_before = ahb.result_data(0);
+    irq_after = ahb.result_data(2);
+    ended = irq_after[event_bit] !== 1'b0;
+    if (!ahb.result_done(0) || !ahb.result_done(1) || !ahb.result_done(2)) begin
+      fail($sformatf("%s: write 0x%04h = 0x%08h: no response", name, addr, data));
+    end else if (!ahb.result_error(1)) begin
+      if (!ended)
+        fail($sformatf("%s: write 0x%04h = 0x%08h: OKAY while busy, expected ERROR", name, addr, data));
+      else if (irq_before[event_bit] !== 1'b0)
+        fail($sformatf("%s: completion already set before the write to 0x%04h", name, addr));
+      else if (addr != REG_COMMAND)
+        write_ok(addr, prior);
+    end
+  endtask
+
+  // COMMAND 1 and 2 are tried only while the command cannot have completed,
+  // because an accepted one would start a run. Every SCAN span and MEASURE entry
+  // needs more than 1,024 samples after its strobe, so that holds before the
+  // strobe and until 512 samples have been played after it.
+  function automatic bit surely_busy(input int strobes_at_start);
+    return channel.strobe_count == strobes_at_start || (channel.playing && channel.sample_index < 512);
+  endfunction
+
+  task automatic busy_attempts(input int round, input int event_bit, input int strobes_at_start,
+                               input string name);
     logic [31:0] status;
     logic [31:0] prior [CONFIG_COUNT];
     logic [31:0] table_word;
+    logic [31:0] table_word0;
+    logic [31:0] irq_status;
+    bit ended;
     for (int i = 0; i < CONFIG_COUNT; i++) read_ok(CONFIG_ADDR[i], prior[i]);
     read_ok(entry_addr(round % 64, 2), table_word);
+    read_ok(entry_addr(round % 64, 0), table_word0);
     read_ok(REG_STATUS, status);
     if (status[0] !== 1'b1) return;
 
-    write_error(REG_COMMAND, 32'(SCAN), name);
-    write_error(REG_COMMAND, 32'(MEASURE), name);
-    write_error(REG_COMMAND, 32'h0, name);
-    for (int i = 0; i < CONFIG_COUNT; i++)
-      write_error(CONFIG_ADDR[i], ~prior[i], name);
-    write_error(entry_addr(round % 64, 2), ~table_word, name);
-    write_error(entry_addr(round % 64, 0), 32'hFFFF_FFFF, name);
+    if (surely_busy(strobes_at_start)) begin
+      write_error(REG_COMMAND, 32'(SCAN), name);
+      write_error(REG_COMMAND, 32'(MEASURE), name);
+      commands_refused++;
+    end
+    bracketed_write(event_bit, REG_COMMAND, 32'h0, 32'h0, name, ended);
+    for (int i = 0; i < CONFIG_COUNT && !ended; i++)
+      bracketed_write(event_bit, CONFIG_ADDR[i], ~prior[i], prior[i], name, ended);
+    if (!ended) bracketed_write(event_bit, entry_addr(round % 64, 2), ~table_word, table_word, name, ended);
+    if (!ended) bracketed_write(event_bit, entry_addr(round % 64, 0), 32'hFFFF_FFFF, table_word0, name, ended);
 
     for (int i = 0; i < CONFIG_COUNT; i++)
       read_check(CONFIG_ADDR[i], prior[i], 32'hFFFF_FFFF, {name, ": configuration after refused writes"});
-    read_check(REG_STATUS, 32'h1, 32'h1, {name, ": busy after refused writes"});
+    if (!ended) begin
+      ahb.clear();
+      ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, REG_STATUS, 32'h0);
+      ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, REG_IRQ_STATUS, 32'h0);
+      ahb.execute();
+      status = ahb.result_data(0);
+      irq_status = ahb.result_data(1);
+      if (irq_status[event_bit] === 1'b0 && status[0] !== 1'b1)
+        fail($sformatf("%s: busy after refused writes: STATUS 0x%08h", name, status));
+    end
   endtask
 
   task automatic read_span_band(input int span, output logic [31:0] words [128]);
@@ -792,6 +847,7 @@ module tpscan_tb;
     int polls;
     int seen_pre;
     int seen_post;
+    int strobes;
     bit finished;
 
     // reference SCAN
@@ -801,12 +857,15 @@ module tpscan_tb;
     for (int e = 0; e < 64; e++) read_entry(e, table_first[e]);
 
     // SCAN again, with refused writes throughout
+    write_ok(REG_MEASURE_CFG, {17'h0, 7'd1, 2'b00, 6'd63});
     expect_scan_tunes(9, 9);
+    strobes = channel.strobe_count;
+    commands_refused = 0;
     start_command(SCAN, "busy SCAN");
     round = 0;
     finished = 0;
     while (!finished) begin
-      busy_attempts(round, "busy SCAN");
+      busy_attempts(round, EVENT_SCAN, strobes, "busy SCAN");
       round++;
       fab_cycles(pick(50, 600));
       read_ok(REG_STATUS, status);
@@ -819,6 +878,7 @@ module tpscan_tb;
     wait_event(EVENT_SCAN, 1000, "busy SCAN");
     clear_events();
     if (round < 3) fail($sformatf("busy SCAN: only %0d rounds of refused writes while busy", round));
+    if (commands_refused == 0) fail("busy SCAN: no round refused COMMAND 1 and 2");
     read_span_band(9, band_again);
     for (int w = 0; w < 128; w++)
       if (band_again[w] !== band_first[w])
@@ -855,6 +915,8 @@ module tpscan_tb;
     // unless the snapshot holds.
     write_entry(17, pre);
     channel.expect_tune(pre[23:0]);
+    strobes = channel.strobe_count;
+    commands_refused = 0;
     start_command(MEASURE, "busy MEASURE");
     round = 0;
     polls = 0;
@@ -863,7 +925,7 @@ module tpscan_tb;
     finished = 0;
     post = 'x;
     while (!finished) begin
-      if (round % 4 == 0) busy_attempts(round, "busy MEASURE");
+      if (round % 4 == 0) busy_attempts(round, EVENT_MEASURE, strobes, "busy MEASURE");
       round++;
       read_ok(entry_addr(17, 0), value[31:0]);
       fab_cycles(pick(20, 120));
@@ -895,6 +957,7 @@ module tpscan_tb;
     if (seen_post > 0 && value !== post)
       fail($sformatf("busy MEASURE: entry 17 is 0x%032h, polled 0x%032h after its write", value, post));
     if (seen_pre == 0) fail("busy MEASURE: no poll saw the entry before its write");
+    if (commands_refused == 0) fail("busy MEASURE: no round refused COMMAND 1 and 2");
     $display("busy MEASURE: %0d polls, %0d before the write, %0d after", polls, seen_pre, seen_post);
   endtask
 
@@ -1075,12 +1138,15 @@ module tpscan_tb;
       clear = table_clear_expected(kind);
       check_after_reset(kind, 1'b0, step);
       if (!spectrum) begin
+        // An entry that the clear made invalid has only its valid bit defined
         read_entry(12, entry_after);
         expected_entry = written;
-        if (clear == 1) expected_entry[58] = 1'b0;
-        if (clear == -1) expected_entry[58] = entry_after[58];
-        if (entry_after !== expected_entry)
+        if (clear == 1 || (clear == -1 && entry_after[58] === 1'b0)) begin
+          if (entry_after[58] !== 1'b0)
+            fail($sformatf("%s: entry 12 is 0x%032h, expected valid clear", step, entry_after));
+        end else if (entry_after !== expected_entry) begin
           fail($sformatf("%s: entry 12 is 0x%032h, expected 0x%032h", step, entry_after, expected_entry));
+        end
       end else begin
         read_check(addr, expected, 32'hFFFF_FFFF, {step, ": spectrum word"});
       end

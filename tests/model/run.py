@@ -75,6 +75,16 @@ def check_periodic(carrier, tune, period):
     return whole, f"{shift:.4f} lines, {symbols:.4f} symbols per period"
 
 
+def check_outside_band(offset_mhz):
+    """A carrier beyond the sub-band edge must not fold onto the other edge of a measure stream."""
+    tune = make_cases.tune_word(signal.snap_carrier(1_300e6))
+    far = make_cases.carrier(signal.tune_hz(tune) + offset_mhz * 1e6, 10, 16384, level_db=-10, seed=3)
+    sample_i, sample_q = signal.stream(signal.Band([far], noise_db=None), tune, 16384)
+    power = np.mean(sample_i.astype(float) ** 2 + sample_q.astype(float) ** 2)
+    level = 10 * np.log10(max(power, 1e-3) / signal.FULL_SCALE ** 2)
+    return level < -60, f"stream power {level:.1f} dB below full scale"
+
+
 def check_average_full_scale(dropped_bits):
     """Sixteen frames of a full-scale tone must fit the 32-bit averaging words."""
     tone_hz = signal.tune_hz(tpscan.span_tune(0)) + 40 * signal.CARRIER_GRID_HZ
@@ -158,6 +168,7 @@ def main():
         ("finder centre and rate", check_finder, finder_good, finder_bad),
         ("reference mer", check_mer, mer_good, mer_bad),
         ("whole cycles per period", check_periodic, periodic_good, periodic_bad),
+        ("carrier outside the sub-band", check_outside_band, (56,), (44,)),
         ("16-frame sum at full scale", check_average_full_scale, (4,), (0,)),
         ("committed scan1 case", check_case_current, (make_cases.case_scan1, "scan1"),
          (make_cases.case_scan1, "full_scale")),
