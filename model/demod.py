@@ -18,9 +18,9 @@ STEP_NOMINAL = 943718           # 0.9 input samples per interpolated sample
 STEP_MIN = 1 << 19
 STEP_MAX = (1 << FRAC_BITS) - 1
 TIMING_LATENCY = 9              # position cycles from a strobe to the first use of its step
-AGC_SAMPLES = 64                # acquire samples whose |I| + |Q| set the detector gain
-AGC_THRESHOLD = 28160           # that sum for a carrier RMS of 5,793 at 16 bits
-AGC_START = 72                  # first acquire strobe whose detector output is scaled
+LEVEL_SAMPLES = 64              # acquire samples whose |I| + |Q| give the carrier level
+LEVEL_THRESHOLDS = (21700, 25800, 30700, 36500)   # that sum at RMS 4,467, 5,312, 6,317 and 7,512 at 16 bits
+LEVEL_START = 72                # first acquire strobe whose detector output is scaled
 PHASE_SEARCH_CYCLES = 24        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
 
 # EQUALIZER
@@ -30,6 +30,9 @@ OPERAND_SHIFT = 2               # samples enter the filter multipliers as 10 bit
 UPDATE_SHIFT = 4                # errors and samples enter the update multipliers as 8 bits
 UPDATE_GAIN = 2                 # tap step is (gradient << 2) >> step shift
 LMS_DELAY = 10                  # symbols between an error and the filter that first sees its update
+LEVEL_SYMBOL = 48               # first acquire symbol filtered with the taps set from the level
+LEVEL_INDEX_LOW = 16            # level sum >> 10 at the first entry of the tap table
+LEVEL_TABLE = [round(0.87 * 19911 / (i + LEVEL_INDEX_LOW + 0.5)) for i in range(32)]
 
 # CARRIER LOOP AND ERROR
 THETA_BITS = 24
@@ -75,6 +78,22 @@ def unsigned_field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
 
 
+def level_class(level_sum):
+    return sum(1 for threshold in LEVEL_THRESHOLDS if level_sum > threshold)
+
+
+def level_taps(taps, radius, level_sum):
+    """Taps loaded at LEVEL_SYMBOL: a centre of R / level and its two neighbours at 3/16 of it."""
+    index = min(31, max(0, (level_sum >> 10) - LEVEL_INDEX_LOW))
+    centre = saturate(min(radius, 2047) * LEVEL_TABLE[index], TAP_BITS)
+    taps_re = [0] * taps
+    position = 1 + 2 * ((taps - 1) // 4)
+    taps_re[position] = centre
+    taps_re[position - 1] = (centre >> 3) + (centre >> 4)
+    taps_re[position + 1] = (centre >> 3) + (centre >> 4)
+    return taps_re, [0] * taps
+
+
 @dataclass
 class LoopConfig:
     carrier_kp: int = 3
@@ -105,9 +124,14 @@ class LoopState:
     taps_re: list = field(default_factory=list)
     taps_im: list = field(default_factory=list)
     timing_integral: int = 0
-    ted_shift: int = 0
+    level_class: int = 0
     theta: int = 0
     nu: int = 0
+
+
+def mid_part(value, three_quarters):
+    """Detector operand from the midpoint sample, at 3/4 in the odd level classes."""
+    return (value >> 2) - (value >> 4) if three_quarters else value >> 2
 
 
 # INTERPOLATOR
@@ -193,11 +217,12 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
     errors = []
     regressors = []
     lms_shifts = []
+    first_update = 0 if measure else LEVEL_SYMBOL
 
     err_sum = 0
     sig_sum = 0
     lock_sum = 0
-    agc_sum = 0
+    level_sum = 0
 
     def apply_update(j):
         e_re, e_im = (v >> UPDATE_SHIFT for v in errors[j])
@@ -219,10 +244,10 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         mu = frac >> (FRAC_BITS - MU_BITS)
         z_re.append(farrow([s[0] for s in window], mu))
         z_im.append(farrow([s[1] for s in window], mu))
-        if not measure and n < AGC_SAMPLES:
-            agc_sum += abs(z_re[n]) + abs(z_im[n])
-            if n == AGC_SAMPLES - 1:
-                state.ted_shift = int(agc_sum > AGC_THRESHOLD)
+        if not measure and n < LEVEL_SAMPLES:
+            level_sum += abs(z_re[n]) + abs(z_im[n])
+            if n == LEVEL_SAMPLES - 1:
+                state.level_class = level_class(level_sum)
         frac += step
         window_base += frac >> FRAC_BITS
         frac &= (1 << FRAC_BITS) - 1
@@ -232,11 +257,14 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
             late_re, late_im = z_at(n)
             mid_re, mid_im = z_at(n - 1)
             early_re, early_im = z_at(n - 2)
-            product = (((late_re - early_re) >> 4) * (mid_re >> 2)
-                       + ((late_im - early_im) >> 4) * (mid_im >> 2))
+            scaled = measure or n >= LEVEL_START
+            mid_re = mid_part(mid_re, scaled and state.level_class & 1)
+            mid_im = mid_part(mid_im, scaled and state.level_class & 1)
+            product = (((late_re - early_re) >> 4) * mid_re
+                       + ((late_im - early_im) >> 4) * mid_im)
             ted = saturate(product, 16)
-            if measure or n >= AGC_START:
-                ted >>= state.ted_shift
+            if scaled:
+                ted >>= state.level_class >> 1
             proportional = (ted << 8) >> cfg.timing_kp
             timing_integral = saturate(timing_integral + ((ted << 8) >> cfg.timing_ki), 19)
             step_value = STEP_NOMINAL - timing_integral - proportional
@@ -245,7 +273,9 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
 
         # equalizer output of symbol k, taps updated through symbol k - 1 - LMS_DELAY
         k = n // 2
-        if k - 1 - LMS_DELAY >= 0:
+        if not measure and k == LEVEL_SYMBOL:
+            taps_re, taps_im = level_taps(taps, cfg.cma_radius, level_sum)
+        if k - 1 - LMS_DELAY >= first_update:
             apply_update(k - 1 - LMS_DELAY)
         regressor = [z_at(n - i) for i in range(taps)]
         acc_re = 0
@@ -286,7 +316,7 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
             lock_sum += abs(phase_error) << (sector_bits - 2)
 
     # drain: remaining tap updates
-    for j in range(max(0, n_out // 2 - 1 - LMS_DELAY), n_out // 2):
+    for j in range(max(first_update, n_out // 2 - 1 - LMS_DELAY), n_out // 2):
         apply_update(j)
 
     state.taps_re = taps_re

@@ -61,6 +61,7 @@ module tps_demod #(
   logic signed [11:0] z_re;
   logic signed [11:0] z_im;
   logic signed [18:0] timing_integral;
+  logic [18:0]        level_sum;
   logic [31:0]        end_position;
   logic               y_valid;
   logic signed [11:0] y_re;
@@ -103,6 +104,7 @@ module tps_demod #(
     .z_re         (z_re),
     .z_im         (z_im),
     .integral     (timing_integral),
+    .level_sum    (level_sum),
     .end_position (end_position)
   );
 
@@ -113,7 +115,9 @@ module tps_demod #(
     .rst_n      (rst_n),
     .clear      (clear),
     .pass_start (pass_start),
+    .measure    (measure),
     .radius     (cfg.cma_radius),
+    .level_sum  (level_sum),
     .cma_step   (cfg.cma_step),
     .lms_step   (cfg.lms_step),
     .z_valid    (z_valid),

@@ -6,7 +6,9 @@ module tps_equalizer #(
   input  logic               rst_n,
   input  logic               clear,           // load the initial taps
   input  logic               pass_start,
+  input  logic               measure,
   input  logic [15:0]        radius,
+  input  logic [18:0]        level_sum,       // final from the 64th acquire sample on
   input  logic [3:0]         cma_step,
   input  logic [3:0]         lms_step,
   input  logic               z_valid,
@@ -26,6 +28,11 @@ module tps_equalizer #(
   // The error of symbol j arrives 16 samples after the sample 2j+1 that closed its regressor.
   localparam int ERROR_LAG = 16;
   localparam int HISTORY = ERROR_LAG + TAPS - 1;
+  // Acquire symbols 0 to 47 run on the radius taps, and their errors are dropped. The taps from the level are
+  // loaded in the filter slot of symbol 47, so symbol 48 is the first to use them.
+  localparam logic [5:0] LEVEL_START = 6'd33;
+  localparam logic [5:0] LEVEL_LOAD = 6'd47;
+  localparam logic [5:0] LEVEL_SYMBOL = 6'd48;
 
   // REGRESSOR HISTORY
   // The filter multiplies the top 10 bits of each sample, the update the top 8.
@@ -141,6 +148,63 @@ module tps_equalizer #(
     end
   end
 
+  // SYMBOL AND ERROR COUNTS
+  logic [5:0] filter_count;
+  logic [5:0] error_count;
+  logic       error_used;
+
+  assign error_used = e_valid && (measure || error_count == LEVEL_SYMBOL);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_count <= '0;
+      error_count <= '0;
+    end else if (pass_start) begin
+      filter_count <= '0;
+      error_count <= '0;
+    end else begin
+      if (filter_slot && filter_count != 6'd63) begin
+        filter_count <= filter_count + 6'd1;
+      end
+      if (e_valid && error_count != LEVEL_SYMBOL) begin
+        error_count <= error_count + 6'd1;
+      end
+    end
+  end
+
+  // LEVEL TAPS
+  // The centre tap is radius times a table entry near 0.87 * 19,911 / (level_sum / 1024), formed one factor bit a
+  // cycle. Its two neighbours start at 3/16 of it.
+  logic [4:0]  level_index;
+  logic [10:0] level_factor;
+  logic [3:0]  multiply_count;
+  logic [10:0] radius_clamped;
+  logic [21:0] level_product;
+  logic [19:0] level_centre;
+  logic [19:0] level_side;
+
+  assign level_index = level_sum[18:10] < 9'd16 ? 5'd0 : level_sum[18:10] > 9'd47 ? 5'd31
+                       : 5'(level_sum[18:10] - 9'd16);
+  assign radius_clamped = radius > 16'd2047 ? 11'd2047 : radius[10:0];
+  assign level_centre = level_product > 22'd524287 ? 20'd524287 : level_product[19:0];
+  assign level_side = (level_centre >> 3) + (level_centre >> 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_count <= '0;
+      level_factor <= '0;
+      level_product <= '0;
+    end else if (filter_slot && filter_count == LEVEL_START && !measure) begin
+      multiply_count <= 4'd11;
+      level_factor <= level_table(level_index);
+      level_product <= '0;
+    end else if (multiply_count != 4'd0) begin
+      multiply_count <= multiply_count - 4'd1;
+      level_factor <= level_factor << 1;
+      level_product <= (level_product << 1) + (level_factor[10] ? 22'(radius_clamped) : 22'd0);
+    end
+  end
+
   // UPDATE SCHEDULE
   // The error is held for two cycles: the gradient's real part is formed in the first, the imaginary in the second.
   logic [4:1] update_stage;
@@ -151,7 +215,7 @@ module tps_equalizer #(
       update_stage <= '0;
       update_cma <= '0;
     end else begin
-      update_stage <= {update_stage[3:1], e_valid};
+      update_stage <= {update_stage[3:1], error_used};
       update_cma <= {update_cma[2:1], e_cma};
     end
   end
@@ -224,6 +288,14 @@ module tps_equalizer #(
         tap_im[i] <= '0;
       end
       tap_re[CENTRE] <= initial_tap > 21'd524287 ? 20'sd524287 : initial_tap[19:0];
+    end else if (filter_slot && filter_count == LEVEL_LOAD && !measure) begin
+      for (int i = 0; i < TAPS; i++) begin
+        tap_re[i] <= '0;
+        tap_im[i] <= '0;
+      end
+      tap_re[CENTRE] <= level_centre;
+      tap_re[CENTRE - 1] <= level_side;
+      tap_re[CENTRE + 1] <= level_side;
     end else if (update_stage[4]) begin
       for (int i = 0; i < TAPS; i++) begin
         tap_re[i] <= saturate_tap(22'(tap_re[i]) - step_re[i]);
@@ -231,6 +303,43 @@ module tps_equalizer #(
       end
     end
   end
+
+  function automatic logic [10:0] level_table(input logic [4:0] index);
+    case (index)
+      5'd0: return 11'd1050;
+      5'd1: return 11'd990;
+      5'd2: return 11'd936;
+      5'd3: return 11'd888;
+      5'd4: return 11'd845;
+      5'd5: return 11'd806;
+      5'd6: return 11'd770;
+      5'd7: return 11'd737;
+      5'd8: return 11'd707;
+      5'd9: return 11'd679;
+      5'd10: return 11'd654;
+      5'd11: return 11'd630;
+      5'd12: return 11'd608;
+      5'd13: return 11'd587;
+      5'd14: return 11'd568;
+      5'd15: return 11'd550;
+      5'd16: return 11'd533;
+      5'd17: return 11'd517;
+      5'd18: return 11'd502;
+      5'd19: return 11'd488;
+      5'd20: return 11'd475;
+      5'd21: return 11'd462;
+      5'd22: return 11'd450;
+      5'd23: return 11'd439;
+      5'd24: return 11'd428;
+      5'd25: return 11'd417;
+      5'd26: return 11'd408;
+      5'd27: return 11'd398;
+      5'd28: return 11'd389;
+      5'd29: return 11'd381;
+      5'd30: return 11'd373;
+      5'd31: return 11'd365;
+    endcase
+  endfunction
 
   function automatic logic signed [19:0] saturate_tap(input logic signed [21:0] value);
     if (value > 22'sd524287) begin

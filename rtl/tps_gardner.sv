@@ -17,6 +17,7 @@ module tps_gardner (
   output logic signed [11:0]  z_re,
   output logic signed [11:0]  z_im,
   output logic signed [18:0]  integral,
+  output logic [18:0]         level_sum,       // |I| + |Q| over the first 64 acquire samples
   output logic [31:0]         end_position     // Q12.20, position after the last sample
 );
 
@@ -24,7 +25,11 @@ module tps_gardner (
   localparam logic [19:0] STEP_MIN = 20'h80000;
   localparam logic [19:0] STEP_MAX = 20'hFFFFF;
   localparam int PRELOAD = 9;
-  localparam logic [18:0] AGC_THRESHOLD = 19'd28160;
+  // Level sums at RMS 4,467, 5,312, 6,317 and 7,512 at 16 bits, a quarter octave apart.
+  localparam logic [18:0] LEVEL_THRESHOLD_1 = 19'd21700;
+  localparam logic [18:0] LEVEL_THRESHOLD_2 = 19'd25800;
+  localparam logic [18:0] LEVEL_THRESHOLD_3 = 19'd30700;
+  localparam logic [18:0] LEVEL_THRESHOLD_4 = 19'd36500;
 
   // PASS CONTROL
   logic [3:0]  preload_count;
@@ -272,36 +277,39 @@ module tps_gardner (
   end
 
   // DETECTOR GAIN
-  // The detector gain goes with the square of the carrier amplitude. The first 64 acquire samples decide whether it
-  // is halved, which keeps the loop bandwidth within a factor of two over the capture's amplitude range.
+  // The detector gain goes with the square of the carrier amplitude. The first 64 acquire samples give a level
+  // class from 0 to 4, and the detector is scaled by 1, 3/4, 1/2, 3/8 or 1/4, which keeps the loop bandwidth
+  // within 20% over the capture's amplitude range.
   logic [11:0] z_index;
-  logic [18:0] agc_sum;
-  logic        ted_shift;
+  logic [2:0]  level_class;
   logic [11:0] z_magnitude_re;
   logic [11:0] z_magnitude_im;
+  logic [2:0]  class_next;
 
   assign z_magnitude_re = z_re < 0 ? 12'(-13'(z_re)) : 12'(z_re);
   assign z_magnitude_im = z_im < 0 ? 12'(-13'(z_im)) : 12'(z_im);
+  assign class_next = 3'(level_sum > LEVEL_THRESHOLD_1) + 3'(level_sum > LEVEL_THRESHOLD_2)
+                      + 3'(level_sum > LEVEL_THRESHOLD_3) + 3'(level_sum > LEVEL_THRESHOLD_4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_index <= '0;
-      agc_sum <= '0;
-      ted_shift <= 1'b0;
+      level_sum <= '0;
+      level_class <= '0;
     end else if (clear) begin
       z_index <= '0;
-      agc_sum <= '0;
-      ted_shift <= 1'b0;
+      level_sum <= '0;
+      level_class <= '0;
     end else if (pass_start) begin
       z_index <= '0;
-      agc_sum <= '0;
+      level_sum <= '0;
     end else if (z_valid) begin
       z_index <= z_index + 12'd1;
       if (!measure && z_index < 12'd64) begin
-        agc_sum <= agc_sum + 19'(z_magnitude_re) + 19'(z_magnitude_im);
+        level_sum <= level_sum + 19'(z_magnitude_re) + 19'(z_magnitude_im);
       end
       if (!measure && z_index == 12'd64) begin
-        ted_shift <= agc_sum > AGC_THRESHOLD;
+        level_class <= class_next;
       end
     end
   end
@@ -327,8 +335,12 @@ module tps_gardner (
   logic signed [12:0] diff_re;
   logic signed [12:0] diff_im;
   logic signed [15:0] ted_saturated;
-  logic               ted1_shift;
-  logic               ted2_shift;
+  logic               ted_scaled_now;
+  logic               three_quarters;
+  logic [1:0]         ted1_shift;
+  logic [1:0]         ted2_shift;
+  logic signed [11:0] mid_scaled_re;
+  logic signed [11:0] mid_scaled_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,17 +364,21 @@ module tps_gardner (
   assign diff_re = 13'(z_re) - 13'(early_re);
   assign diff_im = 13'(z_im) - 13'(early_im);
   assign ted_sum = 20'(ted2_product_re) + 20'(ted2_product_im);
+  assign ted_scaled_now = measure || z_index >= 12'd72;
+  assign three_quarters = ted_scaled_now && level_class[0];
+  assign mid_scaled_re = three_quarters ? (mid_re >>> 2) - (mid_re >>> 4) : mid_re >>> 2;
+  assign mid_scaled_im = three_quarters ? (mid_im >>> 2) - (mid_im >>> 4) : mid_im >>> 2;
 
   always_ff @(posedge clk) begin
     ted1_diff_re <= 9'(diff_re >>> 4);
     ted1_diff_im <= 9'(diff_im >>> 4);
-    ted1_mid_re <= 10'(mid_re >>> 2);
-    ted1_mid_im <= 10'(mid_im >>> 2);
-    ted1_shift <= ted_shift && (measure || z_index >= 12'd72);
+    ted1_mid_re <= 10'(mid_scaled_re);
+    ted1_mid_im <= 10'(mid_scaled_im);
+    ted1_shift <= ted_scaled_now ? level_class[2:1] : 2'd0;
     ted2_product_re <= ted1_diff_re * ted1_mid_re;
     ted2_product_im <= ted1_diff_im * ted1_mid_im;
     ted2_shift <= ted1_shift;
-    ted3 <= ted2_shift ? ted_saturated >>> 1 : ted_saturated;
+    ted3 <= ted_saturated >>> ted2_shift;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
