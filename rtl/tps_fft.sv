@@ -187,13 +187,13 @@ module tps_fft (
   end
 
   // TAG PIPELINE
-  logic [7:1]      pipe_valid;
-  logic [7:1]      pipe_stream;
-  logic [7:1]      pipe_out;
-  logic [7:1]      pipe_last;
-  logic [7:1]      pipe_bank;
-  logic [7:1][8:0] pipe_p;
-  logic [7:1][8:0] pipe_q;
+  logic [9:1]      pipe_valid;
+  logic [9:1]      pipe_stream;
+  logic [9:1]      pipe_out;
+  logic [9:1]      pipe_last;
+  logic [9:1]      pipe_bank;
+  logic [9:1][8:0] pipe_p;
+  logic [9:1][8:0] pipe_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,21 +201,21 @@ module tps_fft (
     end else if (spec_start) begin
       pipe_valid <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[6:1], slot_valid};
+      pipe_valid <= {pipe_valid[8:1], slot_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_stream <= {pipe_stream[6:1], stream_issue};
-    pipe_out    <= {pipe_out[6:1], slot_out};
-    pipe_last   <= {pipe_last[6:1], slot_last};
-    pipe_bank   <= {pipe_bank[6:1], slot_bank};
-    pipe_p      <= {pipe_p[6:1], slot_p[9:1]};
-    pipe_q      <= {pipe_q[6:1], slot_q[9:1]};
+    pipe_stream <= {pipe_stream[8:1], stream_issue};
+    pipe_out    <= {pipe_out[8:1], slot_out};
+    pipe_last   <= {pipe_last[8:1], slot_last};
+    pipe_bank   <= {pipe_bank[8:1], slot_bank};
+    pipe_p      <= {pipe_p[8:1], slot_p[9:1]};
+    pipe_q      <= {pipe_q[8:1], slot_q[9:1]};
   end
 
   // A stage may start reading once no write is left in flight from the one before
-  assign pipe_busy = (slot_valid & ~slot_out) | (|(pipe_valid[5:1] & ~pipe_out[5:1]));
+  assign pipe_busy = (slot_valid & ~slot_out) | (|(pipe_valid[7:1] & ~pipe_out[7:1]));
 
   // STREAM OPERAND DELAY
   logic [31:0] stream_1;
@@ -228,29 +228,57 @@ module tps_fft (
     stream_3 <= stream_2;
   end
 
-  // SUM AND DIFFERENCE
-  logic [31:0]        operand_a;
-  logic [31:0]        operand_b;
-  logic signed [16:0] sum_re;
-  logic signed [16:0] sum_im;
-  logic [31:0]        sum_4;
-  logic signed [16:0] diff_re_4;
-  logic signed [16:0] diff_im_4;
-
-  assign operand_a = pipe_bank[3] ? read_data[1] : read_data[0];
-  assign operand_b = pipe_stream[3] ? stream_3 : (pipe_bank[3] ? read_data[0] : read_data[1]);
-  assign sum_re    = signed'(operand_a[15:0]) + signed'(operand_b[15:0]) + 17'sd1;
-  assign sum_im    = signed'(operand_a[31:16]) + signed'(operand_b[31:16]) + 17'sd1;
+  // OPERANDS
+  logic [31:0] operand_a_4;
+  logic [31:0] operand_b_4;
 
   always_ff @(posedge clk) begin
-    sum_4     <= {sum_im[16:1], sum_re[16:1]};
-    diff_re_4 <= signed'(operand_a[15:0]) - signed'(operand_b[15:0]);
-    diff_im_4 <= signed'(operand_a[31:16]) - signed'(operand_b[31:16]);
+    operand_a_4 <= pipe_bank[3] ? read_data[1] : read_data[0];
+    operand_b_4 <= pipe_stream[3] ? stream_3 : (pipe_bank[3] ? read_data[0] : read_data[1]);
+  end
+
+  // SUM AND DIFFERENCE
+  // Each difference and twiddle is held twice, one copy for each of the two products that use it, so
+  // that a Booth array fans out from its own flop. The second copies have a reset only so that
+  // synthesis keeps them apart from the first.
+  logic signed [16:0] sum_re;
+  logic signed [16:0] sum_im;
+  logic signed [16:0] difference_re;
+  logic signed [16:0] difference_im;
+  logic [31:0]        sum_5;
+  logic signed [16:0] diff_re_cos_5;
+  logic signed [16:0] diff_re_sin_5;
+  logic signed [16:0] diff_im_cos_5;
+  logic signed [16:0] diff_im_sin_5;
+
+  assign sum_re        = signed'(operand_a_4[15:0]) + signed'(operand_b_4[15:0]) + 17'sd1;
+  assign sum_im        = signed'(operand_a_4[31:16]) + signed'(operand_b_4[31:16]) + 17'sd1;
+  assign difference_re = signed'(operand_a_4[15:0]) - signed'(operand_b_4[15:0]);
+  assign difference_im = signed'(operand_a_4[31:16]) - signed'(operand_b_4[31:16]);
+
+  always_ff @(posedge clk) begin
+    sum_5         <= {sum_im[16:1], sum_re[16:1]};
+    diff_re_cos_5 <= difference_re;
+    diff_im_sin_5 <= difference_im;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_re_sin_5 <= '0;
+      diff_im_cos_5 <= '0;
+    end else begin
+      diff_re_sin_5 <= difference_re;
+      diff_im_cos_5 <= difference_im;
+    end
   end
 
   // TWIDDLE
   logic signed [15:0] twiddle_cos;
   logic signed [15:0] twiddle_sin;
+  logic signed [15:0] cos_re_5;
+  logic signed [15:0] cos_im_5;
+  logic signed [15:0] sin_re_5;
+  logic signed [15:0] sin_im_5;
 
   tps_fft_twiddle u_twiddle (
     .clk         (clk),
@@ -259,30 +287,93 @@ module tps_fft (
     .twiddle_sin (twiddle_sin)
   );
 
-  // PRODUCTS
-  logic signed [32:0] re_cos_5;
-  logic signed [32:0] im_sin_5;
-  logic signed [32:0] im_cos_5;
-  logic signed [32:0] re_sin_5;
-  logic [31:0]        sum_5;
+  always_ff @(posedge clk) begin
+    cos_re_5 <= twiddle_cos;
+    sin_im_5 <= twiddle_sin;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cos_im_5 <= '0;
+      sin_re_5 <= '0;
+    end else begin
+      cos_im_5 <= twiddle_cos;
+      sin_re_5 <= twiddle_sin;
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Difference and twiddle are split, d = 512 du + dl and W = 256 Wu + Wl with the upper parts signed,
+  // so each of the sixteen arrays is at most 9 x 9 and its carry chain fits in the cycle
+  function automatic logic signed [7:0] upper_difference(input logic signed [16:0] value);
+    upper_difference = value[16:9];
+  endfunction
+
+  function automatic logic signed [9:0] lower_difference(input logic signed [16:0] value);
+    lower_difference = {1'b0, value[8:0]};
+  endfunction
+
+  function automatic logic signed [7:0] upper_twiddle(input logic signed [15:0] value);
+    upper_twiddle = value[15:8];
+  endfunction
+
+  function automatic logic signed [8:0] lower_twiddle(input logic signed [15:0] value);
+    lower_twiddle = {1'b0, value[7:0]};
+  endfunction
+
+  logic [3:0][3:0][17:0] partial_6;     // by product (re cos, im sin, im cos, re sin) and part
+  logic [31:0]           sum_6;
 
   always_ff @(posedge clk) begin
-    re_cos_5 <= diff_re_4 * twiddle_cos;
-    im_sin_5 <= diff_im_4 * twiddle_sin;
-    im_cos_5 <= diff_im_4 * twiddle_cos;
-    re_sin_5 <= diff_re_4 * twiddle_sin;
-    sum_5    <= sum_4;
+    partial_6[0][0] <= upper_difference(diff_re_cos_5) * upper_twiddle(cos_re_5);
+    partial_6[0][1] <= upper_difference(diff_re_cos_5) * lower_twiddle(cos_re_5);
+    partial_6[0][2] <= lower_difference(diff_re_cos_5) * upper_twiddle(cos_re_5);
+    partial_6[0][3] <= lower_difference(diff_re_cos_5) * lower_twiddle(cos_re_5);
+    partial_6[1][0] <= upper_difference(diff_im_sin_5) * upper_twiddle(sin_im_5);
+    partial_6[1][1] <= upper_difference(diff_im_sin_5) * lower_twiddle(sin_im_5);
+    partial_6[1][2] <= lower_difference(diff_im_sin_5) * upper_twiddle(sin_im_5);
+    partial_6[1][3] <= lower_difference(diff_im_sin_5) * lower_twiddle(sin_im_5);
+    partial_6[2][0] <= upper_difference(diff_im_cos_5) * upper_twiddle(cos_im_5);
+    partial_6[2][1] <= upper_difference(diff_im_cos_5) * lower_twiddle(cos_im_5);
+    partial_6[2][2] <= lower_difference(diff_im_cos_5) * upper_twiddle(cos_im_5);
+    partial_6[2][3] <= lower_difference(diff_im_cos_5) * lower_twiddle(cos_im_5);
+    partial_6[3][0] <= upper_difference(diff_re_sin_5) * upper_twiddle(sin_re_5);
+    partial_6[3][1] <= upper_difference(diff_re_sin_5) * lower_twiddle(sin_re_5);
+    partial_6[3][2] <= lower_difference(diff_re_sin_5) * upper_twiddle(sin_re_5);
+    partial_6[3][3] <= lower_difference(diff_re_sin_5) * lower_twiddle(sin_re_5);
+    sum_6           <= sum_5;
+  end
+
+  // PRODUCTS
+  // d W = 2^17 du Wu + 2^9 du Wl + 2^8 dl Wu + dl Wl
+  function automatic logic signed [32:0] product(input logic [3:0][17:0] part);
+    product = (33'(signed'(part[0])) <<< 17) + (33'(signed'(part[1])) <<< 9)
+            + (33'(signed'(part[2])) <<< 8) + 33'(signed'(part[3]));
+  endfunction
+
+  logic signed [32:0] re_cos_7;
+  logic signed [32:0] im_sin_7;
+  logic signed [32:0] im_cos_7;
+  logic signed [32:0] re_sin_7;
+  logic [31:0]        sum_7;
+
+  always_ff @(posedge clk) begin
+    re_cos_7 <= product(partial_6[0]);
+    im_sin_7 <= product(partial_6[1]);
+    im_cos_7 <= product(partial_6[2]);
+    re_sin_7 <= product(partial_6[3]);
+    sum_7    <= sum_6;
   end
 
   // ROTATION
-  logic signed [33:0] rotated_re_6;
-  logic signed [33:0] rotated_im_6;
-  logic [31:0]        sum_6;
+  logic signed [33:0] rotated_re_8;
+  logic signed [33:0] rotated_im_8;
+  logic [31:0]        sum_8;
 
   always_ff @(posedge clk) begin
-    rotated_re_6 <= 34'(re_cos_5) + 34'(im_sin_5) + 34'sd32768;
-    rotated_im_6 <= 34'(im_cos_5) - 34'(re_sin_5) + 34'sd32768;
-    sum_6        <= sum_5;
+    rotated_re_8 <= 34'(re_cos_7) + 34'(im_sin_7) + 34'sd32768;
+    rotated_im_8 <= 34'(im_cos_7) - 34'(re_sin_7) + 34'sd32768;
+    sum_8        <= sum_7;
   end
 
   // SATURATION
@@ -296,12 +387,12 @@ module tps_fft (
     end
   endfunction
 
-  logic [31:0] sum_7;
-  logic [31:0] diff_7;
+  logic [31:0] sum_9;
+  logic [31:0] diff_9;
 
   always_ff @(posedge clk) begin
-    sum_7  <= sum_6;
-    diff_7 <= {saturate(rotated_im_6[33:16]), saturate(rotated_re_6[33:16])};
+    sum_9  <= sum_8;
+    diff_9 <= {saturate(rotated_im_8[33:16]), saturate(rotated_re_8[33:16])};
   end
 
   // MEMORY WRITE
@@ -311,14 +402,14 @@ module tps_fft (
   logic [1:0][8:0]  write_address;
   logic [1:0][31:0] write_data;
 
-  assign butterfly_write = pipe_valid[7] & ~pipe_out[7];
+  assign butterfly_write = pipe_valid[9] & ~pipe_out[9];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (butterfly_write) begin
         write_enable[b]  = 1'b1;
-        write_address[b] = (pipe_bank[7] == 1'(b)) ? pipe_p[7] : pipe_q[7];
-        write_data[b]    = (pipe_bank[7] == 1'(b)) ? sum_7 : diff_7;
+        write_address[b] = (pipe_bank[9] == 1'(b)) ? pipe_p[9] : pipe_q[9];
+        write_data[b]    = (pipe_bank[9] == 1'(b)) ? sum_9 : diff_9;
       end else begin
         write_enable[b]  = fill_write & ((^win_index) == 1'(b));
         write_address[b] = win_index[9:1];
@@ -354,16 +445,16 @@ module tps_fft (
   // Stage 10 pairs address 2c and 2c+1, which hold bins bitrev(c) and bitrev(c) + 512
   always_comb begin
     for (int i = 0; i < 9; i++) begin
-      fft_bin[i] = pipe_p[7][8 - i];
+      fft_bin[i] = pipe_p[9][8 - i];
     end
   end
 
-  assign fft_valid = pipe_valid[7] & pipe_out[7];
-  assign fft_last  = pipe_valid[7] & pipe_last[7];
-  assign fft_re0   = sum_7[15:0];
-  assign fft_im0   = sum_7[31:16];
-  assign fft_re1   = diff_7[15:0];
-  assign fft_im1   = diff_7[31:16];
+  assign fft_valid = pipe_valid[9] & pipe_out[9];
+  assign fft_last  = pipe_valid[9] & pipe_last[9];
+  assign fft_re0   = sum_9[15:0];
+  assign fft_im0   = sum_9[31:16];
+  assign fft_re1   = diff_9[15:0];
+  assign fft_im1   = diff_9[31:16];
 
   // CHECKS
   always_ff @(posedge clk) begin

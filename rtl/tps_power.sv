@@ -37,16 +37,12 @@ module tps_power (
 
   assign refine = mode != 2'd0;
 
-  // SQUARES
-  logic [4:1]       pipe_valid;
-  logic [4:1]       pipe_first;
-  logic [4:1]       pipe_final;
-  logic [4:1]       pipe_last;
-  logic [4:1][8:0]  pipe_bin;
-  logic [31:0]      square_re0_1;
-  logic [31:0]      square_im0_1;
-  logic [31:0]      square_re1_1;
-  logic [31:0]      square_im1_1;
+  // TAG PIPELINE
+  logic [6:1]       pipe_valid;
+  logic [6:1]       pipe_first;
+  logic [6:1]       pipe_final;
+  logic [6:1]       pipe_last;
+  logic [6:1][8:0]  pipe_bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,45 +50,67 @@ module tps_power (
     end else if (spec_start) begin
       pipe_valid <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[3:1], fft_valid};
+      pipe_valid <= {pipe_valid[5:1], fft_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_first <= {pipe_first[3:1], fft_first};
-    pipe_final <= {pipe_final[3:1], fft_final};
-    pipe_last  <= {pipe_last[3:1], fft_last};
-    pipe_bin   <= {pipe_bin[3:1], fft_bin};
+    pipe_first <= {pipe_first[5:1], fft_first};
+    pipe_final <= {pipe_final[5:1], fft_final};
+    pipe_last  <= {pipe_last[5:1], fft_last};
+    pipe_bin   <= {pipe_bin[5:1], fft_bin};
   end
 
+  // INPUT REGISTERS
+  // Each component is registered here so that the partial product arrays fan out from a local flop
+  logic [3:0][15:0] component_1;
+
   always_ff @(posedge clk) begin
-    square_re0_1 <= signed'(fft_re0) * signed'(fft_re0);
-    square_im0_1 <= signed'(fft_im0) * signed'(fft_im0);
-    square_re1_1 <= signed'(fft_re1) * signed'(fft_re1);
-    square_im1_1 <= signed'(fft_im1) * signed'(fft_im1);
+    component_1 <= {fft_im1, fft_re1, fft_im0, fft_re0};
+  end
+
+  // PARTIAL SQUARES
+  // x = 256 u + v with u signed and v unsigned, so x^2 = 65536 u^2 + 512 u v + v^2
+  logic [3:0][15:0] upper_square_2;
+  logic [3:0][16:0] cross_2;
+  logic [3:0][15:0] lower_square_2;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      upper_square_2[c] <= signed'(component_1[c][15:8]) * signed'(component_1[c][15:8]);
+      cross_2[c]        <= signed'(component_1[c][15:8]) * signed'({1'b0, component_1[c][7:0]});
+      lower_square_2[c] <= component_1[c][7:0] * component_1[c][7:0];
+    end
+  end
+
+  // SQUARES
+  logic [3:0][31:0] square_3;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      square_3[c] <= {upper_square_2[c], 16'd0} + {{6{cross_2[c][16]}}, cross_2[c], 9'd0}
+                   + {16'd0, lower_square_2[c]};
+    end
   end
 
   // POWER
   // Four LSBs are dropped so that sixteen frames of full-scale bins still fit in 32 bits
   logic [31:0] magnitude0;
   logic [31:0] magnitude1;
-  logic [27:0] power0_2;
-  logic [27:0] power1_2;
-  logic [27:0] power0_3;
-  logic [27:0] power1_3;
+  logic [27:0] power0_4;
+  logic [27:0] power1_4;
 
-  assign magnitude0 = square_re0_1 + square_im0_1;
-  assign magnitude1 = square_re1_1 + square_im1_1;
+  assign magnitude0 = square_3[0] + square_3[1];
+  assign magnitude1 = square_3[2] + square_3[3];
 
   always_ff @(posedge clk) begin
-    power0_2 <= magnitude0[31:4];
-    power1_2 <= magnitude1[31:4];
-    power0_3 <= power0_2;
-    power1_3 <= power1_2;
+    power0_4 <= magnitude0[31:4];
+    power1_4 <= magnitude1[31:4];
   end
 
   // AVERAGING MEMORY READ
-  // Bins k and k + 512 share the address k mod 512 and sit in opposite banks (parity of k)
+  // Bins k and k + 512 share the address k mod 512 and sit in opposite banks (parity of k). The read
+  // is issued one cycle after the FFT output so that its data meets the power in cycle 4.
   logic [1:0]       read_enable;
   logic [8:0]       read_address;
   logic [1:0][31:0] read_data;
@@ -100,9 +118,9 @@ module tps_power (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_enable[b] = (fft_valid & ~refine) | (avg_rd_en & ((^avg_rd_bin) == 1'(b)));
+      read_enable[b] = (pipe_valid[1] & ~refine) | (avg_rd_en & ((^avg_rd_bin) == 1'(b)));
     end
-    read_address = avg_rd_en ? avg_rd_bin[8:0] : fft_bin;
+    read_address = avg_rd_en ? avg_rd_bin[8:0] : pipe_bin[1];
   end
 
   always_ff @(posedge clk) begin
@@ -112,32 +130,48 @@ module tps_power (
   assign avg_rd_data = stitch_bank[2] ? read_data[1] : read_data[0];
 
   // ACCUMULATION
-  logic        bank_3;
+  // The 32-bit sum is split at bit 16 with the carry registered, so the upper half is added a cycle later
+  logic        bank_4;
   logic [31:0] old0;
   logic [31:0] old1;
-  logic [31:0] total0_4;
-  logic [31:0] total1_4;
+  logic [16:0] lower0_5;
+  logic [16:0] lower1_5;
+  logic [15:0] old_upper0_5;
+  logic [15:0] old_upper1_5;
+  logic [11:0] power_upper0_5;
+  logic [11:0] power_upper1_5;
+  logic [31:0] total0_6;
+  logic [31:0] total1_6;
 
-  assign bank_3 = ^pipe_bin[3];
-  assign old0   = pipe_first[3] ? 32'd0 : (bank_3 ? read_data[1] : read_data[0]);
-  assign old1   = pipe_first[3] ? 32'd0 : (bank_3 ? read_data[0] : read_data[1]);
+  assign bank_4 = ^pipe_bin[4];
+  assign old0   = pipe_first[4] ? 32'd0 : (bank_4 ? read_data[1] : read_data[0]);
+  assign old1   = pipe_first[4] ? 32'd0 : (bank_4 ? read_data[0] : read_data[1]);
 
   always_ff @(posedge clk) begin
-    total0_4 <= old0 + 32'(power0_3);
-    total1_4 <= old1 + 32'(power1_3);
+    lower0_5       <= {1'b0, old0[15:0]} + {1'b0, power0_4[15:0]};
+    lower1_5       <= {1'b0, old1[15:0]} + {1'b0, power1_4[15:0]};
+    old_upper0_5   <= old0[31:16];
+    old_upper1_5   <= old1[31:16];
+    power_upper0_5 <= power0_4[27:16];
+    power_upper1_5 <= power1_4[27:16];
+  end
+
+  always_ff @(posedge clk) begin
+    total0_6 <= {old_upper0_5 + 16'(power_upper0_5) + 16'(lower0_5[16]), lower0_5[15:0]};
+    total1_6 <= {old_upper1_5 + 16'(power_upper1_5) + 16'(lower1_5[16]), lower1_5[15:0]};
   end
 
   // AVERAGING MEMORY WRITE
-  logic             bank_4;
+  logic             bank_6;
   logic [1:0]       write_enable;
   logic [1:0][31:0] write_data;
 
-  assign bank_4 = ^pipe_bin[4];
+  assign bank_6 = ^pipe_bin[6];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      write_enable[b] = pipe_valid[4] & ~refine;
-      write_data[b]   = (bank_4 == 1'(b)) ? total0_4 : total1_4;
+      write_enable[b] = pipe_valid[6] & ~refine;
+      write_data[b]   = (bank_6 == 1'(b)) ? total0_6 : total1_6;
     end
   end
 
@@ -148,7 +182,7 @@ module tps_power (
     .rd_addr (read_address),
     .rd_data (read_data[0]),
     .wr_en   (write_enable[0]),
-    .wr_addr (pipe_bin[4]),
+    .wr_addr (pipe_bin[6]),
     .wr_data (write_data[0])
   );
 
@@ -159,7 +193,7 @@ module tps_power (
     .rd_addr (read_address),
     .rd_data (read_data[1]),
     .wr_en   (write_enable[1]),
-    .wr_addr (pipe_bin[4]),
+    .wr_addr (pipe_bin[6]),
     .wr_data (write_data[1])
   );
 
@@ -167,31 +201,31 @@ module tps_power (
   // Ties go to the lower bin. The symbol-rate line is searched in bins 160 to 352 only.
   logic        low_in_range;
   logic        high_in_range;
-  logic        pair_valid_4;
-  logic [27:0] pair_power_4;
-  logic [9:0]  pair_bin_4;
+  logic        pair_valid_5;
+  logic [27:0] pair_power_5;
+  logic [9:0]  pair_bin_5;
   logic        best_valid;
   logic [27:0] best_power;
   logic [9:0]  best_bin;
   logic        take_pair;
 
-  assign low_in_range  = (mode != 2'd1) | ((pipe_bin[3] >= 9'd160) & (pipe_bin[3] <= 9'd352));
+  assign low_in_range  = (mode != 2'd1) | ((pipe_bin[4] >= 9'd160) & (pipe_bin[4] <= 9'd352));
   assign high_in_range = mode != 2'd1;
 
   always_ff @(posedge clk) begin
-    pair_valid_4 <= low_in_range | high_in_range;
-    if (low_in_range & (!high_in_range | (power0_3 >= power1_3))) begin
-      pair_power_4 <= power0_3;
-      pair_bin_4   <= {1'b0, pipe_bin[3]};
+    pair_valid_5 <= low_in_range | high_in_range;
+    if (low_in_range & (!high_in_range | (power0_4 >= power1_4))) begin
+      pair_power_5 <= power0_4;
+      pair_bin_5   <= {1'b0, pipe_bin[4]};
     end else begin
-      pair_power_4 <= power1_3;
-      pair_bin_4   <= {1'b1, pipe_bin[3]};
+      pair_power_5 <= power1_4;
+      pair_bin_5   <= {1'b1, pipe_bin[4]};
     end
   end
 
-  assign take_pair = pipe_valid[4] & pair_valid_4
-                   & (!best_valid | (pair_power_4 > best_power)
-                      | ((pair_power_4 == best_power) & (pair_bin_4 < best_bin)));
+  assign take_pair = pipe_valid[5] & pair_valid_5
+                   & (!best_valid | (pair_power_5 > best_power)
+                      | ((pair_power_5 == best_power) & (pair_bin_5 < best_bin)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,11 +238,11 @@ module tps_power (
     end else if (refine) begin
       if (take_pair) begin
         best_valid <= 1'b1;
-        best_power <= pair_power_4;
-        best_bin   <= pair_bin_4;
+        best_power <= pair_power_5;
+        best_bin   <= pair_bin_5;
       end
-      if (pipe_valid[4] & pipe_last[4]) begin
-        spec_peak_bin <= take_pair ? pair_bin_4 : best_bin;
+      if (pipe_valid[5] & pipe_last[5]) begin
+        spec_peak_bin <= take_pair ? pair_bin_5 : best_bin;
       end
     end
   end
@@ -217,7 +251,7 @@ module tps_power (
   // A frame that ends in the cycle of a new start belongs to the old job, so its events are dropped
   logic frame_end;
 
-  assign frame_end = pipe_valid[4] & pipe_last[4] & ~spec_start;
+  assign frame_end = pipe_valid[6] & pipe_last[6] & ~spec_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,8 +260,18 @@ module tps_power (
       spec_done       <= 1'b0;
     end else begin
       spec_frame_tick <= frame_end & ~refine;
-      avg_ready       <= frame_end & ~refine & pipe_final[4];
+      avg_ready       <= frame_end & ~refine & pipe_final[6];
       spec_done       <= (frame_end & refine) | stitch_done;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_enable[0] && write_enable[0] && read_address == pipe_bin[6]))
+        else $error("read and write of one address in bank 0");
+      assert (!(read_enable[1] && write_enable[1] && read_address == pipe_bin[6]))
+        else $error("read and write of one address in bank 1");
     end
   end
 

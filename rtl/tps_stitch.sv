@@ -99,11 +99,14 @@ module tps_stitch (
   assign avg_rd_en = read_valid[0];
 
   // THREE-BIN SUM
+  // The halves of the 32-bit words are summed apart and joined in the next cycle, because a carry
+  // through all 34 bits does not fit in one cycle
   logic [31:0] data_4;
   logic        valid_4;
   logic        first_4;
   logic        last_4;
-  logic [33:0] total;
+  logic [17:0] lower_total;
+  logic [17:0] upper_total;
   logic        total_valid;
 
   always_ff @(posedge clk) begin
@@ -111,37 +114,41 @@ module tps_stitch (
     first_4 <= read_first[3];
     last_4  <= read_last[3];
     if (valid_4) begin
-      total <= (first_4 ? 34'd0 : total) + 34'(data_4);
+      lower_total <= (first_4 ? 18'd0 : lower_total) + 18'(data_4[15:0]);
+      upper_total <= (first_4 ? 18'd0 : upper_total) + 18'(data_4[31:16]);
     end
   end
 
   // LOG2 IN Q8.8
-  logic [33:0] scaled_6;
+  logic [33:0] total_6;
   logic        valid_6;
   logic [33:0] scaled_7;
-  logic [5:0]  exponent_7;
   logic        valid_7;
+  logic [33:0] scaled_8;
+  logic [5:0]  exponent_8;
+  logic        valid_8;
   logic [5:0]  leading_one;
   logic [33:0] normalized;
-  logic [15:0] level_8;
-  logic        valid_8;
+  logic [15:0] level_9;
+  logic        valid_9;
 
   always_comb begin
     leading_one = '0;
     for (int i = 0; i < 34; i++) begin
-      if (scaled_6[i]) begin
+      if (scaled_7[i]) begin
         leading_one = 6'(i);
       end
     end
   end
 
-  assign normalized = scaled_7 << (6'd33 - exponent_7);
+  assign normalized = scaled_8 << (6'd33 - exponent_8);
 
   always_ff @(posedge clk) begin
-    scaled_6   <= total >> shift;
-    scaled_7   <= scaled_6;
-    exponent_7 <= leading_one;
-    level_8    <= (scaled_7 == '0) ? 16'd0 : {2'b00, exponent_7, normalized[32:25]};
+    total_6    <= {upper_total + 18'(lower_total[17:16]), lower_total[15:0]};
+    scaled_7   <= total_6 >> shift;
+    scaled_8   <= scaled_7;
+    exponent_8 <= leading_one;
+    level_9    <= (scaled_8 == '0) ? 16'd0 : {2'b00, exponent_8, normalized[32:25]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,18 +158,21 @@ module tps_stitch (
       valid_6     <= 1'b0;
       valid_7     <= 1'b0;
       valid_8     <= 1'b0;
+      valid_9     <= 1'b0;
     end else if (spec_start) begin
       valid_4     <= 1'b0;
       total_valid <= 1'b0;
       valid_6     <= 1'b0;
       valid_7     <= 1'b0;
       valid_8     <= 1'b0;
+      valid_9     <= 1'b0;
     end else begin
       valid_4     <= read_valid[3];
       total_valid <= valid_4 & last_4;
       valid_6     <= total_valid;
       valid_7     <= valid_6;
       valid_8     <= valid_7;
+      valid_9     <= valid_8;
     end
   end
 
@@ -176,8 +186,8 @@ module tps_stitch (
   assign band_st_addr = {span, words_granted[5:0]};
 
   always_ff @(posedge clk) begin
-    if (valid_8) begin
-      assembly[16 * lane +: 16] <= level_8;
+    if (valid_9) begin
+      assembly[16 * lane +: 16] <= level_9;
     end
     if (load_output) begin
       band_st_wdata <= assembly;
@@ -198,12 +208,12 @@ module tps_stitch (
       words_granted <= '0;
       stitch_done   <= 1'b0;
     end else begin
-      if (valid_8) begin
+      if (valid_9) begin
         lane <= lane + 2'd1;
       end
       if (load_output) begin
         assembly_full <= 1'b0;
-      end else if (valid_8 & (lane == 2'd3)) begin
+      end else if (valid_9 & (lane == 2'd3)) begin
         assembly_full <= 1'b1;
       end
       if (load_output) begin
@@ -221,7 +231,7 @@ module tps_stitch (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(valid_8 && assembly_full && !load_output))
+      assert (!(valid_9 && assembly_full && !load_output))
         else $error("band bin arrives while the assembled word still waits");
     end
   end

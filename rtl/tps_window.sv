@@ -378,23 +378,54 @@ module tps_window (
     coefficient_2 <= coefficient_sum[16] ? 16'hFFFF : coefficient_sum[15:0];
   end
 
-  // PRODUCT
-  // A refinement sample is shifted up by 12 so that the common rounding step returns it unchanged
+  // PARTIAL PRODUCTS
+  // Sample and coefficient are each split in two, x = 64 xu + xl and c = 256 cu + cl, so that every
+  // product is a short array that fits in one cycle. The four partials and the rounding constant are
+  // added in the next cycle. A refinement sample goes into the xl cu partial shifted up by 4, which
+  // the common rounding step then returns unchanged.
   logic [9:0]         index_3;
-  logic signed [28:0] product_i_3;
-  logic signed [28:0] product_q_3;
-  logic signed [16:0] coefficient_signed;
+  logic signed [14:0] upper_upper_i_3;
+  logic signed [14:0] upper_upper_q_3;
+  logic signed [14:0] upper_lower_i_3;
+  logic signed [14:0] upper_lower_q_3;
+  logic signed [20:0] lower_upper_i_3;
+  logic signed [20:0] lower_upper_q_3;
+  logic [13:0]        lower_lower_i_3;
+  logic [13:0]        lower_lower_q_3;
+  logic signed [8:0]  coefficient_upper;
+  logic signed [8:0]  coefficient_lower;
+  logic signed [5:0]  sample_upper_i;
+  logic signed [5:0]  sample_upper_q;
+  logic signed [6:0]  sample_lower_i;
+  logic signed [6:0]  sample_lower_q;
 
-  assign coefficient_signed = {1'b0, coefficient_2};
+  assign coefficient_upper = {1'b0, coefficient_2[15:8]};
+  assign coefficient_lower = {1'b0, coefficient_2[7:0]};
+  assign sample_upper_i    = x_i_2[11:6];
+  assign sample_upper_q    = x_q_2[11:6];
+  assign sample_lower_i    = {1'b0, x_i_2[5:0]};
+  assign sample_lower_q    = {1'b0, x_q_2[5:0]};
 
   always_ff @(posedge clk) begin
     index_3 <= index_2;
     if (refine) begin
-      product_i_3 <= {x_i_2[15], x_i_2, 12'd0};
-      product_q_3 <= {x_q_2[15], x_q_2, 12'd0};
+      upper_upper_i_3 <= '0;
+      upper_upper_q_3 <= '0;
+      upper_lower_i_3 <= '0;
+      upper_lower_q_3 <= '0;
+      lower_upper_i_3 <= {x_i_2[15], x_i_2, 4'd0};
+      lower_upper_q_3 <= {x_q_2[15], x_q_2, 4'd0};
+      lower_lower_i_3 <= '0;
+      lower_lower_q_3 <= '0;
     end else begin
-      product_i_3 <= signed'(x_i_2[11:0]) * coefficient_signed;
-      product_q_3 <= signed'(x_q_2[11:0]) * coefficient_signed;
+      upper_upper_i_3 <= sample_upper_i * coefficient_upper;
+      upper_upper_q_3 <= sample_upper_q * coefficient_upper;
+      upper_lower_i_3 <= sample_upper_i * coefficient_lower;
+      upper_lower_q_3 <= sample_upper_q * coefficient_lower;
+      lower_upper_i_3 <= sample_lower_i * coefficient_upper;
+      lower_upper_q_3 <= sample_lower_q * coefficient_upper;
+      lower_lower_i_3 <= x_i_2[5:0] * coefficient_2[7:0];
+      lower_lower_q_3 <= x_q_2[5:0] * coefficient_2[7:0];
     end
   end
 
@@ -402,8 +433,10 @@ module tps_window (
   logic [28:0] rounded_i;
   logic [28:0] rounded_q;
 
-  assign rounded_i = product_i_3 + 29'sd2048;
-  assign rounded_q = product_q_3 + 29'sd2048;
+  assign rounded_i = (29'(upper_upper_i_3) <<< 14) + (29'(upper_lower_i_3) <<< 6)
+                   + (29'(lower_upper_i_3) <<< 8) + 29'(lower_lower_i_3) + 29'sd2048;
+  assign rounded_q = (29'(upper_upper_q_3) <<< 14) + (29'(upper_lower_q_3) <<< 6)
+                   + (29'(lower_upper_q_3) <<< 8) + 29'(lower_lower_q_3) + 29'sd2048;
 
   always_ff @(posedge clk) begin
     win_index <= index_3;
