@@ -97,12 +97,19 @@ module tps_capture (
     .out_q     (cic_q)
   );
 
+  // The NCO step is registered from the job settings and is steady before the first CIC output
+  logic [23:0] mix_step;
+
+  always_ff @(posedge clk) begin
+    mix_step <= nco_step << decim;
+  end
+
   tps_mixer u_mixer (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (clear),
     .enable     (mix_enable),
-    .phase_step (nco_step << decim),
+    .phase_step (mix_step),
     .in_valid   (cic_valid),
     .in_i       (cic_i),
     .in_q       (cic_q),
@@ -204,17 +211,23 @@ module tps_capture (
   logic signed [15:0] w_i;
   logic signed [15:0] w_q;
 
+  logic signed [27:0] gain_rounding;
+
   assign block_length = (job == JOB_FILL) ? 12'd2048 : 12'd1024;
   assign block_take   = y_valid && running && y_count >= 12'(BLOCK_FIRST) && block_count < block_length;
-  assign gain_shift   = 5'(5'sd12 - gain);
+
+  // Shift and rounding term follow the gain one cycle later, long before output 280
+  always_ff @(posedge clk) begin
+    gain_shift    <= 5'(5'sd12 - gain);
+    gain_rounding <= (5'(5'sd12 - gain) == 5'd0) ? 28'sd0 : (28'sd1 <<< (5'(5'sd12 - gain) - 5'd1));
+  end
 
   always_comb begin
     logic signed [15:0] sample [2];
     sample[0] = 16'(y_i);
     sample[1] = 16'(y_q);
     for (int lane = 0; lane < 2; lane++) begin
-      scaled[lane] = ($signed({sample[lane], 12'd0}) + ((gain_shift == 5'd0) ? 28'sd0 : (28'sd1 <<< (gain_shift - 5'd1))))
-                   >>> gain_shift;
+      scaled[lane] = ($signed({sample[lane], 12'd0}) + gain_rounding) >>> gain_shift;
       if (scaled[lane] > 28'sd32767) begin
         gained[lane] = 16'sd32767;
       end else if (scaled[lane] < -28'sd32768) begin

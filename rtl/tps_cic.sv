@@ -60,6 +60,21 @@ module tps_cic (
     end
   end
 
+  // SCALE SETTINGS
+  // The shift is registered from decim, which is steady for a job
+  logic       unscaled;
+  logic [3:0] shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unscaled <= 1'b1;
+      shift    <= 4'd0;
+    end else begin
+      unscaled <= decim == 3'd0;
+      shift    <= (decim == 3'd0) ? 4'd0 : 4'(3 * decim - 2);
+    end
+  end
+
   // COMBS
   acc_t diff1 [2];
   acc_t diff2 [2];
@@ -113,18 +128,19 @@ module tps_cic (
   end
 
   // SCALING
-  // The gain of 2^3n is removed except for one guard bit; n = 0 shifts left instead
-  logic [3:0] shift;
-  acc_t       rounded [2];
-
-  assign shift = (decim == 3'd0) ? 4'd0 : 4'(3 * decim - 1);
+  // The gain of 2^3n is removed except for one guard bit; n = 0 shifts left instead.
+  // Rounding shifts by 3n - 2 first and then adds one and halves, which equals
+  // adding half an output step before the full shift but needs only a short adder.
+  acc_t        truncated [2];
+  logic [14:0] rounded [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (decim == 3'd0) begin
-        rounded[lane] = diff3[lane] <<< 1;
+      truncated[lane] = diff3[lane] >>> shift;
+      if (unscaled) begin
+        rounded[lane] = {diff3[lane][13:0], 1'b0};
       end else begin
-        rounded[lane] = (diff3[lane] + (acc_t'(1) <<< (shift - 4'd1))) >>> shift;
+        rounded[lane] = (truncated[lane][14:0] + 15'd1) >> 1;
       end
     end
   end

@@ -91,7 +91,12 @@ module tps_finder (
   logic [16:0] level;
 
   assign block_total = block_sum + 20'(s_value);
-  assign level       = 17'(noise_floor) + 17'(fd_threshold);
+
+  // The run level is registered, because the floor is steady for the whole run search
+  // and its first bin arrives several cycles after the floor pass ends
+  always_ff @(posedge clk) begin
+    level <= 17'(noise_floor) + 17'(fd_threshold);
+  end
 
   // RUNS
   logic        in_run;

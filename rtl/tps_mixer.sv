@@ -64,6 +64,11 @@ module tps_mixer (
   logic signed [10:0] factor;
   logic signed [13:0] left;
   logic signed [13:0] right;
+  logic signed [19:0] low_left;     // factor bits 5..0
+  logic signed [19:0] low_right;
+  logic signed [18:0] high_left;    // factor bits 10..6
+  logic signed [18:0] high_right;
+  logic               product_valid;
   logic signed [24:0] product_left;
   logic signed [24:0] product_right;
   logic signed [24:0] cosine_left;
@@ -81,20 +86,47 @@ module tps_mixer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_valid <= 1'b0;
-      sum_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      cosine_valid  <= 1'b0;
+      sum_valid     <= 1'b0;
     end else if (clear) begin
-      cosine_valid <= 1'b0;
-      sum_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      cosine_valid  <= 1'b0;
+      sum_valid     <= 1'b0;
     end else begin
-      cosine_valid <= second_valid;
-      sum_valid    <= cosine_valid;
+      product_valid <= second_valid;
+      cosine_valid  <= product_valid;
+      sum_valid     <= cosine_valid;
     end
   end
 
+  // Each product takes two cycles, two partial products of gated shifts and then
+  // their sum, because the Booth multiplier's own ripple adder does not fit a cycle
+  function automatic logic signed [19:0] low_product(logic signed [13:0] value, logic [5:0] bits);
+    logic signed [19:0] total;
+    total = '0;
+    for (int k = 0; k < 6; k++) begin
+      total = total + (bits[k] ? 20'(value) <<< k : 20'sd0);
+    end
+    return total;
+  endfunction
+
+  function automatic logic signed [18:0] high_product(logic signed [13:0] value, logic signed [4:0] bits);
+    logic signed [18:0] total;
+    total = bits[4] ? -(19'(value) <<< 4) : 19'sd0;
+    for (int k = 0; k < 4; k++) begin
+      total = total + (bits[k] ? 19'(value) <<< k : 19'sd0);
+    end
+    return total;
+  endfunction
+
   always_ff @(posedge clk) begin
-    product_left  <= left * factor;
-    product_right <= right * factor;
+    low_left      <= low_product(left, factor[5:0]);
+    low_right     <= low_product(right, factor[5:0]);
+    high_left     <= high_product(left, factor[10:6]);
+    high_right    <= high_product(right, factor[10:6]);
+    product_left  <= 25'(low_left) + (25'(high_left) <<< 6);
+    product_right <= 25'(low_right) + (25'(high_right) <<< 6);
     if (cosine_valid) begin
       cosine_left  <= product_left;
       cosine_right <= product_right;

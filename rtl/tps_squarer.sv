@@ -22,19 +22,19 @@ module tps_squarer (
   localparam int DEPTH = 4;
 
   logic [26:0] queue [DEPTH];
-  logic [1:0]  queue_head;
+  logic [3:0]  queue_head;      // one-hot
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
   logic        queue_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head  <= 2'd0;
+      queue_head  <= 4'b0001;
       queue_tail  <= 2'd0;
       queue_count <= 3'd0;
       overflow    <= 1'b0;
     end else if (clear) begin
-      queue_head  <= 2'd0;
+      queue_head  <= 4'b0001;
       queue_tail  <= 2'd0;
       queue_count <= 3'd0;
       overflow    <= 1'b0;
@@ -43,7 +43,7 @@ module tps_squarer (
         queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= {queue_head[2:0], queue_head[3]};
       end
       queue_count <= queue_count + 3'(in_valid) - 3'(queue_pop);
       if (in_valid && !queue_pop && queue_count == 3'(DEPTH)) begin
@@ -75,8 +75,12 @@ module tps_squarer (
   logic signed [12:0] left0;
   logic signed [12:0] right0;
   logic signed [11:0] other0;
+  logic signed [19:0] first_low1;
+  logic signed [19:0] first_high1;
+  logic signed [19:0] second_low1;
+  logic signed [19:0] second_high1;
   logic signed [25:0] first1;
-  logic signed [23:0] second1;
+  logic signed [25:0] second1;
   logic [23:0]        power2;
   logic signed [24:0] re2;
   logic signed [24:0] im2;
@@ -95,6 +99,16 @@ module tps_squarer (
   logic [1:0]         source_passes;
   logic               source_tag;
 
+  // The head pointer is one-hot so the read is a narrow AND-OR with light select loads
+  logic [26:0] queue_front;
+
+  always_comb begin
+    queue_front = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      queue_front = queue_front | (queue_head[entry] ? queue[entry] : 27'd0);
+    end
+  end
+
   always_comb begin
     if (again) begin
       source_a      = re3;
@@ -102,7 +116,7 @@ module tps_squarer (
       source_passes = passes3 - 2'd1;
       source_tag    = tag3;
     end else begin
-      {source_tag, source_passes, source_a, source_b} = queue[queue_head];
+      {source_tag, source_passes, source_a, source_b} = queue_front;
     end
   end
 
@@ -137,12 +151,14 @@ module tps_squarer (
     passes0 <= source_passes;
     tag0    <= source_tag;
 
-    first1  <= left0 * right0;
-    second1 <= other0 * b0;
-    passes1 <= passes0;
-    tag1    <= tag0;
+    first_low1   <= low_product(left0, right0[5:0]);
+    first_high1  <= high_product(left0, right0[12:6]);
+    second_low1  <= low_product(13'(other0), b0[5:0]);
+    second_high1 <= high_product(13'(other0), 7'($signed(b0[11:6])));
+    passes1      <= passes0;
+    tag1         <= tag0;
 
-    power2  <= 24'(first1) + 24'(second1);
+    power2  <= 24'(first_low1) + (24'(first_high1) <<< 6) + 24'(second_low1) + (24'(second_high1) <<< 6);
     re2     <= 25'(first1);
     im2     <= 25'(second1) <<< 1;
     passes2 <= passes1;
@@ -154,6 +170,30 @@ module tps_squarer (
     passes3 <= passes2;
     tag3    <= tag2;
   end
+
+  // PARTIAL PRODUCTS
+  // Each product is kept as two partial products of gated shifts and summed in the
+  // next stage, because the Booth multiplier's own ripple adder does not fit a cycle
+  function automatic logic signed [19:0] low_product(logic signed [12:0] value, logic [5:0] bits);
+    logic signed [19:0] total;
+    total = '0;
+    for (int k = 0; k < 6; k++) begin
+      total = total + (bits[k] ? 20'(value) <<< k : 20'sd0);
+    end
+    return total;
+  endfunction
+
+  function automatic logic signed [19:0] high_product(logic signed [12:0] value, logic signed [6:0] bits);
+    logic signed [19:0] total;
+    total = bits[6] ? -(20'(value) <<< 6) : 20'sd0;
+    for (int k = 0; k < 6; k++) begin
+      total = total + (bits[k] ? 20'(value) <<< k : 20'sd0);
+    end
+    return total;
+  endfunction
+
+  assign first1  = 26'(first_low1) + (26'(first_high1) <<< 6);
+  assign second1 = 26'(second_low1) + (26'(second_high1) <<< 6);
 
   // NORMALIZATION
   // Both parts shift right together until they fit 11 bits, which keeps the
