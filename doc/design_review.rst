@@ -6,12 +6,13 @@ compared with the floorplan, and the hazards of resets and crossings followed cy
 fault that a failing case showed, with its fix, or the reason why there is none, and the test or run that covers it.
 DR1 to DR16 come from the first review of the plan and R2-1 to R2-6 from a second one.
 
-In the status column, "written" means that the test or script exists in the repository and has not yet passed on the
-complete RTL, and "planned" means that it does not exist yet.
+The status column gives the result on the complete RTL. Bench results are from ``signoff run --only
+lock,design,bench``, in which every bench run but rate_err passes. "Layout" marks a case that only the clock tree,
+routing or revision B can show. Revision A has been placed, and nothing later has been built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 27 22 8
+   :widths: 5 27 7 24 19 18
 
    * - id
      - failing case
@@ -26,23 +27,24 @@ complete RTL, and "planned" means that it does not exist yet.
      - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
        1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
      - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test
-     - written
+     - open. demod_cycles is 4,130. rate_err fails at -4% and +4% (8.05 and 6.86 dB against 16.86 dB), because
+       the timing loop acquires only about 1 to 2%, so the 4% holds for the buffer length only.
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
        outside the pull-in of both loops.
      - serious
      - Finder edges interpolated to 1/16 bin. Below REFINE_CFG a refinement block goes through the idle FFT, as
        ``|x|^2`` for the rate and as x^M for the carrier. The specification states the accuracies and pull-in ranges.
-     - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test. A case at the threshold with the
-       worst stated errors is planned.
-     - written, threshold case planned
+     - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test. The case at the threshold with
+       the worst stated errors (threshold) is written but not yet a bench run.
+     - low_rate passes. Refinement works only below 9,000 kBd whatever REFINE_CFG says.
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
        20 kHz residual, half a symbol at 0.05% rate error), so the re-lock transient lands in the MER sums.
      - serious
      - 64 symbols of lead-in, not summed, at the start of the measure pass.
      - bench offset
-     - written
+     - passes
    * - DR4
      - With span tuning only, a 45 MBd carrier (plus or minus 30.4 MHz) centred 30 MHz from a span centre reaches
        10 MHz past the sub-band.
@@ -50,14 +52,14 @@ complete RTL, and "planned" means that it does not exist yet.
      - MEASURE tunes the channelizer to the entry's centre and waits the settling time. The NCO removes only the
        residual.
      - bench edge45
-     - written
+     - passes
    * - DR5
      - The frame arithmetic left out the 512 read cycles of stage 10 (11 x 512 = 5,632).
      - minor
      - The next frame's first half is written behind stage 10's in-order reads, 5,120 cycles plus turnaround.
-       Frames start at multiples of 1,024 samples, which gives 6,144 cycles at full rate.
+       Frames start at multiples of 512 samples, which gives 5,632 cycles at full rate.
      - bench workload frame_cycles at most 6,300; spectrum unit test
-     - written
+     - passes. frame_cycles is 5,632, and at most 5,929 at 87% valid in the spectrum unit test.
    * - DR6
      - Toggle crossings make false events after a reset of one domain. A core reset returns the toggle to 0 and the
        fabric sees an edge, and a fabric reset clears the edge reference while the core's toggle stays at 1.
@@ -65,7 +67,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - Four-phase handshakes for command, events and reads. Each side returns to idle on its own reset, and a receiver
        ignores requests while the sender is in reset and for the synchroniser depth after either reset.
      - bench reset_core, reset_fab and reset_both; host unit test
-     - written
+     - passes
    * - DR7
      - A configuration write right after START changes bits while the core samples them (a 20 to 28.7 ns window
        against sampling at 17.4 to 26.1 ns), and a second START resamples in mid-run.
@@ -73,14 +75,14 @@ complete RTL, and "planned" means that it does not exist yet.
      - Busy bit in the fabric domain, set by the command and cleared by its completion. COMMAND, configuration and
        TABLE writes get ERROR while it is set.
      - bench busy
-     - written
+     - passes
    * - DR8
      - Scan stitched per placement gives revision B other scan connections than revision A, which the logic
        comparison between them forbids.
      - serious
      - Chains stitched once, in revision A. The stitched netlist is frozen and revision B keeps the chain order.
      - revision B sign-off with a frozen table and equivalence to revision A; scan shift simulation on both
-     - planned
+     - layout. The chains are stitched once in revision A's placement. Revision B is not built.
    * - DR9
      - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
        on the held data register the data is zero or metastable.
@@ -88,7 +90,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - The held data register has no reset and is still scanned. A read whose acknowledge crossed before the core
        reset was seen ends OKAY with the data from before the reset, and later reads get ERROR.
      - bench reset_core (core reset in every cycle of a TABLE read and a SPECTRUM read); host unit test
-     - written
+     - passes
    * - DR10
      - The host reads an entry as four words while MEASURE writes it, so the two sums can come from two
        measurements.
@@ -96,7 +98,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - A read of word 0 takes a 128-bit snapshot of both table memories at one address, and MEASURE writes all
        results of an entry in one write.
      - bench busy
-     - written
+     - passes
    * - DR11
      - The SRAM inputs need 1.0 ns of hold on data and mask and 0.85 ns on address at the slow corner (0.4 and
        0.34 ns fast). Registers on the macro's own leaf miss by about 0.76 ns on about 780 pins, some 1,500 delay
@@ -106,15 +108,17 @@ complete RTL, and "planned" means that it does not exist yet.
        buffers cover only the remaining 0.1 ns on data and mask.
      - flow runs after clock tree synthesis: hold at both corners, hold buffers in the channels, read margin at the
        slow corner
-     - planned
+     - layout. The clock tree is not built. Placement with ideal clocks shows the expected SRAM input hold misses of
+       about 0.3 ns at the fast corner.
    * - DR12
      - Each equalizer tap needs four real multipliers at one sample a cycle (about 8,600 cells at 4 taps) and the
        power unit four squarers, so the planned 34,000 cells are about 40,000.
      - serious
      - Estimates corrected. EQ_TAPS is set from the first synthesis, and if the count stays off 34,000 the planned
        size is corrected, never padded or cut. The outlines follow the frozen netlist.
-     - cell count per unit from the first synthesis, recorded in the run table
-     - planned
+     - cell count per unit from the first synthesis (run record "First full synthesis and the equalizer length")
+     - sized. 105,141 cells at 4 taps, 91,461 at 3 taps with Booth multipliers. The specification now gives about
+       95,000 cells, fixed at RTL freeze, and the outlines measured from the netlist.
    * - DR13
      - Sign-off's utilisation figure counts tree and repair buffers, so an outline sized on the netlist reads 51 to
        52% in revision A and 57 to 58% in revision B.
@@ -122,26 +126,27 @@ complete RTL, and "planned" means that it does not exist yet.
      - None. The requirements define revision B by the frozen netlist, so both revisions are sized on the netlist's
        utilization, and the final layout's figure is reported beside it.
      - project utilization script on both revisions
-     - written for the outline, revision check planned
+     - layout. Revision A's outline is sized at 49% on the netlist. The check on both routed revisions has not run.
    * - DR14
      - The cell ceiling of 68,000 in the sign-off limits is not the planned size.
      - minor
-     - None. The ceiling is twice the estimate, because synthesis settings alone move the count by half. The planned
-       size is kept in the specification.
+     - None. The locked ceiling is twice the original plan of 34,000 and is not changed. The corrected size is kept
+       in the specification.
      - sign-off size check
-     - runs with the first netlist
+     - The check allows 1.5 times the ceiling, 102,000 synthesised cells, and the netlist has about 95,000. The
+       check itself has not run yet.
    * - DR15
      - Columns were drawn 784 um wide for macros of 784.48 um, and column E is 1,005.4 um high.
      - minor
      - Columns 785 um wide and heights corrected.
      - floorplan script; CI floorplan check
-     - script written, CI check planned
+     - passes. The floorplan check's macro item passes on revision A.
    * - DR16
      - Sixteen sums of ``|X|^2`` from 16-bit I and Q reach 2^35 and overflow 32-bit words.
      - minor
      - Four LSBs of each power dropped before summing.
      - bench scan run with the full-scale case; model self-test
-     - written
+     - passes
    * - R2-1
      - The capture has no channel filter. A 30 MBd carrier (roll-off 0.2) with equal neighbours 36 MHz away keeps a
        fifth of each neighbour's power in band, so interference is up to 4 dB below the carrier and the MER reports
@@ -150,7 +155,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - Still open. There is no channel filter, and the MER with equal neighbours at 1.2 times the symbol rate is
        neither specified nor tested. Listed as an open item in the specification.
      - bench case with equal neighbours at 1.2 times the symbol rate
-     - planned
+     - open. No case and no filter.
    * - R2-2
      - A core reset during a run leaves busy set, because no completion ever returns. Every later COMMAND and
        configuration write gets ERROR until a fabric reset.
@@ -158,7 +163,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - Fixed. On seeing the core reset, the host clears busy and any command not yet started, and sets
        IRQ_STATUS.aborted.
      - bench reset_core
-     - written
+     - fixed, reset_core passes
    * - R2-3
      - A fabric reset alone leaves the old run active under configuration that has just changed. Its completion
        later clears a new run's busy bit, and its table is read as the new result.
@@ -166,7 +171,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - Fixed. The core aborts on ``fab_in_reset`` without a completion, clears every entry's valid bit, and takes a
        command only when idle.
      - bench reset_fab
-     - written
+     - fixed, reset_fab passes
    * - R2-4
      - Software has no time to set each entry's modulation order between the search and the capture, and a new weak
        carrier shifts every later entry, so an 8PSK carrier is measured as QPSK.
@@ -174,7 +179,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - Fixed. SCAN and MEASURE are separate commands, each with its own completion, and software writes the orders
        between them.
      - bench workload (SCAN, order writes, MEASURE)
-     - written
+     - fixed, workload passes
    * - R2-5
      - Refinement at 1.8 samples per symbol cannot tell a 1.0 MBd carrier estimated at 1.25 MBd from a true
        1.25 MBd carrier, the x^8 line of a 146 kHz offset at 1 MBd falls beyond its range, and the in-place
@@ -182,7 +187,7 @@ complete RTL, and "planned" means that it does not exist yet.
      - serious
      - Fixed. The refinement block is taken at 4 samples per estimated symbol and refilled before the x^M transform.
      - bench low_rate
-     - written
+     - fixed, low_rate passes
    * - R2-6
      - An AHB access in the cycles in which the fabric reset synchroniser still holds the slave in reset is lost and
        answered OKAY, and so is one in mid-traffic during a fabric reset.
@@ -190,4 +195,4 @@ complete RTL, and "planned" means that it does not exist yet.
      - Fixed. An address-phase register outside the slave's reset keeps the transfer, ``ahb_hreadyout`` stays low
        until the reset ends, and the transfer then ends with ERROR.
      - bench reset_fab (transfer during the reset and in the first cycle after it)
-     - written
+     - fixed, reset_fab passes

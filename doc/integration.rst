@@ -13,7 +13,10 @@ Placement in the top
   tpscan specification, section "Pins", and that order is frozen at RTL freeze. The samples and tune word connect by
   abutment or a short straight channel, with no buffering in the top.
 * The AHB-Lite pins sit at the west end of the south edge, where the fabric arrives. The interconnect decodes
-  ``ahb_hsel`` for a 64 KB window, and HBURST, HPROT and HMASTLOCK are not ports. ``ahb_hready`` is the bus HREADY.
+  ``ahb_hsel`` for a 64 KB window, and HBURST, HPROT and HMASTLOCK are not ports. ``ahb_hready`` must be the
+  interconnect's HREADY, whose data-phase select resets to a default slave with HREADYOUT high. Looping
+  ``ahb_hreadyout`` straight back to ``ahb_hready`` leaves the slave's address-phase record unloaded after power-up
+  (the tpscan interface description, section "AHB-Lite slave").
 * ``irq`` is on the west edge near the south-west corner. It is a level, active high, from a ``clk_fab`` register.
 * Clocks, resets, scan and test pins are on the north edge, in the two corridors between the macro columns.
 * The east edge has no pins, and no north or south pin lies in the east tenth of either revision.
@@ -120,8 +123,16 @@ Revision B
 Caveats
 -------
 
-* Until the first synthesis the outline and the cell count are planned values, given in the specification, section
-  "Floorplan".
+* The outlines (revision A 4,280 x 1,640 um, revision B 3,815 x 1,640 um) and the size of about 95,000 cells are
+  measured on the current netlist and are fixed at RTL freeze. The specification, section "Outline", gives the
+  planned values beside them.
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
+* The timing loop acquires symbol-rate errors of about 1 to 2% only, so a carrier whose finder estimate is further
+  off is measured low (the bench's rate_err run fails at plus and minus 4%).
+* Refinement works only below 9,000 kBd, whatever REFINE_CFG says.
+* The MER reading saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35 (demodulator model).
+* After a fabric reset the block takes a new command only when its running spectrum, capture or demodulator job has
+  ended, which can take up to about 149,000 ``clk_core`` cycles. The 64-cycle table clear is only the first part of
+  that wait.

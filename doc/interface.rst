@@ -163,7 +163,13 @@ AHB-Lite slave
 --------------
 
 The slave decodes a 64 KB window (``ahb_haddr[15:0]``). It takes an address phase in a cycle with ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` high, treats NONSEQ and SEQ alike, and sees bursts as single transfers. Only
+``ahb_hready`` and ``ahb_htrans[1]`` high, treats NONSEQ and SEQ alike, and sees bursts as single transfers.
+
+``ahb_hready`` must be the interconnect's HREADY, whose data-phase select resets to a default slave with HREADYOUT
+high. ``ahb_hreadyout`` must not be looped straight back to ``ahb_hready``. The two flops that keep an address phase
+across a fabric reset (section "AHB transfers in a fabric reset") have no reset and load only in cycles with
+``ahb_hready`` high. With the loop they never load after power-up, and ``ahb_hreadyout`` stays unknown in a
+four-state simulation. Only
 32-bit word transfers at word addresses are served. Every ERROR response takes two cycles (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout`` high), and a transfer that ends with ERROR
 has no effect, with the exceptions listed under "Resets".
@@ -264,7 +270,7 @@ Registers
      - REFINE_CFG
      - RW
      - 0x0000_1F40
-     - [15:0] refinement threshold in kBd
+     - [15:0] refinement threshold in kBd. Values above 9,000 act as 9,000.
    * - 0x0030
      - LOOP_CFG
      - RW
@@ -448,8 +454,8 @@ Shared resources and ordering
      - the bit stays set
    * - TABLE write, then read of +4 to +C of the same entry without a new +0 read
      - returns the snapshot, not the written data
-   * - COMMAND after a fabric reset, while the core still clears the table
-     - OKAY, busy set, and the command starts when the clear has finished
+   * - COMMAND after a fabric reset, while the core still clears the table or finishes a running job
+     - OKAY, busy set, and the command starts when the clear and the running jobs have finished
    * - TABLE access after a fabric reset, while the core still clears the table
      - waits until the clear has finished. A read then shows valid = 0, and a write lands after the clear.
 
@@ -487,8 +493,12 @@ Fabric reset alone
 * Every register goes to its reset value, busy and IRQ_STATUS clear, and ``irq`` is low.
 * The core sees the fabric reset within 3 ``clk_core`` edges and aborts the running command. No completion follows,
   so no done bit is set afterwards.
-* The core then clears the valid bit of all 64 entries in 64 consecutive ``clk_core`` cycles, and only then accepts
-  a command. This clear also runs when no command was running, and it holds the table, so host accesses wait for it.
+* The core then clears the valid bit of all 64 entries in 64 consecutive ``clk_core`` cycles. This clear also runs
+  when no command was running, and it holds the table, so host accesses wait for it.
+* A spectrum, capture or demodulator job that is running when the core sees the reset runs to its end, because
+  these units have no abort. The core takes a new command only after the clear and these jobs have finished, which
+  can take up to about 149,000 ``clk_core`` cycles (a buffer fill at 1 MBd). A span that was being averaged is
+  still stitched, so its 256 band bins are written after the reset. No tune strobe and no completion follow.
 * After the slave leaves reset, STATUS.core_ready reads 0 for up to 4 ``clk_fab`` cycles while the fabric side learns
   the core's state. COMMAND, TABLE and SPECTRUM get ERROR until it reads 1.
 * A TABLE write whose request had reached the core before the reset may or may not be performed.

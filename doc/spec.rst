@@ -36,62 +36,84 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 18 16
+   :widths: 14 44 16 13 13
 
    * - unit
      - modules
      - clock
      - planned cells
+     - first synthesis
    * - intake
      - ``tps_intake``
      - ``clk_core``
      - 600
+     - 323
    * - window
      - ``tps_window``
      - ``clk_fft``
      - 1,500
+     - 3,572
    * - FFT
      - ``tps_fft``
      - ``clk_fft``
      - 7,000
+     - 9,526
    * - power
      - ``tps_power``
      - ``clk_fft``
      - 2,200
+     - 6,455
    * - stitch
      - ``tps_stitch``
      - ``clk_core``
      - 1,200
+     - 1,717
    * - finder
      - ``tps_finder``
      - ``clk_core``
      - 2,500
+     - 5,614
    * - capture
      - ``tps_capture``
      - ``clk_capture``
      - 6,500
+     - 21,052
    * - demodulator
      - ``tps_demod``, ``tps_gardner``, ``tps_equalizer``, ``tps_cordic``, ``tps_carrier``, ``tps_mer``
      - ``clk_demod``
      - 15,000
+     - 32,169
    * - sequencer
      - ``tps_sequencer``
      - ``clk_core``
      - 800
+     - 5,186
    * - host
      - ``tps_host``, ``tps_ahb_slave``, ``tps_registers``
      - ``clk_fab``, ``clk_core``
      - 2,200
+     - 3,626
    * - memory access
-     - ``tps_band_arbiter``, ``tps_table_arbiter``, ``tps_capture_switch`` (top level)
+     - ``tps_band_arbiter``, ``tps_table_arbiter``, ``tps_capture_switch``, SRAM pin registers (top level)
      - ``clk_core``, ``clk_capture``
-     - included in the units
+     - in the units
+     - 3,116
 
-The estimates add up to about 40,000 cells with four equalizer taps, because each tap needs four real multipliers at
-one sample a cycle (the equalizer alone is about 8,600). The tap count ``EQ_TAPS`` in ``tps_pkg`` is the sizing
-parameter. It is 4 in the plan, may be set from 3 to 6 after the first synthesis to bring the count nearest 34,000,
-and does not change the throughput. If the count stays off 34,000 at the best setting, the planned size is corrected
-to the measured one, and the design is neither padded nor cut.
+Size
+~~~~
+
+The plan was 34,000 cells with four equalizer taps. The first synthesis of the whole RTL (``make synth``, slow
+library, hierarchy kept through mapping) gave 105,141 cells at ``EQ_TAPS`` = 4. The multipliers decide the count.
+The kit has no full-adder cell, so a 12 x 12 product maps to about 960 cells, and the block holds about 60 products
+at one sample a cycle. We set ``EQ_TAPS`` in ``tps_pkg`` to 3, the allowed value nearest the plan, and turned on
+Booth encoding. The same run then gave 91,461 cells and 1.32 mm2, split by unit in the last column above (cells of
+each instance with its submodules, so the column adds up to a little more than the flat count). The run record
+"First full synthesis and the equalizer length" keeps the figures.
+
+Pipelining for timing after the first placement (run record "Placement timing of revision A") has grown the netlist
+since. The planned size is therefore corrected to the measured one: about 95,000 cells, measured by the flow's
+synthesis. The figure is fixed at RTL freeze. The design is neither padded nor cut, and the tap count does not
+change the throughput.
 
 Frequency plan
 --------------
@@ -209,10 +231,23 @@ At 100 Msps, stages 1 and 10 wait for the input (589 cycles each), which gives a
 
 Frames start only at multiples of 512 samples counted from the span's first sample (the tpscan interface
 description, section "Frames of a span"), so that a periodic test stream gives exact band bins. Stage 10 begins about
-4,700 cycles after a frame's first sample, so with a sample every cycle the next frame starts at sample 5,632 and the
-interval is about 5,632 cycles. At 100 Msps the next multiple of 512 lies at most 512 samples (589 cycles) after the
-engine is ready, which keeps the interval under 6,300. The bench reports the longest interval of its full-rate
-workload as ``FIGURE frame_cycles``, from STAT_FRAME.
+4,700 cycles after a frame's first sample, so with a sample every cycle the next frame starts at sample 5,632. At
+100 Msps the next multiple of 512 lies at most 512 samples (589 cycles) after the engine is ready, which keeps the
+interval under 6,300.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - input
+     - longest frame interval
+     - run
+   * - a sample every cycle
+     - 5,632 cycles
+     - spectrum unit test; bench workload (``FIGURE frame_cycles 5632``, from STAT_FRAME)
+   * - a sample in 87% of cycles (100 Msps)
+     - at most 5,929 cycles
+     - spectrum unit test
 
 Capture
 -------
@@ -225,7 +260,7 @@ Q0, [47:32] I1, [63:48] Q1). A half holds 2,048 samples in two macros, the secon
 The bit-accurate capture model in the repository gives the chain's exact arithmetic.
 
 A half spans 2,048 / 1.8 = 1,138 estimated symbols. Filling it takes 2,048 / (1.8 R) us, or 130,844 / R cycles at a
-symbol rate of R MBd, so the fill sets the pace below about 31 MBd and the demodulator's 4,200 cycles above it.
+symbol rate of R MBd, so the fill sets the pace below about 32 MBd and the demodulator's 4,130 cycles above it.
 
 The capture has no channel filter. The part of a neighbouring carrier that lies inside the stored band, or folds
 into it at decimation, stays in the samples and lowers the measured MER. The MER with equal neighbours spaced at 1.2
@@ -234,7 +269,8 @@ times the symbol rate is not specified yet, and this stays an open item.
 Refinement
 ~~~~~~~~~~
 
-Entries whose rate is below REFINE_CFG (8,000 kBd by default) are refined before their half is filled.
+Entries whose rate is below REFINE_CFG (8,000 kBd by default) and below 9,000 kBd are refined before their half is
+filled.
 
 1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est) and sends ``|x|^2`` to the idle
    FFT (``ref_i`` = ``|x|^2``, ``ref_q`` = 0, no window). The FFT searches natural bins 160 to 352 for the largest
@@ -246,8 +282,12 @@ Entries whose rate is below REFINE_CFG (8,000 kBd by default) are refined before
    write.
 
 Four samples per symbol keep the ``|x|^2`` line below the Nyquist frequency for any rate up to twice the
-estimate, so a high and a low estimate never alias onto one bin. Because 4 R_est must not exceed the 100 Msps
-input, REFINE_CFG above 25,000 kBd gives undefined results.
+estimate, so a high and a low estimate never alias onto one bin.
+
+The x^8 block takes three squarer passes for every sample, so the capture keeps pace with its input only while the
+samples come at most one in three cycles. That holds below 9,000 kBd, and the sequencer refines no entry at or above
+that rate, whatever REFINE_CFG says. A REFINE_CFG above 9,000 therefore acts as 9,000. The same limit applies to QPSK
+entries, which need only x^4.
 
 Demodulator
 -----------
@@ -256,6 +296,32 @@ The demodulator is shared by all entries. Gardner timing recovery with a cubic F
 interpolated samples per symbol, one a cycle. A T/2 complex equalizer of ``EQ_TAPS`` taps adapts by CMA toward
 CMA_RADIUS and then by decision-directed LMS. A pipelined CORDIC outside the carrier loop turns each equalizer output
 into magnitude and a 16-bit angle. The error energy and signal energy are summed with the same scaling for MER.
+The demodulator works on the top 12 bits of each stored 16-bit sample.
+
+With three taps the model's MER reading saturates at about 22.5 dB for a roll-off of 0.2 and about 25 dB for 0.35
+on a clean input (demodulator model, 45 dB input SNR). The cubic interpolation at 1.8 samples per symbol and the
+Gardner detector's self-noise set this ceiling, so readings above about 20 dB are compressed.
+
+Level and initial taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The capture's gain leaves a carrier anywhere between RMS 4,096 and 8,192, and the timing detector's gain and the
+equalizer's starting gain both follow that level. The demodulator therefore measures the level at the start of each
+acquire pass and sets both from it.
+
+* The Gardner unit sums ``|I| + |Q|`` of the first 64 interpolated samples of the acquire pass (level_sum, 19 bits).
+* The level class is the number of thresholds that level_sum exceeds, from 0 to 4. The thresholds are 21,700,
+  25,800, 30,700 and 36,500, a quarter octave apart (RMS 4,467, 5,312, 6,317 and 7,512 at 16 bits).
+* The detector output is scaled by 1, 3/4, 1/2, 3/8 or 1/4 for classes 0 to 4, from interpolated sample 72 of the
+  acquire pass on and in the whole measure pass. This keeps the timing loop's bandwidth within about 20% over the
+  capture's range.
+* Each half starts with the centre tap alone at CMA_RADIUS x 768 (Q2.18, saturated to 2^19 - 1). During acquire
+  symbols 0 to 47 the filter runs on these taps and their errors are dropped.
+* The level taps are loaded in the filter slot of acquire symbol 47, so symbol 48 is the first to use them. The
+  centre tap is the radius (CMA_RADIUS clamped to 2,047) times entry ``clamp((level_sum >> 10) - 16, 0, 31)`` of a
+  32-entry table, saturated to 2^19 - 1. Entry i is ``round(0.87 x 19,911 / (i + 16.5))``, from 1,050 down to
+  365. Each neighbour of the centre tap starts at 3/16 of it, and any other tap at zero.
+* Adaptation starts at acquire symbol 48, by CMA up to symbol 463 and by decision-directed LMS from symbol 464.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -276,21 +342,68 @@ Each pass ends after a fixed count of interpolated samples, never at the end of 
 * Acquire: 1,856 interpolated samples (928 symbols), CMA first and then decision-directed LMS.
 * Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
   (64 symbols) that are not summed while both loops settle, then sums over exactly 2,048 interpolated samples
-  (1,024 symbols).
+  (1,024 symbols, measure symbols 64 to 1,087).
 
-That is 1,856 + 128 + 2,048 = 4,032 cycles, and 4,032 + 168 <= 4,200 leaves 84 cycles per pass for pipeline fill,
-drain and hand-over. The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the
-half) out of the sums.
+The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the half) out of the sums.
+The measure pass starts on a strobe of the acquired timing. The end position of the acquire pass is taken back 1,856
+steps at the acquired rate and moved by whole symbols into [1, 1 + 2 step), and the carrier phase moves with it.
 
-Each summed symbol adds ``(re^2 + im^2) >> 4`` of its error e to the error sum, and the same of its reference
-point ``A exp(j (theta + decision angle))`` to the signal sum. Both sums saturate at 2^32 - 1.
+Every half takes exactly 4,130 cycles from ``dem_start`` to ``dem_done``, whatever the data:
 
-The pass lengths also fix how much symbol-rate error the half absorbs. At a true rate R and an estimate R_est the
-half holds 2,048 R / (1.8 R_est) true symbols. The measure pass needs 2,176 interpolated samples, or 1,088 symbols,
-plus about 2 symbols for the interpolator's support. That holds for R / R_est >= 0.958, so a rate 4% below the
-estimate still fits, and a high rate only leaves the end of the half unused.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
 
-The bench reports the longest acquire-plus-measure time as ``FIGURE demod_cycles``, from STAT_DEMOD.
+   * - step
+     - cycles
+   * - start
+     - 1
+   * - acquire: preload, 1,856 samples, drain
+     - 10 + 1,856 + 25
+   * - hand-over: rate, restart point, phase search, launch
+     - 27
+   * - measure: preload, 2,176 samples, drain
+     - 10 + 2,176 + 25
+   * - total
+     - 4,130
+
+That is 70 cycles under the 4,200 limit. The demodulator unit test checks the count against the model in every case,
+and the bench reports the longest acquire-plus-measure time of a MEASURE as ``FIGURE demod_cycles``, from
+STAT_DEMOD. Its sign-off run gives ``FIGURE demod_cycles 4130``.
+
+Each summed symbol adds ``re^2 + im^2`` of its 12-bit error e to the error sum, and the same of its 12-bit reference
+point d to the signal sum. d lies at CMA_RADIUS on the decided constellation angle. Both sums saturate at
+2^32 - 1, and with the reset CMA_RADIUS of 384 the signal sum is about 1.51 x 10^8. The locked bit is set when the
+phase error magnitudes of the summed symbols, in units of 2^-14 of a decision sector, add up to less than
+7 x 2^19 (a mean below 7/32 of a sector).
+
+Symbol-rate error
+~~~~~~~~~~~~~~~~~
+
+The pass lengths fix how much symbol-rate error the half can hold. At a true rate R and an estimate R_est the half
+holds 2,048 R / (1.8 R_est) true symbols. The measure pass needs 2,176 interpolated samples, or 1,088 symbols, plus
+about 2 symbols for the interpolator's support. That holds for R / R_est >= 0.958, so a rate 4% below the estimate
+still fits in the buffer, and a high rate only leaves the end of the half unused.
+
+The timing loop does not pull in that far. The Gardner detector's self-noise at these roll-offs forces a narrow
+loop, and with its delay of 4.5 symbols a wider first gear is unstable. Within the 928 acquire symbols the loop
+acquires symbol-rate errors up to about 1 to 2%. The 4% that the buffer holds is therefore not absorbed by the
+demodulator, and this is an open item. The evidence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - bench rate_err, 20 MBd at -4%, 0 and +4% rate error (expected MER 16.86 dB, -1.5 / +0.5 dB)
+     - 8.05 dB at -4% and 6.86 dB at +4%, both fail. 16.04 dB at 0 passes.
+   * - demodulator model, roll-off 0.35, 48 runs for each rate error
+     - all locked up to plus or minus 1%, 47 of 48 at plus or minus 2%, 27 to 29 of 48 at plus or minus 4% with a
+       median MER error of about -9 dB
+
+A fix needs an estimate within about 1% before the fill, for example the ``|x|^2`` refinement for every entry, or
+a frequency-aided timing acquisition. Neither is built.
 
 Estimate accuracy and pull-in
 -----------------------------
@@ -301,30 +414,39 @@ At 1 MBd a carrier is 3.4 band bins wide, and bin-level errors reach about 30% i
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 34 22 22
 
    * - quantity
      - requirement
      - shown by
+     - result
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
-     - bench run rate_err, demodulator unit test
+     - bench run rate_err
+     - fails, about 1 to 2% is acquired (section "Symbol-rate error")
    * - carrier loop pull-in
      - residual offset of plus or minus 1% of the symbol rate within the acquire pass
-     - bench run offset, demodulator unit test
+     - bench run offset
+     - passes
    * - finder, rates at and above REFINE_CFG
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
      - model finder test, bench runs scan and edge45
+     - passes
    * - refinement, rate
      - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
      - bench run low_rate
+     - passes
    * - refinement, centre
      - offset within plus or minus 2 R_est / M. Resolution 4 R_est / (1024 M), 977 Hz for QPSK at 1 MBd
      - bench run low_rate
+     - passes
 
-Both loops must meet their pull-in at MER down to 10 dB. The locked bit is the carrier loop's lock indication as
-defined by the demodulator model.
+The demodulator unit test compares the RTL with the model bit for bit (error sum, signal sum, locked bit and
+cycles) and checks no MER. Both loops must meet their pull-in at MER down to 10 dB. Because the finder may leave up
+to 4% of rate error above REFINE_CFG and the timing loop acquires only 1 to 2%, a carrier whose estimate is off by
+more than that is measured low. The results are from ``signoff run --only lock,design,bench``, in which every bench
+run but rate_err passes.
 
 Memories
 --------
@@ -519,6 +641,11 @@ aborted. A fabric reset returns the registers to their reset values, and the cor
 ``fab_in_reset``, aborts the command without a completion, clears the valid bit of every entry and only then takes a
 new command.
 
+The spectrum engine, the capture and the demodulator have no abort input. After a fabric reset the sequencer waits
+for the job that each of them has running, and only then reports idle (``seq_idle``) and takes a command. The
+longest waits are a span of 16 frames, about 100,000 cycles, and a buffer fill at 1 MBd, about 149,000 cycles at
+100 Msps (sequencer model). Both need the channelizer's samples to keep arriving. A span that was being averaged is still stitched, so its 256 band bins are written after the reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 18 60
@@ -540,8 +667,9 @@ new command.
    * - table clear
      - 64 ``clk_core`` cycles
      - Not a reset length but the time after the core sees a fabric reset in which it clears the valid bits, one
-       entry a cycle. Meanwhile a new command and host table accesses wait. The clear prevents an old run's entries,
-       measured under configuration that the reset has changed, from being read as new results.
+       entry a cycle. Meanwhile host table accesses wait. The clear prevents an old run's entries, measured under
+       configuration that the reset has changed, from being read as new results. A new command waits for the clear
+       and also for the jobs still running (above), so its start can come up to about 149,000 cycles later.
 
 A reset shorter than these is outside the specification. Both resets together at their minimum lengths release the
 core first, so the table clear runs.
@@ -574,9 +702,9 @@ within each bus:
 
 This order is frozen at RTL freeze.
 
-* North: ``clk_fab``, ``rst_fab_n`` and chain 0's scan pins in the corridor between columns W and M, and
-  ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode`` and chains 1 to 7 in the corridor between columns M and E
-  (22 pins).
+* North: ``scan_en``, ``test_mode``, ``rst_fab_n``, ``clk_fab`` and chain 0's scan pins in the corridor between
+  columns W and M, and ``rst_core_n``, ``clk_core`` and chains 1 to 7 in the corridor between columns M and E
+  (22 pins, in this order from west to east).
 * West: ``irq``, near the south-west corner beside the host.
 * East: no pins. No north or south pin lies east of 75% of revision A's width.
 * Signals use Metal1 to Metal5 only.
@@ -590,39 +718,50 @@ Outline
 Utilization is the frozen netlist's cell area (scan stitched, no fill) plus the macro area, over the core area.
 Revision A is sized to 49% at about 2.5:1, and revision B keeps the height and the west, north and south edges and
 moves the east edge west until the same netlist sits at 55%. The final layout's own figure, with tree and repair
-buffers, is reported beside it.
+buffers, is reported beside it. Before the scan is stitched, the outline script (``scripts/outline.tcl``) counts
+every flop as the scan flop that replaces it and every tied pin as its own tie cell, so that it measures the
+stitched netlist's area.
 
-The values below are planned, not measured. The integrator replaces them with the first synthesis and the frozen
-netlist.
+The plan sized the outline for 34,000 cells. The measured netlist is nearly three times larger (section "Size"), so
+the outline follows the measurement. The core margin is 16 um on every side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 24 28 20
 
    * - quantity
      - planned
      - measured
+     - run
    * - standard cells
      - 34,000
-     - first synthesis
+     - 91,461 at the first synthesis, about 95,000 after pipelining, fixed at RTL freeze
+     - ``make synth``
    * - cell area
      - 0.700 mm2
-     - first synthesis
+     - 1.32 mm2 at the first synthesis
+     - ``make synth``
    * - macro area, twelve macros at their LEF sizes
      - 1.604 mm2
+     - 1.604 mm2
      - fixed by the LEF
-   * - revision A core at 49%, height 1,370 um
-     - 4.702 mm2, 3,432 um wide
-     - frozen netlist
-   * - revision B core at 55%, height 1,370 um
-     - 4.189 mm2, 3,058 um wide
-     - frozen netlist
+   * - revision A outline at 49%
+     - core 3,432 x 1,370 um (4.702 mm2)
+     - die 4,280 x 1,640 um, core 4,248 x 1,608 um (6.831 mm2)
+     - ``scripts/outline.tcl`` on the ``make synth`` netlist
+   * - revision B outline at 55%
+     - core 3,058 x 1,370 um (4.189 mm2)
+     - die 3,815 x 1,640 um, core 3,783 x 1,608 um (6.083 mm2)
+     - ``scripts/outline.tcl`` on the ``make synth`` netlist
 
-The macro area is 4 x 150,650 um2 (2P 512x32) + 6 x 150,102 um2 (1P 512x64) + 2 x 50,489 um2 (1P 64x64). Every
-0.1 mm2 of cell area above the plan widens revision A by 149 um and revision B by 133 um. Because both use the same
-height, the ratio of the widths is 49 / 55 = 0.89, and 75% of A's width always lies west of B's east tenth (from 90%
-of B's width, or 80% of A's), so revision A already obeys revision B's pin rule. Revision B holds every macro only if
-its core stays wider than about 2,660 um, which needs a cell area above about 0.40 mm2.
+The measured outlines are fixed when the netlist is frozen. The height was raised from the planned 1,370 um to
+1,640 um to keep the first full netlist near 2.5:1, and revision A is 2.6:1.
+
+The macro area is 4 x 150,650 um2 (2P 512x32) + 6 x 150,102 um2 (1P 512x64) + 2 x 50,489 um2 (1P 64x64). At the
+measured height every further 0.1 mm2 of cell area widens revision A by 127 um and revision B by 113 um. Because both
+use the same height, the ratio of the core widths is 49 / 55 = 0.89, and 75% of A's width always lies west of B's
+east tenth (from 90% of B's width, or 80% of A's), so revision A already obeys revision B's pin rule. Revision B holds
+every macro only while its core stays wider than about 2,660 um, which its 3,783 um exceed by a wide margin.
 
 Columns
 ~~~~~~~
@@ -656,10 +795,11 @@ run from the north edge with 120 um corridors between them for the north pins, t
      -
      -
 
-The columns are 785 um wide for macros of 784.48 um, and 1,102, 848 and 1,006 um high, which leaves 268 to 522 um of
-logic above the south edge. No macro faces the south edge, so the south band and its pins stay clear. All macros lie
-inside revision B's outline, so revision B keeps macro and pin placement and narrows only the east strip, from 730 um
-to about 360 um at the planned size.
+The columns are 785 um wide for macros of up to 784.48 um. In the floorplan of revision A (``make floorplan``) their
+lowest macros end 510, 760 and 609 um above the south edge (columns W, M and E), which leaves 494 to 744 um of rows
+above the south core edge. No macro faces the south edge, so the south band and its pins stay clear. All macros lie
+inside revision B's outline, so revision B keeps macro and pin placement and narrows only the east strip, from
+1,564 um to 1,099 um.
 
 Power grid
 ~~~~~~~~~~

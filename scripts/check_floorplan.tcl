@@ -210,7 +210,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop_master} {
+  if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
