@@ -17,7 +17,7 @@ MU_BITS = 6
 STEP_NOMINAL = 943718           # 0.9 input samples per interpolated sample
 STEP_MIN = 1 << 19
 STEP_MAX = (1 << FRAC_BITS) - 1
-TIMING_LATENCY = 9              # position cycles from a strobe to the first use of its step
+TIMING_LATENCY = 12             # position cycles from a strobe to the first use of its step
 LEVEL_SAMPLES = 64              # acquire samples whose |I| + |Q| give the carrier level
 LEVEL_THRESHOLDS = (21700, 25800, 30700, 36500)   # that sum at RMS 4,467, 5,312, 6,317 and 7,512 at 16 bits
 LEVEL_START = 72                # first acquire strobe whose detector output is scaled
@@ -50,7 +50,7 @@ SINE_TABLE = [round_half_away(1024 * math.sin(2 * math.pi * i / 512)) for i in r
 # CYCLE SCHEDULE
 START_CYCLES = 1                # dem_start to the acquire pass start
 PASS_PRELOAD = 10               # pass start and read-ahead before the first interpolated sample
-PASS_DRAIN = 25                 # last sample to the cycle after the last tap update
+PASS_DRAIN = 28                 # last sample to the cycle after the last tap update
 HANDOVER_CYCLES = 3             # rate, extrapolation and launch, besides the phase search
 
 

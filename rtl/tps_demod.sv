@@ -23,7 +23,7 @@ module tps_demod #(
   localparam logic [10:0] FIRST_SUMMED = 11'd64;
   localparam logic [10:0] LAST_SUMMED = 11'd1087;
   // Cycles from a pass start to the last tap update: preload, one sample a cycle, then the drain.
-  localparam logic [12:0] PASS_OVERHEAD = 13'd34;
+  localparam logic [12:0] PASS_OVERHEAD = 13'd37;
   localparam logic [4:0]  SEARCH_CYCLES = 5'd24;
   localparam logic [23:0] LOCK_LIMIT = 24'(7 << 19);
   localparam logic [19:0] STEP_NOMINAL = 20'd943718;

@@ -83,33 +83,28 @@ module tps_equalizer #(
   // FILTER MULTIPLIERS
   logic signed [9:0]  weight_re [TAPS];
   logic signed [9:0]  weight_im [TAPS];
-  logic signed [9:0]  data_re [TAPS];
-  logic signed [9:0]  data_im [TAPS];
   logic signed [9:0]  operand_a [TAPS];
   logic signed [9:0]  operand_b [TAPS];
   logic signed [19:0] filter_a [TAPS];
   logic signed [19:0] filter_b [TAPS];
   logic signed [20:0] filter_combine [TAPS];
 
+  // The operands are swapped in their registers, so no multiplexer sits in front of the multipliers.
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAPS; i++) begin
       if (filter_slot) begin
         weight_re[i] <= tap_re[i][19:10];
         weight_im[i] <= tap_im[i][19:10];
-        data_re[i] <= history_re[i];
-        data_im[i] <= history_im[i];
+        operand_a[i] <= history_re[i];
+        operand_b[i] <= history_im[i];
+      end else if (filter_stage[1]) begin
+        operand_a[i] <= operand_b[i];
+        operand_b[i] <= operand_a[i];
       end
       filter_a[i] <= weight_re[i] * operand_a[i];
       filter_b[i] <= weight_im[i] * operand_b[i];
       filter_combine[i] <= filter_stage[2] ? 21'(filter_a[i]) - 21'(filter_b[i])
                                            : 21'(filter_a[i]) + 21'(filter_b[i]);
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < TAPS; i++) begin
-      operand_a[i] = filter_stage[1] ? data_re[i] : data_im[i];
-      operand_b[i] = filter_stage[1] ? data_im[i] : data_re[i];
     end
   end
 

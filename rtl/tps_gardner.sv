@@ -204,41 +204,70 @@ module tps_gardner (
   end
 
   // HORNER STAGES
+  // Each step takes two cycles: two partial products with mu are registered, then summed with the coefficient.
+  logic               p1_valid;
+  logic               p1_odd;
+  logic [5:0]         p1_mu;
+  logic signed [19:0] p1_high3 [2];
+  logic signed [18:0] p1_low3 [2];
+  logic signed [15:0] p1_c2 [2];
+  logic signed [13:0] p1_c1 [2];
+  logic signed [11:0] p1_x0 [2];
   logic               f2_valid;
   logic               f2_odd;
   logic [5:0]         f2_mu;
   logic signed [16:0] f2_t2 [2];
   logic signed [13:0] f2_c1 [2];
   logic signed [11:0] f2_x0 [2];
+  logic               p2_valid;
+  logic               p2_odd;
+  logic [5:0]         p2_mu;
+  logic signed [20:0] p2_high2 [2];
+  logic signed [19:0] p2_low2 [2];
+  logic signed [13:0] p2_c1 [2];
+  logic signed [11:0] p2_x0 [2];
   logic               f3_valid;
   logic               f3_odd;
   logic [5:0]         f3_mu;
   logic signed [16:0] f3_t1 [2];
   logic signed [11:0] f3_x0 [2];
+  logic               p3_valid;
+  logic               p3_odd;
+  logic signed [20:0] p3_high1 [2];
+  logic signed [19:0] p3_low1 [2];
+  logic signed [11:0] p3_x0 [2];
   logic signed [11:0] z_next [2];
 
   always_ff @(posedge clk) begin
-    f2_mu <= f1_mu;
-    f3_mu <= f2_mu;
+    p1_mu <= f1_mu;
+    f2_mu <= p1_mu;
+    p2_mu <= f2_mu;
+    f3_mu <= p2_mu;
     for (int part = 0; part < 2; part++) begin
-      logic signed [22:0] product3;
-      logic signed [23:0] product2;
-      product3 = f1_c3[part] * $signed({1'b0, f1_mu});
-      f2_t2[part] <= 17'(f1_c2[part] + (product3 >>> 6));
-      f2_c1[part] <= f1_c1[part];
-      f2_x0[part] <= f1_x0[part];
-      product2 = f2_t2[part] * $signed({1'b0, f2_mu});
-      f3_t1[part] <= 17'(f2_c1[part] + (product2 >>> 6));
-      f3_x0[part] <= f2_x0[part];
+      p1_high3[part] <= f1_c3[part] * $signed({1'b0, f1_mu[5:3]});
+      p1_low3[part] <= f1_c3[part] * $signed({1'b0, f1_mu[2:0]});
+      p1_c2[part] <= f1_c2[part];
+      p1_c1[part] <= f1_c1[part];
+      p1_x0[part] <= f1_x0[part];
+      f2_t2[part] <= 17'(p1_c2[part] + (((23'(p1_high3[part]) <<< 3) + 23'(p1_low3[part])) >>> 6));
+      f2_c1[part] <= p1_c1[part];
+      f2_x0[part] <= p1_x0[part];
+      p2_high2[part] <= f2_t2[part] * $signed({1'b0, f2_mu[5:3]});
+      p2_low2[part] <= f2_t2[part] * $signed({1'b0, f2_mu[2:0]});
+      p2_c1[part] <= f2_c1[part];
+      p2_x0[part] <= f2_x0[part];
+      f3_t1[part] <= 17'(p2_c1[part] + (((24'(p2_high2[part]) <<< 3) + 24'(p2_low2[part])) >>> 6));
+      f3_x0[part] <= p2_x0[part];
+      p3_high1[part] <= f3_t1[part] * $signed({1'b0, f3_mu[5:3]});
+      p3_low1[part] <= f3_t1[part] * $signed({1'b0, f3_mu[2:0]}) + 20'sd64;
+      p3_x0[part] <= f3_x0[part];
     end
   end
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      logic signed [23:0] product1;
       logic signed [17:0] sum;
-      product1 = f3_t1[part] * $signed({1'b0, f3_mu}) + 24'sd64;
-      sum = 18'(f3_x0[part]) + 18'(product1 >>> 7);
+      sum = 18'(p3_x0[part]) + 18'(((24'(p3_high1[part]) <<< 3) + 24'(p3_low1[part])) >>> 7);
       if (sum > 18'sd2047) begin
         z_next[part] = 12'sh7FF;
       end else if (sum < -18'sd2048) begin
@@ -253,26 +282,38 @@ module tps_gardner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f1_valid <= 1'b0;
+      p1_valid <= 1'b0;
       f2_valid <= 1'b0;
+      p2_valid <= 1'b0;
       f3_valid <= 1'b0;
+      p3_valid <= 1'b0;
       f1_odd <= 1'b0;
+      p1_odd <= 1'b0;
       f2_odd <= 1'b0;
+      p2_odd <= 1'b0;
       f3_odd <= 1'b0;
+      p3_odd <= 1'b0;
       z_valid <= 1'b0;
       z_odd <= 1'b0;
       z_re <= '0;
       z_im <= '0;
     end else begin
       f1_valid <= streaming && !pass_start;
-      f2_valid <= f1_valid && !pass_start;
-      f3_valid <= f2_valid && !pass_start;
+      p1_valid <= f1_valid && !pass_start;
+      f2_valid <= p1_valid && !pass_start;
+      p2_valid <= f2_valid && !pass_start;
+      f3_valid <= p2_valid && !pass_start;
+      p3_valid <= f3_valid && !pass_start;
       f1_odd <= sample_odd;
-      f2_odd <= f1_odd;
-      f3_odd <= f2_odd;
-      z_valid <= f3_valid && !pass_start;
-      z_odd <= f3_odd;
-      z_re <= (f3_valid && !pass_start) ? z_next[0] : '0;
-      z_im <= (f3_valid && !pass_start) ? z_next[1] : '0;
+      p1_odd <= f1_odd;
+      f2_odd <= p1_odd;
+      p2_odd <= f2_odd;
+      f3_odd <= p2_odd;
+      p3_odd <= f3_odd;
+      z_valid <= p3_valid && !pass_start;
+      z_odd <= p3_odd;
+      z_re <= (p3_valid && !pass_start) ? z_next[0] : '0;
+      z_im <= (p3_valid && !pass_start) ? z_next[1] : '0;
     end
   end
 

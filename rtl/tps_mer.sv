@@ -238,56 +238,120 @@ module tps_mer (
   end
 
   // ENERGY SUMS
-  // One pair of squarers serves both sums: the error in the cycle it is valid, the reference point in the next.
-  logic               e_valid_delayed;
+  // One pair of squarers serves both sums: the error in the cycle after it is written, the reference point in the
+  // next. Each square is formed as two registered partial products, and each sum keeps a registered carry between
+  // its low 16 bits and its top 18 bits. The terms are never negative, so saturating once at the output gives the
+  // same value as saturating every addition.
   logic               square_error;
   logic               square_signal;
+  logic               partial_error;
+  logic               partial_signal;
+  logic               energy_error;
+  logic               energy_signal;
+  logic               carry_error;
+  logic               carry_signal;
   logic signed [11:0] square_in_re;
   logic signed [11:0] square_in_im;
-  logic [22:0]        square_re;
-  logic [22:0]        square_im;
-  logic [32:0]        error_total;
-  logic [32:0]        signal_total;
+  logic signed [17:0] high_re;
+  logic signed [17:0] high_im;
+  logic signed [17:0] low_re;
+  logic signed [17:0] low_im;
+  logic [23:0]        energy;
+  logic [16:0]        error_low_sum;
+  logic [16:0]        signal_low_sum;
+  logic [15:0]        error_low;
+  logic [15:0]        signal_low;
+  logic [17:0]        error_high;
+  logic [17:0]        signal_high;
+  logic               error_carry;
+  logic               signal_carry;
+  logic [7:0]         error_upper;
+  logic [7:0]         signal_upper;
 
-  assign square_in_re = e_valid ? e_re : d_re;
-  assign square_in_im = e_valid ? e_im : d_im;
+  always_ff @(posedge clk) begin
+    if (scale_valid) begin
+      square_in_re <= saturate12(24'(y_re) - 24'(point_re));
+      square_in_im <= saturate12(24'(y_im) - 24'(point_im));
+    end else begin
+      square_in_re <= d_re;
+      square_in_im <= d_im;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e_valid_delayed <= 1'b0;
       square_error <= 1'b0;
       square_signal <= 1'b0;
+      partial_error <= 1'b0;
+      partial_signal <= 1'b0;
+      energy_error <= 1'b0;
+      energy_signal <= 1'b0;
+      carry_error <= 1'b0;
+      carry_signal <= 1'b0;
     end else begin
-      e_valid_delayed <= e_valid;
-      square_error <= e_valid && sum_enable;
-      square_signal <= e_valid_delayed && sum_enable;
+      square_error <= scale_valid && scale_tag[1];
+      square_signal <= square_error;
+      partial_error <= square_error;
+      partial_signal <= square_signal;
+      energy_error <= partial_error;
+      energy_signal <= partial_signal;
+      carry_error <= energy_error;
+      carry_signal <= energy_signal;
     end
   end
 
   always_ff @(posedge clk) begin
-    square_re <= 23'(square_in_re * square_in_re);
-    square_im <= 23'(square_in_im * square_in_im);
+    high_re <= 18'(square_in_re * $signed(square_in_re[11:6]));
+    high_im <= 18'(square_in_im * $signed(square_in_im[11:6]));
+    low_re <= 18'(square_in_re * $signed({1'b0, square_in_re[5:0]}));
+    low_im <= 18'(square_in_im * $signed({1'b0, square_in_im[5:0]}));
+    energy <= 24'((24'(high_re) <<< 6) + 24'(low_re) + (24'(high_im) <<< 6) + 24'(low_im));
   end
 
-  assign error_total = 33'(err_sum) + 33'(square_re) + 33'(square_im);
-  assign signal_total = 33'(sig_sum) + 33'(square_re) + 33'(square_im);
+  assign error_low_sum = 17'(error_low) + 17'(energy[15:0]);
+  assign signal_low_sum = 17'(signal_low) + 17'(energy[15:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_sum <= '0;
-      sig_sum <= '0;
+      error_low <= '0;
+      signal_low <= '0;
+      error_high <= '0;
+      signal_high <= '0;
+      error_carry <= 1'b0;
+      signal_carry <= 1'b0;
+      error_upper <= '0;
+      signal_upper <= '0;
     end else if (clear) begin
-      err_sum <= '0;
-      sig_sum <= '0;
+      error_low <= '0;
+      signal_low <= '0;
+      error_high <= '0;
+      signal_high <= '0;
+      error_carry <= 1'b0;
+      signal_carry <= 1'b0;
+      error_upper <= '0;
+      signal_upper <= '0;
     end else begin
-      if (square_error) begin
-        err_sum <= error_total[32] ? 32'hFFFF_FFFF : error_total[31:0];
+      if (energy_error) begin
+        error_low <= error_low_sum[15:0];
+        error_carry <= error_low_sum[16];
+        error_upper <= energy[23:16];
       end
-      if (square_signal) begin
-        sig_sum <= signal_total[32] ? 32'hFFFF_FFFF : signal_total[31:0];
+      if (energy_signal) begin
+        signal_low <= signal_low_sum[15:0];
+        signal_carry <= signal_low_sum[16];
+        signal_upper <= energy[23:16];
+      end
+      if (carry_error) begin
+        error_high <= error_high + 18'(error_upper) + 18'(error_carry);
+      end
+      if (carry_signal) begin
+        signal_high <= signal_high + 18'(signal_upper) + 18'(signal_carry);
       end
     end
   end
+
+  assign err_sum = error_high[17:16] != 2'd0 ? 32'hFFFF_FFFF : {error_high[15:0], error_low};
+  assign sig_sum = signal_high[17:16] != 2'd0 ? 32'hFFFF_FFFF : {signal_high[15:0], signal_low};
 
   // LOCK SUM
   always_ff @(posedge clk or negedge rst_n) begin
