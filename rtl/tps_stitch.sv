@@ -185,9 +185,16 @@ module tps_stitch (
   assign load_output  = assembly_full & (~band_st_req | band_st_gnt);
   assign band_st_addr = {span, words_granted[5:0]};
 
+  // Lanes are written through constant slices. Yosys turns a variable part-select on the left into a
+  // shifted mask and an out-of-range read, which Verilator evaluates wrongly in the mutant simulation.
   always_ff @(posedge clk) begin
     if (valid_9) begin
-      assembly[16 * lane +: 16] <= level_9;
+      case (lane)
+        2'd0:    assembly[15:0]  <= level_9;
+        2'd1:    assembly[31:16] <= level_9;
+        2'd2:    assembly[47:32] <= level_9;
+        default: assembly[63:48] <= level_9;
+      endcase
     end
     if (load_output) begin
       band_st_wdata <= assembly;
