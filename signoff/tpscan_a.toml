@@ -28,3 +28,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched on the placed design"
+
+# Scan ports: a quarter of the chain clock's period is left to the tester on each side, in every mode.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Functional ports keep their budgets while the chains shift, so that their paths stay timed in that mode too.
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "tune_*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 9.0]

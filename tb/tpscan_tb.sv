@@ -1254,6 +1254,59 @@ module tpscan_tb;
     check_scan_table("final SCAN", entry_count);
   endtask
 
+  // A TABLE read waits behind the clear that follows a fabric reset, and a
+  // second fabric reset lands while it waits. The core must drop that read,
+  // so the first SPECTRUM read that the slave serves afterwards returns the
+  // band word and not the table word. The sweep moves the second reset across
+  // the wait.
+  task automatic reset_during_clear_wait(input string name);
+    logic [31:0] band_word;
+    logic [31:0] data;
+    logic [15:0] band_addr;
+    logic error;
+    logic done;
+    int refused;
+    int kept;
+    string step;
+
+    band_addr = SPECTRUM_BASE + 16'h0810;
+    read_ok(band_addr, band_word);
+    kept = 0;
+    for (int k = 0; k <= 14; k++) begin
+      step = $sformatf("%s, second reset %0d cycles in", name, k);
+      pulse_fab_reset(FAB_RESET_CYCLES);
+      wait_core_ready(step);
+      fork
+        begin
+          ahb.transfer(entry_addr(7, 1), 1'b0, 3'd2, 32'h0, data, error, done);
+          if (!done)
+            fail($sformatf("%s: TABLE read got no response", step));
+          else if (!error && data[26] !== 1'b0)
+            fail($sformatf("%s: TABLE read after the clear shows valid (+4 = 0x%08h)", step, data));
+          if (error) kept++;
+          refused = 0;
+          do begin
+            ahb.transfer(band_addr, 1'b0, 3'd2, 32'h0, data, error, done);
+            if (error) refused++;
+          end while (done && error && refused < 40);
+          if (!done || error)
+            fail($sformatf("%s: SPECTRUM read not served after the reset (%0d refused)", step, refused));
+          else if (data !== band_word)
+            fail($sformatf("%s: SPECTRUM read 0x%04h returned 0x%08h, expected 0x%08h", step, band_addr, data,
+                           band_word));
+        end
+        begin
+          do @(posedge clk_fab); while (!(ahb_hsel && ahb_htrans == HTRANS_NONSEQ && ahb_hready));
+          fab_cycles(k);
+          pulse_fab_reset(FAB_RESET_CYCLES);
+        end
+      join
+      check_after_reset(RESET_FAB, 1'b0, step);
+    end
+    $display("%s: 15 steps, %0d TABLE reads kept by the second reset", name, kept);
+    if (kept == 0) fail($sformatf("%s: no TABLE read was waiting when the second reset came", name));
+  endtask
+
   task automatic test_reset_fab();
     logic [31:0] data;
     logic error;
@@ -1328,6 +1381,7 @@ module tpscan_tb;
     check_quiet(2000, "minimum fabric reset while idle");
     reset_sweep(RESET_FAB, 1'b0, "fabric reset during TABLE read");
     reset_sweep(RESET_FAB, 1'b1, "fabric reset during SPECTRUM read");
+    reset_during_clear_wait("fabric reset during a wait for the clear");
 
     run_noise_scan(5, 5, 0, 100, "final SCAN");
     check_scan_table("final SCAN", entry_count);
@@ -1386,6 +1440,18 @@ module tpscan_tb;
     return 1;
   endfunction
 
+  // Word0 of every entry as software last saw or wrote it. A MEASURE follows
+  // the case's own writes with no table read in between, so the last host
+  // access before it is the one that software made.
+  logic [63:0] word0_known [64];
+
+  task automatic read_word0_all();
+    for (int e = 0; e < 64; e++) begin
+      read_ok(entry_addr(e, 0), word0_known[e][31:0]);
+      read_ok(entry_addr(e, 1), word0_known[e][63:32]);
+    end
+  endtask
+
   task automatic check_case_scan(input string name, input int band_first, input int band_count,
                                  input int entry_count);
     logic [31:0] data;
@@ -1417,6 +1483,7 @@ module tpscan_tb;
     for (int e = 0; e < 64; e++) begin
       read_ok(entry_addr(e, 0), word0[31:0]);
       read_ok(entry_addr(e, 1), word0[63:32]);
+      word0_known[e] = word0;
       if (e < entry_count) begin
         if (word0 !== case_table[e])
           fail($sformatf("%s: entry %0d word0 0x%016h, expected 0x%016h", name, e, word0, case_table[e]));
@@ -1505,7 +1572,6 @@ module tpscan_tb;
     longint cycle_estimate;
     logic [15:0] addr;
     logic [31:0] data;
-    logic [63:0] word0_before [64];
 
     dir = {"tests/cases/", name};
     if (!file_exists({dir, "/case.hex"})) begin
@@ -1543,6 +1609,7 @@ module tpscan_tb;
     channel.set_pattern(int'(case_header[7]), int'(case_header[8]));
     channel.set_holdoff(int'(case_header[9]));
     channel.load_case(dir, tune_count);
+    read_word0_all();
 
     for (int i = 0; i < write_count; i++) begin
       addr = case_writes[2 * i][15:0];
@@ -1553,16 +1620,14 @@ module tpscan_tb;
         check_case_scan({name, " SCAN"}, band_first, band_count, entry_count);
         write_ok(REG_IRQ_STATUS, 32'h1);
       end else if (addr == REG_COMMAND && data == 32'(MEASURE)) begin
-        for (int e = 0; e < 64; e++) begin
-          read_ok(entry_addr(e, 0), word0_before[e][31:0]);
-          read_ok(entry_addr(e, 1), word0_before[e][63:32]);
-        end
         start_command(MEASURE, {name, " MEASURE"});
         wait_event(EVENT_MEASURE, 2 * cycle_estimate + 100000, {name, " MEASURE"});
-        check_case_measure({name, " MEASURE"}, measure_count, word0_before);
+        check_case_measure({name, " MEASURE"}, measure_count, word0_known);
         write_ok(REG_IRQ_STATUS, 32'h2);
       end else begin
         write_ok(addr, data);
+        if (addr >= TABLE_BASE && addr < TABLE_BASE + 16'h0400 && addr[3] == 1'b0)
+          word0_known[(addr - TABLE_BASE) >> 4][32 * addr[2] +: 32] = data;
       end
     end
 

@@ -1,0 +1,79 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is setup at the slow corner and hold at the fast corner in
+the functional mode, with ideal clocks until a clock tree exists. Area is the cell area of the synthesised netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth, 4 taps
+     - f571a79 (parent)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 105,141 cells, 1.46 mm2
+     - First full synthesis and the equalizer length
+   * - synth, 3 taps, Booth
+     - f571a79
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91,461 cells, 1.32 mm2
+     - First full synthesis and the equalizer length
+   * - place 1, plain
+     - 587c369 (parent)
+     - placement
+     - -7.958
+     - -2363.0
+     - -0.296
+     - not run
+     - not run
+     - 1.32 mm2
+     - Placement timing of revision A
+   * - place 2, timing driven, setup repair
+     - 587c369
+     - placement
+     - -3.391
+     - -125.0
+     - -0.297
+     - not run
+     - not run
+     - 1.32 mm2
+     - Placement timing of revision A
+   * - place 2 again, host fixes
+     - 15a7a7a
+     - placement
+     - -4.043
+     - -134.4
+     - -0.298
+     - not run
+     - not run
+     - 1.32 mm2
+     - Placement timing of revision A
+   * - place 3, pipelined units
+     - 2474220
+     - placement
+     - -0.258
+     - -0.807
+     - -0.297
+     - not run
+     - not run
+     - 49.1% (netlist)
+     - Placement timing of revision A
