@@ -27,7 +27,7 @@ routing or revision B can show. Revision A has been placed, and nothing later ha
      - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
        1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
      - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test
-     - open. demod_cycles is 4,130. rate_err fails at -4% and +4% (8.05 and 6.86 dB against 16.86 dB), because
+     - open. demod_cycles is 4,136. rate_err fails at -4% (7.23 dB against 16.86 dB; +4% read 6.86 dB in an earlier run), because
        the timing loop acquires only about 1 to 2%, so the 4% holds for the buffer length only.
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,

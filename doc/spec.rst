@@ -260,7 +260,7 @@ Q0, [47:32] I1, [63:48] Q1). A half holds 2,048 samples in two macros, the secon
 The bit-accurate capture model in the repository gives the chain's exact arithmetic.
 
 A half spans 2,048 / 1.8 = 1,138 estimated symbols. Filling it takes 2,048 / (1.8 R) us, or 130,844 / R cycles at a
-symbol rate of R MBd, so the fill sets the pace below about 32 MBd and the demodulator's 4,130 cycles above it.
+symbol rate of R MBd, so the fill sets the pace below about 32 MBd and the demodulator's 4,136 cycles above it.
 
 The capture has no channel filter. The part of a neighbouring carrier that lies inside the stored band, or folds
 into it at decimation, stays in the samples and lowers the measured MER. The MER with equal neighbours spaced at 1.2
@@ -348,7 +348,7 @@ The lead-in keeps the re-lock transient (the loops restart with the phase of the
 The measure pass starts on a strobe of the acquired timing. The end position of the acquire pass is taken back 1,856
 steps at the acquired rate and moved by whole symbols into [1, 1 + 2 step), and the carrier phase moves with it.
 
-Every half takes exactly 4,130 cycles from ``dem_start`` to ``dem_done``, whatever the data:
+Every half takes exactly 4,136 cycles from ``dem_start`` to ``dem_done``, whatever the data:
 
 .. list-table::
    :header-rows: 1
@@ -359,17 +359,17 @@ Every half takes exactly 4,130 cycles from ``dem_start`` to ``dem_done``, whatev
    * - start
      - 1
    * - acquire: preload, 1,856 samples, drain
-     - 10 + 1,856 + 25
+     - 10 + 1,856 + 28
    * - hand-over: rate, restart point, phase search, launch
      - 27
    * - measure: preload, 2,176 samples, drain
-     - 10 + 2,176 + 25
+     - 10 + 2,176 + 28
    * - total
-     - 4,130
+     - 4,136
 
-That is 70 cycles under the 4,200 limit. The demodulator unit test checks the count against the model in every case,
+The two-cycle Farrow steps make each drain 28 cycles. That is 64 cycles under the 4,200 limit. The demodulator unit test checks the count against the model in every case,
 and the bench reports the longest acquire-plus-measure time of a MEASURE as ``FIGURE demod_cycles``, from
-STAT_DEMOD. Its sign-off run gives ``FIGURE demod_cycles 4130``.
+STAT_DEMOD. Its sign-off run gives ``FIGURE demod_cycles 4136``.
 
 Each summed symbol adds ``re^2 + im^2`` of its 12-bit error e to the error sum, and the same of its 12-bit reference
 point d to the signal sum. d lies at CMA_RADIUS on the decided constellation angle. Both sums saturate at

@@ -11,11 +11,49 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from commit 2474220 (netlist and placement) and commit 55121ad (bench), with the runs named. Nothing
+below is signed off: the clock tree, routing and the full `signoff` run have not been built yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | WNS -0.258 ns, TNS -0.807 ns after placement, ideal clocks | place 3 (`runs/02_placement_timing.rst`) |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met after placement, ideal clocks | place 3 |
+| hold | 50 ps, fast corner | -0.297 ns after placement (SRAM input holds, left to the clock tree) | place 3 |
+| shift mode | 40 ns on both clocks | WNS +5.914 ns after placement | place 3 |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; `signoff --early` sdc and constrained pass | early run on place 3 |
+| spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
+| demodulator half | at most 4,200 cycles | 4,136 | bench workload (`FIGURE demod_cycles`) |
+| cells | planned 34,000, ceiling 68,000 | 98,630 (1.46 mm2) after pipelining; planned size corrected | `make synth`, `runs/01_first_synthesis.rst` |
+| utilization, revision A | 49% | 49.1% of the stitched netlist on 4,280 x 1,640 um | floorplan check on place 3 |
+| utilization, revision B | 55% | not built (planned outline 3,815 x 1,640 um) | |
+| static IR drop | within 3% a rail | not run | |
+| bench | every run passes | 10 of 11 runs pass; rate_err fails (listed) | `signoff --only bench` |
+| mutants | 26 of 30, 14 of 20 | no score while rate_err fails; diagnostic without it 20 of 30, 17 of 20 | listed |
+| sign-off | `SIGNOFF PASS` | not run in full | |
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+- Specification, interface description, design review table and integration notes (`doc/`).
+- The reference model, bit exact for window, FFT, power, stitch, finder, capture and demodulator, and the cases it
+  writes.
+- RTL of every unit, each with a unit test against the model (`tests/spectrum`, `tests/control`, `tests/demod`,
+  `tests/host`), and the top-level testbench of eleven runs.
+- Constraints for the `func` and `shift` modes; the flow through synthesis, floorplan, power grid, scan stitching
+  (eight chains) and timing-driven placement, with the floorplan and scan check, on revision A.
+
+Open (each is listed in `signoff/pending` or below):
+
+- The demodulator does not acquire symbol-rate errors of plus or minus 4% (bench run rate_err), so the mutant check
+  cannot score. Better tests for the remaining mutants need bit-exact MER sums in the cases.
+- The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
+  tested (design review R2-1).
+- Refinement works only below 9,000 kBd.
+- Clock tree, routing, GDS, the full `signoff` run, revision B, the hand-off views and the project's own scripts for
+  scan flush, skew and pin comparison are not built yet. The block is flat, so there is no flat timing across a
+  hierarchy to check.
+- The cell count is about three times the plan, mostly in multipliers; the outline follows the measured netlist.
 
 ## Tools
 
