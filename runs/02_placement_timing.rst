@@ -74,4 +74,19 @@ timing       -3.391  -125.0   136 before legalisation
 pipelined    -0.258  -0.807   13 before legalisation
 ============ ======= ======== ========
 
+Fourth run: the landing's CI
+----------------------------
+
+``.ci/run`` on a fresh clone of commit 55121ad (empty HOME, empty build folder) passed all five steps in about 32
+minutes and placed the design again, with the stitch fix of commit bc4269e in the netlist::
+
+   place func: setup slow WNS -0.874 TNS -2.968 ns, hold fast WNS -0.298 TNS -176.933 ns
+   place shift: setup slow WNS 5.675 TNS 0.000 ns, hold fast WNS -0.298 TNS -176.933 ns
+
+Five endpoints fail, all in one sum of the power unit's partial squares (``u_power.component_1[48]`` to
+``u_power.cross_2[62..66]``). This misses the 0.43 ns we allow at placement, and it is the next RTL fix: that sum
+needs the same split with a registered carry as the other long sums. Between run 3 and run 4 the worst slack moved
+by 0.6 ns on netlists that differ only in the stitch unit, so placement noise is of that order too. The floorplan
+check and the early sign-off run passed on this database as well.
+
 Not run: clock tree, routing and sign-off timing. Every figure here has ideal clocks.

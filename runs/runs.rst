@@ -77,3 +77,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 49.1% (netlist)
      - Placement timing of revision A
+   * - place 4, CI dry run from a clean clone
+     - 55121ad
+     - placement
+     - -0.874
+     - -2.968
+     - -0.298
+     - not run
+     - not run
+     - 49.1% (netlist)
+     - Placement timing of revision A

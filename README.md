@@ -11,20 +11,20 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-Figures come from commit 2474220 (netlist and placement) and commit 55121ad (bench), with the runs named. Nothing
+Figures come from commit 55121ad (the CI run on a clean clone: bench, netlist, placement and checks) unless a run says otherwise. Nothing
 below is signed off: the clock tree, routing and the full `signoff` run have not been built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | WNS -0.258 ns, TNS -0.807 ns after placement, ideal clocks | place 3 (`runs/02_placement_timing.rst`) |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met after placement, ideal clocks | place 3 |
-| hold | 50 ps, fast corner | -0.297 ns after placement (SRAM input holds, left to the clock tree) | place 3 |
-| shift mode | 40 ns on both clocks | WNS +5.914 ns after placement | place 3 |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; `signoff --early` sdc and constrained pass | early run on place 3 |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | WNS -0.874 ns, TNS -2.968 ns after placement, ideal clocks (five endpoints in one power-unit sum); -0.258 ns at commit 2474220 | place 4 and place 3 (`runs/02_placement_timing.rst`) |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met after placement, ideal clocks | place 4 |
+| hold | 50 ps, fast corner | -0.298 ns after placement (SRAM input holds, left to the clock tree) | place 4 |
+| shift mode | 40 ns on both clocks | WNS +5.675 ns after placement | place 4 |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; `signoff --early` sdc and constrained pass | early run on place 4 |
 | spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
 | demodulator half | at most 4,200 cycles | 4,136 | bench workload (`FIGURE demod_cycles`) |
 | cells | planned 34,000, ceiling 68,000 | 98,630 (1.46 mm2) after pipelining; planned size corrected | `make synth`, `runs/01_first_synthesis.rst` |
-| utilization, revision A | 49% | 49.1% of the stitched netlist on 4,280 x 1,640 um | floorplan check on place 3 |
+| utilization, revision A | 49% | 49.1% of the stitched netlist on 4,280 x 1,640 um | floorplan check on place 4 |
 | utilization, revision B | 55% | not built (planned outline 3,815 x 1,640 um) | |
 | static IR drop | within 3% a rail | not run | |
 | bench | every run passes | 10 of 11 runs pass; rate_err fails (listed) | `signoff --only bench` |
@@ -45,6 +45,8 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
+- Placement misses the 0.43 ns allowed before the clock tree by 0.44 ns in one sum of the power unit's partial
+  squares; that sum needs a registered carry like the others.
 - The demodulator does not acquire symbol-rate errors of plus or minus 4% (bench run rate_err), so the mutant check
   cannot score. Better tests for the remaining mutants need bit-exact MER sums in the cases.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
