@@ -22,6 +22,17 @@ LEVEL_SAMPLES = 64              # acquire samples whose |I| + |Q| give the carri
 LEVEL_THRESHOLDS = (21700, 25800, 30700, 36500)   # that sum at RMS 4,467, 5,312, 6,317 and 7,512 at 16 bits
 LEVEL_START = 72                # first acquire strobe whose detector output is scaled
 PHASE_SEARCH_CYCLES = 24        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
+TIMING_HOLD_SYMBOLS = 192       # acquire symbols with the timing integral frozen while the rate detector pulls
+
+# RATE DETECTOR
+# Leaky sums of the Gardner output and of the strobe-minus-midpoint magnitude form a timing phasor. Its rotation
+# over RATE_LAG symbols, from the sign bits alone, steps the timing integral in the first part of the acquire pass.
+RATE_LEAK = 3
+RATE_LAG = 6
+RATE_FIRST_SYMBOL = 8
+RATE_NARROW_SYMBOL = 384
+RATE_LAST_SYMBOL = 640
+RATE_WIDE_STEP = 1024           # integral step per symbol of rotation, then half of it from RATE_NARROW_SYMBOL
 
 # EQUALIZER
 TAP_BITS = 20                   # Q2.18
@@ -223,6 +234,9 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
     sig_sum = 0
     lock_sum = 0
     level_sum = 0
+    timing_sum = 0
+    magnitude_sum = 0
+    history = []
 
     def apply_update(j):
         e_re, e_im = (v >> UPDATE_SHIFT for v in errors[j])
@@ -265,8 +279,28 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
             ted = saturate(product, 16)
             if scaled:
                 ted >>= state.level_class >> 1
+            k = n // 2
+
+            # rate detector on the sums through symbol k - 1
+            frequency_term = 0
+            if not measure:
+                history.append((timing_sum < 0, magnitude_sum < 0))
+                timing_now, magnitude_now = history[k]
+                timing_lag, magnitude_lag = history[k - RATE_LAG] if k >= RATE_LAG else (False, False)
+                detector = (magnitude_now != timing_lag) - (timing_now != magnitude_lag)
+                if RATE_FIRST_SYMBOL <= k < RATE_LAST_SYMBOL:
+                    step_size = RATE_WIDE_STEP if k < RATE_NARROW_SYMBOL else RATE_WIDE_STEP >> 1
+                    frequency_term = detector * step_size
+                late_magnitude = abs(late_re) + abs(late_im)
+                mid_magnitude = abs(z_at(n - 1)[0]) + abs(z_at(n - 1)[1])
+                timing_sum += ted - (timing_sum >> RATE_LEAK)
+                magnitude_sum += late_magnitude - mid_magnitude - (magnitude_sum >> RATE_LEAK)
+
+            # loop filter
             proportional = (ted << 8) >> cfg.timing_kp
-            timing_integral = saturate(timing_integral + ((ted << 8) >> cfg.timing_ki), 19)
+            held = not measure and k < TIMING_HOLD_SYMBOLS
+            integral_term = 0 if held else (ted << 8) >> cfg.timing_ki
+            timing_integral = saturate(timing_integral + integral_term + frequency_term, 19)
             step_value = STEP_NOMINAL - timing_integral - proportional
             symbol_steps.append(min(STEP_MAX, max(STEP_MIN, step_value)))
             continue

@@ -30,6 +30,11 @@ module tps_gardner (
   localparam logic [18:0] LEVEL_THRESHOLD_2 = 19'd25800;
   localparam logic [18:0] LEVEL_THRESHOLD_3 = 19'd30700;
   localparam logic [18:0] LEVEL_THRESHOLD_4 = 19'd36500;
+  localparam logic [10:0] HOLD_SYMBOLS = 11'd192;       // acquire symbols with the integral frozen
+  localparam logic [10:0] RATE_FIRST_SYMBOL = 11'd8;
+  localparam logic [10:0] RATE_NARROW_SYMBOL = 11'd384;
+  localparam logic [10:0] RATE_LAST_SYMBOL = 11'd640;
+  localparam int RATE_LAG = 6;
 
   // PASS CONTROL
   logic [3:0]  preload_count;
@@ -382,6 +387,11 @@ module tps_gardner (
   logic [1:0]         ted2_shift;
   logic signed [11:0] mid_scaled_re;
   logic signed [11:0] mid_scaled_im;
+  logic [11:0]        mid_magnitude_re;
+  logic [11:0]        mid_magnitude_im;
+  logic signed [13:0] ted1_magnitude;
+  logic signed [13:0] ted2_magnitude;
+  logic signed [13:0] ted3_magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,6 +419,8 @@ module tps_gardner (
   assign three_quarters = ted_scaled_now && level_class[0];
   assign mid_scaled_re = three_quarters ? (mid_re >>> 2) - (mid_re >>> 4) : mid_re >>> 2;
   assign mid_scaled_im = three_quarters ? (mid_im >>> 2) - (mid_im >>> 4) : mid_im >>> 2;
+  assign mid_magnitude_re = mid_re < 0 ? 12'(-13'(mid_re)) : 12'(mid_re);
+  assign mid_magnitude_im = mid_im < 0 ? 12'(-13'(mid_im)) : 12'(mid_im);
 
   always_ff @(posedge clk) begin
     ted1_diff_re <= 9'(diff_re >>> 4);
@@ -416,6 +428,9 @@ module tps_gardner (
     ted1_mid_re <= 10'(mid_scaled_re);
     ted1_mid_im <= 10'(mid_scaled_im);
     ted1_shift <= ted_scaled_now ? level_class[2:1] : 2'd0;
+    ted1_magnitude <= 14'(z_magnitude_re) + 14'(z_magnitude_im) - 14'(mid_magnitude_re) - 14'(mid_magnitude_im);
+    ted2_magnitude <= ted1_magnitude;
+    ted3_magnitude <= ted2_magnitude;
     ted2_product_re <= ted1_diff_re * ted1_mid_re;
     ted2_product_im <= ted1_diff_im * ted1_mid_im;
     ted2_shift <= ted1_shift;
@@ -446,13 +461,73 @@ module tps_gardner (
     end
   end
 
+  // RATE DETECTOR
+  // Leaky sums of the detector output and of the strobe-minus-midpoint magnitude form a timing phasor whose
+  // rotation over RATE_LAG symbols, taken from sign bits alone, steps the integral. The step is registered in the
+  // cycle after each symbol's update, so it always comes from the sums through the previous symbol.
+  logic [10:0]        symbol_index;
+  logic signed [19:0] timing_sum;
+  logic signed [17:0] magnitude_sum;
+  logic [RATE_LAG-1:0] history_timing;    // sign bits of the sums, newest in bit 0
+  logic [RATE_LAG-1:0] history_magnitude;
+  logic               timing_turned;       // sign differs from the other sum RATE_LAG symbols back
+  logic               magnitude_turned;
+  logic signed [11:0] rate_step;
+  logic signed [11:0] frequency_term;
+
+  assign timing_turned = timing_sum[19] ^ history_magnitude[RATE_LAG-1];
+  assign magnitude_turned = magnitude_sum[17] ^ history_timing[RATE_LAG-1];
+
+  always_comb begin
+    rate_step = '0;
+    if (!measure && symbol_index >= RATE_FIRST_SYMBOL && symbol_index < RATE_LAST_SYMBOL
+        && timing_turned != magnitude_turned) begin
+      if (symbol_index < RATE_NARROW_SYMBOL) begin
+        rate_step = magnitude_turned ? 12'sd1024 : -12'sd1024;
+      end else begin
+        rate_step = magnitude_turned ? 12'sd512 : -12'sd512;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_index <= '0;
+      timing_sum <= '0;
+      magnitude_sum <= '0;
+      history_timing <= '0;
+      history_magnitude <= '0;
+      frequency_term <= '0;
+    end else if (pass_start) begin
+      symbol_index <= '0;
+      timing_sum <= '0;
+      magnitude_sum <= '0;
+      history_timing <= '0;
+      history_magnitude <= '0;
+      frequency_term <= '0;
+    end else begin
+      frequency_term <= rate_step;
+      if (ted3_valid) begin
+        symbol_index <= symbol_index + 11'd1;
+        timing_sum <= timing_sum + 20'(ted3) - (timing_sum >>> 3);
+        magnitude_sum <= magnitude_sum + 18'(ted3_magnitude) - (magnitude_sum >>> 3);
+        history_timing <= {history_timing[RATE_LAG-2:0], timing_sum[19]};
+        history_magnitude <= {history_magnitude[RATE_LAG-2:0], magnitude_sum[17]};
+      end
+    end
+  end
+
   // LOOP FILTER
   logic signed [23:0] ted_scaled;
+  logic signed [23:0] integral_term;
   logic signed [24:0] integral_sum;
+  logic               integral_held;
   logic signed [25:0] step_sum;
 
   assign ted_scaled = {ted3, 8'd0};
-  assign integral_sum = 25'(integral) + 25'(ted_scaled >>> timing_ki);
+  assign integral_held = !measure && symbol_index < HOLD_SYMBOLS;
+  assign integral_term = integral_held ? 24'sd0 : ted_scaled >>> timing_ki;
+  assign integral_sum = 25'(integral) + 25'(integral_term) + 25'(frequency_term);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -70,15 +70,19 @@ module tps_power (
   end
 
   // PARTIAL SQUARES
-  // x = 256 u + v with u signed and v unsigned, so x^2 = 65536 u^2 + 512 u v + v^2
+  // x = 256 u + 16 w + v with u signed and w, v unsigned nibbles, so
+  // x^2 = 65536 u^2 + 512 u (16 w + v) + (16 w + v)^2. The cross product is formed as two 8 x 5 products,
+  // since one 8 x 9 product missed the period after placement (WNS -0.874 ns, component_1 to cross_2).
   logic [3:0][15:0] upper_square_2;
-  logic [3:0][16:0] cross_2;
+  logic [3:0][12:0] cross_high_2;
+  logic [3:0][12:0] cross_low_2;
   logic [3:0][15:0] lower_square_2;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       upper_square_2[c] <= signed'(component_1[c][15:8]) * signed'(component_1[c][15:8]);
-      cross_2[c]        <= signed'(component_1[c][15:8]) * signed'({1'b0, component_1[c][7:0]});
+      cross_high_2[c]   <= signed'(component_1[c][15:8]) * signed'({1'b0, component_1[c][7:4]});
+      cross_low_2[c]    <= signed'(component_1[c][15:8]) * signed'({1'b0, component_1[c][3:0]});
       lower_square_2[c] <= component_1[c][7:0] * component_1[c][7:0];
     end
   end
@@ -88,7 +92,9 @@ module tps_power (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      square_3[c] <= {upper_square_2[c], 16'd0} + {{6{cross_2[c][16]}}, cross_2[c], 9'd0}
+      square_3[c] <= {upper_square_2[c], 16'd0}
+                   + {{6{cross_high_2[c][12]}}, cross_high_2[c], 13'd0}
+                   + {{10{cross_low_2[c][12]}}, cross_low_2[c], 9'd0}
                    + {16'd0, lower_square_2[c]};
     end
   end

@@ -12,6 +12,7 @@ SOURCES := $(REPO)/rtl/tps_pkg.sv $(REPO)/rtl/tps_gardner.sv $(REPO)/rtl/tps_equ
 all: test
 
 $(OBJ)/Vtb_demod: $(SOURCES) tb_demod.sv
+	mkdir -p $(BUILD)
 	verilator --binary -j 4 --timing -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-INITIALDLY \
 	  --top-module tb_demod -GTAPS=$(TAPS) -Mdir $(OBJ) $(SOURCES) tb_demod.sv > $(BUILD)/verilator_$(TAPS).log 2>&1 \
 	  || (cat $(BUILD)/verilator_$(TAPS).log; exit 1)

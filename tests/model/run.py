@@ -5,9 +5,13 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-from model import finder, make_cases, mer, signal, spectrum, tpscan  # noqa: E402
+from model import demod, finder, make_cases, mer, signal, spectrum, tpscan  # noqa: E402
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "demod"))
+import gen_vectors  # noqa: E402
 
 FFT_TOLERANCE = 6       # LSBs of the scaled output after ten rounding stages
+RATE_MER_LOSS = 1.5     # dB below the same carrier at the estimated rate
 
 
 # CHECKS
@@ -100,6 +104,23 @@ def check_average_full_scale(dropped_bits):
     return good, f"tone sum {total:#x}, bound for 16-bit bins {bound:#x}"
 
 
+def check_rate_error(rate_error):
+    """QPSK and 8PSK halves with a rate error must lock and read within RATE_MER_LOSS of the same at no error."""
+    worst = None
+    for mod8, snr_db, rms, rolloff, seed in ((False, 16.0, 4300, 0.35, 2), (True, 18.0, 7500, 0.25, 7)):
+        for sign in (1, -1):
+            results = []
+            for error in (sign * rate_error, 0.0):
+                samples = gen_vectors.make_half(mod8, error, 0.002, snr_db, rms, rolloff, seed)
+                results.append(demod.demodulate(samples, mod8, demod.LoopConfig(), taps=3))
+            loss = demod.mer_db(results[1]) - demod.mer_db(results[0])
+            if not results[0]["locked"]:
+                loss = float("inf")
+            worst = loss if worst is None else max(worst, loss)
+    reading = "not locked" if worst == float("inf") else f"largest loss {worst:.2f} dB"
+    return worst <= RATE_MER_LOSS, f"{reading} at {100 * rate_error:.0f}% rate error"
+
+
 def read_hex(path):
     with open(path) as handle:
         return [int(line, 16) for line in handle if line.strip()]
@@ -170,6 +191,7 @@ def main():
         ("whole cycles per period", check_periodic, periodic_good, periodic_bad),
         ("carrier outside the sub-band", check_outside_band, (56,), (44,)),
         ("16-frame sum at full scale", check_average_full_scale, (4,), (0,)),
+        ("demodulator at 4% rate error", check_rate_error, (0.04,), (0.08,)),
         ("committed scan1 case", check_case_current, (make_cases.case_scan1, "scan1"),
          (make_cases.case_scan1, "full_scale")),
     ]
