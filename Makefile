@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci function early model-test unit-tests cases signoff clean
+.PHONY: test ci function early model-test unit-tests cases signoff signoff-run scan-flush clock-report xcheck clean
 
 include flow/flow.mk
 
@@ -30,8 +30,30 @@ unit-tests:
 	$(MAKE) -C tests/spectrum
 
 # SIGN-OFF
-signoff:
+# The command's run on the final database, then the project's own checks of what the command does not measure.
+signoff: signoff-run scan-flush clock-report xcheck
+
+signoff-run: final
 	$(SIGNOFF) run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT)/$(BLOCK)
+
+# Shift through every chain of the final netlist, in the order the stitching recorded.
+scan-flush: final
+	$(PYTHON) tests/scan/flush.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/chains.txt --build $(FLOW_BUILD)/scan_flush
+
+# Insertion delay, skew and SRAM clock lead at every corner in both modes, one corner to a session.
+CLOCK_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(FLOW_BUILD)/clock_$(corner)_$(mode).txt))
+
+clock-report: final
+	@status=0; for corner in slow typ fast; do for mode in func shift; do \
+	  BLOCK=$(BLOCK) DATABASE=$(FLOW_BUILD)/final.odb CORNER=$$corner MODE=$$mode \
+	    REPORT=$(FLOW_BUILD)/clock_$${corner}_$${mode}.txt openroad -exit -no_init scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
+	  [ -f $(FLOW_BUILD)/clock_$${corner}_$${mode}.txt ] || { echo "clock report $$corner $$mode did not run"; status=1; }; \
+	done; done; cat $(CLOCK_REPORTS) 2>/dev/null | grep -v '^corner' | grep -v '^$$' | sort -u; exit $$status
+
+# Four-state simulation of the synthesised netlist: no control output unknown after reset.
+xcheck: synth
+	$(MAKE) -C tests/xcheck NETLIST=$(abspath $(FLOW_BUILD))/synth.v WORK=$(abspath $(FLOW_BUILD))/xcheck
 
 clean:
 	rm -rf build/$(BLOCK)

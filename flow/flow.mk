@@ -1,17 +1,22 @@
 BLOCK ?= tpscan_a
 FLOW_BUILD := build/$(BLOCK)
-OPENROAD_RUN := openroad -exit -no_init -threads 4
+OPENROAD_RUN := openroad -exit -no_init
 DESIGN_JSON ?= design.json
 DESIGN_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
 # STAGE INPUTS
 # A stage reruns only when the hash of its inputs' content, chained to the stage before it, has changed.
-FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+# The clock tree's procedures are read by every stage but used only from the tree on.
+FLOW_LIBRARY := $(filter-out flow/lib/clock.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(FLOW_LIBRARY) $(CONSTRAINTS) flow/floorplan.tcl scripts/outline.tcl \
   flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
 PLACE_INPUTS := $(FLOW_LIBRARY) $(CONSTRAINTS) flow/place.tcl flow/report.tcl flow/image.tcl flow/$(BLOCK)/setup.tcl
+CTS_INPUTS := $(FLOW_LIBRARY) flow/lib/clock.tcl $(CONSTRAINTS) flow/cts.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl
+GRT_INPUTS := $(FLOW_LIBRARY) $(CONSTRAINTS) flow/grt.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl
+ROUTE_INPUTS := $(FLOW_LIBRARY) $(CONSTRAINTS) flow/route.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl
+FINAL_INPUTS := $(FLOW_LIBRARY) $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/stream_gds.sh flow/$(BLOCK)/setup.tcl
 
 # $(call run_stage,stage,output,upstream key,inputs,command)
 define run_stage
@@ -32,7 +37,7 @@ define logged
 	( $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(2).log; exit 1; } )
 endef
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts grt route final check-floorplan
 
 synth:
 	$(call run_stage,synth,$(FLOW_BUILD)/synth.v,/dev/null,$(SYNTH_INPUTS),\
@@ -53,3 +58,26 @@ place: floorplan
 check-floorplan: place
 	@$(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) DATABASE=$(FLOW_BUILD)/place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl,check_floorplan) && \
 	  grep '^floorplan' $(FLOW_BUILD)/check_floorplan.log
+
+cts: place
+	$(call run_stage,cts,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/place.key,$(CTS_INPUTS),\
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/cts.tcl,cts) && \
+	  cat $(FLOW_BUILD)/cts_func_timing.txt $(FLOW_BUILD)/cts_shift_timing.txt | grep '^cts ')
+
+grt: cts
+	$(call run_stage,grt,$(FLOW_BUILD)/grt.odb,$(FLOW_BUILD)/cts.key,$(GRT_INPUTS),\
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/grt.tcl,grt) && \
+	  grep '^grt ' $(FLOW_BUILD)/grt_func_timing.txt)
+
+route: grt
+	$(call run_stage,route,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/grt.key,$(ROUTE_INPUTS),\
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/route.tcl,route))
+
+# The ECO stage, once it has edits, takes the place of route as the source of the final database.
+FINAL_FROM ?= route
+
+final: route
+	$(call run_stage,final,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/$(FINAL_FROM).key,$(FINAL_INPUTS),\
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl,final) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/image.tcl,final_image) && \
+	  $(call logged,bash scripts/stream_gds.sh $(FLOW_BUILD) tpscan,final_gds))

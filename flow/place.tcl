@@ -32,9 +32,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 odb::dbDoubleProperty_create [ord::get_db_block] netlist_cell_area $netlist_cell_area
 
 # ELECTRICAL REPAIR
-# The scan enable and the tie nets reach thousands of pins; the kit's fanout limit of 8 binds them.
+# The scan enable and the tie nets reach thousands of pins, and the kit's fanout limit of 8 binds them. Both modes
+# hold the scan enable and test mode by case analysis, and a constant net is never buffered, so they are freed for
+# the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 

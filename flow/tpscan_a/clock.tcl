@@ -1,4 +1,19 @@
-# CONSTRAINTS AFTER THE TREE
-# Port budgets count from the built tree's mean arrival, so the SDC is read again once the tree exists.
-set ::clock_tree_built 1
-read_mode func
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+set sram_clock_lead 0.7            ;# SRAM clock ahead of its interface registers, slow corner, ns
+set sram_clock_tolerance 0.1
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_hang_delay 0.25       ;# first guess, measured afterwards
+set sram_clock_reach 800.0
+
+# TIMING REPAIR AFTER THE TREE
+set setup_margin 0.05
+set hold_margin 0.05
+
+# SRAM CLOCK LEAD AT SIGN-OFF
+# The read path gains the lead and the SRAM's input holds keep it; outside this window one of the two binds.
+array set sram_clock_lead_window_ns {min 0.5 max 0.9}

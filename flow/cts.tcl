@@ -1,0 +1,58 @@
+set block_name $::env(BLOCK)
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+source flow/$block_name/setup.tcl
+source flow/$block_name/clock.tcl
+set_thread_count 8
+
+load_stage place
+read_kit_liberty
+read_mode func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. SRAM clock pins are built
+# separately, ahead of their registers.
+detach_sram_clocks
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the built tree's mean arrival, so the SDC is read again once the tree exists.
+set ::clock_tree_built 1
+read_mode func
+attach_sram_clocks $sram_clock_lead $sram_clock_tolerance $sram_clock_hang_delay $sram_clock_reach $sram_clock_buffer 3
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks $build/cts_sram_clocks.txt
+report_clock_skew -setup -corner slow > $build/cts_skew.txt
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# Shift-mode hold: chains join neighbouring flops on different leaves, which functional mode never times.
+read_mode shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+read_mode func
+
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+save_stage cts
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_stage_timing $build/cts_func_timing.txt cts func
+read_mode shift
+estimate_parasitics -placement
+report_stage_timing $build/cts_shift_timing.txt cts shift
