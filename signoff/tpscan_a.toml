@@ -56,3 +56,50 @@ output_ns = [0.0, 3.5]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 9.0]
+
+# CLOCK DOMAIN CROSSINGS
+# Both reset inputs are asserted asynchronously and released through two stages in their own domain. In shift
+# mode test_mode takes the reset pins past the synchronisers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset synchroniser, asynchronous assertion and two-stage release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset.stage1", "u_fab_reset.stage2"]
+modes = ["func"]
+reason = "fabric reset synchroniser, asynchronous assertion and two-stage release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_fab_reset.stage2"]
+reason = "each domain's released reset is read by the other as link status, through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_slave.acc_req", "u_host.u_core.acc_ack", "u_host.u_registers.cmd_req", "u_host.u_core.cmd_ack", "u_host.u_core.evt_req", "u_host.u_registers.evt_ack"]
+reason = "four-phase request and acknowledge of the access, command and event handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_slave.acc_addr", "u_host.u_slave.acc_we", "u_host.u_slave.acc_word", "u_host.u_slave.acc_wdata", "u_host.u_slave.acc_band", "u_host.u_slave.acc_snap_load", "u_host.u_slave.acc_snap_use"]
+reason = "access fields are loaded before acc_req rises and held until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_core.acc_rdata"]
+reason = "read data is loaded before acc_ack rises and held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_registers.span_first", "u_host.u_registers.span_last", "u_host.u_registers.avg_log2", "u_host.u_registers.settle", "u_host.u_registers.threshold", "u_host.u_registers.min_width", "u_host.u_registers.refine_kbd", "u_host.u_registers.loop_cfg", "u_host.u_registers.entry_first", "u_host.u_registers.entry_count", "u_host.u_registers.cma_radius", "u_host.u_registers.last_measure"]
+reason = "configuration and command kind are refused writes while busy, which is set with cmd_req, so they hold while the core samples them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.stat_entry_count", "u_sequencer.stat_frame_max", "u_sequencer.stat_demod_max", "u_host.u_core.evt_req_kind"]
+reason = "statistics and event kind are final before evt_req rises, and the core stays idle until the event is taken"

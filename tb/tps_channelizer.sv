@@ -18,6 +18,8 @@ module tps_channelizer (
   bit case_mode = 0;
   string case_dir = "";
   int grace_cycles = 0;                  // strobes outside the list tolerated while nonzero
+  int noise_period = 0;                  // samples after which the noise repeats, 0 never
+  bit mirror = 0;                        // play the conjugate, which mirrors the spectrum about the tune
 
   // TUNE LIST
   logic [23:0] expected_tunes [$];
@@ -25,6 +27,8 @@ module tps_channelizer (
   int          strobe_index = 0;
   int          tune_errors = 0;
   int          strobe_count = 0;
+  realtime     strobe_time = 0;
+  realtime     previous_strobe_time = 0;
 
   // PLAYBACK STATE
   logic [23:0] stream [STREAM_DEPTH];
@@ -34,6 +38,7 @@ module tps_channelizer (
   int          sample_index = 0;
   int          accumulator = 0;
   logic [31:0] noise_state = 32'h1;
+  logic [31:0] noise_seed = 32'h1;
 
   initial begin
     smp_valid = 0;
@@ -57,6 +62,14 @@ module tps_channelizer (
 
   task automatic set_holdoff(input int cycles);
     holdoff = cycles;
+  endtask
+
+  task automatic set_noise_period(input int samples);
+    noise_period = samples;
+  endtask
+
+  task automatic set_mirror(input bit enable);
+    mirror = enable;
   endtask
 
   task automatic use_noise();
@@ -117,6 +130,8 @@ module tps_channelizer (
 
     if (tune_strobe === 1'b1) begin
       strobe_count++;
+      previous_strobe_time = strobe_time;
+      strobe_time = $realtime;
       if (expected_tunes.size() == 0) begin
         if (grace_cycles == 0) begin
           tune_errors++;
@@ -137,7 +152,8 @@ module tps_channelizer (
         stream_period = periods[strobe_index];
         $readmemh($sformatf("%s/samples_%0d.hex", case_dir, strobe_index), stream, 0, stream_period - 1);
       end
-      noise_state = {8'h5a, tune_word} ^ 32'h9e37_79b9;
+      noise_seed = {8'h5a, tune_word} ^ 32'h9e37_79b9;
+      noise_state = noise_seed;
       strobe_index++;
       holdoff_left = holdoff;
       playing = 1;
@@ -163,10 +179,13 @@ module tps_channelizer (
         value = stream[sample_index];
         sample_index = (sample_index + 1 == stream_period) ? 0 : sample_index + 1;
       end else begin
+        if (noise_period > 0 && sample_index % noise_period == 0) noise_state = noise_seed;
         noise_state = xorshift(noise_state);
         value = {{3{noise_state[31]}}, noise_state[30:22], {3{noise_state[15]}}, noise_state[14:6]};
         sample_index++;
       end
+      // -2048 has no conjugate in 12 bits, so it saturates
+      if (mirror) value[11:0] = (value[11:0] == 12'h800) ? 12'h7FF : -value[11:0];
       smp_valid <= 1'b1;
       smp_i <= value[23:12];
       smp_q <= value[11:0];

@@ -1440,6 +1440,10 @@ module tpscan_tb;
     return 1;
   endfunction
 
+  // A mirrored case plays the conjugate of its streams, so every carrier sits
+  // on the other side of its tune word.
+  bit mirror_cases = 0;
+
   // Word0 of every entry as software last saw or wrote it. A MEASURE follows
   // the case's own writes with no table read in between, so the last host
   // access before it is the one that software made.
@@ -1521,6 +1525,7 @@ module tpscan_tb;
       above = int'(case_measure[MEASURE_FIELDS * r + 3]);
       flags = case_measure[MEASURE_FIELDS * r + 4][3:0];
       centre = int'(case_measure[MEASURE_FIELDS * r + 5]);
+      if (mirror_cases) centre = 2 * int'(word0_before[entry][23:0]) - centre;
       centre_tolerance = int'(case_measure[MEASURE_FIELDS * r + 6]);
       rate = int'(case_measure[MEASURE_FIELDS * r + 7]);
       rate_tolerance = int'(case_measure[MEASURE_FIELDS * r + 8]);
@@ -1608,7 +1613,12 @@ module tpscan_tb;
     watchdog_ns = $realtime + real'(3 * cycle_estimate + 200000) * core_period;
     channel.set_pattern(int'(case_header[7]), int'(case_header[8]));
     channel.set_holdoff(int'(case_header[9]));
+    if (mirror_cases && band_count > 0) begin
+      fail($sformatf("case %s: a case with band bins cannot be mirrored", name));
+      return;
+    end
     channel.load_case(dir, tune_count);
+    channel.set_mirror(mirror_cases);
     read_word0_all();
 
     for (int i = 0; i < write_count; i++) begin
@@ -1659,6 +1669,214 @@ module tpscan_tb;
     end
   endtask
 
+  // CORNER TEST
+  // The band bins of a noise SCAN are read back and searched again by the
+  // finder rules of the specification, so the table can be compared exactly.
+  int reference_found = 0;
+  int reference_left_flat = 0;
+  int reference_left_clamped = 0;
+
+  task automatic read_band(input int band_first, input int band_count, ref logic [15:0] band_bins [4096]);
+    logic [31:0] data;
+    for (int w = band_first / 2; w < (band_first + band_count) / 2; w++) begin
+      read_ok(SPECTRUM_BASE + 16'(4 * w), data);
+      band_bins[2 * w - band_first] = data[15:0];
+      band_bins[2 * w + 1 - band_first] = data[31:16];
+    end
+  endtask
+
+  function automatic int clamp_index(input int index, input int count);
+    if (index < 0) return 0;
+    if (index >= count) return count - 1;
+    return index;
+  endfunction
+
+  function automatic int edge_fraction(input int num, input int den);
+    int q;
+    q = (16 * num) / den;
+    if (q < 0) return 0;
+    if (q > 16) return 16;
+    return q;
+  endfunction
+
+  task automatic reference_finder(input int band_first, input int band_count, input logic [31:0] finder_cfg,
+                                  ref logic [15:0] band_bins [4096], ref logic [63:0] entries [64],
+                                  output int entry_count);
+    int smooth [4096];
+    int noise_floor;
+    int level;
+    int run_end;
+    int peak;
+    int half;
+    int bl;
+    int br;
+    int num;
+    int den;
+    int edge_left;
+    int edge_right;
+    int bandwidth;
+    int rate;
+    int centre16;
+
+    for (int i = 0; i < band_count; i++)
+      smooth[i] = (int'(band_bins[clamp_index(i - 1, band_count)]) + 2 * int'(band_bins[i]) +
+                   int'(band_bins[clamp_index(i + 1, band_count)]) + 2) >> 2;
+
+    noise_floor = 1 << 30;
+    for (int block = 0; block < band_count / 16; block++) begin
+      level = 0;
+      for (int i = 0; i < 16; i++) level += smooth[16 * block + i];
+      if ((level >> 4) < noise_floor) noise_floor = level >> 4;
+    end
+    level = noise_floor + int'(finder_cfg[15:0]);
+
+    entry_count = 0;
+    reference_found = 0;
+    for (int i = 0; i < band_count; i++) begin
+      if (smooth[i] <= level) continue;
+      run_end = i;
+      while (run_end + 1 < band_count && smooth[run_end + 1] > level) run_end++;
+      if (run_end - i + 1 >= int'(finder_cfg[23:16])) begin
+        peak = 0;
+        for (int k = i; k <= run_end; k++) if (smooth[k] > peak) peak = smooth[k];
+        half = peak - 256;
+        bl = -1;
+        for (int k = i; k <= run_end; k++) begin
+          if (smooth[k] >= half) begin
+            if (bl < 0) bl = k;
+            br = k;
+          end
+        end
+
+        num = half - smooth[clamp_index(bl - 1, band_count)];
+        if (num < 0) num = 0;
+        den = smooth[bl] - smooth[clamp_index(bl - 1, band_count)];
+        if (den <= 0) begin
+          edge_left = 16 * (band_first + bl);
+          reference_left_flat++;
+        end else begin
+          edge_left = 16 * (band_first + bl - 1) + edge_fraction(num, den);
+          if (num >= den) reference_left_clamped++;
+        end
+
+        num = smooth[br] - half;
+        den = smooth[br] - smooth[clamp_index(br + 1, band_count)];
+        if (den <= 0) edge_right = 16 * (band_first + br);
+        else edge_right = 16 * (band_first + br) + edge_fraction(num, den);
+
+        centre16 = (edge_left + edge_right) >> 1;
+        bandwidth = edge_right - edge_left;
+        rate = (bandwidth * 18750) >> 10;
+        if (rate >= 1000 && rate <= 45000) begin
+          reference_found++;
+          if (entry_count < 64) begin
+            entries[entry_count] = {6'b000001, 2'd0, 16'(rate), 16'(bandwidth), 24'(3891600 + 75 * centre16)};
+            entry_count++;
+          end
+        end
+      end
+      i = run_end;
+    end
+  endtask
+
+  task automatic check_finder_scan(input int first, input int last, input logic [31:0] finder_cfg,
+                                   input string name);
+    logic [15:0] band_bins [4096];
+    logic [63:0] expected [64];
+    logic [63:0] word0;
+    logic [31:0] data;
+    int band_first;
+    int band_count;
+    int entry_count;
+
+    write_ok(REG_FINDER_CFG, finder_cfg);
+    run_noise_scan(first, last, 0, 100, name);
+    read_check(REG_STAT_FRAME, 32'h0, 32'hFFFF_FFFF, {name, ": STAT_FRAME with one frame a span"});
+
+    band_first = 256 * first;
+    band_count = 256 * ((last < first) ? 1 : last - first + 1);
+    read_band(band_first, band_count, band_bins);
+    reference_finder(band_first, band_count, finder_cfg, band_bins, expected, entry_count);
+    $display("%s: FINDER_CFG 0x%08h, %0d carriers by the rules, %0d entries", name, finder_cfg, reference_found,
+             entry_count);
+
+    read_ok(REG_STATUS, data);
+    if (int'(data[14:8]) != entry_count)
+      fail($sformatf("%s: STATUS.entry_count %0d, expected %0d", name, data[14:8], entry_count));
+    for (int e = 0; e < 64; e++) begin
+      read_ok(entry_addr(e, 0), word0[31:0]);
+      read_ok(entry_addr(e, 1), word0[63:32]);
+      if (e < entry_count) begin
+        if (word0 !== expected[e])
+          fail($sformatf("%s: entry %0d word0 0x%016h, expected 0x%016h", name, e, word0, expected[e]));
+      end else if (word0[58] !== 1'b0) begin
+        fail($sformatf("%s: entry %0d valid beyond the %0d expected", name, e, entry_count));
+      end
+    end
+  endtask
+
+  // With noise that repeats every 512 samples every frame of a span is the
+  // same, so each averaging code gives the one-frame band bins. Codes 5 to 7
+  // must also take as long as code 4, which the strobe interval shows.
+  task automatic check_average_codes(input int span, input string name);
+    logic [31:0] band_single [128];
+    logic [31:0] band_again [128];
+    logic [31:0] data;
+    realtime interval [8];
+    int codes [3] = '{4, 5, 7};
+
+    run_noise_scan(span, span, 0, 100, {name, ", one frame"});
+    read_span_band(span, band_single);
+    foreach (codes[c]) begin
+      run_noise_scan(span, span + 1, codes[c], 100, $sformatf("%s, avg_log2 %0d", name, codes[c]));
+      interval[codes[c]] = channel.strobe_time - channel.previous_strobe_time;
+      read_span_band(span, band_again);
+      for (int w = 0; w < 128; w++)
+        if (band_again[w] !== band_single[w])
+          fail($sformatf("%s: avg_log2 %0d gives band word %0d = 0x%08h, one frame 0x%08h", name, codes[c],
+                         128 * span + w, band_again[w], band_single[w]));
+      read_ok(REG_STAT_FRAME, data);
+      if (data[15:0] == 0 || data[15:0] > FRAME_LIMIT)
+        fail($sformatf("%s: STAT_FRAME %0d at avg_log2 %0d, expected 1..%0d", name, data[15:0], codes[c],
+                       FRAME_LIMIT));
+    end
+    for (int code = 5; code < 8; code += 2)
+      if (interval[code] > interval[4] + 2000.0 * core_period || interval[code] < interval[4] - 2000.0 * core_period)
+        fail($sformatf("%s: span took %0.0f ns at avg_log2 %0d, %0.0f ns at 4", name, interval[code], code,
+                       interval[4]));
+  endtask
+
+  // One sample in 70 cycles stretches a frame beyond 65,535 cycles.
+  task automatic check_frame_saturation(input int span, input string name);
+    configure_scan(span, span, 1, 100);
+    expect_scan_tunes(span, span);
+    channel.set_pattern(1, 70);
+    start_command(SCAN, name);
+    wait_event(EVENT_SCAN, 500000, name);
+    clear_events();
+    channel.set_pattern(100, 115);
+    read_check(REG_STAT_FRAME, 32'h0000_FFFF, 32'hFFFF_FFFF, {name, ": STAT_FRAME saturated"});
+  endtask
+
+  task automatic test_corners(input string case_list);
+    channel.set_noise_period(512);
+
+    check_finder_scan(2, 5, {8'd1, 16'h0000}, "finder, threshold 0");
+    check_finder_scan(2, 5, {8'd3, 16'h0040}, "finder, threshold 0.25");
+    check_finder_scan(11, 11, {8'd0, 16'h0020}, "finder, one span");
+    check_finder_scan(12, 9, {8'd2, 16'h0080}, "finder, last below first");
+    if (reference_left_clamped == 0)
+      $display("no left edge fell on half exactly");
+
+    check_average_codes(7, "averaging codes");
+    check_frame_saturation(3, "slow samples");
+
+    channel.set_noise_period(0);
+    mirror_cases = 1;
+    power_up();
+    run_cases(case_list);
+  endtask
+
   // RUN SELECTION
   initial begin
     string case_list;
@@ -1671,6 +1889,7 @@ module tpscan_tb;
       "regs":                                watchdog_ns = 6.0e6;
       "busy":                                watchdog_ns = 1.2e7;
       "reset_core", "reset_fab", "reset_both": watchdog_ns = 1.5e7;
+      "corners":                             watchdog_ns = 2.0e7;
       default:                               watchdog_ns = 2.0e6;
     endcase
 
@@ -1681,6 +1900,7 @@ module tpscan_tb;
       "reset_core": test_reset_core();
       "reset_fab":  test_reset_fab();
       "reset_both": test_reset_both();
+      "corners":    test_corners(case_list);
       "workload", "scan", "rate_err", "offset", "edge45", "low_rate":
                     run_cases(case_list);
       default:      fail($sformatf("unknown test %s", test_name));
