@@ -14,7 +14,7 @@ test ci:
 	bash scripts/ci.sh
 
 function:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(BLOCK).function
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(BLOCK).function
 
 early: place
 	$(SIGNOFF) run signoff/$(BLOCK).toml --early $(FLOW_BUILD)/place.odb --out $(SIGNOFF_OUT)/$(BLOCK).early

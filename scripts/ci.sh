@@ -17,7 +17,7 @@ step() {
 }
 
 step "model self-test" python3 tests/model/run.py
-step "sign-off lock, design, bench and mutants" make function
+step "sign-off lock, design, bench, coverage and mutants" make function
 step "flow through global placement" make place
 step "early sign-off on the placed database" make early
 step "floorplan and scan targets" make check-floorplan
