@@ -88,7 +88,8 @@
       "+test=rate_err +case=rate_err",
       "+test=offset +case=offset",
       "+test=edge45 +case=edge45",
-      "+test=low_rate +case=low_rate"
+      "+test=low_rate +case=low_rate",
+      "+test=corners +case=low_rate +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,8 +7,8 @@ fault that a failing case showed, with its fix, or the reason why there is none,
 DR1 to DR16 come from the first review of the plan and R2-1 to R2-6 from a second one.
 
 The status column gives the result on the complete RTL. Bench results are from ``signoff run --only
-lock,design,bench``, in which every bench run but rate_err passes. "Layout" marks a case that only the clock tree,
-routing or revision B can show. Revision A has been placed, and nothing later has been built.
+lock,design,bench``, in which every bench run passes. "Layout" marks a case that only the clock tree, routing or
+revision B can show. Revision A has a clock tree, and routing has not finished.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ routing or revision B can show. Revision A has been placed, and nothing later ha
      - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
        1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
      - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test
-     - open. demod_cycles is 4,136. rate_err fails at -4% (7.23 dB against 16.86 dB; +4% read 6.86 dB in an earlier run), because
-       the timing loop acquires only about 1 to 2%, so the 4% holds for the buffer length only.
+     - passes. A rate detector steps the timing loop's integral during acquisition. rate_err reads 16.13 dB at
+       +4.2%, 15.88 dB at 0 and 16.06 dB at -3.8% (16.86 dB expected, -1.5/+0.5 dB); demod_cycles is 4,136.
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
        outside the pull-in of both loops.
@@ -82,7 +82,8 @@ routing or revision B can show. Revision A has been placed, and nothing later ha
      - serious
      - Chains stitched once, in revision A. The stitched netlist is frozen and revision B keeps the chain order.
      - revision B sign-off with a frozen table and equivalence to revision A; scan shift simulation on both
-     - layout. The chains are stitched once in revision A's placement. Revision B is not built.
+     - layout. The chains are stitched once in revision A's placement, and the scan shift simulation passes on
+       revision A's tree netlist. Revision B is not built.
    * - DR9
      - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
        on the held data register the data is zero or metastable.
@@ -108,8 +109,8 @@ routing or revision B can show. Revision A has been placed, and nothing later ha
        buffers cover only the remaining 0.1 ns on data and mask.
      - flow runs after clock tree synthesis: hold at both corners, hold buffers in the channels, read margin at the
        slow corner
-     - layout. The clock tree is not built. Placement with ideal clocks shows the expected SRAM input hold misses of
-       about 0.3 ns at the fast corner.
+     - layout. The tree stage hangs each SRAM's clock ahead of its registers and hold repair needed 1,797 buffers.
+       The leads measured on revision A's tree are 0.36 to 0.97 ns, four SRAMs outside 0.5 to 0.9 ns (listed).
    * - DR12
      - Each equalizer tap needs four real multipliers at one sample a cycle (about 8,600 cells at 4 taps) and the
        power unit four squarers, so the planned 34,000 cells are about 40,000.

@@ -111,7 +111,8 @@ each instance with its submodules, so the column adds up to a little more than t
 "First full synthesis and the equalizer length" keeps the figures.
 
 Pipelining for timing after the first placement (run record "Placement timing of revision A") has grown the netlist
-since. The planned size is therefore corrected to the measured one: about 95,000 cells, measured by the flow's
+since, and the timing loop's rate detector added about 930 cells. The planned size is therefore corrected to the
+measured one: about 100,000 cells (100,272 and 1.48 mm2 in the synthesis of commit 64a3d99), measured by the flow's
 synthesis. The figure is fixed at RTL freeze. The design is neither padded nor cut, and the tap count does not
 change the throughput.
 
@@ -654,10 +655,19 @@ Each gate is a ``tps_clock_gate`` on ``sg13g2_slgcp_1``, enabled by a sequencer 
 ``capture_clk_en``, ``demod_clk_en``) and opened by ``scan_en`` in test. The gated clocks are ``clk_core``, so
 signals between them need no synchroniser.
 
-``clk_core`` enters in the corridor between columns M and E and runs as a buffered trunk to a tap in each macro
-channel, each south band and the east strip. Each clock gate sits at its unit's tap, and the tree builder makes the
-leaf trees below the taps. SRAM clock pins hang on the channel tap, above their registers' leaves (section "SRAM
-timing"). ``clk_fab`` enters in the corridor between columns W and M and serves the host only.
+``clk_core`` enters in the corridor between columns M and E. The plan was a buffered trunk with a tap for each
+macro channel, south band and the east strip, and the clock gates at their units' taps. What is built so far is the
+tree builder's own H-tree with leaf clusters of at most eight sinks (the kit's fanout limit), buffers every 200 um
+and level balancing, below the port and below each clock gate. Its insertion delay is about 4.7 ns at the slow
+corner, about 2.7 ns of it in a chain of delay buffers at the root that balances the ungated registers against the
+gated branches, so the designed trunk remains the better tree and is still to be built.
+
+Each SRAM's clock pins are taken off the tree before it is built and then hung, through one ``sg13g2_buf_8`` of
+their own, on the tree net whose arrival puts them about 0.7 ns ahead of the mean arrival of their wrapper's
+registers at the slow corner (section "SRAM timing"). The flow measures the hang on the built connection and
+chooses again until the lead is within 0.1 ns, or keeps the closest tap. The lead must lie between 0.5 and 0.9 ns
+at the slow corner in functional mode, which the clock report of ``make signoff`` checks. ``clk_fab`` enters in the
+corridor between columns W and M and serves the host only.
 
 Timing targets
 ~~~~~~~~~~~~~~

@@ -87,3 +87,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 49.1% (netlist)
      - Placement timing of revision A
+   * - place 5, scan enable buffered, new timing loop
+     - 233926c (netlist), 989504c (flow)
+     - placement
+     - -0.553
+     - -0.787
+     - -0.298
+     - not run
+     - not run
+     - 49.1% (netlist)
+     - Clock tree of revision A
+   * - tree 1
+     - 233926c (netlist), 989504c (flow)
+     - clock tree, setup and hold repair
+     - -1.128
+     - -13.806
+     - +0.017
+     - not run
+     - not run
+     - 51% (layout)
+     - Clock tree of revision A

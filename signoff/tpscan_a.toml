@@ -103,3 +103,59 @@ reason = "configuration and command kind are refused writes while busy, which is
 scheme = "qualified"
 from = ["u_sequencer.stat_entry_count", "u_sequencer.stat_frame_max", "u_sequencer.stat_demod_max", "u_host.u_core.evt_req_kind"]
 reason = "statistics and event kind are final before evt_req rises, and the core stays idle until the event is taken"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "tps_ahb_slave"
+text = ["default: begin"]
+reason = "state_t names seven of the eight codes, the register resets to ST_RESET and is loaded only with named states"
+
+[[coverage.exclude]]
+module = "tps_handshake_core"
+text = ["default: begin"]
+reason = "access_state_t names six of the eight codes, and access_state is reset to AC_IDLE and loaded only with named states"
+
+[[coverage.exclude]]
+module = "tps_finder"
+text = ["default: state <= IDLE;"]
+reason = "state_t names fifteen of the sixteen codes, and state is reset to IDLE and loaded only with named states"
+
+[[coverage.exclude]]
+module = "tps_sequencer"
+text = ["default: phase <= IDLE;", "default: fill <= F_IDLE;"]
+reason = "phase and fill are reset to IDLE and F_IDLE and loaded only with named states, so their unnamed codes never occur"
+
+[[coverage.exclude]]
+module = "tps_fft_twiddle"
+text = ["default: quarter_cosine = 15'd0;"]
+reason = "both table addresses are folded into 0 to 256 before the lookup, so no other index reaches the table"
+
+[[coverage.exclude]]
+module = "tps_window"
+text = ["default: quarter_cosine = 16'd0;"]
+reason = "the sample index is folded into 0 to 256 before the lookup, so no other index reaches the table"
+
+[[coverage.exclude]]
+module = "tps_sequencer"
+text = ["assign avg_log2 = (cfg.avg_log2 > 3'd4)"]
+reason = "tps_registers already limits cfg.avg_log2 to 4, so SPAN_CFG codes 5 to 7 arrive here as 4"
+
+[[coverage.exclude]]
+module = "tps_fft"
+text = ["assign avg_used = (spec_avg_log2 > 3'd4)"]
+reason = "spec_avg_log2 comes from the sequencer, which passes the value that tps_registers has limited to 4"
+
+[[coverage.exclude]]
+module = "tps_stitch"
+text = ["shift <= (spec_avg_log2 > 3'd4)"]
+reason = "spec_avg_log2 comes from the sequencer, which passes the value that tps_registers has limited to 4"
+
+[[coverage.exclude]]
+module = "tps_sequencer"
+text = ["if (demod_cycles != 16'hffff) begin"]
+reason = "every buffer half takes 4,136 cycles from dem_start to dem_done, so the count never reaches 0xFFFF"
+
+[[coverage.exclude]]
+module = "tps_band_stream"
+text = ["if (band_gnt) begin"]
+reason = "the finder reads the band only after the last span is stitched and ranks above the host, so its request is granted in the cycle it is made"

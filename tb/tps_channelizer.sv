@@ -27,8 +27,6 @@ module tps_channelizer (
   int          strobe_index = 0;
   int          tune_errors = 0;
   int          strobe_count = 0;
-  realtime     strobe_time = 0;
-  realtime     previous_strobe_time = 0;
 
   // PLAYBACK STATE
   logic [23:0] stream [STREAM_DEPTH];
@@ -130,8 +128,6 @@ module tps_channelizer (
 
     if (tune_strobe === 1'b1) begin
       strobe_count++;
-      previous_strobe_time = strobe_time;
-      strobe_time = $realtime;
       if (expected_tunes.size() == 0) begin
         if (grace_cycles == 0) begin
           tune_errors++;

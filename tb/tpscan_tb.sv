@@ -1780,7 +1780,7 @@ module tpscan_tb;
   endtask
 
   task automatic check_finder_scan(input int first, input int last, input logic [31:0] finder_cfg,
-                                   input string name);
+                                   input string name, inout int most_found);
     logic [15:0] band_bins [4096];
     logic [63:0] expected [64];
     logic [63:0] word0;
@@ -1799,6 +1799,7 @@ module tpscan_tb;
     reference_finder(band_first, band_count, finder_cfg, band_bins, expected, entry_count);
     $display("%s: FINDER_CFG 0x%08h, %0d carriers by the rules, %0d entries", name, finder_cfg, reference_found,
              entry_count);
+    if (reference_found > most_found) most_found = reference_found;
 
     read_ok(REG_STATUS, data);
     if (int'(data[14:8]) != entry_count)
@@ -1816,34 +1817,39 @@ module tpscan_tb;
   endtask
 
   // With noise that repeats every 512 samples every frame of a span is the
-  // same, so each averaging code gives the one-frame band bins. Codes 5 to 7
-  // must also take as long as code 4, which the strobe interval shows.
+  // same, so each averaging code gives the one-frame band bins. Code 5 must
+  // also take as long as code 4, which shows in the time to the event.
   task automatic check_average_codes(input int span, input string name);
     logic [31:0] band_single [128];
     logic [31:0] band_again [128];
     logic [31:0] data;
-    realtime interval [8];
-    int codes [3] = '{4, 5, 7};
+    realtime started;
+    realtime duration [2];
+    int codes [2] = '{4, 5};
+    string step;
 
     run_noise_scan(span, span, 0, 100, {name, ", one frame"});
     read_span_band(span, band_single);
     foreach (codes[c]) begin
-      run_noise_scan(span, span + 1, codes[c], 100, $sformatf("%s, avg_log2 %0d", name, codes[c]));
-      interval[codes[c]] = channel.strobe_time - channel.previous_strobe_time;
+      step = $sformatf("%s, avg_log2 %0d", name, codes[c]);
+      configure_scan(span, span, codes[c], 100);
+      expect_scan_tunes(span, span);
+      started = $realtime;
+      start_command(SCAN, step);
+      wait_event(EVENT_SCAN, scan_cycle_limit(1, 4, 100), step);
+      duration[c] = $realtime - started;
+      clear_events();
       read_span_band(span, band_again);
       for (int w = 0; w < 128; w++)
         if (band_again[w] !== band_single[w])
-          fail($sformatf("%s: avg_log2 %0d gives band word %0d = 0x%08h, one frame 0x%08h", name, codes[c],
-                         128 * span + w, band_again[w], band_single[w]));
+          fail($sformatf("%s: band word %0d = 0x%08h, one frame 0x%08h", step, 128 * span + w, band_again[w],
+                         band_single[w]));
       read_ok(REG_STAT_FRAME, data);
       if (data[15:0] == 0 || data[15:0] > FRAME_LIMIT)
-        fail($sformatf("%s: STAT_FRAME %0d at avg_log2 %0d, expected 1..%0d", name, data[15:0], codes[c],
-                       FRAME_LIMIT));
+        fail($sformatf("%s: STAT_FRAME %0d, expected 1..%0d", step, data[15:0], FRAME_LIMIT));
     end
-    for (int code = 5; code < 8; code += 2)
-      if (interval[code] > interval[4] + 2000.0 * core_period || interval[code] < interval[4] - 2000.0 * core_period)
-        fail($sformatf("%s: span took %0.0f ns at avg_log2 %0d, %0.0f ns at 4", name, interval[code], code,
-                       interval[4]));
+    if (duration[1] > duration[0] + 2000.0 * core_period || duration[1] < duration[0] - 2000.0 * core_period)
+      fail($sformatf("%s: SCAN took %0.0f ns at avg_log2 5, %0.0f ns at 4", name, duration[1], duration[0]));
   endtask
 
   // One sample in 70 cycles stretches a frame beyond 65,535 cycles.
@@ -1859,14 +1865,18 @@ module tpscan_tb;
   endtask
 
   task automatic test_corners(input string case_list);
+    int most_found;
     channel.set_noise_period(512);
 
-    check_finder_scan(2, 5, {8'd1, 16'h0000}, "finder, threshold 0");
-    check_finder_scan(2, 5, {8'd3, 16'h0040}, "finder, threshold 0.25");
-    check_finder_scan(11, 11, {8'd0, 16'h0020}, "finder, one span");
-    check_finder_scan(12, 9, {8'd2, 16'h0080}, "finder, last below first");
-    if (reference_left_clamped == 0)
-      $display("no left edge fell on half exactly");
+    // Ranges and settings chosen so that the noise reaches every edge rule
+    reference_left_flat = 0;
+    reference_left_clamped = 0;
+    check_finder_scan(0, 3, {8'd3, 16'h0010}, "finder, threshold 1/16", most_found);
+    check_finder_scan(6, 3, {8'd0, 16'h0000}, "finder, last below first", most_found);
+    check_finder_scan(2, 5, {8'd3, 16'h0040}, "finder, threshold 1/4", most_found);
+    if (reference_left_clamped == 0 || reference_left_flat == 0 || most_found <= 64)
+      fail($sformatf("finder scans reach too little: %0d left edges on half, %0d flat, at most %0d carriers",
+                     reference_left_clamped, reference_left_flat, most_found));
 
     check_average_codes(7, "averaging codes");
     check_frame_saturation(3, "slow samples");

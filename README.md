@@ -7,28 +7,34 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-![Revision A after placement](runs/place_a.png)
+![Revision A after the clock tree](runs/cts_a.png)
 
 ## Targets and results
 
-Figures come from commit 55121ad (the CI run on a clean clone: bench, netlist, placement and checks) unless a run says otherwise. Nothing
-below is signed off: the clock tree, routing and the full `signoff` run have not been built yet.
+Figures come from commit 64a3d99, whose CI run on a clean clone passed all five steps (bench, coverage, mutants,
+netlist, placement and checks), and from the tree stage run on the same netlist and flow (record "Clock tree of
+revision A"). Nothing below is signed off: routing, GDS and the full `signoff` run have not finished.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | WNS -0.874 ns, TNS -2.968 ns after placement, ideal clocks (five endpoints in one power-unit sum); -0.258 ns at commit 2474220 | place 4 and place 3 (`runs/02_placement_timing.rst`) |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met after placement, ideal clocks | place 4 |
-| hold | 50 ps, fast corner | -0.298 ns after placement (SRAM input holds, left to the clock tree) | place 4 |
-| shift mode | 40 ns on both clocks | WNS +5.675 ns after placement | place 4 |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; `signoff --early` sdc and constrained pass | early run on place 4 |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | WNS -0.553 ns, TNS -0.787 ns after placement (ideal clocks, goal -0.43 ns); -1.128 ns, TNS -13.806 ns after the tree and hold repair | place 5, tree 1 (`runs/03_clock_tree.rst`) |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met after the tree | tree 1 |
+| hold | 50 ps, fast corner | +0.017 ns after the tree (1,797 hold buffers) | tree 1 |
+| shift mode | 40 ns on both clocks | setup +5.757 ns, hold +0.017 ns after the tree | tree 1 |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; `signoff --early` sdc and constrained pass | CI early step |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.36 to 0.97 ns, four SRAMs outside (listed) | clock report on tree 1 |
+| clock skew | | `clk_core` 1.568 ns slow, 0.922 ns fast over 12,064 registers; insertion 4.0 to 5.6 ns slow | clock report on tree 1 |
 | spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
 | demodulator half | at most 4,200 cycles | 4,136 | bench workload (`FIGURE demod_cycles`) |
-| cells | planned 34,000, ceiling 68,000 | 98,630 (1.46 mm2) after pipelining; planned size corrected | `make synth`, `runs/01_first_synthesis.rst` |
-| utilization, revision A | 49% | 49.1% of the stitched netlist on 4,280 x 1,640 um | floorplan check on place 4 |
+| cells | planned 34,000, ceiling 68,000 | 100,272 (1.48 mm2); planned size corrected | `make synth` |
+| utilization, revision A | 49% | 49.4% of the stitched netlist on 4,280 x 1,640 um, 51% with the tree and repair | floorplan check, tree 1 |
 | utilization, revision B | 55% | not built (planned outline 3,815 x 1,640 um) | |
 | static IR drop | within 3% a rail | not run | |
-| bench | every run passes | 10 of 11 runs pass; rate_err fails (listed) | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 | no score while rate_err fails; diagnostic without it 20 of 30, 17 of 20 | listed |
+| bench | every run passes | 12 of 12 runs pass, 24 s | `signoff --only bench` on the landing commit |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | `signoff --only coverage` on the landing commit |
+| mutants | 26 of 30, 14 of 20 | 20 of 30 (listed), 18 of 20 | `signoff --only mutants` on the landing commit |
+| scan | eight chains, flushed | 302 and 1,723 to 1,724 flops, SCAN FLUSH PASS on the tree netlist | tree 1 |
+| crossings | every crossing listed | 10 of 10 items pass on the tree database (scratch configuration) | tree 1 |
 | sign-off | `SIGNOFF PASS` | not run in full | |
 
 ## Status
@@ -36,26 +42,34 @@ below is signed off: the clock tree, routing and the full `signoff` run have not
 Closed:
 
 - Specification, interface description, design review table and integration notes (`doc/`).
-- The reference model, bit exact for window, FFT, power, stitch, finder, capture and demodulator, and the cases it
-  writes.
+- The reference model, bit exact for window, FFT, power, stitch, finder, capture and demodulator (with its
+  frequency-aided timing acquisition), and the cases it writes.
 - RTL of every unit, each with a unit test against the model (`tests/spectrum`, `tests/control`, `tests/demod`,
-  `tests/host`), and the top-level testbench of eleven runs.
-- Constraints for the `func` and `shift` modes; the flow through synthesis, floorplan, power grid, scan stitching
-  (eight chains) and timing-driven placement, with the floorplan and scan check, on revision A.
+  `tests/host`), and the top-level testbench of twelve runs, all passing, with 98.9% line coverage.
+- Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
+  floorplan, power grid, scan stitching (eight chains), timing-driven placement and the clock tree with the SRAM
+  clock hang, setup and hold repair, on revision A. The stages for global routing, detailed routing and the final
+  database with its GDS are written (`flow/grt.tcl`, `flow/route.tcl`, `flow/final.tcl`) but have not completed a
+  run.
+- Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
+  (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`).
 
 Open (each is listed in `signoff/pending` or below):
 
-- Placement misses the 0.43 ns allowed before the clock tree by 0.44 ns in one sum of the power unit's partial
-  squares; that sum needs a registered carry like the others.
-- The demodulator does not acquire symbol-rate errors of plus or minus 4% (bench run rate_err), so the mutant check
-  cannot score. Better tests for the remaining mutants need bit-exact MER sums in the cases.
+- Timing: placement is 0.12 ns past the 0.43 ns goal in the power unit's sum of squares; after the tree the timing
+  loop's configuration fanout into `u_gardner.integral` misses by 1.128 ns, with a chain of rebuffer cells and
+  0.83 ns of skew between launch and capture (record "Clock tree of revision A"). The designed clock trunk is not
+  built; the tree builder's tree has 4.0 to 5.6 ns of insertion and 1.6 ns of skew.
+- SRAM clock leads of four SRAMs are outside 0.5 to 0.9 ns (`sram_clock_lead` in `signoff/pending`).
+- Mutants: 20 of 30 against 26; the survivors need bit-exact MER sums in the cases.
+- Global routing of the tree database needed more than 30 extra rip-up iterations; detailed routing, antennas, GDS
+  and the full `signoff` run have not completed. Revision B, its equivalence and frozen table, the hand-off views,
+  the pin comparison script and RTL freeze are not done.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
-  tested (design review R2-1).
-- Refinement works only below 9,000 kBd.
-- Clock tree, routing, GDS, the full `signoff` run, revision B, the hand-off views and the project's own scripts for
-  scan flush, skew and pin comparison are not built yet. The block is flat, so there is no flat timing across a
-  hierarchy to check.
+  tested (design review R2-1). Refinement works only below 9,000 kBd.
+- At +4% symbol-rate error and roll-off 0.2 the model reads within 1.5 dB of the 0% figure in only 9 of 24 halves (8PSK locks in 6); roll-off 0.35 and -4% are within it.
 - The cell count is about three times the plan, mostly in multipliers; the outline follows the measured netlist.
+- The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Tools
 
@@ -67,11 +81,11 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `make floorplan`, `make place` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes |
-| `make function` | `signoff` lock, design, bench and mutants |
+| `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes |
+| `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the whole `signoff` run of revision A |
+| `make signoff` | revision A to GDS, the whole `signoff` run, and the scan flush, clock report and four-state simulation |
 
 `build/` may be a link to a folder elsewhere; everything rebuilds from the committed files.
 
@@ -82,10 +96,10 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `rtl/` | SystemVerilog RTL, one module a file; `tpscan.sv` is the top |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, which also writes `tests/cases/` |
-| `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check |
+| `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check, the scan flush |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | synthesis, floorplan, power grid, scan, placement (a Tcl library and per-block files) |
-| `scripts/` | outline, floorplan check, CI |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages (a Tcl library and per-block files) |
+| `scripts/` | outline, floorplan check, clock report, GDS streaming, CI |
 | `signoff/` | sign-off configuration per level, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the table of runs, records of the runs that decided something, report excerpts and pictures |
