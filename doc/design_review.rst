@@ -8,7 +8,7 @@ DR1 to DR16 come from the first review of the plan and R2-1 to R2-6 from a secon
 
 The status column gives the result on the complete RTL. Bench results are from ``signoff run --only
 lock,design,bench``, in which every bench run passes. "Layout" marks a case that only the clock tree, routing or
-revision B can show. Revision A has a clock tree, and routing has not finished.
+revision B can show. Revision A has a clock tree, and its global routing has not converged.
 
 .. list-table::
    :header-rows: 1

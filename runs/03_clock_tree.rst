@@ -81,5 +81,44 @@ Checks on the tree database
   10 of 10 items pass with the ``[[crossing]]`` entries of ``signoff/tpscan_a.toml``. Shift mode is not searched by
   the check.
 
+Global routing
+--------------
+
+The global-route stage (``make grt``) on the tree database did not converge in the session. With layer adjustments
+of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5, FastRoute kept overflow through 50 extra rip-up iterations, then
+dropped the non-default rule of ``clk_core_regs`` and of the next clock net, and was still iterating after
+45 minutes. Those adjustments leave a third of Metal2 and under half of Metal3:
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   Metal2     Vertical      1443103        469872          67.44%
+   Metal3     Horizontal    1693891        810234          52.17%
+   Metal4     Vertical      1456991       1168248          19.82%
+   Metal5     Horizontal    1682164       1379300          18.00%
+
+A second run with 0.4, 0.3, 0.1 and 0.1 (41% and 34% reductions on Metal2 and Metal3) was also still in its rip-up
+iterations when the session ended, so lower adjustments alone do not settle it.
+
+A third run with the first adjustments, only 5 extra iterations and congestion allowed, finished in 4.5 minutes so
+that the congestion report could be read:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          469872        209208           44.52%             1 /  5 / 623
+   Metal3          810234        370996           45.79%             5 /  1 / 608
+   Metal4         1168248        121441           10.40%             1 /  6 / 2425
+   Metal5         1379300        139819           10.14%             4 /  1 / 266
+   Total          3827654        841464           21.98%            11 / 13 / 3922
+
+Average use is low, so the overflow is local. Of the 2,344 congested GCells in the report, most lie between
+x = 0 and 2,000 um and y = 400 and 1,000 um, that is in the macro channels of columns W and M: around the band
+memories, the two thin table memories and the lower FFT and capture memories, where the SRAM pins sit on the
+bottom edges and the hold buffers of their inputs were placed. Several GCells there have a capacity of 0 and
+still carry routes. Timing on that congested route was func setup -2.017 ns and hold -0.658 ns, which is not a
+useful figure until the overflow is gone. The fix belongs in the floorplan (wider channels below the SRAM pin
+edges, or soft blockages that keep logic and hold buffers out of them) and is the next run.
+
 Not run: detailed routing, GDS and the full ``signoff`` run on this netlist. The picture ``cts_a.png`` shows the
 tree database.

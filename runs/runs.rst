@@ -107,3 +107,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 51% (layout)
      - Clock tree of revision A
+   * - global route 1
+     - 233926c (netlist), 989504c (flow)
+     - global routing, stopped unconverged
+     - -2.017 (congested route, 5 iterations)
+     - -123.7
+     - -0.658
+     - 3,922 (5 iterations, congestion allowed)
+     - not run
+     - 51% (layout)
+     - Clock tree of revision A

@@ -11,9 +11,10 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-Figures come from commit 64a3d99, whose CI run on a clean clone passed all five steps (bench, coverage, mutants,
+Figures come from commit 3080b70, whose CI run on a clean clone passed all five steps (bench, coverage, mutants,
 netlist, placement and checks), and from the tree stage run on the same netlist and flow (record "Clock tree of
-revision A"). Nothing below is signed off: routing, GDS and the full `signoff` run have not finished.
+revision A"). Nothing below is signed off: global routing did not converge, and detailed routing, GDS and the
+full `signoff` run have not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,9 +31,9 @@ revision A"). Nothing below is signed off: routing, GDS and the full `signoff` r
 | utilization, revision A | 49% | 49.4% of the stitched netlist on 4,280 x 1,640 um, 51% with the tree and repair | floorplan check, tree 1 |
 | utilization, revision B | 55% | not built (planned outline 3,815 x 1,640 um) | |
 | static IR drop | within 3% a rail | not run | |
-| bench | every run passes | 12 of 12 runs pass, 24 s | `signoff --only bench` on the landing commit |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | `signoff --only coverage` on the landing commit |
-| mutants | 26 of 30, 14 of 20 | 20 of 30 (listed), 18 of 20 | `signoff --only mutants` on the landing commit |
+| bench | every run passes | 12 of 12 runs pass, 24 s | CI on 3080b70 |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.8% of branches | CI on 3080b70 |
+| mutants | 26 of 30, 14 of 20 | 20 of 30 (listed), 18 of 20 | CI on 3080b70 |
 | scan | eight chains, flushed | 302 and 1,723 to 1,724 flops, SCAN FLUSH PASS on the tree netlist | tree 1 |
 | crossings | every crossing listed | 10 of 10 items pass on the tree database (scratch configuration) | tree 1 |
 | sign-off | `SIGNOFF PASS` | not run in full | |
@@ -62,7 +63,9 @@ Open (each is listed in `signoff/pending` or below):
   built; the tree builder's tree has 4.0 to 5.6 ns of insertion and 1.6 ns of skew.
 - SRAM clock leads of four SRAMs are outside 0.5 to 0.9 ns (`sram_clock_lead` in `signoff/pending`).
 - Mutants: 20 of 30 against 26; the survivors need bit-exact MER sums in the cases.
-- Global routing of the tree database needed more than 30 extra rip-up iterations; detailed routing, antennas, GDS
+- Global routing of the tree database did not converge in the session (over 100 rip-up iterations at two sets of
+  layer adjustments; 3,922 GCells of overflow when congestion is allowed, in the macro channels of columns W and M);
+  detailed routing, antennas, GDS
   and the full `signoff` run have not completed. Revision B, its equivalence and frozen table, the hand-off views,
   the pin comparison script and RTL freeze are not done.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
