@@ -147,6 +147,32 @@ foreach inst [$block getInsts] {
 }
 judge macros [expr {$macros == 12 && ![llength $wrong]}] "$macros SRAMs; [join [lrange $wrong 0 5] {, }]"
 
+# Macros above one another keep at least one row between them (the kit's NW.b1 well spacing broke at 1.4 um).
+set macro_list {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_list $inst
+  }
+}
+set close {}
+set least_gap ""
+foreach upper $macro_list {
+  foreach lower $macro_list {
+    set a [$upper getBBox]
+    set b [$lower getBBox]
+    if {$upper eq $lower || [$a xMin] >= [$b xMax] || [$b xMin] >= [$a xMax] || [$a yMin] < [$b yMax]} continue
+    set gap [microns [expr {[$a yMin] - [$b yMax]}]]
+    if {$least_gap eq "" || $gap < $least_gap} {
+      set least_gap $gap
+    }
+    if {$gap < $row_height - 1e-6} {
+      lappend close [format "%s %.2f um above %s" [$upper getName] $gap [$lower getName]]
+    }
+  }
+}
+judge macro_gap [expr {$least_gap ne "" && ![llength $close]}] \
+  [format "least vertical gap %s um, at least %.2f um; %s" $least_gap $row_height [join [lrange $close 0 3] {, }]]
+
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SCD pins and buffers to its scan_out port.
 proc scan_loads {net} {

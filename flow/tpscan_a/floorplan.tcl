@@ -16,8 +16,6 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set row_height 3.78
-set site_width 0.48
 
 proc find_macro {pattern} {
   set found {}
@@ -34,6 +32,9 @@ proc find_macro {pattern} {
 
 # Each entry is an instance pattern, its orientation and the space above it, from the north edge down. R0 puts
 # the pins on the south face and MX on the north face. Positions snap down to the row and site grid.
+# Macros back to back keep one row between them: 1.4 um apart, the wells of the two macros broke the kit's
+# NW.b1 spacing (1,158 violations in the second sign-off run's DRC).
+set back_to_back $row_height
 proc stack_column {column stack} {
   global column_west_x column_width core_x0 core_y0 core_top row_height site_width dbu
   set top $core_top
@@ -52,29 +53,26 @@ proc stack_column {column stack} {
 }
 
 # Averaging pair, then the band pair back to back with it
-stack_column W {
-  *u_avg_ram0*  R0 0.0
-  *u_avg_ram1*  MX 160.0
-  *u_band_ram0* R0 0.0
-  *u_band_ram1* MX 160.0
-}
+stack_column W [list \
+  *u_avg_ram0*  R0 0.0 \
+  *u_avg_ram1*  MX 160.0 \
+  *u_band_ram0* R0 $back_to_back \
+  *u_band_ram1* MX 160.0]
 
 # FFT pair around the butterfly channel, then the table memories, both with their pins to the south. The lower
 # one faces the logic below the column, since routes out of a channel between the two crossed it.
-stack_column M {
-  *u_fft_ram0*   R0 0.0
-  *u_fft_ram1*   MX 200.0
-  *u_table_ram0* R0 0.0
-  *u_table_ram1* R0 140.0
-}
+stack_column M [list \
+  *u_fft_ram0*   R0 0.0 \
+  *u_fft_ram1*   MX 200.0 \
+  *u_table_ram0* R0 $back_to_back \
+  *u_table_ram1* R0 140.0]
 
 # Capture buffer, half 0 above half 1
-stack_column E {
-  *u_capture_ram0* R0 0.0
-  *u_capture_ram1* MX 140.0
-  *u_capture_ram2* R0 0.0
-  *u_capture_ram3* MX 140.0
-}
+stack_column E [list \
+  *u_capture_ram0* R0 0.0 \
+  *u_capture_ram1* MX 140.0 \
+  *u_capture_ram2* R0 $back_to_back \
+  *u_capture_ram3* MX 140.0]
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -14,6 +14,8 @@ set revision_b_utilization 55.0
 set revision_b_die_width 3875.8       ;# from the same netlist at 55%; macros and pins must lie inside it
 
 # FLOORPLAN
+set row_height 3.78                  ;# the kit's CoreSite
+set site_width 0.48
 set macro_halo 4.0                   ;# rows cut around every SRAM
 set corridor_density 40.0            ;# placement ceiling in the corridors beside the columns, percent
 set channel_density 40.0             ;# placement ceiling in the channels between facing SRAMs, percent
