@@ -49,8 +49,10 @@ scan-flush: final
 CLOCK_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(FLOW_BUILD)/clock_$(corner)_$(mode).txt))
 
 clock-report: final
+	@DATABASE=$(FLOW_BUILD)/final.odb SPEF_DIR=$(FLOW_BUILD)/final_spef openroad -exit -no_init flow/extract.tcl \
+	  > $(FLOW_BUILD)/final_extract.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/final_extract.log; exit 1; }
 	@status=0; for corner in slow typ fast; do for mode in func shift; do \
-	  BLOCK=$(BLOCK) DATABASE=$(FLOW_BUILD)/final.odb CORNER=$$corner MODE=$$mode \
+	  BLOCK=$(BLOCK) DATABASE=$(FLOW_BUILD)/final.odb SPEF_DIR=$(FLOW_BUILD)/final_spef CORNER=$$corner MODE=$$mode \
 	    REPORT=$(FLOW_BUILD)/clock_$${corner}_$${mode}.txt openroad -exit -no_init scripts/clock_report.tcl \
 	    > $(FLOW_BUILD)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
 	  [ -f $(FLOW_BUILD)/clock_$${corner}_$${mode}.txt ] || { echo "clock report $$corner $$mode did not run"; status=1; }; \

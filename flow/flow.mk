@@ -22,9 +22,11 @@ FLOORPLAN_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/floorpl
   flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
 PLACE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/place.tcl flow/report.tcl flow/image.tcl flow/$(BLOCK)/setup.tcl
 CTS_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/cts.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl
-GRT_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/grt.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl
+GRT_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/grt.tcl flow/parasitics.tcl flow/$(BLOCK)/setup.tcl \
+  flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl
 ROUTE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/route.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl
 REPAIR_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/repair.tcl \
+  flow/parasitics.tcl flow/extract.tcl \
   flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl
 FINAL_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/stream_gds.sh flow/$(BLOCK)/setup.tcl
 
@@ -91,14 +93,15 @@ route: grt
 	$(call run_stage,route,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/grt.key,$(ROUTE_INPUTS),\
 	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/route.tcl,route))
 
-# Timing repair on the routed database, with routed parasitics (SPEF_DIR names sign-off's SPEF folder if set).
+# Timing repair on the routed database, with its parasitics extracted as sign-off extracts them.
 repair: route
 	$(call run_stage,repair,$(FLOW_BUILD)/repair.odb,$(FLOW_BUILD)/route.key,$(REPAIR_INPUTS),\
-	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/repair.tcl,repair) && \
+	  $(call logged,DATABASE=$(FLOW_BUILD)/route.odb SPEF_DIR=$(FLOW_BUILD)/route_spef $(OPENROAD_RUN) flow/extract.tcl,route_extract) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) SPEF_DIR=$(FLOW_BUILD)/route_spef $(OPENROAD_RUN) flow/repair.tcl,repair) && \
 	  grep -h '^[a-z]* func' $(FLOW_BUILD)/repair_before_func_timing.txt $(FLOW_BUILD)/repair_func_timing.txt)
 
-# The repair stage, once it is needed, takes the place of route as the source of the final database.
-FINAL_FROM ?= route
+# The repair stage is the source of the final database; FINAL_FROM=route skips it.
+FINAL_FROM ?= repair
 
 final: $(FINAL_FROM)
 	$(call run_stage,final,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/$(FINAL_FROM).key,$(FINAL_INPUTS),\

@@ -3,13 +3,16 @@ foreach file [glob flow/lib/*.tcl] {
   source $file
 }
 source flow/$block_name/setup.tcl
+source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
+source flow/parasitics.tcl
 set_thread_count 8
 
 load_stage cts
 read_kit_liberty
 set ::clock_tree_built 1
 read_mode func
+set_signoff_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # GLOBAL ROUTING
@@ -18,6 +21,20 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $build/grt_before_func_timing.txt grt_before func
+
+# REPAIR ON GLOBAL ROUTES
+# Placement estimates run straight across the macros, which only Metal5 crosses; the routes go round the columns.
+# On the first routed revision A, a net of one load from the power unit's squares ran about 1 mm round column M
+# (228 fF on an xor2_1, 2.2 ns), which the tree stage's repair had judged short. The repair here sees the routes.
+# Hold waits for the routed layout: at global route the clock nets read hold about 0.7 ns worse than the
+# extracted layout did on that run.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10

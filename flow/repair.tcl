@@ -5,6 +5,7 @@ foreach file [glob flow/lib/*.tcl] {
 source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
+source flow/parasitics.tcl
 set_thread_count 8
 
 load_stage route
@@ -14,18 +15,11 @@ read_mode func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ROUTED PARASITICS
-# Sign-off's own SPEF is the better start where a run has written it; otherwise the flow's extraction rules.
-proc load_routed_parasitics {} {
-  if {[info exists ::env(SPEF_DIR)]} {
-    foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-      read_spef -corner $corner $::env(SPEF_DIR)/$file
-    }
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  }
-}
-load_routed_parasitics
+# The routed database is extracted as sign-off reads it (flow/parasitics.tcl) by a session of its own, which
+# the make target runs first into SPEF_DIR; extraction would drop the router's patches from this session's
+# database.
+set_signoff_rc
+read_routed_spef $::env(SPEF_DIR)
 report_stage_timing $build/repair_before_func_timing.txt route func
 
 # REPAIR
@@ -39,8 +33,22 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# DELAY CHAINS
+# The tree builder's delay chains are shortened to the routed arrivals (flow/lib/clock.tcl). At global route the
+# clock nets read up to 1.4 ns later than routed, so this waits for the extracted layout.
+set balanced_nets [balance_delay_chains clk_core $clock_gate_master]
+
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# Shift-mode hold: the chains join flops that functional mode never times against each other.
+read_mode shift
+set_signoff_rc
+read_routed_spef $::env(SPEF_DIR)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+read_mode func
+set_signoff_rc
+read_routed_spef $::env(SPEF_DIR)
 repair_timing -setup -setup_margin 0.0 -max_passes 5
 # A resized cell may now overlap its neighbours, so only cells of unchanged size are held.
 foreach inst [$block getInsts] {
@@ -71,6 +79,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $balanced_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
 puts "repair: wires of $rerouted nets taken out"
 global_route -end_incremental
 detailed_route -output_drc $build/repair_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
@@ -92,5 +107,7 @@ check_supplies
 save_stage repair
 
 # TIMING AFTER REPAIR
-load_routed_parasitics
+# The database is saved, so this session may extract it.
+write_routed_spef $build/repair_spef
+read_routed_spef $build/repair_spef
 report_stage_timing $build/repair_func_timing.txt repair func

@@ -5,6 +5,7 @@ foreach file [glob flow/lib/*.tcl] {
   source $file
 }
 source flow/$block_name/setup.tcl
+source flow/parasitics.tcl
 set_thread_count 4
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
@@ -53,8 +54,9 @@ rename ::set_driving_cell {}
 rename ::mode_set_driving_cell ::set_driving_cell
 
 # PARASITICS
-# The rules file holds one process corner, so every corner's SPEF carries the same parasitics, and both modes'
-# sessions of a corner write it. It is read back so that the model is timed on the file that is handed off.
+# Extracted as sign-off extracts them (flow/parasitics.tcl): the kit's rules with capacitance scaled to the
+# corner, max RC at slow and min RC at fast. Both modes' sessions of a corner write the same file. It is read
+# back so that the model is timed on the file that is handed off.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -62,10 +64,11 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+set_signoff_rc
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $views/${block_name}_$corner.spef
+  write_routed_spef $views/spef_${corner}_$mode
+  file copy -force $views/spef_${corner}_$mode/$corner.spef $views/${block_name}_$corner.spef
+  file delete -force $views/spef_${corner}_$mode
   read_spef -corner $corner $views/${block_name}_$corner.spef
 } else {
   estimate_parasitics -placement

@@ -7,6 +7,7 @@ foreach file [glob flow/lib/*.tcl] {
 }
 source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
+source flow/parasitics.tcl
 set_thread_count 4
 
 # ONE CORNER
@@ -21,7 +22,9 @@ foreach master $sram_masters {
 }
 set ::clock_tree_built 1
 read_mode $mode
-# Routed wires are extracted with the flow's rules; a database before routing gets placement estimates.
+# Routed wires are extracted as sign-off extracts them (flow/parasitics.tcl), from SPEF_DIR or into a folder beside the report;
+# a database before routing gets placement estimates. Before this script read its SPEF back, it timed routed
+# clock nets without their wires and read insertion delays about 1 ns below sign-off's.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -29,9 +32,15 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+set_signoff_rc
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  if {[info exists ::env(SPEF_DIR)]} {
+    set spef_dir $::env(SPEF_DIR)
+  } else {
+    set spef_dir [file rootname $::env(REPORT)]_spef
+    write_routed_spef $spef_dir
+  }
+  read_routed_spef $spef_dir
 } else {
   estimate_parasitics -placement
 }

@@ -205,3 +205,153 @@ proc report_sram_clocks {file} {
   }
   close $stream
 }
+
+# DELAY CHAINS AGAINST THE ROUTES
+# The tree builder balances its branches with placement estimates, through chains of delay buffers
+# (delaybuf_N_CLOCK) at the roots of the later branches: on revision A one before the free (ungated) registers'
+# tree and one each before two gated branches. Timed with the routes, the branches behind the chains arrived
+# late: on the first routed revision A the free registers 0.8 ns after the FFT and power units, whose branch has
+# no chain (sign-off's sink arrivals at the slow corner: 3.6 to 3.7 ns mean there, 3.9 to 4.0 ns in the capture
+# and demodulator units, 4.4 to 5.0 ns in the free ones), which cost recovery from the reset synchroniser and setup
+# from free registers into the gated units. This takes buffers off the end of each chain, as many as the gap
+# between the mean arrival below the chain and the mean arrival of the registers below no chain is worth, and
+# returns the nets whose loads changed. The parasitics loaded at the call decide.
+
+# Nets of the tree below a net, through buffers, inverters and clock gates.
+proc clock_tree_below {net gate_master} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master eq $gate_master} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins on a list of nets.
+proc clock_register_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_register_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_delay_chains {clock_name gate_master} {
+  set block [ord::get_db_block]
+  set by_input {}
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {[string match "delaybuf_*_$clock_name" [$inst getName]]} {
+      dict set by_input [[[$inst findITerm A] getNet] getName] $inst
+      lappend outputs [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  set chains {}
+  dict for {input inst} $by_input {
+    if {[lsearch -exact $outputs $input] >= 0} continue
+    set chain [list $inst]
+    while {1} {
+      set output [[[lindex $chain end] findITerm X] getNet]
+      if {![dict exists $by_input [$output getName]]} break
+      lappend chain [dict get $by_input [$output getName]]
+    }
+    lappend chains $chain
+  }
+  if {![llength $chains]} {
+    puts "clock: no delay chain on $clock_name, nothing to balance"
+    return {}
+  }
+  set all_pins [clock_register_pins [clock_tree_below [$block findNet $clock_name] $gate_master]]
+  set chained_pins {}
+  set chain_pins {}
+  foreach chain $chains {
+    set output [[[lindex $chain end] findITerm X] getNet]
+    set pins [clock_register_pins [clock_tree_below $output $gate_master]]
+    lappend chain_pins $pins
+    set chained_pins [concat $chained_pins $pins]
+  }
+  set chained [dict create]
+  foreach pin $chained_pins {
+    dict set chained $pin 1
+  }
+  set reference_pins {}
+  foreach pin $all_pins {
+    if {![dict exists $chained $pin]} {
+      lappend reference_pins $pin
+    }
+  }
+  if {![llength $reference_pins]} {
+    error "clock: every register of $clock_name lies below a delay chain"
+  }
+  set reference [mean_register_arrival $reference_pins]
+  puts [format "clock: %d registers of %s below no delay chain, at %.3f ns mean" [llength $reference_pins] $clock_name $reference]
+  set changed {}
+  set taken_off {}
+  foreach chain $chains pins $chain_pins {
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set mean [mean_register_arrival $pins]
+    set per_buffer [expr {([clock_arrival "[$last getName]/X"] - [clock_arrival "[$first getName]/A"]) / [llength $chain]}]
+    set remove [expr {max(0, min(int(floor(($mean - $reference) / $per_buffer)), [llength $chain] - 1))}]
+    puts [format "clock: chain %s to %s of %d buffers (%.3f ns each) before %d registers at %.3f ns mean: %d taken off" \
+      [$first getName] [$last getName] [llength $chain] $per_buffer [llength $pins] $mean $remove]
+    if {$remove > 0} {
+      lappend taken_off [lrange $chain end-[expr {$remove - 1}] end]
+    }
+  }
+  # The loads of each chain's output move to the input of its first buffer taken off.
+  foreach taken $taken_off {
+    set new_driver_net [[[lindex $taken 0] findITerm A] getNet]
+    set chain_output [[[lindex $taken end] findITerm X] getNet]
+    set loads {}
+    foreach iterm [$chain_output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set dead_nets {}
+    foreach inst $taken {
+      lappend dead_nets [[$inst findITerm X] getNet]
+    }
+    foreach inst $taken {
+      odb::dbInst_destroy $inst
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_driver_net
+    }
+    foreach net $dead_nets {
+      odb::dbNet_destroy $net
+    }
+    lappend changed [$new_driver_net getName]
+  }
+  return $changed
+}

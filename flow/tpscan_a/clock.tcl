@@ -9,6 +9,7 @@ set sram_clock_tolerance 0.1
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_hang_delay 0.25       ;# first guess, measured afterwards
 set sram_clock_reach 800.0
+set clock_gate_master sg13g2_slgcp_1  ;# the units' clock gates (RTL wrappers)
 
 # TIMING REPAIR AFTER THE TREE
 set setup_margin 0.05
