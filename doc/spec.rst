@@ -910,3 +910,21 @@ Power grid
 
 Static IR drop must stay within 3% of the supply on each rail, measured from the TopMetal1 pins. The stripe pitch and
 width, and the TopMetal2 strap pitch that the top provides, are fixed with the power grid.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in commit 5937e02, the synthesis that sets the outlines (section "Outline"):
+
+* The channelizer's port order (section "Pins") is frozen, and with it the south pins of both revisions.
+* The frozen netlist is that RTL through ``make synth``: 101,992 cells and 1.501 mm2 mapped, 1.795 mm2 counted as
+  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,346.4 x 1,640 um) and revision B at 55%
+  with the same height and the same west, north and south edges (die 3,875.8 x 1,640 um), the table of section
+  "Outline".
+* The scan chains are stitched once, by revision A's placement, and revision B takes the same chains in the same
+  order (section "Test").
+* Coverage runs in CI from the freeze on.
+
+A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
+the run record that shows it. Such a change gives a new frozen netlist: the outline script is run again on it and
+this section and section "Outline" take its figures.
