@@ -864,20 +864,24 @@ and a 104 um corridor between the west core edge and column W, which gives colum
      - below the column
    * - W (120 to 905)
      - avg0 R0 at the north edge, avg1 MX, 160 um
-     - band0 R0 back to back with avg1, band1 MX, 160 um
+     - band0 R0 back to back with avg1, one row apart, band1 MX, 160 um
      - host and finder, over the AHB pins
    * - M (1,045 to 1,830)
      - fft0 R0 at the north edge, fft1 MX, 200 um (butterfly)
-     - table0 R0 back to back with fft1, 140 um, table1 R0 facing the logic below
+     - table0 R0 back to back with fft1, one row apart, 140 um, table1 R0 facing the logic below
      - intake and window, over the channelizer pins
    * - E (1,970 to 2,755)
      - capture0 R0, capture1 MX, 140 um
-     - capture2 R0, capture3 MX, 140 um
+     - capture2 R0 one row below capture1, capture3 MX, 140 um
      - capture front end
    * - east strip (2,755 to the east edge)
      - demodulator
      -
      -
+
+Macros back to back keep one row (3.78 um) or more between them: at 1.44 um, the wells of the two macros broke
+the kit's NW.b1 spacing rule (1,158 violations in the second sign-off run's DRC, run record "Extraction and repair
+at global route").
 
 The corridors and the channels are partial placement blockages with a ceiling of 40% cell density, so that the
 placer leaves them routing room. The first floorplan had column W against the west core edge, 120 um corridors and
@@ -894,7 +898,7 @@ Table1 was turned to R0, so that its pins face the logic that reads them, and th
 table0's pins.
 
 The columns are 785 um wide for macros of up to 784.48 um. In the floorplan of revision A (``make floorplan``) their
-lowest macros end 473, 699 and 571 um above the south edge (columns W, M and E), which leaves 457 to 683 um of rows
+lowest macros end 469, 696 and 567 um above the south edge (columns W, M and E), which leaves 453 to 680 um of rows
 above the south core edge. No macro faces the south edge, so the south band and its pins stay clear. All macros lie
 inside revision B's outline, so revision B keeps macro and pin placement and narrows only the east strip, from
 1,575 um to 1,105 um.

@@ -14,11 +14,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. SRAM clock pins are built
 # separately, ahead of their registers.
+# Obstruction-aware buffering merges each macro column with its channels into one blockage, so the tree served
+# the registers in the channels from buffers outside the column: on the first routed revision A a buffer at
+# y = 393 um drove leaf buffers and registers of the capture channels at y = 1,311 to 1,417 um (400 fF of wire),
+# and sign-off read clock slew over 150 ps on 291 register clock pins, most of them in the channels. Without it,
+# the buffers stand where their sinks are and legalisation puts them in the nearest rows.
 detach_sram_clocks
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -balance_levels -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the built tree's mean arrival, so the SDC is read again once the tree exists.
