@@ -98,3 +98,40 @@ On the old placed database it fails:
 .. code-block:: text
 
    floorplan macro_gap    FAIL  least vertical gap 1.44 um, at least 3.78 um; u_capture_ram1.u_macro 1.44 um above u_capture_ram2.u_macro, u_fft.u_fft_ram1.u_macro 3.68 um above u_table_ram0.u_macro, u_power.u_avg_ram1.u_macro 1.44 um above u_band_ram0.u_macro
+
+Placement stage's repair and legalisation
+-----------------------------------------
+
+The placement stage's setup repair had reported no violation where a new session on its database found them. The
+logs of this session's placements show why: the repair runs on the global placement, and the detailed placement
+after it moves cells by up to 250 um on revision A and 378 um on revision B (``max displacement`` in
+``place.log``), which stretches the nets the repair has just judged. Revision B's repair read -2.242 ns before
+and -0.613 ns after it, and its report after legalisation -5.189 ns, on FFT butterfly carries whose cells were moved
+(``nand2_1`` and ``o21ai_1`` stages of about 1 ns each). The tree stage repairs these. A repair after the
+legalisation, followed by another legalisation, is the fix for the next rebuild; this session's databases were
+placed without it.
+
+RTL match
+---------
+
+Sign-off's ``rtl`` check (final netlist against the RTL, pairing registers by name) failed on registers of the
+resampler, the CORDIC and the window. Both readings of the RTL, synthesis's and the check's, give the same
+description of every unit (same RTLIL, ``read_slang`` with either set of options). The difference is made by
+synthesis's memory passes, which turn unpacked register arrays into memories and reshape them before
+``memory_map`` turns them back into flops:
+
+* constant bit lanes are dropped and the bits above move down (``c0`` and ``words1`` to ``words3`` in the resampler),
+  so the netlist's ``c0[0][18]`` holds the RTL's ``c0[1][1]``;
+* elements written together are joined into wider words (``y`` and ``z`` in the CORDIC, which keep more than one
+  word, so names such as ``y[0][18]`` exist only in the netlist);
+* the window's ``fold_1`` address register is moved to the data side of its quarter-cosine ROM (``half_cosine``).
+
+Synthesis's log shows each step (``removing const-0 lane``, ``Widening base width of memory c0``, ``merged address FF
+to cell``). A probe on ``c0`` agreed with the shifted pairing in all 2,970 cycles and with pairing by name in 344.
+Simulation of the mapped resampler, CORDIC and window against their RTL with random inputs found no mismatch in
+100,000 to 200,000 cycles, and the same benches caught an altered RTL in each unit. Running ``proc``,
+``memory_collect`` and ``memory_map`` right after ``hierarchy`` keeps every flop under an RTL name; in a trial it gave
+102,462 cells against 101,992 (0.17% more area, 336 more cells in the CORDIC). It changes the frozen netlist, so it
+waits for the next rebuild from synthesis; sign-off was not run on that trial netlist. The finder's
+``fd_wr_data[58]`` is always loaded with 1 and has no reset, so synthesis ties it off, and the check may still find
+table memory 0's ``data_pin[58]`` unpaired after the fix.
