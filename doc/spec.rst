@@ -816,12 +816,14 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - run
    * - standard cells
      - 34,000
-     - 91,461 at the first synthesis, 101,992 in the synthesis that sets the outlines
+     - 91,461 at the first synthesis, 101,992 in the synthesis that sets the outlines, 102,462 in the frozen
+       netlist (synthesis with register arrays mapped first, section "RTL freeze")
      - ``make synth``
    * - cell area
      - 0.700 mm2
      - 1.32 mm2 at the first synthesis; 1.501 mm2 mapped and 1.795 mm2 counted as stitched (scan flops, one tie
-       cell per tied pin) in the synthesis that sets the outlines
+       cell per tied pin) in the synthesis that sets the outlines; 1.503 mm2 mapped and 1.797 mm2 stitched in the
+       frozen netlist
      - ``make synth``, ``scripts/outline.tcl``
    * - macro area, twelve macros at their LEF sizes
      - 1.604 mm2
@@ -921,13 +923,20 @@ RTL freeze
 The RTL is frozen as it stands in commit 5937e02, the synthesis that sets the outlines (section "Outline"):
 
 * The channelizer's port order (section "Pins") is frozen, and with it the south pins of both revisions.
-* The frozen netlist is that RTL through ``make synth``: 101,992 cells and 1.501 mm2 mapped, 1.795 mm2 counted as
+* The netlist that set the outlines is that RTL through ``make synth`` of that commit: 101,992 cells and 1.501 mm2 mapped, 1.795 mm2 counted as
   stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,346.4 x 1,640 um) and revision B at 55%
   with the same height and the same west, north and south edges (die 3,875.8 x 1,640 um), the table of section
   "Outline".
 * The scan chains are stitched once, by revision A's placement, and revision B takes the same chains in the same
   order (section "Test").
 * Coverage runs in CI from the freeze on.
+
+The outlines were set on the netlist of commit 5937e02. The frozen netlist is the same RTL through the synthesis
+script as it now stands (``flow/synth.tcl``), which maps register arrays to flops before synthesis's memory passes so that
+every flop keeps its RTL name (run record "Extraction and repair at global route", section "RTL match"): 102,462
+cells, 1.503 mm2 mapped and 1.797 mm2 counted as stitched. On it the outline script gives 4,349.14 um for revision
+A at 49% and 3,878.18 um for revision B at 55%; the die widths stay at 4,346.4 and 3,875.8 um, where the same
+script reads 49.0% and 55.0% (49.03% and 55.03%), and the floorplans, pins and macro places are unchanged.
 
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
 the run record that shows it. Such a change gives a new frozen netlist: the outline script is run again on it and

@@ -51,6 +51,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 
 # DETAILED PLACEMENT
+# Legalisation moves cells by up to a few hundred micrometres next to the macros, which stretches the nets the
+# repair has just judged (run record "Extraction and repair at global route", section "Placement stage's repair and
+# legalisation"). The setup repair therefore runs again on the legal placement, and its cells are legalised once more.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
 detailed_placement
 optimize_mirroring
 detailed_placement

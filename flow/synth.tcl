@@ -15,6 +15,14 @@ foreach macro $macros {
 read_slang --top tpscan --keep-hierarchy --ignore-assertions {*}$::env(DESIGN_FILES)
 hierarchy -check -top tpscan
 
+# Register arrays become flops here, under their RTL names. Left to synthesis's memory passes, they were reshaped
+# first (constant lanes dropped, words joined, an address register moved to a ROM's data side), and the flops were
+# named after the reshaped words, so that sign-off's RTL match paired different bits (run record "Extraction and
+# repair at global route", section "RTL match").
+yosys proc
+memory_collect
+memory_map
+
 # Macros and clock gates stay as instantiated, even while a unit that reads them is missing.
 setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_slgcp_1
 
