@@ -885,8 +885,9 @@ Macros back to back keep one row (3.78 um) or more between them: at 1.44 um, the
 the kit's NW.b1 spacing rule (1,158 violations in the second sign-off run's DRC, run record "Extraction and repair
 at global route").
 
-The corridors and the channels are partial placement blockages with a ceiling of 40% cell density, so that the
-placer leaves them routing room. The first floorplan had column W against the west core edge, 120 um corridors and
+The channels are partial placement blockages with a ceiling of 40% cell density, so that the placer leaves them
+routing room, and the corridors are full placement blockages: with the same ceiling the detailed placer had emptied
+them anyway, into the rows beside them (run record "Sign-off rebuild of both revisions", section "Corridors"). The first floorplan had column W against the west core edge, 120 um corridors and
 channels of 120 um (band), 80 um (table) and 120 um (capture), and no ceiling in the channels. Its global routing
 (run record "Clock tree of revision A", section "Global routing") overflowed on 3,922 GCells, 89% of it in GCells of no
 capacity over the lower macros of columns W and M: the placer had filled the channels with logic, and routes out of

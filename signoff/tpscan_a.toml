@@ -35,6 +35,31 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave takes a transfer on HTRANS[1] alone and treats NONSEQ and SEQ alike, as the interface description says"
 
+# Registers that synthesis removes, so that the RTL's register has no partner in the netlist (sign-off's list of
+# registers only in the RTL, on the placed revision A of the frozen netlist). What they feed is compared by the random
+# runs. Each was read against the RTL:
+# - the finder's table word bit 58 is loaded only with 1 and has no reset, so synthesis ties it to 1;
+# - the resampler's low carry-save bits of the Horner words are always 0;
+# - the CORDIC's lowest angle bits are the same whichever way each rotation turned, since a sum and a difference of
+#   the same arctangents agree in their lowest bits;
+# - bit 21 of the carrier loop's gain terms copies the sign of the 22-bit scaled error, and is merged with the
+#   bits above it.
+[[retimed]]
+registers = ["fd_wr_data[58]",
+             "u_capture.u_resampler.words1[*][0]", "u_capture.u_resampler.words1[*][1]",
+             "u_capture.u_resampler.words1[*][2]", "u_capture.u_resampler.words1[*][3]",
+             "u_capture.u_resampler.words1[*][4]",
+             "u_capture.u_resampler.words2[*][0]", "u_capture.u_resampler.words2[*][1]",
+             "u_capture.u_resampler.words2[*][2]", "u_capture.u_resampler.words2[*][3]",
+             "u_capture.u_resampler.words2[*][4]",
+             "u_capture.u_resampler.words3[*][0]", "u_capture.u_resampler.words3[*][1]",
+             "u_capture.u_resampler.words3[*][2]", "u_capture.u_resampler.words3[*][3]",
+             "u_capture.u_resampler.words3[*][4]",
+             "u_demod.u_cordic.z[1][2]", "u_demod.u_cordic.z[3][0]", "u_demod.u_cordic.z[4][0]",
+             "u_demod.u_cordic.z[5][0]",
+             "u_demod.u_carrier.integral[21]", "u_demod.u_carrier.proportional[21]"]
+reason = "synthesis removes registers of constant next state and merges copies of a sign bit; each is listed with its cause above"
+
 [[timing.port]]
 name = "scan_*"
 input_pct = [0.0, 25.0]

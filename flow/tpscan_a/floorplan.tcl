@@ -78,8 +78,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # CORRIDORS
 # The corridors carry the north pins, the clock trunks and the vertical routes between the columns and out of the
-# channels' ends, so their cell density is capped. The west corridor has no pins; it gives column W's channels a
-# west end.
+# channels' ends, so they hold no cells. The west corridor has no pins; it gives column W's channels a west end.
+# They are full blockages: with a density ceiling the global placer filled them to 40%, and the detailed placer,
+# which treats a hard blockage as full, then moved those cells out by up to 250 um (392 um on revision B) into the
+# rows beside them (67% cell density beside the core corridor, 43 to 46% elsewhere), where global routing detoured
+# the power unit's nets (run record "Sign-off rebuild of both revisions", section "Corridors").
 set column_bottom $core_top
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -90,7 +93,6 @@ foreach corridor [list $west_corridor $fabric_corridor $core_corridor] {
   lassign $corridor west east
   set blockage [odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($column_bottom * $dbu)}] \
     [expr {round($east * $dbu)}] [expr {round($core_top * $dbu)}]]
-  $blockage setMaxDensity $corridor_density
 }
 
 # CHANNELS

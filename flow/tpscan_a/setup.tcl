@@ -17,7 +17,6 @@ set revision_b_die_width 3875.8       ;# from the same netlist at 55%; macros an
 set row_height 3.78                  ;# the kit's CoreSite
 set site_width 0.48
 set macro_halo 4.0                   ;# rows cut around every SRAM
-set corridor_density 40.0            ;# placement ceiling in the corridors beside the columns, percent
 set channel_density 40.0             ;# placement ceiling in the channels between facing SRAMs, percent
 # The west corridor opens the west ends of column W's channels, which the core edge closed.
 set column_west_x {W 120.0 M 1045.0 E 1970.0}
