@@ -1,0 +1,117 @@
+Sign-off rebuild of both revisions
+==================================
+
+Both revisions were rebuilt from synthesis with the changes that the run record "Extraction and repair at global
+route" called for, and revision A went through a whole ``signoff`` run. Figures name the commit of the flow that
+made them; databases are in ``build/`` (not committed).
+
+Synthesis and the RTL match
+---------------------------
+
+``flow/synth.tcl`` now maps register arrays to flops before synthesis's memory passes (commit 9dbe239). The netlist
+has 102,462 cells against 101,992 (``make synth``, 120 s); the outline script gives 4,349.14 um for revision A at
+49% and 3,878.18 um for revision B at 55%, and reads 49.0% on the present 4,346.4 um die, which stays (specification,
+section "RTL freeze").
+
+``signoff run --only rtl`` on the placed revision A of this netlist (a scratch configuration with ``files.odb`` set
+to ``build/tpscan_a/place.odb``; the check reads the netlist, which is the one that the later stages keep):
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 685 s
+           fail registers: 78 of 12664 registers' next states differ from the RTL: u_demod.u_carrier.detect_error[0], ...
+           note: 37 registers of the RTL have no partner: fd_wr_data[58], u_demod.u_carrier.integral[21],
+                 u_demod.u_carrier.proportional[21], u_capture.u_resampler.words2[0][4], u_capture.u_resampler.words2[0][3] and 32 more
+
+341 registers failed on the previous netlist. The 37 registers without a partner were read against the RTL: the
+finder's table word bit 58 is loaded only with 1 and has no reset; the resampler's low carry-save bits of the Horner
+words (bits 0 to 4 of ``words1`` to ``words3``) are always 0; the CORDIC's lowest angle bits (``z[1][2]``,
+``z[3][0]`` to ``z[5][0]``) are the same whichever way each rotation turned; and bit 21 of the carrier loop's gain
+terms copies the sign of the 22-bit scaled error. Synthesis ties off or merges them. The configurations list them
+under ``[[retimed]]`` with these causes (commit 9d4d6c5), and the same run then passes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1072 s
+           note: behind [[retimed]], and never changed in the random cycles: u_demod.u_carrier.detect_error[0], ... and 72 more
+           note: not a full proof: 1111 of 41214 compare points rest on 20000 random cycles (u_capture.u_mixer.high_left[10], ... and 1108 more)
+
+A weakness stands: the 77 carrier-loop and CORDIC registers behind the listed ones never changed in the check's
+random cycles, so the check did not compare them in operation. The bench's gate-level runs (``gatesim``) drive
+the demodulator on the netlist.
+
+Placement: repair after legalisation
+------------------------------------
+
+The placement stage repairs setup again after the first legalisation, then legalises once more (commit 9dbe239).
+On revision A the first repair found 24 endpoints, legalisation moved cells by up to 250.6 um, and the second repair
+found no setup violation; the stage's report read setup +0.003 ns (1,707 s). On revision B the first repair found
+100 endpoints, legalisation moved cells by up to 392.4 um, the second repair found 121, and the second legalisation
+moved cells by up to 281.8 um again; the report read -5.542 ns (TNS -71.660 ns), against -5.189 ns without the
+second repair. The second repair does not answer legalisation's moves; the next section finds their cause.
+
+Corridors
+---------
+
+The tree of revision A on that placement read setup -0.082 ns (595 s). Its global routing needed 41 extra
+iterations to remove overflow, and the timing on the global routes read:
+
+.. code-block:: text
+
+   grt_before func: setup slow WNS -15.118 TNS -416.516 ns, hold fast WNS -0.440 TNS -56.711 ns
+
+The worst path runs from ``u_power.component_1[27]`` to ``u_power.upper_square_2[31]`` through nand, nor and xor
+gates of 1 to 3.3 ns each (a ``nand3_1`` 3.34 ns, a ``nand2_2`` 2.95 ns), whose cells lie within about 250 um of
+each other, at x 1,748 to 1,800 um and y 983 to 1,250 um: in the 50 um strip between the east edge of the FFT
+memories (1,780.5 um) and the core corridor (1,830 to 1,970 um). The repair on global routes brought it to -6.360
+ns on 23 endpoints, all ``u_power.upper_square_2``; the run was stopped there.
+
+Cell density on the tree database, by cell origin (``build/tpscan_a/cts.odb``):
+
+.. code-block:: text
+
+   core corridor 1830-1970        cells      0  density   0.0%
+   strip west of it 1780-1830     cells   1019  density  66.8%
+   fabric corridor 905-1045       cells      0  density   0.0%
+   strip east of it 1045-1095     cells   1134  density  44.5%
+   south band below column M      cells   7684  density  45.8%
+   east field 3000-4000           cells  44644  density  42.9%
+
+The corridors were hard placement blockages with a 40% density ceiling. The global placer honours the ceiling and
+fills them to 40%; the detailed placer treats a hard blockage as full, as the floorplan's channel comment had
+already found, and moves every such cell out. That accounts for the legalisation moves of 250 and 392 um and for
+the 67% strip beside the core corridor, where the global routes of the power unit's squares detoured. The corridors
+are now full placement blockages (commit 9d4d6c5): the global placer then plans without them, as the final layout
+always had them. Both revisions were placed again from the floorplan.
+
+Revision A's placement with full corridors (commit 9d4d6c5, 1,706 s): the first repair found 1 endpoint,
+legalisation still moved cells by up to 217.0 um, the second repair found 3 endpoints and its legalisation moved
+nothing. The report reads setup +0.087 ns (TNS 0) in the functional mode and +5.779 ns in shift. The strip beside
+the core corridor holds 26.3% cell density (622 cells), the one beside the fabric corridor 24.9%; the south band
+and the east field are unchanged at 45.8% and 42.9%. What still moves cells by 217 um was not found.
+
+Revision B's placement with full corridors (1,958 s): the first repair found 92 endpoints, legalisation moved cells
+by up to 208.7 um, the second repair found 13 and its legalisation moved cells by up to 4.8 um. The report reads
+setup +0.006 ns (TNS 0), against -5.542 ns with the corridors' ceiling.
+
+Revision A's tree on it read setup +0.100 ns and hold +0.050 ns (603 s; the stage's own estimate), with SRAM clock
+leads of 0.668 to 0.888 ns on eleven SRAMs and 1.038 ns on table memory 1 (``cts_sram_clocks.txt``). Global routing
+needed 13 extra iterations to remove overflow, against 41, and read before its repair:
+
+.. code-block:: text
+
+   grt_before func: setup slow WNS -4.392 TNS -191.611 ns, hold fast WNS -0.302 TNS -33.148 ns
+
+still on the power unit's squares (``u_power.component_1[0]`` to ``u_power.cross_low_2[12]``). The repair on the
+global routes ended at -0.327 ns on 16 endpoints (``u_demod.position``), and the stage at:
+
+.. code-block:: text
+
+   grt func: setup slow WNS -0.319 TNS -2.000 ns, hold fast WNS -0.298 TNS -33.832 ns
+
+CI dry run
+----------
+
+``.ci/run`` on a clean clone of commit 2b1185f (the commit that defaults the kit and flow-scripts folders), with ``env -i PATH=... HOME=<empty folder>``: 7 steps passed, 0 failed, in 39 minutes (72 CPU minutes),
+above the 20 minutes aimed at. A first try without ``FLOW_HOME`` in the environment stopped in the floorplan; ``.ci/run``
+now defaults it and ``PDK_ROOT`` to the machine's folders and fails early when either is missing.
