@@ -83,8 +83,9 @@ revision B can show. Revision A has a clock tree, and its global routing has not
      - Chains stitched once, in revision A. The stitched netlist is frozen and revision B keeps the chain order.
      - revision B sign-off with a frozen table and equivalence to revision A; scan shift simulation on both
      - layout. The chains are stitched once in revision A's placement, and the scan shift simulation passes on
-       revision A's tree netlist of the first floorplan. Revision B's placement stitches its flops in revision A's
-       recorded order (eight chains of 302 and 1,733 to 1,734 flops); its sign-off has not run.
+       revision A's final netlist (eight chains of 302 and 1,731 to 1,732 flops; flow of commit 9d4d6c5, run
+       record "Sign-off rebuild of both revisions"). Revision B's placement stitches its flops in revision A's
+       recorded order; revision B was not routed, so its sign-off and scan shift simulation have not run.
    * - DR9
      - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
        on the held data register the data is zero or metastable.
@@ -110,9 +111,10 @@ revision B can show. Revision A has a clock tree, and its global routing has not
        buffers cover only the remaining 0.1 ns on data and mask.
      - flow runs after clock tree synthesis: hold at both corners, hold buffers in the channels, read margin at the
        slow corner
-     - layout. The tree stage hangs each SRAM's clock ahead of its registers. On the reworked floorplan hold
-       repair needed 2,102 buffers, and the leads read -0.345 to 0.960 ns, five SRAMs outside 0.5 to 0.9 ns
-       (listed).
+     - layout. The tree stage hangs each SRAM's clock ahead of its registers. On the final revision A of commit
+       9d4d6c5 the repair stage added 592 hold buffers, sign-off's hold passes at every corner (+0.018 ns slow,
+       +0.029 ns fast), and the clock report reads leads of 0.509 to 0.788 ns on nine SRAMs and 1.07 to 1.14 ns on
+       three, outside 0.5 to 0.9 ns (listed).
    * - DR12
      - Each equalizer tap needs four real multipliers at one sample a cycle (about 8,600 cells at 4 taps) and the
        power unit four squarers, so the planned 34,000 cells are about 40,000.

@@ -115,3 +115,49 @@ CI dry run
 ``.ci/run`` on a clean clone of commit 2b1185f (the commit that defaults the kit and flow-scripts folders), with ``env -i PATH=... HOME=<empty folder>``: 7 steps passed, 0 failed, in 39 minutes (72 CPU minutes),
 above the 20 minutes aimed at. A first try without ``FLOW_HOME`` in the environment stopped in the floorplan; ``.ci/run``
 now defaults it and ``PDK_ROOT`` to the machine's folders and fails early when either is missing.
+
+Routing and repair of revision A
+--------------------------------
+
+Detailed routing took 1,916 s and ended with no violation and no antenna violation. The repair stage (1,460 s)
+extracted the routed layout as sign-off does and read before and after itself:
+
+.. code-block:: text
+
+   route func: setup slow WNS -0.675 TNS -4.255 ns, hold fast WNS -0.287 TNS -36.126 ns
+   repair func: setup slow WNS -0.087 TNS -0.101 ns, hold fast WNS -0.006 TNS -0.006 ns
+
+Its steps: the clock's delay chains (2,729 registers below no chain at 3.215 ns mean; 2 of the 10 buffers before
+3,352 registers at 3.535 ns taken off), 56 buffers of electrical repair, 592 hold buffers for 614 endpoints, one
+setup endpoint resized, 615 nets rerouted (19 router violations, then 0), one antenna round (20 nets, 46 diodes),
+then none. The worst setup paths it leaves run from ``u_power.component_1[13]`` to ``u_power.cross_low_2[11]``
+(-0.09 ns) and into ``u_capture_ram1.data_pin[57]`` (-0.01 ns). The final stage took 154 s.
+
+The scan flush passes on the final netlist, eight chains of 302 and 1,731 to 1,732 flops (``make scan-flush``,
+excerpt ``excerpts/scan_flush_a_final.txt``).
+
+Revision B
+----------
+
+Revision B (same flow, commit 9d4d6c5) placed at +0.006 ns and its tree read setup -0.200 ns (TNS -0.450 ns) and
+hold +0.006 ns (752 s), with SRAM clock leads of 0.732 to 0.931 ns. Its global routing did not remove overflow: after
+136 extra iterations in 78 minutes (three rounds of the router's 50, the last disabling the clock nets' non-default
+rules) it was stopped. A probe on the tree database (``global_route -congestion_iterations 5 -allow_congestion``,
+2 minutes at eight threads) left this overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          417454        234050           56.07%             1 /  3 / 509
+   Metal3          737986        439440           59.55%             5 /  1 / 212
+   Metal4         1036691        242239           23.37%             1 /  4 / 1084
+   Metal5         1267590        304337           24.01%             4 /  1 / 132
+   Total          3459721       1220066           35.26%            11 /  9 / 1937
+   [INFO GRT-0018] Total wirelength: 11068552 um
+
+Summed over 250 um squares of its congestion report, 1,656 of the 1,937 overflows lie at y 500 to 750 um between
+x 500 and 2,000 um, at the bottoms of columns W and M (band memory 1 ends at 469 um, table memory 1 at 696 um) and
+in the corridor between them, where the vertical routes out of the corridors and channels turn into the south band.
+Revision A's global route of the same flow needed 13 extra iterations and its total wirelength was about 8.5 m; why
+revision B's is 11.1 m was not found. Revision B was not routed this session, so it has no final database, no
+sign-off run, no pin comparison and no hand-off views.
