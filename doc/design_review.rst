@@ -131,8 +131,9 @@ revision B can show. Revision A has a clock tree, and its global routing has not
      - None. The requirements define revision B by the frozen netlist, so both revisions are sized on the netlist's
        utilization, and the final layout's figure is reported beside it.
      - project utilization script on both revisions
-     - layout. Both outlines are sized on the netlist, 49.0% and 55.0% (outline script); revision A's layout reads
-       51% after the tree. The check on both routed revisions has not run.
+     - layout. Both outlines are sized on the netlist, 49.0% and 55.0% (outline script); revision A's final layout
+       reads 51.0% in the third sign-off run (cell area 1.920 mm2 and macros 1.604 mm2 on a 6.914 mm2 core).
+       Revision B was not routed, so its layout figure is not measured.
    * - DR14
      - The cell ceiling of 68,000 in the sign-off limits is not the planned size.
      - minor

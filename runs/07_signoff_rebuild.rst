@@ -114,7 +114,8 @@ CI dry run
 
 ``.ci/run`` on a clean clone of commit 2b1185f (the commit that defaults the kit and flow-scripts folders), with ``env -i PATH=... HOME=<empty folder>``: 7 steps passed, 0 failed, in 39 minutes (72 CPU minutes),
 above the 20 minutes aimed at. A first try without ``FLOW_HOME`` in the environment stopped in the floorplan; ``.ci/run``
-now defaults it and ``PDK_ROOT`` to the machine's folders and fails early when either is missing.
+now defaults it and ``PDK_ROOT`` to the machine's folders and fails early when either is missing. The same dry run on
+a clean clone of commit 580e1e3 (full corridors, the ``[[retimed]]`` entry) passed 7 of 7 steps in 33 minutes.
 
 Routing and repair of revision A
 --------------------------------
@@ -158,6 +159,131 @@ rules) it was stopped. A probe on the tree database (``global_route -congestion_
 Summed over 250 um squares of its congestion report, 1,656 of the 1,937 overflows lie at y 500 to 750 um between
 x 500 and 2,000 um, at the bottoms of columns W and M (band memory 1 ends at 469 um, table memory 1 at 696 um) and
 in the corridor between them, where the vertical routes out of the corridors and channels turn into the south band.
-Revision A's global route of the same flow needed 13 extra iterations and its total wirelength was about 8.5 m; why
+``scripts/compare_pins.py`` on revision A's final DEF against a DEF written from revision B's tree database passes
+(163 pins compared, no difference; pins do not change after the floorplan), which stands in for ``make
+compare-pins`` until revision B has a final DEF. Revision A's global route of the same flow needed 13 extra iterations and its total wirelength was about 8.5 m; why
 revision B's is 11.1 m was not found. Revision B was not routed this session, so it has no final database, no
 sign-off run, no pin comparison and no hand-off views.
+
+Sign-off run of revision A
+--------------------------
+
+``signoff run signoff/tpscan_a.toml -j 8 --record --out build/signoff/tpscan_a_r3`` on the final database of commit
+9d4d6c5's flow (configuration of that commit, started 05:57). The tool's lines, with the pending rows' text cut:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 67 s
+   FAIL  antenna      1 of 2 items passed, 118 s
+           fail pending/*: nothing fails under the pending row tpscan_a:antenna: remove the row
+   PASS  placement    3 of 3 items passed, 144 s
+   PASS  crossings    10 of 10 items passed, 190 s
+   PASS  coverage     15 of 15 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 241 s
+   PASS  grid         7 of 7 items passed, 249 s
+   PASS  parasitics   3 of 3 items passed, 319 s
+   OPEN  electrical   8 of 19 items passed, 319 s
+           fail slew/func/slow_1p08V_125C: 30 pins over; worst u_power.power1_4[11]$_DFF_P_/D 3.051 ns (at most 2.507), _177814_/Y 3.047 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 20 pins over; worst u_stitch.band_st_wdata[40]$_DFFE_PP_/Q 330 fF (at most 300), u_capture_ram2.u_macro/A_DOUT[43] 92.86 fF (at most 64)
+           fail slew/func/typ_1p20V_25C: 7 pins over; worst u_table_ram0.u_macro/A_DIN[26] 0.5797 ns (at most 0.476), u_table_ram0.u_macro/A_DIN[33] 0.5619 ns (at most 0.476)
+           fail capacitance/func/typ_1p20V_25C: 4 pins over; worst u_capture_ram2.u_macro/A_DOUT[43] 83.37 fF (at most 64), u_capture_ram3.u_macro/A_DOUT[40] 79.43 fF (at most 64)
+           fail capacitance/func/fast_1p32V_m40C: 2 pins over; worst u_capture_ram2.u_macro/A_DOUT[43] 73.91 fF (at most 64), u_capture_ram3.u_macro/A_DOUT[40] 70.45 fF (at most 64)
+           (the same five in the shift mode)
+           fail port_buffers: 76 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[10], ahb_haddr[11], ahb_haddr[12], ahb_haddr[13] and 71 more
+   FAIL  slack        36 of 37 items passed, 322 s
+           fail pending/*: nothing fails under the pending row tpscan_a:slack: remove the row
+   PASS  corners      12 of 12 items passed, 325 s
+   PASS  constrained  19 of 19 items passed, 650 s
+   PASS  exceptions   3 of 3 items passed, 652 s
+   OPEN  clocks       14 of 16 items passed, 654 s
+           fail slew/func/typ_1p20V_25C: 175.84 ps (at most 150), u_fft.diff_9[12]$_SDFF_PN1_/CLK; 1 of 12422 pins over
+           fail slew/shift/typ_1p20V_25C: 175.84 ps (at most 150), u_fft.diff_9[12]$_SDFF_PN1_/CLK; 1 of 12422 pins over
+   PASS  sdc          23 of 23 items passed, 658 s
+   PASS  power        4 of 4 items passed, 696 s
+   PASS  macros       15 of 15 items passed, 746 s
+   PASS  gatesim      24 of 24 items passed, 794 s
+   PASS  routing      6 of 6 items passed, 882 s
+   PASS  ir           2 of 2 items passed, 1083 s
+   PASS  mutants      2 of 2 items passed, 1213 s
+   PASS  lvs          12 of 12 items passed, 1351 s
+   FAIL  rtl          7 of 8 items passed, 1807 s
+           fail pending/*: nothing fails under the pending row tpscan_a:rtl: remove the row
+
+The antenna, slack and RTL match checks pass on the layout; they fail only on their stale pending rows, which this
+record's commits remove from ``signoff/pending``. Worst slacks in sign-off's timing tables (``timing/MODE/CORNER/sta.tsv``, rows ``worst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - +0.127
+     - +0.018
+   * - func
+     - typical
+     - +3.448
+     - +0.036
+   * - func
+     - fast
+     - +4.266
+     - +0.029
+   * - shift
+     - slow
+     - +5.995
+     - +0.018
+   * - shift
+     - typical
+     - +7.069
+     - +0.036
+   * - shift
+     - fast
+     - +7.651
+     - +0.029
+
+Static IR drop (``ir/VDD.log``, ``ir/VSS.log``): 0.07% on VDD and 0.08% on VSS, worst 0.78 and 1.00 mV. The
+clock report (``make clock-report``, own extraction as sign-off's) reads a slow-corner skew of 1.231 ns over the
+12,120 clk_core registers (2.901 to 4.132 ns insertion) and 0.256 ns over the 302 clk_fab registers, and fails on
+three SRAM leads (``u_capture_ram0`` 1.142 ns, ``u_capture_ram1`` 1.072 ns, ``u_table_ram1`` 1.114 ns). ``make
+views`` wrote the 19 hand-off files of revision A, one corner to a session.
+
+The run's last lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5809 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tpscan_a (not signed off): 24 passed; failed: rtl, antenna, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC took 97 minutes; its nine decks report no violation, and the wells deck's NW.b1 (1,158 in the second run) is
+gone with the row between back-to-back macros. Metal density was not checked by the run. ``runs/signoff.csv`` holds
+the run's figures: setup slack +0.127 ns, hold slack +0.018 ns, 71.19 mW, cell area 1.920 mm2 on a core of 6.914
+mm2 (51.0% with the macros' 1.604 mm2), 6.52 m of wire, 102,450 synthesised cells as the check counts them.
+
+With the stale rows removed from ``signoff/pending``, the groups that had failed on them were run again on the same
+database (``signoff run signoff/tpscan_a.toml --only antenna,slack,electrical,clocks -j 6 --out
+build/signoff/tpscan_a_r3_pending``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 76 s
+   OPEN  electrical   8 of 19 items passed, 222 s
+   PASS  slack        36 of 36 items passed, 222 s
+   OPEN  clocks       14 of 16 items passed, 358 s
+   SIGNOFF PARTIAL tpscan_a (not signed off): 2 passed; open: clocks, electrical; not run: ...
+
+«RTL_RERUN»

@@ -247,3 +247,153 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (router), 0 antenna nets
      - 
      - Detailed routing and first sign-off run of revision A
+   * - synth 3, arrays mapped first
+     - 9dbe239
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 102,462 cells, 1.503 mm2
+     - Sign-off rebuild of both revisions
+   * - place 9, second repair after legalisation
+     - 9dbe239
+     - placement
+     - +0.003
+     - 0.000
+     - -0.301
+     - 
+     - 
+     - 49.0% (netlist)
+     - Sign-off rebuild of both revisions
+   * - tree 4
+     - 9dbe239
+     - clock tree, setup and hold repair
+     - -0.082
+     - -0.101
+     - +0.050
+     - 
+     - 
+     - 
+     - Sign-off rebuild of both revisions
+   * - global route 6, 41 extra iterations
+     - 9dbe239
+     - global routing and its repair; stopped
+     - -15.118 before repair, -6.360 after
+     - -416.516 before repair
+     - -0.440
+     - 0
+     - not run
+     - 
+     - Sign-off rebuild of both revisions
+   * - revision B, place 2
+     - 9dbe239
+     - placement
+     - -5.542
+     - -71.660
+     - -0.286
+     - 
+     - 
+     - 55.0% (netlist)
+     - Sign-off rebuild of both revisions
+   * - revision B, tree 2
+     - 9dbe239
+     - clock tree; stopped at global route
+     - -5.528
+     - -97.439
+     - +0.049
+     - 
+     - 
+     - 
+     - Sign-off rebuild of both revisions
+   * - place 10, full corridors
+     - 9d4d6c5
+     - placement
+     - +0.087
+     - 0.000
+     - -0.296
+     - 
+     - 
+     - 49.0% (netlist)
+     - Sign-off rebuild of both revisions
+   * - tree 5
+     - 9d4d6c5
+     - clock tree, setup and hold repair
+     - +0.100
+     - 0.000
+     - +0.050
+     - 
+     - 
+     - 
+     - Sign-off rebuild of both revisions
+   * - global route 7, 13 extra iterations
+     - 9d4d6c5
+     - global routing, repair, antennas, fill
+     - -0.319 (-4.392 before repair)
+     - -2.000
+     - -0.298
+     - 0
+     - not run
+     - 
+     - Sign-off rebuild of both revisions
+   * - route 3
+     - 9d4d6c5
+     - detailed routing (extracted timing)
+     - -0.675
+     - -4.255
+     - -0.287
+     - 
+     - 0 (router), 0 antenna nets
+     - 
+     - Sign-off rebuild of both revisions
+   * - repair 1, final
+     - 9d4d6c5
+     - repair on the extracted routed layout, final database and GDS
+     - -0.087
+     - -0.101
+     - -0.006
+     - 
+     - 0 (router), 0 antenna nets
+     - 
+     - Sign-off rebuild of both revisions
+   * - sign-off 3
+     - 9d4d6c5
+     - whole signoff run on the final revision A
+     - +0.127
+     - 0.000
+     - +0.018 (slow), +0.029 (fast)
+     - 
+     - 0 (sign-off drc, 3 of 3 items); LVS passes
+     - 
+     - Sign-off rebuild of both revisions
+   * - revision B, place 3
+     - 9d4d6c5
+     - placement
+     - +0.006
+     - 0.000
+     - -0.285
+     - 
+     - 
+     - 55.0% (netlist)
+     - Sign-off rebuild of both revisions
+   * - revision B, tree 3
+     - 9d4d6c5
+     - clock tree, setup and hold repair
+     - -0.200
+     - -0.450
+     - +0.006
+     - 
+     - 
+     - 
+     - Sign-off rebuild of both revisions
+   * - revision B, global route 1
+     - 9d4d6c5
+     - global routing; stopped after 136 extra iterations with overflow left
+     - 
+     - 
+     - 
+     - 1,937 left by a 5-iteration probe
+     - not run
+     - 
+     - Sign-off rebuild of both revisions

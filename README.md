@@ -11,94 +11,95 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-Figures come from the flow runs of commits fdafd07 to e82ae04 on the netlist of commit 5937e02 and from two
-`signoff` runs on the routed revision A (records "Floorplan and timing rework of revision A" and "Detailed routing
-and first sign-off run of revision A", in `runs/`), and from the bench and mutant runs of commit d636827. Nothing
-below is signed off.
+Figures come from the rebuild of both revisions at commit 9d4d6c5 (record "Sign-off rebuild of both revisions" in
+`runs/`), from the whole `signoff` run on its final revision A (`build/signoff/tpscan_a_r3`, verdict SIGNOFF FAIL), and from the
+bench and mutant runs of the CI dry run on commit 2b1185f. Nothing below is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | -0.778 ns after placement (ideal clocks); -0.141 ns after the tree; -1.229 ns on 66 endpoints after routing, -0.610 ns on 53 after the repair stage (sign-off, extracted); recovery -0.889 ns on 13 | place 8, tree 3, sign-off on route 2 and on the repair stage |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met after the tree | tree 3 |
-| hold | 50 ps, every corner | +0.036 ns after the tree (2,102 hold buffers); after routing -0.779 ns slow, -0.324 ns fast (SRAM data inputs); after the repair stage -0.078 ns slow, -0.141 ns fast on 2 endpoints | tree 3, sign-off on route 2 and on the repair stage |
-| slew and capacitance | Liberty and SDC limits | 11 to 96 pins over a corner after the repair stage, worst on table memory 0 and FFT memory 1 | sign-off on the repair stage |
-| shift mode | 40 ns on both clocks | setup +5.625 ns, hold +0.036 ns after the tree | tree 3 |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; `signoff --early` sdc and constrained pass | CI early step |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | -0.345 to 0.960 ns; five SRAMs outside (listed) | tree 3 |
-| global routing | no overflow | no overflow after 16 extra iterations (3,922 GCells on the first floorplan) | global route 5 |
-| detailed routing | no violations | 0 router violations after 5 iterations; 0 antenna violations after two diode rounds (59 diodes) | route 2 |
-| spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
-| demodulator half | at most 4,200 cycles | 4,136 | bench workload (`FIGURE demod_cycles`) |
-| cells | planned 34,000, size bar 102,000 | 101,992 in synthesis (1.50 mm2); planned size corrected | `make synth` |
-| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um | outline script |
-| utilization, revision B | 55% | outline 3,875.8 x 1,640 um (55.0% of the netlist); placed and tree built, not routed | outline script, revision B tree 1 |
-| static IR drop | within 3% a rail | 0.31% on VDD, 0.30% on VSS (worst 3.75 mV) | sign-off ir on route 2 |
-| bench | every run passes | 12 of 12 runs pass (16 of 16 items), 23 s | signoff bench on d636827 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage on d636827 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants on d636827 |
-| scan | eight chains, flushed | 302 and 1,733 to 1,734 flops, SCAN FLUSH PASS on the final netlist | route 2, `make scan-flush` |
-| sign-off | `SIGNOFF PASS` | not signed off. First whole run on the routed revision A: lock, design, size, bench, antenna, equiv, crossings, coverage, grid, placement, parasitics, corners, power, macros, exceptions, constrained, sdc, gatesim, routing, ir, mutants and lvs pass; slack, electrical, clocks and rtl fail (listed); structure failed on one unread input, now listed; DRC did not finish (out of memory) | route 2 |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.127 ns worst at the slow corner, met at every corner in both modes. Flow: +0.087 ns placed, +0.100 ns after the tree, -0.319 ns at global route, -0.087 ns after the repair stage (its own extraction) | place, tree, global route and repair stages of revision A; sign-off |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met in the sign-off slack check (the worst setup slack over both clocks is +0.127 ns) | sign-off |
+| hold | 50 ps, every corner | sign-off: +0.018 ns slow, +0.036 ns typical, +0.029 ns fast, both modes; 592 hold buffers in the repair stage | repair stage; sign-off |
+| slew and capacitance | Liberty and SDC limits | sign-off: slew over on 30 pins at the slow corner and 7 at the typical, capacitance over on 20, 4 and 2 pins, and 76 ports meet logic unbuffered (listed in `signoff/pending`) | sign-off |
+| shift mode | 40 ns on both clocks | sign-off: setup +5.995 ns slow; hold as in the functional mode | sign-off |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc and constrained pass | sign-off |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.509 to 0.788 ns on nine SRAMs; 1.142, 1.072 and 1.114 ns on capture memories 0 and 1 and table memory 1 (listed) | `make clock-report` |
+| global routing | no overflow | no overflow after 13 extra iterations | global route stage of revision A |
+| detailed routing | no violations | 0 router violations after the repair stage's reroute; sign-off antenna and routing pass | route and repair stages |
+| spectrum frame | at most 6,300 cycles | 5,632 | bench workload in sign-off's bench (`FIGURE frame_cycles`) |
+| demodulator half | at most 4,200 cycles | 4,136 | bench workload in sign-off's bench (`FIGURE demod_cycles`) |
+| cells | planned 34,000, size bar 102,000 | 102,462 in synthesis (1.503 mm2), sign-off size passes | `make synth`, sign-off size |
+| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um; the final layout reads 51.0% with tree, repair and hold buffers | outline script in the floorplan stage; sign-off cell area |
+| utilization, revision B | 55% | 55.0% on 3,875.8 x 1,640 um | outline script |
+| power | reported | 71.19 mW at sign-off's power corner with the bench's activity | sign-off power |
+| static IR drop | within 3% a rail | sign-off: 0.07% on VDD, 0.08% on VSS (worst 0.78 and 1.00 mV) | sign-off ir |
+| bench | every run passes | 12 of 12 runs pass (16 of 16 items) | sign-off bench; CI dry run on 2b1185f |
+| coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage; CI dry run on 2b1185f |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 caught (1 equivalent), 18 of 20 in control logic (1 equivalent); 6 survive (listed below) | sign-off mutants on the final revision A |
+| scan | eight chains, flushed | eight chains of 302 and 1,731 to 1,732 flops; SCAN FLUSH PASS on the final netlist | `make scan-flush` |
+| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 24 checks pass, DRC (3 of 3 items, 97 minutes) and LVS among them; antenna, slack and rtl failed only because their pending rows no longer had a failure under them (rows removed since); electrical and clocks are open (listed). A rerun of antenna, slack, electrical and clocks on the same database with the updated `signoff/pending` (`--only`, `build/signoff/tpscan_a_r3_pending`) reads antenna and slack PASS, electrical and clocks OPEN; the RTL match's rerun is in the run record. | `build/signoff/tpscan_a_r3` |
 
 ## Status
 
 Closed:
 
-- Specification, interface description, design review table and integration notes (`doc/`).
+- Specification, interface description, design review table and integration notes (`doc/`). RTL freeze is
+  declared (specification, section "RTL freeze"): the channelizer's port order is frozen, the outlines come from
+  the netlist of commit 5937e02 (revision A 4,346.4 x 1,640 um at 49%, revision B 3,875.8 x 1,640 um at 55%), and the
+  frozen netlist is that RTL through the present synthesis script (102,462 cells), on which the outline script reads
+  49.0% and 55.0% for the same outlines.
 - The reference model, bit exact for window, FFT, power, stitch, finder, capture and demodulator, and the cases it
   writes.
 - RTL of every unit, each with a unit test against the model, and the top-level testbench of twelve runs, all
-  passing. The bench compares every unmirrored measurement's error and signal sums exactly, and the mutants check
-  passes (26 of 30, 18 of 20 in control logic).
+  passing; coverage and mutants pass and run in CI.
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
-  floorplan, power grid, scan stitching (eight chains), placement, the clock tree with the SRAM clock hang, setup
-  and hold repair, global routing without overflow, detailed routing without violations, antenna repair, the final
-  database and GDS, on revision A.
+  floorplan, power grid, scan stitching (eight chains), placement, the clock tree with the SRAM clock hang, repair on
+  global routes, detailed routing, repair on the extracted routed layout with antenna rounds, fill, the final
+  database and GDS, for both revisions.
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
-  (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`), pin comparison of the two revisions
-  (`scripts/compare_pins.py`, with its test in `tests/pins`).
+  (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
+  comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
+- CI (`.ci/run`) passed on clean clones of commits 2b1185f and 580e1e3 with an empty HOME: 7 of 7 steps each.
 
 Open (each is listed in `signoff/pending` or below):
 
-- RTL freeze is not declared. The netlist of commit 5937e02 sets both outlines (revision A 4,346.4 um, revision B
-  3,875.8 um), and no change is planned that the reports call for, except the FFT butterfly's adders (below).
-- Timing after routing (`tpscan_a:slack`, `tpscan_a:electrical`): before repair, setup -1.229 ns in the FFT
-  butterfly's ripple adders, recovery -0.772 ns on the core reset's repeaters, hold -0.779 ns at the slow corner on
-  FFT memory 1's data inputs, and slew and capacitance on table memory 0's pins. The repair stage
-  (`make repair FINAL_FROM=repair`, sign-off's SPEF) improved these as below.
-- Clocks (`tpscan_a:clocks`): clock slew of 559 ps at the typical corner on 291 register clock pins and port skew
-  up to 1.157 ns, at the capture memories' interface registers.
-- The clock report (`scripts/clock_report.tcl`) on the routed database gives insertion delays about 1 ns below
-  sign-off's at the slow corner (1.98 to 3.43 ns, against arrivals near 4 to 5 ns in sign-off's reports), so its
-  extraction of routed wires is suspect and its SRAM lead figures on routed databases are not used.
-- The first whole `signoff` run was ended by the out-of-memory killer during DRC (three runs shared the machine),
-  after failing the RTL match (`tpscan_a:rtl`). The second run, on the repaired layout, passed LVS again and
-  reported the RTL match as open, and its DRC had run for over an hour without finishing at this commit. So the
-  verdict and `runs/signoff.csv` are not available. Of its finished DRC decks only the wells deck reports
-  violations: 1,158 of NW.b1 where back-to-back macros stand 1.4 um apart (record "Detailed routing and first
-  sign-off run of revision A"); at least one row between them is the planned fix, not yet made.
-- The repair stage on the routed database (commit e82ae04) brought the sign-off figures to setup -0.610 ns on 53
-  endpoints, recovery -0.889 ns on 13, and hold -0.078 ns slow and -0.141 ns fast on 2 endpoints (from 461), but
-  its reroute broke the antenna rule on 49 SRAM input nets (`tpscan_a:antenna`). With the antenna round added
-  (commit dfcf276) a scratch build passed the antenna check at the same timing; `build/tpscan_a` has not been
-  rebuilt with it. The hand-off views have not been built from the final database.
-- Revision B: its flow (`flow/tpscan_b`, revision A's settings on the narrower die, chains in revision A's order)
-  and configuration (`signoff/tpscan_b.toml`, with `[frozen]` against revision A's final layout) are written. It
-  was placed with revision A's chains and got its tree: setup -5.541 ns in the timing loop's interpolator, which
-  revision A meets. It was not routed, and its equivalence, frozen check and pin comparison have not run.
-- Timing: after the tree the worst paths are the equalizer's tap registers (-0.141 ns) and the recovery check from
-  the core reset synchroniser through a string of `sg13g2_buf_1` repeaters. On a congested global route of the
-  previous floorplan an FFT butterfly sum (a ripple adder) read -1.97 ns. Only the power unit keeps its adders'
-  carry-lookahead structure, since the whole design without the generic ABC pass exceeds the size bar.
-- The placement stage's setup repair reports no violation where a new session on its database finds them (-1.663
-  ns on the previous floorplan, -0.778 ns now). The tree stage repairs them. The cause is not known.
-- SRAM clock leads: averaging memory 0 is clocked 0.345 ns after its registers, and FFT memory 0, averaging
-  memory 1 and capture memories 0 and 1 lie outside 0.5 to 0.9 ns (`sram_clock_lead`).
+- Electrical (`tpscan_a:electrical`): the third sign-off run reads slew over the limit on 30 pins at the slow corner
+  (worst at the power unit's `power1_4` registers, 3.05 ns against 2.51 ns) and 7 at the typical corner (table
+  memory 0's data inputs), capacitance over on 20, 4 and 2 pins at the slow, typical and fast corners (a stitch
+  register's output at 330 fF against 300 fF, capture memories 2 and 3's outputs up to 92.9 fF against 64 fF), and
+  76 ports that meet logic with no buffer between. The flow buffers no port; that and the SRAM output nets are the
+  next flow changes.
+- Clocks (`tpscan_a:clocks`): clock slew of 175.84 ps against 150 ps at the typical corner on one register clock pin
+  (`u_fft.diff_9[12]`); port skew and the rest pass.
+- SRAM clock leads (`sram_clock_lead`, `make clock-report` fails): capture memories 0 and 1 and table memory 1 are
+  clocked 1.07 to 1.14 ns ahead of their registers at the slow corner, outside 0.5 to 0.9 ns.
+- Revision B was placed (+0.006 ns) and got its tree (-0.200 ns), but its global routing did not remove overflow in
+  136 extra iterations and was stopped; a probe left 1,937 overflows, most at the bottoms of columns W and M (record
+  "Sign-off rebuild of both revisions", section "Revision B"). It has no routed or final database, no sign-off run,
+  no pin comparison and no hand-off views this session.
+- Revision A's hand-off views were written by `make views` from its final database (19 files: LEF, netlists, GDS,
+  SPEF per corner, Liberty and SDC per corner and mode, one corner to a session); no top level has read them.
+- Six mutants of sign-off's draw survive the bench, and none has its better test yet: `u_power.spec_peak_bin[3]`
+  stuck at 1 in the peak search's reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0
+  (tps_finder.sv:175), `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the
+  band arbiter's finder grant (tps_band_arbiter.sv:34), and in control logic the FFT's `GEN_RUN` case match stuck at
+  1 (tps_fft.sv:104) and the Gardner loop's `preloading` stuck at 0 (tps_gardner.sv:81) (`mutants/mutants.csv` of the
+  third sign-off run). The check passes at 26 of 30 and 18 of 20.
+- The CI run takes 33 to 39 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the placement
+  (about 28 minutes at four threads) take most of it.
+- The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the 77 carrier-loop
+  and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
+  in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
+- Placement's legalisation still moves cells by up to 217 um on revision A and 209 um on revision B; the cause was
+  not found. The second setup repair after it keeps the placed timing met.
+- The power unit's squares are the worst paths on global routes (-4.392 ns before that stage's repair), where
+  their nets go round the macro columns; the repair on global routes mends them.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
   tested (design review R2-1). Refinement works only below 9,000 kBd.
 - At +4% symbol-rate error and roll-off 0.2 the model reads within 1.5 dB of the 0% figure in only 9 of 24 halves
   (8PSK locks in 6). Roll-off 0.35 and -4% are within it.
-- The cell count is about three times the plan, mostly in multipliers. The outline follows the measured netlist,
-  and the sign-off size bar (102,000) leaves about 1,000 cells of room.
+- The cell count is about three times the plan, mostly in multipliers. The outline follows the measured netlist;
+  the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells.
 - The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Tools
