@@ -55,10 +55,11 @@ Closed:
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
   floorplan, power grid, scan stitching (eight chains), placement, the clock tree with the SRAM clock hang, repair on
   global routes, detailed routing, repair on the extracted routed layout with antenna rounds, fill, the final
-  database and GDS, for both revisions.
+  database and GDS, for revision A; revision B through its clock tree.
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
-  comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
+  comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`; it passes on revision
+  A's final DEF against revision B's tree database, 163 pins).
 - CI (`.ci/run`) passed on clean clones of commits 2b1185f and 580e1e3 with an empty HOME: 7 of 7 steps each.
 
 Open (each is listed in `signoff/pending` or below):
@@ -87,8 +88,8 @@ Open (each is listed in `signoff/pending` or below):
   third sign-off run). The check passes at 26 of 30 and 18 of 20.
 - The CI run takes 33 to 39 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the placement
   (about 28 minutes at four threads) take most of it.
-- The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the 77 carrier-loop
-  and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
+- The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
+  and CORDIC registers behind them (75 in the third sign-off run) never changed in the check's random cycles, so that check did not compare them
   in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
 - Placement's legalisation still moves cells by up to 217 um on revision A and 209 um on revision B; the cause was
   not found. The second setup repair after it keeps the placed timing met.
@@ -100,6 +101,7 @@ Open (each is listed in `signoff/pending` or below):
   (8PSK locks in 6). Roll-off 0.35 and -4% are within it.
 - The cell count is about three times the plan, mostly in multipliers. The outline follows the measured netlist;
   the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells.
+- Sign-off's DRC notes that metal density was not checked and that the kit's SRAMs are black boxes to it.
 - The block is flat, so there is no flat timing across a hierarchy to check.
 
 ## Tools
