@@ -286,4 +286,11 @@ build/signoff/tpscan_a_r3_pending``):
    OPEN  clocks       14 of 16 items passed, 358 s
    SIGNOFF PARTIAL tpscan_a (not signed off): 2 passed; open: clocks, electrical; not run: ...
 
-«RTL_RERUN»
+The RTL match alone on the same database (``--only rtl -j 4 --out build/signoff/tpscan_a_r3_rtl``):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 582 s
+
+With these two reruns every group of the third run either passes or is open under a row of ``signoff/pending``
+(electrical, clocks); a whole run with the updated pending file, whose verdict would then read OPEN, was not made.

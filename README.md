@@ -37,7 +37,7 @@ bench and mutant runs of the CI dry run on commit 2b1185f. Nothing below is sign
 | coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage; CI dry run on 2b1185f |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 caught (1 equivalent), 18 of 20 in control logic (1 equivalent); 6 survive (listed below) | sign-off mutants on the final revision A |
 | scan | eight chains, flushed | eight chains of 302 and 1,731 to 1,732 flops; SCAN FLUSH PASS on the final netlist | `make scan-flush` |
-| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 24 checks pass, DRC (3 of 3 items, 97 minutes) and LVS among them; antenna, slack and rtl failed only because their pending rows no longer had a failure under them (rows removed since); electrical and clocks are open (listed). A rerun of antenna, slack, electrical and clocks on the same database with the updated `signoff/pending` (`--only`, `build/signoff/tpscan_a_r3_pending`) reads antenna and slack PASS, electrical and clocks OPEN; the RTL match's rerun is in the run record. | `build/signoff/tpscan_a_r3` |
+| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 24 checks pass, DRC (3 of 3 items, 97 minutes) and LVS among them; antenna, slack and rtl failed only because their pending rows no longer had a failure under them (rows removed since); electrical and clocks are open (listed). A rerun of antenna, slack, electrical and clocks on the same database with the updated `signoff/pending` (`--only`, `build/signoff/tpscan_a_r3_pending`) reads antenna and slack PASS, electrical and clocks OPEN, and the RTL match alone passes (7 of 7 items); no whole run was made with the updated pending file. | `build/signoff/tpscan_a_r3` |
 
 ## Status
 
