@@ -1191,6 +1191,90 @@ module tpscan_tb;
                               reset_name(kind)));
   endtask
 
+  // MEASURE ACROSS A RESET
+  // The noise after a strobe depends on the tune word alone, so every MEASURE of one entry with the same settings
+  // gives the same results. A reset in the measure pass of one MEASURE must leave nothing that changes the next.
+  localparam int MEASURED_ENTRY = 17;
+  localparam int MEASURE_SETTLE = 256;
+  localparam int RESET_BEFORE_EVENT = 1000;  // core cycles, inside the summed symbols of the measure pass
+
+  int strobe_age = 0;
+
+  always @(posedge clk_core) strobe_age = (tune_strobe === 1'b1) ? 0 : strobe_age + 1;
+
+  function automatic logic [127:0] measure_entry();
+    return {64'h0, 6'h0, 1'b1, 2'd0, 16'd25000, 16'd1707, 24'(4044800 + 307200 * 7)};
+  endfunction
+
+  task automatic start_measure(input string name);
+    logic [127:0] entry;
+    entry = measure_entry();
+    write_ok(REG_SETTLE, 32'(MEASURE_SETTLE));
+    write_ok(REG_MEASURE_CFG, {17'h0, 7'd1, 2'b00, 6'(MEASURED_ENTRY)});
+    write_ok(REG_IRQ_ENABLE, 32'h2);
+    write_entry(MEASURED_ENTRY, entry);
+    channel.set_holdoff(MEASURE_SETTLE + 64);
+    channel.expect_tune(entry[23:0]);
+    start_command(MEASURE, name);
+  endtask
+
+  // Returns the entry and the core cycles from the strobe to the rise of irq.
+  task automatic measure_once(input string name, output logic [127:0] value, output int event_age);
+    realtime deadline;
+    start_measure(name);
+    deadline = $realtime + 400000 * core_period;
+    while (irq !== 1'b1 && $realtime < deadline) @(posedge clk_fab);
+    event_age = strobe_age;
+    wait_event(EVENT_MEASURE, 1000, name);
+    clear_events();
+    if (channel.pending_tunes() != 0) fail($sformatf("%s: entry %0d was not tuned", name, MEASURED_ENTRY));
+    read_entry(MEASURED_ENTRY, value);
+    if (value[61:58] !== 4'b0011)
+      fail($sformatf("%s: entry %0d bits [61:58] = %b, expected measured and valid", name, MEASURED_ENTRY,
+                     value[61:58]));
+  endtask
+
+  task automatic reset_during_measure(input int kind, input int offsets, input string name);
+    logic [127:0] reference;
+    logic [127:0] value;
+    int event_age;
+    int unused_age;
+    int strobes;
+    string step;
+
+    measure_once({name, ", reference"}, reference, event_age);
+    $display("%s: reference event %0d cycles after the strobe, error sum %0d, signal sum %0d", name, event_age,
+             reference[95:64], reference[127:96]);
+    if (event_age <= RESET_BEFORE_EVENT) begin
+      fail($sformatf("%s: reference MEASURE took only %0d cycles from its strobe", name, event_age));
+      return;
+    end
+
+    // Adjacent cycles, so that the reset meets both phases of a symbol
+    for (int k = 0; k < offsets; k++) begin
+      step = $sformatf("%s, %0d cycles before the event", name, RESET_BEFORE_EVENT - k);
+      strobes = channel.strobe_count;
+      start_measure(step);
+      while (channel.strobe_count == strobes) @(posedge clk_core);
+      core_cycles(event_age - RESET_BEFORE_EVENT + k);
+      if (irq !== 1'b0) fail($sformatf("%s: irq %b before the reset", step, irq));
+      drop_expected_tunes();
+      pulse_reset(kind);
+
+      // No completion is near, so a core reset sets aborted alone
+      check_after_reset(kind, 1'b0, step);
+      if (kind != RESET_CORE) begin
+        core_cycles(RESET_BEFORE_EVENT + 200);
+        read_check(REG_IRQ_STATUS, 32'h0, 32'h7, {step, ": no completion after the fabric reset"});
+      end
+
+      measure_once({step, ", again"}, value, unused_age);
+      if (value !== reference)
+        fail($sformatf("%s: entry %0d is 0x%032h, 0x%032h without the reset", step, MEASURED_ENTRY, value,
+                       reference));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     logic [127:0] written;
@@ -1248,6 +1332,7 @@ module tpscan_tb;
     check_quiet(2000, "minimum core reset while idle");
     reset_sweep(RESET_CORE, 1'b0, "core reset during TABLE read");
     reset_sweep(RESET_CORE, 1'b1, "core reset during SPECTRUM read");
+    reset_during_measure(RESET_CORE, 2, "core reset in the measure pass");
 
     // new command after it all
     run_noise_scan(5, 5, 0, 100, "final SCAN");
@@ -1382,6 +1467,7 @@ module tpscan_tb;
     reset_sweep(RESET_FAB, 1'b0, "fabric reset during TABLE read");
     reset_sweep(RESET_FAB, 1'b1, "fabric reset during SPECTRUM read");
     reset_during_clear_wait("fabric reset during a wait for the clear");
+    reset_during_measure(RESET_FAB, 1, "fabric reset in the measure pass");
 
     run_noise_scan(5, 5, 0, 100, "final SCAN");
     check_scan_table("final SCAN", entry_count);
