@@ -28,6 +28,7 @@ ROUTE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/route.tcl f
 REPAIR_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/repair.tcl \
   flow/parasitics.tcl flow/extract.tcl \
   flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl
+ECO_INPUTS := $(REPAIR_INPUTS) flow/eco_measure.tcl flow/eco.tcl
 FINAL_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/stream_gds.sh flow/$(BLOCK)/setup.tcl
 
 # $(call run_stage,stage,output,upstream key,inputs,command)
@@ -49,7 +50,7 @@ define logged
 	( $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(2).log; exit 1; } )
 endef
 
-.PHONY: synth floorplan place cts grt route repair final check-floorplan
+.PHONY: synth floorplan place cts grt route repair eco final check-floorplan
 
 ifeq ($(BLOCK),tpscan_b)
 # Revision B's netlist is revision A's synthesis, and its chains follow revision A's placement.
@@ -100,8 +101,18 @@ repair: route
 	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) SPEF_DIR=$(FLOW_BUILD)/route_spef $(OPENROAD_RUN) flow/repair.tcl,repair) && \
 	  grep -h '^[a-z]* func' $(FLOW_BUILD)/repair_before_func_timing.txt $(FLOW_BUILD)/repair_func_timing.txt)
 
-# The repair stage is the source of the final database; FINAL_FROM=route skips it.
-FINAL_FROM ?= repair
+# ECO on the repaired database (flow/eco_measure.tcl, flow/eco.tcl): SRAM clock taps and clock drivers mended on the routed layout,
+# the edited database extracted, and the repair run again on it into the eco stage.
+eco: repair
+	$(call run_stage,eco,$(FLOW_BUILD)/eco.odb,$(FLOW_BUILD)/repair.key,$(ECO_INPUTS),\
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/eco_measure.tcl,eco_measure) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/eco.tcl,eco_edit) && \
+	  $(call logged,DATABASE=$(FLOW_BUILD)/eco_edit.odb SPEF_DIR=$(FLOW_BUILD)/eco_edit_spef $(OPENROAD_RUN) flow/extract.tcl,eco_extract) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) REPAIR_FROM=eco_edit REPAIR_TO=eco SPEF_DIR=$(FLOW_BUILD)/eco_edit_spef $(OPENROAD_RUN) flow/repair.tcl,eco) && \
+	  cat $(FLOW_BUILD)/eco_edits.txt && grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_before_func_timing.txt $(FLOW_BUILD)/eco_func_timing.txt)
+
+# The ECO stage is the source of the final database; FINAL_FROM=repair or route skips stages.
+FINAL_FROM ?= eco
 
 final: $(FINAL_FROM)
 	$(call run_stage,final,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/$(FINAL_FROM).key,$(FINAL_INPUTS),\

@@ -13,7 +13,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # GLOBAL PLACEMENT
 # Timing driven on the functional constraints; the scan inputs are still open, so shift paths play no part, and
 # the chains are stitched on this placement.
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The padding and the routability mode are block settings: revision B's smaller core needs both (its setup says why).
+set placement_options [list -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding]
+if {$place_routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 
 # SCAN CHAINS
 stitch_scan_chains $build/chains.txt
@@ -37,6 +42,10 @@ odb::dbDoubleProperty_create [ord::get_db_block] netlist_cell_area $netlist_cell
 # the repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Sign-off wants a buffer at each port that switches; the third sign-off run of revision A found 76 ports meeting
+# logic directly. Every signal port gets one here, next to its pin, before the repair spreads the loads behind it.
+# buffer_ports leaves the clock ports alone; their root buffers stand there.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO

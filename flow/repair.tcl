@@ -8,8 +8,12 @@ source flow/$block_name/route.tcl
 source flow/parasitics.tcl
 set_thread_count 8
 
-load_stage route
-read_kit_liberty
+# The repair runs on the routed stage, and again on the ECO's edited database (flow/eco.tcl), whose new wires it
+# extracts first in the same way.
+set repair_from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "route"}]
+set repair_to [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "repair"}]
+load_stage $repair_from
+read_kit_liberty {slow typ fast}
 set ::clock_tree_built 1
 read_mode func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -20,10 +24,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # database.
 set_signoff_rc
 read_routed_spef $::env(SPEF_DIR)
-report_stage_timing $build/repair_before_func_timing.txt route func
+report_stage_timing $build/${repair_to}_before_func_timing.txt $repair_from func
 
 # REPAIR
-# Slew and capacitance first, then hold (the SRAM inputs bind at the slow corner), then setup.
+# Slew and capacitance first, then hold (the SRAM inputs bind at the slow corner), then setup, at all three corners:
+# the typical Liberty limits some SRAM pins more tightly than the slow one. The margins leave room for the detours
+# that the router gives the new nets, which this session can only estimate: the third sign-off run of revision A,
+# repaired without margins, read capacitance over the limit on SRAM outputs and slew over it on 30 pins.
 set block [ord::get_db_block]
 set before {}
 set masters {}
@@ -37,9 +44,14 @@ global_route -start_incremental
 # DELAY CHAINS
 # The tree builder's delay chains are shortened to the routed arrivals (flow/lib/clock.tcl). At global route the
 # clock nets read up to 1.4 ns later than routed, so this waits for the extracted layout.
-set balanced_nets [balance_delay_chains clk_core $clock_gate_master]
+# The ECO's repair finds them balanced already.
+if {$repair_from eq "route"} {
+  set balanced_nets [balance_delay_chains clk_core $clock_gate_master]
+} else {
+  set balanced_nets {}
+}
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # Shift-mode hold: the chains join flops that functional mode never times against each other.
 read_mode shift
@@ -50,6 +62,8 @@ read_mode func
 set_signoff_rc
 read_routed_spef $::env(SPEF_DIR)
 repair_timing -setup -setup_margin 0.0 -max_passes 5
+# The timing repairs resize and rebuffer, and can leave a net over its limits again.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # A resized cell may now overlap its neighbours, so only cells of unchanged size are held.
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -86,28 +100,28 @@ foreach name $balanced_nets {
     incr rerouted
   }
 }
-puts "repair: wires of $rerouted nets taken out"
+puts "$repair_to: wires of $rerouted nets taken out"
 global_route -end_incremental
-detailed_route -output_drc $build/repair_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $build/${repair_to}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS
 # Rerouted nets into the SRAM inputs broke the antenna rule on 49 nets when this round was missing.
-for {set round 0} {$round < 3 && [check_antennas -report_file $build/repair_antennas.rpt]} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/${repair_to}_antennas.rpt]} {incr round} {
   repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
   detailed_placement
-  detailed_route -output_drc $build/repair_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $build/${repair_to}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
-check_antennas -report_file $build/repair_antennas.rpt
+check_antennas -report_file $build/${repair_to}_antennas.rpt
 
 filler_placement $fill_cells
 check_placement -verbose
 
 global_connect
 check_supplies
-save_stage repair
+save_stage $repair_to
 
 # TIMING AFTER REPAIR
 # The database is saved, so this session may extract it.
-write_routed_spef $build/repair_spef
-read_routed_spef $build/repair_spef
-report_stage_timing $build/repair_func_timing.txt repair func
+write_routed_spef $build/${repair_to}_spef
+read_routed_spef $build/${repair_to}_spef
+report_stage_timing $build/${repair_to}_func_timing.txt $repair_to func

@@ -12,15 +12,19 @@ proc read_kit_lefs {} {
 }
 
 # CORNERS
-# The SRAM fast views are characterised at -55 C, the cells at -40 C; both are the kit's fast corner.
-proc read_kit_liberty {} {
-  global kit sram_masters
-  define_corners slow fast
-  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach master $sram_masters {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+# The SRAM fast views are characterised at -55 C, the cells at -40 C; both are the kit's fast corner. Placement and
+# the tree judge the slow and fast corners; the repair stages add the typical one, whose Liberty limits (an SRAM
+# input's slew, for one) are tighter than the slow corner's and are judged by sign-off too.
+array set kit_cell_corner {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C}
+array set kit_sram_corner {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m55C}
+proc read_kit_liberty {{corners {slow fast}}} {
+  global kit sram_masters kit_cell_corner kit_sram_corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$kit_cell_corner($corner).lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_${corner}_$kit_sram_corner($corner).lib
+    }
   }
 }
 

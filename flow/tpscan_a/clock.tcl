@@ -14,6 +14,9 @@ set clock_gate_master sg13g2_slgcp_1  ;# the units' clock gates (RTL wrappers)
 # TIMING REPAIR AFTER THE TREE
 set setup_margin 0.05
 set hold_margin 0.05
+set repair_slew_margin 20           ;# percent of each limit kept free by the routed repair
+set repair_cap_margin 20
+set clock_slew_target 0.14          ;# ns at the typical corner, below sign-off's 150 ps on register clock pins
 
 # SRAM CLOCK LEAD AT SIGN-OFF
 # The read path gains the lead and the SRAM's input holds keep it; outside this window one of the two binds.

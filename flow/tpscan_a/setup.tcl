@@ -41,3 +41,6 @@ set scan_first_stage_pattern {*.stage1*}
 
 # PLACEMENT
 set place_density 0.60
+set place_padding 1                   ;# sites added on each side of every cell
+set place_routability_driven 0
+set port_buffer sg13g2_buf_4          ;# the port drivers' size in the constraints
