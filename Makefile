@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci function early model-test unit-tests cases signoff signoff-run scan-flush clock-report xcheck clean
+.PHONY: test ci function early model-test unit-tests cases signoff signoff-level signoff-run scan-flush clock-report xcheck clean
 
 include flow/flow.mk
 include flow/views.mk
@@ -35,8 +35,14 @@ unit-tests:
 	$(MAKE) -C tests/spectrum
 
 # SIGN-OFF
-# The command's run on the final database, then the project's own checks of what the command does not measure.
-signoff: signoff-run scan-flush clock-report xcheck
+# Both revisions, each with the command's run on its final database and the project's own checks of what the
+# command does not measure, and the pin comparison between them.
+signoff:
+	$(MAKE) BLOCK=tpscan_a signoff-level
+	$(MAKE) BLOCK=tpscan_b signoff-level
+	$(MAKE) compare-pins
+
+signoff-level: signoff-run scan-flush clock-report xcheck
 
 signoff-run: final
 	$(SIGNOFF) run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT)/$(BLOCK)

@@ -123,8 +123,8 @@ Revision B
 Caveats
 -------
 
-* The outlines (revision A 4,280 x 1,640 um, revision B 3,815 x 1,640 um) and the size of about 95,000 cells are
-  measured on the current netlist and are fixed at RTL freeze. The specification, section "Outline", gives the
+* The outlines (revision A 4,346.4 x 1,640 um, revision B 3,875.8 x 1,640 um) and the size of about 102,000 cells
+  are measured on the frozen netlist. The specification, section "Outline", gives the
   planned values beside them.
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C.
