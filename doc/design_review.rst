@@ -8,7 +8,7 @@ DR1 to DR16 come from the first review of the plan and R2-1 to R2-6 from a secon
 
 The status column gives the result on the complete RTL. Bench results are from ``signoff run --only
 lock,design,bench``, in which every bench run passes. "Layout" marks a case that only the clock tree, routing or
-revision B can show. Revision A has a clock tree, and its global routing has not converged.
+revision B can show. Both revisions are routed (run record "Closure rebuild of both revisions").
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,8 @@ revision B can show. Revision A has a clock tree, and its global routing has not
      - layout. The chains are stitched once in revision A's placement, and the scan shift simulation passes on
        revision A's final netlist (eight chains of 302 and 1,731 to 1,732 flops; flow of commit 9d4d6c5, run
        record "Sign-off rebuild of both revisions"). Revision B's placement stitches its flops in revision A's
-       recorded order; revision B was not routed, so its sign-off and scan shift simulation have not run.
+       recorded order. Revision B was routed with the flow of commit 1356a58; its scan shift simulation
+       passes on its final netlist (the same eight chains of 302 and 1,731 to 1,732 flops, ``make scan-flush``).
    * - DR9
      - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
        on the held data register the data is zero or metastable.
@@ -133,7 +134,8 @@ revision B can show. Revision A has a clock tree, and its global routing has not
      - project utilization script on both revisions
      - layout. Both outlines are sized on the netlist, 49.0% and 55.0% (outline script); revision A's final layout
        reads 51.0% in the third sign-off run (cell area 1.920 mm2 and macros 1.604 mm2 on a 6.914 mm2 core).
-       Revision B was not routed, so its layout figure is not measured.
+       Revision B's final layout reads 57% in its repair stage's report (``report_design_area``), after 1,758
+       hold buffers in that stage (revision A: 624).
    * - DR14
      - The cell ceiling of 68,000 in the sign-off limits is not the planned size.
      - minor

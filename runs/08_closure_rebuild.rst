@@ -189,3 +189,97 @@ to the routed wire is the next flow change for both revisions.
 Revision B's ECO stage was not run: the make target of the running build still held the ECO's first, single-session
 recipe and stopped on the missing edit list, and there was no time left for the ECO and a sign-off run after it.
 The final stage took revision B's repair database (``make BLOCK=tpscan_b FINAL_FROM=repair final``, 238 s).
+
+Sign-off runs
+-------------
+
+``signoff run signoff/tpscan_a.toml -j 5 --record --out build/signoff/tpscan_a_r4`` on revision A's final database
+(started 13:03) and ``signoff run signoff/tpscan_b.toml -j 5 --record --out build/signoff/tpscan_b_r1`` on revision
+B's (started 13:48) ran side by side. At this record's commit neither run had ended; the lines below are every
+check that had ended, as the tool printed them (pending rows' text cut). Revision A:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  antenna      1 of 1 items passed, 203 s
+   PASS  coverage     15 of 15 items passed, 277 s
+   PASS  crossings    10 of 10 items passed, 280 s
+   PASS  placement    3 of 3 items passed, 386 s
+   PASS  grid         7 of 7 items passed, 779 s
+   PASS  equiv        6 of 6 items passed, 779 s
+   OPEN  electrical   9 of 19 items passed, 787 s
+   PASS  parasitics   3 of 3 items passed, 787 s
+   FAIL  slack        35 of 36 items passed, 831 s
+   PASS  corners      12 of 12 items passed, 836 s
+   PASS  exceptions   3 of 3 items passed, 1308 s
+   PASS  constrained  19 of 19 items passed, 1308 s
+   FAIL  clocks       16 of 17 items passed, 1308 s
+   PASS  sdc          23 of 23 items passed, 1308 s
+   PASS  routing      6 of 6 items passed, 1410 s
+   PASS  lvs          12 of 12 items passed, 2198 s
+   PASS  power        4 of 4 items passed, 2320 s
+   PASS  ir           2 of 2 items passed, 2630 s
+   PASS  macros       15 of 15 items passed, 3301 s
+   PASS  gatesim      24 of 24 items passed, 3342 s
+           fail setup/func/slow_1p08V_125C: -0.18462 ns (at least 0), u_power.component_1[15]$_DFF_P_/Q to u_power.cross_low_2[12]$_DFF_P_/D; 7 of 25763 endpoints miss, by 0
+           fail pending/*: nothing fails under the pending row tpscan_a:clocks: remove the row
+
+``clocks`` passes on the layout: the ECO's larger clock buffers answer the slew item, and the check fails only on
+the pending row ``tpscan_a:clocks``, which this commit removes. ``electrical`` passes the port buffers now (9 of
+19 items against 8); its slew and capacitance items stay open. ``slack`` misses setup at the slow corner by
+0.185 ns on 7 endpoints, the power unit's squares that the ECO's reroute slowed; hold passes at every corner.
+
+Revision B, first run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  structure    7 of 7 items passed, 109 s
+   PASS  placement    3 of 3 items passed, 152 s
+   PASS  antenna      1 of 1 items passed, 264 s
+   PASS  grid         7 of 7 items passed, 326 s
+   PASS  crossings    10 of 10 items passed, 331 s
+   PASS  coverage     15 of 15 items passed, 348 s
+   PASS  equiv        6 of 6 items passed, 476 s
+   PASS  parasitics   3 of 3 items passed, 522 s
+   OPEN  electrical   7 of 19 items passed, 522 s
+   FAIL  slack        29 of 36 items passed, 529 s
+   PASS  corners      12 of 12 items passed, 560 s
+   PASS  constrained  19 of 19 items passed, 1042 s
+   PASS  exceptions   3 of 3 items passed, 1042 s
+   OPEN  clocks       11 of 16 items passed, 1043 s
+   PASS  sdc          23 of 23 items passed, 1050 s
+   PASS  power        4 of 4 items passed, 1245 s
+           fail slew/func/typ_1p20V_25C: 54 pins over; worst u_capture_ram1.u_macro/A_ADDR[1] 1.992 ns (at most 0.476), u_capture_ram1.u_macro/A_ADDR[5] 1.451 ns (at most 0.
+           fail setup/func/slow_1p08V_125C: -1.1261 ns (at least 0), u_sequencer.cap_start$_DFF_PN0_/Q to u_capture.gain[2]$_DFFE_PN0P_/D; 86 of 25763 endpoints miss, by 48.
+           fail hold/func/slow_1p08V_125C: -0.26395 ns (at least 0), u_capture.cap_wr_data[7]$_DFF_P_/Q to u_capture_ram2.data_pin[7]$_DFF_P_/D; 6 of 25753 endpoints miss, b
+           fail hold/func/typ_1p20V_25C: -0.28023 ns (at least 0), u_capture.cap_wr_data[7]$_DFF_P_/Q to u_capture_ram2.data_pin[7]$_DFF_P_/D; 10 of 25753 endpoints miss, by
+           fail hold/func/fast_1p32V_m40C: -0.25214 ns (at least 0), u_capture.cap_wr_data[7]$_DFF_P_/Q to u_capture_ram3.data_pin[7]$_DFF_P_/D; 27 of 25753 endpoints miss, 
+           fail hold/shift/slow_1p08V_125C: -0.26395 ns (at least 0), u_capture.cap_wr_data[7]$_DFF_P_/Q to u_capture_ram2.data_pin[7]$_DFF_P_/D; 6 of 25752 endpoints miss, 
+           fail hold/shift/typ_1p20V_25C: -0.28023 ns (at least 0), u_capture.cap_wr_data[7]$_DFF_P_/Q to u_capture_ram2.data_pin[7]$_DFF_P_/D; 10 of 25752 endpoints miss, b
+           fail hold/shift/fast_1p32V_m40C: -0.25214 ns (at least 0), u_capture.cap_wr_data[7]$_DFF_P_/Q to u_capture_ram3.data_pin[7]$_DFF_P_/D; 27 of 25752 endpoints miss,
+           fail port_skew/func/slow_1p08V_125C/clk_core: 1.0419 ns (at most 0.5), u_core_reset.stage1$_DFF_PN0_/CLK at 4.385, mean 3.344; 2 of 64 port registers over [open: 
+           fail slew/func/typ_1p20V_25C: 1385.7 ps (at most 150), u_fft.stream_3[0]$_DFF_P_/CLK; 13 of 12422 pins over [open: revision B's final database comes from its repa
+
+Revision B's clocks check reads 1,386 ps of slew at the typical corner on 13 register clock pins (worst
+``u_fft.stream_3[0]``) and port skew over 0.5 ns at every corner, and its clock report (``make clock-report``,
+``excerpts/clock_b_final.txt``) reads 2.96 ns of skew on ``clk_core`` at the slow corner (3.123 to 6.086 ns) and SRAM
+clock leads of 1.03 to 1.65 ns on seven memories. Some clock nets of revision B's tree are broken by the routes;
+which ones, and why, was not read this session.
+
+Project checks on the final databases: the scan flush passes on both (``excerpts/scan_flush_a_final.txt``,
+``excerpts/scan_flush_b_final.txt``); the pin comparison of the two final DEFs passes (163 pins, no difference);
+``make views`` wrote 19 files for each revision. Revision A's clock report (``excerpts/clock_a_final.txt``) reads
+SRAM clock leads of 0.624 to 0.873 ns on ten memories and 0.925 and 0.908 ns on capture memories 2 and 3. The ECO's
+session had read 0.743 ns on capture memory 2, with three corners loaded, against 0.925 ns here with one; the
+difference was not explained.

@@ -397,3 +397,143 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 
      - Sign-off rebuild of both revisions
+   * - revision B, probes p0, p0rd, p1rd
+     - 1356a58 (parent)
+     - global placement, legalisation, 10-iteration global route (no scan, repair or tree)
+     - 
+     - 
+     - 
+     - 0 (6, 6 and 9 extra iterations)
+     - 
+     - HPWL 4.10, 4.00, 4.33 m
+     - Closure rebuild of both revisions
+   * - place 4, port buffers
+     - 1356a58
+     - placement
+     - +0.087
+     - 0.000
+     - -0.296
+     - 
+     - 
+     - 
+     - Closure rebuild of both revisions
+   * - tree 6
+     - 1356a58
+     - clock tree, setup and hold repair
+     - +0.100
+     - 0.000
+     - +0.050
+     - 
+     - 
+     - 
+     - Closure rebuild of both revisions
+   * - global route 8, 13 extra iterations
+     - 1356a58
+     - global routing, repair, antennas, fill
+     - -0.320
+     - -2.057
+     - -0.229
+     - 0
+     - 
+     - 8.53 m wire
+     - Closure rebuild of both revisions
+   * - route 4
+     - 1356a58
+     - detailed routing (extracted timing)
+     - -0.493
+     - -2.513
+     - -0.298
+     - 
+     - 0 (router)
+     - 
+     - Closure rebuild of both revisions
+   * - repair 2, three corners
+     - 1356a58
+     - repair on the extracted routed layout
+     - +0.097
+     - 0.000
+     - -0.013
+     - 
+     - 0 (router), 0 antenna nets
+     - 
+     - Closure rebuild of both revisions
+   * - eco 1, final
+     - 1356a58
+     - SRAM clock taps, clock drivers, repair, final database and GDS
+     - -0.377
+     - -3.142
+     - +0.049
+     - 
+     - 0 (router), 0 antenna nets
+     - 
+     - Closure rebuild of both revisions
+   * - sign-off 4
+     - 1356a58
+     - whole signoff run on the final revision A
+     - -0.185 (7 endpoints)
+     - -0.655
+     - met at every corner
+     - 
+     - DRC not ended at this commit; LVS, routing and antenna pass
+     - 
+     - Closure rebuild of both revisions
+   * - revision B, place 4
+     - 1356a58
+     - placement (no padding, density 0.62, routability mode)
+     - +0.010
+     - 0.000
+     - -0.293
+     - 
+     - 
+     - 6.50 m HPWL
+     - Closure rebuild of both revisions
+   * - revision B, tree 4
+     - 1356a58
+     - clock tree, setup and hold repair
+     - -0.007
+     - -0.007
+     - +0.038
+     - 
+     - 
+     - 
+     - Closure rebuild of both revisions
+   * - revision B, global route 2, 39 extra iterations
+     - 1356a58
+     - global routing, repair, antennas, fill
+     - -1.951
+     - -889.051
+     - -1.512
+     - 0
+     - 
+     - 11.03 m wire
+     - Closure rebuild of both revisions
+   * - revision B, route 1
+     - 1356a58
+     - detailed routing (extracted timing)
+     - -1.802
+     - -339.725
+     - -1.395
+     - 
+     - 0 (router)
+     - 
+     - Closure rebuild of both revisions
+   * - revision B, repair 1, final
+     - 1356a58
+     - repair on the extracted routed layout (three corners), final database from it
+     - -1.299
+     - -63.063
+     - -0.297
+     - 
+     - 0 (router), 0 antenna nets
+     - 57% layout
+     - Closure rebuild of both revisions
+   * - revision B, sign-off 1
+     - 1356a58
+     - whole signoff run on the final revision B
+     - -1.126 (86 endpoints)
+     - 
+     - -0.264 (slow), -0.252 (fast)
+     - 
+     - run not ended at this commit
+     - 
+     - Closure rebuild of both revisions

@@ -11,33 +11,38 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-Figures come from the rebuild of both revisions at commit 9d4d6c5 (record "Sign-off rebuild of both revisions" in
-`runs/`), from the whole `signoff` run on its final revision A (`build/signoff/tpscan_a_r3`, verdict SIGNOFF FAIL), and from the
-bench and mutant runs of the CI dry run on commit 2b1185f. Nothing below is signed off.
+Figures come from the closure rebuild of both revisions with the flow of commit 1356a58 (record "Closure rebuild
+of both revisions" in `runs/`) and from the `signoff` run on its final revision A (`build/signoff/tpscan_a_r4`),
+which had not ended at this commit. Nothing below is signed off.
 
-| target | specification | measured | run |
+| target | specification | measured, revision A | run |
 |---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.127 ns worst at the slow corner, met at every corner in both modes. Flow: +0.087 ns placed, +0.100 ns after the tree, -0.319 ns at global route, -0.087 ns after the repair stage (its own extraction) | place, tree, global route and repair stages of revision A; sign-off |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met in the sign-off slack check (the worst setup slack over both clocks is +0.127 ns) | sign-off |
-| hold | 50 ps, every corner | sign-off: +0.018 ns slow, +0.036 ns typical, +0.029 ns fast, both modes; 592 hold buffers in the repair stage | repair stage; sign-off |
-| slew and capacitance | Liberty and SDC limits | sign-off: slew over on 30 pins at the slow corner and 7 at the typical, capacitance over on 20, 4 and 2 pins, and 76 ports meet logic unbuffered (listed in `signoff/pending`) | sign-off |
-| shift mode | 40 ns on both clocks | sign-off: setup +5.995 ns slow; hold as in the functional mode | sign-off |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: -0.185 ns at the slow corner on 7 endpoints (the power unit's squares, after the ECO's reroute); met at the typical and fast corners and in shift. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, -0.377 after the ECO stage | stages of revision A; sign-off slack |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met; the 7 endpoints that miss are the power unit's, on `clk_core` | sign-off slack |
+| hold | 50 ps, every corner | met at every corner in both modes; 624 hold buffers in the repair stage and 156 more in the ECO | sign-off slack |
+| slew and capacitance | Liberty and SDC limits | sign-off: slew over on 39, 13 and 4 pins at the slow, typical and fast corners (worst FFT memory 1's `B_WEN`, 1.426 ns against 0.595 ns), capacitance over on 3 and 1 pins (listed in `signoff/pending`); every port now has a buffer | sign-off electrical |
+| clock slew | 150 ps at the typical corner | met (six clock buffers upsized by the ECO) | sign-off clocks |
 | port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc and constrained pass | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.509 to 0.788 ns on nine SRAMs; 1.142, 1.072 and 1.114 ns on capture memories 0 and 1 and table memory 1 (listed) | `make clock-report` |
-| global routing | no overflow | no overflow after 13 extra iterations | global route stage of revision A |
-| detailed routing | no violations | 0 router violations after the repair stage's reroute; sign-off antenna and routing pass | route and repair stages |
-| spectrum frame | at most 6,300 cycles | 5,632 | bench workload in sign-off's bench (`FIGURE frame_cycles`) |
-| demodulator half | at most 4,200 cycles | 4,136 | bench workload in sign-off's bench (`FIGURE demod_cycles`) |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.624 to 0.873 ns on ten SRAMs; capture memories 2 and 3 at 0.925 and 0.908 ns (listed) | `make clock-report` |
+| global routing | no overflow | no overflow after 13 extra iterations | global route stage |
+| detailed routing | no violations | sign-off routing and antenna pass | sign-off |
+| spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
+| demodulator half | at most 4,200 cycles | 4,136 | bench workload (`FIGURE demod_cycles`) |
 | cells | planned 34,000, size bar 102,000 | 102,462 in synthesis (1.503 mm2), sign-off size passes | `make synth`, sign-off size |
-| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um; the final layout reads 51.0% with tree, repair and hold buffers | outline script in the floorplan stage; sign-off cell area |
+| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um | outline script in the floorplan stage |
 | utilization, revision B | 55% | 55.0% on 3,875.8 x 1,640 um | outline script |
-| power | reported | 71.19 mW at sign-off's power corner with the bench's activity | sign-off power |
-| static IR drop | within 3% a rail | sign-off: 0.07% on VDD, 0.08% on VSS (worst 0.78 and 1.00 mV) | sign-off ir |
-| bench | every run passes | 12 of 12 runs pass (16 of 16 items) | sign-off bench; CI dry run on 2b1185f |
-| coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage; CI dry run on 2b1185f |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 caught (1 equivalent), 18 of 20 in control logic (1 equivalent); 6 survive (listed below) | sign-off mutants on the final revision A |
-| scan | eight chains, flushed | eight chains of 302 and 1,731 to 1,732 flops; SCAN FLUSH PASS on the final netlist | `make scan-flush` |
-| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 24 checks pass, DRC (3 of 3 items, 97 minutes) and LVS among them; antenna, slack and rtl failed only because their pending rows no longer had a failure under them (rows removed since); electrical and clocks are open (listed). A rerun of antenna, slack, electrical and clocks on the same database with the updated `signoff/pending` (`--only`, `build/signoff/tpscan_a_r3_pending`) reads antenna and slack PASS, electrical and clocks OPEN, and the RTL match alone passes (7 of 7 items); no whole run was made with the updated pending file. | `build/signoff/tpscan_a_r3` |
+| bench | every run passes | 12 of 12 runs (16 of 16 items) | sign-off bench |
+| coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 in the third sign-off run and in a `--only mutants` run of this session's bench; six survivors (listed below) | sign-off mutants |
+| sign-off | `SIGNOFF PASS` | not signed off. The fourth run had not ended at this commit: 23 checks passed (LVS, routing, antenna, IR drop, gate-level simulation and equivalence among them), clocks failed only on its stale pending row, electrical and slack failed (rows now in `signoff/pending`); mutants, RTL match and DRC were still running | `build/signoff/tpscan_a_r4` |
+
+Revision B (same flow and netlist) was placed at +0.010 ns, got its tree at -0.007 ns, routed globally without
+overflow after 39 extra iterations, and was routed and repaired, but its repair ends at -1.299 ns setup and -0.297 ns
+hold in the flow. Its final database comes from the repair stage (no ECO). Its first sign-off run
+(`build/signoff/tpscan_b_r1`) reads setup -1.126 ns on 86 endpoints and hold -0.264 ns, slew over on 156 pins at
+the slow corner, and its clock report reads 2.96 ns of skew on `clk_core` at the slow corner and seven SRAM clock
+leads of 1.03 to 1.65 ns. Hand-off views were written for both revisions (`make views`, 19 files each, one corner to
+a session); no top level has read them.
 
 ## Status
 
@@ -53,48 +58,52 @@ Closed:
 - RTL of every unit, each with a unit test against the model, and the top-level testbench of twelve runs, all
   passing; coverage and mutants pass and run in CI.
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
-  floorplan, power grid, scan stitching (eight chains), placement, the clock tree with the SRAM clock hang, repair on
-  global routes, detailed routing, repair on the extracted routed layout with antenna rounds, fill, the final
-  database and GDS, for revision A; revision B through its clock tree.
+  floorplan, power grid, scan stitching (eight chains), placement with port buffers, the clock tree with the SRAM
+  clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
+  antenna rounds, the ECO stage (SRAM clock taps and clock drivers), fill, the final database and GDS, for both
+  revisions.
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
-  comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`; it passes on revision
-  A's final DEF against revision B's tree database, 163 pins).
-- CI (`.ci/run`) passed on clean clones of commits 2b1185f and 580e1e3 with an empty HOME: 7 of 7 steps each.
+  comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
+- CI (`.ci/run`) passed on clean clones of commits 2b1185f and 580e1e3 with an empty HOME: 7 of 7 steps each. It
+  was not run on this session's commits.
 
 Open (each is listed in `signoff/pending` or below):
 
-- Electrical (`tpscan_a:electrical`): the third sign-off run reads slew over the limit on 30 pins at the slow corner
-  (worst at the power unit's `power1_4` registers, 3.05 ns against 2.51 ns) and 7 at the typical corner (table
-  memory 0's data inputs), capacitance over on 20, 4 and 2 pins at the slow, typical and fast corners (a stitch
-  register's output at 330 fF against 300 fF, capture memories 2 and 3's outputs up to 92.9 fF against 64 fF), and
-  76 ports that meet logic with no buffer between. The flow buffers no port; that and the SRAM output nets are the
-  next flow changes.
-- Clocks (`tpscan_a:clocks`): clock slew of 175.84 ps against 150 ps at the typical corner on one register clock pin
-  (`u_fft.diff_9[12]`); port skew and the rest pass.
-- SRAM clock leads (`sram_clock_lead`, `make clock-report` fails): capture memories 0 and 1 and table memory 1 are
-  clocked 1.07 to 1.14 ns ahead of their registers at the slow corner, outside 0.5 to 0.9 ns.
-- Revision B was placed (+0.006 ns) and got its tree (-0.200 ns), but its global routing did not remove overflow in
-  136 extra iterations and was stopped; a probe left 1,937 overflows, most at the bottoms of columns W and M (record
-  "Sign-off rebuild of both revisions", section "Revision B"). It has no routed or final database, no sign-off run,
-  no pin comparison and no hand-off views this session.
-- Revision A's hand-off views were written by `make views` from its final database (19 files: LEF, netlists, GDS,
-  SPEF per corner, Liberty and SDC per corner and mode, one corner to a session); no top level has read them.
-- Six mutants of sign-off's draw survive the bench, and none has its better test yet: `u_power.spec_peak_bin[3]`
-  stuck at 1 in the peak search's reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0
-  (tps_finder.sv:175), `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the
-  band arbiter's finder grant (tps_band_arbiter.sv:34), and in control logic the FFT's `GEN_RUN` case match stuck at
-  1 (tps_fft.sv:104) and the Gardner loop's `preloading` stuck at 0 (tps_gardner.sv:81) (`mutants/mutants.csv` of the
-  third sign-off run). The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 33 to 39 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the placement
-  (about 28 minutes at four threads) take most of it.
+- Setup (`tpscan_a:slack`): -0.185 ns on 7 endpoints of the power unit's squares at the slow corner. The repair
+  stage had them at +0.097 ns; the ECO's hold buffers and the reroute of the 163 nets around them cost 0.47 ns, and
+  the ECO's repair did not win it back (record "Closure rebuild of both revisions", section "Revision A: ECO stage").
+- Electrical (`tpscan_a:electrical`): SRAM inputs driven from buffers 300 to 600 um from the pin, round the
+  memories below; the scan enable tree, which the repair stage holds constant by case analysis and so never repairs;
+  fanout over 8 left by the timing repairs; SRAM outputs over 64 fF. The repair stage's second `repair_design`
+  changed nothing (same record, section "Revision A: port buffers and the three-corner repair").
+- SRAM clock leads (`sram_clock_lead_a`, `make clock-report` fails): capture memories 2 and 3 at 0.925 and 0.908 ns,
+  just above 0.9 ns. The ECO re-tapped four memories whose leads had been 0.48 to 1.18 ns.
+- Revision B is not closed: setup, hold, electrical, clock skew and SRAM clock leads all miss (figures above, rows
+  `tpscan_b:*` in `signoff/pending`). Its repair stage stopped with setup violations it could not repair; the worst
+  paths run through `buf_1` and `inv_1` stages of 1 to 2 ns on long wires, the electrical repair's buffers being too
+  weak for the routes (record "Closure rebuild of both revisions", section "Revision B: routing, repair and final").
+  Its ECO stage was not run.
+- Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
+  reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0 (tps_finder.sv:175),
+  `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the band arbiter's finder
+  grant (tps_band_arbiter.sv:34), the FFT's `GEN_RUN` case match stuck at 1 (tps_fft.sv:104) and the Gardner loop's
+  `preloading` stuck at 0 (tps_gardner.sv:81). Reading each against the specification gives an input order that the
+  sequencer never produces, so none can change an output: the peak bin is rewritten before it is read, the finder's
+  divisor stays below 2^13, the demodulator's wake clears the MER flag, the stitch and the finder never request
+  together, a `spec_start` never comes in mid-run, and `preloading` and `streaming` are never set together. Probes of
+  each condition in a scratch copy of the RTL never fired in the twelve runs, and a Yosys induction on a scratch copy
+  of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
+  decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
+  reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
+- The CI run took 33 to 39 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the placement
+  (about 28 to 36 minutes at four threads) take most of it.
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
-  and CORDIC registers behind them (75 in the third sign-off run) never changed in the check's random cycles, so that check did not compare them
+  and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
   in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
-- Placement's legalisation still moves cells by up to 217 um on revision A and 209 um on revision B; the cause was
-  not found. The second setup repair after it keeps the placed timing met.
-- The power unit's squares are the worst paths on global routes (-4.392 ns before that stage's repair), where
-  their nets go round the macro columns; the repair on global routes mends them.
+- Placement's legalisation still moves cells by up to 217 um on revision A and 208 um on revision B's global route
+  repair; the cause was not found.
+- The power unit's squares are the worst paths on global routes, where their nets go round the macro columns.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
   tested (design review R2-1). Refinement works only below 9,000 kBd.
 - At +4% symbol-rate error and roll-off 0.2 the model reads within 1.5 dB of the 0% figure in only 9 of 24 halves
@@ -115,13 +124,13 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | command | what it does |
 |---|---|
 | `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `repair` (timing repair on the routed database) is used when `FINAL_FROM=repair` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the `eco` stage's database unless `FINAL_FROM` names another |
 | `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/` |
 | `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists and GDS |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | revision A to GDS, the whole `signoff` run, and the scan flush, clock report and four-state simulation |
+| `make signoff` | both revisions to GDS, the whole `signoff` run of each, their scan flush, clock report and four-state simulation, and the pin comparison |
 
 `build/` may be a link to a folder elsewhere; everything rebuilds from the committed files.
 
