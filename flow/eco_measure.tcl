@@ -220,3 +220,6 @@ dict for {name slew} $slow_drivers {
 close $edits
 close $report
 
+# ELECTRICAL CHECKS BEFORE THE ECO
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.txt
+
