@@ -22,7 +22,8 @@ proc stitch_scan_chains {chain_file} {
 # one site a side filled 66.9% of the free area, above the density target. The placer then spread the cells evenly
 # over the whole core and the tree stage's global route did not converge. Without padding the cells fill 53.3%, close
 # to revision A's 55.3%; the routability mode then widens cells where the estimate crowds. On probes from this
-# floorplan, this setting gave the shortest wire of the three tried (record "Revision B placement").
+# floorplan, this setting gave the shortest wire of the three tried (record "Closure rebuild of both revisions",
+# section "Revision B placement").
 set place_padding 0
 set place_density 0.62
 set place_routability_driven 1
