@@ -274,8 +274,11 @@ Revision B, first run:
 Revision B's clocks check reads 1,386 ps of slew at the typical corner on 13 register clock pins (worst
 ``u_fft.stream_3[0]``) and port skew over 0.5 ns at every corner, and its clock report (``make clock-report``,
 ``excerpts/clock_b_final.txt``) reads 2.96 ns of skew on ``clk_core`` at the slow corner (3.123 to 6.086 ns) and SRAM
-clock leads of 1.03 to 1.65 ns on seven memories. Some clock nets of revision B's tree are broken by the routes;
-which ones, and why, was not read this session.
+clock leads of 1.03 to 1.65 ns on seven memories. One cause was read after the run (a session on the final
+database with the typical corner and its extracted parasitics): ``clkbuf_6_36_0_clk_fft``, a ``buf_8`` of the FFT's
+tree at (1,767, 811) um, drives seven loads directly through 0.710 pF, and the farthest, ``u_fft.stream_3[0]`` at
+(1,574, 678) um, sees 1.382 ns of slew there. That is far more wire than the 330 um between them; how the router
+took that net, and which other nets of the tree are like it, was not read.
 
 Project checks on the final databases: the scan flush passes on both (``excerpts/scan_flush_a_final.txt``,
 ``excerpts/scan_flush_b_final.txt``); the pin comparison of the two final DEFs passes (163 pins, no difference);
