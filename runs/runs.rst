@@ -472,9 +472,9 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - whole signoff run on the final revision A
      - -0.185 (7 endpoints)
      - -0.655
-     - met at every corner
+     - +0.142 (slow), +0.062 (fast)
      - 
-     - DRC not ended at this commit; LVS, routing and antenna pass
+     - 0 (sign-off drc, 3 of 3 items); LVS passes
      - 
      - Closure rebuild of both revisions
    * - revision B, place 4

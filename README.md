@@ -12,16 +12,16 @@ revision B with the east edge moved west to 55%.
 ## Targets and results
 
 Figures come from the closure rebuild of both revisions with the flow of commit 1356a58 (record "Closure rebuild
-of both revisions" in `runs/`) and from the `signoff` run on its final revision A (`build/signoff/tpscan_a_r4`),
-which had not ended at this commit. Nothing below is signed off.
+of both revisions" in `runs/`) and from the whole `signoff` run on its final revision A (`build/signoff/tpscan_a_r4`,
+verdict SIGNOFF FAIL). Nothing below is signed off.
 
 | target | specification | measured, revision A | run |
 |---|---|---|---|
 | core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: -0.185 ns at the slow corner on 7 endpoints (the power unit's squares, after the ECO's reroute); met at the typical and fast corners and in shift. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, -0.377 after the ECO stage | stages of revision A; sign-off slack |
 | fabric clock, setup | 20 ns, 0.5 ns uncertainty | met; the 7 endpoints that miss are the power unit's, on `clk_core` | sign-off slack |
-| hold | 50 ps, every corner | met at every corner in both modes; 624 hold buffers in the repair stage and 156 more in the ECO | sign-off slack |
+| hold | 50 ps, every corner | sign-off: +0.142 ns slow, +0.106 ns typical, +0.062 ns fast, both modes; 624 hold buffers in the repair stage and 156 more in the ECO | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | sign-off: slew over on 39, 13 and 4 pins at the slow, typical and fast corners (worst FFT memory 1's `B_WEN`, 1.426 ns against 0.595 ns), capacitance over on 3 and 1 pins (listed in `signoff/pending`); every port now has a buffer | sign-off electrical |
-| clock slew | 150 ps at the typical corner | met (six clock buffers upsized by the ECO) | sign-off clocks |
+| clock slew | 150 ps at the typical corner | 146.9 ps worst (six clock buffers upsized by the ECO) | sign-off clocks |
 | port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc and constrained pass | sign-off |
 | SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.624 to 0.873 ns on ten SRAMs; capture memories 2 and 3 at 0.925 and 0.908 ns (listed) | `make clock-report` |
 | global routing | no overflow | no overflow after 13 extra iterations | global route stage |
@@ -33,8 +33,10 @@ which had not ended at this commit. Nothing below is signed off.
 | utilization, revision B | 55% | 55.0% on 3,875.8 x 1,640 um | outline script |
 | bench | every run passes | 12 of 12 runs (16 of 16 items) | sign-off bench |
 | coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 in the third sign-off run and in a `--only mutants` run of this session's bench; six survivors (listed below) | sign-off mutants |
-| sign-off | `SIGNOFF PASS` | not signed off. The fourth run had not ended at this commit: 23 checks passed (LVS, routing, antenna, IR drop, gate-level simulation and equivalence among them), clocks failed only on its stale pending row, electrical and slack failed (rows now in `signoff/pending`); mutants, RTL match and DRC were still running | `build/signoff/tpscan_a_r4` |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20; six survivors (listed below) | sign-off mutants |
+| power, IR drop | reported; within 3% a rail | 71.27 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | sign-off power, ir |
+| utilization of the final layout | reported | 51.1% with tree, repair and hold buffers | sign-off |
+| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 26 checks pass, DRC (3 of 3 items, 178 minutes), LVS, RTL match, routing, antenna, IR drop, gate-level simulation and equivalence among them; slack fails (setup, row added since), clocks failed only on its stale pending row (removed since), electrical is open | `build/signoff/tpscan_a_r4` |
 
 Revision B (same flow and netlist) was placed at +0.010 ns, got its tree at -0.007 ns, routed globally without
 overflow after 39 extra iterations, and was routed and repaired, but its repair ends at -1.299 ns setup and -0.297 ns
@@ -65,8 +67,8 @@ Closed:
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
-- CI (`.ci/run`) passed on clean clones of commits 2b1185f and 580e1e3 with an empty HOME: 7 of 7 steps each. It
-  was not run on this session's commits.
+- CI (`.ci/run`) passed on a clean clone of commit d8e687a with an empty HOME: 7 of 7 steps, in about 56 minutes
+  beside the two sign-off runs (earlier on 2b1185f and 580e1e3).
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -96,8 +98,8 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run took 33 to 39 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the placement
-  (about 28 to 36 minutes at four threads) take most of it.
+- The CI run takes 33 to 56 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the
+  placement (about 28 to 36 minutes at four threads) take most of it.
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
   and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
   in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
