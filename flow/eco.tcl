@@ -1,5 +1,5 @@
 # ECO EDITS
-# The commands that flow/eco_measure.tcl wrote are applied with no parasitics loaded, since a resize under loaded
+# The commands that flow/eco_measure.tcl wrote (SRAM clock taps, clock drivers, drive strength) are applied with no parasitics loaded, since a resize under loaded
 # parasitics stops with EST-0104. The edited nets are rerouted and the result saved as eco_edit; the make target
 # then extracts it and runs the repair (flow/repair.tcl) on it into the eco stage.
 set block_name $::env(BLOCK)
@@ -99,6 +99,75 @@ proc split {name} {
   $copy setPlacementStatus PLACED
   lappend moving $copy
   lappend touched_nets $input_net $output_net $copy_net
+}
+
+# A buffer of the given size takes every load of a net, beside the net's driver.
+proc drive {net_name master} {
+  global block moving touched_nets
+  set net [$block findNet $net_name]
+  set driver [output_iterm_of_net $net]
+  lassign [$driver getAvgXY] ok x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  new_buffer $net $master $loads $x $y eco_drive
+}
+
+# A buffer of the given size takes the named loads of a net, at their centre.
+proc unload {net_name master pins} {
+  global block
+  set net [$block findNet $net_name]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
+      [string range $pin [expr {$slash + 1}] end]]
+    if {[$iterm getNet] ne $net} {
+      error "eco: $pin is not on $net_name"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend loads $iterm
+  }
+  new_buffer $net $master $loads [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] eco_unload
+}
+
+proc output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$net getName] has no driving cell"
+}
+
+set new_buffers 0
+proc new_buffer {net master loads x y prefix} {
+  global block moving touched_nets new_buffers
+  set name ${prefix}_$new_buffers
+  incr new_buffers
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    error "eco: $name exists already"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block $name]
+  $new_net setSigType [$net getSigType]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $new_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend moving $inst
+  lappend touched_nets $net $new_net
 }
 
 read_kit_liberty

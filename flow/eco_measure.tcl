@@ -8,6 +8,12 @@
 # - Clock slew. Sign-off holds register clock pins to 150 ps at the typical corner, a limit that no Liberty or SDC
 #   value gives the tree builder; the same run read 176 ps on one pin. The driver of each clock net with a pin over
 #   clock_slew_target is made one size larger.
+# - Drive strength. The repair stage's repair_design and repair_timing judge the nets that they buffer without wire
+#   parasitics (EST-0027: a routed database has no estimate), so they leave weak drivers on long routed nets. The
+#   fourth sign-off run of revision A read slew up to 1.43 ns against 0.595 ns at SRAM inputs, capacitance over the
+#   limit at an SRAM output, and a setup miss of -0.185 ns through buf_1 and xnor2_1 stages of about 1 ns, each on
+#   100 to 190 fF. Here every net is judged on its extracted parasitics against targets tighter than the limits
+#   (eco_targets below), and its driver is made larger, or a buffer is put beside the driver or beside the loads.
 # This session writes the edits as commands into eco_edits.tcl, with the figures behind them in eco_edits.txt;
 # flow/eco.tcl applies them.
 set block_name $::env(BLOCK)
@@ -217,9 +223,219 @@ dict for {name slew} $slow_drivers {
     puts $report [format "%-40s %-16s %8s ns  buffered with sg13g2_buf_16" $name $master $slew]
   }
 }
-close $edits
-close $report
 
 # ELECTRICAL CHECKS BEFORE THE ECO
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.txt
 
+# DRIVE STRENGTH
+# Targets at every corner, below the limits that sign-off holds (Liberty's, and its default of 2.507 ns at the slow
+# corner): a quarter below them at SRAM pins, whose limits are 0.595 ns at the slow corner and 0.476 ns at the typical
+# one, 0.75 ns elsewhere, where the failing stages of revision A's fourth sign-off run had 0.83 to 1.44 ns, and four
+# fifths of each capacitance limit. Fanout keeps Liberty's limit of 8. The figures read here are in ps and fF.
+set_cmd_units -time ps -capacitance fF
+array set eco_targets {slew 750 sram_slew 450 capacitance 240 sram_capacitance 51 fanout 8 buffer sg13g2_buf_4}
+# The constraints take a limit for the whole design only, so the SRAM pins are read in a pass of their own.
+set sram_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend sram_names [$inst getName]
+  }
+}
+
+# Reads the violators of one check from report_check_types; a line it cannot read stops the stage.
+proc read_violators {check file {only_in {}}} {
+  report_check_types -$check -violators -no_line_splits > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*$} $line] || [regexp {^max (slew|capacitance|fanout)$} $line] || [regexp {^Pin\s+Limit} $line]
+        || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]*)\s*\(VIOLATED\)$} $line -> pin limit value slack]} {
+      error "eco: unread line in the $check report: $line"
+    }
+    if {$limit <= 0} {
+      error "eco: no limit in the $check report: $line"
+    }
+    if {[llength $only_in] && [string range $pin 0 [expr {[string last / $pin] - 1}]] ni $only_in} continue
+    set ratio [expr {double($value) / $limit}]
+    if {![dict exists $violators $pin] || $ratio > [dict get $violators $pin]} {
+      dict set violators $pin $ratio
+    }
+  }
+  return $violators
+}
+
+# A pin of the report as an instance terminal, or NULL for a port. The database escapes the brackets of bus
+# registers' names, which the report prints plain.
+proc db_iterm {pin_name} {
+  global block
+  set slash [string last / $pin_name]
+  if {$slash < 0} {
+    if {[$block findBTerm $pin_name] eq "NULL"} {
+      error "eco: $pin_name in a report is neither a pin nor a port"
+    }
+    return NULL
+  }
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin_name in the database"
+  }
+  return $iterm
+}
+
+# Nets of the clock trees are the clock section's; ports have their own buffers.
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# For each net: the worst ratio of a figure to its target, and its fanout.
+set drive_nets {}
+# Fanout first: a buffer that then takes the whole net takes the split-off buffer with it.
+set passes [list \
+  [list max_fanout {} {} {}] \
+  [list max_slew $eco_targets(sram_slew) {} $sram_names] \
+  [list max_capacitance {} $eco_targets(sram_capacitance) $sram_names] \
+  [list max_slew $eco_targets(slew) {} {}] \
+  [list max_capacitance {} $eco_targets(capacitance) {}]]
+set pass 0
+foreach entry $passes {
+  lassign $entry check slew_target capacitance_target only_in
+  if {$slew_target ne ""} {
+    set_max_transition $slew_target [current_design]
+  }
+  if {$capacitance_target ne ""} {
+    set_max_capacitance $capacitance_target [current_design]
+  }
+  incr pass
+  dict for {pin ratio} [read_violators $check $build/eco_drive_${pass}_$check.txt $only_in] {
+    set iterm [db_iterm $pin]
+    if {$iterm eq "NULL"} {
+      puts $report "drive: $pin is a port; its buffer stands between it and the logic"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_clock_net $net]} continue
+    set key [list $check [$net getName]]
+    if {![dict exists $drive_nets $key] || $ratio > [dict get $drive_nets $key]} {
+      dict set drive_nets $key $ratio
+    }
+  }
+}
+
+# The next sizes of a cell's family that exist in the kit, smallest first.
+proc larger_sizes {master_name} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> family size]} {
+    return {}
+  }
+  set sizes {}
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+      lappend sizes [list $candidate ${family}_$candidate]
+    }
+  }
+  return [list $size $sizes]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set resized {}
+set driven {}
+set counts [dict create resize 0 drive 0 unload 0 short 0]
+puts $report "\ndrive strength: nets over the targets (ratio of the worst figure to its target) and their edits"
+foreach key [lsort -index 1 [dict keys $drive_nets]] {
+  lassign $key check net_name
+  set ratio [dict get $drive_nets $key]
+  set net [$block findNet $net_name]
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    puts $report [format "%-14s %-48s %6.2f  port-driven, left" $check $net_name $ratio]
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$check eq "max_fanout"} {
+    # The farther half of the loads moves to a buffer at their centre.
+    lassign [$driver getAvgXY] ok x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [distance_um $iterm $x $y] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set pins {}
+    foreach entry $far {
+      lappend pins [lindex $entry 1]
+    }
+    puts $edits [list unload $net_name $eco_targets(buffer) $pins]
+    puts $report [format "%-14s %-48s %6.2f  %d of %d loads to a buffer" $check $net_name $ratio [llength $pins] \
+      [llength $loads]]
+    dict incr counts unload
+    continue
+  }
+  if {[dict exists $driven $net_name]} continue
+  lassign [larger_sizes $master] size sizes
+  set chosen ""
+  foreach entry $sizes {
+    lassign $entry candidate candidate_master
+    if {$candidate >= $size * $ratio * 1.25} {
+      set chosen $candidate_master
+      break
+    }
+  }
+  set is_buffer [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+  if {$chosen eq "" && $is_buffer && [llength $sizes]} {
+    # Short even at the largest size: that size, and the figure is read again by the sign-off.
+    set chosen [lindex $sizes end 1]
+    dict incr counts short
+  }
+  if {[dict exists $resized [$inst getName]]} continue
+  if {$chosen ne ""} {
+    puts $edits [list resize [$inst getName] $chosen]
+    puts $report [format "%-14s %-48s %6.2f  %s to %s" $check $net_name $ratio $master $chosen]
+    dict set resized [$inst getName] $chosen
+    dict incr counts resize
+  } elseif {$is_buffer} {
+    puts $report [format "%-14s %-48s %6.2f  %s is the largest, left" $check $net_name $ratio $master]
+    dict incr counts short
+  } else {
+    # A logic cell, a register or an SRAM output: a buffer beside it takes the net.
+    set buffer_master $eco_targets(buffer)
+    if {$ratio > 2.0} {
+      set buffer_master sg13g2_buf_8
+    }
+    puts $edits [list drive $net_name $buffer_master]
+    puts $report [format "%-14s %-48s %6.2f  %s buffered with %s" $check $net_name $ratio $master $buffer_master]
+    dict set driven $net_name 1
+    dict incr counts drive
+  }
+}
+puts $report "drive strength: [dict get $counts resize] drivers resized, [dict get $counts drive] buffered at the\
+  driver, [dict get $counts unload] nets split by fanout, [dict get $counts short] short at the largest size"
+close $edits
+close $report
