@@ -8,8 +8,10 @@ gds = "build/tpscan_b/final.gds"
 
 # Revision B keeps revision A's logic and pins: its final layout is compared with revision A's final layout, and
 # its netlist is revision A's synthesis (the equivalence check proves the final netlist against it).
+# The start is revision A's database: its DEF, read with the flow platform's technology LEF, names a via rule
+# (viaTop1Array) that only the kit's technology LEF has, and the reader stopped in revision B's second run.
 [frozen]
-start = "build/tpscan_a/final.def"
+start = "build/tpscan_a/final.odb"
 keep = ["logic", "pins"]
 
 [[macro]]
