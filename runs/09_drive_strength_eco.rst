@@ -113,3 +113,22 @@ shorter wires those nets got faster: capture memory 2's clock pin arrives 0.276 
 and its registers 0.077 ns earlier, so its lead grew from 0.743 to 0.942 ns. The measurement chooses each tap as if
 the other edits left the tree's delays alone; a second measurement after the taps move, or a choice that counts the
 loads it takes off a shared net, would see it. Neither is written yet.
+
+Revision B: second sign-off run and the frozen check
+----------------------------------------------------
+
+With its ECO unfinished, revision B's final database is still the one of the closure rebuild (repair stage of the
+flow of commit 1356a58). Its first sign-off run had not ended when the session that started it ended, so the whole
+run was made again on the same database (``build/signoff/tpscan_b_r2``, flow and configuration of commit a648ffe).
+Slack, electrical and clocks read as in the first run: setup -1.126 ns on 86 endpoints, hold -0.264, -0.280 and
+-0.252 ns at the slow, typical and fast corners, slew over on 156, 54 and 24 pins, capacitance over on 57, 21 and 11
+pins, clock slew 1,385.7 ps at the typical corner on 13 pins, and port skew 1.042, 0.772 and 0.598 ns on
+``clk_core``.
+
+Its frozen check, which compares revision B with revision A's final layout, ended in an error, as in the first run:
+read with the platform's technology LEF, revision A's DEF names a generated via rule (``viaTop1Array``) that only the
+kit's technology LEF has, and the DEF reader stopped (``ODB-0421``). In the first run the reader had also refused
+the channel blockages (``DEFPARS-6543``), which the final stage now writes with their density limit alone. Revision
+B's configuration now names revision A's final database as the start (commit 93012bd), and the frozen check alone
+(``signoff run signoff/tpscan_b.toml --only frozen``, ``build/signoff/tpscan_b_frozen``) then passed, 2 of 2 items
+(logic and pins) in 316 s, against revision A's final database of the sixth run.

@@ -537,3 +537,43 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - run not ended at this commit
      - 
      - Closure rebuild of both revisions
+   * - revision A, ECO 2
+     - a648ffe
+     - ECO stage with drive-strength edits (1,382 edits), repair on the edited layout
+     - +0.275
+     - 0.000
+     - +0.012
+     - 
+     - 0 (router), 0 antenna nets
+     - 
+     - Drive-strength ECO on both revisions
+   * - revision A, sign-off 5
+     - a648ffe
+     - whole signoff run on the final revision A, stopped after 13 minutes (netlist unreadable: a buffer and its net of one name)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Drive-strength ECO on both revisions
+   * - revision B, ECO 1
+     - a648ffe
+     - ECO stage run by hand on the repair database of commit 1356a58 (2,899 edits); incremental global route not ended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Drive-strength ECO on both revisions
+   * - revision B, sign-off 2
+     - a648ffe
+     - whole signoff run on the same final revision B as sign-off 1 (repair stage of commit 1356a58)
+     - -1.126 (86 endpoints)
+     - 
+     - -0.264 (slow), -0.252 (fast)
+     - 
+     - see record
+     - 
+     - Drive-strength ECO on both revisions
