@@ -89,9 +89,11 @@ revision B's repair database of the flow of commit 1356a58. The measurement wrot
    drive strength: 1895 drivers resized, 958 buffered at the driver, 21 nets split by fanout, 201 short at the largest size
 
 Legalisation moved 2,892 cells (up to 129 um), and the edit session took the wires of 6,720 nets out. Its incremental
-global route (one thread) logged three ``GRT-0273 Disabled NDR (to reduce congestion)`` warnings on clock nets and
-had not ended after more than 100 minutes; revision B's first global route had needed 39 extra iterations to
-resolve its overflow (record "Closure rebuild of both revisions", section "Revision B: routing, repair and final").
+global route ran on one thread, logged five ``GRT-0273 Disabled NDR (to reduce congestion)`` warnings on clock nets
+and had not ended when it was stopped after 3 h 11 min (3 h 10 min of processor time); revision B's first global
+route had needed 39 extra iterations to resolve its overflow (record "Closure rebuild of both revisions", section "Revision B: routing, repair and final").
+Revision B therefore has no ECO database; an ECO of this size on its congested routes needs another way in, such as
+judging drive strength on the global routes before detailed routing, so that the router routes the final cells once.
 
 Revision A: SRAM clock leads after the ECO
 ------------------------------------------
@@ -132,3 +134,18 @@ the channel blockages (``DEFPARS-6543``), which the final stage now writes with 
 B's configuration now names revision A's final database as the start (commit 93012bd), and the frozen check alone
 (``signoff run signoff/tpscan_b.toml --only frozen``, ``build/signoff/tpscan_b_frozen``) then passed, 2 of 2 items
 (logic and pins) in 316 s, against revision A's final database of the sixth run.
+
+Revision B's second run was ended by the machine's out-of-memory killer after 3,062 s (``Out of memory: Killed
+process 7660 (python3)``, 9.5 GB), while revision A's sixth run and its own DRC decks ran beside it; its DRC decks,
+left without their parent, were then stopped by hand. Items that had ended: lock, design, size, structure,
+placement, grid, bench, antenna, crossings, equiv, coverage, parasitics, corners, exceptions, constrained, sdc,
+power and LVS (12 of 12) passed; frozen ended in the error above; slack, electrical and clocks were open as listed.
+DRC, routing, macros, IR drop, gate-level simulation and mutants did not end, so revision B's DRC is still not
+known. Two whole runs side by side need more than this machine's 47 GB.
+
+Revision A: scan flush and views
+--------------------------------
+
+On the final revision A of the sixth run, ``make scan-flush`` passed (eight chains of 302 and 1,731 or 1,732
+registers, 2,756 shift cycles; ``runs/excerpts/scan_flush_a_final.txt``), and ``make views`` wrote its 19 files,
+one corner to a session. The scan flush on the final of the fifth run had stopped in Verilator on the shared names.
