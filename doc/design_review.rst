@@ -112,10 +112,11 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        buffers cover only the remaining 0.1 ns on data and mask.
      - flow runs after clock tree synthesis: hold at both corners, hold buffers in the channels, read margin at the
        slow corner
-     - layout. The tree stage hangs each SRAM's clock ahead of its registers. On the final revision A of commit
-       9d4d6c5 the repair stage added 592 hold buffers, sign-off's hold passes at every corner (+0.018 ns slow,
-       +0.029 ns fast), and the clock report reads leads of 0.509 to 0.788 ns on nine SRAMs and 1.07 to 1.14 ns on
-       three, outside 0.5 to 0.9 ns (listed).
+     - layout. The tree stage hangs each SRAM's clock ahead of its registers and the ECO stage moves hangs whose
+       routed lead is outside 0.5 to 0.9 ns. On the final revision A of commit 93012bd (repair stage 624 hold
+       buffers, ECO 278), sign-off's hold passes at every corner (+0.029 ns slow, +0.041 ns fast, sixth run), and
+       the clock report reads leads of 0.602 to 0.900 ns on ten SRAMs and 0.942 and 0.934 ns on capture memories 2
+       and 3 (listed; cause in the record "Drive-strength ECO on both revisions").
    * - DR12
      - Each equalizer tap needs four real multipliers at one sample a cycle (about 8,600 cells at 4 taps) and the
        power unit four squarers, so the planned 34,000 cells are about 40,000.
@@ -133,7 +134,7 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        utilization, and the final layout's figure is reported beside it.
      - project utilization script on both revisions
      - layout. Both outlines are sized on the netlist, 49.0% and 55.0% (outline script); revision A's final layout
-       reads 51.0% in the third sign-off run (cell area 1.920 mm2 and macros 1.604 mm2 on a 6.914 mm2 core).
+       reads 51.3% in the sixth sign-off run (cell area 1.941 mm2 and macros 1.604 mm2 on a 6.914 mm2 core).
        Revision B's final layout reads 57% in its repair stage's report (``report_design_area``), after 1,758
        hold buffers in that stage (revision A: 624).
    * - DR14

@@ -149,3 +149,21 @@ Revision A: scan flush and views
 On the final revision A of the sixth run, ``make scan-flush`` passed (eight chains of 302 and 1,731 or 1,732
 registers, 2,756 shift cycles; ``runs/excerpts/scan_flush_a_final.txt``), and ``make views`` wrote its 19 files,
 one corner to a session. The scan flush on the final of the fifth run had stopped in Verilator on the shared names.
+
+Revision A: sixth sign-off run
+------------------------------
+
+``signoff run signoff/tpscan_a.toml --record`` on the final revision A of commit 93012bd
+(``build/signoff/tpscan_a_r6``, six cores) ended ``SIGNOFF FAIL tpscan_a (not signed off): 26 passed; failed: drc,
+slack, electrical``. Its figures: setup +0.296 ns at the slow corner (+5.952 ns in shift), hold +0.029, +0.061 and
++0.041 ns at the slow, typical and fast corners, clock slew 143.4 ps at the typical corner, port skew 0.268 ns,
+71.38 mW, IR drop 0.08% (0.99 mV), 51.3% of the core with 124,965 placed cells, 6.55 m of wire and no router
+violation. LVS, the RTL match, equivalence, structure, crossings, routing, antenna, IR drop, gate-level simulation,
+clocks, sdc, constrained, exceptions and mutants (86.7% and 90.0%) passed.
+
+- slack and electrical failed only on their pending rows: ``nothing fails under the pending row tpscan_a:slack:
+  remove the row``, and the same for ``tpscan_a:electrical``. Both rows are removed.
+- drc: ``klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra0.log``;
+  the other two of its three items passed. The same deck took 159 minutes on the fourth run's database. Revision B's
+  second run shared the machine for the deck's first 40 minutes. The configuration now multiplies the time-outs by 5
+  (``patience = 5``); DRC of this layout is not known.

@@ -577,3 +577,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - see record
      - 
      - Drive-strength ECO on both revisions
+   * - revision A, sign-off 6
+     - 93012bd
+     - whole signoff run on the final revision A of the drive-strength ECO
+     - +0.296
+     - 
+     - +0.029 (slow), +0.041 (fast)
+     - 
+     - deck extra0 not ended in 180 minutes; other decks pass
+     - 51.3% layout
+     - Drive-strength ECO on both revisions

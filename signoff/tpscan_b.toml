@@ -1,5 +1,8 @@
 include = "signoff/tpscan_b.limits.toml"
 design = "design.json"
+# The DRC deck that checks the most rules took 159 minutes on revision A's fourth run and did not end within the
+# default time-outs (patience 3, 180 minutes) on its sixth: every tool's time-out is multiplied by 5.
+patience = 5
 
 [files]
 synth = "build/tpscan_b/synth.v"

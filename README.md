@@ -11,19 +11,20 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-Figures come from the closure rebuild of both revisions with the flow of commit 1356a58 (record "Closure rebuild
-of both revisions" in `runs/`) and from the whole `signoff` run on its final revision A (`build/signoff/tpscan_a_r4`,
-verdict SIGNOFF FAIL). Nothing below is signed off.
+Revision A's figures come from its closure rebuild with the flow of commit 1356a58 up to the repair stage (record
+"Closure rebuild of both revisions" in `runs/`), its ECO and final stages with the flow of commit 93012bd (record
+"Drive-strength ECO on both revisions"), and the whole `signoff` run on that final database
+(`build/signoff/tpscan_a_r6`, verdict SIGNOFF FAIL). Nothing below is signed off.
 
 | target | specification | measured, revision A | run |
 |---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: -0.185 ns at the slow corner on 7 endpoints (the power unit's squares, after the ECO's reroute); met at the typical and fast corners and in shift. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, -0.377 after the ECO stage | stages of revision A; sign-off slack |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met; the 7 endpoints that miss are the power unit's, on `clk_core` | sign-off slack |
-| hold | 50 ps, every corner | sign-off: +0.142 ns slow, +0.106 ns typical, +0.062 ns fast, both modes; 624 hold buffers in the repair stage and 156 more in the ECO | sign-off slack |
-| slew and capacitance | Liberty and SDC limits | sign-off: slew over on 39, 13 and 4 pins at the slow, typical and fast corners (worst FFT memory 1's `B_WEN`, 1.426 ns against 0.595 ns), capacitance over on 3 and 1 pins (listed in `signoff/pending`); every port now has a buffer | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 146.9 ps worst (six clock buffers upsized by the ECO) | sign-off clocks |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc and constrained pass | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.624 to 0.873 ns on ten SRAMs; capture memories 2 and 3 at 0.925 and 0.908 ns (listed) | `make clock-report` |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage | stages of revision A; sign-off slack |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | sign-off slack |
+| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.041 ns fast, both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off slack |
+| slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical |
+| clock slew | 150 ps at the typical corner | 143.4 ps worst (six clock buffers upsized by the ECO) | sign-off clocks |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.900 ns on ten SRAMs; capture memories 2 and 3 at 0.942 and 0.934 ns (listed, cause in the record) | `make clock-report` |
 | global routing | no overflow | no overflow after 13 extra iterations | global route stage |
 | detailed routing | no violations | sign-off routing and antenna pass | sign-off |
 | spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
@@ -33,18 +34,21 @@ verdict SIGNOFF FAIL). Nothing below is signed off.
 | utilization, revision B | 55% | 55.0% on 3,875.8 x 1,640 um | outline script |
 | bench | every run passes | 12 of 12 runs (16 of 16 items) | sign-off bench |
 | coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20; six survivors (listed below) | sign-off mutants |
-| power, IR drop | reported; within 3% a rail | 71.27 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | sign-off power, ir |
-| utilization of the final layout | reported | 51.1% with tree, repair and hold buffers | sign-off |
-| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 26 checks pass, DRC (3 of 3 items, 178 minutes), LVS, RTL match, routing, antenna, IR drop, gate-level simulation and equivalence among them; slack fails (setup, row added since), clocks failed only on its stale pending row (removed since), electrical is open | `build/signoff/tpscan_a_r4` |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | sign-off mutants |
+| power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | sign-off power, ir |
+| utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | sign-off |
+| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 26 checks pass, LVS, RTL match, equivalence, routing, antenna, IR drop, gate-level simulation, clocks and mutants among them. DRC ended in an error: one of its three decks (extra0) had not finished after 180 minutes (159 minutes on the fourth run's database; revision B's run shared the machine for its first 40 minutes); its other two passed. Slack and electrical failed only on their pending rows, which nothing fails under any more (removed since) | `build/signoff/tpscan_a_r6` |
 
 Revision B (same flow and netlist) was placed at +0.010 ns, got its tree at -0.007 ns, routed globally without
 overflow after 39 extra iterations, and was routed and repaired, but its repair ends at -1.299 ns setup and -0.297 ns
-hold in the flow. Its final database comes from the repair stage (no ECO). Its first sign-off run
-(`build/signoff/tpscan_b_r1`) reads setup -1.126 ns on 86 endpoints and hold -0.264 ns, slew over on 156 pins at
-the slow corner, and its clock report reads 2.96 ns of skew on `clk_core` at the slow corner and seven SRAM clock
-leads of 1.03 to 1.65 ns. Hand-off views were written for both revisions (`make views`, 19 files each, one corner to
-a session); no top level has read them.
+hold in the flow. Its final database still comes from the repair stage: its ECO stage (2,899 edits) did not get
+through its incremental global route in 3 h 11 min. Its sign-off runs (`build/signoff/tpscan_b_r1` and `_r2`, the
+same database) read setup -1.126 ns on 86 endpoints and hold -0.264 ns, slew over on 156 pins at the slow corner and
+clock slew of 1,386 ps; LVS passes, the frozen check passes against revision A's final database, and neither run got
+through DRC (the first ended with its session, the second was killed for memory). Its clock report reads 2.96 ns of
+skew on `clk_core` at the slow corner and seven SRAM clock leads of 1.03 to 1.65 ns. Hand-off views were written for
+both revisions (`make views`, 19 files each, one corner to a session; revision A's from the final of the sixth run);
+no top level has read them.
 
 ## Status
 
@@ -62,8 +66,12 @@ Closed:
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
   floorplan, power grid, scan stitching (eight chains), placement with port buffers, the clock tree with the SRAM
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
-  antenna rounds, the ECO stage (SRAM clock taps and clock drivers), fill, the final database and GDS, for both
-  revisions.
+  antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
+  nets), fill, the final database and GDS, for both revisions.
+- Revision A's slack (setup and hold at three corners in both modes), electrical (slew, capacitance, fanout, port
+  buffers) and clocks checks pass at sign-off (`build/signoff/tpscan_a_r6`), with routing, LVS, the RTL
+  match and equivalence, IR drop and gate-level simulation among the other passing checks (figures above); its DRC
+  deck extra0 did not end within the run's time-out (listed under Open).
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
@@ -72,20 +80,20 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Setup (`tpscan_a:slack`): -0.185 ns on 7 endpoints of the power unit's squares at the slow corner. The repair
-  stage had them at +0.097 ns; the ECO's hold buffers and the reroute of the 163 nets around them cost 0.47 ns, and
-  the ECO's repair did not win it back (record "Closure rebuild of both revisions", section "Revision A: ECO stage").
-- Electrical (`tpscan_a:electrical`): SRAM inputs driven from buffers 300 to 600 um from the pin, round the
-  memories below; the scan enable tree, which the repair stage holds constant by case analysis and so never repairs;
-  fanout over 8 left by the timing repairs; SRAM outputs over 64 fF. The repair stage's second `repair_design`
-  changed nothing (same record, section "Revision A: port buffers and the three-corner repair").
-- SRAM clock leads (`sram_clock_lead_a`, `make clock-report` fails): capture memories 2 and 3 at 0.925 and 0.908 ns,
-  just above 0.9 ns. The ECO re-tapped four memories whose leads had been 0.48 to 1.18 ns.
-- Revision B is not closed: setup, hold, electrical, clock skew and SRAM clock leads all miss (figures above, rows
-  `tpscan_b:*` in `signoff/pending`). Its repair stage stopped with setup violations it could not repair; the worst
-  paths run through `buf_1` and `inv_1` stages of 1 to 2 ns on long wires, the electrical repair's buffers being too
-  weak for the routes (record "Closure rebuild of both revisions", section "Revision B: routing, repair and final").
-  Its ECO stage was not run.
+- SRAM clock leads (`sram_clock_lead_a`, `make clock-report` fails): capture memories 2 and 3 at 0.942 and 0.934 ns,
+  above 0.9 ns. The ECO chooses each memory's tap as if the other edits left the tree alone; it moved three capture
+  memories off tree nets shared with capture memory 2, those nets got faster, and its lead grew from 0.743 to 0.942
+  ns (record "Drive-strength ECO on both revisions", section "Revision A: SRAM clock leads after the ECO").
+- DRC of the final revision A: the sixth run's deck extra0 had not finished after 180 minutes (the run's
+  patience), so DRC is not known for the ECO's layout; the fourth run's DRC (3 of 3 decks) passed on the layout
+  before the drive-strength ECO. The configuration now gives the decks more time (`patience`).
+- Revision B is not closed: setup, hold, electrical, clock slew, port skew and SRAM clock leads all miss (figures
+  above, rows `tpscan_b:*` in `signoff/pending`), and its DRC is not known. Its repair stage stopped with setup
+  violations it could not repair, through `buf_1` and `inv_1` stages of 1 to 2 ns on long wires. The drive-strength
+  ECO that closed revision A's slack and electrical checks wrote 2,899 edits for revision B, but the incremental
+  global route of the 6,720 nets they touch had not ended after 3 h 11 min on its congested routes (record
+  "Drive-strength ECO on both revisions", section "Revision B: ECO stage"); judging drive strength on the global
+  routes, before detailed routing, is the next way in.
 - Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
   reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0 (tps_finder.sv:175),
   `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the band arbiter's finder
@@ -98,8 +106,10 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 33 to 56 minutes on this machine, against the 20 minutes aimed at; mutants (200 s) and the
-  placement (about 28 to 36 minutes at four threads) take most of it.
+- The CI run takes 33 to 56 minutes on this machine (46 minutes at the last landing, commit a254a3d), against the
+  20 minutes aimed at; mutants (200 s) and the placement (about 28 to 36 minutes at four threads) take most of it.
+- Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
+  killed by the out-of-memory killer beside revision A's sixth.
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
   and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
   in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
