@@ -70,7 +70,7 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the ``clk_fab`` flops and chains 1 to 7 the
 ``clk_core`` flops. ``scan_en`` is the shift enable and ``test_mode`` is held high for the whole test. The chain order
-and lengths are part of the pin list of each revision. Revision B keeps revision A's order.
+and lengths are part of the pin list of each revision. Revision B keeps revision A's order and lengths.
 
 Power
 -----

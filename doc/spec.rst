@@ -766,8 +766,9 @@ chain i, which ends at ``scan_out[i]``, and ``scan_en`` is the shift enable. The
 with the outputs tied low until stitching.
 
 The chains are stitched once, by location after revision A's global placement. The stitched netlist is the frozen
-netlist. Revision B re-places it with the chain order fixed and repairs only the longer shift links, so its logic
-stays equal to revision A's.
+netlist. Revision B places it with the chain order fixed: its scan data inputs are joined in revision A's order
+before its global placement, so that the placer keeps each flop near its neighbours in the chain, and its scan
+enables after it. Its logic stays equal to revision A's.
 
 Pins
 ----

@@ -10,11 +10,23 @@ set target_utilization $revision_b_utilization
 
 # SCAN
 # The chains are revision A's, in revision A's order (flow/lib/scan_order.tcl), so that the stitched netlist is
-# the same; only the placement of the flops, and so the shift wiring, differs.
+# the same. Stitched only after global placement, as in revision A, they ran 2.53 m from flop to flop against
+# revision A's 0.39 m, since nothing held revision A's neighbours together (run record "Revision B with its chains
+# placed"). The scan data inputs are therefore joined right after the flops are replaced, before the power grid and
+# placement, and the placement stage then joins the scan enables and checks the order.
 set scan_chain_order build/tpscan_a/chains.txt
+# Scripts that read a saved database source this file without the flow library, and some source it twice.
+if {[info commands replace_scan_flops] ne "" && [info commands replace_scan_flops_only] eq ""} {
+  rename replace_scan_flops replace_scan_flops_only
+}
+proc replace_scan_flops {} {
+  global scan_chain_order build
+  replace_scan_flops_only
+  stitch_scan_data_in_order $scan_chain_order $build/chains.txt
+}
 proc stitch_scan_chains {chain_file} {
-  global scan_chain_order
-  stitch_scan_chains_in_order $scan_chain_order $chain_file
+  connect_scan_enables
+  check_scan_order $chain_file
 }
 
 # PLACEMENT
