@@ -84,9 +84,12 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - revision B sign-off with a frozen table and equivalence to revision A; scan shift simulation on both
      - layout. The chains are stitched once in revision A's placement, and the scan shift simulation passes on
        revision A's final netlist (eight chains of 302 and 1,731 to 1,732 flops; flow of commit 9d4d6c5, run
-       record "Sign-off rebuild of both revisions"). Revision B's placement stitches its flops in revision A's
-       recorded order. Revision B was routed with the flow of commit 1356a58; its scan shift simulation
-       passes on its final netlist (the same eight chains of 302 and 1,731 to 1,732 flops, ``make scan-flush``).
+       record "Sign-off rebuild of both revisions"). Revision B joins its flops' scan data in revision A's
+       recorded order before its global placement, so that the placer keeps chain neighbours together (flow
+       of commit e69e5d7, run record "Revision B with its chains placed"; before that change its scan data
+       wire was 2.53 m against revision A's 0.39 m). Revision B's last final netlist, from the flow of
+       commit 1356a58, passes the scan shift simulation (the same eight chains of 302 and 1,731 to 1,732
+       flops, ``make scan-flush``); the rebuild with commit e69e5d7 has not reached a final netlist yet.
    * - DR9
      - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
        on the held data register the data is zero or metastable.

@@ -22,8 +22,10 @@ FLOORPLAN_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/floorpl
   flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
 PLACE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/place.tcl flow/report.tcl flow/image.tcl flow/$(BLOCK)/setup.tcl
 CTS_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/cts.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl
+# A block may add a session of its own to the global-route stage (revision B: flow/tpscan_b/grt_chains.tcl).
+GRT_CHAINS := $(wildcard flow/$(BLOCK)/grt_chains.tcl)
 GRT_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/grt.tcl flow/parasitics.tcl flow/$(BLOCK)/setup.tcl \
-  flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl
+  flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(GRT_CHAINS)
 ROUTE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/route.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl
 REPAIR_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/repair.tcl \
   flow/parasitics.tcl flow/extract.tcl \
@@ -88,6 +90,7 @@ cts: place
 grt: cts
 	$(call run_stage,grt,$(FLOW_BUILD)/grt.odb,$(FLOW_BUILD)/cts.key,$(GRT_INPUTS),\
 	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) flow/grt.tcl,grt) && \
+	  $(if $(GRT_CHAINS),$(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) $(OPENROAD_RUN) $(GRT_CHAINS),grt_chains) &&) \
 	  grep '^grt ' $(FLOW_BUILD)/grt_func_timing.txt)
 
 route: grt

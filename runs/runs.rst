@@ -587,3 +587,73 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - deck extra0 not ended in 180 minutes; other decks pass
      - 51.3% layout
      - Drive-strength ECO on both revisions
+   * - revision B, place 5 (scan data joined before placement)
+     - e69e5d7
+     - placement (no padding, density 0.62, routability mode)
+     - +0.077
+     - 0.000
+     - -0.290
+     - 
+     - 
+     - 4.95 m HPWL, 0.57 m scan data wire
+     - Revision B with its chains placed
+   * - revision B, probe p0 on place 5
+     - e69e5d7 (copy, routability mode off)
+     - placement
+     - +0.036
+     - 0.000
+     - -0.293
+     - 
+     - 
+     - 4.94 m HPWL, 0.59 m scan data wire
+     - Revision B with its chains placed
+   * - revision B, tree 5
+     - e69e5d7
+     - clock tree, setup and hold repair
+     - +0.057
+     - 0.000
+     - +0.050
+     - 
+     - 
+     - 
+     - Revision B with its chains placed
+   * - revision B, global route 3, 15 extra iterations
+     - e69e5d7
+     - global routing, repair, antennas, fill
+     - -1.103
+     - -6.007
+     - -0.531
+     - 0
+     - 
+     - 8.20 m wire
+     - Revision B with its chains placed
+   * - revision B, global route 3, rebuffer chains removed (attempts 1 and 2)
+     - uncommitted
+     - attempt 1 stopped in remove_buffers (signal 11); attempt 2 repaired with buffering
+     - -1.272
+     - -2.826
+     - -0.422
+     - 0
+     - 
+     - 
+     - Revision B with its chains placed
+   * - revision B, global route 3, chained rebuffers removed (attempt 3)
+     - this record's commit
+     - global routing, repair, rebuffer chains out, repair without buffering, antennas, fill
+     - -0.437
+     - -3.309
+     - -0.678
+     - 0
+     - 
+     - 
+     - Revision B with its chains placed
+   * - revision A, sign-off 7
+     - 93012bd (stage keys unchanged since)
+     - whole signoff run on the final revision A of the drive-strength ECO: SIGNOFF PASS
+     - +0.296
+     - 
+     - +0.029 (slow), +0.041 (fast)
+     - 
+     - 0 (862 rules, 243 minutes)
+     - 51.3% layout
+     - Revision B with its chains placed

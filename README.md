@@ -13,8 +13,11 @@ revision B with the east edge moved west to 55%.
 
 Revision A's figures come from its closure rebuild with the flow of commit 1356a58 up to the repair stage (record
 "Closure rebuild of both revisions" in `runs/`), its ECO and final stages with the flow of commit 93012bd (record
-"Drive-strength ECO on both revisions"), and the whole `signoff` run on that final database
-(`build/signoff/tpscan_a_r6`, verdict SIGNOFF FAIL). Nothing below is signed off.
+"Drive-strength ECO on both revisions"), and the whole `signoff` runs on that final database: the sixth
+(`build/signoff/tpscan_a_r6`, SIGNOFF FAIL on stale pending rows and a DRC time-out) and the seventh
+(`build/signoff/tpscan_a_r7`, record "Revision B with its chains placed"), which ended **SIGNOFF PASS**: revision A
+is signed off. Its stage keys are unchanged through the present commit, so `make final` keeps that database.
+Revision B is not signed off.
 
 | target | specification | measured, revision A | run |
 |---|---|---|---|
@@ -37,18 +40,19 @@ Revision A's figures come from its closure rebuild with the flow of commit 1356a
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | sign-off mutants |
 | power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | sign-off power, ir |
 | utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | sign-off |
-| sign-off | `SIGNOFF PASS` | not signed off. SIGNOFF FAIL: 26 checks pass, LVS, RTL match, equivalence, routing, antenna, IR drop, gate-level simulation, clocks and mutants among them. DRC ended in an error: one of its three decks (extra0) had not finished after 180 minutes (159 minutes on the fourth run's database; revision B's run shared the machine for its first 40 minutes); its other two passed. Slack and electrical failed only on their pending rows, which nothing fails under any more (removed since) | `build/signoff/tpscan_a_r6` |
+| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, nothing pending. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt` |
 
-Revision B (same flow and netlist) was placed at +0.010 ns, got its tree at -0.007 ns, routed globally without
-overflow after 39 extra iterations, and was routed and repaired, but its repair ends at -1.299 ns setup and -0.297 ns
-hold in the flow. Its final database still comes from the repair stage: its ECO stage (2,899 edits) did not get
-through its incremental global route in 3 h 11 min. Its sign-off runs (`build/signoff/tpscan_b_r1` and `_r2`, the
-same database) read setup -1.126 ns on 86 endpoints and hold -0.264 ns, slew over on 156 pins at the slow corner and
-clock slew of 1,386 ps; LVS passes, the frozen check passes against revision A's final database, and neither run got
-through DRC (the first ended with its session, the second was killed for memory). Its clock report reads 2.96 ns of
-skew on `clk_core` at the slow corner and seven SRAM clock leads of 1.03 to 1.65 ns. Hand-off views were written for
-both revisions (`make views`, 19 files each, one corner to a session; revision A's from the final of the sixth run);
-no top level has read them.
+Revision B (same netlist) is being rebuilt from its floorplan (record "Revision B with its chains placed"). Its
+scan data inputs are now joined in revision A's chain order before global placement: before, the chains were
+stitched after placement and their scan data wire ran 2.53 m against revision A's 0.39 m, which stretched the flops'
+output nets and left revision B at -1.126 ns setup at sign-off (runs `build/signoff/tpscan_b_r1`, `_r2`, flow of
+commit 1356a58). The new placement reads 4.95 m of HPWL (6.50 m before; revision A 5.29 m), 0.57 m of scan data wire
+and setup +0.077 ns; the tree +0.057 ns setup and +0.050 ns hold; global routing ends without overflow after 15
+extra iterations at 8.20 m of wire (11.03 m before) and, once the chained rebuffer cells that its setup repair
+strung are taken out, at -0.437 ns setup and -0.678 ns hold on the global routes. Its detailed routing, repair, ECO
+and final stages and its sign-off have not run on this placement; the figures of its earlier final database are in
+its pending rows (`signoff/pending`). Hand-off views were written for both revisions (`make views`, 19 files each,
+one corner to a session; revision A's from its signed-off final database); no top level has read them.
 
 ## Status
 
@@ -68,10 +72,8 @@ Closed:
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
   antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
   nets), fill, the final database and GDS, for both revisions.
-- Revision A's slack (setup and hold at three corners in both modes), electrical (slew, capacitance, fanout, port
-  buffers) and clocks checks pass at sign-off (`build/signoff/tpscan_a_r6`), with routing, LVS, the RTL
-  match and equivalence, IR drop and gate-level simulation among the other passing checks (figures above); its DRC
-  deck extra0 did not end within the run's time-out (listed under Open).
+- Revision A is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_a_r7`, flow of commit
+  93012bd, stage keys unchanged since), 29 checks passed, DRC included (0 violations of 862 rules).
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
@@ -84,16 +86,13 @@ Open (each is listed in `signoff/pending` or below):
   above 0.9 ns. The ECO chooses each memory's tap as if the other edits left the tree alone; it moved three capture
   memories off tree nets shared with capture memory 2, those nets got faster, and its lead grew from 0.743 to 0.942
   ns (record "Drive-strength ECO on both revisions", section "Revision A: SRAM clock leads after the ECO").
-- DRC of the final revision A: the sixth run's deck extra0 had not finished after 180 minutes (the run's
-  patience), so DRC is not known for the ECO's layout; the fourth run's DRC (3 of 3 decks) passed on the layout
-  before the drive-strength ECO. The configuration now gives the decks more time (`patience`).
-- Revision B is not closed: setup, hold, electrical, clock slew, port skew and SRAM clock leads all miss (figures
-  above, rows `tpscan_b:*` in `signoff/pending`), and its DRC is not known. Its repair stage stopped with setup
-  violations it could not repair, through `buf_1` and `inv_1` stages of 1 to 2 ns on long wires. The drive-strength
-  ECO that closed revision A's slack and electrical checks wrote 2,899 edits for revision B, but the incremental
-  global route of the 6,720 nets they touch had not ended after 3 h 11 min on its congested routes (record
-  "Drive-strength ECO on both revisions", section "Revision B: ECO stage"); judging drive strength on the global
-  routes, before detailed routing, is the next way in.
+- Revision B is not closed. Its last final database (flow of commit 1356a58, repair stage, no ECO) misses setup,
+  hold, electrical, clock slew, port skew and SRAM clock leads (rows `tpscan_b:*` and `sram_clock_lead_b` in
+  `signoff/pending`), and its DRC is not known. The cause of its long wires was found and changed (scan data joined
+  before placement), and its rebuild has reached global routing at -0.437 ns setup; detailed routing, repair, the
+  ECO, the final stage, the scan flush, the clock report, views and sign-off are still to run on it. Its global-route
+  stage has a session of its own (`flow/tpscan_b/grt_chains.tcl`) that takes out chains of rebuffer cells strung by
+  the setup repair; revision A's stage does not, so that its signed-off database stays the flow's.
 - Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
   reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0 (tps_finder.sv:175),
   `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the band arbiter's finder
@@ -106,8 +105,10 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 33 to 56 minutes on this machine (46 minutes at the last landing, commit a254a3d), against the
-  20 minutes aimed at; mutants (200 s) and the placement (about 28 to 36 minutes at four threads) take most of it.
+- The CI run took 33 to 66 minutes on this machine (66 minutes at the last landing, commit 064d7d5), against the
+  20 minutes aimed at; the placement (about 28 to 36 minutes at four threads) and the function checks with mutants
+  take most of it. `scripts/ci.sh` now runs the function checks beside the placement; a local run of it on
+  already-built placements passed 7 of 7 steps, and its time from an empty build folder is not measured yet.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
   killed by the out-of-memory killer beside revision A's sixth.
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
