@@ -145,3 +145,73 @@ setup +0.296 ns, hold +0.029 ns, clock slew 143.41 ps, port skew 0.268 ns, IR dr
 Check lines and figures are in ``runs/excerpts/signoff_a_r7.txt``. The project's own clock report still fails on the
 SRAM clock leads of capture memories 2 and 3 (0.942 and 0.934 ns, row ``sram_clock_lead_a``), which sign-off does
 not judge.
+
+Revision A: SRAM clock leads with grouped re-taps (experiment)
+--------------------------------------------------------------
+
+The clock report of the signed-off revision A still fails on capture memories 2 and 3 (row ``sram_clock_lead_a``):
+the ECO moved three capture memories' hangs off tree nets shared with capture memory 2, which it kept, and those
+nets got faster. An experiment ran on cores left free, in a copy of the scripts (not committed), on revision A's
+repaired database: ``flow/eco_measure.tcl`` with the SRAM section changed, ``flow/eco.tcl``, ``flow/extract.tcl``
+and the clock report at the slow corner in the functional mode on the ECO's edited database (the ECO stage's own
+repair pass, which only adds hold buffers on data paths, was left out).
+
+First try: every hang whose tap net loses another hang moves too, and no hang moves onto a net that loses one;
+this repeats until no new hang has to move. Six hangs moved (four before): capture memory 2 and table memory 0
+joined them, and the report read:
+
+.. code-block:: text
+
+   u_capture_ram0.u_macro/A_CLK        3.521     2.931     0.590
+   u_capture_ram1.u_macro/A_CLK        3.533     2.859     0.674
+   u_capture_ram2.u_macro/A_CLK        3.406     2.773     0.632
+   u_capture_ram3.u_macro/A_CLK        3.431     2.597     0.834
+   u_table_ram0.u_macro/A_CLK          3.348     4.166    -0.818
+   u_table_ram1.u_macro/A_CLK          3.272     2.957     0.315
+   slow   func  clk_core      12120     2.915     3.201     4.659     1.744
+
+The four capture memories came inside the window, but both table memories had moved onto the same net
+(``clknet_3_1_1_clk_core_regs``), whose clock then arrived up to 1.7 ns later than measured, at the table memories
+and at its registers (clk_core's latest register 4.659 ns against 4.164 ns). The measurement takes a net's delay as
+routed before the edits, and two new hangs with their wires change it too much for that.
+
+Second try: as the first, and at most one new hang a net. The six hangs went to six nets:
+
+.. code-block:: text
+
+   u_capture_ram0.u_macro               3.761     2.579     1.182 clknet_4_14_0_clk_core_regs                  0.499  outside the window
+   (eco_edits.txt of the experiment: registers, SRAM and lead before, new tap, expected lead)
+
+   u_capture_ram0.u_macro/A_CLK        3.420     3.064     0.356
+   u_capture_ram1.u_macro/A_CLK        3.437     2.667     0.771
+   u_capture_ram2.u_macro/A_CLK        3.409     2.718     0.691
+   u_capture_ram3.u_macro/A_CLK        3.441     2.567     0.874
+   u_table_ram0.u_macro/A_CLK          3.351     2.663     0.688
+   u_table_ram1.u_macro/A_CLK          3.344     2.664     0.680
+   slow   func  clk_core      12120     2.899     3.188     4.108     1.208
+   FAIL u_capture_ram0.u_macro/A_CLK: lead 0.356 ns outside 0.50 to 0.90
+
+Eleven of the twelve memories lie inside the window (0.680 to 0.874 ns), against ten in the signed-off database,
+and clk_core's spread is 1.208 ns against 1.257 ns. Capture memory 0 misses: with one new hang a net, the nearest
+choice it was left gave an expected lead of 0.499 ns, already outside the window, and it read 0.356 ns. The
+measurement took that choice without a check. The rule is not in the committed flow: the ECO stage is an input of
+revision A's signed-off database, and changing it means a new ECO stage and a new sign-off run of revision A. What
+the next change needs: a choice whose expected lead falls outside the window is refused, and the memory then keeps
+its net or takes a net already given a hang. Only the slow corner in the functional mode was reported, on the ECO's
+edited database; the ECO's repair pass, the final stage and sign-off did not run on it.
+
+Revision B: detailed routing
+----------------------------
+
+``make BLOCK=tpscan_b repair`` routed revision B in 4,131 s (eight threads): the router ended with 0 violations after
+its sixth iteration (26,163 after the first), the antenna rounds left 0 net and 0 pin violations, and the wire is
+6.23 m. On the extracted routed layout:
+
+.. code-block:: text
+
+   route func: setup slow WNS -0.536 TNS -1.007 ns, hold fast WNS -0.468 TNS -29.392 ns
+
+against -1.802 / -339.725 ns and -1.395 / -345.709 ns on the rebuild of commit 1356a58, and -0.493 / -2.513 ns and
+-0.298 / -40.163 ns on revision A's route stage, which the repair stage took to +0.097 ns and -0.013 ns. The repair
+stage of revision B was running when this record was written; its result, the ECO, the final stage and sign-off
+are not in this record.

@@ -638,7 +638,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - Revision B with its chains placed
    * - revision B, global route 3, chained rebuffers removed (attempt 3)
-     - this record's commit
+     - de3bb39
      - global routing, repair, rebuffer chains out, repair without buffering, antennas, fill
      - -0.437
      - -3.309
@@ -656,4 +656,34 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 0 (862 rules, 243 minutes)
      - 51.3% layout
+     - Revision B with its chains placed
+   * - revision B, route 2
+     - de3bb39
+     - detailed routing, antennas (extracted timing)
+     - -0.536
+     - -1.007
+     - -0.468
+     - 
+     - 0 (router)
+     - 6.23 m wire
+     - Revision B with its chains placed
+   * - revision A, grouped SRAM re-taps, experiment 1
+     - de3bb39 (copy, eco_measure changed)
+     - ECO edits on the repaired database, extraction, clock report (slow, func)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SRAM leads -0.818 to 0.834 ns
+     - Revision B with its chains placed
+   * - revision A, grouped SRAM re-taps, experiment 2
+     - de3bb39 (copy, eco_measure changed)
+     - ECO edits on the repaired database, extraction, clock report (slow, func)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SRAM leads 0.356 to 0.874 ns, 11 of 12 in the window
      - Revision B with its chains placed

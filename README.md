@@ -40,7 +40,7 @@ Revision B is not signed off.
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | sign-off mutants |
 | power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | sign-off power, ir |
 | utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, nothing pending. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt` |
+| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt` |
 
 Revision B (same netlist) is being rebuilt from its floorplan (record "Revision B with its chains placed"). Its
 scan data inputs are now joined in revision A's chain order before global placement: before, the chains were
@@ -49,8 +49,10 @@ output nets and left revision B at -1.126 ns setup at sign-off (runs `build/sign
 commit 1356a58). The new placement reads 4.95 m of HPWL (6.50 m before; revision A 5.29 m), 0.57 m of scan data wire
 and setup +0.077 ns; the tree +0.057 ns setup and +0.050 ns hold; global routing ends without overflow after 15
 extra iterations at 8.20 m of wire (11.03 m before) and, once the chained rebuffer cells that its setup repair
-strung are taken out, at -0.437 ns setup and -0.678 ns hold on the global routes. Its detailed routing, repair, ECO
-and final stages and its sign-off have not run on this placement; the figures of its earlier final database are in
+strung are taken out, at -0.437 ns setup and -0.678 ns hold on the global routes. Detailed routing ends with no
+router violation and clean antennas at 6.23 m of wire, and reads -0.536 ns setup (TNS -1.0 ns) and -0.468 ns hold on
+the extracted layout (revision A's route stage: -0.493 and -0.298 ns). Its repair, ECO and final stages and its
+sign-off have not run on this placement; the figures of its earlier final database are in
 its pending rows (`signoff/pending`). Hand-off views were written for both revisions (`make views`, 19 files each,
 one corner to a session; revision A's from its signed-off final database); no top level has read them.
 
@@ -85,12 +87,17 @@ Open (each is listed in `signoff/pending` or below):
 - SRAM clock leads (`sram_clock_lead_a`, `make clock-report` fails): capture memories 2 and 3 at 0.942 and 0.934 ns,
   above 0.9 ns. The ECO chooses each memory's tap as if the other edits left the tree alone; it moved three capture
   memories off tree nets shared with capture memory 2, those nets got faster, and its lead grew from 0.743 to 0.942
-  ns (record "Drive-strength ECO on both revisions", section "Revision A: SRAM clock leads after the ECO").
+  ns (record "Drive-strength ECO on both revisions", section "Revision A: SRAM clock leads after the ECO"). An
+  experiment in a copy of the scripts moved every hang whose net loses another hang as well, one new hang a net:
+  eleven of twelve memories then read 0.680 to 0.874 ns, and capture memory 0 read 0.356 ns, on a choice that was
+  already expected outside the window (record "Revision B with its chains placed"). It is not in the flow, since
+  that would mean a new ECO stage and sign-off run of the signed-off revision A.
 - Revision B is not closed. Its last final database (flow of commit 1356a58, repair stage, no ECO) misses setup,
   hold, electrical, clock slew, port skew and SRAM clock leads (rows `tpscan_b:*` and `sram_clock_lead_b` in
   `signoff/pending`), and its DRC is not known. The cause of its long wires was found and changed (scan data joined
-  before placement), and its rebuild has reached global routing at -0.437 ns setup; detailed routing, repair, the
-  ECO, the final stage, the scan flush, the clock report, views and sign-off are still to run on it. Its global-route
+  before placement), and its rebuild has been routed (-0.536 ns setup, -0.468 ns hold on the extracted layout, no
+  router violation); the repair stage, the ECO, the final stage, the scan flush, the clock report, views and
+  sign-off are still to run on it. Its global-route
   stage has a session of its own (`flow/tpscan_b/grt_chains.tcl`) that takes out chains of rebuffer cells strung by
   the setup repair; revision A's stage does not, so that its signed-off database stays the flow's.
 - Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
