@@ -52,12 +52,12 @@ define logged
 	( $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(2).log; exit 1; } )
 endef
 
-.PHONY: synth floorplan place cts grt route repair eco final check-floorplan
+.PHONY: synth floorplan place cts grt route repair eco eco_setup final check-floorplan
 
 ifeq ($(BLOCK),tpscan_b)
 # Revision B's netlist is revision A's synthesis, and its chains follow revision A's placement.
 synth:
-	$(MAKE) BLOCK=tpscan_a place
+	$(MAKE) BLOCK=tpscan_a FLOW_BUILD=build/tpscan_a place
 	$(call run_stage,synth,$(FLOW_BUILD)/synth.v,build/tpscan_a/synth.key,build/tpscan_a/synth.v,\
 	  cp build/tpscan_a/synth.v $(FLOW_BUILD)/synth.v)
 else
@@ -114,8 +114,27 @@ eco: repair
 	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) REPAIR_FROM=eco_edit REPAIR_TO=eco SPEF_DIR=$(FLOW_BUILD)/eco_edit_spef $(OPENROAD_RUN) flow/repair.tcl,eco) && \
 	  cat $(FLOW_BUILD)/eco_edits.txt && grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_before_func_timing.txt $(FLOW_BUILD)/eco_func_timing.txt)
 
-# The ECO stage is the source of the final database; FINAL_FROM=repair or route skips stages.
-FINAL_FROM ?= eco
+# A block may add a setup ECO of its own after the ECO stage (revision B: flow/tpscan_b/eco_setup.tcl). Its session
+# writes edits in flow/eco.tcl's commands; flow/eco.tcl applies them to a copy of the ECO stage's database in a folder
+# of the stage's own, which is extracted and repaired by flow/repair.tcl as the ECO stage is.
+ECO_SETUP := $(wildcard flow/$(BLOCK)/eco_setup.tcl)
+ECO_SETUP_DIR := $(FLOW_BUILD)/eco_setup
+
+eco_setup: eco
+	$(call run_stage,eco_setup,$(FLOW_BUILD)/eco_setup.odb,$(FLOW_BUILD)/eco.key,$(ECO_INPUTS) $(ECO_SETUP),\
+	  rm -rf $(ECO_SETUP_DIR) && mkdir -p $(ECO_SETUP_DIR) && cp $(FLOW_BUILD)/eco.odb $(ECO_SETUP_DIR)/repair.odb && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) EDIT_DIR=$(ECO_SETUP_DIR) $(OPENROAD_RUN) $(ECO_SETUP),eco_setup_measure) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_SETUP_DIR) $(OPENROAD_RUN) flow/eco.tcl,eco_setup_edit) && \
+	  $(call logged,DATABASE=$(ECO_SETUP_DIR)/eco_edit.odb SPEF_DIR=$(ECO_SETUP_DIR)/eco_edit_spef $(OPENROAD_RUN) flow/extract.tcl,eco_setup_extract) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_SETUP_DIR) REPAIR_FROM=eco_edit REPAIR_TO=eco SPEF_DIR=$(ECO_SETUP_DIR)/eco_edit_spef $(OPENROAD_RUN) flow/repair.tcl,eco_setup_repair) && \
+	  cp $(ECO_SETUP_DIR)/eco.odb $(FLOW_BUILD)/eco_setup.odb && \
+	  cat $(ECO_SETUP_DIR)/eco_setup_edits.txt && \
+	  sed 's/^eco_edit func/eco_setup_before func/' $(ECO_SETUP_DIR)/eco_before_func_timing.txt > $(FLOW_BUILD)/eco_setup_before_func_timing.txt && \
+	  sed 's/^eco func/eco_setup func/' $(ECO_SETUP_DIR)/eco_func_timing.txt > $(FLOW_BUILD)/eco_setup_func_timing.txt && \
+	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_setup_before_func_timing.txt $(FLOW_BUILD)/eco_setup_func_timing.txt)
+
+# The last ECO stage is the source of the final database; FINAL_FROM=repair or route skips stages.
+FINAL_FROM ?= $(if $(ECO_SETUP),eco_setup,eco)
 
 final: $(FINAL_FROM)
 	$(call run_stage,final,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/$(FINAL_FROM).key,$(FINAL_INPUTS),\
