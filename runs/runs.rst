@@ -687,3 +687,43 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - SRAM leads 0.356 to 0.874 ns, 11 of 12 in the window
      - Revision B with its chains placed
+   * - revision B, repair 2
+     - d84df22
+     - repair on the extracted routed layout (84 buffers, 526 hold buffers), reroute, antennas
+     - -0.483
+     - -0.836
+     - -0.091
+     - 
+     - 0 (router)
+     - 
+     - Revision B: repair, ECO and setup ECO
+   * - revision B, ECO 2
+     - d84df22
+     - ECO edits (10 SRAM hangs moved, 888 drivers upsized, 543 loads split), repair (1,032 hold buffers), reroute
+     - -0.317
+     - -0.549
+     - -0.319
+     - 
+     - 0 (router)
+     - 
+     - Revision B: repair, ECO and setup ECO
+   * - revision B, sign-off 3 (ECO database)
+     - d84df22
+     - whole signoff run on the final database of the ECO stage (not the hand-off database)
+     - -0.037
+     - 
+     - -0.301 (fast)
+     - 
+     - not known (running at commit)
+     - 
+     - Revision B: repair, ECO and setup ECO
+   * - revision B, setup ECO 1
+     - e3ea999
+     - setup ECO (nine tree buffers one size up, table memory 0's hang retapped), repair (11 hold buffers), reroute, antennas
+     - +0.270
+     - 0
+     - +0.044
+     - 
+     - 0 (router)
+     - 
+     - Revision B: repair, ECO and setup ECO

@@ -42,19 +42,21 @@ Revision B is not signed off.
 | utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | sign-off |
 | sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt` |
 
-Revision B (same netlist) is being rebuilt from its floorplan (record "Revision B with its chains placed"). Its
-scan data inputs are now joined in revision A's chain order before global placement: before, the chains were
-stitched after placement and their scan data wire ran 2.53 m against revision A's 0.39 m, which stretched the flops'
-output nets and left revision B at -1.126 ns setup at sign-off (runs `build/signoff/tpscan_b_r1`, `_r2`, flow of
-commit 1356a58). The new placement reads 4.95 m of HPWL (6.50 m before; revision A 5.29 m), 0.57 m of scan data wire
-and setup +0.077 ns; the tree +0.057 ns setup and +0.050 ns hold; global routing ends without overflow after 15
-extra iterations at 8.20 m of wire (11.03 m before) and, once the chained rebuffer cells that its setup repair
-strung are taken out, at -0.437 ns setup and -0.678 ns hold on the global routes. Detailed routing ends with no
-router violation and clean antennas at 6.23 m of wire, and reads -0.536 ns setup (TNS -1.0 ns) and -0.468 ns hold on
-the extracted layout (revision A's route stage: -0.493 and -0.298 ns). Its repair, ECO and final stages and its
-sign-off have not run on this placement; the figures of its earlier final database are in
-its pending rows (`signoff/pending`). Hand-off views were written for both revisions (`make views`, 19 files each,
-one corner to a session; revision A's from its signed-off final database); no top level has read them.
+Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
+before global placement (record "Revision B with its chains placed"), and its repair and ECO stages ran on that
+placement (record "Revision B: repair, ECO and setup ECO"). The ECO stage ended at -0.317 ns setup and -0.319 ns hold
+in the flow's report: it had moved ten SRAM clock hangs at once, four onto one tree net and both table memories onto
+another, and table memory 0 read a lead of -0.002 ns. A whole `signoff` run on that database
+(`build/signoff/tpscan_b_r3`, not the hand-off database) passed LVS, antenna, routing, IR, power, gate-level
+simulation, the RTL match and the function checks (its DRC was still running at this commit), and missed setup by 0.037 ns, hold by 0.301 ns at table memory 0's
+inputs, slew at the same inputs, port skew (0.625 ns) and clock slew on one pin. Revision B's flow now has a setup
+ECO stage of its own (`flow/tpscan_b/eco_setup.tcl`, commit e3ea999): it upsized nine tree buffers on the launching
+clock paths of the failing endpoints and moved table memory 0's hang to a net of its own; the flow then reads
++0.270 ns setup and +0.044 ns hold, and a timing-only `signoff` run on its final database
+(`build/signoff/tpscan_b_setup_timing`) passes slack at every corner in both modes (setup +0.287 ns, hold +0.060 ns)
+and misses port skew (0.612 ns), one clock pin's slew and slew at table memory 0's data inputs; the project's clock
+report reads eleven SRAM leads in the window and table memory 0 at 1.367 ns, and the scan flush passes. Hand-off views of revision B were written from its earlier final
+database (flow of commit 1356a58) and not yet from this one; no top level has read them.
 
 ## Status
 
@@ -92,14 +94,17 @@ Open (each is listed in `signoff/pending` or below):
   eleven of twelve memories then read 0.680 to 0.874 ns, and capture memory 0 read 0.356 ns, on a choice that was
   already expected outside the window (record "Revision B with its chains placed"). It is not in the flow, since
   that would mean a new ECO stage and sign-off run of the signed-off revision A.
-- Revision B is not closed. Its last final database (flow of commit 1356a58, repair stage, no ECO) misses setup,
-  hold, electrical, clock slew, port skew and SRAM clock leads (rows `tpscan_b:*` and `sram_clock_lead_b` in
-  `signoff/pending`), and its DRC is not known. The cause of its long wires was found and changed (scan data joined
-  before placement), and its rebuild has been routed (-0.536 ns setup, -0.468 ns hold on the extracted layout, no
-  router violation); the repair stage, the ECO, the final stage, the scan flush, the clock report, views and
-  sign-off are still to run on it. Its global-route
-  stage has a session of its own (`flow/tpscan_b/grt_chains.tcl`) that takes out chains of rebuffer cells strung by
-  the setup repair; revision A's stage does not, so that its signed-off database stays the flow's.
+- Revision B is not signed off. Its final database now comes from the setup ECO stage (flow of commit e3ea999);
+  no whole `signoff` run has read it (a whole run takes about four hours alone on this machine), and no views have
+  been written from it; its scan flush passes and its clock report fails on table memory 0 (`sram_clock_lead_b`) (record "Revision B: repair, ECO and setup ECO"). The whole run on
+  the ECO stage's database (`build/signoff/tpscan_b_r3`) is the first of revision B to reach its end; its misses are
+  in the pending rows `tpscan_b:*`. Revision B's stages up to the ECO stage are the flow's as for revision A; the
+  global-route stage's chain removal (`flow/tpscan_b/grt_chains.tcl`) and the setup ECO stage
+  (`flow/tpscan_b/eco_setup.tcl`) are revision B's own, so that revision A's signed-off database stays the flow's.
+- The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and puts several hangs on one
+  net: on revision B four capture memories shared one net and both table memories another. The setup ECO stage of
+  revision B takes at most one hang a net for the hangs it moves; the ECO stage itself is unchanged, since changing
+  it changes revision A's signed-off ECO stage.
 - Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
   reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0 (tps_finder.sv:175),
   `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the band arbiter's finder
@@ -145,7 +150,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 |---|---|
 | `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the `eco` stage's database unless `FINAL_FROM` names another |
-| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/` |
+| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) between `eco` and `final` |
 | `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists and GDS |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
