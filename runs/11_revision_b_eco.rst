@@ -80,8 +80,10 @@ pending rows still described the database of commit 1356a58, so the failed items
         against a mean of 2.98 ns, 10 of 64 port registers over); clock slew 226 ps at the typical corner on one
         pin (u_demod.u_gardner.rd_addr[4], at most 150)
 
-The run's mutants and RTL match also passed. Its DRC decks were still running when this record was committed,
-so DRC on revision B's new layout is not known.
+The run's mutants and RTL match also passed. Its DRC was still running when this record was committed, so the
+check's verdict on revision B's new layout is not known; at 12:10 eight of its nine KLayout decks had ended and
+their report files (``build/signoff/tpscan_b_r3/drc/*.lyrdb``, read by ``grep -c '<item>'``) held no item, and the
+deck ``extra0`` (243 minutes on revision A) was still running.
 
 The flow's own report on the same database read setup -0.317 ns where sign-off read -0.037 ns: the flow's session
 holds the three corners at once, sign-off one corner a session. The flow is the more pessimistic here, and the
@@ -144,7 +146,10 @@ scratch copy of ``signoff/tpscan_b.toml`` whose ``[files]`` name ``build/tpscan_
   ``fanout52683/X`` (305.8 fF). The setup ECO stage does not judge drive strength; the drivers were not read.
 
 The scan flush on this final netlist passes (``make BLOCK=tpscan_b FLOW_BUILD=build/tpscan_b_setup scan-flush``,
-SCAN FLUSH PASS, 2,756 shift cycles). The clock report on it (``make BLOCK=tpscan_b FLOW_BUILD=build/tpscan_b_setup
+SCAN FLUSH PASS, 2,756 shift cycles), and so does the pin comparison against revision A's final DEF
+(``python3 scripts/compare_pins.py build/tpscan_a/final.def build/tpscan_b_setup/final.def``: 163 pins, 0
+differences). Hand-off views were written from it (``make BLOCK=tpscan_b FLOW_BUILD=build/tpscan_b_setup views``,
+19 files in ``build/tpscan_b_setup/views``, one corner and mode to a session); no top level has read them. The clock report on it (``make BLOCK=tpscan_b FLOW_BUILD=build/tpscan_b_setup
 clock-report``) reads eleven SRAM leads between 0.669 and 0.891 ns at the slow corner in the functional mode and
 table memory 0 at 1.367 ns, against the 0.700 ns expected: its clock came 0.48 ns earlier and its registers 0.19 ns
 earlier than the measurement took. The measurement takes the hang's own delay as routed before the move (the new
@@ -161,7 +166,7 @@ Open after this record
   revisions is in the ECO stage's measurement (one hang a net, moves judged together, no choice expected outside
   the window); it changes revision A's signed-off ECO stage, so both revisions would need new ECO stages and whole
   sign-off runs.
-- Revision B's views, clock report and whole sign-off run on the setup ECO database; its build folder for that
-  database is ``build/tpscan_b_setup`` until the whole run on ``build/tpscan_b`` has ended.
+- Revision B's whole sign-off run on the setup ECO database; its build folder for that database is
+  ``build/tpscan_b_setup`` until the whole run on ``build/tpscan_b`` has ended.
 - The flow's report and sign-off differ on the ECO stage's database by 0.28 ns of setup (-0.317 against -0.037);
   the cause was not traced.

@@ -55,8 +55,9 @@ clock paths of the failing endpoints and moved table memory 0's hang to a net of
 +0.270 ns setup and +0.044 ns hold, and a timing-only `signoff` run on its final database
 (`build/signoff/tpscan_b_setup_timing`) passes slack at every corner in both modes (setup +0.287 ns, hold +0.060 ns)
 and misses port skew (0.612 ns), one clock pin's slew and slew at table memory 0's data inputs; the project's clock
-report reads eleven SRAM leads in the window and table memory 0 at 1.367 ns, and the scan flush passes. Hand-off views of revision B were written from its earlier final
-database (flow of commit 1356a58) and not yet from this one; no top level has read them.
+report reads eleven SRAM leads in the window and table memory 0 at 1.367 ns, and the scan flush passes. Hand-off views of revision B were written from this final database
+(19 files, `build/tpscan_b_setup/views`), and its north, south and west pins equal revision A's (163 pins); no top
+level has read the views.
 
 ## Status
 
@@ -95,8 +96,8 @@ Open (each is listed in `signoff/pending` or below):
   already expected outside the window (record "Revision B with its chains placed"). It is not in the flow, since
   that would mean a new ECO stage and sign-off run of the signed-off revision A.
 - Revision B is not signed off. Its final database now comes from the setup ECO stage (flow of commit e3ea999);
-  no whole `signoff` run has read it (a whole run takes about four hours alone on this machine), and no views have
-  been written from it; its scan flush passes and its clock report fails on table memory 0 (`sram_clock_lead_b`) (record "Revision B: repair, ECO and setup ECO"). The whole run on
+  no whole `signoff` run has read it (a whole run takes about four hours alone on this machine), its views are
+  written; its scan flush passes and its clock report fails on table memory 0 (`sram_clock_lead_b`) (record "Revision B: repair, ECO and setup ECO"). The whole run on
   the ECO stage's database (`build/signoff/tpscan_b_r3`) is the first of revision B to reach its end; its misses are
   in the pending rows `tpscan_b:*`. Revision B's stages up to the ECO stage are the flow's as for revision A; the
   global-route stage's chain removal (`flow/tpscan_b/grt_chains.tcl`) and the setup ECO stage
