@@ -52,7 +52,7 @@ define logged
 	( $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(2).log; exit 1; } )
 endef
 
-.PHONY: synth floorplan place cts grt route repair eco eco_setup final check-floorplan
+.PHONY: synth floorplan place cts grt route repair eco eco_setup eco_fix final check-floorplan
 
 ifeq ($(BLOCK),tpscan_b)
 # Revision B's netlist is revision A's synthesis, and its chains follow revision A's placement.
@@ -133,8 +133,25 @@ eco_setup: eco
 	  sed 's/^eco func/eco_setup func/' $(ECO_SETUP_DIR)/eco_func_timing.txt > $(FLOW_BUILD)/eco_setup_func_timing.txt && \
 	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_setup_before_func_timing.txt $(FLOW_BUILD)/eco_setup_func_timing.txt)
 
+# A block may close with a sign-off ECO of its own after the setup ECO (revision B: flow/tpscan_b/eco_fix.tcl): the
+# edits in flow/$(BLOCK)/eco_fix_edits.tcl are applied by flow/eco.tcl to a copy of the setup ECO stage's database,
+# and the block's own session mends antennas, fills, saves, extracts and times it. No timing repair runs after the
+# edits, so nothing changes beyond them.
+ECO_FIX := $(wildcard flow/$(BLOCK)/eco_fix.tcl)
+ECO_FIX_DIR := $(FLOW_BUILD)/eco_fix
+
+eco_fix: eco_setup
+	$(call run_stage,eco_fix,$(FLOW_BUILD)/eco_fix.odb,$(FLOW_BUILD)/eco_setup.key,$(ECO_INPUTS) $(ECO_FIX) flow/$(BLOCK)/eco_fix_edits.tcl,\
+	  rm -rf $(ECO_FIX_DIR) && mkdir -p $(ECO_FIX_DIR) && cp $(FLOW_BUILD)/eco_setup.odb $(ECO_FIX_DIR)/repair.odb && \
+	  cp flow/$(BLOCK)/eco_fix_edits.tcl $(ECO_FIX_DIR)/eco_edits.tcl && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_FIX_DIR) $(OPENROAD_RUN) flow/eco.tcl,eco_fix_edit) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_FIX_DIR) $(OPENROAD_RUN) $(ECO_FIX),eco_fix) && \
+	  cp $(ECO_FIX_DIR)/eco_fix.odb $(FLOW_BUILD)/eco_fix.odb && \
+	  cp $(ECO_FIX_DIR)/eco_fix_func_timing.txt $(FLOW_BUILD)/eco_fix_func_timing.txt && \
+	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_setup_func_timing.txt $(FLOW_BUILD)/eco_fix_func_timing.txt)
+
 # The last ECO stage is the source of the final database; FINAL_FROM=repair or route skips stages.
-FINAL_FROM ?= $(if $(ECO_SETUP),eco_setup,eco)
+FINAL_FROM ?= $(if $(ECO_FIX),eco_fix,$(if $(ECO_SETUP),eco_setup,eco))
 
 final: $(FINAL_FROM)
 	$(call run_stage,final,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/$(FINAL_FROM).key,$(FINAL_INPUTS),\
