@@ -714,7 +714,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - -0.301 (fast)
      - 
-     - not known (running at commit)
+     - not known: deck extra0 was still running when the session ended and the run stopped with it
      - 
      - Revision B: repair, ECO and setup ECO
    * - revision B, setup ECO 1
@@ -727,3 +727,43 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (router)
      - 
      - Revision B: repair, ECO and setup ECO
+   * - revision B, sign-off ECO 1
+     - a3452d0
+     - sign-off ECO (9 data drivers to buf_4, 7 tree buffers to buf_16, one register clock buffer), reroute of 29 nets, antennas, fill; no repair
+     - +0.263
+     - 0
+     - +0.013
+     - 
+     - 0 (router)
+     - 
+     - Revision B: sign-off ECO and whole sign-off run
+   * - revision B, sign-off 4
+     - a3452d0
+     - whole signoff run on the final database of the sign-off ECO stage (--record)
+     - +0.287
+     - 
+     - +0.047
+     - 
+     - 0 (862 rules), SIGNOFF PASS
+     - 
+     - Revision B: sign-off ECO and whole sign-off run
+   * - revision B, table memory 0 delay cell, experiment
+     - a3452d0 (scratch edits)
+     - dlygate4sd3_1 ahead of table memory 0's hang buffer on a copy of the sign-off ECO database, reroute, extraction, timing one corner a session
+     - +0.264
+     - 
+     - +0.037
+     - 
+     - 0 (router)
+     - table memory 0 lead 1.339 -> 0.689 ns (slow)
+     - Revision B: sign-off ECO and whole sign-off run
+   * - revision A, capture memories 2 and 3 delay cells, experiment
+     - a3452d0 (scratch edits)
+     - buf_1 ahead of each hang buffer on a copy of revision A's ECO database, reroute, extraction, timing one corner a session
+     - +0.275
+     - 
+     - +0.012
+     - 
+     - 0 (router)
+     - leads 0.942/0.934 -> 0.801/0.737 ns (slow)
+     - Revision B: sign-off ECO and whole sign-off run

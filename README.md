@@ -9,6 +9,8 @@ revision B with the east edge moved west to 55%.
 
 ![Revision A, routed](runs/final_a.png)
 
+![Revision B, routed](runs/final_b.png)
+
 ## Targets and results
 
 Revision A's figures come from its closure rebuild with the flow of commit 1356a58 up to the repair stage (record
@@ -17,47 +19,47 @@ Revision A's figures come from its closure rebuild with the flow of commit 1356a
 (`build/signoff/tpscan_a_r6`, SIGNOFF FAIL on stale pending rows and a DRC time-out) and the seventh
 (`build/signoff/tpscan_a_r7`, record "Revision B with its chains placed"), which ended **SIGNOFF PASS**: revision A
 is signed off. Its stage keys are unchanged through the present commit, so `make final` keeps that database.
-Revision B is not signed off.
+Revision B's figures come from its final database of the flow of commit a3452d0 (sign-off ECO stage) and the whole
+`signoff` run on it (`build/signoff/tpscan_b_r4`, record "Revision B: sign-off ECO and whole sign-off run"), which
+ended **SIGNOFF PASS**: revision B is signed off. Both revisions' final databases are those of the present commit's
+flow.
 
-| target | specification | measured, revision A | run |
-|---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage | stages of revision A; sign-off slack |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | sign-off slack |
-| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.041 ns fast, both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off slack |
-| slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 143.4 ps worst (six clock buffers upsized by the ECO) | sign-off clocks |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.900 ns on ten SRAMs; capture memories 2 and 3 at 0.942 and 0.934 ns (listed, cause in the record) | `make clock-report` |
-| global routing | no overflow | no overflow after 13 extra iterations | global route stage |
-| detailed routing | no violations | sign-off routing and antenna pass | sign-off |
-| spectrum frame | at most 6,300 cycles | 5,632 | bench workload (`FIGURE frame_cycles`) |
-| demodulator half | at most 4,200 cycles | 4,136 | bench workload (`FIGURE demod_cycles`) |
-| cells | planned 34,000, size bar 102,000 | 102,462 in synthesis (1.503 mm2), sign-off size passes | `make synth`, sign-off size |
-| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um | outline script in the floorplan stage |
-| utilization, revision B | 55% | 55.0% on 3,875.8 x 1,640 um | outline script |
-| bench | every run passes | 12 of 12 runs (16 of 16 items) | sign-off bench |
-| coverage | 90% of lines and branches | 15 of 15 items pass | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | sign-off mutants |
-| power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | sign-off power, ir |
-| utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt` |
+| target | specification | measured, revision A | measured, revision B | run |
+|---|---|---|---|---|
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage | sign-off: +0.287 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
+| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | met | sign-off slack |
+| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.041 ns fast, both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off: +0.218 ns slow, +0.108 ns typical, +0.047 ns fast, both modes | sign-off slack |
+| slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes (worst slew 0.4945 ns against 0.5952 on a capture memory's data input); the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
+| clock slew | 150 ps at the typical corner | 143.4 ps worst (six clock buffers upsized by the ECO) | 138.1 ps worst | sign-off clocks |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.479 ns against 0.5 | sign-off |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.900 ns on ten SRAMs; capture memories 2 and 3 at 0.942 and 0.934 ns (listed, cause in the record) | 0.667 to 0.891 ns on eleven SRAMs; table memory 0 at 1.339 ns (listed, cause in the record) | `make clock-report` |
+| global routing | no overflow | no overflow after 13 extra iterations | no overflow after extra iterations | global route stage |
+| detailed routing | no violations | sign-off routing and antenna pass | sign-off routing and antenna pass | sign-off |
+| spectrum frame | at most 6,300 cycles | 5,632 | same netlist | bench workload (`FIGURE frame_cycles`) |
+| demodulator half | at most 4,200 cycles | 4,136 | same netlist | bench workload (`FIGURE demod_cycles`) |
+| cells | planned 34,000, size bar 102,000 | 102,462 in synthesis (1.503 mm2), sign-off size passes | same netlist | `make synth`, sign-off size |
+| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um |  | outline script in the floorplan stage |
+| utilization, revision B | 55% |  | 55.0% of the stitched netlist on 3,875.8 x 1,640 um | outline script |
+| bench | every run passes | 12 of 12 runs (16 of 16 items) | same | sign-off bench |
+| coverage | 90% of lines and branches | 15 of 15 items pass | same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
+| power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | 69.17 mW; 0.12% static drop (1.44 mV) | sign-off power, ir |
+| utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | 57.5% | sign-off |
+| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 10,533 s into the run | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt`; `build/signoff/tpscan_b_r4`, `runs/excerpts/signoff_b_r4.txt` |
 
 Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
-before global placement (record "Revision B with its chains placed"), and its repair and ECO stages ran on that
-placement (record "Revision B: repair, ECO and setup ECO"). The ECO stage ended at -0.317 ns setup and -0.319 ns hold
-in the flow's report: it had moved ten SRAM clock hangs at once, four onto one tree net and both table memories onto
-another, and table memory 0 read a lead of -0.002 ns. A whole `signoff` run on that database
-(`build/signoff/tpscan_b_r3`, not the hand-off database) passed LVS, antenna, routing, IR, power, gate-level
-simulation, the RTL match and the function checks (its DRC was still running at this commit), and missed setup by 0.037 ns, hold by 0.301 ns at table memory 0's
-inputs, slew at the same inputs, port skew (0.625 ns) and clock slew on one pin. Revision B's flow now has a setup
-ECO stage of its own (`flow/tpscan_b/eco_setup.tcl`, commit e3ea999): it upsized nine tree buffers on the launching
-clock paths of the failing endpoints and moved table memory 0's hang to a net of its own; the flow then reads
-+0.270 ns setup and +0.044 ns hold, and a timing-only `signoff` run on its final database
-(`build/signoff/tpscan_b_setup_timing`) passes slack at every corner in both modes (setup +0.287 ns, hold +0.060 ns)
-and misses port skew (0.612 ns), one clock pin's slew and slew at table memory 0's data inputs; the project's clock
-report reads eleven SRAM leads in the window and table memory 0 at 1.367 ns, and the scan flush passes. Hand-off views of revision B were written from this final database
-(19 files, `build/tpscan_b_setup/views`), and its north, south and west pins equal revision A's (163 pins); no top
-level has read the views.
+before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
+"Revision B: repair, ECO and setup ECO") ended at +0.270 ns setup and +0.044 ns hold in the flow, and a timing-only
+`signoff` run on that database passed slack and missed port skew, one register's clock slew, slew at table memory
+0's data inputs and capacitance on two buffers. Revision B's sign-off ECO stage (commit a3452d0: edits in
+`flow/tpscan_b/eco_fix_edits.tcl` applied by `flow/eco.tcl`, finished by `flow/tpscan_b/eco_fix.tcl`, no timing
+repair after them) makes the nine weak buffers behind those misses `buf_4`, seven tree buffers above the late port
+registers `buf_16`, and gives the one register a clock buffer of its own (flow: +0.263 ns setup, +0.013 ns hold).
+The whole `signoff` run on its final database (`build/signoff/tpscan_b_r4`, excerpt
+`runs/excerpts/signoff_b_r4.txt`) ended SIGNOFF PASS. On that database the scan flush and the pin comparison against
+revision A pass (163 pins, 0 differences), hand-off views were written (19 files, `build/tpscan_b/views`; no top
+level has read them), and the project's clock report fails on table memory 0's lead alone (1.339 ns; the other
+eleven 0.667 to 0.891 ns).
 
 ## Status
 
@@ -76,14 +78,18 @@ Closed:
   floorplan, power grid, scan stitching (eight chains), placement with port buffers, the clock tree with the SRAM
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
   antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
-  nets), fill, the final database and GDS, for both revisions.
+  nets), fill, the final database and GDS, for both revisions; revision B's own setup ECO and sign-off ECO stages
+  (`flow/tpscan_b/eco_setup.tcl`, `flow/tpscan_b/eco_fix.tcl` with `eco_fix_edits.tcl`).
 - Revision A is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_a_r7`, flow of commit
   93012bd, stage keys unchanged since), 29 checks passed, DRC included (0 violations of 862 rules).
+- Revision B is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_b_r4`, flow of commit
+  a3452d0), 30 checks passed, DRC included (0 violations of 862 rules); its scan flush and the pin comparison pass,
+  and its views are written (record "Revision B: sign-off ECO and whole sign-off run").
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
-- CI (`.ci/run`) passed on a clean clone of commit d8e687a with an empty HOME: 7 of 7 steps, in about 56 minutes
-  beside the two sign-off runs (earlier on 2b1185f and 580e1e3).
+- CI (`.ci/run`) passed on a clean clone of commit a3452d0 with an empty HOME: 7 of 7 steps in 3,103 s, on eight
+  cores beside a whole sign-off run (earlier on d8e687a, 2b1185f and 580e1e3).
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -95,13 +101,17 @@ Open (each is listed in `signoff/pending` or below):
   eleven of twelve memories then read 0.680 to 0.874 ns, and capture memory 0 read 0.356 ns, on a choice that was
   already expected outside the window (record "Revision B with its chains placed"). It is not in the flow, since
   that would mean a new ECO stage and sign-off run of the signed-off revision A.
-- Revision B is not signed off. Its final database now comes from the setup ECO stage (flow of commit e3ea999);
-  no whole `signoff` run has read it (a whole run takes about four hours alone on this machine), its views are
-  written; its scan flush passes and its clock report fails on table memory 0 (`sram_clock_lead_b`) (record "Revision B: repair, ECO and setup ECO"). The whole run on
-  the ECO stage's database (`build/signoff/tpscan_b_r3`) is the first of revision B to reach its end; its misses are
-  in the pending rows `tpscan_b:*`. Revision B's stages up to the ECO stage are the flow's as for revision A; the
-  global-route stage's chain removal (`flow/tpscan_b/grt_chains.tcl`) and the setup ECO stage
-  (`flow/tpscan_b/eco_setup.tcl`) are revision B's own, so that revision A's signed-off database stays the flow's.
+- SRAM clock lead of revision B (`sram_clock_lead_b`, `make BLOCK=tpscan_b clock-report` fails): table memory 0 at
+  1.339 ns. No tree net near it arrives late enough; a scratch experiment put a `dlygate4sd3_1` ahead of its hang
+  buffer and read 0.689 ns with the sessions' worst setup and hold unchanged, and a like experiment on revision A put
+  a `buf_1` ahead of capture memories 2 and 3's hang buffers and read 0.801 and 0.737 ns (record "Revision B:
+  sign-off ECO and whole sign-off run"). Neither is in the flow: each changes a signed-off database and needs a whole
+  sign-off run of its revision.
+- The flow's timing sessions read the SDC before the extracted parasitics, so the ports' budgets
+  (`at_mean_arrival`) come from arrivals without the routed wires: a session on revision B's final database read hold
+  0.008 ns on a scan input path that sign-off reads at 0.165 ns, and with the SPEF read first every corner's worst
+  setup and hold came within 0.024 ns of sign-off's (same record). The repair and ECO stages therefore judge port
+  paths against budgets that sign-off does not use. Changing the order reruns both revisions from the repair stage.
 - The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and puts several hangs on one
   net: on revision B four capture memories shared one net and both table memories another. The setup ECO stage of
   revision B takes at most one hang a net for the hangs it moves; the ECO stage itself is unchanged, since changing
@@ -118,10 +128,10 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run took 33 to 66 minutes on this machine (66 minutes at the last landing, commit 064d7d5), against the
-  20 minutes aimed at; the placement (about 28 to 36 minutes at four threads) and the function checks with mutants
-  take most of it. `scripts/ci.sh` now runs the function checks beside the placement; a local run of it on
-  already-built placements passed 7 of 7 steps, and its time from an empty build folder is not measured yet.
+- The CI run takes 52 to 66 minutes from an empty build folder on this machine (3,103 s on a clean clone of
+  a3452d0, 3,194 s at the last landing), against the 20 minutes aimed at: synthesis and placement of revision A
+  (about 45 minutes at four threads) are its critical path, since revision B's netlist and the floorplan and scan
+  check follow from that placement; the function checks run beside them.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
   killed by the out-of-memory killer beside revision A's sixth.
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
@@ -151,7 +161,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 |---|---|
 | `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the `eco` stage's database unless `FINAL_FROM` names another |
-| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) between `eco` and `final` |
+| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO and sign-off ECO stages (`eco_setup`, `eco_fix`) between `eco` and `final` |
 | `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists and GDS |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
