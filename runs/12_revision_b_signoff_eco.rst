@@ -71,6 +71,11 @@ other cells:
   ``clknet_7_74_0_clk_demod``, taking that register's clock pin. This is a new net, so it could not be tried on
   extracted wires; the register's worst hold slack as an endpoint was 0.302 ns at the fast corner.
 
+The guard was seen to stop on databases the edits were not written for: a scratch session that sources the edits
+file with stand-in ``resize`` and ``unload`` commands stops with "wire52650 is sg13g2_buf_4, not sg13g2_buf_1" on
+revision B's final database (edits already applied) and "wire52650 is not in the database" on revision A's, and
+passes every guard on the setup ECO stage's database.
+
 ``flow/tpscan_b/eco_fix.tcl`` then mends antennas, places fill and saves the database as ``eco_fix``, extracts and
 times it, with no ``repair_design`` or ``repair_timing``, so nothing changes beyond the edits. ``flow/flow.mk`` runs
 both as the ``eco_fix`` stage, only for a block that has the file, and the final stage takes it; revision A has no
