@@ -168,7 +168,12 @@ in the record "Revision B: repair, ECO and setup ECO". The flow is not changed h
 library and the repair, so changing it reruns every stage of both revisions from the repair on, and revision A's
 signed-off database with them. On revision A's signed-off database a session with the SDC first reads -0.006 ns hold
 at the slow corner (``u_fft.u_fft_ram1.write_data_pin[7]`` into the FFT memory) where sign-off read +0.029 ns, and
-reads the same with the SPEF first: that difference, on a memory's input, is of another cause, not traced.
+reads the same with the SPEF first. Read side by side (the session's ``report_checks -to`` against sign-off's
+``hold.rpt`` of run tpscan_a_r7), the path has the same cells: the session's launching clock arrives at 2.88 ns
+against sign-off's 2.909, its data at 3.51 against 3.553, its capturing clock at 2.74 against 2.718, with a
+reconvergence credit of 0.19 against 0.157 ns and the same hold time of the memory (0.913 ns). The cell delays along
+both clock branches differ by a few percent, which points at the parasitics or their annotation rather than at the
+constraints; it was not traced further.
 
 Neither edit is in the flow: each changes a final
 database that a whole run has judged, and each needs a whole run of its own (about four hours).
