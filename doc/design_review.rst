@@ -87,9 +87,11 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        record "Sign-off rebuild of both revisions"). Revision B joins its flops' scan data in revision A's
        recorded order before its global placement, so that the placer keeps chain neighbours together (flow
        of commit e69e5d7, run record "Revision B with its chains placed"; before that change its scan data
-       wire was 2.53 m against revision A's 0.39 m). Revision B's last final netlist, from the flow of
-       commit 1356a58, passes the scan shift simulation (the same eight chains of 302 and 1,731 to 1,732
-       flops, ``make scan-flush``); the rebuild with commit e69e5d7 has not reached a final netlist yet.
+       wire was 2.53 m against revision A's 0.39 m). Revision B's final netlist of the flow of commit
+       a3452d0 passes the scan shift simulation (the same eight chains of 302 and 1,731 to 1,732 flops,
+       ``make BLOCK=tpscan_b scan-flush``), and its whole sign-off run passes, its frozen-table and
+       equivalence checks included (run tpscan_b_r4, run record "Revision B: sign-off ECO and whole sign-off
+       run").
    * - DR9
      - A core reset between the fabric's two acknowledge synchroniser stages lets a read end OKAY, and with a reset
        on the held data register the data is zero or metastable.
@@ -138,8 +140,7 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - project utilization script on both revisions
      - layout. Both outlines are sized on the netlist, 49.0% and 55.0% (outline script); revision A's final layout
        reads 51.3% in the sixth sign-off run (cell area 1.941 mm2 and macros 1.604 mm2 on a 6.914 mm2 core).
-       Revision B's final layout reads 57% in its repair stage's report (``report_design_area``), after 1,758
-       hold buffers in that stage (revision A: 624).
+       Revision B's final layout reads 57.5% in its whole sign-off run (tpscan_b_r4, flow of commit a3452d0).
    * - DR14
      - The cell ceiling of 68,000 in the sign-off limits is not the planned size.
      - minor

@@ -98,19 +98,25 @@ Each revision is delivered with the views below, built from a clean checkout by 
    * - abstract LEF
      - outline, pins with their layers and coordinates, obstructions up to TopMetal1
    * - Liberty timing model
-     - one file per corner (slow and fast), each written in a session with only that corner loaded, from a
-       constraint set without driving cells, so that the clock-to-output figures belong to their own corner
+     - one file per corner (slow, typical and fast) and mode (functional and shift), each written in a session
+       with only that corner loaded, from a constraint set without driving cells, so that the clock-to-output
+       figures belong to their own corner
    * - pin list
-     - every pin with edge, layer and coordinates, and the scan chain order
+     - every pin with direction, use, edge, layer and coordinates in um (``scripts/pin_list.py``, from the final
+       DEF), and the scan chain order as the stitching recorded it (chain, position, clock, flop)
    * - netlist
      - the final Verilog netlist
    * - SPEF
-     - parasitics at the slow and fast corners
+     - parasitics at the slow, typical and fast corners
    * - SDC
-     - the functional and shift constraints as signed off
+     - the functional and shift constraints as signed off, one file per corner and mode
+   * - power netlist
+     - the final Verilog netlist with supply connections
 
-The north, south and west pin coordinates of the two revisions compare identical, and revision B's netlist is
-proved equivalent to revision A's.
+The north, south and west pin coordinates of the two revisions compare identical (``make compare-pins``), and each
+revision's final netlist is proved equivalent to the same synthesised netlist by sign-off's equivalence check (runs
+tpscan_a_r7 and tpscan_b_r4). ``make views`` and ``make BLOCK=tpscan_b views`` write the 21 files of each revision
+into ``build/<revision>/views``; no top level has read them yet.
 
 Revision B
 ----------

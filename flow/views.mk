@@ -5,7 +5,8 @@ PYTHON ?= python3
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_FILES := $(BLOCK).lef $(BLOCK).v $(BLOCK)_pg.v $(BLOCK).gds \
+# The pin list (scripts/pin_list.py, from the final DEF) and the scan chain order recorded by the stitching go with them.
+VIEW_FILES := $(BLOCK).lef $(BLOCK).v $(BLOCK)_pg.v $(BLOCK).gds $(BLOCK)_pins.tsv $(BLOCK)_scan_chains.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).spef \
     $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode)_$(corner).lib $(BLOCK)_$(mode)_$(corner).sdc))
 
@@ -18,6 +19,8 @@ views: final
 	  BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD) DATABASE=$(FLOW_BUILD)/final.odb CORNER=$$corner MODE=$$mode \
 	    $(OPENROAD_RUN) flow/views.tcl > $$log 2>&1 || { echo "views $$corner $$mode failed:"; grep -E '^(views:|Error|\[ERROR)' $$log || tail -n 8 $$log; status=1; }; \
 	done; done; \
+	$(PYTHON) scripts/pin_list.py $(FLOW_BUILD)/final.def $(VIEWS_DIR)/$(BLOCK)_pins.tsv || status=1; \
+	cp $(FLOW_BUILD)/chains.txt $(VIEWS_DIR)/$(BLOCK)_scan_chains.tsv || status=1; \
 	for file in $(VIEW_FILES); do \
 	  [ -s $(VIEWS_DIR)/$$file ] || { echo "views: $(VIEWS_DIR)/$$file was not written"; status=1; }; \
 	done; \

@@ -57,7 +57,7 @@ repair after them) makes the nine weak buffers behind those misses `buf_4`, seve
 registers `buf_16`, and gives the one register a clock buffer of its own (flow: +0.263 ns setup, +0.013 ns hold).
 The whole `signoff` run on its final database (`build/signoff/tpscan_b_r4`, excerpt
 `runs/excerpts/signoff_b_r4.txt`) ended SIGNOFF PASS. On that database the scan flush and the pin comparison against
-revision A pass (163 pins, 0 differences), hand-off views were written (19 files, `build/tpscan_b/views`; no top
+revision A pass (163 pins, 0 differences), hand-off views were written (21 files, `build/tpscan_b/views`; no top
 level has read them), and the project's clock report fails on table memory 0's lead alone (1.339 ns; the other
 eleven 0.667 to 0.891 ns).
 
@@ -84,7 +84,8 @@ Closed:
   93012bd, stage keys unchanged since), 29 checks passed, DRC included (0 violations of 862 rules).
 - Revision B is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_b_r4`, flow of commit
   a3452d0), 30 checks passed, DRC included (0 violations of 862 rules); its scan flush and the pin comparison pass,
-  and its views are written (record "Revision B: sign-off ECO and whole sign-off run").
+  and its views are written (record "Revision B: sign-off ECO and whole sign-off run"). Both revisions' views
+  (21 files each, with the pin list and scan chain order) were written from their signed-off databases.
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
@@ -162,7 +163,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the `eco` stage's database unless `FINAL_FROM` names another |
 | `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO and sign-off ECO stages (`eco_setup`, `eco_fix`) between `eco` and `final` |
-| `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists and GDS |
+| `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists, GDS, the pin list and the scan chain order (21 files) |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
