@@ -95,8 +95,8 @@ functional mode. ``make BLOCK=tpscan_b final``: 276 s.
 
 On the final database: the scan flush passes (``make BLOCK=tpscan_b scan-flush``, SCAN FLUSH PASS); the pin
 comparison against revision A passes (``make compare-pins``: 163 pins, 0 differences); ``make BLOCK=tpscan_b views``
-wrote 19 files in ``build/tpscan_b/views`` (21 after the pin list and the scan chain order joined the views, commit
-after 9c545f2: ``make views`` and ``make BLOCK=tpscan_b views``, both revisions, 21 files each); the clock report (``make BLOCK=tpscan_b clock-report``, excerpt
+wrote 19 files in ``build/tpscan_b/views`` (commit 599f41b added the pin list and the scan chain order to
+the views; ``make views`` and ``make BLOCK=tpscan_b views`` then wrote 21 files for each revision); the clock report (``make BLOCK=tpscan_b clock-report``, excerpt
 ``runs/excerpts/clock_b_fix_final.txt``) reads eleven SRAM leads between 0.667 and 0.891 ns at the slow corner in
 the functional mode and table memory 0 at 1.339 ns, and fails on it (``sram_clock_lead_b``).
 
