@@ -7,6 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 COMPARE = ROOT / "scripts" / "compare_pins.py"
+PIN_LIST = ROOT / "scripts" / "pin_list.py"
 METAL2_PITCH_UM = 0.48
 
 # SYNTHETIC BLOCK
@@ -135,6 +136,37 @@ def run_case(work, name, base, edit, expected, pin=None, field=None):
     return not problems
 
 
+# PIN LIST OF THE VIEWS
+# scripts/pin_list.py on the synthetic block: one row a pin, the irq pin on the west edge at its box in um; and a
+# truncated DEF must stop it.
+def pin_list_cases(work):
+    results = []
+    good = work / "pin_list_block.def"
+    good.write_text(block_def(REVISION_A_WIDTH))
+    listing = work / "pin_list_block.tsv"
+    listing.unlink(missing_ok=True)
+    result = subprocess.run([sys.executable, str(PIN_LIST), str(good), str(listing)], capture_output=True, text=True)
+    problems = []
+    if result.returncode != 0:
+        problems.append("exit %d, expected 0" % result.returncode)
+    rows = listing.read_text().splitlines()[2:] if listing.exists() else []
+    pins = len(re.findall(r"^    - ", good.read_text(), re.M))
+    if len(rows) != pins:
+        problems.append("%d rows for %d pins" % (len(rows), pins))
+    if "irq\tOUTPUT\tSIGNAL\twest\tMetal3 0 60.33 1 60.63" not in rows:
+        problems.append("no row 'irq OUTPUT SIGNAL west Metal3 0 60.33 1 60.63'")
+    print("%-14s %s  %s" % ("pin_list", "FAIL " + "; ".join(problems) if problems else "pass", result.stdout.strip()))
+    results.append(not problems)
+    bad = work / "pin_list_truncated.def"
+    bad.write_text(truncate(block_def(REVISION_A_WIDTH))[0])
+    result = subprocess.run([sys.executable, str(PIN_LIST), str(bad), str(work / "pin_list_truncated.tsv")],
+                            capture_output=True, text=True)
+    ok = result.returncode == 1 and "FAIL" in result.stdout
+    print("%-14s %s  %s" % ("pin_list_bad", "pass" if ok else "FAIL exit %d" % result.returncode, result.stdout.strip()))
+    results.append(ok)
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare_pins on identical, moved and missing pins")
     parser.add_argument("--work", default=str(ROOT / "build" / "pins"), help="folder for the generated DEFs")
@@ -155,6 +187,7 @@ def main():
     if not arguments.base:
         cases.insert(1, ("east_moved", narrow, 0, None))
     results = [run_case(work, name, base, edit, expected, field=field) for name, edit, expected, field in cases]
+    results += pin_list_cases(work)
     print("PINS TEST %s (%d of %d cases)" % ("PASS" if all(results) else "FAIL", sum(results), len(results)))
     return 0 if all(results) else 1
 
