@@ -88,7 +88,8 @@ Closed:
   (21 files each, with the pin list and scan chain order) were written from their signed-off databases.
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
-  comparison of the two revisions (`scripts/compare_pins.py`, with its test in `tests/pins`).
+  comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
+  with their test in `tests/pins` (9 cases).
 - CI (`.ci/run`) passed on a clean clone of commit a3452d0 with an empty HOME: 7 of 7 steps in 3,103 s, on eight
   cores beside a whole sign-off run (earlier on d8e687a, 2b1185f and 580e1e3).
 
