@@ -9,9 +9,11 @@ DESIGN_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json;
 # The clock tree's procedures are read by every stage but used only from the tree on.
 FLOW_LIBRARY := $(filter-out flow/lib/clock.tcl flow/lib/scan_order.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
-# Revision B takes revision A's netlist and chain order, and sources revision A's block settings.
+# Revision B takes revision A's netlist and chain order, and sources revision A's block settings: the five files
+# named here, which flow/tpscan_b/*.tcl source. Revision A's sign-off ECO edits are its own and not among them.
 ifeq ($(BLOCK),tpscan_b)
-SHARED_INPUTS := $(sort $(wildcard flow/tpscan_a/*.tcl)) flow/lib/scan_order.tcl build/tpscan_a/chains.txt
+SHARED_INPUTS := $(addprefix flow/tpscan_a/,clock.tcl floorplan.tcl power.tcl route.tcl setup.tcl) \
+  flow/lib/scan_order.tcl build/tpscan_a/chains.txt
 else
 SHARED_INPUTS :=
 endif
@@ -133,22 +135,23 @@ eco_setup: eco
 	  sed 's/^eco func/eco_setup func/' $(ECO_SETUP_DIR)/eco_func_timing.txt > $(FLOW_BUILD)/eco_setup_func_timing.txt && \
 	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_setup_before_func_timing.txt $(FLOW_BUILD)/eco_setup_func_timing.txt)
 
-# A block may close with a sign-off ECO of its own after the setup ECO (revision B: flow/tpscan_b/eco_fix.tcl): the
-# edits in flow/$(BLOCK)/eco_fix_edits.tcl are applied by flow/eco.tcl to a copy of the setup ECO stage's database,
-# and the block's own session mends antennas, fills, saves, extracts and times it. No timing repair runs after the
-# edits, so nothing changes beyond them.
-ECO_FIX := $(wildcard flow/$(BLOCK)/eco_fix.tcl)
+# A block may close with a sign-off ECO of its own (flow/$(BLOCK)/eco_fix_edits.tcl; both revisions have one): the
+# edits are applied by flow/eco.tcl to a copy of the last ECO stage's database (eco_setup where the block has that
+# stage, else eco), and flow/eco_fix.tcl mends antennas, fills, saves, extracts and times it. No timing repair runs
+# after the edits, so nothing changes beyond them.
+ECO_FIX := $(wildcard flow/$(BLOCK)/eco_fix_edits.tcl)
+ECO_FIX_FROM := $(if $(ECO_SETUP),eco_setup,eco)
 ECO_FIX_DIR := $(FLOW_BUILD)/eco_fix
 
-eco_fix: eco_setup
-	$(call run_stage,eco_fix,$(FLOW_BUILD)/eco_fix.odb,$(FLOW_BUILD)/eco_setup.key,$(ECO_INPUTS) $(ECO_FIX) flow/$(BLOCK)/eco_fix_edits.tcl,\
-	  rm -rf $(ECO_FIX_DIR) && mkdir -p $(ECO_FIX_DIR) && cp $(FLOW_BUILD)/eco_setup.odb $(ECO_FIX_DIR)/repair.odb && \
-	  cp flow/$(BLOCK)/eco_fix_edits.tcl $(ECO_FIX_DIR)/eco_edits.tcl && \
+eco_fix: $(ECO_FIX_FROM)
+	$(call run_stage,eco_fix,$(FLOW_BUILD)/eco_fix.odb,$(FLOW_BUILD)/$(ECO_FIX_FROM).key,$(ECO_INPUTS) flow/eco_fix.tcl $(ECO_FIX),\
+	  rm -rf $(ECO_FIX_DIR) && mkdir -p $(ECO_FIX_DIR) && cp $(FLOW_BUILD)/$(ECO_FIX_FROM).odb $(ECO_FIX_DIR)/repair.odb && \
+	  cp $(ECO_FIX) $(ECO_FIX_DIR)/eco_edits.tcl && \
 	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_FIX_DIR) $(OPENROAD_RUN) flow/eco.tcl,eco_fix_edit) && \
-	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_FIX_DIR) $(OPENROAD_RUN) $(ECO_FIX),eco_fix) && \
+	  $(call logged,BLOCK=$(BLOCK) BUILD_DIR=$(ECO_FIX_DIR) $(OPENROAD_RUN) flow/eco_fix.tcl,eco_fix) && \
 	  cp $(ECO_FIX_DIR)/eco_fix.odb $(FLOW_BUILD)/eco_fix.odb && \
 	  cp $(ECO_FIX_DIR)/eco_fix_func_timing.txt $(FLOW_BUILD)/eco_fix_func_timing.txt && \
-	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_setup_func_timing.txt $(FLOW_BUILD)/eco_fix_func_timing.txt)
+	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/$(ECO_FIX_FROM)_func_timing.txt $(FLOW_BUILD)/eco_fix_func_timing.txt)
 
 # The last ECO stage is the source of the final database; FINAL_FROM=repair or route skips stages.
 FINAL_FROM ?= $(if $(ECO_FIX),eco_fix,$(if $(ECO_SETUP),eco_setup,eco))

@@ -12,7 +12,10 @@
 #   driver (sg13g2_buf_8) spends 0.45 ns on six loads spread over 294 by 861 um, and below a chain of buf_8 tree
 #   buffers with one to five loads each;
 # - clock slew of 226 ps against 150 ps at the typical corner on u_demod.u_gardner.rd_addr[4]: the register hangs
-#   directly on a level-7 tree net (clkbuf_7_74_0_clk_demod) 640 um from its driver.
+#   directly on a level-7 tree net (clkbuf_7_74_0_clk_demod) 640 um from its driver;
+# - table memory 0's clock lead, 1.339 ns at the slow corner in the functional mode against 0.5 to 0.9 ns (the clock
+#   report on the final database of the flow of commit a3452d0): its hang buffer sits on clknet_1_0_1_clk_core_regs,
+#   and no tree net near the memory arrives late enough for a lead near 0.7 ns.
 # The resizes were tried first on the setup ECO's final database with its extracted parasitics (a resize changes no
 # net), one corner and one mode per session as sign-off times them, each step added to the ones before:
 #   step (cumulative)              slow setup WNS  fast hold WNS  port skew (slow, func; registers' mean of all sinks)
@@ -30,6 +33,14 @@
 # (as an endpoint), against the 0.1 ns or so that one buffer of one load adds to its clock.
 # The instance names are those of the setup ECO stage's database as built by the flow; a rebuilt upstream stage
 # renames its buffers, and then these edits stop at the first name that is missing or of another size.
+
+# New buffers are numbered past the highest that the database holds already, since the earlier ECO stages' edits used
+# the same names (eco_unload_N, eco_drive_N) and flow/eco.tcl's count starts at 0 in each session.
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_[a-z]+_([0-9]+)$} [$inst getName] -> number] && $number >= $new_buffers} {
+    set new_buffers [expr {$number + 1}]
+  }
+}
 
 proc expect_master {name master} {
   global block
@@ -59,3 +70,11 @@ foreach name {clkbuf_2_3_1_clk_core_regs clkbuf_3_6_0_clk_core_regs clkbuf_7_107
 expect_master clkbuf_7_74_0_clk_demod sg13g2_buf_16
 # The database's name keeps its escaped brackets; [list] keeps them from being read as a list's escapes.
 unload clknet_7_74_0_clk_demod sg13g2_buf_8 [list {u_demod.u_gardner.rd_addr\[4\]$_DFFE_PN0P_/CLK}]
+
+# SRAM CLOCK HANG
+# A delay cell ahead of table memory 0's hang buffer (u_macro_clock_buffer, sg13g2_buf_8). Tried first on a copy of
+# this stage's database of the flow of commit a3452d0 (the edits above applied), the new cell's wires routed and the
+# result extracted, timed one corner per session: the lead came to 0.689 ns at the slow corner (0.429 typical, 0.286
+# fast), and the block's worst setup and hold slack in those sessions did not change (0.264 ns slow setup, 0.037 ns
+# fast hold).
+unload clknet_1_0_1_clk_core_regs sg13g2_dlygate4sd3_1 [list u_table_ram0.u_macro_clock_buffer/A]

@@ -1,9 +1,9 @@
-# SIGN-OFF ECO OF REVISION B: FINISH
-# The last edits of revision B (flow/tpscan_b/eco_fix_edits.tcl) are applied by flow/eco.tcl to a copy of the setup
-# ECO stage's database, which reroutes the nets they touch and saves eco_edit without fill. This session closes
-# the stage without a timing repair: antennas are checked and mended as flow/repair.tcl does, fill goes back in,
-# and the database is saved as eco_fix, extracted, and timed as the other stages are. No repair_design or
-# repair_timing runs here, so no cell beyond the edits changes.
+# SIGN-OFF ECO: FINISH
+# A block's last edits (flow/$BLOCK/eco_fix_edits.tcl) are applied by flow/eco.tcl to a copy of its last ECO stage's
+# database (revision A: eco; revision B: eco_setup), which reroutes the nets they touch and saves eco_edit without
+# fill. This session closes the stage without a timing repair: antennas are checked and mended as flow/repair.tcl
+# does, fill goes back in, and the database is saved as eco_fix, extracted, and timed as the other stages are. No
+# repair_design or repair_timing runs here, so no cell beyond the edits changes.
 set block_name $::env(BLOCK)
 foreach file [glob flow/lib/*.tcl] {
   source $file

@@ -1,0 +1,29 @@
+# SIGN-OFF ECO OF REVISION A: EDITS
+# Sourced by flow/eco.tcl, whose procedures (unload) and lists (moving, touched_nets) these commands use, on a copy of
+# the ECO stage's database (make target eco_fix). They mend the SRAM clock leads that the clock report read on the
+# final database of the flow of commit 93012bd (make clock-report, slow corner, functional mode): capture memories 2
+# and 3 at 0.942 and 0.934 ns, outside the 0.5 to 0.9 ns of the specification's section "Clocks and clock gates".
+# The ECO stage had hung capture memory 2 at 0.743 ns and then moved capture memories 0, 1 and 3 off the tree nets
+# that they shared with it, which made those nets faster.
+# Each memory's hang buffer (u_macro_clock_buffer, sg13g2_buf_8) gets a buffer of the smallest size ahead of it, on
+# the tree net that drives it now. The edit was tried first on a copy of the ECO stage's database, the new buffers'
+# wires routed and the result extracted, timed one corner per session:
+#   memory              slow lead before  after   fast hold WNS of the block
+#   capture memory 2    0.942 ns          0.801   0.012 ns (both edits)
+#   capture memory 3    0.934             0.737
+# A delay cell (sg13g2_dlygate4sd1_1) in the same place brought the leads to about 0.69 and 0.62 ns but left a hold
+# miss of 0.027 ns at the fast corner in that session, so the edit uses sg13g2_buf_1.
+# The net names are those of the ECO stage's database as built by the flow; flow/eco.tcl's unload stops when a pin
+# is not on the named net.
+
+# New buffers are numbered past the highest that the database holds already, since the ECO stage's edits used the
+# same names (eco_unload_N, eco_drive_N) and flow/eco.tcl's count starts at 0 in each session.
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_[a-z]+_([0-9]+)$} [$inst getName] -> number] && $number >= $new_buffers} {
+    set new_buffers [expr {$number + 1}]
+  }
+}
+
+# SRAM CLOCK HANGS
+unload clknet_3_7_0_clk_core_regs sg13g2_buf_1 [list u_capture_ram2.u_macro_clock_buffer/A]
+unload clknet_3_5_0_clk_core_regs sg13g2_buf_1 [list u_capture_ram3.u_macro_clock_buffer/A]

@@ -52,7 +52,7 @@ before global placement (record "Revision B with its chains placed"). Its repair
 "Revision B: repair, ECO and setup ECO") ended at +0.270 ns setup and +0.044 ns hold in the flow, and a timing-only
 `signoff` run on that database passed slack and missed port skew, one register's clock slew, slew at table memory
 0's data inputs and capacitance on two buffers. Revision B's sign-off ECO stage (commit a3452d0: edits in
-`flow/tpscan_b/eco_fix_edits.tcl` applied by `flow/eco.tcl`, finished by `flow/tpscan_b/eco_fix.tcl`, no timing
+`flow/tpscan_b/eco_fix_edits.tcl` applied by `flow/eco.tcl`, finished by what is now `flow/eco_fix.tcl`, no timing
 repair after them) makes the nine weak buffers behind those misses `buf_4`, seven tree buffers above the late port
 registers `buf_16`, and gives the one register a clock buffer of its own (flow: +0.263 ns setup, +0.013 ns hold).
 The whole `signoff` run on its final database (`build/signoff/tpscan_b_r4`, excerpt
@@ -79,7 +79,8 @@ Closed:
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
   antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
   nets), fill, the final database and GDS, for both revisions; revision B's own setup ECO and sign-off ECO stages
-  (`flow/tpscan_b/eco_setup.tcl`, `flow/tpscan_b/eco_fix.tcl` with `eco_fix_edits.tcl`).
+  (`flow/tpscan_b/eco_setup.tcl`), and a sign-off ECO stage for each revision (`flow/eco_fix.tcl` with each block's
+  `eco_fix_edits.tcl`).
 - Revision A is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_a_r7`, flow of commit
   93012bd, stage keys unchanged since), 29 checks passed, DRC included (0 violations of 862 rules).
 - Revision B is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_b_r4`, flow of commit
@@ -162,8 +163,8 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | command | what it does |
 |---|---|
 | `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the `eco` stage's database unless `FINAL_FROM` names another |
-| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO and sign-off ECO stages (`eco_setup`, `eco_fix`) between `eco` and `final` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `eco_fix`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the last ECO stage's database (`eco_fix`) unless `FINAL_FROM` names another |
+| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) between `eco` and its sign-off ECO stage `eco_fix` |
 | `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists, GDS, the pin list and the scan chain order (21 files) |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
