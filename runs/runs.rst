@@ -767,3 +767,43 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (router)
      - leads 0.942/0.934 -> 0.801/0.737 ns (slow)
      - Revision B: sign-off ECO and whole sign-off run
+   * - revision A, sign-off ECO stage (SRAM clock hangs)
+     - 6e1b7a8
+     - eco_fix and final from the ECO stage's database: buf_1 ahead of capture memories 2 and 3's hang buffers
+     - +0.275
+     - 0.000
+     - +0.012
+     - 
+     - 0 (router)
+     - leads 0.942/0.934 -> 0.792/0.734 ns (slow), clock report PASS
+     - SRAM clock leads: sign-off ECO on both revisions
+   * - revision B, sign-off ECO stage (SRAM clock hang)
+     - 6e1b7a8
+     - eco_fix and final from the setup ECO stage's database: the edits of a3452d0 and a dlygate4sd3_1 ahead of table memory 0's hang buffer
+     - +0.263
+     - 0.000
+     - +0.034
+     - 
+     - 0 (router)
+     - table memory 0 lead 1.339 -> 0.688 ns (slow), clock report PASS
+     - SRAM clock leads: sign-off ECO on both revisions
+   * - revision A, sign-off 8
+     - 6e1b7a8
+     - whole signoff run (-j 4) beside revision B's fifth; ended by the machine's out-of-memory killer after about one hour, no verdict
+     - 
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - SRAM clock leads: sign-off ECO on both revisions
+   * - revision B, sign-off 5
+     - 6e1b7a8
+     - whole signoff run on the final database of the sign-off ECO stage (--record)
+     - +0.288
+     - 
+     - +0.044
+     - 
+     - 0 (862 rules), SIGNOFF PASS
+     - 
+     - SRAM clock leads: sign-off ECO on both revisions

@@ -18,21 +18,24 @@ Revision A's figures come from its closure rebuild with the flow of commit 1356a
 "Drive-strength ECO on both revisions"), and the whole `signoff` runs on that final database: the sixth
 (`build/signoff/tpscan_a_r6`, SIGNOFF FAIL on stale pending rows and a DRC time-out) and the seventh
 (`build/signoff/tpscan_a_r7`, record "Revision B with its chains placed"), which ended **SIGNOFF PASS**: revision A
-is signed off. Its stage keys are unchanged through the present commit, so `make final` keeps that database.
-Revision B's figures come from its final database of the flow of commit a3452d0 (sign-off ECO stage) and the whole
-`signoff` run on it (`build/signoff/tpscan_b_r4`, record "Revision B: sign-off ECO and whole sign-off run"), which
-ended **SIGNOFF PASS**: revision B is signed off. Both revisions' final databases are those of the present commit's
-flow.
+was signed off on that database. Commit 6e1b7a8 adds a sign-off ECO stage to revision A (two SRAM clock hang
+buffers, record "SRAM clock leads: sign-off ECO on both revisions"), so the present flow's final database of
+revision A is a new one: its clock report passes, and its whole `signoff` run (`build/signoff/tpscan_a_r9`) had not
+ended at this commit. Revision A's sign-off figures below are the seventh run's, on the database before that stage.
+Revision B's figures come from its final database of the flow of commit 6e1b7a8 (sign-off ECO stage with table
+memory 0's clock hang) and the whole `signoff` run on it (`build/signoff/tpscan_b_r5`, record "SRAM clock leads:
+sign-off ECO on both revisions"), which ended **SIGNOFF PASS**: revision B is signed off on the present flow's final
+database.
 
 | target | specification | measured, revision A | measured, revision B | run |
 |---|---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage | sign-off: +0.287 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage | sign-off: +0.288 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
 | fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | met | sign-off slack |
-| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.041 ns fast, both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off: +0.218 ns slow, +0.108 ns typical, +0.047 ns fast, both modes | sign-off slack |
-| slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes (worst slew 0.4945 ns against 0.5952 on a capture memory's data input); the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
+| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.041 ns fast, both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off: +0.212 ns slow, +0.108 ns typical, +0.044 ns fast, both modes | sign-off slack |
+| slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes; the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
 | clock slew | 150 ps at the typical corner | 143.4 ps worst (six clock buffers upsized by the ECO) | 138.1 ps worst | sign-off clocks |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.479 ns against 0.5 | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.900 ns on ten SRAMs; capture memories 2 and 3 at 0.942 and 0.934 ns (listed, cause in the record) | 0.667 to 0.891 ns on eleven SRAMs; table memory 0 at 1.339 ns (listed, cause in the record) | `make clock-report` |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.480 ns against 0.5 | sign-off |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | on the present flow's final database 0.601 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.792 and 0.734 ns, 0.942 and 0.934 on the signed-off database of run tpscan_a_r7) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_*_eco_fix_final.txt` |
 | global routing | no overflow | no overflow after 13 extra iterations | no overflow after extra iterations | global route stage |
 | detailed routing | no violations | sign-off routing and antenna pass | sign-off routing and antenna pass | sign-off |
 | spectrum frame | at most 6,300 cycles | 5,632 | same netlist | bench workload (`FIGURE frame_cycles`) |
@@ -43,9 +46,9 @@ flow.
 | bench | every run passes | 12 of 12 runs (16 of 16 items) | same | sign-off bench |
 | coverage | 90% of lines and branches | 15 of 15 items pass | same | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
-| power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | 69.17 mW; 0.12% static drop (1.44 mV) | sign-off power, ir |
+| power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | 69.18 mW; 0.12% static drop (1.44 mV) | sign-off power, ir |
 | utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | 57.5% | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 10,533 s into the run | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt`; `build/signoff/tpscan_b_r4`, `runs/excerpts/signoff_b_r4.txt` |
+| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 9,768 s into the run | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt`; `build/signoff/tpscan_b_r5`, `runs/excerpts/signoff_b_r5.txt` |
 
 Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
 before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
@@ -54,12 +57,14 @@ before global placement (record "Revision B with its chains placed"). Its repair
 0's data inputs and capacitance on two buffers. Revision B's sign-off ECO stage (commit a3452d0: edits in
 `flow/tpscan_b/eco_fix_edits.tcl` applied by `flow/eco.tcl`, finished by what is now `flow/eco_fix.tcl`, no timing
 repair after them) makes the nine weak buffers behind those misses `buf_4`, seven tree buffers above the late port
-registers `buf_16`, and gives the one register a clock buffer of its own (flow: +0.263 ns setup, +0.013 ns hold).
-The whole `signoff` run on its final database (`build/signoff/tpscan_b_r4`, excerpt
-`runs/excerpts/signoff_b_r4.txt`) ended SIGNOFF PASS. On that database the scan flush and the pin comparison against
-revision A pass (163 pins, 0 differences), hand-off views were written (21 files, `build/tpscan_b/views`; no top
-level has read them), and the project's clock report fails on table memory 0's lead alone (1.339 ns; the other
-eleven 0.667 to 0.891 ns).
+registers `buf_16`, and gives the one register a clock buffer of its own. Its whole `signoff` run
+(`build/signoff/tpscan_b_r4`) ended SIGNOFF PASS, and the project's clock report then failed on table memory 0's
+lead alone (1.339 ns). Commit 6e1b7a8 adds a delay cell (`sg13g2_dlygate4sd3_1`) ahead of that memory's hang buffer
+to the same stage (flow: +0.263 ns setup, +0.034 ns hold), and the whole `signoff` run on the new final database
+(`build/signoff/tpscan_b_r5`, excerpt `runs/excerpts/signoff_b_r5.txt`, 9,768 s) ended SIGNOFF PASS. On that
+database the clock report passes (all twelve leads 0.680 to 0.879 ns), the scan flush passes, the pin comparison
+against revision A's new final database passes (163 pins, 0 differences), and hand-off views were written (21 files,
+`build/tpscan_b/views`; no top level has read them).
 
 ## Status
 
@@ -81,12 +86,14 @@ Closed:
   nets), fill, the final database and GDS, for both revisions; revision B's own setup ECO and sign-off ECO stages
   (`flow/tpscan_b/eco_setup.tcl`), and a sign-off ECO stage for each revision (`flow/eco_fix.tcl` with each block's
   `eco_fix_edits.tcl`).
-- Revision A is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_a_r7`, flow of commit
-  93012bd, stage keys unchanged since), 29 checks passed, DRC included (0 violations of 862 rules).
-- Revision B is signed off: `SIGNOFF PASS` on its final database (`build/signoff/tpscan_b_r4`, flow of commit
-  a3452d0), 30 checks passed, DRC included (0 violations of 862 rules); its scan flush and the pin comparison pass,
-  and its views are written (record "Revision B: sign-off ECO and whole sign-off run"). Both revisions' views
-  (21 files each, with the pin list and scan chain order) were written from their signed-off databases.
+- Revision A was signed off on the final database of the flow of commit 93012bd (`SIGNOFF PASS`,
+  `build/signoff/tpscan_a_r7`, 29 checks passed, DRC included, 0 violations of 862 rules). The present flow adds its
+  sign-off ECO stage (commit 6e1b7a8), whose final database passes the clock report and the scan flush; its whole
+  run is listed as open below.
+- Revision B is signed off: `SIGNOFF PASS` on the present flow's final database (`build/signoff/tpscan_b_r5`, flow
+  of commit 6e1b7a8), 30 checks passed, DRC included (0 violations of 862 rules); its clock report, scan flush and
+  the pin comparison pass, and its views (21 files, with the pin list and scan chain order) are written (record
+  "SRAM clock leads: sign-off ECO on both revisions").
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
@@ -96,29 +103,21 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- SRAM clock leads (`sram_clock_lead_a`, `make clock-report` fails): capture memories 2 and 3 at 0.942 and 0.934 ns,
-  above 0.9 ns. The ECO chooses each memory's tap as if the other edits left the tree alone; it moved three capture
-  memories off tree nets shared with capture memory 2, those nets got faster, and its lead grew from 0.743 to 0.942
-  ns (record "Drive-strength ECO on both revisions", section "Revision A: SRAM clock leads after the ECO"). An
-  experiment in a copy of the scripts moved every hang whose net loses another hang as well, one new hang a net:
-  eleven of twelve memories then read 0.680 to 0.874 ns, and capture memory 0 read 0.356 ns, on a choice that was
-  already expected outside the window (record "Revision B with its chains placed"). It is not in the flow, since
-  that would mean a new ECO stage and sign-off run of the signed-off revision A.
-- SRAM clock lead of revision B (`sram_clock_lead_b`, `make BLOCK=tpscan_b clock-report` fails): table memory 0 at
-  1.339 ns. No tree net near it arrives late enough; a scratch experiment put a `dlygate4sd3_1` ahead of its hang
-  buffer and read 0.689 ns with the sessions' worst setup and hold unchanged, and a like experiment on revision A put
-  a `buf_1` ahead of capture memories 2 and 3's hang buffers and read 0.801 and 0.737 ns (record "Revision B:
-  sign-off ECO and whole sign-off run"). Neither is in the flow: each changes a signed-off database and needs a whole
-  sign-off run of its revision.
+- Revision A's whole `signoff` run on the present flow's final database (row `sram_clock_lead_a`): the sign-off ECO
+  stage of commit 6e1b7a8 brings capture memories 2 and 3 to 0.792 and 0.734 ns and the clock report passes, but the
+  row stays until a whole run of that database has passed. Its first run beside revision B's was ended by the
+  out-of-memory killer (`build/signoff/tpscan_a_r8_killed`); the second (`build/signoff/tpscan_a_r9`, four jobs) had
+  not ended at this commit. Revision A's table memory 0 stays at 0.898 ns, 2 ps inside the window.
 - The flow's timing sessions read the SDC before the extracted parasitics, so the ports' budgets
   (`at_mean_arrival`) come from arrivals without the routed wires: a session on revision B's final database read hold
   0.008 ns on a scan input path that sign-off reads at 0.165 ns, and with the SPEF read first every corner's worst
-  setup and hold came within 0.024 ns of sign-off's (same record). The repair and ECO stages therefore judge port
+  setup and hold came within 0.024 ns of sign-off's (record "Revision B: sign-off ECO and whole sign-off run"). The repair and ECO stages therefore judge port
   paths against budgets that sign-off does not use. Changing the order reruns both revisions from the repair stage.
 - The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and puts several hangs on one
   net: on revision B four capture memories shared one net and both table memories another. The setup ECO stage of
-  revision B takes at most one hang a net for the hangs it moves; the ECO stage itself is unchanged, since changing
-  it changes revision A's signed-off ECO stage.
+  revision B takes at most one hang a net for the hangs it moves, and each revision's sign-off ECO stage mends the
+  leads that were left outside the window by name; the ECO stage itself is unchanged, since changing it rebuilds
+  every later stage of both revisions.
 - Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
   reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0 (tps_finder.sv:175),
   `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the band arbiter's finder
@@ -136,7 +135,8 @@ Open (each is listed in `signoff/pending` or below):
   (about 45 minutes at four threads) are its critical path, since revision B's netlist and the floorplan and scan
   check follow from that placement; the function checks run beside them.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
-  killed by the out-of-memory killer beside revision A's sixth.
+  killed by the out-of-memory killer beside revision A's sixth, and revision A's eighth beside revision B's fifth
+  (each sign-off process holds 8 to 11 GB, each DRC deck 2 to 6 GB).
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
   and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
   in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
