@@ -120,8 +120,12 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - layout. The tree stage hangs each SRAM's clock ahead of its registers and the ECO stage moves hangs whose
        routed lead is outside 0.5 to 0.9 ns. On the final revision A of commit 93012bd (repair stage 624 hold
        buffers, ECO 278), sign-off's hold passes at every corner (+0.029 ns slow, +0.041 ns fast, sixth run), and
-       the clock report reads leads of 0.602 to 0.900 ns on ten SRAMs and 0.942 and 0.934 ns on capture memories 2
-       and 3 (listed; cause in the record "Drive-strength ECO on both revisions").
+       the clock report read leads of 0.602 to 0.900 ns on ten SRAMs and 0.942 and 0.934 ns on capture memories 2
+       and 3 (cause in the record "Drive-strength ECO on both revisions"). Each revision's sign-off ECO stage of
+       commit 6e1b7a8 hangs the memories left outside the window behind one more cell: the clock report then passes
+       on both (revision A 0.601 to 0.898 ns, revision B 0.680 to 0.879 ns), and the whole sign-off runs on those
+       databases pass hold at every corner (revision A +0.023 ns fast, run tpscan_a_r9; revision B +0.044 ns fast,
+       run tpscan_b_r5; record "SRAM clock leads: sign-off ECO on both revisions").
    * - DR12
      - Each equalizer tap needs four real multipliers at one sample a cycle (about 8,600 cells at 4 taps) and the
        power unit four squarers, so the planned 34,000 cells are about 40,000.

@@ -106,8 +106,28 @@ Both runs were started on the tree of commit 6e1b7a8, which holds both pending r
   Two whole runs side by side again did not fit in 47 GB.
 
 - Revision A's ninth run, ``signoff run signoff/tpscan_a.toml --out build/signoff/tpscan_a_r9 -j 4 --record``, was
-  started on six cores once revision B's run had only its DRC decks left (20:53), with its OOM score raised again.
-  It had not ended at the commit that adds this record.
+  started on six cores once revision B's run had only its DRC decks left, with its OOM score raised again. It ended
+  **SIGNOFF PASS** after 11,392 s (excerpt ``runs/excerpts/signoff_a_r9.txt``): 29 checks passed, 5 not applicable
+  (frozen, rebuilt, levels, faults, and record, whose figures it wrote into ``runs/signoff.csv``). Revision A is
+  signed off on the present flow's final database. From its ``report.json``:
+
+  .. code-block:: text
+
+     slack       setup +0.296 ns (slow), hold +0.029 / +0.061 / +0.023 ns (slow, typical, fast), both modes
+     clocks      port skew 0.269 ns (at most 0.5, slow, func); clock slew 143.4 ps (at most 150, typical)
+     power, ir   71.38 mW with the bench's activity; static drop 0.988 mV (0.08%)
+     drc         862 KLayout rules, 0 violations (the longest deck 9,884 s)
+     layout      utilisation 51.3%; 0 router violations
+
+  Against the seventh run, fast-corner hold fell from +0.041 to +0.023 ns: the three worst hold paths are now
+  capture memory 2's data registers into the memory (``u_capture_ram2.data_pin[37]``, ``[54]`` and ``[49]``,
+  +0.023, +0.028 and +0.038 ns), whose clock the new buffer makes later; the seventh run's worst was
+  ``u_power.square_3[81]`` into ``u_power.power1_4[14]`` (+0.041 ns). The flow's session had read +0.012 ns for the
+  block. Setup and the other corners are unchanged to 1 ps.
+
+After both runs the pending list is empty: ``signoff run ... --only lock,design`` passes on it for both levels. The
+scan flush (``make scan-flush``) and the views (``make views``, 21 files in ``build/tpscan_a/views``, one session for
+each corner and mode) of revision A were made from the same final database.
 
 Open after this record
 ----------------------
@@ -116,3 +136,5 @@ Open after this record
   sign-off run"); the order is shared by every stage from the repair on and by both revisions.
 - Revision A's table memory 0 has 2 ps of the lead window left; the flow's ECO measurement keeps it where the ECO
   stage put it.
+- Revision A's fast-corner hold margin into capture memory 2's data inputs is 23 ps, and revision B's port skew has
+  20 ps to spare.

@@ -807,3 +807,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (862 rules), SIGNOFF PASS
      - 
      - SRAM clock leads: sign-off ECO on both revisions
+   * - revision A, sign-off 9
+     - 6e1b7a8
+     - whole signoff run (-j 4) on the final database of the sign-off ECO stage (--record)
+     - +0.296
+     - 
+     - +0.023
+     - 
+     - 0 (862 rules), SIGNOFF PASS
+     - 
+     - SRAM clock leads: sign-off ECO on both revisions

@@ -19,9 +19,9 @@ Revision A's figures come from its closure rebuild with the flow of commit 1356a
 (`build/signoff/tpscan_a_r6`, SIGNOFF FAIL on stale pending rows and a DRC time-out) and the seventh
 (`build/signoff/tpscan_a_r7`, record "Revision B with its chains placed"), which ended **SIGNOFF PASS**: revision A
 was signed off on that database. Commit 6e1b7a8 adds a sign-off ECO stage to revision A (two SRAM clock hang
-buffers, record "SRAM clock leads: sign-off ECO on both revisions"), so the present flow's final database of
-revision A is a new one: its clock report passes, and its whole `signoff` run (`build/signoff/tpscan_a_r9`) had not
-ended at this commit. Revision A's sign-off figures below are the seventh run's, on the database before that stage.
+buffers, record "SRAM clock leads: sign-off ECO on both revisions"), and the whole `signoff` run on the new final
+database (`build/signoff/tpscan_a_r9`) ended **SIGNOFF PASS**: revision A is signed off on the present flow's final
+database, and its sign-off figures below are that run's.
 Revision B's figures come from its final database of the flow of commit 6e1b7a8 (sign-off ECO stage with table
 memory 0's clock hang) and the whole `signoff` run on it (`build/signoff/tpscan_b_r5`, record "SRAM clock leads:
 sign-off ECO on both revisions"), which ended **SIGNOFF PASS**: revision B is signed off on the present flow's final
@@ -29,13 +29,13 @@ database.
 
 | target | specification | measured, revision A | measured, revision B | run |
 |---|---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage | sign-off: +0.288 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage and after the sign-off ECO stage | sign-off: +0.288 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
 | fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | met | sign-off slack |
-| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.041 ns fast, both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off: +0.212 ns slow, +0.108 ns typical, +0.044 ns fast, both modes | sign-off slack |
+| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.023 ns fast (capture memory 2's data inputs, whose clock the sign-off ECO made later; +0.041 before), both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off: +0.212 ns slow, +0.108 ns typical, +0.044 ns fast, both modes | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes; the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
 | clock slew | 150 ps at the typical corner | 143.4 ps worst (six clock buffers upsized by the ECO) | 138.1 ps worst | sign-off clocks |
 | port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.480 ns against 0.5 | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | on the present flow's final database 0.601 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.792 and 0.734 ns, 0.942 and 0.934 on the signed-off database of run tpscan_a_r7) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_*_eco_fix_final.txt` |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.601 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.792 and 0.734 ns, 0.942 and 0.934 before the edit) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_*_eco_fix_final.txt` |
 | global routing | no overflow | no overflow after 13 extra iterations | no overflow after extra iterations | global route stage |
 | detailed routing | no violations | sign-off routing and antenna pass | sign-off routing and antenna pass | sign-off |
 | spectrum frame | at most 6,300 cycles | 5,632 | same netlist | bench workload (`FIGURE frame_cycles`) |
@@ -48,7 +48,7 @@ database.
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
 | power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | 69.18 mW; 0.12% static drop (1.44 mV) | sign-off power, ir |
 | utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | 57.5% | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, its three decks in 243 minutes (patience 5); the sixth run's only misses were the same deck's 180-minute time-out and two stale pending rows | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 9,768 s into the run | `build/signoff/tpscan_a_r7`, `runs/excerpts/signoff_a_r7.txt`; `build/signoff/tpscan_b_r5`, `runs/excerpts/signoff_b_r5.txt` |
+| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, the check ending 11,392 s into the run | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 9,768 s into the run | `build/signoff/tpscan_a_r9`, `runs/excerpts/signoff_a_r9.txt`; `build/signoff/tpscan_b_r5`, `runs/excerpts/signoff_b_r5.txt` |
 
 Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
 before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
@@ -86,10 +86,10 @@ Closed:
   nets), fill, the final database and GDS, for both revisions; revision B's own setup ECO and sign-off ECO stages
   (`flow/tpscan_b/eco_setup.tcl`), and a sign-off ECO stage for each revision (`flow/eco_fix.tcl` with each block's
   `eco_fix_edits.tcl`).
-- Revision A was signed off on the final database of the flow of commit 93012bd (`SIGNOFF PASS`,
-  `build/signoff/tpscan_a_r7`, 29 checks passed, DRC included, 0 violations of 862 rules). The present flow adds its
-  sign-off ECO stage (commit 6e1b7a8), whose final database passes the clock report and the scan flush; its whole
-  run is listed as open below.
+- Revision A is signed off: `SIGNOFF PASS` on the present flow's final database (`build/signoff/tpscan_a_r9`, flow
+  of commit 6e1b7a8, with its new sign-off ECO stage), 29 checks passed, DRC included (0 violations of 862 rules);
+  its clock report and scan flush pass and its views (21 files) are written. It was signed off before on the
+  database without that stage (`build/signoff/tpscan_a_r7`, flow of commit 93012bd).
 - Revision B is signed off: `SIGNOFF PASS` on the present flow's final database (`build/signoff/tpscan_b_r5`, flow
   of commit 6e1b7a8), 30 checks passed, DRC included (0 violations of 862 rules); its clock report, scan flush and
   the pin comparison pass, and its views (21 files, with the pin list and scan chain order) are written (record
@@ -103,11 +103,9 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Revision A's whole `signoff` run on the present flow's final database (row `sram_clock_lead_a`): the sign-off ECO
-  stage of commit 6e1b7a8 brings capture memories 2 and 3 to 0.792 and 0.734 ns and the clock report passes, but the
-  row stays until a whole run of that database has passed. Its first run beside revision B's was ended by the
-  out-of-memory killer (`build/signoff/tpscan_a_r8_killed`); the second (`build/signoff/tpscan_a_r9`, four jobs) had
-  not ended at this commit. Revision A's table memory 0 stays at 0.898 ns, 2 ps inside the window.
+- `signoff/pending` is empty. Thin margins, each inside its limit: revision A's table memory 0 lead at 0.898 ns (2
+  ps inside the window), revision A's fast-corner hold into capture memory 2's data inputs at +0.023 ns, and revision
+  B's port skew at 0.480 ns against 0.5.
 - The flow's timing sessions read the SDC before the extracted parasitics, so the ports' budgets
   (`at_mean_arrival`) come from arrivals without the routed wires: a session on revision B's final database read hold
   0.008 ns on a scan input path that sign-off reads at 0.165 ns, and with the SPEF read first every corner's worst
