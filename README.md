@@ -98,8 +98,8 @@ Closed:
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases).
-- CI (`.ci/run`) passed on a clean clone of commit e05afca with an empty HOME: 7 of 7 steps in 3,202 s, on eight
-  cores beside a whole sign-off run (earlier on a3452d0, d8e687a, 2b1185f and 580e1e3).
+- CI (`.ci/run`) passed on a clean clone of commit 688b90b with an empty HOME: 7 of 7 steps in 2,978 s on eight
+  cores (earlier on e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3).
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -128,9 +128,9 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 52 to 66 minutes from an empty build folder on this machine (3,202 s on a clean clone of
-  e05afca, 3,103 s on a3452d0), against the 20 minutes aimed at: synthesis and placement of revision A (47 minutes
-  on e05afca, 2,606 s of it placement) are its critical path, since revision B's netlist and the floorplan and scan
+- The CI run takes 52 to 66 minutes from an empty build folder on this machine (2,978 s on a clean clone of
+  688b90b, 3,202 s on e05afca), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
+  placement on 688b90b) are its critical path, since revision B's netlist and the floorplan and scan
   check follow from that placement; the function checks run beside them.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
   killed by the out-of-memory killer beside revision A's sixth, and revision A's eighth beside revision B's fifth
