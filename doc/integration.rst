@@ -85,7 +85,8 @@ own drop from the bumps to those pins adds to it, so the chip's budget must leav
 Hand-off views
 --------------
 
-Each revision is delivered with the views below, built from a clean checkout by the repository's Makefile.
+Each revision is delivered with the views below, which the repository's Makefile writes from the revision's final
+database.
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +110,15 @@ Each revision is delivered with the views below, built from a clean checkout by 
    * - SPEF
      - parasitics at the slow, typical and fast corners
    * - SDC
-     - the functional and shift constraints as signed off, one file per corner and mode
+     - the functional and shift constraints as signed off, one file per corner and mode. Each port budget counts
+       from the clock pin of the register whose arrival on the extracted wires lies nearest that corner's mean
+       (``-reference_pin``), so the reference register can differ between corners
    * - power netlist
      - the final Verilog netlist with supply connections
 
 The north, south and west pin coordinates of the two revisions compare identical (``make compare-pins``), and each
 revision's final netlist is proved equivalent to the same synthesised netlist by sign-off's equivalence check (runs
-tpscan_a_r7 and tpscan_b_r4). ``make views`` and ``make BLOCK=tpscan_b views`` write the 21 files of each revision
+tpscan_a_r9 and tpscan_b_r5). ``make views`` and ``make BLOCK=tpscan_b views`` write the 21 files of each revision
 into ``build/<revision>/views``; no top level has read them yet.
 
 Revision B
@@ -135,8 +138,9 @@ Caveats
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
-* The timing loop acquires symbol-rate errors of about 1 to 2% only, so a carrier whose finder estimate is further
-  off is measured low (the bench's rate_err run fails at plus and minus 4%).
+* A carrier whose symbol rate lies 4% above the finder's estimate can be measured low. At a roll-off of 0.2 the model
+  reads within 1.5 dB of the exact-rate figure in only 9 of 24 halves there (specification, section "Symbol-rate
+  error"). The bench's rate_err run passes at +4.2%, 0 and -3.8%.
 * Refinement works only below 9,000 kBd, whatever REFINE_CFG says.
 * The MER reading saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35 (demodulator model).
 * After a fabric reset the block takes a new command only when its running spectrum, capture or demodulator job has

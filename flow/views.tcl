@@ -40,23 +40,10 @@ if {$corner eq "slow" && $mode eq "func"} {
   }
 }
 
-# CONSTRAINTS
-# The driving cells are held back while the mode is read, because the clock port's driver would otherwise be
-# counted into every arc of the model. They are applied again before the SDC is written.
-set held_driving_cells {}
-rename ::set_driving_cell ::mode_set_driving_cell
-proc ::set_driving_cell {args} {
-  lappend ::held_driving_cells $args
-}
-set ::clock_tree_built 1
-read_mode $mode
-rename ::set_driving_cell {}
-rename ::mode_set_driving_cell ::set_driving_cell
-
 # PARASITICS
 # Extracted as sign-off extracts them (flow/parasitics.tcl): the kit's rules with capacitance scaled to the
 # corner, max RC at slow and min RC at fast. Both modes' sessions of a corner write the same file. It is read
-# back so that the model is timed on the file that is handed off.
+# before the mode, because the port budgets take their reference register from the clock arrivals on these wires.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -73,6 +60,26 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
   lappend unwritten "${block_name}_$corner.spef: $database is not routed, so no SPEF can be extracted"
+}
+
+# CONSTRAINTS
+# The driving cells are held back while the mode is read, because the clock port's driver would otherwise be
+# counted into every arc of the model. They are applied again before the SDC is written.
+set held_driving_cells {}
+rename ::set_driving_cell ::mode_set_driving_cell
+proc ::set_driving_cell {args} {
+  lappend ::held_driving_cells $args
+}
+set ::clock_tree_built 1
+read_mode $mode
+rename ::set_driving_cell {}
+rename ::mode_set_driving_cell ::set_driving_cell
+
+# The port loads set by the mode are timed only once the parasitics are read again.
+if {$routed} {
+  read_spef -corner $corner $views/${block_name}_$corner.spef
+} else {
+  estimate_parasitics -placement
 }
 
 # TIMING MODEL
