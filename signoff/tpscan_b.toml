@@ -26,6 +26,25 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# CORNERS
+# The kit's own standard-cell Liberty, which the flow reads. Without these entries sign-off takes the flow platform's
+# copy, an older release whose pin capacitances have no min-max range, so that its early paths are slower and its
+# late paths faster than the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tpscan_func.sdc"]

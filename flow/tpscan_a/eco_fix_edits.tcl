@@ -1,10 +1,10 @@
 # SIGN-OFF ECO OF REVISION A: EDITS
 # Sourced by flow/eco.tcl, whose procedures (unload) and lists (moving, touched_nets) these commands use, on a copy of
-# the ECO stage's database (make target eco_fix). They mend the SRAM clock leads that the clock report read on the
-# final database of the flow of commit 93012bd (make clock-report, slow corner, functional mode): capture memories 2
-# and 3 at 0.942 and 0.934 ns, outside the 0.5 to 0.9 ns of the specification's section "Clocks and clock gates".
-# The ECO stage had hung capture memory 2 at 0.743 ns and then moved capture memories 0, 1 and 3 off the tree nets
-# that they shared with it, which made those nets faster.
+# the ECO stage's database (make target eco_fix). The first two mend the SRAM clock leads that the clock report read
+# on the final database of the flow of commit 93012bd (make clock-report, slow corner, functional mode): capture
+# memories 2 and 3 at 0.942 and 0.934 ns, outside the 0.5 to 0.9 ns of the specification's section "Clocks and clock
+# gates". The ECO stage had hung capture memory 2 at 0.743 ns and then moved capture memories 0, 1 and 3 off the tree
+# nets that they shared with it, which made those nets faster.
 # Each memory's hang buffer (u_macro_clock_buffer, sg13g2_buf_8) gets a buffer of the smallest size ahead of it, on
 # the tree net that drives it now. The edit was tried first on a copy of the ECO stage's database, the new buffers'
 # wires routed and the result extracted, timed one corner per session:
@@ -27,3 +27,28 @@ foreach inst [$block getInsts] {
 # SRAM CLOCK HANGS
 unload clknet_3_7_0_clk_core_regs sg13g2_buf_1 [list u_capture_ram2.u_macro_clock_buffer/A]
 unload clknet_3_5_0_clk_core_regs sg13g2_buf_1 [list u_capture_ram3.u_macro_clock_buffer/A]
+
+# HOLD ON THE KIT'S LIBERTY
+# Sign-off times with the kit's own Liberty (signoff/tpscan_a.toml), whose pin capacitances carry a min-max range, so
+# early paths are faster and late ones slower than with the flow platform's older copy. On the final database of
+# commit 6e1b7a8 that run read hold -0.006 ns at the slow corner on FFT memory 1's data pins, and less than 0.035 ns on
+# five more endpoints (record "Hand-off views and the kit's Liberty"). Each gets a delay cell next to its pin: every
+# one has at least 4.2 ns of setup slack, and sg13g2_dlygate4sd1_1 adds about 0.3 ns at the slow corner and 0.12 ns at
+# the fast one.
+foreach pin {
+  u_fft.u_fft_ram1.u_macro/B_DIN[6]
+  u_fft.u_fft_ram1.u_macro/B_DIN[7]
+  u_fft.u_fft_ram1.u_macro/B_DIN[15]
+  u_capture_ram2.u_macro/A_DIN[37]
+  u_capture_ram2.u_macro/A_DIN[49]
+  u_capture_ram2.u_macro/A_DIN[54]
+  {u_power.power1_4\[14\]$_DFF_P_/D}
+} {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_fix: no instance for $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  unload [[$iterm getNet] getName] sg13g2_dlygate4sd1_1 [list $pin]
+}
