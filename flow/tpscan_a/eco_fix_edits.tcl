@@ -52,3 +52,30 @@ foreach pin {
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
   unload [[$iterm getNet] getName] sg13g2_dlygate4sd1_1 [list $pin]
 }
+
+# ANTENNA DIODES AT SRAM PINS
+# check_antennas and the kit's antenna deck count a driver that only a higher metal joins. A copy of the deck that
+# counts only what is joined at each layer ('signoff help closing') read five nets into SRAM pins of the final
+# database of commit 6e1b7a8 over the ratio of 200: FFT memory 0's A_ADDR[4] at 238 (a Metal2 route of 160 um that
+# climbs to its driver only further on) and four more at 200 to 210, each charging a gate inside the macro. Each net
+# gets a diode next to its pin; the nets are routed again with it.
+set new_diodes 0
+foreach pin {
+  u_fft.u_fft_ram0.u_macro/A_ADDR[4]
+  u_fft.u_fft_ram0.u_macro/B_DIN[24]
+  u_fft.u_fft_ram0.u_macro/B_DIN[29]
+  u_power.u_avg_ram0.u_macro/B_WEN
+  u_power.u_avg_ram1.u_macro/A_REN
+} {
+  set slash [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] eco_diode_$new_diodes]
+  incr new_diodes
+  [$diode findITerm A] connect $net
+  lassign [$iterm getAvgXY] ok x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  lappend moving $diode
+  lappend touched_nets $net
+}
