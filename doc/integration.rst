@@ -135,6 +135,9 @@ Caveats
 * The outlines (revision A 4,346.4 x 1,640 um, revision B 3,875.8 x 1,640 um) and the size of about 102,000 cells
   are measured on the frozen netlist. The specification, section "Outline", gives the
   planned values beside them.
+* The block is implemented and signed off with the kit's own standard-cell Liberty (``libs.ref``, release 0.1.4).
+  The flow platform's copy is an older release without min-max pin capacitances. Timed with that copy, the block
+  reads up to 35 ps more hold slack at some SRAM data inputs, so a top should time it with the kit's release.
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.

@@ -817,3 +817,63 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (862 rules), SIGNOFF PASS
      - 
      - SRAM clock leads: sign-off ECO on both revisions
+   * - revision A and B, timing with the kit's Liberty
+     - 607d2eb
+     - signoff --only timing on copies of the configurations with the kit's Liberty under [[corner]], on the signed-off final databases
+     - A +0.275, B +0.263
+     - 
+     - A -0.006 (slow), B +0.034
+     - 
+     - 
+     - A: slack FAIL on 2 endpoints; B: 8 of 8 pass
+     - Hand-off views and the kit's Liberty
+   * - revision A, placement stage with time stamps
+     - 607d2eb
+     - scratch copy of flow/place.tcl, four threads: 3,044 s, of which global placement 2,405 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - first timing-driven round 1,925 s
+     - Hand-off views and the kit's Liberty
+   * - revision A, sign-off ECO stage (hold cells, antenna diodes)
+     - c3ce36e
+     - eco_fix and final from the ECO stage's database: the SRAM clock hangs, seven dlygate4sd1_1 and five antennanp
+     - +0.269
+     - 0.000
+     - +0.022
+     - 
+     - 0 (router)
+     - detailed placement moved cells by at most 15.4 um; 0 antenna nets
+     - Hand-off views and the kit's Liberty
+   * - revision A and B, layer-by-layer antenna deck
+     - 607d2eb
+     - the kit's antenna deck changed as 'signoff help closing' gives, on the signed-off final GDS files (66 and 55 minutes)
+     - 
+     - 
+     - 
+     - 
+     - A: 5 nets into SRAM pins over 200 (worst 237.7); B: 2 nets at 201
+     - 
+     - Hand-off views and the kit's Liberty
+   * - revision B, sign-off 6
+     - 164bfb1
+     - whole signoff run with the kit's Liberty on the final database of the flow of 6e1b7a8 (--record)
+     - +0.263
+     - 
+     - +0.034
+     - 
+     - 0 (862 rules), SIGNOFF PASS
+     - 
+     - Hand-off views and the kit's Liberty
+   * - revision A, sign-off 10
+     - c3ce36e
+     - whole signoff run (-j 4) with the kit's Liberty beside revision B's sixth; ended by the out-of-memory killer after about 65 minutes, 20 checks passed, no verdict
+     - +0.269
+     - 
+     - +0.034 (slow +0.022)
+     - 
+     - not reached
+     - 
+     - Hand-off views and the kit's Liberty

@@ -21,11 +21,11 @@ tpscan_b,core_area_um2,6.15983e+06
 tpscan_b,die_area_um2,6.35631e+06
 tpscan_b,excepted_endpoints,1012
 tpscan_b,exceptions,11
-tpscan_b,hold_slack_ns,0.043821
+tpscan_b,hold_slack_ns,0.033536
 tpscan_b,max_delays_ns,8.695
 tpscan_b,period_ns,8.695
-tpscan_b,power_mw,69.1783
-tpscan_b,setup_slack_ns,0.287521
+tpscan_b,power_mw,70.005
+tpscan_b,setup_slack_ns,0.262741
 tpscan_b,synth_cells,102450
 tpscan_b,timed_endpoints,54189
 tpscan_b,wire_length_um,6.36514e+06

@@ -13,29 +13,29 @@ revision B with the east edge moved west to 55%.
 
 ## Targets and results
 
-Revision A's figures come from its closure rebuild with the flow of commit 1356a58 up to the repair stage (record
-"Closure rebuild of both revisions" in `runs/`), its ECO and final stages with the flow of commit 93012bd (record
-"Drive-strength ECO on both revisions"), and the whole `signoff` runs on that final database: the sixth
-(`build/signoff/tpscan_a_r6`, SIGNOFF FAIL on stale pending rows and a DRC time-out) and the seventh
-(`build/signoff/tpscan_a_r7`, record "Revision B with its chains placed"), which ended **SIGNOFF PASS**: revision A
-was signed off on that database. Commit 6e1b7a8 adds a sign-off ECO stage to revision A (two SRAM clock hang
-buffers, record "SRAM clock leads: sign-off ECO on both revisions"), and the whole `signoff` run on the new final
-database (`build/signoff/tpscan_a_r9`) ended **SIGNOFF PASS**: revision A is signed off on the present flow's final
-database, and its sign-off figures below are that run's.
-Revision B's figures come from its final database of the flow of commit 6e1b7a8 (sign-off ECO stage with table
-memory 0's clock hang) and the whole `signoff` run on it (`build/signoff/tpscan_b_r5`, record "SRAM clock leads:
-sign-off ECO on both revisions"), which ended **SIGNOFF PASS**: revision B is signed off on the present flow's final
-database.
+Since commit 164bfb1 sign-off times both revisions with the kit's own standard-cell Liberty, which the flow reads;
+before it, sign-off took the flow platform's older copy (record "Hand-off views and the kit's Liberty" in `runs/`).
+Revision A's final database is built by the flow of commit c3ce36e: its sign-off ECO stage adds, to the two SRAM
+clock hang buffers of commit 6e1b7a8, seven hold delay cells and five antenna diodes at SRAM pins. Its figures below
+are that stage's, the clock report's on its final database, and the whole `signoff` runs on it: the tenth
+(`build/signoff/tpscan_a_r10`), which the out-of-memory killer ended beside revision B's run after 20 of its checks
+had passed (timing, LVS and antennas among them) and before DRC, gate simulation, IR drop, mutants and the RTL match
+had ended, and the eleventh (`build/signoff/tpscan_a_r11`), which had not ended when this was written.
+The database before this stage was signed off by run `tpscan_a_r9` with the platform's Liberty, on which the kit's
+Liberty reads hold -0.006 ns.
+Revision B's figures come from its final database of the flow of commit 6e1b7a8 and the whole `signoff` run on it
+with the kit's Liberty (`build/signoff/tpscan_b_r6`), which ended **SIGNOFF PASS**: revision B is signed off on the
+present flow's final database and sign-off configuration.
 
 | target | specification | measured, revision A | measured, revision B | run |
 |---|---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off: +0.296 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage and after the sign-off ECO stage | sign-off: +0.288 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off with the kit's Liberty (runs tpscan_a_r10 and r11): +0.269 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage, +0.269 after the sign-off ECO stage | sign-off with the kit's Liberty: +0.263 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
 | fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | met | sign-off slack |
-| hold | 50 ps, every corner | sign-off: +0.029 ns slow, +0.061 ns typical, +0.023 ns fast (capture memory 2's data inputs, whose clock the sign-off ECO made later; +0.041 before), both modes; 624 hold buffers in the repair stage and 278 more in the ECO | sign-off: +0.212 ns slow, +0.108 ns typical, +0.044 ns fast, both modes | sign-off slack |
+| hold | 50 ps, every corner | sign-off with the kit's Liberty (runs tpscan_a_r10 and r11): +0.022 ns slow (FFT memory 1's data input B_DIN[11]), +0.041 ns typical, +0.034 ns fast, both modes; 624 hold buffers in the repair stage, 278 more in the ECO and seven delay cells in the sign-off ECO | sign-off with the kit's Liberty: +0.203 ns slow, +0.097 ns typical, +0.034 ns fast, both modes | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes; the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 143.4 ps worst (six clock buffers upsized by the ECO) | 138.1 ps worst | sign-off clocks |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.480 ns against 0.5 | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.601 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.792 and 0.734 ns, 0.942 and 0.934 before the edit) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_*_eco_fix_final.txt` |
+| clock slew | 150 ps at the typical corner | 144.0 ps worst with the kit's Liberty on the database before the sign-off ECO's hold cells (timing-only run probe_lib_a); run tpscan_a_r11 gives the final figure | 138.8 ps worst | sign-off clocks |
+| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.481 ns against 0.5 | sign-off |
+| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.786 and 0.741 ns, 0.942 and 0.934 before the hang edits) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_a_hold_eco_final.txt`, `clock_b_eco_fix_final.txt` |
 | global routing | no overflow | no overflow after 13 extra iterations | no overflow after extra iterations | global route stage |
 | detailed routing | no violations | sign-off routing and antenna pass | sign-off routing and antenna pass | sign-off |
 | spectrum frame | at most 6,300 cycles | 5,632 | same netlist | bench workload (`FIGURE frame_cycles`) |
@@ -46,9 +46,9 @@ database.
 | bench | every run passes | 12 of 12 runs (16 of 16 items) | same | sign-off bench |
 | coverage | 90% of lines and branches | 15 of 15 items pass | same | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
-| power, IR drop | reported; within 3% a rail | 71.38 mW at sign-off's power corner with the bench's activity; 0.08% static drop (0.99 mV) | 69.18 mW; 0.12% static drop (1.44 mV) | sign-off power, ir |
-| utilization of the final layout | reported | 51.3% with tree, repair, ECO and hold buffers | 57.5% | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: SIGNOFF PASS, 29 checks passed, 5 not applicable, none open. DRC: 862 KLayout rules, 0 violations, the check ending 11,392 s into the run | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 9,768 s into the run | `build/signoff/tpscan_a_r9`, `runs/excerpts/signoff_a_r9.txt`; `build/signoff/tpscan_b_r5`, `runs/excerpts/signoff_b_r5.txt` |
+| power, IR drop | reported; within 3% a rail | 71.38 mW and 0.08% static drop (0.99 mV) on the database before the sign-off ECO's hold cells, with the platform's Liberty (run tpscan_a_r9); run tpscan_a_r11 gives the final figure | 70.01 mW with the bench's activity (69.18 with the platform's Liberty); 0.12% static drop (1.44 mV) | sign-off power, ir |
+| utilization of the final layout | reported | 51.3% before the sign-off ECO's hold cells and diodes (run tpscan_a_r9) | 57.5% | sign-off |
+| sign-off | `SIGNOFF PASS` | revision A: the tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); the eleventh had not ended when this was written. The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10`, `tpscan_a_r11`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
 
 Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
 before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
@@ -61,8 +61,8 @@ registers `buf_16`, and gives the one register a clock buffer of its own. Its wh
 (`build/signoff/tpscan_b_r4`) ended SIGNOFF PASS, and the project's clock report then failed on table memory 0's
 lead alone (1.339 ns). Commit 6e1b7a8 adds a delay cell (`sg13g2_dlygate4sd3_1`) ahead of that memory's hang buffer
 to the same stage (flow: +0.263 ns setup, +0.034 ns hold), and the whole `signoff` run on the new final database
-(`build/signoff/tpscan_b_r5`, excerpt `runs/excerpts/signoff_b_r5.txt`, 9,768 s) ended SIGNOFF PASS. On that
-database the clock report passes (all twelve leads 0.680 to 0.879 ns), the scan flush passes, the pin comparison
+(`build/signoff/tpscan_b_r5`, excerpt `runs/excerpts/signoff_b_r5.txt`, 9,768 s) ended SIGNOFF PASS, and so did
+the run with the kit's Liberty (`build/signoff/tpscan_b_r6`, 14,047 s). On that database the clock report passes (all twelve leads 0.680 to 0.879 ns), the scan flush passes, the pin comparison
 against revision A's new final database passes (163 pins, 0 differences), and hand-off views were written (21 files,
 `build/tpscan_b/views`; no top level has read them).
 
@@ -86,14 +86,15 @@ Closed:
   nets), fill, the final database and GDS, for both revisions; revision B's own setup ECO and sign-off ECO stages
   (`flow/tpscan_b/eco_setup.tcl`), and a sign-off ECO stage for each revision (`flow/eco_fix.tcl` with each block's
   `eco_fix_edits.tcl`).
-- Revision A is signed off: `SIGNOFF PASS` on the present flow's final database (`build/signoff/tpscan_a_r9`, flow
-  of commit 6e1b7a8, with its new sign-off ECO stage), 29 checks passed, DRC included (0 violations of 862 rules);
-  its clock report and scan flush pass and its views (21 files) are written. It was signed off before on the
-  database without that stage (`build/signoff/tpscan_a_r7`, flow of commit 93012bd).
-- Revision B is signed off: `SIGNOFF PASS` on the present flow's final database (`build/signoff/tpscan_b_r5`, flow
-  of commit 6e1b7a8), 30 checks passed, DRC included (0 violations of 862 rules); its clock report, scan flush and
-  the pin comparison pass, and its views (21 files, with the pin list and scan chain order) are written (record
-  "SRAM clock leads: sign-off ECO on both revisions").
+- Revision B is signed off: `SIGNOFF PASS` on the present flow's final database with the kit's Liberty
+  (`build/signoff/tpscan_b_r6`, flow of commit 6e1b7a8, configuration of commit 164bfb1), 30 checks passed, DRC
+  included (0 violations of 862 rules); its clock report, scan flush and the pin comparison pass, and its views (21
+  files, with the pin list and scan chain order) are written (records "SRAM clock leads: sign-off ECO on both
+  revisions" and "Hand-off views and the kit's Liberty").
+- Revision A's final database of the flow of commit c3ce36e passes the clock report (0.602 to 0.898 ns) and the pin
+  comparison, and its views (21 files) are written. Its whole run with the kit's Liberty had not ended when this was
+  written (see Open). The database before the sign-off ECO's hold cells and diodes was signed off with the
+  platform's Liberty (`build/signoff/tpscan_a_r9`, flow of commit 6e1b7a8).
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
@@ -103,14 +104,25 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
+- Revision A is not signed off on the present flow: its tenth whole run was ended by the out-of-memory killer
+  beside revision B's run, and the eleventh (`build/signoff/tpscan_a_r11`) had not ended when this was written.
+  Every check that either run finished passed.
 - `signoff/pending` is empty. Thin margins, each inside its limit: revision A's table memory 0 lead at 0.898 ns (2
-  ps inside the window), revision A's fast-corner hold into capture memory 2's data inputs at +0.023 ns, and revision
-  B's port skew at 0.480 ns against 0.5.
-- The flow's timing sessions read the SDC before the extracted parasitics, so the ports' budgets
-  (`at_mean_arrival`) come from arrivals without the routed wires: a session on revision B's final database read hold
-  0.008 ns on a scan input path that sign-off reads at 0.165 ns, and with the SPEF read first every corner's worst
-  setup and hold came within 0.024 ns of sign-off's (record "Revision B: sign-off ECO and whole sign-off run"). The repair and ECO stages therefore judge port
-  paths against budgets that sign-off does not use. Changing the order reruns both revisions from the repair stage.
+  ps inside the window), revision A's slow-corner hold into FFT memory 1's data inputs at +0.022 ns, revision B's
+  fast-corner hold at +0.034 ns, and revision B's port skew at 0.481 ns against 0.5.
+- The layer-by-layer antenna deck of 'signoff help closing' reads two nets of revision B into SRAM pins at 201.2 and
+  201.7 against 200 (within the 220 that guidance lets stand); they were left as they are. Revision A's new GDS had
+  not been read by that deck when this was written.
+- The flow's stage sessions (repair, ECO, setup ECO, sign-off ECO and the stage reports) read the SDC before the
+  extracted parasitics, so the ports' budgets (`at_mean_arrival`) take their reference register from arrivals
+  without the routed wires. On the final databases of commit 6e1b7a8 that register lay 0.137 ns (revision A) and
+  0.328 ns (revision B) from the mean clk_core arrival at the slow corner, so the repair and ECO stages judge port paths
+  against budgets that sign-off does not use. The hand-off views read the parasitics first since commit 2fdf7bc
+  (record "Hand-off views and the kit's Liberty"). Changing the stages reruns both revisions from the repair stage.
+- The ECO and sign-off ECO sessions time the nets of their own new buffers (`eco_drive_*`, `eco_unload_*`) without
+  wires, because each net carries its buffer's name and the SPEF reader cannot resolve it (over 1,000 `STA-1652`
+  warnings a session). The final stage renames those nets, so sign-off and the views read them. Naming them apart
+  in `flow/eco.tcl` rebuilds both revisions from the ECO stage.
 - The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and puts several hangs on one
   net: on revision B four capture memories shared one net and both table memories another. The setup ECO stage of
   revision B takes at most one hang a net for the hangs it moves, and each revision's sign-off ECO stage mends the
@@ -131,15 +143,20 @@ Open (each is listed in `signoff/pending` or below):
 - The CI run takes 52 to 66 minutes from an empty build folder on this machine (2,978 s on a clean clone of
   688b90b, 3,202 s on e05afca), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
   placement on 688b90b) are its critical path, since revision B's netlist and the floorplan and scan
-  check follow from that placement; the function checks run beside them.
+  check follow from that placement; the function checks run beside them. Within the placement stage, the first
+  timing-driven round of global placement takes 1,925 s of 3,044 s, most of it a buffering pass over every pin
+  (record "Hand-off views and the kit's Liberty"). The placer's overflow list decides when that round runs;
+  changing it rebuilds both revisions and was not tried.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
   killed by the out-of-memory killer beside revision A's sixth, and revision A's eighth beside revision B's fifth
   (each sign-off process holds 8 to 11 GB, each DRC deck 2 to 6 GB).
 - The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
   and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
   in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
-- Placement's legalisation still moves cells by up to 217 um on revision A and 208 um on revision B's global route
-  repair; the cause was not found.
+- Placement's legalisation moves cells by up to 217 um on revision A. Of the 49 cells moved more than 50 um, 42
+  are buffers that the placement's repairs add at a north pin or over a macro, and seven are netlist cells that
+  global placement left over a macro (record "Hand-off views and the kit's Liberty"). The 208 um on revision B's
+  global route repair was not read.
 - The power unit's squares are the worst paths on global routes, where their nets go round the macro columns.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
   tested (design review R2-1). Refinement works only below 9,000 kBd.
