@@ -94,6 +94,10 @@ on a higher layer. The SRAM LEF gives the pin's gate area (0.201 um2) correctly.
 (commit c3ce36e) gives each of its five nets an ``sg13g2_antennanp`` next to the pin and routes the net again.
 Revision B's two nets, at 201, were left as they are.
 
+The same deck on revision A's new final GDS (commit c3ce36e, 71 minutes) no longer flags any of the five SRAM
+nets. It flags one gate: the input of a new delay cell (``eco_unload_448``, on capture memory 2's ``data_pin`` net)
+at 202.7, within the 220 that may stand.
+
 Where the placement stage spends its time
 -----------------------------------------
 
@@ -159,7 +163,9 @@ Whole sign-off runs with the kit's Liberty
 - Revision B's sixth run, ``signoff run signoff/tpscan_b.toml --out build/signoff/tpscan_b_r6 -j 6 --record`` on
   the tree of commit 164bfb1, ended **SIGNOFF PASS** after 14,047 s (excerpt ``runs/excerpts/signoff_b_r6.txt``):
   30 checks passed, 4 not applicable. Its frozen check compared it with revision A's final database of the flow
-  of commit 6e1b7a8, since it ran before revision A's new final stage had ended.
+  of commit 6e1b7a8, since it ran before revision A's new final stage had ended. ``signoff run
+  signoff/tpscan_b.toml --only frozen`` against the new one (``build/signoff/tpscan_b_frozen_r11``) passes: 2 of 2
+  items, logic and pins kept.
 
   .. code-block:: text
 

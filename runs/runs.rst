@@ -877,3 +877,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not reached
      - 
      - Hand-off views and the kit's Liberty
+   * - revision A, layer-by-layer antenna deck after the diodes
+     - c3ce36e
+     - the same deck on revision A's new final GDS (71 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 1 net at 202.7 (a new delay cell's input); the five SRAM nets clean
+     - 
+     - Hand-off views and the kit's Liberty
+   * - CI dry run from a clean clone
+     - fe55e72
+     - .ci/run with an empty HOME, eight cores beside revision A's whole run: 7 of 7 steps, 3,310 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -99,8 +99,8 @@ Closed:
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases).
-- CI (`.ci/run`) passed on a clean clone of commit 688b90b with an empty HOME: 7 of 7 steps in 2,978 s on eight
-  cores (earlier on e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3).
+- CI (`.ci/run`) passed on a clean clone of commit fe55e72 with an empty HOME: 7 of 7 steps in 3,310 s on eight
+  cores beside revision A's whole run (earlier on 688b90b, e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3).
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -111,8 +111,9 @@ Open (each is listed in `signoff/pending` or below):
   ps inside the window), revision A's slow-corner hold into FFT memory 1's data inputs at +0.022 ns, revision B's
   fast-corner hold at +0.034 ns, and revision B's port skew at 0.481 ns against 0.5.
 - The layer-by-layer antenna deck of 'signoff help closing' reads two nets of revision B into SRAM pins at 201.2 and
-  201.7 against 200 (within the 220 that guidance lets stand); they were left as they are. Revision A's new GDS had
-  not been read by that deck when this was written.
+  201.7 against 200 (within the 220 that guidance lets stand); they were left as they are. On revision A's new GDS
+  it reads one net at 202.7, the input of one of the sign-off ECO's delay cells, and none of the five SRAM nets that
+  the diodes took (record "Hand-off views and the kit's Liberty").
 - The flow's stage sessions (repair, ECO, setup ECO, sign-off ECO and the stage reports) read the SDC before the
   extracted parasitics, so the ports' budgets (`at_mean_arrival`) take their reference register from arrivals
   without the routed wires. On the final databases of commit 6e1b7a8 that register lay 0.137 ns (revision A) and
@@ -140,8 +141,8 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 52 to 66 minutes from an empty build folder on this machine (2,978 s on a clean clone of
-  688b90b, 3,202 s on e05afca), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
+- The CI run takes 50 to 66 minutes from an empty build folder on this machine (3,310 s on a clean clone of
+  fe55e72, 2,978 s on 688b90b), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
   placement on 688b90b) are its critical path, since revision B's netlist and the floorplan and scan
   check follow from that placement; the function checks run beside them. Within the placement stage, the first
   timing-driven round of global placement takes 1,925 s of 3,044 s, most of it a buffering pass over every pin
