@@ -189,4 +189,31 @@ Whole sign-off runs with the kit's Liberty
   The seven endpoints that the delay cells took moved out of the list; FFT memory 1's other data inputs are now the
   worst, 22 ps inside the limit.
 - Revision A's eleventh run (``build/signoff/tpscan_a_r11``, -j 4) was started as soon as the tenth had been cleared
-  up, beside revision B's last DRC deck.
+  up, beside revision B's last DRC deck, and later had CI, the antenna deck and revision B's frozen check beside it.
+  Every check that had ended by 09:30 passed except the RTL match (slack as in the tenth run):
+
+  .. code-block:: text
+
+     FAIL  rtl          5 of 6 items passed, 10747 s
+             fail registers: 1364 of 12317 registers' next states differ from the RTL: u_band_ram0.data_pin[14], ...
+             note: 328 registers of the RTL have no partner: fd_wr_data[56], fd_wr_data[57], u_stitch.level_9[15], ...
+             note: 15 registers of the final netlist have no partner: u_finder.state[0], u_finder.state[10], ...
+
+  The netlist's ``u_finder.state`` is the one-hot recoding that synthesis made of the RTL's four-bit state, which
+  the earlier runs paired. The same check alone on the same database and configuration
+  (``signoff run signoff/tpscan_a.toml --only rtl --out build/signoff/tpscan_a_rtl_r11``) passed 7 of 7 items in
+  1,193 s, with the usual 37 registers only in the RTL. The run's equivalence check to the synthesised netlist
+  passed, and revision B passes the RTL match on the same netlist. Nothing in the sign-off ECO touches a register.
+  The item stands in ``signoff/pending`` as ``tpscan_a:rtl`` with a 'tool:' reason; the cause inside the command
+  was not found. Its DRC decks had not ended when this record was written.
+
+Open after this record
+----------------------
+
+- Revision A is not signed off on the present flow: a whole run with the RTL match passing is still to come, and
+  ``signoff/pending`` holds ``tpscan_a:rtl``. Two whole runs still do not fit side by side in 47 GB, even with the
+  second in a memory cgroup.
+- The flow's stage sessions read the SDC before the extracted parasitics, and the ECO sessions time their new
+  buffers' nets without wires. Both fixes rebuild both revisions from the repair or ECO stage.
+- Revision B's two SRAM nets at 201 and revision A's delay cell input at 202.7 in the layer-by-layer antenna deck.
+- The placement stage's first timing-driven round (1,925 s) keeps CI near 55 minutes.

@@ -897,3 +897,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - 
+   * - revision A, sign-off 11
+     - c3ce36e
+     - whole signoff run (-j 4) with the kit's Liberty; RTL match FAIL (1,364 registers), every other check that had ended passed; the RTL match alone on the same database passed 7 of 7
+     - +0.269
+     - 
+     - +0.034 (slow +0.022)
+     - 
+     - not ended when recorded
+     - 
+     - Hand-off views and the kit's Liberty
