@@ -205,7 +205,8 @@ Whole sign-off runs with the kit's Liberty
   1,193 s, with the usual 37 registers only in the RTL. The run's equivalence check to the synthesised netlist
   passed, and revision B passes the RTL match on the same netlist. Nothing in the sign-off ECO touches a register.
   The item stands in ``signoff/pending`` as ``tpscan_a:rtl`` with a 'tool:' reason; the cause inside the command
-  was not found. Its DRC decks had not ended when this record was written.
+  was not found. The run ended **SIGNOFF FAIL** on that check alone after 14,690 s: 28 checks passed, DRC
+  included (862 rules, 0 violations), 5 not applicable (excerpt ``runs/excerpts/signoff_a_r11.txt``).
 
 Open after this record
 ----------------------

@@ -904,6 +904,6 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - +0.034 (slow +0.022)
      - 
-     - not ended when recorded
+     - 0 (862 rules); SIGNOFF FAIL on the RTL match alone
      - 
      - Hand-off views and the kit's Liberty

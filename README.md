@@ -20,8 +20,8 @@ clock hang buffers of commit 6e1b7a8, seven hold delay cells and five antenna di
 are that stage's, the clock report's on its final database, and the whole `signoff` runs on it: the tenth
 (`build/signoff/tpscan_a_r10`), which the out-of-memory killer ended beside revision B's run after 20 of its checks
 had passed (timing, LVS and antennas among them) and before DRC, gate simulation, IR drop, mutants and the RTL match
-had ended, and the eleventh (`build/signoff/tpscan_a_r11`), in which every check that had ended when this was written passed
-except the RTL match; that check passed alone on the same database (`build/signoff/tpscan_a_rtl_r11`), and it stands
+had ended, and the eleventh (`build/signoff/tpscan_a_r11`), which ended SIGNOFF FAIL on the RTL match alone (28 checks passed, DRC 0
+violations of 862 rules, 14,690 s, excerpt `runs/excerpts/signoff_a_r11.txt`); that check passed alone on the same database (`build/signoff/tpscan_a_rtl_r11`), and it stands
 in `signoff/pending` as a fault of the command.
 The database before this stage was signed off by run `tpscan_a_r9` with the platform's Liberty, on which the kit's
 Liberty reads hold -0.006 ns.
@@ -50,7 +50,7 @@ present flow's final database and sign-off configuration.
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
 | power, IR drop | reported; within 3% a rail | 71.38 mW and 0.08% static drop (0.99 mV) on the database before the sign-off ECO's hold cells, with the platform's Liberty (run tpscan_a_r9); run tpscan_a_r11 gives the final figure | 70.01 mW with the bench's activity (69.18 with the platform's Liberty); 0.12% static drop (1.44 mV) | sign-off power, ir |
 | utilization of the final layout | reported | 51.3% before the sign-off ECO's hold cells and diodes (run tpscan_a_r9) | 57.5% | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: the tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); in the eleventh the RTL match failed and passed alone on the same database (pending row `tpscan_a:rtl`, 'tool:'); its DRC had not ended when this was written. The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10`, `tpscan_a_r11`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
+| sign-off | `SIGNOFF PASS` | revision A: the tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); the eleventh ended SIGNOFF FAIL on the RTL match alone (28 checks passed, DRC 0 of 862 rules), which passed alone on the same database (pending row `tpscan_a:rtl`, 'tool:'). The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10`, `tpscan_a_r11`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
 
 Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
 before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
@@ -112,8 +112,8 @@ Open (each is listed in `signoff/pending` or below):
   partner. The same check alone on the same database and configuration passed 7 of 7 items
   (`build/signoff/tpscan_a_rtl_r11`), the run's equivalence check to the synthesised netlist passed, and revision B
   passes it on the same netlist, so `signoff/pending` holds it as `tpscan_a:rtl` with a 'tool:' reason; the run had
-  CI and probes beside it, and the cause inside the command was not found. Every other check of the two runs that
-  had ended when this was written passed (DRC of the eleventh had not ended).
+  CI and probes beside it, and the cause inside the command was not found. The eleventh's other 28 checks passed, DRC
+  included (0 violations of 862 rules).
 - Thin margins, each inside its limit: revision A's table memory 0 lead at 0.898 ns (2
   ps inside the window), revision A's slow-corner hold into FFT memory 1's data inputs at +0.022 ns, revision B's
   fast-corner hold at +0.034 ns, and revision B's port skew at 0.481 ns against 0.5.
