@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 # One openroad session for each corner and mode, so that no session holds two corners' Liberty. The folder is
 # cleared first, so that a view left from an earlier database can't stand in for one that was not written.
+# scripts/view_corners.py then holds every delay table to fall from the slow view to the typical and the fast one,
+# which a view written with several corners loaded does not (its test: tests/views/run.py).
 PYTHON ?= python3
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typ fast
@@ -24,6 +26,7 @@ views: final
 	for file in $(VIEW_FILES); do \
 	  [ -s $(VIEWS_DIR)/$$file ] || { echo "views: $(VIEWS_DIR)/$$file was not written"; status=1; }; \
 	done; \
+	$(PYTHON) scripts/view_corners.py $(VIEWS_DIR) $(BLOCK) $(VIEW_MODES) || status=1; \
 	[ $$status -eq 0 ] && echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"; exit $$status
 
 # PIN COMPARISON

@@ -43,6 +43,7 @@ collect() {
 rm -f "$logs"/*.status
 step "model self-test" python3 tests/model/run.py
 step "pin comparison test" python3 tests/pins/run.py --work build/pins
+step "view corner test" python3 tests/views/run.py --work build/views_test
 background function make function
 function_pid=$!
 background place make place

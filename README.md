@@ -101,6 +101,10 @@ Closed:
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases).
+- View corner check (`scripts/view_corners.py`, run by `make views`, its test `tests/views/run.py` in CI, 5 cases):
+  every delay table of a mode's Liberty views must fall from the slow view to the typical and the fast one, which a
+  view written with several corners loaded does not. Run on the present views of both revisions: 144 delay tables a
+  mode, VIEW CORNERS PASS for each (fast clock-to-output 0.79 to 2.12 ns on revision A, against 1.92 to 5.65 ns slow).
 - CI (`.ci/run`) passed on a clean clone of commit fe55e72 with an empty HOME: 7 of 7 steps in 3,310 s on eight
   cores beside revision A's whole run (earlier on 688b90b, e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3).
 
@@ -188,7 +192,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `eco_fix`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the last ECO stage's database (`eco_fix`) unless `FINAL_FROM` names another |
 | `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) between `eco` and its sign-off ECO stage `eco_fix` |
-| `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists, GDS, the pin list and the scan chain order (21 files) |
+| `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists, GDS, the pin list and the scan chain order (21 files), then the view corner check |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -203,10 +207,10 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `rtl/` | SystemVerilog RTL, one module a file; `tpscan.sv` is the top |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, which also writes `tests/cases/` |
-| `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check, the scan flush |
+| `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check, the scan flush, the tests of the pin comparison and the view corner check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages (a Tcl library and per-block files) |
-| `scripts/` | outline, floorplan check, clock report, GDS streaming, CI |
+| `scripts/` | outline, floorplan check, clock report, GDS streaming, pin list and comparison, view corner check, CI |
 | `signoff/` | sign-off configuration per level, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the table of runs, records of the runs that decided something, report excerpts and pictures |
