@@ -101,7 +101,8 @@ database.
    * - Liberty timing model
      - one file per corner (slow, typical and fast) and mode (functional and shift), each written in a session
        with only that corner loaded, from a constraint set without driving cells, so that the clock-to-output
-       figures belong to their own corner
+       figures belong to their own corner; ``make views`` then holds every delay table to fall from the slow file
+       to the typical and the fast one (``scripts/view_corners.py``)
    * - pin list
      - every pin with direction, use, edge, layer and coordinates in um (``scripts/pin_list.py``, from the final
        DEF), and the scan chain order as the stitching recorded it (chain, position, clock, flop)
