@@ -907,3 +907,33 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (862 rules); SIGNOFF FAIL on the RTL match alone
      - 
      - Hand-off views and the kit's Liberty
+   * - revision A, sign-off 12
+     - c3ce36e
+     - whole signoff run (-j 4) with the kit's Liberty, nothing beside it but a three-core scratch placement; RTL match OPEN under the pending row (1,364 registers, the same unpaired registers as sign-off 11), 28 checks passed, 12,933 s
+     - +0.269
+     - 
+     - +0.034 (slow +0.022)
+     - 
+     - 0 (862 rules); SIGNOFF OPEN on the RTL match alone
+     - 
+     - Revision A's twelfth run and the views' corner check
+   * - revision A, RTL match alone 12
+     - c3ce36e
+     - signoff run --only rtl on the same database: 7 of 7 items, 1,427 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Revision A's twelfth run and the views' corner check
+   * - placement, one timing-driven round at overflow 0.2 (scratch)
+     - a419899
+     - revision A's placement stage with -timing_driven_net_reweight_overflow {20}, three threads: 2,528 s, global placement 2,005 s
+     - +0.005
+     - 0.000
+     - -0.285 (before the tree)
+     - 
+     - 
+     - 
+     - Revision A's twelfth run and the views' corner check

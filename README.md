@@ -20,9 +20,14 @@ clock hang buffers of commit 6e1b7a8, seven hold delay cells and five antenna di
 are that stage's, the clock report's on its final database, and the whole `signoff` runs on it: the tenth
 (`build/signoff/tpscan_a_r10`), which the out-of-memory killer ended beside revision B's run after 20 of its checks
 had passed (timing, LVS and antennas among them) and before DRC, gate simulation, IR drop, mutants and the RTL match
-had ended, and the eleventh (`build/signoff/tpscan_a_r11`), which ended SIGNOFF FAIL on the RTL match alone (28 checks passed, DRC 0
-violations of 862 rules, 14,690 s, excerpt `runs/excerpts/signoff_a_r11.txt`); that check passed alone on the same database (`build/signoff/tpscan_a_rtl_r11`), and it stands
-in `signoff/pending` as a fault of the command.
+had ended, the eleventh (`build/signoff/tpscan_a_r11`), which ended SIGNOFF FAIL on the RTL match alone (28 checks
+passed, DRC 0 violations of 862 rules, 14,690 s, excerpt `runs/excerpts/signoff_a_r11.txt`), and the twelfth
+(`build/signoff/tpscan_a_r12`, excerpt `runs/excerpts/signoff_a_r12.txt`, 12,933 s), with nothing beside it but a
+scratch placement on three other cores, which ended SIGNOFF OPEN on the same RTL match alone, with the same unpaired
+registers, and 28 checks passed. That check passed alone on the same database both times
+(`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), and it stands in `signoff/pending` as a fault of the
+command (record "Revision A's twelfth run and the views' corner check"). Revision A's figures below are the twelfth
+run's.
 The database before this stage was signed off by run `tpscan_a_r9` with the platform's Liberty, on which the kit's
 Liberty reads hold -0.006 ns.
 Revision B's figures come from its final database of the flow of commit 6e1b7a8 and the whole `signoff` run on it
@@ -31,11 +36,11 @@ present flow's final database and sign-off configuration.
 
 | target | specification | measured, revision A | measured, revision B | run |
 |---|---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off with the kit's Liberty (runs tpscan_a_r10 and r11): +0.269 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage, +0.269 after the sign-off ECO stage | sign-off with the kit's Liberty: +0.263 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
+| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off with the kit's Liberty (runs tpscan_a_r10 to r12): +0.269 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage, +0.269 after the sign-off ECO stage | sign-off with the kit's Liberty: +0.263 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
 | fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | met | sign-off slack |
-| hold | 50 ps, every corner | sign-off with the kit's Liberty (runs tpscan_a_r10 and r11): +0.022 ns slow (FFT memory 1's data input B_DIN[11]), +0.041 ns typical, +0.034 ns fast, both modes; 624 hold buffers in the repair stage, 278 more in the ECO and seven delay cells in the sign-off ECO | sign-off with the kit's Liberty: +0.203 ns slow, +0.097 ns typical, +0.034 ns fast, both modes | sign-off slack |
+| hold | 50 ps, every corner | sign-off with the kit's Liberty (runs tpscan_a_r10 to r12): +0.022 ns slow (FFT memory 1's data input B_DIN[11]), +0.041 ns typical, +0.034 ns fast, both modes; 624 hold buffers in the repair stage, 278 more in the ECO and seven delay cells in the sign-off ECO | sign-off with the kit's Liberty: +0.203 ns slow, +0.097 ns typical, +0.034 ns fast, both modes | sign-off slack |
 | slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes; the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 144.0 ps worst with the kit's Liberty on the database before the sign-off ECO's hold cells (timing-only run probe_lib_a); run tpscan_a_r11 gives the final figure | 138.8 ps worst | sign-off clocks |
+| clock slew | 150 ps at the typical corner | 144.0 ps worst (run tpscan_a_r12) | 138.8 ps worst | sign-off clocks |
 | port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.481 ns against 0.5 | sign-off |
 | SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.786 and 0.741 ns, 0.942 and 0.934 before the hang edits) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_a_hold_eco_final.txt`, `clock_b_eco_fix_final.txt` |
 | global routing | no overflow | no overflow after 13 extra iterations | no overflow after extra iterations | global route stage |
@@ -48,9 +53,9 @@ present flow's final database and sign-off configuration.
 | bench | every run passes | 12 of 12 runs (16 of 16 items) | same | sign-off bench |
 | coverage | 90% of lines and branches | 15 of 15 items pass | same | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
-| power, IR drop | reported; within 3% a rail | 71.38 mW and 0.08% static drop (0.99 mV) on the database before the sign-off ECO's hold cells, with the platform's Liberty (run tpscan_a_r9); run tpscan_a_r11 gives the final figure | 70.01 mW with the bench's activity (69.18 with the platform's Liberty); 0.12% static drop (1.44 mV) | sign-off power, ir |
-| utilization of the final layout | reported | 51.3% before the sign-off ECO's hold cells and diodes (run tpscan_a_r9) | 57.5% | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: the tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); the eleventh ended SIGNOFF FAIL on the RTL match alone (28 checks passed, DRC 0 of 862 rules), which passed alone on the same database (pending row `tpscan_a:rtl`, 'tool:'). The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10`, `tpscan_a_r11`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
+| power, IR drop | reported; within 3% a rail | 72.24 mW with the bench's activity (71.38 on the database before the sign-off ECO, with the platform's Liberty, run tpscan_a_r9); 0.083% static drop (1.00 mV) (run tpscan_a_r12) | 70.01 mW with the bench's activity (69.18 with the platform's Liberty); 0.12% static drop (1.44 mV) | sign-off power, ir |
+| utilization of the final layout | reported | 51.3% (run tpscan_a_r12) | 57.5% | sign-off |
+| sign-off | `SIGNOFF PASS` | revision A: not signed off. The tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); the eleventh ended SIGNOFF FAIL and the twelfth SIGNOFF OPEN on the RTL match alone (28 checks passed each, DRC 0 of 862 rules, the check ending 12,933 s into the twelfth), which passed alone on the same database twice (pending row `tpscan_a:rtl`, 'tool:'). Its port skew: 0.269 ns. The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10` to `tpscan_a_r12`, `runs/excerpts/signoff_a_r12.txt`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
 
 Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
 before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
@@ -94,8 +99,8 @@ Closed:
   files, with the pin list and scan chain order) are written (records "SRAM clock leads: sign-off ECO on both
   revisions" and "Hand-off views and the kit's Liberty").
 - Revision A's final database of the flow of commit c3ce36e passes the clock report (0.602 to 0.898 ns) and the pin
-  comparison, and its views (21 files) are written. Its whole run with the kit's Liberty had not ended when this was
-  written (see Open). The database before the sign-off ECO's hold cells and diodes was signed off with the
+  comparison, and its views (21 files) are written. Its twelfth whole run with the kit's Liberty passed every check
+  but the RTL match, which passes alone (see Open). The database before the sign-off ECO's hold cells and diodes was signed off with the
   platform's Liberty (`build/signoff/tpscan_a_r9`, flow of commit 6e1b7a8).
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
@@ -111,13 +116,15 @@ Closed:
 Open (each is listed in `signoff/pending` or below):
 
 - Revision A is not signed off on the present flow. Its tenth whole run was ended by the out-of-memory killer
-  beside revision B's run. In the eleventh (`build/signoff/tpscan_a_r11`) the RTL match failed: 1,364 registers'
-  next states read as different, with the netlist's one-hot `u_finder.state` and 328 RTL registers left without a
-  partner. The same check alone on the same database and configuration passed 7 of 7 items
-  (`build/signoff/tpscan_a_rtl_r11`), the run's equivalence check to the synthesised netlist passed, and revision B
-  passes it on the same netlist, so `signoff/pending` holds it as `tpscan_a:rtl` with a 'tool:' reason; the run had
-  CI and probes beside it, and the cause inside the command was not found. The eleventh's other 28 checks passed, DRC
-  included (0 violations of 862 rules).
+  beside revision B's run. In the eleventh (`build/signoff/tpscan_a_r11`, beside CI and probes) and the twelfth
+  (`build/signoff/tpscan_a_r12`, with only a scratch placement on three other cores) the RTL match failed the same
+  way: 1,364 registers' next states read as different, with the netlist's one-hot `u_finder.state` (15 registers)
+  and the same 328 RTL registers left without a partner. The same check alone on the same database and configuration
+  passed 7 of 7 items both times (`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), both runs' equivalence check
+  to the synthesised netlist passed, and revision B passes it on the same netlist, so `signoff/pending` holds it as
+  `tpscan_a:rtl` with a 'tool:' reason; the cause inside the command was not found, and it is not load. In its place
+  stands the same check run alone. Both runs' other 28 checks passed, DRC included (0 violations of
+  862 rules).
 - Thin margins, each inside its limit: revision A's table memory 0 lead at 0.898 ns (2
   ps inside the window), revision A's slow-corner hold into FFT memory 1's data inputs at +0.022 ns, revision B's
   fast-corner hold at +0.034 ns, and revision B's port skew at 0.481 ns against 0.5.
@@ -157,8 +164,10 @@ Open (each is listed in `signoff/pending` or below):
   placement on 688b90b) are its critical path, since revision B's netlist and the floorplan and scan
   check follow from that placement; the function checks run beside them. Within the placement stage, the first
   timing-driven round of global placement takes 1,925 s of 3,044 s, most of it a buffering pass over every pin
-  (record "Hand-off views and the kit's Liberty"). The placer's overflow list decides when that round runs;
-  changing it rebuilds both revisions and was not tried.
+  (record "Hand-off views and the kit's Liberty"). A scratch placement with one timing-driven round at overflow
+  0.2 ran the same pass in that round: global placement took 2,005 s on three threads against 2,405 on four, and
+  placed setup slack fell from +0.087 to +0.005 ns (record "Revision A's twelfth run and the views' corner check").
+  It was not adopted, since it leaves CI far above 20 minutes and rebuilds both revisions.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
   killed by the out-of-memory killer beside revision A's sixth, and revision A's eighth beside revision B's fifth
   (each sign-off process holds 8 to 11 GB, each DRC deck 2 to 6 GB).
