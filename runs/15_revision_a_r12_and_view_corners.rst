@@ -33,7 +33,7 @@ a partner, the same names both times, although the number of paired registers di
 same unpaired registers, so load on its cores does not explain it. The same check alone on the same database and configuration (``signoff run
 signoff/tpscan_a.toml --only rtl --out build/signoff/tpscan_a_rtl_r12 -j 4``) passed 7 of 7 items in 1,427 s, as it
 did after the eleventh run (1,193 s), with 11,555 of 12,664 registers proved and the rest decided by 64 random runs
-of 20,000 cycles. Revision B's whole run passes the check on the same synthesised netlist. The cause inside the
+of 20,000 cycles. Revision B's whole run passes the check on its final netlist, which comes from the same synthesised netlist. The cause inside the
 command was not looked for; ``signoff/pending`` keeps the row with a 'tool:' reason that now names both pairs of
 runs, and revision A is not signed off.
 

@@ -121,7 +121,7 @@ Open (each is listed in `signoff/pending` or below):
   way: 1,364 registers' next states read as different, with the netlist's one-hot `u_finder.state` (15 registers)
   and the same 328 RTL registers left without a partner. The same check alone on the same database and configuration
   passed 7 of 7 items both times (`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), both runs' equivalence check
-  to the synthesised netlist passed, and revision B passes it on the same netlist, so `signoff/pending` holds it as
+  to the synthesised netlist passed, and revision B passes it on its final netlist of the same synthesised netlist, so `signoff/pending` holds it as
   `tpscan_a:rtl` with a 'tool:' reason; the cause inside the command was not found, and it is not load. In its place
   stands the same check run alone. Both runs' other 28 checks passed, DRC included (0 violations of
   862 rules).
