@@ -140,8 +140,9 @@ Open (each is listed in `signoff/pending` or below):
   (record "Hand-off views and the kit's Liberty"). Changing the stages reruns both revisions from the repair stage.
 - The ECO and sign-off ECO sessions time the nets of their own new buffers (`eco_drive_*`, `eco_unload_*`) without
   wires, because each net carries its buffer's name and the SPEF reader cannot resolve it (over 1,000 `STA-1652`
-  warnings a session). The final stage renames those nets, so sign-off and the views read them. Naming them apart
-  in `flow/eco.tcl` rebuilds both revisions from the ECO stage.
+  warnings a session). The final stage renames those nets, so sign-off and the views read them. On revision A the
+  sign-off ECO stage's own worst slack (+0.269 ns setup, +0.022 ns hold) still equals that of run tpscan_a_r12.
+  Naming them apart in `flow/eco.tcl` rebuilds both revisions from the ECO stage.
 - The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and puts several hangs on one
   net: on revision B four capture memories shared one net and both table memories another. The setup ECO stage of
   revision B takes at most one hang a net for the hangs it moves, and each revision's sign-off ECO stage mends the
