@@ -937,3 +937,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - Revision A's twelfth run and the views' corner check
+   * - CI dry run from a clean clone
+     - a419899
+     - .ci/run with an empty HOME, eight cores: 8 of 8 steps (the view corner test added), 3,148 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

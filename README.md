@@ -110,8 +110,10 @@ Closed:
   every delay table of a mode's Liberty views must fall from the slow view to the typical and the fast one, which a
   view written with several corners loaded does not. Run on the present views of both revisions: 144 delay tables a
   mode, VIEW CORNERS PASS for each (fast clock-to-output 0.79 to 2.12 ns on revision A, against 1.92 to 5.65 ns slow).
-- CI (`.ci/run`) passed on a clean clone of commit fe55e72 with an empty HOME: 7 of 7 steps in 3,310 s on eight
-  cores beside revision A's whole run (earlier on 688b90b, e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3).
+- CI (`.ci/run`) passed on a clean clone of commit a419899 with an empty HOME: 8 of 8 steps (the view corner test
+  among them) in 3,148 s on eight cores, with the RTL match alone beside it for its first minutes (earlier on
+  fe55e72, 688b90b, e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3). Later commits change records and the README
+  only.
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -160,8 +162,8 @@ Open (each is listed in `signoff/pending` or below):
   of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
   decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
   reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 50 to 66 minutes from an empty build folder on this machine (3,310 s on a clean clone of
-  fe55e72, 2,978 s on 688b90b), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
+- The CI run takes 50 to 66 minutes from an empty build folder on this machine (3,148 s on a clean clone of
+  a419899, 3,310 s on fe55e72, 2,978 s on 688b90b), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
   placement on 688b90b) are its critical path, since revision B's netlist and the floorplan and scan
   check follow from that placement; the function checks run beside them. Within the placement stage, the first
   timing-driven round of global placement takes 1,925 s of 3,044 s, most of it a buffering pass over every pin
