@@ -111,7 +111,7 @@ Closed:
   view written with several corners loaded does not. Run on the present views of both revisions: 144 delay tables a
   mode, VIEW CORNERS PASS for each (fast clock-to-output 0.79 to 2.12 ns on revision A, against 1.92 to 5.65 ns slow).
 - CI (`.ci/run`) passed on a clean clone of commit a419899 with an empty HOME: 8 of 8 steps (the view corner test
-  among them) in 3,148 s on eight cores, with the RTL match alone beside it for its first minutes (earlier on
+  among them) in 3,148 s on eight cores, alone on the machine (earlier on
   fe55e72, 688b90b, e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3). Later commits change records and the README
   only.
 
