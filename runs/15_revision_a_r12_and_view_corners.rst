@@ -10,9 +10,9 @@ Revision A, twelfth whole run
 -----------------------------
 
 ``signoff run signoff/tpscan_a.toml --out build/signoff/tpscan_a_r12 -j 4 --record`` (excerpt
-``runs/excerpts/signoff_a_r12.txt``) had no other job beside it but the scratch placement below, on three cores
-that the run did not use (the run on cores 0 to 11, the placement on 12 to 14, in a memory group of its own), which
-overlapped the RTL match's last 36 minutes. It ended **SIGNOFF OPEN**: 28 checks passed, and the RTL match stood
+``runs/excerpts/signoff_a_r12.txt``) had no other job beside it until its RTL match had ended but the scratch placement below, on three
+cores that the run did not use (the run on cores 0 to 11, the placement on 12 to 14, in a memory group of its own),
+which overlapped the RTL match's last 36 minutes. The RTL match alone (below) ran beside the run's last DRC deck. It ended **SIGNOFF OPEN**: 28 checks passed, and the RTL match stood
 open under the pending row ``tpscan_a:rtl``.
 
 .. code-block:: text

@@ -909,7 +909,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - Hand-off views and the kit's Liberty
    * - revision A, sign-off 12
      - c3ce36e
-     - whole signoff run (-j 4) with the kit's Liberty, nothing beside it but a three-core scratch placement; RTL match OPEN under the pending row (1,364 registers, the same unpaired registers as sign-off 11), 28 checks passed, 12,933 s
+     - whole signoff run (-j 4) with the kit's Liberty, nothing beside its RTL match but a three-core scratch placement; RTL match OPEN under the pending row (1,364 registers, the same unpaired registers as sign-off 11), 28 checks passed, 12,933 s
      - +0.269
      - 
      - +0.034 (slow +0.022)

@@ -22,8 +22,8 @@ are that stage's, the clock report's on its final database, and the whole `signo
 had passed (timing, LVS and antennas among them) and before DRC, gate simulation, IR drop, mutants and the RTL match
 had ended, the eleventh (`build/signoff/tpscan_a_r11`), which ended SIGNOFF FAIL on the RTL match alone (28 checks
 passed, DRC 0 violations of 862 rules, 14,690 s, excerpt `runs/excerpts/signoff_a_r11.txt`), and the twelfth
-(`build/signoff/tpscan_a_r12`, excerpt `runs/excerpts/signoff_a_r12.txt`, 12,933 s), with nothing beside it but a
-scratch placement on three other cores, which ended SIGNOFF OPEN on the same RTL match alone, with the same unpaired
+(`build/signoff/tpscan_a_r12`, excerpt `runs/excerpts/signoff_a_r12.txt`, 12,933 s), with nothing beside its RTL match but
+a scratch placement on three other cores, which ended SIGNOFF OPEN on the same RTL match alone, with the same unpaired
 registers, and 28 checks passed. That check passed alone on the same database both times
 (`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), and it stands in `signoff/pending` as a fault of the
 command (record "Revision A's twelfth run and the views' corner check"). Revision A's figures below are the twelfth
@@ -119,7 +119,7 @@ Open (each is listed in `signoff/pending` or below):
 
 - Revision A is not signed off on the present flow. Its tenth whole run was ended by the out-of-memory killer
   beside revision B's run. In the eleventh (`build/signoff/tpscan_a_r11`, beside CI and probes) and the twelfth
-  (`build/signoff/tpscan_a_r12`, with only a scratch placement on three other cores) the RTL match failed the same
+  (`build/signoff/tpscan_a_r12`, with only a scratch placement on three other cores beside its RTL match) the RTL match failed the same
   way: 1,364 registers' next states read as different, with the netlist's one-hot `u_finder.state` (15 registers)
   and the same 328 RTL registers left without a partner. The same check alone on the same database and configuration
   passed 7 of 7 items both times (`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), both runs' equivalence check
