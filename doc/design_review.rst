@@ -105,7 +105,8 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        measurements.
      - minor
      - A read of word 0 takes a 128-bit snapshot of both table memories at one address, and MEASURE writes all
-       results of an entry in one write.
+       results of an entry in one write. A refined entry's corrected centre and rate come in a write of their own
+       before it.
      - bench busy
      - passes
    * - DR11

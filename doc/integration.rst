@@ -140,7 +140,7 @@ Caveats
   The flow platform's copy is an older release without min-max pin capacitances. Timed with that copy, the block
   reads up to 35 ps more hold slack at some SRAM data inputs, so a top should time it with the kit's release.
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
-  -55 C instead of -40 C.
+  -55 C instead of -40 C. These are optimistic for hold into the macros and conservative for hold out of them.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
 * A carrier whose symbol rate lies 4% above the finder's estimate can be measured low. At a roll-off of 0.2 the model
   reads within 1.5 dB of the exact-rate figure in only 9 of 24 halves there (specification, section "Symbol-rate

@@ -194,7 +194,8 @@ has no effect, with the exceptions listed under "Resets".
    * - write to COMMAND, a configuration register or TABLE while STATUS.busy is 1
      - ERROR
    * - access to COMMAND, TABLE or SPECTRUM while STATUS.core_ready is 0
-     - ERROR
+     - ERROR, except in the last four ``clk_fab`` cycles before core_ready reads 1, where the access may instead
+       wait until it reads 1 and then be served
    * - address phase taken while the slave is in reset
      - wait states until the reset ends, then ERROR
    * - any other transfer
@@ -205,11 +206,14 @@ IRQ_STATUS and IRQ_ENABLE can be written at any time. Reads are never refused fo
 
 Wait states are not fixed, and a testbench must accept any number within these bounds:
 
-* Fabric-domain registers, COMMAND writes, TABLE reads served from the snapshot, and ERROR responses decided from the
+* Fabric-domain registers, COMMAND writes while STATUS.core_ready reads 1, and ERROR responses decided from the
   address phase begin their response within one wait state.
-* TABLE and SPECTRUM accesses that go to the core complete within 16 ``clk_fab`` cycles when no client of higher
-  priority holds the memory. The host waits for as long as the stitch or finder holds the band memory, or the
-  sequencer or finder holds the table.
+* TABLE and SPECTRUM accesses that go to the core complete within 16 ``clk_fab`` cycles of data phase (15 wait
+  states) when no client of higher priority holds the memory. The host waits for as long as the stitch or finder
+  holds the band memory, or the sequencer or finder holds the table. TABLE reads served from the snapshot also go to
+  the core but never wait for the table, and complete within 16 ``clk_fab`` cycles of data phase.
+* An access to COMMAND, TABLE or SPECTRUM in the last four ``clk_fab`` cycles before STATUS.core_ready reads 1 may
+  wait until it reads 1 (section "Resets").
 
 Bits not listed below read as 0 and are ignored on writes. ``ahb_hrdata`` is not defined for writes and ERROR
 responses.
@@ -281,7 +285,7 @@ Registers
      - MEASURE_CFG
      - RW
      - 0x0000_0000
-     - [5:0] first entry, [14:8] count (0 means 64)
+     - [5:0] first entry, [14:8] count (0 and values above 64 mean 64)
    * - 0x0038
      - CMA_RADIUS
      - RW
@@ -326,7 +330,7 @@ Notes on single registers:
   updated when a SCAN completes, and reads 0 after a SCAN in which every span has a single frame. Intervals across a
   retune are not counted, because they include the settling time and the first frame's fill.
 * STAT_DEMOD is the longest time from the start of an entry's acquire pass to the end of its measure pass. It is
-  updated when a MEASURE completes.
+  updated when a MEASURE completes. It reads 0 after a MEASURE that measured no entry.
 * Both statistics saturate at 0xFFFF. entry_count is updated only when a SCAN completes.
 
 Table entries
@@ -363,11 +367,11 @@ The table holds 64 entries of 128 bits (word0 is the lower 64 bits, word1 the up
      - refined (centre and rate corrected by the refinement transform)
      - MEASURE
    * - word0[61]
-     - locked (carrier loop in lock at the end of the measure pass)
+     - locked (mean phase error of the 1,024 summed symbols below 7/32 of a decision sector)
      - MEASURE
    * - word0[63:62]
-     - zero
-     -
+     - reserved (keep what software writes)
+     - 0 in every write of the block
    * - word1[31:0]
      - error energy sum over 1,024 symbols, saturating at 2^32 - 1
      - MEASURE
@@ -376,7 +380,8 @@ The table holds 64 entries of 128 bits (word0 is the lower 64 bits, word1 the up
      - MEASURE
 
 MER in dB is 10 log10(signal / error). The content of an entry whose valid bit is 0 is not defined apart from that
-bit, and the table is not defined at all after power-up.
+bit, and the table is not defined at all after power-up. Software writes rates of 1,000 to 45,000 kBd. A MEASURE of
+an entry with another rate completes, and its results are not defined.
 
 Entry e is at 0x1000 + 16e: +0 word0[31:0], +4 word0[63:32], +8 word1[31:0], +C word1[63:32].
 
@@ -386,6 +391,7 @@ Entry e is at 0x1000 + 16e: +0 word0[31:0], +4 word0[63:32], +8 word1[31:0], +C 
 * A write goes to the memory with the byte enables of the addressed word and does not change the snapshot. Software
   that reads back a word it has written reads +0 of the entry first.
 * After a fabric reset no snapshot is held, so the first read of +4, +8 or +C goes to the memory.
+* A core reset leaves the snapshot as it was, except that a +0 read ended by it with ERROR may leave none.
 
 Software sets the modulation order by a read of +0 and +4 and a write of +4 with bits [25:24] changed.
 
@@ -412,20 +418,21 @@ measured, refined and locked = 0. n (0 to 64) becomes STATUS.entry_count.
 MEASURE takes the selected entries that are valid and have modulation 0 or 1, in index order. For each it makes a
 strobe with the entry's centre, waits the settling time, refines the centre and rate when the entry's rate is below
 REFINE_CFG, fills a buffer half and demodulates it. The entry's results are written in one write: word1, measured
-= 1, locked, refined, and, when refined, the corrected centre and rate. bw16, modulation and valid are kept.
+= 1, locked and refined. A refined entry is written twice: word0 with the corrected centre and rate, refined = 1,
+measured = 0 and locked = 0 when its refinement ends, then the results. bw16, modulation and valid are kept.
 Entries that are not valid or are set to skip are not touched. The retune and fill for the next entry overlap the
 demodulation of the current one.
 
 Completion sets scan_done or measure_done in IRQ_STATUS, clears busy and updates the statistics in the same
 ``clk_fab`` cycle, so a STATUS read that shows busy = 0 also shows the new entry_count. A MEASURE with no entry to
-measure completes at once.
+measure completes within 250 ``clk_fab`` cycles of its COMMAND write.
 
 Interrupt
 ---------
 
 ``irq`` is a ``clk_fab`` register that follows (IRQ_STATUS AND IRQ_ENABLE) not equal to zero one cycle later. It is a
-level, cleared by writing 1 to the IRQ_STATUS bits that caused it. When an event sets a bit in the cycle in which a
-write clears it, the bit stays set. aborted is set by a core reset, under "Resets".
+level, cleared by writing 1 to the IRQ_STATUS bits that caused it. An event at the clock edge that ends the data
+phase of a write clearing its bit leaves the bit set. aborted is set by a core reset, under "Resets".
 
 Shared resources and ordering
 -----------------------------
@@ -443,8 +450,8 @@ Shared resources and ordering
    * - sequencer or finder and host on the table in one cycle
      - control first, then host
    * - TABLE read while busy
-     - served. It sees the memory as it is when granted, and a snapshot never mixes one entry's old and new results
-       because MEASURE writes them in one write.
+     - served. It sees the memory as it is when granted. A snapshot sees an entry before, between or after the
+       writes of a MEASURE, never part of one write.
    * - TABLE read during the carrier search of a SCAN
      - may see the old entry, the entry with valid cleared, or the new entry
    * - COMMAND, configuration or TABLE write while busy
@@ -452,8 +459,9 @@ Shared resources and ordering
    * - write right behind a COMMAND write, back to back
      - busy is already set, so a configuration or TABLE write gets ERROR
    * - COMMAND or configuration write in the cycle in which a completion clears busy
-     - judged by busy in the first cycle of its data phase
-   * - IRQ_STATUS event and write of 1 to the same bit in one cycle
+     - a configuration write is judged by busy in the first cycle of its data phase, a COMMAND write by busy and
+       core_ready in the second
+   * - IRQ_STATUS event at the edge that ends the data phase of a write of 1 to the same bit
      - the bit stays set
    * - TABLE write, then read of +4 to +C of the same entry without a new +0 read
      - returns the snapshot, not the written data
@@ -483,8 +491,11 @@ Core reset alone
 * If a completion was crossing when the reset came, scan_done or measure_done may or may not be set. aborted is set
   in either case and busy is 0.
 * STATUS.core_ready returns to 1 within 8 ``clk_fab`` edges after ``rst_core_n`` rises, and COMMAND, TABLE and
-  SPECTRUM are served from the same cycle. An access in the first ``clk_fab`` cycle after ``rst_core_n`` rises always
-  gets ERROR for these addresses and OKAY for the others.
+  SPECTRUM are served from the same cycle. While core_ready reads 0, COMMAND, TABLE and SPECTRUM get ERROR, except
+  that an access in the last four ``clk_fab`` cycles before it reads 1 may instead wait until it reads 1 and then be
+  served. A TABLE or SPECTRUM access whose address phase is on the first rising edge of ``clk_fab`` after
+  ``rst_core_n`` rises gets ERROR, and a COMMAND write there gets ERROR or is served. Other addresses are served
+  as usual.
 
 aborted is set by a core reset that begins while the fabric side is out of reset, whether or not a command was
 running. A core reset that begins while the fabric is in reset (both resets together, or at power-up) leaves it at 0.
@@ -500,10 +511,13 @@ Fabric reset alone
   when no command was running, and it holds the table, so host accesses wait for it.
 * A spectrum, capture or demodulator job that is running when the core sees the reset runs to its end, because
   these units have no abort. The core takes a new command only after the clear and these jobs have finished, which
-  can take up to about 149,000 ``clk_core`` cycles (a buffer fill at 1 MBd). A span that was being averaged is
-  still stitched, so its 256 band bins are written after the reset. No tune strobe and no completion follow.
-* After the slave leaves reset, STATUS.core_ready reads 0 for up to 4 ``clk_fab`` cycles while the fabric side learns
-  the core's state. COMMAND, TABLE and SPECTRUM get ERROR until it reads 1.
+  can take up to about 149,000 ``clk_core`` cycles (a buffer fill at 1 MBd). A span whose settling time had ended
+  when the core saw the reset is still stitched, so its 256 band bins are written after the reset. No tune strobe
+  and no completion follow.
+* After the slave leaves reset, STATUS.core_ready reads 0 for up to 4 ``clk_fab`` cycles, counted from the first
+  edge that serves a transfer, while the fabric side learns the core's state. COMMAND, TABLE and SPECTRUM accesses
+  in these cycles follow the rule of section "Core reset alone": they get ERROR or wait until core_ready reads 1 and
+  are then served.
 * A TABLE write whose request had reached the core before the reset may or may not be performed.
 
 AHB transfers in a fabric reset

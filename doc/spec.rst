@@ -212,8 +212,9 @@ The sequencer runs one command at a time and keeps the clock gates closed outsid
 
 * SCAN: for each span, strobe, settle, 2^n frames on ``clk_fft``, stitch. Then the carrier search rewrites the table.
 * MEASURE: for each selected entry, strobe to its centre, settle, refinement if its rate is below REFINE_CFG (capture
-  and FFT), fill a buffer half (capture), demodulate (demodulator), and one write of the results. The next entry's
-  retune and fill overlap the current demodulation, and the demodulator never reads the half being written.
+  and FFT), fill a buffer half (capture), demodulate (demodulator), and one write of the results (a refined entry's
+  corrected centre and rate are written before it). The next entry's retune and fill overlap the current
+  demodulation, and the demodulator never reads the half being written.
 
 The two commands are separate so that software can write each entry's modulation order between them. A SCAN of 16
 spans at 16 frames takes about 16 x (1,024 + 16 x 5,888 + 5,000) cycles, or 14 ms, at the nominal sample rate.
@@ -351,7 +352,8 @@ The lead-in keeps the re-lock transient (the loops restart with the phase of the
 The measure pass starts on a strobe of the acquired timing. The end position of the acquire pass is taken back 1,856
 steps at the acquired rate and moved by whole symbols into [1, 1 + 2 step), and the carrier phase moves with it.
 
-Every half takes exactly 4,136 cycles from ``dem_start`` to ``dem_done``, whatever the data:
+Every half takes exactly 4,136 cycles from ``dem_start`` to ``dem_done``, whatever the data (both single-cycle
+pulses, ``dem_done`` 4,136 cycles after ``dem_start``):
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +626,8 @@ corner passes with a few tens of picoseconds. The same offset adds about 0.66 ns
 costs the write side only 0.7 ns of its more than 7 ns of slack.
 
 The kit has no SRAM view at the standard cells' fast corner (1.32 V, -40 C). The fast-corner analysis uses the SRAM
-views at 1.32 V and -55 C, which are slightly faster and so conservative for hold into the macro but not for hold out
-of it. The read-data register has more than 1 ns of hold margin at that corner.
+views at 1.32 V and -55 C, which are slightly faster. A faster view asks less hold at the macro's inputs, so it is
+optimistic for hold into the macro and conservative for hold out of it. The read-data register has more than 1 ns of hold margin at that corner.
 
 Clocks and clock gates
 ----------------------
@@ -725,7 +727,8 @@ new command.
 The spectrum engine, the capture and the demodulator have no abort input. After a fabric reset the sequencer waits
 for the job that each of them has running, and only then reports idle (``seq_idle``) and takes a command. The
 longest waits are a span of 16 frames, about 100,000 cycles, and a buffer fill at 1 MBd, about 149,000 cycles at
-100 Msps (sequencer model). Both need the channelizer's samples to keep arriving. A span that was being averaged is still stitched, so its 256 band bins are written after the reset.
+100 Msps (sequencer model). Both need the channelizer's samples to keep arriving. A span whose settling time had ended when the core saw the reset is still stitched, so its 256 band bins are
+written after the reset.
 
 .. list-table::
    :header-rows: 1
