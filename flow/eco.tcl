@@ -82,7 +82,7 @@ proc split {name} {
   }
   set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
   set copy [odb::dbInst_create $block [$original getMaster] ${name}_eco_split]
-  set copy_net [odb::dbNet_create $block ${name}_eco_split]
+  set copy_net [odb::dbNet_create $block ${name}_eco_split_net]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect $input_net
   [output_iterm $copy] connect $copy_net
@@ -152,11 +152,12 @@ proc new_buffer {net master loads x y prefix} {
   global block moving touched_nets new_buffers
   set name ${prefix}_$new_buffers
   incr new_buffers
-  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
     error "eco: $name exists already"
   }
+  # The net takes a name of its own, because the SPEF reader cannot tell a net from an instance of the same name.
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set new_net [odb::dbNet_create $block $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
   $new_net setSigType [$net getSigType]
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $new_net

@@ -39,5 +39,5 @@ save_stage eco_fix
 # The database is saved, so this session may extract it.
 set_signoff_rc
 write_routed_spef $build/eco_fix_spef
-read_routed_spef $build/eco_fix_spef
+read_mode_routed func $build/eco_fix_spef
 report_stage_timing $build/eco_fix_func_timing.txt eco_fix func

@@ -31,9 +31,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_kit_liberty {slow typ fast}
 set ::clock_tree_built 1
-read_mode func
-set_signoff_rc
-read_routed_spef $build/repair_spef
+read_mode_routed func $build/repair_spef
 sta::worst_slack_cmd max
 
 set report [open $build/eco_edits.txt w]

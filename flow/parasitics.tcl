@@ -68,6 +68,17 @@ proc write_routed_spef {spef_dir} {
   }
 }
 
+# ROUTED TIMING OF A MODE
+# The SDC takes each port budget's reference from the mean clock arrival as it is read, so the mode is read again
+# once the routed wires are, and the wires once more for the port loads that the mode sets.
+proc read_mode_routed {mode spef_dir} {
+  set_signoff_rc
+  read_routed_spef $spef_dir
+  read_mode $mode
+  set_signoff_rc
+  read_routed_spef $spef_dir
+}
+
 # Read each loaded corner's file.
 proc read_routed_spef {spef_dir} {
   foreach corner [sta::scenes] {

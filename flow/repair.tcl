@@ -22,8 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The routed database is extracted as sign-off reads it (flow/parasitics.tcl) by a session of its own, which
 # the make target runs first into SPEF_DIR; extraction would drop the router's patches from this session's
 # database.
-set_signoff_rc
-read_routed_spef $::env(SPEF_DIR)
+read_mode_routed func $::env(SPEF_DIR)
 report_stage_timing $build/${repair_to}_before_func_timing.txt $repair_from func
 
 # REPAIR
@@ -54,13 +53,9 @@ if {$repair_from eq "route"} {
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # Shift-mode hold: the chains join flops that functional mode never times against each other.
-read_mode shift
-set_signoff_rc
-read_routed_spef $::env(SPEF_DIR)
+read_mode_routed shift $::env(SPEF_DIR)
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-read_mode func
-set_signoff_rc
-read_routed_spef $::env(SPEF_DIR)
+read_mode_routed func $::env(SPEF_DIR)
 repair_timing -setup -setup_margin 0.0 -max_passes 5
 # The timing repairs resize and rebuffer, and can leave a net over its limits again.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -123,5 +118,5 @@ save_stage $repair_to
 # TIMING AFTER REPAIR
 # The database is saved, so this session may extract it.
 write_routed_spef $build/${repair_to}_spef
-read_routed_spef $build/${repair_to}_spef
+read_mode_routed func $build/${repair_to}_spef
 report_stage_timing $build/${repair_to}_func_timing.txt $repair_to func

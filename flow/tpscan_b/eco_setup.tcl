@@ -45,9 +45,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_kit_liberty {slow typ fast}
 set ::clock_tree_built 1
-read_mode func
-set_signoff_rc
-read_routed_spef $build/${from}_spef
+read_mode_routed func $build/${from}_spef
 
 set report [open $edit_dir/eco_setup_edits.txt w]
 set edits [open $edit_dir/eco_edits.tcl w]
