@@ -135,7 +135,7 @@ eco_setup: eco
 	  sed 's/^eco func/eco_setup func/' $(ECO_SETUP_DIR)/eco_func_timing.txt > $(FLOW_BUILD)/eco_setup_func_timing.txt && \
 	  grep -h '^[a-z_]* func' $(FLOW_BUILD)/eco_setup_before_func_timing.txt $(FLOW_BUILD)/eco_setup_func_timing.txt)
 
-# A block may close with a sign-off ECO of its own (flow/$(BLOCK)/eco_fix_edits.tcl; both revisions have one): the
+# A block may close with a sign-off ECO of its own (flow/$(BLOCK)/eco_fix_edits.tcl, named by cell and net): the
 # edits are applied by flow/eco.tcl to a copy of the last ECO stage's database (eco_setup where the block has that
 # stage, else eco), and flow/eco_fix.tcl mends antennas, fills, saves, extracts and times it. No timing repair runs
 # after the edits, so nothing changes beyond them.
