@@ -33,6 +33,9 @@ cases:
 
 unit-tests:
 	$(MAKE) -C tests/spectrum
+	$(MAKE) -C tests/demod
+	$(MAKE) -C tests/control
+	$(MAKE) -C tests/host
 
 # SIGN-OFF
 # Both revisions, each with the command's run on its final database and the project's own checks of what the

@@ -27,16 +27,21 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
        1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
      - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test
-     - passes. A rate detector steps the timing loop's integral during acquisition. rate_err reads 16.13 dB at
-       +4.2%, 15.88 dB at 0 and 16.06 dB at -3.8% (16.86 dB expected, -1.5/+0.5 dB); demod_cycles is 4,136.
+     - passes in the demodulator model, with the losses at 12 dB and a roll-off of 0.2 that the specification
+       gives in section "Symbol-rate error". A rate detector on a timing phasor of sample magnitudes steps the
+       timing loop's integral during acquisition, and the measure pass restarts at the rate of the last 1,024
+       acquire samples. rate_err is not yet rerun on the regenerated cases. demod_cycles is 4,136.
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
        outside the pull-in of both loops.
      - serious
-     - Finder edges interpolated to 1/16 bin. Below REFINE_CFG a refinement block goes through the idle FFT, as
-       ``|x|^2`` for the rate and as x^M for the carrier. The specification states the accuracies and pull-in ranges.
-     - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test. The case at the threshold with
-       the worst stated errors (threshold) is written but not yet a bench run.
+     - Finder width and centre are areas over the edge bins in 1/16 bin, against a plateau level averaged over the
+       middle of the run. Below REFINE_CFG a refinement block goes through the idle FFT, as the log of the smoothed
+       ``|x|^2`` for the rate and as x^M for the carrier, whose bins are scored with the lines a symbol rate to
+       either side. The specification states the accuracies and pull-in ranges.
+     - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test and finder unit test on Gaussian
+       carriers at 16 frames, with a 1.27 MBd carrier. The case at the threshold with the worst stated errors
+       (threshold) is written but not yet a bench run.
      - low_rate passes. Refinement works only below 9,000 kBd whatever REFINE_CFG says.
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
@@ -205,7 +210,7 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        transform overwrites the samples that the second transform needs.
      - serious
      - Fixed. The refinement block is taken at 4 samples per estimated symbol and refilled before the x^M transform.
-     - bench low_rate
+     - bench low_rate; capture, spectrum and sequencer unit tests; model refinement test
      - fixed, low_rate passes
    * - R2-6
      - An AHB access in the cycles in which the fabric reset synchroniser still holds the slave in reset is lost and

@@ -114,9 +114,10 @@ Pipelining for timing after the first placement (run record "Placement timing of
 since, and the timing loop's rate detector added about 930 cells. The planned size is therefore corrected to the
 measured one: about 100,000 cells, measured by the flow's synthesis (100,272 and 1.48 mm2 in the synthesis of
 commit 64a3d99; 101,992 and 1.50 mm2 once the power unit kept its prefix adders, section "Timing targets"). The
-sign-off size check counts fewer (99,263 for the commit 64a3d99 netlist) against its bar of 102,000, 1.5 times the
-configured 68,000, so little room is left. The figure is fixed at RTL freeze. The design is neither padded nor cut, and the tap count does not
-change the throughput.
+sign-off size check counts fewer, buffers and ties aside (99,263 for the commit 64a3d99 netlist, 100,110 of the
+106,423 cells of the frozen netlist), against its bar of 102,000, 1.5 times the configured 68,000, so little room
+is left. The mends of the rate detector, the refinement search and the finder added about 4,000 cells. The figure
+is fixed at RTL freeze. The design is neither padded nor cut, and the tap count does not change the throughput.
 
 Frequency plan
 --------------
@@ -190,20 +191,36 @@ the edge bin, for p and for s alike.
 2. Floor: the minimum over blocks of 16 bins, aligned to b0, of (sum of s in the block) >> 4.
 3. Runs: maximal runs of consecutive bins with ``s[b] > floor + threshold``. Runs shorter than min_width bins are
    dropped.
-4. Edges of each run: peak is the largest s in the run and ``half = peak - 256`` (3 dB). bl is the first bin of the
-   run with ``s >= half`` and br the last.
+4. Plateau of a run from bin r0 to bin r1: n = 2^k is the largest power of two not above
+   ``max(1, (r1 - r0 + 1) >> 1)``, the n bins from ``m0 = ((r0 + r1 + 1) >> 1) - (n >> 1)`` are the middle of the
+   run, and ``plateau = (s[m0] + ... + s[m0 + n - 1]) >> k``.
+5. Areas over the bins b from r0 - 1 to r1 + 1 that lie in the scanned range, with
+   ``clip(x) = min(max(x, 0), 256)``, ``level = floor + threshold`` and split bin ``c = (r0 + r1) >> 1``:
 
-   * Left: ``num = half - s[bl - 1]`` (0 when negative), ``den = s[bl] - s[bl - 1]``. edge_l is ``16 bl`` when
-     den <= 0, else ``16 (bl - 1) + clamp(floor(16 num / den), 0, 16)``.
-   * Right: ``num = s[br] - half``, ``den = s[br] - s[br + 1]``. edge_r is ``16 br`` when den <= 0, else
-     ``16 br + clamp(floor(16 num / den), 0, 16)``.
+   * Width: ``A = 136 + sum of clip(p[b] - plateau + 384)`` and ``bw16 = A >> 4``.
+   * Centre: ``B = 512 c + 16 + sum over b > c of clip(s[b] - level) - sum over b < c of clip(s[b] - level)`` and
+     ``centre16 = B >> 5``.
 
-5. Results: ``centre16 = (edge_l + edge_r) >> 1``, ``bw16 = edge_r - edge_l`` and
-   ``rate_kbd = (bw16 x 18750) >> 10``. An entry is written only for 1,000 <= rate_kbd <= 45,000, with centre tune
-   word 3,891,600 + 75 centre16, in order of rising frequency, and at most 64 entries.
+6. Results: ``rate_kbd = (bw16 x 18750) >> 10``. An entry is written only for 1,000 <= rate_kbd <= 46,800, with
+   rate field ``min(rate_kbd, 45000)``, centre tune word 3,891,600 + 75 centre16, in order of rising frequency, and
+   at most 64 entries.
 
 One unit of bw16 or centre16 is 1/16 band bin, 18.31 kHz. The entry layout is given in the tpscan interface
 description, section "Table entries".
+
+At 16 frames a band bin scatters by about 0.8 dB and a smoothed bin by about 0.5 dB, so the largest bin of a run
+lies 1 to 2 dB above the carrier's mean level. The plateau is therefore a mean over the middle of the run, which
+stays on the flat top of a carrier at both roll-offs. Each bin in the width window adds its share of a bin, so A /
+256 is the width at 3 dB below the plateau, read from every bin of both edges rather than from one crossing. The
+width uses the unsmoothed bins because smoothing in the log domain narrows a steep edge, by up to 30% at 1 MBd. The
+136 holds the rounding and half a bin, so that a 1 MBd carrier, whose edges fall within one bin, still reads at
+least 1,000 kBd. The centre window is the first 3 dB above the run level, where the skirts are steepest in dB and
+the scatter moves the balance least. The upper entry limit of 46,800 kBd lets a 45 MBd carrier read up to 4% high
+and still be entered, at 45,000 kBd.
+
+Besides the two walks of the range (floor and runs), each run is read over its n plateau bins and then over its
+width, and no step divides. A search of the 4,096 bins takes about 22,000 cycles (22,620 in case finder_crowded of
+the finder unit test, with 64 entries), well inside the SCAN time given in section "Commands and phases".
 
 Commands and phases
 -------------------
@@ -276,17 +293,35 @@ Refinement
 Entries whose rate is below REFINE_CFG (8,000 kBd by default) and below 9,000 kBd are refined before their half is
 filled.
 
-1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est) and sends ``|x|^2`` to the idle
-   FFT (``ref_i`` = ``|x|^2``, ``ref_q`` = 0, no window). The FFT searches natural bins 160 to 352 for the largest
-   power. The symbol-rate line at bin k gives ``R = R_est k / 256``.
-2. The capture then fills a second block of 1,024 samples of x^M (M = 4 for QPSK, 8 for 8PSK). It cannot reuse the
-   first block, because the in-place transform has overwritten it. The largest bin over all bins, taken as signed
-   k (k - 1024 above 511), gives the offset ``k x 4 R_est / (1024 M)``.
+1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est). Both parts of each gained
+   sample w are smoothed to 12 bits, ``v[k] = (w[k] + w[k-1]) >> 5`` with w[-1] = 0. The idle FFT gets the log of
+   the power, ``ref_i = 1024 e + f`` for ``p = v.re^2 + v.im^2``, where e is the position of the leading one of p
+   and f the ten bits below it (zero-filled when e < 10), and 0 for p = 0. ``ref_q`` = 0 and there is no window.
+   The FFT searches natural bins 160 to 352 for the largest power, the lower bin on a tie. The symbol-rate line at
+   bin k gives ``R = R_est k / 256``.
+2. The capture then fills a second block of 1,024 samples of x^M (M = 4 for QPSK, 8 for 8PSK), raised from v
+   smoothed in the same way. It cannot reuse the first block, because the in-place transform has overwritten it.
+   The power unit keeps the bin powers in the averaging memory and then scores every bin,
+   ``S[k] = P[k] + g min(W[k - r], W[k + r])``. Here P[k] is the power without its eight low bits,
+   ``W[k] = P[k - 1] + P[k] + P[k + 1]``, bins are taken modulo 1,024, r is the bin found in step 1, and g is 2
+   for x^4 and 4 for x^8. The largest score, the lower bin on a tie, taken as signed k (k - 1024 above 511),
+   gives the offset ``k x 4 R_est / (1024 M)``.
 3. The sequencer corrects the resampler and the NCO and keeps the corrected centre and rate for the entry's result
    write.
 
 Four samples per symbol keep the ``|x|^2`` line below the Nyquist frequency for any rate up to twice the
 estimate, so a high and a low estimate never alias onto one bin.
+
+At a roll-off of 0.2 the symbol-rate line of ``|x|^2`` is weak against the continuous part of its spectrum, which
+rises toward the low end of the search, so the largest bin of the power is often not the line. In the log
+spectrum the line stands clear of that continuous part. The resampler folds noise from near 2 R_est into the
+block, where the carrier has little power, and the smoothing takes much of it out. The x^M spectrum holds lines at
+the carrier plus and minus the symbol rate, in 8PSK only a few dB below the carrier line. Only the carrier line
+has a line on both sides, so a side line scores low.
+
+The score pass reads three powers a step, one a cycle, over 1,027 steps, and adds about 3,100 cycles to the x^M
+job (8,823 cycles from start to done with a sample every cycle, spectrum unit test). The averaging memory holds
+nothing that software reads, and the band memory is not touched.
 
 The x^8 block takes three squarer passes for every sample, so the capture keeps pace with its input only while the
 samples come at most one in three cycles. That holds below 9,000 kBd, and the sequencer refines no entry at or above
@@ -319,8 +354,8 @@ acquire pass and sets both from it.
 * The detector output is scaled by 1, 3/4, 1/2, 3/8 or 1/4 for classes 0 to 4, from interpolated sample 72 of the
   acquire pass on and in the whole measure pass. This keeps the timing loop's bandwidth within about 20% over the
   capture's range.
-* Each half starts with the centre tap alone at CMA_RADIUS x 768 (Q2.18, saturated to 2^19 - 1). During acquire
-  symbols 0 to 47 the filter runs on these taps and their errors are dropped.
+* Each half starts with the centre tap alone at the radius (CMA_RADIUS clamped to 2,047) x 768 (Q2.18, saturated
+  to 2^19 - 1). During acquire symbols 0 to 47 the filter runs on these taps and their errors are dropped.
 * The level taps are loaded in the filter slot of acquire symbol 47, so symbol 48 is the first to use them. The
   centre tap is the radius (CMA_RADIUS clamped to 2,047) times entry ``clamp((level_sum >> 10) - 16, 0, 31)`` of a
   32-entry table, saturated to 2^19 - 1. Entry i is ``round(0.87 x 19,911 / (i + 16.5))``, from 1,050 down to
@@ -349,8 +384,13 @@ Each pass ends after a fixed count of interpolated samples, never at the end of 
   (1,024 symbols, measure symbols 64 to 1,087).
 
 The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the half) out of the sums.
-The measure pass starts on a strobe of the acquired timing. The end position of the acquire pass is taken back 1,856
-steps at the acquired rate and moved by whole symbols into [1, 1 + 2 step), and the carrier phase moves with it.
+The measure pass starts on a strobe of the acquired timing. The Gardner unit records the position of acquire sample
+832, and the span from there to the end position is the length of the last 1,024 acquire samples, so span / 1,024
+is the step that the locked loop took, proportional term included. The end position is taken back
+``span + span/2 + span/4 + span/16`` (1,856 such steps, each shift rounding down) and moved by whole symbols of
+``2 (span >> 10)`` into [1, 1 + 2 step), and the carrier phase moves with it. The integral alone would miss the
+proportional term's mean, and 0.05% of rate error puts the restart half a symbol off, where the Gardner loop is
+slowest to recover.
 
 Every half takes exactly 4,136 cycles from ``dem_start`` to ``dem_done``, whatever the data (both single-cycle
 pulses, ``dem_done`` 4,136 cycles after ``dem_start``):
@@ -365,7 +405,7 @@ pulses, ``dem_done`` 4,136 cycles after ``dem_start``):
      - 1
    * - acquire: preload, 1,856 samples, drain
      - 10 + 1,856 + 28
-   * - hand-over: rate, restart point, phase search, launch
+   * - hand-over: span, extrapolation, restart point, phase search, launch
      - 27
    * - measure: preload, 2,176 samples, drain
      - 10 + 2,176 + 28
@@ -394,26 +434,49 @@ The Gardner loop alone does not pull in that far. Its detector's self-noise at t
 loop, and with a loop delay of 4.5 symbols a wider first gear is unstable, so the loop alone acquires about 1 to 2%.
 The acquire pass therefore starts with a rate detector that steps the timing integral directly.
 
-* For every acquire symbol k, two leaky sums with a leak of 1/8 are kept: ``timing_sum += ted - (timing_sum >>> 3)``
-  (20 bits) of the scaled Gardner output, and ``magnitude_sum += m - (magnitude_sum >>> 3)`` (18 bits) of
-  m = (``|I| + |Q|`` of the strobe sample z[2k]) minus (``|I| + |Q|`` of the midpoint sample z[2k-1]).
-* The magnitude sum peaks when the strobe sits on the symbol, where the Gardner sum crosses zero, so the pair is a
-  timing phasor that turns once for every symbol of slip.
-* With a = 1 when the sign of timing_sum differs from the sign of magnitude_sum six symbols earlier, and b = 1 when
-  the sign of magnitude_sum differs from the sign of timing_sum six symbols earlier, the detector is d = b - a.
-  The signs are those of the sums through symbol k - 1, and signs from before the pass count as positive.
-* Acquire symbols 8 to 383 add 1,024 d to the timing integral and symbols 384 to 639 add 512 d, in the same
-  saturating addition as the loop's own integral term. That term is zero for acquire symbols 0 to 191, while the
-  proportional term works from the start.
+* Magnitudes are ``mag(z) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``. For every acquire symbol k the strobe term
+  is ``a = mag(z[2k]) + mag(z[2k-2]) - 2 mag(z[2k-1])`` and the quarter term is
+  ``b = mag(z[2k] + z[2k-1]) - mag(z[2k-1] + z[2k-2])``, each part of a sum taken to 13 bits. Two leaky sums with a
+  leak of 1/8 are kept, ``strobe_sum += a - (strobe_sum >>> 3)`` and ``quarter_sum += b - (quarter_sum >>> 3)``
+  (18 bits each).
+* The strobe term peaks when the strobe sits on the symbol, where the quarter term crosses zero, so the pair is a
+  timing phasor that turns once for every symbol of slip. Both terms come from magnitudes, so the carrier phase
+  does not enter.
+* Each sum has a sign bit with hysteresis. It is set when the sum is below -h, cleared when the sum is above h, and
+  kept otherwise, with h = 0 up to acquire symbol 39 and ``h = level_sum >> 7`` from symbol 40 on. The bits are
+  updated at every symbol from the sums through the symbol before, and bits from before the pass count as clear.
+* With s and q the strobe and quarter bits of symbol k, and s' and q' those of symbol k - 5, the detector is
+  ``d = (s != q') - (q != s')``. For decisions at acquire symbols 8 to 255 the integral steps by 1,024 d and at
+  symbols 256 to 511 by 512 d, one symbol after the decision, in the same saturating addition as the loop's own
+  integral term. That term is zero for acquire symbols 0 to 191, while the proportional term works from the start.
+* Every half starts with the timing integral at 16,384, a rate 1.77% above the estimate.
 * The measure pass uses the Gardner loop alone.
 
-The six-symbol lag keeps the detector unambiguous up to about 8% of rate error. The detector needs two accumulators,
-twelve sign bits and a symbol counter, no multiplier. It adds about 930 cells to the Gardner unit (11,842 to 12,771
-in a synthesis of the unit alone with the flow's mapping script), and its worst pre-layout slack stays at 2.4 ns.
+The Gardner output itself does not serve as a phasor part. At a roll-off of 0.2 its symbol-rate component is about
+0.13 of its RMS, against 0.3 to 0.4 for the two magnitude terms (demodulator model, QPSK, 40 dB, no loop). A phasor
+that does not turn sits near one axis, where one sum hovers around zero. The hysteresis keeps that sum's bit still,
+so d stays at zero, while a turning phasor carries each sum across both thresholds. The detector's mean output is
+weaker above the estimate than below. It falls to zero between +5% and +6% of remaining rate error but keeps its
+sign down to -10% (model with the integral held, QPSK, roll-off 0.2, 12 dB). The preset moves plus and minus 4% of
+true rate error to -5.7% and +2.2%, inside that range. The five-symbol lag keeps the detector unambiguous up to 10%
+of rate error.
 
-The demodulator model gives the following, with 24 halves for each row and modulation (input SNR 12, 18 and
-24 dB, RMS 4,300 and 7,900, four seeds). Each cell gives the halves that lock, then those whose reading lies
-within 1.5 dB of the same half at no rate error.
+The detector needs four magnitude units, two accumulators, four registered comparisons and ten sign bits, no
+multiplier. Its comparisons are registered after each sum update and its step after the next, which is why the
+step comes one symbol late. In a synthesis of the Gardner unit alone (Yosys, ``synth -booth``, then the flow's
+flop and ABC mapping to the slow-corner library) the unit has 14,335 cells, 12,427 with the detector tied off, and
+its worst pre-layout slack is 2.34 ns at 8.695 ns, on the loop's integral. The detector's own paths keep at least
+3.4 ns of slack.
+
+At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a
+roll-off of 0.2, input SNR 30 dB and RMS 6,717, the model reads a median of 20.01 dB with three taps, lowest
+18.58 dB and none more than 1.5 dB below the median. With six taps the median is 23.12 dB, lowest 20.94 dB, and 10
+halves lie 1.5 to 2.2 dB below it.
+
+The demodulator model gives the following with three taps, with 24 halves for each row and modulation (input SNR
+12, 18 and 24 dB, RMS 4,300 and 7,900, seeds 1 to 4, carrier offset 0.002 of the symbol rate, from
+``tests/model/rate_table.py``). Each cell gives the halves that lock, then those whose reading lies within 1.5 dB
+of the same half at no rate error.
 
 .. list-table::
    :header-rows: 1
@@ -425,52 +488,62 @@ within 1.5 dB of the same half at no rate error.
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - -4%
-     - 24, 23
      - 24, 24
-     - 24, 19
-     - 22, 20
+     - 24, 24
+     - 24, 23
+     - 22, 22
    * - -2%
-     - 24, 23
      - 24, 24
-     - 24, 21
-     - 23, 23
+     - 24, 24
+     - 24, 23
+     - 23, 21
    * - -1%
      - 24, 24
-     - 24, 21
-     - 24, 21
-     - 21, 21
+     - 24, 24
+     - 24, 22
+     - 22, 19
    * - 0
      - 24
      - 24
      - 24
-     - 21
+     - 24
    * - +1%
-     - 24, 21
-     - 24, 23
-     - 24, 20
-     - 23, 22
-   * - +2%
-     - 24, 20
      - 24, 24
-     - 24, 20
-     - 22, 22
-   * - +4%
-     - 24, 21
+     - 24, 24
+     - 24, 22
+     - 24, 24
+   * - +2%
+     - 24, 24
+     - 24, 24
+     - 24, 22
      - 24, 23
-     - 24, 9
-     - 6, 9
+   * - +4%
+     - 24, 24
+     - 24, 24
+     - 24, 23
+     - 23, 22
 
-A rate above the estimate is the weaker side. The detector's mean output is not symmetric in the rate error, and at
-+4% with a roll-off of 0.2 it is only about a quarter of its value at -4%, so that case stays open. The bench run
-rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.13 dB at +4.2%, 15.88 dB at 0 and 16.06 dB at -3.8% against
-16.86 dB expected, within -1.5 / +0.5 dB.
+Of the 22 halves missing from the second figures, 19 are at 12 dB input SNR with a roll-off of 0.2. There the
+rate is acquired, but the Gardner loop's own timing wanders by up to about 0.15 symbol, so the restart of the
+measure pass can land near the unstable point, and the measure pass can slip. The other three are 8PSK at 18 dB
+with a roll-off of 0.2 (-1% and +4%), in which the Gardner loop took 300 to 400 acquire symbols to leave a timing
+phase 0.3 to 0.5 symbol off, so the span of the hand-over still held part of that move. The bench run rate_err
+(QPSK, roll-off 0.2, 20 MBd) reads 16.06 dB at +4.2%, 16.08 dB at 0 and 16.21 dB at -3.8% in the case's bit-exact
+expectation, which the RTL matches (``signoff run --only lock,design,bench``), against 16.86 dB for the float
+reference.
 
 Estimate accuracy and pull-in
 -----------------------------
 
-The finder's edges are interpolated to 1/16 band bin, so centre and symbol rate are quantised to 18.31 kHz (0.23% of
-8 MBd). Its real error comes from the shape of the carrier's edge against the three-bin grouping and the smoothing.
-At 1 MBd a carrier is 3.4 band bins wide, and bin-level errors reach about 30% in rate and 146 kHz in centre.
+The finder's centre and width are quantised to 1/16 band bin, 18.31 kHz (0.23% of 8 MBd). Its real error comes
+from the scatter of the averaged bins and from the carrier's edges against the three-bin grouping. The finder figures
+below are from a model study of 60 SCANs of spans 5 to 7 at 16 frames (``tests/model/finder_spans.py 60 100``), each
+span holding three to five stationary Gaussian carriers with a raised-cosine spectrum, roll-off 0.2 or 0.35, 10 to
+25 dB above a white floor, through the bit-exact spectrum, stitch and finder. Most misses are at roll-off 0.35 (22 of
+31) and below 15 MBd (25 of 31), where the scatter of 16 frames moves an edge by about 1% of the rate. At 1 MBd a
+carrier is 3.4 band bins wide. Below REFINE_CFG the finder's estimate need only fall inside the pull-in of refinement,
+and 361 carriers of 1 to 8 MBd (``tests/model/finder_spans.py 30 300 low``) were all entered, at 0.90 to 1.35 times
+their rate.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +556,9 @@ At 1 MBd a carrier is 3.4 band bins wide, and bin-level errors reach about 30% i
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator model
-     - passes at roll-off 0.35 and on the bench. At +4% with a roll-off of 0.2 a part of the model's halves read low
-       (section "Symbol-rate error")
+     - In the model at 18 and 24 dB input SNR every half locks and reads within 1.5 dB of the exact rate, except
+       three 8PSK halves at a roll-off of 0.2. At 12 dB with a roll-off of 0.2, 19 of the 96 halves with a rate
+       error read more than 1.5 dB low or unlock (section "Symbol-rate error"). Bench run rate_err passes
    * - carrier loop pull-in
      - residual offset of plus or minus 1% of the symbol rate within the acquire pass
      - bench run offset
@@ -492,16 +566,23 @@ At 1 MBd a carrier is 3.4 band bins wide, and bin-level errors reach about 30% i
    * - finder, rates at and above REFINE_CFG
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
-     - model finder test, bench runs scan and edge45
-     - passes
+     - model finder test and finder unit test (Gaussian carriers, at least 90% within), bench runs scan and edge45
+     - 518 of 549 carriers of 8 to 45 MBd meet both. Rate error +0.42% mean, 1.84% standard deviation, 526 within
+       4%, worst -5.6% and +6.9%. Centre error 0.38% standard deviation, 538 within 1%, worst 1.70%
    * - refinement, rate
      - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
-     - bench run low_rate
-     - passes
+     - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test
+     - passes. Model refinement test (tests/control/test_refinement.py, QPSK and 8PSK at roll-off 0.2 and 0.35,
+       estimates of 1,000 to 8,000 kBd, offsets up to 0.95 of the centre range): no miss in 600 blocks at Es/N0
+       30 dB, 6 of 300 at 15 dB, 44 of 300 at 12 dB and 93 of 300 at 10 dB
    * - refinement, centre
      - offset within plus or minus 2 R_est / M. Resolution 4 R_est / (1024 M), 977 Hz for QPSK at 1 MBd
-     - bench run low_rate
-     - passes
+     - bench run low_rate, capture unit test (six 8PSK entries at 1.1 to 1.5 times the rate), spectrum unit test,
+       model refinement test
+     - QPSK passes from 15 dB up (no miss in 300 blocks at 30 dB and in 150 at 15 dB). It misses 21 of 150 at
+       12 dB and 54 of 150 at 10 dB. 8PSK misses 6 of 300 at 30 dB, all at roll-off 0.2 where a side line wins,
+       59 of 300 at 20 dB and most blocks at 15 dB, so it meets the requirement at high Es/N0 only. Levels other
+       than 30 and 15 dB come from the same test with ``--esn0``
 
 The demodulator unit test compares the RTL with the model bit for bit (error sum, signal sum, locked bit and
 cycles) and checks no MER. Both loops must meet their pull-in at MER down to 10 dB. The model test checks that
@@ -820,14 +901,13 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - run
    * - standard cells
      - 34,000
-     - 91,461 at the first synthesis, 101,992 in the synthesis that sets the outlines, 102,462 in the frozen
-       netlist (synthesis with register arrays mapped first, section "RTL freeze")
+     - 91,461 at the first synthesis, 106,423 in the frozen netlist that sets the outlines (section "RTL
+       freeze"), 100,110 of them counted by the sign-off size check
      - ``make synth``
    * - cell area
      - 0.700 mm2
-     - 1.32 mm2 at the first synthesis; 1.501 mm2 mapped and 1.795 mm2 counted as stitched (scan flops, one tie
-       cell per tied pin) in the synthesis that sets the outlines; 1.503 mm2 mapped and 1.797 mm2 stitched in the
-       frozen netlist
+     - 1.32 mm2 at the first synthesis; 1.564 mm2 mapped and 1.869 mm2 counted as stitched (scan flops, one tie
+       cell per tied pin) in the frozen netlist
      - ``make synth``, ``scripts/outline.tcl``
    * - macro area, twelve macros at their LEF sizes
      - 1.604 mm2
@@ -835,22 +915,22 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - fixed by the LEF
    * - revision A outline at 49%
      - core 3,432 x 1,370 um (4.702 mm2)
-     - die 4,346.4 x 1,640 um, core 4,314.4 x 1,608 um (6.938 mm2), 49.0%
+     - die 4,440.5 x 1,640 um, core 4,408.5 x 1,608 um (7.089 mm2), 49.0%
      - ``scripts/outline.tcl`` on the ``make synth`` netlist
    * - revision B outline at 55%
      - core 3,058 x 1,370 um (4.189 mm2)
-     - die 3,875.8 x 1,640 um, core 3,843.8 x 1,608 um (6.181 mm2), 55.0%
+     - die 3,959.6 x 1,640 um, core 3,927.6 x 1,608 um (6.316 mm2), 55.0%
      - ``scripts/outline.tcl`` on the ``make synth`` netlist
 
-The outline script gives 4,346.37 um for revision A at 49% and 3,875.71 um for revision B at 55% on the netlist
-of the table; the die widths round them up to the next 0.1 um. The height was raised from the planned 1,370 um to
+The outline script gives 4,440.48 um for revision A at 49% and 3,959.55 um for revision B at 55% on the netlist
+of the table, and the die widths round them up to the next 0.1 um. The height was raised from the planned 1,370 um to
 1,640 um to keep the first full netlist near 2.5:1, and revision A is 2.65:1.
 
 The macro area is 4 x 150,650 um2 (2P 512x32) + 6 x 150,102 um2 (1P 512x64) + 2 x 50,489 um2 (1P 64x64). At the
 measured height every further 0.1 mm2 of cell area widens revision A by 127 um and revision B by 113 um. Because both
 use the same height, the ratio of the core widths is 49 / 55 = 0.89, and 75% of A's width always lies west of B's
 east tenth (from 90% of B's width, or 80% of A's), so revision A already obeys revision B's pin rule. Revision B holds
-every macro only while its core stays wider than about 2,740 um, which its 3,844 um exceed by a wide margin.
+every macro only while its core stays wider than about 2,740 um, which its 3,928 um exceed by a wide margin.
 
 Columns
 ~~~~~~~
@@ -925,23 +1005,21 @@ width, and the TopMetal2 strap pitch that the top provides, are fixed with the p
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 5937e02, the synthesis that sets the outlines (section "Outline"):
+The RTL is frozen as it stands in the commit that mends the demodulation and estimation faults of the run record
+"Demodulation and estimation mends" (rate detector and measure-pass restart, refinement searches, finder plateau
+and areas, NCO step width, initial-tap clamp). Its netlist sets the outlines (section "Outline"):
 
 * The channelizer's port order (section "Pins") is frozen, and with it the south pins of both revisions.
-* The netlist that set the outlines is that RTL through ``make synth`` of that commit: 101,992 cells and 1.501 mm2 mapped, 1.795 mm2 counted as
-  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,346.4 x 1,640 um) and revision B at 55%
-  with the same height and the same west, north and south edges (die 3,875.8 x 1,640 um), the table of section
-  "Outline".
+* The frozen netlist is that RTL through ``make synth``: 106,423 cells and 1.564 mm2 mapped, 1.869 mm2 counted as
+  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,440.5 x 1,640 um) and revision B at 55%
+  with the same height and the same west, north and south edges (die 3,959.6 x 1,640 um). Columns, corridors, pins
+  and macro places are those of the earlier outlines, whose widths only the east edge changes.
 * The scan chains are stitched once, by revision A's placement, and revision B takes the same chains in the same
   order (section "Test").
 * Coverage runs in CI from the freeze on.
 
-The outlines were set on the netlist of commit 5937e02. The frozen netlist is the same RTL through the synthesis
-script as it now stands (``flow/synth.tcl``), which maps register arrays to flops before synthesis's memory passes so that
-every flop keeps its RTL name (run record "Extraction and repair at global route", section "RTL match"): 102,462
-cells, 1.503 mm2 mapped and 1.797 mm2 counted as stitched. On it the outline script gives 4,349.14 um for revision
-A at 49% and 3,878.18 um for revision B at 55%; the die widths stay at 4,346.4 and 3,875.8 um, where the same
-script reads 49.0% and 55.0% (49.03% and 55.03%), and the floorplans, pins and macro places are unchanged.
+The earlier outlines (4,346.4 and 3,875.8 um) came from the netlist of commit 5937e02 and served the layouts
+signed off before these mends.
 
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
 the run record that shows it. Such a change gives a new frozen netlist: the outline script is run again on it and

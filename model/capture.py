@@ -16,6 +16,7 @@ BLOCK_FIRST = 280      # first stored or refinement sample
 HALF_SAMPLES = 2048
 REFINE_SAMPLES = 1024
 GAIN_MAX = 12
+LOG_FRACTION_BITS = 10
 
 JOB_FILL = 0
 JOB_POWER = 1
@@ -146,9 +147,26 @@ def normalize(re, im):
     return re >> shift, im >> shift
 
 
-def power_m(w_i, w_q, squarings):
-    """x^4 or x^8 of the sample's top 12 bits, normalized after every squaring, scaled by 16 for the FFT."""
-    re, im = w_i >> 4, w_q >> 4
+def log_power(value):
+    """log2 in Q5.10, the exponent of the leading one and the ten bits below it (zero-filled), 0 for 0."""
+    if value == 0:
+        return 0
+    exponent = value.bit_length() - 1
+    if exponent >= LOG_FRACTION_BITS:
+        fraction = value >> (exponent - LOG_FRACTION_BITS)
+    else:
+        fraction = value << (LOG_FRACTION_BITS - exponent)
+    return (exponent << LOG_FRACTION_BITS) + (fraction & ((1 << LOG_FRACTION_BITS) - 1))
+
+
+def smooth(values):
+    """Prefilter (1, 1) / 2 from zero state, to the top 12 bits: (w[k] + w[k-1]) >> 5."""
+    padded = [0] + list(values)
+    return [(padded[k + 1] + padded[k]) >> 5 for k in range(len(values))]
+
+
+def power_m(re, im, squarings):
+    """x^4 or x^8 of a 12-bit sample, normalized after every squaring, scaled by 16 for the FFT."""
     for _ in range(squarings):
         re, im = normalize(re * re - im * im, 2 * re * im)
     return re << 4, im << 4
@@ -174,10 +192,10 @@ def capture(samples_i, samples_q, job, decim, step, nco_step, mod8=False):
             words.append(word)
         result["words"] = words
     elif job == JOB_POWER:
-        result["ref_i"] = [min(((a >> 4) ** 2 + (b >> 4) ** 2) >> 5, 32767) for a, b in zip(w_i, w_q)]
+        result["ref_i"] = [log_power(a * a + b * b) for a, b in zip(smooth(w_i), smooth(w_q))]
         result["ref_q"] = [0] * length
     else:
-        pairs = [power_m(a, b, 3 if mod8 else 2) for a, b in zip(w_i, w_q)]
+        pairs = [power_m(a, b, 3 if mod8 else 2) for a, b in zip(smooth(w_i), smooth(w_q))]
         result["ref_i"] = [p[0] for p in pairs]
         result["ref_q"] = [p[1] for p in pairs]
     return result

@@ -21,18 +21,26 @@ TIMING_LATENCY = 12             # position cycles from a strobe to the first use
 LEVEL_SAMPLES = 64              # acquire samples whose |I| + |Q| give the carrier level
 LEVEL_THRESHOLDS = (21700, 25800, 30700, 36500)   # that sum at RMS 4,467, 5,312, 6,317 and 7,512 at 16 bits
 LEVEL_START = 72                # first acquire strobe whose detector output is scaled
-PHASE_SEARCH_CYCLES = 24        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
+PHASE_SEARCH_CYCLES = 23        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
 TIMING_HOLD_SYMBOLS = 192       # acquire symbols with the timing integral frozen while the rate detector pulls
+TIMING_PRESET = 1 << 14         # timing integral at the start of a half, a rate 1.77% above the estimate
 
 # RATE DETECTOR
-# Leaky sums of the Gardner output and of the strobe-minus-midpoint magnitude form a timing phasor. Its rotation
-# over RATE_LAG symbols, from the sign bits alone, steps the timing integral in the first part of the acquire pass.
+# Leaky sums of two magnitude differences form a timing phasor: strobe against midpoint, and the two quarter points
+# (sums of neighbouring samples) against each other. The sign of its rotation over RATE_LAG symbols steps the timing
+# integral in the first part of the acquire pass, one symbol after the detector decides. Each sign has a hysteresis
+# of level_sum >> RATE_HYSTERESIS_SHIFT from RATE_HYSTERESIS_SYMBOL on.
 RATE_LEAK = 3
-RATE_LAG = 6
+RATE_LAG = 5
 RATE_FIRST_SYMBOL = 8
-RATE_NARROW_SYMBOL = 384
-RATE_LAST_SYMBOL = 640
+RATE_HYSTERESIS_SYMBOL = 40
+RATE_HYSTERESIS_SHIFT = 7
+RATE_NARROW_SYMBOL = 256
+RATE_LAST_SYMBOL = 512
 RATE_WIDE_STEP = 1024           # integral step per symbol of rotation, then half of it from RATE_NARROW_SYMBOL
+
+# HAND-OVER
+SPAN_SAMPLES = 1024             # last acquire samples whose length gives the restart rate
 
 # EQUALIZER
 TAP_BITS = 20                   # Q2.18
@@ -62,7 +70,7 @@ SINE_TABLE = [round_half_away(1024 * math.sin(2 * math.pi * i / 512)) for i in r
 START_CYCLES = 1                # dem_start to the acquire pass start
 PASS_PRELOAD = 10               # pass start and read-ahead before the first interpolated sample
 PASS_DRAIN = 28                 # last sample to the cycle after the last tap update
-HANDOVER_CYCLES = 3             # rate, extrapolation and launch, besides the phase search
+HANDOVER_CYCLES = 4             # span, extrapolation, restart point and launch, besides the phase search
 
 
 def demod_cycles():
@@ -87,6 +95,21 @@ def saturate(value, bits):
 
 def unsigned_field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
+
+
+def magnitude(re, im):
+    """max + min / 2 of the two parts."""
+    a = abs(re)
+    b = abs(im)
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def hysteresis_sign(value, threshold, negative):
+    if value > threshold:
+        return False
+    if value < -threshold:
+        return True
+    return negative
 
 
 def level_class(level_sum):
@@ -138,6 +161,7 @@ class LoopState:
     level_class: int = 0
     theta: int = 0
     nu: int = 0
+    span_start: int = 0
 
 
 def mid_part(value, three_quarters):
@@ -234,8 +258,11 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
     sig_sum = 0
     lock_sum = 0
     level_sum = 0
-    timing_sum = 0
-    magnitude_sum = 0
+    strobe_sum = 0
+    quarter_sum = 0
+    strobe_negative = False
+    quarter_negative = False
+    pending_term = 0
     history = []
 
     def apply_update(j):
@@ -265,6 +292,8 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         frac += step
         window_base += frac >> FRAC_BITS
         frac &= (1 << FRAC_BITS) - 1
+        if not measure and n == n_out - SPAN_SAMPLES - 1:
+            state.span_start = ((window_base + 1) << FRAC_BITS) + frac
 
         # timing error detector, loop filter and step
         if n % 2 == 0:
@@ -281,20 +310,28 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
                 ted >>= state.level_class >> 1
             k = n // 2
 
-            # rate detector on the sums through symbol k - 1
+            # rate detector on the sums through symbol k - 1, its step taken at symbol k + 1
             frequency_term = 0
             if not measure:
-                history.append((timing_sum < 0, magnitude_sum < 0))
-                timing_now, magnitude_now = history[k]
-                timing_lag, magnitude_lag = history[k - RATE_LAG] if k >= RATE_LAG else (False, False)
-                detector = (magnitude_now != timing_lag) - (timing_now != magnitude_lag)
+                frequency_term = pending_term
+                pending_term = 0
+                threshold = level_sum >> RATE_HYSTERESIS_SHIFT if k >= RATE_HYSTERESIS_SYMBOL else 0
+                strobe_negative = hysteresis_sign(strobe_sum, threshold, strobe_negative)
+                quarter_negative = hysteresis_sign(quarter_sum, threshold, quarter_negative)
+                history.append((strobe_negative, quarter_negative))
+                strobe_lag, quarter_lag = history[k - RATE_LAG] if k >= RATE_LAG else (False, False)
+                detector = (strobe_negative != quarter_lag) - (quarter_negative != strobe_lag)
                 if RATE_FIRST_SYMBOL <= k < RATE_LAST_SYMBOL:
                     step_size = RATE_WIDE_STEP if k < RATE_NARROW_SYMBOL else RATE_WIDE_STEP >> 1
-                    frequency_term = detector * step_size
-                late_magnitude = abs(late_re) + abs(late_im)
-                mid_magnitude = abs(z_at(n - 1)[0]) + abs(z_at(n - 1)[1])
-                timing_sum += ted - (timing_sum >> RATE_LEAK)
-                magnitude_sum += late_magnitude - mid_magnitude - (magnitude_sum >> RATE_LEAK)
+                    pending_term = detector * step_size
+                early = z_at(n - 2)
+                middle = z_at(n - 1)
+                strobe = (magnitude(*early) + magnitude(late_re, late_im)
+                          - 2 * magnitude(*middle))
+                quarter = (magnitude(middle[0] + late_re, middle[1] + late_im)
+                           - magnitude(early[0] + middle[0], early[1] + middle[1]))
+                strobe_sum += strobe - (strobe_sum >> RATE_LEAK)
+                quarter_sum += quarter - (quarter_sum >> RATE_LEAK)
 
             # loop filter
             proportional = (ted << 8) >> cfg.timing_kp
@@ -365,12 +402,12 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
 def restart_position(end_position, state):
     """Position and carrier phase at which the measure pass starts.
 
-    The end of the acquire pass is extrapolated back by 1,856 samples at the acquired rate, then moved by whole
-    symbols into [1, 1 + 2 step).
+    The end of the acquire pass is extrapolated back by 1,856 samples at the rate that its last 1,024 samples
+    took, then moved by whole symbols into [1, 1 + 2 step).
     """
-    rate = min(STEP_MAX, max(STEP_MIN, STEP_NOMINAL - state.timing_integral))
-    symbol = 2 * rate
-    position = end_position - ((rate << 11) - (rate << 7) - (rate << 6))
+    span = end_position - state.span_start
+    symbol = 2 * (span >> 10)
+    position = state.span_start - (span >> 1) - (span >> 2) - (span >> 4)
     theta = (state.theta - ((state.nu << 10) - (state.nu << 6) - (state.nu << 5))) & ((1 << THETA_BITS) - 1)
     low = 1 << FRAC_BITS
     for _ in range(PHASE_SEARCH_CYCLES):
@@ -388,6 +425,7 @@ def restart_position(end_position, state):
 def initial_taps(taps, radius):
     centre = 1 + 2 * ((taps - 1) // 4)
     taps_re = [0] * taps
+    radius = min(radius, 2047)
     taps_re[centre] = saturate((radius << 9) + (radius << 8), TAP_BITS)
     return taps_re, [0] * taps
 
@@ -399,6 +437,7 @@ def demodulate(samples, mod8, cfg, taps=4):
     Returns a dict with err_sum, sig_sum, locked and cycles.
     """
     state = LoopState()
+    state.timing_integral = TIMING_PRESET
     state.taps_re, state.taps_im = initial_taps(taps, cfg.cma_radius)
     end_position, _, _, _ = run_pass(samples, state, cfg, mod8, ACQUIRE_SAMPLES, 0, measure=False)
     delta, state.theta = restart_position(end_position, state)

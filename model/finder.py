@@ -5,6 +5,10 @@ BAND_BIN0_TUNE = 3_891_600
 TUNE_PER_BIN16 = 75
 RATE_MIN_KBD = 1000
 RATE_MAX_KBD = 45000
+RATE_ENTRY_KBD = 46800     # 45 MBd read 4% high still gives an entry, at 45,000 kBd
+RATE_WINDOW_DROP = 384     # 4.5 dB below the plateau level
+WINDOW = 256               # 3 dB
+BANDWIDTH_OFFSET = 136     # rounding plus half a bin, in 1/256 bin
 
 
 def smooth(band):
@@ -31,30 +35,32 @@ def runs_above(smoothed, level, min_width):
     return [(first, last) for first, last in runs if last - first + 1 >= min_width]
 
 
-def fraction16(num, den):
-    num = max(num, 0)
-    return min(max((16 * num) // den, 0), 16)
+def plateau_bins(first, last):
+    """The 2^k bins in the middle of the run, 2^k the largest power of two not above half its width."""
+    half_width = max((last - first + 1) >> 1, 1)
+    count = 1 << (half_width.bit_length() - 1)
+    start = ((first + last + 1) >> 1) - (count >> 1)
+    return start, start + count - 1, count.bit_length() - 1
 
 
-def carrier_edges(smoothed, first, last):
-    """Edges in 1/16 bin, relative to the first scanned bin."""
-    def at(index):
-        return int(smoothed[min(max(index, 0), len(smoothed) - 1)])
+def clipped(values, low):
+    return np.clip(values.astype(np.int64) - low, 0, WINDOW)
 
-    run = smoothed[first:last + 1]
-    half = int(run.max()) - 256
-    above = np.nonzero(run >= half)[0]
-    left = first + int(above[0])
-    right = first + int(above[-1])
 
-    num = half - at(left - 1)
-    den = at(left) - at(left - 1)
-    edge_left = 16 * left if den <= 0 else 16 * (left - 1) + fraction16(num, den)
+def carrier_edges(band, smoothed, first, last, level):
+    """Centre16 and bw16 of one run, relative to the first scanned bin."""
+    start, end, shift = plateau_bins(first, last)
+    plateau = int(smoothed[start:end + 1].sum()) >> shift
 
-    num = at(right) - half
-    den = at(right) - at(right + 1)
-    edge_right = 16 * right if den <= 0 else 16 * right + fraction16(num, den)
-    return edge_left, edge_right
+    low = max(first - 1, 0)
+    high = min(last + 1, len(smoothed) - 1)
+    split = (first + last) >> 1
+    bins = np.arange(low, high + 1)
+
+    rate_area = BANDWIDTH_OFFSET + int(clipped(band[low:high + 1], plateau - RATE_WINDOW_DROP).sum())
+    centre_weight = clipped(smoothed[low:high + 1], level)
+    balance = 512 * split + 16 + int(centre_weight[bins > split].sum()) - int(centre_weight[bins < split].sum())
+    return balance >> 5, rate_area >> 4
 
 
 def entry_word0(centre16, bw16, rate_kbd):
@@ -74,14 +80,11 @@ def find_carriers(band, band_first, threshold=0x200, min_width=3):
 
     entries = []
     for first, last in runs_above(smoothed, level, min_width):
-        edge_left, edge_right = carrier_edges(smoothed, first, last)
-        edge_left += 16 * band_first
-        edge_right += 16 * band_first
-        centre16 = (edge_left + edge_right) >> 1
-        bw16 = edge_right - edge_left
+        centre16, bw16 = carrier_edges(band, smoothed, first, last, level)
+        centre16 += 16 * band_first
         rate_kbd = (bw16 * 18750) >> 10
-        if RATE_MIN_KBD <= rate_kbd <= RATE_MAX_KBD and len(entries) < TABLE_ENTRIES:
-            entries.append(entry_word0(centre16, bw16, rate_kbd))
+        if RATE_MIN_KBD <= rate_kbd <= RATE_ENTRY_KBD and len(entries) < TABLE_ENTRIES:
+            entries.append(entry_word0(centre16, bw16, min(rate_kbd, RATE_MAX_KBD)))
     return entries
 
 

@@ -183,10 +183,28 @@ def case_bin_edge():
     band = signal.Band([wanted], noise_db=-38, seed=9)
     entry = software_entry(tune_word(wanted.centre_hz), 3125)
     result = tpscan.run(band, settings, [(9, entry), "measure"])
-    # One bin of this transform moves the centre by 13 tune words
+    # One bin of this transform moves the centre by 13 tune words, and the line lies half a bin up
     moved = result.measurements[0].word0_centre - tune_word(wanted.centre_hz)
-    assert 0 < moved < 26, moved
+    assert 0 <= moved <= 13, moved
     writes = config_writes(settings) + table_writes(9, entry) + [(COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
+def case_refine8(seed=72):
+    """Refined 8PSK at 3.5 MBd, estimated 1.3 times its rate and 0.3 of the centre range below the carrier, where
+    the largest x^8 bin is a side line a symbol rate from the carrier line."""
+    period = 65536
+    settings = tpscan.Settings(settle=SETTLE, entry_first=12, entry_count=1, measure_period=period)
+    wanted = carrier(1_600e6, 3.5, period, modulation="8psk", level_db=-13, mer_db=18, seed=seed, rolloff=0.35)
+    band = signal.Band([wanted], noise_db=-38, seed=12)
+    estimate_kbd = int(round(1.3 * wanted.rate_baud / 1e3))
+    offset_words = int(round(0.3 * 2 * estimate_kbd * 1e3 / 8 / signal.TUNE_LSB_HZ / 25)) * 25
+    entry = software_entry(tune_word(wanted.centre_hz) - offset_words, estimate_kbd, modulation=1)
+    result = tpscan.run(band, settings, [(12, entry), "measure"])
+    # One bin of this transform moves the centre by 4 R_est / 8192, 9 tune words
+    missed = result.measurements[0].word0_centre - tune_word(wanted.centre_hz)
+    assert abs(missed) <= 9, missed
+    writes = config_writes(settings) + table_writes(12, entry) + [(COMMAND, MEASURE)]
     return band, settings, result, writes
 
 
@@ -212,6 +230,7 @@ CASES = {
     "threshold": case_threshold,
     "burst": case_burst,
     "bin_edge": case_bin_edge,
+    "refine8": case_refine8,
     "full_scale": case_full_scale,
 }
 

@@ -154,18 +154,21 @@ def stream_from(sample_i, sample_q, first, count):
     return np.asarray(sample_i)[index], np.asarray(sample_q)[index]
 
 
-def unique_peak(power, first, last):
-    """Bin of the largest power in first..last; a tie would leave the result to the search order."""
-    window = np.asarray(power[first:last + 1])
-    peak = int(np.argmax(window))
-    if np.count_nonzero(window == window[peak]) != 1:
-        raise ValueError(f"tied peak power {window[peak]} in bins {first} to {last}")
-    return first + peak
+def first_peak(values, first, last):
+    """Bin of the largest value in first..last, the lowest of tied bins as in the RTL."""
+    return first + int(np.argmax(np.asarray(values[first:last + 1])))
 
 
-def block_peak(block, first, last):
+def block_power(block):
     real, imag = spectrum.fft_dif(block["ref_i"], block["ref_q"])
-    return unique_peak(spectrum.power(real, imag), first, last)
+    return spectrum.power(real, imag)
+
+
+def refinement_peaks(rate_block, carrier_block, mod8):
+    """Rate line in bins 160 to 352, then the carrier line scored with its side lines at that rate."""
+    rate_peak = first_peak(block_power(rate_block), spectrum.RATE_FIRST, spectrum.RATE_LAST)
+    scores = spectrum.carrier_scores(block_power(carrier_block), rate_peak, mod8)
+    return rate_peak, first_peak(scores, 0, REFINE_BLOCK - 1)
 
 
 def bit_exact_entry(sample_i, sample_q, word, settings):
@@ -186,8 +189,7 @@ def bit_exact_entry(sample_i, sample_q, word, settings):
                                      probe_decim, probe_step, 0, entry["mod8"])
         carrier_block = capture.capture(*stream_from(sample_i, sample_q, count, count), capture.JOB_POWER_M,
                                         probe_decim, probe_step, 0, entry["mod8"])
-        refined = control.refine_entry(entry, block_peak(rate_block, 160, 352),
-                                       block_peak(carrier_block, 0, REFINE_BLOCK - 1))
+        refined = control.refine_entry(entry, *refinement_peaks(rate_block, carrier_block, entry["mod8"]))
         centre, rate, nco_step = refined["centre"], refined["rate"], refined["nco_step"]
         decim, step = refined["fill"]
         position = 2 * count

@@ -20,7 +20,8 @@ module tps_band_stream (
   output logic        s_valid,
   output logic        s_last,
   output logic [11:0] s_bin,
-  output logic [15:0] s_value
+  output logic [15:0] s_value,
+  output logic [15:0] p_value        // the unsmoothed bin s_bin
 );
 
   typedef enum logic [1:0] {
@@ -94,6 +95,7 @@ module tps_band_stream (
                 s_valid <= 1'b1;
                 s_bin   <= 12'(fetch_bin - 14'sd1);
                 s_value <= weighted[17:2];
+                p_value <= window_1;
                 s_last  <= fetch_bin == $signed({2'b00, end_bin}) + 14'sd1;
               end
               if (window_fill == 2'd2 && fetch_bin == $signed({2'b00, end_bin}) + 14'sd1) begin

@@ -142,6 +142,7 @@ module tps_capture (
   logic              square_valid;
   logic              square_tag;
   logic [23:0]       square_power;
+  logic [4:0]        square_exponent;
   logic signed [11:0] square_re;
   logic signed [11:0] square_im;
   logic              square_overflow;
@@ -259,6 +260,37 @@ module tps_capture (
     w_q     <= gained[1];
   end
 
+  // PREFILTER
+  // Both refinement blocks are smoothed by (1, 1) / 2 from zero state. This takes out much of the noise that the
+  // resampler folds in from near half its output rate, where the carrier has little power.
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
+  logic               smooth_valid;
+  logic signed [16:0] smooth_i;
+  logic signed [16:0] smooth_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smooth_valid <= 1'b0;
+    end else if (clear) begin
+      smooth_valid <= 1'b0;
+    end else begin
+      smooth_valid <= w_valid && job != JOB_FILL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      previous_i <= 16'sd0;
+      previous_q <= 16'sd0;
+    end else if (w_valid) begin
+      previous_i <= w_i;
+      previous_q <= w_q;
+    end
+    smooth_i <= 17'(w_i) + 17'(previous_i);
+    smooth_q <= 17'(w_q) + 17'(previous_q);
+  end
+
   // SQUARER
   logic              square_in_valid;
   logic signed [11:0] square_in_re;
@@ -274,29 +306,30 @@ module tps_capture (
       square_in_passes = 2'd0;
       square_in_tag    = 1'b0;
     end else begin
-      square_in_valid  = w_valid && job != JOB_FILL;
-      square_in_re     = 12'(w_i >>> 4);
-      square_in_im     = 12'(w_q >>> 4);
+      square_in_valid  = smooth_valid;
+      square_in_re     = 12'(smooth_i >>> 5);
+      square_in_im     = 12'(smooth_q >>> 5);
       square_in_passes = (job == JOB_POWER) ? 2'd0 : (mod8 ? 2'd3 : 2'd2);
       square_in_tag    = 1'b1;
     end
   end
 
   tps_squarer u_squarer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (clear),
-    .in_valid  (square_in_valid),
-    .in_re     (square_in_re),
-    .in_im     (square_in_im),
-    .in_passes (square_in_passes),
-    .in_tag    (square_in_tag),
-    .out_valid (square_valid),
-    .out_tag   (square_tag),
-    .out_power (square_power),
-    .out_re    (square_re),
-    .out_im    (square_im),
-    .overflow  (square_overflow)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .in_valid     (square_in_valid),
+    .in_re        (square_in_re),
+    .in_im        (square_in_im),
+    .in_passes    (square_in_passes),
+    .in_tag       (square_in_tag),
+    .out_valid    (square_valid),
+    .out_tag      (square_tag),
+    .out_power    (square_power),
+    .out_exponent (square_exponent),
+    .out_re       (square_re),
+    .out_im       (square_im),
+    .overflow     (square_overflow)
   );
 
   // REFINEMENT OUTPUT
@@ -320,9 +353,15 @@ module tps_capture (
     end
   end
 
+  // The rate block takes log2 |x|^2 in Q5.10, the exponent and ten bits below the leading one. At
+  // roll-off 0.2 the symbol-rate line stands clear of the continuous spectrum of the log, not of the power.
+  logic [23:0] power_aligned;
+
+  assign power_aligned = square_power << (5'd23 - square_exponent);
+
   always_ff @(posedge clk) begin
     if (job == JOB_POWER) begin
-      ref_i <= (square_power[23:5] > 19'd32767) ? 16'd32767 : square_power[20:5];
+      ref_i <= {1'b0, square_exponent, power_aligned[22:13]};
       ref_q <= 16'd0;
     end else begin
       ref_i <= 16'(square_re) <<< 4;

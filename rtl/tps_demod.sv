@@ -24,17 +24,15 @@ module tps_demod #(
   localparam logic [10:0] LAST_SUMMED = 11'd1087;
   // Cycles from a pass start to the last tap update: preload, one sample a cycle, then the drain.
   localparam logic [12:0] PASS_OVERHEAD = 13'd37;
-  localparam logic [4:0]  SEARCH_CYCLES = 5'd24;
+  localparam logic [4:0]  SEARCH_CYCLES = 5'd23;
   localparam logic [23:0] LOCK_LIMIT = 24'(7 << 19);
-  localparam logic [19:0] STEP_NOMINAL = 20'd943718;
-  localparam logic [19:0] STEP_MIN = 20'h80000;
-  localparam logic [19:0] STEP_MAX = 20'hFFFFF;
 
   typedef enum logic [2:0] {
     IDLE,
     ACQUIRE,
     RATE,
     EXTRAPOLATE,
+    RESTART,
     SEARCH,
     LAUNCH,
     MEASURE
@@ -76,8 +74,8 @@ module tps_demod #(
   logic               z_odd;
   logic signed [11:0] z_re;
   logic signed [11:0] z_im;
-  logic signed [18:0] timing_integral;
   logic [18:0]        level_sum;
+  logic [31:0]        span_start;
   logic [31:0]        end_position;
   logic               y_valid;
   logic signed [11:0] y_re;
@@ -119,8 +117,8 @@ module tps_demod #(
     .z_odd        (z_odd),
     .z_re         (z_re),
     .z_im         (z_im),
-    .integral     (timing_integral),
     .level_sum    (level_sum),
+    .span_start   (span_start),
     .end_position (end_position)
   );
 
@@ -243,8 +241,12 @@ module tps_demod #(
   end
 
   // RESTART POINT
-  // The measure pass starts on a strobe of the acquired timing: the end position goes back 1,856 steps at the
-  // acquired rate and is then moved by whole symbols into [1, 1 + 2 step), the carrier phase moving with it.
+  // The measure pass starts on a strobe of the acquired timing: the end position goes back 1,856 steps at the rate
+  // that the last 1,024 acquire samples took, and is then moved by whole symbols into [1, 1 + 2 step), the carrier
+  // phase moving with it. The span holds the proportional term's share of the rate, which the integral lacks. The
+  // first 1,024 of those steps end at span_start.
+  logic [29:0]        span;
+  logic [29:0]        extrapolation;
   logic [19:0]        rate;
   logic signed [33:0] position;
   logic signed [33:0] symbol_length;
@@ -252,9 +254,6 @@ module tps_demod #(
   logic [23:0]        theta_work;
   logic               below;
   logic               above;
-  logic signed [20:0] rate_sum;
-
-  assign rate_sum = $signed({1'b0, STEP_NOMINAL}) - 21'(timing_integral);
 
   assign symbol_length = 34'({rate, 1'b0});
   assign position_low = 34'sd1048576;
@@ -273,6 +272,8 @@ module tps_demod #(
       start_delta <= '0;
       theta_load <= 1'b0;
       theta_start <= '0;
+      span <= '0;
+      extrapolation <= '0;
       rate <= '0;
       position <= '0;
       theta_work <= '0;
@@ -300,18 +301,17 @@ module tps_demod #(
           end
         end
         RATE: begin
-          if (rate_sum > $signed({1'b0, STEP_MAX})) begin
-            rate <= STEP_MAX;
-          end else if (rate_sum < $signed({1'b0, STEP_MIN})) begin
-            rate <= STEP_MIN;
-          end else begin
-            rate <= rate_sum[19:0];
-          end
+          span <= 30'(end_position - span_start);
           state <= EXTRAPOLATE;
         end
         EXTRAPOLATE: begin
-          position <= $signed({2'b00, end_position}) - 34'({rate, 11'd0}) + 34'({rate, 7'd0}) + 34'({rate, 6'd0});
+          rate <= span[29:10];
+          extrapolation <= (span >> 1) + (span >> 2) + (span >> 4);
           theta_work <= theta - 24'({nu, 10'd0}) + 24'({nu, 6'd0}) + 24'({nu, 5'd0});
+          state <= RESTART;
+        end
+        RESTART: begin
+          position <= $signed({2'b00, span_start}) - 34'(extrapolation);
           search_count <= '0;
           state <= SEARCH;
         end

@@ -262,7 +262,7 @@ module tps_equalizer #(
   logic [20:0] initial_tap;
 
   assign update_shift = update_cma[3] ? cma_step : lms_step;
-  assign initial_tap = ({5'd0, radius} << 9) + ({5'd0, radius} << 8);
+  assign initial_tap = ({10'd0, radius_clamped} << 9) + ({10'd0, radius_clamped} << 8);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAPS; i++) begin

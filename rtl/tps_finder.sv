@@ -1,4 +1,4 @@
-// Carrier finder: noise floor, runs above it, interpolated edges and the table entries they give.
+// Carrier finder: noise floor, runs above it, plateau and edge areas, and the table entries they give.
 module tps_finder (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,12 +33,12 @@ module tps_finder (
     IDLE,
     FLOOR,
     RUNS,
+    PLATEAU_SETUP,
+    PLATEAU_LAUNCH,
+    PLATEAU,
+    REFERENCE,
     EDGE_LAUNCH,
     EDGES,
-    LEFT_SETUP,
-    LEFT_DIVIDE,
-    RIGHT_SETUP,
-    RIGHT_DIVIDE,
     MEASURE,
     PRODUCT,
     CHECK,
@@ -58,6 +58,7 @@ module tps_finder (
   logic        s_last;
   logic [11:0] s_bin;
   logic [15:0] s_value;
+  logic [15:0] p_value;
   logic [11:0] range_first;
   logic [11:0] range_last;
 
@@ -81,7 +82,8 @@ module tps_finder (
     .s_valid     (s_valid),
     .s_last      (s_last),
     .s_bin       (s_bin),
-    .s_value     (s_value)
+    .s_value     (s_value),
+    .p_value     (p_value)
   );
 
   // NOISE FLOOR
@@ -102,11 +104,10 @@ module tps_finder (
   logic        in_run;
   logic [11:0] run_first;
   logic [11:0] run_last;
-  logic [15:0] run_peak;
   logic        above;
   logic [11:0] next_first;
   logic [11:0] next_last;
-  logic [15:0] next_peak;
+  logic [11:0] next_width;
   logic        run_closes;
   logic        run_wide;
   logic        range_end;
@@ -115,52 +116,46 @@ module tps_finder (
   assign above      = {1'b0, s_value} > level;
   assign next_first = (above && !in_run) ? s_bin : run_first;
   assign next_last  = above ? s_bin : run_last;
-  assign next_peak  = !above ? run_peak : (!in_run || s_value > run_peak) ? s_value : run_peak;
+  assign next_width = next_last - next_first + 12'd1;
   assign run_closes = (in_run && !above) || (above && s_last);
-  assign run_wide   = (next_last - next_first + 12'd1) >= 12'(fd_min_width);
+  assign run_wide   = next_width >= 12'(fd_min_width);
 
-  // EDGE SEARCH
-  logic signed [17:0] half;            // 3 dB below the peak
-  logic               have_previous;
-  logic [15:0]        previous;
-  logic               found_left;
-  logic [11:0]        left_bin;
-  logic [15:0]        left_value;
-  logic [15:0]        left_outer;
-  logic [11:0]        right_bin;
-  logic [15:0]        right_value;
-  logic [15:0]        right_outer;
-  logic               right_pending;
-  logic               at_half;
+  // PLATEAU
+  // The 2^k bins in the middle of the run, 2^k the largest power of two not above half its width
+  logic [3:0]  plateau_shift;
+  logic [11:0] plateau_centre;
+  logic [11:0] plateau_below;
+  logic [11:0] plateau_above;
+  logic [10:0] half_width;
+  logic [26:0] plateau_sum;
+  logic [15:0] plateau_level;
 
-  assign at_half = s_bin >= run_first && s_bin <= run_last && $signed({2'b00, s_value}) >= half;
+  always_comb begin
+    plateau_below = 12'd0;
+    plateau_above = 12'd0;
+    if (plateau_shift != 4'd0) begin
+      plateau_below = 12'd1 << (plateau_shift - 4'd1);
+      plateau_above = plateau_below - 12'd1;
+    end
+  end
 
-  // EDGE FRACTIONS
-  // floor(16 num / den), clamped to 16, by four restoring steps once num < den
-  logic signed [17:0] left_num;
-  logic signed [17:0] left_den;
-  logic signed [17:0] right_num;
-  logic signed [17:0] right_den;
-  logic [16:0]        remainder;
-  logic [16:0]        divisor;
-  logic [17:0]        doubled;
-  logic [4:0]         fraction;
-  logic [1:0]         divide_step;
-  logic [16:0]        edge_left;
-  logic [16:0]        edge_right;
-  logic [17:0]        edge_sum;
+  // EDGE AREAS
+  // Rate: p clipped to the 3 dB window from 4.5 dB below the plateau. Centre: s clipped to the
+  // 3 dB window above the run level, right of the split bin minus left of it.
+  logic [11:0]        split_bin;
+  logic signed [17:0] rate_low;
+  logic signed [18:0] rate_excess;
+  logic signed [18:0] centre_excess;
+  logic               weight_valid;
+  logic [8:0]         rate_weight;
+  logic [8:0]         centre_weight;
+  logic               weight_right;
+  logic               weight_left;
+  logic [20:0]        rate_area;
+  logic signed [22:0] centre_balance;
 
-  assign left_num  = half - $signed({2'b00, left_outer});
-  assign left_den  = $signed({2'b00, left_value}) - $signed({2'b00, left_outer});
-  assign right_num = $signed({2'b00, right_value}) - half;
-  assign right_den = $signed({2'b00, right_value}) - $signed({2'b00, right_outer});
-  logic               quotient_bit;
-  logic [4:0]         next_fraction;
-
-  assign doubled       = {remainder, 1'b0};
-  assign quotient_bit  = doubled >= {1'b0, divisor};
-  assign next_fraction = {fraction[3:0], quotient_bit};
-  assign edge_sum  = 18'(edge_left) + 18'(edge_right);
+  assign rate_excess   = $signed({3'b000, p_value}) - 19'(rate_low);
+  assign centre_excess = $signed({3'b000, s_value}) - $signed({2'b00, level});
 
   // ENTRY
   logic [16:0] centre16;
@@ -168,8 +163,14 @@ module tps_finder (
   logic [31:0] rate_product;
   logic [23:0] centre_word;
   logic [21:0] rate_kbd;
+  logic [15:0] rate_written;
 
-  assign rate_kbd = rate_product[31:10];
+  assign centre16  = centre_balance[21:5];
+  assign bandwidth = rate_area[20:4];
+  assign rate_kbd  = rate_product[31:10];
+
+  // A 45 MBd carrier read up to 4% high is still entered, at 45,000 kBd
+  assign rate_written = (rate_kbd > 22'd45000) ? 16'd45000 : rate_kbd[15:0];
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,10 +182,12 @@ module tps_finder (
       fd_done      <= 1'b0;
       fd_count     <= 7'd0;
       fd_busy      <= 1'b0;
+      weight_valid <= 1'b0;
     end else begin
       stream_start <= 1'b0;
       stream_stop  <= 1'b0;
       fd_done      <= 1'b0;
+      weight_valid <= 1'b0;
       if (fd_abort) begin
         state     <= IDLE;
         fd_wr_req <= 1'b0;
@@ -228,112 +231,81 @@ module tps_finder (
               in_run     <= above;
               run_first  <= next_first;
               run_last   <= next_last;
-              run_peak   <= next_peak;
+              half_width <= next_width[11:1];
               range_end  <= s_last;
               resume_bin <= s_bin + 12'd1;
               if (run_closes && run_wide) begin
                 // Stop the walk and come back to s_bin + 1 once the entry is done
-                stream_stop   <= 1'b1;
-                half          <= $signed({2'b00, next_peak}) - 18'sd256;
-                stream_first  <= (next_first == range_first) ? range_first : next_first - 12'd1;
-                stream_last   <= (next_last == range_last) ? range_last : next_last + 12'd1;
-                have_previous <= 1'b0;
-                found_left    <= 1'b0;
-                right_pending <= 1'b0;
-                state         <= EDGE_LAUNCH;
+                stream_stop <= 1'b1;
+                state       <= PLATEAU_SETUP;
               end else if (s_last) begin
                 state <= DONE;
               end
             end
           end
 
-          // One cycle for the stop to clear the walk, so no bin of the old walk is taken
-          EDGE_LAUNCH: begin
+          // This cycle also lets the stop clear the walk, so no bin of the old walk is taken
+          PLATEAU_SETUP: begin
+            plateau_shift  <= 4'd0;
+            for (int bit_index = 1; bit_index < 11; bit_index++) begin
+              if (half_width[bit_index]) begin
+                plateau_shift <= 4'(bit_index);
+              end
+            end
+            plateau_centre <= 12'((13'(run_first) + 13'(run_last) + 13'd1) >> 1);
+            split_bin      <= 12'((13'(run_first) + 13'(run_last)) >> 1);
+            state          <= PLATEAU_LAUNCH;
+          end
+
+          PLATEAU_LAUNCH: begin
+            plateau_sum  <= 27'd0;
+            stream_first <= plateau_centre - plateau_below;
+            stream_last  <= plateau_centre + plateau_above;
             stream_start <= 1'b1;
-            state        <= EDGES;
+            state        <= PLATEAU;
+          end
+
+          PLATEAU: begin
+            if (s_valid) begin
+              plateau_sum <= plateau_sum + 27'(s_value);
+              if (s_last) begin
+                state <= REFERENCE;
+              end
+            end
+          end
+
+          REFERENCE: begin
+            plateau_level <= 16'(plateau_sum >> plateau_shift);
+            stream_first  <= (run_first == range_first) ? range_first : run_first - 12'd1;
+            stream_last   <= (run_last == range_last) ? range_last : run_last + 12'd1;
+            state         <= EDGE_LAUNCH;
+          end
+
+          // Half a bin is added to the width, and the balance carries the split bin and the rounding
+          EDGE_LAUNCH: begin
+            rate_low       <= $signed({2'b00, plateau_level}) - 18'sd384;
+            rate_area      <= 21'd136;
+            centre_balance <= $signed({2'b00, split_bin, 9'd0}) + 23'sd16;
+            stream_start   <= 1'b1;
+            state          <= EDGES;
           end
 
           EDGES: begin
             if (s_valid) begin
-              previous      <= s_value;
-              have_previous <= 1'b1;
-              if (right_pending || at_half) begin
-                right_outer <= s_value;
-              end
-              right_pending <= at_half;
-              if (at_half) begin
-                right_bin   <= s_bin;
-                right_value <= s_value;
-                if (!found_left) begin
-                  found_left <= 1'b1;
-                  left_bin   <= s_bin;
-                  left_value <= s_value;
-                  left_outer <= have_previous ? previous : s_value;
-                end
-              end
+              weight_valid  <= 1'b1;
+              rate_weight   <= rate_excess[18] ? 9'd0 : (rate_excess > 19'sd256) ? 9'd256 : rate_excess[8:0];
+              centre_weight <= centre_excess[18] ? 9'd0 : (centre_excess > 19'sd256) ? 9'd256 : centre_excess[8:0];
+              weight_right  <= s_bin > split_bin;
+              weight_left   <= s_bin < split_bin;
               if (s_last) begin
-                state <= LEFT_SETUP;
+                state <= MEASURE;
               end
             end
           end
 
-          // A negative numerator counts as zero, and a fraction of 16 or more is 16
-          LEFT_SETUP: begin
-            remainder   <= left_num[17] ? 17'd0 : 17'(left_num);
-            divisor     <= 17'(left_den);
-            fraction    <= 5'd0;
-            divide_step <= 2'd0;
-            if (left_den <= 18'sd0) begin
-              edge_left <= {1'b0, left_bin, 4'd0};
-              state     <= RIGHT_SETUP;
-            end else if (!left_num[17] && left_num >= left_den) begin
-              edge_left <= {1'b0, left_bin, 4'd0};
-              state     <= RIGHT_SETUP;
-            end else begin
-              state <= LEFT_DIVIDE;
-            end
-          end
-
-          LEFT_DIVIDE: begin
-            remainder   <= quotient_bit ? 17'(doubled - {1'b0, divisor}) : doubled[16:0];
-            fraction    <= next_fraction;
-            divide_step <= divide_step + 2'd1;
-            if (divide_step == 2'd3) begin
-              edge_left <= {1'b0, left_bin, 4'd0} - 17'd16 + 17'(next_fraction);
-              state     <= RIGHT_SETUP;
-            end
-          end
-
-          RIGHT_SETUP: begin
-            remainder   <= 17'(right_num);
-            divisor     <= 17'(right_den);
-            fraction    <= 5'd0;
-            divide_step <= 2'd0;
-            if (right_den <= 18'sd0) begin
-              edge_right <= {1'b0, right_bin, 4'd0};
-              state      <= MEASURE;
-            end else if (right_num >= right_den) begin
-              edge_right <= {1'b0, right_bin, 4'd0} + 17'd16;
-              state      <= MEASURE;
-            end else begin
-              state <= RIGHT_DIVIDE;
-            end
-          end
-
-          RIGHT_DIVIDE: begin
-            remainder   <= quotient_bit ? 17'(doubled - {1'b0, divisor}) : doubled[16:0];
-            fraction    <= next_fraction;
-            divide_step <= divide_step + 2'd1;
-            if (divide_step == 2'd3) begin
-              edge_right <= {1'b0, right_bin, 4'd0} + 17'(next_fraction);
-              state      <= MEASURE;
-            end
-          end
-
+          // The last weight is summed in this cycle
           MEASURE: begin
-            centre16  <= edge_sum[17:1];
-            bandwidth <= edge_right - edge_left;
-            state     <= PRODUCT;
+            state <= PRODUCT;
           end
 
           PRODUCT: begin
@@ -347,8 +319,8 @@ module tps_finder (
 
           CHECK: begin
             fd_wr_addr <= fd_count[5:0];
-            fd_wr_data <= {5'd0, 1'b1, 2'd0, rate_kbd[15:0], (bandwidth[16] ? 16'hffff : bandwidth[15:0]), centre_word};
-            if (rate_kbd >= 22'd1000 && rate_kbd <= 22'd45000) begin
+            fd_wr_data <= {5'd0, 1'b1, 2'd0, rate_written, (bandwidth[16] ? 16'hffff : bandwidth[15:0]), centre_word};
+            if (rate_kbd >= 22'd1000 && rate_kbd <= 22'd46800) begin
               fd_wr_req <= 1'b1;
               state     <= WRITE;
             end else begin
@@ -384,6 +356,15 @@ module tps_finder (
 
           default: state <= IDLE;
         endcase
+
+        if (weight_valid) begin
+          rate_area <= rate_area + 21'(rate_weight);
+          if (weight_right) begin
+            centre_balance <= centre_balance + 23'(centre_weight);
+          end else if (weight_left) begin
+            centre_balance <= centre_balance - 23'(centre_weight);
+          end
+        end
       end
     end
   end

@@ -2,7 +2,7 @@
 module tps_gardner (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                clear,           // new half: timing integral to zero
+  input  logic                clear,           // new half: timing integral to its preset
   input  logic                pass_start,      // pulse: preload, then pass_samples interpolated samples
   input  logic                measure,
   input  logic [11:0]         pass_samples,
@@ -16,8 +16,8 @@ module tps_gardner (
   output logic                z_odd,           // z holds the midpoint-phase sample 2k+1
   output logic signed [11:0]  z_re,
   output logic signed [11:0]  z_im,
-  output logic signed [18:0]  integral,
   output logic [18:0]         level_sum,       // |I| + |Q| over the first 64 acquire samples
+  output logic [31:0]         span_start,      // Q12.20, position of acquire sample 832
   output logic [31:0]         end_position     // Q12.20, position after the last sample
 );
 
@@ -31,10 +31,13 @@ module tps_gardner (
   localparam logic [18:0] LEVEL_THRESHOLD_3 = 19'd30700;
   localparam logic [18:0] LEVEL_THRESHOLD_4 = 19'd36500;
   localparam logic [10:0] HOLD_SYMBOLS = 11'd192;       // acquire symbols with the integral frozen
+  localparam logic signed [18:0] INTEGRAL_PRESET = 19'sd16384;  // a rate 1.77% above the estimate
+  localparam logic [11:0] SPAN_FIRST_SAMPLE = 12'd832;  // the last 1,024 acquire samples
   localparam logic [10:0] RATE_FIRST_SYMBOL = 11'd8;
-  localparam logic [10:0] RATE_NARROW_SYMBOL = 11'd384;
-  localparam logic [10:0] RATE_LAST_SYMBOL = 11'd640;
-  localparam int RATE_LAG = 6;
+  localparam logic [10:0] RATE_HYSTERESIS_SYMBOL = 11'd40;
+  localparam logic [10:0] RATE_NARROW_SYMBOL = 11'd256;
+  localparam logic [10:0] RATE_LAST_SYMBOL = 11'd512;
+  localparam int RATE_LAG = 5;
 
   // PASS CONTROL
   logic [3:0]  preload_count;
@@ -180,6 +183,14 @@ module tps_gardner (
   end
 
   assign end_position = {window_base + 12'd1, frac};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_start <= '0;
+    end else if (streaming && !measure && sample_count == SPAN_FIRST_SAMPLE) begin
+      span_start <= end_position;
+    end
+  end
 
   // FARROW COEFFICIENTS
   logic               f1_valid;
@@ -387,11 +398,6 @@ module tps_gardner (
   logic [1:0]         ted2_shift;
   logic signed [11:0] mid_scaled_re;
   logic signed [11:0] mid_scaled_im;
-  logic [11:0]        mid_magnitude_re;
-  logic [11:0]        mid_magnitude_im;
-  logic signed [13:0] ted1_magnitude;
-  logic signed [13:0] ted2_magnitude;
-  logic signed [13:0] ted3_magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,8 +425,6 @@ module tps_gardner (
   assign three_quarters = ted_scaled_now && level_class[0];
   assign mid_scaled_re = three_quarters ? (mid_re >>> 2) - (mid_re >>> 4) : mid_re >>> 2;
   assign mid_scaled_im = three_quarters ? (mid_im >>> 2) - (mid_im >>> 4) : mid_im >>> 2;
-  assign mid_magnitude_re = mid_re < 0 ? 12'(-13'(mid_re)) : 12'(mid_re);
-  assign mid_magnitude_im = mid_im < 0 ? 12'(-13'(mid_im)) : 12'(mid_im);
 
   always_ff @(posedge clk) begin
     ted1_diff_re <= 9'(diff_re >>> 4);
@@ -428,9 +432,6 @@ module tps_gardner (
     ted1_mid_re <= 10'(mid_scaled_re);
     ted1_mid_im <= 10'(mid_scaled_im);
     ted1_shift <= ted_scaled_now ? level_class[2:1] : 2'd0;
-    ted1_magnitude <= 14'(z_magnitude_re) + 14'(z_magnitude_im) - 14'(mid_magnitude_re) - 14'(mid_magnitude_im);
-    ted2_magnitude <= ted1_magnitude;
-    ted3_magnitude <= ted2_magnitude;
     ted2_product_re <= ted1_diff_re * ted1_mid_re;
     ted2_product_im <= ted1_diff_im * ted1_mid_im;
     ted2_shift <= ted1_shift;
@@ -462,30 +463,86 @@ module tps_gardner (
   end
 
   // RATE DETECTOR
-  // Leaky sums of the detector output and of the strobe-minus-midpoint magnitude form a timing phasor whose
-  // rotation over RATE_LAG symbols, taken from sign bits alone, steps the integral. The step is registered in the
-  // cycle after each symbol's update, so it always comes from the sums through the previous symbol.
-  logic [10:0]        symbol_index;
-  logic signed [19:0] timing_sum;
-  logic signed [17:0] magnitude_sum;
-  logic [RATE_LAG-1:0] history_timing;    // sign bits of the sums, newest in bit 0
-  logic [RATE_LAG-1:0] history_magnitude;
-  logic               timing_turned;       // sign differs from the other sum RATE_LAG symbols back
-  logic               magnitude_turned;
-  logic signed [11:0] rate_step;
-  logic signed [11:0] frequency_term;
+  // Two leaky sums form a timing phasor from magnitudes (max + min / 2): strobe z[2k] plus z[2k-2] minus twice the
+  // midpoint z[2k-1], and the quarter point z[2k] + z[2k-1] minus z[2k-1] + z[2k-2]. The sign of its rotation over
+  // RATE_LAG symbols steps the integral. Each sign moves only past a hysteresis of level_sum / 128, which keeps a
+  // phasor that does not turn from stepping. The comparisons are registered after each symbol's sum update and the
+  // step after the next update, so the integral of symbol k takes the step from the sums through symbol k - 2.
+  logic [11:0]         absolute_re;         // |z[n]|
+  logic [11:0]         absolute_im;
+  logic [12:0]         pair_absolute_re;    // |z[n] + z[n-1]|
+  logic [12:0]         pair_absolute_im;
+  logic signed [12:0]  pair_re;
+  logic signed [12:0]  pair_im;
+  logic [11:0]         magnitude_now;       // z[n]
+  logic [11:0]         magnitude_previous;  // z[n-1]
+  logic [11:0]         magnitude_early;     // z[n-2]
+  logic [12:0]         pair_now;            // z[n] + z[n-1]
+  logic [12:0]         pair_previous;       // z[n-1] + z[n-2]
+  logic signed [13:0]  strobe_term;
+  logic signed [13:0]  quarter_term;
+  logic [10:0]         symbol_index;
+  logic signed [17:0]  strobe_sum;
+  logic signed [17:0]  quarter_sum;
+  logic signed [17:0]  threshold;
+  logic                strobe_high;         // sum above the hysteresis
+  logic                strobe_low;          // sum below it
+  logic                quarter_high;
+  logic                quarter_low;
+  logic                strobe_negative;
+  logic                quarter_negative;
+  logic                strobe_next;
+  logic                quarter_next;
+  logic                strobe_turned;       // strobe sign against the quarter sign RATE_LAG symbols back
+  logic                quarter_turned;
+  logic [RATE_LAG-1:0] history_strobe;      // signs of the last symbols, newest in bit 0
+  logic [RATE_LAG-1:0] history_quarter;
+  logic signed [11:0]  rate_step;
+  logic signed [11:0]  frequency_term;
 
-  assign timing_turned = timing_sum[19] ^ history_magnitude[RATE_LAG-1];
-  assign magnitude_turned = magnitude_sum[17] ^ history_timing[RATE_LAG-1];
+  function automatic logic [12:0] max_half_min(input logic [12:0] a, input logic [12:0] b);
+    return a > b ? a + (b >> 1) : b + (a >> 1);
+  endfunction
+
+  assign pair_re = 13'(z_re) + 13'(mid_re);
+  assign pair_im = 13'(z_im) + 13'(mid_im);
+
+  // Magnitudes reach the term registers in time for the strobe's sum update.
+  always_ff @(posedge clk) begin
+    absolute_re <= z_magnitude_re;
+    absolute_im <= z_magnitude_im;
+    pair_absolute_re <= pair_re < 0 ? 13'(-14'(pair_re)) : 13'(pair_re);
+    pair_absolute_im <= pair_im < 0 ? 13'(-14'(pair_im)) : 13'(pair_im);
+    magnitude_now <= 12'(max_half_min(13'(absolute_re), 13'(absolute_im)));
+    magnitude_previous <= magnitude_now;
+    magnitude_early <= magnitude_previous;
+    pair_now <= max_half_min(pair_absolute_re, pair_absolute_im);
+    pair_previous <= pair_now;
+    strobe_term <= 14'(magnitude_now) + 14'(magnitude_early) - 14'({magnitude_previous, 1'b0});
+    quarter_term <= 14'(pair_now) - 14'(pair_previous);
+  end
+
+  assign threshold = (symbol_index >= RATE_HYSTERESIS_SYMBOL) ? 18'(level_sum[18:7]) : 18'sd0;
+  assign strobe_next = strobe_high ? 1'b0 : strobe_low ? 1'b1 : strobe_negative;
+  assign quarter_next = quarter_high ? 1'b0 : quarter_low ? 1'b1 : quarter_negative;
+
+  always_ff @(posedge clk) begin
+    strobe_high <= strobe_sum > threshold;
+    strobe_low <= strobe_sum < -threshold;
+    quarter_high <= quarter_sum > threshold;
+    quarter_low <= quarter_sum < -threshold;
+  end
+
+  assign strobe_turned = strobe_next != history_quarter[RATE_LAG-1];
+  assign quarter_turned = quarter_next != history_strobe[RATE_LAG-1];
 
   always_comb begin
     rate_step = '0;
-    if (!measure && symbol_index >= RATE_FIRST_SYMBOL && symbol_index < RATE_LAST_SYMBOL
-        && timing_turned != magnitude_turned) begin
-      if (symbol_index < RATE_NARROW_SYMBOL) begin
-        rate_step = magnitude_turned ? 12'sd1024 : -12'sd1024;
-      end else begin
-        rate_step = magnitude_turned ? 12'sd512 : -12'sd512;
+    if (!measure && symbol_index >= RATE_FIRST_SYMBOL && symbol_index < RATE_LAST_SYMBOL) begin
+      if (strobe_turned && !quarter_turned) begin
+        rate_step = symbol_index < RATE_NARROW_SYMBOL ? 12'sd1024 : 12'sd512;
+      end else if (quarter_turned && !strobe_turned) begin
+        rate_step = symbol_index < RATE_NARROW_SYMBOL ? -12'sd1024 : -12'sd512;
       end
     end
   end
@@ -493,27 +550,31 @@ module tps_gardner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_index <= '0;
-      timing_sum <= '0;
-      magnitude_sum <= '0;
-      history_timing <= '0;
-      history_magnitude <= '0;
+      strobe_sum <= '0;
+      quarter_sum <= '0;
+      strobe_negative <= 1'b0;
+      quarter_negative <= 1'b0;
+      history_strobe <= '0;
+      history_quarter <= '0;
       frequency_term <= '0;
     end else if (pass_start) begin
       symbol_index <= '0;
-      timing_sum <= '0;
-      magnitude_sum <= '0;
-      history_timing <= '0;
-      history_magnitude <= '0;
+      strobe_sum <= '0;
+      quarter_sum <= '0;
+      strobe_negative <= 1'b0;
+      quarter_negative <= 1'b0;
+      history_strobe <= '0;
+      history_quarter <= '0;
       frequency_term <= '0;
-    end else begin
+    end else if (ted3_valid) begin
+      symbol_index <= symbol_index + 11'd1;
+      strobe_sum <= strobe_sum + 18'(strobe_term) - (strobe_sum >>> 3);
+      quarter_sum <= quarter_sum + 18'(quarter_term) - (quarter_sum >>> 3);
+      strobe_negative <= strobe_next;
+      quarter_negative <= quarter_next;
+      history_strobe <= {history_strobe[RATE_LAG-2:0], strobe_next};
+      history_quarter <= {history_quarter[RATE_LAG-2:0], quarter_next};
       frequency_term <= rate_step;
-      if (ted3_valid) begin
-        symbol_index <= symbol_index + 11'd1;
-        timing_sum <= timing_sum + 20'(ted3) - (timing_sum >>> 3);
-        magnitude_sum <= magnitude_sum + 18'(ted3_magnitude) - (magnitude_sum >>> 3);
-        history_timing <= {history_timing[RATE_LAG-2:0], timing_sum[19]};
-        history_magnitude <= {history_magnitude[RATE_LAG-2:0], magnitude_sum[17]};
-      end
     end
   end
 
@@ -522,6 +583,7 @@ module tps_gardner (
   logic signed [23:0] integral_term;
   logic signed [24:0] integral_sum;
   logic               integral_held;
+  logic signed [18:0] integral;
   logic signed [25:0] step_sum;
 
   assign ted_scaled = {ted3, 8'd0};
@@ -534,7 +596,7 @@ module tps_gardner (
       integral <= '0;
       proportional <= '0;
     end else if (clear) begin
-      integral <= '0;
+      integral <= INTEGRAL_PRESET;
       proportional <= '0;
     end else if (ted3_valid) begin
       proportional <= ted_scaled >>> timing_kp;

@@ -114,6 +114,67 @@ module tps_power (
     power1_4 <= magnitude1[31:4];
   end
 
+  // CARRIER SEARCH READS
+  // The x^M powers are kept in the averaging memory, which a MEASURE does not use otherwise. A second pass then
+  // reads three bins a step, one a cycle: the upper ends of the three-bin windows a rate line below and above
+  // bin n, and bin n - 1, whose score the previous step needs. Steps start at n = -2 to fill the windows.
+  logic        carrier_mode;
+  logic [9:0]  rate_bin;
+  logic        search_run;
+  logic [1:0]  search_phase;       // 0 below, 1 above, 2 centre
+  logic [10:0] search_step;
+  logic [9:0]  below_bin;
+  logic [9:0]  above_bin;
+  logic [9:0]  centre_bin;
+  logic        search_read;
+  logic [9:0]  search_read_bin;
+  logic [1:0]  search_read_phase;
+  logic        search_read_scored;
+
+  assign carrier_mode = mode[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_run  <= 1'b0;
+      search_read <= 1'b0;
+    end else if (spec_start) begin
+      search_run  <= 1'b0;
+      search_read <= 1'b0;
+    end else begin
+      search_read <= search_run;
+      if (pipe_valid[6] & pipe_last[6] & carrier_mode) begin
+        search_run <= 1'b1;
+      end else if (search_phase == 2'd2 && search_step == 11'd1026) begin
+        search_run <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!search_run) begin
+      search_phase <= 2'd0;
+      search_step  <= 11'd0;
+      below_bin    <= 10'd1023 - rate_bin;
+      above_bin    <= rate_bin - 10'd1;
+      centre_bin   <= 10'd1021;
+    end else begin
+      search_phase <= (search_phase == 2'd2) ? 2'd0 : search_phase + 2'd1;
+      if (search_phase == 2'd2) begin
+        search_step <= search_step + 11'd1;
+        below_bin   <= below_bin + 10'd1;
+        above_bin   <= above_bin + 10'd1;
+        centre_bin  <= centre_bin + 10'd1;
+      end
+    end
+    case (search_phase)
+      2'd0:    search_read_bin <= below_bin;
+      2'd1:    search_read_bin <= above_bin;
+      default: search_read_bin <= centre_bin;
+    endcase
+    search_read_phase  <= search_phase;
+    search_read_scored <= search_step >= 11'd2 && search_step <= 11'd1025;
+  end
+
   // AVERAGING MEMORY READ
   // Bins k and k + 512 share the address k mod 512 and sit in opposite banks (parity of k). The read
   // is issued one cycle after the FFT output so that its data meets the power in cycle 4.
@@ -124,9 +185,16 @@ module tps_power (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_enable[b] = (pipe_valid[1] & ~refine) | (avg_rd_en & ((^avg_rd_bin) == 1'(b)));
+      read_enable[b] = (pipe_valid[1] & ~refine) | (avg_rd_en & ((^avg_rd_bin) == 1'(b)))
+                     | (search_read & ((^search_read_bin) == 1'(b)));
     end
-    read_address = avg_rd_en ? avg_rd_bin[8:0] : pipe_bin[1];
+    if (avg_rd_en) begin
+      read_address = avg_rd_bin[8:0];
+    end else if (search_read) begin
+      read_address = search_read_bin[8:0];
+    end else begin
+      read_address = pipe_bin[1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +244,7 @@ module tps_power (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      write_enable[b] = pipe_valid[6] & ~refine;
+      write_enable[b] = pipe_valid[6] & (~refine | carrier_mode);
       write_data[b]   = (bank_6 == 1'(b)) ? total0_6 : total1_6;
     end
   end
@@ -203,10 +271,100 @@ module tps_power (
     .wr_data (write_data[1])
   );
 
-  // PEAK SEARCH
-  // Ties go to the lower bin. The symbol-rate line is searched in bins 160 to 352 only.
+  // CARRIER SCORES
+  // Score of bin n is P[n] + g min(W[n - r], W[n + r]), with P the power without its eight low bits, W the sum
+  // of three neighbouring bins, r the last rate line and g 2 for x^4 (mode 2) or 4 for x^8 (mode 3). A step
+  // takes three cycles, so one adder forms both window pairs and the score, and one more ends both windows.
+  logic [2:0]       arrive_pipe;
+  logic [2:0][1:0]  arrive_phase_pipe;
+  logic [2:0]       arrive_bank_pipe;
+  logic [2:0]       arrive_scored_pipe;
+  logic [1:0]       arrive_phase;
+  logic             arrive_bank;
+  logic [19:0]      arrive_power;
+  logic             window_start;  // the above bin of a scored step arrives
+  logic [2:0][19:0] below_power;
+  logic [2:0][19:0] above_power;
+  logic [19:0]      centre_power;
+  logic [6:1]       tick;
+  logic [23:0]      adder_a;
+  logic [23:0]      adder_b;
+  logic [23:0]      pair_sum;      // a window pair, then the score
+  logic [21:0]      below_sum;
+  logic [21:0]      above_sum;
+  logic             below_less;
+  logic [21:0]      side_sum;
+  logic [9:0]       score_bin;
+  logic             search_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_pipe  <= '0;
+      window_start <= 1'b0;
+      tick         <= '0;
+    end else if (spec_start) begin
+      arrive_pipe  <= '0;
+      window_start <= 1'b0;
+      tick         <= '0;
+    end else begin
+      arrive_pipe  <= {arrive_pipe[1:0], search_read};
+      window_start <= arrive_pipe[1] & arrive_scored_pipe[1] & (arrive_phase_pipe[1] == 2'd1);
+      tick         <= {tick[5:1], window_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_phase_pipe  <= {arrive_phase_pipe[1:0], search_read_phase};
+    arrive_bank_pipe   <= {arrive_bank_pipe[1:0], ^search_read_bin};
+    arrive_scored_pipe <= {arrive_scored_pipe[1:0], search_read_scored};
+  end
+
+  assign arrive_phase = arrive_phase_pipe[2];
+  assign arrive_bank  = arrive_bank_pipe[2];
+  assign arrive_power = arrive_bank ? read_data[1][27:8] : read_data[0][27:8];
+
+  always_ff @(posedge clk) begin
+    if (arrive_pipe[2]) begin
+      case (arrive_phase)
+        2'd0:    below_power  <= {below_power[1:0], arrive_power};
+        2'd1:    above_power  <= {above_power[1:0], arrive_power};
+        default: centre_power <= arrive_power;
+      endcase
+    end
+  end
+
+  // Window pairs in the first two cycles of a step, the score in the third
+  always_comb begin
+    if (window_start) begin
+      adder_a = 24'(below_power[0]);
+      adder_b = 24'(below_power[1]);
+    end else if (tick[1]) begin
+      adder_a = 24'(above_power[0]);
+      adder_b = 24'(above_power[1]);
+    end else begin
+      adder_a = 24'(centre_power);
+      adder_b = mode[0] ? {side_sum, 2'd0} : {1'b0, side_sum, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_sum <= adder_a + adder_b;
+    if (tick[1]) begin
+      below_sum <= pair_sum[21:0] + 22'(below_power[2]);
+    end
+    if (tick[2]) begin
+      above_sum <= pair_sum[21:0] + 22'(above_power[2]);
+    end
+    below_less <= below_sum < above_sum;
+    if (tick[4]) begin
+      side_sum <= below_less ? below_sum : above_sum;
+    end
+  end
+
+  // RUNNING MAXIMUM
+  // Ties go to the lower bin. The rate line is searched in bins 160 to 352 of the FFT output. The carrier
+  // scores come in bin order from the score pass and use the same maximum.
   logic        low_in_range;
-  logic        high_in_range;
   logic        pair_valid_5;
   logic [27:0] pair_power_5;
   logic [9:0]  pair_bin_5;
@@ -215,40 +373,80 @@ module tps_power (
   logic [9:0]  best_bin;
   logic        take_pair;
 
-  assign low_in_range  = (mode != 2'd1) | ((pipe_bin[4] >= 9'd160) & (pipe_bin[4] <= 9'd352));
-  assign high_in_range = mode != 2'd1;
+  assign low_in_range = (pipe_bin[4] >= 9'd160) & (pipe_bin[4] <= 9'd352);
 
-  always_ff @(posedge clk) begin
-    pair_valid_5 <= low_in_range | high_in_range;
-    if (low_in_range & (!high_in_range | (power0_4 >= power1_4))) begin
-      pair_power_5 <= power0_4;
-      pair_bin_5   <= {1'b0, pipe_bin[4]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid_5 <= 1'b0;
+    end else if (spec_start) begin
+      pair_valid_5 <= 1'b0;
+    end else if (carrier_mode) begin
+      pair_valid_5 <= tick[6];
     end else begin
-      pair_power_5 <= power1_4;
-      pair_bin_5   <= {1'b1, pipe_bin[4]};
+      pair_valid_5 <= pipe_valid[4] & low_in_range & (mode == 2'd1);
     end
   end
 
-  assign take_pair = pipe_valid[5] & pair_valid_5
+  always_ff @(posedge clk) begin
+    if (carrier_mode) begin
+      pair_power_5 <= 28'(pair_sum);
+      pair_bin_5   <= score_bin;
+    end else begin
+      pair_power_5 <= power0_4;
+      pair_bin_5   <= {1'b0, pipe_bin[4]};
+    end
+  end
+
+  assign take_pair = pair_valid_5
                    & (!best_valid | (pair_power_5 > best_power)
                       | ((pair_power_5 == best_power) & (pair_bin_5 < best_bin)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_valid    <= 1'b0;
-      best_power    <= '0;
-      best_bin      <= '0;
-      spec_peak_bin <= '0;
+      best_valid <= 1'b0;
+      best_power <= '0;
+      best_bin   <= '0;
+      rate_bin   <= 10'd256;
     end else if (spec_start) begin
       best_valid <= 1'b0;
-    end else if (refine) begin
+    end else begin
       if (take_pair) begin
         best_valid <= 1'b1;
         best_power <= pair_power_5;
         best_bin   <= pair_bin_5;
       end
-      if (pipe_valid[5] & pipe_last[5]) begin
-        spec_peak_bin <= take_pair ? pair_bin_5 : best_bin;
+      if (mode == 2'd1 && pipe_valid[5] && pipe_last[5]) begin
+        rate_bin <= take_pair ? pair_bin_5 : best_bin;
+      end
+    end
+  end
+
+  // PEAK RESULT
+  logic score_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_bin     <= '0;
+      score_last    <= 1'b0;
+      spec_peak_bin <= '0;
+      search_done   <= 1'b0;
+    end else begin
+      score_last  <= 1'b0;
+      search_done <= 1'b0;
+      if (spec_start) begin
+        score_bin <= '0;
+      end else begin
+        if (tick[6]) begin
+          score_bin  <= score_bin + 10'd1;
+          score_last <= score_bin == 10'd1023;
+        end
+        if (mode == 2'd1 && pipe_valid[5] && pipe_last[5]) begin
+          spec_peak_bin <= take_pair ? pair_bin_5 : best_bin;
+        end
+        if (score_last) begin
+          spec_peak_bin <= take_pair ? pair_bin_5 : best_bin;
+          search_done   <= 1'b1;
+        end
       end
     end
   end
@@ -267,7 +465,7 @@ module tps_power (
     end else begin
       spec_frame_tick <= frame_end & ~refine;
       avg_ready       <= frame_end & ~refine & pipe_final[6];
-      spec_done       <= (frame_end & refine) | stitch_done;
+      spec_done       <= (frame_end & (mode == 2'd1)) | search_done | stitch_done;
     end
   end
 

@@ -472,7 +472,7 @@ module tps_sequencer
   logic [9:0]  peak_carrier;
   logic        offset_negative;
   logic [15:0] offset_words;
-  logic [15:0] increment;
+  logic [23:0] increment;       // up to 755,000 at 512 bins and 9 MBd
   logic        param_refine;
   logic [15:0] param_rate;
   logic [2:0]  param_n;
@@ -481,7 +481,7 @@ module tps_sequencer
   logic [24:0] param_limit;
 
   assign entry_mod  = entry_word[57:56];
-  assign increment  = 16'((mul_product + 32'd512) >> 10);
+  assign increment  = 24'((mul_product + 32'd512) >> 10);
   assign entry_rate = entry_word[55:40];
 
   // Decimation n is the largest with a resampler step of at least 2, and the step
@@ -627,7 +627,7 @@ module tps_sequencer
               wake <= wake - 2'd1;
             end else begin
               fill_spec_start <= 1'b1;
-              fill_spec_mode  <= ref_stage ? 2'd2 : 2'd1;
+              fill_spec_mode  <= ref_stage ? {1'b1, entry_mod[0]} : 2'd1;
               cap_start       <= 1'b1;
               cap_job         <= ref_stage ? 2'd2 : 2'd1;
               cap_mod8        <= entry_mod[0];
@@ -687,7 +687,7 @@ module tps_sequencer
           // NCO step per input sample is 40.96 per tune word, 41943 / 1024
           F_INCREMENT: begin
             if (mul_done) begin
-              cap_nco_step <= offset_negative ? -24'(increment) : 24'(increment);
+              cap_nco_step <= offset_negative ? -increment : increment;
               fill_centre  <= offset_negative ? fill_centre - 24'(offset_words) : fill_centre + 24'(offset_words);
               fill_req     <= 1'b1;
               fill_we      <= 1'b1;

@@ -11,6 +11,7 @@ module tps_squarer (
   output logic               out_valid,
   output logic               out_tag,
   output logic [23:0]        out_power,
+  output logic [4:0]         out_exponent,  // leading one of out_power, 0 for 0
   output logic signed [11:0] out_re,
   output logic signed [11:0] out_im,
   output logic               overflow
@@ -85,6 +86,8 @@ module tps_squarer (
   logic signed [24:0] re2;
   logic signed [24:0] im2;
   logic [23:0]        power3;
+  logic [4:0]         exponent2;
+  logic [4:0]         exponent3;
   logic signed [11:0] re3;
   logic signed [11:0] im3;
   logic               again;
@@ -164,11 +167,12 @@ module tps_squarer (
     passes2 <= passes1;
     tag2    <= tag1;
 
-    power3  <= power2;
-    re3     <= re2_norm;
-    im3     <= im2_norm;
-    passes3 <= passes2;
-    tag3    <= tag2;
+    power3    <= power2;
+    exponent3 <= exponent2;
+    re3       <= re2_norm;
+    im3       <= im2_norm;
+    passes3   <= passes2;
+    tag3      <= tag2;
   end
 
   // PARTIAL PRODUCTS
@@ -212,11 +216,22 @@ module tps_squarer (
   assign re2_norm = 12'(re2 >>> shift);
   assign im2_norm = 12'(im2 >>> shift);
 
+  // LEADING ONE
+  always_comb begin
+    exponent2 = 5'd0;
+    for (int bit_index = 1; bit_index < 24; bit_index++) begin
+      if (power2[bit_index]) begin
+        exponent2 = 5'(bit_index);
+      end
+    end
+  end
+
   // OUTPUT
-  assign out_valid = valid3 && passes3 <= 2'd1;
-  assign out_tag   = tag3;
-  assign out_power = power3;
-  assign out_re    = re3;
-  assign out_im    = im3;
+  assign out_valid    = valid3 && passes3 <= 2'd1;
+  assign out_tag      = tag3;
+  assign out_power    = power3;
+  assign out_exponent = exponent3;
+  assign out_re       = re3;
+  assign out_im       = im3;
 
 endmodule

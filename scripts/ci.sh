@@ -48,6 +48,9 @@ background function make function
 function_pid=$!
 background place make place
 place_pid=$!
+background unit make unit-tests
+unit_pid=$!
+collect unit "unit tests of spectrum, demodulator, control and host" $unit_pid
 collect place "flow through global placement" $place_pid
 step "early sign-off on the placed database" make early
 step "early sign-off of revision B on its netlist" make BLOCK=tpscan_b early

@@ -1781,8 +1781,9 @@ module tpscan_tb;
   // The band bins of a noise SCAN are read back and searched again by the
   // finder rules of the specification, so the table can be compared exactly.
   int reference_found = 0;
-  int reference_left_flat = 0;
-  int reference_left_clamped = 0;
+  int reference_wide_plateau = 0;   // runs whose plateau is a mean over several bins
+  int reference_range_edge = 0;     // runs whose windows meet an end of the scanned range
+  int reference_window_cut = 0;     // window bins clipped at 0 and at 3 dB in the same run
 
   task automatic read_band(input int band_first, input int band_count, ref logic [15:0] band_bins [4096]);
     logic [31:0] data;
@@ -1799,12 +1800,10 @@ module tpscan_tb;
     return index;
   endfunction
 
-  function automatic int edge_fraction(input int num, input int den);
-    int q;
-    q = (16 * num) / den;
-    if (q < 0) return 0;
-    if (q > 16) return 16;
-    return q;
+  function automatic int window_clip(input int value);
+    if (value < 0) return 0;
+    if (value > 256) return 256;
+    return value;
   endfunction
 
   task automatic reference_finder(input int band_first, input int band_count, input logic [31:0] finder_cfg,
@@ -1814,17 +1813,19 @@ module tpscan_tb;
     int noise_floor;
     int level;
     int run_end;
-    int peak;
-    int half;
-    int bl;
-    int br;
-    int num;
-    int den;
-    int edge_left;
-    int edge_right;
+    int plateau_count;
+    int plateau_shift;
+    int plateau_first;
+    int plateau;
+    int split;
+    int weight;
+    int rate_area;
+    int centre_area;
     int bandwidth;
     int rate;
     int centre16;
+    bit cut_low;
+    bit cut_high;
 
     for (int i = 0; i < band_count; i++)
       smooth[i] = (int'(band_bins[clamp_index(i - 1, band_count)]) + 2 * int'(band_bins[i]) +
@@ -1845,40 +1846,46 @@ module tpscan_tb;
       run_end = i;
       while (run_end + 1 < band_count && smooth[run_end + 1] > level) run_end++;
       if (run_end - i + 1 >= int'(finder_cfg[23:16])) begin
-        peak = 0;
-        for (int k = i; k <= run_end; k++) if (smooth[k] > peak) peak = smooth[k];
-        half = peak - 256;
-        bl = -1;
-        for (int k = i; k <= run_end; k++) begin
-          if (smooth[k] >= half) begin
-            if (bl < 0) bl = k;
-            br = k;
-          end
+        // Plateau: the largest power of two of bins not above half the run, in its middle
+        plateau_count = 1;
+        plateau_shift = 0;
+        while (2 * plateau_count <= (((run_end - i + 1) >> 1) > 1 ? ((run_end - i + 1) >> 1) : 1)) begin
+          plateau_count *= 2;
+          plateau_shift++;
         end
+        plateau_first = ((i + run_end + 1) >> 1) - (plateau_count >> 1);
+        plateau = 0;
+        for (int k = 0; k < plateau_count; k++) plateau += smooth[plateau_first + k];
+        plateau = plateau >> plateau_shift;
+        if (plateau_count > 1) reference_wide_plateau++;
 
-        num = half - smooth[clamp_index(bl - 1, band_count)];
-        if (num < 0) num = 0;
-        den = smooth[bl] - smooth[clamp_index(bl - 1, band_count)];
-        if (den <= 0) begin
-          edge_left = 16 * (band_first + bl);
-          reference_left_flat++;
-        end else begin
-          edge_left = 16 * (band_first + bl - 1) + edge_fraction(num, den);
-          if (num >= den) reference_left_clamped++;
+        // Width and centre areas over the run and one bin each side inside the range
+        split = (i + run_end) >> 1;
+        rate_area = 136;
+        centre_area = 512 * split + 16;
+        cut_low = 0;
+        cut_high = 0;
+        if (i == 0 || run_end == band_count - 1) reference_range_edge++;
+        for (int b = i - 1; b <= run_end + 1; b++) begin
+          if (b < 0 || b >= band_count) continue;
+          weight = int'(band_bins[b]) - plateau + 384;
+          if (weight < 0) cut_low = 1;
+          if (weight > 256) cut_high = 1;
+          rate_area += window_clip(weight);
+          weight = window_clip(smooth[b] - level);
+          if (b > split) centre_area += weight;
+          if (b < split) centre_area -= weight;
         end
+        if (cut_low && cut_high) reference_window_cut++;
 
-        num = smooth[br] - half;
-        den = smooth[br] - smooth[clamp_index(br + 1, band_count)];
-        if (den <= 0) edge_right = 16 * (band_first + br);
-        else edge_right = 16 * (band_first + br) + edge_fraction(num, den);
-
-        centre16 = (edge_left + edge_right) >> 1;
-        bandwidth = edge_right - edge_left;
+        centre16 = (centre_area >>> 5) + 16 * band_first;
+        bandwidth = rate_area >> 4;
         rate = (bandwidth * 18750) >> 10;
-        if (rate >= 1000 && rate <= 45000) begin
+        if (rate >= 1000 && rate <= 46800) begin
           reference_found++;
           if (entry_count < 64) begin
-            entries[entry_count] = {6'b000001, 2'd0, 16'(rate), 16'(bandwidth), 24'(3891600 + 75 * centre16)};
+            entries[entry_count] = {6'b000001, 2'd0, 16'(rate > 45000 ? 45000 : rate),
+                                    16'(bandwidth > 65535 ? 65535 : bandwidth), 24'(3891600 + 75 * centre16)};
             entry_count++;
           end
         end
@@ -1977,14 +1984,17 @@ module tpscan_tb;
     channel.set_noise_period(512);
 
     // Ranges and settings chosen so that the noise reaches every edge rule
-    reference_left_flat = 0;
-    reference_left_clamped = 0;
+    reference_wide_plateau = 0;
+    reference_range_edge = 0;
+    reference_window_cut = 0;
     check_finder_scan(0, 3, {8'd3, 16'h0010}, "finder, threshold 1/16", most_found);
     check_finder_scan(6, 3, {8'd0, 16'h0000}, "finder, last below first", most_found);
     check_finder_scan(2, 5, {8'd3, 16'h0040}, "finder, threshold 1/4", most_found);
-    if (reference_left_clamped == 0 || reference_left_flat == 0 || most_found <= 64)
-      fail($sformatf("finder scans reach too little: %0d left edges on half, %0d flat, at most %0d carriers",
-                     reference_left_clamped, reference_left_flat, most_found));
+    $display("finder scans: %0d plateaus of several bins, %0d runs at a range end, %0d cut windows, %0d carriers",
+             reference_wide_plateau, reference_range_edge, reference_window_cut, most_found);
+    if (reference_wide_plateau == 0 || reference_range_edge == 0 || reference_window_cut == 0 || most_found <= 64)
+      fail($sformatf("finder scans reach too little: %0d wide plateaus, %0d range ends, %0d cut windows, %0d carriers",
+                     reference_wide_plateau, reference_range_edge, reference_window_cut, most_found));
 
     check_average_codes(7, "averaging codes");
     check_frame_saturation(3, "slow samples");

@@ -10,9 +10,9 @@ SEQUENCER_RTL := $(addprefix $(RTL)/,tps_pkg.sv tps_sequencer.sv tps_divider.sv 
 
 export CONTROL_BUILD := $(BUILD)
 
-.PHONY: all capture finder sequencer clean
+.PHONY: all capture finder sequencer refinement clean
 
-all: capture finder sequencer
+all: capture finder sequencer refinement
 
 capture: $(BUILD)/capture/Vtb_capture
 	$(PYTHON) test_capture.py
@@ -23,13 +23,20 @@ finder: $(BUILD)/finder/Vtb_finder
 sequencer: $(BUILD)/sequencer/Vtb_sequencer
 	$(PYTHON) test_sequencer.py
 
+# Model only, about a minute
+refinement:
+	OMP_NUM_THREADS=1 $(PYTHON) test_refinement.py
+
 $(BUILD)/capture/Vtb_capture: tb_capture.sv $(CAPTURE_RTL)
+	mkdir -p $(BUILD)/capture
 	verilator $(VFLAGS) --top-module tb_capture --Mdir $(BUILD)/capture $(CAPTURE_RTL) tb_capture.sv
 
 $(BUILD)/finder/Vtb_finder: tb_finder.sv $(FINDER_RTL)
+	mkdir -p $(BUILD)/finder
 	verilator $(VFLAGS) --top-module tb_finder --Mdir $(BUILD)/finder $(FINDER_RTL) tb_finder.sv
 
 $(BUILD)/sequencer/Vtb_sequencer: tb_sequencer.sv $(SEQUENCER_RTL)
+	mkdir -p $(BUILD)/sequencer
 	verilator $(VFLAGS) --top-module tb_sequencer --Mdir $(BUILD)/sequencer $(SEQUENCER_RTL) tb_sequencer.sv
 
 clean:

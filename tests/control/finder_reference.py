@@ -12,7 +12,8 @@ def find(band, span_first, span_last, threshold, min_width):
     """Returns the table word 0 of every entry found, in order of rising frequency."""
     first = 256 * span_first
     last = 256 * max(span_first, span_last) + 255
-    s = smooth(np.asarray(band[first:last + 1], dtype=np.int64))
+    p = np.asarray(band[first:last + 1], dtype=np.int64)
+    s = smooth(p)
     floor = int((s.reshape(-1, 16).sum(axis=1) >> 4).min())
     level = floor + threshold
     above = s > level
@@ -28,36 +29,31 @@ def find(band, span_first, span_last, threshold, min_width):
         else:
             index += 1
 
-    def value(position):
-        return int(s[min(max(position, 0), len(s) - 1)])
-
     entries = []
     for start, end in runs:
         if end - start + 1 < min_width:
             continue
-        peak = int(s[start:end + 1].max())
-        half = peak - 256
-        hits = [k for k in range(start, end + 1) if s[k] >= half]
-        left, right = hits[0], hits[-1]
+        count = 1
+        while 2 * count <= (end - start + 1) // 2:
+            count *= 2
+        middle = (start + end + 1) // 2 - count // 2
+        plateau = int(s[middle:middle + count].sum()) // count
 
-        den = value(left) - value(left - 1)
-        if den <= 0:
-            edge_left = 16 * (first + left)
-        else:
-            num = max(half - value(left - 1), 0)
-            edge_left = 16 * (first + left - 1) + min(16, (16 * num) // den)
-
-        den = value(right) - value(right + 1)
-        if den <= 0:
-            edge_right = 16 * (first + right)
-        else:
-            num = value(right) - half
-            edge_right = 16 * (first + right) + min(16, (16 * num) // den)
-
-        centre16 = (edge_left + edge_right) >> 1
-        bandwidth = edge_right - edge_left
+        split = (start + end) // 2
+        area = 0
+        balance = 0
+        for k in range(max(start - 1, 0), min(end + 1, len(s) - 1) + 1):
+            area += min(max(int(p[k]) - (plateau - 384), 0), 256)
+            weight = min(max(int(s[k]) - level, 0), 256)
+            if k > split:
+                balance += weight
+            elif k < split:
+                balance -= weight
+        bandwidth = (area + 136) // 16
+        centre16 = (512 * (first + split) + balance + 16) // 32
         rate = (bandwidth * 18750) >> 10
-        if 1000 <= rate <= 45000 and len(entries) < 64:
+        if 1000 <= rate <= 46800 and len(entries) < 64:
             tune = 3_891_600 + 75 * centre16
-            entries.append(tune | min(bandwidth, 0xFFFF) << 24 | (rate & 0xFFFF) << 40 | 1 << 58)
+            written = min(rate, 45000)
+            entries.append(tune | min(bandwidth, 0xFFFF) << 24 | written << 40 | 1 << 58)
     return entries

@@ -15,7 +15,7 @@ def rrc(t, rolloff=0.2):
     return numerator / denominator
 
 
-def psk_carrier(count, rate_hz, offset_hz, order, rng, rms=400.0, span=8):
+def psk_carrier(count, rate_hz, offset_hz, order, rng, rms=400.0, span=8, rolloff=0.2):
     """PSK carrier sampled at 100 Msps, pulse evaluated at every sample time."""
     samples_per_symbol = SAMPLE_RATE_HZ / rate_hz
     symbols_needed = int(count / samples_per_symbol) + 2 * span + 4
@@ -25,7 +25,7 @@ def psk_carrier(count, rate_hz, offset_hz, order, rng, rms=400.0, span=8):
     signal = np.zeros(count, dtype=complex)
     for offset in range(-span, span + 1):
         index = nearest + offset
-        signal += symbols[index] * rrc(times - index)
+        signal += symbols[index] * rrc(times - index, rolloff)
     signal *= np.exp(2j * np.pi * offset_hz * np.arange(count) / SAMPLE_RATE_HZ)
     return signal * rms / np.sqrt(np.mean(np.abs(signal) ** 2))
 

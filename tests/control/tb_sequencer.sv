@@ -193,6 +193,11 @@ module tb_sequencer;
   logic   spec_busy = 1'b0;
   logic [1:0] spec_kind = '0;
 
+  // Carrier lines of the offsets step, far from the entry centres
+  logic   offset_peaks = 1'b0;
+  integer offset_index = 0;
+  logic [9:0] offset_carrier [3] = '{10'd205, 10'd524, 10'd600};
+
   // The stand-ins share the core reset, as the real units do
   always @(posedge clk_fft or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,7 +241,10 @@ module tb_sequencer;
           spec_done     <= 1'b1;
           spec_busy     <= 1'b0;
           // Peaks alternate between two sets, so both signs and both orders are exercised
-          if (spec_kind == 2'd1) begin
+          if (offset_peaks) begin
+            spec_peak_bin <= (spec_kind == 2'd1) ? 10'd256 : offset_carrier[offset_index];
+            offset_index  <= offset_index + int'(spec_kind[1]);
+          end else if (spec_kind == 2'd1) begin
             spec_peak_bin <= spec_probes[0] ? 10'd262 : 10'd250;
           end else begin
             spec_peak_bin <= spec_probes[0] ? 10'd37 : 10'd1020;
@@ -479,6 +487,21 @@ module tb_sequencer;
     command(1'b0);
     wait_event(200000);
     dump("reversed");
+
+    // Refined centres 800 kHz up, near the lower end of the QPSK range, and 8PSK 1.2 MHz down
+    $fdisplay(log_file, "STEP offsets %0d", now);
+    for (int entry = 0; entry < 64; entry++) begin
+      table_mem[entry][58] = 1'b0;
+    end
+    table_mem[0][63:0] = {5'd0, 1'b1, 2'd0, 16'd4000, 16'd0, 24'd6000000};
+    table_mem[1][63:0] = {5'd0, 1'b1, 2'd0, 16'd7900, 16'd0, 24'd5000000};
+    table_mem[2][63:0] = {5'd0, 1'b1, 2'd1, 16'd6000, 16'd0, 24'd7000000};
+    offset_peaks    = 1'b1;
+    cfg.entry_first = 6'd0;
+    cfg.entry_count = 7'd3;
+    command(1'b1);
+    wait_event(400000);
+    dump("offsets");
 
     $fdisplay(log_file, "END %0d", now);
     $fclose(log_file);

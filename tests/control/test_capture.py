@@ -1,4 +1,7 @@
-"""Capture unit test: tps_capture against model/capture.py bit for bit, several rates and all three jobs."""
+"""Capture unit test: tps_capture against model/capture.py bit for bit, several rates and all three jobs.
+
+The refined entries also check the lines that the model's refinement searches find in both blocks.
+"""
 
 import os
 import subprocess
@@ -10,7 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", ".."))
 sys.path.insert(0, HERE)
 
-from model import capture, control  # noqa: E402
+from model import capture, control, tpscan  # noqa: E402
 import signals  # noqa: E402
 
 BUILD = os.environ.get("CONTROL_BUILD", os.path.join(HERE, "..", "..", "build", "control"))
@@ -28,6 +31,77 @@ CASES = [
     ("probe_x8_8990kbd", capture.JOB_POWER_M, 8.99e6, 8990, 100e3, 8, 0.87),
     ("fill_nco_2mbd", capture.JOB_FILL, 2.0e6, 2000, 90e3, 4, 0.87),
 ]
+
+
+# Refined entries at Es/N0 30 dB: modulation order, roll-off, true rate, estimate, offset as a fraction of
+# the centre range 2 R_est / M. QPSK at roll-off 0.2 estimated exactly, then 8PSK estimated 1.1 to 1.5 times
+# too high and 0.3 of the range above the entry centre.
+REFINED = [(4, 0.2, rate_kbd * 1e3, rate_kbd, 0.0) for rate_kbd in range(1500, 4201, 300)]
+REFINED += [(8, 0.35, rate_kbd * 1e3, int(round(rate_kbd * ratio)), 0.3)
+            for rate_kbd, ratio in zip(range(3000, 4001, 200), (1.1, 1.2, 1.3, 1.4, 1.5, 1.15))]
+LEVEL_RMS = 400.0
+ESN0_DB = 30.0
+
+
+def simulate(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps):
+    """Plays one job into the RTL; returns the memory words, refinement samples, done and overflow."""
+    stim = os.path.join(BUILD, f"{name}.stim")
+    log = os.path.join(BUILD, f"{name}.log")
+    with open(stim, "w") as handle:
+        handle.write(f"{job} 1 {int(order == 8)} {decim} {step} {nco_step} {len(samples_i)}\n")
+        for gap, i, q in zip(gaps, samples_i, samples_q):
+            handle.write(f"{gap} {i} {q}\n")
+    subprocess.run([BINARY, f"+stim={stim}", f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
+    words = []
+    refs = []
+    done = False
+    overflow = False
+    with open(log) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "W":
+                words.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
+            elif fields[0] == "R":
+                refs.append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "D":
+                done = True
+            elif fields[0] == "O":
+                overflow = True
+    return words, refs, done, overflow
+
+
+def run_refined(order, rolloff, rate_hz, estimate_kbd, offset_fraction, rng):
+    """Both refinement blocks of one entry: RTL against the model, then the model's lines against the truth."""
+    name = f"refine_{'8psk' if order == 8 else 'qpsk'}_{int(rate_hz / 1e3)}kbd"
+    offset_hz = offset_fraction * 2 * estimate_kbd * 1e3 / order
+    decim, step = control.capture_settings(estimate_kbd, True)
+    count = capture.inputs_needed(decim, step, capture.REFINE_SAMPLES)
+    carrier = signals.psk_carrier(2 * count, rate_hz, offset_hz, order, rng, rms=LEVEL_RMS, rolloff=rolloff)
+    noise_rms = LEVEL_RMS * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 10 ** (ESN0_DB / 10))
+    samples_i, samples_q = signals.quantize(carrier, noise_rms, rng)
+    gaps = signals.valid_gaps(2 * count, 0.87, rng)
+    errors = []
+    blocks = []
+    for index, job in enumerate((capture.JOB_POWER, capture.JOB_POWER_M)):
+        part = slice(index * count, (index + 1) * count)
+        expected = capture.capture(samples_i[part], samples_q[part], job, decim, step, 0, mod8=order == 8)
+        words, refs, done, overflow = simulate(f"{name}_{job}", job, order, decim, step, 0, samples_i[part],
+                                               samples_q[part], gaps[part])
+        if not done or overflow or words:
+            errors.append(f"job {job}: done {done}, overflow {overflow}, {len(words)} memory writes")
+        if refs != list(zip(expected["ref_i"], expected["ref_q"])):
+            errors.append(f"job {job}: refinement samples differ from the model")
+        blocks.append(expected)
+    rate_peak, carrier_peak = tpscan.refinement_peaks(*blocks, order == 8)
+    signed_peak = carrier_peak - 1024 if carrier_peak >= 512 else carrier_peak
+    rate_line = 256 * rate_hz / 1e3 / estimate_kbd
+    carrier_line = order * offset_hz * 1024 / (4 * estimate_kbd * 1e3)
+    if abs(rate_peak - rate_line) > 1:
+        errors.append(f"rate line in bin {rate_peak}, true {rate_line:.1f}")
+    if abs(signed_peak - carrier_line) > 1:
+        errors.append(f"carrier line in bin {signed_peak}, true {carrier_line:.1f}")
+    note = f"rate_bin={rate_peak} (true {rate_line:.1f}) carrier_bin={signed_peak} (true {carrier_line:.1f})"
+    return name, errors, note
 
 
 def run_case(name, job, rate_hz, estimate_kbd, offset_hz, order, probability, rng):
@@ -116,7 +190,13 @@ def main():
         status = "PASS" if not errors else "FAIL"
         failures += bool(errors)
         print(f"{status} capture {case[0]}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
-    print(f"capture: {len(CASES) - failures} of {len(CASES)} cases pass")
+    for case in REFINED:
+        name, errors, note = run_refined(*case, rng)
+        failures += bool(errors)
+        status = "PASS" if not errors else "FAIL"
+        print(f"{status} capture {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
+    total = len(CASES) + len(REFINED)
+    print(f"capture: {total - failures} of {total} cases pass")
     return 1 if failures else 0
 
 

@@ -1,4 +1,5 @@
-"""Finder unit test: tps_finder against finder_reference.py on synthetic band spectra."""
+"""Finder unit test: tps_finder against finder_reference.py on synthetic band spectra and on Gaussian SCANs, whose
+entries must also meet the finder accuracy of finder_spans.judge."""
 
 import os
 import subprocess
@@ -8,13 +9,17 @@ import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 import finder_reference  # noqa: E402
+import finder_spans  # noqa: E402
 
 BUILD = os.environ.get("CONTROL_BUILD", os.path.join(HERE, "..", "..", "build", "control"))
 BINARY = os.path.join(BUILD, "finder", "Vtb_finder")
 BIN_MHZ = 1200 / 4096
 BAND_LOW_MHZ = 3_891_600 / 4096
+GAUSSIAN_SCANS = 20
+GAUSSIAN_SEED = 21
 
 
 def band_spectrum(carriers, rng, noise_q88=2560, jitter=40):
@@ -73,7 +78,26 @@ def run_case(name, values, first, last, threshold, width, abort_at=0):
         errors.append("entry addresses out of order")
     if count is not None and count != len(expected):
         errors.append(f"fd_count {count}, expected {len(expected)}")
-    return errors, f"{len(expected)} entries, {cycles} cycles"
+    return errors, f"{len(expected)} entries, {cycles} cycles", [word for _, word in entries]
+
+
+def gaussian_case():
+    """SCANs of spans 5 to 7 at 16 frames of Gaussian carriers: RTL against the reference, then its accuracy."""
+    errors = []
+    rows = []
+    cycles = 0
+    first, last = finder_spans.SPANS[0], finder_spans.SPANS[-1]
+    for index, (band_bins, carriers) in enumerate(finder_spans.scans(GAUSSIAN_SCANS, GAUSSIAN_SEED)):
+        values = np.zeros(4096, dtype=np.int64)
+        values[256 * first:256 * last + 256] = band_bins
+        case_errors, note, words = run_case(f"finder_gaussian_{index}", values, first, last, 0x200, 3)
+        errors += [f"scan {index}: {error}" for error in case_errors]
+        cycles = max(cycles, int(note.split()[2]))
+        rows += finder_spans.errors(words, carriers)
+    good, message = finder_spans.judge(rows)
+    if not good:
+        errors.append("entries outside the finder's stated accuracy")
+    return errors, f"{GAUSSIAN_SCANS} scans, at most {cycles} cycles; {message}"
 
 
 def main():
@@ -85,6 +109,7 @@ def main():
              (low + 1190, 0.4, 20)]
     edges = [(low + 3 * 75 + 1.0, 10.0, 12), (low + 4 * 75 + 37.5, 6.0, 10), (low + 6 * 75 - 2.0, 15.0, 12)]
     crowd = [(low + 5 + 17 * k, 2.0, 10 + (k % 5)) for k in range(70)]
+    weak = [(low + 190, 6.0, 1.5), (low + 360, 12.0, 2.0), (low + 980, 9.0, 1.0)]
     cases = [
         ("finder_full", band_spectrum(mixed, rng), 0, 15, 0x200, 3, 0),
         ("finder_partial", band_spectrum(mixed + edges, rng), 3, 5, 0x200, 3, 0),
@@ -94,14 +119,17 @@ def main():
         ("finder_wide_only", band_spectrum(mixed, rng), 0, 15, 0x300, 40, 0),
         ("finder_abort", band_spectrum(mixed, rng), 0, 15, 0x200, 3, 5000),
         ("finder_noise", band_spectrum([], rng), 0, 15, 0x80, 1, 0),
+        ("finder_low_level", band_spectrum(mixed + weak, rng, noise_q88=0), 0, 15, 0x80, 2, 0),
     ]
     failures = 0
-    for name, values, first, last, threshold, width, abort_at in cases:
-        errors, note = run_case(name, values, first, last, threshold, width, abort_at)
+    results = [(name, run_case(name, values, first, last, threshold, width, abort_at)[:2])
+               for name, values, first, last, threshold, width, abort_at in cases]
+    results.append(("finder_gaussian", gaussian_case()))
+    for name, (errors, note) in results:
         failures += bool(errors)
         status = "PASS" if not errors else "FAIL"
         print(f"{status} {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
-    print(f"finder: {len(cases) - failures} of {len(cases)} cases pass")
+    print(f"finder: {len(results) - failures} of {len(results)} cases pass")
     return 1 if failures else 0
 
 

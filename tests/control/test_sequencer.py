@@ -115,6 +115,29 @@ def check_measure(records, scanned, errors):
     return run
 
 
+OFFSET_ENTRIES = ((0, 4000 << 40 | 6_000_000), (1, 7900 << 40 | 5_000_000), (2, 1 << 56 | 6000 << 40 | 7_000_000))
+OFFSET_PEAKS = (205, 524, 600)
+
+
+def check_offsets(records, errors):
+    """Carrier lines in bins 205, -500 and -424: +800.8 kHz at 4,000 kBd, -3,857 kHz at 7,900 kBd (QPSK, near the
+    end of the range) and -1,242 kHz at 6,000 kBd (8PSK), so NCO steps of 134,349, -647,167 and -208,404."""
+    table = dumps(records, "offsets")
+    captures = []
+    for (index, word0), peak in zip(OFFSET_ENTRIES, OFFSET_PEAKS):
+        word0 |= 1 << 58
+        settings = control.entry_settings(word0, 8000)
+        result = control.refine_entry(settings, 256, peak)
+        captures += [(1, settings["probe"], 0), (2, settings["probe"], 0), (0, result["fill"], result["nco_step"])]
+        written = table[index] & (1 << 64) - 1
+        if written & 0xFFFFFF != result["centre"] or written >> 40 & 0xFFFF != result["rate"]:
+            errors.append(f"offsets: entry {index} is {written:016x}, expected centre {result['centre']} "
+                          f"and rate {result['rate']}")
+    seen = [(int(f[2]), (int(f[5]), int(f[6])), int(f[7])) for f in records if f[0] == "CAP"]
+    if seen != captures:
+        errors.append(f"offsets: capture settings {seen} against {captures}")
+
+
 def check_abort(records, label, errors):
     if any(f[0] == "EVT" for f in records):
         errors.append(f"{label}: completion event after a fabric reset")
@@ -163,7 +186,7 @@ def main():
     errors = []
     for step, records in steps.items():
         errors += [f"{step}: {' '.join(f)}" for f in records if f[0] == "ERR"]
-    if "reversed" not in steps or not any(f[0] == "END" for f in steps["reversed"]):
+    if "offsets" not in steps or not any(f[0] == "END" for f in steps["offsets"]):
         errors.append("sequence did not finish")
         print("FAIL sequencer | " + "; ".join(errors))
         return 1
@@ -179,6 +202,7 @@ def main():
     if any(f[0] in ("TUNE", "SPEC", "CAP", "EVT") for f in steps["start_in_reset"]):
         errors.append("a command was taken while the fabric was in reset")
     check_scan(steps["reversed"], "reversed", finder_reference.find(values, 5, 2, 0x200, 3), [5], errors)
+    check_offsets(steps["offsets"], errors)
 
     # After the core reset the scan command of the first cycle must run exactly like the first scan
     after = [f for f in steps["core_reset"] if f[0] in ("RELEASE", "TUNE", "EVT", "DUMP")]

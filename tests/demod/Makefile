@@ -1,6 +1,9 @@
 REPO := $(abspath ../..)
 BUILD := $(REPO)/build/demod
-TAPS ?= 4
+TAPS ?= $(shell sed -n 's/^ *localparam int EQ_TAPS = \([0-9]*\);.*/\1/p' $(REPO)/rtl/tps_pkg.sv)
+ifeq ($(TAPS),)
+$(error no EQ_TAPS in $(REPO)/rtl/tps_pkg.sv)
+endif
 VECTORS := $(BUILD)/vectors_$(TAPS)
 OBJ := $(BUILD)/obj_$(TAPS)
 PYTHON ?= python3

@@ -1,6 +1,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -10,6 +11,7 @@ import demod  # noqa: E402
 
 HALF_SAMPLES = 2048
 PULSE_SPAN = 8                  # raised-cosine pulse truncated to +-8 symbols
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl", "tps_pkg.sv")
 
 # name, 8PSK, symbol-rate error, carrier offset (cycles a symbol), SNR dB, RMS, roll-off, seed
 CASES = [
@@ -23,7 +25,15 @@ CASES = [
     ("psk8_slow", True, -0.04, -0.001, 18.0, 7500, 0.25, 7),
     ("psk8_mid", True, -0.01, 0.003, 20.0, 5200, 0.35, 8),
     ("psk8_low_mer", True, 0.01, -0.003, 15.0, 8000, 0.35, 10),
+    ("qpsk_narrow_exact", False, 0.00, 0.0, 30.0, 6717, 0.20, 25),
 ]
+
+# Least reading in dB that the testbench accepts from the RTL, beside the match with the model
+MER_FLOOR = {"qpsk_narrow_exact": 18.0}
+
+# The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
+RADIUS_HALF = ("qpsk_nominal", False, 0.00, 0.002, 20.0, 5800, 0.35, 1)
+RADIUS_VALUES = (2047, 2731, 3000, 32768, 65535)
 
 
 def raised_cosine(t, rolloff):
@@ -60,33 +70,73 @@ def make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed):
     return list(zip(i_part.tolist(), q_part.tolist()))
 
 
-def write_case(directory, name, samples, mod8, cfg, result):
+def write_case(directory, name, samples, mod8, cfg, result, floor_db=None):
+    """Memory image and expectation: sums, locked bit, cycles and the least 256 sig / err (0 for none)."""
     with open(os.path.join(directory, name + ".mem"), "w") as handle:
         for w in range(HALF_SAMPLES // 2):
             i0, q0 = samples[2 * w]
             i1, q1 = samples[2 * w + 1]
             word = (i0 & 0xFFFF) | (q0 & 0xFFFF) << 16 | (i1 & 0xFFFF) << 32 | (q1 & 0xFFFF) << 48
             handle.write(f"{word:016x}\n")
+    least_ratio = 0 if floor_db is None else math.ceil(256 * 10 ** (floor_db / 10))
     with open(os.path.join(directory, name + ".exp"), "w") as handle:
         handle.write(f"{int(mod8)} {cfg.loop_cfg():06x} {cfg.cma_radius:04x} "
-                     f"{result['err_sum']:08x} {result['sig_sum']:08x} {result['locked']} {result['cycles']}\n")
+                     f"{result['err_sum']:08x} {result['sig_sum']:08x} {result['locked']} {result['cycles']} "
+                     f"{least_ratio:x}\n")
+
+
+def delivered_taps():
+    """EQ_TAPS of the delivered package."""
+    with open(PACKAGE) as handle:
+        found = re.search(r"localparam\s+int\s+EQ_TAPS\s*=\s*(\d+)\s*;", handle.read())
+    if not found:
+        raise SystemExit(f"no EQ_TAPS in {PACKAGE}")
+    return int(found.group(1))
+
+
+def report(name, result, snr_db):
+    print(f"{name:18s} mer {demod.mer_db(result):6.2f} dB (set {snr_db:4.1f}) locked {result['locked']} "
+          f"err {result['err_sum']} sig {result['sig_sum']} cycles {result['cycles']}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=None, help="equalizer taps, EQ_TAPS of the package by default")
     args = parser.parse_args()
+    taps = delivered_taps() if args.taps is None else args.taps
     os.makedirs(args.out, exist_ok=True)
     cfg = demod.LoopConfig()
     names = []
+    failed = False
+    print(f"{taps} taps")
     for name, mod8, rate_error, offset, snr_db, rms, rolloff, seed in CASES:
         samples = make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed)
-        result = demod.demodulate(samples, mod8, cfg, taps=args.taps)
-        write_case(args.out, name, samples, mod8, cfg, result)
+        result = demod.demodulate(samples, mod8, cfg, taps=taps)
+        floor_db = MER_FLOOR.get(name)
+        write_case(args.out, name, samples, mod8, cfg, result, floor_db)
         names.append(name)
-        print(f"{name:14s} mer {demod.mer_db(result):6.2f} dB (set {snr_db:4.1f}) locked {result['locked']} "
-              f"err {result['err_sum']} sig {result['sig_sum']} cycles {result['cycles']}")
+        report(name, result, snr_db)
+
+    # One half at every radius from 2,047 up, each held to the sums of 2,047.
+    _, mod8, rate_error, offset, snr_db, rms, rolloff, seed = RADIUS_HALF
+    samples = make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed)
+    reference = None
+    for radius in RADIUS_VALUES:
+        radius_cfg = demod.LoopConfig(cma_radius=radius)
+        result = demod.demodulate(samples, mod8, radius_cfg, taps=taps)
+        name = f"radius_{radius}"
+        report(name, result, snr_db)
+        if reference is None:
+            reference = result
+        elif any(result[key] != reference[key] for key in ("err_sum", "sig_sum", "locked")):
+            print(f"FAIL {name}: model differs from CMA_RADIUS {RADIUS_VALUES[0]}")
+            failed = True
+        write_case(args.out, name, samples, mod8, radius_cfg, reference)
+        names.append(name)
+
+    if failed:
+        sys.exit(1)
     with open(os.path.join(args.out, "cases.txt"), "w") as handle:
         handle.write("\n".join(names) + "\n")
 

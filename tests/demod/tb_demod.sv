@@ -69,6 +69,7 @@ module tb_demod #(
   logic [31:0] expected_sig;
   logic        expected_locked;
   integer      expected_cycles;
+  logic [31:0] least_ratio;                 // 256 sig / err at least, 0 for none
   integer      cycles;
   integer      errors = 0;
 
@@ -81,10 +82,10 @@ module tb_demod #(
     if (handle == 0) begin
       $fatal(1, "FAIL %s no expectation file", name);
     end
-    fields = $fscanf(handle, "%h %h %h %h %h %h %d", mod8, loop_cfg, radius, expected_err, expected_sig,
-                     expected_locked, expected_cycles);
+    fields = $fscanf(handle, "%h %h %h %h %h %h %d %h", mod8, loop_cfg, radius, expected_err, expected_sig,
+                     expected_locked, expected_cycles, least_ratio);
     $fclose(handle);
-    if (fields != 7) begin
+    if (fields != 8) begin
       $fatal(1, "FAIL %s expectation file has %0d fields", name, fields);
     end
 
@@ -121,6 +122,11 @@ module tb_demod #(
     if (dem_err_sum !== expected_err || dem_sig_sum !== expected_sig || dem_locked !== expected_locked) begin
       $display("FAIL %s err %08h/%08h sig %08h/%08h locked %0d/%0d (rtl/model)", name, dem_err_sum, expected_err,
                dem_sig_sum, expected_sig, dem_locked, expected_locked);
+      errors = errors + 1;
+    end
+    if (64'(dem_sig_sum) * 64'd256 < 64'(dem_err_sum) * 64'(least_ratio)) begin
+      $display("FAIL %s sig %0d err %0d under the least reading, 256 sig / err below %0d", name, dem_sig_sum,
+               dem_err_sum, least_ratio);
       errors = errors + 1;
     end
     if (cycles != expected_cycles || cycles > 4200) begin

@@ -5,13 +5,17 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-from model import demod, finder, make_cases, mer, signal, spectrum, tpscan  # noqa: E402
+from model import demod, make_cases, mer, signal, spectrum, tpscan  # noqa: E402
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "demod"))
 import gen_vectors  # noqa: E402
+import finder_spans  # noqa: E402
 
 FFT_TOLERANCE = 6       # LSBs of the scaled output after ten rounding stages
 RATE_MER_LOSS = 1.5     # dB below the same carrier at the estimated rate
+NARROW_MER_FLOOR = 18.0  # dB, a narrow QPSK half at 30 dB and the exact rate
+FINDER_SCANS = 20       # SCANs of three spans
+FINDER_SEED = 21
 
 
 # CHECKS
@@ -50,17 +54,9 @@ def check_stitch(offset_lines, expected_bin):
     return peak == expected_bin and on_centre, f"peak in band bin {peak}, expected {expected_bin}"
 
 
-def check_finder(band, truth):
-    settings = tpscan.Settings(span_first=9, span_last=9, avg_log2=0)
-    result = tpscan.run(band, settings, ["scan"])
-    if result.entry_count != 1:
-        return False, f"{result.entry_count} entries"
-    word = result.table[0]
-    true_centre16 = (truth.centre_hz / signal.TUNE_LSB_HZ - 3_891_600) / 75
-    centre16 = (finder.centre_tune(word) - 3_891_600) / 75
-    rate_error = finder.rate_kbd(word) / (truth.rate_baud / 1e3) - 1
-    good = abs(centre16 - true_centre16) <= 1 and abs(rate_error) <= 0.04
-    return good, f"centre off by {centre16 - true_centre16:.2f}/16 bin, rate error {100 * rate_error:.2f}%"
+def check_finder(scanned, rate_scale):
+    """SCANs of Gaussian carriers at 16 frames against the finder's accuracy (finder_spans.judge)."""
+    return finder_spans.judge(finder_spans.accuracy(scanned, rate_scale))
 
 
 def check_mer(carrier, claimed):
@@ -107,7 +103,8 @@ def check_average_full_scale(dropped_bits):
 def check_rate_error(rate_error):
     """QPSK and 8PSK halves with a rate error must lock and read within RATE_MER_LOSS of the same at no error."""
     worst = None
-    for mod8, snr_db, rms, rolloff, seed in ((False, 16.0, 4300, 0.35, 2), (True, 18.0, 7500, 0.25, 7)):
+    for mod8, snr_db, rms, rolloff, seed in ((False, 16.0, 4300, 0.35, 2), (True, 18.0, 7500, 0.25, 7),
+                                             (False, 18.0, 7500, 0.20, 11), (True, 18.0, 7500, 0.20, 11)):
         for sign in (1, -1):
             results = []
             for error in (sign * rate_error, 0.0):
@@ -119,6 +116,17 @@ def check_rate_error(rate_error):
             worst = loss if worst is None else max(worst, loss)
     reading = "not locked" if worst == float("inf") else f"largest loss {worst:.2f} dB"
     return worst <= RATE_MER_LOSS, f"{reading} at {100 * rate_error:.0f}% rate error"
+
+
+def check_exact_rate(taps, rate_error):
+    """A narrow QPSK half must read within RATE_MER_LOSS of the median of eight other halves of its carrier."""
+    def reading(seed, error):
+        samples = gen_vectors.make_half(False, error, 0.0, 30.0, 6717, 0.20, seed)
+        return demod.mer_db(demod.demodulate(samples, False, demod.LoopConfig(), taps=taps))
+    others = float(np.median([reading(seed, 0.0) for seed in range(1, 9)]))
+    half = reading(25, rate_error)
+    good = half >= others - RATE_MER_LOSS and half >= NARROW_MER_FLOOR
+    return good, f"{taps} taps, {100 * rate_error:.0f}% rate error: {half:.2f} dB, other halves {others:.2f} dB"
 
 
 def read_hex(path):
@@ -152,10 +160,8 @@ def fft_inputs():
 
 
 def finder_inputs():
-    truth = make_cases.carrier(signal.tune_hz(tpscan.span_tune(9)) + 7.3e6, 20, 16384, level_db=-15, seed=3)
-    band = signal.Band([truth], noise_db=-35, seed=9)
-    moved = make_cases.carrier(truth.centre_hz + 1.2e6, 20, 16384, level_db=-15, seed=3)
-    return (band, truth), (signal.Band([moved], noise_db=-35, seed=9), truth)
+    scanned = finder_spans.scans(FINDER_SCANS, FINDER_SEED)
+    return (scanned, 1.0), (scanned, 1.05)
 
 
 def mer_inputs():
@@ -186,12 +192,14 @@ def main():
         ("hann window", check_window, (spectrum.WINDOW,), (wrong_window,)),
         ("quarter-wave table", check_table, (spectrum.quarter_table(),), (wrong_table,)),
         ("stitch of a tone", check_stitch, (-80, 101), (-80, 102)),
-        ("finder centre and rate", check_finder, finder_good, finder_bad),
+        ("finder on Gaussian carriers", check_finder, finder_good, finder_bad),
         ("reference mer", check_mer, mer_good, mer_bad),
         ("whole cycles per period", check_periodic, periodic_good, periodic_bad),
         ("carrier outside the sub-band", check_outside_band, (56,), (44,)),
         ("16-frame sum at full scale", check_average_full_scale, (4,), (0,)),
         ("demodulator at 4% rate error", check_rate_error, (0.04,), (0.08,)),
+        ("demodulator at the exact rate, 6 taps", check_exact_rate, (6, 0.0), (6, 0.08)),
+        ("demodulator at the exact rate, 3 taps", check_exact_rate, (3, 0.0), (3, 0.08)),
         ("committed scan1 case", check_case_current, (make_cases.case_scan1, "scan1"),
          (make_cases.case_scan1, "full_scale")),
     ]

@@ -5,7 +5,7 @@ SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL     := $(addprefix $(ROOT)/rtl/,tps_window.sv tps_fft.sv tps_fft_twiddle.sv tps_power.sv tps_stitch.sv tps_sram_2p512x32.sv)
 MODELS  := $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM     := $(BUILD)/obj/Vtb_spectrum
-CASES   := span1 span16 span16_slow aligned refine
+CASES   := span1 span16 span16_slow aligned refine refine_entries
 
 .PHONY: all negative clean
 .SECONDARY:
@@ -18,7 +18,7 @@ $(SIM): $(RTL) tb_spectrum.sv tb_spectrum.cpp
 	  -O2 --Mdir $(BUILD)/obj --top-module tb_spectrum \
 	  tb_spectrum.sv $(RTL) $(MODELS) tb_spectrum.cpp
 
-$(BUILD)/%.case: golden.py
+$(BUILD)/%.case: golden.py $(ROOT)/model/capture.py $(ROOT)/tests/control/test_capture.py
 	mkdir -p $(BUILD)
 	$(PYTHON) golden.py $* $@
 
@@ -26,7 +26,7 @@ $(BUILD)/%.case: golden.py
 $(BUILD)/%.pass: $(BUILD)/%.case $(SIM)
 	rm -f $@
 	$(SIM) $< +result=$(BUILD)/$*.result $(if $(filter span1,$*),+grant=400) > $(BUILD)/$*.log; status=$$?; cat $(BUILD)/$*.log; test $$status -eq 0
-	$(if $(filter refine,$*),,$(PYTHON) golden.py $* --verify $(BUILD)/$*.result)
+	$(if $(filter refine%,$*),,$(PYTHON) golden.py $* --verify $(BUILD)/$*.result)
 	touch $@
 
 # A corrupted expectation must make the test fail

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
+import sys
 
 import numpy as np
 
@@ -125,13 +126,21 @@ def band_words(bins, span):
     return words
 
 
-def refine_peak(re, im, mode):
+def refine_peak(re, im, mode, rate_bin):
+    """Rate line in bins 160 to 352, or the x^M bin of the largest P[k] + g min(W[k - r], W[k + r]).
+
+    P drops its eight low bits, W sums three neighbouring bins and g is 2 for x^4 (mode 2) and 4 for x^8 (mode 3).
+    """
     xr, xi = fft(re, im)
     p = power(xr, xi)
     if mode == 1:
         lo, hi = 160, 352
         return lo + int(np.argmax(p[lo : hi + 1]))
-    return int(np.argmax(p))
+    p = p >> 8
+    window = p + np.roll(p, 1) + np.roll(p, -1)
+    weight = 4 if mode == 3 else 2
+    score = p + weight * np.minimum(np.roll(window, rate_bin), np.roll(window, -rate_bin))
+    return int(np.argmax(score))
 
 
 # STIMULUS
@@ -179,7 +188,8 @@ def spectrum_job(rng, span, avg_log2, valid_permille, tones, noise, corners=Fals
     }
 
 
-def refine_job(rng, mode, valid_permille, corners=False):
+def refine_job(rng, mode, valid_permille, corners=False, tones=((12000, -37.4),), rate_bin=256):
+    """One refinement block. A carrier job scores its bins with rate_bin, the last rate job's peak."""
     n = np.arange(FFT_SIZE)
     if corners:
         # full-scale corners, which drive the butterfly into saturation
@@ -194,13 +204,48 @@ def refine_job(rng, mode, valid_permille, corners=False):
         re = np.clip(np.round(re), -32768, 32767).astype(np.int64)
         im = np.zeros(FFT_SIZE, dtype=np.int64)
     else:
-        re, im = tone_mix(rng, FFT_SIZE, [(12000, -37.4 / FFT_SIZE)], 3000, 32767)
-    peak = refine_peak(re, im, mode)
+        re, im = tone_mix(rng, FFT_SIZE, [(amplitude, line / FFT_SIZE) for amplitude, line in tones], 3000, 32767)
+    peak = refine_peak(re, im, mode, rate_bin)
     xr, xi = fft(re, im)
     return {
         "mode": mode, "span": 0, "avg": 0, "valid": valid_permille,
         "samples": list(zip(re, im)), "band": [], "peak": peak, "spectrum": list(zip(xr, xi)),
     }
+
+
+def block_job(ref_i, ref_q, mode, rate_bin, valid_permille):
+    re = np.asarray(ref_i, dtype=np.int64)
+    im = np.asarray(ref_q, dtype=np.int64)
+    xr, xi = fft(re, im)
+    return {
+        "mode": mode, "span": 0, "avg": 0, "valid": valid_permille,
+        "samples": list(zip(re, im)), "band": [], "peak": refine_peak(re, im, mode, rate_bin),
+        "spectrum": list(zip(xr, xi)),
+    }
+
+
+def entry_jobs(rng):
+    """Both refinement blocks of the capture unit test's refined entries, from the capture model."""
+    root = pathlib.Path(__file__).resolve().parents[2]
+    sys.path.insert(0, str(root))
+    sys.path.insert(0, str(root / "tests" / "control"))
+    from model import capture, control
+    import signals
+    import test_capture
+
+    jobs = []
+    for order, rolloff, rate_hz, estimate_kbd, offset_fraction in test_capture.REFINED:
+        offset_hz = offset_fraction * 2 * estimate_kbd * 1e3 / order
+        decim, step = control.capture_settings(estimate_kbd, True)
+        count = capture.inputs_needed(decim, step, capture.REFINE_SAMPLES)
+        carrier = signals.psk_carrier(2 * count, rate_hz, offset_hz, order, rng, rms=400.0, rolloff=rolloff)
+        noise_rms = 400.0 * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 1e3)
+        sample_i, sample_q = signals.quantize(carrier, noise_rms, rng)
+        rate = capture.capture(sample_i[:count], sample_q[:count], capture.JOB_POWER, decim, step, 0, order == 8)
+        lines = capture.capture(sample_i[count:], sample_q[count:], capture.JOB_POWER_M, decim, step, 0, order == 8)
+        jobs.append(block_job(rate["ref_i"], rate["ref_q"], 1, 256, 330))
+        jobs.append(block_job(lines["ref_i"], lines["ref_q"], 2 + int(order == 8), jobs[-1]["peak"], 330))
+    return jobs
 
 
 def build_case(name, seed):
@@ -234,7 +279,22 @@ def build_case(name, seed):
             spectrum_job(rng, 10, 3, 870, [(900, -0.17), (400, 0.05)], 120, periodic=False),
         ]
     elif name == "refine":
-        jobs = [refine_job(rng, 1, 600), refine_job(rng, 2, 1000), refine_job(rng, 2, 1000, corners=True)]
+        rate = refine_job(rng, 1, 600)
+        # a carrier line at 100 with side lines a rate above (the largest bin) and below
+        line = rate["peak"]
+        sides = ((6000, 100.0), (7000, 100.0 + line), (4800, 100.0 - line), (1800, 100.0 + 2 * line))
+        jobs = [rate, refine_job(rng, 2, 1000, rate_bin=rate["peak"]),
+                refine_job(rng, 2, 1000, corners=True, rate_bin=rate["peak"]),
+                refine_job(rng, 3, 870, tones=sides, rate_bin=rate["peak"])]
+        if jobs[-1]["peak"] != 100:
+            raise SystemExit(f"side-line job scores bin {jobs[-1]['peak']}, not the carrier line")
+        # the carrier line in the last bin of the score pass
+        last = ((9000, -1.0), (5000, -1.0 + rate["peak"]), (5000, -1.0 - rate["peak"]))
+        jobs.append(refine_job(rng, 2, 1000, tones=last, rate_bin=rate["peak"]))
+        if jobs[-1]["peak"] != 1023:
+            raise SystemExit(f"last-bin job scores bin {jobs[-1]['peak']}")
+    elif name == "refine_entries":
+        jobs = entry_jobs(rng)
     else:
         raise SystemExit(f"unknown case {name}")
     return jobs
