@@ -1005,9 +1005,9 @@ width, and the TopMetal2 strap pitch that the top provides, are fixed with the p
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in the commit that mends the demodulation and estimation faults of the run record
-"Demodulation and estimation mends" (rate detector and measure-pass restart, refinement searches, finder plateau
-and areas, NCO step width, initial-tap clamp). Its netlist sets the outlines (section "Outline"):
+The RTL is frozen as it stands in commit 42661b4, which mends the faults of the run record "Demodulation and
+estimation mends" (rate detector and measure-pass restart, refinement searches, finder plateau and areas, NCO step
+width, initial-tap clamp). Its netlist sets the outlines (section "Outline"):
 
 * The channelizer's port order (section "Pins") is frozen, and with it the south pins of both revisions.
 * The frozen netlist is that RTL through ``make synth``: 106,423 cells and 1.564 mm2 mapped, 1.869 mm2 counted as

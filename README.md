@@ -7,11 +7,41 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
+The routed pictures below are of the layouts of the RTL before commit 42661b4 (see "Targets and results").
+
 ![Revision A, routed](runs/final_a.png)
 
 ![Revision B, routed](runs/final_b.png)
 
 ## Targets and results
+
+### Present RTL
+
+Commit 42661b4 changes the RTL: the NCO step of a refined entry no longer wraps above 390 kHz, the timing loop's
+rate detector and the measure pass's restart are new, the refinement searches use the log of the power for the
+rate line and score the carrier line against its side lines, the finder reads a plateau and edge areas, and the
+equalizer's initial tap takes the clamped CMA_RADIUS (record "Demodulation and estimation mends" in `runs/`).
+**Neither revision is laid out or signed off on this RTL.** Its figures:
+
+| target | specification | measured | run |
+|---|---|---|---|
+| bench | every run passes | 12 of 12 runs (16 of 16 items), case refine8 added | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func4`) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches, 15 of 15 items | same run |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%), six survivors (Open) | same run |
+| spectrum frame | at most 6,300 cycles | 5,632 | same run (`FIGURE frame_cycles`) |
+| demodulator half | at most 4,200 cycles | 4,136 | same run (`FIGURE demod_cycles`) |
+| cells | size bar 102,000 | 106,423 in synthesis (1.564 mm2), 100,110 counted by the size check | `make synth`, `signoff run --only size` |
+| outlines | 49% and 55% | revision A 4,440.5 x 1,640 um, revision B 3,959.6 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
+| unit tests and model | pass | `make unit-tests` passes (spectrum, demodulator at 3 taps, control, host), model self-test 13 of 13 | record |
+| four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
+| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 518 of 549 in the model (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` |
+| refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 dB; 8PSK centre: 6 of 300 miss at 30 dB, most at 15 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
+| timing loop pull-in | plus or minus 4% at MER down to 10 dB | 23 and 22 of 24 halves within 1.5 dB at +4% and -4%, roll-off 0.2 (3 taps); 19 of 96 halves off at 12 dB (pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
+
+### Layouts of the earlier RTL
+
+The rest of this section is about the layouts of the RTL before commit 42661b4, which the present RTL replaces.
+Their databases are not on this machine now, and the figures come from the runs and excerpts named.
 
 Since commit 164bfb1 sign-off times both revisions with the kit's own standard-cell Liberty, which the flow reads;
 before it, sign-off took the flow platform's older copy (record "Hand-off views and the kit's Liberty" in `runs/`).
@@ -31,8 +61,8 @@ run's.
 The database before this stage was signed off by run `tpscan_a_r9` with the platform's Liberty, on which the kit's
 Liberty reads hold -0.006 ns.
 Revision B's figures come from its final database of the flow of commit 6e1b7a8 and the whole `signoff` run on it
-with the kit's Liberty (`build/signoff/tpscan_b_r6`), which ended **SIGNOFF PASS**: revision B is signed off on the
-present flow's final database and sign-off configuration.
+with the kit's Liberty (`build/signoff/tpscan_b_r6`), which ended **SIGNOFF PASS**: revision B was signed off on that
+database of the earlier RTL.
 
 | target | specification | measured, revision A | measured, revision B | run |
 |---|---|---|---|---|
@@ -52,7 +82,7 @@ present flow's final database and sign-off configuration.
 | utilization, revision B | 55% |  | 55.0% of the stitched netlist on 3,875.8 x 1,640 um | outline script |
 | bench | every run passes | 12 of 12 runs (16 of 16 items) | same | sign-off bench |
 | coverage | 90% of lines and branches | 15 of 15 items pass | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors (listed below) | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors of that draw | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
 | power, IR drop | reported; within 3% a rail | 72.24 mW with the bench's activity (71.38 on the database before the sign-off ECO, with the platform's Liberty, run tpscan_a_r9); 0.083% static drop (1.00 mV) (run tpscan_a_r12) | 70.01 mW with the bench's activity (69.18 with the platform's Liberty); 0.12% static drop (1.44 mV) | sign-off power, ir |
 | utilization of the final layout | reported | 51.3% (run tpscan_a_r12) | 57.5% | sign-off |
 | sign-off | `SIGNOFF PASS` | revision A: not signed off. The tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); the eleventh ended SIGNOFF FAIL and the twelfth SIGNOFF OPEN on the RTL match alone (28 checks passed each, DRC 0 of 862 rules, the check ending 12,933 s into the twelfth), which passed alone on the same database twice (pending row `tpscan_a:rtl`, 'tool:'). Its port skew: 0.269 ns. The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10` to `tpscan_a_r12`, `runs/excerpts/signoff_a_r12.txt`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
@@ -78,116 +108,87 @@ against revision A's new final database passes (163 pins, 0 differences), and ha
 Closed:
 
 - Specification, interface description, design review table and integration notes (`doc/`). RTL freeze is
-  declared (specification, section "RTL freeze"): the channelizer's port order is frozen, the outlines come from
-  the netlist of commit 5937e02 (revision A 4,346.4 x 1,640 um at 49%, revision B 3,875.8 x 1,640 um at 55%), and the
-  frozen netlist is that RTL through the present synthesis script (102,462 cells), on which the outline script reads
-  49.0% and 55.0% for the same outlines.
-- The reference model, bit exact for window, FFT, power, stitch, finder, capture and demodulator, and the cases it
-  writes.
-- RTL of every unit, each with a unit test against the model, and the top-level testbench of twelve runs, all
-  passing; coverage and mutants pass and run in CI.
+  declared again on the RTL of commit 42661b4 (specification, section "RTL freeze"): the channelizer's port order
+  stays frozen, and the outlines come from that netlist (106,423 cells): revision A 4,440.5 x 1,640 um at 49%,
+  revision B 3,959.6 x 1,640 um at 55%.
+- The reference model, bit exact for window, FFT, power, stitch, finder, capture, refinement searches and
+  demodulator, and the cases it writes.
+- RTL of every unit, each with a unit test against the model, run by `make unit-tests` in CI; the top-level
+  testbench of twelve runs; all pass on the present RTL, and coverage and mutants pass and run in CI (record
+  "Demodulation and estimation mends").
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
   floorplan, power grid, scan stitching (eight chains), placement with port buffers, the clock tree with the SRAM
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
   antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
-  nets), fill, the final database and GDS, for both revisions; revision B's own setup ECO and sign-off ECO stages
-  (`flow/tpscan_b/eco_setup.tcl`), and a sign-off ECO stage for each revision (`flow/eco_fix.tcl` with each block's
-  `eco_fix_edits.tcl`).
-- Revision B is signed off: `SIGNOFF PASS` on the present flow's final database with the kit's Liberty
-  (`build/signoff/tpscan_b_r6`, flow of commit 6e1b7a8, configuration of commit 164bfb1), 30 checks passed, DRC
-  included (0 violations of 862 rules); its clock report, scan flush and the pin comparison pass, and its views (21
-  files, with the pin list and scan chain order) are written (records "SRAM clock leads: sign-off ECO on both
-  revisions" and "Hand-off views and the kit's Liberty").
-- Revision A's final database of the flow of commit c3ce36e passes the clock report (0.602 to 0.898 ns) and the pin
-  comparison, and its views (21 files) are written. Its twelfth whole run with the kit's Liberty passed every check
-  but the RTL match, which passes alone (see Open). The database before the sign-off ECO's hold cells and diodes was signed off with the
-  platform's Liberty (`build/signoff/tpscan_a_r9`, flow of commit 6e1b7a8).
+  nets), fill, the final database and GDS, for both revisions, with revision B's own setup ECO stage
+  (`flow/tpscan_b/eco_setup.tcl`). The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block that has
+  `flow/$BLOCK/eco_fix_edits.tcl`; neither has one for the present RTL.
+- On the earlier RTL, revision B was signed off: `SIGNOFF PASS` on its final database of the flow of commit 6e1b7a8
+  with the kit's Liberty (run `tpscan_b_r6`, excerpt `runs/excerpts/signoff_b_r6.txt`), with its clock report, scan
+  flush, pin comparison and views. Revision A's final database of the flow of commit c3ce36e passed every check but
+  the RTL match in whole runs (see Open). These layouts do not carry the present RTL.
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
-  (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the frozen netlist), pin
+  (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the present netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
-  with their test in `tests/pins` (9 cases).
-- View corner check (`scripts/view_corners.py`, run by `make views`, its test `tests/views/run.py` in CI, 5 cases):
-  every delay table of a mode's Liberty views must fall from the slow view to the typical and the fast one, which a
-  view written with several corners loaded does not. Run on the present views of both revisions: 144 delay tables a
-  mode, VIEW CORNERS PASS for each (fast clock-to-output 0.79 to 2.12 ns on revision A, against 1.92 to 5.65 ns slow).
-- CI (`.ci/run`) passed on a clean clone of commit a419899 with an empty HOME: 8 of 8 steps (the view corner test
-  among them) in 3,148 s on eight cores, alone on the machine (earlier on
-  fe55e72, 688b90b, e05afca, a3452d0, d8e687a, 2b1185f and 580e1e3). Later commits change records and the README
-  only.
+  with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
+  `make views`, its test `tests/views/run.py` in CI).
+- CI (`.ci/run`) passed on a clean clone of commit a419899 with an empty HOME: 8 of 8 steps in 3,148 s on eight
+  cores. It has not run on the present commit on this machine (see Open).
 
 Open (each is listed in `signoff/pending` or below):
 
-- Revision A is not signed off on the present flow. Its tenth whole run was ended by the out-of-memory killer
-  beside revision B's run. In the eleventh (`build/signoff/tpscan_a_r11`, beside CI and probes) and the twelfth
-  (`build/signoff/tpscan_a_r12`, with only a scratch placement on three other cores beside its RTL match) the RTL match failed the same
-  way: 1,364 registers' next states read as different, with the netlist's one-hot `u_finder.state` (15 registers)
-  and the same 328 RTL registers left without a partner. The same check alone on the same database and configuration
-  passed 7 of 7 items both times (`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), both runs' equivalence check
-  to the synthesised netlist passed, and revision B passes it on its final netlist of the same synthesised netlist, so `signoff/pending` holds it as
-  `tpscan_a:rtl` with a 'tool:' reason; the cause inside the command was not found, and it is not load. In its place
-  stands the same check run alone. Both runs' other 28 checks passed, DRC included (0 violations of
-  862 rules).
-- Thin margins, each inside its limit: revision A's table memory 0 lead at 0.898 ns (2
-  ps inside the window), revision A's slow-corner hold into FFT memory 1's data inputs at +0.022 ns, revision B's
-  fast-corner hold at +0.034 ns, and revision B's port skew at 0.481 ns against 0.5.
-- The layer-by-layer antenna deck of 'signoff help closing' reads two nets of revision B into SRAM pins at 201.2 and
-  201.7 against 200 (within the 220 that guidance lets stand); they were left as they are. On revision A's new GDS
-  it reads one net at 202.7, the input of one of the sign-off ECO's delay cells, and none of the five SRAM nets that
-  the diodes took (record "Hand-off views and the kit's Liberty").
-- The flow's stage sessions (repair, ECO, setup ECO, sign-off ECO and the stage reports) read the SDC before the
-  extracted parasitics, so the ports' budgets (`at_mean_arrival`) take their reference register from arrivals
-  without the routed wires. On the final databases of commit 6e1b7a8 that register lay 0.137 ns (revision A) and
-  0.328 ns (revision B) from the mean clk_core arrival at the slow corner, so the repair and ECO stages judge port paths
-  against budgets that sign-off does not use. The hand-off views read the parasitics first since commit 2fdf7bc
-  (record "Hand-off views and the kit's Liberty"). Changing the stages reruns both revisions from the repair stage.
-- The ECO and sign-off ECO sessions time the nets of their own new buffers (`eco_drive_*`, `eco_unload_*`) without
-  wires, because each net carries its buffer's name and the SPEF reader cannot resolve it (over 1,000 `STA-1652`
-  warnings a session). The final stage renames those nets, so sign-off and the views read them. On revision A the
-  sign-off ECO stage's own worst slack (+0.269 ns setup, +0.022 ns hold) still equals that of run tpscan_a_r12.
-  Naming them apart in `flow/eco.tcl` rebuilds both revisions from the ECO stage.
-- The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and puts several hangs on one
-  net: on revision B four capture memories shared one net and both table memories another. The setup ECO stage of
-  revision B takes at most one hang a net for the hangs it moves, and each revision's sign-off ECO stage mends the
-  leads that were left outside the window by name; the ECO stage itself is unchanged, since changing it rebuilds
-  every later stage of both revisions.
-- Six mutants of sign-off's draw survive the bench: `u_power.spec_peak_bin[3]` stuck at 1 in the peak search's
-  reset branch (tps_power.sv:243), `u_finder.divisor[15]` stuck at 0 (tps_finder.sv:175),
-  `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281), `~st_req` stuck at 1 in the band arbiter's finder
-  grant (tps_band_arbiter.sv:34), the FFT's `GEN_RUN` case match stuck at 1 (tps_fft.sv:104) and the Gardner loop's
-  `preloading` stuck at 0 (tps_gardner.sv:81). Reading each against the specification gives an input order that the
-  sequencer never produces, so none can change an output: the peak bin is rewritten before it is read, the finder's
-  divisor stays below 2^13, the demodulator's wake clears the MER flag, the stitch and the finder never request
-  together, a `spec_start` never comes in mid-run, and `preloading` and `streaming` are never set together. Probes of
-  each condition in a scratch copy of the RTL never fired in the twelve runs, and a Yosys induction on a scratch copy
-  of the Gardner loop proved the last; neither the probes nor the proof are committed, and the check could not
-  decide them, so they stay survivors. The bench's reset runs now also measure one entry across a core and a fabric
-  reset and compare all 128 bits. The check passes at 26 of 30 and 18 of 20.
-- The CI run takes 50 to 66 minutes from an empty build folder on this machine (3,148 s on a clean clone of
-  a419899, 3,310 s on fe55e72, 2,978 s on 688b90b), against the 20 minutes aimed at: synthesis and placement of revision A (2,401 s of
-  placement on 688b90b) are its critical path, since revision B's netlist and the floorplan and scan
-  check follow from that placement; the function checks run beside them. Within the placement stage, the first
-  timing-driven round of global placement takes 1,925 s of 3,044 s, most of it a buffering pass over every pin
-  (record "Hand-off views and the kit's Liberty"). A scratch placement with one timing-driven round at overflow
-  0.2 ran the same pass in that round: global placement took 2,005 s on three threads against 2,405 on four, and
-  placed setup slack fell from +0.087 to +0.005 ns (record "Revision A's twelfth run and the views' corner check").
-  It was not adopted, since it leaves CI far above 20 minutes and rebuilds both revisions.
-- Two whole sign-off runs side by side need more memory than this machine's 47 GB: revision B's second run was
-  killed by the out-of-memory killer beside revision A's sixth, and revision A's eighth beside revision B's fifth
-  (each sign-off process holds 8 to 11 GB, each DRC deck 2 to 6 GB).
-- The RTL match passes with the 37 registers that synthesis removes listed under `[[retimed]]`; the carrier-loop
-  and CORDIC registers behind them never changed in the check's random cycles, so that check did not compare them
-  in operation (record "Sign-off rebuild of both revisions", section "Synthesis and the RTL match").
-- Placement's legalisation moves cells by up to 217 um on revision A. Of the 49 cells moved more than 50 um, 42
-  are buffers that the placement's repairs add at a north pin or over a macro, and seven are netlist cells that
-  global placement left over a macro (record "Hand-off views and the kit's Liberty"). The 208 um on revision B's
-  global route repair was not read.
-- The power unit's squares are the worst paths on global routes, where their nets go round the macro columns.
+- Neither revision is laid out on the present RTL, so neither is signed off. Revision A's flow on the new outline
+  was started from its floorplan (record "Demodulation and estimation mends" gives the stage it reached); revision B
+  follows from revision A's placement. Each needs its flow to the final stage (about seven hours a revision on this
+  machine), a sign-off ECO stage if its clock report or sign-off asks for one, and a whole `signoff` run (about four
+  hours; two side by side do not fit in this machine's 47 GB).
+- The sign-off ECO edits of the earlier layouts name their cells and nets, so they are kept outside the flow in
+  `eco/tpscan_a_eco_fix_edits.tcl` and `eco/tpscan_b_eco_fix_edits.tcl`; they run at commits c3ce36e (revision A)
+  and 6e1b7a8 (revision B) as `flow/$BLOCK/eco_fix_edits.tcl`.
+- The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
+  their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
+  SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Neither change has run on a routed database
+  yet.
+- `signoff/pending` keeps `tpscan_a:rtl` from the earlier layout: in both whole runs on revision A's final database
+  of commit c3ce36e the RTL match read 1,364 registers' next states as different, while the same check alone on the
+  same database passed 7 of 7 items twice. The cause inside the command was not found. The row stays until a whole
+  run on the new layout shows whether it recurs.
+- Finder: 518 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
+  carrier asked (pending `finder_accuracy`); most misses are at roll-off 0.35 and below 15 MBd. The tests hold 90%.
+- Refinement: the 8PSK centre misses 6 of 300 model blocks at Es/N0 30 dB, 25 of 150 at 20 dB and most at 15 dB
+  (pending `refinement_8psk_centre`). QPSK and the rate line miss none at 15 dB and above.
+- Timing loop: at input SNR 12 dB and roll-off 0.2, 19 of 96 model halves with a rate error read more than 1.5 dB
+  under the exact-rate half (pending `rate_pullin_12db`). Plus and minus 4% at 18 and 24 dB are within it but for
+  three 8PSK halves at roll-off 0.2.
+- The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
+  without wires. The flow's placement and repairs have to close it.
+- Six mutants of sign-off's draw survive the bench: `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281),
+  `u_capture.smooth_valid` never reset (tps_capture.sv:272), `~st_req` stuck at 1 in the band arbiter's finder grant
+  (tps_band_arbiter.sv:34), `u_capture.u_squarer.second_low1[8]` stuck at 1 (tps_squarer.sv:200), the FFT's
+  `GEN_RUN` case match stuck at 1 (tps_fft.sv:104) and the Gardner loop's `preloading` stuck at 0
+  (tps_gardner.sv:84). Reading each against the specification: the MER flag is cleared by the demodulator's wake,
+  `smooth_valid` is written every cycle and held low while the reset holds the samples off, the stitch and the
+  finder never request together, the squarer bit adds 256 to a product whose low bits the normalization and the
+  log drop at the capture's levels, a `spec_start` never comes in mid-run, and `preloading` and `streaming` are
+  never set together. The check could not decide them, so they stay survivors. The check passes at 26 of 30 and 18
+  of 20.
+- The CI run took 50 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
+  A's synthesis and placement are its critical path (the first timing-driven round of global placement, most of it
+  a buffering pass over every pin, took 1,925 s of 3,044 s; record "Hand-off views and the kit's Liberty"). The unit
+  tests (72 s) now run beside the placement.
+- Two whole sign-off runs side by side need more memory than this machine's 47 GB (each sign-off process holds 8
+  to 11 GB, each DRC deck 2 to 6 GB).
+- The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and can put several hangs on
+  one net; on the earlier layouts the sign-off ECO stages mended the leads left outside the window by name.
+- The RTL match passed on the earlier layouts with the 37 registers that synthesis removes listed under
+  `[[retimed]]`; the carrier-loop and CORDIC registers behind them never changed in the check's random cycles, so
+  that check did not compare them in operation (record "Sign-off rebuild of both revisions").
+- The power unit's squares were the worst paths on global routes of the earlier layouts, where their nets go round
+  the macro columns.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
   tested (design review R2-1). Refinement works only below 9,000 kBd.
-- At +4% symbol-rate error and roll-off 0.2 the model reads within 1.5 dB of the 0% figure in only 9 of 24 halves
-  (8PSK locks in 6). Roll-off 0.35 and -4% are within it.
 - The cell count is about three times the plan, mostly in multipliers. The outline follows the measured netlist;
-  the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells.
+  the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells, and the size check counts 100,110.
 - Sign-off's DRC notes that metal density was not checked and that the kit's SRAMs are black boxes to it.
 - The block is flat, so there is no flat timing across a hierarchy to check.
 
@@ -201,12 +202,13 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `eco_fix`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the last ECO stage's database (`eco_fix`) unless `FINAL_FROM` names another |
-| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) between `eco` and its sign-off ECO stage `eco_fix` |
+| `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, the unit tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `eco_fix`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the last ECO stage's database (`eco_fix` where the block has edits for it, else `eco`) unless `FINAL_FROM` names another |
+| `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) after `eco` |
 | `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists, GDS, the pin list and the scan chain order (21 files), then the view corner check |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
+| `make unit-tests` | the unit tests of the spectrum, demodulator (at the delivered `EQ_TAPS`), control and host groups against the model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make signoff` | both revisions to GDS, the whole `signoff` run of each, their scan flush, clock report and four-state simulation, and the pin comparison |
 
@@ -226,3 +228,4 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `signoff/` | sign-off configuration per level, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the table of runs, records of the runs that decided something, report excerpts and pictures |
+| `eco/` | sign-off ECO edits of the earlier layouts, outside the flow and CI |
