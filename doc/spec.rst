@@ -337,9 +337,10 @@ CMA_RADIUS and then by decision-directed LMS. A pipelined CORDIC outside the car
 into magnitude and a 16-bit angle. The error energy and signal energy are summed with the same scaling for MER.
 The demodulator works on the top 12 bits of each stored 16-bit sample.
 
-With three taps the model's MER reading saturates at about 22.5 dB for a roll-off of 0.2 and about 25 dB for 0.35
-on a clean input (demodulator model, 45 dB input SNR). The cubic interpolation at 1.8 samples per symbol and the
-Gardner detector's self-noise set this ceiling, so readings above about 20 dB are compressed.
+With three taps the model's MER reading saturates at about 20.1 dB for a roll-off of 0.2 and about 20.8 dB for
+0.35 on a clean input, QPSK and 8PSK alike (medians of 8 halves at 45 dB input SNR, ``tests/model/mer_ceiling.py``).
+The cubic interpolation at 1.8 samples per symbol and the Gardner detector's self-noise set this ceiling, so
+readings above about 17 dB are compressed.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -605,7 +606,8 @@ Memories
        different banks in every stage. Read on port A, write on port B.
    * - ``u_avg_ram0``, ``u_avg_ram1``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 1,024 sums of 32 bits, banked like the FFT output, read-modify-write
+     - 1,024 sums of 32 bits, banked like the FFT output, read-modify-write. In a MEASURE it holds the x^M bin
+       powers for the refinement's score pass (section "Refinement")
    * - ``u_band_ram0``, ``u_band_ram1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 4,096 band bins, four a word
