@@ -340,7 +340,8 @@ The demodulator works on the top 12 bits of each stored 16-bit sample.
 With three taps the model's MER reading saturates at about 20.1 dB for a roll-off of 0.2 and about 20.8 dB for
 0.35 on a clean input, QPSK and 8PSK alike (medians of 8 halves at 45 dB input SNR, ``tests/model/mer_ceiling.py``).
 The cubic interpolation at 1.8 samples per symbol and the Gardner detector's self-noise set this ceiling, so
-readings above about 17 dB are compressed.
+readings fall below the input's MER as it nears the ceiling: the 20 MBd QPSK carrier of bench case workload, 17.83
+dB in theory, reads 16.07 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
