@@ -947,3 +947,33 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - 
+   * - synth, demodulation and estimation mends
+     - 42661b4
+     - synthesis: 106,423 cells, 1.564 mm2; size check 100,110 of 102,000; outlines set again at 49% and 55%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 106,423 cells, 1.564 mm2
+     - Demodulation and estimation mends
+   * - function checks, demodulation and estimation mends
+     - 42661b4
+     - signoff run --only lock,design,bench,coverage,mutants: bench 16 of 16, coverage 15 of 15, mutants 26 of 30 and 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Demodulation and estimation mends
+   * - revision A place, new outline 4,440.5 x 1,640 um
+     - 42661b4
+     - placement, 1,901 s
+     - +0.005
+     - 0.000
+     - -0.287 (before the tree)
+     - not run
+     - not run
+     - 49.0% (netlist)
+     - Demodulation and estimation mends
