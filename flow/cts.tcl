@@ -53,6 +53,26 @@ if {[llength $rebuffers] > 0} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -max_passes 10
 }
+# The second repair can string a chain too: on the tree of commit 42661b4 it left 37 rebuffer cells in series, each
+# driving only the next, on the timing integral's path (-0.733 ns after the tree, -0.769 at global route). A
+# rebuffer cell with a single load is taken out again, and the last repair may only resize, swap and clone.
+set series {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      lappend series [$inst getName]
+    }
+  }
+}
+puts "cts: [llength $series] rebuffer cells with a single load after the second setup repair"
+if {[llength $series] > 0} {
+  remove_buffers {*}$series
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -max_passes 10 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Shift-mode hold: chains join neighbouring flops on different leaves, which functional mode never times.
