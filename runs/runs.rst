@@ -977,3 +977,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 49.0% (netlist)
      - Demodulation and estimation mends
+   * - CI dry run from a clean clone
+     - d8215c5
+     - .ci/run with an empty HOME, eight cores, beside revision A's flow: 9 of 9 steps (the unit tests added), 2,482 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Demodulation and estimation mends
+   * - revision A tree and global route, before the tree-stage fix
+     - 42661b4
+     - tree 1,149 s, global route 825 s; 37 rebuffer cells in series on the timing integral's path
+     - -0.769
+     - -13.323
+     - -0.251
+     - none
+     - not run
+     - 
+     - Demodulation and estimation mends

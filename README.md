@@ -132,8 +132,9 @@ Closed:
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
-- CI (`.ci/run`) passed on a clean clone of commit a419899 with an empty HOME: 8 of 8 steps in 3,148 s on eight
-  cores. It has not run on the present commit on this machine (see Open).
+- CI (`.ci/run`) passed on a clean clone of commit d8215c5 (the present RTL) with an empty HOME: 9 of 9 steps, the
+  unit tests among them, in 2,482 s on eight cores, beside revision A's flow and revision B's placement. Later
+  commits change the tree stage, documents, records and a model script that CI does not run.
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -172,7 +173,7 @@ Open (each is listed in `signoff/pending` or below):
   log drop at the capture's levels, a `spec_start` never comes in mid-run, and `preloading` and `streaming` are
   never set together. The check could not decide them, so they stay survivors. The check passes at 26 of 30 and 18
   of 20.
-- The CI run took 50 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
+- The CI run takes 41 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
   A's synthesis and placement are its critical path (the first timing-driven round of global placement, most of it
   a buffering pass over every pin, took 1,925 s of 3,044 s; record "Hand-off views and the kit's Liberty"). The unit
   tests (72 s) now run beside the placement.
