@@ -997,3 +997,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 
      - Demodulation and estimation mends
+   * - revision B place, new outline 3,959.6 x 1,640 um
+     - 42661b4
+     - placement, 1,872 s, beside revision A's flow; floorplan check passes (netlist 54.8% against 55.0%)
+     - +0.002
+     - 0.000
+     - -0.291 (before the tree)
+     - not run
+     - not run
+     - 55.0% (netlist)
+     - Demodulation and estimation mends
