@@ -199,9 +199,44 @@ Quick syntheses of single units put the new logic within the period before layou
 restart-position subtraction, at -0.20 ns with no wires in a synthesis of ``tps_demod`` alone (the phase search it
 replaced read -0.33 ns in the same run and was closed by the flow).
 
+Layout on the new outlines
+--------------------------
+
+Both revisions were placed on their new outlines, then taken through the tree and global-route stages (flow of
+commit 674e91a for the tree), with CI and each other beside them on separate cores.
+
+.. code-block:: text
+
+   stage                          revision A                        revision B
+   place                          +0.005 ns, hold -0.287, 1,901 s   +0.002 ns, hold -0.291, 1,872 s
+   tree, first (flow 42661b4)     -0.733 ns, TNS -2.734             not run
+   global route, first            -0.769 ns, TNS -13.323, overflow 0 not run
+   tree (flow 674e91a)            -0.126 ns, TNS -1.789, 933 s      -0.024 ns, TNS -0.100, 768 s
+   global route                   -0.460 ns, TNS -5.863,            -2.540 ns, TNS -44.169,
+                                  hold -0.187, 14 extra iterations  hold -1.412, 45 extra iterations
+
+On revision A's first tree the second setup repair left 37 ``sg13g2_buf_1`` rebuffer cells in series, each driving
+only the next, between two gates of the timing integral's adder (``u_demod.loop_cfg[37]`` to
+``u_demod.u_gardner.integral[4]``), about 4.5 ns of delay, and the global-route repair kept the chain. The tree stage
+now takes every rebuffer cell with a single load out after its second setup repair (114 on this tree), repairs
+design rules and runs a last setup repair without buffering. Revision A's worst path after the new tree is the same
+integral path as a real path (the timing ki shift register, 1.5 ns of repeaters away, then the shifter and the
+saturating adder), at -0.126 ns. After its global-route repair the worst paths are the demodulator's restart
+position (``u_demod.extrapolation`` to ``u_demod.position``, the 34-bit subtraction), at -0.460 ns. Revision A's
+detailed routing was started from that database, since the routed repair of the earlier layouts recovered more than
+that (-0.320 ns at global route to +0.097 ns after the repair stage).
+
+Revision B's global route needed 45 extra iterations to remove overflow, against 14 on revision A and 15 to 39 on
+the earlier layouts of revision B, and read -11.702 ns before its repair, on the power unit's squares
+(``u_power.square_3`` to ``u_power.power1_4``) with wire buffers of up to 2 ns between gates. Its session for
+rebuffer chains (``flow/tpscan_b/grt_chains.tcl``) took 156 chained cells out, and the stage ended at -2.540 ns and
+hold -1.412 ns. That is far from met, so revision B's flow was stopped before detailed routing. The cause was not
+found: the power unit's registers sit in the same channels between the west columns as on revision A (10% to 90%
+of their x from 451 to 1,692 um against 361 to 1,849 um), and the congestion map was not read.
+
 Not run
 -------
 
-The flow beyond placement for revision A, any layout of revision B, and every layout, timing, DRC, LVS, RTL match,
-gate simulation and power check of sign-off on the new RTL. The flow changes of commit c8b3fc5 (routed sessions
+The flow beyond global routing for revision B, revision A's stages after detailed routing (repair, ECO, final),
+and every layout, timing, DRC, LVS, RTL match, gate simulation and power check of sign-off on the new RTL. The flow changes of commit c8b3fc5 (routed sessions
 read the SDC again after the parasitics, the ECO's nets named apart) have not run on a routed database yet.

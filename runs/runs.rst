@@ -1007,3 +1007,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 55.0% (netlist)
      - Demodulation and estimation mends
+   * - revision A tree and global route, tree-stage fix
+     - 674e91a
+     - tree 933 s (114 single-load rebuffer cells taken out), global route 569 s
+     - -0.460
+     - -5.863
+     - -0.187
+     - none after 14 extra iterations
+     - not run
+     - 
+     - Demodulation and estimation mends
+   * - revision B tree and global route
+     - 674e91a
+     - tree 768 s (-0.024 ns), global route 3,053 s with the chain session; stopped before detailed routing
+     - -2.540
+     - -44.169
+     - -1.412
+     - none after 45 extra iterations
+     - not run
+     - 
+     - Demodulation and estimation mends
