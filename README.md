@@ -138,11 +138,15 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is laid out on the present RTL, so neither is signed off. Revision A's flow on the new outline
-  was started from its floorplan (record "Demodulation and estimation mends" gives the stage it reached); revision B
-  follows from revision A's placement. Each needs its flow to the final stage (about seven hours a revision on this
-  machine), a sign-off ECO stage if its clock report or sign-off asks for one, and a whole `signoff` run (about four
-  hours; two side by side do not fit in this machine's 47 GB).
+- Neither revision is laid out on the present RTL, so neither is signed off. On the new outlines revision A was
+  placed (+0.005 ns), taken through the tree (-0.126 ns) and global route (-0.460 ns, the demodulator's 34-bit
+  restart-position subtraction) and detailed routing; its routed repair stage was started after it. Revision B was
+  placed (+0.002 ns) and taken through the tree (-0.024 ns), but its global route needed 45 overflow iterations and
+  ended at -2.540 ns and hold -1.412 ns on the power unit's squares, so its flow was stopped before detailed routing;
+  the cause was not found and its congestion map was not read (record "Demodulation and estimation mends"). Each
+  revision still needs its flow to the final stage (about seven hours a revision on this machine), a sign-off ECO
+  stage if its clock report or sign-off asks for one, and a whole `signoff` run (about four hours; two side by side
+  do not fit in this machine's 47 GB).
 - The sign-off ECO edits of the earlier layouts name their cells and nets, so they are kept outside the flow in
   `eco/tpscan_a_eco_fix_edits.tcl` and `eco/tpscan_b_eco_fix_edits.tcl`; they run at commits c3ce36e (revision A)
   and 6e1b7a8 (revision B) as `flow/$BLOCK/eco_fix_edits.tcl`.
@@ -162,7 +166,9 @@ Open (each is listed in `signoff/pending` or below):
   under the exact-rate half (pending `rate_pullin_12db`). Plus and minus 4% at 18 and 24 dB are within it but for
   three 8PSK halves at roll-off 0.2.
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
-  without wires. The flow's placement and repairs have to close it.
+  without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
+  register -0.126 ns after the tree. Both start from registers that change only between halves, so a multicycle
+  path is possible for them, but none is written (it would need a proof or a bench assertion).
 - Six mutants of sign-off's draw survive the bench: `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281),
   `u_capture.smooth_valid` never reset (tps_capture.sv:272), `~st_req` stuck at 1 in the band arbiter's finder grant
   (tps_band_arbiter.sv:34), `u_capture.u_squarer.second_low1[8]` stuck at 1 (tps_squarer.sv:200), the FFT's
