@@ -167,8 +167,10 @@ Open (each is listed in `signoff/pending` or below):
   three 8PSK halves at roll-off 0.2.
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
   without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
-  register -0.126 ns after the tree. Both start from registers that change only between halves, so a multicycle
-  path is possible for them, but none is written (it would need a proof or a bench assertion).
+  register -0.126 ns after the tree. The subtraction is a true one-cycle path (its operand is written in the cycle
+  before the RESTART state reads it). The integral's path starts at a configuration copy that changes only between
+  commands, so a multicycle path would be possible there, but none is written (it would need a proof or a bench
+  assertion).
 - Six mutants of sign-off's draw survive the bench: `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281),
   `u_capture.smooth_valid` never reset (tps_capture.sv:272), `~st_req` stuck at 1 in the band arbiter's finder grant
   (tps_band_arbiter.sv:34), `u_capture.u_squarer.second_low1[8]` stuck at 1 (tps_squarer.sv:200), the FFT's
