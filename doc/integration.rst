@@ -133,8 +133,9 @@ Revision B
 Caveats
 -------
 
-* The outlines (revision A 4,346.4 x 1,640 um, revision B 3,875.8 x 1,640 um) and the size of about 102,000 cells
-  are measured on the frozen netlist. The specification, section "Outline", gives the
+* The outlines (revision A 4,440.5 x 1,640 um, revision B 3,959.6 x 1,640 um) and the size of about 106,000 cells
+  are measured on the frozen netlist of commit 42661b4, which neither revision has been laid out and signed off on
+  yet. The specification, section "Outline", gives the
   planned values beside them.
 * The block is implemented and signed off with the kit's own standard-cell Liberty (``libs.ref``, release 0.1.4).
   The flow platform's copy is an older release without min-max pin capacitances. Timed with that copy, the block
@@ -142,11 +143,14 @@ Caveats
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C. These are optimistic for hold into the macros and conservative for hold out of them.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
-* A carrier whose symbol rate lies 4% above the finder's estimate can be measured low. At a roll-off of 0.2 the model
-  reads within 1.5 dB of the exact-rate figure in only 9 of 24 halves there (specification, section "Symbol-rate
-  error"). The bench's rate_err run passes at +4.2%, 0 and -3.8%.
+* At a symbol-rate error of 1 to 4% and a roll-off of 0.2, 19 of 96 model halves at 12 dB input SNR read more than
+  1.5 dB low (specification, section "Symbol-rate error"). At 18 and 24 dB all but three 8PSK halves are within
+  1.5 dB. The bench's rate_err run passes at +4.2%, 0 and -3.8%.
+* The finder meets its rate and centre limits for 518 of 549 model carriers of 8 to 45 MBd, and the refined centre
+  of an 8PSK entry is often wrong below about 20 dB Es/N0 (specification, section "Estimate accuracy and
+  pull-in").
 * Refinement works only below 9,000 kBd, whatever REFINE_CFG says.
-* The MER reading saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35 (demodulator model).
+* The MER reading saturates at about 20.1 dB at a roll-off of 0.2 and about 20.8 dB at 0.35 (demodulator model).
 * After a fabric reset the block takes a new command only when its running spectrum, capture or demodulator job has
   ended, which can take up to about 149,000 ``clk_core`` cycles. The 64-cycle table clear is only the first part of
   that wait.
