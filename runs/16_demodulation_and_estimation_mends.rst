@@ -226,17 +226,32 @@ position (``u_demod.extrapolation`` to ``u_demod.position``, the 34-bit subtract
 detailed routing was started from that database, since the routed repair of the earlier layouts recovered more than
 that (-0.320 ns at global route to +0.097 ns after the repair stage).
 
+Revision A's detailed routing took 2,557 s and left no antenna violation. On its extracted layout the repair stage
+began at -0.247 ns (TNS -1.462) and hold -0.398 ns. Its setup repair ended at +0.032 ns by its own estimate, but
+after the rerouting of the repaired nets and a new extraction the stage reads -0.707 ns (TNS -4.719) and hold
+-0.205 ns (TNS -1.513), 2,399 s in all. The worst paths are now the power unit's, from ``u_power.pipe_bin`` to
+``u_power.lower1_5``, through two ``sg13g2_buf_1`` fanout buffers of the placement stage that take 1.29 and 0.60 ns
+on their extracted wires. The ECO stage, which judges drive strength on the extracted nets, was started on that
+database and had not ended when this record was written.
+
+.. code-block:: text
+
+   route func: setup slow WNS -0.247 TNS -1.462 ns, hold fast WNS -0.398 TNS -65.504 ns   (repair_before)
+   repair func: setup slow WNS -0.707 TNS -4.719 ns, hold fast WNS -0.205 TNS -1.513 ns
+
 Revision B's global route needed 45 extra iterations to remove overflow, against 14 on revision A and 15 to 39 on
 the earlier layouts of revision B, and read -11.702 ns before its repair, on the power unit's squares
 (``u_power.square_3`` to ``u_power.power1_4``) with wire buffers of up to 2 ns between gates. Its session for
 rebuffer chains (``flow/tpscan_b/grt_chains.tcl``) took 156 chained cells out, and the stage ended at -2.540 ns and
 hold -1.412 ns. That is far from met, so revision B's flow was stopped before detailed routing. The cause was not
 found: the power unit's registers sit in the same channels between the west columns as on revision A (10% to 90%
-of their x from 451 to 1,692 um against 361 to 1,849 um), and the congestion map was not read.
+of their x from 451 to 1,692 um against 361 to 1,849 um). The global route's wire is 10.30 m against revision A's
+8.76 m, with Metal2 and Metal3 at 54% and 55% of their resources against 46% and 47%, and Metal4 and Metal5 at 18%
+and 20%. The congestion map was not read.
 
 Not run
 -------
 
-The flow beyond global routing for revision B, revision A's stages after detailed routing (repair, ECO, final),
+The flow beyond global routing for revision B, revision A's ECO and final stages,
 and every layout, timing, DRC, LVS, RTL match, gate simulation and power check of sign-off on the new RTL. The flow changes of commit c8b3fc5 (routed sessions
 read the SDC again after the parasitics, the ECO's nets named apart) have not run on a routed database yet.

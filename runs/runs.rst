@@ -1027,3 +1027,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 
      - Demodulation and estimation mends
+   * - revision A route and routed repair
+     - 674e91a
+     - route 2,557 s, 0 antenna violations; repair stage 2,399 s (-0.247 ns before it)
+     - -0.707
+     - -4.719
+     - -0.205
+     - none
+     - not run
+     - 
+     - Demodulation and estimation mends
