@@ -231,13 +231,23 @@ began at -0.247 ns (TNS -1.462) and hold -0.398 ns. Its setup repair ended at +0
 after the rerouting of the repaired nets and a new extraction the stage reads -0.707 ns (TNS -4.719) and hold
 -0.205 ns (TNS -1.513), 2,399 s in all. The worst paths are now the power unit's, from ``u_power.pipe_bin`` to
 ``u_power.lower1_5``, through two ``sg13g2_buf_1`` fanout buffers of the placement stage that take 1.29 and 0.60 ns
-on their extracted wires. The ECO stage, which judges drive strength on the extracted nets, was started on that
-database and had not ended when this record was written.
+on their extracted wires. The ECO stage, which judges drive strength on the extracted nets, then resized 931
+drivers, buffered 485 at the driver and split 4 nets by fanout, moved eight SRAM clock taps and upsized 11 clock
+drivers (``build/tpscan_a/eco_edits.txt``), and its sessions printed no ``STA-1652`` warning, since the ECO's nets
+are named apart now. The final stage wrote the database and GDS (``runs/final_a_mends.png``); the flow took 10,563 s
+from the tree stage on.
 
 .. code-block:: text
 
    route func: setup slow WNS -0.247 TNS -1.462 ns, hold fast WNS -0.398 TNS -65.504 ns   (repair_before)
    repair func: setup slow WNS -0.707 TNS -4.719 ns, hold fast WNS -0.205 TNS -1.513 ns
+   eco_edit func: setup slow WNS 0.156 TNS 0.000 ns, hold fast WNS -0.247 TNS -22.367 ns
+   eco func: setup slow WNS 0.167 TNS 0.000 ns, hold fast WNS -0.030 TNS -0.030 ns
+
+The one hold miss left is at band memory 0's data input ``A_DIN[55]`` at the fast corner (-0.030 ns, from
+``u_band_ram0.data_pin[55]`` through one ``sg13g2_buf_4``), the kind of miss that the earlier layouts' sign-off ECO
+stages mended with a delay cell. The clock report, the sign-off ECO stage and sign-off were not run on this
+database.
 
 Revision B's global route needed 45 extra iterations to remove overflow, against 14 on revision A and 15 to 39 on
 the earlier layouts of revision B, and read -11.702 ns before its repair, on the power unit's squares
@@ -252,6 +262,6 @@ and 20%. The congestion map was not read.
 Not run
 -------
 
-The flow beyond global routing for revision B, revision A's ECO and final stages,
+The flow beyond global routing for revision B, revision A's clock report, sign-off ECO stage and views,
 and every layout, timing, DRC, LVS, RTL match, gate simulation and power check of sign-off on the new RTL. The flow changes of commit c8b3fc5 (routed sessions
 read the SDC again after the parasitics, the ECO's nets named apart) have not run on a routed database yet.

@@ -140,9 +140,11 @@ Open (each is listed in `signoff/pending` or below):
 
 - Neither revision is laid out on the present RTL, so neither is signed off. On the new outlines revision A was
   placed (+0.005 ns), taken through the tree (-0.126 ns) and global route (-0.460 ns, the demodulator's 34-bit
-  restart-position subtraction) and detailed routing, and its routed repair stage ended at -0.707 ns (the power
-  unit's paths through weak fanout buffers on their extracted wires) and hold -0.205 ns; its ECO stage was started
-  on that database and had not ended at this commit. Revision B was
+  restart-position subtraction), detailed routing and the routed repair (-0.707 ns, the power unit's paths through
+  weak fanout buffers on their extracted wires), and its ECO stage ended at +0.167 ns setup and -0.030 ns hold (one
+  endpoint, band memory 0's A_DIN[55] at the fast corner); the final stage wrote its database and GDS
+  (`runs/final_a_mends.png`). Its clock report, a sign-off ECO stage for that hold miss and the whole `signoff` run
+  were not run. Revision B was
   placed (+0.002 ns) and taken through the tree (-0.024 ns), but its global route needed 45 overflow iterations and
   ended at -2.540 ns and hold -1.412 ns on the power unit's squares, so its flow was stopped before detailed routing;
   the cause was not found and its congestion map was not read (record "Demodulation and estimation mends"). Each
