@@ -232,7 +232,7 @@ after the rerouting of the repaired nets and a new extraction the stage reads -0
 -0.205 ns (TNS -1.513), 2,399 s in all. The worst paths are now the power unit's, from ``u_power.pipe_bin`` to
 ``u_power.lower1_5``, through two ``sg13g2_buf_1`` fanout buffers of the placement stage that take 1.29 and 0.60 ns
 on their extracted wires. The ECO stage, which judges drive strength on the extracted nets, then resized 931
-drivers, buffered 485 at the driver and split 4 nets by fanout, moved eight SRAM clock taps and upsized 11 clock
+drivers, buffered 485 at the driver and split 4 nets by fanout, moved nine SRAM clock taps and upsized 11 clock
 drivers (``build/tpscan_a/eco_edits.txt``), and its sessions printed no ``STA-1652`` warning, since the ECO's nets
 are named apart now. The final stage wrote the database and GDS (``runs/final_a_mends.png``); the flow took 10,563 s
 from the tree stage on.

@@ -1039,7 +1039,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - Demodulation and estimation mends
    * - revision A ECO and final stage
      - 674e91a
-     - ECO stage 3,881 s (931 drivers resized, 485 buffered, 8 SRAM taps moved), final 223 s; flow 10,563 s from the tree
+     - ECO stage 3,881 s (931 drivers resized, 485 buffered, 9 SRAM taps moved), final 223 s; flow 10,563 s from the tree
      - +0.167
      - 0.000
      - -0.030 (band memory 0 A_DIN[55], fast)
