@@ -246,8 +246,20 @@ from the tree stage on.
 
 The one hold miss left is at band memory 0's data input ``A_DIN[55]`` at the fast corner (-0.030 ns, from
 ``u_band_ram0.data_pin[55]`` through one ``sg13g2_buf_4``), the kind of miss that the earlier layouts' sign-off ECO
-stages mended with a delay cell. The clock report, the sign-off ECO stage and sign-off were not run on this
-database.
+stages mended with a delay cell. ``make clock-report`` on the final database ends CLOCK REPORT FAIL at the slow
+corner in the functional mode on five SRAM clock leads outside 0.5 to 0.9 ns, the kind that the earlier layouts'
+sign-off ECO stages mended by name:
+
+.. code-block:: text
+
+   FAIL u_capture_ram0.u_macro/A_CLK: lead 0.965 ns outside 0.50 to 0.90
+   FAIL u_capture_ram2.u_macro/A_CLK: lead 0.353 ns outside 0.50 to 0.90
+   FAIL u_capture_ram3.u_macro/A_CLK: lead 0.365 ns outside 0.50 to 0.90
+   FAIL u_table_ram0.u_macro/A_CLK: lead 1.069 ns outside 0.50 to 0.90
+   FAIL u_table_ram1.u_macro/A_CLK: lead 0.919 ns outside 0.50 to 0.90
+   slow func clk_core: 12,649 sinks, insertion 3.063 to 4.180 ns, skew 1.117 ns
+
+The sign-off ECO stage and sign-off were not run on this database.
 
 Revision B's global route needed 45 extra iterations to remove overflow, against 14 on revision A and 15 to 39 on
 the earlier layouts of revision B, and read -11.702 ns before its repair, on the power unit's squares
@@ -262,6 +274,6 @@ and 20%. The congestion map was not read.
 Not run
 -------
 
-The flow beyond global routing for revision B, revision A's clock report, sign-off ECO stage and views,
+The flow beyond global routing for revision B, revision A's sign-off ECO stage and views,
 and every layout, timing, DRC, LVS, RTL match, gate simulation and power check of sign-off on the new RTL. The flow changes of commit c8b3fc5 (routed sessions
 read the SDC again after the parasitics, the ECO's nets named apart) have not run on a routed database yet.

@@ -143,8 +143,9 @@ Open (each is listed in `signoff/pending` or below):
   restart-position subtraction), detailed routing and the routed repair (-0.707 ns, the power unit's paths through
   weak fanout buffers on their extracted wires), and its ECO stage ended at +0.167 ns setup and -0.030 ns hold (one
   endpoint, band memory 0's A_DIN[55] at the fast corner); the final stage wrote its database and GDS
-  (`runs/final_a_mends.png`). Its clock report, a sign-off ECO stage for that hold miss and the whole `signoff` run
-  were not run. Revision B was
+  (`runs/final_a_mends.png`). Its clock report fails on five SRAM clock leads (0.353 to 1.069 ns against 0.5 to
+  0.9 ns), so a sign-off ECO stage for them and the hold miss comes next; the whole `signoff` run was not run.
+  Revision B was
   placed (+0.002 ns) and taken through the tree (-0.024 ns), but its global route needed 45 overflow iterations and
   ended at -2.540 ns and hold -1.412 ns on the power unit's squares, so its flow was stopped before detailed routing;
   the cause was not found and its congestion map was not read (record "Demodulation and estimation mends"). Each
