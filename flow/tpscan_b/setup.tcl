@@ -32,10 +32,14 @@ proc stitch_scan_chains {chain_file} {
 # PLACEMENT
 # The core loses a tenth of its width while the macros, channels and corridors stay, so that revision A's padding of
 # one site a side filled 66.9% of the free area, above the density target. The placer then spread the cells evenly
-# over the whole core and the tree stage's global route did not converge. Without padding the cells fill 53.3%, close
-# to revision A's 55.3%; the routability mode then widens cells where the estimate crowds. On probes from this
-# floorplan, this setting gave the shortest wire of the three tried (record "Closure rebuild of both revisions",
-# section "Revision B placement").
+# over the whole core and the tree stage's global route did not converge. Without padding the cells fill 54%, close
+# to revision A's 56%.
+# The routability mode is off, as in revision A. On the present netlist it inflated cells through 706 of the global
+# placer's 1,107 iterations, ended at a weighted congestion of 1.18, and spread the cells over the whole core: 5.89 m
+# of legalised HPWL against revision A's 5.41 m, and a global route of 10.30 m that needed 44 extra iterations and
+# detoured tree and reset nets by over 1 ns. With the mode off the same floorplan placed in 476 iterations at 5.08 m
+# and +0.110 ns, and its first global-route pass (no extra iterations) gave 7.53 m of wire against 8.48 m (run record
+# "Revision A's sign-off ECO and revision B's placement").
 set place_padding 0
 set place_density 0.62
-set place_routability_driven 1
+set place_routability_driven 0
