@@ -131,3 +131,30 @@ foreach pin {
   lappend moving $diode
   lappend touched_nets $net
 }
+
+# SLEW AT AN SRAM INPUT
+# Band memory 0's A_DIN[53] is driven by place36711 (sg13g2_buf_4), which stands 376 um south of the pin, below band
+# memory 1, so that its route runs round that macro. Sign-off's electrical check on the final database of this
+# stage's second run read 0.772 ns of slew there at the slow corner against the SRAM pin's 0.595 (0.529 against 0.476
+# typical, 0.391 against 0.380 fast), the only pin over its limit. The next SRAM input read 0.488 ns. A cell next to
+# the pin takes it over, so that the long route ends at a standard-cell input, whose limit is 2.5 ns. A sg13g2_buf_4
+# there (third run of this stage) sharpened the pin's edge and left hold at -0.017 ns at the fast corner, so the
+# cell is a delay cell, as at the pins below.
+unload net36710 sg13g2_dlygate4sd3_1 [list u_band_ram0.u_macro/A_DIN[53]]
+
+# HOLD AFTER THE THIRD RUN
+# The third run's fast corner read capture memory 0's A_DIN[4] at +0.011 ns and table memory 1's A_DIN[36] and A_REN
+# at +0.019 and +0.026 ns, nearer than before the delay cells beside them. Each gets a delay cell too (setup slack
+# 7.25 to 7.83 ns on that run).
+foreach pin {
+  u_capture_ram0.u_macro/A_DIN[4]
+  u_table_ram1.u_macro/A_DIN[36]
+  u_table_ram1.u_macro/A_REN
+} {
+  set slash [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco_fix: no pin $pin"
+  }
+  unload [[$iterm getNet] getName] sg13g2_dlygate4sd3_1 [list $pin]
+}
