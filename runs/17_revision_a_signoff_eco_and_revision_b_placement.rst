@@ -90,12 +90,20 @@ runs round that macro. The ECO stage had left it so. A probe of every SRAM input
 Revision A: the sign-off ECO stage
 ----------------------------------
 
+The third run (with a ``sg13g2_buf_4`` at A_DIN[53]) read hold -0.017 ns at that pin at the fast corner, since the
+buffer sharpened its edge, and +0.011, +0.019 and +0.026 ns at capture memory 0's A_DIN[4] and table memory 1's
+A_DIN[36] and A_REN. The fourth run puts a ``sg13g2_dlygate4sd3_1`` at each of the four pins instead. Its stage
+lines (``make BLOCK=tpscan_a final clock-report``, commit 84495aa):
+
 .. code-block:: text
 
    eco func: setup slow WNS 0.167 TNS 0.000 ns, hold fast WNS -0.030 TNS -0.030 ns
-   eco_fix func: setup slow WNS 0.162 TNS 0.000 ns, hold fast WNS 0.011 TNS 0.000 ns
-   eco_fix: done in 1557 s
-   final: done in 216 s
+   eco_fix func: setup slow WNS 0.162 TNS 0.000 ns, hold fast WNS 0.033 TNS 0.000 ns
+   eco_fix: done in 1623 s
+   final: done in 265 s
+   CLOCK REPORT PASS (slow, typical and fast corner, functional and shift mode)
+
+The leads are those of the table above. The picture ``runs/final_a_signoff_eco.png`` shows this final database.
 
 Revision B: placement
 ---------------------

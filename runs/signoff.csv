@@ -1,19 +1,19 @@
 name,figure,value
 tpscan_a,bench_demod_cycles,4136
 tpscan_a,bench_frame_cycles,5632
-tpscan_a,cell_area_um2,1.94092e+06
-tpscan_a,core_area_um2,6.91375e+06
-tpscan_a,die_area_um2,7.1281e+06
+tpscan_a,cell_area_um2,2.01283e+06
+tpscan_a,core_area_um2,7.06453e+06
+tpscan_a,die_area_um2,7.28242e+06
 tpscan_a,excepted_endpoints,1012
 tpscan_a,exceptions,11
-tpscan_a,hold_slack_ns,0.022322
+tpscan_a,hold_slack_ns,0.032777
 tpscan_a,max_delays_ns,8.695
 tpscan_a,period_ns,8.695
-tpscan_a,power_mw,72.2361
-tpscan_a,setup_slack_ns,0.26886
-tpscan_a,synth_cells,102450
-tpscan_a,timed_endpoints,54189
-tpscan_a,wire_length_um,6.55141e+06
+tpscan_a,power_mw,70.7869
+tpscan_a,setup_slack_ns,0.161636
+tpscan_a,synth_cells,106411
+tpscan_a,timed_endpoints,56436
+tpscan_a,wire_length_um,6.70706e+06
 tpscan_b,bench_demod_cycles,4136
 tpscan_b,bench_frame_cycles,5632
 tpscan_b,cell_area_um2,1.94027e+06

@@ -99,8 +99,11 @@ foreach pin {
 # check_antennas and the kit's antenna deck count a driver that only a higher metal joins. The stricter form of the
 # deck that sign-off guidance gives ('signoff help closing'), run by hand on the GDS of the final database built
 # from the ECO stage alone, read eleven gates over the ratio of 200. Nine lie between 200.2 and 210.3, which that
-# guidance lets stand (up to 220). Two lie inside FFT memory 0 at its south pin edge: 275.6 under A_ADDR[2] and
-# 226.0 near A_ADDR[4] and A_ADDR[5]. Each of those three nets gets a diode next to its pin and is routed again.
+# guidance lets stand (up to 220). Two lie inside FFT memory 0 at its south pin edge, at x = 1,439 and 1,463 um:
+# 226.0 and 275.6. The deck names no net. Diodes at A_ADDR[4] and A_ADDR[5] (pins at 1,442.7 and 1,441.7 um, 1.29
+# and 1.31 mm of route) took the first away on the fourth run's GDS. A diode at A_ADDR[2] (1,463.1 um, a short
+# route) left the second at 275.6, so that diode now goes to A_ADDR[7] (1,464.6 um), whose route of 1.27 mm runs
+# on Metal4 and Metal5, the longest of the pins within 4 um of that gate.
 set new_diodes 0
 foreach inst [$block getInsts] {
   if {[regexp {^eco_diode_([0-9]+)$} [$inst getName] -> number] && $number >= $new_diodes} {
@@ -108,7 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin {
-  u_fft.u_fft_ram0.u_macro/A_ADDR[2]
+  u_fft.u_fft_ram0.u_macro/A_ADDR[7]
   u_fft.u_fft_ram0.u_macro/A_ADDR[4]
   u_fft.u_fft_ram0.u_macro/A_ADDR[5]
 } {
@@ -158,3 +161,43 @@ foreach pin {
   }
   unload [[$iterm getNet] getName] sg13g2_dlygate4sd3_1 [list $pin]
 }
+
+# CLOCK SLEW AT THE TYPICAL CORNER
+# Sign-off holds register clock pins to 150 ps at the typical corner. Its clocks check on the final database of this
+# stage's fourth run read five pins over, each a far load of a tree net whose driver, already sg13g2_buf_16, stands
+# across or beside a macro from it:
+#   pin                                   slew     net (driver position)            load position
+#   u_sequencer.cap_step[2] CLK           200.6 ps clknet_7_113_0 (2,427, 769 um)  2,169, 315 um, below capture memory 3
+#   u_capture_ram2.read_pin CLK           182.4    same net                         2,418, 554
+#   u_capture_ram2.write_pin CLK          181.9    same net                         2,389, 554
+#   u_power.u_avg_ram1.rd_data[7] CLK     174.2    clknet_7_32_0 (865, 1,030)       324, 784
+#   u_capture_ram0.data_pin[3] CLK        151.4    clknet_7_102_0 (1,723, 792)      1,704, 1,351, in column M's channel
+# The far loads of clknet_7_32_0 and clknet_7_102_0 get a sg13g2_buf_8 of their own at their centre, so that the
+# long route ends at one buffer input and the near loads keep the driver with less wire. On clknet_7_113_0 every
+# load lies below capture memory 3 and the driver above it, so such a buffer (fifth run of this stage) left the
+# capture pin registers at 229.9 ps. That driver moves to the centre of its loads instead, and the long route then
+# ends at its input.
+set driver [$block findInst clkbuf_7_113_0_clk_core_regs]
+set output_net [[$driver findITerm X] getNet]
+if {[$output_net getName] ne "clknet_7_113_0_clk_core_regs"} {
+  error "eco_fix: clkbuf_7_113_0_clk_core_regs drives [$output_net getName]"
+}
+set sum_x 0
+set sum_y 0
+set loads 0
+foreach iterm [$output_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+}
+$driver setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+$driver setPlacementStatus PLACED
+lappend moving $driver
+lappend touched_nets [[$driver findITerm A] getNet] $output_net
+
+unload clknet_7_32_0_clk_fft sg13g2_buf_8 \
+  [list {u_power.u_avg_ram1.rd_data\[7\]$_DFF_P_/CLK} clkbuf_leaf_68_clk_fft/A clkbuf_leaf_18_clk_fft/A]
+unload clknet_7_102_0_clk_core_regs sg13g2_buf_8 [list {u_capture_ram0.data_pin\[3\]$_DFF_P_/CLK}]

@@ -21,7 +21,9 @@ Commit 42661b4 changes the RTL: the NCO step of a refined entry no longer wraps 
 rate detector and the measure pass's restart are new, the refinement searches use the log of the power for the
 rate line and score the carrier line against its side lines, the finder reads a plateau and edge areas, and the
 equalizer's initial tap takes the clamped CMA_RADIUS (record "Demodulation and estimation mends" in `runs/`).
-**Neither revision is laid out or signed off on this RTL.** Its figures:
+**Neither revision is signed off on this RTL.** Revision A is laid out through its sign-off ECO stage and judged by
+a whole `signoff` run, which failed on clock slew at five register clock pins; revision B is routed but not yet
+repaired (record "Revision A's sign-off ECO and revision B's placement"). Its figures:
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,6 +39,9 @@ equalizer's initial tap takes the clamped CMA_RADIUS (record "Demodulation and e
 | finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 518 of 549 in the model (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` |
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 dB; 8PSK centre: 6 of 300 miss at 30 dB, most at 15 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 23 and 22 of 24 halves within 1.5 dB at +4% and -4%, roll-off 0.2 (3 taps); 19 of 96 halves off at 12 dB (pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
+| revision A layout | setup and hold met at every corner, clock leads 0.5 to 0.9 ns | flow after the sign-off ECO stage: setup +0.162 ns, hold +0.033 ns; clock report PASS at every corner and mode (leads 0.533 to 0.864 ns); views written, VIEW CORNERS PASS; SCAN FLUSH PASS | `make BLOCK=tpscan_a final clock-report views scan-flush` at commit 84495aa |
+| revision A sign-off | SIGNOFF PASS | whole run `tpscan_a_r14` on that database: SIGNOFF FAIL, 27 checks passed (DRC, LVS, slack at every corner, setup +0.162 ns, hold +0.033 ns, gatesim, mutants, power 70.8 mW, IR drop), clocks failed (register clock slew 200.6 ps at the typical corner against 150), RTL match open under the tool row | `signoff run signoff/tpscan_a.toml --record` (excerpt `runs/excerpts/signoff_a_r14.txt`) |
+| revision B layout | routed and closed | placed +0.110 ns, tree -0.043 ns, global route -0.484 ns with no overflow, routed (3,409 s); the routed repair was stopped by this machine's memory limit at its timing report | `make BLOCK=tpscan_b final` at commit 675b0be |
 
 ### Layouts of the earlier RTL
 
@@ -122,7 +127,7 @@ Closed:
   antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
   nets), fill, the final database and GDS, for both revisions, with revision B's own setup ECO stage
   (`flow/tpscan_b/eco_setup.tcl`). The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block that has
-  `flow/$BLOCK/eco_fix_edits.tcl`; neither has one for the present RTL.
+  `flow/$BLOCK/eco_fix_edits.tcl`; revision A has one for the present RTL.
 - On the earlier RTL, revision B was signed off: `SIGNOFF PASS` on its final database of the flow of commit 6e1b7a8
   with the kit's Liberty (run `tpscan_b_r6`, excerpt `runs/excerpts/signoff_b_r6.txt`), with its clock report, scan
   flush, pin comparison and views. Revision A's final database of the flow of commit c3ce36e passed every check but
@@ -138,27 +143,27 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is laid out on the present RTL, so neither is signed off. On the new outlines revision A was
-  placed (+0.005 ns), taken through the tree (-0.126 ns) and global route (-0.460 ns, the demodulator's 34-bit
-  restart-position subtraction), detailed routing and the routed repair (-0.707 ns, the power unit's paths through
-  weak fanout buffers on their extracted wires), and its ECO stage ended at +0.167 ns setup and -0.030 ns hold (one
-  endpoint, band memory 0's A_DIN[55] at the fast corner); the final stage wrote its database and GDS
-  (`runs/final_a_mends.png`). Its clock report fails on five SRAM clock leads (0.353 to 1.069 ns against 0.5 to
-  0.9 ns), so a sign-off ECO stage for them and the hold miss comes next; the whole `signoff` run was not run.
-  Revision B was
-  placed (+0.002 ns) and taken through the tree (-0.024 ns), but its global route needed 45 overflow iterations and
-  ended at -2.540 ns and hold -1.412 ns on the power unit's squares, so its flow was stopped before detailed routing;
-  the cause was not found and its congestion map was not read (record "Demodulation and estimation mends"). Each
-  revision still needs its flow to the final stage (about seven hours a revision on this machine), a sign-off ECO
-  stage if its clock report or sign-off asks for one, and a whole `signoff` run (about four hours; two side by side
-  do not fit in this machine's 47 GB).
+- Neither revision is signed off on the present RTL. Revision A's sign-off ECO stage
+  (`flow/tpscan_a/eco_fix_edits.tcl`, four runs) mends the SRAM clock leads, the hold at the SRAM inputs that the
+  later clocks tightened, one SRAM input's slew and two strict-deck antenna ratios. The whole run `tpscan_a_r14` on
+  its final database (commit 84495aa) failed `clocks`: 200.6 ps of clock slew at the typical corner against 150 on
+  `u_sequencer.cap_step[2]`, and four more register clock pins over, each a far load of a tree net whose
+  `sg13g2_buf_16` driver stands across or beside a macro (pending `tpscan_a:clocks`). The other 27 checks passed, DRC and LVS among them; the RTL match read 852 registers as different and stands under the `tpscan_a:rtl` tool row, as on the earlier layout. The edits that
+  follow in `flow/tpscan_a/eco_fix_edits.tcl` give those loads a buffer of their own and move one antenna diode;
+  a scratch build with a buffer at the far loads of all three nets (signoff --only timing,antenna) still read 229.9 ps on the capture pin registers, so the present file moves that net driver to its loads instead, and this edit was not built or run. Revision A needs that database rebuilt (`make BLOCK=tpscan_a final`, about 35 minutes from the ECO
+  stage) and a whole `signoff` run (about four hours).
+- Revision B now places without the routability mode (+0.110 ns, 5.08 m of HPWL against 5.89 m) and its global
+  route has no overflow after 16 extra iterations at 8.48 m of wire (-0.484 ns); it is routed. Its routed repair
+  saved its database but was killed at its closing timing report by the 16 GB memory limit that it ran under beside
+  revision A's whole run, so the stage has no key and runs again from the routed database. The ECO stages, the
+  final stage, its clock report and a whole `signoff` run remain.
 - The sign-off ECO edits of the earlier layouts name their cells and nets, so they are kept outside the flow in
   `eco/tpscan_a_eco_fix_edits.tcl` and `eco/tpscan_b_eco_fix_edits.tcl`; they run at commits c3ce36e (revision A)
   and 6e1b7a8 (revision B) as `flow/$BLOCK/eco_fix_edits.tcl`.
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
-  SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Neither change has run on a routed database
-  yet.
+  SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
+  commit 674e91a (0 STA-1652 warnings in its ECO sessions).
 - `signoff/pending` keeps `tpscan_a:rtl` from the earlier layout: in both whole runs on revision A's final database
   of commit c3ce36e the RTL match read 1,364 registers' next states as different, while the same check alone on the
   same database passed 7 of 7 items twice. The cause inside the command was not found. The row stays until a whole
@@ -192,8 +197,11 @@ Open (each is listed in `signoff/pending` or below):
   tests (72 s) now run beside the placement.
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB (each sign-off process holds 8
   to 11 GB, each DRC deck 2 to 6 GB).
-- The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and can put several hangs on
-  one net; on the earlier layouts the sign-off ECO stages mended the leads left outside the window by name.
+- The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and on the repaired database,
+  before its own repair and drive edits move the arrivals; on the earlier layouts and on revision A of the present
+  RTL (five leads, 0.353 to 1.069 ns) the sign-off ECO stages mended the leads left outside the window by name. Its
+  clock slew pass only upsizes a tree net's driver, so a far load behind a `sg13g2_buf_16` keeps its slew; revision
+  A's five clock pins over 150 ps were mended by name in the same way.
 - The RTL match passed on the earlier layouts with the 37 registers that synthesis removes listed under
   `[[retimed]]`; the carrier-loop and CORDIC registers behind them never changed in the check's random cycles, so
   that check did not compare them in operation (record "Sign-off rebuild of both revisions").
