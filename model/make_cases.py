@@ -208,6 +208,26 @@ def case_refine8(seed=72):
     return band, settings, result, writes
 
 
+def case_fade():
+    """Refined 1 MBd QPSK that is 36 dB louder in the first 7,000 samples of every period. Both refinement blocks take
+    their gain from that burst and then square samples 36 dB below it, a few bits wide, where the squarer's
+    normalization does not shift."""
+    period = 32768
+    settings = tpscan.Settings(settle=SETTLE, entry_first=4, entry_count=1, measure_period=period)
+    wanted = carrier(1_100e6, 1, period, modulation="qpsk", level_db=-49, mer_db=18, seed=91)
+    band = signal.Band([wanted], noise_db=-74, seed=10, lead_in=7000, lead_in_db=36.0)
+    centre_error = int(round(-146e3 / signal.TUNE_LSB_HZ / 25)) * 25
+    entry = software_entry(tune_word(wanted.centre_hz) + centre_error, 1000)
+    result = tpscan.run(band, settings, [(4, entry), "measure"])
+    # The x^4 block starts 60 samples into the second period, so its gain comes from the burst as the first block's
+    block_start = result.pauses[0][0]
+    assert 0 <= block_start - period <= 100, block_start
+    missed = result.measurements[0].word0_centre - tune_word(wanted.centre_hz)
+    assert abs(missed) <= 2, missed
+    writes = config_writes(settings) + table_writes(4, entry) + [(COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
 def case_full_scale():
     settings = tpscan.Settings(span_first=0, span_last=0, avg_log2=4, settle=SETTLE)
     band_bin = 101
@@ -231,6 +251,7 @@ CASES = {
     "burst": case_burst,
     "bin_edge": case_bin_edge,
     "refine8": case_refine8,
+    "fade": case_fade,
     "full_scale": case_full_scale,
 }
 

@@ -27,7 +27,7 @@ class Band:
     carriers: list
     noise_db: float = -45.0     # white noise power over the sub-band
     seed: int = 7
-    lead_in: int = 0            # samples at the start of every period played lead_in_db lower
+    lead_in: int = 0            # samples at the start of every period, scaled by lead_in_db
     lead_in_db: float = 0.0
 
 
