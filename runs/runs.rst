@@ -1047,3 +1047,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 
      - Demodulation and estimation mends
+   * - function checks, surviving mutants
+     - a3a967b
+     - signoff run --only lock,design,bench,mutants: bench 16 of 16, mutants 27 of 30 and 18 of 20, 869 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Surviving mutants of the function checks
