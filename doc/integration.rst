@@ -150,7 +150,7 @@ Caveats
   of an 8PSK entry is often wrong below about 20 dB Es/N0 (specification, section "Estimate accuracy and
   pull-in").
 * Refinement works only below 9,000 kBd, whatever REFINE_CFG says.
-* The MER reading saturates at about 20.1 dB at a roll-off of 0.2 and about 20.8 dB at 0.35 (demodulator model).
+* The MER reading of a clean carrier saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35.
 * After a fabric reset the block takes a new command only when its running spectrum, capture or demodulator job has
   ended, which can take up to about 149,000 ``clk_core`` cycles. The 64-cycle table clear is only the first part of
   that wait.

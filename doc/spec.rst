@@ -337,11 +337,12 @@ CMA_RADIUS and then by decision-directed LMS. A pipelined CORDIC outside the car
 into magnitude and a 16-bit angle. The error energy and signal energy are summed with the same scaling for MER.
 The demodulator works on the top 12 bits of each stored 16-bit sample.
 
-With three taps the model's MER reading saturates at about 20.1 dB for a roll-off of 0.2 and about 20.8 dB for
-0.35 on a clean input, QPSK and 8PSK alike (medians of 8 halves at 45 dB input SNR, ``tests/model/mer_ceiling.py``).
-The cubic interpolation at 1.8 samples per symbol and the Gardner detector's self-noise set this ceiling, so
-readings fall below the input's MER as it nears the ceiling: the 20 MBd QPSK carrier of bench case workload, 17.83
-dB in theory, reads 16.07 dB.
+The MER reading of a clean carrier saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35. The
+model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.1 and 20.8 dB for halves that it writes
+straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
+demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
+Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.07 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
