@@ -129,3 +129,51 @@ pass's overflow, which on both revisions sits mostly in Metal4 at the SRAM pin e
 The first-pass overflow is of the same size on every placement and on revision A, whose global route removes it in
 a few iterations, so the wire decides. Revision B now places with the mode off and density 0.62
 (``flow/tpscan_b/setup.tcl``); the flow's placement reproduced the scratch run's figures exactly.
+
+Revision A: whole run on the sign-off ECO database
+--------------------------------------------------
+
+The whole run ``build/signoff/tpscan_a_r14`` (``signoff run signoff/tpscan_a.toml -j 4 --record``, 7,937 s to the
+end of DRC, excerpt ``runs/excerpts/signoff_a_r14.txt``) on the final database of the fourth run ended SIGNOFF
+FAIL. 27 checks passed, DRC, LVS, slack, electrical, gate simulation, mutants, power (70.8 mW) and IR drop among
+them. The RTL match read 852 registers as different and stands open under the tool row ``tpscan_a:rtl``. The
+clock check failed:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 200.57 ps (at most 150), u_sequencer.cap_step[2]$_DFFE_PN0P_/CLK; 5 of 12951 pins over
+
+A probe read every register clock pin over 150 ps at the typical corner. Three of the five
+(``u_sequencer.cap_step[2]`` and capture memory 2's read and write pin registers) hang on
+``clknet_7_113_0_clk_core_regs``, whose ``sg13g2_buf_16`` stands above capture memory 3 while its loads lie below
+it, so the net runs round the macro. The other two are far loads of ``clknet_7_32_0_clk_fft`` (a power unit
+register) and ``clknet_7_102_0_clk_core_regs`` (a capture memory 0 pin register). The ECO stage's clock-slew pass
+only upsizes a tree net's driver, and these drivers are already the largest.
+
+A scratch build of the sign-off ECO stage with an ``sg13g2_buf_8`` ahead of the far loads of all three nets
+(``signoff run --only timing,antenna`` on its final database) passed everything it ran but clocks, at 229.9 ps on
+capture memory 2's write pin register: on ``clknet_7_113_0`` the new buffer only moved the detour behind it. The
+edits file now moves that net's driver to the centroid of its loads (``setLocation`` and a legalisation of the
+moved cell) and keeps the buffers on the two other nets.
+
+The strict antenna deck still read 275.6 at (1463, 1450) in FFT memory 0 on the GDS with the diode at A_ADDR[2].
+That pin lies at 1,448.7 um, and A_ADDR[7], at 1,464.6 um with a 1.27 mm route on Metal4 and Metal5, is the gate
+under that point, so the diode moved to A_ADDR[7].
+
+Revision B: global route and routing
+------------------------------------
+
+With the placement above, the tree stage read -0.043 ns (860 s). Global routing had no overflow after 16 extra
+iterations, at 8.48 m of wire and -0.484 ns (1,514 s), against 44 iterations, 10.30 m and -2.540 ns before. The
+detailed route took 3,409 s. The routed repair stage saved its database and was then killed by the 16 GB memory
+limit that it ran under beside revision A's whole run, at its closing timing report, so the stage has no key and
+runs again from the routed database. It needs more than 16 GB.
+
+.. code-block:: text
+
+   stage            before (routability on)     now (routability off)
+   placement        +0.002 ns, 5.89 m HPWL      +0.110 ns, 5.08 m HPWL
+   tree             -0.024 ns                   -0.043 ns
+   global route     -2.540 ns, 44 iterations    -0.484 ns, 16 iterations, 8.48 m
+   detailed route   not run                     3,409 s
+   routed repair    not run                     killed at its closing report (16 GB)

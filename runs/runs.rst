@@ -1047,6 +1047,36 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 
      - Demodulation and estimation mends
+   * - revision A sign-off ECO stage, fourth run
+     - 84495aa
+     - eco_fix 1,623 s, final 265 s, clock report pass, views and scan flush pass
+     - +0.162
+     - 0.000
+     - +0.033
+     - none
+     - 
+     - 
+     - Revision A's sign-off ECO and revision B's placement
+   * - revision A whole sign-off run tpscan_a_r14
+     - 84495aa
+     - SIGNOFF FAIL: 27 checks pass, clocks fail (200.57 ps typical clock slew against 150), RTL match open
+     - +0.162
+     - 0.000
+     - +0.033
+     - none
+     - 0
+     - 
+     - Revision A's sign-off ECO and revision B's placement
+   * - revision B placement, routability mode off
+     - 675b0be
+     - placement 1,652 s, tree 860 s, global route 1,514 s, route 3,409 s; routed repair killed at 16 GB
+     - -0.484 (global route)
+     - -6.209
+     - -0.777
+     - none after 16 extra iterations
+     - not run
+     - 
+     - Revision A's sign-off ECO and revision B's placement
    * - function checks, surviving mutants
      - a3a967b
      - signoff run --only lock,design,bench,mutants: bench 16 of 16, mutants 27 of 30 and 18 of 20, 869 s
