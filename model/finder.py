@@ -6,9 +6,13 @@ TUNE_PER_BIN16 = 75
 RATE_MIN_KBD = 1000
 RATE_MAX_KBD = 45000
 RATE_ENTRY_KBD = 46800     # 45 MBd read 4% high still gives an entry, at 45,000 kBd
-RATE_WINDOW_DROP = 384     # 4.5 dB below the plateau level
+RATE_WINDOW_DROP = 376     # 4.4 dB below the plateau level
 WINDOW = 256               # 3 dB
 BANDWIDTH_OFFSET = 136     # rounding plus half a bin, in 1/256 bin
+SMOOTHED_WIDTH = 16        # runs of at least this many bins take their width from the smoothed bins
+CENTRE_FLOOR = 256         # the centre window starts 3 dB above the floor
+CENTRE_WINDOW = 512        # and is 6 dB wide
+EDGE_BINS = 2              # bins read beyond each end of a run
 
 
 def smooth(band):
@@ -36,31 +40,33 @@ def runs_above(smoothed, level, min_width):
 
 
 def plateau_bins(first, last):
-    """The 2^k bins in the middle of the run, 2^k the largest power of two not above half its width."""
-    half_width = max((last - first + 1) >> 1, 1)
-    count = 1 << (half_width.bit_length() - 1)
+    """The 2^k bins in the middle of the run, 2^k the largest power of two not above three quarters of its width."""
+    width = last - first + 1
+    part = max((width >> 1) + (width >> 2), 1)
+    count = 1 << (part.bit_length() - 1)
     start = ((first + last + 1) >> 1) - (count >> 1)
     return start, start + count - 1, count.bit_length() - 1
 
 
-def clipped(values, low):
-    return np.clip(values.astype(np.int64) - low, 0, WINDOW)
+def clipped(values, low, window=WINDOW):
+    return np.clip(values.astype(np.int64) - low, 0, window)
 
 
-def carrier_edges(band, smoothed, first, last, level):
+def carrier_edges(band, smoothed, first, last, floor):
     """Centre16 and bw16 of one run, relative to the first scanned bin."""
     start, end, shift = plateau_bins(first, last)
     plateau = int(smoothed[start:end + 1].sum()) >> shift
 
-    low = max(first - 1, 0)
-    high = min(last + 1, len(smoothed) - 1)
+    low = max(first - EDGE_BINS, 0)
+    high = min(last + EDGE_BINS, len(smoothed) - 1)
     split = (first + last) >> 1
     bins = np.arange(low, high + 1)
 
-    rate_area = BANDWIDTH_OFFSET + int(clipped(band[low:high + 1], plateau - RATE_WINDOW_DROP).sum())
-    centre_weight = clipped(smoothed[low:high + 1], level)
-    balance = 512 * split + 16 + int(centre_weight[bins > split].sum()) - int(centre_weight[bins < split].sum())
-    return balance >> 5, rate_area >> 4
+    width_bins = smoothed if last - first + 1 >= SMOOTHED_WIDTH else band
+    rate_area = BANDWIDTH_OFFSET + int(clipped(width_bins[low:high + 1], plateau - RATE_WINDOW_DROP).sum())
+    centre_weight = clipped(smoothed[low:high + 1], floor + CENTRE_FLOOR, CENTRE_WINDOW)
+    balance = 1024 * split + 32 + int(centre_weight[bins > split].sum()) - int(centre_weight[bins < split].sum())
+    return balance >> 6, rate_area >> 4
 
 
 def entry_word0(centre16, bw16, rate_kbd):
@@ -76,11 +82,11 @@ def find_carriers(band, band_first, threshold=0x200, min_width=3):
     """Finder over the scanned band bins; returns word0 of every entry, in table order."""
     band = np.asarray(band, dtype=np.int64)
     smoothed = smooth(band)
-    level = noise_floor(smoothed) + threshold
+    floor = noise_floor(smoothed)
 
     entries = []
-    for first, last in runs_above(smoothed, level, min_width):
-        centre16, bw16 = carrier_edges(band, smoothed, first, last, level)
+    for first, last in runs_above(smoothed, floor + threshold, min_width):
+        centre16, bw16 = carrier_edges(band, smoothed, first, last, floor)
         centre16 += 16 * band_first
         rate_kbd = (bw16 * 18750) >> 10
         if RATE_MIN_KBD <= rate_kbd <= RATE_ENTRY_KBD and len(entries) < TABLE_ENTRIES:

@@ -91,13 +91,15 @@ module tps_finder (
   logic [19:0] block_total;
   logic [15:0] noise_floor;
   logic [16:0] level;
+  logic [16:0] centre_low;
 
   assign block_total = block_sum + 20'(s_value);
 
-  // The run level is registered, because the floor is steady for the whole run search
-  // and its first bin arrives several cycles after the floor pass ends
+  // The run level and the centre window are registered, because the floor is steady for the
+  // whole run search and its first bin arrives several cycles after the floor pass ends
   always_ff @(posedge clk) begin
-    level <= 17'(noise_floor) + 17'(fd_threshold);
+    level      <= 17'(noise_floor) + 17'(fd_threshold);
+    centre_low <= 17'(noise_floor) + 17'd256;
   end
 
   // RUNS
@@ -112,6 +114,7 @@ module tps_finder (
   logic        run_wide;
   logic        range_end;
   logic [11:0] resume_bin;
+  logic [11:0] run_width;
 
   assign above      = {1'b0, s_value} > level;
   assign next_first = (above && !in_run) ? s_bin : run_first;
@@ -121,14 +124,16 @@ module tps_finder (
   assign run_wide   = next_width >= 12'(fd_min_width);
 
   // PLATEAU
-  // The 2^k bins in the middle of the run, 2^k the largest power of two not above half its width
+  // The 2^k bins in the middle of the run, 2^k the largest power of two not above three quarters of its width
   logic [3:0]  plateau_shift;
   logic [11:0] plateau_centre;
   logic [11:0] plateau_below;
   logic [11:0] plateau_above;
-  logic [10:0] half_width;
+  logic [11:0] plateau_part;
   logic [26:0] plateau_sum;
   logic [15:0] plateau_level;
+
+  assign plateau_part = (run_width >> 1) + (run_width >> 2);
 
   always_comb begin
     plateau_below = 12'd0;
@@ -140,22 +145,32 @@ module tps_finder (
   end
 
   // EDGE AREAS
-  // Rate: p clipped to the 3 dB window from 4.5 dB below the plateau. Centre: s clipped to the
-  // 3 dB window above the run level, right of the split bin minus left of it.
+  // Rate: p, or s for a run of 16 bins or more, clipped to the 3 dB window from 4.4 dB below the
+  // plateau. Centre: s clipped to the 6 dB window from 3 dB above the floor, right of the split
+  // bin minus left of it.
   logic [11:0]        split_bin;
+  logic               width_smoothed;
+  logic [11:0]        edge_first;
+  logic [11:0]        edge_last;
   logic signed [17:0] rate_low;
+  logic [15:0]        width_value;
   logic signed [18:0] rate_excess;
   logic signed [18:0] centre_excess;
   logic               weight_valid;
   logic [8:0]         rate_weight;
-  logic [8:0]         centre_weight;
+  logic [9:0]         centre_weight;
   logic               weight_right;
   logic               weight_left;
   logic [20:0]        rate_area;
-  logic signed [22:0] centre_balance;
+  logic signed [23:0] centre_balance;
 
-  assign rate_excess   = $signed({3'b000, p_value}) - 19'(rate_low);
-  assign centre_excess = $signed({3'b000, s_value}) - $signed({2'b00, level});
+  assign width_value   = width_smoothed ? s_value : p_value;
+  assign rate_excess   = $signed({3'b000, width_value}) - 19'(rate_low);
+  assign centre_excess = $signed({3'b000, s_value}) - $signed({2'b00, centre_low});
+
+  // Two bins beyond each end of the run, inside the range
+  assign edge_first = (run_first <= range_first + 12'd1) ? range_first : run_first - 12'd2;
+  assign edge_last  = (run_last >= range_last - 12'd1) ? range_last : run_last + 12'd2;
 
   // ENTRY
   logic [16:0] centre16;
@@ -165,7 +180,7 @@ module tps_finder (
   logic [21:0] rate_kbd;
   logic [15:0] rate_written;
 
-  assign centre16  = centre_balance[21:5];
+  assign centre16  = centre_balance[22:6];
   assign bandwidth = rate_area[20:4];
   assign rate_kbd  = rate_product[31:10];
 
@@ -231,7 +246,7 @@ module tps_finder (
               in_run     <= above;
               run_first  <= next_first;
               run_last   <= next_last;
-              half_width <= next_width[11:1];
+              run_width  <= next_width;
               range_end  <= s_last;
               resume_bin <= s_bin + 12'd1;
               if (run_closes && run_wide) begin
@@ -247,11 +262,12 @@ module tps_finder (
           // This cycle also lets the stop clear the walk, so no bin of the old walk is taken
           PLATEAU_SETUP: begin
             plateau_shift  <= 4'd0;
-            for (int bit_index = 1; bit_index < 11; bit_index++) begin
-              if (half_width[bit_index]) begin
+            for (int bit_index = 1; bit_index < 12; bit_index++) begin
+              if (plateau_part[bit_index]) begin
                 plateau_shift <= 4'(bit_index);
               end
             end
+            width_smoothed <= run_width >= 12'd16;
             plateau_centre <= 12'((13'(run_first) + 13'(run_last) + 13'd1) >> 1);
             split_bin      <= 12'((13'(run_first) + 13'(run_last)) >> 1);
             state          <= PLATEAU_LAUNCH;
@@ -276,16 +292,16 @@ module tps_finder (
 
           REFERENCE: begin
             plateau_level <= 16'(plateau_sum >> plateau_shift);
-            stream_first  <= (run_first == range_first) ? range_first : run_first - 12'd1;
-            stream_last   <= (run_last == range_last) ? range_last : run_last + 12'd1;
+            stream_first  <= edge_first;
+            stream_last   <= edge_last;
             state         <= EDGE_LAUNCH;
           end
 
           // Half a bin is added to the width, and the balance carries the split bin and the rounding
           EDGE_LAUNCH: begin
-            rate_low       <= $signed({2'b00, plateau_level}) - 18'sd384;
+            rate_low       <= $signed({2'b00, plateau_level}) - 18'sd376;
             rate_area      <= 21'd136;
-            centre_balance <= $signed({2'b00, split_bin, 9'd0}) + 23'sd16;
+            centre_balance <= $signed({2'b00, split_bin, 10'd0}) + 24'sd32;
             stream_start   <= 1'b1;
             state          <= EDGES;
           end
@@ -294,7 +310,7 @@ module tps_finder (
             if (s_valid) begin
               weight_valid  <= 1'b1;
               rate_weight   <= rate_excess[18] ? 9'd0 : (rate_excess > 19'sd256) ? 9'd256 : rate_excess[8:0];
-              centre_weight <= centre_excess[18] ? 9'd0 : (centre_excess > 19'sd256) ? 9'd256 : centre_excess[8:0];
+              centre_weight <= centre_excess[18] ? 10'd0 : (centre_excess > 19'sd512) ? 10'd512 : centre_excess[9:0];
               weight_right  <= s_bin > split_bin;
               weight_left   <= s_bin < split_bin;
               if (s_last) begin
@@ -360,9 +376,9 @@ module tps_finder (
         if (weight_valid) begin
           rate_area <= rate_area + 21'(rate_weight);
           if (weight_right) begin
-            centre_balance <= centre_balance + 23'(centre_weight);
+            centre_balance <= centre_balance + 24'(centre_weight);
           end else if (weight_left) begin
-            centre_balance <= centre_balance - 23'(centre_weight);
+            centre_balance <= centre_balance - 24'(centre_weight);
           end
         end
       end

@@ -1783,7 +1783,7 @@ module tpscan_tb;
   int reference_found = 0;
   int reference_wide_plateau = 0;   // runs whose plateau is a mean over several bins
   int reference_range_edge = 0;     // runs whose windows meet an end of the scanned range
-  int reference_window_cut = 0;     // window bins clipped at 0 and at 3 dB in the same run
+  int reference_window_cut = 0;     // width window bins clipped at 0 and at 3 dB in the same run
 
   task automatic read_band(input int band_first, input int band_count, ref logic [15:0] band_bins [4096]);
     logic [31:0] data;
@@ -1800,9 +1800,9 @@ module tpscan_tb;
     return index;
   endfunction
 
-  function automatic int window_clip(input int value);
+  function automatic int window_clip(input int value, input int top);
     if (value < 0) return 0;
-    if (value > 256) return 256;
+    if (value > top) return top;
     return value;
   endfunction
 
@@ -1817,6 +1817,7 @@ module tpscan_tb;
     int plateau_shift;
     int plateau_first;
     int plateau;
+    int run_width;
     int split;
     int weight;
     int rate_area;
@@ -1846,10 +1847,11 @@ module tpscan_tb;
       run_end = i;
       while (run_end + 1 < band_count && smooth[run_end + 1] > level) run_end++;
       if (run_end - i + 1 >= int'(finder_cfg[23:16])) begin
-        // Plateau: the largest power of two of bins not above half the run, in its middle
+        // Plateau: the largest power of two of bins not above three quarters of the run, in its middle
+        run_width = run_end - i + 1;
         plateau_count = 1;
         plateau_shift = 0;
-        while (2 * plateau_count <= (((run_end - i + 1) >> 1) > 1 ? ((run_end - i + 1) >> 1) : 1)) begin
+        while (2 * plateau_count <= (run_width >> 1) + (run_width >> 2)) begin
           plateau_count *= 2;
           plateau_shift++;
         end
@@ -1859,26 +1861,27 @@ module tpscan_tb;
         plateau = plateau >> plateau_shift;
         if (plateau_count > 1) reference_wide_plateau++;
 
-        // Width and centre areas over the run and one bin each side inside the range
+        // Width and centre areas over the run and two bins each side inside the range. A run of
+        // 16 bins or more takes its width from the smoothed bins.
         split = (i + run_end) >> 1;
         rate_area = 136;
-        centre_area = 512 * split + 16;
+        centre_area = 1024 * split + 32;
         cut_low = 0;
         cut_high = 0;
-        if (i == 0 || run_end == band_count - 1) reference_range_edge++;
-        for (int b = i - 1; b <= run_end + 1; b++) begin
+        if (i < 2 || run_end > band_count - 3) reference_range_edge++;
+        for (int b = i - 2; b <= run_end + 2; b++) begin
           if (b < 0 || b >= band_count) continue;
-          weight = int'(band_bins[b]) - plateau + 384;
+          weight = (run_width >= 16 ? smooth[b] : int'(band_bins[b])) - plateau + 376;
           if (weight < 0) cut_low = 1;
           if (weight > 256) cut_high = 1;
-          rate_area += window_clip(weight);
-          weight = window_clip(smooth[b] - level);
+          rate_area += window_clip(weight, 256);
+          weight = window_clip(smooth[b] - noise_floor - 256, 512);
           if (b > split) centre_area += weight;
           if (b < split) centre_area -= weight;
         end
         if (cut_low && cut_high) reference_window_cut++;
 
-        centre16 = (centre_area >>> 5) + 16 * band_first;
+        centre16 = (centre_area >>> 6) + 16 * band_first;
         bandwidth = rate_area >> 4;
         rate = (bandwidth * 18750) >> 10;
         if (rate >= 1000 && rate <= 46800) begin

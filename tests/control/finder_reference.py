@@ -33,24 +33,26 @@ def find(band, span_first, span_last, threshold, min_width):
     for start, end in runs:
         if end - start + 1 < min_width:
             continue
+        width = end - start + 1
         count = 1
-        while 2 * count <= (end - start + 1) // 2:
+        while 2 * count <= (width // 2 + width // 4):
             count *= 2
         middle = (start + end + 1) // 2 - count // 2
         plateau = int(s[middle:middle + count].sum()) // count
 
         split = (start + end) // 2
+        width_bins = s if width >= 16 else p
         area = 0
         balance = 0
-        for k in range(max(start - 1, 0), min(end + 1, len(s) - 1) + 1):
-            area += min(max(int(p[k]) - (plateau - 384), 0), 256)
-            weight = min(max(int(s[k]) - level, 0), 256)
+        for k in range(max(start - 2, 0), min(end + 2, len(s) - 1) + 1):
+            area += min(max(int(width_bins[k]) - (plateau - 376), 0), 256)
+            weight = min(max(int(s[k]) - (floor + 256), 0), 512)
             if k > split:
                 balance += weight
             elif k < split:
                 balance -= weight
         bandwidth = (area + 136) // 16
-        centre16 = (512 * (first + split) + balance + 16) // 32
+        centre16 = (1024 * (first + split) + balance + 32) // 64
         rate = (bandwidth * 18750) >> 10
         if 1000 <= rate <= 46800 and len(entries) < 64:
             tune = 3_891_600 + 75 * centre16

@@ -1,5 +1,6 @@
 """Finder unit test: tps_finder against finder_reference.py on synthetic band spectra and on Gaussian SCANs, whose
-entries must also meet the finder accuracy of finder_spans.judge."""
+entries must also meet the finder accuracy of finder_spans.judge, and every carrier of case finder_study_misses the
+specification's limits."""
 
 import os
 import subprocess
@@ -20,6 +21,8 @@ BIN_MHZ = 1200 / 4096
 BAND_LOW_MHZ = 3_891_600 / 4096
 GAUSSIAN_SCANS = 20
 GAUSSIAN_SEED = 21
+STUDY_SEED = 100
+STUDY_SCANS = (10, 14, 21, 29, 33, 48, 49, 52, 54, 57, 58, 59)  # of tests/model/finder_spans.py 60 100
 
 
 def band_spectrum(carriers, rng, noise_q88=2560, jitter=40):
@@ -100,6 +103,32 @@ def gaussian_case():
     return errors, f"{GAUSSIAN_SCANS} scans, at most {cycles} cycles; {message}"
 
 
+def study_misses_case():
+    """SCANs of the finder study in which the plateau over half the run and the 3 dB centre window above the run
+    level left 14 carriers outside the limits. Every carrier of 8 to 45 MBd must now be within both."""
+    errors = []
+    rows = []
+    first, last = finder_spans.SPANS[0], finder_spans.SPANS[-1]
+    scanned = finder_spans.scans(max(STUDY_SCANS) + 1, STUDY_SEED)
+    for index in STUDY_SCANS:
+        band_bins, carriers = scanned[index]
+        values = np.zeros(4096, dtype=np.int64)
+        values[256 * first:256 * last + 256] = band_bins
+        case_errors, _, words = run_case(f"finder_study_{index}", values, first, last, 0x200, 3)
+        errors += [f"scan {index}: {error}" for error in case_errors]
+        rows += finder_spans.errors(words, carriers)
+    wide = [row for row in rows if row[0].rate_baud >= finder_spans.REFINE_BAUD]
+    outside = [row for row in wide if row[1] is None or abs(row[1]) > finder_spans.RATE_TOLERANCE
+               or abs(row[2]) > finder_spans.CENTRE_TOLERANCE]
+    for carrier, rate_error, centre_error in outside:
+        if rate_error is None:
+            errors.append(f"{carrier.rate_baud / 1e6:.2f} MBd without an entry")
+        else:
+            errors.append(f"{carrier.rate_baud / 1e6:.2f} MBd at roll-off {carrier.rolloff}: rate "
+                          f"{100 * rate_error:+.2f}%, centre {100 * centre_error:+.2f}%")
+    return errors, f"{len(STUDY_SCANS)} scans, {len(wide) - len(outside)} of {len(wide)} carriers within 4% and 1%"
+
+
 def main():
     rng = np.random.default_rng(11)
     low = BAND_LOW_MHZ
@@ -125,6 +154,7 @@ def main():
     results = [(name, run_case(name, values, first, last, threshold, width, abort_at)[:2])
                for name, values, first, last, threshold, width, abort_at in cases]
     results.append(("finder_gaussian", gaussian_case()))
+    results.append(("finder_study_misses", study_misses_case()))
     for name, (errors, note) in results:
         failures += bool(errors)
         status = "PASS" if not errors else "FAIL"
