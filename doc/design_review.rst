@@ -40,9 +40,10 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        ``|x|^2`` for the rate and as x^M for the carrier, whose bins are scored with the lines a symbol rate to
        either side. The specification states the accuracies and pull-in ranges.
      - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test and finder unit test on Gaussian
-       carriers at 16 frames, with a 1.27 MBd carrier. The case at the threshold with the worst stated errors
-       (threshold) is written but not yet a bench run.
-     - low_rate passes. Refinement works only below 9,000 kBd whatever REFINE_CFG says.
+       carriers at 16 frames, with a 1.27 MBd carrier, and unit test case finder_study_misses. The case at the
+       threshold with the worst stated errors (threshold) is written but not yet a bench run.
+     - low_rate passes. Refinement works only below 9,000 kBd whatever REFINE_CFG says. At and above REFINE_CFG,
+       537 of 549 model carriers are within the finder's limits (``tests/model/finder_spans.py 60 100``).
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
        20 kHz residual, half a symbol at 0.05% rate error), so the re-lock transient lands in the MER sums.

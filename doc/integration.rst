@@ -146,7 +146,7 @@ Caveats
 * At a symbol-rate error of 1 to 4% and a roll-off of 0.2, 19 of 96 model halves at 12 dB input SNR read more than
   1.5 dB low (specification, section "Symbol-rate error"). At 18 and 24 dB all but three 8PSK halves are within
   1.5 dB. The bench's rate_err run passes at +4.2%, 0 and -3.8%.
-* The finder meets its rate and centre limits for 518 of 549 model carriers of 8 to 45 MBd, and the refined centre
+* The finder meets its rate and centre limits for 537 of 549 model carriers of 8 to 45 MBd, and the refined centre
   of an 8PSK entry is often wrong below about 20 dB Es/N0 (specification, section "Estimate accuracy and
   pull-in").
 * Refinement works only below 9,000 kBd, whatever REFINE_CFG says.

@@ -191,15 +191,16 @@ the edge bin, for p and for s alike.
 2. Floor: the minimum over blocks of 16 bins, aligned to b0, of (sum of s in the block) >> 4.
 3. Runs: maximal runs of consecutive bins with ``s[b] > floor + threshold``. Runs shorter than min_width bins are
    dropped.
-4. Plateau of a run from bin r0 to bin r1: n = 2^k is the largest power of two not above
-   ``max(1, (r1 - r0 + 1) >> 1)``, the n bins from ``m0 = ((r0 + r1 + 1) >> 1) - (n >> 1)`` are the middle of the
-   run, and ``plateau = (s[m0] + ... + s[m0 + n - 1]) >> k``.
-5. Areas over the bins b from r0 - 1 to r1 + 1 that lie in the scanned range, with
-   ``clip(x) = min(max(x, 0), 256)``, ``level = floor + threshold`` and split bin ``c = (r0 + r1) >> 1``:
+4. Plateau of a run from bin r0 to bin r1 of width ``w = r1 - r0 + 1``: n = 2^k is the largest power of two not
+   above ``max(1, (w >> 1) + (w >> 2))``, the n bins from ``m0 = ((r0 + r1 + 1) >> 1) - (n >> 1)`` are the middle
+   of the run, and ``plateau = (s[m0] + ... + s[m0 + n - 1]) >> k``.
+5. Areas over the bins b from r0 - 2 to r1 + 2 that lie in the scanned range, with
+   ``clip(x, t) = min(max(x, 0), t)`` and split bin ``c = (r0 + r1) >> 1``. The width reads ``q = s`` for
+   w >= 16 and ``q = p`` below.
 
-   * Width: ``A = 136 + sum of clip(p[b] - plateau + 384)`` and ``bw16 = A >> 4``.
-   * Centre: ``B = 512 c + 16 + sum over b > c of clip(s[b] - level) - sum over b < c of clip(s[b] - level)`` and
-     ``centre16 = B >> 5``.
+   * Width: ``A = 136 + sum of clip(q[b] - plateau + 376, 256)`` and ``bw16 = A >> 4``.
+   * Centre: with ``x[b] = clip(s[b] - floor - 256, 512)``,
+     ``B = 1024 c + 32 + sum over b > c of x[b] - sum over b < c of x[b]`` and ``centre16 = B >> 6``.
 
 6. Results: ``rate_kbd = (bw16 x 18750) >> 10``. An entry is written only for 1,000 <= rate_kbd <= 46,800, with
    rate field ``min(rate_kbd, 45000)``, centre tune word 3,891,600 + 75 centre16, in order of rising frequency, and
@@ -209,17 +210,24 @@ One unit of bw16 or centre16 is 1/16 band bin, 18.31 kHz. The entry layout is gi
 description, section "Table entries".
 
 At 16 frames a band bin scatters by about 0.8 dB and a smoothed bin by about 0.5 dB, so the largest bin of a run
-lies 1 to 2 dB above the carrier's mean level. The plateau is therefore a mean over the middle of the run, which
-stays on the flat top of a carrier at both roll-offs. Each bin in the width window adds its share of a bin, so A /
-256 is the width at 3 dB below the plateau, read from every bin of both edges rather than from one crossing. The
-width uses the unsmoothed bins because smoothing in the log domain narrows a steep edge, by up to 30% at 1 MBd. The
-136 holds the rounding and half a bin, so that a 1 MBd carrier, whose edges fall within one bin, still reads at
-least 1,000 kBd. The centre window is the first 3 dB above the run level, where the skirts are steepest in dB and
-the scatter moves the balance least. The upper entry limit of 46,800 kBd lets a 45 MBd carrier read up to 4% high
-and still be entered, at 45,000 kBd.
+lies 1 to 2 dB above the carrier's mean level. The plateau is therefore a mean over the middle of the run. Three
+quarters of the run at most keeps it on the flat top at a roll-off of 0.35, whose flat top is 0.65 of the rate,
+and the error of the plateau moves both edges of the width window.
+
+Each bin in the width window adds its share of a bin, so A / 256 is the width at about 3 dB below the plateau (the
+window spans 4.4 to 1.4 dB below it), read from every bin of both edges rather than from one crossing. Half-power
+width is the symbol rate at any roll-off. A run of fewer than 16 bins (about 4.7 MBd) reads the unsmoothed bins,
+because smoothing in the log domain narrows a steep edge, by up to 30% at 1 MBd. A wider run reads the smoothed
+bins, whose lower scatter costs less where the flat top dips into the window. The 136 holds the rounding and half a
+bin, so that a 1 MBd carrier, whose edges fall within one bin, still reads at least 1,000 kBd.
+
+The centre window spans 3 to 9 dB above the floor. A carrier's skirts are steepest in dB near the floor, so the
+scatter moves the balance least there, and the window stays clear of the flat top of a carrier 10 dB above the
+floor. Its weights saturate at 512, so B counts 1/1024 bin. The upper entry limit of 46,800 kBd lets a 45 MBd
+carrier read up to 4% high and still be entered, at 45,000 kBd.
 
 Besides the two walks of the range (floor and runs), each run is read over its n plateau bins and then over its
-width, and no step divides. A search of the 4,096 bins takes about 22,000 cycles (22,620 in case finder_crowded of
+width, and no step divides. A search of the 4,096 bins takes about 22,000 cycles (23,170 in case finder_crowded of
 the finder unit test, with 64 entries), well inside the SCAN time given in section "Commands and phases".
 
 Commands and phases
@@ -542,11 +550,17 @@ The finder's centre and width are quantised to 1/16 band bin, 18.31 kHz (0.23% o
 from the scatter of the averaged bins and from the carrier's edges against the three-bin grouping. The finder figures
 below are from a model study of 60 SCANs of spans 5 to 7 at 16 frames (``tests/model/finder_spans.py 60 100``), each
 span holding three to five stationary Gaussian carriers with a raised-cosine spectrum, roll-off 0.2 or 0.35, 10 to
-25 dB above a white floor, through the bit-exact spectrum, stitch and finder. Most misses are at roll-off 0.35 (22 of
-31) and below 15 MBd (25 of 31), where the scatter of 16 frames moves an edge by about 1% of the rate. At 1 MBd a
-carrier is 3.4 band bins wide. Below REFINE_CFG the finder's estimate need only fall inside the pull-in of refinement,
-and 361 carriers of 1 to 8 MBd (``tests/model/finder_spans.py 30 300 low``) were all entered, at 0.90 to 1.35 times
-their rate.
+25 dB above a white floor, through the bit-exact spectrum, stitch and finder. Three further draws of the same study
+(seeds 200, 300 and 400) put 1,585 of 1,636 carriers within both limits, rate worst -7.2% and +6.6%, centre worst
+2.24%.
+
+The misses that remain are the scatter of 16 frames, not a bias. The mean rate error is +0.25%, but at 8 to 12 MBd
+and a roll-off of 0.35 the rate error has a standard deviation of 2.0% (1.4% at 0.2), and the centre error one of
+0.55% for carriers less than 15 dB above the floor (same script). Both limits are therefore about two deviations
+there, and most misses are at roll-off 0.35 and below 15 MBd (10 and 11 of the 12). The other three draws give 2.2
+to 2.4% and 0.52 to 0.71%. Meeting the limits for every such carrier needs more frames. At 1 MBd a carrier is 3.4 band bins wide. Below REFINE_CFG the finder's
+estimate need only fall inside the pull-in of refinement, and 361 carriers of 1 to 8 MBd
+(``tests/model/finder_spans.py 30 300 low``) were all entered, at 0.89 to 1.35 times their rate.
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +583,10 @@ their rate.
    * - finder, rates at and above REFINE_CFG
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
-     - model finder test and finder unit test (Gaussian carriers, at least 90% within), bench runs scan and edge45
-     - 518 of 549 carriers of 8 to 45 MBd meet both. Rate error +0.42% mean, 1.84% standard deviation, 526 within
-       4%, worst -5.6% and +6.9%. Centre error 0.38% standard deviation, 538 within 1%, worst 1.70%
+     - model finder test and finder unit test (Gaussian carriers, at least 90% within; case finder_study_misses,
+       every carrier within), bench runs scan and edge45
+     - 537 of 549 carriers of 8 to 45 MBd meet both. Rate error +0.25% mean, 1.60% standard deviation, 544 within
+       4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%
    * - refinement, rate
      - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test

@@ -29,6 +29,10 @@ def level_db(rate_baud, above_floor_db):
     return NOISE_DB + above_floor_db + 10 * np.log10(rate_baud / signal.SAMPLE_RATE)
 
 
+def above_floor_db(carrier):
+    return carrier.level_db - NOISE_DB - 10 * np.log10(carrier.rate_baud / signal.SAMPLE_RATE)
+
+
 def draw_carriers(rng, spans, rates=(8e6, 45e6)):
     """Three to five carriers in each span, occupied bands inside the span and apart."""
     carriers = []
@@ -162,6 +166,14 @@ def main():
     rates = (1e6, 8e6) if len(sys.argv) > 3 and sys.argv[3] == "low" else (8e6, 45e6)
     rows = accuracy(scans(count, seed, rates))
     print(judge(rows)[1])
+    for rolloff in (0.2, 0.35):
+        group = [row for row in rows if row[1] is not None and row[0].rolloff == rolloff
+                 and REFINE_BAUD <= row[0].rate_baud < 1.5 * REFINE_BAUD]
+        weak = [row[2] for row in group if above_floor_db(row[0]) < 15]
+        if group and weak:
+            print(f"8 to 12 MBd at roll-off {rolloff}: rate error standard deviation "
+                  f"{100 * np.std([row[1] for row in group]):.2f}% over {len(group)} carriers, centre error "
+                  f"{100 * np.std(weak):.2f}% over the {len(weak)} less than 15 dB above the floor")
     for carrier, rate_error, centre_error in rows:
         if rate_error is None:
             print(f"{carrier.rate_baud / 1e6:6.2f} MBd {carrier.rolloff:.2f} no entry")

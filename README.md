@@ -36,7 +36,7 @@ repaired (record "Revision A's sign-off ECO and revision B's placement"). Its fi
 | outlines | 49% and 55% | revision A 4,440.5 x 1,640 um, revision B 3,959.6 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
 | unit tests and model | pass | `make unit-tests` passes (spectrum, demodulator at 3 taps, control, host), model self-test 13 of 13 | record |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
-| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 518 of 549 in the model (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` |
+| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` (and seeds 200, 300, 400) |
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 dB; 8PSK centre: 6 of 300 miss at 30 dB, most at 15 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 23 and 22 of 24 halves within 1.5 dB at +4% and -4%, roll-off 0.2 (3 taps); 19 of 96 halves off at 12 dB (pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
 | revision A layout | setup and hold met at every corner, clock leads 0.5 to 0.9 ns | flow after the sign-off ECO stage: setup +0.162 ns, hold +0.033 ns; clock report PASS at every corner and mode (leads 0.533 to 0.864 ns); views written, VIEW CORNERS PASS; SCAN FLUSH PASS | `make BLOCK=tpscan_a final clock-report views scan-flush` at commit 84495aa |
@@ -168,8 +168,11 @@ Open (each is listed in `signoff/pending` or below):
   of commit c3ce36e the RTL match read 1,364 registers' next states as different, while the same check alone on the
   same database passed 7 of 7 items twice. The cause inside the command was not found. The row stays until a whole
   run on the new layout shows whether it recurs.
-- Finder: 518 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
-  carrier asked (pending `finder_accuracy`); most misses are at roll-off 0.35 and below 15 MBd. The tests hold 90%.
+- Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
+  carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
+  15 MBd, where the rate error's standard deviation is 2.0%; the RTL change that gave these figures (record
+  "Finder plateau, width and centre windows") has no new frozen netlist or outline yet. The Gaussian tests hold 90%,
+  and the unit test case finder_study_misses holds every carrier of the twelve study SCANs that it mends.
 - Refinement: the 8PSK centre misses 6 of 300 model blocks at Es/N0 30 dB, 25 of 150 at 20 dB and most at 15 dB
   (pending `refinement_8psk_centre`). QPSK and the rate line miss none at 15 dB and above.
 - Timing loop: at input SNR 12 dB and roll-off 0.2, 19 of 96 model halves with a rate error read more than 1.5 dB
