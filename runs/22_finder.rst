@@ -86,7 +86,13 @@ comparisons, and the finder still has no divider.
 The bench cases scan1, workload and edge45 hold entries found by the finder and were regenerated. Their entries
 moved by 0.1 to 0.4% of the rate (edge45 44,934 to 44,842 kBd, workload 20,068 to 19,958 and 10,070 to 9,979 kBd).
 The bench's corner test searches its noise SCANs by the new rules and finds 90 carriers, 159 plateaus of several
-bins and 175 cut windows. The function checks passed the bench with 16 of 16 items.
+bins and 175 cut windows. The function checks passed the bench with 16 of 16 items. The new testbench and cases
+on the old RTL (a scratch copy of commit 3770dcd) fail, for example:
+
+.. code-block:: text
+
+   edge45 SCAN: entry 0 word0 0x04af8609965707b0, expected 0x04af2a09915707b0
+   finder, threshold 1/16: entry 0 word0 0x04049300403b9b47, expected 0x040481003f3b9a66
 
 What is still missed
 --------------------
