@@ -101,6 +101,18 @@ proc split {name} {
   lappend touched_nets $input_net $output_net $copy_net
 }
 
+# A clock driver moves to its loads' centre, so that its long route ends at its input.
+proc move {name} {
+  global block moving touched_nets
+  set inst [$block findInst $name]
+  set output_net [[output_iterm $inst] getNet]
+  lassign [load_centre $output_net] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend moving $inst
+  lappend touched_nets {*}[signal_nets $inst]
+}
+
 # A buffer of the given size takes every load of a net, beside the net's driver.
 proc drive {net_name master} {
   global block moving touched_nets

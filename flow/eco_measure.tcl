@@ -7,7 +7,10 @@
 #   designed one.
 # - Clock slew. Sign-off holds register clock pins to 150 ps at the typical corner, a limit that no Liberty or SDC
 #   value gives the tree builder; the same run read 176 ps on one pin. The driver of each clock net with a pin over
-#   clock_slew_target is made one size larger.
+#   clock_slew_target is made one size larger. A tree buffer that stands more than clock_move_reach from its loads'
+#   centre also moves there: on revision A of the present RTL a sg13g2_buf_16 above capture memory 3 drove loads
+#   below it at 200 ps, and neither the larger cell nor a buffer at the far loads mended that, as the long route
+#   stayed on the tree net. An SRAM's hang buffer stays, so that its lead holds.
 # - Drive strength. The repair stage's repair_design and repair_timing judge the nets that they buffer without wire
 #   parasitics (EST-0027: a routed database has no estimate), so they leave weak drivers on long routed nets. The
 #   fourth sign-off run of revision A read slew up to 1.43 ns against 0.595 ns at SRAM inputs, capacitance over the
@@ -197,7 +200,21 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts $report "\nclock drivers with a register clock pin over $clock_slew_target ns at the typical corner"
 dict for {name slew} $slow_drivers {
-  set master [[[$block findInst $name] getMaster] getName]
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  lassign [load_centre [[output_iterm $driver] getNet]] centre_x centre_y
+  lassign [[output_iterm $driver] getAvgXY] ok driver_x driver_y
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+  set drives_sram 0
+  foreach iterm [[[output_iterm $driver] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_sram 1
+    }
+  }
+  if {[is_tree_buffer $master] && !$drives_sram && $distance > $clock_move_reach} {
+    puts $edits [list move $name]
+    puts $report [format "%-40s %-16s %8s ns  moved %.0f um to its loads' centre" $name $master $slew $distance]
+  }
   set larger ""
   if {[regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
     foreach candidate {1 2 4 8 16} {

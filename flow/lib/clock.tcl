@@ -355,3 +355,22 @@ proc balance_delay_chains {clock_name gate_master} {
   }
   return $changed
 }
+
+# Mean position of a net's input pins, in database units.
+proc load_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    error "[$net getName] has no loads"
+  }
+  list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+}

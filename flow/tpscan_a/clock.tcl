@@ -17,6 +17,7 @@ set hold_margin 0.05
 set repair_slew_margin 20           ;# percent of each limit kept free by the routed repair
 set repair_cap_margin 20
 set clock_slew_target 0.14          ;# ns at the typical corner, below sign-off's 150 ps on register clock pins
+set clock_move_reach 200.0          ;# um from a slow clock driver to its loads' centre beyond which it moves there
 
 # SRAM CLOCK LEAD AT SIGN-OFF
 # The read path gains the lead and the SRAM's input holds keep it; outside this window one of the two binds.
