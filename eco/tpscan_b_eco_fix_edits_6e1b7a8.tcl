@@ -1,4 +1,5 @@
 # SIGN-OFF ECO OF REVISION B: EDITS
+# Kept outside the flow: it runs at commit 6e1b7a8 as flow/tpscan_b/eco_fix_edits.tcl, on the layout of the RTL before commit 42661b4.
 # Sourced by flow/eco.tcl, whose procedures (resize, unload) and lists (moving, touched_nets) these commands use, on a
 # copy of the setup ECO stage's database (make target eco_fix). They mend the misses that the timing-only sign-off run
 # on that stage's final database read (build/signoff/tpscan_b_setup_timing, flow of commit e3ea999):

@@ -1,4 +1,5 @@
 # SIGN-OFF ECO OF REVISION A: EDITS
+# Kept outside the flow: it runs at commit c3ce36e as flow/tpscan_a/eco_fix_edits.tcl, on the layout of the RTL before commit 42661b4.
 # Sourced by flow/eco.tcl, whose procedures (unload) and lists (moving, touched_nets) these commands use, on a copy of
 # the ECO stage's database (make target eco_fix). The first two mend the SRAM clock leads that the clock report read
 # on the final database of the flow of commit 93012bd (make clock-report, slow corner, functional mode): capture
