@@ -15,6 +15,8 @@ LEVEL_LAST = 263
 BLOCK_FIRST = 280      # first stored or refinement sample
 HALF_SAMPLES = 2048
 REFINE_SAMPLES = 1024
+X8_BLOCKS = 4          # x^8 blocks whose powers are summed
+X8_PERIOD = 3072       # samples from one x^8 block start to the next, so the FFT is free again in time
 GAIN_MAX = 12
 LOG_FRACTION_BITS = 10
 
@@ -172,9 +174,21 @@ def power_m(re, im, squarings):
     return re << 4, im << 4
 
 
+def block_span(job, mod8):
+    """Gained samples that a job runs through: a half, one refinement block, or the four x^8 blocks and their gaps."""
+    if job == JOB_FILL:
+        return HALF_SAMPLES
+    if job == JOB_POWER_M and mod8:
+        return (X8_BLOCKS - 1) * X8_PERIOD + REFINE_SAMPLES
+    return REFINE_SAMPLES
+
+
 def capture(samples_i, samples_q, job, decim, step, nco_step, mod8=False):
-    """Returns a dict with the gain, the block (I and Q lists) and, for a fill, the 1,024 memory words."""
-    length = HALF_SAMPLES if job == JOB_FILL else REFINE_SAMPLES
+    """Returns a dict with the gain, the block (I and Q lists) and, for a fill, the 1,024 memory words.
+
+    An x^8 job keeps the first 1,024 samples of every X8_PERIOD, four blocks in all.
+    """
+    length = block_span(job, mod8)
     u_i = cic(np.asarray(samples_i, dtype=np.int64), decim)
     u_q = cic(np.asarray(samples_q, dtype=np.int64), decim)
     mixed_i, mixed_q = mix(u_i, u_q, nco_step, decim)
@@ -196,6 +210,7 @@ def capture(samples_i, samples_q, job, decim, step, nco_step, mod8=False):
         result["ref_q"] = [0] * length
     else:
         pairs = [power_m(a, b, 3 if mod8 else 2) for a, b in zip(smooth(w_i), smooth(w_q))]
+        pairs = [pair for k, pair in enumerate(pairs) if k % X8_PERIOD < REFINE_SAMPLES]
         result["ref_i"] = [p[0] for p in pairs]
         result["ref_q"] = [p[1] for p in pairs]
     return result

@@ -122,16 +122,17 @@ def averaged_power(frames_i, frames_q):
 RATE_FIRST = 160
 RATE_LAST = 352
 SIDE_WEIGHTS = (2, 4)         # x^4, x^8
-SCORE_DROPPED_BITS = 8
+SCORE_DROPPED_BITS = (8, 10)  # one x^4 block, the sum of four x^8 blocks
 
 
 def carrier_scores(power_bins, rate_bin, mod8):
     """Each x^M bin's power plus 2 (x^4) or 4 (x^8) times the smaller three-bin sum a symbol rate below and above.
 
     Only the carrier line has a line at both of those places, so a side line at the carrier plus or minus
-    the symbol rate scores low. The powers lose their eight low bits first, and bins are indexed modulo 1,024.
+    the symbol rate scores low. The powers (for x^8 the sum over its four blocks) lose their eight or ten low
+    bits first, and bins are indexed modulo 1,024.
     """
-    bins = np.asarray(power_bins, dtype=np.int64) >> SCORE_DROPPED_BITS
+    bins = np.asarray(power_bins, dtype=np.int64) >> SCORE_DROPPED_BITS[int(mod8)]
     window = bins + np.roll(bins, 1) + np.roll(bins, -1)
     below = np.roll(window, rate_bin)
     above = np.roll(window, -rate_bin)

@@ -160,8 +160,13 @@ def first_peak(values, first, last):
 
 
 def block_power(block):
-    real, imag = spectrum.fft_dif(block["ref_i"], block["ref_q"])
-    return spectrum.power(real, imag)
+    """Bin powers of a refinement job, summed over its blocks of 1,024 samples."""
+    total = np.zeros(REFINE_BLOCK, dtype=np.int64)
+    for first in range(0, len(block["ref_i"]), REFINE_BLOCK):
+        real, imag = spectrum.fft_dif(block["ref_i"][first:first + REFINE_BLOCK],
+                                      block["ref_q"][first:first + REFINE_BLOCK])
+        total += spectrum.power(real, imag)
+    return total
 
 
 def refinement_peaks(rate_block, carrier_block, mod8):
@@ -185,15 +190,17 @@ def bit_exact_entry(sample_i, sample_q, word, settings):
     if entry["refine"]:
         probe_decim, probe_step = entry["probe"]
         count = capture.inputs_needed(probe_decim, probe_step, capture.REFINE_SAMPLES)
+        carrier_count = capture.inputs_needed(probe_decim, probe_step,
+                                              capture.block_span(capture.JOB_POWER_M, entry["mod8"]))
         rate_block = capture.capture(*stream_from(sample_i, sample_q, 0, count), capture.JOB_POWER,
                                      probe_decim, probe_step, 0, entry["mod8"])
-        carrier_block = capture.capture(*stream_from(sample_i, sample_q, count, count), capture.JOB_POWER_M,
+        carrier_block = capture.capture(*stream_from(sample_i, sample_q, count, carrier_count), capture.JOB_POWER_M,
                                         probe_decim, probe_step, 0, entry["mod8"])
         refined = control.refine_entry(entry, *refinement_peaks(rate_block, carrier_block, entry["mod8"]))
         centre, rate, nco_step = refined["centre"], refined["rate"], refined["nco_step"]
         decim, step = refined["fill"]
-        position = 2 * count
-        pauses = (count, 2 * count)
+        position = count + carrier_count
+        pauses = (count, count + carrier_count)
 
     count = capture.inputs_needed(decim, step, capture.HALF_SAMPLES)
     fill = capture.capture(*stream_from(sample_i, sample_q, position, count), capture.JOB_FILL, decim, step,

@@ -32,12 +32,18 @@ module tps_capture (
 
   localparam logic [1:0] JOB_FILL  = 2'd0;
   localparam logic [1:0] JOB_POWER = 2'd1;
+  localparam logic [1:0] JOB_POWER_M = 2'd2;
 
   // Level is measured on resampler outputs 8 to 263, and the stored block starts at
   // output 280, which leaves at least 16 cycles for the gain to be ready
   localparam int LEVEL_FIRST = 8;
   localparam int LEVEL_LAST  = 263;
   localparam int BLOCK_FIRST = 280;
+
+  // An x^8 job passes on the first 1,024 of every 3,072 squarer outputs, four blocks in all. The gap of 2,048
+  // samples outlasts the FFT's 4,608 cycles between frames even with a sample every 2.78 cycles (9,000 kBd).
+  localparam int X8_PERIOD = 3072;
+  localparam int X8_SPAN   = 3 * X8_PERIOD + 1024;
 
   // JOB SETUP
   logic        running;
@@ -201,8 +207,8 @@ module tps_capture (
   end
 
   // GAIN STAGE
-  logic [11:0]        block_count;
-  logic [11:0]        block_length;
+  logic [13:0]        block_count;
+  logic [13:0]        block_length;
   logic               block_take;
   logic [4:0]         gain_shift;
   logic signed [27:0] scaled [2];
@@ -214,7 +220,16 @@ module tps_capture (
 
   logic signed [27:0] gain_rounding;
 
-  assign block_length = (job == JOB_FILL) ? 12'd2048 : 12'd1024;
+  always_comb begin
+    if (job == JOB_FILL) begin
+      block_length = 14'd2048;
+    end else if (job == JOB_POWER_M && mod8) begin
+      block_length = 14'(X8_SPAN);
+    end else begin
+      block_length = 14'd1024;
+    end
+  end
+
   assign block_take   = y_valid && running && y_count >= 12'(BLOCK_FIRST) && block_count < block_length;
 
   // Shift and rounding term follow the gain one cycle later, long before output 280
@@ -241,21 +256,21 @@ module tps_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_count <= 12'd0;
+      block_count <= 14'd0;
       w_valid     <= 1'b0;
     end else if (clear) begin
-      block_count <= 12'd0;
+      block_count <= 14'd0;
       w_valid     <= 1'b0;
     end else begin
       w_valid <= block_take;
       if (block_take) begin
-        block_count <= block_count + 12'd1;
+        block_count <= block_count + 14'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    w_index <= block_count;
+    w_index <= block_count[11:0];
     w_i     <= gained[0];
     w_q     <= gained[1];
   end
@@ -333,22 +348,32 @@ module tps_capture (
   );
 
   // REFINEMENT OUTPUT
-  logic [10:0] ref_count;
+  logic [11:0] ref_phase;      // squarer output within its x^8 period
+  logic [1:0]  ref_block;
   logic        ref_take;
+  logic        ref_end;
 
   assign ref_take = square_valid && square_tag && running;
+  assign ref_end  = ref_phase == 12'd1023 && (ref_block == 2'd3 || !(job == JOB_POWER_M && mod8));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_valid <= 1'b0;
-      ref_count <= 11'd0;
+      ref_phase <= 12'd0;
+      ref_block <= 2'd0;
     end else if (clear) begin
       ref_valid <= 1'b0;
-      ref_count <= 11'd0;
+      ref_phase <= 12'd0;
+      ref_block <= 2'd0;
     end else begin
-      ref_valid <= ref_take;
+      ref_valid <= ref_take && ref_phase < 12'd1024;
       if (ref_take) begin
-        ref_count <= ref_count + 11'd1;
+        if (ref_phase == 12'(X8_PERIOD - 1)) begin
+          ref_phase <= 12'd0;
+          ref_block <= ref_block + 2'd1;
+        end else begin
+          ref_phase <= ref_phase + 12'd1;
+        end
       end
     end
   end
@@ -394,7 +419,7 @@ module tps_capture (
   logic finished;
 
   assign finished = (job == JOB_FILL) ? (w_valid && w_index == 12'd2047)
-                                      : (ref_take && ref_count == 11'd1023);
+                                      : (ref_take && ref_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

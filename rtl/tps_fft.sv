@@ -67,7 +67,13 @@ module tps_fft (
       fft_first   <= 1'b0;
       fft_final   <= 1'b0;
     end else if (spec_start) begin
-      frame_total <= (spec_mode != 2'd0) ? 5'd1 : 5'd1 << avg_used;
+      if (spec_mode == 2'd3) begin
+        frame_total <= 5'd4;
+      end else if (spec_mode != 2'd0) begin
+        frame_total <= 5'd1;
+      end else begin
+        frame_total <= 5'd1 << avg_used;
+      end
       input_busy  <= 1'b1;
       input_frame <= '0;
       gen_state   <= GEN_IDLE;

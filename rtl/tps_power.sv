@@ -115,7 +115,8 @@ module tps_power (
   end
 
   // CARRIER SEARCH READS
-  // The x^M powers are kept in the averaging memory, which a MEASURE does not use otherwise. A second pass then
+  // The x^M powers are kept in the averaging memory, which a MEASURE does not use otherwise, and the four x^8
+  // blocks of an 8PSK entry are summed there like the frames of a span. A second pass then
   // reads three bins a step, one a cycle: the upper ends of the three-bin windows a rate line below and above
   // bin n, and bin n - 1, whose score the previous step needs. Steps start at n = -2 to fill the windows.
   logic        carrier_mode;
@@ -142,7 +143,7 @@ module tps_power (
       search_read <= 1'b0;
     end else begin
       search_read <= search_run;
-      if (pipe_valid[6] & pipe_last[6] & carrier_mode) begin
+      if (pipe_valid[6] & pipe_last[6] & pipe_final[6] & carrier_mode) begin
         search_run <= 1'b1;
       end else if (search_phase == 2'd2 && search_step == 11'd1026) begin
         search_run <= 1'b0;
@@ -185,7 +186,7 @@ module tps_power (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_enable[b] = (pipe_valid[1] & ~refine) | (avg_rd_en & ((^avg_rd_bin) == 1'(b)))
+      read_enable[b] = (pipe_valid[1] & (~refine | carrier_mode)) | (avg_rd_en & ((^avg_rd_bin) == 1'(b)))
                      | (search_read & ((^search_read_bin) == 1'(b)));
     end
     if (avg_rd_en) begin
@@ -272,8 +273,8 @@ module tps_power (
   );
 
   // CARRIER SCORES
-  // Score of bin n is P[n] + g min(W[n - r], W[n + r]), with P the power without its eight low bits, W the sum
-  // of three neighbouring bins, r the last rate line and g 2 for x^4 (mode 2) or 4 for x^8 (mode 3). A step
+  // Score of bin n is P[n] + g min(W[n - r], W[n + r]), with P the power without its eight low bits (ten for the
+  // sum of four x^8 blocks), W the sum of three neighbouring bins, r the last rate line and g 2 for x^4 (mode 2) or 4 for x^8 (mode 3). A step
   // takes three cycles, so one adder forms both window pairs and the score, and one more ends both windows.
   logic [2:0]       arrive_pipe;
   logic [2:0][1:0]  arrive_phase_pipe;
@@ -321,7 +322,14 @@ module tps_power (
 
   assign arrive_phase = arrive_phase_pipe[2];
   assign arrive_bank  = arrive_bank_pipe[2];
-  assign arrive_power = arrive_bank ? read_data[1][27:8] : read_data[0][27:8];
+  // The x^8 sums hold four blocks, so they lose two more bits
+  always_comb begin
+    if (mode[0]) begin
+      arrive_power = arrive_bank ? read_data[1][29:10] : read_data[0][29:10];
+    end else begin
+      arrive_power = arrive_bank ? read_data[1][27:8] : read_data[0][27:8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (arrive_pipe[2]) begin

@@ -33,14 +33,16 @@ CASES = [
 ]
 
 
-# Refined entries at Es/N0 30 dB: modulation order, roll-off, true rate, estimate, offset as a fraction of
-# the centre range 2 R_est / M. QPSK at roll-off 0.2 estimated exactly, then 8PSK estimated 1.1 to 1.5 times
-# too high and 0.3 of the range above the entry centre.
-REFINED = [(4, 0.2, rate_kbd * 1e3, rate_kbd, 0.0) for rate_kbd in range(1500, 4201, 300)]
-REFINED += [(8, 0.35, rate_kbd * 1e3, int(round(rate_kbd * ratio)), 0.3)
+# Refined entries: modulation order, roll-off, true rate, estimate, offset as a fraction of the centre range
+# 2 R_est / M, Es/N0. QPSK at roll-off 0.2 estimated exactly and 8PSK estimated 1.1 to 1.5 times too high, both
+# at 30 dB, then 8PSK estimated exactly at 20 dB with the carrier up to an eighth of the rate off the centre.
+REFINED = [(4, 0.2, rate_kbd * 1e3, rate_kbd, 0.0, 30.0) for rate_kbd in range(1500, 4201, 300)]
+REFINED += [(8, 0.35, rate_kbd * 1e3, int(round(rate_kbd * ratio)), 0.3, 30.0)
             for rate_kbd, ratio in zip(range(3000, 4001, 200), (1.1, 1.2, 1.3, 1.4, 1.5, 1.15))]
+REFINED += [(8, rolloff, rate_kbd * 1e3, rate_kbd, offset, 20.0)
+            for rate_kbd, rolloff, offset in zip((1500, 2350, 3150, 4050, 4750, 5550, 6350, 7500), (0.2, 0.35) * 4,
+                                                 (0.5, -0.45, 0.4, -0.5, 0.3, -0.35, 0.48, -0.2))]
 LEVEL_RMS = 400.0
-ESN0_DB = 30.0
 
 
 def simulate(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps):
@@ -70,20 +72,20 @@ def simulate(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps
     return words, refs, done, overflow
 
 
-def run_refined(order, rolloff, rate_hz, estimate_kbd, offset_fraction, rng):
+def run_refined(order, rolloff, rate_hz, estimate_kbd, offset_fraction, esn0_db, rng):
     """Both refinement blocks of one entry: RTL against the model, then the model's lines against the truth."""
-    name = f"refine_{'8psk' if order == 8 else 'qpsk'}_{int(rate_hz / 1e3)}kbd"
+    name = f"refine_{'8psk' if order == 8 else 'qpsk'}_{int(rate_hz / 1e3)}kbd_{int(esn0_db)}db"
     offset_hz = offset_fraction * 2 * estimate_kbd * 1e3 / order
     decim, step = control.capture_settings(estimate_kbd, True)
     count = capture.inputs_needed(decim, step, capture.REFINE_SAMPLES)
-    carrier = signals.psk_carrier(2 * count, rate_hz, offset_hz, order, rng, rms=LEVEL_RMS, rolloff=rolloff)
-    noise_rms = LEVEL_RMS * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 10 ** (ESN0_DB / 10))
+    total = count + capture.inputs_needed(decim, step, capture.block_span(capture.JOB_POWER_M, order == 8))
+    carrier = signals.psk_carrier(total, rate_hz, offset_hz, order, rng, rms=LEVEL_RMS, rolloff=rolloff)
+    noise_rms = LEVEL_RMS * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 10 ** (esn0_db / 10))
     samples_i, samples_q = signals.quantize(carrier, noise_rms, rng)
-    gaps = signals.valid_gaps(2 * count, 0.87, rng)
+    gaps = signals.valid_gaps(total, 0.87, rng)
     errors = []
     blocks = []
-    for index, job in enumerate((capture.JOB_POWER, capture.JOB_POWER_M)):
-        part = slice(index * count, (index + 1) * count)
+    for job, part in ((capture.JOB_POWER, slice(0, count)), (capture.JOB_POWER_M, slice(count, total))):
         expected = capture.capture(samples_i[part], samples_q[part], job, decim, step, 0, mod8=order == 8)
         words, refs, done, overflow = simulate(f"{name}_{job}", job, order, decim, step, 0, samples_i[part],
                                                samples_q[part], gaps[part])
@@ -111,8 +113,7 @@ def run_case(name, job, rate_hz, estimate_kbd, offset_hz, order, probability, rn
     if name.startswith("fill_nco"):
         # Remove the offset with the NCO, as after a refinement
         nco_step = int(round(offset_hz / 100e6 * (1 << 24))) & 0xFFFFFF
-    length = capture.HALF_SAMPLES if job == capture.JOB_FILL else capture.REFINE_SAMPLES
-    count = capture.inputs_needed(decim, step, length)
+    count = capture.inputs_needed(decim, step, capture.block_span(job, order == 8))
     level = 25.0 if name.endswith("weak") else 1300.0 if name.endswith("strong") else 400.0
     signal = signals.psk_carrier(count, rate_hz, offset_hz, order, rng, rms=level)
     if job == capture.JOB_FILL:
@@ -174,7 +175,8 @@ def run_case(name, job, rate_hz, estimate_kbd, offset_hz, order, probability, rn
         peak = 160 + int(np.argmax(spectrum[160:353]))
         note += f" rate_bin={peak} (ideal {256 * rate_hz / 1e3 / estimate_kbd:.1f})"
     if job == capture.JOB_POWER_M:
-        spectrum = np.abs(np.fft.fft(np.array(expected["ref_i"]) + 1j * np.array(expected["ref_q"])))
+        first = slice(0, capture.REFINE_SAMPLES)
+        spectrum = np.abs(np.fft.fft(np.array(expected["ref_i"][first]) + 1j * np.array(expected["ref_q"][first])))
         peak = int(np.argmax(spectrum))
         signed_peak = peak - 1024 if peak >= 512 else peak
         sample_rate = 100e6 / (1 << decim) / (step / (1 << 22))

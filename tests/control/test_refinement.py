@@ -17,7 +17,7 @@ LEVEL_RMS = 200.0
 RATIO_RANGE = (0.73, 1.6)       # estimate over true rate
 OFFSET_RANGE = 0.95             # of the centre range, 2 R_est / M
 # Es/N0: blocks for each order and roll-off, most rate misses, most QPSK and 8PSK centre misses (None: not checked)
-LIMITS = {30: (150, 1, (0, 10)), 15: (75, 15, (3, None))}
+LIMITS = {30: (150, 1, (0, 4)), 20: (150, 2, (0, 12)), 15: (75, 15, (3, None))}
 
 
 def one_block(rng, order, rolloff, esn0_db, verbose):
@@ -28,12 +28,12 @@ def one_block(rng, order, rolloff, esn0_db, verbose):
     offset_hz = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE) * 2 * estimate * 1e3 / order
     decim, step = control.capture_settings(estimate, True)
     count = capture.inputs_needed(decim, step, capture.REFINE_SAMPLES)
-    carrier = signals.psk_carrier(2 * count, rate_hz, offset_hz, order, rng, rms=LEVEL_RMS, rolloff=rolloff)
+    total = count + capture.inputs_needed(decim, step, capture.block_span(capture.JOB_POWER_M, order == 8))
+    carrier = signals.psk_carrier(total, rate_hz, offset_hz, order, rng, rms=LEVEL_RMS, rolloff=rolloff)
     noise_rms = LEVEL_RMS * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 10 ** (esn0_db / 10))
     sample_i, sample_q = signals.quantize(carrier, noise_rms, rng)
-    blocks = [capture.capture(sample_i[k * count:(k + 1) * count], sample_q[k * count:(k + 1) * count],
-                              job, decim, step, 0, order == 8)
-              for k, job in enumerate((capture.JOB_POWER, capture.JOB_POWER_M))]
+    blocks = [capture.capture(sample_i[:count], sample_q[:count], capture.JOB_POWER, decim, step, 0, order == 8),
+              capture.capture(sample_i[count:], sample_q[count:], capture.JOB_POWER_M, decim, step, 0, order == 8)]
     rate_peak, carrier_peak = tpscan.refinement_peaks(*blocks, order == 8)
     signed_peak = carrier_peak - 1024 if carrier_peak >= 512 else carrier_peak
     rate_line = 256 / ratio

@@ -129,14 +129,16 @@ def band_words(bins, span):
 def refine_peak(re, im, mode, rate_bin):
     """Rate line in bins 160 to 352, or the x^M bin of the largest P[k] + g min(W[k - r], W[k + r]).
 
-    P drops its eight low bits, W sums three neighbouring bins and g is 2 for x^4 (mode 2) and 4 for x^8 (mode 3).
+    P is the power summed over the job's frames (four for x^8), without its eight low bits for x^4 and ten for
+    x^8. W sums three neighbouring bins and g is 2 for x^4 (mode 2) and 4 for x^8 (mode 3).
     """
-    xr, xi = fft(re, im)
-    p = power(xr, xi)
+    p = np.zeros(FFT_SIZE, dtype=np.int64)
+    for first in range(0, len(re), FFT_SIZE):
+        p += power(*fft(re[first:first + FFT_SIZE], im[first:first + FFT_SIZE]))
     if mode == 1:
         lo, hi = 160, 352
         return lo + int(np.argmax(p[lo : hi + 1]))
-    p = p >> 8
+    p = p >> (10 if mode == 3 else 8)
     window = p + np.roll(p, 1) + np.roll(p, -1)
     weight = 4 if mode == 3 else 2
     score = p + weight * np.minimum(np.roll(window, rate_bin), np.roll(window, -rate_bin))
@@ -189,12 +191,13 @@ def spectrum_job(rng, span, avg_log2, valid_permille, tones, noise, corners=Fals
 
 
 def refine_job(rng, mode, valid_permille, corners=False, tones=((12000, -37.4),), rate_bin=256):
-    """One refinement block. A carrier job scores its bins with rate_bin, the last rate job's peak."""
+    """One refinement job, four blocks for x^8. A carrier job scores its bins with rate_bin, the last rate job's peak."""
+    length = 4 * FFT_SIZE if mode == 3 else FFT_SIZE
     n = np.arange(FFT_SIZE)
     if corners:
-        # full-scale corners, which drive the butterfly into saturation
-        re = np.where(rng.integers(0, 2, FFT_SIZE) == 1, 32767, -32768).astype(np.int64)
-        im = np.where(rng.integers(0, 2, FFT_SIZE) == 1, 32767, -32768).astype(np.int64)
+        # full-scale corners, which drive the butterfly into saturation and the sums to their largest
+        re = np.where(rng.integers(0, 2, length) == 1, 32767, -32768).astype(np.int64)
+        im = np.where(rng.integers(0, 2, length) == 1, 32767, -32768).astype(np.int64)
     elif mode == 1:
         # a squared-magnitude stream: large DC, a rate line inside the search range
         # and a stronger line outside it that must be ignored
@@ -204,9 +207,9 @@ def refine_job(rng, mode, valid_permille, corners=False, tones=((12000, -37.4),)
         re = np.clip(np.round(re), -32768, 32767).astype(np.int64)
         im = np.zeros(FFT_SIZE, dtype=np.int64)
     else:
-        re, im = tone_mix(rng, FFT_SIZE, [(amplitude, line / FFT_SIZE) for amplitude, line in tones], 3000, 32767)
+        re, im = tone_mix(rng, length, [(amplitude, line / FFT_SIZE) for amplitude, line in tones], 3000, 32767)
     peak = refine_peak(re, im, mode, rate_bin)
-    xr, xi = fft(re, im)
+    xr, xi = fft(re[-FFT_SIZE:], im[-FFT_SIZE:])
     return {
         "mode": mode, "span": 0, "avg": 0, "valid": valid_permille,
         "samples": list(zip(re, im)), "band": [], "peak": peak, "spectrum": list(zip(xr, xi)),
@@ -216,7 +219,7 @@ def refine_job(rng, mode, valid_permille, corners=False, tones=((12000, -37.4),)
 def block_job(ref_i, ref_q, mode, rate_bin, valid_permille):
     re = np.asarray(ref_i, dtype=np.int64)
     im = np.asarray(ref_q, dtype=np.int64)
-    xr, xi = fft(re, im)
+    xr, xi = fft(re[-FFT_SIZE:], im[-FFT_SIZE:])
     return {
         "mode": mode, "span": 0, "avg": 0, "valid": valid_permille,
         "samples": list(zip(re, im)), "band": [], "peak": refine_peak(re, im, mode, rate_bin),
@@ -234,12 +237,13 @@ def entry_jobs(rng):
     import test_capture
 
     jobs = []
-    for order, rolloff, rate_hz, estimate_kbd, offset_fraction in test_capture.REFINED:
+    for order, rolloff, rate_hz, estimate_kbd, offset_fraction, esn0_db in test_capture.REFINED:
         offset_hz = offset_fraction * 2 * estimate_kbd * 1e3 / order
         decim, step = control.capture_settings(estimate_kbd, True)
         count = capture.inputs_needed(decim, step, capture.REFINE_SAMPLES)
-        carrier = signals.psk_carrier(2 * count, rate_hz, offset_hz, order, rng, rms=400.0, rolloff=rolloff)
-        noise_rms = 400.0 * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 1e3)
+        total = count + capture.inputs_needed(decim, step, capture.block_span(capture.JOB_POWER_M, order == 8))
+        carrier = signals.psk_carrier(total, rate_hz, offset_hz, order, rng, rms=400.0, rolloff=rolloff)
+        noise_rms = 400.0 * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 10 ** (esn0_db / 10))
         sample_i, sample_q = signals.quantize(carrier, noise_rms, rng)
         rate = capture.capture(sample_i[:count], sample_q[:count], capture.JOB_POWER, decim, step, 0, order == 8)
         lines = capture.capture(sample_i[count:], sample_q[count:], capture.JOB_POWER_M, decim, step, 0, order == 8)
@@ -288,6 +292,7 @@ def build_case(name, seed):
                 refine_job(rng, 3, 870, tones=sides, rate_bin=rate["peak"])]
         if jobs[-1]["peak"] != 100:
             raise SystemExit(f"side-line job scores bin {jobs[-1]['peak']}, not the carrier line")
+        jobs.append(refine_job(rng, 3, 1000, corners=True, rate_bin=rate["peak"]))
         # the carrier line in the last bin of the score pass
         last = ((9000, -1.0), (5000, -1.0 + rate["peak"]), (5000, -1.0 - rate["peak"]))
         jobs.append(refine_job(rng, 2, 1000, tones=last, rate_bin=rate["peak"]))

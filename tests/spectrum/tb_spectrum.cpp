@@ -344,8 +344,10 @@ int main(int argc, char** argv) {
                       spectrum[k].second, job.spectrum[k].first, job.spectrum[k].second);
         }
       }
-      if (spectrum_pairs != 512) {
-        std::printf("FAIL job %zu: %d FFT output pairs, expected 512\n", j, spectrum_pairs);
+      // An x^8 job is four frames, and the last one is kept
+      const int pairs_expected = static_cast<int>(job.samples.size() / 1024) * 512;
+      if (spectrum_pairs != pairs_expected) {
+        std::printf("FAIL job %zu: %d FFT output pairs, expected %d\n", j, spectrum_pairs, pairs_expected);
         bad++;
       }
       errors += bad;
