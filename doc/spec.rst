@@ -299,10 +299,12 @@ filled.
    and f the ten bits below it (zero-filled when e < 10), and 0 for p = 0. ``ref_q`` = 0 and there is no window.
    The FFT searches natural bins 160 to 352 for the largest power, the lower bin on a tie. The symbol-rate line at
    bin k gives ``R = R_est k / 256``.
-2. The capture then fills a second block of 1,024 samples of x^M (M = 4 for QPSK, 8 for 8PSK), raised from v
-   smoothed in the same way. It cannot reuse the first block, because the in-place transform has overwritten it.
-   The power unit keeps the bin powers in the averaging memory and then scores every bin,
-   ``S[k] = P[k] + g min(W[k - r], W[k + r])``. Here P[k] is the power without its eight low bits,
+2. The capture then starts a second job of x^M (M = 4 for QPSK, 8 for 8PSK), raised from v smoothed in the same
+   way. It cannot reuse the first block, because the in-place transform has overwritten it. For QPSK the job is
+   one block of 1,024 samples. For 8PSK it runs over 10,240 samples and passes on the first 1,024 of every 3,072,
+   so four blocks, and the FFT transforms them as one job of four frames. The power unit sums the bin powers of
+   the job's blocks in the averaging memory and then scores every bin,
+   ``S[k] = P[k] + g min(W[k - r], W[k + r])``. Here P[k] is the sum without its eight low bits (ten for 8PSK),
    ``W[k] = P[k - 1] + P[k] + P[k + 1]``, bins are taken modulo 1,024, r is the bin found in step 1, and g is 2
    for x^4 and 4 for x^8. The largest score, the lower bin on a tie, taken as signed k (k - 1024 above 511),
    gives the offset ``k x 4 R_est / (1024 M)``.
@@ -317,11 +319,18 @@ rises toward the low end of the search, so the largest bin of the power is often
 spectrum the line stands clear of that continuous part. The resampler folds noise from near 2 R_est into the
 block, where the carrier has little power, and the smoothing takes much of it out. The x^M spectrum holds lines at
 the carrier plus and minus the symbol rate, in 8PSK only a few dB below the carrier line. Only the carrier line
-has a line on both sides, so a side line scores low.
+has a line on both sides, so a side line scores low. In one x^8 block of 256 symbols the carrier line stands only
+about 13 dB over the median bin at Es/N0 20 dB, so the largest of the 1,024 noise bins often beats it. The sum of
+four blocks halves the spread of the noise bins while the lines add.
 
 The score pass reads three powers a step, one a cycle, over 1,027 steps, and adds about 3,100 cycles to the x^M
 job (8,823 cycles from start to done with a sample every cycle, spectrum unit test). The averaging memory holds
 nothing that software reads, and the band memory is not touched.
+
+The gap of 2,048 samples between x^8 blocks must outlast the FFT's 4,608 cycles between frames. Below 9,000 kBd
+the samples come at most one in 2.78 cycles, so the gap lasts at least 5,690 cycles. The 8PSK x^M job takes 10,520
+resampler outputs instead of 1,304, so the refinement of an 8PSK entry grows by 9,216 samples at 4 R_est: about
+265,000 cycles at 1,000 kBd and 33,100 cycles at 8,000 kBd.
 
 The x^8 block takes three squarer passes for every sample, so the capture keeps pace with its input only while the
 samples come at most one in three cycles. That holds below 9,000 kBd, and the sequencer refines no entry at or above
@@ -577,15 +586,17 @@ their rate.
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test
      - passes. Model refinement test (tests/control/test_refinement.py, QPSK and 8PSK at roll-off 0.2 and 0.35,
        estimates of 1,000 to 8,000 kBd, offsets up to 0.95 of the centre range): no miss in 600 blocks at Es/N0
-       30 dB, 6 of 300 at 15 dB, 44 of 300 at 12 dB and 93 of 300 at 10 dB
+       30 and 20 dB, 4 of 300 at 15 dB. With ``--esn0 17 12 10 --scale 2``, 1, 81 and 194 of 600
    * - refinement, centre
      - offset within plus or minus 2 R_est / M. Resolution 4 R_est / (1024 M), 977 Hz for QPSK at 1 MBd
      - bench run low_rate, capture unit test (six 8PSK entries at 1.1 to 1.5 times the rate), spectrum unit test,
        model refinement test
-     - QPSK passes from 15 dB up (no miss in 300 blocks at 30 dB and in 150 at 15 dB). It misses 21 of 150 at
-       12 dB and 54 of 150 at 10 dB. 8PSK misses 6 of 300 at 30 dB, all at roll-off 0.2 where a side line wins,
-       59 of 300 at 20 dB and most blocks at 15 dB, so it meets the requirement at high Es/N0 only. Levels other
-       than 30 and 15 dB come from the same test with ``--esn0``
+     - QPSK passes from 15 dB up (no miss in 300 blocks at 30 and 20 dB and in 150 at 15 dB). With ``--esn0 17 12
+       10 --scale 2`` it misses none of 300 at 17 dB, 34 at 12 dB and 118 at 10 dB. 8PSK misses none of 300 at
+       30 dB, 10 of 300 at 20 dB (most a side line, with the estimate above 1.2 times the rate) and 108 of 150 at
+       15 dB, and 90 of 300 at 17 dB in the ``--esn0`` run, so it meets the requirement at 30 dB only. At 30 dB
+       with ``--scale 2`` one 8PSK block of 600 misses, and two QPSK blocks with the estimate at 0.75 times the
+       rate, where the side line below the carrier wraps past bin 512
 
 The demodulator unit test compares the RTL with the model bit for bit (error sum, signal sum, locked bit and
 cycles) and checks no MER. Both loops must meet their pull-in at MER down to 10 dB. The model test checks that

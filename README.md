@@ -37,7 +37,7 @@ repaired (record "Revision A's sign-off ECO and revision B's placement"). Its fi
 | unit tests and model | pass | `make unit-tests` passes (spectrum, demodulator at 3 taps, control, host), model self-test 13 of 13 | record |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
 | finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 518 of 549 in the model (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` |
-| refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 dB; 8PSK centre: 6 of 300 miss at 30 dB, most at 15 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
+| refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 23 and 22 of 24 halves within 1.5 dB at +4% and -4%, roll-off 0.2 (3 taps); 19 of 96 halves off at 12 dB (pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
 | revision A layout | setup and hold met at every corner, clock leads 0.5 to 0.9 ns | flow after the sign-off ECO stage: setup +0.162 ns, hold +0.033 ns; clock report PASS at every corner and mode (leads 0.533 to 0.864 ns); views written, VIEW CORNERS PASS; SCAN FLUSH PASS | `make BLOCK=tpscan_a final clock-report views scan-flush` at commit 84495aa |
 | revision A sign-off | SIGNOFF PASS | whole run `tpscan_a_r14` on that database: SIGNOFF FAIL, 27 checks passed (DRC, LVS, slack at every corner, setup +0.162 ns, hold +0.033 ns, gatesim, mutants, power 70.8 mW, IR drop), clocks failed (register clock slew 200.6 ps at the typical corner against 150), RTL match open under the tool row | `signoff run signoff/tpscan_a.toml --record` (excerpt `runs/excerpts/signoff_a_r14.txt`) |
@@ -170,8 +170,9 @@ Open (each is listed in `signoff/pending` or below):
   run on the new layout shows whether it recurs.
 - Finder: 518 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`); most misses are at roll-off 0.35 and below 15 MBd. The tests hold 90%.
-- Refinement: the 8PSK centre misses 6 of 300 model blocks at Es/N0 30 dB, 25 of 150 at 20 dB and most at 15 dB
-  (pending `refinement_8psk_centre`). QPSK and the rate line miss none at 15 dB and above.
+- Refinement: the 8PSK centre, from the sum of four x^8 blocks, misses none of 300 model blocks at Es/N0 30 dB,
+  10 of 300 at 20 dB, 90 of 300 at 17 dB and most at 15 dB (pending `refinement_8psk_centre`). QPSK and the rate
+  line miss none from 17 dB up.
 - Timing loop: at input SNR 12 dB and roll-off 0.2, 19 of 96 model halves with a rate error read more than 1.5 dB
   under the exact-rate half (pending `rate_pullin_12db`). Plus and minus 4% at 18 and 24 dB are within it but for
   three 8PSK halves at roll-off 0.2.
