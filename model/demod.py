@@ -24,6 +24,8 @@ LEVEL_START = 72                # first acquire strobe whose detector output is 
 PHASE_SEARCH_CYCLES = 23        # hand-over iterations that bring the restart position into [1, 1 + 2 step)
 TIMING_HOLD_SYMBOLS = 192       # acquire symbols with the timing integral frozen while the rate detector pulls
 TIMING_PRESET = 1 << 14         # timing integral at the start of a half, a rate 1.77% above the estimate
+TIMING_NARROW_SYMBOL = 384      # first acquire symbol whose integral gain is narrowed, as in the whole measure pass
+TIMING_NARROW_SHIFT = 2         # added to the timing ki shift, the sum clamped to 15
 
 # RATE DETECTOR
 # Leaky sums of two magnitude differences form a timing phasor: strobe against midpoint, and the two quarter points
@@ -336,7 +338,9 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
             # loop filter
             proportional = (ted << 8) >> cfg.timing_kp
             held = not measure and k < TIMING_HOLD_SYMBOLS
-            integral_term = 0 if held else (ted << 8) >> cfg.timing_ki
+            narrow = measure or k >= TIMING_NARROW_SYMBOL
+            integral_shift = min(15, cfg.timing_ki + TIMING_NARROW_SHIFT) if narrow else cfg.timing_ki
+            integral_term = 0 if held else (ted << 8) >> integral_shift
             timing_integral = saturate(timing_integral + integral_term + frequency_term, 19)
             step_value = STEP_NOMINAL - timing_integral - proportional
             symbol_steps.append(min(STEP_MAX, max(STEP_MIN, step_value)))

@@ -31,6 +31,7 @@ module tps_gardner (
   localparam logic [18:0] LEVEL_THRESHOLD_3 = 19'd30700;
   localparam logic [18:0] LEVEL_THRESHOLD_4 = 19'd36500;
   localparam logic [10:0] HOLD_SYMBOLS = 11'd192;       // acquire symbols with the integral frozen
+  localparam logic [10:0] NARROW_SYMBOL = 11'd384;      // first acquire symbol with the narrow integral gain
   localparam logic signed [18:0] INTEGRAL_PRESET = 19'sd16384;  // a rate 1.77% above the estimate
   localparam logic [11:0] SPAN_FIRST_SAMPLE = 12'd832;  // the last 1,024 acquire samples
   localparam logic [10:0] RATE_FIRST_SYMBOL = 11'd8;
@@ -585,10 +586,22 @@ module tps_gardner (
   logic               integral_held;
   logic signed [18:0] integral;
   logic signed [25:0] step_sum;
+  logic [3:0]         integral_shift;
+
+  // The integral's shift comes from a register, so the narrow gain adds no logic to the integral's path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral_shift <= '0;
+    end else if (measure || symbol_index >= NARROW_SYMBOL) begin
+      integral_shift <= timing_ki > 4'd13 ? 4'd15 : timing_ki + 4'd2;
+    end else begin
+      integral_shift <= timing_ki;
+    end
+  end
 
   assign ted_scaled = {ted3, 8'd0};
   assign integral_held = !measure && symbol_index < HOLD_SYMBOLS;
-  assign integral_term = integral_held ? 24'sd0 : ted_scaled >>> timing_ki;
+  assign integral_term = integral_held ? 24'sd0 : ted_scaled >>> integral_shift;
   assign integral_sum = 25'(integral) + 25'(integral_term) + 25'(frequency_term);
 
   always_ff @(posedge clk or negedge rst_n) begin

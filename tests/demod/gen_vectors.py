@@ -31,6 +31,17 @@ CASES = [
 # Least reading in dB that the testbench accepts from the RTL, beside the match with the model
 MER_FLOOR = {"qpsk_narrow_exact": 18.0}
 
+# Halves with a rate error that must lock and read within RATE_LOSS_DB of the same half at the exact rate. Input SNR
+# 8.45 and 11.45 dB are Es/N0 11 and 14 dB at 1.8 samples per symbol.
+RATE_LOSS_DB = 1.5
+RATE_CASES = [
+    ("qpsk_slow_esn0_11", False, -0.04, 0.002, 8.45, 4300, 0.20, 4),
+    ("qpsk_fast_snr_12", False, 0.04, 0.002, 12.0, 4300, 0.20, 9),
+    ("qpsk_fast_snr_24", False, 0.04, 0.002, 24.0, 7900, 0.20, 7),
+    ("psk8_slow_esn0_14", True, -0.04, 0.002, 11.45, 7900, 0.20, 9),
+    ("psk8_fast_snr_12", True, 0.04, 0.002, 12.0, 7900, 0.20, 9),
+]
+
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
 RADIUS_HALF = ("qpsk_nominal", False, 0.00, 0.002, 20.0, 5800, 0.35, 1)
 RADIUS_VALUES = (2047, 2731, 3000, 32768, 65535)
@@ -117,6 +128,15 @@ def main():
         write_case(args.out, name, samples, mod8, cfg, result, floor_db)
         names.append(name)
         report(name, result, snr_db)
+
+    for name, mod8, rate_error, offset, snr_db, rms, rolloff, seed in RATE_CASES:
+        exact = demod.demodulate(make_half(mod8, 0.0, offset, snr_db, rms, rolloff, seed), mod8, cfg, taps=taps)
+        samples = make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed)
+        result = demod.demodulate(samples, mod8, cfg, taps=taps)
+        write_case(args.out, name, samples, mod8, cfg, result, demod.mer_db(exact) - RATE_LOSS_DB)
+        names.append(name)
+        report(name, result, snr_db)
+        print(f"{'':18s} mer {demod.mer_db(exact):6.2f} dB at the exact rate")
 
     # One half at every radius from 2,047 up, each held to the sums of 2,047.
     _, mod8, rate_error, offset, snr_db, rms, rolloff, seed = RADIUS_HALF

@@ -129,6 +129,10 @@ module tb_demod #(
                dem_err_sum, least_ratio);
       errors = errors + 1;
     end
+    if (least_ratio != 0 && !dem_locked) begin
+      $display("FAIL %s not locked where a least reading is set", name);
+      errors = errors + 1;
+    end
     if (cycles != expected_cycles || cycles > 4200) begin
       $display("FAIL %s cycles %0d, model %0d, limit 4200", name, cycles, expected_cycles);
       errors = errors + 1;
