@@ -26,11 +26,13 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - serious
      - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
        1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
-     - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test
-     - passes in the demodulator model, with the losses at 12 dB and a roll-off of 0.2 that the specification
-       gives in section "Symbol-rate error". A rate detector on a timing phasor of sample magnitudes steps the
-       timing loop's integral during acquisition, and the measure pass restarts at the rate of the last 1,024
-       acquire samples. rate_err is not yet rerun on the regenerated cases. demod_cycles is 4,136.
+     - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test (five halves
+       at plus and minus 4% held within 1.5 dB of their exact-rate twins); ``tests/model/rate_table.py``
+     - rate_err passes, and demod_cycles is 4,136. A rate detector on a timing phasor of sample magnitudes steps
+       the timing loop's integral during acquisition, the integral gain narrows fourfold from acquire symbol 384
+       and in the measure pass, and the measure pass restarts at the rate of the last 1,024 acquire samples. In the
+       model 43 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
+       MER 10 dB and a roll-off of 0.2 (specification, section "Symbol-rate error").
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
        outside the pull-in of both loops.

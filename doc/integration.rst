@@ -143,9 +143,9 @@ Caveats
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C. These are optimistic for hold into the macros and conservative for hold out of them.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
-* At a symbol-rate error of 1 to 4% and a roll-off of 0.2, 19 of 96 model halves at 12 dB input SNR read more than
-  1.5 dB low (specification, section "Symbol-rate error"). At 18 and 24 dB all but three 8PSK halves are within
-  1.5 dB. The bench's rate_err run passes at +4.2%, 0 and -3.8%.
+* At a symbol-rate error of 1 to 4%, 43 of 1,920 model halves unlock or read more than 1.5 dB under the exact rate,
+  28 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 40 at a roll-off of 0.2 (specification, section
+  "Symbol-rate error"). The bench's rate_err run passes at +4.2%, 0 and -3.8%.
 * The finder meets its rate and centre limits for 518 of 549 model carriers of 8 to 45 MBd, and the refined centre
   of an 8PSK entry is often wrong below about 20 dB Es/N0 (specification, section "Estimate accuracy and
   pull-in").

@@ -322,9 +322,9 @@ Notes on single registers:
 * SPAN_CFG reads back as written. A last span below the first scans the first span only. avg_log2 values 5 to 7
   are used as 4.
 * MEASURE_CFG selects entries (first + i) mod 64 for i = 0 to count - 1, so the range wraps past entry 63.
-* The LOOP_CFG timing ki shift acts from acquire symbol 192 on and in the whole measure pass. Before that only the
-  demodulator's fixed rate detector moves the timing integral, which has no register field (the tpscan
-  specification, section "Symbol-rate error").
+* The LOOP_CFG timing ki shift acts on acquire symbols 192 to 383. From symbol 384 on and in the whole measure
+  pass the shift is timing ki plus 2, at most 15. Before symbol 192 only the demodulator's fixed rate detector moves
+  the timing integral, which has no register field (the tpscan specification, section "Symbol-rate error").
 * SETTLE = 0 is legal, and samples may then be used from the cycle after the strobe.
 * STAT_FRAME is the longest interval between the completions of two consecutive frames of the same span. It is
   updated when a SCAN completes, and reads 0 after a SCAN in which every span has a single frame. Intervals across a

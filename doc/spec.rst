@@ -338,11 +338,11 @@ into magnitude and a 16-bit angle. The error energy and signal energy are summed
 The demodulator works on the top 12 bits of each stored 16-bit sample.
 
 The MER reading of a clean carrier saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35. The
-model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.1 and 20.8 dB for halves that it writes
+model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.4 and 20.9 dB for halves that it writes
 straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
 demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
 Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
-20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.07 dB.
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.11 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -454,6 +454,15 @@ The acquire pass therefore starts with a rate detector that steps the timing int
   integral term. That term is zero for acquire symbols 0 to 191, while the proportional term works from the start.
 * Every half starts with the timing integral at 16,384, a rate 1.77% above the estimate.
 * The measure pass uses the Gardner loop alone.
+* From acquire symbol 384 on and in the whole measure pass the integral's shift is the timing ki of LOOP_CFG plus
+  2, at most 15. The proportional gain stays as configured.
+
+The narrow integral is needed below about 15 dB of input SNR at a roll-off of 0.2. With the configured gain there,
+the integral wanders by up to 0.2% of the rate, so the loop's phase wanders by 0.2 to 0.4 symbol. The span of the
+hand-over then holds part of that wander, and the restart lands near the unstable point. Symbol 384 lies after the
+rate detector's wide steps and before the span, so the span is measured on the narrow loop. The shift is a register
+of the Gardner unit loaded one cycle ahead of each integral update, so the integral's path is as deep as with the
+configured shift.
 
 The Gardner output itself does not serve as a phasor part. At a roll-off of 0.2 its symbol-rate component is about
 0.13 of its RMS, against 0.3 to 0.4 for the two magnitude terms (demodulator model, QPSK, 40 dB, no loop). A phasor
@@ -472,68 +481,53 @@ its worst pre-layout slack is 2.34 ns at 8.695 ns, on the loop's integral. The d
 3.4 ns of slack.
 
 At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a
-roll-off of 0.2, input SNR 30 dB and RMS 6,717, the model reads a median of 20.01 dB with three taps, lowest
-18.58 dB and none more than 1.5 dB below the median. With six taps the median is 23.12 dB, lowest 20.94 dB, and 10
-halves lie 1.5 to 2.2 dB below it.
+roll-off of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator), the
+model reads a median of 20.35 dB with three taps, lowest 18.63 dB, and one half lies 1.72 dB below the median. With
+six taps the median is 23.94 dB, lowest 21.28 dB, and 7 halves lie 1.5 to 2.7 dB below it.
 
-The demodulator model gives the following with three taps, with 24 halves for each row and modulation (input SNR
-12, 18 and 24 dB, RMS 4,300 and 7,900, seeds 1 to 4, carrier offset 0.002 of the symbol rate, from
-``tests/model/rate_table.py``). Each cell gives the halves that lock, then those whose reading lies within 1.5 dB
-of the same half at no rate error.
+The demodulator model gives the following with three taps (``tests/model/rate_table.py``). Each cell holds 120
+halves with a rate error, 20 draws (seeds 1 to 10, RMS 4,300 and 7,900, carrier offset 0.002 of the symbol rate)
+at each of -4, -2, -1, +1, +2 and +4%. It gives the halves that unlock or read more than 1.5 dB under the same
+draw at the exact rate, then the largest such loss, then the median reading of the 20 draws at the exact rate. The
+first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for the 1.8 samples of a symbol.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 24 19 19 19 19
 
-   * - rate error
+   * - input
      - QPSK, roll-off 0.35
      - 8PSK, roll-off 0.35
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
-   * - -4%
-     - 24, 24
-     - 24, 24
-     - 24, 23
-     - 22, 22
-   * - -2%
-     - 24, 24
-     - 24, 24
-     - 24, 23
-     - 23, 21
-   * - -1%
-     - 24, 24
-     - 24, 24
-     - 24, 22
-     - 22, 19
-   * - 0
-     - 24
-     - 24
-     - 24
-     - 24
-   * - +1%
-     - 24, 24
-     - 24, 24
-     - 24, 22
-     - 24, 24
-   * - +2%
-     - 24, 24
-     - 24, 24
-     - 24, 22
-     - 24, 23
-   * - +4%
-     - 24, 24
-     - 24, 24
-     - 24, 23
-     - 23, 22
+   * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
+     - 2, 2.66 dB, 9.62 dB
+     - 0, 0.61 dB, 12.29 dB
+     - 13, 3.25 dB, 9.23 dB
+     - 13, unlocked, 11.97 dB
+   * - SNR 12 dB
+     - 0, 0.65 dB, 12.60 dB
+     - 1, 1.93 dB, 12.72 dB
+     - 5, 3.10 dB, 12.24 dB
+     - 3, unlocked, 12.28 dB
+   * - SNR 18 dB
+     - 0, 0.67 dB, 16.92 dB
+     - 0, 0.70 dB, 16.94 dB
+     - 1, 1.67 dB, 16.40 dB
+     - 4, 2.63 dB, 16.42 dB
+   * - SNR 24 dB
+     - 0, 1.08 dB, 19.62 dB
+     - 0, 0.66 dB, 19.62 dB
+     - 0, 1.16 dB, 19.00 dB
+     - 1, 2.72 dB, 19.05 dB
 
-Of the 22 halves missing from the second figures, 19 are at 12 dB input SNR with a roll-off of 0.2. There the
-rate is acquired, but the Gardner loop's own timing wanders by up to about 0.15 symbol, so the restart of the
-measure pass can land near the unstable point, and the measure pass can slip. The other three are 8PSK at 18 dB
-with a roll-off of 0.2 (-1% and +4%), in which the Gardner loop took 300 to 400 acquire symbols to leave a timing
-phase 0.3 to 0.5 symbol off, so the span of the hand-over still held part of that move. The bench run rate_err
-(QPSK, roll-off 0.2, 20 MBd) reads 16.06 dB at +4.2%, 16.08 dB at 0 and 16.21 dB at -3.8% in the case's bit-exact
-expectation, which the RTL matches (``signoff run --only lock,design,bench``), against 16.86 dB for the float
-reference.
+43 of the 1,920 halves miss, 40 of them at a roll-off of 0.2, and 28 of the 43 are in the first row. The
+restart still causes most misses at 18 and 24 dB. Each end of the span carries the loop's own timing error, and
+the extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off although the acquire
+pass ends within 0.1 symbol of the true timing. At the lowest level the reading of the exact-rate draw itself
+scatters by about 2 dB. The bench run rate_err (QPSK, roll-off
+0.2, 20 MBd) reads 16.14 dB at +4.2%, 16.15 dB at 0 and 16.23 dB at -3.8% in the case's bit-exact expectation,
+against 16.86 dB for the float reference.
 
 Estimate accuracy and pull-in
 -----------------------------
@@ -559,9 +553,10 @@ their rate.
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator model
-     - In the model at 18 and 24 dB input SNR every half locks and reads within 1.5 dB of the exact rate, except
-       three 8PSK halves at a roll-off of 0.2. At 12 dB with a roll-off of 0.2, 19 of the 96 halves with a rate
-       error read more than 1.5 dB low or unlock (section "Symbol-rate error"). Bench run rate_err passes
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 43 of 1,920 halves with a rate error read
+       more than 1.5 dB under the exact rate or unlock, 28 at Es/N0 11 and 14 dB and 40 at a roll-off of 0.2
+       (section "Symbol-rate error"). Every half at a roll-off of 0.35 but three is within. Bench run rate_err
+       passes
    * - carrier loop pull-in
      - residual offset of plus or minus 1% of the symbol rate within the acquire pass
      - bench run offset
