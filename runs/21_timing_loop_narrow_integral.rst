@@ -145,7 +145,10 @@ The requirement is still missed, and pending ``rate_pullin_12db`` keeps the new 
 are restarts that land 0.35 to 0.5 symbol off while the acquire pass ends well, so the next step is a restart that
 does not extrapolate the loop's wander. With the narrow integral the restart phase still scatters by 0.18 symbol
 RMS at 12 dB and 0.07 symbol at 24 dB (roll-off 0.2, 560 halves each). A least-squares fit over the span instead of
-its two ends gave 0.175 symbol at 12 dB, so a check of the strobe phase in the lead-in is the more likely mend. At Es/N0 11 dB the exact-rate
+its two ends gave 0.175 symbol at 12 dB. A first check of the strobe phase in the lead-in did not help either: a
+scratch model that moved the measure pass back by one input sample over 8 symbols when the strobe sum was negative
+at measure symbol 24 or 40 gave 46 and 47 misses of 1,920. Its decision at a threshold of zero is probably too
+noisy, and a threshold or a longer sum are untried. At Es/N0 11 dB the exact-rate
 readings of one carrier scatter by about 2 dB, so a 1.5 dB bar between two draws is tight there. The lock check ran
 against no lock file in this clone.
 
