@@ -58,6 +58,8 @@ THETA_BITS = 24
 CORDIC_ITERATIONS = 10
 CORDIC_ATAN = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(CORDIC_ITERATIONS)]
 LOCK_LIMIT = 7 << 19            # mean |phase error| below 7/32 of a sector over 1,024 symbols
+FREQUENCY_SHIFT = 7             # frequency aid gain 2^-7
+FREQUENCY_SYMBOLS = ACQUIRE_SAMPLES // 2    # acquire symbols with the frequency aid, the whole pass
 
 
 def round_half_away(value):
@@ -249,6 +251,8 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
     nu = state.nu
     taps_re = list(state.taps_re)
     taps_im = list(state.taps_im)
+    last_phi = 0
+    frequency_step = 0
     errors = []
     regressors = []
     lms_shifts = []
@@ -367,8 +371,14 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         phase_error = (psi & ((1 << error_bits) - 1)) - (1 << (error_bits - 1))
         proportional = (phase_error << 8) >> cfg.carrier_kp
         integral = (phase_error << 8) >> cfg.carrier_ki
+        rotation = wrap(phi - last_phi - (nu >> (THETA_BITS - 16)), error_bits)
         theta = (theta + nu + proportional) & ((1 << THETA_BITS) - 1)
-        nu = wrap(nu + integral, THETA_BITS)
+        nu = wrap(nu + integral + frequency_step, THETA_BITS)
+
+        # frequency aid, one symbol late
+        aided = not measure and k < FREQUENCY_SYMBOLS
+        frequency_step = (rotation << 8) >> FREQUENCY_SHIFT if aided else 0
+        last_phi = phi
 
         # error against the reference point
         cma = not measure and k < CMA_SYMBOLS

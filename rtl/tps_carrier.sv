@@ -8,6 +8,7 @@ module tps_carrier #(
   input  logic                theta_load,       // measure pass: restart phase
   input  logic [23:0]         theta_start,
   input  logic                mod8,
+  input  logic                frequency_aid,    // acquire pass
   input  logic [3:0]          carrier_kp,
   input  logic [3:0]          carrier_ki,
   input  logic                phi_valid,
@@ -31,6 +32,7 @@ module tps_carrier #(
   logic signed [13:0] detect_error;
   logic signed [23:0] proportional;
   logic signed [23:0] integral;
+  logic signed [14:0] frequency_step;
 
   // The slicer keeps the sector bits of psi, so the error is the low bits re-centred on the sector middle.
   assign psi = phi - theta[23:8];
@@ -65,7 +67,33 @@ module tps_carrier #(
       theta <= theta_start;
     end else if (detect_valid) begin
       theta <= theta + nu + proportional;
-      nu <= nu + integral;
+      nu <= nu + integral + 24'(frequency_step);
+    end
+  end
+
+  // FREQUENCY AID
+  // The rotation of the angle from one symbol to the next, less the loop's own frequency and wrapped to a sector, is
+  // unambiguous up to half a sector a symbol. It adds 2^-7 of itself to the integral one symbol later, so the loop
+  // pulls in offsets beyond the proportional term's reach.
+  logic [15:0]        last_phi;
+  logic [13:0]        rotation_full;
+  logic signed [13:0] rotation;
+
+  assign rotation_full = 14'(detect_phi - last_phi - nu[23:8]);
+  assign rotation = mod8 ? {rotation_full[12], rotation_full[12:0]} : rotation_full[13:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_phi <= '0;
+      frequency_step <= '0;
+    end else if (clear) begin
+      last_phi <= '0;
+      frequency_step <= '0;
+    end else if (theta_load) begin
+      frequency_step <= '0;
+    end else if (detect_valid) begin
+      last_phi <= detect_phi;
+      frequency_step <= frequency_aid ? {rotation, 1'b0} : '0;
     end
   end
 

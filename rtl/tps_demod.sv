@@ -166,6 +166,7 @@ module tps_demod #(
     .theta_load      (theta_load),
     .theta_start     (theta_start),
     .mod8            (mod8),
+    .frequency_aid   (!measure),
     .carrier_kp      (loop_cfg.carrier_kp),
     .carrier_ki      (loop_cfg.carrier_ki),
     .phi_valid       (phi_valid),

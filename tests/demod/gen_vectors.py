@@ -26,10 +26,17 @@ CASES = [
     ("psk8_mid", True, -0.01, 0.003, 20.0, 5200, 0.35, 8),
     ("psk8_low_mer", True, 0.01, -0.003, 15.0, 8000, 0.35, 10),
     ("qpsk_narrow_exact", False, 0.00, 0.0, 30.0, 6717, 0.20, 25),
+    ("psk8_offset_up", True, 0.00, 0.017, 15.5, 6200, 0.20, 11),
+    ("psk8_offset_down", True, 0.00, -0.02, 14.5, 4800, 0.35, 11),
+    ("psk8_offset_wide", True, 0.00, 0.02, 17.5, 7000, 0.35, 11),
+    ("psk8_offset_fast", True, 0.04, -0.017, 17.5, 5000, 0.35, 14),
+    ("qpsk_offset_slow", False, -0.04, 0.02, 13.5, 6000, 0.20, 15),
 ]
 
-# Least reading in dB that the testbench accepts from the RTL, beside the match with the model
-MER_FLOOR = {"qpsk_narrow_exact": 18.0}
+# Least reading in dB that the testbench accepts from the RTL, beside the match with the model. An offset case must
+# read within 0.5 dB of the same half at no offset (13.82, 14.38, 16.77, 15.72 and 12.70 dB).
+MER_FLOOR = {"qpsk_narrow_exact": 18.0, "psk8_offset_up": 13.3, "psk8_offset_down": 13.8, "psk8_offset_wide": 16.2,
+             "psk8_offset_fast": 15.2, "qpsk_offset_slow": 12.2}
 
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
 RADIUS_HALF = ("qpsk_nominal", False, 0.00, 0.002, 20.0, 5800, 0.35, 1)
