@@ -86,7 +86,7 @@
       "+test=reset_fab",
       "+test=reset_both +seed=7",
       "+test=rate_err +case=rate_err",
-      "+test=offset +case=offset,burst,bin_edge,refine8",
+      "+test=offset +case=offset,burst,bin_edge,refine8,centre_off",
       "+test=edge45 +case=edge45",
       "+test=low_rate +case=low_rate,fade",
       "+test=corners +case=low_rate +seed=3"

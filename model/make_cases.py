@@ -125,6 +125,21 @@ def case_offset():
     return band, settings, result, writes
 
 
+def case_centre_off():
+    """20 MBd 8PSK entry whose centre is 1.7% of the rate below the carrier, as the finder's worst centre error."""
+    period = tpscan.MEASURE_PERIOD
+    settings = tpscan.Settings(settle=SETTLE, entry_first=7, entry_count=1, measure_period=period)
+    spacing = signal.SAMPLE_RATE / period
+    centre_hz = signal.snap_carrier(1_450e6)
+    wanted = carrier(centre_hz, 20, period, modulation="8psk", level_db=-13, mer_db=20, seed=43, rolloff=0.35)
+    wanted.offset_hz = round(0.017 * wanted.rate_baud / spacing) * spacing
+    band = signal.Band([wanted], noise_db=-38, seed=5)
+    entry = software_entry(tune_word(centre_hz), int(round(wanted.rate_baud / 1e3)), modulation=1)
+    result = tpscan.run(band, settings, [(7, entry), "measure"])
+    writes = config_writes(settings) + table_writes(7, entry) + [(COMMAND, MEASURE)]
+    return band, settings, result, writes
+
+
 def case_edge45():
     settings = tpscan.Settings(span_first=5, span_last=6, avg_log2=0, settle=SETTLE, entry_first=0, entry_count=1)
     band = signal.Band([
@@ -245,6 +260,7 @@ CASES = {
     "workload": case_workload,
     "rate_err": case_rate_err,
     "offset": case_offset,
+    "centre_off": case_centre_off,
     "edge45": case_edge45,
     "low_rate": case_low_rate,
     "threshold": case_threshold,
