@@ -220,3 +220,13 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        until the reset ends, and the transfer then ends with ERROR.
      - bench reset_fab (transfer during the reset and in the first cycle after it)
      - fixed, reset_fab passes
+   * - R3-1
+     - The finder misses a carrier's centre by up to 1.70% of its rate at 16 frames, and the carrier loop holds only
+       1%. An 8PSK entry 1.7% off its carrier reads 1.8 to 4.8 dB low or unlocks.
+     - serious
+     - Fixed. A frequency aid adds 2^-7 of the wrapped symbol-to-symbol rotation of the angle, less the loop's own
+       frequency, to the carrier integral during the acquire pass.
+     - bench centre_off; demodulator unit test (five halves at 1.7% and 2%); ``tests/model/carrier_table.py``
+     - fixed, centre_off passes. In the model 8PSK at a roll-off of 0.2 and Es/N0 14 dB still unlocks more
+       often off centre, and with -4% rate error and +2% offset 11 of 16 such halves lock
+       (specification, section "Carrier loop")

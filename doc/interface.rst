@@ -325,6 +325,8 @@ Notes on single registers:
 * The LOOP_CFG timing ki shift acts from acquire symbol 192 on and in the whole measure pass. Before that only the
   demodulator's fixed rate detector moves the timing integral, which has no register field (the tpscan
   specification, section "Symbol-rate error").
+* The LOOP_CFG carrier kp and ki shifts act in both passes. In the acquire pass the carrier loop's fixed frequency
+  aid also moves the integral, which has no register field (the tpscan specification, section "Carrier loop").
 * SETTLE = 0 is legal, and samples may then be used from the cycle after the strobe.
 * STAT_FRAME is the longest interval between the completions of two consecutive frames of the same span. It is
   updated when a SCAN completes, and reads 0 after a SCAN in which every span has a single frame. Intervals across a

@@ -376,12 +376,95 @@ gains from LOOP_CFG) updates the phase accumulator theta. Each cycle holds about
 angle))`` comes from a small sine table outside the recurrence and drives both the delayed LMS update and the MER
 sums, because ``|e|`` equals the error in the derotated frame.
 
+The proportional term alone holds about 1% of the symbol rate in 8PSK, and beyond that the loop slips cycles while
+its phase error averages to nearly zero, so the integral never learns the offset. During the acquire pass a
+frequency aid therefore adds to the integral nu.
+
+* For each symbol the aid forms ``r = phi - phi' - nu[23:8]``, with phi' the CORDIC angle of the symbol before
+  (0 for the first symbol of the pass), and wraps it to a sector as the phase error is wrapped: the low 14 bits
+  (QPSK) or 13 bits (8PSK), signed.
+* ``2 r`` (2^-7 of r in units of theta) is added to nu in the next symbol's update, beside the integral term.
+* It is off in the measure pass, and the pending term is dropped when the measure pass loads its phase.
+
+The rotation r is unambiguous up to half a sector a symbol (12.5% of the symbol rate in QPSK, 6.25% in 8PSK), and
+unlike the phase error it does not average out while the loop slips. Its subtraction is registered apart from the
+recurrence, so each cycle of the loop keeps its two adders.
+
+The demodulator model gives the following with three taps for halves at the exact rate (``tests/model/carrier_table.py
+--seeds 8``: seeds 1 to 8, RMS 4,300 and 7,900, Es/N0 11, 16, 20 and 30 dB for QPSK and 14, 17, 20 and 30 dB for
+8PSK). Each cell gives, of 32 halves, those that lock and those that read within 0.5 dB of the same half at no
+offset. The rows at 0.2% show the spread that any small change of a half gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - offset, of the symbol rate
+     - QPSK, roll-off 0.2
+     - QPSK, roll-off 0.35
+     - 8PSK, roll-off 0.2
+     - 8PSK, roll-off 0.35
+   * - -3%
+     - 32, 22
+     - 32, 30
+     - 25, 17
+     - 26, 23
+   * - -2%
+     - 32, 29
+     - 32, 31
+     - 24, 16
+     - 31, 30
+   * - -1.7%
+     - 32, 20
+     - 32, 29
+     - 26, 20
+     - 28, 28
+   * - -0.2%
+     - 31, 14
+     - 32, 31
+     - 27, 17
+     - 32, 28
+   * - 0
+     - 32
+     - 32
+     - 27
+     - 31
+   * - +0.2%
+     - 32, 25
+     - 32, 31
+     - 28, 25
+     - 32, 32
+   * - +1.7%
+     - 32, 29
+     - 32, 31
+     - 25, 21
+     - 29, 28
+   * - +2%
+     - 32, 24
+     - 32, 29
+     - 26, 19
+     - 28, 27
+   * - +3%
+     - 32, 24
+     - 32, 28
+     - 25, 15
+     - 28, 26
+
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.21 and
++0.14 dB in every column. Without the aid (``--symbols 0``, seeds 1 to 4) 8PSK at 1.7% locks 13 of 32 halves and reads up to 4.8 dB
+low, and at 2.5% no 8PSK half locks. At no offset the aid lowers no QPSK reading by more than 0.07 dB and no 8PSK
+reading by more than 0.78 dB. Combined with
+a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate -0.04``, 16 halves a cell) the median loss at
+plus or minus 1.7% and 2% lies between -0.80 and +0.56 dB. The worst cell is 8PSK at a roll-off of 0.2, -4% rate
+error and +2% offset, in which 11 of 16 halves lock against 14 at no offset and 6 read within 0.5 dB.
+
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each pass ends after a fixed count of interpolated samples, never at the end of the buffer.
 
-* Acquire: 1,856 interpolated samples (928 symbols), CMA first and then decision-directed LMS.
+* Acquire: 1,856 interpolated samples (928 symbols), CMA first and then decision-directed LMS, with the carrier
+  loop's frequency aid.
 * Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
   (64 symbols) that are not summed while both loops settle, then sums over exactly 2,048 interpolated samples
   (1,024 symbols, measure symbols 64 to 1,087).
@@ -492,14 +575,14 @@ of the same half at no rate error.
      - 8PSK, roll-off 0.2
    * - -4%
      - 24, 24
-     - 24, 24
+     - 23, 23
      - 24, 23
-     - 22, 22
+     - 21, 21
    * - -2%
      - 24, 24
      - 24, 24
      - 24, 23
-     - 23, 21
+     - 21, 19
    * - -1%
      - 24, 24
      - 24, 24
@@ -514,24 +597,24 @@ of the same half at no rate error.
      - 24, 24
      - 24, 24
      - 24, 22
-     - 24, 24
+     - 23, 23
    * - +2%
      - 24, 24
      - 24, 24
      - 24, 22
-     - 24, 23
+     - 20, 20
    * - +4%
      - 24, 24
      - 24, 24
      - 24, 23
      - 23, 22
 
-Of the 22 halves missing from the second figures, 19 are at 12 dB input SNR with a roll-off of 0.2. There the
-rate is acquired, but the Gardner loop's own timing wanders by up to about 0.15 symbol, so the restart of the
-measure pass can land near the unstable point, and the measure pass can slip. The other three are 8PSK at 18 dB
-with a roll-off of 0.2 (-1% and +4%), in which the Gardner loop took 300 to 400 acquire symbols to leave a timing
-phase 0.3 to 0.5 symbol off, so the span of the hand-over still held part of that move. The bench run rate_err
-(QPSK, roll-off 0.2, 20 MBd) reads 16.06 dB at +4.2%, 16.08 dB at 0 and 16.21 dB at -3.8% in the case's bit-exact
+Of the 30 halves missing from the second figures, 26 are at 12 dB input SNR with a roll-off of 0.2 (17 of them
+8PSK) and one more at 12 dB is 8PSK at a roll-off of 0.35. There the rate is acquired, but the Gardner loop's own
+timing wanders by up to about 0.15 symbol, so the restart of the measure pass can land near the unstable point, and
+the measure pass can slip. The carrier loop's frequency aid accounts for part of the 8PSK misses at 12 dB, where its
+rotation often wraps. The other three are 8PSK at 18 dB with a roll-off of 0.2. The bench run rate_err
+(QPSK, roll-off 0.2, 20 MBd) reads 16.06 dB at +4.2%, 16.09 dB at 0 and 16.22 dB at -3.8% in the case's bit-exact
 expectation, which the RTL matches (``signoff run --only lock,design,bench``), against 16.86 dB for the float
 reference.
 
@@ -560,12 +643,16 @@ their rate.
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator model
      - In the model at 18 and 24 dB input SNR every half locks and reads within 1.5 dB of the exact rate, except
-       three 8PSK halves at a roll-off of 0.2. At 12 dB with a roll-off of 0.2, 19 of the 96 halves with a rate
+       three 8PSK halves at a roll-off of 0.2. At 12 dB with a roll-off of 0.2, 26 of the 96 halves with a rate
        error read more than 1.5 dB low or unlock (section "Symbol-rate error"). Bench run rate_err passes
    * - carrier loop pull-in
-     - residual offset of plus or minus 1% of the symbol rate within the acquire pass
-     - bench run offset
-     - passes
+     - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
+     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%), demodulator model
+     - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
+       offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
+       locks 24 to 26 of 32 halves at these offsets against 27 at no offset, the unlocked ones at Es/N0 14 dB
+       but one. Bench run centre_off reads the
+       bit-accurate 18.30 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor

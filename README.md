@@ -38,7 +38,8 @@ repaired (record "Revision A's sign-off ECO and revision B's placement"). Its fi
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
 | finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 518 of 549 in the model (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` |
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 dB; 8PSK centre: 6 of 300 miss at 30 dB, most at 15 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
-| timing loop pull-in | plus or minus 4% at MER down to 10 dB | 23 and 22 of 24 halves within 1.5 dB at +4% and -4%, roll-off 0.2 (3 taps); 19 of 96 halves off at 12 dB (pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
+| timing loop pull-in | plus or minus 4% at MER down to 10 dB | roll-off 0.2 (3 taps): QPSK 23 and 23, 8PSK 22 and 21 of 24 halves within 1.5 dB at +4% and -4%; 26 of 96 halves off at 12 dB (pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
+| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset as often as halves 0.2% off, median loss -0.21 to +0.14 dB; 8PSK at roll-off 0.2 locks 24 to 26 of 32 against 27 (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
 | revision A layout | setup and hold met at every corner, clock leads 0.5 to 0.9 ns | flow after the sign-off ECO stage: setup +0.162 ns, hold +0.033 ns; clock report PASS at every corner and mode (leads 0.533 to 0.864 ns); views written, VIEW CORNERS PASS; SCAN FLUSH PASS | `make BLOCK=tpscan_a final clock-report views scan-flush` at commit 84495aa |
 | revision A sign-off | SIGNOFF PASS | whole run `tpscan_a_r14` on that database: SIGNOFF FAIL, 27 checks passed (DRC, LVS, slack at every corner, setup +0.162 ns, hold +0.033 ns, gatesim, mutants, power 70.8 mW, IR drop), clocks failed (register clock slew 200.6 ps at the typical corner against 150), RTL match open under the tool row | `signoff run signoff/tpscan_a.toml --record` (excerpt `runs/excerpts/signoff_a_r14.txt`) |
 | revision B layout | routed and closed | placed +0.110 ns, tree -0.043 ns, global route -0.484 ns with no overflow, routed (3,409 s); the routed repair was stopped by this machine's memory limit at its timing report | `make BLOCK=tpscan_b final` at commit 675b0be |
@@ -172,9 +173,12 @@ Open (each is listed in `signoff/pending` or below):
   carrier asked (pending `finder_accuracy`); most misses are at roll-off 0.35 and below 15 MBd. The tests hold 90%.
 - Refinement: the 8PSK centre misses 6 of 300 model blocks at Es/N0 30 dB, 25 of 150 at 20 dB and most at 15 dB
   (pending `refinement_8psk_centre`). QPSK and the rate line miss none at 15 dB and above.
-- Timing loop: at input SNR 12 dB and roll-off 0.2, 19 of 96 model halves with a rate error read more than 1.5 dB
+- Timing loop: at input SNR 12 dB and roll-off 0.2, 26 of 96 model halves with a rate error read more than 1.5 dB
   under the exact-rate half (pending `rate_pullin_12db`). Plus and minus 4% at 18 and 24 dB are within it but for
   three 8PSK halves at roll-off 0.2.
+- Carrier loop: the frequency aid pulls in 3% of the symbol rate, so the finder's worst centre error of 1.70% no
+  longer costs a reading, but 8PSK at roll-off 0.2 and Es/N0 14 dB unlocks more often off centre, and with -4% rate
+  error and +2% offset 11 of 16 such model halves lock against 14 at no offset (pending `carrier_pullin`).
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
   without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
   register -0.126 ns after the tree. The subtraction is a true one-cycle path (its operand is written in the cycle
