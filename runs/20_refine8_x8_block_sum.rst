@@ -5,7 +5,7 @@ What was run: a model study of the x^8 spectrum on stored capture blocks, the mo
 (``tests/control/test_refinement.py``) on the old and the new code, the capture and spectrum unit tests, the bench
 cases regenerated with ``python3 -m model.make_cases``, and the function checks (``signoff run
 signoff/tpscan_a.toml --only lock,design,bench``). The "before" figures come from the same tests run on the RTL and
-model of commit 3770dcd in a scratch worktree, with a stand-in ``capture.block_span`` that gives the old lengths.
+model of commit 3770dcd in a scratch checkout, with a stand-in ``capture.block_span`` that gives the old lengths.
 Coverage, mutants, the flow's synthesis and layout were not run.
 
 Cause
@@ -84,18 +84,3 @@ Open
   tests.
 - No assertion checks that the window takes each x^8 block from its first sample. The margin rests on the gap
   derived above.
-
-Row for the table of runs:
-
-.. code-block:: text
-
-   * - function checks, 8PSK refinement from four x^8 blocks
-     - (this record's commit)
-     - signoff run --only lock,design,bench: design 14 of 14, bench 16 of 16, 38 s
-     -
-     -
-     -
-     -
-     -
-     -
-     - 8PSK refined centre from four x^8 blocks

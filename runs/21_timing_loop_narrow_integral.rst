@@ -121,7 +121,6 @@ On the new code 21 of 21 cases pass bit exact, with 4,136 cycles a half. The reg
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        16 of 16 items passed, 35 s
    figures: bench_frame_cycles=5632 bench_demod_cycles=4136
@@ -149,20 +148,5 @@ its two ends gave 0.175 symbol at 12 dB. A first check of the strobe phase in th
 scratch model that moved the measure pass back by one input sample over 8 symbols when the strobe sum was negative
 at measure symbol 24 or 40 gave 46 and 47 misses of 1,920. Its decision at a threshold of zero is probably too
 noisy, and a threshold or a longer sum are untried. At Es/N0 11 dB the exact-rate
-readings of one carrier scatter by about 2 dB, so a 1.5 dB bar between two draws is tight there. The lock check ran
-against no lock file in this clone.
-
-Row for the runs table:
-
-.. code-block:: text
-
-   * - timing loop narrow integral
-     - 136ab5b
-     - signoff run --only lock,design,bench: bench 16 of 16; model 43 of 1,920 rate-error halves off (94 before)
-     -
-     -
-     -
-     -
-     -
-     -
-     - Timing loop with a narrow integral after pull-in
+readings of one carrier scatter by about 2 dB, so a 1.5 dB bar between two draws is tight there.
+The lock check of that run compared nothing, as its checkout had no lock files.

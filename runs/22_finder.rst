@@ -111,18 +111,3 @@ the rest. The pending row ``finder_accuracy`` keeps the new figures.
 Not run for this record: the coverage and mutant checks, ``make synth`` and the outline script on a new netlist
 (the frozen netlist of the specification's section "RTL freeze" no longer matches the finder), the flow, and the
 spectrum, demodulator and host unit tests, whose units did not change.
-
-Row for the runs table:
-
-.. code-block:: text
-
-   * - function checks, finder windows
-     - 98bc315
-     - signoff run --only lock,design,bench: bench 16 of 16; finder 4,435 cells in a synthesis of the unit alone
-     -
-     -
-     -
-     -
-     -
-     - +131 cells (finder alone)
-     - Finder plateau, width and centre windows

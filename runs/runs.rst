@@ -1087,3 +1087,43 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - Surviving mutants of the function checks
+   * - function checks, finder windows
+     - 98bc315
+     - signoff run --only lock,design,bench: bench 16 of 16; finder 4,435 cells in a synthesis of the unit alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - +131 cells (finder alone)
+     - Finder plateau, width and centre windows
+   * - function checks, 8PSK refinement from four x^8 blocks
+     - a1f488a
+     - signoff run --only lock,design,bench: design 14 of 14, bench 16 of 16, 38 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8PSK refined centre from four x^8 blocks
+   * - timing loop narrow integral
+     - 136ab5b
+     - signoff run --only lock,design,bench: bench 16 of 16; model 43 of 1,920 rate-error halves off (94 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing loop with a narrow integral after pull-in
+   * - carrier frequency aid, bench
+     - 101b546
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tps_carrier 1,408 cells (+312)
+     - Carrier loop frequency aid
