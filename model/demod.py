@@ -62,6 +62,7 @@ CORDIC_ATAN = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in rang
 LOCK_LIMIT = 7 << 19            # mean |phase error| below 7/32 of a sector over 1,024 symbols
 FREQUENCY_SHIFT = 7             # frequency aid gain 2^-7
 FREQUENCY_SYMBOLS = ACQUIRE_SAMPLES // 2    # acquire symbols with the frequency aid, the whole pass
+FREQUENCY_GATE = 7              # rotations from 7/8 of the half sector on are dropped
 
 
 def round_half_away(value):
@@ -380,7 +381,8 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         nu = wrap(nu + integral + frequency_step, THETA_BITS)
 
         # frequency aid, one symbol late
-        aided = not measure and k < FREQUENCY_SYMBOLS
+        near_wrap = abs(rotation) >= FREQUENCY_GATE << (error_bits - 4)
+        aided = not measure and k < FREQUENCY_SYMBOLS and not near_wrap
         frequency_step = (rotation << 8) >> FREQUENCY_SHIFT if aided else 0
         last_phi = phi
 

@@ -74,13 +74,17 @@ module tps_carrier #(
   // FREQUENCY AID
   // The rotation of the angle from one symbol to the next, less the loop's own frequency and wrapped to a sector, is
   // unambiguous up to half a sector a symbol. It adds 2^-7 of itself to the integral one symbol later, so the loop
-  // pulls in offsets beyond the proportional term's reach.
+  // pulls in offsets beyond the proportional term's reach. A rotation beyond 7/8 of the half sector is dropped:
+  // at low Es/N0 these are mostly noise that wrapped, and in 8PSK their kicks made the loop slip.
   logic [15:0]        last_phi;
   logic [13:0]        rotation_full;
   logic signed [13:0] rotation;
+  logic               near_wrap;
 
   assign rotation_full = 14'(detect_phi - last_phi - nu[23:8]);
   assign rotation = mod8 ? {rotation_full[12], rotation_full[12:0]} : rotation_full[13:0];
+  assign near_wrap = mod8 ? (rotation >= 14'sd3584 || rotation <= -14'sd3584)
+                          : (rotation >= 14'sd7168 || rotation <= -14'sd7168);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +97,7 @@ module tps_carrier #(
       frequency_step <= '0;
     end else if (detect_valid) begin
       last_phi <= detect_phi;
-      frequency_step <= frequency_aid ? {rotation, 1'b0} : '0;
+      frequency_step <= (frequency_aid && !near_wrap) ? {rotation, 1'b0} : '0;
     end
   end
 

@@ -47,6 +47,7 @@ RATE_CASES = [
     ("qpsk_fast_snr_24", False, 0.04, 0.002, 24.0, 7900, 0.20, 7),
     ("psk8_slow_esn0_14", True, -0.04, 0.002, 11.45, 7900, 0.20, 9),
     ("psk8_fast_snr_12", True, 0.04, 0.002, 12.0, 7900, 0.20, 9),
+    ("psk8_slow_wrap", True, -0.04, 0.002, 11.45, 4300, 0.20, 1),
 ]
 
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
