@@ -5,7 +5,7 @@ import sys
 
 import numpy as np
 
-from . import finder, signal, tpscan
+from . import control, finder, signal, spectrum, tpscan
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -205,21 +205,40 @@ def case_bin_edge():
     return band, settings, result, writes
 
 
+def x8_lines(band, settings, word):
+    """Rate line, carrier line and the largest bin of the x^M power, as the score pass sees it, of a refined entry."""
+    entry = control.entry_settings(word, settings.refine_kbd)
+    sample_i, sample_q = signal.stream(band, finder.centre_tune(word), settings.measure_period)
+    rate_block, carrier_block, _, _ = tpscan.refinement_blocks(sample_i, sample_q, entry)
+    rate_peak, carrier_peak = tpscan.refinement_peaks(rate_block, carrier_block, entry["mod8"])
+    power = tpscan.block_power(carrier_block) >> spectrum.SCORE_DROPPED_BITS[int(entry["mod8"])]
+    return rate_peak, carrier_peak, tpscan.first_peak(power, 0, tpscan.REFINE_BLOCK - 1)
+
+
 def case_refine8(seed=72):
-    """Refined 8PSK at 3.5 MBd, estimated 1.3 times its rate and 0.3 of the centre range below the carrier, where
-    the largest x^8 bin is a side line a symbol rate from the carrier line."""
+    """Refined 3.5 MBd 8PSK, twice. Entry 12 is written at 1.3 times the rate and 0.3 of the centre range below the
+    carrier. Entry 13 is written at 1.36 times the rate and 0.2 of the centre range above it, where the largest bin of
+    the summed x^8 power is the side line a symbol rate above the carrier line, so only the side windows of the
+    score find the carrier."""
     period = 65536
-    settings = tpscan.Settings(settle=SETTLE, entry_first=12, entry_count=1, measure_period=period)
+    settings = tpscan.Settings(settle=SETTLE, entry_first=12, entry_count=2, measure_period=period)
     wanted = carrier(1_600e6, 3.5, period, modulation="8psk", level_db=-13, mer_db=18, seed=seed, rolloff=0.35)
     band = signal.Band([wanted], noise_db=-38, seed=12)
-    estimate_kbd = int(round(1.3 * wanted.rate_baud / 1e3))
-    offset_words = int(round(0.3 * 2 * estimate_kbd * 1e3 / 8 / signal.TUNE_LSB_HZ / 25)) * 25
-    entry = software_entry(tune_word(wanted.centre_hz) - offset_words, estimate_kbd, modulation=1)
-    result = tpscan.run(band, settings, [(12, entry), "measure"])
-    # One bin of this transform moves the centre by 4 R_est / 8192, 9 tune words
-    missed = result.measurements[0].word0_centre - tune_word(wanted.centre_hz)
-    assert abs(missed) <= 9, missed
-    writes = config_writes(settings) + table_writes(12, entry) + [(COMMAND, MEASURE)]
+    entries = {}
+    for entry, ratio, below in ((12, 1.3, 0.3), (13, 1.36, -0.2)):
+        estimate_kbd = int(round(ratio * wanted.rate_baud / 1e3))
+        offset_words = int(round(below * 2 * estimate_kbd * 1e3 / 8 / signal.TUNE_LSB_HZ / 25)) * 25
+        entries[entry] = software_entry(tune_word(wanted.centre_hz) - offset_words, estimate_kbd, modulation=1)
+    result = tpscan.run(band, settings, list(entries.items()) + ["measure"])
+    # One bin of this transform moves the centre by 4 R_est / 8192, 9 tune words at 4,550 kBd
+    for item in result.measurements:
+        bin_words = 4 * finder.rate_kbd(entries[item.entry]) * 1e3 / 8192 / signal.TUNE_LSB_HZ
+        missed = item.word0_centre - tune_word(wanted.centre_hz)
+        assert abs(missed) <= bin_words, (item.entry, missed)
+    rate_peak, carrier_peak, largest = x8_lines(band, settings, entries[13])
+    assert (largest - carrier_peak - rate_peak + 1) % 1024 <= 2, (rate_peak, carrier_peak, largest)
+    writes = config_writes(settings) + table_writes(12, entries[12]) + table_writes(13, entries[13])
+    writes.append((COMMAND, MEASURE))
     return band, settings, result, writes
 
 

@@ -176,6 +176,19 @@ def refinement_peaks(rate_block, carrier_block, mod8):
     return rate_peak, first_peak(scores, 0, REFINE_BLOCK - 1)
 
 
+def refinement_blocks(sample_i, sample_q, entry):
+    """Rate and x^M blocks of a refined entry from the start of its stream, and the input samples each takes."""
+    probe_decim, probe_step = entry["probe"]
+    count = capture.inputs_needed(probe_decim, probe_step, capture.REFINE_SAMPLES)
+    carrier_count = capture.inputs_needed(probe_decim, probe_step,
+                                          capture.block_span(capture.JOB_POWER_M, entry["mod8"]))
+    rate_block = capture.capture(*stream_from(sample_i, sample_q, 0, count), capture.JOB_POWER,
+                                 probe_decim, probe_step, 0, entry["mod8"])
+    carrier_block = capture.capture(*stream_from(sample_i, sample_q, count, carrier_count), capture.JOB_POWER_M,
+                                    probe_decim, probe_step, 0, entry["mod8"])
+    return rate_block, carrier_block, count, carrier_count
+
+
 def bit_exact_entry(sample_i, sample_q, word, settings):
     """Error and signal sums, locked bit and written centre and rate from the capture and demodulator models.
 
@@ -188,14 +201,7 @@ def bit_exact_entry(sample_i, sample_q, word, settings):
     position = 0
     pauses = (0, 0)
     if entry["refine"]:
-        probe_decim, probe_step = entry["probe"]
-        count = capture.inputs_needed(probe_decim, probe_step, capture.REFINE_SAMPLES)
-        carrier_count = capture.inputs_needed(probe_decim, probe_step,
-                                              capture.block_span(capture.JOB_POWER_M, entry["mod8"]))
-        rate_block = capture.capture(*stream_from(sample_i, sample_q, 0, count), capture.JOB_POWER,
-                                     probe_decim, probe_step, 0, entry["mod8"])
-        carrier_block = capture.capture(*stream_from(sample_i, sample_q, count, carrier_count), capture.JOB_POWER_M,
-                                        probe_decim, probe_step, 0, entry["mod8"])
+        rate_block, carrier_block, count, carrier_count = refinement_blocks(sample_i, sample_q, entry)
         refined = control.refine_entry(entry, *refinement_peaks(rate_block, carrier_block, entry["mod8"]))
         centre, rate, nco_step = refined["centre"], refined["rate"], refined["nco_step"]
         decim, step = refined["fill"]
