@@ -29,7 +29,7 @@ repaired (record "Revision A's sign-off ECO and revision B's placement"). Its fi
 |---|---|---|---|
 | bench | every run passes | 12 of 12 runs (16 of 16 items), case refine8 added | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func4`) |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches, 15 of 15 items | same run |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%), six survivors (Open) | same run |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (90.0% and 90.0%), survivors under Open; the power unit's survivor is caught by bench case refine8's second entry | same checks with that entry (`build/signoff/func`) |
 | spectrum frame | at most 6,300 cycles | 5,632 | same run (`FIGURE frame_cycles`) |
 | demodulator half | at most 4,200 cycles | 4,136 | same run (`FIGURE demod_cycles`) |
 | cells | size bar 102,000 | 106,423 in synthesis (1.564 mm2), 100,110 counted by the size check | `make synth`, `signoff run --only size` |
@@ -198,8 +198,10 @@ Open (each is listed in `signoff/pending` or below):
   `smooth_valid` is written every cycle and held low while the reset holds the samples off, the stitch and the
   finder never request together, the squarer bit adds 256 to a product whose low bits the normalization and the
   log drop at the capture's levels, a `spec_start` never comes in mid-run, and `preloading` and `streaming` are
-  never set together. The check could not decide them, so they stay survivors. The check passes at 26 of 30 and 18
-  of 20.
+  never set together. The check could not decide them, so they stay survivors. The power unit's `below_power` case
+  match stuck at 0 (tps_power.sv:337), which leaves the carrier score at the power alone, is caught by the second
+  entry of bench case refine8, whose largest x^8 bin is a side line (record "Bench case for the side windows of the
+  carrier score"). The check passes at 27 of 30 and 18 of 20.
 - The CI run takes 41 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
   A's synthesis and placement are its critical path (the first timing-driven round of global placement, most of it
   a buffering pass over every pin, took 1,925 s of 3,044 s; record "Hand-off views and the kit's Liberty"). The unit
