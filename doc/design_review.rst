@@ -31,7 +31,7 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - rate_err passes, and demod_cycles is 4,136. A rate detector on a timing phasor of sample magnitudes steps
        the timing loop's integral during acquisition, the integral gain narrows fourfold from acquire symbol 384
        and in the measure pass, and the measure pass restarts at the rate of the last 1,024 acquire samples. In the
-       model 43 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
+       model 57 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
        MER 10 dB and a roll-off of 0.2 (specification, section "Symbol-rate error").
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
@@ -232,8 +232,9 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        1%. An 8PSK entry 1.7% off its carrier reads 1.8 to 4.8 dB low or unlocks.
      - serious
      - Fixed. A frequency aid adds 2^-7 of the wrapped symbol-to-symbol rotation of the angle, less the loop's own
-       frequency, to the carrier integral during the acquire pass.
-     - bench centre_off; demodulator unit test (five halves at 1.7% and 2%); ``tests/model/carrier_table.py``
+       frequency, to the carrier integral during the acquire pass, and drops rotations near the sector edge.
+     - bench centre_off; demodulator unit test (five halves at 1.7% and 2%, and psk8_slow_wrap);
+       ``tests/model/carrier_table.py``
      - fixed, centre_off passes. In the model 8PSK at a roll-off of 0.2 and Es/N0 14 dB still unlocks more
-       often off centre, and with -4% rate error and +2% offset 11 of 16 such halves lock
+       often off centre, and with plus or minus 4% rate error and 2% offset 12 of 16 such halves lock
        (specification, section "Carrier loop")

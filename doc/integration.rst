@@ -133,8 +133,8 @@ Revision B
 Caveats
 -------
 
-* The outlines (revision A 4,440.5 x 1,640 um, revision B 3,959.6 x 1,640 um) and the size of about 106,000 cells
-  are measured on the frozen netlist of commit 42661b4, which neither revision has been laid out and signed off on
+* The outlines (revision A 4,451.6 x 1,640 um, revision B 3,969.5 x 1,640 um) and the size of about 107,000 cells
+  are measured on the frozen netlist of commit 1aa0e2d, which neither revision has been laid out and signed off on
   yet. The specification, section "Outline", gives the
   planned values beside them.
 * The block is implemented and signed off with the kit's own standard-cell Liberty (``libs.ref``, release 0.1.4).
@@ -143,12 +143,14 @@ Caveats
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C. These are optimistic for hold into the macros and conservative for hold out of them.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
-* At a symbol-rate error of 1 to 4%, 43 of 1,920 model halves unlock or read more than 1.5 dB under the exact rate,
-  28 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 40 at a roll-off of 0.2 (specification, section
+* At a symbol-rate error of 1 to 4%, 57 of 1,920 model halves unlock or read more than 1.5 dB under the exact rate,
+  34 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 49 at a roll-off of 0.2 (specification, section
   "Symbol-rate error"). The bench's rate_err run passes at +4.2%, 0 and -3.8%.
+* The carrier loop pulls in a centre error of 2% of the symbol rate, but 8PSK at a roll-off of 0.2 and Es/N0 14 dB
+  unlocks more often off centre than at its centre (specification, section "Carrier loop").
 * The finder meets its rate and centre limits for 537 of 549 model carriers of 8 to 45 MBd, and the refined centre
-  of an 8PSK entry is often wrong below about 20 dB Es/N0 (specification, section "Estimate accuracy and
-  pull-in").
+  of an 8PSK entry misses 10 of 300 model blocks at Es/N0 20 dB and 90 of 300 at 17 dB (specification, section
+  "Estimate accuracy and pull-in").
 * Refinement works only below 9,000 kBd, whatever REFINE_CFG says.
 * The MER reading of a clean carrier saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35.
 * After a fabric reset the block takes a new command only when its running spectrum, capture or demodulator job has

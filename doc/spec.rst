@@ -114,9 +114,10 @@ Pipelining for timing after the first placement (run record "Placement timing of
 since, and the timing loop's rate detector added about 930 cells. The planned size is therefore corrected to the
 measured one: about 100,000 cells, measured by the flow's synthesis (100,272 and 1.48 mm2 in the synthesis of
 commit 64a3d99; 101,992 and 1.50 mm2 once the power unit kept its prefix adders, section "Timing targets"). The
-sign-off size check counts fewer, buffers and ties aside (99,263 for the commit 64a3d99 netlist, 100,110 of the
-106,423 cells of the frozen netlist), against its bar of 102,000, 1.5 times the configured 68,000, so little room
-is left. The mends of the rate detector, the refinement search and the finder added about 4,000 cells. The figure
+sign-off size check counts fewer, buffers and ties aside (99,263 for the commit 64a3d99 netlist, 100,753 of the
+107,167 cells of the frozen netlist), against its bar of 102,000, 1.5 times the configured 68,000, so little room
+is left. The mends of the rate detector, the refinement search and the finder added about 4,000 cells, and the
+later estimation mends about 750. The figure
 is fixed at RTL freeze. The design is neither padded nor cut, and the tap count does not change the throughput.
 
 Frequency plan
@@ -359,7 +360,7 @@ model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.4 and 20.
 straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
 demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
 Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
-20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.11 dB.
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.18 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -400,11 +401,14 @@ frequency aid therefore adds to the integral nu.
 * For each symbol the aid forms ``r = phi - phi' - nu[23:8]``, with phi' the CORDIC angle of the symbol before
   (0 for the first symbol of the pass), and wraps it to a sector as the phase error is wrapped: the low 14 bits
   (QPSK) or 13 bits (8PSK), signed.
-* ``2 r`` (2^-7 of r in units of theta) is added to nu in the next symbol's update, beside the integral term.
+* ``2 r`` (2^-7 of r in units of theta) is added to nu in the next symbol's update, beside the integral term,
+  unless ``|r|`` is at least 7/8 of half a sector (7,168 for QPSK, 3,584 for 8PSK). Then nothing is added.
 * It is off in the measure pass, and the pending term is dropped when the measure pass loads its phase.
 
 The rotation r is unambiguous up to half a sector a symbol (12.5% of the symbol rate in QPSK, 6.25% in 8PSK), and
-unlike the phase error it does not average out while the loop slips. Its subtraction is registered apart from the
+unlike the phase error it does not average out while the loop slips. Near the sector edge it is mostly noise that
+has wrapped, and at Es/N0 14 dB such kicks made 8PSK halves slip, so the aid drops them. A 2% offset turns an 8PSK
+symbol by 7.2 degrees, well inside the gate at 19.7 degrees. Its subtraction is registered apart from the
 recurrence, so each cycle of the loop keeps its two adders.
 
 The demodulator model gives the following with three taps for halves at the exact rate (``tests/model/carrier_table.py
@@ -422,58 +426,59 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 8PSK, roll-off 0.2
      - 8PSK, roll-off 0.35
    * - -3%
-     - 32, 22
+     - 32, 25
      - 32, 30
-     - 25, 17
+     - 24, 17
      - 26, 23
    * - -2%
-     - 32, 29
      - 32, 31
-     - 24, 16
-     - 31, 30
+     - 32, 32
+     - 27, 19
+     - 29, 28
    * - -1.7%
-     - 32, 20
-     - 32, 29
-     - 26, 20
-     - 28, 28
+     - 32, 27
+     - 32, 32
+     - 27, 25
+     - 29, 29
    * - -0.2%
-     - 31, 14
-     - 32, 31
-     - 27, 17
-     - 32, 28
+     - 32, 22
+     - 32, 32
+     - 30, 26
+     - 32, 30
    * - 0
      - 32
      - 32
-     - 27
-     - 31
+     - 30
+     - 32
    * - +0.2%
-     - 32, 25
      - 32, 31
-     - 28, 25
+     - 32, 32
+     - 31, 28
      - 32, 32
    * - +1.7%
-     - 32, 29
-     - 32, 31
-     - 25, 21
-     - 29, 28
-   * - +2%
-     - 32, 24
-     - 32, 29
-     - 26, 19
-     - 28, 27
-   * - +3%
-     - 32, 24
      - 32, 28
-     - 25, 15
-     - 28, 26
+     - 32, 32
+     - 28, 24
+     - 28, 25
+   * - +2%
+     - 32, 26
+     - 32, 30
+     - 25, 20
+     - 27, 27
+   * - +3%
+     - 32, 28
+     - 32, 30
+     - 24, 19
+     - 26, 24
 
-At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.21 and
-+0.14 dB in every column. Without the aid (``--symbols 0``, seeds 1 to 4) 8PSK at 1.7% locks 13 of 32 halves and reads up to 4.8 dB
-low, and at 2.5% no 8PSK half locks. At no offset the aid lowers no QPSK reading by more than 0.07 dB and no 8PSK
-reading by more than 0.78 dB. Combined with
-a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate -0.04``, 16 halves a cell) the median loss at
-plus or minus 1.7% and 2% lies between -0.80 and +0.56 dB. The worst cell is 8PSK at a roll-off of 0.2, -4% rate
-error and +2% offset, in which 11 of 16 halves lock against 14 at no offset and 6 read within 0.5 dB.
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.20 and +0.26 dB in
+every column. Without the aid (``--symbols 0``, seeds 1 to 4) 8PSK at 1.7% locks 13 of 32 halves and reads up to 4.8
+dB low, and at 2.5% no 8PSK half locks. At no offset the aid lowers no QPSK reading by more than 0.19 dB and no 8PSK
+reading by more than 0.30 dB. Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate -0.04``,
+16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.44 and +0.31 dB. The worst cells are
+8PSK at a roll-off of 0.2 with +4% rate error and +2% offset, and with -4% and -2%, in which 12 of 16 halves lock
+against 16 and 15 at no offset. The 8PSK halves at a roll-off of 0.2 that lock less often off centre are at Es/N0 14
+dB, where 30 of 32 lock at no offset.
 
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,9 +520,9 @@ pulses, ``dem_done`` 4,136 cycles after ``dem_start``):
    * - total
      - 4,136
 
-The two-cycle Farrow steps make each drain 28 cycles. That is 64 cycles under the 4,200 limit. The demodulator unit test checks the count against the model in every case,
-and the bench reports the longest acquire-plus-measure time of a MEASURE as ``FIGURE demod_cycles``, from
-STAT_DEMOD. Its sign-off run gives ``FIGURE demod_cycles 4136``.
+The two-cycle Farrow steps make each drain 28 cycles. That is 64 cycles under the 4,200 limit. The demodulator unit
+test checks the count against the model in every case, and the bench reports the longest acquire-plus-measure time
+of a MEASURE as ``FIGURE demod_cycles``, from STAT_DEMOD. Its sign-off run gives ``FIGURE demod_cycles 4136``.
 
 Each summed symbol adds ``re^2 + im^2`` of its 12-bit error e to the error sum, and the same of its 12-bit reference
 point d to the signal sum. d lies at CMA_RADIUS on the decided constellation angle. Both sums saturate at
@@ -580,10 +585,11 @@ flop and ABC mapping to the slow-corner library) the unit has 14,335 cells, 12,4
 its worst pre-layout slack is 2.34 ns at 8.695 ns, on the loop's integral. The detector's own paths keep at least
 3.4 ns of slack.
 
-At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a
-roll-off of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator), the
-model reads a median of 20.35 dB with three taps, lowest 18.63 dB, and one half lies 1.72 dB below the median. With
-six taps the median is 23.94 dB, lowest 21.28 dB, and 7 halves lie 1.5 to 2.7 dB below it.
+At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a roll-off
+of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is
+not kept, run before the carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest
+18.63 dB, and one half lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7
+halves lie 1.5 to 2.7 dB below it.
 
 The demodulator model gives the following with three taps (``tests/model/rate_table.py``). Each cell holds 120
 halves with a rate error, 20 draws (seeds 1 to 10, RMS 4,300 and 7,900, carrier offset 0.002 of the symbol rate)
@@ -601,33 +607,34 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 2, 2.66 dB, 9.62 dB
-     - 0, 0.61 dB, 12.29 dB
-     - 13, 3.25 dB, 9.23 dB
-     - 13, unlocked, 11.97 dB
+     - 2, 2.65 dB, 9.62 dB
+     - 3, unlocked, 12.22 dB
+     - 13, 3.17 dB, 9.22 dB
+     - 16, unlocked, 11.90 dB
    * - SNR 12 dB
      - 0, 0.65 dB, 12.60 dB
-     - 1, 1.93 dB, 12.72 dB
-     - 5, 3.10 dB, 12.24 dB
-     - 3, unlocked, 12.28 dB
+     - 3, unlocked, 12.66 dB
+     - 5, 3.18 dB, 12.23 dB
+     - 9, unlocked, 12.22 dB
    * - SNR 18 dB
-     - 0, 0.67 dB, 16.92 dB
-     - 0, 0.70 dB, 16.94 dB
-     - 1, 1.67 dB, 16.40 dB
-     - 4, 2.63 dB, 16.42 dB
+     - 0, 0.66 dB, 16.93 dB
+     - 0, 0.71 dB, 16.95 dB
+     - 1, 1.71 dB, 16.39 dB
+     - 4, 2.67 dB, 16.47 dB
    * - SNR 24 dB
-     - 0, 1.08 dB, 19.62 dB
-     - 0, 0.66 dB, 19.62 dB
-     - 0, 1.16 dB, 19.00 dB
-     - 1, 2.72 dB, 19.05 dB
+     - 0, 1.09 dB, 19.62 dB
+     - 0, 0.81 dB, 19.61 dB
+     - 0, 1.13 dB, 18.99 dB
+     - 1, 2.74 dB, 19.07 dB
 
-43 of the 1,920 halves miss, 40 of them at a roll-off of 0.2, and 28 of the 43 are in the first row. The
-restart still causes most misses at 18 and 24 dB. Each end of the span carries the loop's own timing error, and
-the extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off although the acquire
-pass ends within 0.1 symbol of the true timing. At the lowest level the reading of the exact-rate draw itself
-scatters by about 2 dB. The bench run rate_err (QPSK, roll-off
-0.2, 20 MBd) reads 16.14 dB at +4.2%, 16.15 dB at 0 and 16.23 dB at -3.8% in the case's bit-exact expectation,
-against 16.86 dB for the float reference.
+57 of the 1,920 halves miss, 49 of them at a roll-off of 0.2, and 34 of the 57 are in the first row, where the 8PSK
+halves at a roll-off of 0.2 read about 11.9 dB at the exact rate. The restart still causes most misses at 18 and 24
+dB. Each end of the span carries the loop's own timing error, and the extrapolation over 928 symbols nearly doubles
+it, so a restart can land 0.4 symbol off although the acquire pass ends within 0.1 symbol of the true timing. At the
+lowest level the reading of the exact-rate draw itself scatters by about 2 dB. Without the carrier loop's frequency
+aid the same table has 43 misses, and with the aid but without its gate 86, most of the difference in 8PSK at the
+two lowest levels. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.14 dB at +4.2%, 16.15 dB at 0 and
+16.22 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float reference.
 
 Estimate accuracy and pull-in
 -----------------------------
@@ -644,9 +651,10 @@ The misses that remain are the scatter of 16 frames, not a bias. The mean rate e
 and a roll-off of 0.35 the rate error has a standard deviation of 2.0% (1.4% at 0.2), and the centre error one of
 0.55% for carriers less than 15 dB above the floor (same script). Both limits are therefore about two deviations
 there, and most misses are at roll-off 0.35 and below 15 MBd (10 and 11 of the 12). The other three draws give 2.2
-to 2.4% and 0.52 to 0.71%. Meeting the limits for every such carrier needs more frames. At 1 MBd a carrier is 3.4 band bins wide. Below REFINE_CFG the finder's
-estimate need only fall inside the pull-in of refinement, and 361 carriers of 1 to 8 MBd
-(``tests/model/finder_spans.py 30 300 low``) were all entered, at 0.89 to 1.35 times their rate.
+to 2.4% and 0.52 to 0.71%. Meeting the limits for every such carrier needs more frames. At 1 MBd a carrier is 3.4
+band bins wide. Below REFINE_CFG the finder's estimate need only fall inside the pull-in of refinement, and 361
+carriers of 1 to 8 MBd (``tests/model/finder_spans.py 30 300 low``) were all entered, at 0.89 to 1.35 times their
+rate.
 
 .. list-table::
    :header-rows: 1
@@ -659,18 +667,17 @@ estimate need only fall inside the pull-in of refinement, and 361 carriers of 1 
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 43 of 1,920 halves with a rate error read
-       more than 1.5 dB under the exact rate or unlock, 28 at Es/N0 11 and 14 dB and 40 at a roll-off of 0.2
-       (section "Symbol-rate error"). Every half at a roll-off of 0.35 but three is within. Bench run rate_err
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 57 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 34 at Es/N0 11 and 14 dB and 49 at a roll-off of 0.2 (section
+       "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
      - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
      - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
-       locks 24 to 26 of 32 halves at these offsets against 27 at no offset, the unlocked ones at Es/N0 14 dB
-       but one. Bench run centre_off reads the
-       bit-accurate 18.30 dB against 19.05 dB for the float reference
+       locks 25 to 28 of 32 halves at these offsets against 30 at no offset, the unlocked ones all at Es/N0 14 dB.
+       Bench run centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
@@ -820,7 +827,8 @@ costs the write side only 0.7 ns of its more than 7 ns of slack.
 
 The kit has no SRAM view at the standard cells' fast corner (1.32 V, -40 C). The fast-corner analysis uses the SRAM
 views at 1.32 V and -55 C, which are slightly faster. A faster view asks less hold at the macro's inputs, so it is
-optimistic for hold into the macro and conservative for hold out of it. The read-data register has more than 1 ns of hold margin at that corner.
+optimistic for hold into the macro and conservative for hold out of it. The read-data register has more than 1 ns of
+hold margin at that corner.
 
 Clocks and clock gates
 ----------------------
@@ -919,9 +927,9 @@ new command.
 
 The spectrum engine, the capture and the demodulator have no abort input. After a fabric reset the sequencer waits
 for the job that each of them has running, and only then reports idle (``seq_idle``) and takes a command. The
-longest waits are a span of 16 frames, about 100,000 cycles, and a buffer fill at 1 MBd, about 149,000 cycles at
-100 Msps (sequencer model). Both need the channelizer's samples to keep arriving. A span whose settling time had ended when the core saw the reset is still stitched, so its 256 band bins are
-written after the reset.
+longest waits are a span of 16 frames, about 100,000 cycles, and a buffer fill at 1 MBd, about 149,000 cycles at 100
+Msps (sequencer model). Both need the channelizer's samples to keep arriving. A span whose settling time had ended
+when the core saw the reset is still stitched, so its 256 band bins are written after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -1013,12 +1021,12 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - run
    * - standard cells
      - 34,000
-     - 91,461 at the first synthesis, 106,423 in the frozen netlist that sets the outlines (section "RTL
-       freeze"), 100,110 of them counted by the sign-off size check
+     - 91,461 at the first synthesis, 107,167 in the frozen netlist that sets the outlines (section "RTL
+       freeze"), 100,753 of them counted by the sign-off size check
      - ``make synth``
    * - cell area
      - 0.700 mm2
-     - 1.32 mm2 at the first synthesis; 1.564 mm2 mapped and 1.869 mm2 counted as stitched (scan flops, one tie
+     - 1.32 mm2 at the first synthesis; 1.571 mm2 mapped and 1.878 mm2 counted as stitched (scan flops, one tie
        cell per tied pin) in the frozen netlist
      - ``make synth``, ``scripts/outline.tcl``
    * - macro area, twelve macros at their LEF sizes
@@ -1027,14 +1035,14 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - fixed by the LEF
    * - revision A outline at 49%
      - core 3,432 x 1,370 um (4.702 mm2)
-     - die 4,440.5 x 1,640 um, core 4,408.5 x 1,608 um (7.089 mm2), 49.0%
+     - die 4,451.6 x 1,640 um, core 4,419.6 x 1,608 um (7.107 mm2), 49.0%
      - ``scripts/outline.tcl`` on the ``make synth`` netlist
    * - revision B outline at 55%
      - core 3,058 x 1,370 um (4.189 mm2)
-     - die 3,959.6 x 1,640 um, core 3,927.6 x 1,608 um (6.316 mm2), 55.0%
+     - die 3,969.5 x 1,640 um, core 3,937.5 x 1,608 um (6.331 mm2), 55.0%
      - ``scripts/outline.tcl`` on the ``make synth`` netlist
 
-The outline script gives 4,440.48 um for revision A at 49% and 3,959.55 um for revision B at 55% on the netlist
+The outline script gives 4,451.60 um for revision A at 49% and 3,969.46 um for revision B at 55% on the netlist
 of the table, and the die widths round them up to the next 0.1 um. The height was raised from the planned 1,370 um to
 1,640 um to keep the first full netlist near 2.5:1, and revision A is 2.65:1.
 
@@ -1047,10 +1055,11 @@ every macro only while its core stays wider than about 2,740 um, which its 3,928
 Columns
 ~~~~~~~
 
-Every SRAM has its pins on one long edge, and only Metal5 crosses a macro, so the macros stand in face-to-face pairs.
-Each pair shares a channel of standard-cell rows that holds its pin registers and is open at both ends, except
-table1, whose pins face the logic below column M. The columns run from the north edge with 140 um corridors between them for the north pins, the clock trunk and vertical routes,
-and a 104 um corridor between the west core edge and column W, which gives column W's channels their west ends.
+Every SRAM has its pins on one long edge, and only Metal5 crosses a macro, so the macros stand in face-to-face
+pairs. Each pair shares a channel of standard-cell rows that holds its pin registers and is open at both ends,
+except table1, whose pins face the logic below column M. The columns run from the north edge with 140 um corridors
+between them for the north pins, the clock trunk and vertical routes, and a 104 um corridor between the west core
+edge and column W, which gives column W's channels their west ends.
 
 .. list-table::
    :header-rows: 1
@@ -1083,12 +1092,13 @@ at global route").
 
 The channels are partial placement blockages with a ceiling of 40% cell density, so that the placer leaves them
 routing room, and the corridors are full placement blockages: with the same ceiling the detailed placer had emptied
-them anyway, into the rows beside them (run record "Sign-off rebuild of both revisions", section "Corridors"). The first floorplan had column W against the west core edge, 120 um corridors and
-channels of 120 um (band), 80 um (table) and 120 um (capture), and no ceiling in the channels. Its global routing
-(run record "Clock tree of revision A", section "Global routing") overflowed on 3,922 GCells, 89% of it in GCells of no
-capacity over the lower macros of columns W and M: the placer had filled the channels with logic, and routes out of
-the channels, which could leave column W's only to the east, crossed the macros instead. The present widths, the
-west corridor and the ceilings answer that run.
+them anyway, into the rows beside them (run record "Sign-off rebuild of both revisions", section "Corridors"). The
+first floorplan had column W against the west core edge, 120 um corridors and channels of 120 um (band), 80 um
+(table) and 120 um (capture), and no ceiling in the channels. Its global routing (run record "Clock tree of revision
+A", section "Global routing") overflowed on 3,922 GCells, 89% of it in GCells of no capacity over the lower macros
+of columns W and M: the placer had filled the channels with logic, and routes out of the channels, which could leave
+column W's only to the east, crossed the macros instead. The present widths, the west corridor and the ceilings
+answer that run.
 
 With these channels the second global routing (run record "Floorplan and timing rework of revision A") kept 525
 GCells of overflow, 489 of them again of no capacity and almost all over table1, which then faced north into the
@@ -1117,21 +1127,23 @@ width, and the TopMetal2 strap pitch that the top provides, are fixed with the p
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 42661b4, which mends the faults of the run record "Demodulation and
-estimation mends" (rate detector and measure-pass restart, refinement searches, finder plateau and areas, NCO step
-width, initial-tap clamp). Its netlist sets the outlines (section "Outline"):
+The RTL is frozen as it stands in commit 1aa0e2d. Beside the mends of the run record "Demodulation and estimation
+mends" it holds the finder's wider plateau and new windows, the sum of four x^8 blocks in 8PSK refinement, the
+timing loop's narrow integral after acquire symbol 384 and the carrier loop's frequency aid (run records "Finder
+plateau, width and centre windows", "8PSK refined centre from four x^8 blocks", "Timing loop with a narrow
+integral after pull-in" and "Carrier loop frequency aid"). Its netlist sets the outlines (section "Outline"):
 
 * The channelizer's port order (section "Pins") is frozen, and with it the south pins of both revisions.
-* The frozen netlist is that RTL through ``make synth``: 106,423 cells and 1.564 mm2 mapped, 1.869 mm2 counted as
-  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,440.5 x 1,640 um) and revision B at 55%
-  with the same height and the same west, north and south edges (die 3,959.6 x 1,640 um). Columns, corridors, pins
+* The frozen netlist is that RTL through ``make synth``: 107,167 cells and 1.571 mm2 mapped, 1.878 mm2 counted as
+  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,451.6 x 1,640 um) and revision B at 55%
+  with the same height and the same west, north and south edges (die 3,969.5 x 1,640 um). Columns, corridors, pins
   and macro places are those of the earlier outlines, whose widths only the east edge changes.
 * The scan chains are stitched once, by revision A's placement, and revision B takes the same chains in the same
   order (section "Test").
 * Coverage runs in CI from the freeze on.
 
-The earlier outlines (4,346.4 and 3,875.8 um) came from the netlist of commit 5937e02 and served the layouts
-signed off before these mends.
+The earlier outlines came from the netlists of commit 5937e02 (4,346.4 and 3,875.8 um), which served the layouts
+signed off before these mends, and of commit 42661b4 (4,440.5 and 3,959.6 um).
 
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
 the run record that shows it. Such a change gives a new frozen netlist: the outline script is run again on it and
