@@ -102,21 +102,4 @@ Open
   window alone (bin 86 or 733), with the larger window instead of the smaller (bin 86) and with g = 1 (bin 922),
   and stays at bin 921 with g = 2 or 8 (scratch script, not committed), so a mutant of the weight's bits may
   still survive.
-- The lock check compared nothing, as this checkout has no lock files.
-
-Row for the table of runs
--------------------------
-
-.. code-block:: text
-
-   * - function checks, score case in refine8
-     - ed7f8d5
-     - signoff run --only lock,design,bench,coverage,mutants: bench 16 of 16, coverage 15 of 15, mutants 27 of 30
-       and 18 of 20 (26 and 18 before), survivor 4 caught
-     -
-     -
-     -
-     -
-     -
-     -
-     - Bench case for the side windows of the carrier score
+- The lock check of that run compared nothing, as its checkout had no lock files.

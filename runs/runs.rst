@@ -1127,3 +1127,14 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - tps_carrier 1,408 cells (+312)
      - Carrier loop frequency aid
+   * - function checks, score case in refine8
+     - ed7f8d5
+     - signoff run --only lock,design,bench,coverage,mutants: bench 16 of 16, coverage 15 of 15, mutants 27 of 30
+       and 18 of 20 (26 and 18 before), survivor 4 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Bench case for the side windows of the carrier score

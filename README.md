@@ -190,18 +190,17 @@ Open (each is listed in `signoff/pending` or below):
   before the RESTART state reads it). The integral's path starts at a configuration copy that changes only between
   commands, so a multicycle path would be possible there, but none is written (it would need a proof or a bench
   assertion).
-- Six mutants of sign-off's draw survive the bench: `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281),
-  `u_capture.smooth_valid` never reset (tps_capture.sv:272), `~st_req` stuck at 1 in the band arbiter's finder grant
-  (tps_band_arbiter.sv:34), `u_capture.u_squarer.second_low1[8]` stuck at 1 (tps_squarer.sv:200), the FFT's
-  `GEN_RUN` case match stuck at 1 (tps_fft.sv:104) and the Gardner loop's `preloading` stuck at 0
-  (tps_gardner.sv:84). Reading each against the specification: the MER flag is cleared by the demodulator's wake,
-  `smooth_valid` is written every cycle and held low while the reset holds the samples off, the stitch and the
-  finder never request together, the squarer bit adds 256 to a product whose low bits the normalization and the
-  log drop at the capture's levels, a `spec_start` never comes in mid-run, and `preloading` and `streaming` are
-  never set together. The check could not decide them, so they stay survivors. The power unit's `below_power` case
-  match stuck at 0 (tps_power.sv:337), which leaves the carrier score at the power alone, is caught by the second
-  entry of bench case refine8, whose largest x^8 bin is a side line (record "Bench case for the side windows of the
-  carrier score"). The check passes at 27 of 30 and 18 of 20.
+- Five mutants of sign-off's draw survive the bench: `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281),
+  `u_capture.smooth_valid` never reset (tps_capture.sv:287), `~st_req` stuck at 1 in the band arbiter's finder grant
+  (tps_band_arbiter.sv:34), the FFT's `GEN_RUN` case match stuck at 1 (tps_fft.sv:110) and the Gardner loop's
+  `preloading` stuck at 0 (tps_gardner.sv:85). Reading each against the specification (record "Surviving mutants of
+  the function checks"): the MER flag is cleared by the demodulator's wake, `smooth_valid` is written every cycle
+  and held low while the reset holds the samples off, the stitch and the finder never request together, a
+  `spec_start` never comes in mid-run, and `preloading` and `streaming` are never set together. The check could not
+  decide them, so they stay survivors. Bench case fade catches the squarer's stuck bit, and the second entry of
+  bench case refine8, whose largest x^8 bin is a side line, catches the power unit's `below_power` case match
+  stuck at 0 (record "Bench case for the side windows of the carrier score"). The check passes at 27 of 30 and 18
+  of 20.
 - The CI run takes 41 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
   A's synthesis and placement are its critical path (the first timing-driven round of global placement, most of it
   a buffering pass over every pin, took 1,925 s of 3,044 s; record "Hand-off views and the kit's Liberty"). The unit
