@@ -1138,3 +1138,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - Bench case for the side windows of the carrier score
+   * - revision A sign-off ECO with the clock driver move (RTL of 42661b4)
+     - 68d2fef
+     - eco_fix 2,782 s, final 213 s, clock report pass; signoff --only timing,antenna: clocks 128.07 ps, slack, electrical, antenna pass
+     - +0.161
+     - 0.000
+     - +0.033
+     - none
+     - 
+     - 
+     - Clock driver moves and the RTL freeze of the estimation mends
+   * - function checks of the frozen RTL
+     - 1aa0e2d
+     - signoff run --only lock,design,bench,coverage,mutants (func_s17c): bench 16 of 16, coverage 99.5% and 98.3%, mutants 27 of 30 and 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 107,167 cells, 1.571 mm2; size check 100,753
+     - Clock driver moves and the RTL freeze of the estimation mends

@@ -7,7 +7,8 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-The routed pictures below are of the layouts of the RTL before commit 42661b4 (see "Targets and results").
+The routed pictures below are of the layouts of the RTL before commit 42661b4, the last that were signed off (see
+"Targets and results").
 
 ![Revision A, routed](runs/final_a.png)
 
@@ -17,32 +18,45 @@ The routed pictures below are of the layouts of the RTL before commit 42661b4 (s
 
 ### Present RTL
 
-Commit 42661b4 changes the RTL: the NCO step of a refined entry no longer wraps above 390 kHz, the timing loop's
-rate detector and the measure pass's restart are new, the refinement searches use the log of the power for the
-rate line and score the carrier line against its side lines, the finder reads a plateau and edge areas, and the
-equalizer's initial tap takes the clamped CMA_RADIUS (record "Demodulation and estimation mends" in `runs/`).
-**Neither revision is signed off on this RTL.** Revision A is laid out through its sign-off ECO stage and judged by
-a whole `signoff` run, which failed on clock slew at five register clock pins; revision B is routed but not yet
-repaired (record "Revision A's sign-off ECO and revision B's placement"). Its figures:
+The RTL is frozen on commit 1aa0e2d (specification, section "RTL freeze"). Beside the mends of commit 42661b4 (NCO
+step width, rate detector and restart, refinement searches, finder areas, initial-tap clamp; record "Demodulation
+and estimation mends") it holds the finder's wider plateau and new edge and centre windows, the sum of four x^8
+blocks in 8PSK refinement, the timing loop's narrow integral after acquire symbol 384 and the carrier loop's gated
+frequency aid (records "Finder plateau, width and centre windows", "8PSK refined centre from four x^8 blocks",
+"Timing loop with a narrow integral after pull-in", "Carrier loop frequency aid" and "Clock driver moves and the
+RTL freeze of the estimation mends"). **Neither revision is signed off on this RTL.** Both are being laid out again
+from their floorplans. Its figures:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench | every run passes | 12 of 12 runs (16 of 16 items), case refine8 added | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func4`) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.4% of branches, 15 of 15 items | same run |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (90.0% and 90.0%), survivors under Open; the power unit's survivor is caught by bench case refine8's second entry | same checks with that entry (`build/signoff/func`) |
+| bench | every run passes | 12 of 12 runs (16 of 16 items), cases centre_off and fade added, refine8 with a second entry | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func_s17c`) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches, 15 of 15 items | same run |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (90.0% and 90.0%, one more of each proved equivalent), five survivors under Open | same run |
 | spectrum frame | at most 6,300 cycles | 5,632 | same run (`FIGURE frame_cycles`) |
 | demodulator half | at most 4,200 cycles | 4,136 | same run (`FIGURE demod_cycles`) |
-| cells | size bar 102,000 | 106,423 in synthesis (1.564 mm2), 100,110 counted by the size check | `make synth`, `signoff run --only size` |
-| outlines | 49% and 55% | revision A 4,440.5 x 1,640 um, revision B 3,959.6 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
-| unit tests and model | pass | `make unit-tests` passes (spectrum, demodulator at 3 taps, control, host), model self-test 13 of 13 | record |
+| cells | size bar 102,000 | 107,167 in synthesis (1.571 mm2), 100,753 counted by the size check | `make synth`, `signoff run --only size` |
+| outlines | 49% and 55% | revision A 4,451.6 x 1,640 um, revision B 3,969.5 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
+| unit tests and model | pass | `make unit-tests` passes (spectrum, demodulator at 3 taps with 27 cases, control, host), model self-test 13 of 13 | record "Clock driver moves and the RTL freeze of the estimation mends" |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
 | finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` (and seeds 200, 300, 400) |
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
-| timing loop pull-in | plus or minus 4% at MER down to 10 dB | 43 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 28 of them at Es/N0 11 and 14 dB and 40 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
-| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset as often as halves 0.2% off, median loss -0.21 to +0.14 dB; 8PSK at roll-off 0.2 locks 24 to 26 of 32 against 27 (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
-| revision A layout | setup and hold met at every corner, clock leads 0.5 to 0.9 ns | flow after the sign-off ECO stage: setup +0.162 ns, hold +0.033 ns; clock report PASS at every corner and mode (leads 0.533 to 0.864 ns); views written, VIEW CORNERS PASS; SCAN FLUSH PASS | `make BLOCK=tpscan_a final clock-report views scan-flush` at commit 84495aa |
-| revision A sign-off | SIGNOFF PASS | whole run `tpscan_a_r14` on that database: SIGNOFF FAIL, 27 checks passed (DRC, LVS, slack at every corner, setup +0.162 ns, hold +0.033 ns, gatesim, mutants, power 70.8 mW, IR drop), clocks failed (register clock slew 200.6 ps at the typical corner against 150), RTL match open under the tool row | `signoff run signoff/tpscan_a.toml --record` (excerpt `runs/excerpts/signoff_a_r14.txt`) |
-| revision B layout | routed and closed | placed +0.110 ns, tree -0.043 ns, global route -0.484 ns with no overflow, routed (3,409 s); the routed repair was stopped by this machine's memory limit at its timing report | `make BLOCK=tpscan_b final` at commit 675b0be |
+| timing loop pull-in | plus or minus 4% at MER down to 10 dB | 57 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 34 of them at Es/N0 11 and 14 dB and 49 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
+| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
+| revision A layout | routed and closed | LAYOUT_A | `make BLOCK=tpscan_a final clock-report` |
+| revision B layout | routed and closed | LAYOUT_B | `make BLOCK=tpscan_b final clock-report` |
+
+### Layout of the RTL of commit 42661b4
+
+Revision A was laid out through its sign-off ECO stage on that RTL (records "Revision A's sign-off ECO and revision
+B's placement" and "Clock driver moves and the RTL freeze of the estimation mends"). The whole run `tpscan_a_r14`
+on its final database of commit 84495aa (excerpt `runs/excerpts/signoff_a_r14.txt`) ended SIGNOFF FAIL: 27 checks
+passed, DRC, LVS, slack (setup +0.162 ns, hold +0.033 ns), gate simulation, mutants, power (70.8 mW) and IR drop
+among them, `clocks` failed on 200.6 ps of register clock slew at the typical corner against 150, and the RTL match
+stood open under the tool row. The sign-off ECO edits of commit 68d2fef move that clock driver to its loads; on the
+rebuilt final database (setup +0.161 ns, hold +0.033 ns, clock report PASS) `signoff run --only timing,antenna`
+passed clocks (128.07 ps), slack, electrical and antenna. No whole run was made on it. Revision B was placed
+without the routability mode (+0.110 ns, 5.08 m of HPWL), globally routed with no overflow (-0.484 ns) and routed.
+Those databases are replaced by the layouts of the present RTL.
 
 ### Layouts of the earlier RTL
 
@@ -114,21 +128,22 @@ against revision A's new final database passes (163 pins, 0 differences), and ha
 Closed:
 
 - Specification, interface description, design review table and integration notes (`doc/`). RTL freeze is
-  declared again on the RTL of commit 42661b4 (specification, section "RTL freeze"): the channelizer's port order
-  stays frozen, and the outlines come from that netlist (106,423 cells): revision A 4,440.5 x 1,640 um at 49%,
-  revision B 3,959.6 x 1,640 um at 55%.
+  declared again on the RTL of commit 1aa0e2d (specification, section "RTL freeze"): the channelizer's port order
+  stays frozen, and the outlines come from that netlist (107,167 cells): revision A 4,451.6 x 1,640 um at 49%,
+  revision B 3,969.5 x 1,640 um at 55%.
 - The reference model, bit exact for window, FFT, power, stitch, finder, capture, refinement searches and
   demodulator, and the cases it writes.
 - RTL of every unit, each with a unit test against the model, run by `make unit-tests` in CI; the top-level
   testbench of twelve runs; all pass on the present RTL, and coverage and mutants pass and run in CI (record
-  "Demodulation and estimation mends").
+  "Clock driver moves and the RTL freeze of the estimation mends").
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
   floorplan, power grid, scan stitching (eight chains), placement with port buffers, the clock tree with the SRAM
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
   antenna rounds, the ECO stage (SRAM clock taps, clock drivers and drive strength judged on the extracted routed
   nets), fill, the final database and GDS, for both revisions, with revision B's own setup ECO stage
-  (`flow/tpscan_b/eco_setup.tcl`). The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block that has
-  `flow/$BLOCK/eco_fix_edits.tcl`; revision A has one for the present RTL.
+  (`flow/tpscan_b/eco_setup.tcl`). The ECO stage moves a tree buffer that stands more than 200 um from its loads'
+  centre when a register clock pin it drives is slow. The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block
+  that has `flow/$BLOCK/eco_fix_edits.tcl`; neither revision has one for the present RTL yet.
 - On the earlier RTL, revision B was signed off: `SIGNOFF PASS` on its final database of the flow of commit 6e1b7a8
   with the kit's Liberty (run `tpscan_b_r6`, excerpt `runs/excerpts/signoff_b_r6.txt`), with its clock report, scan
   flush, pin comparison and views. Revision A's final database of the flow of commit c3ce36e passed every check but
@@ -144,46 +159,38 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is signed off on the present RTL. Revision A's sign-off ECO stage
-  (`flow/tpscan_a/eco_fix_edits.tcl`, four runs) mends the SRAM clock leads, the hold at the SRAM inputs that the
-  later clocks tightened, one SRAM input's slew and two strict-deck antenna ratios. The whole run `tpscan_a_r14` on
-  its final database (commit 84495aa) failed `clocks`: 200.6 ps of clock slew at the typical corner against 150 on
-  `u_sequencer.cap_step[2]`, and four more register clock pins over, each a far load of a tree net whose
-  `sg13g2_buf_16` driver stands across or beside a macro (pending `tpscan_a:clocks`). The other 27 checks passed, DRC and LVS among them; the RTL match read 852 registers as different and stands under the `tpscan_a:rtl` tool row, as on the earlier layout. The edits that
-  follow in `flow/tpscan_a/eco_fix_edits.tcl` give those loads a buffer of their own and move one antenna diode;
-  a scratch build with a buffer at the far loads of all three nets (signoff --only timing,antenna) still read 229.9 ps on the capture pin registers, so the present file moves that net driver to its loads instead, and this edit was not built or run. Revision A needs that database rebuilt (`make BLOCK=tpscan_a final`, about 35 minutes from the ECO
-  stage) and a whole `signoff` run (about four hours).
-- Revision B now places without the routability mode (+0.110 ns, 5.08 m of HPWL against 5.89 m) and its global
-  route has no overflow after 16 extra iterations at 8.48 m of wire (-0.484 ns); it is routed. Its routed repair
-  saved its database but was killed at its closing timing report by the 16 GB memory limit that it ran under beside
-  revision A's whole run, so the stage has no key and runs again from the routed database. The ECO stages, the
-  final stage, its clock report and a whole `signoff` run remain.
-- The sign-off ECO edits of the earlier layouts name their cells and nets, so they are kept outside the flow in
-  `eco/tpscan_a_eco_fix_edits.tcl` and `eco/tpscan_b_eco_fix_edits.tcl`; they run at commits c3ce36e (revision A)
-  and 6e1b7a8 (revision B) as `flow/$BLOCK/eco_fix_edits.tcl`.
+- Neither revision is signed off on the present RTL. Both are laid out again from their floorplans (see "Targets
+  and results"); the stages that remain are listed there. The clock driver move of the ECO stage has not yet run in
+  a full ECO stage.
+- The sign-off ECO edits of earlier layouts name their cells and nets, so they are kept outside the flow in `eco/`,
+  each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`: `tpscan_a_eco_fix_edits_c3ce36e.tcl`
+  and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4, and `tpscan_a_eco_fix_edits_68d2fef.tcl`
+  on the RTL of commit 42661b4.
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
   commit 674e91a (0 STA-1652 warnings in its ECO sessions).
 - `signoff/pending` keeps `tpscan_a:rtl` from the earlier layout: in both whole runs on revision A's final database
   of commit c3ce36e the RTL match read 1,364 registers' next states as different, while the same check alone on the
-  same database passed 7 of 7 items twice. The cause inside the command was not found. The row stays until a whole
-  run on the new layout shows whether it recurs.
+  same database passed 7 of 7 items twice. The cause inside the command was not found. It recurred in the whole run
+  `tpscan_a_r14` on the layout of the RTL of commit 42661b4 (852 registers), so the row stays.
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
-  15 MBd, where the rate error's standard deviation is 2.0%; the RTL change that gave these figures (record
-  "Finder plateau, width and centre windows") has no new frozen netlist or outline yet. The Gaussian tests hold 90%,
-  and the unit test case finder_study_misses holds every carrier of the twelve study SCANs that it mends.
+  15 MBd, where the rate error's standard deviation is 2.0% (record "Finder plateau, width and centre windows").
+  The Gaussian tests hold 90%, and the unit test case finder_study_misses holds every carrier of the twelve study
+  SCANs that it mends. The carrier loop now pulls in the finder's centre misses (below).
 - Refinement: the 8PSK centre, from the sum of four x^8 blocks, misses none of 300 model blocks at Es/N0 30 dB,
   10 of 300 at 20 dB, 90 of 300 at 17 dB and most at 15 dB (pending `refinement_8psk_centre`). QPSK and the rate
   line miss none from 17 dB up.
-- Timing loop: 43 of 1,920 model halves with a rate error of 1 to 4% unlock or read more than 1.5 dB under the
-  exact-rate half, 28 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 40 at roll-off 0.2 (pending
+- Timing loop: 57 of 1,920 model halves with a rate error of 1 to 4% unlock or read more than 1.5 dB under the
+  exact-rate half, 34 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 49 at roll-off 0.2 (pending
   `rate_pullin_12db`). The restart of the measure pass, extrapolated from a span whose ends carry the loop's own
-  timing error, still lands near the unstable point in most misses at 18 and 24 dB.
-- Carrier loop: the frequency aid pulls in 3% of the symbol rate, so the finder's worst centre error of 1.70% no
-  longer costs a reading, but 8PSK at roll-off 0.2 and Es/N0 14 dB unlocks more often off centre, and with -4% rate
-  error and +2% offset 11 of 16 such model halves lock against 14 at no offset (pending `carrier_pullin`).
+  timing error, still lands near the unstable point in most misses at 18 and 24 dB, and the carrier loop's
+  frequency aid adds 8PSK misses at the two lowest levels (43 without it).
+- Carrier loop: the gated frequency aid pulls in 3% of the symbol rate, so the finder's worst centre error of 1.70%
+  no longer costs a reading, but 8PSK at roll-off 0.2 and Es/N0 14 dB unlocks more often off centre, and with plus
+  or minus 4% rate error and 2% offset 12 of 16 such model halves lock against 15 and 16 at no offset (pending
+  `carrier_pullin`).
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
   without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
   register -0.126 ns after the tree. The subtraction is a true one-cycle path (its operand is written in the cycle
@@ -208,10 +215,10 @@ Open (each is listed in `signoff/pending` or below):
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB (each sign-off process holds 8
   to 11 GB, each DRC deck 2 to 6 GB).
 - The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and on the repaired database,
-  before its own repair and drive edits move the arrivals; on the earlier layouts and on revision A of the present
-  RTL (five leads, 0.353 to 1.069 ns) the sign-off ECO stages mended the leads left outside the window by name. Its
-  clock slew pass only upsizes a tree net's driver, so a far load behind a `sg13g2_buf_16` keeps its slew; revision
-  A's five clock pins over 150 ps were mended by name in the same way.
+  before its own repair and drive edits move the arrivals; on the earlier layouts and on revision A of the RTL of
+  commit 42661b4 (five leads, 0.353 to 1.069 ns) the sign-off ECO stages mended the leads left outside the window
+  by name. Its clock slew pass, too, judges the repaired database, so a driver that its own edits slow down is not
+  seen.
 - The RTL match passed on the earlier layouts with the 37 registers that synthesis removes listed under
   `[[retimed]]`; the carrier-loop and CORDIC registers behind them never changed in the check's random cycles, so
   that check did not compare them in operation (record "Sign-off rebuild of both revisions").
@@ -220,7 +227,7 @@ Open (each is listed in `signoff/pending` or below):
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
   tested (design review R2-1). Refinement works only below 9,000 kBd.
 - The cell count is about three times the plan, mostly in multipliers. The outline follows the measured netlist;
-  the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells, and the size check counts 100,110.
+  the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells, and the size check counts 100,753.
 - Sign-off's DRC notes that metal density was not checked and that the kit's SRAMs are black boxes to it.
 - The block is flat, so there is no flat timing across a hierarchy to check.
 
