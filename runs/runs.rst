@@ -1149,7 +1149,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - Clock driver moves and the RTL freeze of the estimation mends
    * - function checks of the frozen RTL
-     - 1aa0e2d
+     - 152bcc7
      - signoff run --only lock,design,bench,coverage,mutants (func_s17c): bench 16 of 16, coverage 99.5% and 98.3%, mutants 27 of 30 and 18 of 20
      - 
      - 

@@ -29,7 +29,7 @@ from their floorplans. Its figures:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench | every run passes | 12 of 12 runs (16 of 16 items), cases centre_off and fade added, refine8 with a second entry | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func_s17c`) |
+| bench | every run passes | 12 of 12 runs (16 of 16 items), cases centre_off and fade added, refine8 with a second entry | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func_s17c`, commit 152bcc7) |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches, 15 of 15 items | same run |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (90.0% and 90.0%, one more of each proved equivalent), five survivors under Open | same run |
 | spectrum frame | at most 6,300 cycles | 5,632 | same run (`FIGURE frame_cycles`) |
