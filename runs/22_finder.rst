@@ -104,8 +104,8 @@ and the centre error one of 0.55% below 15 dB above the floor (2.2 to 2.4% and 0
 so the limits are about two deviations there. A
 Fisher-information estimate for a raised-cosine carrier in log bins of 0.83 dB scatter, with roll-off, level and
 floor unknown, gives a least rate deviation of about 1.6 to 2.1% and a least centre deviation of about 0.2 to 0.55%
-at 8 MBd and roll-off 0.35 (25 and 10 dB above the floor). No estimator over these bins can then hold 4% for every
-such carrier. A SCAN with more frames, or a demodulator that pulls in the finder's real centre errors, is needed for
+at 8 MBd and roll-off 0.35 (25 and 10 dB above the floor). That estimate, from a scratch script that is not kept, suggests that no
+estimator over these bins holds 4% for every such carrier. A SCAN with more frames, or a demodulator that pulls in the finder's real centre errors, is needed for
 the rest. The pending row ``finder_accuracy`` keeps the new figures.
 
 Not run for this record: the coverage and mutant checks, ``make synth`` and the outline script on a new netlist
