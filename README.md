@@ -153,9 +153,9 @@ Closed:
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
-- CI (`.ci/run`) passed on a clean clone of commit d8215c5 (the present RTL) with an empty HOME: 9 of 9 steps, the
-  unit tests among them, in 2,482 s on eight cores, beside revision A's flow and revision B's placement. Later
-  commits change the tree stage, documents, records and a model script that CI does not run.
+- CI (`.ci/run`) passed on a clean clone of commit cf285f8 (the frozen RTL) with an empty HOME: 9 of 9 steps, the
+  unit tests among them, in 2,195 s on seven cores, beside revision A's flow and revision B's placement. Later
+  commits change documents and records only.
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -208,7 +208,7 @@ Open (each is listed in `signoff/pending` or below):
   bench case refine8, whose largest x^8 bin is a side line, catches the power unit's `below_power` case match
   stuck at 0 (record "Bench case for the side windows of the carrier score"). The check passes at 27 of 30 and 18
   of 20.
-- The CI run takes 41 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
+- The CI run takes 37 to 66 minutes from an empty build folder on this machine against the 20 aimed at: revision
   A's synthesis and placement are its critical path (the first timing-driven round of global placement, most of it
   a buffering pass over every pin, took 1,925 s of 3,044 s; record "Hand-off views and the kit's Liberty"). The unit
   tests (72 s) now run beside the placement.
