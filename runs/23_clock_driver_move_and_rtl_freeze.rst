@@ -92,6 +92,30 @@ of them against 102,000. ``scripts/outline.tcl`` gives revision A 4,451.60 um at
 55%, rounded up to 4,451.6 and 3,969.5 um. ``make xcheck`` on the netlist: XCHECK PASS, 30 STATUS reads, no unknown
 control output after reset.
 
+Layouts of the frozen RTL
+-------------------------
+
+Both revisions were laid out again from their floorplans on the frozen netlist (``make BLOCK=tpscan_a final
+clock-report`` on eight cores, then the same for revision B beside it on seven, under memory limits of 22 and
+20 GB). The floorplans are those of the earlier outlines, widened by 11.1 and 9.9 um at the east edge; the pictures
+``runs/place_a_freeze.png`` and ``runs/place_b_freeze.png`` show the placements. The stage lines so far:
+
+.. code-block:: text
+
+   revision A
+   place func: setup slow WNS 0.057 TNS 0.000 ns, hold fast WNS -0.286 TNS -138.986 ns   (1584 s, HPWL 5.55 m)
+   cts func: setup slow WNS 0.053 TNS 0.000 ns, hold fast WNS 0.050 TNS 0.000 ns         (649 s)
+   grt func: setup slow WNS -0.311 TNS -2.017 ns, hold fast WNS -0.374 TNS -24.427 ns    (610 s, no overflow, 8.96 m)
+   route: done in 2220 s                                                                 (0 violations, 0 antenna, 6.85 m)
+   revision B
+   place func: setup slow WNS 0.083 TNS 0.000 ns, hold fast WNS -0.293 TNS -127.768 ns   (1712 s, HPWL 5.07 m)
+   cts func: setup slow WNS 0.108 TNS 0.000 ns, hold fast WNS -0.015 TNS -0.015 ns       (745 s)
+
+Revision A's worst path after global routing is the recovery check of ``u_stitch.words_started[4]`` from the core
+reset synchroniser, through a chain of seven ``sg13g2_buf_1`` placement buffers of 0.4 to 0.7 ns each on long
+nets; the routed repair and the ECO stage's drive pass judge such drivers on the extracted routes, as they did on
+the earlier layouts.
+
 Not run
 -------
 
