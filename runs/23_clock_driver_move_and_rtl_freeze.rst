@@ -110,6 +110,7 @@ clock-report`` on eight cores, then the same for revision B beside it on seven, 
    revision B
    place func: setup slow WNS 0.083 TNS 0.000 ns, hold fast WNS -0.293 TNS -127.768 ns   (1712 s, HPWL 5.07 m)
    cts func: setup slow WNS 0.108 TNS 0.000 ns, hold fast WNS -0.015 TNS -0.015 ns       (745 s)
+   grt func: setup slow WNS -0.384 TNS -2.708 ns, hold fast WNS -0.854 TNS -50.778 ns    (1092 s, no overflow, 8.46 m)
 
 Revision A's worst path after global routing is the recovery check of ``u_stitch.words_started[4]`` from the core
 reset synchroniser, through a chain of seven ``sg13g2_buf_1`` placement buffers of 0.4 to 0.7 ns each on long
