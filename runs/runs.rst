@@ -1158,3 +1158,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,167 cells, 1.571 mm2; size check 100,753
      - Clock driver moves and the RTL freeze of the estimation mends
+   * - revision A on the frozen RTL, placement to detailed route
+     - 152bcc7
+     - place 1,584 s (+0.057), tree 649 s (+0.053), global route 610 s, route 2,220 s with 0 violations
+     - -0.311 (global route)
+     - -2.017
+     - -0.374
+     - none
+     - 0 (router)
+     - 107,167 cells, 1.571 mm2
+     - Clock driver moves and the RTL freeze of the estimation mends
+   * - revision B on the frozen RTL, placement to global route
+     - 152bcc7
+     - place 1,712 s (+0.083), tree 745 s (+0.108), global route 1,092 s
+     - -0.384 (global route)
+     - -2.708
+     - -0.854
+     - none
+     - not run
+     - 107,167 cells, 1.571 mm2
+     - Clock driver moves and the RTL freeze of the estimation mends
