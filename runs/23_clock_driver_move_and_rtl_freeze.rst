@@ -107,15 +107,27 @@ clock-report`` on eight cores, then the same for revision B beside it on seven, 
    cts func: setup slow WNS 0.053 TNS 0.000 ns, hold fast WNS 0.050 TNS 0.000 ns         (649 s)
    grt func: setup slow WNS -0.311 TNS -2.017 ns, hold fast WNS -0.374 TNS -24.427 ns    (610 s, no overflow, 8.96 m)
    route: done in 2220 s                                                                 (0 violations, 0 antenna, 6.85 m)
+   route func: setup slow WNS -0.730 TNS -5.675 ns, hold fast WNS -0.340 TNS -45.342 ns   (extracted, before repair)
+   repair func: setup slow WNS -0.641 TNS -29.295 ns, hold fast WNS -0.237 TNS -0.338 ns (2752 s)
    revision B
    place func: setup slow WNS 0.083 TNS 0.000 ns, hold fast WNS -0.293 TNS -127.768 ns   (1712 s, HPWL 5.07 m)
    cts func: setup slow WNS 0.108 TNS 0.000 ns, hold fast WNS -0.015 TNS -0.015 ns       (745 s)
    grt func: setup slow WNS -0.384 TNS -2.708 ns, hold fast WNS -0.854 TNS -50.778 ns    (1092 s, no overflow, 8.46 m)
 
+The ECO stage of revision A was running when this record was written. Its measurement retapped seven SRAM hangs
+and moved two clock drivers by the new rule (``clkbuf_7_76_0_clk_fft``, 479 um, and ``clkbuf_7_114__f_clk_core_regs``,
+239 um, the latter also split), among 1,508 edits.
+
 Revision A's worst path after global routing is the recovery check of ``u_stitch.words_started[4]`` from the core
 reset synchroniser, through a chain of seven ``sg13g2_buf_1`` placement buffers of 0.4 to 0.7 ns each on long
-nets; the routed repair and the ECO stage's drive pass judge such drivers on the extracted routes, as they did on
-the earlier layouts.
+nets. After the routed repair the worst paths are still reset recovery checks from the same synchroniser (-0.64 ns
+at ``u_demod.loop_cfg[15]``). The ECO stage's drive pass judges such drivers on the extracted routes; on the
+layout of the RTL of commit 42661b4 it took the repair stage's -0.707 ns to +0.167 ns.
+
+The repair stage reads the routed SPEF again for the shift mode after its own edits, so the nets that it has
+buffered keep stale parasitics until its closing extraction; its log holds 1,001 STA-1651 warnings (the tool stops
+counting there), as the ECO stage's log of the earlier layout did. The stage's closing figures come from a fresh
+extraction.
 
 Not run
 -------

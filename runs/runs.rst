@@ -1178,3 +1178,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - not run
      - 107,167 cells, 1.571 mm2
      - Clock driver moves and the RTL freeze of the estimation mends
+   * - revision A on the frozen RTL, routed repair
+     - 152bcc7
+     - repair 2,752 s; ECO stage started
+     - -0.641
+     - -29.295
+     - -0.237
+     - none
+     - 
+     - 
+     - Clock driver moves and the RTL freeze of the estimation mends

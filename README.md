@@ -42,8 +42,8 @@ from their floorplans. Its figures:
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 57 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 34 of them at Es/N0 11 and 14 dB and 49 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
-| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed in 2,220 s with 0 violations; the routed repair, ECO and final stages, the clock report and a whole `signoff` run remain | `make BLOCK=tpscan_a final clock-report` |
-| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns (hold -0.015 ns), global route -0.384 ns with no overflow (8.46 m); detailed routing and the later stages remain | `make BLOCK=tpscan_b final clock-report` |
+| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed in 2,220 s with 0 violations (-0.730 ns extracted), routed repair -0.641 ns and hold -0.237 ns (2,752 s, worst paths the reset recovery checks from the core reset synchroniser); the ECO and final stages, the clock report and a whole `signoff` run remain | `make BLOCK=tpscan_a final clock-report` |
+| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns (hold -0.015 ns), global route -0.384 ns with no overflow (8.46 m); detailed routing, the later stages and a whole `signoff` run remain | `make BLOCK=tpscan_b final clock-report` |
 
 ### Layout of the RTL of commit 42661b4
 
