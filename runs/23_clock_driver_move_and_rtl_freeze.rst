@@ -125,8 +125,9 @@ at ``u_demod.loop_cfg[15]``). The ECO stage's drive pass judges such drivers on 
 layout of the RTL of commit 42661b4 it took the repair stage's -0.707 ns to +0.167 ns.
 
 The repair stage reads the routed SPEF again for the shift mode after its own edits, so the nets that it has
-buffered keep stale parasitics until its closing extraction; its log holds 1,001 STA-1651 warnings (the tool stops printing them there), as the ECO stage's log of the earlier layout did. The stage's closing figures come from a fresh
-extraction.
+buffered keep stale parasitics until its closing extraction; its log holds 1,001 STA-1651 warnings (the tool stops
+printing them there), as the ECO stage's log of the earlier layout did. The stage's closing figures come from a
+fresh extraction.
 
 Not run
 -------
