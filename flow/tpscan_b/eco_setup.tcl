@@ -13,9 +13,10 @@
 # This session reads the ECO stage's database with its extracted parasitics and writes, as flow/eco.tcl's edit
 # commands, (1) one size larger for tree buffers on the launching clock paths of the failing endpoints, each kept
 # only where the slow corner's setup slack gains and no corner's hold slack drops by more than hold_loss_limit
-# (resizing changes no net, so the extracted parasitics stay valid for the trial), and (2) a move, into the
-# bounding box of the pins it connects, for each buffer on a failing path that stands more than detour_limit_um
-# outside that box, and (3) a new tap for each SRAM clock hang whose lead lies outside the window of
+# (resizing changes no net, so the extracted parasitics stay valid for the trial), (2) larger sizes, on the same
+# terms, for slow buffers on the data side of the failing paths, reset recovery paths among them, (3) a move, into
+# the bounding box of the pins it connects, for each buffer on a failing path that stands more than detour_limit_um
+# outside that box, and (4) a new tap for each SRAM clock hang whose lead lies outside the window of
 # flow/tpscan_a/clock.tcl, on a tree net that carries no other hang and whose routed arrival gives an expected
 # lead inside the window, nearest the designed lead; a hang with no such net keeps its tap and is reported.
 # flow/eco.tcl applies the edits to a copy of the ECO stage's database (EDIT_DIR), and the
@@ -158,7 +159,63 @@ foreach {name count} $candidates {
 }
 puts $report "after the tree buffers: [format_figures $current]"
 
-# (2) DETOURED BUFFERS ON FAILING DATA PATHS
+# (2) BUFFERS ON FAILING DATA PATHS
+# The repair stage's repair_timing takes only setup checks at data pins: on revision B of the RTL of commit 1aa0e2d
+# it found 12 endpoints while the recovery checks of the core reset's fanout read -1.993 ns, each path through
+# one buffer of 2.46 ns that the repair's own repair_design had added without wire parasitics and then eight or
+# nine sg13g2_buf_1 of 0.4 to 0.6 ns on the placer's long reset nets. Here each buffer on a failing path, data side,
+# whose stage takes more than stage_delay_limit is made larger one size at a time, largest stage first, and each
+# size is kept only on the same terms as a tree buffer's.
+set stage_delay_limit 0.25
+proc slow_data_buffers {} {
+  global stage_delay_limit
+  set stages {}
+  foreach end [failing_path_ends] {
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![get_property $pin is_clock] && [get_property $pin direction] eq "output" && $previous ne ""} {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && [is_buffer [get_property $inst ref_name]]} {
+          set delay [expr {$arrival - $previous}]
+          set name [get_full_name $inst]
+          if {$delay > $stage_delay_limit && (![dict exists $stages $name] || [dict get $stages $name] < $delay)} {
+            dict set stages $name $delay
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+  lsort -real -decreasing -stride 2 -index 1 $stages
+}
+set sized 0
+foreach {name delay} [slow_data_buffers] {
+  set inst [get_cells $name]
+  while {[set larger [next_buffer_size [set master [get_property $inst ref_name]]]] ne ""} {
+    replace_cell $inst $larger
+    set trial [timing_figures]
+    lassign $current wns tns hold_slow hold_typ hold_fast
+    lassign $trial new_wns new_tns new_hold_slow new_hold_typ new_hold_fast
+    set gains [expr {$new_tns > $tns + 0.001 && $new_wns >= $wns}]
+    set hold_kept [expr {$new_hold_slow >= min(0.0, $hold_slow) - $hold_loss_limit
+      && $new_hold_typ >= min(0.0, $hold_typ) - $hold_loss_limit
+      && $new_hold_fast >= min(0.0, $hold_fast) - $hold_loss_limit}]
+    if {!($gains && $hold_kept)} {
+      replace_cell $inst $master
+      puts $report [format "%-32s %-14s to %-14s stage %.3f ns  undone: %s" $name $master $larger $delay [format_figures $trial]]
+      break
+    }
+    puts $edits [list resize $name $larger]
+    puts $report [format "%-32s %-14s to %-14s stage %.3f ns  kept: %s" $name $master $larger $delay [format_figures $trial]]
+    set current $trial
+    incr sized
+  }
+}
+puts $report "after the data buffers ($sized sizes kept): [format_figures $current]"
+
+# (3) DETOURED BUFFERS ON FAILING DATA PATHS
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
@@ -209,7 +266,7 @@ foreach end [failing_path_ends] {
 }
 puts $report "buffers moved: [dict size $moved]"
 
-# (3) SRAM CLOCK HANGS OUTSIDE THE LEAD WINDOW
+# (4) SRAM CLOCK HANGS OUTSIDE THE LEAD WINDOW
 # The root of a tree net: the output net of the first cell above it that is not a buffer or an inverter (a clock
 # gate's, or the clock port's net).
 proc tree_root {net} {
@@ -315,4 +372,4 @@ foreach buffer [$block getInsts] {
 }
 close $report
 close $edits
-puts "eco_setup: after the tree buffers: [format_figures $current]; [dict size $moved] buffers moved, $retapped SRAM hangs retapped"
+puts "eco_setup: after the tree and data buffers: [format_figures $current]; [dict size $moved] buffers moved, $retapped SRAM hangs retapped"
