@@ -177,6 +177,10 @@ drive [[[pin_iterm {u_table_ram1.u_macro/A_DOUT[61]}] getNet] getName] sg13g2_bu
 # 1,463 um with A_ADDR[7] (1,464.6 um), not with A_ADDR[2] (1,463.1 um). So every input of the memory between 1,405
 # and 1,445 um whose net comes from outside the memory's channel (pin box over 150 um) gets a diode next to the
 # pin, unless its net has one: B_ADDR[1] has one from the routed stage's antenna repair, and B_MEN shares B_WEN's net.
+# With a diode at B_ADDR[6] as well (third run of this stage), the whole sign-off run tpscan_a_r15 read that pin's
+# slew at 0.3858 ns against 0.38 at the fast corner, the only pin over its limit. B_ADDR[6] gets a sg13g2_buf_4 next
+# to it instead, so that its long route ends at a standard cell's input, which the stage's antenna repair judges.
+unload [[[pin_iterm {u_fft.u_fft_ram0.u_macro/B_ADDR[6]}] getNet] getName] sg13g2_buf_4 [list {u_fft.u_fft_ram0.u_macro/B_ADDR[6]}]
 set new_diodes 0
 foreach inst [$block getInsts] {
   if {[regexp {^eco_diode_([0-9]+)$} [$inst getName] -> number] && $number >= $new_diodes} {
@@ -185,7 +189,6 @@ foreach inst [$block getInsts] {
 }
 foreach pin {
   u_fft.u_fft_ram0.u_macro/B_ADDR[8]
-  u_fft.u_fft_ram0.u_macro/B_ADDR[6]
   u_fft.u_fft_ram0.u_macro/B_ADDR[7]
   u_fft.u_fft_ram0.u_macro/B_ADDR[2]
   u_fft.u_fft_ram0.u_macro/B_ADDR[3]
