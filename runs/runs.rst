@@ -1188,3 +1188,23 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - Clock driver moves and the RTL freeze of the estimation mends
+   * - revision A on the frozen RTL, ECO and sign-off ECO stages
+     - a31e025
+     - ECO 2,970 s (+0.236 / +0.030); sign-off ECO four runs, the fourth 1,304 s; clock report PASS
+     - +0.255
+     - 0
+     - +0.029
+     - none
+     - 0 (router)
+     - 107,167 cells, 1.571 mm2
+     - Routed stages and sign-off ECOs on the frozen RTL
+   * - revision B on the frozen RTL, detailed route to sign-off ECO
+     - a31e025 and the sign-off ECO edits of the next commit
+     - route 2,712 s (6.40 m, 0 violations), repair 2,254 s (-1.993), ECO 3,420 s (-0.148), setup ECO 2,712 s (-0.152), sign-off ECO 1,685 s; clock report PASS; timing-only sign-off fails electrical and port skew
+     - +0.002
+     - 0
+     - +0.047
+     - none
+     - 0 (router)
+     - 107,167 cells, 1.571 mm2
+     - Routed stages and sign-off ECOs on the frozen RTL

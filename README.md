@@ -7,12 +7,13 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-The routed pictures below are of the layouts of the RTL before commit 42661b4, the last that were signed off (see
-"Targets and results").
+The first picture is revision A's final layout of the present RTL (commit 1aa0e2d), from the fourth run of its
+sign-off ECO stage (commit a31e025); the second is revision B's final layout of the RTL before commit 42661b4, the
+last of that revision that was signed off (see "Targets and results").
 
-![Revision A, routed](runs/final_a.png)
+![Revision A, routed, present RTL](runs/final_a_freeze.png)
 
-![Revision B, routed](runs/final_b.png)
+![Revision B, routed, earlier RTL](runs/final_b.png)
 
 ## Targets and results
 
@@ -24,8 +25,8 @@ and estimation mends") it holds the finder's wider plateau and new edge and cent
 blocks in 8PSK refinement, the timing loop's narrow integral after acquire symbol 384 and the carrier loop's gated
 frequency aid (records "Finder plateau, width and centre windows", "8PSK refined centre from four x^8 blocks",
 "Timing loop with a narrow integral after pull-in", "Carrier loop frequency aid" and "Clock driver moves and the
-RTL freeze of the estimation mends"). **Neither revision is signed off on this RTL.** Both are being laid out again
-from their floorplans. Its figures:
+RTL freeze of the estimation mends"). **Neither revision is signed off on this RTL yet** (record "Routed stages and
+sign-off ECOs on the frozen RTL"). Its figures:
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,8 +43,9 @@ from their floorplans. Its figures:
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 57 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 34 of them at Es/N0 11 and 14 dB and 49 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
-| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed in 2,220 s with 0 violations (-0.730 ns extracted), routed repair -0.641 ns and hold -0.237 ns (2,752 s, worst paths the reset recovery checks from the core reset synchroniser); the ECO and final stages, the clock report and a whole `signoff` run remain | `make BLOCK=tpscan_a final clock-report` |
-| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns (hold -0.015 ns), global route -0.384 ns with no overflow (8.46 m); detailed routing, the later stages and a whole `signoff` run remain | `make BLOCK=tpscan_b final clock-report` |
+| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). The whole `signoff` run on it was running when this was written (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025) |
+| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`). On the fourth run's database the whole run's electrical check read no pin over (see Status) | `signoff run --only timing,antenna` |
+| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, first run: +0.002 ns, +0.047 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: slack, corners, antenna passed; electrical failed on slew at two SRAM inputs (table memory 0 A_DIN[23] 1.794 ns) and clocks on port skew (1.071 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report`, `build/signoff/b_s18_timing` |
 
 ### Layout of the RTL of commit 42661b4
 
@@ -143,7 +145,8 @@ Closed:
   nets), fill, the final database and GDS, for both revisions, with revision B's own setup ECO stage
   (`flow/tpscan_b/eco_setup.tcl`). The ECO stage moves a tree buffer that stands more than 200 um from its loads'
   centre when a register clock pin it drives is slow. The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block
-  that has `flow/$BLOCK/eco_fix_edits.tcl`; neither revision has one for the present RTL yet.
+  that has `flow/$BLOCK/eco_fix_edits.tcl`; both revisions have one for the present RTL (record "Routed stages and
+  sign-off ECOs on the frozen RTL").
 - On the earlier RTL, revision B was signed off: `SIGNOFF PASS` on its final database of the flow of commit 6e1b7a8
   with the kit's Liberty (run `tpscan_b_r6`, excerpt `runs/excerpts/signoff_b_r6.txt`), with its clock report, scan
   flush, pin comparison and views. Revision A's final database of the flow of commit c3ce36e passed every check but
@@ -159,9 +162,31 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is signed off on the present RTL. Both are laid out again from their floorplans (see "Targets
-  and results"); the stages that remain are listed there. The clock driver move of the ECO stage has not yet run in
-  a full ECO stage.
+- Neither revision is signed off on the present RTL yet (record "Routed stages and sign-off ECOs on the frozen
+  RTL").
+  - Revision A: the fourth run of its sign-off ECO stage (commit a31e025) reads +0.255 ns setup and +0.029 ns hold in
+    the flow, and its clock report passes. The whole run `tpscan_a_r16` on that database was running when this was
+    written; the checks that had ended by then had passed (lock, design, size, structure, placement, antenna,
+    crossings, grid, coverage, equiv, bench, parasitics, electrical, slack, corners, exceptions, constrained, clocks,
+    sdc, power, lvs). DRC, gate simulation, IR drop, mutants and the RTL match (pending row `tpscan_a:rtl`) had not.
+    The run before it, `tpscan_a_r15` on the third run of the stage, failed electrical on FFT memory 0's B_ADDR[6]
+    (0.3858 ns against 0.38 at the fast corner, after a diode went on its net) and was stopped.
+  - Revision B: after its setup ECO stage (-0.152 ns) the first run of its sign-off ECO stage reads +0.002 ns setup,
+    +0.047 ns hold and passes the clock report, but `signoff run --only timing,antenna` fails electrical (slew at
+    table memory 0's A_DIN[23], 1.794 ns against 0.595, and capture memory 2's A_DIN[53], 0.642 ns) and clocks (port
+    skew 1.071 ns against 0.5 at the slow corner: `u_capture_ram0.rdata[40]` is clocked at 4.168 ns against a mean of
+    3.098 ns). The second run of the stage, with a delay cell at each of those two pins, was running when this was
+    written; the port skew has no edit yet. The capture memories' registers' clock arrivals moved by +0.72 ns in the
+    ECO stage, whose SRAM hang moves load the capture branch of the tree; that is the likely cause and was not
+    measured further.
+  - Scan flush, views, pin comparison and a whole run of each revision remain.
+- The flow's routed repair (`repair_timing -setup`) takes data pins alone: it left revision A's reset recovery checks
+  at -0.641 ns and found 12 endpoints, and revision B's repair-stage `repair_design` added a `sg13g2_buf_1` of 2.46 ns
+  on the reset fanout (-1.993 ns). On both, the ECO stage's drive-strength edits mended them. Revision B's setup ECO
+  now also sizes up slow buffers on failing data paths, recovery paths among them; on this layout it found none.
+- The strict antenna deck of sign-off guidance, run by hand on revision A's GDS of the third sign-off ECO run, read
+  no gate over 220 (five between 200.0 and 207.7); on the first run's GDS it had read five over 220 in FFT memory 0,
+  which the diodes of the third run took away. It was not run on revision B, nor on revision A's fourth run.
 - The sign-off ECO edits of earlier layouts name their cells and nets, so they are kept outside the flow in `eco/`,
   each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`: `tpscan_a_eco_fix_edits_c3ce36e.tcl`
   and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4, and `tpscan_a_eco_fix_edits_68d2fef.tcl`
