@@ -77,8 +77,8 @@ The whole run ``tpscan_a_r15`` on run 3's database failed electrical at its 448t
 
 the diode's capacitance on that net. The run was stopped there (its log is kept as
 ``build/logs/signoff_a_r15_killed.log``; lock, design, size, structure, placement, bench, parasitics, slack and
-corners had passed). Run 4 puts a ``sg13g2_buf_4`` next to that pin in place of its diode. The strict deck was not
-run again on run 4's GDS before this record was written.
+corners had passed). Run 4 puts a ``sg13g2_buf_4`` next to that pin in place of its diode. The strict deck on run 4's
+GDS read the same five gates between 200.0 and 207.7 as on run 3's, and none over 220.
 
 Clock report of run 4 (slow corner, functional mode): ``clk_core`` 12,707 registers, skew 1.022 ns; SRAM leads
 0.578 (FFT memory 0) to 0.874 ns (capture memory 2).
@@ -138,10 +138,27 @@ setup +0.002 ns, hold +0.047 ns), corners, parasitics, antenna, exceptions, cons
    fail port_skew/func/slow_1p08V_125C/clk_core: 1.0705 ns (at most 0.5), u_capture_ram0.rdata[40]$_DFF_P_/CLK at
         4.168, mean 3.098; 2 of 64 port registers over (0.744 typical, 0.550 fast)
 
-The second run adds a ``sg13g2_dlygate4sd3_1`` next to each of those two SRAM pins; it was running when this record
-was written. The port skew has no edit yet. The capture memories' registers' mean clock arrival had moved by
-+0.72 ns between the repaired database and the ECO stage's, whose hang moves and ``sg13g2_buf_16`` hang resizes load
-the upper nets of the capture branch of the tree; that is the likely cause, not measured further.
+The second run adds a ``sg13g2_dlygate4sd3_1`` next to each of those two SRAM pins (1,901 s):
+
+.. code-block:: text
+
+   eco_fix func: setup slow WNS 0.002 TNS 0.000 ns, hold fast WNS 0.049 TNS 0.000 ns
+   CLOCK REPORT PASS
+
+``signoff run --only timing,antenna`` on it (``build/signoff/b_s18_timing2``) passed eight of nine checks,
+electrical 19 of 19 among them, and failed clocks on port skew alone:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk_core: 1.0599 ns (at most 0.5), u_capture_ram0.rdata[40]$_DFF_P_/CLK at
+        4.157, mean 3.097; 2 of 64 port registers over (0.7371 typical, 0.54555 fast)
+
+``u_capture_ram0.rdata[40]`` is the last register of scan chain 3 and drives ``scan_out[3]``. The capture memories'
+registers' mean clock arrival had moved by +0.72 ns between the repaired database and the ECO stage's, whose hang
+moves and ``sg13g2_buf_16`` hang resizes load the upper nets of the capture branch of the tree; that is the likely
+cause, not measured further. A probe of the final database listed the ``clk_core_regs`` tree nets whose driver
+arrives between 2.5 and 3.1 ns at the slow corner: none lies within 600 um of capture memory 0, so no edit for it
+was written.
 
 Revision A: whole sign-off run
 ------------------------------

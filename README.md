@@ -45,7 +45,7 @@ sign-off ECOs on the frozen RTL"). Its figures:
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
 | revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). The whole `signoff` run on it was running when this was written (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025) |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`). On the fourth run's database the whole run's electrical check read no pin over (see Status) | `signoff run --only timing,antenna` |
-| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, first run: +0.002 ns, +0.047 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: slack, corners, antenna passed; electrical failed on slew at two SRAM inputs (table memory 0 A_DIN[23] 1.794 ns) and clocks on port skew (1.071 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report`, `build/signoff/b_s18_timing` |
+| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, second run: +0.002 ns, +0.049 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (1.060 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report` (commit 53b9ab0), `build/signoff/b_s18_timing2` |
 
 ### Layout of the RTL of commit 42661b4
 
@@ -171,14 +171,15 @@ Open (each is listed in `signoff/pending` or below):
     sdc, power, lvs). DRC, gate simulation, IR drop, mutants and the RTL match (pending row `tpscan_a:rtl`) had not.
     The run before it, `tpscan_a_r15` on the third run of the stage, failed electrical on FFT memory 0's B_ADDR[6]
     (0.3858 ns against 0.38 at the fast corner, after a diode went on its net) and was stopped.
-  - Revision B: after its setup ECO stage (-0.152 ns) the first run of its sign-off ECO stage reads +0.002 ns setup,
-    +0.047 ns hold and passes the clock report, but `signoff run --only timing,antenna` fails electrical (slew at
-    table memory 0's A_DIN[23], 1.794 ns against 0.595, and capture memory 2's A_DIN[53], 0.642 ns) and clocks (port
-    skew 1.071 ns against 0.5 at the slow corner: `u_capture_ram0.rdata[40]` is clocked at 4.168 ns against a mean of
-    3.098 ns). The second run of the stage, with a delay cell at each of those two pins, was running when this was
-    written; the port skew has no edit yet. The capture memories' registers' clock arrivals moved by +0.72 ns in the
-    ECO stage, whose SRAM hang moves load the capture branch of the tree; that is the likely cause and was not
-    measured further.
+  - Revision B: after its setup ECO stage (-0.152 ns) its sign-off ECO stage reads +0.002 ns setup and +0.049 ns hold
+    in the flow (second run) and passes the clock report. `signoff run --only timing,antenna` on that database
+    (`build/signoff/b_s18_timing2`) passes slack, electrical, corners, antenna and the rest, and fails clocks on
+    port skew alone: 1.060 ns against 0.5 at the slow corner (0.737 typical, 0.546 fast), with
+    `u_capture_ram0.rdata[40]`, the last register of scan chain 3, clocked at 4.157 ns against a mean of 3.097 ns; 2
+    of 64 port registers are over. The capture memories' registers' mean clock arrival moved by +0.72 ns in the ECO
+    stage, whose SRAM hang moves and `sg13g2_buf_16` hang resizes load the capture branch of the tree; that is the
+    likely cause and was not measured further. No edit for it is written: no tree net within 600 um of that
+    register arrives early enough to take it.
   - Scan flush, views, pin comparison and a whole run of each revision remain.
 - The flow's routed repair (`repair_timing -setup`) takes data pins alone: it left revision A's reset recovery checks
   at -0.641 ns and found 12 endpoints, and revision B's repair-stage `repair_design` added a `sg13g2_buf_1` of 2.46 ns
@@ -186,7 +187,8 @@ Open (each is listed in `signoff/pending` or below):
   now also sizes up slow buffers on failing data paths, recovery paths among them; on this layout it found none.
 - The strict antenna deck of sign-off guidance, run by hand on revision A's GDS of the third sign-off ECO run, read
   no gate over 220 (five between 200.0 and 207.7); on the first run's GDS it had read five over 220 in FFT memory 0,
-  which the diodes of the third run took away. It was not run on revision B, nor on revision A's fourth run.
+  which the diodes of the third run took away. On the fourth run's GDS it read the same five gates between 200.0 and
+  207.7 and none over 220. It was not run on revision B.
 - The sign-off ECO edits of earlier layouts name their cells and nets, so they are kept outside the flow in `eco/`,
   each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`: `tpscan_a_eco_fix_edits_c3ce36e.tcl`
   and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4, and `tpscan_a_eco_fix_edits_68d2fef.tcl`
