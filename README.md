@@ -7,13 +7,14 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-The first picture is revision A's final layout of the present RTL (commit 1aa0e2d), from the fourth run of its
-sign-off ECO stage (commit a31e025); the second is revision B's final layout of the RTL before commit 42661b4, the
-last of that revision that was signed off (see "Targets and results").
+The pictures are the final layouts of the present RTL (commit 1aa0e2d): revision A from the fourth run of its
+sign-off ECO stage (commit a31e025) and revision B from the second run of its own (commit 53b9ab0). Neither is
+signed off yet (see "Targets and results" and "Status"); the hatched strips are the corridors between the
+macro columns, which hold no cells.
 
 ![Revision A, routed, present RTL](runs/final_a_freeze.png)
 
-![Revision B, routed, earlier RTL](runs/final_b.png)
+![Revision B, routed, present RTL](runs/final_b_freeze.png)
 
 ## Targets and results
 
