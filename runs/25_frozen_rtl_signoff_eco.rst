@@ -164,8 +164,21 @@ Revision A: whole sign-off run
 ------------------------------
 
 ``signoff run signoff/tpscan_a.toml --out build/signoff/tpscan_a_r15 -j 4 --record`` on run 3's database was stopped
-(above). ``tpscan_a_r16`` on run 4's final database (commit a31e025) was running when this record was written. By
-then lock, design, size, structure, placement, antenna, crossings, grid, coverage, equiv, bench (16 of 16),
-parasitics, electrical (19 of 19), slack (36 of 36, setup and hold as in the stage), corners, exceptions,
-constrained, clocks (16 of 16), sdc, power and lvs (12 of 12) had passed; DRC, routing, gate simulation, IR drop,
-macros, mutants and the RTL match had not ended.
+(above). ``tpscan_a_r16`` on run 4's final database (commit a31e025) ended **SIGNOFF OPEN** after 6,137 s (excerpt
+``runs/excerpts/signoff_a_r16.txt``): 28 checks passed, 5 not applicable, and the RTL match open under the pending
+row ``tpscan_a:rtl``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed      setup +0.2546 ns, hold +0.0294 ns
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim, mutants, power (73.76 mW), ir, routing, macros, bench, coverage, equiv, crossings and the rest
+   OPEN  rtl          5 of 6 items passed
+           fail registers: 852 of 13111 registers' next states differ from the RTL: u_demod.u_cordic.x[1][13], ...
+           note: 191 registers of the RTL have no partner; 6 registers of the final netlist have no partner
+
+The RTL match reads as in ``tpscan_a_r14`` on the layout of the earlier RTL (852 registers), on signoff 1.6d. The
+run wrote its figures to ``runs/signoff.csv``.

@@ -44,8 +44,8 @@ sign-off ECOs on the frozen RTL"). Its figures:
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 57 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 34 of them at Es/N0 11 and 14 dB and 49 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
-| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). The whole `signoff` run on it was running when this was written (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025) |
-| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`). On the fourth run's database the whole run's electrical check read no pin over (see Status) | `signoff run --only timing,antenna` |
+| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). Whole run `tpscan_a_r16` on it: **SIGNOFF OPEN**, 28 checks passed (DRC, LVS, routing, slack +0.255 / +0.029 ns, clocks, electrical, gate simulation, mutants, power 73.76 mW, IR drop), the RTL match open under the tool row `tpscan_a:rtl` (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025), `runs/excerpts/signoff_a_r16.txt` |
+| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`); on the fourth run's database the whole run `tpscan_a_r16` passed the same checks | `signoff run --only timing,antenna` |
 | revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, second run: +0.002 ns, +0.049 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (1.060 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report` (commit 53b9ab0), `build/signoff/b_s18_timing2` |
 
 ### Layout of the RTL of commit 42661b4
@@ -166,12 +166,12 @@ Open (each is listed in `signoff/pending` or below):
 - Neither revision is signed off on the present RTL yet (record "Routed stages and sign-off ECOs on the frozen
   RTL").
   - Revision A: the fourth run of its sign-off ECO stage (commit a31e025) reads +0.255 ns setup and +0.029 ns hold in
-    the flow, and its clock report passes. The whole run `tpscan_a_r16` on that database was running when this was
-    written; the checks that had ended by then had passed (lock, design, size, structure, placement, antenna,
-    crossings, grid, coverage, equiv, bench, parasitics, electrical, slack, corners, exceptions, constrained, clocks,
-    sdc, power, lvs). DRC, gate simulation, IR drop, mutants and the RTL match (pending row `tpscan_a:rtl`) had not.
-    The run before it, `tpscan_a_r15` on the third run of the stage, failed electrical on FFT memory 0's B_ADDR[6]
-    (0.3858 ns against 0.38 at the fast corner, after a diode went on its net) and was stopped.
+    the flow, and its clock report passes. The whole run `tpscan_a_r16` on that database ended **SIGNOFF OPEN**
+    (excerpt `runs/excerpts/signoff_a_r16.txt`, 6,137 s): 28 checks passed, among them DRC (0 violations), LVS,
+    routing, slack, clocks, electrical, gate simulation, mutants, power and IR drop; the RTL match stood open under
+    the pending row `tpscan_a:rtl` (852 registers, as in `tpscan_a_r14`). The run before it, `tpscan_a_r15` on the
+    third run of the stage, failed electrical on FFT memory 0's B_ADDR[6] (0.3858 ns against 0.38 at the fast
+    corner, after a diode went on its net) and was stopped.
   - Revision B: after its setup ECO stage (-0.152 ns) its sign-off ECO stage reads +0.002 ns setup and +0.049 ns hold
     in the flow (second run) and passes the clock report. `signoff run --only timing,antenna` on that database
     (`build/signoff/b_s18_timing2`) passes slack, electrical, corners, antenna and the rest, and fails clocks on
@@ -201,7 +201,9 @@ Open (each is listed in `signoff/pending` or below):
 - `signoff/pending` keeps `tpscan_a:rtl` from the earlier layout: in both whole runs on revision A's final database
   of commit c3ce36e the RTL match read 1,364 registers' next states as different, while the same check alone on the
   same database passed 7 of 7 items twice. The cause inside the command was not found. It recurred in the whole run
-  `tpscan_a_r14` on the layout of the RTL of commit 42661b4 (852 registers), so the row stays.
+  `tpscan_a_r14` on the layout of the RTL of commit 42661b4 (852 registers), and again, tried on signoff 1.6d, in
+  `tpscan_a_r16` on the layout of the present RTL (852 of 13,111 registers, 191 RTL registers without a partner),
+  so the row stays.
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
   15 MBd, where the rate error's standard deviation is 2.0% (record "Finder plateau, width and centre windows").
