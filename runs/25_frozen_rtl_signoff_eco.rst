@@ -182,3 +182,18 @@ row ``tpscan_a:rtl``:
 
 The RTL match reads as in ``tpscan_a_r14`` on the layout of the earlier RTL (852 registers), on signoff 1.6d. The
 run wrote its figures to ``runs/signoff.csv``.
+
+The same check alone on the same database (``signoff run signoff/tpscan_a.toml --only rtl --out
+build/signoff/tpscan_a_rtl_r16``) also read open, after 517 s: 855 of 13,111 registers' next states differ, with the
+same first names (``u_demod.u_cordic.x[1][13]``, ``u_capture.nco_step[23]``, ...). On the layout of commit c3ce36e
+the check had passed alone twice while failing in whole runs, which is why the pending row gave a 'tool:' reason.
+Here it fails alone as well, and the ``[[retimed]]`` list of ``signoff/tpscan_a.toml`` was written for the RTL
+before commit 42661b4: the registers that synthesis removes from the present RTL (191 RTL registers without a
+partner, among them ``u_capture.nco_step[23]``, the top bit of the widened NCO step) have not been read against it.
+The pending row now says so, without a 'tool:' reason.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 4815d9c, with an empty HOME, on seven cores beside the whole run: 9 passed,
+0 failed, 2,658 s.

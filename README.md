@@ -44,7 +44,7 @@ sign-off ECOs on the frozen RTL"). Its figures:
 | refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 57 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 34 of them at Es/N0 11 and 14 dB and 49 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
-| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). Whole run `tpscan_a_r16` on it: **SIGNOFF OPEN**, 28 checks passed (DRC, LVS, routing, slack +0.255 / +0.029 ns, clocks, electrical, gate simulation, mutants, power 73.76 mW, IR drop), the RTL match open under the tool row `tpscan_a:rtl` (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025), `runs/excerpts/signoff_a_r16.txt` |
+| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). Whole run `tpscan_a_r16` on it: **SIGNOFF OPEN**, 28 checks passed (DRC, LVS, routing, slack +0.255 / +0.029 ns, clocks, electrical, gate simulation, mutants, power 73.76 mW, IR drop), the RTL match open under the pending row `tpscan_a:rtl` (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025), `runs/excerpts/signoff_a_r16.txt` |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`); on the fourth run's database the whole run `tpscan_a_r16` passed the same checks | `signoff run --only timing,antenna` |
 | revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, second run: +0.002 ns, +0.049 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (1.060 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report` (commit 53b9ab0), `build/signoff/b_s18_timing2` |
 
@@ -157,9 +157,8 @@ Closed:
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
-- CI (`.ci/run`) passed on a clean clone of commit cf285f8 (the frozen RTL) with an empty HOME: 9 of 9 steps, the
-  unit tests among them, in 2,195 s on seven cores, beside revision A's flow and revision B's placement. Later
-  commits change documents and records only.
+- CI (`.ci/run`) passed on a clean clone of commit 4815d9c with an empty HOME: 9 of 9 steps in 2,658 s on seven
+  cores, beside revision A's whole sign-off run. Later commits change documents, records and `signoff/pending` only.
 
 Open (each is listed in `signoff/pending` or below):
 
@@ -198,12 +197,14 @@ Open (each is listed in `signoff/pending` or below):
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
   commit 674e91a (0 STA-1652 warnings in its ECO sessions).
-- `signoff/pending` keeps `tpscan_a:rtl` from the earlier layout: in both whole runs on revision A's final database
-  of commit c3ce36e the RTL match read 1,364 registers' next states as different, while the same check alone on the
-  same database passed 7 of 7 items twice. The cause inside the command was not found. It recurred in the whole run
-  `tpscan_a_r14` on the layout of the RTL of commit 42661b4 (852 registers), and again, tried on signoff 1.6d, in
-  `tpscan_a_r16` on the layout of the present RTL (852 of 13,111 registers, 191 RTL registers without a partner),
-  so the row stays.
+- `signoff/pending` keeps `tpscan_a:rtl`, now without a 'tool:' reason. On the layout of commit c3ce36e the RTL
+  match read 1,364 registers as different in both whole runs and passed alone on the same database twice, and it
+  recurred in `tpscan_a_r14` (852 registers). On the layout of the present RTL it reads open in the whole run
+  `tpscan_a_r16` (852 of 13,111 registers, 191 RTL registers without a partner) and also alone on the same database
+  (`tpscan_a_rtl_r16`, 855 registers, 517 s). The `[[retimed]]` list of `signoff/tpscan_a.toml` was written for the
+  RTL before commit 42661b4; the registers that synthesis now removes (among them `u_capture.nco_step[23]`, the top
+  bit of the NCO step widened by the mends) have not been read against the present RTL, so the fault is not known to
+  be the command's. That reading, and a list with a cause for each register, remain.
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
   15 MBd, where the rate error's standard deviation is 2.0% (record "Finder plateau, width and centre windows").
