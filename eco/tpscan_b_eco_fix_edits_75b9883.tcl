@@ -1,4 +1,5 @@
 # SIGN-OFF ECO OF REVISION B: EDITS
+# Kept outside the flow: it runs at commit 75b9883 as flow/tpscan_b/eco_fix_edits.tcl, on the layout of the RTL of commit 1aa0e2d.
 # Sourced by flow/eco.tcl, whose procedures (unload, resize, retap, new_buffer) and lists (moving, touched_nets)
 # these commands use, on a copy of the setup ECO stage's database (make target eco_fix). Net and cell names are
 # those of that database as the flow builds it from the RTL of commit 1aa0e2d; each edit stops when a buffer, net

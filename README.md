@@ -191,8 +191,9 @@ Open (each is listed in `signoff/pending` or below):
   207.7 and none over 220. It was not run on revision B.
 - The sign-off ECO edits of earlier layouts name their cells and nets, so they are kept outside the flow in `eco/`,
   each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`: `tpscan_a_eco_fix_edits_c3ce36e.tcl`
-  and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4, and `tpscan_a_eco_fix_edits_68d2fef.tcl`
-  on the RTL of commit 42661b4.
+  and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4, `tpscan_a_eco_fix_edits_68d2fef.tcl`
+  on the RTL of commit 42661b4, and `tpscan_a_eco_fix_edits_75b9883.tcl` and `tpscan_b_eco_fix_edits_75b9883.tcl` on
+  the RTL of commit 1aa0e2d, whose layouts the RTL mends of commit 75b9883's successors replace.
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
