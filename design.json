@@ -88,7 +88,7 @@
       "+test=rate_err +case=rate_err",
       "+test=offset +case=offset,burst,bin_edge,refine8,centre_off",
       "+test=edge45 +case=edge45",
-      "+test=low_rate +case=low_rate,fade",
+      "+test=low_rate +case=low_rate,fade,refine_limit",
       "+test=corners +case=low_rate +seed=3"
     ]
   },

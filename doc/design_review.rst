@@ -46,9 +46,9 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        carriers at 16 frames, with a 1.27 MBd carrier, and unit test case finder_study_misses. The case at the
        threshold with the worst stated errors (threshold) is written but not yet a bench run. Capture unit test
        (eight 8PSK entries at Es/N0 20 dB up to R/8 off centre) and model refinement test.
-     - low_rate passes. Refinement works only below 9,000 kBd whatever REFINE_CFG says. At and above REFINE_CFG,
-       537 of 549 model carriers are within the finder's limits (``tests/model/finder_spans.py 60 100``). The
-       8PSK centre misses 10 of 300 model blocks at 20 dB and 90 of 300 at 17 dB (pending
+     - low_rate passes. Refinement works only below 9,000 kBd for QPSK and 8,000 kBd for 8PSK whatever
+       REFINE_CFG says (bench refine_limit). At and above REFINE_CFG, 537 of 549 model carriers are within the
+       finder's limits (``tests/model/finder_spans.py 60 100``). The 8PSK centre misses 10 of 300 model blocks at 20 dB and 90 of 300 at 17 dB (pending
        ``refinement_8psk_centre``).
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at

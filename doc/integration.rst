@@ -151,7 +151,8 @@ Caveats
 * The finder meets its rate and centre limits for 537 of 549 model carriers of 8 to 45 MBd, and the refined centre
   of an 8PSK entry misses 10 of 300 model blocks at Es/N0 20 dB and 90 of 300 at 17 dB (specification, section
   "Estimate accuracy and pull-in").
-* Refinement works only below 9,000 kBd, whatever REFINE_CFG says.
+* Refinement works only below 9,000 kBd for QPSK and below 8,000 kBd for 8PSK, whatever REFINE_CFG says. Above
+  8,000 kBd an 8PSK entry relies on the finder's estimates.
 * The MER reading of a clean carrier saturates at about 22.5 dB at a roll-off of 0.2 and about 25 dB at 0.35.
 * After a fabric reset the block takes a new command only when its running spectrum, capture or demodulator job has
   ended, which can take up to about 149,000 ``clk_core`` cycles. The 64-cycle table clear is only the first part of

@@ -274,7 +274,8 @@ Registers
      - REFINE_CFG
      - RW
      - 0x0000_1F40
-     - [15:0] refinement threshold in kBd. Values above 9,000 act as 9,000.
+     - [15:0] refinement threshold in kBd. Values above 9,000 act as 9,000 for QPSK entries, and values above 8,000
+       act as 8,000 for 8PSK entries.
    * - 0x0030
      - LOOP_CFG
      - RW
@@ -419,7 +420,8 @@ measured, refined and locked = 0. n (0 to 64) becomes STATUS.entry_count.
 
 MEASURE takes the selected entries that are valid and have modulation 0 or 1, in index order. For each it makes a
 strobe with the entry's centre, waits the settling time, refines the centre and rate when the entry's rate is below
-REFINE_CFG, fills a buffer half and demodulates it. The entry's results are written in one write: word1, measured
+REFINE_CFG and below the refinement limit (9,000 kBd for QPSK, 8,000 kBd for 8PSK), fills a buffer half and
+demodulates it. The entry's results are written in one write: word1, measured
 = 1, locked and refined. A refined entry is written twice: word0 with the corrected centre and rate, refined = 1,
 measured = 0 and locked = 0 when its refinement ends, then the results. bw16, modulation and valid are kept.
 Entries that are not valid or are set to skip are not touched. The retune and fill for the next entry overlap the

@@ -299,8 +299,8 @@ times the symbol rate is not specified yet, and this stays an open item.
 Refinement
 ~~~~~~~~~~
 
-Entries whose rate is below REFINE_CFG (8,000 kBd by default) and below 9,000 kBd are refined before their half is
-filled.
+Entries whose rate is below REFINE_CFG (8,000 kBd by default) are refined before their half is filled, as long as
+the rate is also below the refinement limit, 9,000 kBd for QPSK and 8,000 kBd for 8PSK.
 
 1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est). Both parts of each gained
    sample w are smoothed to 12 bits, ``v[k] = (w[k] + w[k-1]) >> 5`` with w[-1] = 0. The idle FFT gets the log of
@@ -336,15 +336,26 @@ The score pass reads three powers a step, one a cycle, over 1,027 steps, and add
 job (8,823 cycles from start to done with a sample every cycle, spectrum unit test). The averaging memory holds
 nothing that software reads, and the band memory is not touched.
 
-The gap of 2,048 samples between x^8 blocks must outlast the FFT's 4,608 cycles between frames. Below 9,000 kBd
-the samples come at most one in 2.78 cycles, so the gap lasts at least 5,690 cycles. The 8PSK x^M job takes 10,520
+The gap of 2,048 samples between x^8 blocks must outlast the FFT's 4,608 cycles between frames. Below 8,000 kBd
+the samples come on average at most one in 3.125 cycles, so the gap lasts at least about 6,400 cycles. The 8PSK x^M job takes 10,520
 resampler outputs instead of 1,304, so the refinement of an 8PSK entry grows by 9,216 samples at 4 R_est: about
 265,000 cycles at 1,000 kBd and 33,100 cycles at 8,000 kBd.
 
-The x^8 block takes three squarer passes for every sample, so the capture keeps pace with its input only while the
-samples come at most one in three cycles. That holds below 9,000 kBd, and the sequencer refines no entry at or above
-that rate, whatever REFINE_CFG says. A REFINE_CFG above 9,000 therefore acts as 9,000. The same limit applies to QPSK
-entries, which need only x^4.
+The squarer takes one pipeline slot for each pass, two for every x^4 sample and three for every x^8 sample, and it
+has a queue of four samples. With a sample every cycle the resampler's outputs at 4 R_est are 100 / (4 R_est in
+MBd) input samples apart on average, and never less than the whole part of that. The x^M job therefore keeps pace
+while that whole part is at least two for QPSK and three for 8PSK, up to 12,500 and 8,333 kBd. The refinement
+limits of 9,000 kBd (QPSK) and 8,000 kBd (8PSK) leave a margin of 28% and 4% in rate, and the sequencer refines no
+entry at or above its limit, whatever REFINE_CFG says. A REFINE_CFG above 8,000 therefore acts as 8,000 for 8PSK
+entries, and one above 9,000 acts as 9,000 for QPSK entries. Below the limits the queue holds at most two samples
+(capture unit test, a sample every cycle at 7,990 kBd for x^8 and 8,990 kBd for x^4).
+
+If the queue is full while a sample needs another pass, that sample leaves the squarer before its last pass, and so
+does every later sample of the job. The queue is then read in every cycle in which it holds a sample, so no input is
+lost and none overwrites an entry that has not been read. The capture passes zeros instead of refinement samples
+from that point on, runs the job to its normal end so that the spectrum engine still gets all its frames, and
+reports the overrun with its done. The sequencer then fills the entry's half at its own centre and rate and leaves
+the entry unrefined (refined = 0, word0 not rewritten). Below the refinement limits this does not happen.
 
 Demodulator
 -----------

@@ -3,7 +3,8 @@
 INPUT_KSPS = 100_000          # channelizer sample rate in kHz
 RATE_MIN_KBD = 500            # rates are clamped to this range before the settings are made
 RATE_MAX_KBD = 45_000
-REFINE_LIMIT_KBD = 9_000      # x^8 keeps pace with the samples only below this rate
+REFINE_LIMIT_KBD = 9_000      # QPSK refinement limit
+REFINE_LIMIT_8PSK_KBD = 8_000  # 8PSK refinement limit, where the x^8 job's three squarer passes keep pace
 STEP_FRACTION_BITS = 22
 NCO_PER_TUNE_NUMERATOR = 41943  # 40.96 NCO steps per tune word, as 41943 / 1024
 
@@ -30,8 +31,9 @@ def capture_settings(rate_kbd, refinement):
     return decim, step
 
 
-def should_refine(rate_kbd, refine_kbd):
-    return rate_kbd < refine_kbd and rate_kbd < REFINE_LIMIT_KBD
+def should_refine(rate_kbd, refine_kbd, mod8):
+    limit = REFINE_LIMIT_8PSK_KBD if mod8 else REFINE_LIMIT_KBD
+    return rate_kbd < refine_kbd and rate_kbd < limit
 
 
 def reference_rate(rate_kbd):
@@ -66,7 +68,7 @@ def entry_settings(word0, refine_kbd):
     centre = word0 & 0xFFFFFF
     if not valid or modulation >= 2:
         return None
-    refine = should_refine(rate, refine_kbd)
+    refine = should_refine(rate, refine_kbd, modulation == 1)
     return {
         "centre": centre,
         "rate": rate,

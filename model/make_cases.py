@@ -242,6 +242,25 @@ def case_refine8(seed=72):
     return band, settings, result, writes
 
 
+def case_refine_limit():
+    """8PSK entries on either side of the 8PSK refinement limit with a sample every cycle and REFINE_CFG 9,000.
+    Entry 20 at 8,900 kBd is filled unrefined, and entry 21 at 7,990 kBd is refined."""
+    period = 65536
+    settings = tpscan.Settings(settle=SETTLE, entry_first=20, entry_count=2, measure_period=period, refine_kbd=9000,
+                               valid_ratio=(1, 1))
+    fast = carrier(1_150e6, 8.9, period, modulation="8psk", level_db=-13, mer_db=20, seed=101, rolloff=0.35)
+    slow = carrier(1_250e6, 7.99, period, modulation="8psk", level_db=-13, mer_db=20, seed=102, rolloff=0.35)
+    band = signal.Band([fast, slow], noise_db=-38, seed=13)
+    entries = {20: software_entry(tune_word(fast.centre_hz), 8900, modulation=1),
+               21: software_entry(tune_word(slow.centre_hz), 7990, modulation=1)}
+    result = tpscan.run(band, settings, list(entries.items()) + ["measure"])
+    refined = [item.flags >> 2 & 1 for item in result.measurements]
+    assert refined == [0, 1], [item.flags for item in result.measurements]
+    writes = config_writes(settings) + table_writes(20, entries[20]) + table_writes(21, entries[21])
+    writes.append((COMMAND, MEASURE))
+    return band, settings, result, writes
+
+
 def case_fade():
     """Refined 1 MBd QPSK that is 36 dB louder in the first 7,000 samples of every period. Both refinement blocks take
     their gain from that burst and then square samples 36 dB below it, a few bits wide, where the squarer's
@@ -286,6 +305,7 @@ CASES = {
     "burst": case_burst,
     "bin_edge": case_bin_edge,
     "refine8": case_refine8,
+    "refine_limit": case_refine_limit,
     "fade": case_fade,
     "full_scale": case_full_scale,
 }

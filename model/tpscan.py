@@ -236,7 +236,7 @@ def measure(band, settings, result):
         matched_db = mer.reference_mer(sample_i, sample_q, carrier, tune_word)
         theory_db = mer.theoretical_mer(carrier, band, tune_word)
         estimate_baud = finder.rate_kbd(word) * 1e3
-        refined = finder.rate_kbd(word) < settings.refine_kbd
+        refined = control.entry_settings(word, settings.refine_kbd)["refine"]
         order = 8 if finder.modulation(word) == 1 else 4
 
         bit_exact, centre_written, rate_written, pauses = bit_exact_entry(sample_i, sample_q, word, settings)

@@ -17,6 +17,7 @@ module tps_capture (
   input  logic [23:0] cap_step,
   input  logic [23:0] cap_nco_step,
   output logic        cap_done,
+  output logic        cap_overrun,   // the squarer fell behind, so the job's refinement samples are void
 
   // REFINEMENT SAMPLES
   output logic        ref_valid,
@@ -41,7 +42,7 @@ module tps_capture (
   localparam int BLOCK_FIRST = 280;
 
   // An x^8 job passes on the first 1,024 of every 3,072 squarer outputs, four blocks in all. The gap of 2,048
-  // samples outlasts the FFT's 4,608 cycles between frames even with a sample every 2.78 cycles (9,000 kBd).
+  // samples outlasts the FFT's 4,608 cycles between frames with a sample every 3.125 cycles (8,000 kBd).
   localparam int X8_PERIOD = 3072;
   localparam int X8_SPAN   = 3 * X8_PERIOD + 1024;
 
@@ -347,6 +348,8 @@ module tps_capture (
     .overflow     (square_overflow)
   );
 
+  assign cap_overrun = square_overflow;
+
   // REFINEMENT OUTPUT
   logic [11:0] ref_phase;      // squarer output within its x^8 period
   logic [1:0]  ref_block;
@@ -384,8 +387,12 @@ module tps_capture (
 
   assign power_aligned = square_power << (5'd23 - square_exponent);
 
+  // After an overrun the job runs to its end with zero samples, so the spectrum engine still gets its frames
   always_ff @(posedge clk) begin
-    if (job == JOB_POWER) begin
+    if (square_overflow) begin
+      ref_i <= 16'd0;
+      ref_q <= 16'd0;
+    end else if (job == JOB_POWER) begin
       ref_i <= {1'b0, square_exponent, power_aligned[22:13]};
       ref_q <= 16'd0;
     end else begin

@@ -47,6 +47,7 @@ module tps_sequencer
   output logic [23:0]  cap_step,
   output logic [23:0]  cap_nco_step,
   input  logic         cap_done,
+  input  logic         cap_overrun,
 
   // DEMODULATOR
   output logic         dem_start,
@@ -81,8 +82,10 @@ module tps_sequencer
   input  logic [127:0] table_rdata
 );
 
-  // Refinement runs x^8 at one pass a cycle, so it keeps pace only below 9 MBd
-  localparam logic [15:0] REFINE_LIMIT = 16'd9000;
+  // The squarer keeps pace with a sample every cycle while the resampler's outputs are at least two
+  // input samples apart for x^4 and three for x^8, that is up to 12,500 and 8,333 kBd at 4 R_est
+  localparam logic [15:0] REFINE_LIMIT      = 16'd9000;
+  localparam logic [15:0] REFINE_LIMIT_8PSK = 16'd8000;
   localparam logic [15:0] RATE_MIN     = 16'd500;
   localparam logic [15:0] RATE_MAX     = 16'd45000;
 
@@ -577,7 +580,8 @@ module tps_sequencer
               fill_tune      <= 1'b1;
               fill_centre    <= entry_word[23:0];
               fill_guard     <= 2'd3;
-              refine         <= entry_rate < cfg.refine_kbd && entry_rate < REFINE_LIMIT;
+              refine         <= entry_rate < cfg.refine_kbd
+                             && entry_rate < (entry_mod[0] ? REFINE_LIMIT_8PSK : REFINE_LIMIT);
               rate_reference <= (entry_rate < RATE_MIN) ? RATE_MIN : entry_rate;
               rate_new       <= clamp_rate(entry_rate);
               cap_nco_step   <= 24'd0;
@@ -635,9 +639,16 @@ module tps_sequencer
             end
           end
 
+          // An overrun voids the refinement, so the entry is filled at its own centre and rate and stays unrefined
           F_REF_WAIT: begin
             if (!spec_busy && !cap_busy && !fill_spec_start && !cap_start) begin
-              if (!ref_stage) begin
+              if (cap_overrun) begin
+                refine       <= 1'b0;
+                param_refine <= 1'b0;
+                param_rate   <= rate_new;
+                param_n      <= 3'd5;
+                fill         <= F_PARAM;
+              end else if (!ref_stage) begin
                 peak_rate <= spec_peak_bin;
                 ref_stage <= 1'b1;
                 wake      <= 2'd2;

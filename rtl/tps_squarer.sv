@@ -14,7 +14,7 @@ module tps_squarer (
   output logic [4:0]         out_exponent,  // leading one of out_power, 0 for 0
   output logic signed [11:0] out_re,
   output logic signed [11:0] out_im,
-  output logic               overflow
+  output logic               overflow   // a sample left before its last pass, held until clear
 );
 
   // INPUT QUEUE
@@ -26,19 +26,24 @@ module tps_squarer (
   logic [3:0]  queue_head;      // one-hot
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
+  logic        queue_full;
   logic        queue_pop;
+  logic        overrun;
+  logic        cut;
+
+  assign queue_full = queue_count == 3'(DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head  <= 4'b0001;
       queue_tail  <= 2'd0;
       queue_count <= 3'd0;
-      overflow    <= 1'b0;
+      overrun     <= 1'b0;
     end else if (clear) begin
       queue_head  <= 4'b0001;
       queue_tail  <= 2'd0;
       queue_count <= 3'd0;
-      overflow    <= 1'b0;
+      overrun     <= 1'b0;
     end else begin
       if (in_valid) begin
         queue_tail <= queue_tail + 2'd1;
@@ -47,11 +52,13 @@ module tps_squarer (
         queue_head <= {queue_head[2:0], queue_head[3]};
       end
       queue_count <= queue_count + 3'(in_valid) - 3'(queue_pop);
-      if (in_valid && !queue_pop && queue_count == 3'(DEPTH)) begin
-        overflow <= 1'b1;
+      if (cut) begin
+        overrun <= 1'b1;
       end
     end
   end
+
+  assign overflow = overrun | cut;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -123,8 +130,11 @@ module tps_squarer (
     end
   end
 
-  // A sample that needs another squaring goes round before a queued one
-  assign again     = valid3 && passes3 > 2'd1;
+  // A sample that needs another squaring goes round before a queued one. When the queue is full
+  // it leaves early instead, and so does every sample after it until clear, so that the queue
+  // is read in that cycle and no input is lost or written over an unread entry.
+  assign cut       = valid3 && passes3 > 2'd1 && (queue_full || overrun);
+  assign again     = valid3 && passes3 > 2'd1 && !cut;
   assign queue_pop = !again && queue_count != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,7 +237,7 @@ module tps_squarer (
   end
 
   // OUTPUT
-  assign out_valid    = valid3 && passes3 <= 2'd1;
+  assign out_valid    = valid3 && !again;
   assign out_tag      = tag3;
   assign out_power    = power3;
   assign out_exponent = exponent3;

@@ -191,6 +191,7 @@ module tpscan (
   logic [23:0] cap_step;
   logic [23:0] cap_nco_step;
   logic        cap_done;
+  logic        cap_overrun;
   logic        fd_start;
   logic        fd_abort;
   logic [3:0]  fd_span_first;
@@ -236,6 +237,7 @@ module tpscan (
     .cap_step     (cap_step),
     .cap_nco_step (cap_nco_step),
     .cap_done     (cap_done),
+    .cap_overrun  (cap_overrun),
     .ref_valid    (ref_valid),
     .ref_i        (ref_i),
     .ref_q        (ref_q),
@@ -304,6 +306,7 @@ module tpscan (
     .cap_step         (cap_step),
     .cap_nco_step     (cap_nco_step),
     .cap_done         (cap_done),
+    .cap_overrun      (cap_overrun),
     .dem_start        (dem_start),
     .dem_half         (dem_half),
     .dem_mod8         (dem_mod8),

@@ -14,6 +14,7 @@ module tb_capture;
   logic [23:0] cap_step = '0;
   logic [23:0] cap_nco_step = '0;
   logic        cap_done;
+  logic        cap_overrun;
   logic        ref_valid;
   logic [15:0] ref_i;
   logic [15:0] ref_q;
@@ -41,6 +42,7 @@ module tb_capture;
   integer cycles;
   integer fed;
   logic   finished = 1'b0;
+  integer queue_peak = 0;
   string  stim_name;
   string  log_name;
 
@@ -55,6 +57,9 @@ module tb_capture;
       end
       if (dut.u_squarer.overflow) begin
         $fdisplay(log_file, "O");
+      end
+      if (dut.u_squarer.queue_count > queue_peak) begin
+        queue_peak <= dut.u_squarer.queue_count;
       end
       if (cap_done) begin
         finished <= 1'b1;
@@ -102,10 +107,11 @@ module tb_capture;
     in_valid <= 1'b0;
     repeat (200) @(posedge clk);
     if (finished) begin
-      $fdisplay(log_file, "D %0d", fed);
+      $fdisplay(log_file, "D %0d %0d", fed, cap_overrun);
     end else begin
       $fdisplay(log_file, "T %0d", fed);
     end
+    $fdisplay(log_file, "Q %0d", queue_peak);
     $fclose(log_file);
     $finish;
   end

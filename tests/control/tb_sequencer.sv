@@ -56,6 +56,7 @@ module tb_sequencer;
   logic [23:0]  cap_step;
   logic [23:0]  cap_nco_step;
   logic         cap_done = 1'b0;
+  logic         cap_overrun = 1'b0;
   logic         ref_valid = 1'b0;
   logic         dem_start;
   logic         dem_half;
@@ -196,7 +197,7 @@ module tb_sequencer;
   // Carrier lines of the offsets step, far from the entry centres
   logic   offset_peaks = 1'b0;
   integer offset_index = 0;
-  logic [9:0] offset_carrier [3] = '{10'd205, 10'd524, 10'd600};
+  logic [9:0] offset_carrier [6] = '{10'd205, 10'd524, 10'd600, 10'd37, 10'd1000, 10'd90};
 
   // The stand-ins share the core reset, as the real units do
   always @(posedge clk_fft or negedge rst_n) begin
@@ -263,11 +264,17 @@ module tb_sequencer;
   logic   cap_filling = 1'b0;
   logic   cap_fill_half = 1'b0;
 
+  // The x^M job numbered overrun_at reports a squarer overrun from its middle until the next start
+  integer power_m_jobs = 0;
+  integer overrun_at = -1;
+  logic   cap_power_m = 1'b0;
+
   always @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
       cap_busy    <= 1'b0;
       cap_filling <= 1'b0;
       cap_done    <= 1'b0;
+      cap_overrun <= 1'b0;
       ref_valid   <= 1'b0;
     end else begin
     cap_done  <= 1'b0;
@@ -282,8 +289,15 @@ module tb_sequencer;
       cap_fill_half <= cap_half;
       cap_timer     <= 0;
       cap_refs      <= 0;
+      cap_overrun   <= 1'b0;
+      cap_power_m   <= cap_job == 2'd2;
+      power_m_jobs  <= power_m_jobs + int'(cap_job == 2'd2);
     end else if (cap_busy) begin
       cap_timer <= cap_timer + 1;
+      if (cap_power_m && cap_timer == 400 && power_m_jobs - 1 == overrun_at) begin
+        cap_overrun <= 1'b1;
+        $fdisplay(log_file, "OVERRUN %0d", now);
+      end
       if (cap_filling && cap_timer == 500) begin
         cap_done    <= 1'b1;
         cap_busy    <= 1'b0;
@@ -502,6 +516,21 @@ module tb_sequencer;
     command(1'b1);
     wait_event(400000);
     dump("offsets");
+
+    // Refinement limits at REFINE_CFG 9,000: 8PSK at 8,900, 7,990 and 8,000 kBd, QPSK at 8,900 kBd, and an 8PSK
+    // entry of 7,000 kBd whose x^8 job overruns
+    $fdisplay(log_file, "STEP limits %0d", now);
+    table_mem[0][63:0] = {5'd0, 1'b1, 2'd1, 16'd8900, 16'd0, 24'd6000000};
+    table_mem[1][63:0] = {5'd0, 1'b1, 2'd1, 16'd7990, 16'd0, 24'd5000000};
+    table_mem[2][63:0] = {5'd0, 1'b1, 2'd0, 16'd8900, 16'd0, 24'd7000000};
+    table_mem[3][63:0] = {5'd0, 1'b1, 2'd1, 16'd7000, 16'd0, 24'd8000000};
+    table_mem[4][63:0] = {5'd0, 1'b1, 2'd1, 16'd8000, 16'd0, 24'd9000000};
+    cfg.refine_kbd  = 16'd9000;
+    cfg.entry_count = 7'd5;
+    overrun_at      = power_m_jobs + 2;
+    command(1'b1);
+    wait_event(400000);
+    dump("limits");
 
     $fdisplay(log_file, "END %0d", now);
     $fclose(log_file);

@@ -44,9 +44,18 @@ REFINED += [(8, rolloff, rate_kbd * 1e3, rate_kbd, offset, 20.0)
                                                  (0.5, -0.45, 0.4, -0.5, 0.3, -0.35, 0.48, -0.2))]
 LEVEL_RMS = 400.0
 
+# A sample every cycle: x^8 just below the 8PSK refinement limit and x^4 just below the QPSK one, an 8PSK entry
+# refined just below its limit, and x^8 jobs above it (rate in kBd), where the squarer falls behind
+EVERY_CYCLE = [
+    ("probe_x8_7990kbd_every_cycle", capture.JOB_POWER_M, 7.99e6, 7990, 100e3, 8, 1.0),
+    ("probe_x4_8990kbd_every_cycle", capture.JOB_POWER_M, 8.99e6, 8990, 100e3, 4, 1.0),
+]
+EVERY_CYCLE_REFINED = [(8, 0.35, 7.99e6, 7990, 0.3, 30.0)]
+OVERRUN = (8900, 8400)
 
-def simulate(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps):
-    """Plays one job into the RTL; returns the memory words, refinement samples, done and overflow."""
+
+def play(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps):
+    """Plays one job into the RTL and returns what its log shows."""
     stim = os.path.join(BUILD, f"{name}.stim")
     log = os.path.join(BUILD, f"{name}.log")
     with open(stim, "w") as handle:
@@ -54,27 +63,69 @@ def simulate(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps
         for gap, i, q in zip(gaps, samples_i, samples_q):
             handle.write(f"{gap} {i} {q}\n")
     subprocess.run([BINARY, f"+stim={stim}", f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
-    words = []
-    refs = []
-    done = False
-    overflow = False
+    result = {"words": [], "refs": [], "done": False, "overflow": False, "overrun": False, "fed": None,
+              "queue_peak": None}
     with open(log) as handle:
         for line in handle:
             fields = line.split()
             if fields[0] == "W":
-                words.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
+                result["words"].append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
             elif fields[0] == "R":
-                refs.append((int(fields[1]), int(fields[2])))
+                result["refs"].append((int(fields[1]), int(fields[2])))
             elif fields[0] == "D":
-                done = True
+                result["done"] = True
+                result["fed"] = int(fields[1])
+                result["overrun"] = fields[2] == "1"
             elif fields[0] == "O":
-                overflow = True
-    return words, refs, done, overflow
+                result["overflow"] = True
+            elif fields[0] == "Q":
+                result["queue_peak"] = int(fields[1])
+    return result
 
 
-def run_refined(order, rolloff, rate_hz, estimate_kbd, offset_fraction, esn0_db, rng):
+def simulate(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps):
+    """Plays one job into the RTL; returns the memory words, refinement samples, done and overflow."""
+    result = play(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps)
+    return result["words"], result["refs"], result["done"], result["overflow"]
+
+
+def run_overrun(rate_kbd, rng):
+    """x^8 job where the squarer falls behind. The job must end within its input, flag the overrun, and pass on the
+    model's samples up to the overrun and zeros after it, never a wrong sample."""
+    name = f"overrun_x8_{rate_kbd}kbd_every_cycle"
+    decim, step = control.capture_settings(rate_kbd, True)
+    count = capture.inputs_needed(decim, step, capture.block_span(capture.JOB_POWER_M, True))
+    signal = signals.psk_carrier(count, rate_kbd * 1e3, 100e3, 8, rng, rms=LEVEL_RMS)
+    samples_i, samples_q = signals.quantize(signal, LEVEL_RMS / 12, rng)
+    gaps = signals.valid_gaps(count, 1.0, rng)
+    expected = capture.capture(samples_i, samples_q, capture.JOB_POWER_M, decim, step, 0, mod8=True)
+    want = list(zip(expected["ref_i"], expected["ref_q"]))
+    result = play(name, capture.JOB_POWER_M, 8, decim, step, 0, samples_i, samples_q, gaps)
+    refs = result["refs"]
+    errors = []
+    if not result["done"]:
+        errors.append(f"no cap_done within {count} inputs and 200 cycles")
+    elif not result["overrun"]:
+        errors.append("cap_done without cap_overrun")
+    if result["queue_peak"] is None or result["queue_peak"] > 4:
+        errors.append(f"queue count reached {result['queue_peak']}")
+    if len(refs) != len(want):
+        errors.append(f"{len(refs)} refinement samples, {len(want)} expected")
+    first = next((k for k, (a, b) in enumerate(zip(refs, want)) if a != b), min(len(refs), len(want)))
+    wrong = [k for k in range(first, len(refs)) if refs[k] != (0, 0)]
+    if wrong:
+        errors.append(f"{len(wrong)} samples after sample {first} neither the model's nor zero")
+    note = (f"step={step / (1 << 22):.4f} done after {result['fed']} of {count} inputs, "
+            f"samples 0 to {first - 1} exact, {len(refs) - first - len(wrong)} zero after them, "
+            f"queue peak {result['queue_peak']}")
+    return name, errors, note
+
+
+def run_refined(order, rolloff, rate_hz, estimate_kbd, offset_fraction, esn0_db, rng, probability=0.87):
     """Both refinement blocks of one entry: RTL against the model, then the model's lines against the truth."""
     name = f"refine_{'8psk' if order == 8 else 'qpsk'}_{int(rate_hz / 1e3)}kbd_{int(esn0_db)}db"
+    if probability >= 1.0:
+        name += "_every_cycle"
     offset_hz = offset_fraction * 2 * estimate_kbd * 1e3 / order
     decim, step = control.capture_settings(estimate_kbd, True)
     count = capture.inputs_needed(decim, step, capture.REFINE_SAMPLES)
@@ -82,7 +133,7 @@ def run_refined(order, rolloff, rate_hz, estimate_kbd, offset_fraction, esn0_db,
     carrier = signals.psk_carrier(total, rate_hz, offset_hz, order, rng, rms=LEVEL_RMS, rolloff=rolloff)
     noise_rms = LEVEL_RMS * np.sqrt(signals.SAMPLE_RATE_HZ / rate_hz / 10 ** (esn0_db / 10))
     samples_i, samples_q = signals.quantize(carrier, noise_rms, rng)
-    gaps = signals.valid_gaps(total, 0.87, rng)
+    gaps = signals.valid_gaps(total, probability, rng)
     errors = []
     blocks = []
     for job, part in ((capture.JOB_POWER, slice(0, count)), (capture.JOB_POWER_M, slice(count, total))):
@@ -122,30 +173,12 @@ def run_case(name, job, rate_hz, estimate_kbd, offset_hz, order, probability, rn
     samples_i, samples_q = signals.quantize(signal, level / 12, rng)
     gaps = signals.valid_gaps(count, probability, rng)
 
-    stim = os.path.join(BUILD, f"{name}.stim")
-    log = os.path.join(BUILD, f"{name}.log")
-    with open(stim, "w") as handle:
-        handle.write(f"{job} 1 {int(order == 8)} {decim} {step} {nco_step} {count}\n")
-        for gap, i, q in zip(gaps, samples_i, samples_q):
-            handle.write(f"{gap} {i} {q}\n")
-    subprocess.run([BINARY, f"+stim={stim}", f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
-
+    result = play(name, job, order, decim, step, nco_step, samples_i, samples_q, gaps)
     expected = capture.capture(samples_i, samples_q, job, decim, step, nco_step, mod8=order == 8)
-    words = []
-    refs = []
-    done = False
-    overflow = False
-    with open(log) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[0] == "W":
-                words.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-            elif fields[0] == "R":
-                refs.append((int(fields[1]), int(fields[2])))
-            elif fields[0] == "D":
-                done = True
-            elif fields[0] == "O":
-                overflow = True
+    words = result["words"]
+    refs = result["refs"]
+    done = result["done"]
+    overflow = result["overflow"] or result["overrun"]
 
     errors = []
     if not done:
@@ -169,7 +202,8 @@ def run_case(name, job, rate_hz, estimate_kbd, offset_hz, order, probability, rn
 
     block = np.array(expected["block_i"]) + 1j * np.array(expected["block_q"])
     rms = float(np.sqrt(np.mean(np.abs(block) ** 2)))
-    note = f"n={decim} step={step / (1 << 22):.4f} gain={expected['gain']} block_rms={rms:.0f}"
+    note = (f"n={decim} step={step / (1 << 22):.4f} gain={expected['gain']} block_rms={rms:.0f} "
+            f"queue_peak={result['queue_peak']}")
     if job == capture.JOB_POWER:
         spectrum = np.abs(np.fft.fft(np.array(expected["ref_i"], dtype=float)))
         peak = 160 + int(np.argmax(spectrum[160:353]))
@@ -197,7 +231,23 @@ def main():
         failures += bool(errors)
         status = "PASS" if not errors else "FAIL"
         print(f"{status} capture {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
-    total = len(CASES) + len(REFINED)
+    rng = np.random.default_rng(11)
+    for case in EVERY_CYCLE:
+        errors, note = run_case(*case, rng)
+        status = "PASS" if not errors else "FAIL"
+        failures += bool(errors)
+        print(f"{status} capture {case[0]}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
+    for case in EVERY_CYCLE_REFINED:
+        name, errors, note = run_refined(*case, rng, probability=1.0)
+        failures += bool(errors)
+        status = "PASS" if not errors else "FAIL"
+        print(f"{status} capture {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
+    for rate_kbd in OVERRUN:
+        name, errors, note = run_overrun(rate_kbd, rng)
+        failures += bool(errors)
+        status = "PASS" if not errors else "FAIL"
+        print(f"{status} capture {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
+    total = len(CASES) + len(REFINED) + len(EVERY_CYCLE) + len(EVERY_CYCLE_REFINED) + len(OVERRUN)
     print(f"capture: {total - failures} of {total} cases pass")
     return 1 if failures else 0
 

@@ -1,4 +1,5 @@
-"""Sequencer unit test: commands, refinement arithmetic, ping-pong order, statistics and fabric-reset aborts."""
+"""Sequencer unit test: commands, refinement arithmetic and limits, ping-pong order, statistics and fabric-reset
+aborts."""
 
 import os
 import subprocess
@@ -138,6 +139,49 @@ def check_offsets(records, errors):
         errors.append(f"offsets: capture settings {seen} against {captures}")
 
 
+LIMIT_ENTRIES = (1 << 56 | 8900 << 40 | 6_000_000, 1 << 56 | 7990 << 40 | 5_000_000, 8900 << 40 | 7_000_000,
+                 1 << 56 | 7000 << 40 | 8_000_000, 1 << 56 | 8000 << 40 | 9_000_000)
+LIMIT_PEAKS = {1: 37, 2: 1000}
+LIMIT_OVERRUN = 3
+
+
+def check_limits(records, errors):
+    """At REFINE_CFG 9,000 the 8PSK entries of 8,900 and 8,000 kBd are filled unrefined, and those of 7,990 kBd
+    (8PSK) and 8,900 kBd (QPSK) are refined. The 7,000 kBd 8PSK entry's x^8 job overruns, so that entry is filled at
+    its own centre and rate, and it is written once, with refined = 0."""
+    if not any(f[0] == "EVT" and f[2] == "1" for f in records):
+        errors.append("limits: the MEASURE did not complete")
+    table = dumps(records, "limits")
+    captures = []
+    for index, word0 in enumerate(LIMIT_ENTRIES):
+        word0 |= 1 << 58
+        settings = control.entry_settings(word0, 9000)
+        expected = word0
+        refined = settings["refine"] and index != LIMIT_OVERRUN
+        if settings["refine"]:
+            captures += [(1, settings["probe"], 0), (2, settings["probe"], 0)]
+        if refined:
+            result = control.refine_entry(settings, 256, LIMIT_PEAKS[index])
+            captures.append((0, result["fill"], result["nco_step"]))
+            expected = (expected & ~0xFFFFFF) | result["centre"]
+            expected = (expected & ~(0xFFFF << 40)) | result["rate"] << 40
+        else:
+            captures.append((0, settings["fill"], 0))
+        written = table[index] & (1 << 64) - 1
+        flags = written >> 56
+        if written & (1 << 56) - 1 != expected & (1 << 56) - 1 or (flags >> 4 & 1) != refined:
+            errors.append(f"limits: entry {index} is {written:016x}, expected word {expected:016x} and "
+                          f"refined = {int(refined)}")
+        writes = [f for f in records if f[0] == "TW" and int(f[2]) == index]
+        if len(writes) != 1 + refined:
+            errors.append(f"limits: entry {index} written {len(writes)} times")
+    seen = [(int(f[2]), (int(f[5]), int(f[6])), int(f[7])) for f in records if f[0] == "CAP"]
+    if seen != captures:
+        errors.append(f"limits: capture settings {seen} against {captures}")
+    if sum(1 for f in records if f[0] == "OVERRUN") != 1:
+        errors.append("limits: the stand-in capture did not report one overrun")
+
+
 def check_abort(records, label, errors):
     if any(f[0] == "EVT" for f in records):
         errors.append(f"{label}: completion event after a fabric reset")
@@ -186,7 +230,7 @@ def main():
     errors = []
     for step, records in steps.items():
         errors += [f"{step}: {' '.join(f)}" for f in records if f[0] == "ERR"]
-    if "offsets" not in steps or not any(f[0] == "END" for f in steps["offsets"]):
+    if "limits" not in steps or not any(f[0] == "END" for f in steps["limits"]):
         errors.append("sequence did not finish")
         print("FAIL sequencer | " + "; ".join(errors))
         return 1
@@ -203,6 +247,7 @@ def main():
         errors.append("a command was taken while the fabric was in reset")
     check_scan(steps["reversed"], "reversed", finder_reference.find(values, 5, 2, 0x200, 3), [5], errors)
     check_offsets(steps["offsets"], errors)
+    check_limits(steps["limits"], errors)
 
     # After the core reset the scan command of the first cycle must run exactly like the first scan
     after = [f for f in steps["core_reset"] if f[0] in ("RELEASE", "TUNE", "EVT", "DUMP")]
