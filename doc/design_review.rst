@@ -48,8 +48,8 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        (eight 8PSK entries at Es/N0 20 dB up to R/8 off centre) and model refinement test.
      - low_rate passes. Refinement works only below 9,000 kBd for QPSK and 8,000 kBd for 8PSK whatever
        REFINE_CFG says (bench refine_limit). At and above REFINE_CFG, 537 of 549 model carriers are within the
-       finder's limits (``tests/model/finder_spans.py 60 100``). The 8PSK centre misses 10 of 300 model blocks at 20 dB and 90 of 300 at 17 dB (pending
-       ``refinement_8psk_centre``).
+       finder's limits (``tests/model/finder_spans.py 60 100``). The 8PSK centre misses 10 of 300 model blocks at
+       20 dB and 90 of 300 at 17 dB (pending ``refinement_8psk_centre``).
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
        20 kHz residual, half a symbol at 0.05% rate error), so the re-lock transient lands in the MER sums.

@@ -237,10 +237,10 @@ Commands and phases
 The sequencer runs one command at a time and keeps the clock gates closed outside the phases that need them.
 
 * SCAN: for each span, strobe, settle, 2^n frames on ``clk_fft``, stitch. Then the carrier search rewrites the table.
-* MEASURE: for each selected entry, strobe to its centre, settle, refinement if its rate is below REFINE_CFG (capture
-  and FFT), fill a buffer half (capture), demodulate (demodulator), and one write of the results (a refined entry's
-  corrected centre and rate are written before it). The next entry's retune and fill overlap the current
-  demodulation, and the demodulator never reads the half being written.
+* MEASURE: for each selected entry, strobe to its centre, settle, refinement if its rate is below REFINE_CFG and the
+  refinement limit (capture and FFT), fill a buffer half (capture), demodulate (demodulator), and one write of the
+  results (a refined entry's corrected centre and rate are written before it). The next entry's retune and fill
+  overlap the current demodulation, and the demodulator never reads the half being written.
 
 The two commands are separate so that software can write each entry's modulation order between them. A SCAN of 16
 spans at 16 frames takes about 16 x (1,024 + 16 x 5,888 + 5,000) cycles, or 14 ms, at the nominal sample rate.
@@ -336,19 +336,20 @@ The score pass reads three powers a step, one a cycle, over 1,027 steps, and add
 job (8,823 cycles from start to done with a sample every cycle, spectrum unit test). The averaging memory holds
 nothing that software reads, and the band memory is not touched.
 
-The gap of 2,048 samples between x^8 blocks must outlast the FFT's 4,608 cycles between frames. Below 8,000 kBd
-the samples come on average at most one in 3.125 cycles, so the gap lasts at least about 6,400 cycles. The 8PSK x^M job takes 10,520
-resampler outputs instead of 1,304, so the refinement of an 8PSK entry grows by 9,216 samples at 4 R_est: about
-265,000 cycles at 1,000 kBd and 33,100 cycles at 8,000 kBd.
+The gap of 2,048 samples between x^8 blocks must outlast the FFT's 4,608 cycles between frames. Below 8,000 kBd the
+samples come on average at most one in 3.125 cycles, so the gap lasts at least about 6,400 cycles. The 8PSK x^M job
+takes 10,520 resampler outputs instead of 1,304, so the refinement of an 8PSK entry grows by 9,216 samples at 4
+R_est: about 265,000 cycles at 1,000 kBd and 33,100 cycles at 8,000 kBd.
 
 The squarer takes one pipeline slot for each pass, two for every x^4 sample and three for every x^8 sample, and it
-has a queue of four samples. With a sample every cycle the resampler's outputs at 4 R_est are 100 / (4 R_est in
-MBd) input samples apart on average, and never less than the whole part of that. The x^M job therefore keeps pace
-while that whole part is at least two for QPSK and three for 8PSK, up to 12,500 and 8,333 kBd. The refinement
-limits of 9,000 kBd (QPSK) and 8,000 kBd (8PSK) leave a margin of 28% and 4% in rate, and the sequencer refines no
-entry at or above its limit, whatever REFINE_CFG says. A REFINE_CFG above 8,000 therefore acts as 8,000 for 8PSK
-entries, and one above 9,000 acts as 9,000 for QPSK entries. Below the limits the queue holds at most two samples
-(capture unit test, a sample every cycle at 7,990 kBd for x^8 and 8,990 kBd for x^4).
+has a queue of four samples. The resampler's outputs at 4 R_est are 100 / (4 R_est in MBd) input samples apart on
+average. Above 6,250 kBd, where the decimation is 0, they are never less than the whole part of that apart, and
+below it never less than four. With a sample every cycle the x^M job therefore keeps pace while that whole part is
+at least two for QPSK and three for 8PSK, up to 12,500 and 8,333 kBd, and gaps in the samples only space the outputs
+further. The refinement limits of 9,000 kBd (QPSK) and 8,000 kBd (8PSK) leave a margin of 28% and 4% in rate, and
+the sequencer refines no entry at or above its limit, whatever REFINE_CFG says. A REFINE_CFG above 8,000 therefore
+acts as 8,000 for 8PSK entries, and one above 9,000 acts as 9,000 for QPSK entries. Below the limits the queue holds
+at most two samples (capture unit test, a sample every cycle at 7,990 kBd for x^8 and 8,990 kBd for x^4).
 
 If the queue is full while a sample needs another pass, that sample leaves the squarer before its last pass, and so
 does every later sample of the job. The queue is then read in every cycle in which it holds a sample, so no input is
@@ -689,7 +690,7 @@ rate.
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
        locks 25 to 28 of 32 halves at these offsets against 30 at no offset, the unlocked ones all at Es/N0 14 dB.
        Bench run centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
-   * - finder, rates at and above REFINE_CFG
+   * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
      - model finder test and finder unit test (Gaussian carriers, at least 90% within; case finder_study_misses,
