@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci function early model-test unit-tests cases signoff signoff-level signoff-run scan-flush clock-report xcheck clean
+.PHONY: test ci function early model-test unit-tests cases signoff signoff-level signoff-run scan-flush clock-report xcheck register-map clean
 
 include flow/flow.mk
 include flow/views.mk
@@ -70,6 +70,15 @@ clock-report: final
 # Four-state simulation of the synthesised netlist: no control output unknown after reset.
 xcheck: synth
 	$(MAKE) -C tests/xcheck NETLIST=$(abspath $(FLOW_BUILD))/synth.v WORK=$(abspath $(FLOW_BUILD))/xcheck
+
+# Synthesis again with the register map, for the [[retimed]] list of the sign-off configurations: after sign-off's
+# RTL match, scripts/retimed_registers.py $(FLOW_BUILD)/register_map POINTS gives each unpaired register's cause.
+# The map describes the laid-out netlist only if this run's netlist is the flow's.
+register-map: synth
+	rm -rf $(FLOW_BUILD)/register_map && mkdir -p $(FLOW_BUILD)/register_map
+	BUILD_DIR=$(FLOW_BUILD)/register_map REGISTER_MAP=$(FLOW_BUILD)/register_map DESIGN_FILES="$(DESIGN_FILES)" \
+	  yosys -q -c flow/synth.tcl > $(FLOW_BUILD)/register_map/synth.log 2>&1
+	cmp $(FLOW_BUILD)/register_map/synth.v build/tpscan_a/synth.v
 
 clean:
 	rm -rf build/$(BLOCK)

@@ -22,6 +22,9 @@ hierarchy -check -top tpscan
 yosys proc
 memory_collect
 memory_map
+if {[info exists ::env(REGISTER_MAP)]} {
+  write_json $::env(REGISTER_MAP)/rtl.json
+}
 
 # Macros and clock gates stay as instantiated, even while a unit that reads them is missing.
 setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_slgcp_1
@@ -66,6 +69,15 @@ close $constraints
 setundef -zero
 abc -liberty $liberty {*}$dont_use -constr $build/abc.constr -D 8695 \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# REGISTER MAP
+# With REGISTER_MAP set (a folder), the RTL's registers above and the mapped netlist here, with every register's
+# name still on its net, are written for scripts/retimed_registers.py, which tells what took the place of a
+# register that has no flop of its own.
+if {[info exists ::env(REGISTER_MAP)]} {
+  opt_clean
+  write_json $::env(REGISTER_MAP)/mapped.json
+}
 opt_clean -purge
 
 # CELL COUNT PER UNIT
