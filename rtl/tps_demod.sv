@@ -96,6 +96,7 @@ module tps_demod #(
   logic signed [11:0] e_re;
   logic signed [11:0] e_im;
   logic [23:0]        lock_sum;
+  logic [10:0]        summed_end;
   logic [1:0]         symbol_tag;
   logic signed [11:0] delayed_re [5];
   logic signed [11:0] delayed_im [5];
@@ -119,7 +120,8 @@ module tps_demod #(
     .z_im         (z_im),
     .level_sum    (level_sum),
     .span_start   (span_start),
-    .end_position (end_position)
+    .end_position (end_position),
+    .summed_end   (summed_end)
   );
 
   tps_equalizer #(
@@ -214,7 +216,8 @@ module tps_demod #(
   end
 
   assign symbol_tag[0] = !measure && symbol_count < CMA_SYMBOLS;
-  assign symbol_tag[1] = measure && symbol_count >= FIRST_SUMMED && symbol_count <= LAST_SUMMED;
+  assign symbol_tag[1] = measure && symbol_count >= FIRST_SUMMED && symbol_count <= LAST_SUMMED
+                         && symbol_count < summed_end;
 
   // OUTPUT DELAY TO THE ERROR STAGE
   // Each output is held for two cycles, so a stage loads on every second tap of the valid delay.

@@ -41,6 +41,11 @@ MER_FLOOR = {"qpsk_narrow_exact": 18.0, "psk8_offset_up": 13.3, "psk8_offset_dow
 # Halves with a rate error that must lock and read within RATE_LOSS_DB of the same half at the exact rate. Input SNR
 # 8.45 and 11.45 dB are Es/N0 11 and 14 dB at 1.8 samples per symbol.
 RATE_LOSS_DB = 1.5
+
+# Symbol-rate error of the finder's worst estimates (rate 7.2% under and 6.6% over the carrier's) as the carrier's
+# rate over the estimate, minus one. Input SNR 13.5, 15.5 and 17.5 dB are about Es/N0 16, 18 and 20 dB.
+ESTIMATE_LOW = 1 / 0.928 - 1
+ESTIMATE_HIGH = 1 / 1.066 - 1
 RATE_CASES = [
     ("qpsk_slow_esn0_11", False, -0.04, 0.002, 8.45, 4300, 0.20, 4),
     ("qpsk_fast_snr_12", False, 0.04, 0.002, 12.0, 4300, 0.20, 9),
@@ -48,6 +53,10 @@ RATE_CASES = [
     ("psk8_slow_esn0_14", True, -0.04, 0.002, 11.45, 7900, 0.20, 9),
     ("psk8_fast_snr_12", True, 0.04, 0.002, 12.0, 7900, 0.20, 9),
     ("psk8_slow_wrap", True, -0.04, 0.002, 11.45, 4300, 0.20, 1),
+    ("qpsk_estimate_low", False, ESTIMATE_LOW, 0.002, 15.5, 5800, 0.20, 31),
+    ("psk8_estimate_low", True, ESTIMATE_LOW, 0.002, 17.5, 4300, 0.20, 30),
+    ("qpsk_estimate_high", False, ESTIMATE_HIGH, 0.002, 13.5, 5800, 0.20, 33),
+    ("psk8_estimate_high", True, ESTIMATE_HIGH, 0.002, 15.5, 5800, 0.20, 33),
 ]
 
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
