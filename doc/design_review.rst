@@ -31,7 +31,7 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - rate_err passes, and demod_cycles is 4,136. A rate detector on a timing phasor of sample magnitudes steps
        the timing loop's integral during acquisition, the integral gain narrows fourfold from acquire symbol 384
        and in the measure pass, and the measure pass restarts at the rate of the last 1,024 acquire samples. In the
-       model 57 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
+       model 60 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
        MER 10 dB and a roll-off of 0.2 (specification, section "Symbol-rate error").
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
@@ -238,3 +238,17 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - fixed, centre_off passes. In the model 8PSK at a roll-off of 0.2 and Es/N0 14 dB still unlocks more
        often off centre, and with plus or minus 4% rate error and 2% offset 12 of 16 such halves lock
        (specification, section "Carrier loop")
+   * - R3-2
+     - The finder's rate estimates err by up to 7.2% below and 6.6% above the carrier's rate. The rate detector's
+       mean output falls to zero 5% to 6% above the estimate, and an estimate 6.6% high runs the measure pass off
+       the end of the half. Entries at these errors read 6.9 to 9.1 dB at Es/N0 16 to 20 dB and a roll-off of 0.2,
+       where 15 to 18 dB is due.
+     - serious
+     - Partly fixed. The rate detector steps the integral in four gears (2,048, 1,024, 512 and 256 up to acquire
+       symbol 639), and its first gear leaks a quarter with half the hysteresis, which moves the zero of its mean
+       output to 6% to 7%. The measure sums end at the first symbol whose window reaches past the half.
+     - demodulator unit test (qpsk_estimate_low, psk8_estimate_low, qpsk_estimate_high and psk8_estimate_high);
+       ``tests/model/rate_wide_table.py``
+     - the four unit test halves pass. In the model 30 of 240 halves at
+       -7.2% and 5 of 240 at +6.6% still read more than 1.5 dB low at Es/N0 16 to 20 dB, against 77 and 51
+       before, most 8PSK at a roll-off of 0.2 (pending ``finder_accuracy``)

@@ -369,13 +369,15 @@ The table holds 64 entries of 128 bits (word0 is the lower 64 bits, word1 the up
      - refined (centre and rate corrected by the refinement transform)
      - MEASURE
    * - word0[61]
-     - locked (mean phase error of the 1,024 summed symbols below 7/32 of a decision sector)
+     - locked (phase error magnitudes of the summed symbols, 1,024 or fewer, adding up to less than 7/32 of a decision
+       sector times 1,024)
      - MEASURE
    * - word0[63:62]
      - reserved (keep what software writes)
      - 0 in every write of the block
    * - word1[31:0]
-     - error energy sum over 1,024 symbols, saturating at 2^32 - 1
+     - error energy sum over 1,024 symbols, fewer for a carrier more than 4.2% slower than its entry's rate (the
+       measure pass then ends its sums at the end of the buffer half), saturating at 2^32 - 1
      - MEASURE
    * - word1[63:32]
      - signal energy sum over the same symbols, same scale and saturation

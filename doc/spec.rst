@@ -360,7 +360,7 @@ model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.4 and 20.
 straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
 demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
 Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
-20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.18 dB.
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.20 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -488,8 +488,9 @@ Each pass ends after a fixed count of interpolated samples, never at the end of 
 * Acquire: 1,856 interpolated samples (928 symbols), CMA first and then decision-directed LMS, with the carrier
   loop's frequency aid.
 * Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
-  (64 symbols) that are not summed while both loops settle, then sums over exactly 2,048 interpolated samples
-  (1,024 symbols, measure symbols 64 to 1,087).
+  (64 symbols) that are not summed while both loops settle, then sums over 2,048 interpolated samples
+  (1,024 symbols, measure symbols 64 to 1,087). A carrier more than 4.2% slower than its estimate ends the sums
+  earlier, at the end of the half (section "Symbol-rate error").
 
 The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the half) out of the sums.
 The measure pass starts on a strobe of the acquired timing. The Gardner unit records the position of acquire sample
@@ -528,15 +529,24 @@ Each summed symbol adds ``re^2 + im^2`` of its 12-bit error e to the error sum, 
 point d to the signal sum. d lies at CMA_RADIUS on the decided constellation angle. Both sums saturate at
 2^32 - 1, and with the reset CMA_RADIUS of 384 the signal sum is about 1.51 x 10^8. The locked bit is set when the
 phase error magnitudes of the summed symbols, in units of 2^-14 of a decision sector, add up to less than
-7 x 2^19 (a mean below 7/32 of a sector).
+7 x 2^19 (a mean below 7/32 of a sector over 1,024 symbols, a little more over the fewer symbols of a slow
+carrier).
 
 Symbol-rate error
 ~~~~~~~~~~~~~~~~~
 
+Rate errors in this section are the carrier's rate over the estimate, R / R_est - 1. The finder states its error
+the other way round, as R_est / R - 1, so a finder estimate 6.6% high is a rate error of -6.2% here and one 7.2%
+low is +7.8%.
+
 The pass lengths fix how much symbol-rate error the half can hold. At a true rate R and an estimate R_est the half
 holds 2,048 R / (1.8 R_est) true symbols. The measure pass needs 2,176 interpolated samples, or 1,088 symbols, plus
-about 2 symbols for the interpolator's support. That holds for R / R_est >= 0.958, so a rate 4% below the estimate
-still fits in the buffer, and a high rate only leaves the end of the half unused.
+about 2 symbols for the interpolator's support. That holds for R / R_est >= 0.958, and a high rate only leaves the
+end of the half unused. A slower carrier runs the measure pass past the end of the half, where the interpolator's
+window would wrap to the first samples. The Gardner unit therefore records the first measure sample whose window
+reaches past sample 2,047, and no symbol from that sample's symbol on is summed. The pass still runs its 2,176
+samples, so the cycle count does not change. At R / R_est = 0.938 (an estimate 6.6% high) about 1,000 symbols
+are summed and at 0.93 about 990, so both sums are smaller than usual but their ratio is not.
 
 The Gardner loop alone does not pull in that far. Its detector's self-noise at these roll-offs forces a narrow
 loop, and with a loop delay of 4.5 symbols a wider first gear is unstable, so the loop alone acquires about 1 to 2%.
@@ -544,19 +554,21 @@ The acquire pass therefore starts with a rate detector that steps the timing int
 
 * Magnitudes are ``mag(z) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``. For every acquire symbol k the strobe term
   is ``a = mag(z[2k]) + mag(z[2k-2]) - 2 mag(z[2k-1])`` and the quarter term is
-  ``b = mag(z[2k] + z[2k-1]) - mag(z[2k-1] + z[2k-2])``, each part of a sum taken to 13 bits. Two leaky sums with a
-  leak of 1/8 are kept, ``strobe_sum += a - (strobe_sum >>> 3)`` and ``quarter_sum += b - (quarter_sum >>> 3)``
-  (18 bits each).
+  ``b = mag(z[2k] + z[2k-1]) - mag(z[2k-1] + z[2k-2])``, each part of a sum taken to 13 bits. Two leaky sums are
+  kept, ``strobe_sum += a - (strobe_sum >>> L)`` and ``quarter_sum += b - (quarter_sum >>> L)`` (18 bits each),
+  with a leak of 1/4 (L = 2) for acquire symbols 0 to 191 and of 1/8 (L = 3) from symbol 192 on.
 * The strobe term peaks when the strobe sits on the symbol, where the quarter term crosses zero, so the pair is a
   timing phasor that turns once for every symbol of slip. Both terms come from magnitudes, so the carrier phase
   does not enter.
 * Each sum has a sign bit with hysteresis. It is set when the sum is below -h, cleared when the sum is above h, and
-  kept otherwise, with h = 0 up to acquire symbol 39 and ``h = level_sum >> 7`` from symbol 40 on. The bits are
-  updated at every symbol from the sums through the symbol before, and bits from before the pass count as clear.
+  kept otherwise, with h = 0 up to acquire symbol 39, ``h = level_sum >> 8`` for symbols 40 to 191 and
+  ``h = level_sum >> 7`` from symbol 192 on. The bits are updated at every symbol from the sums through the symbol
+  before, and bits from before the pass count as clear.
 * With s and q the strobe and quarter bits of symbol k, and s' and q' those of symbol k - 5, the detector is
-  ``d = (s != q') - (q != s')``. For decisions at acquire symbols 8 to 255 the integral steps by 1,024 d and at
-  symbols 256 to 511 by 512 d, one symbol after the decision, in the same saturating addition as the loop's own
-  integral term. That term is zero for acquire symbols 0 to 191, while the proportional term works from the start.
+  ``d = (s != q') - (q != s')``. The integral steps by 2,048 d for decisions at acquire symbols 8 to 191, by 1,024 d
+  at symbols 192 to 319, by 512 d at 320 to 447 and by 256 d at 448 to 639, one symbol after the decision, in the
+  same saturating addition as the loop's own integral term. That term is zero for acquire symbols 0 to 191, while
+  the proportional term works from the start.
 * Every half starts with the timing integral at 16,384, a rate 1.77% above the estimate.
 * The measure pass uses the Gardner loop alone.
 * From acquire symbol 384 on and in the whole measure pass the integral's shift is the timing ki of LOOP_CFG plus
@@ -572,18 +584,28 @@ configured shift.
 The Gardner output itself does not serve as a phasor part. At a roll-off of 0.2 its symbol-rate component is about
 0.13 of its RMS, against 0.3 to 0.4 for the two magnitude terms (demodulator model, QPSK, 40 dB, no loop). A phasor
 that does not turn sits near one axis, where one sum hovers around zero. The hysteresis keeps that sum's bit still,
-so d stays at zero, while a turning phasor carries each sum across both thresholds. The detector's mean output is
-weaker above the estimate than below. It falls to zero between +5% and +6% of remaining rate error but keeps its
-sign down to -10% (model with the integral held, QPSK, roll-off 0.2, 12 dB). The preset moves plus and minus 4% of
-true rate error to -5.7% and +2.2%, inside that range. The five-symbol lag keeps the detector unambiguous up to 10%
-of rate error.
+so d stays at zero, while a turning phasor carries each sum across both thresholds. The five-symbol lag keeps the
+detector unambiguous up to 10% of rate error.
+
+The detector's mean output is weaker above the estimate than below. The data's own noise in the two magnitude terms
+is correlated between neighbouring symbols, with the quarter term leading, and this noise alone turns the sums'
+phasor backwards. Far from any rate, where the leaky sums filter out the carrier's own turning, the mean of d is
+-0.03 to -0.07 (model with the integral held, QPSK, roll-off 0.2, input SNR 40 dB, rate errors of plus and minus 25
+to 40%), and about zero on noise alone. With a leak of 1/8 the mean of d falls to zero between +5% and +6% of
+remaining rate error. With the first gear's leak of 1/4, which lets more of the carrier's turning through, it falls
+to zero between +6% and +7%, and it keeps its sign down to -9% to -10% (integral held, QPSK, roll-off 0.2 and 0.35,
+Es/N0 14 and 30 dB, seeds 1 to 4). The preset moves the finder's worst rate errors, -6.2% and +7.8%, to -8.0% and
++6.0%, at both edges of that range. The wide first gear makes the far pull-in fast enough, and the three narrower
+gears up to symbol 639 let the integral settle while the span of the hand-over is measured.
 
 The detector needs four magnitude units, two accumulators, four registered comparisons and ten sign bits, no
 multiplier. Its comparisons are registered after each sum update and its step after the next, which is why the
-step comes one symbol late. In a synthesis of the Gardner unit alone (Yosys, ``synth -booth``, then the flow's
-flop and ABC mapping to the slow-corner library) the unit has 14,335 cells, 12,427 with the detector tied off, and
-its worst pre-layout slack is 2.34 ns at 8.695 ns, on the loop's integral. The detector's own paths keep at least
-3.4 ns of slack.
+step comes one symbol late. In a synthesis of the Gardner unit alone with two gears and one leak (Yosys, ``synth
+-booth``, then the flow's flop and ABC mapping to the slow-corner library) the unit had 14,335 cells, 12,427 with the
+detector tied off, and its worst pre-layout slack was 2.34 ns at 8.695 ns, on the loop's integral, with at least
+3.4 ns on the detector's own paths. The four gears, the first gear's leak and hysteresis and the end of the sums
+add 282 cells to the block's synthesis (``make BLOCK=tpscan_a synth``, 107,449 cells). The gear and leak selects
+are decoded from the symbol count, so they add one multiplexer level to the sums and the step, both registered.
 
 At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a roll-off
 of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is
@@ -607,34 +629,176 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 2, 2.65 dB, 9.62 dB
-     - 3, unlocked, 12.22 dB
-     - 13, 3.17 dB, 9.22 dB
-     - 16, unlocked, 11.90 dB
+     - 0, 0.72 dB, 9.60 dB
+     - 5, unlocked, 12.21 dB
+     - 14, unlocked, 9.04 dB
+     - 24, unlocked, 11.86 dB
    * - SNR 12 dB
-     - 0, 0.65 dB, 12.60 dB
-     - 3, unlocked, 12.66 dB
-     - 5, 3.18 dB, 12.23 dB
-     - 9, unlocked, 12.22 dB
+     - 0, 0.63 dB, 12.58 dB
+     - 2, unlocked, 12.63 dB
+     - 2, 1.87 dB, 12.05 dB
+     - 8, unlocked, 12.21 dB
    * - SNR 18 dB
-     - 0, 0.66 dB, 16.93 dB
-     - 0, 0.71 dB, 16.95 dB
-     - 1, 1.71 dB, 16.39 dB
-     - 4, 2.67 dB, 16.47 dB
+     - 0, 0.65 dB, 16.89 dB
+     - 0, 0.93 dB, 16.97 dB
+     - 1, 3.48 dB, 16.53 dB
+     - 3, 2.25 dB, 16.34 dB
    * - SNR 24 dB
-     - 0, 1.09 dB, 19.62 dB
-     - 0, 0.81 dB, 19.61 dB
-     - 0, 1.13 dB, 18.99 dB
-     - 1, 2.74 dB, 19.07 dB
+     - 0, 1.09 dB, 19.47 dB
+     - 0, 0.72 dB, 19.31 dB
+     - 0, 1.38 dB, 18.47 dB
+     - 1, 1.71 dB, 18.54 dB
 
-57 of the 1,920 halves miss, 49 of them at a roll-off of 0.2, and 34 of the 57 are in the first row, where the 8PSK
-halves at a roll-off of 0.2 read about 11.9 dB at the exact rate. The restart still causes most misses at 18 and 24
-dB. Each end of the span carries the loop's own timing error, and the extrapolation over 928 symbols nearly doubles
-it, so a restart can land 0.4 symbol off although the acquire pass ends within 0.1 symbol of the true timing. At the
-lowest level the reading of the exact-rate draw itself scatters by about 2 dB. Without the carrier loop's frequency
-aid the same table has 43 misses, and with the aid but without its gate 86, most of the difference in 8PSK at the
-two lowest levels. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.14 dB at +4.2%, 16.15 dB at 0 and
-16.22 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float reference.
+60 of the 1,920 halves miss, 53 of them at a roll-off of 0.2, and 43 of the 60 are in the first row, where the 8PSK
+halves at a roll-off of 0.2 read about 11.9 dB at the exact rate and the reading of the exact-rate draw itself
+scatters by about 2 dB. The restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own
+timing error, and the extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off
+although the acquire pass ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20
+MBd) reads 16.15 dB at +4.2%, 16.10 dB at 0 and 16.23 dB at -3.8% in the case's bit-exact expectation, against 16.86
+dB for the float reference.
+
+The finder's estimates of carriers at and above REFINE_CFG err by up to 7.2% below and 6.6% above the carrier's rate
+(section "Estimate accuracy and pull-in"). The demodulator model gives the following for such errors with three taps
+(``tests/model/rate_wide_table.py``). The first column gives the estimate's error as the finder states it, ``R_est /
+R - 1``, and the level. Each cell gives, of 20 draws (seeds 1 to 10, RMS 4,300 and 7,900, carrier offset 0.002 of
+the symbol rate), the halves that unlock or read more than 1.5 dB under the same draw at the estimated rate, then
+the largest such loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - estimate error, Es/N0
+     - QPSK, roll-off 0.35
+     - 8PSK, roll-off 0.35
+     - QPSK, roll-off 0.2
+     - 8PSK, roll-off 0.2
+   * - -7.5%, 11 dB (QPSK), 14 dB (8PSK)
+     - 3, 3.58 dB
+     - 8, unlocked
+     - 10, unlocked
+     - 12, unlocked
+   * - -7.5%, 16 dB
+     - 0, 1.23 dB
+     - 2, unlocked
+     - 5, 6.49 dB
+     - 7, unlocked
+   * - -7.5%, 18 dB
+     - 0, 0.87 dB
+     - 1, unlocked
+     - 5, 8.15 dB
+     - 10, unlocked
+   * - -7.5%, 20 dB
+     - 0, 0.97 dB
+     - 1, unlocked
+     - 6, 9.51 dB
+     - 7, unlocked
+   * - -7.2%, 11 dB (QPSK), 14 dB (8PSK)
+     - 2, unlocked
+     - 2, unlocked
+     - 8, unlocked
+     - 9, unlocked
+   * - -7.2%, 16 dB
+     - 2, 6.94 dB
+     - 1, unlocked
+     - 2, 4.05 dB
+     - 5, unlocked
+   * - -7.2%, 18 dB
+     - 0, 0.56 dB
+     - 2, unlocked
+     - 4, 7.79 dB
+     - 7, unlocked
+   * - -7.2%, 20 dB
+     - 0, 0.65 dB
+     - 1, unlocked
+     - 1, 8.77 dB
+     - 5, unlocked
+   * - -6.0%, 11 dB (QPSK), 14 dB (8PSK)
+     - 3, 3.51 dB
+     - 1, unlocked
+     - 8, 3.35 dB
+     - 9, unlocked
+   * - -6.0%, 16 dB
+     - 0, 0.72 dB
+     - 0, 0.57 dB
+     - 0, 1.36 dB
+     - 3, unlocked
+   * - -6.0%, 18 dB
+     - 0, 0.67 dB
+     - 0, 0.75 dB
+     - 0, 1.49 dB
+     - 2, unlocked
+   * - -6.0%, 20 dB
+     - 0, 0.95 dB
+     - 0, 0.75 dB
+     - 0, 1.14 dB
+     - 1, 2.77 dB
+   * - +6.0%, 11 dB (QPSK), 14 dB (8PSK)
+     - 3, 3.23 dB
+     - 0, 0.16 dB
+     - 4, 2.76 dB
+     - 4, unlocked
+   * - +6.0%, 16 dB
+     - 0, 0.28 dB
+     - 0, 0.21 dB
+     - 1, 5.92 dB
+     - 0, 0.81 dB
+   * - +6.0%, 18 dB
+     - 0, 0.31 dB
+     - 0, 0.17 dB
+     - 2, 2.25 dB
+     - 0, 0.53 dB
+   * - +6.0%, 20 dB
+     - 0, 0.78 dB
+     - 0, 0.11 dB
+     - 1, 2.04 dB
+     - 1, 1.81 dB
+   * - +6.6%, 11 dB (QPSK), 14 dB (8PSK)
+     - 0, 0.69 dB
+     - 1, unlocked
+     - 7, unlocked
+     - 3, unlocked
+   * - +6.6%, 16 dB
+     - 0, 0.18 dB
+     - 0, 0.29 dB
+     - 2, 4.59 dB
+     - 2, unlocked
+   * - +6.6%, 18 dB
+     - 0, 0.06 dB
+     - 0, 0.31 dB
+     - 0, 0.20 dB
+     - 0, 1.43 dB
+   * - +6.6%, 20 dB
+     - 0, 0.20 dB
+     - 0, 0.27 dB
+     - 0, 0.09 dB
+     - 1, 2.02 dB
+   * - +7.5%, 11 dB (QPSK), 14 dB (8PSK)
+     - 5, unlocked
+     - 5, unlocked
+     - 9, unlocked
+     - 7, unlocked
+   * - +7.5%, 16 dB
+     - 1, 6.40 dB
+     - 2, unlocked
+     - 3, 6.44 dB
+     - 6, unlocked
+   * - +7.5%, 18 dB
+     - 1, 7.57 dB
+     - 2, unlocked
+     - 3, 7.39 dB
+     - 6, unlocked
+   * - +7.5%, 20 dB
+     - 0, 0.20 dB
+     - 2, unlocked
+     - 5, 9.04 dB
+     - 1, unlocked
+
+245 of the 1,920 halves miss, 194 of them at a roll-off of 0.2 and 123 at the lowest level. At the finder's stated
+worst errors and Es/N0 16 to 20 dB, 30 of 240 halves miss at -7.2% (17 of them 8PSK at a roll-off of 0.2) and 5 of
+240 at +6.6%. The 8PSK misses at a roll-off of 0.2, -7.2% and 18 dB are failed pull-ins (model trace of the 20
+draws): the integral runs away from the carrier's rate, because the remaining error after the preset, +6%, lies
+where the detector's mean output is near zero, and these halves read 8.5 to 8.8 dB unlocked.
 
 Estimate accuracy and pull-in
 -----------------------------
@@ -666,9 +830,10 @@ rate.
      - result
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
-     - bench run rate_err, demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 57 of 1,920 halves with a rate error read more
-       than 1.5 dB under the exact rate or unlock, 34 at Es/N0 11 and 14 dB and 49 at a roll-off of 0.2 (section
+     - bench run rate_err, demodulator unit test (six halves at plus and minus 4%, four at the finder's worst rate
+       errors), demodulator model
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 60 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 43 at Es/N0 11 and 14 dB and 53 at a roll-off of 0.2 (section
        "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
@@ -684,7 +849,9 @@ rate.
      - model finder test and finder unit test (Gaussian carriers, at least 90% within; case finder_study_misses,
        every carrier within), bench runs scan and edge45
      - 537 of 549 carriers of 8 to 45 MBd meet both. Rate error +0.25% mean, 1.60% standard deviation, 544 within
-       4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%
+       4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%. A rate miss
+       still costs the reading: at the worst rate errors of the further draws, -7.2% and +6.6%, 30 and 5 of 240
+       model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock (section "Symbol-rate error")
    * - refinement, rate
      - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test

@@ -197,9 +197,9 @@ def main():
         ("whole cycles per period", check_periodic, periodic_good, periodic_bad),
         ("carrier outside the sub-band", check_outside_band, (56,), (44,)),
         ("16-frame sum at full scale", check_average_full_scale, (4,), (0,)),
-        ("demodulator at 4% rate error", check_rate_error, (0.04,), (0.08,)),
-        ("demodulator at the exact rate, 6 taps", check_exact_rate, (6, 0.0), (6, 0.08)),
-        ("demodulator at the exact rate, 3 taps", check_exact_rate, (3, 0.0), (3, 0.08)),
+        ("demodulator at 4% rate error", check_rate_error, (0.04,), (0.12,)),
+        ("demodulator at the exact rate, 6 taps", check_exact_rate, (6, 0.0), (6, 0.12)),
+        ("demodulator at the exact rate, 3 taps", check_exact_rate, (3, 0.0), (3, 0.12)),
         ("committed scan1 case", check_case_current, (make_cases.case_scan1, "scan1"),
          (make_cases.case_scan1, "full_scale")),
     ]
