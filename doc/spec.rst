@@ -577,7 +577,8 @@ The acquire pass therefore starts with a rate detector that steps the timing int
 The narrow integral is needed below about 15 dB of input SNR at a roll-off of 0.2. With the configured gain there,
 the integral wanders by up to 0.2% of the rate, so the loop's phase wanders by 0.2 to 0.4 symbol. The span of the
 hand-over then holds part of that wander, and the restart lands near the unstable point. Symbol 384 lies after the
-rate detector's wide steps and before the span, so the span is measured on the narrow loop. The shift is a register
+rate detector's two widest gears and before the span, so the span is measured on the narrow loop, which the two
+finest gears still step until symbol 639. The shift is a register
 of the Gardner unit loaded one cycle ahead of each integral update, so the integral's path is as deep as with the
 configured shift.
 
