@@ -136,6 +136,12 @@ reads 16.15, 16.10 and 16.23 dB at +4.2%, 0 and -3.8% (16.14, 16.15 and 16.22 be
 wrong input is now 12%, which reads 7.3 dB and does not lock, and the run passes 13 of 13 (largest loss 0.81 dB at
 4% rate error).
 
+``tests/model/carrier_table.py --seeds 8`` (carrier loop at offsets of up to 3% of the rate, exact symbol rate)
+moves by a half or two a cell against the specification's table, within the spread of its 0.2% rows. At 2% and
+-2%, locked and within 0.5 dB, of 32 halves: QPSK at roll-off 0.2 32 and 26, 32 and 29 (32 and 26, 32 and 31
+before); 8PSK at roll-off 0.2 26 and 21, 28 and 20 (25 and 20, 27 and 19). The carrier loop's own table was not
+rewritten here, as the carrier loop changes beside this work.
+
 Size: ``make BLOCK=tpscan_a synth`` gives 107,449 cells against 107,167 on 75b9883, 282 more. The gear and leak
 selects are decoded from the symbol count ahead of the registered sums and step. No timing report was run.
 
