@@ -1,6 +1,6 @@
 // Decision-directed carrier loop in the phase domain with a two-cycle recurrence.
 module tps_carrier #(
-  parameter int TAG_BITS = 2
+  parameter int TAG_BITS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -12,10 +12,10 @@ module tps_carrier #(
   input  logic [3:0]          carrier_kp,
   input  logic [3:0]          carrier_ki,
   input  logic                phi_valid,
-  input  logic [TAG_BITS-1:0] phi_tag,          // [0] CMA symbol
+  input  logic [TAG_BITS-1:0] phi_tag,          // [0] CMA symbol, [1] summed symbol, [2] wide loop
   input  logic [15:0]         phi,
   output logic                angle_valid,
-  output logic [TAG_BITS-1:0] angle_tag,
+  output logic [1:0]          angle_tag,
   output logic [15:0]         angle,            // reference point angle for the error
   output logic [13:0]         error_magnitude,  // |phase error| in sector units, with angle_valid
   output logic [23:0]         theta,
@@ -27,17 +27,28 @@ module tps_carrier #(
   logic signed [13:0] phase_error;
   logic signed [21:0] error_scaled;
   logic               detect_valid;
-  logic [TAG_BITS-1:0] detect_tag;
+  logic [1:0]          detect_tag;
   logic [15:0]        detect_phi;
   logic signed [13:0] detect_error;
   logic signed [23:0] proportional;
   logic signed [23:0] integral;
   logic signed [14:0] frequency_step;
+  logic [3:0]         kp_wide;
+  logic [3:0]         ki_wide;
+  logic [3:0]         kp_shift;
+  logic [3:0]         ki_shift;
 
   // The slicer keeps the sector bits of psi, so the error is the low bits re-centred on the sector middle.
   assign psi = phi - theta[23:8];
   assign phase_error = mod8 ? {{2{~psi[12]}}, psi[11:0]} : {~psi[13], psi[12:0]};
   assign error_scaled = {phase_error, 8'd0};
+
+  // From acquire symbol 400 on the loop runs with both gains raised, so that it locks on what the frequency aid
+  // leaves of the offset before the pass ends.
+  assign kp_wide = carrier_kp == 4'd0 ? 4'd0 : carrier_kp - 4'd1;
+  assign ki_wide = carrier_ki < 4'd2 ? 4'd0 : carrier_ki - 4'd2;
+  assign kp_shift = phi_tag[2] ? kp_wide : carrier_kp;
+  assign ki_shift = phi_tag[2] ? ki_wide : carrier_ki;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,11 +59,11 @@ module tps_carrier #(
   end
 
   always_ff @(posedge clk) begin
-    detect_tag <= phi_tag;
+    detect_tag <= phi_tag[1:0];
     detect_phi <= phi;
     detect_error <= phase_error;
-    proportional <= 24'(error_scaled >>> carrier_kp);
-    integral <= 24'(error_scaled >>> carrier_ki);
+    proportional <= 24'(error_scaled >>> kp_shift);
+    integral <= 24'(error_scaled >>> ki_shift);
   end
 
   // LOOP FILTER AND NCO
@@ -72,16 +83,18 @@ module tps_carrier #(
   end
 
   // FREQUENCY AID
-  // The rotation of the angle from one symbol to the next, less the loop's own frequency and wrapped to a sector, is
-  // unambiguous up to half a sector a symbol. It adds 2^-7 of itself to the integral one symbol later, so the loop
-  // pulls in offsets beyond the proportional term's reach. A rotation beyond 7/8 of the half sector is dropped:
-  // at low Es/N0 these are mostly noise that wrapped, and in 8PSK their kicks made the loop slip.
+  // The rotation of the angle over two symbols, less twice the loop's own frequency and wrapped to a sector, is
+  // unambiguous up to a quarter sector a symbol. It adds 2^-7 of itself to the integral one symbol later, so the
+  // loop pulls in offsets beyond the proportional term's reach. The two-symbol span doubles the rotation against
+  // the same angle noise. A rotation beyond 7/8 of the half sector is dropped: at low Es/N0 these are mostly
+  // noise that wrapped, and in 8PSK their kicks made the loop slip.
   logic [15:0]        last_phi;
+  logic [15:0]        earlier_phi;
   logic [13:0]        rotation_full;
   logic signed [13:0] rotation;
   logic               near_wrap;
 
-  assign rotation_full = 14'(detect_phi - last_phi - nu[23:8]);
+  assign rotation_full = 14'(detect_phi - earlier_phi - {nu[22:8], 1'b0});
   assign rotation = mod8 ? {rotation_full[12], rotation_full[12:0]} : rotation_full[13:0];
   assign near_wrap = mod8 ? (rotation >= 14'sd3584 || rotation <= -14'sd3584)
                           : (rotation >= 14'sd7168 || rotation <= -14'sd7168);
@@ -89,14 +102,17 @@ module tps_carrier #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_phi <= '0;
+      earlier_phi <= '0;
       frequency_step <= '0;
     end else if (clear) begin
       last_phi <= '0;
+      earlier_phi <= '0;
       frequency_step <= '0;
     end else if (theta_load) begin
       frequency_step <= '0;
     end else if (detect_valid) begin
       last_phi <= detect_phi;
+      earlier_phi <= last_phi;
       frequency_step <= (frequency_aid && !near_wrap) ? {rotation, 1'b0} : '0;
     end
   end

@@ -20,6 +20,7 @@ module tps_demod #(
   localparam logic [11:0] ACQUIRE_SAMPLES = 12'd1856;
   localparam logic [11:0] MEASURE_SAMPLES = 12'd2176;
   localparam logic [10:0] CMA_SYMBOLS = 11'd464;
+  localparam logic [10:0] WIDE_SYMBOL = 11'd400;
   localparam logic [10:0] FIRST_SUMMED = 11'd64;
   localparam logic [10:0] LAST_SUMMED = 11'd1087;
   // Cycles from a pass start to the last tap update: preload, one sample a cycle, then the drain.
@@ -81,7 +82,7 @@ module tps_demod #(
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
   logic               phi_valid;
-  logic [1:0]         phi_tag;
+  logic [2:0]         phi_tag;
   logic [15:0]        phi;
   logic               angle_valid;
   logic [1:0]         angle_tag;
@@ -96,7 +97,7 @@ module tps_demod #(
   logic signed [11:0] e_re;
   logic signed [11:0] e_im;
   logic [23:0]        lock_sum;
-  logic [1:0]         symbol_tag;
+  logic [2:0]         symbol_tag;
   logic signed [11:0] delayed_re [5];
   logic signed [11:0] delayed_im [5];
 
@@ -147,7 +148,9 @@ module tps_demod #(
     .y_im       (y_im)
   );
 
-  tps_cordic u_cordic (
+  tps_cordic #(
+    .TAG_BITS (3)
+  ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (y_valid),
@@ -159,7 +162,9 @@ module tps_demod #(
     .angle     (phi)
   );
 
-  tps_carrier u_carrier (
+  tps_carrier #(
+    .TAG_BITS (3)
+  ) u_carrier (
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (clear),
@@ -215,6 +220,7 @@ module tps_demod #(
 
   assign symbol_tag[0] = !measure && symbol_count < CMA_SYMBOLS;
   assign symbol_tag[1] = measure && symbol_count >= FIRST_SUMMED && symbol_count <= LAST_SUMMED;
+  assign symbol_tag[2] = !measure && symbol_count >= WIDE_SYMBOL;
 
   // OUTPUT DELAY TO THE ERROR STAGE
   // Each output is held for two cycles, so a stage loads on every second tap of the valid delay.

@@ -50,6 +50,16 @@ RATE_CASES = [
     ("psk8_slow_wrap", True, -0.04, 0.002, 11.45, 4300, 0.20, 1),
 ]
 
+# 8PSK halves at Es/N0 14 dB and a roll-off of 0.2 whose carrier lies 1.7% or 2% of the rate off the centre. Each
+# must lock and read within PULL_LOSS_DB of the same half with the carrier at the centre.
+PULL_LOSS_DB = 0.5
+PULL_CASES = [
+    ("psk8_pull_down_wide", True, 0.00, -0.02, 11.45, 4800, 0.20, 2),
+    ("psk8_pull_down", True, 0.00, -0.017, 11.45, 7000, 0.20, 8),
+    ("psk8_pull_up", True, 0.00, 0.017, 11.45, 4800, 0.20, 35),
+    ("psk8_pull_up_wide", True, 0.00, 0.02, 11.45, 7000, 0.20, 16),
+]
+
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
 RADIUS_HALF = ("qpsk_nominal", False, 0.00, 0.002, 20.0, 5800, 0.35, 1)
 RADIUS_VALUES = (2047, 2731, 3000, 32768, 65535)
@@ -145,6 +155,15 @@ def main():
         names.append(name)
         report(name, result, snr_db)
         print(f"{'':18s} mer {demod.mer_db(exact):6.2f} dB at the exact rate")
+
+    for name, mod8, rate_error, offset, snr_db, rms, rolloff, seed in PULL_CASES:
+        centre = demod.demodulate(make_half(mod8, rate_error, 0.0, snr_db, rms, rolloff, seed), mod8, cfg, taps=taps)
+        samples = make_half(mod8, rate_error, offset, snr_db, rms, rolloff, seed)
+        result = demod.demodulate(samples, mod8, cfg, taps=taps)
+        write_case(args.out, name, samples, mod8, cfg, result, demod.mer_db(centre) - PULL_LOSS_DB)
+        names.append(name)
+        report(name, result, snr_db)
+        print(f"{'':18s} mer {demod.mer_db(centre):6.2f} dB with the carrier at the centre")
 
     # One half at every radius from 2,047 up, each held to the sums of 2,047.
     _, mod8, rate_error, offset, snr_db, rms, rolloff, seed = RADIUS_HALF
