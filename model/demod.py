@@ -60,11 +60,10 @@ THETA_BITS = 24
 CORDIC_ITERATIONS = 10
 CORDIC_ATAN = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(CORDIC_ITERATIONS)]
 LOCK_LIMIT = 7 << 19            # mean |phase error| below 7/32 of a sector over 1,024 symbols
-FREQUENCY_SHIFT = 7             # frequency aid step 2^-7 of the rotation, in units of theta
+FREQUENCY_SHIFT = 6             # frequency aid step 2^-6 of the rotation per symbol spanned, in units of theta
 FREQUENCY_SYMBOLS = ACQUIRE_SAMPLES // 2    # acquire symbols with the frequency aid, the whole pass
 FREQUENCY_GATE = 7              # rotations from 7/8 of the half sector on are dropped
-FREQUENCY_LAG = 2               # symbols spanned by one rotation
-WIDE_SYMBOL = 400               # first acquire symbol of the widened carrier loop
+WIDE_SYMBOL = 450               # first acquire symbol of the widened carrier loop and of two-symbol rotations
 WIDE_KP = 1                     # taken from the proportional shift there, down to 0
 WIDE_KI = 2                     # taken from the integral shift there, down to 0
 
@@ -384,14 +383,15 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         carrier_ki = max(0, cfg.carrier_ki - WIDE_KI) if wide else cfg.carrier_ki
         proportional = (phase_error << 8) >> carrier_kp
         integral = (phase_error << 8) >> carrier_ki
-        rotation = wrap(phi - earlier_phi - FREQUENCY_LAG * (nu >> (THETA_BITS - 16)), error_bits)
+        span = 2 if wide else 1
+        rotation = wrap(phi - (earlier_phi if wide else last_phi) - span * (nu >> (THETA_BITS - 16)), error_bits)
         theta = (theta + nu + proportional) & ((1 << THETA_BITS) - 1)
         nu = wrap(nu + integral + frequency_step, THETA_BITS)
 
         # frequency aid, one symbol late
         near_wrap = abs(rotation) >= FREQUENCY_GATE << (error_bits - 4)
         aided = not measure and k < FREQUENCY_SYMBOLS and not near_wrap
-        frequency_step = (rotation << 8) >> FREQUENCY_SHIFT if aided else 0
+        frequency_step = (rotation << 8) >> (FREQUENCY_SHIFT + span - 1) if aided else 0
         earlier_phi = last_phi
         last_phi = phi
 

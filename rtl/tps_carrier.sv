@@ -32,7 +32,8 @@ module tps_carrier #(
   logic signed [13:0] detect_error;
   logic signed [23:0] proportional;
   logic signed [23:0] integral;
-  logic signed [14:0] frequency_step;
+  logic signed [15:0] frequency_step;
+  logic               detect_wide;
   logic [3:0]         kp_wide;
   logic [3:0]         ki_wide;
   logic [3:0]         kp_shift;
@@ -43,8 +44,8 @@ module tps_carrier #(
   assign phase_error = mod8 ? {{2{~psi[12]}}, psi[11:0]} : {~psi[13], psi[12:0]};
   assign error_scaled = {phase_error, 8'd0};
 
-  // From acquire symbol 400 on the loop runs with both gains raised, so that it locks on what the frequency aid
-  // leaves of the offset before the pass ends.
+  // From acquire symbol 450 on the loop runs with both gains raised, so that it locks on what the frequency aid
+  // has left of the offset before the pass ends.
   assign kp_wide = carrier_kp == 4'd0 ? 4'd0 : carrier_kp - 4'd1;
   assign ki_wide = carrier_ki < 4'd2 ? 4'd0 : carrier_ki - 4'd2;
   assign kp_shift = phi_tag[2] ? kp_wide : carrier_kp;
@@ -60,6 +61,7 @@ module tps_carrier #(
 
   always_ff @(posedge clk) begin
     detect_tag <= phi_tag[1:0];
+    detect_wide <= phi_tag[2];
     detect_phi <= phi;
     detect_error <= phase_error;
     proportional <= 24'(error_scaled >>> kp_shift);
@@ -83,18 +85,20 @@ module tps_carrier #(
   end
 
   // FREQUENCY AID
-  // The rotation of the angle over two symbols, less twice the loop's own frequency and wrapped to a sector, is
-  // unambiguous up to a quarter sector a symbol. It adds 2^-7 of itself to the integral one symbol later, so the
-  // loop pulls in offsets beyond the proportional term's reach. The two-symbol span doubles the rotation against
-  // the same angle noise. A rotation beyond 7/8 of the half sector is dropped: at low Es/N0 these are mostly
-  // noise that wrapped, and in 8PSK their kicks made the loop slip.
+  // The rotation of the angle from one symbol to the next, less the loop's own frequency and wrapped to a sector,
+  // is unambiguous up to half a sector a symbol. It adds 2^-6 of itself to the integral one symbol later, so the
+  // loop pulls in offsets beyond the proportional term's reach. With the wide loop the rotation spans two symbols
+  // and adds 2^-7 of itself: near lock that doubles the rotation against the same angle noise, at the cost of
+  // half the unambiguous range. A rotation beyond 7/8 of the half sector is dropped, because at low Es/N0 these
+  // are mostly noise that wrapped, and in 8PSK their kicks made the loop slip.
   logic [15:0]        last_phi;
   logic [15:0]        earlier_phi;
   logic [13:0]        rotation_full;
   logic signed [13:0] rotation;
   logic               near_wrap;
 
-  assign rotation_full = 14'(detect_phi - earlier_phi - {nu[22:8], 1'b0});
+  assign rotation_full = detect_wide ? 14'(detect_phi - earlier_phi - {nu[22:8], 1'b0})
+                                     : 14'(detect_phi - last_phi - nu[23:8]);
   assign rotation = mod8 ? {rotation_full[12], rotation_full[12:0]} : rotation_full[13:0];
   assign near_wrap = mod8 ? (rotation >= 14'sd3584 || rotation <= -14'sd3584)
                           : (rotation >= 14'sd7168 || rotation <= -14'sd7168);
@@ -113,7 +117,13 @@ module tps_carrier #(
     end else if (detect_valid) begin
       last_phi <= detect_phi;
       earlier_phi <= last_phi;
-      frequency_step <= (frequency_aid && !near_wrap) ? {rotation, 1'b0} : '0;
+      if (!frequency_aid || near_wrap) begin
+        frequency_step <= '0;
+      end else if (detect_wide) begin
+        frequency_step <= {rotation[13], rotation, 1'b0};
+      end else begin
+        frequency_step <= {rotation, 2'b0};
+      end
     end
   end
 

@@ -20,7 +20,7 @@ module tps_demod #(
   localparam logic [11:0] ACQUIRE_SAMPLES = 12'd1856;
   localparam logic [11:0] MEASURE_SAMPLES = 12'd2176;
   localparam logic [10:0] CMA_SYMBOLS = 11'd464;
-  localparam logic [10:0] WIDE_SYMBOL = 11'd400;
+  localparam logic [10:0] WIDE_SYMBOL = 11'd450;
   localparam logic [10:0] FIRST_SUMMED = 11'd64;
   localparam logic [10:0] LAST_SUMMED = 11'd1087;
   // Cycles from a pass start to the last tap update: preload, one sample a cycle, then the drain.

@@ -55,7 +55,7 @@ RATE_CASES = [
 PULL_LOSS_DB = 0.5
 PULL_CASES = [
     ("psk8_pull_down_wide", True, 0.00, -0.02, 11.45, 4800, 0.20, 2),
-    ("psk8_pull_down", True, 0.00, -0.017, 11.45, 7000, 0.20, 8),
+    ("psk8_pull_down", True, 0.00, -0.017, 11.45, 4800, 0.20, 16),
     ("psk8_pull_up", True, 0.00, 0.017, 11.45, 4800, 0.20, 35),
     ("psk8_pull_up_wide", True, 0.00, 0.02, 11.45, 7000, 0.20, 16),
 ]
