@@ -31,7 +31,7 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - rate_err passes, and demod_cycles is 4,136. A rate detector on a timing phasor of sample magnitudes steps
        the timing loop's integral during acquisition, the integral gain narrows fourfold from acquire symbol 384
        and in the measure pass, and the measure pass restarts at the rate of the last 1,024 acquire samples. In the
-       model 57 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
+       model 69 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
        MER 10 dB and a roll-off of 0.2 (specification, section "Symbol-rate error").
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
@@ -231,10 +231,22 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - The finder misses a carrier's centre by up to 1.70% of its rate at 16 frames, and the carrier loop holds only
        1%. An 8PSK entry 1.7% off its carrier reads 1.8 to 4.8 dB low or unlocks.
      - serious
-     - Fixed. A frequency aid adds 2^-7 of the wrapped symbol-to-symbol rotation of the angle, less the loop's own
-       frequency, to the carrier integral during the acquire pass, and drops rotations near the sector edge.
+     - Fixed. A frequency aid adds the wrapped rotation of the angle, less the loop's own frequency, to the carrier
+       integral during the acquire pass, and drops rotations near the sector edge (see R3-2 for its present form).
      - bench centre_off; demodulator unit test (five halves at 1.7% and 2%, and psk8_slow_wrap);
        ``tests/model/carrier_table.py``
-     - fixed, centre_off passes. In the model 8PSK at a roll-off of 0.2 and Es/N0 14 dB still unlocks more
-       often off centre, and with plus or minus 4% rate error and 2% offset 12 of 16 such halves lock
-       (specification, section "Carrier loop")
+     - fixed, centre_off passes
+   * - R3-2
+     - 8PSK at a roll-off of 0.2 and MER 10 dB (Es/N0 14 dB): carriers 1.7% and 2% of the rate off centre unlock
+       where the same carrier at the centre locks. The one-symbol rotations of R3-1 are mostly wrapped noise at this
+       level, so the aid's mean output is about a fifth of the offset and the integral reaches about 1.2% of a 2%
+       offset by the end of the acquire pass, where the proportional term holds only 1%.
+     - minor
+     - Up to acquire symbol 449 the aid adds 2^-6 of the one-symbol rotation. From symbol 450 it adds 2^-6 per
+       symbol of a two-symbol rotation, which doubles the rotation against the same noise, and the carrier kp and
+       ki shifts are 1 and 2 lower to the end of the pass. Half-cycle count and measure pass unchanged.
+     - demodulator unit test (psk8_pull_down_wide, psk8_pull_down, psk8_pull_up, psk8_pull_up_wide, which fail on
+       the loop of R3-1); ``tests/model/carrier_table.py``
+     - open, much reduced. In the model 8PSK at a roll-off of 0.2 locks 28 to 30 of 32 halves at plus or minus
+       1.7% and 2% against 30 at no offset, but 6 halves at Es/N0 14 dB and one at 17 dB unlock whose half at no
+       offset locks (specification, section "Carrier loop"; pending row carrier_pullin)

@@ -143,11 +143,12 @@ Caveats
 * The kit has no SRAM view at the standard cells' fast corner, so the fast-corner figures use the SRAM views at
   -55 C instead of -40 C. These are optimistic for hold into the macros and conservative for hold out of them.
 * The capture has no channel filter, so the MER of a carrier with strong close neighbours is not specified.
-* At a symbol-rate error of 1 to 4%, 57 of 1,920 model halves unlock or read more than 1.5 dB under the exact rate,
-  34 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 49 at a roll-off of 0.2 (specification, section
+* At a symbol-rate error of 1 to 4%, 69 of 1,920 model halves unlock or read more than 1.5 dB under the exact rate,
+  37 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 60 at a roll-off of 0.2 (specification, section
   "Symbol-rate error"). The bench's rate_err run passes at +4.2%, 0 and -3.8%.
-* The carrier loop pulls in a centre error of 2% of the symbol rate, but 8PSK at a roll-off of 0.2 and Es/N0 14 dB
-  unlocks more often off centre than at its centre (specification, section "Carrier loop").
+* The carrier loop pulls in a centre error of 3% of the symbol rate, but 8PSK at a roll-off of 0.2 and Es/N0 14 dB
+  still unlocks somewhat more often 1.7 to 2% off centre than at its centre (specification, section "Carrier
+  loop").
 * The finder meets its rate and centre limits for 537 of 549 model carriers of 8 to 45 MBd, and the refined centre
   of an 8PSK entry misses 10 of 300 model blocks at Es/N0 20 dB and 90 of 300 at 17 dB (specification, section
   "Estimate accuracy and pull-in").

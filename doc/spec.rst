@@ -396,20 +396,33 @@ sums, because ``|e|`` equals the error in the derotated frame.
 
 The proportional term alone holds about 1% of the symbol rate in 8PSK, and beyond that the loop slips cycles while
 its phase error averages to nearly zero, so the integral never learns the offset. During the acquire pass a
-frequency aid therefore adds to the integral nu.
+frequency aid therefore adds to the integral nu, and from acquire symbol 450 on the loop itself is widened.
 
-* For each symbol the aid forms ``r = phi - phi' - nu[23:8]``, with phi' the CORDIC angle of the symbol before
-  (0 for the first symbol of the pass), and wraps it to a sector as the phase error is wrapped: the low 14 bits
-  (QPSK) or 13 bits (8PSK), signed.
-* ``2 r`` (2^-7 of r in units of theta) is added to nu in the next symbol's update, beside the integral term,
-  unless ``|r|`` is at least 7/8 of half a sector (7,168 for QPSK, 3,584 for 8PSK). Then nothing is added.
-* It is off in the measure pass, and the pending term is dropped when the measure pass loads its phase.
+* Up to acquire symbol 449 the aid forms ``r = phi - phi' - nu[23:8]`` for each symbol, with phi' the CORDIC angle
+  of the symbol before (0 for the first symbol of the pass). From symbol 450 on it forms
+  ``r = phi - phi'' - 2 nu[23:8]``, with phi'' the angle of the symbol two before. Either is wrapped to a sector as
+  the phase error is wrapped: the low 14 bits (QPSK) or 13 bits (8PSK), signed.
+* ``4 r`` up to symbol 449 and ``2 r`` from symbol 450 (2^-6 of the rotation per symbol that it spans, in units of
+  theta) is added to nu in the next symbol's update, beside the integral term, unless ``|r|`` is at least 7/8 of
+  half a sector (7,168 for QPSK, 3,584 for 8PSK). Then nothing is added.
+* From acquire symbol 450 to the end of the pass the proportional and integral shifts are the LOOP_CFG carrier kp
+  less 1 and ki less 2, each at least 0 (2 and 7 with the reset values).
+* The aid is off in the measure pass, the pending term is dropped when the measure pass loads its phase, and the
+  measure pass runs with the configured shifts.
 
-The rotation r is unambiguous up to half a sector a symbol (12.5% of the symbol rate in QPSK, 6.25% in 8PSK), and
-unlike the phase error it does not average out while the loop slips. Near the sector edge it is mostly noise that
-has wrapped, and at Es/N0 14 dB such kicks made 8PSK halves slip, so the aid drops them. A 2% offset turns an 8PSK
-symbol by 7.2 degrees, well inside the gate at 19.7 degrees. Its subtraction is registered apart from the
-recurrence, so each cycle of the loop keeps its two adders.
+The one-symbol rotation is unambiguous up to half a sector a symbol (12.5% of the symbol rate in QPSK, 6.25% in
+8PSK), and unlike the phase error it does not average out while the loop slips. At Es/N0 14 dB the angle noise of
+two 8PSK symbols is about 0.27 rad against a half sector of 0.39 rad, so most rotations wrap and the aid's mean
+output is only about a fifth of the offset. With one-symbol rotations alone the integral reached about 1.2% of a 2%
+offset by the end of the pass, and a higher gain made the integral wander by more than the loop holds. The second
+phase therefore spans two symbols, which doubles the rotation against the same noise but halves the unambiguous
+range. It starts only after the one-symbol rotations have brought the offset well inside that range. At the same
+symbol the loop widens, so that its proportional term holds about twice as much and its integral learns the rest
+within a few tens of symbols. The timing loop's rate detector has taken its wide steps by then. Near the sector edge a
+rotation is mostly noise that has wrapped, and at Es/N0 14 dB such kicks made 8PSK halves slip, so the aid drops
+them. A 2% offset turns an 8PSK symbol by 7.2 degrees, well inside the gate at 19.7 degrees. The subtraction is
+registered apart from the recurrence, so each cycle of the loop keeps its two adders. The wide flag is a third
+symbol tag that the CORDIC carries with each angle, so the gains change exactly at symbol 450.
 
 The demodulator model gives the following with three taps for halves at the exact rate (``tests/model/carrier_table.py
 --seeds 8``: seeds 1 to 8, RMS 4,300 and 7,900, Es/N0 11, 16, 20 and 30 dB for QPSK and 14, 17, 20 and 30 dB for
@@ -426,25 +439,25 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 8PSK, roll-off 0.2
      - 8PSK, roll-off 0.35
    * - -3%
-     - 32, 25
+     - 32, 26
      - 32, 30
-     - 24, 17
-     - 26, 23
+     - 30, 20
+     - 31, 29
    * - -2%
      - 32, 31
-     - 32, 32
-     - 27, 19
-     - 29, 28
+     - 32, 31
+     - 30, 22
+     - 32, 31
    * - -1.7%
      - 32, 27
      - 32, 32
-     - 27, 25
-     - 29, 29
+     - 30, 29
+     - 32, 32
    * - -0.2%
      - 32, 22
      - 32, 32
-     - 30, 26
-     - 32, 30
+     - 29, 25
+     - 31, 30
    * - 0
      - 32
      - 32
@@ -457,28 +470,35 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 32, 32
    * - +1.7%
      - 32, 28
-     - 32, 32
-     - 28, 24
+     - 32, 31
      - 28, 25
+     - 31, 30
    * - +2%
      - 32, 26
      - 32, 30
-     - 25, 20
-     - 27, 27
+     - 30, 24
+     - 32, 31
    * - +3%
      - 32, 28
      - 32, 30
-     - 24, 19
-     - 26, 24
+     - 30, 27
+     - 30, 28
 
-At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.20 and +0.26 dB in
-every column. Without the aid (``--symbols 0``, seeds 1 to 4) 8PSK at 1.7% locks 13 of 32 halves and reads up to 4.8
-dB low, and at 2.5% no 8PSK half locks. At no offset the aid lowers no QPSK reading by more than 0.19 dB and no 8PSK
-reading by more than 0.30 dB. Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate -0.04``,
-16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.44 and +0.31 dB. The worst cells are
-8PSK at a roll-off of 0.2 with +4% rate error and +2% offset, and with -4% and -2%, in which 12 of 16 halves lock
-against 16 and 15 at no offset. The 8PSK halves at a roll-off of 0.2 that lock less often off centre are at Es/N0 14
-dB, where 30 of 32 lock at no offset.
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.19 and +0.17 dB in
+every column. At no offset the aid lowers no QPSK reading by more than 0.13 dB and no 8PSK reading by more than 0.12
+dB against the same loop without it. Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
+-0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.42 and +0.22 dB.
+The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error and +2% offset, and with -4% and -2%, in which 13
+of 16 halves lock against 16 and 15 at no offset.
+
+8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Of its 32 halves at plus or minus 1.7% and
+2% (seeds 1 to 8), 23 lock against 6 of 8 at no offset, and 6 halves whose own half at no offset locks do not. One
+more such half is at 17 dB (+1.7%, seed 2). At this level the lock criterion itself is marginal, since 8PSK reads
+about 11.5 dB. Two larger runs of the model are kept in the run record "Carrier loop pull-in at MER 10 dB". Over
+seeds 1 to 100 at Es/N0 14 dB, 290 of 400 halves at plus or minus 1.7% and 2% lock, where 80 of 100 lock at no
+offset, and 114 of 200 at plus or minus 3%. With halves taken through the capture model from a 20 MBd carrier in
+white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150), 590 of 600 halves at plus or minus 1.7% and 2%
+lock against 147 of 150 at the centre.
 
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,33 +627,35 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 2, 2.65 dB, 9.62 dB
-     - 3, unlocked, 12.22 dB
-     - 13, 3.17 dB, 9.22 dB
-     - 16, unlocked, 11.90 dB
+     - 2, 2.70 dB, 9.62 dB
+     - 4, unlocked, 12.28 dB
+     - 12, unlocked, 9.21 dB
+     - 19, unlocked, 11.96 dB
    * - SNR 12 dB
-     - 0, 0.65 dB, 12.60 dB
-     - 3, unlocked, 12.66 dB
-     - 5, 3.18 dB, 12.23 dB
-     - 9, unlocked, 12.22 dB
+     - 0, 0.67 dB, 12.60 dB
+     - 3, unlocked, 12.71 dB
+     - 5, 3.22 dB, 12.24 dB
+     - 17, unlocked, 12.22 dB
    * - SNR 18 dB
      - 0, 0.66 dB, 16.93 dB
-     - 0, 0.71 dB, 16.95 dB
-     - 1, 1.71 dB, 16.39 dB
-     - 4, 2.67 dB, 16.47 dB
+     - 0, 0.69 dB, 16.97 dB
+     - 1, 1.70 dB, 16.39 dB
+     - 4, 2.71 dB, 16.44 dB
    * - SNR 24 dB
-     - 0, 1.09 dB, 19.62 dB
-     - 0, 0.81 dB, 19.61 dB
-     - 0, 1.13 dB, 18.99 dB
-     - 1, 2.74 dB, 19.07 dB
+     - 0, 1.09 dB, 19.65 dB
+     - 0, 0.66 dB, 19.64 dB
+     - 0, 1.14 dB, 19.00 dB
+     - 2, 2.75 dB, 19.09 dB
 
-57 of the 1,920 halves miss, 49 of them at a roll-off of 0.2, and 34 of the 57 are in the first row, where the 8PSK
-halves at a roll-off of 0.2 read about 11.9 dB at the exact rate. The restart still causes most misses at 18 and 24
+69 of the 1,920 halves miss, 60 of them at a roll-off of 0.2, and 37 of the 69 are in the first row, where the 8PSK
+halves at a roll-off of 0.2 read about 12.0 dB at the exact rate. The restart still causes most misses at 18 and 24
 dB. Each end of the span carries the loop's own timing error, and the extrapolation over 928 symbols nearly doubles
 it, so a restart can land 0.4 symbol off although the acquire pass ends within 0.1 symbol of the true timing. At the
-lowest level the reading of the exact-rate draw itself scatters by about 2 dB. Without the carrier loop's frequency
-aid the same table has 43 misses, and with the aid but without its gate 86, most of the difference in 8PSK at the
-two lowest levels. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.14 dB at +4.2%, 16.15 dB at 0 and
+lowest level the reading of the exact-rate draw itself scatters by about 2 dB, and the 8PSK cells at a roll-off of
+0.2 change by several halves with any change of the carrier loop. A larger draw of that column at Es/N0 14.55 dB
+(input SNR 12 dB, seeds 1 to 60, rate errors of plus and minus 2% and 4%) misses 29 of 240 halves with the present
+carrier loop and 37 with the loop of one-symbol rotations at 2^-7 alone (run record "Carrier loop pull-in at MER 10
+dB"). The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.14 dB at +4.2%, 16.15 dB at 0 and
 16.22 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float reference.
 
 Estimate accuracy and pull-in
@@ -667,17 +689,19 @@ rate.
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 57 of 1,920 halves with a rate error read more
-       than 1.5 dB under the exact rate or unlock, 34 at Es/N0 11 and 14 dB and 49 at a roll-off of 0.2 (section
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 69 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 37 at Es/N0 11 and 14 dB and 60 at a roll-off of 0.2 (section
        "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
      - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
-     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%), demodulator model
+     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, four 8PSK halves at
+       Es/N0 14 dB and a roll-off of 0.2), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
-       locks 25 to 28 of 32 halves at these offsets against 30 at no offset, the unlocked ones all at Es/N0 14 dB.
-       Bench run centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
+       locks 28 to 30 of 32 halves at these offsets against 30 at no offset. At Es/N0 14 dB, 6 of its 32 halves
+       there unlock whose half at no offset locks, and over seeds 1 to 100, 290 of 400 lock against 80 of 100 at no
+       offset. Bench run centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
