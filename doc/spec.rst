@@ -506,7 +506,7 @@ Passes and cycle budget
 Each pass ends after a fixed count of interpolated samples, never at the end of the buffer.
 
 * Acquire: 1,856 interpolated samples (928 symbols), CMA first and then decision-directed LMS, with the carrier
-  loop's frequency aid.
+  loop's frequency aid and, from acquire symbol 450, the widened carrier loop.
 * Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
   (64 symbols) that are not summed while both loops settle, then sums over exactly 2,048 interpolated samples
   (1,024 symbols, measure symbols 64 to 1,087).
