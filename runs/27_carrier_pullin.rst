@@ -77,6 +77,10 @@ They read 10.93, 11.02, 10.70 and 10.71 dB there, against 11.42, 11.93, 11.66 an
    31 of 31 cases PASS, bit for bit with the model, 4,136 cycles each
 
 Bench: ``PASS bench 16 of 16 items passed``, ``bench_demod_cycles=4136``, centre_off 18.33 dB bit-accurate.
+``make model-test``: 13 passed, 0 failed. ``make BLOCK=tpscan_a synth`` (120 s): ``107418 1.57E+06 cells``, 251
+more than the 107,167 of commit 75b9883, with ``tps_carrier`` at 1,926 cells (26,415 um2). The added cells are the
+second angle register, the muxes of the rotation and the step, the shift selects and the third tag bit through the
+CORDIC.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +115,9 @@ Bench: ``PASS bench 16 of 16 items passed``, ``bench_demod_cycles=4136``, centre
    * - ``rate_table.py`` misses of 1,920
      - 57
      - 69
+   * - cells in synthesis of tpscan_a
+     - 107,167
+     - 107,418
    * - 8PSK 0.2, input SNR 12 dB, seeds 1 to 60, rate errors of plus and minus 2 and 4%, misses
      - 37 of 240
      - 29 of 240
