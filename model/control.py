@@ -16,15 +16,15 @@ def capture_settings(rate_kbd, refinement):
     """Decimation n and resampler step (2.22) for 1.8 samples per symbol, or 4 in a refinement block.
 
     Input samples per output are A / B, with A = 500000 and B = 9 R for 1.8 samples per symbol, or
-    A = 100000 and B = 4 R for four. n is the largest value up to 5 that leaves a step of at least 2,
-    else 0, and the step is floor(A 2^22 / (B 2^n)).
+    A = 100000 and B = 4 R for four. n is the largest value up to 5 that leaves a step of at least 2 (at
+    least 1 in a refinement block), else 0, and the step is floor(A 2^22 / (B 2^n)).
     """
     if refinement:
-        a, b = 100_000, 4 * rate_kbd
+        a, b, margin = 100_000, 4 * rate_kbd, 0
     else:
-        a, b = 500_000, 9 * rate_kbd
+        a, b, margin = 500_000, 9 * rate_kbd, 1
     decim = 5
-    while decim > 0 and a < b << (decim + 1):
+    while decim > 0 and a < b << (decim + margin):
         decim -= 1
     step = (a << STEP_FRACTION_BITS) // (b << decim)
     return decim, step

@@ -253,9 +253,10 @@ def case_fade():
     centre_error = int(round(-146e3 / signal.TUNE_LSB_HZ / 25)) * 25
     entry = software_entry(tune_word(wanted.centre_hz) + centre_error, 1000)
     result = tpscan.run(band, settings, [(4, entry), "measure"])
-    # The x^4 block starts 60 samples into the second period, so its gain comes from the burst as the first block's
+    # The x^4 block starts 124 samples into the second period. Its gain window ends about 6,800 samples later, so
+    # the gain comes from the burst as the first block's does.
     block_start = result.pauses[0][0]
-    assert 0 <= block_start - period <= 100, block_start
+    assert 0 <= block_start - period <= 150, block_start
     missed = result.measurements[0].word0_centre - tune_word(wanted.centre_hz)
     assert abs(missed) <= 2, missed
     writes = config_writes(settings) + table_writes(4, entry) + [(COMMAND, MEASURE)]

@@ -486,9 +486,11 @@ module tps_sequencer
 
   // Decimation n is the largest with a resampler step of at least 2, and the step
   // is A / (B 2^n) with A / B the input samples per output: 100000 / (1.8 R) or 100000 / (4 R)
+  // A refinement block takes a step down to 1, so that the decimator rather than the resampler rejects the
+  // noise that would fold into the x^M lines.
   assign param_a     = param_refine ? 20'd100000 : 20'd500000;
   assign param_b     = param_refine ? 19'({param_rate, 2'b00}) : 19'(param_rate) * 19'd9;
-  assign param_limit = 25'(param_b) << (param_n + 3'd1);
+  assign param_limit = 25'(param_b) << (param_refine ? param_n : param_n + 3'd1);
 
   function automatic logic [15:0] clamp_rate(input logic [15:0] rate);
     if (rate < RATE_MIN) begin

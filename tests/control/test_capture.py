@@ -35,13 +35,16 @@ CASES = [
 
 # Refined entries: modulation order, roll-off, true rate, estimate, offset as a fraction of the centre range
 # 2 R_est / M, Es/N0. QPSK at roll-off 0.2 estimated exactly and 8PSK estimated 1.1 to 1.5 times too high, both
-# at 30 dB, then 8PSK estimated exactly at 20 dB with the carrier up to an eighth of the rate off the centre.
+# at 30 dB, then 8PSK estimated exactly at 20 and 17 dB with the carrier up to an eighth of the rate off the centre.
 REFINED = [(4, 0.2, rate_kbd * 1e3, rate_kbd, 0.0, 30.0) for rate_kbd in range(1500, 4201, 300)]
 REFINED += [(8, 0.35, rate_kbd * 1e3, int(round(rate_kbd * ratio)), 0.3, 30.0)
             for rate_kbd, ratio in zip(range(3000, 4001, 200), (1.1, 1.2, 1.3, 1.4, 1.5, 1.15))]
 REFINED += [(8, rolloff, rate_kbd * 1e3, rate_kbd, offset, 20.0)
             for rate_kbd, rolloff, offset in zip((1500, 2350, 3150, 4050, 4750, 5550, 6350, 7500), (0.2, 0.35) * 4,
                                                  (0.5, -0.45, 0.4, -0.5, 0.3, -0.35, 0.48, -0.2))]
+REFINED += [(8, rolloff, rate_kbd * 1e3, rate_kbd, offset, esn0_db)
+            for rate_kbd, rolloff, offset, esn0_db in ((2926, 0.2, 0.294, 17.2), (2979, 0.35, 0.333, 17.0),
+                                                       (6438, 0.2, 0.358, 17.0), (1788, 0.35, 0.392, 17.0))]
 LEVEL_RMS = 400.0
 
 

@@ -17,13 +17,15 @@ LEVEL_RMS = 200.0
 RATIO_RANGE = (0.73, 1.6)       # estimate over true rate
 OFFSET_RANGE = 0.95             # of the centre range, 2 R_est / M
 # Es/N0: blocks for each order and roll-off, most rate misses, most QPSK and 8PSK centre misses (None: not checked)
-LIMITS = {30: (150, 1, (0, 4)), 20: (150, 2, (0, 12)), 15: (75, 15, (3, None))}
+LIMITS = {30: (150, 1, (0, 4)), 20: (150, 2, (0, 3)), 17: (150, 2, (2, 9)), 15: (75, 15, (3, 30))}
 
 
-def one_block(rng, order, rolloff, esn0_db, verbose):
+def one_block(rng, order, rolloff, esn0_db, verbose, exact=False):
     """Two refinement blocks of a random entry; returns whether the rate and the centre were missed."""
     estimate = int(rng.integers(1000, 8001))
     ratio = rng.uniform(*RATIO_RANGE)
+    if exact:
+        ratio = 1.0
     rate_hz = estimate * 1e3 / ratio
     offset_hz = rng.uniform(-OFFSET_RANGE, OFFSET_RANGE) * 2 * estimate * 1e3 / order
     decim, step = control.capture_settings(estimate, True)
@@ -52,8 +54,11 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="multiply the block counts")
     parser.add_argument("--esn0", type=int, nargs="*", help="report these Es/N0 values instead, unchecked")
     parser.add_argument("--verbose", action="store_true", help="print every miss")
+    parser.add_argument("--exact", action="store_true", help="estimate every rate exactly, unchecked")
     args = parser.parse_args()
     limits = {esn0: (LIMITS.get(esn0, (75,))[0], None, (None, None)) for esn0 in args.esn0} if args.esn0 else LIMITS
+    if args.exact:
+        limits = {esn0: (blocks, None, (None, None)) for esn0, (blocks, _, _) in limits.items()}
     rng = np.random.default_rng(args.seed)
     failed = False
     for esn0_db, (blocks, rate_limit, centre_limits) in limits.items():
@@ -62,7 +67,8 @@ def main():
         centre_misses = {4: 0, 8: 0}
         for order in (4, 8):
             for rolloff in (0.2, 0.35):
-                misses = np.array([one_block(rng, order, rolloff, esn0_db, args.verbose) for _ in range(count)])
+                misses = np.array([one_block(rng, order, rolloff, esn0_db, args.verbose, args.exact)
+                                   for _ in range(count)])
                 rate_misses += int(misses[:, 0].sum())
                 centre_misses[order] += int(misses[:, 1].sum())
                 print(f"Es/N0 {esn0_db} dB, M {order}, roll-off {rolloff}: rate missed in {misses[:, 0].sum()}, "
