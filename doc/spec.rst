@@ -302,7 +302,8 @@ Refinement
 Entries whose rate is below REFINE_CFG (8,000 kBd by default) and below 9,000 kBd are refined before their half is
 filled.
 
-1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est). Both parts of each gained
+1. The capture takes 1,024 samples at 4 samples per estimated symbol (4 R_est). Both refinement jobs use the
+   largest decimation n up to 5 that leaves a resampler step of at least 1 (a fill needs 2). Both parts of each gained
    sample w are smoothed to 12 bits, ``v[k] = (w[k] + w[k-1]) >> 5`` with w[-1] = 0. The idle FFT gets the log of
    the power, ``ref_i = 1024 e + f`` for ``p = v.re^2 + v.im^2``, where e is the position of the leading one of p
    and f the ten bits below it (zero-filled when e < 10), and 0 for p = 0. ``ref_q`` = 0 and there is no window.
@@ -325,12 +326,18 @@ estimate, so a high and a low estimate never alias onto one bin.
 
 At a roll-off of 0.2 the symbol-rate line of ``|x|^2`` is weak against the continuous part of its spectrum, which
 rises toward the low end of the search, so the largest bin of the power is often not the line. In the log
-spectrum the line stands clear of that continuous part. The resampler folds noise from near 2 R_est into the
-block, where the carrier has little power, and the smoothing takes much of it out. The x^M spectrum holds lines at
+spectrum the line stands clear of that continuous part. The CIC decimator rejects the white floor down to a
+band of 4 to 8 R_est, and the resampler folds only that band into the block. With a step of at least 2 it folded
+up to 16 R_est of floor, 5 dB more than the carrier's own band at 6,250 to 8,000 kBd, where no decimation was left.
+The smoothing takes out much of the noise near 2 R_est, where the carrier has little power. The x^M spectrum holds lines at
 the carrier plus and minus the symbol rate, in 8PSK only a few dB below the carrier line. Only the carrier line
 has a line on both sides, so a side line scores low. In one x^8 block of 256 symbols the carrier line stands only
 about 13 dB over the median bin at Es/N0 20 dB, so the largest of the 1,024 noise bins often beats it. The sum of
-four blocks halves the spread of the noise bins while the lines add.
+four blocks halves the spread of the noise bins while the lines add. At an exact estimate (r = 256) the lines at
+the carrier plus and minus R and plus 2 R close a cycle of four over the block, so every one of them has lines at
+plus and minus r and only their heights tell the carrier apart. At a roll-off of 0.2 they differ by about 1 dB,
+because the squarer's normalization leaves x^8 with the phase alone, and a side line wins in about 5% of such
+entries even at Es/N0 30 dB (section "Estimate accuracy and pull-in").
 
 The score pass reads three powers a step, one a cycle, over 1,027 steps, and adds about 3,100 cycles to the x^M
 job (8,823 cycles from start to done with a sample every cycle, spectrum unit test). The averaging memory holds
@@ -690,17 +697,21 @@ rate.
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test
      - passes. Model refinement test (tests/control/test_refinement.py, QPSK and 8PSK at roll-off 0.2 and 0.35,
        estimates of 1,000 to 8,000 kBd, offsets up to 0.95 of the centre range): no miss in 600 blocks at Es/N0
-       30 and 20 dB, 4 of 300 at 15 dB. With ``--esn0 17 12 10 --scale 2``, 1, 81 and 194 of 600
+       30 dB, 1 at 20 dB, none of 600 at 17 dB and of 300 at 15 dB. With ``--esn0 17 12 10 --scale 2``, 0, 6 and
+       34 of 600
    * - refinement, centre
      - offset within plus or minus 2 R_est / M. Resolution 4 R_est / (1024 M), 977 Hz for QPSK at 1 MBd
      - bench run low_rate, capture unit test (six 8PSK entries at 1.1 to 1.5 times the rate), spectrum unit test,
        model refinement test
-     - QPSK passes from 15 dB up (no miss in 300 blocks at 30 and 20 dB and in 150 at 15 dB). With ``--esn0 17 12
-       10 --scale 2`` it misses none of 300 at 17 dB, 34 at 12 dB and 118 at 10 dB. 8PSK misses none of 300 at
-       30 dB, 10 of 300 at 20 dB (most a side line, with the estimate above 1.2 times the rate) and 108 of 150 at
-       15 dB, and 90 of 300 at 17 dB in the ``--esn0`` run, so it meets the requirement at 30 dB only. At 30 dB
-       with ``--scale 2`` one 8PSK block of 600 misses, and two QPSK blocks with the estimate at 0.75 times the
-       rate, where the side line below the carrier wraps past bin 512
+     - Model refinement test (seed 21): QPSK misses none of 300 blocks at 30 and 20 dB, 1 of 300 at 17 dB and 1
+       of 150 at 15 dB. With ``--esn0 17 12 10 --scale 2`` it misses none of 300 at 17 dB, 1 at 12 dB and 9 at
+       10 dB. 8PSK misses none of 300 at 30 and 20 dB, 3 of 300 at 17 dB and 11 of 150 at 15 dB, and 5 of 300 at
+       17 dB, 258 at 12 dB and 297 at 10 dB in the ``--esn0`` run. With ``--esn0 30 --scale 2`` it misses 2 of
+       600 at 30 dB, and QPSK 1. With every rate estimated exactly (``--esn0 30 20 17 --exact``) 8PSK misses 16,
+       24 and 22 of 300 at 30, 20 and 17 dB, most by a side line at a roll-off of 0.2 (section "Refinement"),
+       so the requirement is not met. With a step of at least 2 the same run gave 6, 16 and 83, so the CIC's
+       droop at the band edges costs exact estimates at 20 and 30 dB what it gains at 17 dB Two of the four 8PSK
+       entries of the capture unit test at 17 dB miss
 
 The demodulator unit test compares the RTL with the model bit for bit (error sum, signal sum, locked bit and
 cycles) and checks no MER. Both loops must meet their pull-in at MER down to 10 dB. The model test checks that
