@@ -9,8 +9,8 @@ What was run: a model study of about 9,000 stored refinement jobs (x^8 bin power
 gained samples of 2,800 jobs) with other scores, prefilters, nonlinearities, block counts and decimations; the model
 refinement test, capture and sequencer unit tests on the new tree and on a scratch copy of commit 75b9883; ``make
 cases``; ``make -C tests/spectrum``; the function checks (``signoff run signoff/tpscan_a.toml --only
-lock,design,bench``); ``make BLOCK=tpscan_a synth``. The study scripts are not committed. ``make model-test``,
-mutants, coverage and the flow past synthesis were not run.
+lock,design,bench``); ``make model-test``; ``make BLOCK=tpscan_a synth``. The study scripts are not committed.
+Mutants, coverage and the flow past synthesis were not run.
 
 Cause
 -----
@@ -44,6 +44,10 @@ the burst.
    now      PASS refinement at 17 dB: rate missed in 0 of 600 blocks, centre in 1 QPSK and 3 8PSK blocks of 300 each
    now      FAIL capture refine_8psk_2979kbd_17db: ... carrier_bin=-85 (true 170.5)
    now      FAIL capture refine_8psk_6438kbd_17db: ... carrier_bin=-329 (true 183.3)
+   now      PASS sequencer: 5 entries, 4 measured, 3 refined, frame max 321, demodulator max 727
+   now      PASS  bench        16 of 16 items passed, 28 s
+            figures: bench_frame_cycles=5632 bench_demod_cycles=4136
+   now      make model-test: 13 passed, 0 failed
 
 Model refinement test, seed 21 (8PSK centre misses; rate misses in brackets):
 
@@ -89,5 +93,7 @@ Open
 - Eight x^8 blocks instead of four gave no miss in 400 blocks at 17 dB (random estimates) but still 4 of 200 at
   30 dB and 17 of 300 at 17 dB for exact estimates. They would add 12,288 samples at 4 R_est, about 44,000 cycles
   an 8PSK entry at 8,000 kBd and 353,000 at 1,000 kBd, and were not made.
+- A scratch run of the capture RTL with a sample every cycle on 8PSK x^8 jobs at 6,300, 7,000 and 8,000 kBd
+  (n = 1, steps 1.98 to 1.56) matched the model with no overflow. The pace at 8,333 kBd and above was not run.
 - Synthesis: 107,212 cells against 107,167 on 75b9883 (+45). The spectrum frame (5,632 cycles) and the demodulator
   half (4,136) are untouched.
