@@ -18,6 +18,8 @@ REFINE_SAMPLES = 1024
 X8_BLOCKS = 4          # x^8 blocks whose powers are summed
 X8_PERIOD = 3072       # samples from one x^8 block start to the next, so the FFT is free again in time
 GAIN_MAX = 12
+X8_WEIGHT_SHIFT = 29   # an x^8 sample whose squarings shifted by S in all is shifted right by 29 - S more
+X8_WEIGHT_DROP = 11    # largest such shift
 LOG_FRACTION_BITS = 10
 
 JOB_FILL = 0
@@ -143,10 +145,10 @@ def apply_gain(value, gain):
 
 
 def normalize(re, im):
-    """Shift both parts right until they fit 11 bits."""
+    """Shift both parts right until they fit 11 bits; returns them and the shift."""
     bits = (re if re >= 0 else ~re) | (im if im >= 0 else ~im)
     shift = max(0, bits.bit_length() - 10)
-    return re >> shift, im >> shift
+    return re >> shift, im >> shift, shift
 
 
 def log_power(value):
@@ -168,9 +170,19 @@ def smooth(values):
 
 
 def power_m(re, im, squarings):
-    """x^4 or x^8 of a 12-bit sample, normalized after every squaring, scaled by 16 for the FFT."""
+    """x^4 or x^8 of a 12-bit sample, normalized after every squaring, scaled by 16 for the FFT.
+
+    x^8 keeps part of its magnitude: the shifts of its three squarings add to S, and the result is shifted
+    right by 29 - S more (0 to 11), which weights each sample by about |x|^2.
+    """
+    total = 0
     for _ in range(squarings):
-        re, im = normalize(re * re - im * im, 2 * re * im)
+        re, im, shift = normalize(re * re - im * im, 2 * re * im)
+        total += shift
+    if squarings == 3:
+        drop = min(X8_WEIGHT_DROP, max(0, X8_WEIGHT_SHIFT - total))
+        re >>= drop
+        im >>= drop
     return re << 4, im << 4
 
 

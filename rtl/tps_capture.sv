@@ -153,6 +153,7 @@ module tps_capture (
   logic signed [11:0] square_re;
   logic signed [11:0] square_im;
   logic              square_overflow;
+  logic [5:0]        square_shift;
 
   assign level_take = y_valid && y_count >= 12'(LEVEL_FIRST) && y_count <= 12'(LEVEL_LAST);
 
@@ -345,6 +346,7 @@ module tps_capture (
     .out_exponent (square_exponent),
     .out_re       (square_re),
     .out_im       (square_im),
+    .out_shift    (square_shift),
     .overflow     (square_overflow)
   );
 
@@ -387,6 +389,28 @@ module tps_capture (
 
   assign power_aligned = square_power << (5'd23 - square_exponent);
 
+  // x^8 is shifted right by 29 less its total normalization shift, 0 to 11, so that it keeps about |x|^2 of
+  // its magnitude. With the phase alone the carrier line and the side lines a rate off differ by about 1 dB.
+  localparam logic [5:0] X8_WEIGHT_SHIFT = 6'd29;
+  localparam logic [5:0] X8_WEIGHT_DROP  = 6'd11;
+
+  logic [5:0]         weight_drop;
+  logic signed [11:0] weighted_re;
+  logic signed [11:0] weighted_im;
+
+  always_comb begin
+    if (!mod8 || square_shift >= X8_WEIGHT_SHIFT) begin
+      weight_drop = 6'd0;
+    end else if (square_shift <= X8_WEIGHT_SHIFT - X8_WEIGHT_DROP) begin
+      weight_drop = X8_WEIGHT_DROP;
+    end else begin
+      weight_drop = X8_WEIGHT_SHIFT - square_shift;
+    end
+  end
+
+  assign weighted_re = square_re >>> weight_drop;
+  assign weighted_im = square_im >>> weight_drop;
+
   // After an overrun the job runs to its end with zero samples, so the spectrum engine still gets its frames
   always_ff @(posedge clk) begin
     if (square_overflow) begin
@@ -396,8 +420,8 @@ module tps_capture (
       ref_i <= {1'b0, square_exponent, power_aligned[22:13]};
       ref_q <= 16'd0;
     end else begin
-      ref_i <= 16'(square_re) <<< 4;
-      ref_q <= 16'(square_im) <<< 4;
+      ref_i <= 16'(weighted_re) <<< 4;
+      ref_q <= 16'(weighted_im) <<< 4;
     end
   end
 

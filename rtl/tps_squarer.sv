@@ -14,6 +14,7 @@ module tps_squarer (
   output logic [4:0]         out_exponent,  // leading one of out_power, 0 for 0
   output logic signed [11:0] out_re,
   output logic signed [11:0] out_im,
+  output logic [5:0]         out_shift,  // normalization shifts of all passes added
   output logic               overflow   // a sample left before its last pass, held until clear
 );
 
@@ -75,6 +76,10 @@ module tps_squarer (
   logic [1:0]         passes1;
   logic [1:0]         passes2;
   logic [1:0]         passes3;
+  logic [5:0]         shift0;
+  logic [5:0]         shift1;
+  logic [5:0]         shift2;
+  logic [5:0]         shift3;
   logic               tag0;
   logic               tag1;
   logic               tag2;
@@ -107,6 +112,7 @@ module tps_squarer (
   logic signed [11:0] source_a;
   logic signed [11:0] source_b;
   logic [1:0]         source_passes;
+  logic [5:0]         source_shift;
   logic               source_tag;
 
   // The head pointer is one-hot so the read is a narrow AND-OR with light select loads
@@ -124,9 +130,11 @@ module tps_squarer (
       source_a      = re3;
       source_b      = im3;
       source_passes = passes3 - 2'd1;
+      source_shift  = shift3;
       source_tag    = tag3;
     end else begin
       {source_tag, source_passes, source_a, source_b} = queue_front;
+      source_shift = 6'd0;
     end
   end
 
@@ -162,6 +170,7 @@ module tps_squarer (
     other0  <= (source_passes == 2'd0) ? source_b : source_a;
     b0      <= source_b;
     passes0 <= source_passes;
+    shift0  <= source_shift;
     tag0    <= source_tag;
 
     first_low1   <= low_product(left0, right0[5:0]);
@@ -169,12 +178,14 @@ module tps_squarer (
     second_low1  <= low_product(13'(other0), b0[5:0]);
     second_high1 <= high_product(13'(other0), 7'($signed(b0[11:6])));
     passes1      <= passes0;
+    shift1       <= shift0;
     tag1         <= tag0;
 
     power2  <= 24'(first_low1) + (24'(first_high1) <<< 6) + 24'(second_low1) + (24'(second_high1) <<< 6);
     re2     <= 25'(first1);
     im2     <= 25'(second1) <<< 1;
     passes2 <= passes1;
+    shift2  <= shift1;
     tag2    <= tag1;
 
     power3    <= power2;
@@ -182,6 +193,7 @@ module tps_squarer (
     re3       <= re2_norm;
     im3       <= im2_norm;
     passes3   <= passes2;
+    shift3    <= shift2 + 6'(shift);
     tag3      <= tag2;
   end
 
@@ -243,5 +255,6 @@ module tps_squarer (
   assign out_exponent = exponent3;
   assign out_re       = re3;
   assign out_im       = im3;
+  assign out_shift    = shift3;
 
 endmodule
