@@ -45,6 +45,10 @@ REFINED += [(8, rolloff, rate_kbd * 1e3, rate_kbd, offset, 20.0)
 REFINED += [(8, rolloff, rate_kbd * 1e3, rate_kbd, offset, esn0_db)
             for rate_kbd, rolloff, offset, esn0_db in ((2926, 0.2, 0.294, 17.2), (2979, 0.35, 0.333, 17.0),
                                                        (6438, 0.2, 0.358, 17.0), (1788, 0.35, 0.392, 17.0))]
+# 8PSK at roll-off 0.2 estimated exactly at 30 dB, where the carrier line and the lines a rate off close a cycle
+# over the block and only their heights tell them apart
+REFINED += [(8, 0.2, rate_kbd * 1e3, rate_kbd, offset, 30.0)
+            for rate_kbd, offset in zip(range(1700, 7800, 400), (0.42, -0.31, 0.27, -0.46, 0.36, -0.22, 0.49, -0.38) * 2)]
 LEVEL_RMS = 400.0
 
 # A sample every cycle: x^8 just below the 8PSK refinement limit and x^4 just below the QPSK one, an 8PSK entry
