@@ -215,7 +215,7 @@ def x8_lines(band, settings, word):
     return rate_peak, carrier_peak, tpscan.first_peak(power, 0, tpscan.REFINE_BLOCK - 1)
 
 
-def case_refine8(seed=72):
+def case_refine8(seed=73):
     """Refined 3.5 MBd 8PSK, twice. Entry 12 is written at 1.3 times the rate and 0.3 of the centre range below the
     carrier. Entry 13 is written at 1.36 times the rate and 0.2 of the centre range above it, where the largest bin of
     the summed x^8 power is the side line a symbol rate above the carrier line, so only the side windows of the

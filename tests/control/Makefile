@@ -23,9 +23,10 @@ finder: $(BUILD)/finder/Vtb_finder
 sequencer: $(BUILD)/sequencer/Vtb_sequencer
 	$(PYTHON) test_sequencer.py
 
-# Model only, about a minute
+# Model only, about eight minutes each
 refinement:
 	OMP_NUM_THREADS=1 $(PYTHON) test_refinement.py
+	OMP_NUM_THREADS=1 $(PYTHON) test_refinement.py --exact
 
 $(BUILD)/capture/Vtb_capture: tb_capture.sv $(CAPTURE_RTL)
 	mkdir -p $(BUILD)/capture

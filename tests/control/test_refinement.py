@@ -17,7 +17,9 @@ LEVEL_RMS = 200.0
 RATIO_RANGE = (0.73, 1.6)       # estimate over true rate
 OFFSET_RANGE = 0.95             # of the centre range, 2 R_est / M
 # Es/N0: blocks for each order and roll-off, most rate misses, most QPSK and 8PSK centre misses (None: not checked)
-LIMITS = {30: (150, 1, (0, 4)), 20: (150, 2, (0, 3)), 17: (150, 2, (2, 9)), 15: (75, 15, (3, 30))}
+LIMITS = {30: (150, 1, (0, 4)), 20: (150, 2, (0, 3)), 17: (150, 2, (2, 6)), 15: (75, 15, (3, 20))}
+# The same with every rate estimated exactly (--exact)
+EXACT_LIMITS = {30: (150, 1, (0, 6)), 20: (150, 1, (0, 4)), 17: (150, 1, (2, 6))}
 
 
 def one_block(rng, order, rolloff, esn0_db, verbose, exact=False):
@@ -54,11 +56,11 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="multiply the block counts")
     parser.add_argument("--esn0", type=int, nargs="*", help="report these Es/N0 values instead, unchecked")
     parser.add_argument("--verbose", action="store_true", help="print every miss")
-    parser.add_argument("--exact", action="store_true", help="estimate every rate exactly, unchecked")
+    parser.add_argument("--exact", action="store_true", help="estimate every rate exactly")
     args = parser.parse_args()
-    limits = {esn0: (LIMITS.get(esn0, (75,))[0], None, (None, None)) for esn0 in args.esn0} if args.esn0 else LIMITS
-    if args.exact:
-        limits = {esn0: (blocks, None, (None, None)) for esn0, (blocks, _, _) in limits.items()}
+    limits = EXACT_LIMITS if args.exact else LIMITS
+    if args.esn0:
+        limits = {esn0: (limits.get(esn0, (75,))[0], None, (None, None)) for esn0 in args.esn0}
     rng = np.random.default_rng(args.seed)
     failed = False
     for esn0_db, (blocks, rate_limit, centre_limits) in limits.items():
