@@ -40,19 +40,21 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - Finder width and centre are areas over the edge bins in 1/16 bin, against a plateau level averaged over the
        middle of the run. Below REFINE_CFG a refinement block goes through the idle FFT, as the log of the smoothed
        ``|x|^2`` for the rate and as x^M for the carrier, whose bins are scored with the lines a symbol rate to
-       either side. For 8PSK the powers of four x^8 blocks are summed before the score. Both refinement jobs take
-       the largest decimation with a resampler step of at least 1, so the floor is rejected before the resampler.
-       The specification states the accuracies and pull-in ranges.
+       either side. For 8PSK x^8 keeps about ``|x|^2`` of its magnitude, and the powers of four x^8 blocks are
+       summed before the score. Both refinement jobs take the largest decimation with a resampler step of at least
+       1, so the floor is rejected before the resampler. The specification states the accuracies and pull-in
+       ranges.
      - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test and finder unit test on Gaussian
        carriers at 16 frames, with a 1.27 MBd carrier, and unit test case finder_study_misses. The case at the
        threshold with the worst stated errors (threshold) is written but not yet a bench run. Capture unit test
-       (eight 8PSK entries at Es/N0 20 dB and four at 17 dB up to R/8 off centre), sequencer unit test (capture
-       settings) and model refinement test.
+       (8PSK entries estimated exactly, eight at Es/N0 20 dB and four at 17 dB up to R/8 off centre, sixteen at
+       roll-off 0.2 and 30 dB), sequencer unit test (capture settings) and model refinement test, default and with
+       exact estimates.
      - low_rate passes. Refinement works only below 9,000 kBd for QPSK and 8,000 kBd for 8PSK whatever
        REFINE_CFG says (bench refine_limit). At and above REFINE_CFG, 537 of 549 model carriers are within the
        finder's limits (``tests/model/finder_spans.py 60 100``). The 8PSK centre misses none of 300 model blocks
-       at 20 dB and 3 of 300 at 17 dB, but 16 to 24 of 300 at 17 to 30 dB with every rate estimated exactly, and
-       two of the four capture test entries at 17 dB miss (pending ``refinement_8psk_centre``).
+       at 20 dB and 2 of 300 at 17 dB, and 1 to 4 of 300 at 17 to 30 dB with every rate estimated exactly. One of
+       the four capture test entries at 17 dB still misses (pending ``refinement_8psk_centre``).
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
        20 kHz residual, half a symbol at 0.05% rate error), so the re-lock transient lands in the MER sums.

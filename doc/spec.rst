@@ -310,7 +310,10 @@ the rate is also below the refinement limit, 9,000 kBd for QPSK and 8,000 kBd fo
    The FFT searches natural bins 160 to 352 for the largest power, the lower bin on a tie. The symbol-rate line at
    bin k gives ``R = R_est k / 256``.
 2. The capture then starts a second job of x^M (M = 4 for QPSK, 8 for 8PSK), raised from v smoothed in the same
-   way. It cannot reuse the first block, because the in-place transform has overwritten it. For QPSK the job is
+   way by repeated squaring. After each squaring both parts are shifted right together by the least s that makes
+   them fit 11 bits. An x^8 sample, whose three shifts add to S, is then shifted right by ``min(11, max(0, 29 -
+   S))`` more, which leaves it about ``|x|^2`` of its magnitude. The result is scaled by 16 for the FFT. The job
+   cannot reuse the first block, because the in-place transform has overwritten it. For QPSK the job is
    one block of 1,024 samples. For 8PSK it runs over 10,240 samples and passes on the first 1,024 of every 3,072,
    so four blocks, and the FFT transforms them as one job of four frames. The power unit sums the bin powers of
    the job's blocks in the averaging memory and then scores every bin,
@@ -325,19 +328,22 @@ Four samples per symbol keep the ``|x|^2`` line below the Nyquist frequency for 
 estimate, so a high and a low estimate never alias onto one bin.
 
 At a roll-off of 0.2 the symbol-rate line of ``|x|^2`` is weak against the continuous part of its spectrum, which
-rises toward the low end of the search, so the largest bin of the power is often not the line. In the log
-spectrum the line stands clear of that continuous part. The CIC decimator rejects the white floor down to a
-band of 4 to 8 R_est, and the resampler folds only that band into the block. With a step of at least 2 it folded
-up to 16 R_est of floor, 5 dB more than the carrier's own band at 6,250 to 8,000 kBd, where no decimation was left.
-The smoothing takes out much of the noise near 2 R_est, where the carrier has little power. The x^M spectrum holds lines at
-the carrier plus and minus the symbol rate, in 8PSK only a few dB below the carrier line. Only the carrier line
-has a line on both sides, so a side line scores low. In one x^8 block of 256 symbols the carrier line stands only
-about 13 dB over the median bin at Es/N0 20 dB, so the largest of the 1,024 noise bins often beats it. The sum of
-four blocks halves the spread of the noise bins while the lines add. At an exact estimate (r = 256) the lines at
-the carrier plus and minus R and plus 2 R close a cycle of four over the block, so every one of them has lines at
-plus and minus r and only their heights tell the carrier apart. At a roll-off of 0.2 they differ by about 1 dB,
-because the squarer's normalization leaves x^8 with the phase alone, and a side line wins in about 5% of such
-entries even at Es/N0 30 dB (section "Estimate accuracy and pull-in").
+rises toward the low end of the search, so the largest bin of the power is often not the line. In the log spectrum
+the line stands clear of that continuous part. The CIC decimator rejects the white floor down to a band of 4 to 8
+R_est, and the resampler folds only that band into the block. With a step of at least 2 it folded up to 16 R_est of
+floor, 5 dB more than the carrier's own band at 6,250 to 8,000 kBd, where no decimation was left. The smoothing
+takes out much of the noise near 2 R_est, where the carrier has little power. The x^M spectrum holds lines at the
+carrier plus and minus the symbol rate, in 8PSK only a few dB below the carrier line. Only the carrier line has a
+line on both sides, so a side line scores low. In one x^8 block of 256 symbols the carrier line stands only about 13
+dB over the median bin at Es/N0 20 dB, so the largest of the 1,024 noise bins often beats it. The sum of four blocks
+halves the spread of the noise bins while the lines add. At an exact estimate (r = 256) the lines at the carrier
+plus and minus R and plus 2 R close a cycle of four over the block, so every one of them has lines at plus and minus
+r and only their heights tell the carrier apart. With the phase of x^8 alone they would differ by about 1 dB at a
+roll-off of 0.2, and a side line would win in about 5% of such entries even at Es/N0 30 dB. The first shift grows by
+one with every doubling of ``|x|^2`` and the later two barely change, so the extra shift of step 2 leaves x^8 about
+``|x|^2`` of its magnitude. That weight lifts the carrier line over the side lines, as the samples between symbols,
+whose x^8 phase is not the carrier's, are mostly small (section "Estimate accuracy and pull-in"). In the model a
+weight of ``|x|^4`` did better at exact estimates but worse at 17 dB for estimates that are not exact.
 
 The score pass reads three powers a step, one a cycle, over 1,027 steps, and adds about 3,100 cycles to the x^M
 job (8,823 cycles from start to done with a sample every cycle, spectrum unit test). The averaging memory holds
@@ -899,21 +905,22 @@ rate.
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test
      - passes. Model refinement test (tests/control/test_refinement.py, QPSK and 8PSK at roll-off 0.2 and 0.35,
        estimates of 1,000 to 8,000 kBd, offsets up to 0.95 of the centre range): no miss in 600 blocks at Es/N0
-       30 dB, 1 at 20 dB, none of 600 at 17 dB and of 300 at 15 dB. With ``--esn0 17 12 10 --scale 2``, 0, 6 and
-       34 of 600
+       30 dB, 1 at 20 dB, none of 600 at 17 dB and of 300 at 15 dB. With ``--esn0 17 12 10 --scale 2``, none of
+       1,200 at 17 dB and 11 and 32 of 600 at 12 and 10 dB. With every rate estimated exactly (``--exact``) none of
+       600 at 30, 20 and 17 dB
    * - refinement, centre
      - offset within plus or minus 2 R_est / M. Resolution 4 R_est / (1024 M), 977 Hz for QPSK at 1 MBd
-     - bench run low_rate, capture unit test (six 8PSK entries at 1.1 to 1.5 times the rate), spectrum unit test,
-       model refinement test
+     - bench runs low_rate and refine8, capture unit test (six 8PSK entries at 1.1 to 1.5 times the rate, and 8PSK
+       entries estimated exactly: eight at 20 dB, four at 17 dB and sixteen at roll-off 0.2 and 30 dB), spectrum
+       unit test, model refinement test (default and ``--exact``)
      - Model refinement test (seed 21): QPSK misses none of 300 blocks at 30 and 20 dB, 1 of 300 at 17 dB and 1
-       of 150 at 15 dB. With ``--esn0 17 12 10 --scale 2`` it misses none of 300 at 17 dB, 1 at 12 dB and 9 at
-       10 dB. 8PSK misses none of 300 at 30 and 20 dB, 3 of 300 at 17 dB and 11 of 150 at 15 dB, and 5 of 300 at
-       17 dB, 258 at 12 dB and 297 at 10 dB in the ``--esn0`` run. With ``--esn0 30 --scale 2`` it misses 2 of
-       600 at 30 dB, and QPSK 1. With every rate estimated exactly (``--esn0 30 20 17 --exact``) 8PSK misses 16,
-       24 and 22 of 300 at 30, 20 and 17 dB, most by a side line at a roll-off of 0.2 (section "Refinement"),
-       so the requirement is not met. With a step of at least 2 the same run gave 6, 16 and 83, so the CIC's
-       droop at the band edges costs exact estimates at 20 and 30 dB what it gains at 17 dB Two of the four 8PSK
-       entries of the capture unit test at 17 dB miss
+       of 150 at 15 dB. With ``--esn0 17 12 10 --scale 2`` it misses none of 600 at 17 dB, and 1 and 11 of 300 at
+       12 and 10 dB. 8PSK misses none of 300 at 30 and 20 dB, 2 of 300 at 17 dB and 7 of 150 at 15 dB, and 2 of
+       600 at 17 dB, 220 of 300 at 12 dB and 289 at 10 dB in the ``--esn0`` run. With ``--esn0 30 --scale 2`` it
+       misses 1 of 600 at 30 dB, and QPSK 1. With every rate estimated exactly (``--exact``) 8PSK misses 4, 1
+       and 3 of 300 at 30, 20 and 17 dB, 7 of them at a roll-off of 0.2 (section "Refinement"), and QPSK none. The
+       capture unit test's 8PSK entries estimated exactly at roll-off 0.2 and 30 dB all pass, but one of its four
+       entries at 17 dB misses, so the requirement is not met at exact estimates
 
 The demodulator unit test compares the RTL with the model bit for bit (error sum, signal sum, locked bit and
 cycles) and checks no MER. Both loops must meet their pull-in at MER down to 10 dB. The model test checks that
