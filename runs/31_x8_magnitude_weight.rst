@@ -33,7 +33,7 @@ other two hardly move, so x^8 keeps about ``|x|^2`` of its magnitude. x^4 is lef
 overrun rule and the pace are unchanged, since the shift travels beside the sample in the pipeline and costs no
 pass. The model does the same in ``capture.power_m``, bit exact with the RTL in every capture test entry.
 
-The study compared the weight's offset and power on the stored x^8 samples (misses of the score):
+The study compared weights and offsets on the stored x^8 samples (misses of the score):
 
 .. list-table::
    :header-rows: 1
@@ -64,17 +64,20 @@ The study compared the weight's offset and power on the stored x^8 samples (miss
      - 20
 
 Other scores on the weighted powers (side weight 2 or 8, a penalty on the lines at plus and minus 2 r, the sum of
-the side windows instead of the smaller one, 4 to 10 dropped bits) changed the exact misses by at most two. A
-weight on x^4 was not needed: QPSK missed none of 300 random blocks at 15 dB with or without it.
+the side windows instead of the smaller one, 4 to 10 dropped bits) changed the exact misses by at most two. A side
+weight of 2 instead of 4 gave 12 instead of 15 misses of 600 in the model test at 17 dB (``--exact --esn0 17 --scale
+2``) and 7 against 7 of 1,200 random estimates in the study, too small a gain to change the power unit for. A weight
+on x^4 was not needed: QPSK missed none of 300 random blocks at 15 dB with or without it.
 
-The decimation of the previous run stays. With the weight and the former step of at least 2, the model test gave
-69 8PSK misses of 300 at 17 dB (random estimates) against 2, and 106 of 600 with exact estimates against 18.
+The decimation of the previous run stays. With the weight and the former step of at least 2, the model test gave 69
+8PSK misses of 300 at 17 dB (random estimates) against 2, and 106 of 600 with exact estimates against 18.
 
 Case refine8 takes carrier seed 73 instead of 72. With seed 72 the largest bin of the weighted x^8 power is the
 carrier line itself, and the generator's check that the case shows the score's side windows at work failed. The
-regenerated cases before refine8 equal a regeneration at 95404e5. The fade case's expectation moved although the
-case is QPSK, because the generator carries state from one case to the next: the case run alone gives the same
-expectation in both trees.
+regenerated cases before refine8 equal a regeneration at 95404e5, which differs from the cases committed there. The
+fade case's expectation moved although the case is QPSK. Run alone, it gives the same expectation in both trees, the
+one now committed, but in a run of all cases at 95404e5 it gave the one committed there, so the generator carries
+some state from one case to the next. That was not traced.
 
 .. code-block:: text
 
@@ -82,9 +85,9 @@ expectation in both trees.
    95404e5  FAIL capture refine_8psk_6438kbd_17db: ... carrier_bin=-329 (true 183.3)
    95404e5  FAIL capture refine_8psk_6500kbd_30db: ... carrier_bin=440 (true 184.3)
    95404e5  capture: 55 of 58 cases pass
-   95404e5  refinement at 30 dB: ... centre in 0 QPSK and 16 8PSK blocks of 300 each      (--exact)
-   95404e5  refinement at 20 dB: ... centre in 0 QPSK and 24 8PSK blocks of 300 each
-   95404e5  refinement at 17 dB: ... centre in 0 QPSK and 22 8PSK blocks of 300 each
+   95404e5  FAIL refinement at 30 dB: ... centre in 0 QPSK and 16 8PSK blocks of 300 each (at most 1 and 0, 6 allowed)
+   95404e5  FAIL refinement at 20 dB: ... centre in 0 QPSK and 24 8PSK blocks of 300 each (at most 1 and 0, 4 allowed)
+   95404e5  FAIL refinement at 17 dB: ... centre in 0 QPSK and 22 8PSK blocks of 300 each (at most 1 and 2, 6 allowed)
    now      FAIL capture refine_8psk_2979kbd_17db: ... carrier_bin=-85 (true 170.5)
    now      PASS capture refine_8psk_6438kbd_17db: ... carrier_bin=183 (true 183.3)
    now      PASS capture refine_8psk_6500kbd_30db: ... carrier_bin=184 (true 184.3)
@@ -128,7 +131,7 @@ Model refinement test, seed 21 (8PSK centre misses, rate misses in brackets; QPS
      - 2 (QPSK 1)
      - 1 (QPSK 1)
    * - 17 / 12 / 10 dB, ``--esn0 17 12 10 --scale 2``
-     - OLD171210
+     - 5 / 241 / 297 (rate 0 / 11 / 32)
      - 2 / 220 / 289 (rate 0 / 11 / 32)
 
 QPSK centre and rate misses are the same in both trees, since the x^4 and rate jobs did not change.
@@ -144,7 +147,10 @@ Open
   ``refine_8psk_2979kbd_17db`` (roll-off 0.35) still misses, and a probe of sixteen exact entries at roll-off 0.2
   and 17 dB, like those at 30 dB in the capture test, missed one (6,500 kBd) against two on 95404e5. Pending
   ``refinement_8psk_centre`` stays.
-- The ``|x|^4`` weight would take most exact misses away but costs random estimates at 17 dB. A weight chosen by
-  the estimate's distance from the rate is not possible, since the refinement does not know it.
-- The stage-2 adder of the squarer and the capture's weight shifter were not put through timing. Both sit behind
-  registers and are short (a 6-bit add, a 6-bit compare and a 12-bit shift of 0 to 11).
+- The ``|x|^4`` weight would take most exact misses away but costs random estimates at 17 dB.
+- Timing was checked only with OpenSTA on the synthesized netlist (slow corner, ideal clock, no wires): the
+  squarer's ``shift3`` registers arrive at 3.26 ns and the capture's ``ref_i`` at 2.54 ns against 8.24 ns
+  required. No layout was made.
+- The accuracy table's earlier ``--esn0 17 12 10`` figures (rate 0 / 6 / 34, QPSK 0 / 1 / 9, 8PSK 5 / 258 /
+  297) were not those of 95404e5, which gives rate 0 / 11 / 32, QPSK 0 / 1 / 11 and 8PSK 5 / 241 / 297. The
+  table now takes the rerun of the new tree.

@@ -23,7 +23,7 @@ finder: $(BUILD)/finder/Vtb_finder
 sequencer: $(BUILD)/sequencer/Vtb_sequencer
 	$(PYTHON) test_sequencer.py
 
-# Model only, about eight minutes each
+# Model only, about four minutes each
 refinement:
 	OMP_NUM_THREADS=1 $(PYTHON) test_refinement.py
 	OMP_NUM_THREADS=1 $(PYTHON) test_refinement.py --exact
