@@ -5,12 +5,12 @@ With the refinement decimation of the previous run, an 8PSK entry estimated exac
 centre a symbol rate off. The model refinement test with ``--exact`` missed 16, 24 and 22 of 300 8PSK blocks at
 Es/N0 30, 20 and 17 dB, and two capture test entries at 17 dB missed.
 
-What was run: a model study on the stored gained samples of the previous run's study (x^8 jobs, 800 exact and
-2,600 random estimates), the model refinement test in several forms on the new tree and on a scratch copy of commit
+What was run: a model study on the stored gained samples of the previous run's study (x^8 jobs, 800 exact and 2,600
+random estimates), the model refinement test in several forms on the new tree and on a scratch copy of commit
 95404e5, the capture unit test on both, ``make -C tests/control``, ``make -C tests/spectrum``, ``python3 -m
 model.make_cases``, ``make model-test``, ``signoff run signoff/tpscan_a.toml --only lock,design,bench`` and ``make
-BLOCK=tpscan_a synth``. The study scripts are not committed. Mutants, coverage, timing and the flow past synthesis
-were not run.
+BLOCK=tpscan_a synth`` with an OpenSTA check of its netlist. The study scripts are not committed. Mutants, coverage
+and the flow past synthesis were not run.
 
 Cause
 -----
@@ -27,11 +27,11 @@ Fix
 ---
 
 The squarer carries the sum S of each sample's normalization shifts through its passes (``out_shift``, 6 bits, one
-register per stage, the adder after the stage-2 shift). The capture shifts an x^8 sample right by ``min(11, max(0,
-29 - S))`` more before it goes to the FFT. The first shift rises by one with every doubling of ``|x|^2`` and the
-other two hardly move, so x^8 keeps about ``|x|^2`` of its magnitude. x^4 is left as it was. The queue, its
-overrun rule and the pace are unchanged, since the shift travels beside the sample in the pipeline and costs no
-pass. The model does the same in ``capture.power_m``, bit exact with the RTL in every capture test entry.
+register per stage, each pass's shift added into the stage-3 register). The capture shifts an x^8 sample right by
+``min(11, max(0, 29 - S))`` more before it goes to the FFT. The first shift rises by one with every doubling of
+``|x|^2`` and the other two hardly move, so x^8 keeps about ``|x|^2`` of its magnitude. x^4 is left as it was. The
+queue, its overrun rule and the pace are unchanged, since the shift travels beside the sample in the pipeline and
+costs no pass. The model does the same in ``capture.power_m``, bit exact with the RTL in every capture test entry.
 
 The study compared weights and offsets on the stored x^8 samples (misses of the score):
 
@@ -69,8 +69,10 @@ weight of 2 instead of 4 gave 12 instead of 15 misses of 600 in the model test a
 2``) and 7 against 7 of 1,200 random estimates in the study, too small a gain to change the power unit for. A weight
 on x^4 was not needed: QPSK missed none of 300 random blocks at 15 dB with or without it.
 
-The decimation of the previous run stays. With the weight and the former step of at least 2, the model test gave 69
-8PSK misses of 300 at 17 dB (random estimates) against 2, and 106 of 600 with exact estimates against 18.
+The decimation of the previous run stays. With the weight and the former step of at least 2, the model test gave 0,
+3 and 69 8PSK misses of 300 at 30, 20 and 17 dB (random estimates) against 0, 0 and 2, and 4, 12 and 106 of 600
+with exact estimates against 6, 8 and 18. QPSK (0, 0 and 1 of 300 in both) and the rate line (0, 0 and 1 of 600
+against 0, 1 and 0) hardly differ.
 
 Case refine8 takes carrier seed 73 instead of 72. With seed 72 the largest bin of the weighted x^8 power is the
 carrier line itself, and the generator's check that the case shows the score's side windows at work failed. The
@@ -101,7 +103,7 @@ some state from one case to the next. That was not traced.
             figures: bench_frame_cycles=5632 bench_demod_cycles=4136
    now      make model-test: 13 passed, 0 failed
 
-Model refinement test, seed 21 (8PSK centre misses, rate misses in brackets; QPSK where it moved):
+Model refinement test, seed 21 (8PSK centre misses, rate misses in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +132,7 @@ Model refinement test, seed 21 (8PSK centre misses, rate misses in brackets; QPS
    * - 30 dB, 600 blocks, ``--esn0 30 --scale 2``
      - 2 (QPSK 1)
      - 1 (QPSK 1)
-   * - 17 / 12 / 10 dB, ``--esn0 17 12 10 --scale 2``
+   * - 17 / 12 / 10 dB (600 / 300 / 300 blocks), ``--esn0 17 12 10 --scale 2``
      - 5 / 241 / 297 (rate 0 / 11 / 32)
      - 2 / 220 / 289 (rate 0 / 11 / 32)
 
@@ -143,7 +145,7 @@ Open
 ----
 
 - The requirement is still not met at exact estimates. The misses left (4, 1 and 3 of 300, and 6, 8 and 18 of
-  600 in the larger run) are all at a roll-off of 0.2, by a side line a rate off. Capture entry
+  600 in the larger run) are nearly all at a roll-off of 0.2 (7 of 8 and 31 of 32). Capture entry
   ``refine_8psk_2979kbd_17db`` (roll-off 0.35) still misses, and a probe of sixteen exact entries at roll-off 0.2
   and 17 dB, like those at 30 dB in the capture test, missed one (6,500 kBd) against two on 95404e5. Pending
   ``refinement_8psk_centre`` stays.
