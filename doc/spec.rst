@@ -458,66 +458,77 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 8PSK, roll-off 0.2
      - 8PSK, roll-off 0.35
    * - -3%
-     - 32, 26
-     - 32, 30
-     - 30, 20
-     - 31, 29
+     - 32, 23
+     - 32, 31
+     - 26, 20
+     - 31, 30
    * - -2%
-     - 32, 31
-     - 32, 31
-     - 30, 22
-     - 32, 31
+     - 31, 29
+     - 32, 30
+     - 29, 23
+     - 28, 27
    * - -1.7%
-     - 32, 27
-     - 32, 32
-     - 30, 29
-     - 32, 32
+     - 32, 29
+     - 32, 31
+     - 30, 27
+     - 31, 31
    * - -0.2%
      - 32, 22
-     - 32, 32
-     - 29, 25
-     - 31, 30
+     - 32, 30
+     - 31, 22
+     - 30, 29
    * - 0
      - 32
      - 32
-     - 30
+     - 31
      - 32
    * - +0.2%
+     - 32, 29
      - 32, 31
-     - 32, 32
      - 31, 28
-     - 32, 32
+     - 32, 31
    * - +1.7%
-     - 32, 28
+     - 32, 29
      - 32, 31
-     - 28, 25
-     - 31, 30
+     - 30, 26
+     - 31, 29
    * - +2%
-     - 32, 26
-     - 32, 30
-     - 30, 24
+     - 31, 25
      - 32, 31
+     - 31, 25
+     - 31, 31
    * - +3%
-     - 32, 28
      - 32, 30
-     - 30, 27
-     - 30, 28
+     - 32, 31
+     - 28, 23
+     - 28, 26
 
-At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.19 and +0.17 dB in
-every column. At no offset the aid lowers no QPSK reading by more than 0.13 dB and no 8PSK reading by more than 0.12
-dB against the same loop without it. Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
--0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.42 and +0.22 dB.
-The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error and +2% offset, and with -4% and -2%, in which 13
-of 16 halves lock against 16 and 15 at no offset.
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.27 and +0.23 dB in
+every column. At no offset the aid lowers no QPSK reading by more than 0.08 dB and no 8PSK reading by more than 0.29
+dB against the same loop without it. In the QPSK column at a roll-off of 0.2 seven halves at 30 dB (seeds 1, 3 and 5,
+offsets of -3% to +2%) read 2.9 to 6.2 dB under the same half at no offset. The one traced (seed 1, -1%) is not a
+failed carrier pull-in but a half in which the rate detector walks the timing integral off at no rate error (section
+"Symbol-rate error"). Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
+-0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.50 and +0.14 dB.
+The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error and -1.7% or +2% offset, in which 14 of 16 halves
+lock against 16 at no offset. With -4% rate error that column locks 14 to 16 of 16 against 14 at no offset.
 
 8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Of its 32 halves at plus or minus 1.7% and
-2% (seeds 1 to 8), 23 lock against 6 of 8 at no offset, and 6 halves whose own half at no offset locks do not. One
-more such half is at 17 dB (+1.7%, seed 2). At this level the lock criterion itself is marginal, since 8PSK reads
-about 11.5 dB. Two larger runs of the model are kept in the run record "Carrier loop pull-in at MER 10 dB". Over
-seeds 1 to 100 at Es/N0 14 dB, 290 of 400 halves at plus or minus 1.7% and 2% lock, where 80 of 100 lock at no
-offset, and 114 of 200 at plus or minus 3%. With halves taken through the capture model from a 20 MBd carrier in
-white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150), 590 of 600 halves at plus or minus 1.7% and 2%
-lock against 147 of 150 at the centre.
+2% (seeds 1 to 8), 25 lock against 7 of 8 at no offset, and 6 halves whose own half at no offset locks do not. One
+more such half is at 20 dB (-2%, seed 8, 11.71 against 15.68 dB). Over seeds 1 to 100 at Es/N0 14 dB, 291 of 400
+halves at plus or minus 1.7% and 2% lock, where 81 of 100 lock at no offset, and 109 of 200 at plus or minus 3%
+(model, one level a seed as in the table).
+
+At this level the lock criterion itself is marginal. An 8PSK half that locks reads about 11.5 dB, and its phase
+error magnitudes add up to 0.85 to 0.95 of the lock limit, against about 1.14 for a loop that slips at random. The
+halves that do not lock, at the centre as well as off it, end the acquire pass with the integral 0.3% to 1% of the
+rate away from the carrier, because the aid's noise makes the integral wander by that much, and the measure pass's
+narrower loop then slips for several hundred symbols. Which single half locks therefore changes with any change of
+the timing or the carrier loop, while the counts over many seeds do not. The unit test's halves psk8_slow_esn0_14
+and psk8_pull_down do not lock (sums of 1.01 and 1.07 of the limit) and stay listed as misses. With halves taken
+through the capture model from a 20 MBd carrier in white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150,
+run record "Carrier loop pull-in at MER 10 dB", before the rate detector's four gears), 590 of 600 halves at plus or
+minus 1.7% and 2% lock against 147 of 150 at the centre.
 
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,11 +658,22 @@ detector tied off, and its worst pre-layout slack was 2.34 ns at 8.695 ns, on th
 add 282 cells to the block's synthesis (``make BLOCK=tpscan_a synth``, 107,449 cells). The gear and leak selects
 are decoded from the symbol count, so they add one multiplexer level to the sums and the step, both registered.
 
-At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a roll-off
-of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is
-not kept, run before the carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest
-18.63 dB, and one half lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7
-halves lie 1.5 to 2.7 dB below it.
+A detector of two gears (steps of 1,024 to acquire symbol 255 and 512 to 511, a leak of 1/8 throughout) leaves the
+readings at the exact rate as the Gardner loop gives them. For 100 QPSK halves at a roll-off of 0.2, input SNR 30 dB
+and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is not kept, run before the
+carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest 18.63 dB, and one half
+lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7 halves lie 1.5 to 2.7
+dB below it.
+
+The four gears do not keep that in every half. Of 200 QPSK halves at a roll-off of 0.2, Es/N0 30 dB and no rate
+error (seeds 1 to 100 at carrier offsets of 0.2% and -1%, RMS 4,300 and 7,900 by seed, three taps, a loop that is
+not kept), three read 14.0, 14.3 and 16.2 dB, locked, where the same halves read 19.2 to 21.1 dB with the two gears,
+which read no half of the 200 below 17.7 dB. The first gear's steps of 2,048 with half the hysteresis walk the
+integral by up to 0.9% of the rate in the first 192 symbols (model trace of seed 1 at -1%: -8,192 at symbol 128),
+while the loop's own integral is held. The timing then slips under the CMA taps, the reading of the acquire pass
+stays below 13 dB up to symbol 448, and the timing phase still moves during the span of the hand-over, so the
+restart lands near the unstable point and the measure pass reads 5 dB for its first 128 symbols. This is listed as
+a miss (pending row rate_detector_exact).
 
 The demodulator model gives the following with three taps (``tests/model/rate_table.py``). Each cell holds 120
 halves with a rate error, 20 draws (seeds 1 to 10, RMS 4,300 and 7,900, carrier offset 0.002 of the symbol rate)
@@ -669,32 +691,33 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 0, 0.72 dB, 9.60 dB
-     - 5, unlocked, 12.21 dB
-     - 14, unlocked, 9.04 dB
-     - 24, unlocked, 11.86 dB
+     - 0, 0.78 dB, 9.61 dB
+     - 1, unlocked, 12.29 dB
+     - 15, 3.72 dB, 9.06 dB
+     - 19, unlocked, 11.86 dB
    * - SNR 12 dB
-     - 0, 0.63 dB, 12.58 dB
-     - 2, unlocked, 12.63 dB
-     - 2, 1.87 dB, 12.05 dB
-     - 8, unlocked, 12.21 dB
+     - 0, 0.62 dB, 12.58 dB
+     - 1, unlocked, 12.72 dB
+     - 2, 1.85 dB, 12.06 dB
+     - 11, unlocked, 12.26 dB
    * - SNR 18 dB
-     - 0, 0.65 dB, 16.89 dB
-     - 0, 0.93 dB, 16.97 dB
-     - 1, 3.48 dB, 16.53 dB
-     - 3, 2.25 dB, 16.34 dB
+     - 0, 0.61 dB, 16.90 dB
+     - 0, 0.94 dB, 16.97 dB
+     - 2, 3.57 dB, 16.55 dB
+     - 3, 2.27 dB, 16.32 dB
    * - SNR 24 dB
-     - 0, 1.09 dB, 19.47 dB
-     - 0, 0.72 dB, 19.31 dB
-     - 0, 1.38 dB, 18.47 dB
-     - 1, 1.71 dB, 18.54 dB
+     - 0, 1.10 dB, 19.49 dB
+     - 0, 0.75 dB, 19.36 dB
+     - 0, 1.38 dB, 18.49 dB
+     - 1, 1.72 dB, 18.55 dB
 
-60 of the 1,920 halves miss, 53 of them at a roll-off of 0.2, and 43 of the 60 are in the first row, where the 8PSK
+55 of the 1,920 halves miss, 53 of them at a roll-off of 0.2, and 35 of the 55 are in the first row, where the 8PSK
 halves at a roll-off of 0.2 read about 11.9 dB at the exact rate and the reading of the exact-rate draw itself
-scatters by about 2 dB. The restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own
+scatters by about 2 dB. An 8PSK half at this level that does not lock counts as a miss even where its exact-rate
+draw does not lock either, and about one in five exact-rate halves there do not (section "Carrier loop"). The restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own
 timing error, and the extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off
 although the acquire pass ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20
-MBd) reads 16.15 dB at +4.2%, 16.10 dB at 0 and 16.23 dB at -3.8% in the case's bit-exact expectation, against 16.86
+MBd) reads 16.13 dB at +4.2%, 16.05 dB at 0 and 16.22 dB at -3.8% in the case's bit-exact expectation, against 16.86
 dB for the float reference.
 
 The finder's estimates of carriers at and above REFINE_CFG err by up to 7.2% below and 6.6% above the carrier's rate
@@ -714,127 +737,127 @@ the largest such loss.
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - -7.5%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.58 dB
-     - 8, unlocked
-     - 10, unlocked
+     - 3, unlocked
+     - 7, unlocked
      - 12, unlocked
+     - 10, unlocked
    * - -7.5%, 16 dB
      - 0, 1.23 dB
      - 2, unlocked
-     - 5, 6.49 dB
+     - 5, unlocked
      - 7, unlocked
    * - -7.5%, 18 dB
-     - 0, 0.87 dB
+     - 0, 0.88 dB
      - 1, unlocked
-     - 5, 8.15 dB
+     - 4, 8.10 dB
      - 10, unlocked
    * - -7.5%, 20 dB
-     - 0, 0.97 dB
+     - 0, 0.95 dB
      - 1, unlocked
-     - 6, 9.51 dB
+     - 6, 9.45 dB
      - 7, unlocked
    * - -7.2%, 11 dB (QPSK), 14 dB (8PSK)
      - 2, unlocked
-     - 2, unlocked
-     - 8, unlocked
+     - 4, unlocked
      - 9, unlocked
+     - 8, unlocked
    * - -7.2%, 16 dB
-     - 2, 6.94 dB
+     - 2, 6.90 dB
      - 1, unlocked
-     - 2, 4.05 dB
+     - 2, 4.18 dB
      - 5, unlocked
    * - -7.2%, 18 dB
-     - 0, 0.56 dB
+     - 0, 0.55 dB
      - 2, unlocked
-     - 4, 7.79 dB
+     - 4, 7.84 dB
      - 7, unlocked
    * - -7.2%, 20 dB
      - 0, 0.65 dB
      - 1, unlocked
-     - 1, 8.77 dB
+     - 1, unlocked
      - 5, unlocked
    * - -6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.51 dB
-     - 1, unlocked
-     - 8, 3.35 dB
+     - 3, 3.73 dB
+     - 2, unlocked
      - 9, unlocked
+     - 7, unlocked
    * - -6.0%, 16 dB
-     - 0, 0.72 dB
-     - 0, 0.57 dB
-     - 0, 1.36 dB
+     - 0, 0.75 dB
+     - 0, 0.62 dB
+     - 0, 1.37 dB
      - 3, unlocked
    * - -6.0%, 18 dB
-     - 0, 0.67 dB
-     - 0, 0.75 dB
-     - 0, 1.49 dB
+     - 0, 0.65 dB
+     - 0, 0.78 dB
+     - 0, 1.50 dB
      - 2, unlocked
    * - -6.0%, 20 dB
      - 0, 0.95 dB
-     - 0, 0.75 dB
-     - 0, 1.14 dB
-     - 1, 2.77 dB
+     - 0, 0.76 dB
+     - 0, 1.13 dB
+     - 1, 2.78 dB
    * - +6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.23 dB
-     - 0, 0.16 dB
-     - 4, 2.76 dB
-     - 4, unlocked
+     - 2, 3.23 dB
+     - 0, 0.25 dB
+     - 5, unlocked
+     - 2, unlocked
    * - +6.0%, 16 dB
-     - 0, 0.28 dB
+     - 0, 0.26 dB
      - 0, 0.21 dB
-     - 1, 5.92 dB
-     - 0, 0.81 dB
+     - 1, 5.93 dB
+     - 0, 0.82 dB
    * - +6.0%, 18 dB
-     - 0, 0.31 dB
+     - 0, 0.30 dB
      - 0, 0.17 dB
      - 2, 2.25 dB
-     - 0, 0.53 dB
+     - 0, 0.55 dB
    * - +6.0%, 20 dB
-     - 0, 0.78 dB
-     - 0, 0.11 dB
-     - 1, 2.04 dB
-     - 1, 1.81 dB
+     - 0, 0.73 dB
+     - 0, 0.13 dB
+     - 1, 2.05 dB
+     - 1, 1.78 dB
    * - +6.6%, 11 dB (QPSK), 14 dB (8PSK)
-     - 0, 0.69 dB
+     - 0, 0.74 dB
      - 1, unlocked
      - 7, unlocked
      - 3, unlocked
    * - +6.6%, 16 dB
      - 0, 0.18 dB
-     - 0, 0.29 dB
-     - 2, 4.59 dB
+     - 0, 0.30 dB
+     - 2, 4.81 dB
      - 2, unlocked
    * - +6.6%, 18 dB
-     - 0, 0.06 dB
-     - 0, 0.31 dB
-     - 0, 0.20 dB
-     - 0, 1.43 dB
-   * - +6.6%, 20 dB
-     - 0, 0.20 dB
-     - 0, 0.27 dB
      - 0, 0.09 dB
-     - 1, 2.02 dB
+     - 0, 0.34 dB
+     - 0, 0.20 dB
+     - 0, 1.36 dB
+   * - +6.6%, 20 dB
+     - 0, 0.17 dB
+     - 0, 0.28 dB
+     - 0, 0.09 dB
+     - 1, 2.04 dB
    * - +7.5%, 11 dB (QPSK), 14 dB (8PSK)
      - 5, unlocked
-     - 5, unlocked
-     - 9, unlocked
      - 7, unlocked
+     - 11, unlocked
+     - 12, unlocked
    * - +7.5%, 16 dB
-     - 1, 6.40 dB
+     - 1, 6.41 dB
      - 2, unlocked
-     - 3, 6.44 dB
+     - 3, 6.35 dB
      - 6, unlocked
    * - +7.5%, 18 dB
-     - 1, 7.57 dB
+     - 1, 7.67 dB
      - 2, unlocked
-     - 3, 7.39 dB
+     - 3, unlocked
      - 6, unlocked
    * - +7.5%, 20 dB
-     - 0, 0.20 dB
+     - 0, 0.19 dB
      - 2, unlocked
-     - 5, 9.04 dB
+     - 5, 9.37 dB
      - 1, unlocked
 
-245 of the 1,920 halves miss, 194 of them at a roll-off of 0.2 and 123 at the lowest level. At the finder's stated
+252 of the 1,920 halves miss, 198 of them at a roll-off of 0.2 and 131 at the lowest level. At the finder's stated
 worst errors and Es/N0 16 to 20 dB, 30 of 240 halves miss at -7.2% (17 of them 8PSK at a roll-off of 0.2) and 5 of
 240 at +6.6%. The 8PSK misses at a roll-off of 0.2, -7.2% and 18 dB are failed pull-ins (model trace of the 20
 draws): the integral runs away from the carrier's rate, because the remaining error after the preset, +6%, lies
@@ -872,8 +895,8 @@ rate.
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator unit test (six halves at plus and minus 4%, four at the finder's worst rate
        errors), demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 60 of 1,920 halves with a rate error read more
-       than 1.5 dB under the exact rate or unlock, 43 at Es/N0 11 and 14 dB and 53 at a roll-off of 0.2 (section
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 55 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 35 at Es/N0 11 and 14 dB and 53 at a roll-off of 0.2 (section
        "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
@@ -882,9 +905,10 @@ rate.
        Es/N0 14 dB and a roll-off of 0.2), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
-       locks 28 to 30 of 32 halves at these offsets against 30 at no offset. At Es/N0 14 dB, 6 of its 32 halves
-       there unlock whose half at no offset locks, and over seeds 1 to 100, 290 of 400 lock against 80 of 100 at no
-       offset. Bench run centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
+       locks 29 to 31 of 32 halves at these offsets against 31 at no offset. At Es/N0 14 dB, 6 of its 32 halves
+       there unlock whose half at no offset locks, and over seeds 1 to 100, 291 of 400 lock against 81 of 100 at no
+       offset. The demodulator unit test's halves psk8_slow_esn0_14 and psk8_pull_down do not lock. Bench run
+       centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
