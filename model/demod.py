@@ -67,6 +67,7 @@ FREQUENCY_SHIFT = 6             # frequency aid step 2^-6 of the rotation per sy
 FREQUENCY_SYMBOLS = ACQUIRE_SAMPLES // 2    # acquire symbols with the frequency aid, the whole pass
 FREQUENCY_GATE = 7              # rotations from 7/8 of the half sector on are dropped
 WIDE_SYMBOL = 450               # first acquire symbol of the widened carrier loop and of two-symbol rotations
+WIDE_MEASURE_END = 320          # first measure symbol with the configured carrier gains
 WIDE_KP = 1                     # taken from the proportional shift there, down to 0
 WIDE_KI = 2                     # taken from the integral shift there, down to 0
 
@@ -388,7 +389,7 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
         phi = cordic_angle(y_re, y_im)
         psi = (phi - (theta >> (THETA_BITS - 16))) & 0xFFFF
         phase_error = (psi & ((1 << error_bits) - 1)) - (1 << (error_bits - 1))
-        wide = not measure and k >= WIDE_SYMBOL
+        wide = k < WIDE_MEASURE_END if measure else k >= WIDE_SYMBOL
         carrier_kp = max(0, cfg.carrier_kp - WIDE_KP) if wide else cfg.carrier_kp
         carrier_ki = max(0, cfg.carrier_ki - WIDE_KI) if wide else cfg.carrier_ki
         proportional = (phase_error << 8) >> carrier_kp

@@ -45,7 +45,8 @@ module tps_carrier #(
   assign error_scaled = {phase_error, 8'd0};
 
   // From acquire symbol 450 on the loop runs with both gains raised, so that it locks on what the frequency aid
-  // has left of the offset before the pass ends.
+  // has left of the offset before the pass ends. The measure pass keeps them up to symbol 319, because the narrow
+  // loop slips for hundreds of symbols when it restarts a few tenths of a per cent off in 8PSK at low Es/N0.
   assign kp_wide = carrier_kp == 4'd0 ? 4'd0 : carrier_kp - 4'd1;
   assign ki_wide = carrier_ki < 4'd2 ? 4'd0 : carrier_ki - 4'd2;
   assign kp_shift = phi_tag[2] ? kp_wide : carrier_kp;

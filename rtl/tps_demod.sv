@@ -21,6 +21,7 @@ module tps_demod #(
   localparam logic [11:0] MEASURE_SAMPLES = 12'd2176;
   localparam logic [10:0] CMA_SYMBOLS = 11'd464;
   localparam logic [10:0] WIDE_SYMBOL = 11'd450;
+  localparam logic [10:0] WIDE_MEASURE_END = 11'd320;
   localparam logic [10:0] FIRST_SUMMED = 11'd64;
   localparam logic [10:0] LAST_SUMMED = 11'd1087;
   // Cycles from a pass start to the last tap update: preload, one sample a cycle, then the drain.
@@ -223,7 +224,7 @@ module tps_demod #(
   assign symbol_tag[0] = !measure && symbol_count < CMA_SYMBOLS;
   assign symbol_tag[1] = measure && symbol_count >= FIRST_SUMMED && symbol_count <= LAST_SUMMED
                          && symbol_count < summed_end;
-  assign symbol_tag[2] = !measure && symbol_count >= WIDE_SYMBOL;
+  assign symbol_tag[2] = measure ? symbol_count < WIDE_MEASURE_END : symbol_count >= WIDE_SYMBOL;
 
   // OUTPUT DELAY TO THE ERROR STAGE
   // Each output is held for two cycles, so a stage loads on every second tap of the valid delay.
