@@ -57,6 +57,7 @@ RATE_CASES = [
     ("psk8_estimate_low", True, ESTIMATE_LOW, 0.002, 17.5, 4300, 0.20, 30),
     ("qpsk_estimate_high", False, ESTIMATE_HIGH, 0.002, 13.5, 5800, 0.20, 33),
     ("psk8_estimate_high", True, ESTIMATE_HIGH, 0.002, 15.5, 5800, 0.20, 33),
+    ("psk8_fast_esn0_14", True, 0.04, 0.002, 11.45, 4800, 0.20, 46),
 ]
 
 # 8PSK halves at Es/N0 14 dB and a roll-off of 0.2 whose carrier lies 1.7% or 2% of the rate off the centre. Each
@@ -67,6 +68,8 @@ PULL_CASES = [
     ("psk8_pull_down", True, 0.00, -0.017, 11.45, 4800, 0.20, 16),
     ("psk8_pull_up", True, 0.00, 0.017, 11.45, 4800, 0.20, 35),
     ("psk8_pull_up_wide", True, 0.00, 0.02, 11.45, 7000, 0.20, 16),
+    ("psk8_restart_down", True, 0.00, -0.02, 11.45, 4800, 0.20, 50),
+    ("psk8_restart_up", True, 0.00, 0.017, 11.45, 4800, 0.20, 56),
 ]
 
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.
