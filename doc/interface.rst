@@ -326,8 +326,9 @@ Notes on single registers:
 * The LOOP_CFG timing ki shift acts on acquire symbols 192 to 383. From symbol 384 on and in the whole measure
   pass the shift is timing ki plus 2, at most 15. Before symbol 192 only the demodulator's fixed rate detector moves
   the timing integral, which has no register field (the tpscan specification, section "Symbol-rate error").
-* The LOOP_CFG carrier kp and ki shifts act on acquire symbols 0 to 449 and in the whole measure pass. From acquire
-  symbol 450 to the end of the acquire pass the shifts are carrier kp less 1 and carrier ki less 2, each at least 0.
+* The LOOP_CFG carrier kp and ki shifts act on acquire symbols 0 to 449 and from measure symbol 320 to the end of
+  the measure pass. From acquire symbol 450 to the end of the acquire pass and on measure symbols 0 to 319 the
+  shifts are carrier kp less 1 and carrier ki less 2, each at least 0.
   In the acquire pass the carrier loop's fixed frequency aid also moves the integral, which has no register field
   (the tpscan specification, section "Carrier loop").
 * SETTLE = 0 is legal, and samples may then be used from the cycle after the strobe.

@@ -415,7 +415,8 @@ sums, because ``|e|`` equals the error in the derotated frame.
 
 The proportional term alone holds about 1% of the symbol rate in 8PSK, and beyond that the loop slips cycles while
 its phase error averages to nearly zero, so the integral never learns the offset. During the acquire pass a
-frequency aid therefore adds to the integral nu, and from acquire symbol 450 on the loop itself is widened.
+frequency aid therefore adds to the integral nu, and from acquire symbol 450 on the loop itself is widened. The
+measure pass keeps the wide loop up to its symbol 319.
 
 * Up to acquire symbol 449 the aid forms ``r = phi - phi' - nu[23:8]`` for each symbol, with phi' the CORDIC angle
   of the symbol before (0 for the first symbol of the pass). From symbol 450 on it forms
@@ -424,10 +425,10 @@ frequency aid therefore adds to the integral nu, and from acquire symbol 450 on 
 * ``4 r`` up to symbol 449 and ``2 r`` from symbol 450 (2^-6 of the rotation per symbol that it spans, in units of
   theta) is added to nu in the next symbol's update, beside the integral term, unless ``|r|`` is at least 7/8 of
   half a sector (7,168 for QPSK, 3,584 for 8PSK). Then nothing is added.
-* From acquire symbol 450 to the end of the pass the proportional and integral shifts are the LOOP_CFG carrier kp
-  less 1 and ki less 2, each at least 0 (2 and 7 with the reset values).
-* The aid is off in the measure pass, the pending term is dropped when the measure pass loads its phase, and the
-  measure pass runs with the configured shifts.
+* From acquire symbol 450 to the end of the pass, and for measure symbols 0 to 319, the proportional and integral
+  shifts are the LOOP_CFG carrier kp less 1 and ki less 2, each at least 0 (2 and 7 with the reset values).
+* The aid is off in the measure pass, and the pending term is dropped when the measure pass loads its phase. From
+  measure symbol 320 on the loop runs with the configured shifts.
 
 The one-symbol rotation is unambiguous up to half a sector a symbol (12.5% of the symbol rate in QPSK, 6.25% in
 8PSK), and unlike the phase error it does not average out while the loop slips. At Es/N0 14 dB the angle noise of
@@ -441,7 +442,15 @@ within a few tens of symbols. The timing loop's rate detector has taken its wide
 rotation is mostly noise that has wrapped, and at Es/N0 14 dB such kicks made 8PSK halves slip, so the aid drops
 them. A 2% offset turns an 8PSK symbol by 7.2 degrees, well inside the gate at 19.7 degrees. The subtraction is
 registered apart from the recurrence, so each cycle of the loop keeps its two adders. The wide flag is a third
-symbol tag that the CORDIC carries with each angle, so the gains change exactly at symbol 450.
+symbol tag that the CORDIC carries with each angle, so the gains change exactly at acquire symbol 450 and measure
+symbol 320.
+
+The measure pass restarts with the integral that the acquire pass left. At Es/N0 14 dB in 8PSK that integral is
+often 0.3% to 1% of the rate off the carrier, because the aid's noise makes it wander by that much. The configured
+loop, whose proportional term holds less than 1% of the rate at this noise, then slips for several hundred symbols,
+at the centre as well as off it, and the half reads unlocked. The wide loop holds about twice that offset and its
+integral settles within a few tens of symbols, so it runs through the lead-in and the first 256 summed symbols. The configured loop then sums the remaining 768 symbols with less phase noise. The
+wide gains cost about 0.05 dB of the reading at Es/N0 20 and 30 dB (model, 20 halves a cell, largest 0.11 dB).
 
 The demodulator model gives the following with three taps for halves at the exact rate (``tests/model/carrier_table.py
 --seeds 8``: seeds 1 to 8, RMS 4,300 and 7,900, Es/N0 11, 16, 20 and 30 dB for QPSK and 14, 17, 20 and 30 dB for
@@ -539,8 +548,9 @@ Each pass ends after a fixed count of interpolated samples, never at the end of 
   loop's frequency aid and, from acquire symbol 450, the widened carrier loop.
 * Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
   (64 symbols) that are not summed while both loops settle, then sums over 2,048 interpolated samples
-  (1,024 symbols, measure symbols 64 to 1,087). A carrier more than 4.2% slower than its estimate ends the sums
-  earlier, at the end of the half (section "Symbol-rate error").
+  (1,024 symbols, measure symbols 64 to 1,087). The carrier loop keeps its widened gains up to measure symbol
+  319. A carrier more than 4.2% slower than its estimate ends the sums earlier, at the end of the half (section
+  "Symbol-rate error").
 
 The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the half) out of the sums.
 The measure pass starts on a strobe of the acquired timing. The Gardner unit records the position of acquire sample
