@@ -379,7 +379,7 @@ model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.4 and 20.
 straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
 demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
 Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
-20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.20 dB.
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.14 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -701,34 +701,35 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 0, 0.78 dB, 9.61 dB
-     - 1, unlocked, 12.29 dB
-     - 15, 3.72 dB, 9.06 dB
-     - 19, unlocked, 11.86 dB
+     - 0, 0.82 dB, 9.56 dB
+     - 0, 0.59 dB, 12.23 dB
+     - 14, unlocked, 9.02 dB
+     - 14, unlocked, 11.85 dB
    * - SNR 12 dB
-     - 0, 0.62 dB, 12.58 dB
-     - 1, unlocked, 12.72 dB
-     - 2, 1.85 dB, 12.06 dB
-     - 11, unlocked, 12.26 dB
+     - 0, 0.61 dB, 12.52 dB
+     - 0, 0.64 dB, 12.64 dB
+     - 2, 4.12 dB, 12.01 dB
+     - 10, unlocked, 12.24 dB
    * - SNR 18 dB
-     - 0, 0.61 dB, 16.90 dB
-     - 0, 0.94 dB, 16.97 dB
-     - 2, 3.57 dB, 16.55 dB
-     - 3, 2.27 dB, 16.32 dB
+     - 0, 0.63 dB, 16.85 dB
+     - 0, 0.98 dB, 16.92 dB
+     - 2, 3.26 dB, 16.51 dB
+     - 3, 2.33 dB, 16.27 dB
    * - SNR 24 dB
-     - 0, 1.10 dB, 19.49 dB
-     - 0, 0.75 dB, 19.36 dB
-     - 0, 1.38 dB, 18.49 dB
-     - 1, 1.72 dB, 18.55 dB
+     - 0, 1.10 dB, 19.44 dB
+     - 0, 0.73 dB, 19.33 dB
+     - 1, 1.54 dB, 18.44 dB
+     - 1, 1.62 dB, 18.44 dB
 
-55 of the 1,920 halves miss, 53 of them at a roll-off of 0.2, and 35 of the 55 are in the first row, where the 8PSK
+47 of the 1,920 halves miss, all of them at a roll-off of 0.2, and 28 of the 47 are in the first row, where the 8PSK
 halves at a roll-off of 0.2 read about 11.9 dB at the exact rate and the reading of the exact-rate draw itself
 scatters by about 2 dB. An 8PSK half at this level that does not lock counts as a miss even where its exact-rate
-draw does not lock either, and about one in five exact-rate halves there do not (section "Carrier loop"). The restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own
-timing error, and the extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off
-although the acquire pass ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20
-MBd) reads 16.13 dB at +4.2%, 16.05 dB at 0 and 16.22 dB at -3.8% in the case's bit-exact expectation, against 16.86
-dB for the float reference.
+draw does not lock either, and about one in six exact-rate halves there do not (section "Carrier loop"). The
+restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own timing error, and the
+extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off although the acquire pass
+ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.09 dB at
++4.2%, 16.02 dB at 0 and 16.17 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float
+reference.
 
 The finder's estimates of carriers at and above REFINE_CFG err by up to 7.2% below and 6.6% above the carrier's rate
 (section "Estimate accuracy and pull-in"). The demodulator model gives the following for such errors with three taps
@@ -747,127 +748,127 @@ the largest such loss.
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - -7.5%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, unlocked
-     - 7, unlocked
-     - 12, unlocked
+     - 3, 3.57 dB
+     - 6, unlocked
      - 10, unlocked
+     - 9, unlocked
    * - -7.5%, 16 dB
-     - 0, 1.23 dB
+     - 0, 1.22 dB
      - 2, unlocked
-     - 5, unlocked
-     - 7, unlocked
+     - 5, 6.47 dB
+     - 6, unlocked
    * - -7.5%, 18 dB
-     - 0, 0.88 dB
+     - 0, 0.87 dB
      - 1, unlocked
-     - 4, 8.10 dB
+     - 4, 8.23 dB
      - 10, unlocked
    * - -7.5%, 20 dB
-     - 0, 0.95 dB
+     - 0, 0.96 dB
      - 1, unlocked
-     - 6, 9.45 dB
+     - 6, 9.54 dB
      - 7, unlocked
    * - -7.2%, 11 dB (QPSK), 14 dB (8PSK)
      - 2, unlocked
-     - 4, unlocked
-     - 9, unlocked
-     - 8, unlocked
-   * - -7.2%, 16 dB
-     - 2, 6.90 dB
      - 1, unlocked
-     - 2, 4.18 dB
+     - 9, unlocked
+     - 11, unlocked
+   * - -7.2%, 16 dB
+     - 2, 6.97 dB
+     - 1, unlocked
+     - 2, 3.88 dB
      - 5, unlocked
    * - -7.2%, 18 dB
-     - 0, 0.55 dB
+     - 0, 0.57 dB
      - 2, unlocked
-     - 4, 7.84 dB
+     - 4, 7.82 dB
      - 7, unlocked
    * - -7.2%, 20 dB
-     - 0, 0.65 dB
+     - 0, 0.67 dB
      - 1, unlocked
-     - 1, unlocked
+     - 1, 8.78 dB
      - 5, unlocked
    * - -6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.73 dB
+     - 3, 3.51 dB
      - 2, unlocked
-     - 9, unlocked
-     - 7, unlocked
+     - 8, unlocked
+     - 5, unlocked
    * - -6.0%, 16 dB
      - 0, 0.75 dB
-     - 0, 0.62 dB
+     - 0, 0.64 dB
      - 0, 1.37 dB
      - 3, unlocked
    * - -6.0%, 18 dB
-     - 0, 0.65 dB
-     - 0, 0.78 dB
-     - 0, 1.50 dB
+     - 0, 0.68 dB
+     - 0, 0.76 dB
+     - 1, 1.53 dB
      - 2, unlocked
    * - -6.0%, 20 dB
-     - 0, 0.95 dB
-     - 0, 0.76 dB
-     - 0, 1.13 dB
-     - 1, 2.78 dB
+     - 0, 0.97 dB
+     - 0, 0.77 dB
+     - 0, 1.14 dB
+     - 1, 2.84 dB
    * - +6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 2, 3.23 dB
-     - 0, 0.25 dB
-     - 5, unlocked
+     - 2, 3.36 dB
+     - 0, 0.28 dB
+     - 3, unlocked
      - 2, unlocked
    * - +6.0%, 16 dB
-     - 0, 0.26 dB
-     - 0, 0.21 dB
-     - 1, 5.93 dB
-     - 0, 0.82 dB
+     - 0, 0.27 dB
+     - 0, 0.22 dB
+     - 1, 5.94 dB
+     - 0, 0.79 dB
    * - +6.0%, 18 dB
-     - 0, 0.30 dB
-     - 0, 0.17 dB
-     - 2, 2.25 dB
-     - 0, 0.55 dB
+     - 0, 0.31 dB
+     - 0, 0.15 dB
+     - 2, 2.39 dB
+     - 0, 0.54 dB
    * - +6.0%, 20 dB
      - 0, 0.73 dB
-     - 0, 0.13 dB
-     - 1, 2.05 dB
-     - 1, 1.78 dB
+     - 0, 0.15 dB
+     - 1, 1.86 dB
+     - 1, 1.80 dB
    * - +6.6%, 11 dB (QPSK), 14 dB (8PSK)
-     - 0, 0.74 dB
+     - 0, 0.69 dB
      - 1, unlocked
      - 7, unlocked
      - 3, unlocked
    * - +6.6%, 16 dB
-     - 0, 0.18 dB
+     - 0, 0.17 dB
      - 0, 0.30 dB
-     - 2, 4.81 dB
+     - 2, 4.29 dB
      - 2, unlocked
    * - +6.6%, 18 dB
-     - 0, 0.09 dB
-     - 0, 0.34 dB
-     - 0, 0.20 dB
-     - 0, 1.36 dB
+     - 0, 0.06 dB
+     - 0, 0.31 dB
+     - 0, 0.18 dB
+     - 0, 1.44 dB
    * - +6.6%, 20 dB
-     - 0, 0.17 dB
-     - 0, 0.28 dB
+     - 0, 0.19 dB
+     - 0, 0.27 dB
      - 0, 0.09 dB
-     - 1, 2.04 dB
+     - 1, 2.01 dB
    * - +7.5%, 11 dB (QPSK), 14 dB (8PSK)
      - 5, unlocked
-     - 7, unlocked
-     - 11, unlocked
-     - 12, unlocked
+     - 6, unlocked
+     - 10, unlocked
+     - 8, unlocked
    * - +7.5%, 16 dB
-     - 1, 6.41 dB
+     - 1, 6.33 dB
      - 2, unlocked
-     - 3, 6.35 dB
+     - 3, 6.41 dB
      - 6, unlocked
    * - +7.5%, 18 dB
-     - 1, 7.67 dB
+     - 1, 7.66 dB
      - 2, unlocked
-     - 3, unlocked
+     - 3, 7.42 dB
      - 6, unlocked
    * - +7.5%, 20 dB
-     - 0, 0.19 dB
+     - 0, 0.21 dB
      - 2, unlocked
-     - 5, 9.37 dB
+     - 5, 9.00 dB
      - 1, unlocked
 
-252 of the 1,920 halves miss, 198 of them at a roll-off of 0.2 and 131 at the lowest level. At the finder's stated
+237 of the 1,920 halves miss, 188 of them at a roll-off of 0.2 and 116 at the lowest level. At the finder's stated
 worst errors and Es/N0 16 to 20 dB, 30 of 240 halves miss at -7.2% (17 of them 8PSK at a roll-off of 0.2) and 5 of
 240 at +6.6%. The 8PSK misses at a roll-off of 0.2, -7.2% and 18 dB are failed pull-ins (model trace of the 20
 draws): the integral runs away from the carrier's rate, because the remaining error after the preset, +6%, lies
@@ -905,8 +906,8 @@ rate.
      - rate error of plus or minus 4% within the acquire pass
      - bench run rate_err, demodulator unit test (six halves at plus and minus 4%, four at the finder's worst rate
        errors), demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 55 of 1,920 halves with a rate error read more
-       than 1.5 dB under the exact rate or unlock, 35 at Es/N0 11 and 14 dB and 53 at a roll-off of 0.2 (section
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 47 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 28 at Es/N0 11 and 14 dB and all at a roll-off of 0.2 (section
        "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
@@ -918,7 +919,7 @@ rate.
        locks 29 to 31 of 32 halves at these offsets against 31 at no offset. At Es/N0 14 dB, 6 of its 32 halves
        there unlock whose half at no offset locks, and over seeds 1 to 100, 291 of 400 lock against 81 of 100 at no
        offset. The demodulator unit test's halves psk8_slow_esn0_14 and psk8_pull_down do not lock. Bench run
-       centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
+       centre_off reads the bit-accurate 18.29 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
