@@ -445,12 +445,13 @@ registered apart from the recurrence, so each cycle of the loop keeps its two ad
 symbol tag that the CORDIC carries with each angle, so the gains change exactly at acquire symbol 450 and measure
 symbol 320.
 
-The measure pass restarts with the integral that the acquire pass left. At Es/N0 14 dB in 8PSK that integral is
-often 0.3% to 1% of the rate off the carrier, because the aid's noise makes it wander by that much. The configured
-loop, whose proportional term holds less than 1% of the rate at this noise, then slips for several hundred symbols,
-at the centre as well as off it, and the half reads unlocked. The wide loop holds about twice that offset and its
-integral settles within a few tens of symbols, so it runs through the lead-in and the first 256 summed symbols. The configured loop then sums the remaining 768 symbols with less phase noise. The
-wide gains cost about 0.05 dB of the reading at Es/N0 20 and 30 dB (model, 20 halves a cell, largest 0.11 dB).
+The measure pass restarts with the integral that the acquire pass left. At Es/N0 14 dB in 8PSK that integral is often
+0.3% to 1% of the rate off the carrier, because the aid's noise makes it wander by that much. The configured loop,
+whose proportional term holds less than 1% of the rate at this noise, then slips for several hundred symbols, at the
+centre as well as off it, and the half reads unlocked. The wide loop holds about twice that offset and its integral
+settles within a few tens of symbols, so it runs through the lead-in and the first 256 summed symbols. The configured
+loop then sums the remaining 768 symbols with less phase noise. The wide gains cost about 0.05 dB of the reading at
+Es/N0 20 and 30 dB (model, 20 halves a cell, largest 0.11 dB).
 
 The demodulator model gives the following with three taps for halves at the exact rate (``tests/model/carrier_table.py
 --seeds 8``: seeds 1 to 8, RMS 4,300 and 7,900, Es/N0 11, 16, 20 and 30 dB for QPSK and 14, 17, 20 and 30 dB for
