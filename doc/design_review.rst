@@ -267,3 +267,29 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - open, much reduced. In the model 8PSK at a roll-off of 0.2 locks 28 to 30 of 32 halves at plus or minus
        1.7% and 2% against 30 at no offset, but 6 halves at Es/N0 14 dB and one at 17 dB unlock whose half at no
        offset locks (specification, section "Carrier loop"; pending row carrier_pullin)
+   * - R3-4
+     - 8PSK at a roll-off of 0.2 and MER 10 dB (Es/N0 14 dB): about one half in five does not lock, at the centre
+       as well as 1.7% and 2% off it, and whether a single half locks changes with any change of the timing or the
+       carrier loop. The acquire pass leaves the carrier integral 0.3% to 1% of the rate off, and the measure
+       pass's configured loop then slips for hundreds of symbols. Unit test halves psk8_slow_esn0_14 and
+       psk8_pull_down do not lock with the four-gear rate detector and the aid of R3-3 together.
+     - minor
+     - The measure pass keeps the widened carrier gains of R3-3 (kp less 1, ki less 2) up to measure symbol 319,
+       so the loop holds about twice the offset through the lead-in and the first 256 summed symbols. It costs about
+       0.05 dB of the reading at Es/N0 20 and 30 dB. Half-cycle count unchanged.
+     - demodulator unit test (psk8_fast_esn0_14, psk8_restart_down and psk8_restart_up, which fail with
+       psk8_slow_esn0_14 and psk8_pull_down on the loops without the wide measure start);
+       ``tests/model/carrier_table.py``, ``tests/model/rate_table.py``
+     - the unit test passes 38 of 38. Over seeds 1 to 100 at Es/N0 14 dB, 317 of 400 halves at plus or minus 1.7%
+       and 2% lock against 84 of 100 at no offset (291 and 81 without the wide measure start). Still open in part
+       (pending row carrier_pullin)
+   * - R3-5
+     - QPSK at a roll-off of 0.2, Es/N0 30 dB and no rate error: 3 of 200 model halves read 14.1 to 16.1 dB where
+       19 to 21 dB is due. The rate detector's first gear of R3-2 (steps of 2,048, half the hysteresis) walks the
+       timing integral by up to 0.9% of the rate while the loop's own integral is held, the timing phase still moves
+       during the hand-over's span, and the restart lands near the unstable point.
+     - serious
+     - None yet. A shorter first gear, the full hysteresis, the slower leak and a later start of the adaptation were
+       tried in focused model runs. Each either kept the walk or lost part of the wide-rate pull-in of R3-2.
+     - ``tests/model/carrier_table.py`` (QPSK, roll-off 0.2, Es/N0 30 dB)
+     - open (pending row rate_detector_exact)

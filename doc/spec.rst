@@ -470,23 +470,23 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
    * - -3%
      - 32, 23
      - 32, 31
-     - 26, 20
+     - 27, 21
      - 31, 30
    * - -2%
-     - 31, 29
+     - 32, 29
      - 32, 30
-     - 29, 23
-     - 28, 27
+     - 30, 23
+     - 31, 30
    * - -1.7%
      - 32, 29
      - 32, 31
-     - 30, 27
-     - 31, 31
+     - 31, 28
+     - 32, 32
    * - -0.2%
-     - 32, 22
+     - 32, 24
      - 32, 30
      - 31, 22
-     - 30, 29
+     - 31, 30
    * - 0
      - 32
      - 32
@@ -503,20 +503,20 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 30, 26
      - 31, 29
    * - +2%
-     - 31, 25
-     - 32, 31
+     - 32, 26
+     - 32, 30
      - 31, 25
      - 31, 31
    * - +3%
      - 32, 30
      - 32, 31
-     - 28, 23
-     - 28, 26
+     - 29, 24
+     - 31, 28
 
-At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.27 and +0.23 dB in
-every column. At no offset the aid lowers no QPSK reading by more than 0.08 dB and no 8PSK reading by more than 0.29
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.28 and +0.17 dB in
+every column. At no offset the aid lowers no QPSK reading by more than 0.07 dB and no 8PSK reading by more than 0.24
 dB against the same loop without it. In the QPSK column at a roll-off of 0.2 seven halves at 30 dB (seeds 1, 3 and 5,
-offsets of -3% to +2%) read 2.9 to 6.2 dB under the same half at no offset. The one traced (seed 1, -1%) is not a
+offsets of -3% to +2%) read 3.0 to 6.4 dB under the same half at no offset. The one traced (seed 1, -1%) is not a
 failed carrier pull-in but a half in which the rate detector walks the timing integral off at no rate error (section
 "Symbol-rate error"). Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
 -0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.50 and +0.14 dB.
@@ -524,21 +524,18 @@ The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error and -1.7% or +
 lock against 16 at no offset. With -4% rate error that column locks 14 to 16 of 16 against 14 at no offset.
 
 8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Of its 32 halves at plus or minus 1.7% and
-2% (seeds 1 to 8), 25 lock against 7 of 8 at no offset, and 6 halves whose own half at no offset locks do not. One
-more such half is at 20 dB (-2%, seed 8, 11.71 against 15.68 dB). Over seeds 1 to 100 at Es/N0 14 dB, 291 of 400
-halves at plus or minus 1.7% and 2% lock, where 81 of 100 lock at no offset, and 109 of 200 at plus or minus 3%
+2% (seeds 1 to 8), 27 lock against 7 of 8 at no offset, and 4 halves whose own half at no offset locks do not. One
+more such half is at 20 dB (-2%, seed 8, 11.60 against 15.60 dB). Over seeds 1 to 100 at Es/N0 14 dB, 317 of 400
+halves at plus or minus 1.7% and 2% lock, where 84 of 100 lock at no offset, and 126 of 200 at plus or minus 3%
 (model, one level a seed as in the table).
 
 At this level the lock criterion itself is marginal. An 8PSK half that locks reads about 11.5 dB, and its phase
-error magnitudes add up to 0.85 to 0.95 of the lock limit, against about 1.14 for a loop that slips at random. The
-halves that do not lock, at the centre as well as off it, end the acquire pass with the integral 0.3% to 1% of the
-rate away from the carrier, because the aid's noise makes the integral wander by that much, and the measure pass's
-narrower loop then slips for several hundred symbols. Which single half locks therefore changes with any change of
-the timing or the carrier loop, while the counts over many seeds do not. The unit test's halves psk8_slow_esn0_14
-and psk8_pull_down do not lock (sums of 1.01 and 1.07 of the limit) and stay listed as misses. With halves taken
-through the capture model from a 20 MBd carrier in white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150,
-run record "Carrier loop pull-in at MER 10 dB", before the rate detector's four gears), 590 of 600 halves at plus or
-minus 1.7% and 2% lock against 147 of 150 at the centre.
+error magnitudes add up to 0.85 to 0.95 of the lock limit, against about 1.14 for a loop that slips at random.
+Which single half locks therefore still changes with small changes of the timing or the carrier loop, and the
+counts over many seeds are the measure of the loop. With halves taken through the capture model from a 20 MBd
+carrier in white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150, run record "Carrier loop pull-in at MER
+10 dB", on the loop before the rate detector's four gears and the wide measure start), 590 of 600 halves at plus
+or minus 1.7% and 2% lock against 147 of 150 at the centre.
 
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,7 +675,7 @@ dB below it.
 
 The four gears do not keep that in every half. Of 200 QPSK halves at a roll-off of 0.2, Es/N0 30 dB and no rate
 error (seeds 1 to 100 at carrier offsets of 0.2% and -1%, RMS 4,300 and 7,900 by seed, three taps, a loop that is
-not kept), three read 14.0, 14.3 and 16.2 dB, locked, where the same halves read 19.2 to 21.1 dB with the two gears,
+not kept), three read 14.1, 15.0 and 16.1 dB, locked, where the same halves read 19.2 to 21.1 dB with the two gears,
 which read no half of the 200 below 17.7 dB. The first gear's steps of 2,048 with half the hysteresis walk the
 integral by up to 0.9% of the rate in the first 192 symbols (model trace of seed 1 at -1%: -8,192 at symbol 128),
 while the loop's own integral is held. The timing then slips under the CMA taps, the reading of the acquire pass
@@ -905,7 +902,7 @@ rate.
      - result
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
-     - bench run rate_err, demodulator unit test (six halves at plus and minus 4%, four at the finder's worst rate
+     - bench run rate_err, demodulator unit test (seven halves at plus and minus 4%, four at the finder's worst rate
        errors), demodulator model
      - In the model (``tests/model/rate_table.py``, 20 draws a case) 47 of 1,920 halves with a rate error read more
        than 1.5 dB under the exact rate or unlock, 28 at Es/N0 11 and 14 dB and all at a roll-off of 0.2 (section
@@ -913,14 +910,13 @@ rate.
        passes
    * - carrier loop pull-in
      - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
-     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, four 8PSK halves at
+     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, six 8PSK halves at
        Es/N0 14 dB and a roll-off of 0.2), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
-       locks 29 to 31 of 32 halves at these offsets against 31 at no offset. At Es/N0 14 dB, 6 of its 32 halves
-       there unlock whose half at no offset locks, and over seeds 1 to 100, 291 of 400 lock against 81 of 100 at no
-       offset. The demodulator unit test's halves psk8_slow_esn0_14 and psk8_pull_down do not lock. Bench run
-       centre_off reads the bit-accurate 18.29 dB against 19.05 dB for the float reference
+       locks 30 or 31 of 32 halves at these offsets against 31 at no offset. At Es/N0 14 dB, 4 of its 32 halves
+       there unlock whose half at no offset locks, and over seeds 1 to 100, 317 of 400 lock against 84 of 100 at no
+       offset. Bench run centre_off reads the bit-accurate 18.29 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
