@@ -519,9 +519,9 @@ dB against the same loop without it. In the QPSK column at a roll-off of 0.2 sev
 offsets of -3% to +2%) read 3.0 to 6.4 dB under the same half at no offset. The one traced (seed 1, -1%) is not a
 failed carrier pull-in but a half in which the rate detector walks the timing integral off at no rate error (section
 "Symbol-rate error"). Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
--0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.50 and +0.14 dB.
-The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error and -1.7% or +2% offset, in which 14 of 16 halves
-lock against 16 at no offset. With -4% rate error that column locks 14 to 16 of 16 against 14 at no offset.
+-0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.47 and +0.11 dB.
+The worst cell is 8PSK at a roll-off of 0.2 with -4% rate error and +1.7% offset, in which 13 of 16 halves lock
+against 16 at no offset. The other cells of that column at plus or minus 1.7% and 2% lock 14 to 16 of 16.
 
 8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Of its 32 halves at plus or minus 1.7% and
 2% (seeds 1 to 8), 27 lock against 7 of 8 at no offset, and 4 halves whose own half at no offset locks do not. One
