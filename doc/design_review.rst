@@ -264,9 +264,10 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        ki shifts are 1 and 2 lower to the end of the pass. Half-cycle count and measure pass unchanged.
      - demodulator unit test (psk8_pull_down_wide, psk8_pull_down, psk8_pull_up, psk8_pull_up_wide, which fail on
        the loop of R3-1); ``tests/model/carrier_table.py``
-     - open, much reduced. In the model 8PSK at a roll-off of 0.2 locks 28 to 30 of 32 halves at plus or minus
-       1.7% and 2% against 30 at no offset, but 6 halves at Es/N0 14 dB and one at 17 dB unlock whose half at no
-       offset locks (specification, section "Carrier loop"; pending row carrier_pullin)
+     - open, much reduced. In the model, with the wide measure start of R3-4, 8PSK at a roll-off of 0.2 locks 30 or
+       31 of 32 halves at plus or minus 1.7% and 2% against 31 at no offset, but 4 halves at Es/N0 14 dB and one at
+       20 dB unlock whose half at no offset locks (specification, section "Carrier loop"; pending row
+       carrier_pullin)
    * - R3-4
      - 8PSK at a roll-off of 0.2 and MER 10 dB (Es/N0 14 dB): about one half in five does not lock, at the centre
        as well as 1.7% and 2% off it, and whether a single half locks changes with any change of the timing or the
