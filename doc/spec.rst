@@ -385,7 +385,7 @@ model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.4 and 20.
 straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
 demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
 Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
-20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.20 dB.
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.14 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +421,8 @@ sums, because ``|e|`` equals the error in the derotated frame.
 
 The proportional term alone holds about 1% of the symbol rate in 8PSK, and beyond that the loop slips cycles while
 its phase error averages to nearly zero, so the integral never learns the offset. During the acquire pass a
-frequency aid therefore adds to the integral nu, and from acquire symbol 450 on the loop itself is widened.
+frequency aid therefore adds to the integral nu, and from acquire symbol 450 on the loop itself is widened. The
+measure pass keeps the wide loop up to its symbol 319.
 
 * Up to acquire symbol 449 the aid forms ``r = phi - phi' - nu[23:8]`` for each symbol, with phi' the CORDIC angle
   of the symbol before (0 for the first symbol of the pass). From symbol 450 on it forms
@@ -430,10 +431,10 @@ frequency aid therefore adds to the integral nu, and from acquire symbol 450 on 
 * ``4 r`` up to symbol 449 and ``2 r`` from symbol 450 (2^-6 of the rotation per symbol that it spans, in units of
   theta) is added to nu in the next symbol's update, beside the integral term, unless ``|r|`` is at least 7/8 of
   half a sector (7,168 for QPSK, 3,584 for 8PSK). Then nothing is added.
-* From acquire symbol 450 to the end of the pass the proportional and integral shifts are the LOOP_CFG carrier kp
-  less 1 and ki less 2, each at least 0 (2 and 7 with the reset values).
-* The aid is off in the measure pass, the pending term is dropped when the measure pass loads its phase, and the
-  measure pass runs with the configured shifts.
+* From acquire symbol 450 to the end of the pass, and for measure symbols 0 to 319, the proportional and integral
+  shifts are the LOOP_CFG carrier kp less 1 and ki less 2, each at least 0 (2 and 7 with the reset values).
+* The aid is off in the measure pass, and the pending term is dropped when the measure pass loads its phase. From
+  measure symbol 320 on the loop runs with the configured shifts.
 
 The one-symbol rotation is unambiguous up to half a sector a symbol (12.5% of the symbol rate in QPSK, 6.25% in
 8PSK), and unlike the phase error it does not average out while the loop slips. At Es/N0 14 dB the angle noise of
@@ -447,7 +448,16 @@ within a few tens of symbols. The timing loop's rate detector has taken its wide
 rotation is mostly noise that has wrapped, and at Es/N0 14 dB such kicks made 8PSK halves slip, so the aid drops
 them. A 2% offset turns an 8PSK symbol by 7.2 degrees, well inside the gate at 19.7 degrees. The subtraction is
 registered apart from the recurrence, so each cycle of the loop keeps its two adders. The wide flag is a third
-symbol tag that the CORDIC carries with each angle, so the gains change exactly at symbol 450.
+symbol tag that the CORDIC carries with each angle, so the gains change exactly at acquire symbol 450 and measure
+symbol 320.
+
+The measure pass restarts with the integral that the acquire pass left. At Es/N0 14 dB in 8PSK that integral is often
+0.3% to 1% of the rate off the carrier, because the aid's noise makes it wander by that much. The configured loop,
+whose proportional term holds less than 1% of the rate at this noise, then slips for several hundred symbols, at the
+centre as well as off it, and the half reads unlocked. The wide loop holds about twice that offset and its integral
+settles within a few tens of symbols, so it runs through the lead-in and the first 256 summed symbols. The configured
+loop then sums the remaining 768 symbols with less phase noise. The wide gains cost about 0.05 dB of the reading at
+Es/N0 20 and 30 dB (model, 20 halves a cell, largest 0.11 dB).
 
 The demodulator model gives the following with three taps for halves at the exact rate (``tests/model/carrier_table.py
 --seeds 8``: seeds 1 to 8, RMS 4,300 and 7,900, Es/N0 11, 16, 20 and 30 dB for QPSK and 14, 17, 20 and 30 dB for
@@ -464,66 +474,74 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 8PSK, roll-off 0.2
      - 8PSK, roll-off 0.35
    * - -3%
-     - 32, 26
-     - 32, 30
-     - 30, 20
-     - 31, 29
+     - 32, 23
+     - 32, 31
+     - 27, 21
+     - 31, 30
    * - -2%
-     - 32, 31
-     - 32, 31
-     - 30, 22
-     - 32, 31
+     - 32, 29
+     - 32, 30
+     - 30, 23
+     - 31, 30
    * - -1.7%
-     - 32, 27
-     - 32, 32
-     - 30, 29
+     - 32, 29
+     - 32, 31
+     - 31, 28
      - 32, 32
    * - -0.2%
-     - 32, 22
-     - 32, 32
-     - 29, 25
+     - 32, 24
+     - 32, 30
+     - 31, 22
      - 31, 30
    * - 0
      - 32
      - 32
-     - 30
+     - 31
      - 32
    * - +0.2%
+     - 32, 29
      - 32, 31
-     - 32, 32
      - 31, 28
-     - 32, 32
-   * - +1.7%
-     - 32, 28
      - 32, 31
-     - 28, 25
-     - 31, 30
+   * - +1.7%
+     - 32, 29
+     - 32, 31
+     - 30, 26
+     - 31, 29
    * - +2%
      - 32, 26
      - 32, 30
-     - 30, 24
-     - 32, 31
+     - 31, 25
+     - 31, 31
    * - +3%
-     - 32, 28
      - 32, 30
-     - 30, 27
-     - 30, 28
+     - 32, 31
+     - 29, 24
+     - 31, 28
 
-At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.19 and +0.17 dB in
-every column. At no offset the aid lowers no QPSK reading by more than 0.13 dB and no 8PSK reading by more than 0.12
-dB against the same loop without it. Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
--0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.42 and +0.22 dB.
-The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error and +2% offset, and with -4% and -2%, in which 13
-of 16 halves lock against 16 and 15 at no offset.
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.28 and +0.17 dB in
+every column. At no offset the aid lowers no QPSK reading by more than 0.07 dB and no 8PSK reading by more than 0.24
+dB against the same loop without it. In the QPSK column at a roll-off of 0.2 seven halves at 30 dB (seeds 1, 3 and 5,
+offsets of -3% to +2%) read 3.0 to 6.4 dB under the same half at no offset. The one traced (seed 1, -1%) is not a
+failed carrier pull-in but a half in which the rate detector walks the timing integral off at no rate error (section
+"Symbol-rate error"). Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
+-0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.47 and +0.11 dB.
+The worst cell is 8PSK at a roll-off of 0.2 with -4% rate error and +1.7% offset, in which 13 of 16 halves lock
+against 16 at no offset. The other cells of that column at plus or minus 1.7% and 2% lock 14 to 16 of 16.
 
 8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Of its 32 halves at plus or minus 1.7% and
-2% (seeds 1 to 8), 23 lock against 6 of 8 at no offset, and 6 halves whose own half at no offset locks do not. One
-more such half is at 17 dB (+1.7%, seed 2). At this level the lock criterion itself is marginal, since 8PSK reads
-about 11.5 dB. Two larger runs of the model are kept in the run record "Carrier loop pull-in at MER 10 dB". Over
-seeds 1 to 100 at Es/N0 14 dB, 290 of 400 halves at plus or minus 1.7% and 2% lock, where 80 of 100 lock at no
-offset, and 114 of 200 at plus or minus 3%. With halves taken through the capture model from a 20 MBd carrier in
-white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150), 590 of 600 halves at plus or minus 1.7% and 2%
-lock against 147 of 150 at the centre.
+2% (seeds 1 to 8), 27 lock against 7 of 8 at no offset, and 4 halves whose own half at no offset locks do not. One
+more such half is at 20 dB (-2%, seed 8, 11.60 against 15.60 dB). Over seeds 1 to 100 at Es/N0 14 dB, 317 of 400
+halves at plus or minus 1.7% and 2% lock, where 84 of 100 lock at no offset, and 126 of 200 at plus or minus 3%
+(model, one level a seed as in the table).
+
+At this level the lock criterion itself is marginal. An 8PSK half that locks reads about 11.5 dB, and its phase
+error magnitudes add up to 0.85 to 0.95 of the lock limit, against about 1.14 for a loop that slips at random.
+Which single half locks therefore still changes with small changes of the timing or the carrier loop, and the
+counts over many seeds are the measure of the loop. With halves taken through the capture model from a 20 MBd
+carrier in white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150, run record "Carrier loop pull-in at MER
+10 dB", on the loop before the rate detector's four gears and the wide measure start), 590 of 600 halves at plus
+or minus 1.7% and 2% lock against 147 of 150 at the centre.
 
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,8 +552,9 @@ Each pass ends after a fixed count of interpolated samples, never at the end of 
   loop's frequency aid and, from acquire symbol 450, the widened carrier loop.
 * Measure: restart at sample 0 with the acquired taps, timing and carrier state, 128 interpolated samples
   (64 symbols) that are not summed while both loops settle, then sums over 2,048 interpolated samples
-  (1,024 symbols, measure symbols 64 to 1,087). A carrier more than 4.2% slower than its estimate ends the sums
-  earlier, at the end of the half (section "Symbol-rate error").
+  (1,024 symbols, measure symbols 64 to 1,087). The carrier loop keeps its widened gains up to measure symbol
+  319. A carrier more than 4.2% slower than its estimate ends the sums earlier, at the end of the half (section
+  "Symbol-rate error").
 
 The lead-in keeps the re-lock transient (the loops restart with the phase of the end of the half) out of the sums.
 The measure pass starts on a strobe of the acquired timing. The Gardner unit records the position of acquire sample
@@ -653,11 +672,22 @@ detector tied off, and its worst pre-layout slack was 2.34 ns at 8.695 ns, on th
 add 282 cells to the block's synthesis (``make BLOCK=tpscan_a synth``, 107,449 cells). The gear and leak selects
 are decoded from the symbol count, so they add one multiplexer level to the sums and the step, both registered.
 
-At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a roll-off
-of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is
-not kept, run before the carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest
-18.63 dB, and one half lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7
-halves lie 1.5 to 2.7 dB below it.
+A detector of two gears (steps of 1,024 to acquire symbol 255 and 512 to 511, a leak of 1/8 throughout) leaves the
+readings at the exact rate as the Gardner loop gives them. For 100 QPSK halves at a roll-off of 0.2, input SNR 30 dB
+and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is not kept, run before the
+carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest 18.63 dB, and one half
+lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7 halves lie 1.5 to 2.7
+dB below it.
+
+The four gears do not keep that in every half. Of 200 QPSK halves at a roll-off of 0.2, Es/N0 30 dB and no rate
+error (seeds 1 to 100 at carrier offsets of 0.2% and -1%, RMS 4,300 and 7,900 by seed, three taps, a loop that is
+not kept), three read 14.1, 15.0 and 16.1 dB, locked, where the same halves read 19.2 to 21.1 dB with the two gears,
+which read no half of the 200 below 17.7 dB. The first gear's steps of 2,048 with half the hysteresis walk the
+integral by up to 0.9% of the rate in the first 192 symbols (model trace of seed 1 at -1%: -8,192 at symbol 128),
+while the loop's own integral is held. The timing then slips under the CMA taps, the reading of the acquire pass
+stays below 13 dB up to symbol 448, and the timing phase still moves during the span of the hand-over, so the
+restart lands near the unstable point and the measure pass reads 5 dB for its first 128 symbols. This is listed as
+a miss (pending row rate_detector_exact).
 
 The demodulator model gives the following with three taps (``tests/model/rate_table.py``). Each cell holds 120
 halves with a rate error, 20 draws (seeds 1 to 10, RMS 4,300 and 7,900, carrier offset 0.002 of the symbol rate)
@@ -675,33 +705,35 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 0, 0.72 dB, 9.60 dB
-     - 5, unlocked, 12.21 dB
-     - 14, unlocked, 9.04 dB
-     - 24, unlocked, 11.86 dB
+     - 0, 0.82 dB, 9.56 dB
+     - 0, 0.59 dB, 12.23 dB
+     - 14, unlocked, 9.02 dB
+     - 14, unlocked, 11.85 dB
    * - SNR 12 dB
-     - 0, 0.63 dB, 12.58 dB
-     - 2, unlocked, 12.63 dB
-     - 2, 1.87 dB, 12.05 dB
-     - 8, unlocked, 12.21 dB
+     - 0, 0.61 dB, 12.52 dB
+     - 0, 0.64 dB, 12.64 dB
+     - 2, 4.12 dB, 12.01 dB
+     - 10, unlocked, 12.24 dB
    * - SNR 18 dB
-     - 0, 0.65 dB, 16.89 dB
-     - 0, 0.93 dB, 16.97 dB
-     - 1, 3.48 dB, 16.53 dB
-     - 3, 2.25 dB, 16.34 dB
+     - 0, 0.63 dB, 16.85 dB
+     - 0, 0.98 dB, 16.92 dB
+     - 2, 3.26 dB, 16.51 dB
+     - 3, 2.33 dB, 16.27 dB
    * - SNR 24 dB
-     - 0, 1.09 dB, 19.47 dB
-     - 0, 0.72 dB, 19.31 dB
-     - 0, 1.38 dB, 18.47 dB
-     - 1, 1.71 dB, 18.54 dB
+     - 0, 1.10 dB, 19.44 dB
+     - 0, 0.73 dB, 19.33 dB
+     - 1, 1.54 dB, 18.44 dB
+     - 1, 1.62 dB, 18.44 dB
 
-60 of the 1,920 halves miss, 53 of them at a roll-off of 0.2, and 43 of the 60 are in the first row, where the 8PSK
+47 of the 1,920 halves miss, all of them at a roll-off of 0.2, and 28 of the 47 are in the first row, where the 8PSK
 halves at a roll-off of 0.2 read about 11.9 dB at the exact rate and the reading of the exact-rate draw itself
-scatters by about 2 dB. The restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own
-timing error, and the extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off
-although the acquire pass ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20
-MBd) reads 16.15 dB at +4.2%, 16.10 dB at 0 and 16.23 dB at -3.8% in the case's bit-exact expectation, against 16.86
-dB for the float reference.
+scatters by about 2 dB. An 8PSK half at this level that does not lock counts as a miss even where its exact-rate
+draw does not lock either, and about one in six exact-rate halves there do not (section "Carrier loop"). The
+restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own timing error, and the
+extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off although the acquire pass
+ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.09 dB at
++4.2%, 16.02 dB at 0 and 16.17 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float
+reference.
 
 The finder's estimates of carriers at and above REFINE_CFG err by up to 7.2% below and 6.6% above the carrier's rate
 (section "Estimate accuracy and pull-in"). The demodulator model gives the following for such errors with three taps
@@ -720,127 +752,127 @@ the largest such loss.
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - -7.5%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.58 dB
-     - 8, unlocked
+     - 3, 3.57 dB
+     - 6, unlocked
      - 10, unlocked
-     - 12, unlocked
+     - 9, unlocked
    * - -7.5%, 16 dB
-     - 0, 1.23 dB
+     - 0, 1.22 dB
      - 2, unlocked
-     - 5, 6.49 dB
-     - 7, unlocked
+     - 5, 6.47 dB
+     - 6, unlocked
    * - -7.5%, 18 dB
      - 0, 0.87 dB
      - 1, unlocked
-     - 5, 8.15 dB
+     - 4, 8.23 dB
      - 10, unlocked
    * - -7.5%, 20 dB
-     - 0, 0.97 dB
+     - 0, 0.96 dB
      - 1, unlocked
-     - 6, 9.51 dB
+     - 6, 9.54 dB
      - 7, unlocked
    * - -7.2%, 11 dB (QPSK), 14 dB (8PSK)
      - 2, unlocked
-     - 2, unlocked
-     - 8, unlocked
-     - 9, unlocked
-   * - -7.2%, 16 dB
-     - 2, 6.94 dB
      - 1, unlocked
-     - 2, 4.05 dB
+     - 9, unlocked
+     - 11, unlocked
+   * - -7.2%, 16 dB
+     - 2, 6.97 dB
+     - 1, unlocked
+     - 2, 3.88 dB
      - 5, unlocked
    * - -7.2%, 18 dB
-     - 0, 0.56 dB
+     - 0, 0.57 dB
      - 2, unlocked
-     - 4, 7.79 dB
+     - 4, 7.82 dB
      - 7, unlocked
    * - -7.2%, 20 dB
-     - 0, 0.65 dB
+     - 0, 0.67 dB
      - 1, unlocked
-     - 1, 8.77 dB
+     - 1, 8.78 dB
      - 5, unlocked
    * - -6.0%, 11 dB (QPSK), 14 dB (8PSK)
      - 3, 3.51 dB
-     - 1, unlocked
-     - 8, 3.35 dB
-     - 9, unlocked
+     - 2, unlocked
+     - 8, unlocked
+     - 5, unlocked
    * - -6.0%, 16 dB
-     - 0, 0.72 dB
-     - 0, 0.57 dB
-     - 0, 1.36 dB
+     - 0, 0.75 dB
+     - 0, 0.64 dB
+     - 0, 1.37 dB
      - 3, unlocked
    * - -6.0%, 18 dB
-     - 0, 0.67 dB
-     - 0, 0.75 dB
-     - 0, 1.49 dB
+     - 0, 0.68 dB
+     - 0, 0.76 dB
+     - 1, 1.53 dB
      - 2, unlocked
    * - -6.0%, 20 dB
-     - 0, 0.95 dB
-     - 0, 0.75 dB
+     - 0, 0.97 dB
+     - 0, 0.77 dB
      - 0, 1.14 dB
-     - 1, 2.77 dB
+     - 1, 2.84 dB
    * - +6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.23 dB
-     - 0, 0.16 dB
-     - 4, 2.76 dB
-     - 4, unlocked
-   * - +6.0%, 16 dB
+     - 2, 3.36 dB
      - 0, 0.28 dB
-     - 0, 0.21 dB
-     - 1, 5.92 dB
-     - 0, 0.81 dB
+     - 3, unlocked
+     - 2, unlocked
+   * - +6.0%, 16 dB
+     - 0, 0.27 dB
+     - 0, 0.22 dB
+     - 1, 5.94 dB
+     - 0, 0.79 dB
    * - +6.0%, 18 dB
      - 0, 0.31 dB
-     - 0, 0.17 dB
-     - 2, 2.25 dB
-     - 0, 0.53 dB
+     - 0, 0.15 dB
+     - 2, 2.39 dB
+     - 0, 0.54 dB
    * - +6.0%, 20 dB
-     - 0, 0.78 dB
-     - 0, 0.11 dB
-     - 1, 2.04 dB
-     - 1, 1.81 dB
+     - 0, 0.73 dB
+     - 0, 0.15 dB
+     - 1, 1.86 dB
+     - 1, 1.80 dB
    * - +6.6%, 11 dB (QPSK), 14 dB (8PSK)
      - 0, 0.69 dB
      - 1, unlocked
      - 7, unlocked
      - 3, unlocked
    * - +6.6%, 16 dB
-     - 0, 0.18 dB
-     - 0, 0.29 dB
-     - 2, 4.59 dB
+     - 0, 0.17 dB
+     - 0, 0.30 dB
+     - 2, 4.29 dB
      - 2, unlocked
    * - +6.6%, 18 dB
      - 0, 0.06 dB
      - 0, 0.31 dB
-     - 0, 0.20 dB
-     - 0, 1.43 dB
+     - 0, 0.18 dB
+     - 0, 1.44 dB
    * - +6.6%, 20 dB
-     - 0, 0.20 dB
+     - 0, 0.19 dB
      - 0, 0.27 dB
      - 0, 0.09 dB
-     - 1, 2.02 dB
+     - 1, 2.01 dB
    * - +7.5%, 11 dB (QPSK), 14 dB (8PSK)
      - 5, unlocked
-     - 5, unlocked
-     - 9, unlocked
-     - 7, unlocked
+     - 6, unlocked
+     - 10, unlocked
+     - 8, unlocked
    * - +7.5%, 16 dB
-     - 1, 6.40 dB
+     - 1, 6.33 dB
      - 2, unlocked
-     - 3, 6.44 dB
+     - 3, 6.41 dB
      - 6, unlocked
    * - +7.5%, 18 dB
-     - 1, 7.57 dB
+     - 1, 7.66 dB
      - 2, unlocked
-     - 3, 7.39 dB
+     - 3, 7.42 dB
      - 6, unlocked
    * - +7.5%, 20 dB
-     - 0, 0.20 dB
+     - 0, 0.21 dB
      - 2, unlocked
-     - 5, 9.04 dB
+     - 5, 9.00 dB
      - 1, unlocked
 
-245 of the 1,920 halves miss, 194 of them at a roll-off of 0.2 and 123 at the lowest level. At the finder's stated
+237 of the 1,920 halves miss, 188 of them at a roll-off of 0.2 and 116 at the lowest level. At the finder's stated
 worst errors and Es/N0 16 to 20 dB, 30 of 240 halves miss at -7.2% (17 of them 8PSK at a roll-off of 0.2) and 5 of
 240 at +6.6%. The 8PSK misses at a roll-off of 0.2, -7.2% and 18 dB are failed pull-ins (model trace of the 20
 draws): the integral runs away from the carrier's rate, because the remaining error after the preset, +6%, lies
@@ -876,21 +908,21 @@ rate.
      - result
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
-     - bench run rate_err, demodulator unit test (six halves at plus and minus 4%, four at the finder's worst rate
+     - bench run rate_err, demodulator unit test (seven halves at plus and minus 4%, four at the finder's worst rate
        errors), demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 60 of 1,920 halves with a rate error read more
-       than 1.5 dB under the exact rate or unlock, 43 at Es/N0 11 and 14 dB and 53 at a roll-off of 0.2 (section
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 47 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 28 at Es/N0 11 and 14 dB and all at a roll-off of 0.2 (section
        "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
      - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
-     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, four 8PSK halves at
+     - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, six 8PSK halves at
        Es/N0 14 dB and a roll-off of 0.2), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
-       locks 28 to 30 of 32 halves at these offsets against 30 at no offset. At Es/N0 14 dB, 6 of its 32 halves
-       there unlock whose half at no offset locks, and over seeds 1 to 100, 290 of 400 lock against 80 of 100 at no
-       offset. Bench run centre_off reads the bit-accurate 18.33 dB against 19.05 dB for the float reference
+       locks 30 or 31 of 32 halves at these offsets against 31 at no offset. At Es/N0 14 dB, 4 of its 32 halves
+       there unlock whose half at no offset locks, and over seeds 1 to 100, 317 of 400 lock against 84 of 100 at no
+       offset. Bench run centre_off reads the bit-accurate 18.29 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
