@@ -247,14 +247,13 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        the end of the half. Entries at these errors read 6.9 to 9.1 dB at Es/N0 16 to 20 dB and a roll-off of 0.2,
        where 15 to 18 dB is due.
      - serious
-     - Partly fixed. The rate detector steps the integral in four gears (2,048, 1,024, 512 and 256 up to acquire
-       symbol 639), and its first gear leaks a quarter with half the hysteresis, which moves the zero of its mean
-       output to 6% to 7%. The measure sums end at the first symbol whose window reaches past the half.
-     - demodulator unit test (qpsk_estimate_low, psk8_estimate_low, qpsk_estimate_high and psk8_estimate_high);
-       ``tests/model/rate_wide_table.py``
-     - the four unit test halves pass. In the model 30 of 240 halves at
-       -7.2% and 5 of 240 at +6.6% still read more than 1.5 dB low at Es/N0 16 to 20 dB, against 77 and 51
-       before, most 8PSK at a roll-off of 0.2 (pending ``finder_accuracy``)
+     - Partly fixed. The measure sums end at the first symbol whose window reaches past the half. A rate detector
+       of four gears that moved the zero of its mean output to 6% to 7% was withdrawn, since it walked the rate at
+       no rate error (R3-5), so the detector's pull-in range is as before.
+     - demodulator unit test (qpsk_estimate_low, psk8_estimate_low, qpsk_estimate_high and psk8_estimate_high,
+       listed misses); ``tests/model/rate_wide_table.py``
+     - open. In the model 77 of 240 halves at -7.2% and 46 of 240 at +6.6% read more than 1.5 dB low or unlock at
+       Es/N0 16 to 20 dB, against 77 and 51 before the end of the sums (pending ``finder_accuracy``)
    * - R3-3
      - 8PSK at a roll-off of 0.2 and MER 10 dB (Es/N0 14 dB): carriers 1.7% and 2% of the rate off centre unlock
        where the same carrier at the centre locks. The one-symbol rotations of R3-1 are mostly wrapped noise at this
@@ -267,15 +266,15 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - demodulator unit test (psk8_pull_down_wide, psk8_pull_down, psk8_pull_up, psk8_pull_up_wide, which fail on
        the loop of R3-1); ``tests/model/carrier_table.py``
      - open, much reduced. In the model, with the wide measure start of R3-4, 8PSK at a roll-off of 0.2 locks 30 or
-       31 of 32 halves at plus or minus 1.7% and 2% against 31 at no offset, but 4 halves at Es/N0 14 dB and one at
-       20 dB unlock whose half at no offset locks (specification, section "Carrier loop"; pending row
-       carrier_pullin)
+       31 of 32 halves at plus or minus 1.7% and 2% against 30 at no offset, and over seeds 1 to 100 at Es/N0 14 dB
+       323 of 400 against 75 of 100, but 53 of the 300 halves off centre whose half at no offset locks do not
+       (specification, section "Carrier loop"; pending row carrier_pullin)
    * - R3-4
      - 8PSK at a roll-off of 0.2 and MER 10 dB (Es/N0 14 dB): about one half in five does not lock, at the centre
        as well as 1.7% and 2% off it, and whether a single half locks changes with any change of the timing or the
        carrier loop. The acquire pass leaves the carrier integral 0.3% to 1% of the rate off, and the measure
        pass's configured loop then slips for hundreds of symbols. Unit test halves psk8_slow_esn0_14 and
-       psk8_pull_down do not lock with the four-gear rate detector and the aid of R3-3 together.
+       psk8_pull_down did not lock with a four-gear rate detector and the aid of R3-3 together.
      - minor
      - The measure pass keeps the widened carrier gains of R3-3 (kp less 1, ki less 2) up to measure symbol 319,
        so the loop holds about twice the offset through the lead-in and the first 256 summed symbols. It costs about
@@ -283,16 +282,16 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - demodulator unit test (psk8_fast_esn0_14, psk8_restart_down and psk8_restart_up, which fail with
        psk8_slow_esn0_14 and psk8_pull_down on the loops without the wide measure start);
        ``tests/model/carrier_table.py``, ``tests/model/rate_table.py``
-     - the unit test passes 38 of 38. Over seeds 1 to 100 at Es/N0 14 dB, 317 of 400 halves at plus or minus 1.7%
-       and 2% lock against 84 of 100 at no offset (291 and 81 without the wide measure start). Still open in part
-       (pending row carrier_pullin)
+     - the unit test passes these halves. Over seeds 1 to 100 at Es/N0 14 dB, 323 of 400 halves at plus or minus
+       1.7% and 2% lock against 75 of 100 at no offset. Still open in part (pending row carrier_pullin)
    * - R3-5
      - QPSK at a roll-off of 0.2, Es/N0 30 dB and no rate error: 3 of 200 model halves read 14.1 to 16.1 dB where
        19 to 21 dB is due. The rate detector's first gear of R3-2 (steps of 2,048, half the hysteresis) walks the
        timing integral by up to 0.9% of the rate while the loop's own integral is held, the timing phase still moves
        during the hand-over's span, and the restart lands near the unstable point.
      - serious
-     - None yet. A shorter first gear, the full hysteresis, the slower leak and a later start of the adaptation were
-       tried in focused model runs. Each either kept the walk or lost part of the wide-rate pull-in of R3-2.
-     - ``tests/model/carrier_table.py`` (QPSK, roll-off 0.2, Es/N0 30 dB)
-     - open (pending row rate_detector_exact)
+     - Fixed by withdrawing the four gears. The detector of two gears, one leak and the full hysteresis is kept.
+     - ``tests/model/exact_rate.py`` (200 QPSK halves at a roll-off of 0.2, Es/N0 30 dB, no rate error),
+       ``tests/model/carrier_table.py``
+     - fixed, the lowest of the 200 reads 17.6 dB. A few halves at other offsets read low with either detector
+       (pending row restart_exact_rate)

@@ -385,7 +385,7 @@ model's ceiling script (``tests/model/mer_ceiling.py``) reads about 20.4 and 20.
 straight at 1.8 samples per symbol from raised-cosine pulses at 45 dB input SNR, without the capture ahead of the
 demodulator (medians of 8 halves, QPSK and 8PSK alike). The cubic interpolation at 1.8 samples per symbol and the
 Gardner detector's self-noise set this ceiling, so readings fall below the input's MER as it nears the ceiling: the
-20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.14 dB.
+20 MBd QPSK carrier of bench case workload, 17.83 dB in theory, reads 16.12 dB.
 
 Level and initial taps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -474,73 +474,73 @@ offset. The rows at 0.2% show the spread that any small change of a half gives.
      - 8PSK, roll-off 0.2
      - 8PSK, roll-off 0.35
    * - -3%
-     - 32, 23
-     - 32, 31
-     - 27, 21
-     - 31, 30
-   * - -2%
-     - 32, 29
+     - 32, 27
      - 32, 30
-     - 30, 23
-     - 31, 30
-   * - -1.7%
-     - 32, 29
+     - 30, 21
+     - 30, 28
+   * - -2%
      - 32, 31
-     - 31, 28
+     - 32, 31
+     - 31, 24
+     - 32, 31
+   * - -1.7%
+     - 32, 27
+     - 32, 32
+     - 30, 29
      - 32, 32
    * - -0.2%
-     - 32, 24
-     - 32, 30
-     - 31, 22
+     - 32, 23
+     - 32, 32
+     - 31, 26
      - 31, 30
    * - 0
      - 32
      - 32
-     - 31
+     - 30
      - 32
    * - +0.2%
-     - 32, 29
      - 32, 31
-     - 31, 28
-     - 32, 31
-   * - +1.7%
-     - 32, 29
-     - 32, 31
-     - 30, 26
+     - 32, 32
      - 31, 29
+     - 32, 32
+   * - +1.7%
+     - 32, 28
+     - 32, 31
+     - 31, 27
+     - 31, 30
    * - +2%
-     - 32, 26
+     - 32, 27
      - 32, 30
      - 31, 25
-     - 31, 31
+     - 31, 30
    * - +3%
+     - 32, 28
      - 32, 30
-     - 32, 31
-     - 29, 24
-     - 31, 28
+     - 30, 26
+     - 30, 28
 
-At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.28 and +0.17 dB in
-every column. At no offset the aid lowers no QPSK reading by more than 0.07 dB and no 8PSK reading by more than 0.24
-dB against the same loop without it. In the QPSK column at a roll-off of 0.2 seven halves at 30 dB (seeds 1, 3 and 5,
-offsets of -3% to +2%) read 3.0 to 6.4 dB under the same half at no offset. The one traced (seed 1, -1%) is not a
-failed carrier pull-in but a half in which the rate detector walks the timing integral off at no rate error (section
-"Symbol-rate error"). Combined with a rate error of plus or minus 4% (``--rate 0.04`` and ``--rate
--0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or minus 1.7% and 2% lies between -0.47 and +0.11 dB.
-The worst cell is 8PSK at a roll-off of 0.2 with -4% rate error and +1.7% offset, in which 13 of 16 halves lock
-against 16 at no offset. The other cells of that column at plus or minus 1.7% and 2% lock 14 to 16 of 16.
+At plus or minus 1.7% and 2% the median loss against the same halves at no offset lies between -0.21 and +0.19 dB in
+every column. At no offset the aid lowers no QPSK reading by more than 0.06 dB and no 8PSK reading by more than 0.28
+dB against the same loop without it. In the QPSK column at a roll-off of 0.2 six halves at 30 dB read 0.8 to 7.4 dB
+under the same half at no offset, the worst (seed 7 at -1.7%) 13.16 against 20.60 dB. That half reads 13.09 dB on
+the demodulator of commit 75b9883 as well: it is a restart of the measure pass near the unstable timing point, not a
+failed carrier pull-in (section "Symbol-rate error", pending row restart_exact_rate). Combined with a rate error of
+plus or minus 4% (``--rate 0.04`` and ``--rate -0.04``, seeds 1 to 4, 16 halves a cell) the median loss at plus or
+minus 1.7% and 2% lies between -0.41 and +0.13 dB. The worst cells are 8PSK at a roll-off of 0.2 with +4% rate error
+and +2% offset, in which 13 of 16 halves lock, and with -4% rate error and -2% offset, in which 13 of 16 lock,
+against 16 at no offset. The other cells of that column at plus or minus 1.7% and 2% lock 14 or 15 of 16.
 
-8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Of its 32 halves at plus or minus 1.7% and
-2% (seeds 1 to 8), 27 lock against 7 of 8 at no offset, and 4 halves whose own half at no offset locks do not. One
-more such half is at 20 dB (-2%, seed 8, 11.60 against 15.60 dB). Over seeds 1 to 100 at Es/N0 14 dB, 317 of 400
-halves at plus or minus 1.7% and 2% lock, where 84 of 100 lock at no offset, and 126 of 200 at plus or minus 3%
-(model, one level a seed as in the table).
+8PSK at a roll-off of 0.2 and Es/N0 14 dB is where the loop is weakest. Over seeds 1 to 100 at that level (model,
+one level a seed as in the table), 323 of 400 halves at plus or minus 1.7% and 2% lock, where 75 of 100 lock at no
+offset, and 132 of 200 at plus or minus 3%. The halves off centre lock as often as those at the centre, but not
+always the same ones: 53 of the 300 halves off centre whose half at no offset locks do not lock.
 
 At this level the lock criterion itself is marginal. An 8PSK half that locks reads about 11.5 dB, and its phase
 error magnitudes add up to 0.85 to 0.95 of the lock limit, against about 1.14 for a loop that slips at random.
 Which single half locks therefore still changes with small changes of the timing or the carrier loop, and the
 counts over many seeds are the measure of the loop. With halves taken through the capture model from a 20 MBd
 carrier in white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150, run record "Carrier loop pull-in at MER
-10 dB", on the loop before the rate detector's four gears and the wide measure start), 590 of 600 halves at plus
+10 dB", on the loop before the wide measure start), 590 of 600 halves at plus
 or minus 1.7% and 2% lock against 147 of 150 at the centre.
 
 Passes and cycle budget
@@ -618,21 +618,19 @@ The acquire pass therefore starts with a rate detector that steps the timing int
 
 * Magnitudes are ``mag(z) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``. For every acquire symbol k the strobe term
   is ``a = mag(z[2k]) + mag(z[2k-2]) - 2 mag(z[2k-1])`` and the quarter term is
-  ``b = mag(z[2k] + z[2k-1]) - mag(z[2k-1] + z[2k-2])``, each part of a sum taken to 13 bits. Two leaky sums are
-  kept, ``strobe_sum += a - (strobe_sum >>> L)`` and ``quarter_sum += b - (quarter_sum >>> L)`` (18 bits each),
-  with a leak of 1/4 (L = 2) for acquire symbols 0 to 191 and of 1/8 (L = 3) from symbol 192 on.
+  ``b = mag(z[2k] + z[2k-1]) - mag(z[2k-1] + z[2k-2])``, each part of a sum taken to 13 bits. Two leaky sums with a
+  leak of 1/8 are kept, ``strobe_sum += a - (strobe_sum >>> 3)`` and ``quarter_sum += b - (quarter_sum >>> 3)``
+  (18 bits each).
 * The strobe term peaks when the strobe sits on the symbol, where the quarter term crosses zero, so the pair is a
   timing phasor that turns once for every symbol of slip. Both terms come from magnitudes, so the carrier phase
   does not enter.
 * Each sum has a sign bit with hysteresis. It is set when the sum is below -h, cleared when the sum is above h, and
-  kept otherwise, with h = 0 up to acquire symbol 39, ``h = level_sum >> 8`` for symbols 40 to 191 and
-  ``h = level_sum >> 7`` from symbol 192 on. The bits are updated at every symbol from the sums through the symbol
-  before, and bits from before the pass count as clear.
+  kept otherwise, with h = 0 up to acquire symbol 39 and ``h = level_sum >> 7`` from symbol 40 on. The bits are
+  updated at every symbol from the sums through the symbol before, and bits from before the pass count as clear.
 * With s and q the strobe and quarter bits of symbol k, and s' and q' those of symbol k - 5, the detector is
-  ``d = (s != q') - (q != s')``. The integral steps by 2,048 d for decisions at acquire symbols 8 to 191, by 1,024 d
-  at symbols 192 to 319, by 512 d at 320 to 447 and by 256 d at 448 to 639, one symbol after the decision, in the
-  same saturating addition as the loop's own integral term. That term is zero for acquire symbols 0 to 191, while
-  the proportional term works from the start.
+  ``d = (s != q') - (q != s')``. For decisions at acquire symbols 8 to 255 the integral steps by 1,024 d and at
+  symbols 256 to 511 by 512 d, one symbol after the decision, in the same saturating addition as the loop's own
+  integral term. That term is zero for acquire symbols 0 to 191, while the proportional term works from the start.
 * Every half starts with the timing integral at 16,384, a rate 1.77% above the estimate.
 * The measure pass uses the Gardner loop alone.
 * From acquire symbol 384 on and in the whole measure pass the integral's shift is the timing ki of LOOP_CFG plus
@@ -641,8 +639,7 @@ The acquire pass therefore starts with a rate detector that steps the timing int
 The narrow integral is needed below about 15 dB of input SNR at a roll-off of 0.2. With the configured gain there,
 the integral wanders by up to 0.2% of the rate, so the loop's phase wanders by 0.2 to 0.4 symbol. The span of the
 hand-over then holds part of that wander, and the restart lands near the unstable point. Symbol 384 lies after the
-rate detector's two widest gears and before the span, so the span is measured on the narrow loop, which the two
-finest gears still step until symbol 639. The shift is a register
+rate detector's wide steps and before the span, so the span is measured on the narrow loop. The shift is a register
 of the Gardner unit loaded one cycle ahead of each integral update, so the integral's path is as deep as with the
 configured shift.
 
@@ -654,40 +651,33 @@ detector unambiguous up to 10% of rate error.
 
 The detector's mean output is weaker above the estimate than below. The data's own noise in the two magnitude terms
 is correlated between neighbouring symbols, with the quarter term leading, and this noise alone turns the sums'
-phasor backwards. Far from any rate, where the leaky sums filter out the carrier's own turning, the mean of d is
--0.03 to -0.07 (model with the integral held, QPSK, roll-off 0.2, input SNR 40 dB, rate errors of plus and minus 25
-to 40%), and about zero on noise alone. With a leak of 1/8 the mean of d falls to zero between +5% and +6% of
-remaining rate error. With the first gear's leak of 1/4, which lets more of the carrier's turning through, it falls
-to zero between +6% and +7%, and it keeps its sign down to -9% to -10% (integral held, QPSK, roll-off 0.2 and 0.35,
-Es/N0 14 and 30 dB, seeds 1 to 4). The preset moves the finder's worst rate errors, -6.2% and +7.8%, to -8.0% and
-+6.0%, at both edges of that range. The wide first gear makes the far pull-in fast enough, and the three narrower
-gears up to symbol 639 let the integral settle while the span of the hand-over is measured.
+phasor backwards (mean of d -0.03 to -0.07 far from any rate, model with the integral held, QPSK, roll-off 0.2,
+input SNR 40 dB). With the leak of 1/8 the mean of d falls to zero between +5% and +6% of remaining rate error and
+keeps its sign down to -10%. The preset moves plus and minus 4% of true rate error to -5.7% and +2.2%, inside that
+range, but the finder's worst errors, -6.2% and +7.8%, move to -8.0% and +6.0%, and +6.0% lies where the mean of d
+is about zero. Those halves often fail to pull in (table below, pending row finder_accuracy).
+
+A detector of four gears (steps of 2,048, 1,024, 512 and 256 up to acquire symbol 639, with a leak of 1/4 and half
+the hysteresis in the first gear) moved that zero to +6% to +7% and cut the misses at the finder's worst errors from
+128 to 35 of 480 model halves at Es/N0 16 to 20 dB, but it walked the integral by up to 0.9% of the rate at no rate
+error. Of 200 QPSK halves at a roll-off of 0.2, Es/N0 30 dB and no rate error (seeds 1 to 100 at carrier offsets of
+0.2% and -1%, three taps) it read three at 14.1 to 16.1 dB, locked, where the detector above reads 19.2 to 21.1 dB
+and no half of the 200 below 17.7 dB. That is the fault that this detector's hysteresis was made to remove, at the
+rate at which most carriers are measured, so the four gears are not used (run records "Rate detector in four gears
+and measure sums that end with the half" and "Integration of the RTL mends and the RTL freeze").
 
 The detector needs four magnitude units, two accumulators, four registered comparisons and ten sign bits, no
 multiplier. Its comparisons are registered after each sum update and its step after the next, which is why the
-step comes one symbol late. In a synthesis of the Gardner unit alone with two gears and one leak (Yosys, ``synth
--booth``, then the flow's flop and ABC mapping to the slow-corner library) the unit had 14,335 cells, 12,427 with the
-detector tied off, and its worst pre-layout slack was 2.34 ns at 8.695 ns, on the loop's integral, with at least
-3.4 ns on the detector's own paths. The four gears, the first gear's leak and hysteresis and the end of the sums
-add 282 cells to the block's synthesis (``make BLOCK=tpscan_a synth``, 107,449 cells). The gear and leak selects
-are decoded from the symbol count, so they add one multiplexer level to the sums and the step, both registered.
+step comes one symbol late. In a synthesis of the Gardner unit alone (Yosys, ``synth -booth``, then the flow's
+flop and ABC mapping to the slow-corner library) the unit has 14,335 cells, 12,427 with the detector tied off, and
+its worst pre-layout slack is 2.34 ns at 8.695 ns, on the loop's integral. The detector's own paths keep at least
+3.4 ns of slack. Those figures are from before the end-of-half register.
 
-A detector of two gears (steps of 1,024 to acquire symbol 255 and 512 to 511, a leak of 1/8 throughout) leaves the
-readings at the exact rate as the Gardner loop gives them. For 100 QPSK halves at a roll-off of 0.2, input SNR 30 dB
-and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is not kept, run before the
-carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest 18.63 dB, and one half
-lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7 halves lie 1.5 to 2.7
-dB below it.
-
-The four gears do not keep that in every half. Of 200 QPSK halves at a roll-off of 0.2, Es/N0 30 dB and no rate
-error (seeds 1 to 100 at carrier offsets of 0.2% and -1%, RMS 4,300 and 7,900 by seed, three taps, a loop that is
-not kept), three read 14.1, 15.0 and 16.1 dB, locked, where the same halves read 19.2 to 21.1 dB with the two gears,
-which read no half of the 200 below 17.7 dB. The first gear's steps of 2,048 with half the hysteresis walk the
-integral by up to 0.9% of the rate in the first 192 symbols (model trace of seed 1 at -1%: -8,192 at symbol 128),
-while the loop's own integral is held. The timing then slips under the CMA taps, the reading of the acquire pass
-stays below 13 dB up to symbol 448, and the timing phase still moves during the span of the hand-over, so the
-restart lands near the unstable point and the measure pass reads 5 dB for its first 128 symbols. This is listed as
-a miss (pending row rate_detector_exact).
+At the exact rate the detector leaves the readings as the Gardner loop gives them. For 100 QPSK halves at a roll-off
+of 0.2, input SNR 30 dB and RMS 6,717 (seeds 1 to 100 of the demodulator unit test's half generator, a loop that is
+not kept, run before the carrier loop's frequency aid), the model read a median of 20.35 dB with three taps, lowest
+18.63 dB, and one half lies 1.72 dB below the median. With six taps the median is 23.94 dB, lowest 21.28 dB, and 7
+halves lie 1.5 to 2.7 dB below it.
 
 The demodulator model gives the following with three taps (``tests/model/rate_table.py``). Each cell holds 120
 halves with a rate error, 20 draws (seeds 1 to 10, RMS 4,300 and 7,900, carrier offset 0.002 of the symbol rate)
@@ -705,34 +695,34 @@ first row is at about MER 10 dB, with the input SNR set 2.55 dB under Es/N0 for 
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - Es/N0 11 dB (QPSK), 14 dB (8PSK)
-     - 0, 0.82 dB, 9.56 dB
-     - 0, 0.59 dB, 12.23 dB
-     - 14, unlocked, 9.02 dB
-     - 14, unlocked, 11.85 dB
+     - 2, 2.67 dB, 9.57 dB
+     - 0, 0.80 dB, 12.17 dB
+     - 13, unlocked, 9.14 dB
+     - 20, unlocked, 11.87 dB
    * - SNR 12 dB
-     - 0, 0.61 dB, 12.52 dB
-     - 0, 0.64 dB, 12.64 dB
-     - 2, 4.12 dB, 12.01 dB
-     - 10, unlocked, 12.24 dB
+     - 0, 0.66 dB, 12.55 dB
+     - 1, unlocked, 12.63 dB
+     - 5, 2.92 dB, 12.19 dB
+     - 6, unlocked, 12.20 dB
    * - SNR 18 dB
-     - 0, 0.63 dB, 16.85 dB
-     - 0, 0.98 dB, 16.92 dB
-     - 2, 3.26 dB, 16.51 dB
-     - 3, 2.33 dB, 16.27 dB
+     - 0, 0.65 dB, 16.88 dB
+     - 0, 0.72 dB, 16.91 dB
+     - 1, 1.69 dB, 16.33 dB
+     - 4, 2.73 dB, 16.40 dB
    * - SNR 24 dB
-     - 0, 1.10 dB, 19.44 dB
-     - 0, 0.73 dB, 19.33 dB
-     - 1, 1.54 dB, 18.44 dB
-     - 1, 1.62 dB, 18.44 dB
+     - 0, 1.12 dB, 19.59 dB
+     - 0, 0.66 dB, 19.58 dB
+     - 0, 1.15 dB, 18.96 dB
+     - 2, 2.86 dB, 19.02 dB
 
-47 of the 1,920 halves miss, all of them at a roll-off of 0.2, and 28 of the 47 are in the first row, where the 8PSK
+54 of the 1,920 halves miss, 51 of them at a roll-off of 0.2, and 35 of the 54 are in the first row, where the 8PSK
 halves at a roll-off of 0.2 read about 11.9 dB at the exact rate and the reading of the exact-rate draw itself
 scatters by about 2 dB. An 8PSK half at this level that does not lock counts as a miss even where its exact-rate
 draw does not lock either, and about one in six exact-rate halves there do not (section "Carrier loop"). The
 restart causes most misses at 18 and 24 dB. Each end of the span carries the loop's own timing error, and the
 extrapolation over 928 symbols nearly doubles it, so a restart can land 0.4 symbol off although the acquire pass
-ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.09 dB at
-+4.2%, 16.02 dB at 0 and 16.17 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float
+ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-off 0.2, 20 MBd) reads 16.08 dB at
++4.2%, 16.11 dB at 0 and 16.17 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float
 reference.
 
 The finder's estimates of carriers at and above REFINE_CFG err by up to 7.2% below and 6.6% above the carrier's rate
@@ -752,131 +742,132 @@ the largest such loss.
      - QPSK, roll-off 0.2
      - 8PSK, roll-off 0.2
    * - -7.5%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.57 dB
-     - 6, unlocked
+     - 14, unlocked
      - 10, unlocked
-     - 9, unlocked
+     - 18, unlocked
+     - 16, unlocked
    * - -7.5%, 16 dB
-     - 0, 1.22 dB
-     - 2, unlocked
-     - 5, 6.47 dB
-     - 6, unlocked
+     - 7, 7.08 dB
+     - 7, unlocked
+     - 14, 7.10 dB
+     - 12, unlocked
    * - -7.5%, 18 dB
-     - 0, 0.87 dB
-     - 1, unlocked
-     - 4, 8.23 dB
-     - 10, unlocked
+     - 4, 8.44 dB
+     - 7, unlocked
+     - 10, 8.24 dB
+     - 14, unlocked
    * - -7.5%, 20 dB
-     - 0, 0.96 dB
-     - 1, unlocked
-     - 6, 9.54 dB
-     - 7, unlocked
+     - 5, 10.74 dB
+     - 3, unlocked
+     - 11, 9.31 dB
+     - 12, unlocked
    * - -7.2%, 11 dB (QPSK), 14 dB (8PSK)
-     - 2, unlocked
-     - 1, unlocked
      - 9, unlocked
-     - 11, unlocked
+     - 5, unlocked
+     - 15, unlocked
+     - 13, unlocked
    * - -7.2%, 16 dB
-     - 2, 6.97 dB
-     - 1, unlocked
-     - 2, 3.88 dB
-     - 5, unlocked
+     - 6, 6.91 dB
+     - 2, unlocked
+     - 11, unlocked
+     - 11, unlocked
    * - -7.2%, 18 dB
-     - 0, 0.57 dB
-     - 2, unlocked
-     - 4, 7.82 dB
-     - 7, unlocked
+     - 2, 8.38 dB
+     - 4, unlocked
+     - 9, 8.41 dB
+     - 9, unlocked
    * - -7.2%, 20 dB
-     - 0, 0.67 dB
-     - 1, unlocked
-     - 1, 8.78 dB
-     - 5, unlocked
-   * - -6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 3, 3.51 dB
+     - 2, 8.92 dB
      - 2, unlocked
+     - 9, 9.84 dB
+     - 10, unlocked
+   * - -6.0%, 11 dB (QPSK), 14 dB (8PSK)
+     - 1, 2.70 dB
+     - 0, 0.59 dB
      - 8, unlocked
-     - 5, unlocked
+     - 7, unlocked
    * - -6.0%, 16 dB
-     - 0, 0.75 dB
-     - 0, 0.64 dB
-     - 0, 1.37 dB
+     - 2, 6.98 dB
+     - 0, 0.58 dB
+     - 2, unlocked
      - 3, unlocked
    * - -6.0%, 18 dB
-     - 0, 0.68 dB
-     - 0, 0.76 dB
-     - 1, 1.53 dB
-     - 2, unlocked
-   * - -6.0%, 20 dB
-     - 0, 0.97 dB
-     - 0, 0.77 dB
-     - 0, 1.14 dB
-     - 1, 2.84 dB
-   * - +6.0%, 11 dB (QPSK), 14 dB (8PSK)
-     - 2, 3.36 dB
-     - 0, 0.28 dB
-     - 3, unlocked
-     - 2, unlocked
-   * - +6.0%, 16 dB
-     - 0, 0.27 dB
-     - 0, 0.22 dB
-     - 1, 5.94 dB
-     - 0, 0.79 dB
-   * - +6.0%, 18 dB
-     - 0, 0.31 dB
-     - 0, 0.15 dB
-     - 2, 2.39 dB
-     - 0, 0.54 dB
-   * - +6.0%, 20 dB
-     - 0, 0.73 dB
-     - 0, 0.15 dB
-     - 1, 1.86 dB
-     - 1, 1.80 dB
-   * - +6.6%, 11 dB (QPSK), 14 dB (8PSK)
      - 0, 0.69 dB
-     - 1, unlocked
-     - 7, unlocked
-     - 3, unlocked
-   * - +6.6%, 16 dB
-     - 0, 0.17 dB
-     - 0, 0.30 dB
-     - 2, 4.29 dB
+     - 1, 1.56 dB
+     - 1, 7.87 dB
+     - 1, 2.34 dB
+   * - -6.0%, 20 dB
+     - 0, 0.76 dB
+     - 0, 0.72 dB
+     - 1, 9.51 dB
      - 2, unlocked
-   * - +6.6%, 18 dB
-     - 0, 0.06 dB
-     - 0, 0.31 dB
-     - 0, 0.18 dB
-     - 0, 1.44 dB
-   * - +6.6%, 20 dB
-     - 0, 0.19 dB
-     - 0, 0.27 dB
-     - 0, 0.09 dB
-     - 1, 2.01 dB
-   * - +7.5%, 11 dB (QPSK), 14 dB (8PSK)
-     - 5, unlocked
-     - 6, unlocked
-     - 10, unlocked
+   * - +6.0%, 11 dB (QPSK), 14 dB (8PSK)
      - 8, unlocked
-   * - +7.5%, 16 dB
-     - 1, 6.33 dB
-     - 2, unlocked
-     - 3, 6.41 dB
+     - 3, unlocked
+     - 14, unlocked
+     - 12, unlocked
+   * - +6.0%, 16 dB
+     - 2, 6.82 dB
+     - 4, unlocked
+     - 9, 6.73 dB
      - 6, unlocked
-   * - +7.5%, 18 dB
-     - 1, 7.66 dB
+   * - +6.0%, 18 dB
+     - 1, 2.72 dB
      - 2, unlocked
-     - 3, 7.42 dB
-     - 6, unlocked
-   * - +7.5%, 20 dB
-     - 0, 0.21 dB
-     - 2, unlocked
-     - 5, 9.00 dB
+     - 7, 8.21 dB
      - 1, unlocked
+   * - +6.0%, 20 dB
+     - 0, 0.63 dB
+     - 0, 0.25 dB
+     - 2, 8.78 dB
+     - 6, unlocked
+   * - +6.6%, 11 dB (QPSK), 14 dB (8PSK)
+     - 10, unlocked
+     - 5, unlocked
+     - 15, unlocked
+     - 13, unlocked
+   * - +6.6%, 16 dB
+     - 1, 3.06 dB
+     - 2, unlocked
+     - 12, 7.00 dB
+     - 10, unlocked
+   * - +6.6%, 18 dB
+     - 1, 2.25 dB
+     - 4, unlocked
+     - 5, 8.33 dB
+     - 3, unlocked
+   * - +6.6%, 20 dB
+     - 0, 0.37 dB
+     - 1, unlocked
+     - 3, 9.06 dB
+     - 4, unlocked
+   * - +7.5%, 11 dB (QPSK), 14 dB (8PSK)
+     - 16, unlocked
+     - 9, unlocked
+     - 20, unlocked
+     - 16, unlocked
+   * - +7.5%, 16 dB
+     - 11, unlocked
+     - 7, unlocked
+     - 17, unlocked
+     - 12, unlocked
+   * - +7.5%, 18 dB
+     - 7, 8.45 dB
+     - 8, unlocked
+     - 15, unlocked
+     - 11, unlocked
+   * - +7.5%, 20 dB
+     - 10, 9.85 dB
+     - 8, unlocked
+     - 15, 9.72 dB
+     - 9, unlocked
 
-237 of the 1,920 halves miss, 188 of them at a roll-off of 0.2 and 116 at the lowest level. At the finder's stated
-worst errors and Es/N0 16 to 20 dB, 30 of 240 halves miss at -7.2% (17 of them 8PSK at a roll-off of 0.2) and 5 of
-240 at +6.6%. The 8PSK misses at a roll-off of 0.2, -7.2% and 18 dB are failed pull-ins (model trace of the 20
-draws): the integral runs away from the carrier's rate, because the remaining error after the preset, +6%, lies
-where the detector's mean output is near zero, and these halves read 8.5 to 8.8 dB unlocked.
+669 of the 1,920 halves miss, 456 of them at a roll-off of 0.2 and 257 at the lowest level. At the finder's stated
+worst errors and Es/N0 16 to 20 dB, 77 of 240 halves miss at -7.2% (30 of them 8PSK at a roll-off of 0.2) and 46 of
+240 at +6.6%. Most are failed pull-ins: after the preset the remaining error lies where the detector's mean output
+is near zero (above), the integral runs away from the carrier's rate, and the half reads 7 to 10 dB under its
+exact-rate draw. A found carrier's reading therefore still depends on the finder's rate miss (pending row
+finder_accuracy).
 
 Estimate accuracy and pull-in
 -----------------------------
@@ -908,10 +899,9 @@ rate.
      - result
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
-     - bench run rate_err, demodulator unit test (seven halves at plus and minus 4%, four at the finder's worst rate
-       errors), demodulator model
-     - In the model (``tests/model/rate_table.py``, 20 draws a case) 47 of 1,920 halves with a rate error read more
-       than 1.5 dB under the exact rate or unlock, 28 at Es/N0 11 and 14 dB and all at a roll-off of 0.2 (section
+     - bench run rate_err, demodulator unit test (seven halves at plus and minus 4%), demodulator model
+     - In the model (``tests/model/rate_table.py``, 20 draws a case) 54 of 1,920 halves with a rate error read more
+       than 1.5 dB under the exact rate or unlock, 35 at Es/N0 11 and 14 dB and 51 at a roll-off of 0.2 (section
        "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
        passes
    * - carrier loop pull-in
@@ -920,9 +910,9 @@ rate.
        Es/N0 14 dB and a roll-off of 0.2), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
-       locks 30 or 31 of 32 halves at these offsets against 31 at no offset. At Es/N0 14 dB, 4 of its 32 halves
-       there unlock whose half at no offset locks, and over seeds 1 to 100, 317 of 400 lock against 84 of 100 at no
-       offset. Bench run centre_off reads the bit-accurate 18.29 dB against 19.05 dB for the float reference
+       locks 30 or 31 of 32 halves at these offsets against 30 at no offset. Over seeds 1 to 100 at Es/N0 14 dB,
+       323 of 400 lock against 75 of 100 at no offset, but 53 of the 300 whose half at no offset locks do not.
+       Bench run centre_off reads the bit-accurate 18.28 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
@@ -930,8 +920,9 @@ rate.
        every carrier within), bench runs scan and edge45
      - 537 of 549 carriers of 8 to 45 MBd meet both. Rate error +0.25% mean, 1.60% standard deviation, 544 within
        4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%. A rate miss
-       still costs the reading: at the worst rate errors of the further draws, -7.2% and +6.6%, 30 and 5 of 240
-       model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock (section "Symbol-rate error")
+       still costs the reading: at the worst rate errors of the further draws, -7.2% and +6.6%, 77 and 46 of 240
+       model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock (section "Symbol-rate error"). The
+       demodulator unit test's four halves at these errors are listed misses
    * - refinement, rate
      - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test

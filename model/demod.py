@@ -32,17 +32,15 @@ TIMING_NARROW_SHIFT = 2         # added to the timing ki shift, the sum clamped 
 # Leaky sums of two magnitude differences form a timing phasor: strobe against midpoint, and the two quarter points
 # (sums of neighbouring samples) against each other. The sign of its rotation over RATE_LAG symbols steps the timing
 # integral in the first part of the acquire pass, one symbol after the detector decides. Each sign has a hysteresis
-# of level_sum >> RATE_HYSTERESIS_SHIFT from RATE_HYSTERESIS_SYMBOL on. The first gear leaks a quarter and halves
-# the hysteresis, since the data's own noise in the slower sums pulls the phasor backwards and stops the pull-in
-# about 6% above the estimate.
+# of level_sum >> RATE_HYSTERESIS_SHIFT from RATE_HYSTERESIS_SYMBOL on.
 RATE_LEAK = 3
-RATE_EARLY_LEAK = 2
 RATE_LAG = 5
 RATE_FIRST_SYMBOL = 8
 RATE_HYSTERESIS_SYMBOL = 40
 RATE_HYSTERESIS_SHIFT = 7
-RATE_GEARS = ((192, 2048), (320, 1024), (448, 512), (640, 256))   # last symbol + 1 and integral step of each gear
-RATE_LAST_SYMBOL = RATE_GEARS[-1][0]
+RATE_NARROW_SYMBOL = 256
+RATE_LAST_SYMBOL = 512
+RATE_WIDE_STEP = 1024           # integral step per symbol of rotation, then half of it from RATE_NARROW_SYMBOL
 
 # HAND-OVER
 SPAN_SAMPLES = 1024             # last acquire samples whose length gives the restart rate
@@ -334,16 +332,14 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
             if not measure:
                 frequency_term = pending_term
                 pending_term = 0
-                first_gear = k < RATE_GEARS[0][0]
-                threshold_shift = RATE_HYSTERESIS_SHIFT + (1 if first_gear else 0)
-                threshold = level_sum >> threshold_shift if k >= RATE_HYSTERESIS_SYMBOL else 0
+                threshold = level_sum >> RATE_HYSTERESIS_SHIFT if k >= RATE_HYSTERESIS_SYMBOL else 0
                 strobe_negative = hysteresis_sign(strobe_sum, threshold, strobe_negative)
                 quarter_negative = hysteresis_sign(quarter_sum, threshold, quarter_negative)
                 history.append((strobe_negative, quarter_negative))
                 strobe_lag, quarter_lag = history[k - RATE_LAG] if k >= RATE_LAG else (False, False)
                 detector = (strobe_negative != quarter_lag) - (quarter_negative != strobe_lag)
                 if RATE_FIRST_SYMBOL <= k < RATE_LAST_SYMBOL:
-                    step_size = next(step for last, step in RATE_GEARS if k < last)
+                    step_size = RATE_WIDE_STEP if k < RATE_NARROW_SYMBOL else RATE_WIDE_STEP >> 1
                     pending_term = detector * step_size
                 early = z_at(n - 2)
                 middle = z_at(n - 1)
@@ -351,9 +347,8 @@ def run_pass(samples, state, cfg, mod8, n_out, start_delta, measure):
                           - 2 * magnitude(*middle))
                 quarter = (magnitude(middle[0] + late_re, middle[1] + late_im)
                            - magnitude(early[0] + middle[0], early[1] + middle[1]))
-                leak = RATE_EARLY_LEAK if first_gear else RATE_LEAK
-                strobe_sum += strobe - (strobe_sum >> leak)
-                quarter_sum += quarter - (quarter_sum >> leak)
+                strobe_sum += strobe - (strobe_sum >> RATE_LEAK)
+                quarter_sum += quarter - (quarter_sum >> RATE_LEAK)
 
             # loop filter
             proportional = (ted << 8) >> cfg.timing_kp

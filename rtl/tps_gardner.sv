@@ -37,10 +37,8 @@ module tps_gardner (
   localparam logic [11:0] SPAN_FIRST_SAMPLE = 12'd832;  // the last 1,024 acquire samples
   localparam logic [10:0] RATE_FIRST_SYMBOL = 11'd8;
   localparam logic [10:0] RATE_HYSTERESIS_SYMBOL = 11'd40;
-  localparam logic [10:0] RATE_SECOND_GEAR = 11'd192;   // the first gear leaks a quarter, the others an eighth
-  localparam logic [10:0] RATE_THIRD_GEAR = 11'd320;
-  localparam logic [10:0] RATE_FOURTH_GEAR = 11'd448;
-  localparam logic [10:0] RATE_LAST_SYMBOL = 11'd640;
+  localparam logic [10:0] RATE_NARROW_SYMBOL = 11'd256;
+  localparam logic [10:0] RATE_LAST_SYMBOL = 11'd512;
   localparam logic [11:0] LAST_WINDOW_BASE = 12'd2044;  // window of samples 2,044 to 2,047
   localparam int RATE_LAG = 5;
 
@@ -488,12 +486,9 @@ module tps_gardner (
   // RATE DETECTOR
   // Two leaky sums form a timing phasor from magnitudes (max + min / 2): strobe z[2k] plus z[2k-2] minus twice the
   // midpoint z[2k-1], and the quarter point z[2k] + z[2k-1] minus z[2k-1] + z[2k-2]. The sign of its rotation over
-  // RATE_LAG symbols steps the integral, by 2,048, 1,024, 512 and then 256 in four gears. Each sign moves only past a
-  // hysteresis of level_sum / 128, which keeps a phasor that does not turn from stepping. The comparisons are
-  // registered after each symbol's sum update and the step after the next update, so the integral of symbol k takes
-  // the step from the sums through symbol k - 2.
-  // The first gear leaks a quarter and halves the hysteresis. With a leak of an eighth the data's own noise in the
-  // sums turns the phasor backwards faster than a carrier 6% above the estimate turns it forwards.
+  // RATE_LAG symbols steps the integral. Each sign moves only past a hysteresis of level_sum / 128, which keeps a
+  // phasor that does not turn from stepping. The comparisons are registered after each symbol's sum update and the
+  // step after the next update, so the integral of symbol k takes the step from the sums through symbol k - 2.
   logic [11:0]         absolute_re;         // |z[n]|
   logic [11:0]         absolute_im;
   logic [12:0]         pair_absolute_re;    // |z[n] + z[n-1]|
@@ -523,10 +518,8 @@ module tps_gardner (
   logic                quarter_turned;
   logic [RATE_LAG-1:0] history_strobe;      // signs of the last symbols, newest in bit 0
   logic [RATE_LAG-1:0] history_quarter;
-  logic signed [12:0]  rate_step;
-  logic signed [12:0]  frequency_term;
-  logic                first_gear;
-  logic [11:0]         rate_magnitude;
+  logic signed [11:0]  rate_step;
+  logic signed [11:0]  frequency_term;
 
   function automatic logic [12:0] max_half_min(input logic [12:0] a, input logic [12:0] b);
     return a > b ? a + (b >> 1) : b + (a >> 1);
@@ -550,9 +543,7 @@ module tps_gardner (
     quarter_term <= 14'(pair_now) - 14'(pair_previous);
   end
 
-  assign first_gear = symbol_index < RATE_SECOND_GEAR;
-  assign threshold = (symbol_index < RATE_HYSTERESIS_SYMBOL) ? 18'sd0
-                     : first_gear ? 18'(level_sum[18:8]) : 18'(level_sum[18:7]);
+  assign threshold = (symbol_index >= RATE_HYSTERESIS_SYMBOL) ? 18'(level_sum[18:7]) : 18'sd0;
   assign strobe_next = strobe_high ? 1'b0 : strobe_low ? 1'b1 : strobe_negative;
   assign quarter_next = quarter_high ? 1'b0 : quarter_low ? 1'b1 : quarter_negative;
 
@@ -567,21 +558,12 @@ module tps_gardner (
   assign quarter_turned = quarter_next != history_strobe[RATE_LAG-1];
 
   always_comb begin
-    if (first_gear) begin
-      rate_magnitude = 12'd2048;
-    end else if (symbol_index < RATE_THIRD_GEAR) begin
-      rate_magnitude = 12'd1024;
-    end else if (symbol_index < RATE_FOURTH_GEAR) begin
-      rate_magnitude = 12'd512;
-    end else begin
-      rate_magnitude = 12'd256;
-    end
     rate_step = '0;
     if (!measure && symbol_index >= RATE_FIRST_SYMBOL && symbol_index < RATE_LAST_SYMBOL) begin
       if (strobe_turned && !quarter_turned) begin
-        rate_step = $signed({1'b0, rate_magnitude});
+        rate_step = symbol_index < RATE_NARROW_SYMBOL ? 12'sd1024 : 12'sd512;
       end else if (quarter_turned && !strobe_turned) begin
-        rate_step = -$signed({1'b0, rate_magnitude});
+        rate_step = symbol_index < RATE_NARROW_SYMBOL ? -12'sd1024 : -12'sd512;
       end
     end
   end
@@ -607,8 +589,8 @@ module tps_gardner (
       frequency_term <= '0;
     end else if (ted3_valid) begin
       symbol_index <= symbol_index + 11'd1;
-      strobe_sum <= strobe_sum + 18'(strobe_term) - (first_gear ? strobe_sum >>> 2 : strobe_sum >>> 3);
-      quarter_sum <= quarter_sum + 18'(quarter_term) - (first_gear ? quarter_sum >>> 2 : quarter_sum >>> 3);
+      strobe_sum <= strobe_sum + 18'(strobe_term) - (strobe_sum >>> 3);
+      quarter_sum <= quarter_sum + 18'(quarter_term) - (quarter_sum >>> 3);
       strobe_negative <= strobe_next;
       quarter_negative <= quarter_next;
       history_strobe <= {history_strobe[RATE_LAG-2:0], strobe_next};

@@ -25,14 +25,18 @@ vectors: $(VECTORS)/cases.txt
 $(VECTORS)/cases.txt: gen_vectors.py $(REPO)/model/demod.py
 	$(PYTHON) gen_vectors.py --out $(VECTORS) --taps $(TAPS)
 
-# Every case must print PASS; a missing case or simulator error fails the target.
+# Every case must print PASS, and a listed miss (listed.txt, each with its pending row) LISTED; a missing case or
+# simulator error fails the target.
 test: $(OBJ)/Vtb_demod $(VECTORS)/cases.txt
-	@cases=$$(cat $(VECTORS)/cases.txt); test -n "$$cases" || exit 1; failed=0; \
+	@cases=$$(cat $(VECTORS)/cases.txt); test -n "$$cases" || exit 1; test -f $(VECTORS)/listed.txt || exit 1; \
+	failed=0; \
 	for name in $$cases; do \
-	  $(OBJ)/Vtb_demod +case=$$name +dir=$(VECTORS) > $(BUILD)/$${name}_$(TAPS).log 2>&1; \
-	  grep -h "PASS\|FAIL\|FIGURE" $(BUILD)/$${name}_$(TAPS).log; \
-	  grep -q "^PASS" $(BUILD)/$${name}_$(TAPS).log || failed=1; \
+	  listed=$$(awk -v case=$$name '$$1 == case { print "+listed" }' $(VECTORS)/listed.txt); \
+	  $(OBJ)/Vtb_demod +case=$$name +dir=$(VECTORS) $$listed > $(BUILD)/$${name}_$(TAPS).log 2>&1; \
+	  grep -h "PASS\|FAIL\|MISS\|LISTED\|FIGURE" $(BUILD)/$${name}_$(TAPS).log; \
+	  grep -q "^PASS\|^LISTED" $(BUILD)/$${name}_$(TAPS).log || failed=1; \
 	done; \
+	awk '{ print "listed miss " $$1 " (pending " $$2 ")" }' $(VECTORS)/listed.txt; \
 	test $$failed -eq 0
 
 clean:

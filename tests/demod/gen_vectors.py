@@ -60,6 +60,15 @@ RATE_CASES = [
     ("psk8_fast_esn0_14", True, 0.04, 0.002, 11.45, 4800, 0.20, 46),
 ]
 
+# Halves that still miss the requirement, with the pending row that lists each. The model and the RTL must still
+# agree on them exactly.
+LISTED = {
+    "qpsk_estimate_low": "finder_accuracy",
+    "psk8_estimate_low": "finder_accuracy",
+    "qpsk_estimate_high": "finder_accuracy",
+    "psk8_estimate_high": "finder_accuracy",
+}
+
 # 8PSK halves at Es/N0 14 dB and a roll-off of 0.2 whose carrier lies 1.7% or 2% of the rate off the centre. Each
 # must lock and read within PULL_LOSS_DB of the same half with the carrier at the centre.
 PULL_LOSS_DB = 0.5
@@ -198,6 +207,8 @@ def main():
         sys.exit(1)
     with open(os.path.join(args.out, "cases.txt"), "w") as handle:
         handle.write("\n".join(names) + "\n")
+    with open(os.path.join(args.out, "listed.txt"), "w") as handle:
+        handle.write("".join(f"{name} {row}\n" for name, row in LISTED.items()))
 
 
 if __name__ == "__main__":

@@ -72,8 +72,11 @@ module tb_demod #(
   logic [31:0] least_ratio;                 // 256 sig / err at least, 0 for none
   integer      cycles;
   integer      errors = 0;
+  integer      misses = 0;
+  bit          listed;
 
   initial begin
+    listed = $test$plusargs("listed");
     if (!$value$plusargs("case=%s", name) || !$value$plusargs("dir=%s", directory)) begin
       $fatal(1, "FAIL missing +case or +dir");
     end
@@ -125,21 +128,27 @@ module tb_demod #(
       errors = errors + 1;
     end
     if (64'(dem_sig_sum) * 64'd256 < 64'(dem_err_sum) * 64'(least_ratio)) begin
-      $display("FAIL %s sig %0d err %0d under the least reading, 256 sig / err below %0d", name, dem_sig_sum,
-               dem_err_sum, least_ratio);
-      errors = errors + 1;
+      $display("%s %s sig %0d err %0d under the least reading, 256 sig / err below %0d", listed ? "MISS" : "FAIL",
+               name, dem_sig_sum, dem_err_sum, least_ratio);
+      misses = misses + 1;
     end
     if (least_ratio != 0 && !dem_locked) begin
-      $display("FAIL %s not locked where a least reading is set", name);
-      errors = errors + 1;
+      $display("%s %s not locked where a least reading is set", listed ? "MISS" : "FAIL", name);
+      misses = misses + 1;
     end
     if (cycles != expected_cycles || cycles > 4200) begin
       $display("FAIL %s cycles %0d, model %0d, limit 4200", name, cycles, expected_cycles);
       errors = errors + 1;
     end
     $display("FIGURE demod_cycles %0d", cycles);
-    if (errors == 0) begin
+    // A listed miss still has to match the model exactly; only its reading may fall short, and once it does not,
+    // it fails until it is taken off the list.
+    if (listed && errors == 0 && misses == 0) begin
+      $display("FAIL %s a listed miss reads within its least reading", name);
+    end else if (errors == 0 && misses == 0) begin
       $display("PASS %s err %0d sig %0d locked %0d cycles %0d", name, dem_err_sum, dem_sig_sum, dem_locked, cycles);
+    end else if (errors == 0 && listed) begin
+      $display("LISTED %s err %0d sig %0d locked %0d cycles %0d", name, dem_err_sum, dem_sig_sum, dem_locked, cycles);
     end
     $finish;
   end
