@@ -133,8 +133,8 @@ Revision B
 Caveats
 -------
 
-* The outlines (revision A 4,451.6 x 1,640 um, revision B 3,969.5 x 1,640 um) and the size of about 107,000 cells
-  are measured on the frozen netlist of commit 1aa0e2d, which neither revision has been laid out and signed off on
+* The outlines (revision A 4,458.7 x 1,640 um, revision B 3,975.8 x 1,640 um) and the size of about 108,000 cells
+  are measured on the frozen netlist of commit 7e17d36, which neither revision has been laid out and signed off on
   yet. The specification, section "Outline", gives the
   planned values beside them.
 * The block is implemented and signed off with the kit's own standard-cell Liberty (``libs.ref``, release 0.1.4).

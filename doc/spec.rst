@@ -1269,7 +1269,7 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - ``make synth``
    * - cell area
      - 0.700 mm2
-     - 1.32 mm2 at the first synthesis; 1.571 mm2 mapped and 1.878 mm2 counted as stitched (scan flops, one tie
+     - 1.32 mm2 at the first synthesis; 1.576 mm2 mapped and 1.884 mm2 counted as stitched (scan flops, one tie
        cell per tied pin) in the frozen netlist
      - ``make synth``, ``scripts/outline.tcl``
    * - macro area, twelve macros at their LEF sizes
@@ -1278,14 +1278,14 @@ the outline follows the measurement. The core margin is 16 um on every side.
      - fixed by the LEF
    * - revision A outline at 49%
      - core 3,432 x 1,370 um (4.702 mm2)
-     - die 4,451.6 x 1,640 um, core 4,419.6 x 1,608 um (7.107 mm2), 49.0%
+     - die 4,458.7 x 1,640 um, core 4,426.7 x 1,608 um (7.118 mm2), 49.0%
      - ``scripts/outline.tcl`` on the ``make synth`` netlist
    * - revision B outline at 55%
      - core 3,058 x 1,370 um (4.189 mm2)
-     - die 3,969.5 x 1,640 um, core 3,937.5 x 1,608 um (6.331 mm2), 55.0%
+     - die 3,975.8 x 1,640 um, core 3,943.8 x 1,608 um (6.342 mm2), 55.0%
      - ``scripts/outline.tcl`` on the ``make synth`` netlist
 
-The outline script gives 4,451.60 um for revision A at 49% and 3,969.46 um for revision B at 55% on the netlist
+The outline script gives 4,458.70 um for revision A at 49% and 3,975.79 um for revision B at 55% on the netlist
 of the table, and the die widths round them up to the next 0.1 um. The height was raised from the planned 1,370 um to
 1,640 um to keep the first full netlist near 2.5:1, and revision A is 2.65:1.
 
@@ -1370,23 +1370,28 @@ width, and the TopMetal2 strap pitch that the top provides, are fixed with the p
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 1aa0e2d. Beside the mends of the run record "Demodulation and estimation
-mends" it holds the finder's wider plateau and new windows, the sum of four x^8 blocks in 8PSK refinement, the
-timing loop's narrow integral after acquire symbol 384 and the carrier loop's frequency aid (run records "Finder
-plateau, width and centre windows", "8PSK refined centre from four x^8 blocks", "Timing loop with a narrow
-integral after pull-in" and "Carrier loop frequency aid"). Its netlist sets the outlines (section "Outline"):
+The RTL is frozen as it stands in commit 7e17d36. Beside the mends of the run records "Demodulation and estimation
+mends", "Finder plateau, width and centre windows", "8PSK refined centre from four x^8 blocks", "Timing loop with a
+narrow integral after pull-in" and "Carrier loop frequency aid" it holds the 8PSK refinement limit and the squarer
+that never loses a sample, the refinement's decimation and the magnitude weight of x^8, the carrier loop's two-phase
+frequency aid and widened loop, the measure pass's wide carrier start and the measure sums that end with the half
+(run records "8PSK refinement limit and squarer overrun", "Refinement decimation for the 8PSK centre", "Magnitude
+weight of the x^8 refinement block", "Carrier loop pull-in at MER 10 dB", "Wide carrier gains at the start of the
+measure pass", "Rate detector in four gears and measure sums that end with the half" and "Integration of the RTL
+mends and the RTL freeze"). Its netlist sets the outlines (section "Outline"):
 
 * The channelizer's port order (section "Pins") is frozen, and with it the south pins of both revisions.
-* The frozen netlist is that RTL through ``make synth``: 107,167 cells and 1.571 mm2 mapped, 1.878 mm2 counted as
-  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,451.6 x 1,640 um) and revision B at 55%
-  with the same height and the same west, north and south edges (die 3,969.5 x 1,640 um). Columns, corridors, pins
+* The frozen netlist is that RTL through ``make synth``: 107,755 cells and 1.576 mm2 mapped, 1.884 mm2 counted as
+  stitched. ``scripts/outline.tcl`` gives from it revision A at 49% (die 4,458.7 x 1,640 um) and revision B at 55%
+  with the same height and the same west, north and south edges (die 3,975.8 x 1,640 um). Columns, corridors, pins
   and macro places are those of the earlier outlines, whose widths only the east edge changes.
 * The scan chains are stitched once, by revision A's placement, and revision B takes the same chains in the same
   order (section "Test").
 * Coverage runs in CI from the freeze on.
 
 The earlier outlines came from the netlists of commit 5937e02 (4,346.4 and 3,875.8 um), which served the layouts
-signed off before these mends, and of commit 42661b4 (4,440.5 and 3,959.6 um).
+signed off before these mends, of commit 42661b4 (4,440.5 and 3,959.6 um) and of commit 1aa0e2d (4,451.6 and
+3,969.5 um).
 
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
 the run record that shows it. Such a change gives a new frozen netlist: the outline script is run again on it and

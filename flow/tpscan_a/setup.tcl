@@ -5,13 +5,13 @@ set shift_sdc constraints/tpscan_shift.sdc
 # OUTLINE
 # scripts/outline.tcl gives the width that the netlist needs at 49% utilization for this height. The first full
 # netlist (3.17 mm2 of cells and macros) sets the height for about 2.5:1, and revision B moves only the east edge.
-set die_width 4451.6
+set die_width 4458.7
 set die_height 1640.0
 set core_margin 16.0                    ;# with the halo, column W meets the core edge and leaves no row beside it
 set revision_a_utilization 49.0
 set target_utilization $revision_a_utilization
 set revision_b_utilization 55.0
-set revision_b_die_width 3969.5       ;# from the same netlist at 55%; macros and pins must lie inside it
+set revision_b_die_width 3975.8       ;# from the same netlist at 55%; macros and pins must lie inside it
 
 # FLOORPLAN
 set row_height 3.78                  ;# the kit's CoreSite
