@@ -73,9 +73,8 @@ abc -liberty $liberty {*}$dont_use -constr $build/abc.constr -D 8695 \
 # REGISTER MAP
 # With REGISTER_MAP set (a folder), the RTL's registers above and the mapped netlist here, with every register's
 # name still on its net, are written for scripts/retimed_registers.py, which tells what took the place of a
-# register that has no flop of its own.
+# register that has no flop of its own. Writing changes nothing, so the netlist stays the flow's.
 if {[info exists ::env(REGISTER_MAP)]} {
-  opt_clean
   write_json $::env(REGISTER_MAP)/mapped.json
 }
 opt_clean -purge
