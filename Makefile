@@ -76,6 +76,8 @@ xcheck: synth
 # The map describes the laid-out netlist only if this run's netlist is the flow's.
 register-map: synth
 	rm -rf $(FLOW_BUILD)/register_map && mkdir -p $(FLOW_BUILD)/register_map
+	BUILD_DIR=$(FLOW_BUILD)/register_map REGISTER_MAP_RTL=$(FLOW_BUILD)/register_map/rtl.json \
+	  DESIGN_FILES="$(DESIGN_FILES)" yosys -q -c flow/synth.tcl > $(FLOW_BUILD)/register_map/rtl.log 2>&1
 	BUILD_DIR=$(FLOW_BUILD)/register_map REGISTER_MAP=$(FLOW_BUILD)/register_map DESIGN_FILES="$(DESIGN_FILES)" \
 	  yosys -q -c flow/synth.tcl > $(FLOW_BUILD)/register_map/synth.log 2>&1
 	cmp $(FLOW_BUILD)/register_map/synth.v build/tpscan_a/synth.v

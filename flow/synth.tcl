@@ -22,8 +22,13 @@ hierarchy -check -top tpscan
 yosys proc
 memory_collect
 memory_map
-if {[info exists ::env(REGISTER_MAP)]} {
-  write_json $::env(REGISTER_MAP)/rtl.json
+
+# REGISTER MAP, RTL REGISTERS
+# The register map's first run stops here once it has written the RTL's registers. Written in the same run as the
+# mapped netlist, they changed the netlist that followed.
+if {[info exists ::env(REGISTER_MAP_RTL)]} {
+  write_json $::env(REGISTER_MAP_RTL)
+  exit
 }
 
 # Macros and clock gates stay as instantiated, even while a unit that reads them is missing.
@@ -71,9 +76,9 @@ abc -liberty $liberty {*}$dont_use -constr $build/abc.constr -D 8695 \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
 # REGISTER MAP
-# With REGISTER_MAP set (a folder), the RTL's registers above and the mapped netlist here, with every register's
-# name still on its net, are written for scripts/retimed_registers.py, which tells what took the place of a
-# register that has no flop of its own. Writing changes nothing, so the netlist stays the flow's.
+# With REGISTER_MAP set (a folder) the mapped netlist is written here, with every register's name still on its net,
+# for scripts/retimed_registers.py, which tells what took the place of a register that has no flop of its own.
+# Writing it leaves the netlist as the flow's.
 if {[info exists ::env(REGISTER_MAP)]} {
   write_json $::env(REGISTER_MAP)/mapped.json
 }
