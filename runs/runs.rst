@@ -1208,3 +1208,33 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (router)
      - 107,167 cells, 1.571 mm2
      - Routed stages and sign-off ECOs on the frozen RTL
+   * - RTL match alone on revision A of the RTL of commit 1aa0e2d, 191 registers listed (``a_rtl_probe``)
+     - 75b9883 with a scratch ``[[retimed]]`` list
+     - sign-off RTL match, PASS 7 of 7 items (819 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 107,167 cells, 1.571 mm2
+     - Integration of the RTL mends and the RTL freeze
+   * - function checks of the merged RTL mends (``func_s19b``)
+     - 7e17d36
+     - lock, design, bench 16 of 16, coverage 99.2% / 98.2%, mutants 27 of 30 and 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Integration of the RTL mends and the RTL freeze
+   * - synth of the frozen RTL of the mends
+     - 7e17d36
+     - synthesis; size check 101,255 of 102,000; XCHECK PASS; outlines 4,458.7 and 3,975.8 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 107,755 cells, 1.576 mm2
+     - Integration of the RTL mends and the RTL freeze

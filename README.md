@@ -7,43 +7,63 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-The pictures are the final layouts of the present RTL (commit 1aa0e2d): revision A from the fourth run of its
-sign-off ECO stage (commit a31e025) and revision B from the second run of its own (commit 53b9ab0). Neither is
-signed off yet (see "Targets and results" and "Status"); the hatched strips are the corridors between the
-macro columns, which hold no cells.
+The pictures are the final layouts of the RTL of commit 1aa0e2d: revision A from the fourth run of its sign-off ECO
+stage (commit a31e025) and revision B from the second run of its own (commit 53b9ab0). The present RTL, frozen on
+commit 7e17d36, replaces that RTL and is not laid out yet (see "Targets and results" and "Status"). The hatched
+strips are the corridors between the macro columns, which hold no cells.
 
-![Revision A, routed, present RTL](runs/final_a_freeze.png)
+![Revision A, routed, RTL of commit 1aa0e2d](runs/final_a_freeze.png)
 
-![Revision B, routed, present RTL](runs/final_b_freeze.png)
+![Revision B, routed, RTL of commit 1aa0e2d](runs/final_b_freeze.png)
 
 ## Targets and results
 
 ### Present RTL
 
-The RTL is frozen on commit 1aa0e2d (specification, section "RTL freeze"). Beside the mends of commit 42661b4 (NCO
-step width, rate detector and restart, refinement searches, finder areas, initial-tap clamp; record "Demodulation
-and estimation mends") it holds the finder's wider plateau and new edge and centre windows, the sum of four x^8
-blocks in 8PSK refinement, the timing loop's narrow integral after acquire symbol 384 and the carrier loop's gated
-frequency aid (records "Finder plateau, width and centre windows", "8PSK refined centre from four x^8 blocks",
-"Timing loop with a narrow integral after pull-in", "Carrier loop frequency aid" and "Clock driver moves and the
-RTL freeze of the estimation mends"). **Neither revision is signed off on this RTL yet** (record "Routed stages and
-sign-off ECOs on the frozen RTL"). Its figures:
+The RTL is frozen on commit 7e17d36 (specification, section "RTL freeze"). Beside the mends of commit 42661b4 (record
+"Demodulation and estimation mends") and of commit 1aa0e2d (finder windows, four x^8 blocks in 8PSK refinement, the
+timing loop's narrow integral, the carrier loop's frequency aid) it holds:
+
+- the 8PSK refinement limit of 8,000 kBd and a squarer that never loses or overwrites a sample, so that a MEASURE
+  with a sample every cycle always completes (record "8PSK refinement limit and squarer overrun");
+- the refinement's decimation against the noise floor and the magnitude weight of x^8 (records "Refinement
+  decimation for the 8PSK centre" and "Magnitude weight of the x^8 refinement block");
+- the carrier loop's two-phase frequency aid with a widened loop, kept to measure symbol 319 (records "Carrier loop
+  pull-in at MER 10 dB" and "Wide carrier gains at the start of the measure pass");
+- measure sums that end with the half for a slow carrier; the rate detector of four gears made with it was
+  withdrawn, since it walked the rate at no rate error (records "Rate detector in four gears and measure sums that
+  end with the half" and "Integration of the RTL mends and the RTL freeze").
+
+**Neither revision is laid out or signed off on this RTL yet.** Its figures:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench | every run passes | 12 of 12 runs (16 of 16 items), cases centre_off and fade added, refine8 with a second entry | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func_s17c`, commit 152bcc7) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches, 15 of 15 items | same run |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (90.0% and 90.0%, one more of each proved equivalent), five survivors under Open | same run |
+| bench | every run passes | 12 of 12 runs (16 of 16 items), case refine_limit added to the low_rate run, refine8 on a new seed | `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/func_s19b`, commit 7e17d36) |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches, 15 of 15 items | same run |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (90.0% and 90.0%), the five survivors under Open | same run |
 | spectrum frame | at most 6,300 cycles | 5,632 | same run (`FIGURE frame_cycles`) |
 | demodulator half | at most 4,200 cycles | 4,136 | same run (`FIGURE demod_cycles`) |
-| cells | size bar 102,000 | 107,167 in synthesis (1.571 mm2), 100,753 counted by the size check | `make synth`, `signoff run --only size` |
-| outlines | 49% and 55% | revision A 4,451.6 x 1,640 um, revision B 3,969.5 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
-| unit tests and model | pass | `make unit-tests` passes (spectrum, demodulator at 3 taps with 27 cases, control, host), model self-test 13 of 13 | record "Clock driver moves and the RTL freeze of the estimation mends" |
+| cells | size bar 102,000 | 107,755 in synthesis (1.576 mm2), 101,255 counted by the size check | `make synth`, `signoff run --only size` |
+| outlines | 49% and 55% | revision A 4,458.7 x 1,640 um, revision B 3,975.8 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
+| unit tests and model | pass | `make unit-tests` passes: spectrum, demodulator at 3 taps (34 pass, 4 listed misses), control (capture 57 of 58, 1 listed miss), host; model self-test 13 of 13 | record "Integration of the RTL mends and the RTL freeze" |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
-| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100` (and seeds 200, 300, 400) |
-| refinement | rate within a bin, centre within a bin | rate: no miss in 600 blocks at 30 and 20 dB; 8PSK centre with four x^8 blocks summed: none of 300 at 30 dB, 10 of 300 at 20 dB, 90 of 300 at 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
-| timing loop pull-in | plus or minus 4% at MER down to 10 dB | 57 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 34 of them at Es/N0 11 and 14 dB and 49 at roll-off 0.2 (3 taps, pending `rate_pullin_12db`) | `tests/model/rate_table.py` |
-| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | halves 1.7% and 2% off lock and read within 0.5 dB of no offset about as often as halves 0.2% off, median loss -0.20 to +0.26 dB; 8PSK at roll-off 0.2 locks 25 to 28 of 32 against 30, the unlocked ones at Es/N0 14 dB (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8` |
+| MEASURE with a sample every cycle | every MEASURE completes | 8PSK entries refined below 8,000 kBd only; bench refine_limit (8,900 and 7,990 kBd) passes; capture unit test overruns at 8,400 and 8,900 kBd end the job without a lost sample | bench, `make -C tests/control` |
+| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws; at the worst rate errors, -7.2% and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read low (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100`, `tests/model/rate_wide_table.py` |
+| refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
+| timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
+| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8`, record "Integration of the RTL mends and the RTL freeze" |
+| revision A layout | routed and closed | flow started on the frozen netlist, not yet placed | `make BLOCK=tpscan_a final clock-report` |
+| revision B layout | routed and closed | not started; it takes revision A's chain order | |
+
+### Layout of the RTL of commit 1aa0e2d
+
+Both revisions were laid out on the RTL of commit 1aa0e2d, which the present RTL replaces (record "Routed stages and
+sign-off ECOs on the frozen RTL"). Their sign-off ECO edits are kept outside the flow in `eco/`, named by commit
+75b9883, at which they run. On revision A's final database the RTL match passed alone once its 191 unpaired
+registers were listed with their causes (record "Integration of the RTL mends and the RTL freeze").
+
+| target | specification | measured | run |
+|---|---|---|---|
 | revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). Whole run `tpscan_a_r16` on it: **SIGNOFF OPEN**, 28 checks passed (DRC, LVS, routing, slack +0.255 / +0.029 ns, clocks, electrical, gate simulation, mutants, power 73.76 mW, IR drop), the RTL match open under the pending row `tpscan_a:rtl` (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025), `runs/excerpts/signoff_a_r16.txt` |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`); on the fourth run's database the whole run `tpscan_a_r16` passed the same checks | `signoff run --only timing,antenna` |
 | revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, second run: +0.002 ns, +0.049 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (1.060 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report` (commit 53b9ab0), `build/signoff/b_s18_timing2` |
@@ -131,14 +151,14 @@ against revision A's new final database passes (163 pins, 0 differences), and ha
 Closed:
 
 - Specification, interface description, design review table and integration notes (`doc/`). RTL freeze is
-  declared again on the RTL of commit 1aa0e2d (specification, section "RTL freeze"): the channelizer's port order
-  stays frozen, and the outlines come from that netlist (107,167 cells): revision A 4,451.6 x 1,640 um at 49%,
-  revision B 3,969.5 x 1,640 um at 55%.
+  declared again on the RTL of commit 7e17d36 (specification, section "RTL freeze"): the channelizer's port order
+  stays frozen, and the outlines come from that netlist (107,755 cells): revision A 4,458.7 x 1,640 um at 49%,
+  revision B 3,975.8 x 1,640 um at 55%.
 - The reference model, bit exact for window, FFT, power, stitch, finder, capture, refinement searches and
   demodulator, and the cases it writes.
 - RTL of every unit, each with a unit test against the model, run by `make unit-tests` in CI; the top-level
-  testbench of twelve runs; all pass on the present RTL, and coverage and mutants pass and run in CI (record
-  "Clock driver moves and the RTL freeze of the estimation mends").
+  testbench of twelve runs; all pass on the present RTL but for the listed misses of the unit tests (below), and
+  coverage and mutants pass and run in CI (record "Integration of the RTL mends and the RTL freeze").
 - Constraints for the `func` and `shift` modes and the clock domain crossings; the flow through synthesis,
   floorplan, power grid, scan stitching (eight chains), placement with port buffers, the clock tree with the SRAM
   clock hang, repair on global routes, detailed routing, repair on the extracted routed layout at three corners with
@@ -146,8 +166,9 @@ Closed:
   nets), fill, the final database and GDS, for both revisions, with revision B's own setup ECO stage
   (`flow/tpscan_b/eco_setup.tcl`). The ECO stage moves a tree buffer that stands more than 200 um from its loads'
   centre when a register clock pin it drives is slow. The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block
-  that has `flow/$BLOCK/eco_fix_edits.tcl`; both revisions have one for the present RTL (record "Routed stages and
-  sign-off ECOs on the frozen RTL").
+  that has `flow/$BLOCK/eco_fix_edits.tcl`; neither revision has one for the present RTL yet.
+- `make register-map` and `scripts/retimed_registers.py` give the cause of each register that sign-off's RTL match
+  finds without a partner, for the `[[retimed]]` list (record "Integration of the RTL mends and the RTL freeze").
 - On the earlier RTL, revision B was signed off: `SIGNOFF PASS` on its final database of the flow of commit 6e1b7a8
   with the kit's Liberty (run `tpscan_b_r6`, excerpt `runs/excerpts/signoff_b_r6.txt`), with its clock report, scan
   flush, pin comparison and views. Revision A's final database of the flow of commit c3ce36e passed every check but
@@ -158,29 +179,24 @@ Closed:
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
 - CI (`.ci/run`) passed on a clean clone of commit 4815d9c with an empty HOME: 9 of 9 steps in 2,658 s on seven
-  cores, beside revision A's whole sign-off run. Later commits change documents, records and `signoff/pending` only.
+  cores, beside revision A's whole sign-off run. CI_S19
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is signed off on the present RTL yet (record "Routed stages and sign-off ECOs on the frozen
-  RTL").
-  - Revision A: the fourth run of its sign-off ECO stage (commit a31e025) reads +0.255 ns setup and +0.029 ns hold in
-    the flow, and its clock report passes. The whole run `tpscan_a_r16` on that database ended **SIGNOFF OPEN**
-    (excerpt `runs/excerpts/signoff_a_r16.txt`, 6,137 s): 28 checks passed, among them DRC (0 violations), LVS,
-    routing, slack, clocks, electrical, gate simulation, mutants, power and IR drop; the RTL match stood open under
-    the pending row `tpscan_a:rtl` (852 registers, as in `tpscan_a_r14`). The run before it, `tpscan_a_r15` on the
-    third run of the stage, failed electrical on FFT memory 0's B_ADDR[6] (0.3858 ns against 0.38 at the fast
-    corner, after a diode went on its net) and was stopped.
-  - Revision B: after its setup ECO stage (-0.152 ns) its sign-off ECO stage reads +0.002 ns setup and +0.049 ns hold
-    in the flow (second run) and passes the clock report. `signoff run --only timing,antenna` on that database
-    (`build/signoff/b_s18_timing2`) passes slack, electrical, corners, antenna and the rest, and fails clocks on
-    port skew alone: 1.060 ns against 0.5 at the slow corner (0.737 typical, 0.546 fast), with
-    `u_capture_ram0.rdata[40]`, the last register of scan chain 3, clocked at 4.157 ns against a mean of 3.097 ns; 2
-    of 64 port registers are over. The capture memories' registers' mean clock arrival moved by +0.72 ns in the ECO
-    stage, whose SRAM hang moves and `sg13g2_buf_16` hang resizes load the capture branch of the tree; that is the
-    likely cause and was not measured further. No edit for it is written: no tree net within 600 um of that
-    register arrives early enough to take it.
-  - Scan flush, views, pin comparison and a whole run of each revision remain.
+- Neither revision is laid out or signed off on the present RTL (commit 7e17d36). Revision A's flow was started
+  from synthesis; revision B waits for revision A's chain order. Until both are signed off with a true README the
+  mends of the three open reports are not closed.
+- On the layout of the RTL of commit 1aa0e2d, which the present RTL replaces, revision A's whole run `tpscan_a_r16`
+  ended **SIGNOFF OPEN** (28 checks passed, the RTL match open) and revision B's timing-only run failed port skew
+  (1.060 ns against 0.5 at the slow corner, `u_capture_ram0.rdata[40]`, after the ECO stage's SRAM hang moves had
+  loaded the capture branch of the tree). That cause was not measured further and may recur on the new layout.
+- Listed misses of the unit tests: the demodulator unit test's four halves at the finder's worst rate errors
+  (`qpsk_estimate_low`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`, pending `finder_accuracy`)
+  and the capture unit test's `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match
+  the model exactly, and each fails its test once it passes.
+- At no rate error a few QPSK halves at roll-off 0.2 and 30 dB read several dB low at some carrier offsets (worst
+  13.16 against 20.60 dB, seed 7 at -1.7%, the same on the demodulator of commit 75b9883); not traced (pending
+  `restart_exact_rate`).
 - The flow's routed repair (`repair_timing -setup`) takes data pins alone: it left revision A's reset recovery checks
   at -0.641 ns and found 12 endpoints, and revision B's repair-stage `repair_design` added a `sg13g2_buf_1` of 2.46 ns
   on the reset fanout (-1.993 ns). On both, the ECO stage's drive-strength edits mended them. Revision B's setup ECO
@@ -198,31 +214,28 @@ Open (each is listed in `signoff/pending` or below):
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
   commit 674e91a (0 STA-1652 warnings in its ECO sessions).
-- `signoff/pending` keeps `tpscan_a:rtl`, now without a 'tool:' reason. On the layout of commit c3ce36e the RTL
-  match read 1,364 registers as different in both whole runs and passed alone on the same database twice, and it
-  recurred in `tpscan_a_r14` (852 registers). On the layout of the present RTL it reads open in the whole run
-  `tpscan_a_r16` (852 of 13,111 registers, 191 RTL registers without a partner) and also alone on the same database
-  (`tpscan_a_rtl_r16`, 855 registers, 517 s). The `[[retimed]]` list of `signoff/tpscan_a.toml` was written for the
-  RTL before commit 42661b4; the registers that synthesis now removes (among them `u_capture.nco_step[23]`, the top
-  bit of the NCO step widened by the mends) have not been read against the present RTL, so the fault is not known to
-  be the command's. That reading, and a list with a cause for each register, remain.
+- `signoff/pending` keeps `tpscan_a:rtl`. On the layout of the RTL of commit 1aa0e2d the RTL match read open in the
+  whole run `tpscan_a_r16` and alone, with a `[[retimed]]` list written for the RTL before commit 42661b4. With the
+  191 registers that it found without a partner listed (155 merged by synthesis into a register of the same next
+  state, 11 tied to a constant, 25 with no net left), the check passed alone (`build/signoff/a_rtl_probe`, 819 s).
+  Which copy of a merged pair keeps its flop changes between syntheses, so the list for the present RTL is made from
+  its own layout's RTL match with `scripts/retimed_registers.py`. That check's note that 267 registers behind the
+  list never changed in its random cycles stays a weakness: what they feed is not compared in operation.
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
-  15 MBd, where the rate error's standard deviation is 2.0% (record "Finder plateau, width and centre windows").
-  The Gaussian tests hold 90%, and the unit test case finder_study_misses holds every carrier of the twelve study
-  SCANs that it mends. The carrier loop now pulls in the finder's centre misses (below).
-- Refinement: the 8PSK centre, from the sum of four x^8 blocks, misses none of 300 model blocks at Es/N0 30 dB,
-  10 of 300 at 20 dB, 90 of 300 at 17 dB and most at 15 dB (pending `refinement_8psk_centre`). QPSK and the rate
-  line miss none from 17 dB up.
-- Timing loop: 57 of 1,920 model halves with a rate error of 1 to 4% unlock or read more than 1.5 dB under the
-  exact-rate half, 34 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 49 at roll-off 0.2 (pending
+  15 MBd. The carrier loop pulls in the finder's centre misses, but a rate miss still costs the reading: at -7.2%
+  and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock. A rate detector
+  of four gears cut that to 30 and 5 but walked the rate at no rate error, and was withdrawn.
+- Refinement: the 8PSK centre misses none of 300 model blocks at Es/N0 30 and 20 dB and 2 of 300 at 17 dB; with every
+  rate estimated exactly it misses 4, 1 and 3 of 300 at 30, 20 and 17 dB, and the capture unit test's 2,979 kBd
+  entry at 17 dB misses (pending `refinement_8psk_centre`). 8PSK entries are refined only below 8,000 kBd.
+- Timing loop: 54 of 1,920 model halves with a rate error of 1 to 4% unlock or read more than 1.5 dB under the
+  exact-rate half, 35 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 51 at roll-off 0.2 (pending
   `rate_pullin_12db`). The restart of the measure pass, extrapolated from a span whose ends carry the loop's own
-  timing error, still lands near the unstable point in most misses at 18 and 24 dB, and the carrier loop's
-  frequency aid adds 8PSK misses at the two lowest levels (43 without it).
-- Carrier loop: the gated frequency aid pulls in 3% of the symbol rate, so the finder's worst centre error of 1.70%
-  no longer costs a reading, but 8PSK at roll-off 0.2 and Es/N0 14 dB unlocks more often off centre, and with plus
-  or minus 4% rate error and 2% offset 12 of 16 such model halves lock against 15 and 16 at no offset (pending
-  `carrier_pullin`).
+  timing error, still lands near the unstable point in most misses at 18 and 24 dB.
+- Carrier loop: 8PSK at roll-off 0.2 and Es/N0 14 dB locks 323 of 400 model halves at plus or minus 1.7% and 2%
+  against 75 of 100 at no offset, but 53 of the 300 off-centre halves whose centred half locks do not lock (pending
+  `carrier_pullin`). At this level the lock criterion itself is marginal.
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
   without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
   register -0.126 ns after the tree. The subtraction is a true one-cycle path (its operand is written in the cycle
@@ -230,9 +243,9 @@ Open (each is listed in `signoff/pending` or below):
   commands, so a multicycle path would be possible there, but none is written (it would need a proof or a bench
   assertion).
 - Five mutants of sign-off's draw survive the bench: `u_demod.u_mer.partial_signal` never reset (tps_mer.sv:281),
-  `u_capture.smooth_valid` never reset (tps_capture.sv:287), `~st_req` stuck at 1 in the band arbiter's finder grant
+  `u_capture.smooth_valid` never reset (tps_capture.sv:289), `~st_req` stuck at 1 in the band arbiter's finder grant
   (tps_band_arbiter.sv:34), the FFT's `GEN_RUN` case match stuck at 1 (tps_fft.sv:110) and the Gardner loop's
-  `preloading` stuck at 0 (tps_gardner.sv:85). Reading each against the specification (record "Surviving mutants of
+  `preloading` stuck at 0 (tps_gardner.sv:87). Reading each against the specification (record "Surviving mutants of
   the function checks"): the MER flag is cleared by the demodulator's wake, `smooth_valid` is written every cycle
   and held low while the reset holds the samples off, the stitch and the finder never request together, a
   `spec_start` never comes in mid-run, and `preloading` and `streaming` are never set together. The check could not
@@ -257,7 +270,7 @@ Open (each is listed in `signoff/pending` or below):
 - The power unit's squares were the worst paths on global routes of the earlier layouts, where their nets go round
   the macro columns.
 - The capture has no channel filter, so MER with equal neighbours at 1.2 times the symbol rate is not specified or
-  tested (design review R2-1). Refinement works only below 9,000 kBd.
+  tested (design review R2-1). Refinement works only below 9,000 kBd for QPSK and 8,000 kBd for 8PSK.
 - The cell count is about three times the plan, mostly in multipliers. The outline follows the measured netlist;
   the sign-off size bar (102,000) is 1.5 times the limits' 68,000 cells, and the size check counts 100,753.
 - Sign-off's DRC notes that metal density was not checked and that the kit's SRAMs are black boxes to it.
@@ -281,6 +294,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make unit-tests` | the unit tests of the spectrum, demodulator (at the delivered `EQ_TAPS`), control and host groups against the model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make register-map` | synthesis again with the register map (`build/$(BLOCK)/register_map/`), checked against the flow's netlist; `python3 scripts/retimed_registers.py build/tpscan_a/register_map POINTS` then gives the cause of each register that the RTL match (POINTS, its `points.txt`) finds without a partner |
 | `make signoff` | both revisions to GDS, the whole `signoff` run of each, their scan flush, clock report and four-state simulation, and the pin comparison |
 
 `build/` may be a link to a folder elsewhere; everything rebuilds from the committed files.
