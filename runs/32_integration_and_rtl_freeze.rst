@@ -135,5 +135,22 @@ Layouts
 
 Revision A's flow on the frozen netlist was started after the freeze (``make BLOCK=tpscan_a final clock-report``,
 eight cores, 22 GB), and started again twice from synthesis when the register map's changes to ``flow/synth.tcl``
-changed the synthesis stage's key (the netlist itself is the same). Revision B waits for revision A's chain order. Neither has reached placement at the time of
-this record; their figures belong to the next record.
+changed the synthesis stage's key (the netlist itself is the same). Its placement, beside the CI run on seven other
+cores:
+
+.. code-block:: text
+
+   floorplan: done in 31 s
+   place func: setup slow WNS 0.016 TNS 0.000 ns, hold fast WNS -0.290 TNS -138.084 ns
+   place shift: setup slow WNS 5.670 TNS 0.000 ns, hold fast WNS -0.290 TNS -138.084 ns
+   place: done in 1947 s                                   (legalized HPWL 5.57 m)
+
+The picture ``runs/place_a_7e17d36.png`` (written by the flow's image step) shows the same columns as the layouts of
+the earlier RTL. Revision A's tree and later stages, and revision B's flow, which takes revision A's new chain order
+(``build/tpscan_a/chains.txt``, written by this placement; the file of the earlier layout was deleted before the run
+so that revision B could not take it), were running when this record was written, and their figures belong to the
+next record.
+
+CI (``.ci/run`` with an empty HOME on a clean clone of commit 017c95a, the freeze) passed 9 of 9 steps in about 2,420
+s on seven cores beside revision A's placement. The later commits change the register map's branch of
+``flow/synth.tcl``, which CI does not take, the ``register-map`` target, documents and records.

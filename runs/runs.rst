@@ -1238,3 +1238,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze
+   * - revision A on the frozen RTL of the mends, placement
+     - bad93c3
+     - place 1,947 s (+0.016), HPWL 5.57 m; later stages running
+     - +0.016
+     - 0
+     - -0.290
+     - 
+     - 
+     - 107,755 cells, 1.576 mm2
+     - Integration of the RTL mends and the RTL freeze
