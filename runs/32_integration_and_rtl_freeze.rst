@@ -144,9 +144,11 @@ cores:
    place func: setup slow WNS 0.016 TNS 0.000 ns, hold fast WNS -0.290 TNS -138.084 ns
    place shift: setup slow WNS 5.670 TNS 0.000 ns, hold fast WNS -0.290 TNS -138.084 ns
    place: done in 1947 s                                   (legalized HPWL 5.57 m)
+   cts func: setup slow WNS 0.064 TNS 0.000 ns, hold fast WNS 0.050 TNS 0.000 ns
+   cts: done in 625 s                                      (SRAM clock leads 0.606 to 0.812 ns at the slow corner)
 
 The picture ``runs/place_a_7e17d36.png`` (written by the flow's image step) shows the same columns as the layouts of
-the earlier RTL. Revision A's tree and later stages, and revision B's flow, which takes revision A's new chain order
+the earlier RTL. Revision A's later stages, and revision B's flow, which takes revision A's new chain order
 (``build/tpscan_a/chains.txt``, written by this placement; the file of the earlier layout was deleted before the run
 so that revision B could not take it), were running when this record was written, and their figures belong to the
 next record.

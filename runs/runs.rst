@@ -1238,12 +1238,12 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze
-   * - revision A on the frozen RTL of the mends, placement
+   * - revision A on the frozen RTL of the mends, placement and clock tree
      - bad93c3
-     - place 1,947 s (+0.016), HPWL 5.57 m; later stages running
-     - +0.016
+     - place 1,947 s (+0.016, hold -0.290), HPWL 5.57 m; tree 625 s (+0.064); later stages running
+     - +0.064 (tree)
      - 0
-     - -0.290
+     - +0.050
      - 
      - 
      - 107,755 cells, 1.576 mm2
