@@ -146,9 +146,11 @@ cores:
    place: done in 1947 s                                   (legalized HPWL 5.57 m)
    cts func: setup slow WNS 0.064 TNS 0.000 ns, hold fast WNS 0.050 TNS 0.000 ns
    cts: done in 625 s                                      (SRAM clock leads 0.606 to 0.812 ns at the slow corner)
+   grt func: setup slow WNS -0.078 TNS -0.336 ns, hold fast WNS -0.443 TNS -45.689 ns
+   grt: done in 688 s                                      (no overflow, 8.99 m)
 
 The picture ``runs/place_a_7e17d36.png`` (written by the flow's image step) shows the same columns as the layouts of
-the earlier RTL. Revision A's later stages, and revision B's flow, which takes revision A's new chain order
+the earlier RTL. On the layout of commit 1aa0e2d the same stages read +0.057, +0.053 and -0.311 ns. Revision A's later stages, and revision B's flow, which takes revision A's new chain order
 (``build/tpscan_a/chains.txt``, written by this placement; the file of the earlier layout was deleted before the run
 so that revision B could not take it), were running when this record was written, and their figures belong to the
 next record.

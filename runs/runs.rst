@@ -1238,13 +1238,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze
-   * - revision A on the frozen RTL of the mends, placement and clock tree
+   * - revision A on the frozen RTL of the mends, placement to global route
      - bad93c3
-     - place 1,947 s (+0.016, hold -0.290), HPWL 5.57 m; tree 625 s (+0.064); later stages running
-     - +0.064 (tree)
-     - 0
-     - +0.050
-     - 
+     - place 1,947 s (+0.016, hold -0.290), HPWL 5.57 m; tree 625 s (+0.064, +0.050); global route 688 s, 8.99 m
+     - -0.078 (global route)
+     - -0.336
+     - -0.443
+     - none
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze

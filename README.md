@@ -52,7 +52,7 @@ timing loop's narrow integral, the carrier loop's frequency aid) it holds:
 | refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8`, record "Integration of the RTL mends and the RTL freeze" |
-| revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold before repair, 5.57 m of HPWL (1,947 s, picture `runs/place_a_7e17d36.png`); tree +0.064 ns setup, +0.050 ns hold, SRAM clock leads 0.606 to 0.812 ns (625 s); later stages running, not recorded | `make BLOCK=tpscan_a final clock-report` (commit bad93c3) |
+| revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold before repair, 5.57 m of HPWL (1,947 s, picture `runs/place_a_7e17d36.png`); tree +0.064 ns setup, +0.050 ns hold, SRAM clock leads 0.606 to 0.812 ns (625 s); global route -0.078 ns with no overflow (8.99 m, 688 s); detailed routing running, not recorded | `make BLOCK=tpscan_a final clock-report` (commit bad93c3) |
 | revision B layout | routed and closed | started after revision A's placement, which gives its chain order; not recorded | `make BLOCK=tpscan_b final clock-report` |
 
 ### Layout of the RTL of commit 1aa0e2d
@@ -186,8 +186,8 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is laid out or signed off on the present RTL (commit 7e17d36). Revision A has its clock tree (+0.064 ns)
-  and its later stages were running; revision B's flow was started on revision A's new chain order. Until both are signed off with a true README the
+- Neither revision is laid out or signed off on the present RTL (commit 7e17d36). Revision A is globally routed (-0.078 ns, no
+  overflow) and was in detailed routing; revision B's flow was started on revision A's new chain order. Until both are signed off with a true README the
   mends of the three open reports are not closed.
 - On the layout of the RTL of commit 1aa0e2d, which the present RTL replaces, revision A's whole run `tpscan_a_r16`
   ended **SIGNOFF OPEN** (28 checks passed, the RTL match open) and revision B's timing-only run failed port skew
