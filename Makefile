@@ -79,7 +79,7 @@ register-map: synth
 	BUILD_DIR=$(FLOW_BUILD)/register_map REGISTER_MAP_RTL=$(FLOW_BUILD)/register_map/rtl.json \
 	  DESIGN_FILES="$(DESIGN_FILES)" yosys -q -c flow/synth.tcl > $(FLOW_BUILD)/register_map/rtl.log 2>&1
 	BUILD_DIR=$(FLOW_BUILD)/register_map REGISTER_MAP=$(FLOW_BUILD)/register_map DESIGN_FILES="$(DESIGN_FILES)" \
-	  yosys -q -c flow/synth.tcl > $(FLOW_BUILD)/register_map/synth.log 2>&1
+	  yosys -q -l $(FLOW_BUILD)/register_map/synth_full.log -c flow/synth.tcl > $(FLOW_BUILD)/register_map/synth.log 2>&1
 	cmp $(FLOW_BUILD)/register_map/synth.v build/tpscan_a/synth.v
 
 clean:
