@@ -57,6 +57,8 @@ RATE_CASES = [
     ("psk8_estimate_low", True, ESTIMATE_LOW, 0.002, 17.5, 4300, 0.20, 30),
     ("qpsk_estimate_high", False, ESTIMATE_HIGH, 0.002, 13.5, 5800, 0.20, 33),
     ("psk8_estimate_high", True, ESTIMATE_HIGH, 0.002, 15.5, 5800, 0.20, 33),
+    ("qpsk_estimate_low_wide", False, ESTIMATE_LOW, 0.002, 17.0, 5800, 0.35, 32),
+    ("qpsk_slow_esn0_11_low", False, -0.04, 0.002, 8.45, 5800, 0.20, 56),
     ("psk8_fast_esn0_14", True, 0.04, 0.002, 11.45, 4800, 0.20, 46),
 ]
 
@@ -67,6 +69,8 @@ LISTED = {
     "psk8_estimate_low": "finder_accuracy",
     "qpsk_estimate_high": "finder_accuracy",
     "psk8_estimate_high": "finder_accuracy",
+    "qpsk_estimate_low_wide": "finder_accuracy",
+    "qpsk_slow_esn0_11_low": "rate_pullin_12db",
 }
 
 # 8PSK halves at Es/N0 14 dB and a roll-off of 0.2 whose carrier lies 1.7% or 2% of the rate off the centre. Each

@@ -1,3 +1,4 @@
+import argparse
 import itertools
 import math
 import os
@@ -12,6 +13,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 import gen_vectors  # noqa: E402
 
 RATE_ERRORS = (-0.04, -0.02, -0.01, 0.01, 0.02, 0.04)
+SMALL_RATE_ERRORS = (-0.003, -0.002, -0.001, 0.001, 0.002, 0.003)   # well inside the Gardner loop's own pull-in
 COLUMNS = ((False, 0.35), (True, 0.35), (False, 0.20), (True, 0.20))   # 8PSK, roll-off
 SNRS_DB = (None, 12.0, 18.0, 24.0)   # None: Es/N0 11 dB for QPSK and 14 dB for 8PSK, about MER 10 dB
 ESN0_DB = {False: 11.0, True: 14.0}
@@ -35,7 +37,11 @@ def reading(half):
 
 
 def main():
-    halves = itertools.product(COLUMNS, RATE_ERRORS + (0.0,), SNRS_DB, LEVELS, SEEDS)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--small", action="store_true", help="rate errors of 0.1 to 0.3% instead of 1 to 4%")
+    args = parser.parse_args()
+    rate_errors = SMALL_RATE_ERRORS if args.small else RATE_ERRORS
+    halves = itertools.product(COLUMNS, rate_errors + (0.0,), SNRS_DB, LEVELS, SEEDS)
     halves = [(mod8, rolloff, error, snr_db, rms, seed) for (mod8, rolloff), error, snr_db, rms, seed in halves]
     with Pool(PROCESSES) as pool:
         readings = {half: (mer, locked) for half, mer, locked in pool.map(reading, halves, chunksize=8)}
@@ -54,7 +60,7 @@ def main():
             for rms, seed in itertools.product(LEVELS, SEEDS):
                 reference = readings[(mod8, rolloff, 0.0, snr_db, rms, seed)][0]
                 exact.append(reference)
-                for error in RATE_ERRORS:
+                for error in rate_errors:
                     mer, locked = readings[(mod8, rolloff, error, snr_db, rms, seed)]
                     loss = reference - mer if locked else math.inf
                     off += loss > MER_LOSS
@@ -64,7 +70,7 @@ def main():
             largest = "unlocked" if worst == math.inf else f"{worst:.2f} dB"
             print(f"     - {off}, {largest}, {median:.2f} dB")
             misses += off
-    print(f"{misses} of {len(halves) * len(RATE_ERRORS) // (len(RATE_ERRORS) + 1)} halves with a rate error read more "
+    print(f"{misses} of {len(halves) * len(rate_errors) // (len(rate_errors) + 1)} halves with a rate error read more "
           f"than {MER_LOSS} dB under the same half at the exact rate or unlock")
 
 
