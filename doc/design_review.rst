@@ -26,13 +26,15 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - serious
      - Capture at 1.8 samples per estimated symbol (1,138 symbols a half). Passes end after fixed counts: acquire
        1,856, measure 128 unsummed plus 2,048 summed, 4,032 cycles in all.
-     - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test (five halves
-       at plus and minus 4% held within 1.5 dB of their exact-rate twins); ``tests/model/rate_table.py``
+     - bench rate_err at -4%, 0 and +4%; workload demod_cycles at most 4,200; demodulator unit test (eight halves
+       at plus and minus 4% held within 1.5 dB of their exact-rate twins, qpsk_slow_esn0_11_low a listed miss);
+       ``tests/model/rate_table.py``
      - rate_err passes, and demod_cycles is 4,136. A rate detector on a timing phasor of sample magnitudes steps
        the timing loop's integral during acquisition, the integral gain narrows fourfold from acquire symbol 384
        and in the measure pass, and the measure pass restarts at the rate of the last 1,024 acquire samples. In the
-       model 60 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
-       MER 10 dB and a roll-off of 0.2 (specification, section "Symbol-rate error").
+       model 54 of 1,920 halves with a rate error of 1 to 4% still unlock or read more than 1.5 dB low, most at
+       MER 10 dB and a roll-off of 0.2, and 66 of 1,920 at 0.1% to 0.3% (specification, section "Symbol-rate
+       error", pending ``rate_pullin_12db``).
    * - DR2
      - At 1 MBd a carrier is 3.4 band bins wide, so bin-level edges err by up to 29% in rate and 146 kHz in centre,
        outside the pull-in of both loops.
@@ -250,8 +252,8 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
      - Partly fixed. The measure sums end at the first symbol whose window reaches past the half. A rate detector
        of four gears that moved the zero of its mean output to 6% to 7% was withdrawn, since it walked the rate at
        no rate error (R3-5), so the detector's pull-in range is as before.
-     - demodulator unit test (qpsk_estimate_low, psk8_estimate_low, qpsk_estimate_high and psk8_estimate_high,
-       listed misses); ``tests/model/rate_wide_table.py``
+     - demodulator unit test (qpsk_estimate_low, qpsk_estimate_low_wide, psk8_estimate_low, qpsk_estimate_high and
+       psk8_estimate_high, listed misses); ``tests/model/rate_wide_table.py``
      - open. In the model 77 of 240 halves at -7.2% and 46 of 240 at +6.6% read more than 1.5 dB low or unlock at
        Es/N0 16 to 20 dB, against 77 and 51 before the end of the sums (pending ``finder_accuracy``)
    * - R3-3

@@ -725,6 +725,15 @@ ends within 0.1 symbol of the true timing. The bench run rate_err (QPSK, roll-of
 +4.2%, 16.11 dB at 0 and 16.17 dB at -3.8% in the case's bit-exact expectation, against 16.86 dB for the float
 reference.
 
+The same table at rate errors of only 0.1% to 0.3% (``tests/model/rate_table.py --small``) gives 66 misses of
+1,920, 46 of them in the first row, so the misses above are mostly the scatter of a half's own reading, not a
+failed pull-in. Of its 15 QPSK misses at a roll-off of 0.2 and Es/N0 11 dB, 9 end the acquire pass with the timing
+integral 0.44% to 1.32% off the carrier's rate, and the other 6 restart the measure pass 0.16 to 0.44 symbol from
+the phase at the end of the acquire pass. In the halves that we traced, the rate detector's second gear left the
+integral that far off at acquire symbol 512, and the narrow integral did not bring it back within the pass. The
+demodulator unit test's qpsk_slow_esn0_11_low (Es/N0 11 dB, -4%) reads 6.71 dB, locked, against 9.32 dB for the
+same draw at the exact rate, and runs as a listed miss (pending row rate_pullin_12db).
+
 The finder's estimates of carriers at and above REFINE_CFG err by up to 7.2% below and 6.6% above the carrier's rate
 (section "Estimate accuracy and pull-in"). The demodulator model gives the following for such errors with three taps
 (``tests/model/rate_wide_table.py``). The first column gives the estimate's error as the finder states it, ``R_est /
@@ -899,11 +908,12 @@ rate.
      - result
    * - timing loop pull-in
      - rate error of plus or minus 4% within the acquire pass
-     - bench run rate_err, demodulator unit test (seven halves at plus and minus 4%), demodulator model
+     - bench run rate_err, demodulator unit test (eight halves at plus and minus 4%, qpsk_slow_esn0_11_low a
+       listed miss), demodulator model
      - In the model (``tests/model/rate_table.py``, 20 draws a case) 54 of 1,920 halves with a rate error read more
        than 1.5 dB under the exact rate or unlock, 35 at Es/N0 11 and 14 dB and 51 at a roll-off of 0.2 (section
-       "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. Bench run rate_err
-       passes
+       "Symbol-rate error"). Every half at a roll-off of 0.35 and 18 dB or more is within. The same table at 0.1%
+       to 0.3% gives 66 of 1,920. Bench run rate_err passes
    * - carrier loop pull-in
      - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
      - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, six 8PSK halves at
@@ -922,7 +932,7 @@ rate.
        4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%. A rate miss
        still costs the reading: at the worst rate errors of the further draws, -7.2% and +6.6%, 77 and 46 of 240
        model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock (section "Symbol-rate error"). The
-       demodulator unit test's four halves at these errors are listed misses
+       demodulator unit test's five halves at these errors are listed misses
    * - refinement, rate
      - estimate from 0.73 to 1.6 times the true rate is accepted. Resolution one bin, R_est / 256 (0.39%)
      - bench run low_rate, capture unit test (ten QPSK entries at roll-off 0.2), model refinement test

@@ -1248,3 +1248,14 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze
+   * - timing loop pull-in study, model only
+     - c81d442
+     - make -C tests/demod: 34 pass, 6 listed; model 54 of 1,920 rate-error halves off (66 at 0.1 to 0.3%), 123 of
+       480 at the finder's worst errors; no variant taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no RTL change
+     - Timing loop pull-in at the finder's worst rate errors

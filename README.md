@@ -45,7 +45,7 @@ timing loop's narrow integral, the carrier loop's frequency aid) it holds:
 | demodulator half | at most 4,200 cycles | 4,136 | same run (`FIGURE demod_cycles`) |
 | cells | size bar 102,000 | 107,755 in synthesis (1.576 mm2), 101,255 counted by the size check | `make synth`, `signoff run --only size` |
 | outlines | 49% and 55% | revision A 4,458.7 x 1,640 um, revision B 3,975.8 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
-| unit tests and model | pass | `make unit-tests` passes: spectrum, demodulator at 3 taps (34 pass, 4 listed misses), control (capture 57 of 58, 1 listed miss), host; model self-test 13 of 13 | record "Integration of the RTL mends and the RTL freeze" |
+| unit tests and model | pass | `make unit-tests` passes: spectrum, demodulator at 3 taps (34 pass, 6 listed misses), control (capture 57 of 58, 1 listed miss), host; model self-test 13 of 13 | records "Integration of the RTL mends and the RTL freeze" and "Timing loop pull-in at the finder's worst rate errors" (demodulator) |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
 | MEASURE with a sample every cycle | every MEASURE completes | 8PSK entries refined below 8,000 kBd only; bench refine_limit (8,900 and 7,990 kBd) passes; capture unit test overruns at 8,400 and 8,900 kBd end the job without a lost sample | bench, `make -C tests/control` |
 | finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws; at the worst rate errors, -7.2% and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read low (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100`, `tests/model/rate_wide_table.py` |
@@ -193,8 +193,9 @@ Open (each is listed in `signoff/pending` or below):
   ended **SIGNOFF OPEN** (28 checks passed, the RTL match open) and revision B's timing-only run failed port skew
   (1.060 ns against 0.5 at the slow corner, `u_capture_ram0.rdata[40]`, after the ECO stage's SRAM hang moves had
   loaded the capture branch of the tree). That cause was not measured further and may recur on the new layout.
-- Listed misses of the unit tests: the demodulator unit test's four halves at the finder's worst rate errors
-  (`qpsk_estimate_low`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`, pending `finder_accuracy`)
+- Listed misses of the unit tests: the demodulator unit test's five halves at the finder's worst rate errors
+  (`qpsk_estimate_low`, `qpsk_estimate_low_wide`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`,
+  pending `finder_accuracy`), its half `qpsk_slow_esn0_11_low` at Es/N0 11 dB and -4% (pending `rate_pullin_12db`)
   and the capture unit test's `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match
   the model exactly, and each fails its test once it passes.
 - At no rate error a few QPSK halves at roll-off 0.2 and 30 dB read several dB low at some carrier offsets (worst
@@ -235,7 +236,8 @@ Open (each is listed in `signoff/pending` or below):
 - Timing loop: 54 of 1,920 model halves with a rate error of 1 to 4% unlock or read more than 1.5 dB under the
   exact-rate half, 35 of them at Es/N0 11 dB (QPSK) and 14 dB (8PSK) and 51 at roll-off 0.2 (pending
   `rate_pullin_12db`). The restart of the measure pass, extrapolated from a span whose ends carry the loop's own
-  timing error, still lands near the unstable point in most misses at 18 and 24 dB.
+  timing error, still lands near the unstable point in most misses at 18 and 24 dB. The same table at 0.1 to 0.3%
+  gives 66 of 1,920, so at Es/N0 11 and 14 dB the misses are mostly the scatter of the reading itself.
 - Carrier loop: 8PSK at roll-off 0.2 and Es/N0 14 dB locks 323 of 400 model halves at plus or minus 1.7% and 2%
   against 75 of 100 at no offset, but 53 of the 300 off-centre halves whose centred half locks do not lock (pending
   `carrier_pullin`). At this level the lock criterion itself is marginal.
