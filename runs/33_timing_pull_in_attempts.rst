@@ -92,8 +92,8 @@ rate table (1,920 halves at 1% to 4%), of the same table at 0.1% to 0.3%, and th
    * - leak 1/4 up to symbol 255, then 1/8
      - 69
      - 63
-     -
-     -
+     - 55
+     - 1, 13.29 dB
    * - leak 1/4 up to symbol 127, then 1/8
      - 97
      - 52
@@ -156,7 +156,8 @@ rate table (1,920 halves at 1% to 4%), of the same table at 0.1% to 0.3%, and th
      -
 
 A wider detector (leak 1/4) or larger steps pull in more of the finder's worst errors, but cost halves at MER 10 dB
-or walk the rate at no rate error, which is the fault that withdrew the four gears. Fitting the restart to more of
+or walk the rate at no rate error, which is the fault that withdrew the four gears. The leak of 1/4 up to symbol
+255 came closest, but one exact-rate half at 30 dB then reads 13.29 dB (seed 95, offset -1%). Fitting the restart to more of
 the span, or loading the measure pass with the span's step, leaves the misses within a few of the present 54,
 because the integral is already wrong at the end of the acquire pass. None was taken.
 
