@@ -40,13 +40,16 @@ def main():
                         help="acquire symbols with the frequency aid, 0 for none")
     parser.add_argument("--rate", type=float, default=0.0, help="symbol-rate error of every half")
     parser.add_argument("--seeds", type=int, default=len(SEEDS))
+    parser.add_argument("--first-seed", type=int, default=1)
+    parser.add_argument("--esn0", type=float, default=None, help="one Es/N0 in dB for every column")
     args = parser.parse_args()
-    seeds = range(1, args.seeds + 1)
+    seeds = range(args.first_seed, args.first_seed + args.seeds)
+    levels = ESN0_DB if args.esn0 is None else {False: (args.esn0,), True: (args.esn0,)}
 
     aid = (args.shift, args.symbols)
     halves = [(mod8, rolloff, offset, esn0_db, seed, args.rate) + aid
               for (mod8, rolloff), offset, seed in itertools.product(COLUMNS, OFFSETS, seeds)
-              for esn0_db in ESN0_DB[mod8]]
+              for esn0_db in levels[mod8]]
     delivered = [half[:2] + (0.0,) + half[3:6] + (0, 0) for half in halves if half[2] == 0.0]
     with Pool(PROCESSES) as pool:
         readings = {half: (mer, locked) for half, mer, locked in pool.map(reading, halves + delivered)}
