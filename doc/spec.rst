@@ -543,6 +543,20 @@ carrier in white noise at Es/N0 17 dB (about 12.4 dB read, seeds 1 to 150, run r
 10 dB", on the loop before the wide measure start), 590 of 600 halves at plus
 or minus 1.7% and 2% lock against 147 of 150 at the centre.
 
+At Es/N0 15.5 dB, where a centred 8PSK half reads about 12.8 dB (``tests/model/carrier_table.py --esn0 15.5 --seeds
+150``), 592 of 600 halves at plus or minus 1.7% and 2% lock against 147 of 150 at no offset and 297 of 300 at plus or
+minus 0.2%. Traces of the misses at 14 and 15.5 dB show two kinds (run record "Carrier loop misses at Es/N0 14 and
+15.5 dB").
+
+* The acquire pass ends with the integral 0.5% or more of the rate away from the offset, mostly short of it. At 14
+  dB this happens about twice as often off centre as at the centre.
+* The acquire pass ends within about 0.1%, but a run of slips in the wide measure loop kicks the integral by 0.4% to
+  1% of the rate, and the configured loop takes several hundred symbols to undo it.
+
+The demodulator unit test's half psk8_pull_down_15db (-2%, 15.5 dB) is of the first kind: the aid's noise walks its
+integral to about +1% of the rate, away from the carrier, by the end of the acquire pass. It reads 11.38 dB unlocked
+against 13.25 dB locked at the centre and runs as a listed miss (pending row carrier_pullin).
+
 Passes and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -907,11 +921,12 @@ rate.
    * - carrier loop pull-in
      - residual offset of plus or minus 2% of the symbol rate within the acquire pass, at MER down to 10 dB
      - bench runs offset and centre_off, demodulator unit test (five halves at 1.7% and 2%, six 8PSK halves at
-       Es/N0 14 dB and a roll-off of 0.2), demodulator model
+       Es/N0 14 dB and a roll-off of 0.2, one at 15.5 dB as a listed miss), demodulator model
      - In the model the halves at plus or minus 1.7% and 2% lock and read within 0.5 dB of the same half at no
        offset about as often as halves at 0.2% do, up to 3% (section "Carrier loop"). 8PSK at a roll-off of 0.2
        locks 30 or 31 of 32 halves at these offsets against 30 at no offset. Over seeds 1 to 100 at Es/N0 14 dB,
        323 of 400 lock against 75 of 100 at no offset, but 53 of the 300 whose half at no offset locks do not.
+       The requirement is not met for every half (section "Carrier loop", pending row carrier_pullin).
        Bench run centre_off reads the bit-accurate 18.28 dB against 19.05 dB for the float reference
    * - finder, rates at and above REFINE_CFG or the refinement limit
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier

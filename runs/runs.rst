@@ -1248,3 +1248,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze
+   * - demodulator unit test and carrier table at Es/N0 15.5 dB
+     - c42ee30 (parent)
+     - demodulator unit test 34 pass, 5 listed misses; ``carrier_table.py --esn0 15.5 --seeds 150``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unchanged
+     - Carrier loop misses at Es/N0 14 and 15.5 dB

@@ -67,10 +67,12 @@ LISTED = {
     "psk8_estimate_low": "finder_accuracy",
     "qpsk_estimate_high": "finder_accuracy",
     "psk8_estimate_high": "finder_accuracy",
+    "psk8_pull_down_15db": "carrier_pullin",
 }
 
-# 8PSK halves at Es/N0 14 dB and a roll-off of 0.2 whose carrier lies 1.7% or 2% of the rate off the centre. Each
-# must lock and read within PULL_LOSS_DB of the same half with the carrier at the centre.
+# 8PSK halves at a roll-off of 0.2 whose carrier lies 1.7% or 2% of the rate off the centre, at Es/N0 14 dB and one at
+# 15.5 dB (input SNR 12.95 dB, about 13 dB read at the centre). Each must lock and read within PULL_LOSS_DB of the
+# same half with the carrier at the centre.
 PULL_LOSS_DB = 0.5
 PULL_CASES = [
     ("psk8_pull_down_wide", True, 0.00, -0.02, 11.45, 4800, 0.20, 2),
@@ -79,6 +81,7 @@ PULL_CASES = [
     ("psk8_pull_up_wide", True, 0.00, 0.02, 11.45, 7000, 0.20, 16),
     ("psk8_restart_down", True, 0.00, -0.02, 11.45, 4800, 0.20, 50),
     ("psk8_restart_up", True, 0.00, 0.017, 11.45, 4800, 0.20, 56),
+    ("psk8_pull_down_15db", True, 0.00, -0.02, 12.95, 4300, 0.20, 88),
 ]
 
 # The same half at CMA_RADIUS 2,047 and above must give the sums of 2,047.

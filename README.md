@@ -45,13 +45,13 @@ timing loop's narrow integral, the carrier loop's frequency aid) it holds:
 | demodulator half | at most 4,200 cycles | 4,136 | same run (`FIGURE demod_cycles`) |
 | cells | size bar 102,000 | 107,755 in synthesis (1.576 mm2), 101,255 counted by the size check | `make synth`, `signoff run --only size` |
 | outlines | 49% and 55% | revision A 4,458.7 x 1,640 um, revision B 3,975.8 x 1,640 um, 49.0% and 55.0% of the stitched netlist | `scripts/outline.tcl` |
-| unit tests and model | pass | `make unit-tests` passes: spectrum, demodulator at 3 taps (34 pass, 4 listed misses), control (capture 57 of 58, 1 listed miss), host; model self-test 13 of 13 | record "Integration of the RTL mends and the RTL freeze" |
+| unit tests and model | pass | `make unit-tests` passes: spectrum, demodulator at 3 taps (34 pass, 5 listed misses), control (capture 57 of 58, 1 listed miss), host; model self-test 13 of 13 | record "Integration of the RTL mends and the RTL freeze" |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
 | MEASURE with a sample every cycle | every MEASURE completes | 8PSK entries refined below 8,000 kBd only; bench refine_limit (8,900 and 7,990 kBd) passes; capture unit test overruns at 8,400 and 8,900 kBd end the job without a lost sample | bench, `make -C tests/control` |
 | finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws; at the worst rate errors, -7.2% and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read low (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100`, `tests/model/rate_wide_table.py` |
 | refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
-| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8`, record "Integration of the RTL mends and the RTL freeze" |
+| carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
 | revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold before repair, 5.57 m of HPWL (1,947 s, picture `runs/place_a_7e17d36.png`); tree +0.064 ns setup, +0.050 ns hold, SRAM clock leads 0.606 to 0.812 ns (625 s); global route -0.078 ns with no overflow (8.99 m, 688 s); detailed routing running, not recorded | `make BLOCK=tpscan_a final clock-report` (commit bad93c3) |
 | revision B layout | routed and closed | started after revision A's placement, which gives its chain order; not recorded | `make BLOCK=tpscan_b final clock-report` |
 
@@ -194,8 +194,8 @@ Open (each is listed in `signoff/pending` or below):
   (1.060 ns against 0.5 at the slow corner, `u_capture_ram0.rdata[40]`, after the ECO stage's SRAM hang moves had
   loaded the capture branch of the tree). That cause was not measured further and may recur on the new layout.
 - Listed misses of the unit tests: the demodulator unit test's four halves at the finder's worst rate errors
-  (`qpsk_estimate_low`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`, pending `finder_accuracy`)
-  and the capture unit test's `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match
+  (`qpsk_estimate_low`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`, pending `finder_accuracy`),
+  its 8PSK half at -2% and Es/N0 15.5 dB (`psk8_pull_down_15db`, pending `carrier_pullin`) and the capture unit test's `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match
   the model exactly, and each fails its test once it passes.
 - At no rate error a few QPSK halves at roll-off 0.2 and 30 dB read several dB low at some carrier offsets (worst
   13.16 against 20.60 dB, seed 7 at -1.7%, the same on the demodulator of commit 75b9883); not traced (pending
@@ -238,7 +238,10 @@ Open (each is listed in `signoff/pending` or below):
   timing error, still lands near the unstable point in most misses at 18 and 24 dB.
 - Carrier loop: 8PSK at roll-off 0.2 and Es/N0 14 dB locks 323 of 400 model halves at plus or minus 1.7% and 2%
   against 75 of 100 at no offset, but 53 of the 300 off-centre halves whose centred half locks do not lock (pending
-  `carrier_pullin`). At this level the lock criterion itself is marginal.
+  `carrier_pullin`). At this level the lock criterion itself is marginal. At Es/N0 15.5 dB (about 12.8 dB read) 592
+  of 600 lock against 147 of 150 at no offset. The misses are acquire passes that end 0.5% or more off the carrier and
+  slips in the wide measure loop that kick its integral; no change of the aid or the gains tried so far moved the
+  counts beyond the spread of the draws (record "Carrier loop misses at Es/N0 14 and 15.5 dB").
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
   without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
   register -0.126 ns after the tree. The subtraction is a true one-cycle path (its operand is written in the cycle
