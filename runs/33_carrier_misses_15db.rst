@@ -128,6 +128,16 @@ halves that lock and the off-centre halves that do not lock where the same half 
      - 637, 636, 633
      - 131, 129, 132
      -
+   * - integral fed with the phase error clipped to 1/4 of a sector in the measure pass (3/16, 5/16)
+     - 173 (172, 171); seeds 201 to 400 177 against 169
+     - 670 (655, 666); seeds 201 to 400 655 against 644
+     - 115 (123, 119); seeds 201 to 400 128 against 126
+     - 1,180 (19); seeds 301 to 600 1,175 (24)
+   * - the same clip at 1/4 or 1/8 of a sector in both passes
+     - 174, 173
+     - 656, 632
+     - 125, 144
+     -
    * - one-symbol aid at 2^-5, to symbol 449 or to 127
      - 155, 163
      - 309, 302 of 400 at plus or minus 2%
@@ -139,9 +149,13 @@ halves that lock and the off-centre halves that do not lock where the same half 
      -
      - 1,175 (24), 1,167 (31)
 
-None moves the counts by more than the spread between draws of this size (seeds 1 to 300 and 301 to 600 at 15.5 dB
-give 19 and 22 misses on the present loop). The two kinds pull apart: a stronger aid or a wider measure loop pulls
-in more of the first kind and slips more of the second.
+Only the clipped integral in the measure pass locked more halves at 14 dB, by 8 to 10 of 200 at the centre and 11
+to 28 of 800 off it on two sets of seeds. It locked no more at 15.5 dB, and it left as many off-centre halves
+unlocked where the centred half locks, so it narrows neither the reported miss nor the gap between off-centre and
+centred halves. It changes every measure sum of the frozen RTL, and its cost at 20 and 30 dB and on QPSK was not
+measured, so it was not taken. The other variants moved the counts by no more than the spread between draws of this
+size (seeds 1 to 300 and 301 to 600 at 15.5 dB give 19 and 22 misses on the present loop). The two kinds pull apart:
+a stronger aid or a wider measure loop pulls in more of the first kind and slips more of the second.
 
 Results
 -------

@@ -240,8 +240,8 @@ Open (each is listed in `signoff/pending` or below):
   against 75 of 100 at no offset, but 53 of the 300 off-centre halves whose centred half locks do not lock (pending
   `carrier_pullin`). At this level the lock criterion itself is marginal. At Es/N0 15.5 dB (about 12.8 dB read) 592
   of 600 lock against 147 of 150 at no offset. The misses are acquire passes that end 0.5% or more off the carrier and
-  slips in the wide measure loop that kick its integral; no change of the aid or the gains tried so far moved the
-  counts beyond the spread of the draws (record "Carrier loop misses at Es/N0 14 and 15.5 dB").
+  slips in the wide measure loop that kick its integral; no change tried so far narrows the gap between off-centre
+  and centred halves (record "Carrier loop misses at Es/N0 14 and 15.5 dB").
 - The demodulator's 34-bit restart-position subtraction reads -0.20 ns in a synthesis of the demodulator alone
   without wires and -0.460 ns on revision A's global routes, and the timing integral's path from the timing ki shift
   register -0.126 ns after the tree. The subtraction is a true one-cycle path (its operand is written in the cycle
