@@ -1259,3 +1259,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - no RTL change
      - Timing loop pull-in at the finder's worst rate errors
+   * - demodulator unit test and carrier table at Es/N0 15.5 dB
+     - c42ee30 (parent)
+     - demodulator unit test 34 pass, 5 listed misses; ``carrier_table.py --esn0 15.5 --seeds 150``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unchanged
+     - Carrier loop misses at Es/N0 14 and 15.5 dB
