@@ -45,16 +45,19 @@ revision B can show. Both revisions are routed (run record "Closure rebuild of b
        1, so the floor is rejected before the resampler. The specification states the accuracies and pull-in
        ranges.
      - bench low_rate (1 MBd at +32% rate and +146 kHz centre); model finder test and finder unit test on Gaussian
-       carriers at 16 frames, with a 1.27 MBd carrier, and unit test case finder_study_misses. The case at the
-       threshold with the worst stated errors (threshold) is written but not yet a bench run. Capture unit test
+       carriers at 16 frames, with a 1.27 MBd carrier, unit test case finder_study_misses and listed miss
+       finder_scatter_misses, bound study (``tests/model/finder_bound.py 60 100``). The case at the threshold with
+       the worst stated errors (threshold) is written but not yet a bench run. Capture unit test
        (8PSK entries estimated exactly, eight at Es/N0 20 dB and four at 17 dB up to R/8 off centre, sixteen at
        roll-off 0.2 and 30 dB), sequencer unit test (capture settings) and model refinement test, default and with
        exact estimates.
      - low_rate passes. Refinement works only below 9,000 kBd for QPSK and 8,000 kBd for 8PSK whatever
        REFINE_CFG says (bench refine_limit). At and above REFINE_CFG, 537 of 549 model carriers are within the
-       finder's limits (``tests/model/finder_spans.py 60 100``). The 8PSK centre misses none of 300 model blocks
-       at 20 dB and 2 of 300 at 17 dB, and 1 to 4 of 300 at 17 to 30 dB with every rate estimated exactly. One of
-       the four capture test entries at 17 dB still misses (pending ``refinement_8psk_centre``).
+       finder's limits (``tests/model/finder_spans.py 60 100``). An unbiased estimator at the Cramer-Rao bound of 16
+       frames would leave about 6 of them outside, so the limits are not met for every carrier (pending
+       ``finder_accuracy``). The 8PSK centre misses none of 300 model blocks at 20 dB and 2 of 300 at 17 dB, and 1
+       to 4 of 300 at 17 to 30 dB with every rate estimated exactly. One of the four capture test entries at 17 dB
+       still misses (pending ``refinement_8psk_centre``).
    * - DR3
      - The measure pass restarts with the carrier and timing phase of the end of the half (16 degrees in 8PSK at
        20 kHz residual, half a symbol at 0.05% rate error), so the re-lock transient lands in the MER sums.

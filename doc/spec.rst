@@ -880,14 +880,79 @@ span holding three to five stationary Gaussian carriers with a raised-cosine spe
 (seeds 200, 300 and 400) put 1,585 of 1,636 carriers within both limits, rate worst -7.2% and +6.6%, centre worst
 2.24%.
 
-The misses that remain are the scatter of 16 frames, not a bias. The mean rate error is +0.25%, but at 8 to 12 MBd
-and a roll-off of 0.35 the rate error has a standard deviation of 2.0% (1.4% at 0.2), and the centre error one of
-0.55% for carriers less than 15 dB above the floor (same script). Both limits are therefore about two deviations
-there, and most misses are at roll-off 0.35 and below 15 MBd (10 and 11 of the 12). The other three draws give 2.2
-to 2.4% and 0.52 to 0.71%. Meeting the limits for every such carrier needs more frames. At 1 MBd a carrier is 3.4
-band bins wide. Below REFINE_CFG the finder's estimate need only fall inside the pull-in of refinement, and 361
-carriers of 1 to 8 MBd (``tests/model/finder_spans.py 30 300 low``) were all entered, at 0.89 to 1.35 times their
-rate.
+The misses that remain are the scatter of 16 frames. The mean rate error is +0.25%, but at 8 to 12 MBd and a
+roll-off of 0.35 the rate error has a standard deviation of 2.0% (1.4% at 0.2), and the centre error one of 0.55%
+for carriers less than 15 dB above the floor (same script). Both limits are therefore about two deviations there,
+and most misses are at roll-off 0.35 and below 15 MBd (10 and 11 of the 12). The other three draws give 2.2 to 2.4%
+and 0.52 to 0.71%.
+
+The scatter comes from the band bins themselves. At 16 frames a band bin scatters by 0.83 dB on a carrier's flat
+top (0.86 dB on the floor), with neighbours correlated by 0.13, at any level above the floor. The width window reads
+the skirt around its half-power point, where the slope at roll-off 0.35 and 10 MBd is only about 1.1 dB a bin, so
+each edge area scatters by about 0.65 bin, and the plateau's own error moves both edges. For a carrier of 10 MBd at
+roll-off 0.35 and 10 dB above the floor, alone in a span, the rate error over 200 draws has a mean of +2.0% and a
+standard deviation of 2.4%, which falls to 1.9% with the plateau held at its mean (plateau 0.22 dB, edge areas 0.64
+and 0.65 bin, ``tests/model/finder_bound.py 60 100 --width``). The mean comes from the floor, which lifts the skirt
+of a weak carrier more than its flat top. The skirt's slope at the half-power point goes as 1 / (roll-off x rate),
+so the scatter is largest at roll-off 0.35 and low rates.
+
+No estimator over these bins does much better. For a raised-cosine carrier in bins of that scatter, with centre,
+rate, roll-off, level and floor unknown, the Cramer-Rao bound gives the least standard deviations below, and the
+share of such carriers that an unbiased estimator at the bound leaves outside the limits
+(``tests/model/finder_bound.py 60 100``). The bound leaves out the spread of the Hann window between bins, so the
+true figures are somewhat higher. A known roll-off would halve the rate bound but not the centre bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - carrier, dB above the floor
+     - rate
+     - rate, roll-off known
+     - centre
+     - outside at the bound
+   * - 8 MBd, roll-off 0.35, 10 dB
+     - 2.38%
+     - 1.19%
+     - 0.61%
+     - 18.5%
+   * - 10 MBd, roll-off 0.35, 10 dB
+     - 2.13%
+     - 1.06%
+     - 0.54%
+     - 12.2%
+   * - 12 MBd, roll-off 0.35, 10 dB
+     - 1.94%
+     - 0.98%
+     - 0.50%
+     - 8.2%
+   * - 10 MBd, roll-off 0.35, 25 dB
+     - 1.61%
+     - 0.32%
+     - 0.19%
+     - 1.3%
+   * - 10 MBd, roll-off 0.2, 10 dB
+     - 1.45%
+     - 0.82%
+     - 0.41%
+     - 2.1%
+   * - 45 MBd, roll-off 0.35, 10 dB
+     - 1.01%
+     - 0.51%
+     - 0.26%
+     - 0.0%
+
+In the study's draw the finder's deviations at 8 to 12 MBd lie 5 to 13% above the bound of the same carriers for
+the rate and 10 to 27% for the centre (roll-off 0.2 and 0.35, 10 to 15 and 15 to 25 dB above the floor). Over that
+draw an unbiased estimator at the bound would leave about 6 of the 549 carriers outside, against 12 for the finder,
+and about 23 of the 2,185 carriers of the four draws (seeds 100 to 400), against 63. The spectrum engine averages at
+most 16 frames, so with this spectrum no finder holds both limits for every carrier of the requirement. The finder
+unit test runs the SCANs of the study's draw that hold a carrier outside as case finder_scatter_misses, a listed
+miss (pending row finder_accuracy).
+
+At 1 MBd a carrier is 3.4 band bins wide. Below REFINE_CFG the finder's estimate need only fall inside the pull-in
+of refinement, and 361 carriers of 1 to 8 MBd (``tests/model/finder_spans.py 30 300 low``) were all entered, at
+0.89 to 1.35 times their rate.
 
 .. list-table::
    :header-rows: 1
@@ -917,9 +982,10 @@ rate.
      - rate within plus or minus 4%, centre within plus or minus 1% of the symbol rate, at 16 frames and a carrier
        at least 10 dB above the floor
      - model finder test and finder unit test (Gaussian carriers, at least 90% within; case finder_study_misses,
-       every carrier within), bench runs scan and edge45
+       every carrier within; case finder_scatter_misses, a listed miss), bench runs scan and edge45
      - 537 of 549 carriers of 8 to 45 MBd meet both. Rate error +0.25% mean, 1.60% standard deviation, 544 within
-       4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%. A rate miss
+       4%, worst -5.8% and +5.0%. Centre error 0.31% standard deviation, 540 within 1%, worst 1.38%. An unbiased
+       estimator at the bound of 16 frames would leave about 6 of the 549 outside. A rate miss
        still costs the reading: at the worst rate errors of the further draws, -7.2% and +6.6%, 77 and 46 of 240
        model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock (section "Symbol-rate error"). The
        demodulator unit test's four halves at these errors are listed misses

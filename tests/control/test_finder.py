@@ -1,6 +1,6 @@
 """Finder unit test: tps_finder against finder_reference.py on synthetic band spectra and on Gaussian SCANs, whose
-entries must also meet the finder accuracy of finder_spans.judge, and every carrier of case finder_study_misses the
-specification's limits."""
+entries must also meet the finder accuracy of finder_spans.judge, and every carrier of cases finder_study_misses and
+finder_scatter_misses the specification's limits."""
 
 import os
 import subprocess
@@ -23,6 +23,13 @@ GAUSSIAN_SCANS = 20
 GAUSSIAN_SEED = 21
 STUDY_SEED = 100
 STUDY_SCANS = (10, 14, 21, 29, 33, 48, 49, 52, 54, 57, 58, 59)  # of tests/model/finder_spans.py 60 100
+SCATTER_SCANS = (3, 7, 16, 20, 30, 34, 37, 39, 45, 50, 56)       # same draw, a carrier outside the limits in each
+
+# Cases that still miss the requirement, each with its pending row. They run and print MISS, and one that passes
+# fails the test until it is taken off this list.
+LISTED_MISSES = {
+    "finder_scatter_misses": "finder_accuracy",
+}
 
 
 def band_spectrum(carriers, rng, noise_q88=2560, jitter=40):
@@ -103,14 +110,15 @@ def gaussian_case():
     return errors, f"{GAUSSIAN_SCANS} scans, at most {cycles} cycles; {message}"
 
 
-def study_misses_case():
-    """SCANs of the finder study in which the plateau over half the run and the 3 dB centre window above the run
-    level left 14 carriers outside the limits. Every carrier of 8 to 45 MBd must now be within both."""
+def limits_case(indices):
+    """SCANs of the finder study by index: RTL against the reference, then every carrier of 8 to 45 MBd against the
+    specification's limits."""
     errors = []
+    misses = []
     rows = []
     first, last = finder_spans.SPANS[0], finder_spans.SPANS[-1]
-    scanned = finder_spans.scans(max(STUDY_SCANS) + 1, STUDY_SEED)
-    for index in STUDY_SCANS:
+    scanned = finder_spans.scans(max(indices) + 1, STUDY_SEED)
+    for index in indices:
         band_bins, carriers = scanned[index]
         values = np.zeros(4096, dtype=np.int64)
         values[256 * first:256 * last + 256] = band_bins
@@ -122,11 +130,20 @@ def study_misses_case():
                or abs(row[2]) > finder_spans.CENTRE_TOLERANCE]
     for carrier, rate_error, centre_error in outside:
         if rate_error is None:
-            errors.append(f"{carrier.rate_baud / 1e6:.2f} MBd without an entry")
+            misses.append(f"{carrier.rate_baud / 1e6:.2f} MBd without an entry")
         else:
-            errors.append(f"{carrier.rate_baud / 1e6:.2f} MBd at roll-off {carrier.rolloff}: rate "
-                          f"{100 * rate_error:+.2f}%, centre {100 * centre_error:+.2f}%")
-    return errors, f"{len(STUDY_SCANS)} scans, {len(wide) - len(outside)} of {len(wide)} carriers within 4% and 1%"
+            misses.append(f"{carrier.rate_baud / 1e6:.2f} MBd at roll-off {carrier.rolloff}, "
+                          f"{finder_spans.above_floor_db(carrier):.1f} dB: rate {100 * rate_error:+.2f}%, "
+                          f"centre {100 * centre_error:+.2f}%")
+    note = f"{len(indices)} scans, {len(wide) - len(outside)} of {len(wide)} carriers within 4% and 1%"
+    return errors, misses, note
+
+
+def study_misses_case():
+    """SCANs of the finder study in which the plateau over half the run and the 3 dB centre window above the run
+    level left 14 carriers outside the limits. Every carrier of 8 to 45 MBd must now be within both."""
+    errors, misses, note = limits_case(STUDY_SCANS)
+    return errors + misses, note
 
 
 def main():
@@ -159,7 +176,22 @@ def main():
         failures += bool(errors)
         status = "PASS" if not errors else "FAIL"
         print(f"{status} {name}: {note}" + ("" if not errors else " | " + "; ".join(errors)))
-    print(f"finder: {len(results) - failures} of {len(results)} cases pass")
+
+    # Carriers that the scatter of 16 frames puts outside the limits
+    misses = 0
+    name = "finder_scatter_misses"
+    errors, outside, note = limits_case(SCATTER_SCANS)
+    if errors:
+        failures += 1
+        print(f"FAIL {name}: {note} | " + "; ".join(errors + outside))
+    elif outside:
+        misses += 1
+        print(f"MISS {name}: {note} | " + "; ".join(outside) + f" (pending {LISTED_MISSES[name]})")
+    else:
+        failures += 1
+        print(f"FAIL {name}: {note} | a listed miss passes, take it off LISTED_MISSES")
+    total = len(results) + 1
+    print(f"finder: {total - failures - misses} of {total} cases pass, {misses} listed misses")
     return 1 if failures else 0
 
 
