@@ -1248,3 +1248,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 107,755 cells, 1.576 mm2
      - Integration of the RTL mends and the RTL freeze
+   * - finder scatter bound (model)
+     - 9736426
+     - tests/model/finder_bound.py on seeds 100 to 400; finder unit test 11 of 12, 1 listed miss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Finder scatter and its bound at 16 frames

@@ -48,7 +48,7 @@ timing loop's narrow integral, the carrier loop's frequency aid) it holds:
 | unit tests and model | pass | `make unit-tests` passes: spectrum, demodulator at 3 taps (34 pass, 4 listed misses), control (capture 57 of 58, 1 listed miss), host; model self-test 13 of 13 | record "Integration of the RTL mends and the RTL freeze" |
 | four-state simulation | no unknown control output | XCHECK PASS on the synthesised netlist | `make xcheck` |
 | MEASURE with a sample every cycle | every MEASURE completes | 8PSK entries refined below 8,000 kBd only; bench refine_limit (8,900 and 7,990 kBd) passes; capture unit test overruns at 8,400 and 8,900 kBd end the job without a lost sample | bench, `make -C tests/control` |
-| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws; at the worst rate errors, -7.2% and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read low (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100`, `tests/model/rate_wide_table.py` |
+| finder accuracy | every carrier of 8 to 45 MBd within 4% and 1% | 537 of 549 in the model, 1,585 of 1,636 in three further draws; an unbiased estimator at the Cramer-Rao bound of 16 frames would leave about 6 of 549 outside; at the worst rate errors, -7.2% and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read low (pending `finder_accuracy`) | `tests/model/finder_spans.py 60 100`, `tests/model/finder_bound.py 60 100`, `tests/model/rate_wide_table.py` |
 | refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); bench centre_off passes | `tests/model/carrier_table.py --seeds 8`, record "Integration of the RTL mends and the RTL freeze" |
@@ -194,9 +194,10 @@ Open (each is listed in `signoff/pending` or below):
   (1.060 ns against 0.5 at the slow corner, `u_capture_ram0.rdata[40]`, after the ECO stage's SRAM hang moves had
   loaded the capture branch of the tree). That cause was not measured further and may recur on the new layout.
 - Listed misses of the unit tests: the demodulator unit test's four halves at the finder's worst rate errors
-  (`qpsk_estimate_low`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`, pending `finder_accuracy`)
-  and the capture unit test's `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match
-  the model exactly, and each fails its test once it passes.
+  (`qpsk_estimate_low`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`, pending `finder_accuracy`),
+  the finder unit test's `finder_scatter_misses` (pending `finder_accuracy`) and the capture unit test's
+  `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match the
+  model exactly, and each fails its test once it passes.
 - At no rate error a few QPSK halves at roll-off 0.2 and 30 dB read several dB low at some carrier offsets (worst
   13.16 against 20.60 dB, seed 7 at -1.7%, the same on the demodulator of commit 75b9883); not traced (pending
   `restart_exact_rate`).
@@ -226,7 +227,9 @@ Open (each is listed in `signoff/pending` or below):
   list never changed in its random cycles stays a weakness: what they feed is not compared in operation.
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
-  15 MBd. The carrier loop pulls in the finder's centre misses, but a rate miss still costs the reading: at -7.2%
+  15 MBd. The Cramer-Rao bound of those bins (`tests/model/finder_bound.py 60 100`) leaves about 6 of the 549
+  outside even for an ideal unbiased estimator, and SPAN_CFG allows no more than 16 frames, so the limits cannot be
+  met for every carrier (record "Finder scatter and its bound at 16 frames"). The carrier loop pulls in the finder's centre misses, but a rate miss still costs the reading: at -7.2%
   and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock. A rate detector
   of four gears cut that to 30 and 5 but walked the rate at no rate error, and was withdrawn.
 - Refinement: the 8PSK centre misses none of 300 model blocks at Es/N0 30 and 20 dB and 2 of 300 at 17 dB; with every
