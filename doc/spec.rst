@@ -886,8 +886,8 @@ for carriers less than 15 dB above the floor (same script). Both limits are ther
 and most misses are at roll-off 0.35 and below 15 MBd (10 and 11 of the 12). The other three draws give 2.2 to 2.4%
 and 0.52 to 0.71%.
 
-The scatter comes from the band bins themselves. At 16 frames a band bin scatters by 0.83 dB on a carrier's flat
-top (0.86 dB on the floor), with neighbours correlated by 0.13, at any level above the floor. The width window reads
+The scatter comes from the band bins themselves. At 16 frames a band bin on a carrier's flat top scatters by 0.83
+dB, with neighbours correlated by 0.13, at any level above the floor. The width window reads
 the skirt around its half-power point, where the slope at roll-off 0.35 and 10 MBd is only about 1.1 dB a bin, so
 each edge area scatters by about 0.65 bin, and the plateau's own error moves both edges. For a carrier of 10 MBd at
 roll-off 0.35 and 10 dB above the floor, alone in a span, the rate error over 200 draws has a mean of +2.0% and a

@@ -14,8 +14,8 @@ mutant check was run.
 Cause
 -----
 
-The width window's edge areas scatter. A band bin at 16 frames scatters by 0.83 dB on a carrier's flat top and
-0.86 dB on the floor, whatever the level. At 10 MBd and roll-off 0.35 the skirt falls only about 1.1 dB a bin at
+The width window's edge areas scatter. A band bin at 16 frames scatters by 0.83 dB on a carrier's flat top,
+whatever the level. At 10 MBd and roll-off 0.35 the skirt falls only about 1.1 dB a bin at
 its half-power point, so the 3 dB window holds about three bins an edge and each edge area moves by about 0.65 bin.
 The slope goes as 1 / (roll-off x rate), so the scatter is largest at roll-off 0.35 and low rates. The plateau adds
 to it, and a weak carrier reads wide because the floor lifts its skirt more than its flat top.

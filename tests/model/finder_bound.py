@@ -65,12 +65,15 @@ def decomposition(rate, rolloff, above_db):
     held = int(round(plateaus.mean()))
     areas = np.array([width_area(*run) for run in runs], dtype=float)
     held_areas = np.array([width_area(*run[:3], held)[0] for run in runs], dtype=float)
-    right = areas[:, 0] - areas[:, 1]
+    ratio = areas[:, 0] / 256 / rate_bins
+    held_ratio = held_areas / 256 / rate_bins
+    left = areas[:, 1] / 256
+    right = areas[:, 0] / 256 - left
     print(f"{rate / 1e6:.0f} MBd roll-off {rolloff:.2f} {above_db:.0f} dB alone, {DRAWS} draws: rate error "
-          f"{100 * (areas[:, 0] / 256 / rate_bins - 1).mean():+.2f}% mean, {100 * (areas[:, 0] / 256 / rate_bins).std():.2f}% "
-          f"standard deviation, {100 * (held_areas / 256 / rate_bins).std():.2f}% with the plateau held; plateau "
-          f"{plateaus.std() * DB_PER_UNIT:.2f} dB, edge areas {areas[:, 1].std() / 256:.2f} and {right.std() / 256:.2f} "
-          f"bin, correlation of their sum with the plateau {np.corrcoef(areas[:, 0], plateaus)[0, 1]:+.2f}")
+          f"{100 * (ratio.mean() - 1):+.2f}% mean, {100 * ratio.std():.2f}% standard deviation, "
+          f"{100 * held_ratio.std():.2f}% with the plateau held; plateau {plateaus.std() * DB_PER_UNIT:.2f} dB, "
+          f"edge areas {left.std():.2f} and {right.std():.2f} bin, correlation of their sum with the plateau "
+          f"{np.corrcoef(areas[:, 0], plateaus)[0, 1]:+.2f}")
 
 
 # CRAMER-RAO BOUND
@@ -152,8 +155,9 @@ def main():
     centre_out = np.sum(np.abs(table[:, 6]) > finder_spans.CENTRE_TOLERANCE)
     either = np.sum((np.abs(table[:, 5]) > finder_spans.RATE_TOLERANCE)
                     | (np.abs(table[:, 6]) > finder_spans.CENTRE_TOLERANCE))
-    print(f"{len(rows)} carriers of 8 to 45 MBd: outside at the bound rate {expected[0]:.1f}, centre {expected[1]:.1f}, "
-          f"either {expected[2]:.1f}; the finder rate {rate_out}, centre {centre_out}, either {either}")
+    print(f"{len(rows)} carriers of 8 to 45 MBd: outside at the bound rate {expected[0]:.1f}, centre "
+          f"{expected[1]:.1f}, either {expected[2]:.1f}; the finder rate {rate_out}, centre {centre_out}, "
+          f"either {either}")
 
     for rolloff in (0.2, 0.35):
         for low_db, high_db in ((10, 15), (15, 25)):
