@@ -1269,3 +1269,13 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - unchanged
      - Carrier loop misses at Es/N0 14 and 15.5 dB
+   * - finder scatter bound (model)
+     - 9736426
+     - tests/model/finder_bound.py on seeds 100 to 400; finder unit test 11 of 12, 1 listed miss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Finder scatter and its bound at 16 frames
