@@ -1279,3 +1279,25 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 
      - 
      - Finder scatter and its bound at 16 frames
+   * - revision A on the frozen RTL of the mends, to its sign-off ECO stage
+     - c1d2ae7
+     - place 1,288 s, tree 581 s, global route 651 s, route 2,760 s (6.86 m), repair 1,948 s, ECO 2,980 s,
+       sign-off ECO 1,530 s; CLOCK REPORT PASS; signoff --only timing,antenna 9 of 9 (a_s21_timing3)
+     - +0.039
+     - 0.000
+     - +0.011
+     - none
+     - 0 (routing)
+     - 107,755 cells in synthesis
+     - Layout and sign-off of the frozen RTL of the mends
+   * - revision B on the frozen RTL of the mends, to its setup ECO stage
+     - c1d2ae7
+     - place 1,661 s, tree 680 s, global route 1,346 s, route 2,784 s (6.46 m), repair 2,563 s, ECO 5,057 s,
+       setup ECO 3,252 s; CLOCK REPORT FAIL (3 leads); signoff --only timing,antenna 7 of 9 (clocks, electrical)
+     - +0.014
+     - 0.000
+     - +0.050
+     - none
+     - 0 (routing)
+     - same netlist
+     - Layout and sign-off of the frozen RTL of the mends

@@ -7,34 +7,22 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-The pictures are the final layouts of the RTL of commit 1aa0e2d: revision A from the fourth run of its sign-off ECO
-stage (commit a31e025) and revision B from the second run of its own (commit 53b9ab0). The present RTL, frozen on
-commit 7e17d36, replaces that RTL and is not laid out yet (see "Targets and results" and "Status"). The hatched
-strips are the corridors between the macro columns, which hold no cells.
+The picture is revision A's final layout of the RTL frozen on commit 7e17d36, from its sign-off ECO stage (commit
+c1d2ae7). The hatched strips are the corridors between the macro columns, which hold no cells.
 
-![Revision A, routed, RTL of commit 1aa0e2d](runs/final_a_freeze.png)
-
-![Revision B, routed, RTL of commit 1aa0e2d](runs/final_b_freeze.png)
+![Revision A, routed, RTL of commit 7e17d36](runs/final_a_7e17d36.png)
 
 ## Targets and results
 
-### Present RTL
-
-The RTL is frozen on commit 7e17d36 (specification, section "RTL freeze"). Beside the mends of commit 42661b4 (record
-"Demodulation and estimation mends") and of commit 1aa0e2d (finder windows, four x^8 blocks in 8PSK refinement, the
-timing loop's narrow integral, the carrier loop's frequency aid) it holds:
-
-- the 8PSK refinement limit of 8,000 kBd and a squarer that never loses or overwrites a sample, so that a MEASURE
-  with a sample every cycle always completes (record "8PSK refinement limit and squarer overrun");
-- the refinement's decimation against the noise floor and the magnitude weight of x^8 (records "Refinement
-  decimation for the 8PSK centre" and "Magnitude weight of the x^8 refinement block");
-- the carrier loop's two-phase frequency aid with a widened loop, kept to measure symbol 319 (records "Carrier loop
-  pull-in at MER 10 dB" and "Wide carrier gains at the start of the measure pass");
-- measure sums that end with the half for a slow carrier; the rate detector of four gears made with it was
-  withdrawn, since it walked the rate at no rate error (records "Rate detector in four gears and measure sums that
-  end with the half" and "Integration of the RTL mends and the RTL freeze").
-
-**Neither revision is laid out or signed off on this RTL yet.** Its figures:
+The RTL is frozen on commit 7e17d36 (specification, section "RTL freeze"). It holds the NCO step of a refined entry,
+the timing loop's rate detector and measure-pass restart, the refinement's symbol-rate line at a roll-off of 0.2, the
+CMA_RADIUS clamp of the initial centre tap, the 8PSK refinement limit of 8,000 kBd with a squarer that never loses a
+sample, the x^8 weight and decimation of the refinement, and the carrier loop's frequency aid (records "Integration of
+the RTL mends and the RTL freeze" and those it names). Both revisions are laid out on it (record "Layout and sign-off
+of the frozen RTL of the mends"). Revision A's final database passes sign-off's timing checks and its clock report;
+its whole sign-off run was running at this commit. Revision B's final database misses three SRAM clock leads, port
+skew and three electrical limits, and has no sign-off ECO stage yet. **Neither revision is signed off on this RTL
+yet.**
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,99 +40,20 @@ timing loop's narrow integral, the carrier loop's frequency aid) it holds:
 | refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
-| revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold before repair, 5.57 m of HPWL (1,947 s, picture `runs/place_a_7e17d36.png`); tree +0.064 ns setup, +0.050 ns hold, SRAM clock leads 0.606 to 0.812 ns (625 s); global route -0.078 ns with no overflow (8.99 m, 688 s); detailed routing running, not recorded | `make BLOCK=tpscan_a final clock-report` (commit bad93c3) |
-| revision B layout | routed and closed | started after revision A's placement, which gives its chain order; not recorded | `make BLOCK=tpscan_b final clock-report` |
+| revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
+| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | 9 of 9 checks passed: setup +0.039 ns, hold +0.011 ns, clock slew, port skew, electrical and antennas | `build/signoff/a_s21_timing3` |
+| revision A sign-off | `SIGNOFF PASS` at 49% | whole run started on the final database of commit c1d2ae7; no verdict at this commit | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`) |
+| revision B layout | routed and closed | placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 ns setup, +0.050 ns hold; CLOCK REPORT FAIL (FFT memory 0 1.517 ns, table memories 0 and 1 1.263 and 0.931 ns). `signoff run --only timing,antenna` (`build/signoff/b_s21_timing`): slack passes (+0.014 / +0.050 ns), clocks fail on port skew (0.985 ns at the slow corner against 0.5, `u_capture_ram0.rdata[41]`), electrical fails on slew at `u_table_ram0.u_macro/A_DIN[10]` (1.177 ns) and at one register input, and on 610 fF at one register output | `make BLOCK=tpscan_b final clock-report` (commit c1d2ae7) |
+| revision B sign-off | `SIGNOFF PASS` at 55% | not run: revision B has no sign-off ECO stage for these misses yet | |
+| pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
 
-### Layout of the RTL of commit 1aa0e2d
-
-Both revisions were laid out on the RTL of commit 1aa0e2d, which the present RTL replaces (record "Routed stages and
-sign-off ECOs on the frozen RTL"). Their sign-off ECO edits are kept outside the flow in `eco/`, named by commit
-75b9883, at which they run. On revision A's final database the RTL match passed alone once its 191 unpaired
-registers were listed with their causes (record "Integration of the RTL mends and the RTL freeze").
-
-| target | specification | measured | run |
-|---|---|---|---|
-| revision A layout | routed and closed | placed +0.057 ns, tree +0.053 ns, global route -0.311 ns with no overflow (8.96 m), routed with 0 violations; routed repair -0.641 ns (reset recovery); ECO stage +0.236 ns setup, +0.030 ns hold (2,970 s); sign-off ECO stage, fourth run: +0.255 ns, +0.029 ns, CLOCK REPORT PASS (SRAM leads 0.578 to 0.874 ns). Whole run `tpscan_a_r16` on it: **SIGNOFF OPEN**, 28 checks passed (DRC, LVS, routing, slack +0.255 / +0.029 ns, clocks, electrical, gate simulation, mutants, power 73.76 mW, IR drop), the RTL match open under the pending row `tpscan_a:rtl` (see Status) | `make BLOCK=tpscan_a final clock-report` (commit a31e025), `runs/excerpts/signoff_a_r16.txt` |
-| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | on the first run of the sign-off ECO stage: 9 of 9 checks passed, setup +0.260 ns, hold +0.029 ns, clock slew and port skew within limits (`build/signoff/a_s18_timing2`); on the fourth run's database the whole run `tpscan_a_r16` passed the same checks | `signoff run --only timing,antenna` |
-| revision B layout | routed and closed | placed +0.083 ns, tree +0.108 ns, global route -0.384 ns with no overflow (8.46 m), routed with 0 violations (6.40 m); routed repair -1.993 ns (reset recovery through a weak buffer the repair added); ECO stage -0.148 ns; setup ECO -0.152 ns, hold +0.046 ns; sign-off ECO stage, second run: +0.002 ns, +0.049 ns, CLOCK REPORT PASS. `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (1.060 ns at the slow corner against 0.5, `u_capture_ram0.rdata[40]`). Not signed off | `make BLOCK=tpscan_b final clock-report` (commit 53b9ab0), `build/signoff/b_s18_timing2` |
-
-### Layout of the RTL of commit 42661b4
-
-Revision A was laid out through its sign-off ECO stage on that RTL (records "Revision A's sign-off ECO and revision
-B's placement" and "Clock driver moves and the RTL freeze of the estimation mends"). The whole run `tpscan_a_r14`
-on its final database of commit 84495aa (excerpt `runs/excerpts/signoff_a_r14.txt`) ended SIGNOFF FAIL: 27 checks
-passed, DRC, LVS, slack (setup +0.162 ns, hold +0.033 ns), gate simulation, mutants, power (70.8 mW) and IR drop
-among them, `clocks` failed on 200.6 ps of register clock slew at the typical corner against 150, and the RTL match
-stood open under the tool row. The sign-off ECO edits of commit 68d2fef move that clock driver to its loads; on the
-rebuilt final database (setup +0.161 ns, hold +0.033 ns, clock report PASS) `signoff run --only timing,antenna`
-passed clocks (128.07 ps), slack, electrical and antenna. No whole run was made on it. Revision B was placed
-without the routability mode (+0.110 ns, 5.08 m of HPWL), globally routed with no overflow (-0.484 ns) and routed.
-Those databases are replaced by the layouts of the present RTL.
-
-### Layouts of the earlier RTL
-
-The rest of this section is about the layouts of the RTL before commit 42661b4, which the present RTL replaces.
-Their databases are not on this machine now, and the figures come from the runs and excerpts named.
-
-Since commit 164bfb1 sign-off times both revisions with the kit's own standard-cell Liberty, which the flow reads;
-before it, sign-off took the flow platform's older copy (record "Hand-off views and the kit's Liberty" in `runs/`).
-Revision A's final database is built by the flow of commit c3ce36e: its sign-off ECO stage adds, to the two SRAM
-clock hang buffers of commit 6e1b7a8, seven hold delay cells and five antenna diodes at SRAM pins. Its figures below
-are that stage's, the clock report's on its final database, and the whole `signoff` runs on it: the tenth
-(`build/signoff/tpscan_a_r10`), which the out-of-memory killer ended beside revision B's run after 20 of its checks
-had passed (timing, LVS and antennas among them) and before DRC, gate simulation, IR drop, mutants and the RTL match
-had ended, the eleventh (`build/signoff/tpscan_a_r11`), which ended SIGNOFF FAIL on the RTL match alone (28 checks
-passed, DRC 0 violations of 862 rules, 14,690 s, excerpt `runs/excerpts/signoff_a_r11.txt`), and the twelfth
-(`build/signoff/tpscan_a_r12`, excerpt `runs/excerpts/signoff_a_r12.txt`, 12,933 s), with nothing beside its RTL match but
-a scratch placement on three other cores, which ended SIGNOFF OPEN on the same RTL match alone, with the same unpaired
-registers, and 28 checks passed. That check passed alone on the same database both times
-(`build/signoff/tpscan_a_rtl_r11`, `tpscan_a_rtl_r12`), and it stands in `signoff/pending` as a fault of the
-command (record "Revision A's twelfth run and the views' corner check"). Revision A's figures below are the twelfth
-run's.
-The database before this stage was signed off by run `tpscan_a_r9` with the platform's Liberty, on which the kit's
-Liberty reads hold -0.006 ns.
-Revision B's figures come from its final database of the flow of commit 6e1b7a8 and the whole `signoff` run on it
-with the kit's Liberty (`build/signoff/tpscan_b_r6`), which ended **SIGNOFF PASS**: revision B was signed off on that
-database of the earlier RTL.
-
-| target | specification | measured, revision A | measured, revision B | run |
-|---|---|---|---|---|
-| core clock, setup | 8.695 ns, 0.26 ns uncertainty, slow corner, 5% OCV | sign-off with the kit's Liberty (runs tpscan_a_r10 to r12): +0.269 ns at the slow corner, met at every corner in both modes. Flow: +0.087 placed, +0.100 after the tree, -0.320 at global route, +0.097 after the repair stage, +0.238 after the ECO's edits, +0.275 after the ECO stage, +0.269 after the sign-off ECO stage | sign-off with the kit's Liberty: +0.263 ns at the slow corner, met at every corner in both modes. Flow: +0.270 after the setup ECO stage, +0.263 after the sign-off ECO stage | stages of each revision; sign-off slack |
-| fabric clock, setup | 20 ns, 0.5 ns uncertainty | met | met | sign-off slack |
-| hold | 50 ps, every corner | sign-off with the kit's Liberty (runs tpscan_a_r10 to r12): +0.022 ns slow (FFT memory 1's data input B_DIN[11]), +0.041 ns typical, +0.034 ns fast, both modes; 624 hold buffers in the repair stage, 278 more in the ECO and seven delay cells in the sign-off ECO | sign-off with the kit's Liberty: +0.203 ns slow, +0.097 ns typical, +0.034 ns fast, both modes | sign-off slack |
-| slew and capacitance | Liberty and SDC limits | sign-off electrical passes: the ECO judged every net on its extracted parasitics and resized 929 drivers, buffered 438 and split 4 nets; every port has a buffer | sign-off electrical passes; the sign-off ECO stage upsized the nine buffers the timing-only run read over | sign-off electrical |
-| clock slew | 150 ps at the typical corner | 144.0 ps worst (run tpscan_a_r12) | 138.8 ps worst | sign-off clocks |
-| port budgets | smp/tune 3.5 ns, AHB 10 ns, irq 9 ns | written in the SDC by mean clock arrival; sign-off sdc, constrained and clocks pass | sign-off sdc, constrained and clocks pass; port skew 0.481 ns against 0.5 | sign-off |
-| SRAM clock lead | about 0.7 ns at the slow corner (0.5 to 0.9 ns) | 0.602 to 0.898 ns on all twelve, CLOCK REPORT PASS (capture memories 2 and 3 at 0.786 and 0.741 ns, 0.942 and 0.934 before the hang edits) | 0.680 to 0.879 ns on all twelve, CLOCK REPORT PASS (table memory 0 at 0.688 ns, 1.339 before the edit) | `make clock-report`, excerpts `runs/excerpts/clock_a_hold_eco_final.txt`, `clock_b_eco_fix_final.txt` |
-| global routing | no overflow | no overflow after 13 extra iterations | no overflow after extra iterations | global route stage |
-| detailed routing | no violations | sign-off routing and antenna pass | sign-off routing and antenna pass | sign-off |
-| spectrum frame | at most 6,300 cycles | 5,632 | same netlist | bench workload (`FIGURE frame_cycles`) |
-| demodulator half | at most 4,200 cycles | 4,136 | same netlist | bench workload (`FIGURE demod_cycles`) |
-| cells | planned 34,000, size bar 102,000 | 102,462 in synthesis (1.503 mm2), sign-off size passes | same netlist | `make synth`, sign-off size |
-| utilization, revision A | 49% | 49.0% of the stitched netlist on 4,346.4 x 1,640 um |  | outline script in the floorplan stage |
-| utilization, revision B | 55% |  | 55.0% of the stitched netlist on 3,875.8 x 1,640 um | outline script |
-| bench | every run passes | 12 of 12 runs (16 of 16 items) | same | sign-off bench |
-| coverage | 90% of lines and branches | 15 of 15 items pass | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (86.7% and 90.0%); six survivors of that draw | same draw: 26 of 30 and 18 of 20 | sign-off mutants |
-| power, IR drop | reported; within 3% a rail | 72.24 mW with the bench's activity (71.38 on the database before the sign-off ECO, with the platform's Liberty, run tpscan_a_r9); 0.083% static drop (1.00 mV) (run tpscan_a_r12) | 70.01 mW with the bench's activity (69.18 with the platform's Liberty); 0.12% static drop (1.44 mV) | sign-off power, ir |
-| utilization of the final layout | reported | 51.3% (run tpscan_a_r12) | 57.5% | sign-off |
-| sign-off | `SIGNOFF PASS` | revision A: not signed off. The tenth run was ended by the out-of-memory killer (20 checks passed, no verdict); the eleventh ended SIGNOFF FAIL and the twelfth SIGNOFF OPEN on the RTL match alone (28 checks passed each, DRC 0 of 862 rules, the check ending 12,933 s into the twelfth), which passed alone on the same database twice (pending row `tpscan_a:rtl`, 'tool:'). Its port skew: 0.269 ns. The database before the sign-off ECO's hold cells passed with the platform's Liberty (tpscan_a_r9) | revision B: SIGNOFF PASS, 30 checks passed, 4 not applicable, none open. DRC: 862 rules, 0 violations, the check ending 14,047 s into the run | `build/signoff/tpscan_a_r10` to `tpscan_a_r12`, `runs/excerpts/signoff_a_r12.txt`; `build/signoff/tpscan_b_r6`, `runs/excerpts/signoff_b_r6.txt` |
-
-Revision B (same netlist) was rebuilt from its floorplan with its scan data joined in revision A's chain order
-before global placement (record "Revision B with its chains placed"). Its repair, ECO and setup ECO stages (record
-"Revision B: repair, ECO and setup ECO") ended at +0.270 ns setup and +0.044 ns hold in the flow, and a timing-only
-`signoff` run on that database passed slack and missed port skew, one register's clock slew, slew at table memory
-0's data inputs and capacitance on two buffers. Revision B's sign-off ECO stage (commit a3452d0: edits in
-`flow/tpscan_b/eco_fix_edits.tcl` applied by `flow/eco.tcl`, finished by what is now `flow/eco_fix.tcl`, no timing
-repair after them) makes the nine weak buffers behind those misses `buf_4`, seven tree buffers above the late port
-registers `buf_16`, and gives the one register a clock buffer of its own. Its whole `signoff` run
-(`build/signoff/tpscan_b_r4`) ended SIGNOFF PASS, and the project's clock report then failed on table memory 0's
-lead alone (1.339 ns). Commit 6e1b7a8 adds a delay cell (`sg13g2_dlygate4sd3_1`) ahead of that memory's hang buffer
-to the same stage (flow: +0.263 ns setup, +0.034 ns hold), and the whole `signoff` run on the new final database
-(`build/signoff/tpscan_b_r5`, excerpt `runs/excerpts/signoff_b_r5.txt`, 9,768 s) ended SIGNOFF PASS, and so did
-the run with the kit's Liberty (`build/signoff/tpscan_b_r6`, 14,047 s). On that database the clock report passes (all twelve leads 0.680 to 0.879 ns), the scan flush passes, the pin comparison
-against revision A's new final database passes (163 pins, 0 differences), and hand-off views were written (21 files,
-`build/tpscan_b/views`; no top level has read them).
+The layouts of earlier RTL (before commit 42661b4, of commit 42661b4 and of commit 1aa0e2d), their sign-off runs
+and their figures are in the table of runs (`runs/runs.rst`) and the records it names. Revision B of the RTL before
+commit 42661b4 was signed off (run `tpscan_b_r6`); no other of those layouts was. Their sign-off ECO edits are kept
+outside the flow in `eco/`, each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`:
+`tpscan_a_eco_fix_edits_c3ce36e.tcl` and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4,
+`tpscan_a_eco_fix_edits_68d2fef.tcl` on the RTL of commit 42661b4, and `tpscan_a_eco_fix_edits_75b9883.tcl` and
+`tpscan_b_eco_fix_edits_75b9883.tcl` on the RTL of commit 1aa0e2d. The present layouts do not need them.
 
 ## Status
 
@@ -166,66 +75,50 @@ Closed:
   nets), fill, the final database and GDS, for both revisions, with revision B's own setup ECO stage
   (`flow/tpscan_b/eco_setup.tcl`). The ECO stage moves a tree buffer that stands more than 200 um from its loads'
   centre when a register clock pin it drives is slow. The sign-off ECO stage (`flow/eco_fix.tcl`) runs for a block
-  that has `flow/$BLOCK/eco_fix_edits.tcl`; neither revision has one for the present RTL yet.
-- `make register-map` and `scripts/retimed_registers.py` give the cause of each register that sign-off's RTL match
-  finds without a partner, for the `[[retimed]]` list (record "Integration of the RTL mends and the RTL freeze").
-- On the earlier RTL, revision B was signed off: `SIGNOFF PASS` on its final database of the flow of commit 6e1b7a8
-  with the kit's Liberty (run `tpscan_b_r6`, excerpt `runs/excerpts/signoff_b_r6.txt`), with its clock report, scan
-  flush, pin comparison and views. Revision A's final database of the flow of commit c3ce36e passed every check but
-  the RTL match in whole runs (see Open). These layouts do not carry the present RTL.
+  that has `flow/$BLOCK/eco_fix_edits.tcl`; revision A has one for the present layout.
+- `make register-map` and `scripts/retimed_registers.py --toml` give the cause of each register that sign-off's RTL
+  match finds without a partner and write the `[[retimed]]` entries of both configurations: 191 registers of the
+  present RTL (151 merged by synthesis, 11 tied to a constant, 25 with no net left, 4 of a state machine that
+  synthesis re-encodes). With them the RTL match passed alone on revision A's placed database (7 of 7 items, 1,299 s;
+  record "Layout and sign-off of the frozen RTL of the mends").
 - Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the present netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
-- CI (`.ci/run`) passed on a clean clone of commit 4815d9c with an empty HOME: 9 of 9 steps in 2,658 s on seven
-  cores, beside revision A's whole sign-off run. On the present RTL it passed on a clean clone of commit 017c95a
-  (the freeze): 9 of 9 steps in about 2,420 s on seven cores, beside revision A's placement. Later commits change
-  the register map's branch of `flow/synth.tcl`, which CI does not take, the `register-map` target, documents and
-  records.
+- CI (`.ci/run`) passed on a clean clone of commit c42ee30 with an empty HOME: 9 of 9 steps in about 3,540 s on seven
+  cores beside both revisions' flows. A run on commit c1d2ae7 was running at this commit.
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is laid out or signed off on the present RTL (commit 7e17d36). Revision A is globally routed (-0.078 ns, no
-  overflow) and was in detailed routing; revision B's flow was started on revision A's new chain order. Until both are signed off with a true README the
-  mends of the three open reports are not closed.
-- On the layout of the RTL of commit 1aa0e2d, which the present RTL replaces, revision A's whole run `tpscan_a_r16`
-  ended **SIGNOFF OPEN** (28 checks passed, the RTL match open) and revision B's timing-only run failed port skew
-  (1.060 ns against 0.5 at the slow corner, `u_capture_ram0.rdata[40]`, after the ECO stage's SRAM hang moves had
-  loaded the capture branch of the tree). That cause was not measured further and may recur on the new layout.
+- Neither revision is signed off on the present RTL. Both layouts of it finished to a final database (revision A
+  through its sign-off ECO stage of commit c1d2ae7, revision B through its setup ECO stage). Revision A's whole
+  sign-off run was running; revision B misses three SRAM clock leads, port skew at the slow and typical corners
+  (`u_capture_ram0.rdata[41]`, as on the layout of the RTL of commit 1aa0e2d) and three electrical limits, and needs a
+  sign-off ECO stage. The equivalence of revision B's netlist to revision A's was not run. The only layout ever signed
+  off is revision B of the RTL before commit 42661b4.
 - Listed misses of the unit tests: the demodulator unit test's five halves at the finder's worst rate errors
   (`qpsk_estimate_low`, `qpsk_estimate_low_wide`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`,
-  pending `finder_accuracy`), its half `qpsk_slow_esn0_11_low` at Es/N0 11 dB and -4% (pending `rate_pullin_12db`), its 8PSK half at -2% and Es/N0 15.5 dB (`psk8_pull_down_15db`,
-  pending `carrier_pullin`)
-  the finder unit test's `finder_scatter_misses` (pending `finder_accuracy`) and the capture unit test's `refine_8psk_2979kbd_17db` (pending `refinement_8psk_centre`). Each still has to match
-  the model exactly, and each fails its test once it passes.
+  pending `finder_accuracy`), its half `qpsk_slow_esn0_11_low` at Es/N0 11 dB and -4% (pending `rate_pullin_12db`),
+  its 8PSK half at -2% and Es/N0 15.5 dB (`psk8_pull_down_15db`, pending `carrier_pullin`), the finder unit test's
+  `finder_scatter_misses` (pending `finder_accuracy`) and the capture unit test's `refine_8psk_2979kbd_17db` (pending
+  `refinement_8psk_centre`). Each still has to match the model exactly, and each fails its test once it passes.
 - At no rate error a few QPSK halves at roll-off 0.2 and 30 dB read several dB low at some carrier offsets (worst
   13.16 against 20.60 dB, seed 7 at -1.7%, the same on the demodulator of commit 75b9883); not traced (pending
   `restart_exact_rate`).
-- The flow's routed repair (`repair_timing -setup`) takes data pins alone: it left revision A's reset recovery checks
-  at -0.641 ns and found 12 endpoints, and revision B's repair-stage `repair_design` added a `sg13g2_buf_1` of 2.46 ns
-  on the reset fanout (-1.993 ns). On both, the ECO stage's drive-strength edits mended them. Revision B's setup ECO
-  now also sizes up slow buffers on failing data paths, recovery paths among them; on this layout it found none.
-- The strict antenna deck of sign-off guidance, run by hand on revision A's GDS of the third sign-off ECO run, read
-  no gate over 220 (five between 200.0 and 207.7); on the first run's GDS it had read five over 220 in FFT memory 0,
-  which the diodes of the third run took away. On the fourth run's GDS it read the same five gates between 200.0 and
-  207.7 and none over 220. It was not run on revision B.
-- The sign-off ECO edits of earlier layouts name their cells and nets, so they are kept outside the flow in `eco/`,
-  each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`: `tpscan_a_eco_fix_edits_c3ce36e.tcl`
-  and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4, `tpscan_a_eco_fix_edits_68d2fef.tcl`
-  on the RTL of commit 42661b4, and `tpscan_a_eco_fix_edits_75b9883.tcl` and `tpscan_b_eco_fix_edits_75b9883.tcl` on
-  the RTL of commit 1aa0e2d, whose layouts the RTL mends of commit 75b9883's successors replace.
+- The flow's routed repair (`repair_timing -setup`) takes data pins alone: on the present layouts it left reset
+  recovery at -0.213 ns (revision A, -1.195 ns routed) and -1.230 ns (revision B). The ECO stage's drive-strength
+  edits and revision B's setup ECO stage mended them.
+- The strict antenna deck of sign-off guidance was run by hand on revision A's GDS of the layout of the RTL of commit
+  1aa0e2d (no gate over 220, five between 200.0 and 207.7). It was not run on the present layouts or on any revision
+  B.
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
   commit 674e91a (0 STA-1652 warnings in its ECO sessions).
-- `signoff/pending` keeps `tpscan_a:rtl`. On the layout of the RTL of commit 1aa0e2d the RTL match read open in the
-  whole run `tpscan_a_r16` and alone, with a `[[retimed]]` list written for the RTL before commit 42661b4. With the
-  191 registers that it found without a partner listed (155 merged by synthesis into a register of the same next
-  state, 11 tied to a constant, 25 with no net left), the check passed alone (`build/signoff/a_rtl_probe`, 819 s).
-  Which copy of a merged pair keeps its flop changes between syntheses, so the list for the present RTL is made from
-  its own layout's RTL match with `scripts/retimed_registers.py`. That check's note that 267 registers behind the
-  list never changed in its random cycles stays a weakness: what they feed is not compared in operation.
+- `signoff/pending` keeps `tpscan_a:rtl` until the RTL match passes in revision A's whole run on its final database.
+  Alone on revision A's placed database it passed with the present `[[retimed]]` list. Its note that 266 registers
+  behind the list never changed in the random cycles stays a weakness: what they feed is not compared in operation.
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
   15 MBd. The Cramer-Rao bound of those bins (`tests/model/finder_bound.py 60 100`) leaves about 6 of the 549
@@ -233,6 +126,10 @@ Open (each is listed in `signoff/pending` or below):
   met for every carrier (record "Finder scatter and its bound at 16 frames"). The carrier loop pulls in the finder's centre misses, but a rate miss still costs the reading: at -7.2%
   and +6.6%, 77 and 46 of 240 model halves at Es/N0 16 to 20 dB read more than 1.5 dB low or unlock. A rate detector
   of four gears cut that to 30 and 5 but walked the rate at no rate error, and was withdrawn.
+- Refinement rate at low levels: the largest bin of one block's log-power spectrum is sometimes a noise peak or the
+  low end of the continuous spectrum, not the symbol-rate line, where the specification accepts every estimate of 0.73
+  to 1.6 times the rate at MER down to 10 dB. `tests/control/test_refinement.py --esn0 12 10 --scale 2` gives 8 and 32
+  wrong lines of 600 model blocks at Es/N0 12 and 10 dB (pending `refinement_rate_low`).
 - Refinement: the 8PSK centre misses none of 300 model blocks at Es/N0 30 and 20 dB and 2 of 300 at 17 dB; with every
   rate estimated exactly it misses 4, 1 and 3 of 300 at 30, 20 and 17 dB, and the capture unit test's 2,979 kBd
   entry at 17 dB misses (pending `refinement_8psk_centre`). 8PSK entries are refined only below 8,000 kBd.
@@ -271,10 +168,10 @@ Open (each is listed in `signoff/pending` or below):
 - Two whole sign-off runs side by side need more memory than this machine's 47 GB (each sign-off process holds 8
   to 11 GB, each DRC deck 2 to 6 GB).
 - The ECO stage's SRAM hang choice (`flow/eco_measure.tcl`) judges each memory alone and on the repaired database,
-  before its own repair and drive edits move the arrivals; on the earlier layouts and on revision A of the RTL of
-  commit 42661b4 (five leads, 0.353 to 1.069 ns) the sign-off ECO stages mended the leads left outside the window
-  by name. Its clock slew pass, too, judges the repaired database, so a driver that its own edits slow down is not
-  seen.
+  before its own repair and drive edits move the arrivals. On revision A of the present RTL it put capture memories 1
+  and 2 on one tree net whose driver stands 700 um away, and the leads came out at 0.279 and 0.250 ns against 0.652
+  and 0.637 expected; the sign-off ECO stage moved them by name. Its clock slew pass, too, judges the repaired
+  database, so a driver that its own edits slow down is not seen.
 - The RTL match passed on the earlier layouts with the 37 registers that synthesis removes listed under
   `[[retimed]]`; the carrier-loop and CORDIC registers behind them never changed in the check's random cycles, so
   that check did not compare them in operation (record "Sign-off rebuild of both revisions").
