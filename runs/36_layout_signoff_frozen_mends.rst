@@ -208,7 +208,48 @@ The ECO stage had moved FFT memory 0 and table memory 0 for expected leads of 0.
 miss is the one of revision B's layout of the RTL of commit 1aa0e2d (1.060 ns at the same registers). A probe of the
 final database traced the capture memory 0 read registers to leaves at 4.05 to 4.32 ns (slow corner, the clock
 report's arrival), below ``clknet_3_6_1_clk_core_regs`` and ``clknet_3_7_1_clk_core_regs``, on the east end of the
-register tree, where the mean of the 64 port registers is 3.078 ns. No edit for it was written yet.
+register tree, where the mean of the 64 port registers is 3.078 ns.
+
+Revision B's sign-off ECO stage (``flow/tpscan_b/eco_fix_edits.tcl``) takes these edits:
+
+* FFT memory 0 keeps its tap and takes a ``sg13g2_dlygate4sd3_1`` and a ``sg13g2_buf_1`` ahead of its hang. Every
+  other net of its tree that would suit stands 650 um or more away, and the one that would, also clocks FFT memory 1
+  (lead 0.528 ns).
+* Table memory 0 moves to ``clknet_3_4_1_clk_core_regs`` (2.568 ns at its driver, 373 um away), and table memory 1
+  takes a ``sg13g2_buf_1`` ahead of its hang.
+* The end of scan chain 3 (``u_capture_ram0.rdata[41]``) and its start (``u_core_reset.stage1``) move their clock
+  pins to the upper tree nets ``clknet_3_7_1_clk_core_regs`` and ``clknet_3_6_1_clk_core_regs``, since no leaf within
+  800 um arrives before 3.55 ns. The synchronizer's second stage takes a delay cell at both inputs from the first,
+  whose fast hold slack (0.16 ns) the earlier launch would use up.
+* The three nets over the slew and capacitance limits take a strong buffer beside their drivers.
+
+Its first run:
+
+.. code-block:: text
+
+   eco_fix func: setup slow WNS 0.013 TNS 0.000 ns, hold fast WNS 0.011 TNS 0.000 ns
+   eco_fix: done in 1948 s
+   slow func leads: FFT memory 0 0.771, table memory 0 0.574, table memory 1 0.848 ns
+   FAIL u_capture_ram0.u_macro/A_CLK: lead 0.970 ns outside 0.50 to 0.90
+   FAIL u_capture_ram1.u_macro/A_CLK: lead 0.966 ns outside 0.50 to 0.90
+
+and ``signoff run --only timing,antenna`` on it (``build/signoff/b_s21_timing2``) passed 8 of 9 checks, electrical
+and slack (+0.013 / +0.011 ns) among them:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed
+     fail port_skew/func/slow_1p08V_125C/clk_core: 0.54134 ns (at most 0.5),
+       u_power.u_avg_ram0.write_data_pin[6]$_DFF_P_/CLK at 3.62, mean 3.078; 1 of 64 port registers over
+     fail slew/func/typ_1p20V_25C: 261.47 ps (at most 150), u_capture_ram0.rdata[41]$_DFF_P_/CLK; 1 of 13068 pins over
+
+Port skew fell from 0.985 to 0.541 ns, and the one register over is the start of scan chain 1, which the probe had
+put at 3.823 ns (clock report's arrival) on ``clknet_leaf_83_clk_fft``. The moved chain end now hangs from a 534 um
+wire, whose slew at its clock pin is over the limit at the typical corner, and the capture memories 0 and 1 read
+later leads, since the registers they are judged against moved later with the new load on
+``clknet_3_7_1_clk_core_regs``. The next edits would be a clock buffer halfway along that wire in place of the long
+hang, a tap for chain 1's first register on an earlier net of the FFT tree, and a buffer ahead of the two capture
+hangs. They were not written or run.
 
 ``make compare-pins`` on the two final DEFs passed (163 pins, 0 differences).
 
@@ -216,8 +257,13 @@ Sign-off
 --------
 
 Revision A's whole run (``signoff run signoff/tpscan_a.toml --out build/signoff/tpscan_a_r17 -j 4 --record``) was
-started on the final database of the sign-off ECO stage's second run; it had not ended when this was written.
-Revision B has no whole run: its sign-off ECO stage is not written for the port skew and electrical misses above,
-so its netlist's equivalence to revision A's (a check of its whole run) was not run either.
+started on the final database of the sign-off ECO stage's second run, beside revision B's sign-off ECO stage and
+CI. By 5,952 s it had passed 26 checks: lock, design, size, structure, placement, antenna, crossings, equivalence
+(``equiv``, 6 of 6), grid, bench (16 of 16), coverage, parasitics, electrical, slack, corners, LVS (12 of 12, 1,410
+s), exceptions, constrained, clocks, SDC, routing, macros, power, IR drop (5,112 s), gate simulation (24 of 24) and
+mutants. DRC and the RTL match were still running when this was written. Revision B has no whole run: its sign-off
+ECO stage still leaves the misses above, so its netlist's equivalence to revision A's (a check of its whole run) was
+not run either.
 
-CI (``.ci/run`` on a clean clone, empty HOME) was started on commit c1d2ae7.
+CI (``.ci/run`` on a clean clone of commit c1d2ae7, empty HOME, seven cores beside revision A's whole run and
+revision B's flow) passed 9 of 9 steps in about 2,600 s.

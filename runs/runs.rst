@@ -1301,3 +1301,14 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (routing)
      - same netlist
      - Layout and sign-off of the frozen RTL of the mends
+   * - revision B, sign-off ECO stage, first run
+     - 3ce1023
+     - eco_fix 1,948 s; CLOCK REPORT FAIL (2 leads, 0.970 and 0.966 ns); signoff --only timing,antenna 8 of 9
+       (clocks: port skew 0.541 ns, clock slew 261 ps at one register)
+     - +0.013
+     - 0.000
+     - +0.011
+     - none
+     - 0 (routing)
+     - same netlist
+     - Layout and sign-off of the frozen RTL of the mends

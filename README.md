@@ -19,10 +19,10 @@ the timing loop's rate detector and measure-pass restart, the refinement's symbo
 CMA_RADIUS clamp of the initial centre tap, the 8PSK refinement limit of 8,000 kBd with a squarer that never loses a
 sample, the x^8 weight and decimation of the refinement, and the carrier loop's frequency aid (records "Integration of
 the RTL mends and the RTL freeze" and those it names). Both revisions are laid out on it (record "Layout and sign-off
-of the frozen RTL of the mends"). Revision A's final database passes sign-off's timing checks and its clock report;
-its whole sign-off run was running at this commit. Revision B's final database misses three SRAM clock leads, port
-skew and three electrical limits, and has no sign-off ECO stage yet. **Neither revision is signed off on this RTL
-yet.**
+of the frozen RTL of the mends"). Revision A's final database (commit c1d2ae7) passes sign-off's timing checks and its
+clock report, and its whole sign-off run had passed 26 checks, DRC and the RTL match still running, at this commit.
+Revision B's sign-off ECO stage (commit 3ce1023) leaves two SRAM clock leads, port skew and one clock slew open.
+**Neither revision is signed off on this RTL yet.**
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,9 +42,9 @@ yet.**
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
 | revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | 9 of 9 checks passed: setup +0.039 ns, hold +0.011 ns, clock slew, port skew, electrical and antennas | `build/signoff/a_s21_timing3` |
-| revision A sign-off | `SIGNOFF PASS` at 49% | whole run started on the final database of commit c1d2ae7; no verdict at this commit | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`) |
-| revision B layout | routed and closed | placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 ns setup, +0.050 ns hold; CLOCK REPORT FAIL (FFT memory 0 1.517 ns, table memories 0 and 1 1.263 and 0.931 ns). `signoff run --only timing,antenna` (`build/signoff/b_s21_timing`): slack passes (+0.014 / +0.050 ns), clocks fail on port skew (0.985 ns at the slow corner against 0.5, `u_capture_ram0.rdata[41]`), electrical fails on slew at `u_table_ram0.u_macro/A_DIN[10]` (1.177 ns) and at one register input, and on 610 fF at one register output | `make BLOCK=tpscan_b final clock-report` (commit c1d2ae7) |
-| revision B sign-off | `SIGNOFF PASS` at 55% | not run: revision B has no sign-off ECO stage for these misses yet | |
+| revision A sign-off | `SIGNOFF PASS` at 49% | whole run on the final database of commit c1d2ae7: 26 checks passed (lock, design, size, structure, placement, antenna, crossings, equivalence, grid, bench, coverage, parasitics, electrical, slack, corners, LVS, exceptions, constrained, clocks, SDC, routing, macros, power, IR drop, gate simulation, mutants); DRC and the RTL match had not ended at this commit | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`) |
+| revision B layout | routed and closed | placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
+| revision B sign-off | `SIGNOFF PASS` at 55% | not run: the sign-off ECO stage's first run leaves two leads, port skew and one clock slew open | |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
 
 The layouts of earlier RTL (before commit 42661b4, of commit 42661b4 and of commit 1aa0e2d), their sign-off runs
@@ -86,17 +86,19 @@ Closed:
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
-- CI (`.ci/run`) passed on a clean clone of commit c42ee30 with an empty HOME: 9 of 9 steps in about 3,540 s on seven
-  cores beside both revisions' flows. A run on commit c1d2ae7 was running at this commit.
+- CI (`.ci/run`) passed on a clean clone of commit c1d2ae7 with an empty HOME: 9 of 9 steps in about 2,600 s on seven
+  cores, beside revision A's whole sign-off run and revision B's flow. Later commits change revision B's sign-off ECO
+  stage, which CI does not run, documents and records.
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is signed off on the present RTL. Both layouts of it finished to a final database (revision A
-  through its sign-off ECO stage of commit c1d2ae7, revision B through its setup ECO stage). Revision A's whole
-  sign-off run was running; revision B misses three SRAM clock leads, port skew at the slow and typical corners
-  (`u_capture_ram0.rdata[41]`, as on the layout of the RTL of commit 1aa0e2d) and three electrical limits, and needs a
-  sign-off ECO stage. The equivalence of revision B's netlist to revision A's was not run. The only layout ever signed
-  off is revision B of the RTL before commit 42661b4.
+- Neither revision is signed off on the present RTL. Both layouts of it finished to a final database: revision A
+  through its sign-off ECO stage (commit c1d2ae7), whose whole run had passed 26 checks with DRC and the RTL match
+  still running, and revision B through the first run of its sign-off ECO stage (commit 3ce1023), which leaves capture
+  memories 0 and 1 at leads of 0.970 and 0.966 ns, port skew of 0.541 ns at the slow corner
+  (`u_power.u_avg_ram0.write_data_pin[6]`, the start of scan chain 1) and 261 ps of clock slew at the typical corner
+  at the end of scan chain 3, whose clock pin its stage moved. The equivalence of revision B's netlist to revision A's
+  was not run. The only layout ever signed off is revision B of the RTL before commit 42661b4.
 - Listed misses of the unit tests: the demodulator unit test's five halves at the finder's worst rate errors
   (`qpsk_estimate_low`, `qpsk_estimate_low_wide`, `psk8_estimate_low`, `qpsk_estimate_high`, `psk8_estimate_high`,
   pending `finder_accuracy`), its half `qpsk_slow_esn0_11_low` at Es/N0 11 dB and -4% (pending `rate_pullin_12db`),
@@ -202,7 +204,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make unit-tests` | the unit tests of the spectrum, demodulator (at the delivered `EQ_TAPS`), control and host groups against the model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make register-map` | synthesis again with the register map (`build/$(BLOCK)/register_map/`), checked against the flow's netlist; `python3 scripts/retimed_registers.py build/tpscan_a/register_map POINTS` then gives the cause of each register that the RTL match (POINTS, its `points.txt`) finds without a partner |
+| `make register-map` | synthesis again with the register map (`build/$(BLOCK)/register_map/`), checked against the flow's netlist; `python3 scripts/retimed_registers.py build/tpscan_a/register_map POINTS` then gives the cause of each register that the RTL match (POINTS, its `points.txt`) finds without a partner, and with `--toml` writes the `[[retimed]]` entries of the sign-off configurations |
 | `make signoff` | both revisions to GDS, the whole `signoff` run of each, their scan flush, clock report and four-state simulation, and the pin comparison |
 
 `build/` may be a link to a folder elsewhere; everything rebuilds from the committed files.
