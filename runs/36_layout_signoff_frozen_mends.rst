@@ -258,12 +258,28 @@ Sign-off
 
 Revision A's whole run (``signoff run signoff/tpscan_a.toml --out build/signoff/tpscan_a_r17 -j 4 --record``) was
 started on the final database of the sign-off ECO stage's second run, beside revision B's sign-off ECO stage and
-CI. By 5,952 s it had passed 26 checks: lock, design, size, structure, placement, antenna, crossings, equivalence
-(``equiv``, 6 of 6), grid, bench (16 of 16), coverage, parasitics, electrical, slack, corners, LVS (12 of 12, 1,410
-s), exceptions, constrained, clocks, SDC, routing, macros, power, IR drop (5,112 s), gate simulation (24 of 24) and
-mutants. DRC and the RTL match were still running when this was written. Revision B has no whole run: its sign-off
-ECO stage still leaves the misses above, so its netlist's equivalence to revision A's (a check of its whole run) was
-not run either.
+CI, and took 6,585 s (excerpt ``runs/excerpts/signoff_a_r17.txt``):
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1410 s
+   PASS  ir           2 of 2 items passed, 5112 s
+   PASS  gatesim      24 of 24 items passed, 5287 s
+   PASS  mutants      2 of 2 items passed, 5952 s
+   FAIL  rtl          7 of 8 items passed, 6337 s
+           fail pending/*: nothing fails under the pending row tpscan_a:rtl: remove the row
+           note: behind [[retimed]], and never changed in the random cycles: ... and 261 more
+           note: not a full proof: 1303 of 43114 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 6585 s
+   figures: ... power_mw=71.498 period_ns=8.695 setup_slack_ns=0.039005 hold_slack_ns=0.01075 ...
+   SIGNOFF FAIL tpscan_a (not signed off): 28 passed; failed: rtl
+
+The RTL match itself passed with the present ``[[retimed]]`` list; the check failed its pending item, because the
+row that had kept the match open on earlier layouts no longer covered a failure. The row is removed. A run of the
+RTL match alone without the row (``build/signoff/a_s21_rtl``) was running when this was written.
+No whole run has been made since, so revision A is not signed off. Revision B has no whole run: its sign-off ECO
+stage still leaves the misses above, so its netlist's equivalence to revision A's (a check of its whole run) was not
+run either.
 
 CI (``.ci/run`` on a clean clone of commit c1d2ae7, empty HOME, seven cores beside revision A's whole run and
 revision B's flow) passed 9 of 9 steps in about 2,600 s.

@@ -1312,3 +1312,14 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (routing)
      - same netlist
      - Layout and sign-off of the frozen RTL of the mends
+   * - revision A, whole sign-off run tpscan_a_r17
+     - c1d2ae7
+     - 28 checks passed (DRC, LVS, equivalence, routing, slack, clocks, gate simulation, mutants, power 71.50 mW,
+       IR drop); SIGNOFF FAIL on the pending row tpscan_a:rtl alone, which nothing failed under
+     - +0.039
+     - 0.000
+     - +0.011
+     - none
+     - 0 (DRC)
+     - synth_cells 1.0774e+05 (sign-off figure)
+     - Layout and sign-off of the frozen RTL of the mends

@@ -1,19 +1,19 @@
 name,figure,value
 tpscan_a,bench_demod_cycles,4136
 tpscan_a,bench_frame_cycles,5632
-tpscan_a,cell_area_um2,2.02639e+06
-tpscan_a,core_area_um2,7.08223e+06
-tpscan_a,die_area_um2,7.30062e+06
+tpscan_a,cell_area_um2,2.02538e+06
+tpscan_a,core_area_um2,7.09377e+06
+tpscan_a,die_area_um2,7.31227e+06
 tpscan_a,excepted_endpoints,1012
 tpscan_a,exceptions,11
-tpscan_a,hold_slack_ns,0.029445
+tpscan_a,hold_slack_ns,0.01075
 tpscan_a,max_delays_ns,8.695
 tpscan_a,period_ns,8.695
-tpscan_a,power_mw,73.7601
-tpscan_a,setup_slack_ns,0.254592
-tpscan_a,synth_cells,107167
-tpscan_a,timed_endpoints,56705
-tpscan_a,wire_length_um,6.87547e+06
+tpscan_a,power_mw,71.4983
+tpscan_a,setup_slack_ns,0.039005
+tpscan_a,synth_cells,107743
+tpscan_a,timed_endpoints,56969
+tpscan_a,wire_length_um,6.90242e+06
 tpscan_b,bench_demod_cycles,4136
 tpscan_b,bench_frame_cycles,5632
 tpscan_b,cell_area_um2,1.94027e+06

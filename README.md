@@ -19,10 +19,11 @@ the timing loop's rate detector and measure-pass restart, the refinement's symbo
 CMA_RADIUS clamp of the initial centre tap, the 8PSK refinement limit of 8,000 kBd with a squarer that never loses a
 sample, the x^8 weight and decimation of the refinement, and the carrier loop's frequency aid (records "Integration of
 the RTL mends and the RTL freeze" and those it names). Both revisions are laid out on it (record "Layout and sign-off
-of the frozen RTL of the mends"). Revision A's final database (commit c1d2ae7) passes sign-off's timing checks and its
-clock report, and its whole sign-off run had passed 26 checks, DRC and the RTL match still running, at this commit.
-Revision B's sign-off ECO stage (commit 3ce1023) leaves two SRAM clock leads, port skew and one clock slew open.
-**Neither revision is signed off on this RTL yet.**
+of the frozen RTL of the mends"). Revision A's whole sign-off run on its final database (commit c1d2ae7) passed 28
+checks, DRC, LVS, equivalence, slack and the RTL match's comparison among them, and ended SIGNOFF FAIL only because
+the pending row `tpscan_a:rtl` no longer covered a failure, as the command requires; the row is removed, and no whole
+run has been made since. Revision B's sign-off ECO stage (commit 3ce1023) leaves two SRAM clock leads, port skew and
+one clock slew open. **Neither revision is signed off on this RTL yet.**
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,7 +43,7 @@ Revision B's sign-off ECO stage (commit 3ce1023) leaves two SRAM clock leads, po
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
 | revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | 9 of 9 checks passed: setup +0.039 ns, hold +0.011 ns, clock slew, port skew, electrical and antennas | `build/signoff/a_s21_timing3` |
-| revision A sign-off | `SIGNOFF PASS` at 49% | whole run on the final database of commit c1d2ae7: 26 checks passed (lock, design, size, structure, placement, antenna, crossings, equivalence, grid, bench, coverage, parasitics, electrical, slack, corners, LVS, exceptions, constrained, clocks, SDC, routing, macros, power, IR drop, gate simulation, mutants); DRC and the RTL match had not ended at this commit | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`) |
+| revision A sign-off | `SIGNOFF PASS` at 49% | whole run `tpscan_a_r17` on the final database of commit c1d2ae7: **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, equivalence, routing, slack +0.039 / +0.011 ns, clocks, electrical, gate simulation, mutants, power 71.50 mW, IR drop), `rtl` 7 of 8 items: the RTL match passed with the present `[[retimed]]` list, and its pending item failed because nothing failed under the row `tpscan_a:rtl`, which is now removed. A run of the RTL match alone without the row (`build/signoff/a_s21_rtl`) was running at this commit. | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`, `runs/excerpts/signoff_a_r17.txt`) |
 | revision B layout | routed and closed | placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
 | revision B sign-off | `SIGNOFF PASS` at 55% | not run: the sign-off ECO stage's first run leaves two leads, port skew and one clock slew open | |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
@@ -92,10 +93,10 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is signed off on the present RTL. Both layouts of it finished to a final database: revision A
-  through its sign-off ECO stage (commit c1d2ae7), whose whole run had passed 26 checks with DRC and the RTL match
-  still running, and revision B through the first run of its sign-off ECO stage (commit 3ce1023), which leaves capture
-  memories 0 and 1 at leads of 0.970 and 0.966 ns, port skew of 0.541 ns at the slow corner
+- Neither revision is signed off on the present RTL. Both layouts of it finished to a final database. Revision A's
+  whole run `tpscan_a_r17` (commit c1d2ae7) ended SIGNOFF FAIL on the stale pending row `tpscan_a:rtl` alone, which
+  this commit removes; a whole run without it is still to be made. Revision B's sign-off ECO stage, first run (commit
+  3ce1023), leaves capture memories 0 and 1 at leads of 0.970 and 0.966 ns, port skew of 0.541 ns at the slow corner
   (`u_power.u_avg_ram0.write_data_pin[6]`, the start of scan chain 1) and 261 ps of clock slew at the typical corner
   at the end of scan chain 3, whose clock pin its stage moved. The equivalence of revision B's netlist to revision A's
   was not run. The only layout ever signed off is revision B of the RTL before commit 42661b4.
@@ -118,9 +119,8 @@ Open (each is listed in `signoff/pending` or below):
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
   commit 674e91a (0 STA-1652 warnings in its ECO sessions).
-- `signoff/pending` keeps `tpscan_a:rtl` until the RTL match passes in revision A's whole run on its final database.
-  Alone on revision A's placed database it passed with the present `[[retimed]]` list. Its note that 266 registers
-  behind the list never changed in the random cycles stays a weakness: what they feed is not compared in operation.
+- The RTL match's note that 266 registers behind the `[[retimed]]` list never changed in its random cycles stays a
+  weakness: what they feed is not compared in operation (run `tpscan_a_r17`).
 - Finder: 537 of 549 model carriers of 8 to 45 MBd meet both the 4% rate and the 1% centre limit, against every
   carrier asked (pending `finder_accuracy`). The misses are the scatter of 16 frames at roll-off 0.35 and below
   15 MBd. The Cramer-Rao bound of those bins (`tests/model/finder_bound.py 60 100`) leaves about 6 of the 549
