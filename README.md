@@ -43,7 +43,7 @@ one clock slew open. **Neither revision is signed off on this RTL yet.**
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
 | revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | 9 of 9 checks passed: setup +0.039 ns, hold +0.011 ns, clock slew, port skew, electrical and antennas | `build/signoff/a_s21_timing3` |
-| revision A sign-off | `SIGNOFF PASS` at 49% | whole run `tpscan_a_r17` on the final database of commit c1d2ae7: **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, equivalence, routing, slack +0.039 / +0.011 ns, clocks, electrical, gate simulation, mutants, power 71.50 mW, IR drop), `rtl` 7 of 8 items: the RTL match passed with the present `[[retimed]]` list, and its pending item failed because nothing failed under the row `tpscan_a:rtl`, which is now removed. A run of the RTL match alone without the row (`build/signoff/a_s21_rtl`) was running at this commit. | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`, `runs/excerpts/signoff_a_r17.txt`) |
+| revision A sign-off | `SIGNOFF PASS` at 49% | whole run `tpscan_a_r17` on the final database of commit c1d2ae7: **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, equivalence, routing, slack +0.039 / +0.011 ns, clocks, electrical, gate simulation, mutants, power 71.50 mW, IR drop), `rtl` 7 of 8 items: the RTL match passed with the present `[[retimed]]` list, and its pending item failed because nothing failed under the row `tpscan_a:rtl`, which is now removed. The RTL match alone without the row then passed (7 of 7 items, 864 s, `build/signoff/a_s21_rtl`). | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`, `runs/excerpts/signoff_a_r17.txt`) |
 | revision B layout | routed and closed | placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
 | revision B sign-off | `SIGNOFF PASS` at 55% | not run: the sign-off ECO stage's first run leaves two leads, port skew and one clock slew open | |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
