@@ -3,7 +3,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci function early model-test unit-tests cases signoff signoff-level signoff-run scan-flush clock-report xcheck register-map clean
+.PHONY: test ci function early model-test unit-tests cases signoff signoff-level signoff-run scan-flush clock-report xcheck register-map clean \
+  antenna-test macro-diodes antenna-gds antenna-route
 
 include flow/flow.mk
 include flow/views.mk
@@ -66,6 +67,38 @@ clock-report: final
 	    > $(FLOW_BUILD)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
 	  [ -f $(FLOW_BUILD)/clock_$${corner}_$${mode}.txt ] || { echo "clock report $$corner $$mode did not run"; status=1; }; \
 	done; done; cat $(CLOCK_REPORTS) 2>/dev/null | grep -v '^corner' | grep -v '^$$' | sort -u; exit $$status
+
+# ANTENNAS WITH THE SRAM LAYOUTS
+# Sign-off's antenna check and OpenROAD's see no metal or gate inside an SRAM's abstract view. The project's own checks
+# of the final layout: every SRAM input, and every input that an SRAM drives, has a diode beside it
+# (scripts/check_macro_diodes.tcl), and the streamed GDS passes a copy of the kit's antenna deck in which a diode or
+# driver protects a gate only from the metal level that joins it (scripts/antenna_gds.py; tens of minutes on one core).
+# antenna-test runs both on small inputs.
+antenna-test:
+	$(PYTHON) tests/antenna/run.py --work build/antenna_test
+
+macro-diodes: final
+	DATABASE=$(FLOW_BUILD)/final.odb REPORT=$(FLOW_BUILD)/final_macro_diodes.txt openroad -exit -no_init \
+	  scripts/check_macro_diodes.tcl > $(FLOW_BUILD)/final_macro_diodes.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/final_macro_diodes.log; exit 1; }
+	grep '^macro diodes' $(FLOW_BUILD)/final_macro_diodes.log
+
+antenna-gds: final
+	$(PYTHON) scripts/antenna_gds.py $(FLOW_BUILD)/final.gds tpscan $(FLOW_BUILD)/antenna_gds --def $(FLOW_BUILD)/final.def
+
+# The same two checks on the routed stage, before the repair and ECO stages: its database is written out and streamed
+# as the final stage does, in a folder of its own (build/BLOCK/route_final), which leaves the flow's stages alone.
+ROUTE_FINAL := $(FLOW_BUILD)/route_final
+antenna-route: route
+	rm -rf $(ROUTE_FINAL) && mkdir -p $(ROUTE_FINAL) && cp $(FLOW_BUILD)/route.odb $(ROUTE_FINAL)/route.odb
+	BLOCK=$(BLOCK) BUILD_DIR=$(ROUTE_FINAL) FINAL_FROM=route openroad -exit -no_init flow/final.tcl \
+	  > $(ROUTE_FINAL)/final.log 2>&1 || { tail -n 20 $(ROUTE_FINAL)/final.log; exit 1; }
+	bash scripts/stream_gds.sh $(ROUTE_FINAL) tpscan
+	DATABASE=$(ROUTE_FINAL)/final.odb REPORT=$(ROUTE_FINAL)/final_macro_diodes.txt openroad -exit -no_init \
+	  scripts/check_macro_diodes.tcl > $(ROUTE_FINAL)/final_macro_diodes.log 2>&1; \
+	  status=$$?; grep '^macro diodes' $(ROUTE_FINAL)/final_macro_diodes.log; \
+	  $(PYTHON) scripts/antenna_gds.py $(ROUTE_FINAL)/final.gds tpscan $(ROUTE_FINAL)/antenna_gds --def $(ROUTE_FINAL)/final.def \
+	  && exit $$status
 
 # Four-state simulation of the synthesised netlist: no control output unknown after reset.
 xcheck: synth

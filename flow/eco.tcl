@@ -10,6 +10,7 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
 source flow/parasitics.tcl
+source flow/macro_diodes.tcl
 set_thread_count 8
 
 load_stage repair
@@ -189,6 +190,13 @@ remove_fillers
 global_route -start_incremental
 source $build/eco_edits.tcl
 
+# ANTENNA DIODES AT THE SRAMS
+# An edit may have put a new cell on an SRAM net (flow/macro_diodes.tcl): its diode is placed and routed with the edits.
+foreach diode [place_macro_diodes $block eco_edit] {
+  lappend moving $diode
+  lappend touched_nets [[$diode findITerm A] getNet]
+}
+
 # LEGAL PLACEMENT AND ROUTES
 # Fill is out, so that resized and new cells find room; only they move. The repair that follows fills again.
 set held {}
@@ -201,6 +209,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+set diode_misses [report_macro_diodes $block $build/eco_edit_macro_diodes.txt eco_edit]
+if {$diode_misses > 0} {
+  puts "macro diodes: WARNING, $diode_misses pins have no diode within reach after legalisation ($build/eco_edit_macro_diodes.txt)"
 }
 set rerouted 0
 foreach net [lsort -unique $touched_nets] {

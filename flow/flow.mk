@@ -26,11 +26,11 @@ PLACE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/place.tcl f
 CTS_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/cts.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl
 # A block may add a session of its own to the global-route stage (revision B: flow/tpscan_b/grt_chains.tcl).
 GRT_CHAINS := $(wildcard flow/$(BLOCK)/grt_chains.tcl)
-GRT_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/grt.tcl flow/parasitics.tcl flow/$(BLOCK)/setup.tcl \
+GRT_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/grt.tcl flow/macro_diodes.tcl flow/parasitics.tcl flow/$(BLOCK)/setup.tcl \
   flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(GRT_CHAINS)
 ROUTE_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/route.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl
 REPAIR_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) flow/lib/clock.tcl $(CONSTRAINTS) flow/repair.tcl \
-  flow/parasitics.tcl flow/extract.tcl \
+  flow/parasitics.tcl flow/extract.tcl flow/macro_diodes.tcl \
   flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl
 ECO_INPUTS := $(REPAIR_INPUTS) flow/eco_measure.tcl flow/eco.tcl
 FINAL_INPUTS := $(FLOW_LIBRARY) $(SHARED_INPUTS) $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/stream_gds.sh flow/$(BLOCK)/setup.tcl

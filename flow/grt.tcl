@@ -6,6 +6,7 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
 source flow/parasitics.tcl
+source flow/macro_diodes.tcl
 set_thread_count 8
 
 load_stage cts
@@ -33,7 +34,11 @@ report_stage_timing $build/grt_before_func_timing.txt grt_before func
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 global_route -start_incremental
-detailed_placement
+
+# ANTENNA DIODES AT THE SRAMS
+# After the repair, so that the loads of the SRAM outputs are the ones that the router will join, and legalised with
+# the repair's new cells (flow/macro_diodes.tcl).
+add_macro_diodes [ord::get_db_block] grt $build/grt_macro_diodes.txt detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 
 # ANTENNAS

@@ -6,6 +6,7 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
 source flow/parasitics.tcl
+source flow/macro_diodes.tcl
 set_thread_count 8
 
 # The repair runs on the routed stage, and again on the ECO's edited database (flow/eco.tcl), whose new wires it
@@ -60,18 +61,25 @@ repair_timing -setup -setup_margin 0.0 -max_passes 5
 # The timing repairs resize and rebuffer, and can leave a net over its limits again.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # A resized cell may now overlap its neighbours, so only cells of unchanged size are held.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+proc legalise_changed {} {
+  global block masters
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+
+# ANTENNA DIODES AT THE SRAMS
+# The repairs may have put new cells on SRAM nets (flow/macro_diodes.tcl); the new diodes are legalised with them.
+add_macro_diodes $block $repair_to $build/${repair_to}_macro_diodes.txt legalise_changed 0
 
 # Wires of every net that touches a new or moved cell are taken out, so that the router connects them again.
 set rerouted 0

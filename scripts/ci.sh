@@ -44,6 +44,7 @@ rm -f "$logs"/*.status
 step "model self-test" python3 tests/model/run.py
 step "pin comparison test" python3 tests/pins/run.py --work build/pins
 step "view corner test" python3 tests/views/run.py --work build/views_test
+step "antenna check test" python3 tests/antenna/run.py --work build/antenna_test
 background function make function
 function_pid=$!
 background place make place

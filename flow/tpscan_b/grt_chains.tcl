@@ -14,6 +14,7 @@ source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
 source flow/parasitics.tcl
+source flow/macro_diodes.tcl
 set_thread_count 8
 
 load_stage grt
@@ -62,7 +63,8 @@ report_stage_timing $build/grt_chains_before_func_timing.txt grt_chains_before f
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 10 -skip_buffering
-detailed_placement
+# The repair may have put new cells on SRAM nets: their diodes are added and legalised with them (flow/macro_diodes.tcl).
+add_macro_diodes [ord::get_db_block] grt_chains $build/grt_chains_macro_diodes.txt detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_chains.rpt
 set left 0
 foreach inst [[ord::get_db_block] getInsts] {
