@@ -11,9 +11,10 @@ diffusion of more than 0.16 um2 is joined at that level, and the cumulative sums
 Every item that the deck reports fails the check. A deck that cannot be made (the kit's text no longer matches the
 three edits), a KLayout run that fails, or a report that is missing or cannot be read also fails.
 
-    antenna_gds.py GDS TOPCELL OUTDIR [--def DEF]
+    antenna_gds.py GDS TOPCELL OUTDIR [--def DEF] [--threads N]
 
-With --def, each item is named by the instance of the DEF whose outline holds the item's centre.
+With --def, each item is named by the instance of the DEF whose outline holds the item's centre. The deck takes
+all processors unless told; this check gives it --threads (default 4).
 """
 import argparse
 import os
@@ -122,6 +123,7 @@ def main():
     parser.add_argument("topcell")
     parser.add_argument("out")
     parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -140,7 +142,8 @@ def main():
     make_deck(kit_deck, deck_dir, deck)
 
     command = ["klayout", "-b", "-r", str(deck), "-rd", "input=%s" % os.path.abspath(args.gds),
-               "-rd", "topcell=%s" % args.topcell, "-rd", "report=%s" % report.resolve()]
+               "-rd", "topcell=%s" % args.topcell, "-rd", "report=%s" % report.resolve(),
+               "-rd", "threads=%d" % args.threads]
     with open(out / "klayout.log", "w") as log:
         status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
     if status != 0:
