@@ -1,25 +1,24 @@
 # ANTENNA DIODES AT THE SRAMS
 # OpenROAD's check_antennas and repair_antennas judge the routed metal against the gate area of the views, and do
-# not see the metal and gates inside an SRAM's layout. Revision A's final database of the frozen RTL passed
-# check_antennas, but its GDS, with the SRAM layouts merged, broke the kit's cumulative metal rule (Ant.b, ratio 200)
-# on Metal4 at three address pins of FFT memory 0 (ratios 246 to 254), and an SRAM's own wiring takes up to 41% of
-# that ratio. So every SRAM input pin gets an sg13g2_antennanp beside it, and so does every standard-cell input that
-# an SRAM output drives, whichever nets the router later makes long.
+# not see the metal and gates inside an SRAM's layout, so a net into or out of an SRAM can pass them and still break
+# the kit's cumulative metal rule (Ant.b, ratio 200) on the GDS, where the SRAM's own wiring takes up to 41% of that
+# ratio. So every SRAM input pin gets an sg13g2_antennanp beside it, and so does every standard-cell input that an
+# SRAM output drives, whichever nets the router makes long.
 #
 # place_macro_diodes adds the diodes that are missing, on the given database, where a pin has no diode of its net
 # within macro_diode_reach um; it places each new diode at its pin (outside the macro's edge for an SRAM pin) and
 # leaves legalisation and rerouting to the caller, which runs detailed_placement and reroutes the diodes' nets.
 # It returns the new diode instances. macro_diode_misses lists the pins that still have no diode within reach;
-# scripts/check_macro_diodes.tcl runs it on a saved database.
+# scripts/check_macro_diodes.tcl runs it on a saved database, and scripts/antenna_gds.py checks the GDS.
 
 set macro_diode_master sg13g2_antennanp
-# A diode more than this far from its pin (Manhattan distance, um) does not count as beside it: 30 um of Metal2 at
-# the minimum width is 6 um2, 15% of the metal that a 0.2 um2 SRAM input gate allows under the ratio of 200. In a
-# probe on revision A's placed database, one round put all 4,084 pins within 20.9 um of a diode; with a reach of
-# 20 um, three rounds left 17 pins 20.7 to 25.1 um away, where the address and BIST pins of FFT memory 1's second
-# port stand close together, since legalisation pushes each new diode out of the crowded rows again.
+# A diode more than this far from its pin (Manhattan distance, um) does not count as beside it: 40 um of Metal2 at
+# the minimum width is 8 um2, a fifth of the metal that a 0.2 um2 SRAM input gate allows under the ratio of 200.
+# Where pins stand close together, legalisation pushes each new diode out of the crowded rows: at the east end of
+# revision B's table memory 1, three rounds of the global-route stage left six pins 31.9 to 33.1 um from a diode
+# (run record "Antenna diodes at the SRAMs").
 # A pin shares a diode that is not yet legalised only within half the reach, so that legalisation keeps it beside.
-set macro_diode_reach 30.0
+set macro_diode_reach 40.0
 
 proc macro_diode_is_diode {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]

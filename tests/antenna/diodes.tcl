@@ -72,7 +72,7 @@ case "second call adds none" [expr {[llength $again] == 0}] "[llength $again] ad
 
 # A diode moved out of reach no longer counts; the next call puts one back.
 set moved [lindex $new 0]
-$moved setLocation [expr {[[$moved getBBox] xMin] + [um 30]}] [[$moved getBBox] yMin]
+$moved setLocation [expr {[[$moved getBBox] xMin] + [um 45]}] [[$moved getBBox] yMin]
 set misses [macro_diode_misses $block]
 case "diode out of reach" [expr {[llength $misses] == 1}] "[llength $misses] miss: [lrange [lindex $misses 0] 1 end]"
 set back [place_macro_diodes $block test]
