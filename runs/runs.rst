@@ -1323,3 +1323,46 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (DRC)
      - synth_cells 1.0774e+05 (sign-off figure)
      - Layout and sign-off of the frozen RTL of the mends
+   * - revision A, SRAM antenna diodes within 30 um, routed stage
+     - de8f53a
+     - route 5,208 s; 4,079 SRAM diodes, farthest 27.0 um; make antenna-route: diodes PASS, stricter antenna deck
+       on the GDS PASS (no item); with the SRAM diodes taken out FAIL (62 gates at ratios 202 to 1,070)
+     - -0.078 (grt)
+     - -0.338 (grt)
+     - -0.511 (grt)
+     - none
+     - 0 (routing)
+     - same netlist
+     - Antenna diodes at the SRAMs
+   * - revision B, SRAM antenna diodes within 30 um
+     - de8f53a
+     - global-route stage stopped: six pins of table memory 1 31.9 to 33.1 um from a diode after three rounds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same netlist
+     - Antenna diodes at the SRAMs
+   * - revision A, SRAM antenna diodes within 40 um, routed stage
+     - 02e7330
+     - route 4,617 s; 4,023 SRAM diodes, farthest 27.7 um; make antenna-route: diodes PASS, stricter antenna deck
+       on the GDS PASS (no item)
+     - -0.078 (grt)
+     - -0.358 (grt)
+     - -0.513 (grt)
+     - none
+     - 0 (routing)
+     - same netlist
+     - Antenna diodes at the SRAMs
+   * - revision B, SRAM antenna diodes within 40 um, routed stage
+     - 02e7330
+     - route 6,009 s; 4,045 SRAM diodes, farthest 38.3 um; make antenna-route: diodes PASS, stricter antenna deck
+       on the GDS still running (not reported)
+     - -0.918 (grt)
+     - -3.526 (grt)
+     - -1.015 (grt)
+     - none
+     - 0 (routing)
+     - same netlist
+     - Antenna diodes at the SRAMs

@@ -8,7 +8,7 @@ block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the
 revision B with the east edge moved west to 55%.
 
 The picture is revision A's final layout of the RTL frozen on commit 7e17d36, from its sign-off ECO stage (commit
-c1d2ae7). The hatched strips are the corridors between the macro columns, which hold no cells.
+c1d2ae7), made by the flow before it placed antenna diodes at the SRAMs. The hatched strips are the corridors between the macro columns, which hold no cells.
 
 ![Revision A, routed, RTL of commit 7e17d36](runs/final_a_7e17d36.png)
 
@@ -24,6 +24,18 @@ checks, DRC, LVS, equivalence, slack and the RTL match's comparison among them, 
 the pending row `tpscan_a:rtl` no longer covered a failure, as the command requires; the row is removed, and no whole
 run has been made since. Revision B's sign-off ECO stage (commit 3ce1023) leaves two SRAM clock leads, port skew and
 one clock slew open. **Neither revision is signed off on this RTL yet.**
+
+The flow now puts an antenna diode beside every SRAM input pin and every input that an SRAM output drives
+(`flow/macro_diodes.tcl`; record "Antenna diodes at the SRAMs"), since sign-off's antenna check and OpenROAD's do not
+see the metal and gates inside the SRAM layouts. The layout and sign-off rows of commits c1d2ae7 and 3ce1023 below
+were made without those diodes: checked with a stricter copy of the kit's antenna deck (`scripts/antenna_gds.py`),
+revision A's GDS of that flow had three nets at FFT memory 0's address pins over the kit's ratio of 200 (246 to 254 on
+Metal4; that layout was not rebuilt here). With the diodes, both revisions are laid out only to the routed stage so
+far. Revision A's routed stage (commit 02e7330) has a diode within 27.7 um of each of the 4,084 pins and its GDS
+passes the stricter deck with no item; the routed stage of the first reach of 30 um (commit de8f53a) passed too, and
+the same layout with its 4,079 SRAM diodes taken out failed with 62 gates at ratios of 202 to 1,070. Revision B's
+routed stage has every pin within 38.3 um of a diode; the stricter deck on its GDS was still running when this was
+written. No layout of the present flow is finished or signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,11 +53,13 @@ one clock slew open. **Neither revision is signed off on this RTL yet.**
 | refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
-| revision A layout | routed and closed | placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
+| revision A layout | routed and closed | flow without the SRAM diodes: placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | 9 of 9 checks passed: setup +0.039 ns, hold +0.011 ns, clock slew, port skew, electrical and antennas | `build/signoff/a_s21_timing3` |
 | revision A sign-off | `SIGNOFF PASS` at 49% | whole run `tpscan_a_r17` on the final database of commit c1d2ae7: **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, equivalence, routing, slack +0.039 / +0.011 ns, clocks, electrical, gate simulation, mutants, power 71.50 mW, IR drop), `rtl` 7 of 8 items: the RTL match passed with the present `[[retimed]]` list, and its pending item failed because nothing failed under the row `tpscan_a:rtl`, which is now removed. The RTL match alone without the row then passed (7 of 7 items, 864 s, `build/signoff/a_s21_rtl`). | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`, `runs/excerpts/signoff_a_r17.txt`) |
-| revision B layout | routed and closed | placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
+| revision B layout | routed and closed | flow without the SRAM diodes: placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
 | revision B sign-off | `SIGNOFF PASS` at 55% | not run: the sign-off ECO stage's first run leaves two leads, port skew and one clock slew open | |
+| SRAM antenna diodes | a diode of its net within 40 um of every SRAM input and every input that an SRAM drives | routed stages (commit 02e7330), 4,084 pins (3,508 SRAM inputs, 576 loads): revision A PASS, farthest 27.7 um; revision B PASS, farthest 38.3 um; no final database of the present flow yet | `make antenna-route` (`scripts/check_macro_diodes.tcl`) |
+| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS, no item (47 minutes); the routed stage of commit de8f53a with its 4,079 SRAM diodes taken out: FAIL, 62 gates at 202 to 1,070; revision B's routed stage: was still running when this was written; no final GDS of the present flow yet | `make antenna-route` (`scripts/antenna_gds.py`) |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
 
 The layouts of earlier RTL (before commit 42661b4, of commit 42661b4 and of commit 1aa0e2d), their sign-off runs
@@ -82,18 +96,27 @@ Closed:
   present RTL (151 merged by synthesis, 11 tied to a constant, 25 with no net left, 4 of a state machine that
   synthesis re-encodes). With them the RTL match passed alone on revision A's placed database (7 of 7 items, 1,299 s;
   record "Layout and sign-off of the frozen RTL of the mends").
-- Project checks: floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
+- Project checks: antenna diodes at the SRAMs (`scripts/check_macro_diodes.tcl`) and the antennas of the GDS with the
+  SRAM layouts (`scripts/antenna_gds.py`), both with their test in `tests/antenna` (CI), floorplan and scan targets, scan flush (`tests/scan/flush.py`), clock report
   (`scripts/clock_report.tcl`), four-state simulation (`tests/xcheck`, XCHECK PASS on the present netlist), pin
   comparison of the two revisions (`scripts/compare_pins.py`) and the views' pin list (`scripts/pin_list.py`), both
   with their test in `tests/pins` (9 cases), and the view corner check (`scripts/view_corners.py`, run by
   `make views`, its test `tests/views/run.py` in CI).
 - CI (`.ci/run`) passed on a clean clone of commit c1d2ae7 with an empty HOME: 9 of 9 steps in about 2,600 s on seven
   cores, beside revision A's whole sign-off run and revision B's flow. Later commits change revision B's sign-off ECO
-  stage, which CI does not run, documents and records.
+  stage, which CI does not run, documents and records, and add the antenna checks' test as a tenth step, which passed
+  alone on a clean clone with an empty environment; CI was not run as a whole since.
 
 Open (each is listed in `signoff/pending` or below):
 
-- Neither revision is signed off on the present RTL. Both layouts of it finished to a final database. Revision A's
+- The flow with the SRAM antenna diodes has laid out both revisions to the routed stage only (record "Antenna diodes
+  at the SRAMs"): its repair, ECO, setup ECO, sign-off ECO and final stages, the clock report and every sign-off run
+  are still to be made. The sign-off ECO edits (`flow/$BLOCK/eco_fix_edits.tcl`) were written for the layouts
+  without the diodes and name their clock taps and pins; they have not been run on the new layouts, and the stage
+  stops where a name no longer matches. Revision B's global-route slack with the diodes is -0.918 ns, against
+  -0.615 ns without them; the cause was not traced.
+- Neither revision is signed off on the present RTL. Both layouts of the flow without the SRAM diodes finished to a
+  final database. Revision A's
   whole run `tpscan_a_r17` (commit c1d2ae7) ended SIGNOFF FAIL on the stale pending row `tpscan_a:rtl` alone, which
   this commit removes; a whole run without it is still to be made. Revision B's sign-off ECO stage, first run (commit
   3ce1023), leaves capture memories 0 and 1 at leads of 0.970 and 0.966 ns, port skew of 0.541 ns at the slow corner
@@ -112,9 +135,9 @@ Open (each is listed in `signoff/pending` or below):
 - The flow's routed repair (`repair_timing -setup`) takes data pins alone: on the present layouts it left reset
   recovery at -0.213 ns (revision A, -1.195 ns routed) and -1.230 ns (revision B). The ECO stage's drive-strength
   edits and revision B's setup ECO stage mended them.
-- The strict antenna deck of sign-off guidance was run by hand on revision A's GDS of the layout of the RTL of commit
-  1aa0e2d (no gate over 220, five between 200.0 and 207.7). It was not run on the present layouts or on any revision
-  B.
+- Antennas with the SRAM layouts: sign-off's antenna check passes layouts whose GDS breaks the kit's cumulative
+  metal rule at SRAM pins, since it does not see the SRAMs' own metal and gates; the project's checks
+  (`make macro-diodes`, `make antenna-gds`, `make antenna-route`) stand in for it there. Neither check has run on a final layout, since the present flow has none yet.
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
@@ -189,18 +212,21 @@ Open (each is listed in `signoff/pending` or below):
 ## Tools
 
 The project needs the installed tools below and nothing else: Yosys (with read_slang), OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and `signoff`, the
+Verilator, Icarus Verilog, KLayout (GDS streaming and the antenna check), Python 3 with NumPy, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and `signoff`, the
 sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as signed off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, the unit tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make test` | the test command of every landing (`scripts/ci.sh`): model self-test, the antenna checks' test, the unit tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `eco`, `eco_fix`, `final` | flow stages of revision A; each keeps its database in `build/tpscan_a/` and runs again only when its inputs' content changes; `final` takes the last ECO stage's database (`eco_fix` where the block has edits for it, else `eco`) unless `FINAL_FROM` names another |
 | `make BLOCK=tpscan_b ...` | the same stages for revision B, from revision A's netlist and chain order, in `build/tpscan_b/`, with its own setup ECO stage (`eco_setup`) after `eco` |
 | `make views` | hand-off views of `$(BLOCK)` from its final database: LEF, Liberty and SDC per corner and mode, SPEF per corner, netlists, GDS, the pin list and the scan chain order (21 files), then the view corner check |
 | `make compare-pins` | compares the north, south and west pins of the two revisions' final DEFs |
+| `make macro-diodes`, `make antenna-gds` | the antenna checks of `$(BLOCK)`'s final database and GDS: a diode beside every SRAM input and every input that an SRAM drives, and the stricter copy of the kit's antenna deck on the GDS with the SRAM layouts (tens of minutes) |
+| `make antenna-route` | both antenna checks on the routed stage, written out and streamed in `build/$(BLOCK)/route_final/` |
+| `make antenna-test` | the antenna checks on small inputs (`tests/antenna/run.py`, also in CI) |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make unit-tests` | the unit tests of the spectrum, demodulator (at the delivered `EQ_TAPS`), control and host groups against the model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -216,10 +242,10 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `rtl/` | SystemVerilog RTL, one module a file; `tpscan.sv` is the top |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, which also writes `tests/cases/` |
-| `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check, the scan flush, the tests of the pin comparison and the view corner check |
+| `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check, the scan flush, the tests of the pin comparison, the view corner check and the antenna checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages (a Tcl library and per-block files) |
-| `scripts/` | outline, floorplan check, clock report, GDS streaming, pin list and comparison, view corner check, CI |
+| `scripts/` | outline, floorplan check, clock report, GDS streaming, antenna checks, pin list and comparison, view corner check, CI |
 | `signoff/` | sign-off configuration per level, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the table of runs, records of the runs that decided something, report excerpts and pictures |
