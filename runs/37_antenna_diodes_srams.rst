@@ -144,7 +144,19 @@ routed repair takes on. The cause of the loss was not traced.
    route: done in 6009 s        0 violations, 6.48 m; 11 antenna nets (OpenROAD's check) mended in one round, then 0
    make antenna-route:
    macro diodes: PASS, 4084 pins with a diode within 40.0 um     (farthest 38.3 um, 4,478 antenna cells in all)
-   antenna gds: not reported (the deck was still running when this record was written)
+   antenna gds: Ant.b_Metal4 2 items   (and 2 at Metal5, TopMetal1 and TopMetal2)
+   antenna gds: FAIL, 8 items of 4 rules
+   exit 2 after 2922 s
+
+One gate pair fails, at a ratio of 200.4 from Metal4 up, inside the scan register ``u_band_ram0.enable_pin$_DFF_PN0_``
+(sg13g2_sdfrbp_1, at 515.5, 752.2 um), at its D or SCD input, whose pins lie within 0.2 um of the gate. Both nets
+are standard-cell nets (D from ``place31107``, SCD from ``u_band_ram0.read_pin$_DFF_PN0_``), which OpenROAD's check
+passed after the stage's antenna round; why the two counts differ on this net was not traced. It is a listed miss of this routed stage: the flow's antenna repair of standard-cell nets follows OpenROAD's counting
+(``repair_antennas -ratio_margin 10``) and was not changed.
+
+When this record was written, the routed repair stages had added their diodes: 64 on revision A (farthest pin
+34.5 um) and 112 on revision B (38.3 um), none out of reach, for the hold buffers and other new cells that the repair
+put on SRAM nets (``build/BLOCK/repair_macro_diodes.txt``). Those stages had not finished.
 
 Not run
 -------
@@ -155,7 +167,7 @@ Not run
   ``signoff`` run, timing-only or whole, on the new layouts.
 - The sign-off ECO edits of both revisions (``flow/$BLOCK/eco_fix_edits.tcl``), written for the layouts without the
   diodes, on the new layouts.
-- The stricter deck on any final GDS; on revision B's routed stage it was still running when this record was written.
+- The stricter deck on any final GDS.
 - Revision A's layout of the earlier flow was not rebuilt, so its three nets over the limit are not reproduced here.
 - The timing cost of the diodes beyond the global-route stage; the cause of revision B's 0.30 ns loss there.
 - CI as a whole on the present commit; its new step, ``tests/antenna/run.py``, passed alone on a clean clone with an

@@ -1358,7 +1358,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
    * - revision B, SRAM antenna diodes within 40 um, routed stage
      - 02e7330
      - route 6,009 s; 4,045 SRAM diodes, farthest 38.3 um; make antenna-route: diodes PASS, stricter antenna deck
-       on the GDS still running (not reported)
+       on the GDS FAIL (one gate pair at 200.4, a standard-cell register input)
      - -0.918 (grt)
      - -3.526 (grt)
      - -1.015 (grt)

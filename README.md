@@ -34,8 +34,9 @@ Metal4; that layout was not rebuilt here). With the diodes, both revisions are l
 far. Revision A's routed stage (commit 02e7330) has a diode within 27.7 um of each of the 4,084 pins and its GDS
 passes the stricter deck with no item; the routed stage of the first reach of 30 um (commit de8f53a) passed too, and
 the same layout with its 4,079 SRAM diodes taken out failed with 62 gates at ratios of 202 to 1,070. Revision B's
-routed stage has every pin within 38.3 um of a diode; the stricter deck on its GDS was still running when this was
-written. No layout of the present flow is finished or signed off.
+routed stage has every pin within 38.3 um of a diode, and its GDS fails the stricter deck on one standard-cell
+net: a register input of `u_band_ram0.enable_pin` at a ratio of 200.4 from Metal4 up, where OpenROAD's check had
+passed the net. No layout of the present flow is finished or signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,7 +60,7 @@ written. No layout of the present flow is finished or signed off.
 | revision B layout | routed and closed | flow without the SRAM diodes: placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
 | revision B sign-off | `SIGNOFF PASS` at 55% | not run: the sign-off ECO stage's first run leaves two leads, port skew and one clock slew open | |
 | SRAM antenna diodes | a diode of its net within 40 um of every SRAM input and every input that an SRAM drives | routed stages (commit 02e7330), 4,084 pins (3,508 SRAM inputs, 576 loads): revision A PASS, farthest 27.7 um; revision B PASS, farthest 38.3 um; no final database of the present flow yet | `make antenna-route` (`scripts/check_macro_diodes.tcl`) |
-| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS, no item (47 minutes); the routed stage of commit de8f53a with its 4,079 SRAM diodes taken out: FAIL, 62 gates at 202 to 1,070; revision B's routed stage: was still running when this was written; no final GDS of the present flow yet | `make antenna-route` (`scripts/antenna_gds.py`) |
+| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS, no item (47 minutes); the routed stage of commit de8f53a with its 4,079 SRAM diodes taken out: FAIL, 62 gates at 202 to 1,070; revision B's routed stage: **FAIL**, one gate pair at 200.4 (Metal4 and up) at the D or SCD input of `u_band_ram0.enable_pin$_DFF_PN0_`, a standard-cell net; no final GDS of the present flow yet | `make antenna-route` (`scripts/antenna_gds.py`) |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
 
 The layouts of earlier RTL (before commit 42661b4, of commit 42661b4 and of commit 1aa0e2d), their sign-off runs
@@ -137,7 +138,10 @@ Open (each is listed in `signoff/pending` or below):
   edits and revision B's setup ECO stage mended them.
 - Antennas with the SRAM layouts: sign-off's antenna check passes layouts whose GDS breaks the kit's cumulative
   metal rule at SRAM pins, since it does not see the SRAMs' own metal and gates; the project's checks
-  (`make macro-diodes`, `make antenna-gds`, `make antenna-route`) stand in for it there. Neither check has run on a final layout, since the present flow has none yet.
+  (`make macro-diodes`, `make antenna-gds`, `make antenna-route`) stand in for it there. Neither check has run on a final layout, since the present flow has none yet. On revision B's routed stage the
+  stricter deck fails one standard-cell net at a ratio of 200.4 against 200 (a register input of
+  `u_band_ram0.enable_pin`), which OpenROAD's check and its repair at a margin of 10% passed: the flow's repair of
+  standard-cell nets follows OpenROAD's counting, not the stricter one, and is not mended.
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
