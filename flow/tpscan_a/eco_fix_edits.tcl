@@ -1,25 +1,46 @@
 # SIGN-OFF ECO OF REVISION A: EDITS
-# Sourced by flow/eco.tcl, whose procedures (retap, unload) and lists (moving, touched_nets) these commands use, on a
-# copy of the ECO stage's database (make target eco_fix). Net and cell names are those of the ECO stage's database as
-# the flow builds it from the RTL of commit 7e17d36; each edit stops when a buffer, net or pin is not where this file
-# expects it. The figures below were read on the final database built from the ECO stage alone, with its extracted
-# parasitics (make clock-report, and signoff run --only timing,antenna into build/signoff/a_s21_timing).
+# Sourced by flow/eco.tcl, whose procedures (retap, unload, drive) and lists (moving, touched_nets) these commands
+# use, on a copy of the ECO stage's database (make target eco_fix). Net and cell names are those of the ECO stage's
+# database as the flow builds it, with the SRAM antenna diodes, from the RTL of commit 7e17d36; each edit stops when a
+# buffer, net or pin is not where this file expects it. The figures below were read on the final database built from
+# the ECO stage alone (make FINAL_FROM=eco final clock-report, and the whole sign-off run a_s24_eco_whole on it).
 #
 # SRAM CLOCK LEADS
-# make clock-report read three leads outside the 0.5 to 0.9 ns of the specification's section "Clocks and clock
-# gates" (slow corner, functional mode):
-#   memory             lead    tap net now (arrival at its loads)     edit
-#   capture memory 1   0.279   clknet_4_10_0_clk_core_regs (3.264)    to clknet_3_7_0_clk_core_regs (2.929 at its driver)
-#   capture memory 2   0.250   clknet_4_10_0_clk_core_regs (3.264)    to clknet_2_3_1_clk_core_regs (2.731 at its driver)
-#   FFT memory 1       0.913   clknet_2_1_1_clk_fft (2.555)           one sg13g2_buf_1 ahead of the hang
-# The ECO stage put both capture hangs on clknet_4_10_0_clk_core_regs for an expected 0.652 and 0.637 ns, but that
-# net's driver stands 700 um south of them and the two hangs (one made a sg13g2_buf_16 by the same stage) added
-# 0.2 ns of wire and load. The new taps are the nearest tree nets whose arrivals put the leads at about 0.67 and
-# 0.76 ns. A sg13g2_buf_1 ahead of a hang took 0.14 to 0.20 ns off a lead in earlier sign-off ECOs of this block.
+# make clock-report read four capture memories outside the 0.5 to 0.9 ns of the specification's section "Clocks and
+# clock gates" (slow corner, functional mode). scripts/sram_tap_candidates.tcl gave the hang delays and the tree nets
+# near each hang buffer; the lead that a tap gives is estimated with the hang's present delay, which a new wire changes
+# (the ECO stage's own estimates missed by 0.27 to 0.56 ns, mostly on taps 550 to 700 um from the hang).
+#   memory             lead    tap now (driver arrival)            edit (driver arrival, distance to the hang buffer)
+#   capture memory 0   0.968   clknet_2_3_1_clk_core_regs (2.736)  one sg13g2_buf_1 ahead of the hang
+#   capture memory 1   0.418   clknet_3_5_1_clk_core_regs (2.808)  to clknet_3_5_0_clk_core_regs (2.577, 938 um)
+#   capture memory 2   0.071   clknet_4_10_0_clk_core_regs (3.196) to clknet_2_3_1_clk_core_regs (2.736, 342 um)
+#   capture memory 3   0.439   clknet_3_5_1_clk_core_regs (2.808)  to clknet_3_4_0_clk_core_regs (2.577, 776 um)
+# Capture memory 1's hang buffer stands 413 um from its clock pin and 700 um from its present tap driver (hang delay
+# 0.698 ns); capture memory 3's stands 201 um from its pin (0.525 ns). The chosen taps estimate about 0.65 ns for
+# both; capture memory 2 about 0.75 ns, and capture memory 0 about 0.8 ns (a sg13g2_buf_1 ahead of a hang took 0.14
+# to 0.20 ns off a lead in earlier sign-off ECOs of this block). FFT memory 1 (0.883 ns) and table memory 1
+# (0.871 ns) are inside the window and are left alone.
 #
-# The first run of this stage with these three edits read 0.758, 0.866 and 0.714 ns for them, but capture memory 0,
-# whose hang shares clknet_2_3_1_clk_core_regs with capture memory 2's, went from 0.887 to 0.915 ns: the new load
-# slows that net's registers more than the memory's own hang. Capture memory 0 gets a sg13g2_buf_1 ahead of its hang.
+# SLEW AND CAPACITANCE AT SRAM PINS
+# The whole run failed electrical on four SRAM inputs over the SRAM view's 0.5952 ns at the slow corner, each at the
+# end of a route of 340 to 660 um (band memory 0's A_DIN[51] 0.975 ns from a sg13g2_buf_4, A_DIN[49] 0.638 ns from a
+# sg13g2_buf_8, FFT memory 1's A_ADDR[5] 0.620 ns from a sg13g2_buf_16, capture memory 2's A_DIN[3] 0.602 ns from a
+# delay cell), and on FFT memory 0's A_DOUT[28] at 65.12 fF against 64 fF (265 um to its load and a diode). Each
+# input gets a sg13g2_buf_2 at the pin, and the output a sg13g2_buf_4 beside it. Setup passed the same run with
+# 1.48 ns to spare at the slow corner; hold passed at every corner, and the buffers only add delay to the inputs'
+# paths. flow/eco.tcl gives the new SRAM nets their diodes.
+#
+# CLOCK SLEW
+# The same run failed clocks on one register clock pin at the typical corner: u_capture.cap_wr_data[22]$_DFF_P_ at
+# 160.93 ps against 150 ps, 254 um north of the sg13g2_buf_16 that the ECO stage split off clkbuf_6_23__f_clk_capture
+# (its other loads stand 170 um south and beside it). A sg13g2_buf_8 at the register takes that pin; the register's
+# clock comes about 0.1 ns later, against 1.48 ns of setup slack and hold that passed at every corner.
+#
+# ANTENNA
+# make antenna-gds on the same final GDS (scripts/antenna_gds.py, the stricter copy of the kit's deck) failed one gate
+# pair of a standard-cell net from Metal4 up, at a ratio of 200.0 against 200: input A2 of _171027_ (sg13g2_a21oi_1),
+# at the end of a route of about 890 um from a sg13g2_buf_4, which OpenROAD's check and repair had passed. The pin
+# gets an sg13g2_antennanp beside it.
 
 # New buffers are numbered past the highest that the database holds already, since the ECO stage's edits used the
 # same names (eco_unload_N, eco_drive_N) and flow/eco.tcl's count starts at 0 in each session.
@@ -65,36 +86,42 @@ proc pin_iterm {pin} {
   return $iterm
 }
 
-check_tap u_capture_ram1 clknet_4_10_0_clk_core_regs
-check_tap u_capture_ram2 clknet_4_10_0_clk_core_regs
-check_tap u_fft.u_fft_ram1 clknet_2_1_1_clk_fft
-check_net clknet_3_7_0_clk_core_regs
-check_net clknet_2_3_1_clk_core_regs
-retap u_capture_ram1.u_macro_clock_buffer clknet_3_7_0_clk_core_regs
-retap u_capture_ram2.u_macro_clock_buffer clknet_2_3_1_clk_core_regs
-unload clknet_2_1_1_clk_fft sg13g2_buf_1 [list u_fft.u_fft_ram1.u_macro_clock_buffer/A]
-check_tap u_capture_ram0 clknet_2_3_1_clk_core_regs
-unload clknet_2_3_1_clk_core_regs sg13g2_buf_1 [list u_capture_ram0.u_macro_clock_buffer/A]
+# An antenna diode beside a pin, on the pin's net.
+proc pin_diode {pin} {
+  global block moving touched_nets
+  set iterm [pin_iterm $pin]
+  set count 0
+  while {[$block findInst eco_fix_diode_$count] ne "NULL"} {
+    incr count
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_fix_diode_$count]
+  [$diode findITerm A] connect [$iterm getNet]
+  lassign [$iterm getAvgXY] ok x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  lappend moving $diode
+  lappend touched_nets [$iterm getNet]
+}
 
-# HOLD AT SRAM INPUTS
-# Sign-off read three hold misses at band memory 0's data inputs at every corner (slow -0.245, typical -0.158,
-# fast -0.119 ns at A_DIN[51]; A_DIN[49] and A_DIN[60] within 0.07 ns of it). Each gets a delay cell of its own.
-# The buffer ahead of FFT memory 1's hang puts its clock about 0.08 ns later at the fast corner, where B_ADDR[1]
-# had 0.112 ns of hold slack, the least of its inputs, so that pin gets one too. Setup at these inputs keeps more
-# than 5 ns.
-#
-# On the first run's final database sign-off read one hold miss, at the fast corner in both modes: the scan input of
-# u_capture_ram2.addr_pin[2] from u_window.win_i[10] (-0.018 ns, 7.25 ns of setup), whose register's branch now hangs
-# from the slower clknet_2_3_1_clk_core_regs (the database keeps the register's brackets escaped). Capture memory 0's
-# A_DIN[6] had 0.087 ns of fast hold slack, the least of its inputs by 0.1 ns, before the buffer ahead of its hang
-# (about 0.08 ns at the fast corner).
+check_tap u_capture_ram0 clknet_2_3_1_clk_core_regs
+check_tap u_capture_ram1 clknet_3_5_1_clk_core_regs
+check_tap u_capture_ram2 clknet_4_10_0_clk_core_regs
+check_tap u_capture_ram3 clknet_3_5_1_clk_core_regs
+check_net clknet_3_5_0_clk_core_regs
+check_net clknet_3_4_0_clk_core_regs
+unload clknet_2_3_1_clk_core_regs sg13g2_buf_1 [list u_capture_ram0.u_macro_clock_buffer/A]
+retap u_capture_ram1.u_macro_clock_buffer clknet_3_5_0_clk_core_regs
+retap u_capture_ram2.u_macro_clock_buffer clknet_2_3_1_clk_core_regs
+retap u_capture_ram3.u_macro_clock_buffer clknet_3_4_0_clk_core_regs
+
 foreach pin {
-  {u_capture_ram2.addr_pin\[2\]$_DFF_P_/SCD}
-  u_capture_ram0.u_macro/A_DIN[6]
   u_band_ram0.u_macro/A_DIN[51]
   u_band_ram0.u_macro/A_DIN[49]
-  u_band_ram0.u_macro/A_DIN[60]
-  u_fft.u_fft_ram1.u_macro/B_ADDR[1]
+  u_fft.u_fft_ram1.u_macro/A_ADDR[5]
+  u_capture_ram2.u_macro/A_DIN[3]
 } {
-  unload [[[pin_iterm $pin] getNet] getName] sg13g2_dlygate4sd3_1 [list $pin]
+  unload [[[pin_iterm $pin] getNet] getName] sg13g2_buf_2 [list $pin]
 }
+drive [[[pin_iterm u_fft.u_fft_ram0.u_macro/A_DOUT[28]] getNet] getName] sg13g2_buf_4
+unload clkbuf_6_23__f_clk_capture_eco_split_net sg13g2_buf_8 [list {u_capture.cap_wr_data\[22\]$_DFF_P_/CLK}]
+pin_diode _171027_/A2

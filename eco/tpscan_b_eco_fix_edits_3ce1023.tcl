@@ -1,4 +1,5 @@
 # SIGN-OFF ECO OF REVISION B: EDITS
+# Kept outside the flow: it runs at commit 3ce1023 as flow/tpscan_b/eco_fix_edits.tcl, on the layout of the RTL of commit 7e17d36 made by the flow before the SRAM antenna diodes.
 # Sourced by flow/eco.tcl, whose procedures (retap, unload) and lists (moving, touched_nets) these commands use, on a
 # copy of the setup ECO stage's database (make target eco_fix). Net and cell names are those of that database as the
 # flow builds it from the RTL of commit 7e17d36; each edit stops when a buffer, net or pin is not where this file
