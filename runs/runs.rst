@@ -1366,3 +1366,39 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
      - 0 (routing)
      - same netlist
      - Antenna diodes at the SRAMs
+   * - revision A, routed repair and ECO stages with the SRAM diodes
+     - 381506e
+     - repair 5,356 s (64 SRAM diodes), ECO 6,930 s (1,470 edits, 52 SRAM diodes); final of the ECO stage: CLOCK
+       REPORT FAIL (capture memories 0.071 to 0.968 ns), whole run a_s24_eco_whole: electrical (four SRAM input slews,
+       one SRAM output load) and clocks (one 160.93 ps clock pin) fail, slack passes; stricter antenna deck FAIL (one
+       gate pair at 200.0, _171027_/A2)
+     - +0.127
+     - 0.000
+     - +0.022
+     - none
+     - 0 (routing)
+     - same netlist
+     - Final layouts with the SRAM antenna diodes
+   * - revision A, sign-off ECO stage with the SRAM diodes, first run
+     - 09d8617
+     - eco_fix 4,773 s, final 280 s; CLOCK REPORT PASS (0.571 to 0.898 ns); macro diodes PASS (farthest 35.9 um);
+       whole run tpscan_a_r18: electrical and clocks pass, slack fails on hold at band memory 0's A_DIN[49] and
+       A_DIN[51] (-0.154 ns slow) and one scan input (-0.014 ns slow)
+     - +0.127
+     - 0.000
+     - -0.154 (sign-off, slow)
+     - none
+     - 0 (routing)
+     - same netlist
+     - Final layouts with the SRAM antenna diodes
+   * - revision B, routed repair with the SRAM diodes; ECO stage stopped
+     - 381506e
+     - repair 6,161 s (112 SRAM diodes); ECO stage's edits -0.683 / -0.876 ns, its repair left three table memory 1
+       pins 41.8 to 49.6 um from a diode and was stopped by the 20 GB memory limit in detailed routing
+     - -0.304
+     - -0.906
+     - -0.051
+     - none
+     - 
+     - same netlist
+     - Final layouts with the SRAM antenna diodes

@@ -30,6 +30,14 @@
 # 1.48 ns to spare at the slow corner; hold passed at every corner, and the buffers only add delay to the inputs'
 # paths. flow/eco.tcl gives the new SRAM nets their diodes.
 #
+# The first run of this stage with a sg13g2_buf_2 at each of the four inputs passed electrical, but the whole run on
+# its final database (tpscan_a_r18) failed hold at band memory 0's A_DIN[49] and A_DIN[51] at every corner (slow
+# -0.154 and -0.033 ns, fast -0.100 and -0.067 ns): the SRAM view's hold time grows as the input edge sharpens (1.018 ns
+# at the slow corner), and the long route's slow edge had given those pins their margin. Those two pins get a
+# sg13g2_dlygate4sd3_1 in place of the buffer, as the layout without the diodes had there. The same run failed hold at
+# the slow corner only on the scan input of u_finder.fd_wr_data[51] from u_fft.sum_5[3] (-0.014 ns), which gets one
+# too.
+#
 # CLOCK SLEW
 # The same run failed clocks on one register clock pin at the typical corner: u_capture.cap_wr_data[22]$_DFF_P_ at
 # 160.93 ps against 150 ps, 254 um north of the sg13g2_buf_16 that the ECO stage split off clkbuf_6_23__f_clk_capture
@@ -114,13 +122,14 @@ retap u_capture_ram1.u_macro_clock_buffer clknet_3_5_0_clk_core_regs
 retap u_capture_ram2.u_macro_clock_buffer clknet_2_3_1_clk_core_regs
 retap u_capture_ram3.u_macro_clock_buffer clknet_3_4_0_clk_core_regs
 
-foreach pin {
-  u_band_ram0.u_macro/A_DIN[51]
-  u_band_ram0.u_macro/A_DIN[49]
-  u_fft.u_fft_ram1.u_macro/A_ADDR[5]
-  u_capture_ram2.u_macro/A_DIN[3]
+foreach {pin master} {
+  u_band_ram0.u_macro/A_DIN[51] sg13g2_dlygate4sd3_1
+  u_band_ram0.u_macro/A_DIN[49] sg13g2_dlygate4sd3_1
+  u_fft.u_fft_ram1.u_macro/A_ADDR[5] sg13g2_buf_2
+  u_capture_ram2.u_macro/A_DIN[3] sg13g2_buf_2
+  {u_finder.fd_wr_data\[51\]$_SDFFCE_PN1P_/SCD} sg13g2_dlygate4sd3_1
 } {
-  unload [[[pin_iterm $pin] getNet] getName] sg13g2_buf_2 [list $pin]
+  unload [[[pin_iterm $pin] getNet] getName] $master [list $pin]
 }
 drive [[[pin_iterm u_fft.u_fft_ram0.u_macro/A_DOUT[28]] getNet] getName] sg13g2_buf_4
 unload clkbuf_6_23__f_clk_capture_eco_split_net sg13g2_buf_8 [list {u_capture.cap_wr_data\[22\]$_DFF_P_/CLK}]

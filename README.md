@@ -7,10 +7,11 @@ over up to 16 frames, finds the carriers and their symbol rates, and then captur
 block in IHP SG13G2 at 115 MHz with twelve SRAMs, built twice: revision A on the full outline at 49% utilization and
 revision B with the east edge moved west to 55%.
 
-The picture is revision A's final layout of the RTL frozen on commit 7e17d36, from its sign-off ECO stage (commit
-c1d2ae7), made by the flow before it placed antenna diodes at the SRAMs. The hatched strips are the corridors between the macro columns, which hold no cells.
+The picture is revision A's final layout of the RTL frozen on commit 7e17d36, with the SRAM antenna diodes, from the
+first run of its sign-off ECO stage (commit 09d8617). The hatched strips are the corridors between the macro
+columns, which hold no cells.
 
-![Revision A, routed, RTL of commit 7e17d36](runs/final_a_7e17d36.png)
+![Revision A, routed, RTL of commit 7e17d36, with the SRAM antenna diodes](runs/final_a_diodes.png)
 
 ## Targets and results
 
@@ -19,24 +20,26 @@ the timing loop's rate detector and measure-pass restart, the refinement's symbo
 CMA_RADIUS clamp of the initial centre tap, the 8PSK refinement limit of 8,000 kBd with a squarer that never loses a
 sample, the x^8 weight and decimation of the refinement, and the carrier loop's frequency aid (records "Integration of
 the RTL mends and the RTL freeze" and those it names). Both revisions are laid out on it (record "Layout and sign-off
-of the frozen RTL of the mends"). Revision A's whole sign-off run on its final database (commit c1d2ae7) passed 28
-checks, DRC, LVS, equivalence, slack and the RTL match's comparison among them, and ended SIGNOFF FAIL only because
-the pending row `tpscan_a:rtl` no longer covered a failure, as the command requires; the row is removed, and no whole
-run has been made since. Revision B's sign-off ECO stage (commit 3ce1023) leaves two SRAM clock leads, port skew and
-one clock slew open. **Neither revision is signed off on this RTL yet.**
+of the frozen RTL of the mends" for the flow before the SRAM diodes, record "Final layouts with the SRAM antenna
+diodes" for the present flow). With the diodes, revision A's final database of its sign-off ECO stage (commit
+09d8617) passes the clock report and the diode check, and its whole sign-off run `tpscan_a_r18` fails slack on hold
+at three endpoints (band memory 0's A_DIN[49] and A_DIN[51], -0.154 ns at the slow corner, and one scan input); the
+present sign-off ECO edits put delay cells there, and their run had not finished at this commit. Revision B is laid
+out with the diodes to its routed repair stage only. **Neither revision is signed off on this RTL yet.**
 
 The flow now puts an antenna diode beside every SRAM input pin and every input that an SRAM output drives
 (`flow/macro_diodes.tcl`; record "Antenna diodes at the SRAMs"), since sign-off's antenna check and OpenROAD's do not
 see the metal and gates inside the SRAM layouts. The layout and sign-off rows of commits c1d2ae7 and 3ce1023 below
 were made without those diodes: checked with a stricter copy of the kit's antenna deck (`scripts/antenna_gds.py`),
 revision A's GDS of that flow had three nets at FFT memory 0's address pins over the kit's ratio of 200 (246 to 254 on
-Metal4; that layout was not rebuilt here). With the diodes, both revisions are laid out only to the routed stage so
-far. Revision A's routed stage (commit 02e7330) has a diode within 27.7 um of each of the 4,084 pins and its GDS
+Metal4; that layout was not rebuilt here). Revision A's routed stage (commit 02e7330) has a diode within 27.7 um of each of the 4,084 pins and its GDS
 passes the stricter deck with no item; the routed stage of the first reach of 30 um (commit de8f53a) passed too, and
 the same layout with its 4,079 SRAM diodes taken out failed with 62 gates at ratios of 202 to 1,070. Revision B's
 routed stage has every pin within 38.3 um of a diode, and its GDS fails the stricter deck on one standard-cell
 net: a register input of `u_band_ram0.enable_pin` at a ratio of 200.4 from Metal4 up, where OpenROAD's check had
-passed the net. No layout of the present flow is finished or signed off.
+passed the net. Revision A's final GDS of the ECO stage alone failed the stricter deck on one standard-cell gate pair at
+200.0 (`_171027_/A2`, after a route of about 890 um), which its sign-off ECO edits give a diode; the stricter deck on
+the final GDS of commit 09d8617 had not finished at this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,13 +57,13 @@ passed the net. No layout of the present flow is finished or signed off.
 | refinement | rate within a bin, centre within a bin | rate: 1 miss in 600 blocks at 20 dB; 8PSK centre none of 300 at 30 and 20 dB, 2 of 300 at 17 dB; estimated exactly, 4, 1 and 3 of 300 at 30, 20 and 17 dB (pending `refinement_8psk_centre`) | `tests/control/test_refinement.py` |
 | timing loop pull-in | plus or minus 4% at MER down to 10 dB | 54 of 1,920 model halves at plus or minus 1 to 4% unlock or read more than 1.5 dB low, 35 at Es/N0 11 and 14 dB and 51 at roll-off 0.2 (pending `rate_pullin_12db`); at no rate error none of 200 QPSK halves at roll-off 0.2 and 30 dB under 17 dB | `tests/model/rate_table.py`, `tests/model/exact_rate.py` |
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
-| revision A layout | routed and closed | flow without the SRAM diodes: placed +0.016 ns setup, -0.290 ns hold (5.57 m of HPWL); tree +0.064 / +0.050 ns; global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.86 m); routed repair -0.213 ns (reset recovery); ECO stage +0.026 / -0.119 ns; sign-off ECO stage (`flow/tpscan_a/eco_fix_edits.tcl`), second run: +0.039 ns setup, +0.011 ns hold, CLOCK REPORT PASS (SRAM leads 0.640 to 0.876 ns) | `make BLOCK=tpscan_a final clock-report` (commit c1d2ae7) |
-| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | 9 of 9 checks passed: setup +0.039 ns, hold +0.011 ns, clock slew, port skew, electrical and antennas | `build/signoff/a_s21_timing3` |
-| revision A sign-off | `SIGNOFF PASS` at 49% | whole run `tpscan_a_r17` on the final database of commit c1d2ae7: **SIGNOFF FAIL**, 28 checks passed (DRC, LVS, equivalence, routing, slack +0.039 / +0.011 ns, clocks, electrical, gate simulation, mutants, power 71.50 mW, IR drop), `rtl` 7 of 8 items: the RTL match passed with the present `[[retimed]]` list, and its pending item failed because nothing failed under the row `tpscan_a:rtl`, which is now removed. The RTL match alone without the row then passed (7 of 7 items, 864 s, `build/signoff/a_s21_rtl`). | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r17`, `runs/excerpts/signoff_a_r17.txt`) |
-| revision B layout | routed and closed | flow without the SRAM diodes: placed +0.110 ns, -0.293 ns hold (5.11 m of HPWL, picture `runs/place_b_7e17d36.png`); tree +0.057 / +0.032 ns; global route -0.615 ns, no overflow (8.58 m); routed with 0 violations (6.46 m); routed repair -1.230 ns (reset recovery); ECO stage -0.057 / -0.117 ns; setup ECO stage +0.014 / +0.050 ns; sign-off ECO stage (`flow/tpscan_b/eco_fix_edits.tcl`), first run: +0.013 ns setup, +0.011 ns hold, CLOCK REPORT FAIL (capture memories 0 and 1 at 0.970 and 0.966 ns, the other ten 0.524 to 0.848). `signoff run --only timing,antenna` on it: 8 of 9 checks pass; clocks fails on port skew (0.541 ns at the slow corner against 0.5, `u_power.u_avg_ram0.write_data_pin[6]`) and on 261 ps of clock slew at the typical corner (`u_capture_ram0.rdata[41]`) | `make BLOCK=tpscan_b final clock-report` (commit 3ce1023), `build/signoff/b_s21_timing2` |
-| revision B sign-off | `SIGNOFF PASS` at 55% | not run: the sign-off ECO stage's first run leaves two leads, port skew and one clock slew open | |
-| SRAM antenna diodes | a diode of its net within 40 um of every SRAM input and every input that an SRAM drives | routed stages (commit 02e7330), 4,084 pins (3,508 SRAM inputs, 576 loads): revision A PASS, farthest 27.7 um; revision B PASS, farthest 38.3 um; no final database of the present flow yet | `make antenna-route` (`scripts/check_macro_diodes.tcl`) |
-| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS, no item (47 minutes); the routed stage of commit de8f53a with its 4,079 SRAM diodes taken out: FAIL, 62 gates at 202 to 1,070; revision B's routed stage: **FAIL**, one gate pair at 200.4 (Metal4 and up) at the D or SCD input of `u_band_ram0.enable_pin$_DFF_PN0_`, a standard-cell net; no final GDS of the present flow yet | `make antenna-route` (`scripts/antenna_gds.py`) |
+| revision A layout | routed and closed | with the SRAM diodes: global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.87 m); routed repair -0.467 / -0.235 ns (reset recovery); ECO stage +0.127 / +0.022 ns; sign-off ECO stage, first run: +0.127 ns setup, -0.100 ns hold at the fast corner, CLOCK REPORT PASS (SRAM leads 0.571 to 0.898 ns). Flow without the SRAM diodes (commit c1d2ae7): sign-off ECO stage +0.039 / +0.011 ns, CLOCK REPORT PASS | `make BLOCK=tpscan_a final clock-report` (commit 09d8617; record "Final layouts with the SRAM antenna diodes") |
+| revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | flow without the SRAM diodes: 9 of 9 checks passed (setup +0.039 ns, hold +0.011 ns); with the diodes see the whole run below | `build/signoff/a_s21_timing3` |
+| revision A sign-off | `SIGNOFF PASS` at 49% | with the SRAM diodes, whole run `tpscan_a_r18` on the final database of commit 09d8617: electrical, clocks, antenna, equivalence, routing, power, IR drop, gate simulation and the rest that had reported pass; **slack fails** on hold at 3 of 27,045 endpoints (band memory 0's A_DIN[49] -0.154 ns at the slow corner, A_DIN[51], one scan input); the run's last checks had not reported at this commit (excerpt `runs/excerpts/signoff_a_r18.txt`). Without the diodes (commit c1d2ae7), run `tpscan_a_r17`: 28 checks passed, SIGNOFF FAIL on a stale pending row | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r18`) |
+| revision B layout | routed and closed | with the SRAM diodes: global route -0.918 ns, no overflow (8.59 m); routed with 0 violations (6.48 m); routed repair -0.304 / -0.051 ns; ECO stage stopped by the flow's 20 GB memory limit, three table memory 1 pins 41.8 to 49.6 um from a diode. Without the diodes (commit 3ce1023): sign-off ECO stage +0.013 / +0.011 ns, CLOCK REPORT FAIL, port skew and one clock slew open | `make BLOCK=tpscan_b eco_setup` (commit 381506e) |
+| revision B sign-off | `SIGNOFF PASS` at 55% | not run: no final database with the SRAM diodes | |
+| SRAM antenna diodes | a diode of its net within 40 um of every SRAM input and every input that an SRAM drives | 4,084 pins (3,508 SRAM inputs, 576 loads): revision A's final database (commit 09d8617) PASS, farthest 35.9 um; revision B's routed stage PASS, farthest 38.3 um, its ECO stage's repair left three pins out of reach | `make macro-diodes`, `make antenna-route` (`scripts/check_macro_diodes.tcl`) |
+| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS; revision A's final GDS of the ECO stage alone: **FAIL**, one standard-cell gate pair at 200.0 (`_171027_/A2`), given a diode by the sign-off ECO edits; the final GDS of commit 09d8617: not finished at this commit; revision B's routed stage: **FAIL**, one gate pair at 200.4 (`u_band_ram0.enable_pin$_DFF_PN0_`) | `make antenna-gds`, `make antenna-route` (`scripts/antenna_gds.py`) |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
 
 The layouts of earlier RTL (before commit 42661b4, of commit 42661b4 and of commit 1aa0e2d), their sign-off runs
@@ -69,7 +72,9 @@ commit 42661b4 was signed off (run `tpscan_b_r6`); no other of those layouts was
 outside the flow in `eco/`, each named by the commit at which it runs as `flow/$BLOCK/eco_fix_edits.tcl`:
 `tpscan_a_eco_fix_edits_c3ce36e.tcl` and `tpscan_b_eco_fix_edits_6e1b7a8.tcl` on the RTL before commit 42661b4,
 `tpscan_a_eco_fix_edits_68d2fef.tcl` on the RTL of commit 42661b4, and `tpscan_a_eco_fix_edits_75b9883.tcl` and
-`tpscan_b_eco_fix_edits_75b9883.tcl` on the RTL of commit 1aa0e2d. The present layouts do not need them.
+`tpscan_b_eco_fix_edits_75b9883.tcl` on the RTL of commit 1aa0e2d, and `tpscan_a_eco_fix_edits_c1d2ae7.tcl` and
+`tpscan_b_eco_fix_edits_3ce1023.tcl` on the RTL of commit 7e17d36 laid out by the flow before the SRAM diodes. The
+present layouts do not need them.
 
 ## Status
 
@@ -110,12 +115,18 @@ Closed:
 
 Open (each is listed in `signoff/pending` or below):
 
-- The flow with the SRAM antenna diodes has laid out both revisions to the routed stage only (record "Antenna diodes
-  at the SRAMs"): its repair, ECO, setup ECO, sign-off ECO and final stages, the clock report and every sign-off run
-  are still to be made. The sign-off ECO edits (`flow/$BLOCK/eco_fix_edits.tcl`) were written for the layouts
-  without the diodes and name their clock taps and pins; they have not been run on the new layouts, and the stage
-  stops where a name no longer matches. Revision B's global-route slack with the diodes is -0.918 ns, against
-  -0.615 ns without them; the cause was not traced.
+- Revision A with the SRAM antenna diodes (record "Final layouts with the SRAM antenna diodes"): the first run of its
+  sign-off ECO stage (commit 09d8617) gives CLOCK REPORT PASS (leads 0.571 to 0.898 ns), macro diodes PASS (farthest
+  35.9 um) and a whole run `tpscan_a_r18` that fails slack on hold at band memory 0's A_DIN[49] and A_DIN[51]
+  (slow -0.154 and -0.033 ns, fast -0.100 and -0.067 ns), behind the buffers its edits put at those pins, and at the
+  scan input of `u_finder.fd_wr_data[51]` (slow -0.014 ns). The present edits put delay cells at those three pins; that
+  run, its final database and every check on it had not finished at this commit.
+- Revision B with the SRAM antenna diodes is laid out to its routed repair stage (-0.304 / -0.051 ns). Its ECO stage's
+  repair left three pins of table memory 1 (A_DIN[62], A_DIN[63], A_BM[63]) 41.8 to 49.6 um from a diode, where the
+  rows beside them are full, and was stopped by the flow's memory limit of 20 GB in detailed routing; the setup ECO,
+  sign-off ECO (no edits written for this layout) and final stages, its clock report, antenna checks, whole run and
+  the equivalence of its netlist to revision A's are still to be made. Its global-route slack with the diodes is
+  -0.918 ns, against -0.615 ns without them; the cause was not traced.
 - Neither revision is signed off on the present RTL. Both layouts of the flow without the SRAM diodes finished to a
   final database. Revision A's
   whole run `tpscan_a_r17` (commit c1d2ae7) ended SIGNOFF FAIL on the stale pending row `tpscan_a:rtl` alone, which
@@ -138,10 +149,10 @@ Open (each is listed in `signoff/pending` or below):
   edits and revision B's setup ECO stage mended them.
 - Antennas with the SRAM layouts: sign-off's antenna check passes layouts whose GDS breaks the kit's cumulative
   metal rule at SRAM pins, since it does not see the SRAMs' own metal and gates; the project's checks
-  (`make macro-diodes`, `make antenna-gds`, `make antenna-route`) stand in for it there. Neither check has run on a final layout, since the present flow has none yet. On revision B's routed stage the
+  (`make macro-diodes`, `make antenna-gds`, `make antenna-route`) stand in for it there. On revision B's routed stage the
   stricter deck fails one standard-cell net at a ratio of 200.4 against 200 (a register input of
   `u_band_ram0.enable_pin`), which OpenROAD's check and its repair at a margin of 10% passed: the flow's repair of
-  standard-cell nets follows OpenROAD's counting, not the stricter one, and is not mended.
+  standard-cell nets follows OpenROAD's counting, not the stricter one, and is not mended in the flow (revision A's sign-off ECO edits mend its one such net by name).
 - The flow's routed stage sessions now read the SDC again after the extracted parasitics, so the port budgets take
   their reference register from routed arrivals, and the ECO's new nets are named apart from their buffers, so the
   SPEF reader annotates them within the ECO sessions (commit c8b3fc5). Both ran in revision A's routed stages of
@@ -249,7 +260,7 @@ sign-off command of this machine. Only a `SIGNOFF PASS` of `signoff` counts as s
 | `tests/` | cases, unit tests of the spectrum, control, demodulator and host groups, the model self-test, the X check, the scan flush, the tests of the pin comparison, the view corner check and the antenna checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages (a Tcl library and per-block files) |
-| `scripts/` | outline, floorplan check, clock report, GDS streaming, antenna checks, pin list and comparison, view corner check, CI |
+| `scripts/` | outline, floorplan check, clock report, SRAM clock tap candidates, GDS streaming, antenna checks, pin list and comparison, view corner check, CI |
 | `signoff/` | sign-off configuration per level, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface description, design review, integration notes |
 | `runs/` | the table of runs, records of the runs that decided something, report excerpts and pictures |
