@@ -86,6 +86,7 @@ Its first run (commit 09d8617, ``make BLOCK=tpscan_a final clock-report macro-di
    CLOCK REPORT PASS            leads 0.571 to 0.898 ns (capture memories 0 to 3: 0.788, 0.864, 0.842, 0.854;
                                 table memory 0 0.571, table memory 1 0.898, FFT memory 1 0.882)
    macro diodes: PASS, 4084 pins with a diode within 40.0 um   (farthest 35.9 um, 4,878 antenna cells in all)
+   antenna gds: PASS, no item in 31 categories                (make antenna-gds: stricter deck, four threads, 52 minutes)
 
 The capture memories came out 0.05 to 0.21 ns above the estimates, all inside the window; table memory 0 moved from
 0.683 to 0.571 ns and table memory 1 from 0.871 to 0.898 ns without an edit of their own, so both stand within

@@ -1382,6 +1382,7 @@ the functional mode, with ideal clocks until a clock tree exists. Area is the ce
    * - revision A, sign-off ECO stage with the SRAM diodes, first run
      - 09d8617
      - eco_fix 4,773 s, final 280 s; CLOCK REPORT PASS (0.571 to 0.898 ns); macro diodes PASS (farthest 35.9 um);
+       stricter antenna deck on the GDS PASS (no item);
        whole run tpscan_a_r18: electrical and clocks pass, slack fails on hold at band memory 0's A_DIN[49] and
        A_DIN[51] (-0.154 ns slow) and one scan input (-0.014 ns slow)
      - +0.127

@@ -38,8 +38,9 @@ the same layout with its 4,079 SRAM diodes taken out failed with 62 gates at rat
 routed stage has every pin within 38.3 um of a diode, and its GDS fails the stricter deck on one standard-cell
 net: a register input of `u_band_ram0.enable_pin` at a ratio of 200.4 from Metal4 up, where OpenROAD's check had
 passed the net. Revision A's final GDS of the ECO stage alone failed the stricter deck on one standard-cell gate pair at
-200.0 (`_171027_/A2`, after a route of about 890 um), which its sign-off ECO edits give a diode; the stricter deck on
-the final GDS of commit 09d8617 had not finished at this commit.
+200.0 (`_171027_/A2`, after a route of about 890 um), which its sign-off ECO edits give a diode; the final GDS of
+the first sign-off ECO run (commit 09d8617) passes the stricter deck with no item: no gate of that layout, those inside the
+SRAMs included, is over the ratio of 200.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,7 +64,7 @@ the final GDS of commit 09d8617 had not finished at this commit.
 | revision B layout | routed and closed | with the SRAM diodes: global route -0.918 ns, no overflow (8.59 m); routed with 0 violations (6.48 m); routed repair -0.304 / -0.051 ns; ECO stage stopped by the flow's 20 GB memory limit, three table memory 1 pins 41.8 to 49.6 um from a diode. Without the diodes (commit 3ce1023): sign-off ECO stage +0.013 / +0.011 ns, CLOCK REPORT FAIL, port skew and one clock slew open | `make BLOCK=tpscan_b eco_setup` (commit 381506e) |
 | revision B sign-off | `SIGNOFF PASS` at 55% | not run: no final database with the SRAM diodes | |
 | SRAM antenna diodes | a diode of its net within 40 um of every SRAM input and every input that an SRAM drives | 4,084 pins (3,508 SRAM inputs, 576 loads): revision A's final database (commit 09d8617) PASS, farthest 35.9 um; revision B's routed stage PASS, farthest 38.3 um, its ECO stage's repair left three pins out of reach | `make macro-diodes`, `make antenna-route` (`scripts/check_macro_diodes.tcl`) |
-| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS; revision A's final GDS of the ECO stage alone: **FAIL**, one standard-cell gate pair at 200.0 (`_171027_/A2`), given a diode by the sign-off ECO edits; the final GDS of commit 09d8617: not finished at this commit; revision B's routed stage: **FAIL**, one gate pair at 200.4 (`u_band_ram0.enable_pin$_DFF_PN0_`) | `make antenna-gds`, `make antenna-route` (`scripts/antenna_gds.py`) |
+| antennas with the SRAM layouts | no gate over the kit's cumulative metal ratio of 200 (Ant.b) on the GDS with the SRAM layouts, a diffusion protecting only from the level that joins it | revision A's routed stage (commit 02e7330): PASS; revision A's final GDS of the ECO stage alone: **FAIL**, one standard-cell gate pair at 200.0 (`_171027_/A2`), given a diode by the sign-off ECO edits; the final GDS of commit 09d8617 (sign-off ECO stage, first run): **PASS**, no item in 31 categories (52 minutes); revision B's routed stage: **FAIL**, one gate pair at 200.4 (`u_band_ram0.enable_pin$_DFF_PN0_`) | `make antenna-gds`, `make antenna-route` (`scripts/antenna_gds.py`) |
 | pins, equivalence | north, south and west pins identical; B's netlist equivalent to A's | pins: PASS, 0 differences in 163 pins between the two final DEFs; equivalence: not run on this netlist (it is part of revision B's whole run) | `make compare-pins`, sign-off equivalence |
 
 The layouts of earlier RTL (before commit 42661b4, of commit 42661b4 and of commit 1aa0e2d), their sign-off runs
