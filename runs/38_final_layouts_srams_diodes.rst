@@ -102,6 +102,9 @@ commit 09d8617) fails slack on hold (excerpt ``runs/excerpts/signoff_a_r18.txt``
          hold, slow corner: -0.1536 ns, u_band_ram0.data_pin[49]$_DFF_P_/Q to u_band_ram0.u_macro/A_DIN[49];
          3 of 27045 endpoints miss (typical -0.1123 and fast -0.0999 ns, 2 endpoints each), in both modes
    PASS  clocks       16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+
+LVS, mutants and DRC had not reported when this record was written; the other checks that had reported passed.
 
 The misses are band memory 0's A_DIN[49] (slow -0.154, fast -0.100 ns) and A_DIN[51] (-0.033, -0.067 ns), each now
 behind the new sg13g2_buf_2, and at the slow corner only the scan input of ``u_finder.fd_wr_data[51]`` (-0.014 ns).

@@ -60,7 +60,7 @@ SRAMs included, is over the ratio of 200.
 | carrier loop pull-in | plus or minus 2% of the symbol rate at MER down to 10 dB | 8PSK at roll-off 0.2 and Es/N0 14 dB, seeds 1 to 100: 323 of 400 halves at plus or minus 1.7% and 2% lock against 75 of 100 at no offset, but 53 of the 300 whose centred half locks do not (pending `carrier_pullin`); at Es/N0 15.5 dB 592 of 600 against 147 of 150, and the unit test's `psk8_pull_down_15db` is a listed miss; bench centre_off passes | `tests/model/carrier_table.py --seeds 8` and `--esn0 15.5 --seeds 150`, record "Carrier loop misses at Es/N0 14 and 15.5 dB" |
 | revision A layout | routed and closed | with the SRAM diodes: global route -0.078 ns, no overflow (8.99 m); routed with 0 violations (6.87 m); routed repair -0.467 / -0.235 ns (reset recovery); ECO stage +0.127 / +0.022 ns; sign-off ECO stage, first run: +0.127 ns setup, -0.100 ns hold at the fast corner, CLOCK REPORT PASS (SRAM leads 0.571 to 0.898 ns). Flow without the SRAM diodes (commit c1d2ae7): sign-off ECO stage +0.039 / +0.011 ns, CLOCK REPORT PASS | `make BLOCK=tpscan_a final clock-report` (commit 09d8617; record "Final layouts with the SRAM antenna diodes") |
 | revision A, timing-only sign-off | `signoff run --only timing,antenna` passes | flow without the SRAM diodes: 9 of 9 checks passed (setup +0.039 ns, hold +0.011 ns); with the diodes see the whole run below | `build/signoff/a_s21_timing3` |
-| revision A sign-off | `SIGNOFF PASS` at 49% | with the SRAM diodes, whole run `tpscan_a_r18` on the final database of commit 09d8617: electrical, clocks, antenna, equivalence, routing, power, IR drop, gate simulation and the rest that had reported pass; **slack fails** on hold at 3 of 27,045 endpoints (band memory 0's A_DIN[49] -0.154 ns at the slow corner, A_DIN[51], one scan input); the run's last checks had not reported at this commit (excerpt `runs/excerpts/signoff_a_r18.txt`). Without the diodes (commit c1d2ae7), run `tpscan_a_r17`: 28 checks passed, SIGNOFF FAIL on a stale pending row | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r18`) |
+| revision A sign-off | `SIGNOFF PASS` at 49% | with the SRAM diodes, whole run `tpscan_a_r18` on the final database of commit 09d8617: electrical, clocks, antenna, equivalence, routing, power, IR drop, gate simulation and the rest that had reported pass; **slack fails** on hold at 3 of 27,045 endpoints (band memory 0's A_DIN[49] -0.154 ns at the slow corner, A_DIN[51], one scan input); the RTL match passed (7 of 7 items); LVS, mutants and DRC had not reported at this commit (excerpt `runs/excerpts/signoff_a_r18.txt`). Without the diodes (commit c1d2ae7), run `tpscan_a_r17`: 28 checks passed, SIGNOFF FAIL on a stale pending row | `signoff run signoff/tpscan_a.toml --record` (`build/signoff/tpscan_a_r18`) |
 | revision B layout | routed and closed | with the SRAM diodes: global route -0.918 ns, no overflow (8.59 m); routed with 0 violations (6.48 m); routed repair -0.304 / -0.051 ns; ECO stage stopped by the flow's 20 GB memory limit, three table memory 1 pins 41.8 to 49.6 um from a diode. Without the diodes (commit 3ce1023): sign-off ECO stage +0.013 / +0.011 ns, CLOCK REPORT FAIL, port skew and one clock slew open | `make BLOCK=tpscan_b eco_setup` (commit 381506e) |
 | revision B sign-off | `SIGNOFF PASS` at 55% | not run: no final database with the SRAM diodes | |
 | SRAM antenna diodes | a diode of its net within 40 um of every SRAM input and every input that an SRAM drives | 4,084 pins (3,508 SRAM inputs, 576 loads): revision A's final database (commit 09d8617) PASS, farthest 35.9 um; revision B's routed stage PASS, farthest 38.3 um, its ECO stage's repair left three pins out of reach | `make macro-diodes`, `make antenna-route` (`scripts/check_macro_diodes.tcl`) |
